@@ -1,0 +1,500 @@
+Okabena-DTX specification
+=========================
+
+Okabena-DTX is the Doherty digital-RF polar modulator of one transmit chain of
+a 5G transceiver.
+On every cycle of the 1228.8 MHz transmit sample clock it takes four baseband
+I/Q samples, converts each to amplitude and phase, splits the amplitude
+between a main and a peaking branch, corrects each branch through its own
+AM-AM/AM-PM table, adds the carrier phase of an offset NCO, aligns amplitude
+against phase and peaking against main, and drives amplitude codes to the
+amplifier row drivers on the east edge and phase codes to the phase modulator
+in the notch.
+The clock is 40 times the 30.72 MHz NR rate, so each branch carries
+4.9152 GS/s.
+
+The block is hardened flat on ASAP7 as one macro of about 48,000 standard
+cells and eight fakeram_256x64 SRAMs, in an L-shaped outline.
+The ports, packet format, registers and reset behaviour are given in the
+interface document (Interface).
+This document gives the function bit for bit, the microarchitecture, and the
+floorplan, clocking and power plan with the derivation of their sizes.
+
+Function
+--------
+
+Formats
+~~~~~~~
+
+All arithmetic is two's complement.
+The reference model follows this section bit for bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Quantity
+     - Definition
+   * - Amplitude code a
+     - CORDIC magnitude, about round(abs(I + jQ) / 8), saturated to 4095
+   * - Modulation phase
+     - CORDIC angle, about atan2(Q, I) in units of 2 pi / 4096, modulo 4096
+   * - Main code
+     - min(a, T)
+   * - Peaking code
+     - a - T when a > T, else 0
+   * - Peak-active PA
+     - a > T
+   * - Table index, fraction f
+     - Code bits 11:4 and bits 3:0
+   * - Table entry
+     - Amplitude value bits 55:42, amplitude slope 41:28, phase value 27:14, phase slope 13:0
+   * - Interpolation
+     - value + ((slope * f + 8) >>> 4), with an arithmetic shift
+   * - Amplitude result
+     - Amplitude interpolation saturated to 0 to 4095
+   * - Carrier phase of lane k
+     - Bits 31:20 of A + k F (NCO in the interface document)
+   * - Phase result
+     - (modulation phase + carrier phase + phase interpolation) modulo 4096
+
+T is the TRANSITION register.
+The main branch reads the main tables at the main code and the peaking branch
+reads the peaking tables at the peaking code, each through the copy of its own
+lane.
+MA and MP are the main amplitude and phase results, XA and XP the peaking
+ones.
+The interface document defines how these reach the outputs.
+
+CORDIC
+~~~~~~
+
+The CORDIC works in vectoring mode on x and y of 24 bits with six guard bits,
+and on an angle z of 18 bits in units of one turn / 2^18.
+
+1. Fold to the right half plane: if I < 0, then x = -I, y = -Q and
+   z = 2^17; otherwise x = I, y = Q and z = 0.
+   Then x and y are shifted left by 6.
+2. Iterations i = 0 to 12: if y >= 0, then x += y >>> i, y -= x >>> i and
+   z += ATAN[i]; otherwise x -= y >>> i, y += x >>> i and z -= ATAN[i].
+   The shifts are arithmetic, both updates use the x and y from before the
+   iteration, and z wraps modulo 2^18.
+3. Phase code: bits 17:6 of (z + 32) modulo 2^18.
+4. Amplitude code: min(4095, (x * 9949 + 2^22) >> 23).
+
+ATAN[0..12] is round(atan(2^-i) / (2 pi) * 2^18):
+32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10.
+The constant 9949 is round(2^14 / K) for the CORDIC gain K = 1.646760 of 13
+iterations.
+x stays within 0 to 2^23 - 1 and y within -2^23 to 2^23 - 1 for every input,
+so no intermediate value overflows.
+
+Accuracy against exact arithmetic, from the reference model's self-check over
+all quadrants and the full input range:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Bound
+     - Range
+   * - Amplitude code
+     - within 0.6 LSB of abs(I + jQ) / 8, before saturation
+     - every input
+   * - Phase code
+     - within 1 LSB of atan2(Q, I)
+     - abs(I + jQ) >= 64
+   * - Phase code
+     - 1136, the sum of the angle table
+     - I = Q = 0
+
+Below a magnitude of 64 the phase error grows to about 10 LSB at magnitude 1,
+because the guard bits run out.
+Such samples carry amplitude codes of 8 or less, where the amplifier output is
+negligible.
+The phase is still defined there, and the block and the model agree on it bit
+for bit.
+
+Microarchitecture
+-----------------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Module
+     - Copies
+     - Work
+   * - okabena_dtx
+     - 1
+     - Top level, reset distribution
+   * - dtx_ingress
+     - 1
+     - Input register, beat decode, transmit-off window
+   * - dtx_config
+     - 1
+     - Registers, table write and read, status return
+   * - dtx_cordic
+     - 4
+     - Quadrant fold, vectoring iterations, gain, rounding
+   * - dtx_nco
+     - 1
+     - 32-bit accumulator and four carrier phases
+   * - dtx_split
+     - 4
+     - Main and peaking codes, peak-active flag
+   * - dtx_table
+     - 8
+     - Address register, table RAM, amplitude and phase interpolators
+   * - dtx_phase_sum
+     - 8
+     - Modulation, carrier and AM-PM phase
+   * - dtx_align
+     - 3
+     - Delay lines for main amplitude, peaking phase and peaking amplitude
+   * - dtx_egress
+     - 1
+     - Output code registers, muting and hold
+   * - dtx_table_ram
+     - 8
+     - Wrapper of fakeram_256x64
+   * - dtx_clock_gate
+     - many
+     - Wrapper of the ICG cell
+   * - dtx_reset_sync
+     - 1
+     - Reset synchronizer
+
+The top-level parameter ALIGN_DEPTH (a multiple of four from 32 to 64) sets the
+alignment range.
+
+Pipeline
+~~~~~~~~
+
+Edges count from the input register (edge 0) of a beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Edge
+     - Unit
+     - Work
+   * - 0
+     - ingress
+     - Input register
+   * - 1
+     - ingress
+     - Decode and fan-out to the lanes
+   * - 2
+     - cordic
+     - Quadrant fold
+   * - 3 to 9
+     - cordic
+     - Iterations 0 to 12, two a stage
+   * - 10
+     - cordic
+     - Gain product of x, phase rounding
+   * - 11
+     - cordic
+     - Amplitude rounding and saturation
+   * - 12
+     - split
+     - Main and peaking codes and PA, registered at the SRAM pins
+   * - 13
+     - table
+     - SRAM read
+   * - 14
+     - table
+     - Interpolation
+   * - 15
+     - table, phase sum
+     - Amplitude saturation, phase sum
+   * - 16
+     - align
+     - Transport to the delay lines beside the output edges
+   * - 17
+     - align
+     - Line write, or bypass at zero delay
+   * - 18
+     - align
+     - Beat select and lane rotation
+   * - 19
+     - egress
+     - Output code register
+
+The latency is 19 cycles against the limit of 26.
+The seven spare cycles are kept for stages that placement shows to be long.
+
+Signals between units
+~~~~~~~~~~~~~~~~~~~~~
+
+Each signal below is a register output of its source unit, loaded at the edge
+given, for a beat at edge n or a packet at edge p.
+Every unit also has ``clk``, ``reset_in`` and ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 45 33
+
+   * - From, to
+     - Signals
+     - Edge
+   * - ingress, cordic
+     - ``sample_ahead``
+     - n (input register)
+   * - ingress, cordic
+     - ``sample_valid``, ``sample_data[127:0]`` (lanes as ``bb_data``)
+     - n + 1
+   * - ingress, config
+     - ``cfg_ahead``
+     - p (input register)
+   * - ingress, config
+     - ``cfg_valid``, ``cfg_accept``, ``cfg_word[71:0]`` (packet bits 71:0)
+     - p + 1
+   * - cordic, split
+     - ``out_ahead``
+     - n + 10
+   * - cordic, split
+     - ``out_valid``, ``out_amp[11:0]``, ``out_phase[11:0]``
+     - n + 11
+   * - nco, phase sum
+     - ``carrier[47:0]``, lane k in bits 12k+11:12k
+     - n + 14, for the beat at n
+   * - config, nco
+     - ``nco_fcw_load``, ``nco_phase_load``, ``nco_value[31:0]``
+     - p + 2
+   * - config, table
+     - ``cfg_tab_open[1:0]`` (bit b for branch b), ``cfg_tab_we``, ``cfg_tab_index[7:0]``, ``cfg_tab_wdata[55:0]``
+     - p + 2
+   * - table, config
+     - ``tab_rdata_main[223:0]``, ``tab_rdata_peak[223:0]``, lane k in bits 56k+55:56k
+     - p + 5
+   * - config, split, align, egress
+     - ``transition[11:0]``, ``align_main_ap[6:0]``, ``align_peak_ap[6:0]``, ``align_peak_main[6:0]``, ``mute``
+     - static while samples flow
+
+``cfg_tab_open[b]`` is high for one cycle for each accepted table access of
+branch b.
+It opens the branch's table group and address register gates for the next
+edge (p + 3), at which the address registers take the request.
+The SRAMs write or read at p + 4, and every copy of the branch captures its
+read word at p + 5, so that the configuration unit selects the lane copy at
+p + 6.
+The status register is loaded at p + 8.
+``sample_ahead``, ``cfg_ahead`` and ``out_ahead`` let a unit gate open one
+cycle before the data arrives, because every gate enable comes from a register.
+
+The NCO holds its accumulator 14 cycles behind the input register, so that
+its carrier output at edge n + 14 belongs to the beat at edge n, and the loads
+from the configuration unit at p + 2 are placed so that the interface
+document's rule A(p + 1) holds.
+
+Module ports
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Module
+     - Ports
+   * - dtx_ingress
+     - ``clk``, ``reset_in``, ``rst_sync_n``, ``scan_en``, ``bb_valid``, ``bb_cfg``, ``bb_data[127:0]``, ``sample_ahead``, ``sample_valid``, ``sample_data[127:0]``, ``cfg_ahead``, ``cfg_valid``, ``cfg_accept``, ``cfg_word[71:0]``
+   * - dtx_cordic
+     - ``clk``, ``reset_in``, ``scan_en``, ``in_ahead``, ``in_valid``, ``in_i[15:0]``, ``in_q[15:0]``, ``out_ahead``, ``out_valid``, ``out_amp[11:0]``, ``out_phase[11:0]``
+   * - dtx_nco
+     - ``clk``, ``reset_in``, ``nco_fcw_load``, ``nco_phase_load``, ``nco_value[31:0]``, ``carrier[47:0]``
+   * - dtx_config
+     - ``clk``, ``reset_in``, ``rst_sync_n``, ``scan_en``, ``cfg_ahead``, ``cfg_valid``, ``cfg_accept``, ``cfg_word[71:0]``, ``transition[11:0]``, ``mute``, ``align_main_ap[6:0]``, ``align_peak_ap[6:0]``, ``align_peak_main[6:0]``, ``nco_fcw_load``, ``nco_phase_load``, ``nco_value[31:0]``, ``cfg_tab_open[1:0]``, ``cfg_tab_we``, ``cfg_tab_index[7:0]``, ``cfg_tab_wdata[55:0]``, ``tab_rdata_main[223:0]``, ``tab_rdata_peak[223:0]``, ``st_valid``, ``st_data[31:0]``
+   * - dtx_reset_sync
+     - ``clk``, ``rst_n``, ``rst_sync_n``
+   * - dtx_clock_gate
+     - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
+   * - dtx_table_ram
+     - ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[55:0]``, ``rdata[55:0]``
+
+The modules with ALIGN_DEPTH as a parameter are okabena_dtx, dtx_ingress,
+dtx_config and dtx_align.
+
+Alignment lines
+~~~~~~~~~~~~~~~
+
+Three dtx_align instances hold the delayed streams: main amplitude (delay d1),
+peaking phase (d2) and peaking amplitude (d2 + d3).
+Main phase has no storage and passes through registers of the same stage count.
+The main amplitude and peaking phase lines hold ALIGN_DEPTH / 4 + 1 beats, and
+the peaking amplitude line holds ALIGN_DEPTH / 2 + 1 beats.
+
+Each line is a circular buffer of rows, one beat per row.
+At edge 17 it writes the row at its write pointer, and at edge 18 it reads the
+two rows q and q + 1 behind the row just written, where the delay is
+d = 4q + r, and rotates them by r lanes.
+Lane k then takes lane k - r of row q when k >= r, else lane k - r + 4 of
+row q + 1.
+A delay of zero takes a bypass of the same stage count.
+
+Every row carries one flag per lane, reset to empty.
+For the main amplitude line a flag is set when its lane held a sample, and for
+the peaking lines when the sample was peak-active.
+A slot read with its flag clear gives amplitude code 0 and no phase update.
+After the last sample a line goes on writing rows, flags included, until every
+row has been overwritten, and only then does its clock stop, so that no old
+sample is read again.
+In the peaking lines a row whose four lanes are all inactive writes only its
+flags.
+
+Tables
+~~~~~~
+
+Each dtx_table holds the address register (the split's output register),
+one dtx_table_ram, the read capture and the two interpolators of one lane of
+one branch.
+A main table reads in every cycle in which its lane carries a sample, and a
+peaking table only when its lane is peak-active.
+A configuration access wins the address register in its cycle.
+Writes happen only in transmit-off, so they never meet a read of the datapath.
+
+fakeram_256x64 has a typical view only.
+Sign-off derates it by 10%, to an access time of 240 ps and setup and hold of
+55 ps, and every figure that rests on that view is an estimate.
+The simulation model of the project drives ``rd_out`` unknown in the cycle after
+a cycle without a read, so that a stage that uses a word that was never read
+shows X in four-state simulation.
+
+Configuration
+~~~~~~~~~~~~~
+
+dtx_ingress decides acceptance with a counter of cycles since the last sample
+beat, which saturates at B + 1 and is set to B + 1 by reset.
+dtx_config handles one packet per cycle in order, so that a read always sees
+every earlier write.
+Register reads and writes are done at p + 2.
+Table reads return through the read capture registers of the tables, and every
+status word passes through a delay line of fixed length, so that all status
+words leave at p + 8.
+
+Clocking, reset and gating
+--------------------------
+
+Clock
+~~~~~
+
+There is one functional clock domain, ``clk`` at 813.8 ps.
+The scan shift mode runs the same port at 10 ns.
+
+Reset
+~~~~~
+
+``rst_n`` is asserted asynchronously and released synchronously by
+dtx_reset_sync, three DFFASRHQNx1_ASAP7_75t_L flip-flops outside the scan
+chains.
+Its output ``rst_sync_n`` masks the captured ``bb_valid`` and ``bb_cfg`` in
+dtx_ingress and the status valid in dtx_config with an AND gate, so that no
+beat is taken and no status word leaves from the moment ``rst_n`` falls.
+
+The top registers ``rst_sync_n`` once (``reset_in``, active high), and every
+unit registers ``reset_in`` again into its own local reset on the free clock.
+The local reset clears control state synchronously: valids, row flags,
+counters, registers, the NCO and the output code registers.
+Datapath registers are not reset, and the tables keep their contents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Edge after the change of ``rst_n``
+   * - ``reset_in`` asserted
+     - 1st edge after the fall
+   * - Local resets asserted, every gate enable forced high
+     - 2nd
+   * - Control state cleared, outputs at 0
+     - 3rd
+   * - ``rst_sync_n`` released
+     - 3rd edge after the rise
+   * - ``reset_in`` released
+     - 4th
+   * - Local resets released
+     - 5th
+   * - First beat or packet taken
+     - 6th
+
+The minimum low time of three edges covers the distribution stages and one
+edge with every gate open, from any start state.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every gate is a dtx_clock_gate around ICGx1_ASAP7_75t_L, whose test enable is
+``scan_en``.
+Gating has two levels.
+Unit gates stop a whole CORDIC lane, a table group (the four copies of one
+branch with their interpolators), an alignment line or the configuration
+registers while they hold no sample and no access is pending.
+Stage gates at the leaves follow each stage's valid, and in the peaking branch
+its peak-active, through every stage from the table read to the output
+register.
+Every enable comes from a register, with at most a compare between that
+register and the gate, and is forced high while the local reset is asserted.
+The NCO is the one datapath unit without a unit gate, because its carrier phase
+must stay continuous in time.
+
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+The SRAM clock pins are clocked ahead of the address registers by enough to
+cover the 55 ps hold at the fast corner, about 45 ps there and about 85 ps at
+the slow corner.
+No rows of hold buffers then form at the 592 input pins of the macros.
+The address path keeps about 600 ps of setup at the slow corner, and the read
+path gains the same advance.
+
+Scan
+~~~~
+
+Sixteen chains are stitched by location after the first global placement and
+balanced to within one flop.
+Flops are swapped to SDFHx*_ASAP7_75t_L after the floorplan.
+These cells have only QN, so chains invert.
+``scan_en`` gets its own buffer tree.
+The SRAMs and the synchronizer flops stay outside the chains.
+The scan ports stand in the RTL, with ``scan_out`` tied low.
+Leaving shift mode needs a reset.
+
+Power workloads
+---------------
+
+Power counts standard cells only, at the typical corner, on the final netlist
+with extracted parasitics.
+The three workloads run with T = 2048, NCO_FCW = 87381333 (100 MHz offset),
+all alignment registers at 0, and every table loaded with the workload table:
+amplitude value 16i, amplitude slope 16, phase value round(200 (i / 255)^2)
+and phase slope the difference to the next entry's phase value (0 at i = 255).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Workload
+     - Stimulus
+   * - Full load
+     - A sample beat in every cycle. Each sample has an amplitude code uniform over 2100 to 4089 and a phase uniform over 4096 steps, both drawn independently for every sample, so both branches work on every sample.
+   * - Back-off
+     - A sample beat in every cycle, carrying an NR-like OFDM signal whose mean power is 9 dB below the full-scale code of 4095 (RMS code 1453). The signal is the sum of 64 tones of equal amplitude at (m - 31.5) x 1.536 MHz for m = 0 to 63, 98.3 MHz in all, sampled at 4.9152 GS/s, which is 40 times the NR rate of 122.88 MS/s. The tone phases are drawn from the generator below. About 14% of samples are peak-active.
+   * - Idle
+     - No beats, clock running, after the pipeline and the lines have drained.
+
+The random numbers come from a 32-bit xorshift generator (x ^= x << 13,
+x ^= x >> 17, x ^= x << 5) with seed 0x0DA72026 for the tone phases and seed 1
+for the full-load samples.
+A phase of 2 pi m / 4096 takes m from the low 12 bits of one draw, and the
+full-load amplitude is 2100 + (draw mod 1990).
+Full-load samples are round(8 a cos(phase)) and round(8 a sin(phase)).
+Back-off sample j, counted from the first beat of the run, is the real and
+imaginary part of the sum over m of 1453 exp(i (2 pi f_m j / 4.9152 GHz + theta_m)),
+rounded, which makes the RMS of abs(I + jQ) / 8 equal to 1453.
+Both are clipped to 16 bits.
+The limits are idle at most 15% and back-off at most 80% of full-load power.
