@@ -1,0 +1,82 @@
+Design review
+=============
+
+The plan was reviewed against the requirements in three independent readings:
+ordinary operation, limits and mode changes, and the budgets.
+Each row gives the failing case that the review worked through, its severity,
+the change to the plan, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Amplitude 30 samples behind phase in both branches and peaking 30 behind main needs 60 samples of peaking amplitude delay against main phase, beyond a single 48-sample line; at 48 and 48 it needs 96.
+     - high
+     - Three registers (ALIGN_MAIN_AP, ALIGN_PEAK_AP, ALIGN_PEAK_MAIN), each 0 to ALIGN_DEPTH, and a peaking amplitude line of ALIGN_DEPTH / 2 + 1 beats.
+     - Bench run ``test=align``: all three at ALIGN_DEPTH together, and values that are not multiples of four.
+   * - R2
+     - From a random start the enable registers latch closed at the first reset edge, so valids, row flags and the NCO behind those gates never see reset.
+     - high
+     - Every gate enable is forced high while the local reset is asserted, and the minimum reset length covers the distribution stages and one edge with the gates open.
+     - Bench run ``test=reset`` at the minimum length; gate-level simulation from random and all-ones starts in sign-off; the four-state simulation after reset.
+   * - R3
+     - A reset in mid-burst with ALIGN_MAIN_AP at 48 leaves old codes near 3000 in unflagged rows and ungated output registers, which reach ``am_main_code`` for 48 samples after reset.
+     - high
+     - Every line row has per-lane flags reset to empty, and the output code registers reset to 0.
+     - Bench run ``test=reset``: mid-traffic reset with nonzero alignment, checked from the third edge after the fall.
+   * - R4
+     - With a purely synchronous synchronizer a table write offered one cycle after ``rst_n`` falls still reaches the SRAM, and a status word leaves while ``rst_n`` is low.
+     - medium
+     - dtx_reset_sync asserts asynchronously, and its output masks the captured valid and packet flags and ``st_valid`` at once.
+     - Bench run ``test=reset``: beats and packets offered in each of the first cycles after the fall.
+   * - R5
+     - A table write long after a burst finds the table group and address register gates closed, so the writes are lost and a later read returns X.
+     - medium
+     - A configuration access raises its own gate enable one cycle ahead (``cfg_tab_open``).
+     - Bench run ``test=config``: read-back of every entry of every lane copy after every gate has closed.
+   * - R6
+     - A 50 ps SRAM clock advance made of cell delay at SS shrinks to about 28 ps at FF, and hold at the 592 SRAM input pins comes out near -9 ps after the 8 ps uncertainty.
+     - medium
+     - The advance is sized at FF (about 45 ps there and 85 ps at SS), with setup rechecked at SS.
+     - Sign-off hold at FF, and the project's clock report of the SRAM advance at each corner.
+   * - R7
+     - At a 100 MHz offset one missing beat leaves every later carrier phase 333 LSB behind a time-continuous carrier, and a model with the same rule cannot see it.
+     - medium
+     - The NCO advances on every cycle after reset or an NCO_PHASE write.
+     - Bench run ``test=gaps``: gaps in the beat stream, checked against a carrier computed from the cycle count.
+   * - R8
+     - At zero input the CORDIC ends near 1136 LSB, and below magnitude 16 the phase error reaches tens of LSB with few guard bits.
+     - medium
+     - Six guard bits; the one-LSB bound holds from magnitude 64 on, and zero input has the defined phase 1136.
+     - Model self-check against exact arithmetic; bench run ``test=arith`` with zero and small inputs.
+   * - R9
+     - At ALIGN_DEPTH 50 the line holds 13 rows, and a delay of 49 reads lane 3 of a beat that was overwritten in the same cycle.
+     - medium
+     - ALIGN_DEPTH is a multiple of four, so a line holds ALIGN_DEPTH / 4 + 1 beats exactly.
+     - Bench run ``test=align`` at the largest delay and the three delays below it.
+   * - R10
+     - With peak-active stopping only the table read and interpolators, about 7% of clocked flops stop, and back-off comes to about 93% of full load.
+     - medium
+     - Peak-active stops every peaking stage through the output register, all-inactive peaking rows write only their flags, the back-off stimulus is fixed, and the three workloads are measured from the first placement.
+     - The project's power script on the placed netlist and on the final netlist.
+   * - R11
+     - With the die as the bounding box a 109 by 68 um phase modulator in the notch overlaps the block in the parent's placement check, and obstructions over the notch would block the phase pins.
+     - high
+     - The L is the outline in the database and in the abstract LEF; utilization is counted over the L.
+     - The notch test top with a stand-in macro and check_placement, and the CI floorplan check of the notch.
+   * - R12
+     - A 182 um table row starting 22 um from the west edge leaves a 15 um east column, which the amplitude lines and output registers fill to 73% before growth and past 100% at ALIGN_DEPTH 64.
+     - medium
+     - The row starts at the west edge, the east column is about 37 um wide and sized for ALIGN_DEPTH 64, and status and scan logic sit above the westmost table.
+     - The first placement's density map and the per-region utilization report.
+
+The IR budget could not be settled by reading, because the parent's feed pitch
+was not stated.
+The feed points are therefore a stated assumption in the integration notes,
+and the first routed run's drop decides the mesh.
