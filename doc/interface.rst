@@ -245,7 +245,7 @@ Errors are checked in this order, and the first that applies gives the code:
    * - BAD_ADDRESS
      - A register access names an address that the map does not hold, or a REG_WRITE names ID
    * - BAD_VALUE
-     - A REG_WRITE to an alignment register carries a value above ALIGN_DEPTH
+     - A REG_WRITE to an alignment register whose 32-bit data field is above ALIGN_DEPTH
    * - OK
      - None of the above
 

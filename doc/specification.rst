@@ -99,8 +99,8 @@ all quadrants and the full input range:
      - Bound
      - Range
    * - Amplitude code
-     - within 0.6 LSB of abs(I + jQ) / 8, before saturation
-     - every input
+     - within 0.6 LSB of abs(I + jQ) / 8
+     - abs(I + jQ) / 8 <= 4095
    * - Phase code
      - within 1 LSB of atan2(Q, I)
      - abs(I + jQ) >= 64
@@ -288,10 +288,14 @@ The status register is loaded at p + 8.
 ``sample_ahead``, ``cfg_ahead`` and ``out_ahead`` let a unit gate open one
 cycle before the data arrives, because every gate enable comes from a register.
 
-The NCO holds its accumulator 14 cycles behind the input register, so that
-its carrier output at edge n + 14 belongs to the beat at edge n, and the loads
-from the configuration unit at p + 2 are placed so that the interface
-document's rule A(p + 1) holds.
+The NCO accumulator runs two cycles behind the input register, so that a load
+from the configuration unit, applied at p + 3, gives exactly A(p + 1) and
+F(p + 1).
+The carrier of lane k of the beat at edge n is formed at n + 14 from the
+accumulator eleven cycles later, as A(n + 11) + (k - 44) F.
+This is exact because no packet is accepted within B cycles after a beat, so
+no load can fall between n and n + 11.
+It saves a twelve-stage delay line of ungated flops.
 
 Module ports
 ~~~~~~~~~~~~

@@ -1,0 +1,224 @@
+module dtx_align #(
+  parameter int ALIGN_DEPTH = 48,
+  parameter int DELAY_TERMS = 1
+) (
+  input  logic             clk,
+  input  logic             reset_in,
+  input  logic             scan_en,
+  input  logic [6:0]       delay_first,
+  input  logic [6:0]       delay_second,
+  input  logic [3:0]       in_flags,
+  input  logic [3:0][11:0] in_data,
+  output logic [3:0]       out_flags,
+  output logic [3:0][11:0] out_data
+);
+
+  localparam int ROWS = DELAY_TERMS * ALIGN_DEPTH / 4 + 1;
+  localparam int ROW_WIDTH = $clog2(ROWS);
+  localparam int COUNT_WIDTH = $clog2(ROWS + 1);
+
+  logic                   reset_local;
+  logic                   unit_clk;
+  logic [7:0]             delay;
+  logic [5:0]             beats;
+  logic [1:0]             lanes;
+  logic                   bypass;
+  logic                   line_active;
+  logic [3:0]             staged_flags;
+  logic [3:0][11:0]       staged_data;
+  logic [3:0][11:0]       bypass_data;
+  logic [3:0]             ahead_flags;
+  logic [3:0]             line_flags;
+  logic [3:0]             near_flags;
+  logic [3:0]             far_flags;
+  logic [3:0][11:0]       near_data;
+  logic [3:0][11:0]       far_data;
+  logic [3:0][11:0]       line_data;
+  logic [ROW_WIDTH-1:0]   write_row;
+  logic [ROW_WIDTH-1:0]   near_row;
+  logic [ROW_WIDTH-1:0]   far_row;
+  logic [ROW_WIDTH-1:0]   near_select;
+  logic [ROW_WIDTH-1:0]   far_select;
+  logic [6:0]             near_offset;
+  logic [COUNT_WIDTH-1:0] flush_count;
+  logic [3:0]             row_flags [ROWS];
+  logic [3:0][11:0]       row_data [ROWS];
+
+  always_ff @(posedge clk) begin
+    reset_local <= reset_in;
+  end
+
+  // delay as beats and lanes
+  assign delay = {1'b0, delay_first} + {1'b0, delay_second};
+  assign beats = delay[7:2];
+  assign lanes = delay[1:0];
+  assign bypass = delay == 8'd0;
+
+  // the line runs until every row has been written once after its last flagged row
+  assign line_active = !bypass && (staged_flags != 4'd0 || flush_count != '0);
+
+  dtx_clock_gate unit_gate (
+    .clk         (clk),
+    .enable      (reset_local | (|in_flags) | (|staged_flags) | (|ahead_flags) | (|out_flags) | (flush_count != '0)),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
+    if (reset_local) begin
+      staged_flags <= 4'd0;
+      ahead_flags <= 4'd0;
+      out_flags <= 4'd0;
+      write_row <= '0;
+      flush_count <= '0;
+      near_select <= '0;
+      far_select <= '0;
+    end else begin
+      staged_flags <= in_flags;
+      ahead_flags <= bypass ? staged_flags : line_flags;
+      out_flags <= ahead_flags;
+      near_select <= near_row;
+      far_select <= far_row;
+      if (line_active) begin
+        write_row <= write_row == ROW_WIDTH'(ROWS - 1) ? '0 : write_row + 1'b1;
+      end
+      if (!bypass && staged_flags != 4'd0) begin
+        flush_count <= COUNT_WIDTH'(ROWS);
+      end else if (flush_count != '0) begin
+        flush_count <= flush_count - 1'b1;
+      end
+    end
+  end
+
+  // transport and bypass
+  for (genvar lane = 0; lane < 4; lane++) begin : lane_stage
+    logic        staged_clk;
+    logic        bypass_clk;
+    logic        out_clk;
+    logic [11:0] staged;
+    logic [11:0] bypassed;
+    logic [11:0] aligned;
+
+    dtx_clock_gate staged_gate (
+      .clk         (unit_clk),
+      .enable      (reset_local | in_flags[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (staged_clk)
+    );
+
+    always_ff @(posedge staged_clk) begin
+      staged <= in_data[lane];
+    end
+
+    assign staged_data[lane] = staged;
+
+    dtx_clock_gate bypass_gate (
+      .clk         (unit_clk),
+      .enable      (reset_local | (bypass & staged_flags[lane])),
+      .test_enable (scan_en),
+      .gated_clk   (bypass_clk)
+    );
+
+    always_ff @(posedge bypass_clk) begin
+      bypassed <= staged_data[lane];
+    end
+
+    assign bypass_data[lane] = bypassed;
+
+    dtx_clock_gate out_gate (
+      .clk         (unit_clk),
+      .enable      (reset_local | ahead_flags[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      aligned <= bypass ? bypass_data[lane] : line_data[lane];
+    end
+
+    assign out_data[lane] = aligned;
+  end
+
+  // line rows
+  for (genvar row = 0; row < ROWS; row++) begin : line_row
+    logic             flags_clk;
+    logic             data_clk;
+    logic [3:0]       flags;
+    logic [3:0][11:0] data;
+
+    dtx_clock_gate flags_gate (
+      .clk         (unit_clk),
+      .enable      (reset_local | (line_active & (write_row == ROW_WIDTH'(row)))),
+      .test_enable (scan_en),
+      .gated_clk   (flags_clk)
+    );
+
+    always_ff @(posedge flags_clk) begin
+      flags <= reset_local ? 4'd0 : staged_flags;
+    end
+
+    assign row_flags[row] = flags;
+
+    // rows without a flagged lane keep their old data
+    dtx_clock_gate data_gate (
+      .clk         (unit_clk),
+      .enable      (reset_local | (!bypass & (staged_flags != 4'd0) & (write_row == ROW_WIDTH'(row)))),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data <= staged_data;
+    end
+
+    assign row_data[row] = data;
+  end
+
+  // rows q and q + 1 behind the row written at this edge
+  assign near_offset = 7'(write_row) + 7'(ROWS) - {1'b0, beats};
+  assign near_row = near_offset >= 7'(ROWS) ? ROW_WIDTH'(near_offset - 7'(ROWS)) : ROW_WIDTH'(near_offset);
+  assign far_row = near_row == '0 ? ROW_WIDTH'(ROWS - 1) : near_row - 1'b1;
+
+  // flags one edge ahead of the data, so that every data gate has a registered enable
+  always_comb begin
+    near_flags = beats == 6'd0 ? staged_flags : 4'd0;
+    far_flags = 4'd0;
+    for (int row = 0; row < ROWS; row++) begin
+      if (beats != 6'd0 && near_row == ROW_WIDTH'(row)) begin
+        near_flags = row_flags[row];
+      end
+      if (far_row == ROW_WIDTH'(row)) begin
+        far_flags = row_flags[row];
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (2'(lane) >= lanes) begin
+        line_flags[lane] = near_flags[2'(2'(lane) - lanes)];
+      end else begin
+        line_flags[lane] = far_flags[2'(2'(lane) - lanes)];
+      end
+    end
+  end
+
+  // beat select and lane rotation
+  always_comb begin
+    near_data = '0;
+    far_data = '0;
+    for (int row = 0; row < ROWS; row++) begin
+      if (near_select == ROW_WIDTH'(row)) begin
+        near_data = row_data[row];
+      end
+      if (far_select == ROW_WIDTH'(row)) begin
+        far_data = row_data[row];
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (2'(lane) >= lanes) begin
+        line_data[lane] = near_data[2'(2'(lane) - lanes)];
+      end else begin
+        line_data[lane] = far_data[2'(2'(lane) - lanes)];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,59 @@
+module dtx_nco (
+    input  logic        clk,
+    input  logic        reset_in,
+    input  logic        nco_fcw_load,
+    input  logic        nco_phase_load,
+    input  logic [31:0] nco_value,
+    output logic [47:0] carrier
+);
+
+  logic reset_local;
+
+  always_ff @(posedge clk) begin
+    reset_local <= reset_in;
+  end
+
+  // accumulator, two cycles behind the input register
+  logic [31:0] accumulator;
+  logic [31:0] fcw;
+
+  always_ff @(posedge clk) begin
+    if (reset_local) begin
+      accumulator <= 32'd0;
+      fcw <= 32'd0;
+    end else begin
+      if (nco_phase_load) begin
+        accumulator <= nco_value;
+      end else begin
+        accumulator <= accumulator + {fcw[29:0], 2'b00};
+      end
+      if (nco_fcw_load) begin
+        fcw <= nco_value;
+      end
+    end
+  end
+
+  // lane offsets (k - 44) F
+  logic [3:0][31:0] lane_offset;
+
+  always_ff @(posedge clk) begin
+    lane_offset[0] <= 32'd0 - ((fcw << 5) + (fcw << 3) + (fcw << 2));
+    lane_offset[1] <= 32'd0 - ((fcw << 5) + (fcw << 3) + (fcw << 1) + fcw);
+    lane_offset[2] <= 32'd0 - ((fcw << 5) + (fcw << 3) + (fcw << 1));
+    lane_offset[3] <= 32'd0 - ((fcw << 5) + (fcw << 3) + fcw);
+  end
+
+  // The carrier of the beat at n is formed at n + 14 from A(n + 11) - 44 F,
+  // which avoids a delay line. It is exact because a packet is accepted only
+  // B cycles after the last beat, so no load falls between n and n + 11.
+  logic [3:0][31:0] lane_phase;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign lane_phase[lane] = accumulator + lane_offset[lane];
+
+    always_ff @(posedge clk) begin
+      carrier[12*lane+:12] <= lane_phase[lane][31:20];
+    end
+  end
+
+endmodule

@@ -1,0 +1,322 @@
+module okabena_dtx #(
+  parameter int ALIGN_DEPTH = 48
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         bb_valid,
+  input  logic         bb_cfg,
+  input  logic [127:0] bb_data,
+  output logic         st_valid,
+  output logic [31:0]  st_data,
+  output logic [47:0]  am_main_code,
+  output logic [47:0]  am_peak_code,
+  output logic [47:0]  pm_main_code,
+  output logic [47:0]  pm_peak_code,
+  input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [15:0]  scan_out
+);
+
+  logic             rst_sync_n;
+  logic             reset_in;
+  logic             sample_ahead;
+  logic             sample_valid;
+  logic [127:0]     sample_data;
+  logic             cfg_ahead;
+  logic             cfg_valid;
+  logic             cfg_accept;
+  logic [71:0]      cfg_word;
+  logic [11:0]      transition;
+  logic             mute;
+  logic [6:0]       align_main_ap;
+  logic [6:0]       align_peak_ap;
+  logic [6:0]       align_peak_main;
+  logic             nco_fcw_load;
+  logic             nco_phase_load;
+  logic [31:0]      nco_value;
+  logic [1:0]       cfg_tab_open;
+  logic             cfg_tab_we;
+  logic [7:0]       cfg_tab_index;
+  logic [55:0]      cfg_tab_wdata;
+  logic [223:0]     tab_rdata_main;
+  logic [223:0]     tab_rdata_peak;
+  logic [47:0]      carrier;
+  logic [3:0]       cordic_valid;
+  logic [3:0][11:0] cordic_amp;
+  logic [3:0][11:0] cordic_phase;
+  logic [3:0]       main_active;
+  logic [3:0][11:0] main_code;
+  logic [3:0]       peak_active;
+  logic [3:0][11:0] peak_code;
+  logic [3:0][11:0] modulation_phase;
+  logic [1:0]       group_clk;
+  logic [3:0]       main_busy;
+  logic [3:0]       peak_busy;
+  logic [3:0]       main_correction_active;
+  logic [3:0]       peak_correction_active;
+  logic [3:0][11:0] main_correction;
+  logic [3:0][11:0] peak_correction;
+  logic [3:0]       main_amp_active;
+  logic [3:0]       peak_amp_active;
+  logic [3:0][11:0] main_amp;
+  logic [3:0][11:0] peak_amp;
+  logic [3:0][11:0] main_phase;
+  logic [3:0][11:0] peak_phase;
+  logic [3:0]       main_amp_flags;
+  logic [3:0][11:0] main_amp_aligned;
+  logic [3:0]       peak_phase_flags;
+  logic [3:0][11:0] peak_phase_aligned;
+  logic [3:0]       peak_amp_flags;
+  logic [3:0][11:0] peak_amp_aligned;
+
+  assign scan_out = 16'd0;
+
+  // reset distribution
+  dtx_reset_sync reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_sync_n (rst_sync_n)
+  );
+
+  always_ff @(posedge clk) begin
+    reset_in <= !rst_sync_n;
+  end
+
+  // input, configuration and carrier
+  dtx_ingress #(
+    .ALIGN_DEPTH (ALIGN_DEPTH)
+  ) ingress (
+    .clk          (clk),
+    .reset_in     (reset_in),
+    .rst_sync_n   (rst_sync_n),
+    .scan_en      (scan_en),
+    .bb_valid     (bb_valid),
+    .bb_cfg       (bb_cfg),
+    .bb_data      (bb_data),
+    .sample_ahead (sample_ahead),
+    .sample_valid (sample_valid),
+    .sample_data  (sample_data),
+    .cfg_ahead    (cfg_ahead),
+    .cfg_valid    (cfg_valid),
+    .cfg_accept   (cfg_accept),
+    .cfg_word     (cfg_word)
+  );
+
+  dtx_config #(
+    .ALIGN_DEPTH (ALIGN_DEPTH)
+  ) config_unit (
+    .clk             (clk),
+    .reset_in        (reset_in),
+    .rst_sync_n      (rst_sync_n),
+    .scan_en         (scan_en),
+    .cfg_ahead       (cfg_ahead),
+    .cfg_valid       (cfg_valid),
+    .cfg_accept      (cfg_accept),
+    .cfg_word        (cfg_word),
+    .transition      (transition),
+    .mute            (mute),
+    .align_main_ap   (align_main_ap),
+    .align_peak_ap   (align_peak_ap),
+    .align_peak_main (align_peak_main),
+    .nco_fcw_load    (nco_fcw_load),
+    .nco_phase_load  (nco_phase_load),
+    .nco_value       (nco_value),
+    .cfg_tab_open    (cfg_tab_open),
+    .cfg_tab_we      (cfg_tab_we),
+    .cfg_tab_index   (cfg_tab_index),
+    .cfg_tab_wdata   (cfg_tab_wdata),
+    .tab_rdata_main  (tab_rdata_main),
+    .tab_rdata_peak  (tab_rdata_peak),
+    .st_valid        (st_valid),
+    .st_data         (st_data)
+  );
+
+  dtx_nco nco (
+    .clk            (clk),
+    .reset_in       (reset_in),
+    .nco_fcw_load   (nco_fcw_load),
+    .nco_phase_load (nco_phase_load),
+    .nco_value      (nco_value),
+    .carrier        (carrier)
+  );
+
+  // table group gates, opened one cycle ahead by samples and table accesses
+  dtx_clock_gate main_group_gate (
+    .clk         (clk),
+    .enable      (|main_busy),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk[0])
+  );
+
+  dtx_clock_gate peak_group_gate (
+    .clk         (clk),
+    .enable      (|peak_busy),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk[1])
+  );
+
+  // lanes
+  for (genvar lane = 0; lane < 4; lane++) begin : lane_path
+    // the table gates open from out_valid and the split compare, so out_ahead is not needed
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic cordic_ahead;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    dtx_cordic cordic (
+      .clk       (clk),
+      .reset_in  (reset_in),
+      .scan_en   (scan_en),
+      .in_ahead  (sample_ahead),
+      .in_valid  (sample_valid),
+      .in_i      (sample_data[32*lane+:16]),
+      .in_q      (sample_data[32*lane+16+:16]),
+      .out_ahead (cordic_ahead),
+      .out_valid (cordic_valid[lane]),
+      .out_amp   (cordic_amp[lane]),
+      .out_phase (cordic_phase[lane])
+    );
+
+    dtx_split split (
+      .clk              (clk),
+      .reset_in         (reset_in),
+      .scan_en          (scan_en),
+      .transition       (transition),
+      .in_valid         (cordic_valid[lane]),
+      .in_amp           (cordic_amp[lane]),
+      .in_phase         (cordic_phase[lane]),
+      .main_active      (main_active[lane]),
+      .main_code        (main_code[lane]),
+      .peak_active      (peak_active[lane]),
+      .peak_code        (peak_code[lane]),
+      .modulation_phase (modulation_phase[lane])
+    );
+
+    dtx_table main_table (
+      .clk               (clk),
+      .group_clk         (group_clk[0]),
+      .reset_in          (reset_in),
+      .scan_en           (scan_en),
+      .in_active         (main_active[lane]),
+      .in_code           (main_code[lane]),
+      .cfg_open          (cfg_tab_open[0]),
+      .cfg_we            (cfg_tab_we),
+      .cfg_index         (cfg_tab_index),
+      .cfg_wdata         (cfg_tab_wdata),
+      .busy              (main_busy[lane]),
+      .read_data         (tab_rdata_main[56*lane+:56]),
+      .correction_active (main_correction_active[lane]),
+      .phase_correction  (main_correction[lane]),
+      .amp_active        (main_amp_active[lane]),
+      .amp               (main_amp[lane])
+    );
+
+    dtx_table peak_table (
+      .clk               (clk),
+      .group_clk         (group_clk[1]),
+      .reset_in          (reset_in),
+      .scan_en           (scan_en),
+      .in_active         (peak_active[lane]),
+      .in_code           (peak_code[lane]),
+      .cfg_open          (cfg_tab_open[1]),
+      .cfg_we            (cfg_tab_we),
+      .cfg_index         (cfg_tab_index),
+      .cfg_wdata         (cfg_tab_wdata),
+      .busy              (peak_busy[lane]),
+      .read_data         (tab_rdata_peak[56*lane+:56]),
+      .correction_active (peak_correction_active[lane]),
+      .phase_correction  (peak_correction[lane]),
+      .amp_active        (peak_amp_active[lane]),
+      .amp               (peak_amp[lane])
+    );
+
+    dtx_phase_sum main_phase_sum (
+      .clk              (clk),
+      .reset_in         (reset_in),
+      .scan_en          (scan_en),
+      .in_active        (main_correction_active[lane]),
+      .modulation_phase (modulation_phase[lane]),
+      .carrier_phase    (carrier[12*lane+:12]),
+      .correction       (main_correction[lane]),
+      .phase            (main_phase[lane])
+    );
+
+    dtx_phase_sum peak_phase_sum (
+      .clk              (clk),
+      .reset_in         (reset_in),
+      .scan_en          (scan_en),
+      .in_active        (peak_correction_active[lane]),
+      .modulation_phase (modulation_phase[lane]),
+      .carrier_phase    (carrier[12*lane+:12]),
+      .correction       (peak_correction[lane]),
+      .phase            (peak_phase[lane])
+    );
+  end
+
+  // alignment lines and output codes
+  dtx_align #(
+    .ALIGN_DEPTH (ALIGN_DEPTH),
+    .DELAY_TERMS (1)
+  ) main_amp_line (
+    .clk          (clk),
+    .reset_in     (reset_in),
+    .scan_en      (scan_en),
+    .delay_first  (align_main_ap),
+    .delay_second (7'd0),
+    .in_flags     (main_amp_active),
+    .in_data      (main_amp),
+    .out_flags    (main_amp_flags),
+    .out_data     (main_amp_aligned)
+  );
+
+  dtx_align #(
+    .ALIGN_DEPTH (ALIGN_DEPTH),
+    .DELAY_TERMS (1)
+  ) peak_phase_line (
+    .clk          (clk),
+    .reset_in     (reset_in),
+    .scan_en      (scan_en),
+    .delay_first  (align_peak_main),
+    .delay_second (7'd0),
+    .in_flags     (peak_amp_active),
+    .in_data      (peak_phase),
+    .out_flags    (peak_phase_flags),
+    .out_data     (peak_phase_aligned)
+  );
+
+  dtx_align #(
+    .ALIGN_DEPTH (ALIGN_DEPTH),
+    .DELAY_TERMS (2)
+  ) peak_amp_line (
+    .clk          (clk),
+    .reset_in     (reset_in),
+    .scan_en      (scan_en),
+    .delay_first  (align_peak_main),
+    .delay_second (align_peak_ap),
+    .in_flags     (peak_amp_active),
+    .in_data      (peak_amp),
+    .out_flags    (peak_amp_flags),
+    .out_data     (peak_amp_aligned)
+  );
+
+  dtx_egress egress (
+    .clk              (clk),
+    .reset_in         (reset_in),
+    .scan_en          (scan_en),
+    .mute             (mute),
+    .main_phase_flags (main_amp_active),
+    .main_phase       (main_phase),
+    .main_amp_flags   (main_amp_flags),
+    .main_amp         (main_amp_aligned),
+    .peak_phase_flags (peak_phase_flags),
+    .peak_phase       (peak_phase_aligned),
+    .peak_amp_flags   (peak_amp_flags),
+    .peak_amp         (peak_amp_aligned),
+    .am_main_code     (am_main_code),
+    .am_peak_code     (am_peak_code),
+    .pm_main_code     (pm_main_code),
+    .pm_peak_code     (pm_peak_code)
+  );
+
+endmodule
