@@ -1,0 +1,115 @@
+CHECKS_DIR ?= build/checks
+CHECK_THREADS ?= 3
+CHECK_SIM := poppy sim --threads $(CHECK_THREADS)
+CHECK_PNR := laypnr -no_init -no_splash -exit -threads $(CHECK_THREADS)
+
+CHECK_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECK_LIB_DIR := $(CHECK_PLATFORM_DIR)/lib/NLDM
+CHECK_LIBERTY := $(foreach vt,LVT SLVT RVT,$(addprefix $(CHECK_LIB_DIR)/asap7sc7p5t_,\
+  AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib)) $(CHECK_LIB_DIR)/fakeram_256x64.lib
+
+CHECK_DESIGN = python3 -c 'import json; design = json.load(open("design.json")); print($(1))'
+CHECK_PERIOD_NS := $(shell $(call CHECK_DESIGN,design["clocks"][0]["period_ns"]))
+CHECK_RTL := $(shell $(call CHECK_DESIGN," ".join(design["files"])))
+CHECK_BENCH := $(shell $(call CHECK_DESIGN," ".join(design["bench"]["files"])))
+CHECK_BENCH_INC := $(shell $(call CHECK_DESIGN," ".join("+incdir+" + folder for folder in design["bench"]["inc"])))
+CHECK_CELLS := sim/asap7_cells.sv sim/fakeram_256x64.sv
+
+.PHONY: check-power check-gating check-vt check-xcheck check-scan
+
+# a run passes on its own last line, whatever its exit status
+define expect_last_line
+	@tail -n 1 $(1) | grep -qx '$(2)' || { tail -n 20 $(1); echo "$(1) does not end in $(2)"; exit 1; }
+endef
+
+# cell models for netlist simulation, from Liberty. Liberty gives the clock gate and the
+# synchronizer flop no plain function, so these two come from sim/asap7_cells.sv.
+CELL_MODELS := $(CHECKS_DIR)/models/asap7_cells.v
+CELL_LIBERTY := $(filter-out %/fakeram_256x64.lib,$(CHECK_LIBERTY))
+
+$(CELL_MODELS):
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log -p 'read_liberty -overwrite -ignore_miss_func $(CELL_LIBERTY); delete DFFASRHQN*; write_verilog -noattr $@'
+
+# taps and fill have no pins and no model
+define simulation_netlist
+	@mkdir -p $(@D)
+	sed -E '/^\s*[A-Za-z_][A-Za-z0-9_]*\s+\S+\s*\(\s*\)\s*;\s*$$/d' $< > $@
+endef
+
+# power of the three workloads, on the placed layout by default. The routed layout takes
+# POWER_NETLIST=build/pnr/6_final.v POWER_DEF= POWER_SPEF=build/pnr/6_final.spef
+POWER_NETLIST ?= build/pnr/2_place.v
+POWER_DEF ?= build/pnr/2_place.def
+POWER_SPEF ?=
+POWER_DIR ?= $(CHECKS_DIR)/power/$(basename $(notdir $(POWER_NETLIST)))
+POWER_TESTS := workload backoff idle
+
+$(POWER_DIR)/netlist.v: $(POWER_NETLIST)
+	$(simulation_netlist)
+
+$(POWER_DIR)/%.vcd: $(POWER_DIR)/netlist.v $(CELL_MODELS) $(CHECK_CELLS) $(CHECK_BENCH) tests/power/power_dump.sv
+	$(CHECK_SIM) -nospecify $(POWER_DIR)/netlist.v $(CELL_MODELS) sim/asap7_cells.sv $(CHECK_BENCH) \
+	  tests/power/power_dump.sv $(CHECK_BENCH_INC) --top power_dump \
+	  +test=$* +period_ns=$(CHECK_PERIOD_NS) +vcd=$@ > $(POWER_DIR)/$*.log 2>&1 \
+	  || { tail -n 20 $(POWER_DIR)/$*.log; exit 1; }
+	$(call expect_last_line,$(POWER_DIR)/$*.log,BENCH PASS)
+
+$(POWER_DIR)/%.json: $(POWER_DIR)/%.vcd scripts/power.tcl scripts/power.py constraints/func.sdc $(POWER_DEF) $(POWER_SPEF)
+	window="$$(python3 scripts/power.py window $(POWER_DIR)/$*.log $<)" && \
+	PLATFORM_DIR=$(CHECK_PLATFORM_DIR) SDC=constraints/func.sdc POWER_WORKLOAD=$* \
+	  POWER_NETLIST=$(POWER_NETLIST) POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) \
+	  POWER_VCD=$< POWER_SCOPE=power_dump/tb/dut POWER_WINDOW_PS="$$window" POWER_JSON=$@ \
+	  $(CHECK_PNR) scripts/power.tcl > $(POWER_DIR)/$*_power.log 2>&1 \
+	  || { tail -n 20 $(POWER_DIR)/$*_power.log; exit 1; }
+	@tail -n 1 $(POWER_DIR)/$*_power.log
+
+check-power: $(foreach test,$(POWER_TESTS),$(POWER_DIR)/$(test).json)
+	python3 scripts/power.py judge $(POWER_DIR)
+
+# clock gating and Vt mix
+GATING_NETLIST ?= build/pnr/2_place.v
+VT_DESIGN ?= build/pnr/2_place.def
+
+check-gating: $(GATING_NETLIST)
+	python3 scripts/gated_flops.py $< --liberty $(CHECK_LIBERTY)
+
+check-vt: $(VT_DESIGN)
+	python3 scripts/vt_share.py $<
+
+# four-state run from an unknown start, on the RTL and on the synthesized netlist
+XCHECK_NETLIST ?= build/synth/okabena_dtx.v
+XCHECK_DIR ?= $(CHECKS_DIR)/xcheck
+
+$(XCHECK_DIR)/netlist.v: $(XCHECK_NETLIST)
+	$(simulation_netlist)
+
+check-xcheck: $(XCHECK_DIR)/netlist.v $(CELL_MODELS)
+	$(CHECK_SIM) $(CHECK_RTL) $(CHECK_CELLS) tests/xcheck/xcheck_tb.sv --top xcheck_tb \
+	  +period_ns=$(CHECK_PERIOD_NS) > $(XCHECK_DIR)/rtl.log 2>&1 || { tail -n 20 $(XCHECK_DIR)/rtl.log; exit 1; }
+	$(call expect_last_line,$(XCHECK_DIR)/rtl.log,XCHECK PASS)
+	@tail -n 2 $(XCHECK_DIR)/rtl.log | head -n 1
+	$(CHECK_SIM) -nospecify $(XCHECK_DIR)/netlist.v $(CELL_MODELS) $(CHECK_CELLS) tests/xcheck/xcheck_tb.sv \
+	  --top xcheck_tb +period_ns=$(CHECK_PERIOD_NS) > $(XCHECK_DIR)/netlist.log 2>&1 \
+	  || { tail -n 20 $(XCHECK_DIR)/netlist.log; exit 1; }
+	$(call expect_last_line,$(XCHECK_DIR)/netlist.log,XCHECK PASS)
+	@tail -n 2 $(XCHECK_DIR)/netlist.log | head -n 1
+
+# shift through every scan chain of the stitched netlist
+SCAN_NETLIST ?= build/pnr/2_place.v
+SCAN_CHAINS ?= build/pnr/scan_chains.txt
+SCAN_DIR ?= $(CHECKS_DIR)/scan
+
+$(SCAN_DIR)/netlist.v: $(SCAN_NETLIST)
+	$(simulation_netlist)
+
+check-scan: $(SCAN_DIR)/netlist.v $(SCAN_CHAINS) $(CELL_MODELS)
+	python3 scripts/scan_shift.py $(SCAN_CHAINS) $(SCAN_NETLIST) --liberty $(CHECK_LIBERTY) \
+	  --plusargs $(SCAN_DIR)/chains.f > $(SCAN_DIR)/chains.log || { cat $(SCAN_DIR)/chains.log; exit 1; }
+	@tail -n 1 $(SCAN_DIR)/chains.log
+	$(CHECK_SIM) -nospecify $(SCAN_DIR)/netlist.v $(CELL_MODELS) $(CHECK_CELLS) tests/scan/scan_shift_tb.sv \
+	  --top scan_shift_tb -f $(SCAN_DIR)/chains.f > $(SCAN_DIR)/shift.log 2>&1 \
+	  || { tail -n 30 $(SCAN_DIR)/shift.log; exit 1; }
+	$(call expect_last_line,$(SCAN_DIR)/shift.log,SCAN PASS)
+	@echo "scan shift: $$(grep -c ' shifted through' $(SCAN_DIR)/shift.log) chains pass"

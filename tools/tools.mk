@@ -1,0 +1,45 @@
+# the including Makefile keeps its own default goal
+tools_default_goal := $(.DEFAULT_GOAL)
+
+TOP := okabena_dtx
+comma := ,
+space := $(subst ,, )
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIBERTY_SS := $(foreach vt,LVT SLVT RVT,$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_,\
+  AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+
+# synthesis
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+SYNTH_PARAMETERS ?=
+
+$(SYNTH_NETLIST): tools/synth.tcl design.json constraints/func.sdc $(RTL_FILES)
+	@mkdir -p $(@D)
+	gatesyn tools/synth.tcl $@ $(SYNTH_PARAMETERS) > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/synth_summary.txt
+
+# place and route
+PNR := laypnr -no_init -no_splash -exit -threads 4
+
+# simulation
+SIM := poppy sim --threads 4
+
+# equivalence of the last netlist of the flow with the RTL
+EQUIV_NETLIST ?= build/pnr/2_place.v
+EQUIV_DIR ?= build/eqcheck
+
+.PHONY: eqcheck
+eqcheck: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(LIBERTY_SS)) --unit-per-file --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
+	python3 tools/drop_port.py $(EQUIV_NETLIST) $(TOP) scan_out $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed "s|@LIBERTY@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(LIBERTY_SS)))|" tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+	cd $$(cd $(EQUIV_DIR) && pwd -P) && eqcheck --config job.yaml > run.log 2>&1 || { tail -n 5 run.log; exit 1; }
+	tail -n 1 $(EQUIV_DIR)/run.log
+
+.DEFAULT_GOAL := $(tools_default_goal)
