@@ -1,0 +1,67 @@
+include = "signoff/okabena_dtx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/okabena_dtx.v"
+def = "build/pnr/6_final.def"
+gds = "build/pnr/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# the interface gives the functional ports one budget in every mode, and the
+# scan ports share the west edge and the budgets of the baseband and status ports
+# in functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.410]
+load_ff = 10
+
+[[timing.port]]
+name = "bb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = "st_*"
+modes = ["shift"]
+output_ns = [0.0, 0.410]
+load_ff = 10
+
+[[timing.port]]
+name = "am_*"
+modes = ["shift"]
+output_ns = [0.0, 0.330]
+load_ff = 5
+
+[[timing.port]]
+name = "pm_*"
+modes = ["shift"]
+output_ns = [0.0, 0.330]
+load_ff = 5
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after the first global placement, and scan_out is tied low in the RTL"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the three-stage synchronizer"
+
+[power]
+workload = "test=workload"
