@@ -21,7 +21,7 @@ $(SYNTH_NETLIST): tools/synth.tcl design.json constraints/func.sdc $(RTL_FILES)
 	@cat $(@D)/synth_summary.txt
 
 # place and route
-PNR := laypnr -no_init -no_splash -exit -threads 4
+PNR := laypnr -no_init -no_splash -exit -threads 8
 
 # simulation
 SIM := poppy sim --threads 4
