@@ -89,6 +89,16 @@ iterations.
 x stays within 0 to 2^23 - 1 and y within -2^23 to 2^23 - 1 for every input,
 so no intermediate value overflows.
 
+The pipeline carries only the significant bits.
+After iteration i the magnitude of y is below x 2^-i, so y is registered with
+22, 20, 19, 17, 15 and 13 bits after stages 3 to 8, and the angle travels as
+the fold bit and one direction bit per iteration.
+The stage at edge 10 forms z as fold 2^17 plus the sum of ATAN[i] less twice
+the sum of ATAN[i] over the iterations that turned the other way, modulo 2^18.
+Both are bit-identical to the steps above, which an exhaustive run over all
+2^32 inputs confirmed, and they remove 122 flops per lane that would be
+clocked on every cycle.
+
 Accuracy against exact arithmetic, from the reference model's self-check over
 all quadrants and the full input range:
 
@@ -502,3 +512,162 @@ imaginary part of the sum over m of 1453 exp(i (2 pi f_m j / 4.9152 GHz + theta_
 rounded, which makes the RMS of abs(I + jQ) / 8 equal to 1453.
 Both are clipped to 16 bits.
 The limits are idle at most 15% and back-off at most 80% of full-load power.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is an L.
+Its area at the floorplan is the synthesized cell area plus the SRAM area,
+over the starting utilization of 54%.
+The bounding box is 1.6 times as wide as it is tall, and the notch at the
+northeast corner is half the box in each direction, so the L holds three
+quarters of the box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+   * - L area
+     - (cell area + 8 x 16.72 x 42.0 um2) / 0.54
+   * - Box area
+     - L area / 0.75
+   * - Box height H, width W
+     - H = sqrt(box area / 1.6), W = 1.6 H, both on the row and site grid
+   * - Notch
+     - W / 2 by H / 2 at the northeast corner
+   * - East column
+     - W less the 182.2 um of the table row
+
+The die and the core are both the L polygon in the database, with the core
+0.54 um inside the die.
+No row, cell, wire, grid shape or pin lies in the notch.
+The abstract view describes the L with overlap geometry and has no
+obstruction over the notch, so that the phase modulator's macro can be placed
+there.
+
+Macros
+~~~~~~
+
+The eight tables form one row along the south edge, starting at the west edge.
+They stand as four pairs whose pin edges face each other across a 12 um
+channel, which holds the address registers, read capture and interpolators of
+the two lanes.
+The west member of each pair is MY and the east member R0, because the M4 pins
+of fakeram_256x64 must leave horizontally.
+The peaking pairs sit at the west end, below the northwest arm and near the
+notch's west inner edge, and the main pairs at the east end, below the notch's
+south inner edge, so that each branch's phase codes leave near its tables.
+A halo of 1.08 um surrounds each macro.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - West, northwest arm
+     - ``clk`` (middle), ``rst_n``, ``bb_valid``, ``bb_cfg``, ``bb_data``, ``scan_en``, ``scan_in``, ``scan_out``, and ``st_valid``, ``st_data`` just above the table row
+   * - East, below the notch
+     - ``am_main_code`` in the upper half, ``am_peak_code`` in the lower half
+   * - Notch, south inner edge
+     - ``pm_main_code``
+   * - Notch, west inner edge
+     - ``pm_peak_code``
+
+No pin lies on the west edge beside the table row.
+Pins on vertical edges are on M4 and those on horizontal edges on M5.
+
+Placement
+~~~~~~~~~
+
+The northwest arm holds the input registers along the west edge, the four
+CORDIC lanes running east, the NCO and the configuration unit.
+The split sits at the inner corner.
+The peaking phase line and its output registers sit at the east end of the
+northwest arm along the notch's west edge.
+The band above the table row holds the phase sums and the main phase output
+registers, and the east column the amplitude lines and output registers.
+Status and scan logic sit above the westmost table.
+Placement guides for these regions are used for the first global placement
+only, and are then removed so that timing-driven placement can refine them.
+
+Power grid
+~~~~~~~~~~
+
+Signals stay on M2 to M7 (M1 carries only cell pins and rails).
+M1 and M2 carry the rails, M5 and M6 sparse straps, and M8 and M9 the main
+mesh, with the supply pins on M9.
+Over the SRAMs a macro grid of M5 straps at a 2.16 um pitch joins their M4
+supply pins.
+
+The mesh is derived from the drop budget of 2.5% of 0.70 V, or 17.5 mV per
+rail, at an estimated 1.8 W/mm2 (2.57 uA/um2).
+The feed points are those of the integration notes (section Power).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Size and model
+     - Drop
+   * - M1 and M2 rails in parallel
+     - 10.8 um between M5 straps
+     - 0.57 mV
+   * - Vias M2 to M5
+     - 3, 2 and 2 cuts in series, 15 uA
+     - 0.30 mV
+   * - M5 straps
+     - 0.12 um wide at a 10.8 um pitch, 10.8 um between M6 straps
+     - 1.56 mV
+   * - Via M5 to M6
+     - 2 cuts, 0.30 mA
+     - 1.77 mV
+   * - M6 straps
+     - 0.288 um wide at a 10.8 um pitch, 21.6 um between M9 straps
+     - 2.14 mV
+   * - Vias M6 to M9
+     - 12, 15 and 10 cuts, 0.60 mA
+     - 1.12 mV
+   * - M8 and M9 straps
+     - 1.6 um wide at a 21.6 um pitch, fed every 43.2 um
+     - 3.25 mV
+   * - Total
+     -
+     - 10.7 mV (1.53%)
+
+Over the SRAMs, at 2.0 mW each (about 2.85 W/mm2), the same grid gives about
+1.8%.
+The vias from M6 to M9 use a cut pitch of 0.34 by 0.114 um, which keeps 52 nm
+between V6 cuts against the 45 nm that the rule deck asks for.
+
+Timing budgets
+--------------
+
+All budgets are at the slow corner (SS, 0.63 V, 100 C) with 5% derates on
+cells and nets and 25 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Register to register
+     - About 700 ps for clock-to-output, logic and setup, after uncertainty and derate
+   * - Input port to input register
+     - 813.8 - 370 - 25 = 419 ps for the port buffer and the register's setup
+   * - Output register to amplitude or phase pin
+     - 813.8 - 330 - 25 = 459 ps
+   * - Status register to pin
+     - 813.8 - 410 - 25 = 379 ps
+   * - SRAM read to interpolation register
+     - About 500 ps after the derated access of 240 ps, plus the SRAM clock advance
+
+Port registers therefore sit within a few microns of their pins, and their
+clocks must arrive within 30 ps of the mean arrival.
+Budgets count from the mean clock arrival at the registers.

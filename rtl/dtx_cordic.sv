@@ -68,91 +68,130 @@ module dtx_cordic (
   // quadrant fold
   logic [9:2][23:0] x_reg;
   logic [8:2][23:0] y_reg;
-  logic [9:2][17:0] z_reg;
-  logic [23:0] i_scaled;
-  logic [23:0] q_scaled;
-  logic [23:0] x_fold;
-  logic [23:0] y_fold;
-  logic z_fold;
-
-  assign i_scaled = {{2{in_i[15]}}, in_i, 6'd0};
-  assign q_scaled = {{2{in_q[15]}}, in_q, 6'd0};
+  logic [9:2][12:0] negative_reg;
+  logic [9:2] fold_reg;
+  logic [15:0] x_fold;
+  logic [16:0] y_fold;
+  logic fold;
 
   always_ff @(posedge stage_clk[2]) begin
     if (in_i[15]) begin
-      x_fold <= 24'd0 - i_scaled;
-      y_fold <= 24'd0 - q_scaled;
+      x_fold <= 16'd0 - in_i;
+      y_fold <= 17'd0 - {in_q[15], in_q};
     end else begin
-      x_fold <= i_scaled;
-      y_fold <= q_scaled;
+      x_fold <= in_i;
+      y_fold <= {in_q[15], in_q};
     end
-    z_fold <= in_i[15];
+    fold <= in_i[15];
   end
 
-  assign x_reg[2] = x_fold;
-  assign y_reg[2] = y_fold;
-  assign z_reg[2] = {z_fold, 17'd0};
+  assign x_reg[2] = {2'd0, x_fold, 6'd0};
+  assign y_reg[2] = {y_fold[16], y_fold, 6'd0};
+  assign negative_reg[2] = '0;
+  assign fold_reg[2] = fold;
 
   // vectoring iterations, two a stage
+  // y keeps only the bits of its range after the stage's last iteration i.
+  // The residual angle is then below atan(2^-i), so abs(y) < x * 2^-i with x
+  // below 4.9e6, and the upper bits are copies of the sign. Stages 3 and 4 are
+  // one bit narrower still, as abs(y) stays within 2^21 through iteration 1
+  // and within 506,380 after iteration 3.
   for (genvar stage = 3; stage <= 9; stage++) begin : g_iteration
     localparam int FIRST = 2 * (stage - 3);
     localparam int LAST = (stage == 9) ? 12 : FIRST + 1;
+    localparam int Y_WIDTH = (stage == 3) ? 22 : (stage == 4) ? 20 : 24 - LAST;
 
     logic signed [23:0] x_next;
     logic signed [23:0] y_next;
-    logic [17:0] z_next;
+    logic [LAST:0] negative_next;
     logic signed [23:0] x_shifted;
     logic signed [23:0] y_shifted;
 
     always_comb begin
       x_next = signed'(x_reg[stage-1]);
       y_next = signed'(y_reg[stage-1]);
-      z_next = z_reg[stage-1];
+      negative_next = negative_reg[stage-1][LAST:0];
       for (int i = FIRST; i <= LAST; i++) begin
         x_shifted = x_next >>> i;
         y_shifted = y_next >>> i;
+        negative_next[i] = y_next[23];
         if (y_next[23]) begin
           x_next = x_next - y_shifted;
           y_next = y_next + x_shifted;
-          z_next = z_next - ATAN[i];
         end else begin
           x_next = x_next + y_shifted;
           y_next = y_next - x_shifted;
-          z_next = z_next + ATAN[i];
         end
       end
     end
 
-    logic [23:0] x_stage;
-    logic [17:0] z_stage;
+    logic [LAST:0] negative_stage;
+    logic fold_stage;
 
     always_ff @(posedge stage_clk[stage]) begin
-      x_stage <= x_next;
-      z_stage <= z_next;
+      negative_stage <= negative_next;
+      fold_stage <= fold_reg[stage-1];
     end
 
-    assign x_reg[stage] = x_stage;
-    assign z_reg[stage] = z_stage;
+    assign negative_reg[stage] = 13'(negative_stage);
+    assign fold_reg[stage] = fold_stage;
 
-    // y is not needed after the last iteration
-    if (stage < 9) begin : g_y
-      logic [23:0] y_stage;
+    // iterations 0 and 1 leave x below 2^23 and the five low bits of x and y at zero
+    if (stage == 3) begin : g_first
+      logic [22:5] x_stage;
+      logic [Y_WIDTH-1:5] y_stage;
 
       always_ff @(posedge stage_clk[stage]) begin
-        y_stage <= y_next;
+        x_stage <= x_next[22:5];
+        y_stage <= y_next[Y_WIDTH-1:5];
       end
 
-      assign y_reg[stage] = y_stage;
+      assign x_reg[stage] = {1'b0, x_stage, 5'd0};
+      assign y_reg[stage] = {{(24 - Y_WIDTH){y_stage[Y_WIDTH-1]}}, y_stage, 5'd0};
+    end else begin : g_later
+      logic [23:0] x_stage;
+
+      always_ff @(posedge stage_clk[stage]) begin
+        x_stage <= x_next;
+      end
+
+      assign x_reg[stage] = x_stage;
+
+      // y is not needed after the last iteration
+      if (stage < 9) begin : g_y
+        logic [Y_WIDTH-1:0] y_stage;
+
+        always_ff @(posedge stage_clk[stage]) begin
+          y_stage <= y_next[Y_WIDTH-1:0];
+        end
+
+        assign y_reg[stage] = {{(24 - Y_WIDTH){y_stage[Y_WIDTH-1]}}, y_stage};
+      end
     end
   end
 
   // gain product and phase rounding
+  // The angle is not carried through the iterations, only the fold and one bit
+  // for each iteration in which y was negative. The angle, fold * 2^17 plus the
+  // sum of +-ATAN[i], is formed here as the sum of every ATAN[i] less twice
+  // those of the negative iterations.
+  logic [17:0] angle_base;
+  logic [17:0] angle_negative;
   logic [14:0] product_high;
   logic [11:0] phase_code;
 
+  always_comb begin
+    angle_base = {fold_reg[9], 17'd32};
+    angle_negative = '0;
+    for (int i = 0; i <= 12; i++) begin
+      angle_base = angle_base + ATAN[i];
+      angle_negative = angle_negative + ({18{negative_reg[9][i]}} & (ATAN[i] << 1));
+    end
+  end
+
   always_ff @(posedge stage_clk[10]) begin
     product_high <= 15'((37'(x_reg[9]) * GAIN) >> 22);
-    phase_code <= 12'((z_reg[9] + 18'd32) >> 6);
+    phase_code <= 12'((angle_base - angle_negative) >> 6);
   end
 
   // amplitude rounding and saturation
