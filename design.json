@@ -16,12 +16,28 @@
     "rtl/okabena_dtx.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.8138, "target_ns": 0.8138}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8138,
+      "target_ns": 0.8138
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "okabena_dtx_tb",
-    "files": ["sim/fakeram_256x64.sv", "tb/dtx_model.sv", "tb/okabena_dtx_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "sim/fakeram_256x64.sv",
+      "tb/dtx_model.sv",
+      "tb/okabena_dtx_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -33,14 +49,30 @@
       "+test=align",
       "+test=arith",
       "+test=gaps",
-      "+test=reset"
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/dtx_model.sv",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
