@@ -73,7 +73,7 @@ Ports
    * - ``scan_out``
      - out
      - 16
-     - Scan chain outputs, driven 0 by the RTL
+     - Scan chain outputs. The RTL drives 0, and the layout carries the last flop of each chain, and the value is not specified while ``scan_en`` is 0
 
 Lane k of ``bb_data`` is bits 32k+31 to 32k, with I in the lower and Q in the
 upper 16 bits, both two's complement.
@@ -182,7 +182,7 @@ Transmit-off window
 
 A packet is accepted only when no sample beat has been taken in the B cycles
 before it.
-B is ALIGN_DEPTH + 32, which is 80 at the planned ALIGN_DEPTH of 48.
+B is ALIGN_DEPTH + 32, which is 96 at the ALIGN_DEPTH of 64.
 If the last sample beat was at edge s, a packet at edge p is accepted exactly
 when p > s + B, so the first packet accepted after it is at s + B + 1.
 B covers the 19-cycle latency, the deepest alignment of 2 x ALIGN_DEPTH samples
@@ -272,7 +272,7 @@ reads return the unused bits as 0.
      - ID
      - 32
      - 0xD7C001xx
-     - Read only. Bits 7:0 give ALIGN_DEPTH (0x30 at 48), bits 15:8 the revision 1
+     - Read only. Bits 7:0 give ALIGN_DEPTH (0x40 at 64), bits 15:8 the revision 1
    * - 0x01
      - CONTROL
      - 1

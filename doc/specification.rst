@@ -109,8 +109,8 @@ all quadrants and the full input range:
      - Bound
      - Range
    * - Amplitude code
-     - within 0.6 LSB of abs(I + jQ) / 8
-     - abs(I + jQ) / 8 <= 4095
+     - within 0.64 LSB of abs(I + jQ) / 8, before saturation
+     - every input
    * - Phase code
      - within 1 LSB of atan2(Q, I)
      - abs(I + jQ) >= 64
@@ -180,6 +180,8 @@ Units
 
 The top-level parameter ALIGN_DEPTH (a multiple of four from 32 to 64) sets the
 alignment range.
+It is 64, the depth whose synthesis comes nearest the planned size (section
+Size).
 
 Pipeline
 ~~~~~~~~

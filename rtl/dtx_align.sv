@@ -1,5 +1,5 @@
 module dtx_align #(
-  parameter int ALIGN_DEPTH = 48,
+  parameter int ALIGN_DEPTH = 64,
   parameter int DELAY_TERMS = 1
 ) (
   input  logic             clk,

@@ -1,5 +1,5 @@
 module dtx_ingress #(
-    parameter int ALIGN_DEPTH = 48
+    parameter int ALIGN_DEPTH = 64
 ) (
     input  logic         clk,
     input  logic         reset_in,

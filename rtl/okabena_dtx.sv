@@ -1,5 +1,5 @@
 module okabena_dtx #(
-  parameter int ALIGN_DEPTH = 48
+  parameter int ALIGN_DEPTH = 64
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,0 +1,89 @@
+Integration notes
+=================
+
+Okabena-DTX is delivered as a hard macro for one transmit chain.
+Four instances serve the four chains of the transceiver.
+This document gives what the parent level needs to place, connect, time and
+power the macro.
+The port behaviour is in the interface document, and the sizes and their
+derivation in the specification (section Floorplan).
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Make target
+     - Content
+   * - GDS
+     - ``final``
+     - Cells as instances, pins on their layers, fill
+   * - Abstract LEF
+     - ``abstract``
+     - L-shaped outline as overlap geometry, pins, obstructions cut to the L
+   * - Liberty
+     - ``views``
+     - One timing view per corner (SS, TT, FF), each written in a session of its own
+   * - Netlist
+     - ``final``
+     - Verilog of the routed design, scan chains included
+   * - SPEF
+     - ``final``
+     - Parasitics extracted from the routed design
+   * - SDC
+     - ``views``
+     - The functional and scan-shift constraints
+
+Outline and notch
+-----------------
+
+The macro is an L.
+Its bounding box is 1.6 times as wide as it is tall, and the notch at the
+northeast corner, half the box in each direction, is kept free for the phase
+modulator's hard macro.
+No cell, wire, grid shape or obstruction of the macro lies in the notch.
+The abstract LEF marks the L with an OVERLAP layer.
+The ASAP7 technology LEF shipped with the platform has that layer commented
+out, so the parent must define it in its own technology LEF, as the notch test
+top does with a run-time copy.
+
+The phase codes leave on the notch's two inner edges (``pm_main_code`` on the
+south inner edge, ``pm_peak_code`` on the west inner edge), so the phase
+modulator's pins should face them.
+The amplitude codes leave on the east edge below the notch, main above
+peaking, toward the amplifier row drivers.
+
+Clock and reset
+---------------
+
+``clk`` enters in the middle of the west edge and must be driven like a
+BUFx4_ASAP7_75t_L.
+Every port budget counts from the mean clock arrival at the macro's port
+registers, so the parent must balance its clock to that arrival.
+The insertion delay at each corner is given by the clock report of the routed
+macro.
+``rst_n`` is asynchronous, must stay low for at least three clock edges, and
+the first beat is taken at the sixth rising edge after it rises.
+Scan shift runs at 10 ns with ``scan_en`` high, and leaving shift mode needs a
+reset.
+
+Power
+-----
+
+The supplies are VDD and VSS, with their pins on the M9 straps of the macro
+(1.6 um wide at a 21.6 um pitch, running north to south).
+The static drop of each rail is analysed with the parent's grid reaching each
+M9 strap at points 43.2 um apart along it, which is the assumed pitch of the
+parent's feed.
+Each SRAM is taken at 2.0 mW in that analysis.
+A parent whose feed points are sparser must run the drop analysis again,
+because the macro's budget of 2.5% is shared with the levels above it.
+
+SRAM views
+----------
+
+fakeram_256x64 has a typical view only.
+Sign-off derates it by 10% at every corner, and every timing and power figure
+that rests on it is an estimate.
