@@ -113,3 +113,26 @@ check-scan: $(SCAN_DIR)/netlist.v $(SCAN_CHAINS) $(CELL_MODELS)
 	  || { tail -n 30 $(SCAN_DIR)/shift.log; exit 1; }
 	$(call expect_last_line,$(SCAN_DIR)/shift.log,SCAN PASS)
 	@echo "scan shift: $$(grep -c ' shifted through' $(SCAN_DIR)/shift.log) chains pass"
+
+# clock tree of the routed layout, in one session for each mode and corner
+CLOCKS_NETLIST ?= build/pnr/6_final.v
+CLOCKS_SPEF ?= build/pnr/6_final.spef
+CLOCKS_DIR ?= $(CHECKS_DIR)/clocks
+CLOCKS_RUNS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)_$(corner)))
+
+.PHONY: check-clocks
+
+# the report stays beside the log when a run fails, so the log is the target
+$(CLOCKS_DIR)/%.log: $(CLOCKS_NETLIST) $(CLOCKS_SPEF) scripts/clock_report.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(CHECK_PLATFORM_DIR) CLOCK_MODE=$(firstword $(subst _, ,$*)) CLOCK_CORNER=$(lastword $(subst _, ,$*)) \
+	  CLOCK_SDC=constraints/$(firstword $(subst _, ,$*)).sdc CLOCK_NETLIST=$(CLOCKS_NETLIST) CLOCK_SPEF=$(CLOCKS_SPEF) \
+	  CLOCK_REPORT=$(CLOCKS_DIR)/$*.txt $(CHECK_PNR) scripts/clock_report.tcl > $@ 2>&1 \
+	  || { grep -E '^(FAIL|Error|CLOCKS)' $@ || tail -n 20 $@; exit 1; }
+	$(call expect_last_line,$@,CLOCKS PASS $(subst _, ,$*))
+
+check-clocks: $(foreach run,$(CLOCKS_RUNS),$(CLOCKS_DIR)/$(run).log)
+	cat $(foreach run,$(CLOCKS_RUNS),$(CLOCKS_DIR)/$(run).txt) > $(CLOCKS_DIR)/clock_report.txt
+	@printf '%-6s %-6s %10s %8s %11s %12s %11s %8s %s\n' mode corner latency skew port_offset from_flops sram_advance slew verdict
+	@sed -n 's/^TABLE //p' $(CLOCKS_DIR)/clock_report.txt
+	@grep -c '^FIGURE' $(CLOCKS_DIR)/clock_report.txt | xargs printf '%s figures in $(CLOCKS_DIR)/clock_report.txt\n'
