@@ -36,9 +36,25 @@ set pin_layer_horizontal_edge M5
 set pin_corner_margin 2.0
 
 # placement
+set port_buffer BUFx4_ASAP7_75t_L
 set place_density 0.62
 set region_density 0.55
+set region_density_limit 0.7
 set place_seed 1
+
+# clock tree
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 50
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set hold_margin 5
+
+# routing stages
+# M4 keeps every track, because the gcells at the SRAM pin edges overflowed on it
+set route_layer_adjustments {M2 0.15 M3 0.15 M4 0 M5 0.15 M6 0.15 M7 0.15}
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set cell_gds_flavours {L SL R}
 
 # scan
 set scan_chain_count 16

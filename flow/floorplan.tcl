@@ -57,6 +57,7 @@ if {$notch_width < [lindex $notch_macro 0] || $notch_height < [lindex $notch_mac
 }
 
 source [file join [file dirname [info script]] macros.tcl]
+check_macros
 
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
@@ -64,6 +65,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 source [file join [file dirname [info script]] pins.tcl]
 source [file join [file dirname [info script]] pdn.tcl]
+check_supply_pins
 
 write_db $::env(RESULTS)/1_floorplan.odb
 write_def $::env(RESULTS)/1_floorplan.def

@@ -15,8 +15,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# the deck wants 45 nm between V6 cuts, more than the default vias leave, and wider spacing on V8
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114}
+# the deck wants 45 nm between V6 cuts, more than the default vias leave, and wider spacing on V8.
+# Two columns keep the M7 landing of the stack at 0.628 um, under the deck's 0.64 um width limit.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: M5 straps across their M4 supply pins

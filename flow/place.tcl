@@ -3,7 +3,33 @@ source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] report.tcl]
 
 read_db $::env(RESULTS)/1_floorplan.odb
+check_macros
 read_constraints
+check_constraints
+
+# a port that meets logic, or the asynchronous set and reset of the synchronizer, gets a
+# buffer of its own, which repair must keep
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {!([regexp {^(BUF|INV|TIE)} $master] || [regexp {^(DFF|SDF|ICG)} $master] && $pin ni {SETN RESETN})} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    set name [$bterm getName]
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${name}_port_buffer -net_name ${name}_port]
+    set_dont_touch $buffer
+    puts "place: [get_full_name $buffer] buffers $name"
+  }
+}
 
 scan_swap
 
@@ -18,15 +44,16 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# stitch by location, then place the new cells; the repair that comes with timing-driven
-# placement would buffer the scan_en tree over again, so the tree is held for this pass
+# stitch by location, then place the new cells. The scan_en tree stays held to the end of
+# the flow, because repair sees its nets as constant and takes its buffers out, which leaves
+# slow edges at the scan enables that sign-off counts.
 scan_stitch $scan_chain_count $::env(RESULTS)/scan_chains.txt
 scan_enable_tree $scan_en_fanout
-set scan_enable_tree [concat [get_nets scan_en] [get_nets scan_en_*] [get_cells scan_en_buffer_*]]
-set_dont_touch $scan_enable_tree
+set_dont_touch [concat [get_nets scan_en] [get_nets scan_en_*] [get_cells scan_en_buffer_*]]
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
-unset_dont_touch $scan_enable_tree
 global_connect
+check_supply_pins
+check_constraints
 
 # repair can leave a new cell over the notch, where no row lies: it goes to the nearer arm
 set block [ord::get_db_block]

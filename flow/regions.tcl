@@ -155,21 +155,31 @@ set band_top [expr {$notch_y - $split_size / 2}]
 set sum_west [expr {$split_west - [span phase_sum [expr {$band_top - $band_bottom}]]}]
 make_region phase_sum [list [list $sum_west $band_bottom $split_west $band_top]] [dict get $members phase_sum]
 
-# east column: amplitude lines and output registers, spilling into the band over the main pairs
+# main phase outputs in a strip along the notch's south edge, where their pins are
+set main_height [expr {[dict get $areas main_phase] / $region_density / ($row_end - $notch_x)}]
+set column_top [expr {$notch_y - $margin}]
+set main_bottom [expr {$column_top - $main_height}]
+make_region main_phase [list [list $notch_x $main_bottom $row_end $column_top]] [dict get $members main_phase]
+
+# east column: amplitude lines and output registers, spilling into the band below the main
+# phase strip as far west as the notch. At ALIGN_DEPTH 64 the spill reaches the notch, and the
+# region is then filled above the region density.
 set column_west $row_end
 set column_bottom $margin
-set column_top [expr {$notch_y - $margin}]
-set column_area [expr {($box_width - $margin - $column_west) * ($column_top - $column_bottom) * $region_density}]
-set spill [expr {max(0.0, [dict get $areas amplitude] - $column_area) / $region_density / ($column_top - $band_bottom)}]
+set column_room [expr {($box_width - $margin - $column_west) * ($column_top - $column_bottom)}]
+set spill_height [expr {$main_bottom - $band_bottom}]
+set spill [expr {max(0.0, [dict get $areas amplitude] / $region_density - $column_room) / $spill_height}]
+set spill [expr {min($spill, $column_west - $notch_x)}]
 set amplitude_boxes [list [list $column_west $column_bottom [expr {$box_width - $margin}] $column_top]]
 if {$spill > 0} {
-  lappend amplitude_boxes [list [expr {$column_west - $spill}] $band_bottom $column_west $column_top]
+  lappend amplitude_boxes [list [expr {$column_west - $spill}] $band_bottom $column_west $main_bottom]
+}
+set amplitude_density [expr {[dict get $areas amplitude] / ($column_room + $spill * $spill_height)}]
+if {$amplitude_density > $region_density_limit} {
+  error [format "regions: the amplitude unit needs %.0f%% of its region, over the %.0f%% allowed" \
+    [expr {100 * $amplitude_density}] [expr {100 * $region_density_limit}]]
 }
 make_region amplitude $amplitude_boxes [dict get $members amplitude]
-
-set main_east [expr {$column_west - $spill}]
-set main_west [expr {$main_east - [span main_phase [expr {$column_top - $band_bottom}]]}]
-make_region main_phase [list [list $main_west $band_bottom $main_east $column_top]] [dict get $members main_phase]
 
 # a unit larger than its place would make regions overlap
 set placed [list]

@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source $::env(PNR_HOOKS)
 set_thread_count $thread_count
 
 # corners
@@ -17,7 +19,7 @@ foreach corner {SS TT FF} {
 
 proc read_constraints {} {
   global platform_dir dont_use_cells signal_layers clock_layers
-  read_sdc $::env(SDC)
+  read_checked_sdc $::env(SDC)
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
   set_dont_use $dont_use_cells

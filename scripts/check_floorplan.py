@@ -350,10 +350,30 @@ class Outline:
         self.area = box_area - notch_area
 
 
+def read_pending(path, owner):
+    """Rows of the pending list that belong to this check: 'OWNER ITEM reason'. Rows whose
+    key holds a colon are signoff's, and rows of other checks are theirs."""
+    pending = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split(None, 2)
+        if not words or words[0].startswith("#") or ":" in words[0] or words[0] != owner:
+            continue
+        if len(words) < 3:
+            raise ParseError(f"{path}:{number}: a row needs an item and a reason: '{line.strip()}'")
+        if words[1] in pending:
+            raise ParseError(f"{path}:{number}: {owner} {words[1]} stands twice")
+        pending[words[1]] = words[2].strip()
+    return pending
+
+
 class Report:
-    def __init__(self):
+    def __init__(self, owner, pending):
+        self.owner = owner
+        self.pending = pending
+        self.judged = set()
         self.passed = 0
         self.failed = 0
+        self.opened = 0
 
     def run(self, name, check, *arguments):
         """Runs one check; a crash is a failure, never a pass."""
@@ -367,16 +387,39 @@ class Report:
         return result
 
     def check(self, name, failures, detail=""):
-        if failures:
+        """A failure is a text, or an (item, text) pair; plain texts count under the check's own item."""
+        items = {}
+        for failure in failures:
+            item, text = failure if isinstance(failure, tuple) else (name.replace(" ", "_"), failure)
+            items.setdefault(item, []).append(text)
+        self.judged.update(items)
+        for item in (item for item in items if item in self.pending):
+            print(f"OPEN {name}: {item}: {self.pending[item]}")
+            for text in items[item][:20]:
+                print(f"  {text}")
+        failing = [text for item, texts in items.items() if item not in self.pending for text in texts]
+        if failing:
             self.failed += 1
-            print(f"FAIL {name}: {len(failures)} finding(s)")
-            for failure in failures[:20]:
+            print(f"FAIL {name}: {len(failing)} finding(s)")
+            for failure in failing[:20]:
                 print(f"  {failure}")
-            if len(failures) > 20:
-                print(f"  ... and {len(failures) - 20} more")
+            if len(failing) > 20:
+                print(f"  ... and {len(failing) - 20} more")
+        elif items:
+            self.opened += 1
         else:
             self.passed += 1
             print(f"PASS {name}{': ' + detail if detail else ''}")
+
+    def close(self):
+        """A pending row under which nothing failed is stale, and fails the run until it is removed."""
+        for item in sorted(set(self.pending) - self.judged):
+            self.failed += 1
+            print(f"FAIL pending {self.owner} {item}: nothing fails under this row, so it must be removed")
+        if self.opened:
+            print(f"{self.opened} open in the pending list")
+        print(f"{self.passed} passed, {self.failed} failed")
+        return 1 if self.failed else 0
 
 
 def check_utilization(design, masters, settings, outline):
@@ -517,7 +560,7 @@ def check_macros(design, masters, settings, outline):
         failures.append(f"the table row starts at x = {design.um(macros[0][0][0]):.3f}, not at the west edge")
     column = design.um(xmax - macros[-1][0][2])
     if column < float(settings["east_column"]) - 1.0:
-        failures.append(f"the east column is {column:.2f} um wide, under {settings['east_column']} um")
+        failures.append(("east_column", f"the east column is {column:.2f} um wide, under {settings['east_column']} um"))
     return failures, "eight tables, R0 and MY pairs along the south edge", max(box[3] for box, _ in macros)
 
 
@@ -652,10 +695,11 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of the placement stage")
     parser.add_argument("--config", required=True, help="flow settings (flow/config.tcl)")
+    parser.add_argument("--pending", default="signoff/pending", help="open items that fail without failing the run")
     arguments = parser.parse_args()
 
-    report = Report()
     try:
+        report = Report("check_floorplan", read_pending(arguments.pending, "check_floorplan"))
         settings = read_settings(arguments.config)
         platform = Path(os.environ.get("PLATFORM_DIR") or Path(os.environ["FLOW_HOME"]) / "platforms/asap7")
         lefs = [platform / f"lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in settings["lef_flavours"].split()]
@@ -681,8 +725,7 @@ def main():
         report.check("pins", ["the table row was not found, so the pins beside it were not judged"])
     report.run("routing layers", lambda: (check_layers(placed, settings), "signals end at M7"))
     report.run("scan chains", check_scan, placed, masters, settings)
-    print(f"{report.passed} passed, {report.failed} failed")
-    return 1 if report.failed else 0
+    return report.close()
 
 
 if __name__ == "__main__":

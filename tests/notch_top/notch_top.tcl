@@ -73,15 +73,43 @@ set corner_x [expr {$margin + $notch_x}]
 set corner_y [expr {$margin + $notch_y}]
 place_macro -macro_name modulator -location [list $corner_x $corner_y] -exact -allow_overlap
 
+# open items of this test in the pending list: "notch_top ITEM reason"; rows whose key holds
+# a colon are signoff's
+set pending [dict create]
+set file [open [file join [file dirname [info script]] .. .. signoff pending]]
+set number 0
+foreach line [split [read $file] "\n"] {
+  incr number
+  if {![regexp {^\s*(\S+)(.*)$} $line -> owner rest] || [string match #* $owner] || [string first : $owner] >= 0
+      || $owner != "notch_top"} {
+    continue
+  }
+  if {![regexp {^\s+(\S+)\s+(\S.*)$} $rest -> item reason]} {
+    error "notch top: pending row $number needs an item and a reason: $line"
+  }
+  dict set pending $item [string trim $reason]
+}
+close $file
+
 set passed 0
 set failed 0
+set opened 0
+set outcomes [dict create]
 proc judge {name ok detail} {
-  global passed failed
+  global passed failed opened pending outcomes
+  set item [string map {" " _} $name]
   if {$ok} {
     incr passed
+    dict set outcomes $item pass
     puts "PASS $name: $detail"
+  } elseif {[dict exists $pending $item]} {
+    incr opened
+    dict set outcomes $item open
+    puts "OPEN $name: $item: [dict get $pending $item]"
+    puts "  $detail"
   } else {
     incr failed
+    dict set outcomes $item fail
     puts "FAIL $name: $detail"
   }
 }
@@ -100,5 +128,18 @@ place_macro -macro_name modulator -location [list [expr {$corner_x - 1.0}] $corn
 set fault [catch {check_placement} message]
 judge "overlap found" $fault "a stand-in one micron into the L is [expr {$fault ? {refused} : {accepted}}]"
 
+# a row under which nothing fails must be removed
+dict for {item reason} $pending {
+  if {![dict exists $outcomes $item]} {
+    incr failed
+    puts "FAIL pending notch_top $item: the test has no such item"
+  } elseif {[dict get $outcomes $item] == "pass"} {
+    incr failed
+    puts "FAIL pending notch_top $item: the item passes, so its row must be removed"
+  }
+}
+if {$opened > 0} {
+  puts "$opened open in the pending list"
+}
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]
