@@ -136,3 +136,14 @@ check-clocks: $(foreach run,$(CLOCKS_RUNS),$(CLOCKS_DIR)/$(run).log)
 	@printf '%-6s %-6s %10s %8s %11s %12s %11s %8s %s\n' mode corner latency skew port_offset from_flops sram_advance slew verdict
 	@sed -n 's/^TABLE //p' $(CLOCKS_DIR)/clock_report.txt
 	@grep -c '^FIGURE' $(CLOCKS_DIR)/clock_report.txt | xargs printf '%s figures in $(CLOCKS_DIR)/clock_report.txt\n'
+
+# the reference model's CORDIC against exact arithmetic
+MODEL_DIR ?= $(CHECKS_DIR)/model
+
+.PHONY: check-model
+
+check-model: tb/model_selfcheck_tb.sv tb/dtx_model.sv
+	@mkdir -p $(MODEL_DIR)
+	$(CHECK_SIM) tb/dtx_model.sv tb/model_selfcheck_tb.sv +incdir+tb --top model_selfcheck_tb \
+	  > $(MODEL_DIR)/selfcheck.log 2>&1 || { tail -n 20 $(MODEL_DIR)/selfcheck.log; exit 1; }
+	@grep -E '^[0-9]+ passed, 0 failed$$' $(MODEL_DIR)/selfcheck.log || { tail -n 5 $(MODEL_DIR)/selfcheck.log; exit 1; }
