@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -15,7 +16,7 @@ export PLATFORM_DIR SDC PNR_HOOKS
 export NETLIST := $(SYNTH_NETLIST)
 export RESULTS := $(PNR_DIR)
 
-.PHONY: synth floorplan place cts route final eco check-floorplan abstract notch-top FORCE
+.PHONY: synth floorplan place cts route final eco check-floorplan abstract notch-top ci signoff feed-points FORCE
 
 synth: $(SYNTH_NETLIST)
 
@@ -112,3 +113,71 @@ $(PNR_DIR)/okabena_dtx.lef: $(PNR_DIR)/abstract.sum
 
 notch-top: $(PNR_DIR)/okabena_dtx.lef
 	BLOCK_LEF=$< NOTCH_DIR=build/notch_top $(PNR) tests/notch_top/notch_top.tcl 2>&1 | tee $(PNR_DIR)/logs/notch_top.log
+
+# continuous integration: function, the flow through global placement, early sign-off,
+# equivalence of the placed netlist and the floorplan targets
+SIGNOFF_CONFIG := signoff/okabena_dtx.toml
+CI_DIR := build/ci
+CI_STEPS := ci-function check-model place ci-early ci-equivalence check-floorplan
+
+.PHONY: ci-function ci-early ci-equivalence
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+ci-early: $(PNR_DIR)/2_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(CI_DIR)/early
+
+ci-equivalence: $(PNR_DIR)/2_place.v
+	$(MAKE) eqcheck EQUIV_NETLIST=$(PNR_DIR)/2_place.v EQUIV_DIR=$(CI_DIR)/eqcheck
+
+ci:
+	@for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# sign-off from a clean checkout: the routed layout, sign-off's parasitics for the ECO, the
+# ECO, the whole sign-off run and the project's own checks on the final layout
+SIGNOFF_DIR := build/signoff_run
+FINAL := $(PNR_DIR)/7_eco
+SIGNOFF_CHECKS := check-model check-floorplan notch-top final-power final-gating final-vt check-xcheck \
+  final-scan final-clocks
+
+.PHONY: signoff-pre signoff-full final-power final-gating final-vt final-scan final-clocks
+
+signoff-pre: $(PNR_DIR)/6_final.def
+	signoff run $(SIGNOFF_CONFIG) -D stage=6_final --only parasitics --out $(SIGNOFF_DIR)/pre
+
+signoff-full:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full
+
+final-power:
+	$(MAKE) check-power POWER_NETLIST=$(FINAL).v POWER_DEF= POWER_SPEF=$(FINAL).spef POWER_DIR=$(CHECKS_DIR)/power/final
+
+final-gating:
+	$(MAKE) check-gating GATING_NETLIST=$(FINAL).v
+
+final-vt:
+	$(MAKE) check-vt VT_DESIGN=$(FINAL).def
+
+final-scan:
+	$(MAKE) check-scan SCAN_NETLIST=$(FINAL).v SCAN_DIR=$(CHECKS_DIR)/scan_final
+
+final-clocks:
+	$(MAKE) check-clocks CLOCKS_NETLIST=$(FINAL).v CLOCKS_SPEF=$(FINAL).spef CLOCKS_DIR=$(CHECKS_DIR)/clocks_final
+
+# feed points of the drop analysis on the final straps, committed with their generator
+feed-points: $(FINAL).def
+	$(PYTHON) scripts/feed_points.py $< signoff/okabena_dtx.feed.toml
+
+signoff:
+	$(MAKE) final
+	$(MAKE) signoff-pre
+	$(MAKE) eco ECO_SPEF_DIR=$(SIGNOFF_DIR)/pre/parasitics
+	$(MAKE) feed-points
+	@passed=0; failed=0; \
+	for step in signoff-full $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -70,7 +70,7 @@ def cell_power_mw(report):
     return 1000.0 * (total - macro - pad)
 
 
-def judge(directory):
+def judge(directory, pending_path):
     power = {}
     for name, test in WORKLOADS.items():
         power[name] = cell_power_mw(Path(directory) / f"{test}.json")
@@ -85,12 +85,36 @@ def judge(directory):
     print(f"FIGURE power_backoff_pct {backoff_pct:.1f}")
     print(f"FIGURE power_idle_pct {idle_pct:.1f}")
 
+    pending = read_pending(pending_path)
     failed = False
-    for label, value, limit in (("idle", idle_pct, IDLE_LIMIT_PCT), ("back-off", backoff_pct, BACKOFF_LIMIT_PCT)):
+    for item, label, value, limit in (("idle_ratio", "idle", idle_pct, IDLE_LIMIT_PCT),
+                                      ("backoff_ratio", "back-off", backoff_pct, BACKOFF_LIMIT_PCT)):
         verdict = "PASS" if value <= limit else "FAIL"
+        if verdict == "FAIL" and item in pending:
+            verdict = "OPEN"
+        elif verdict == "PASS" and item in pending:
+            print(f"power: FAIL, pending row check_power {item} has nothing failing under it and must be removed")
+            failed = True
         failed |= verdict == "FAIL"
         print(f"power: {verdict}, {label} at {value:.1f}% of full load against at most {limit:.0f}%")
+        if verdict == "OPEN":
+            print(f"power: OPEN {item}: {pending[item]}")
     return 1 if failed else 0
+
+
+def read_pending(path):
+    """Rows 'check_power ITEM reason' of the pending list; a row without a reason is an error."""
+    rows = {}
+    if not Path(path).exists():
+        return rows
+    for line in Path(path).read_text().splitlines():
+        words = line.split(None, 2)
+        if not words or words[0] != "check_power":
+            continue
+        if len(words) < 3:
+            raise CheckError(f"{path}: pending row '{line.strip()}' gives no reason")
+        rows[words[1]] = words[2].strip()
+    return rows
 
 
 def main():
@@ -102,6 +126,7 @@ def main():
     window_command.add_argument("--design", default="design.json")
     judge_command = commands.add_parser("judge", help="compare the three workloads with the limits")
     judge_command.add_argument("directory")
+    judge_command.add_argument("--pending", default="signoff/pending", help="open items that fail without failing the run")
     args = parser.parse_args()
 
     try:
@@ -109,7 +134,7 @@ def main():
             begin, end = window(args.log, args.vcd, args.design)
             print(begin, end)
             return 0
-        return judge(args.directory)
+        return judge(args.directory, args.pending)
     except (OSError, ValueError, CheckError) as error:
         print(f"power: {error}", file=sys.stderr)
         return 1

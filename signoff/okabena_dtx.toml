@@ -1,10 +1,13 @@
-include = "signoff/okabena_dtx.limits.toml"
+include = ["signoff/okabena_dtx.limits.toml", "signoff/okabena_dtx.feed.toml"]
 design = "design.json"
+
+[vars]
+stage = "7_eco"
 
 [files]
 synth = "build/synth/okabena_dtx.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+def = "build/pnr/$stage.def"
+gds = "build/pnr/$stage.gds"
 
 [[mode]]
 name = "func"
