@@ -181,3 +181,51 @@ signoff:
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# hand-off views of the final layout, each timing view written in a session of its own
+HANDOFF_DIR := build/handoff
+HANDOFF := $(HANDOFF_DIR)/$(TOP)
+VIEW_CORNERS := SS TT FF
+HANDOFF_VIEWS := $(addprefix $(HANDOFF),.gds .v .spef .lef $(VIEW_CORNERS:%=_%.lib) .func.sdc .shift.sdc)
+VIEWS_INPUTS := $(addprefix $(FINAL),.odb .v .gds .spef) constraints/func.sdc constraints/shift.sdc tools/tools.mk \
+  $(PNR_HOOKS) $(addprefix flow/,config.tcl checks.tcl abstract.tcl views.tcl)
+
+# the router's sessions take eight threads each, so they run one at a time
+.PHONY: views
+.NOTPARALLEL: views
+
+$(HANDOFF_DIR)/views.sum: $(FINAL).odb FORCE
+	$(call content_stamp,$(VIEWS_INPUTS))
+
+$(HANDOFF).gds $(HANDOFF).v $(HANDOFF).spef: $(HANDOFF)%: $(HANDOFF_DIR)/views.sum
+	cp $(FINAL)$* $@
+
+$(HANDOFF).func.sdc $(HANDOFF).shift.sdc: $(HANDOFF).%.sdc: $(HANDOFF_DIR)/views.sum
+	cp constraints/$*.sdc $@
+
+$(HANDOFF).lef: $(HANDOFF_DIR)/views.sum
+	@mkdir -p $(HANDOFF_DIR)/logs
+	ABSTRACT_DB=$(FINAL).odb ABSTRACT_LEF=$@ $(PNR) flow/abstract.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/abstract.log
+
+# write_timing_model counts the clock port's driving cell into every arc, so the timing
+# views are written without the drivers
+$(HANDOFF_DIR)/work/timing.sdc: $(HANDOFF_DIR)/views.sum
+	@mkdir -p $(@D)
+	sed '/^\s*set_driving_cell\b/d' $(SDC) > $@
+	! grep -q set_driving_cell $@
+
+$(HANDOFF)_%.lib: $(HANDOFF_DIR)/work/timing.sdc $(HANDOFF_DIR)/views.sum
+	@mkdir -p $(HANDOFF_DIR)/logs
+	VIEWS_STEP=timing VIEW_CORNER=$* VIEW_DB=$(FINAL).odb VIEW_SPEF=$(FINAL).spef VIEW_SDC=$< VIEW_LIBERTY=$@ \
+	  $(PNR) flow/views.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/timing_$*.log
+
+# the views are read back against the ports of the RTL. The cell models stay black boxes
+# there, because the reader can't elaborate them.
+RTL_READ := read_slang --top $(TOP) $(addprefix --blackboxed-module ,ICGx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L fakeram_256x64) \
+  sim/asap7_cells.sv sim/fakeram_256x64.sv $(RTL_FILES)
+
+views: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_DIR)/work $(HANDOFF_DIR)/logs
+	yosys -q -p '$(RTL_READ); tee -q -o $(HANDOFF_DIR)/work/ports.txt portlist $(TOP)'
+	VIEWS_STEP=check VIEWS_DIR=$(HANDOFF_DIR) VIEWS_PORTS=$(HANDOFF_DIR)/work/ports.txt VIEWS_WORK=$(HANDOFF_DIR)/work \
+	  $(OPENROAD) -no_init -no_splash -exit flow/views.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/check.log

@@ -11,30 +11,47 @@ derivation in the specification (section Floorplan).
 Views
 -----
 
+``make views`` writes the hand-off views of the final layout, after the ECO,
+into ``build/handoff``.
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Make target
+     - File
      - Content
    * - GDS
-     - ``final``
+     - ``okabena_dtx.gds``
      - Cells as instances, pins on their layers, fill
-   * - Abstract LEF
-     - ``abstract``
-     - L-shaped outline as overlap geometry, pins, obstructions cut to the L
-   * - Liberty
-     - ``views``
-     - One timing view per corner (SS, TT, FF), each written in a session of its own
    * - Netlist
-     - ``final``
+     - ``okabena_dtx.v``
      - Verilog of the routed design, scan chains included
    * - SPEF
-     - ``final``
+     - ``okabena_dtx.spef``
      - Parasitics extracted from the routed design
+   * - Abstract LEF
+     - ``okabena_dtx.lef``
+     - L-shaped outline as overlap geometry, pins, obstructions cut to the L
+   * - Liberty
+     - ``okabena_dtx_SS.lib``, ``okabena_dtx_TT.lib``, ``okabena_dtx_FF.lib``
+     - One timing view per corner, each written in a session of its own
    * - SDC
-     - ``views``
+     - ``okabena_dtx.func.sdc``, ``okabena_dtx.shift.sdc``
      - The functional and scan-shift constraints
+
+The timing views are written in functional mode from the extracted
+parasitics with the clock propagated, so their clock-to-output arcs include
+the macro's insertion delay.
+They are written without the drivers of the constraints, because the writer
+would count the clock driver into every arc, and the parent times ``clk``
+with its own driver.
+``scan_en`` is held at 0 there and has no arc, so scan shift is timed with
+the shift constraints.
+The target reads the abstract and the timing views back, and fails unless
+every port of the RTL is present with its direction and the clock-to-output
+and minimum period fall from SS to TT to FF.
+The ``abstract`` target writes the same abstract from the placed layout for
+the notch test.
 
 Outline and notch
 -----------------
