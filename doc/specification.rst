@@ -323,7 +323,7 @@ Module ports
    * - dtx_cordic
      - ``clk``, ``reset_in``, ``scan_en``, ``in_ahead``, ``in_valid``, ``in_i[15:0]``, ``in_q[15:0]``, ``out_ahead``, ``out_valid``, ``out_amp[11:0]``, ``out_phase[11:0]``
    * - dtx_nco
-     - ``clk``, ``reset_in``, ``nco_fcw_load``, ``nco_phase_load``, ``nco_value[31:0]``, ``carrier[47:0]``
+     - ``clk``, ``reset_in``, ``scan_en``, ``nco_fcw_load``, ``nco_phase_load``, ``nco_value[31:0]``, ``carrier[47:0]``
    * - dtx_config
      - ``clk``, ``reset_in``, ``rst_sync_n``, ``scan_en``, ``cfg_ahead``, ``cfg_valid``, ``cfg_accept``, ``cfg_word[71:0]``, ``transition[11:0]``, ``mute``, ``align_main_ap[6:0]``, ``align_peak_ap[6:0]``, ``align_peak_main[6:0]``, ``nco_fcw_load``, ``nco_phase_load``, ``nco_value[31:0]``, ``cfg_tab_open[1:0]``, ``cfg_tab_we``, ``cfg_tab_index[7:0]``, ``cfg_tab_wdata[55:0]``, ``tab_rdata_main[223:0]``, ``tab_rdata_peak[223:0]``, ``st_valid``, ``st_data[31:0]``
    * - dtx_reset_sync
@@ -457,6 +457,11 @@ Every enable comes from a register, with at most a compare between that
 register and the gate, and is forced high while the local reset is asserted.
 The NCO is the one datapath unit without a unit gate, because its carrier phase
 must stay continuous in time.
+Its accumulator runs on the free clock, while the frequency control word and
+the four lane offsets sit behind a gate that opens only on a load.
+Registers that hold their value for long stretches of traffic (the CORDIC
+valid chain and the egress flags) are gated on a change of their next value,
+which compares a register with its own next state.
 
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~

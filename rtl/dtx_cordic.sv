@@ -39,7 +39,18 @@ module dtx_cordic (
       .gated_clk  (unit_clk)
   );
 
-  always_ff @(posedge unit_clk) begin
+  // Sustained traffic holds every valid high, so the chain is clocked only
+  // when a change enters or moves along it.
+  logic valid_clk;
+
+  dtx_clock_gate u_valid_gate (
+      .clk        (unit_clk),
+      .enable     (reset_local | ({valid[10:2], in_valid} != valid)),
+      .test_enable(scan_en),
+      .gated_clk  (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (reset_local) begin
       valid <= '0;
     end else begin
@@ -149,13 +160,14 @@ module dtx_cordic (
       assign x_reg[stage] = {1'b0, x_stage, 5'd0};
       assign y_reg[stage] = {{(24 - Y_WIDTH){y_stage[Y_WIDTH-1]}}, y_stage, 5'd0};
     end else begin : g_later
-      logic [23:0] x_stage;
+      // x never reaches 2^23, so its top bit is not stored
+      logic [22:0] x_stage;
 
       always_ff @(posedge stage_clk[stage]) begin
-        x_stage <= x_next;
+        x_stage <= x_next[22:0];
       end
 
-      assign x_reg[stage] = x_stage;
+      assign x_reg[stage] = {1'b0, x_stage};
 
       // y is not needed after the last iteration
       if (stage < 9) begin : g_y
@@ -177,7 +189,7 @@ module dtx_cordic (
   // those of the negative iterations.
   logic [17:0] angle_base;
   logic [17:0] angle_negative;
-  logic [14:0] product_high;
+  logic [13:0] product_high;
   logic [11:0] phase_code;
 
   always_comb begin
@@ -189,15 +201,16 @@ module dtx_cordic (
     end
   end
 
+  // x stays below 4.9e6, so the product needs 14 bits
   always_ff @(posedge stage_clk[10]) begin
-    product_high <= 15'((37'(x_reg[9]) * GAIN) >> 22);
+    product_high <= 14'((37'(x_reg[9]) * GAIN) >> 22);
     phase_code <= 12'((angle_base - angle_negative) >> 6);
   end
 
   // amplitude rounding and saturation
   logic [15:0] amp_rounded;
 
-  assign amp_rounded = ({1'b0, product_high} + 16'd1) >> 1;
+  assign amp_rounded = ({2'b0, product_high} + 16'd1) >> 1;
 
   always_ff @(posedge stage_clk[11]) begin
     if (amp_rounded > 16'd4095) begin

@@ -40,18 +40,39 @@ module dtx_egress (
   );
 
   // main phase stages matching the alignment lines, and amplitudes still on the outputs
-  always_ff @(posedge unit_clk) begin
+  // The main flags stay high under sustained traffic, so they are clocked only on a change.
+  logic [15:0] main_flags;
+  logic [15:0] main_flags_next;
+  logic        main_flags_clk;
+
+  assign main_flags = {phase_flags_16, phase_flags_17, phase_flags_18, main_amp_shown};
+  assign main_flags_next = {main_phase_flags, phase_flags_16, phase_flags_17, main_amp_flags};
+
+  dtx_clock_gate main_flags_gate (
+    .clk         (unit_clk),
+    .enable      (reset_local | (main_flags_next != main_flags)),
+    .test_enable (scan_en),
+    .gated_clk   (main_flags_clk)
+  );
+
+  always_ff @(posedge main_flags_clk) begin
     if (reset_local) begin
       phase_flags_16 <= 4'd0;
       phase_flags_17 <= 4'd0;
       phase_flags_18 <= 4'd0;
       main_amp_shown <= 4'd0;
-      peak_amp_shown <= 4'd0;
     end else begin
       phase_flags_16 <= main_phase_flags;
       phase_flags_17 <= phase_flags_16;
       phase_flags_18 <= phase_flags_17;
       main_amp_shown <= main_amp_flags;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (reset_local) begin
+      peak_amp_shown <= 4'd0;
+    end else begin
       peak_amp_shown <= peak_amp_flags;
     end
   end

@@ -136,6 +136,7 @@ module okabena_dtx #(
   dtx_nco nco (
     .clk            (clk),
     .reset_in       (reset_in),
+    .scan_en        (scan_en),
     .nco_fcw_load   (nco_fcw_load),
     .nco_phase_load (nco_phase_load),
     .nco_value      (nco_value),
