@@ -81,7 +81,7 @@ $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/6_
 	$(PNR) flow/final.tcl 2>&1 | tee $(PNR_DIR)/logs/6_final.log
 
 # the ECO starts from the parasitics of the last sign-off run
-ECO_SPEF_DIR ?= build/signoff/okabena_dtx/parasitics
+ECO_SPEF_DIR ?= build/signoff_run/pre/parasitics
 export ECO_SPEF_DIR
 
 $(PNR_DIR)/7_eco.sum: $(PNR_DIR)/6_final.odb FORCE
@@ -172,7 +172,7 @@ feed-points: $(FINAL).def
 signoff:
 	$(MAKE) final
 	$(MAKE) signoff-pre
-	$(MAKE) eco ECO_SPEF_DIR=$(SIGNOFF_DIR)/pre/parasitics
+	$(MAKE) eco
 	$(MAKE) feed-points
 	@passed=0; failed=0; \
 	for step in signoff-full $(SIGNOFF_CHECKS); do \
@@ -229,3 +229,10 @@ views: $(HANDOFF_VIEWS)
 	yosys -q -p '$(RTL_READ); tee -q -o $(HANDOFF_DIR)/work/ports.txt portlist $(TOP)'
 	VIEWS_STEP=check VIEWS_DIR=$(HANDOFF_DIR) VIEWS_PORTS=$(HANDOFF_DIR)/work/ports.txt VIEWS_WORK=$(HANDOFF_DIR)/work \
 	  $(OPENROAD) -no_init -no_splash -exit flow/views.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/check.log
+
+# the README's picture of the final layout, committed with this rule as its generator
+.PHONY: picture
+
+picture: $(FINAL).def
+	IMAGE_DEF=$< IMAGE_PNG=doc/layout.png IMAGE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl

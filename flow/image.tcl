@@ -8,4 +8,8 @@ read_lef $platform_dir/lef/$sram_master.lef
 read_def $::env(IMAGE_DEF)
 
 # cells and macros without the supply grid; the density heat map needs the GUI, which has no offscreen save
-save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_PNG)
+set resolution 0.2
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_PNG)
