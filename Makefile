@@ -123,7 +123,7 @@ CI_STEPS := ci-function check-model place ci-early ci-equivalence check-floorpla
 .PHONY: ci-function ci-early ci-equivalence
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 ci-early: $(PNR_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(CI_DIR)/early

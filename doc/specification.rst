@@ -678,3 +678,46 @@ cells and nets and 25 ps of setup uncertainty.
 Port registers therefore sit within a few microns of their pins, and their
 clocks must arrive within 30 ps of the mean arrival.
 Budgets count from the mean clock arrival at the registers.
+
+Size
+----
+
+ALIGN_DEPTH was set by trial synthesis to the depth that comes nearest the
+planned 48,000 standard cells.
+At 64, the top of the allowed range, the frozen RTL synthesizes to 35,513 cells
+and places to 41,828 with scan, clock tree and repair buffers (runs, Trial
+synthesis and depth).
+The block is therefore about 13% below the estimate, and no logic was added to
+close the gap.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit abec3da.
+A later change needs a reason from a report, a review or a failing test, named
+in its commit message.
+
+The outline that 54% gives for the frozen netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Synthesized cell area
+     - 4,960.7 um2
+   * - SRAM area
+     - 5,617.9 um2
+   * - L area
+     - 19,654.7 um2
+   * - Bounding box
+     - 204.768 x 127.980 um
+   * - Notch
+     - 102.384 x 63.990 um
+   * - Utilization at the floorplan
+     - 53.82%
+
+The notch and the east column (22.5 um) are smaller than the 109 x 68 um
+stand-in and the 37 um column of the design review, which were derived from an
+estimate of 6,500 um2 of cells.
+The starting utilization of 54% binds, so both remain open items.

@@ -1,0 +1,92 @@
+Runs
+====
+
+Each row is a run that reached the stage given.
+WNS and TNS are setup at SS (func), hold is the worst hold slack at FF, both from
+sign-off's extraction where sign-off ran, else from the flow's own.
+Overflow is global-route edges over capacity, DRC is router markers that
+sign-off's routing check confirms, and area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-depth
+     - ALIGN_DEPTH 32, 48, 64
+     - synthesis
+     - +0.1 to +7.4 (estimate)
+     - 0
+     -
+     -
+     -
+     - 4,733 to 5,644
+     - Trial synthesis and depth
+   * - place-1
+     - 40,583 cells, depth 48
+     - global placement
+     - +60.0 (ideal clock)
+     - 0
+     -
+     -
+     -
+     - 5,279
+     - First placement and power
+   * - route-1
+     - 39,914 cells
+     - detailed route
+     - +20.7 (global route)
+     -
+     - +6.9
+     - 2 edges
+     - 192 (notch pins, router only)
+     -
+     - Routing
+   * - route-2
+     - 33,613 cells, CORDIC trimmed
+     - final
+     - +39.4
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 5,844
+     - Routing
+   * - route-6
+     - 33,613 cells
+     - final and ECO
+     - +29.4
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 5,856
+     - Routing
+   * - route-8
+     - 33,955 cells, depth 64
+     - final
+     - +40.3
+     - 0
+     - +5.6
+     - 0
+     - 0
+     -
+     - Routing
+   * - route-9
+     - 35,221 cells
+     - final and ECO
+     - +37.4
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 6,352
+     - Routing
