@@ -236,3 +236,9 @@ views: $(HANDOFF_VIEWS)
 picture: $(FINAL).def
 	IMAGE_DEF=$< IMAGE_PNG=doc/layout.png IMAGE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl
+
+# the figures of record that sign-off's record check compares with; CI cannot record
+.PHONY: record
+
+record:
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/record
