@@ -90,13 +90,17 @@ Power
 -----
 
 The supplies are VDD and VSS, with their pins on the M9 straps of the macro
-(1.6 um wide at a 21.6 um pitch, running north to south).
-The static drop of each rail is analysed with the parent's grid reaching each
-M9 strap at points 43.2 um apart along it, which is the assumed pitch of the
-parent's feed.
-Each SRAM is taken at 2.0 mW in that analysis.
-A parent whose feed points are sparser must run the drop analysis again,
-because the macro's budget of 2.5% is shared with the levels above it.
+(1.6 um wide, each rail at a 10.8 um pitch, running north to south).
+The static drop of each rail is analysed with the parent's grid crossing the
+macro in rows 43.2 um apart, the same rows over the whole L, and reaching
+every M9 strap of both rails where a row crosses it.
+The rows lie at y = 19.45 + 43.2 k um from the macro's origin, so that no
+point of a strap is more than 21.6 um from a feed.
+Each SRAM is taken at its Liberty power plus 2.0 mW, about 4.7 mW, in that
+analysis.
+A parent whose feed is sparser, or does not reach every strap along those
+rows, must run the drop analysis again, because the macro's budget of 2.5% is
+shared with the levels above it.
 
 SRAM views
 ----------

@@ -610,48 +610,67 @@ Power grid
 Signals stay on M2 to M7 (M1 carries only cell pins and rails).
 M1 and M2 carry the rails, M5 and M6 sparse straps, and M8 and M9 the main
 mesh, with the supply pins on M9.
+The M8 and M9 straps of each rail are 10.8 um apart, and the first M9 pair
+lies at the west edge, beside the input registers.
+Every crossing of an M6 and an M9 strap of one rail holds a via stack.
 Over the SRAMs a macro grid of M5 straps at a 2.16 um pitch joins their M4
-supply pins.
+supply pins to the M6 straps above.
 
 The mesh is derived from the drop budget of 2.5% of 0.70 V, or 17.5 mV per
-rail, at an estimated 1.8 W/mm2 (2.57 uA/um2).
-The feed points are those of the integration notes (section Power).
+rail, at an estimated 1.8 W/mm2 (2.57 uA/um2) over the logic.
+In the drop analysis each SRAM draws its Liberty power plus 2.0 mW, about
+4.7 mW or 9.6 uA/um2, so the table also gives the drop over the SRAMs.
+The feed points are those of the integration notes (section Power), which
+leave no point of a strap more than 21.6 um from a feed.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Size and model
-     - Drop
+     - Logic
+     - SRAMs
    * - M1 and M2 rails in parallel
      - 10.8 um between M5 straps
      - 0.57 mV
+     -
    * - Vias M2 to M5
      - 3, 2 and 2 cuts in series, 15 uA
      - 0.30 mV
+     -
    * - M5 straps
-     - 0.12 um wide at a 10.8 um pitch, 10.8 um between M6 straps
+     - 0.12 um wide at a 10.8 um pitch (2.16 um over the SRAMs), 10.8 um between M6 straps
      - 1.56 mV
+     - 1.16 mV
    * - Via M5 to M6
-     - 2 cuts, 0.30 mA
+     - 2 cuts, 0.30 mA (0.22 mA over the SRAMs)
      - 1.77 mV
+     - 1.32 mV
    * - M6 straps
-     - 0.288 um wide at a 10.8 um pitch, 21.6 um between M9 straps
-     - 2.14 mV
+     - 0.288 um wide at a 10.8 um pitch, 10.8 um between M9 straps
+     - 0.54 mV
+     - 2.00 mV
    * - Vias M6 to M9
-     - 12, 15 and 10 cuts, 0.60 mA
-     - 1.12 mV
+     - 6, 6 and 4 cuts, 0.30 mA (1.12 mA over the SRAMs)
+     - 1.29 mV
+     - 4.80 mV
    * - M8 and M9 straps
-     - 1.6 um wide at a 21.6 um pitch, fed every 43.2 um
-     - 3.25 mV
+     - 1.6 um wide at a 10.8 um pitch, at most 21.6 um from a feed
+     - 1.62 mV
+     - 6.01 mV
    * - Total
      -
-     - 10.7 mV (1.53%)
+     - 7.65 mV (1.09%)
+     - 15.3 mV (2.18%)
 
-Over the SRAMs, at 2.0 mW each (about 2.85 W/mm2), the same grid gives about
-1.8%.
+The SRAM column leaves out the macro's own M4 pins, and the logic near the
+west edge draws more than the average, so the drop analysis of the routed
+layout is the check against the budget.
 The vias from M6 to M9 use a cut pitch of 0.34 by 0.114 um, which keeps 52 nm
 between V6 cuts against the 45 nm that the rule deck asks for.
+They take at most two columns of cuts, because a wider stack lands on M7
+beyond the 0.64 um width limit of rule M7.W.2.
+Stacks are therefore added by number rather than by size.
 
 Timing budgets
 --------------

@@ -1,14 +1,17 @@
 #!/usr/bin/env python3
 """Feed points of the supply rails for the drop analysis, from the routed DEF.
 
-The parent's grid is taken to reach every M9 strap of the block at points a fixed
-pitch apart along it (the integration notes, section Power). The output is a TOML
-file that the sign-off configuration includes.
+The parent's grid is taken to cross the macro in rows a fixed pitch apart, the
+same rows over the whole L, and to reach every M9 strap where a row crosses it
+(the integration notes, section Power). The output is a TOML file that the
+sign-off configuration includes.
 """
 import argparse
 import re
 import sys
 from pathlib import Path
+
+STEP = 0.01
 
 
 def straps(def_text, net, layer):
@@ -27,23 +30,51 @@ def straps(def_text, net, layer):
     for width, x1, y1, x2, y2 in re.findall(pattern, block.group(0)):
         x2 = x1 if x2 == "*" else x2
         y2 = y1 if y2 == "*" else y2
-        found.append(tuple(int(value) / scale for value in (x1, y1, x2, y2)))
+        x1, y1, x2, y2 = (int(value) / scale for value in (x1, y1, x2, y2))
+        if x1 != x2:
+            raise ValueError(f"{net} has a strap on {layer} that does not run north to south, at y {y1:.3f}")
+        found.append((x1, min(y1, y2), max(y1, y2)))
     return found
 
 
-def points(segments, pitch):
+def rows_on(low, high, first, pitch):
+    index = max(0, int((low - first) // pitch))
     result = []
-    for x1, y1, x2, y2 in segments:
-        length = abs(x2 - x1) + abs(y2 - y1)
-        count = max(1, int(length // pitch))
-        margin = (length - (count - 1) * pitch) / 2.0
-        for index in range(count):
-            along = margin + index * pitch
-            if x1 == x2:
-                result.append((x1, min(y1, y2) + along))
-            else:
-                result.append((min(x1, x2) + along, y1))
+    while first + index * pitch <= high + 1e-9:
+        row = first + index * pitch
+        if row >= low - 1e-9:
+            result.append(row)
+        index += 1
     return result
+
+
+def longest_reach(segments, first, pitch):
+    worst = 0.0
+    for x, low, high in segments:
+        rows = rows_on(low, high, first, pitch)
+        if not rows:
+            return None
+        gaps = [(upper - lower) / 2.0 for lower, upper in zip(rows, rows[1:])]
+        worst = max(worst, rows[0] - low, high - rows[-1], *gaps)
+    return worst
+
+
+# the rows start where the longest stretch of any strap from its nearest row is shortest
+def first_row(segments, pitch):
+    base = min(low for x, low, high in segments)
+    best = None
+    for step in range(int(round(pitch / STEP))):
+        first = base + step * STEP
+        reach = longest_reach(segments, first, pitch)
+        if reach is not None and (best is None or reach < best[0] - 1e-9):
+            best = (reach, first)
+    if best is None:
+        raise ValueError(f"no placement of rows {pitch} um apart reaches every strap")
+    return best[1]
+
+
+def points(segments, first, pitch):
+    return [(x, row) for x, low, high in segments for row in rows_on(low, high, first, pitch)]
 
 
 def main():
@@ -55,12 +86,16 @@ def main():
     args = parser.parse_args()
     try:
         text = Path(args.def_file).read_text()
-        lines = [f"# written by scripts/feed_points.py from {args.def_file}; do not edit",
-                 "[power]"]
-        for net in ("VDD", "VSS"):
-            feed = points(straps(text, net, args.layer), args.pitch)
-            if not feed:
+        found = {net: straps(text, net, args.layer) for net in ("VDD", "VSS")}
+        for net, segments in found.items():
+            if not segments:
                 raise ValueError(f"{net} has no {args.layer} strap")
+        first = first_row(found["VDD"] + found["VSS"], args.pitch)
+        lines = [f"# written by scripts/feed_points.py from {args.def_file}; do not edit",
+                 f"# rows {args.pitch} um apart from y = {first:.3f} um",
+                 "[power]"]
+        for net, segments in found.items():
+            feed = points(segments, first, args.pitch)
             entries = ", ".join(f'["{args.layer}", {x:.3f}, {y:.3f}]' for x, y in feed)
             lines.append(f"sources.{net} = [{entries}]")
         Path(args.output).write_text("\n".join(lines) + "\n")
