@@ -90,3 +90,23 @@ sign-off's routing check confirms, and area is standard-cell area.
      - 0
      - 6,352
      - Routing
+   * - signoff-1
+     - 35,513 cells, frozen RTL
+     - sign-off (make signoff, a4f479a)
+     - +41.2
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 6,372
+     - Static IR drop
+   * - signoff-2
+     - 35,513 cells, 10.8 um mesh
+     - sign-off (make signoff, 38bff60)
+     - +38.9
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 6,359
+     - Sign-off

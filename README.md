@@ -20,25 +20,25 @@ eight tables along the south edge and the empty northeast notch), drawn by
 
 ## Targets and results
 
-Figures come from `make signoff` on commit a4f479a (RTL of commit abec3da),
-reports under `build/signoff_run/full` and `build/checks`.
+Figures come from `make signoff` on commit 38bff60 (RTL frozen at commit
+abec3da), reports under `build/signoff_run/full` and `build/checks`.
 Timing is sign-off's, on its own extraction, with 5% derates and the
 specification's uncertainties.
 
 | Target | Limit | Measured | Verdict |
 |---|---|---|---|
-| Clock, func mode | 813.8 ps at SS, 0.63 V, 100 C | setup slack +41.2 ps (SS), hold slack +5.7 ps (FF) | met |
-| Scan shift mode | 10 ns | setup slack +506 ps (SS), hold met at FF | met |
+| Clock, func mode | 813.8 ps at SS, 0.63 V, 100 C | setup slack +38.9 ps (SS), hold slack +5.7 ps (FF) | met |
+| Scan shift mode | 10 ns | setup slack +504 ps (SS), hold slack +5.7 ps (FF) | met |
 | Throughput | 4 samples per cycle per branch | 4 (bench, full load) | met |
 | Latency, zero alignment | at most 26 cycles | 19 | met |
 | Port budgets | 370 ps in, 410 ps status, 330 ps codes | sign-off sdc and slack checks pass | met |
-| Port registers around the mean clock arrival | within 30 ps | 12.9 ps at SS, 5.7 ps at FF | met |
-| Idle power | at most 15% of full load | 10.5% (2.72 of 25.90 mW) | met |
-| Back-off power | at most 80% of full load | 80.4% (20.83 of 25.90 mW) | **open** |
+| Port registers around the mean clock arrival | within 30 ps | 12.5 ps at SS, 5.3 ps at FF | met |
+| Idle power | at most 15% of full load | 10.6% (2.73 of 25.78 mW) | met |
+| Back-off power | at most 80% of full load | 80.4% (20.73 of 25.78 mW) | **open** |
 | Flops behind clock gates | at least 85% | 97.0% (8,392 of 8,653) | met |
-| SLVT share | at most 25% of cells | 1.3% | met |
-| Static IR drop | at most 2.5% per rail | VDD 4.55%, VSS 4.75% | **open** |
-| Standard cells | about 48,000 (estimate) | 35,513 synthesized, 41,828 placed | below the estimate |
+| SLVT share | at most 25% of cells | 1.6% | met |
+| Static IR drop | at most 2.5% per rail | VDD 1.63%, VSS 1.85% | met, under the feed rule of the integration notes |
+| Standard cells | about 48,000 (estimate) | 35,513 synthesized, 41,817 placed | below the estimate |
 | Utilization at the floorplan | 54% over the L | 53.8% | met |
 | Outline | L, 1.6:1 box, NE notch a quarter of the box | 204.8 x 128.0 um box, 102.4 x 64.0 um notch | met |
 | Routing layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply pins on M9 | met |
@@ -46,23 +46,27 @@ specification's uncertainties.
 
 Power counts standard cells only, at the typical corner, on the final netlist
 with extracted parasitics and the bench's activity.
+The drop assumes the parent's grid reaches every M9 strap in rows 43.2 um
+apart; with one feed point in the middle of each strap the same grid reads
+about 3.0% and 3.4% (runs/ir.rst).
 
 ## State
 
-The block is **not signed off**.
-The last `make signoff` ended with sign-off's ir and record checks failing and
-the back-off power ratio open; every other sign-off check passed.
+The block is **not signed off**, because the back-off power ratio misses its
+limit.
+The sign-off command itself gave SIGNOFF PASS on this layout (`make record`,
+runs/signoff.rst), but the project's own power check leaves the back-off ratio
+open.
 Open items and their figures stand in `signoff/pending`:
 
 - Back-off power is 80.4% of full load against 80%, after three changes aimed
   at it (runs/power.rst).
-- The static drop is 4.55% and 4.75% against 2.5%.
 - The 54% outline gives a 102.4 x 64.0 um notch and a 22.5 um east column,
   smaller than the plan's 109 x 68 um stand-in and 37 um column, which came from
   an area estimate.
-- The block is about 13% below the estimated 48,000 cells at the largest
-  allowed alignment depth; nothing was added to reach that size.
 
+The block is also about 13% below the estimated 48,000 cells at the largest
+allowed alignment depth; nothing was added to reach that size.
 The RTL is frozen at commit abec3da (doc/specification.rst, section RTL freeze).
 
 ## Use
