@@ -30,7 +30,9 @@ SIM := poppy sim --threads 4
 EQUIV_NETLIST ?= build/pnr/2_place.v
 EQUIV_DIR ?= build/eqcheck
 
-.PHONY: eqcheck
+.PHONY: equivalence eqcheck
+equivalence: eqcheck
+
 eqcheck: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
