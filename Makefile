@@ -129,7 +129,7 @@ ci-early: $(PNR_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(CI_DIR)/early
 
 ci-equivalence: $(PNR_DIR)/2_place.v
-	$(MAKE) eqcheck EQUIV_NETLIST=$(PNR_DIR)/2_place.v EQUIV_DIR=$(CI_DIR)/eqcheck
+	$(MAKE) equivalence EQUIV_NETLIST=$(PNR_DIR)/2_place.v EQUIV_DIR=$(CI_DIR)/eqcheck
 
 ci:
 	@for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done

@@ -48,26 +48,26 @@ Power counts standard cells only, at the typical corner, on the final netlist
 with extracted parasitics and the bench's activity.
 The drop assumes the parent's grid reaches every M9 strap in rows 43.2 um
 apart; with one feed point in the middle of each strap the same grid reads
-about 3.0% and 3.4% (runs/ir.rst).
+about 3.0% and 3.4% (run record Static IR drop in `runs/`).
 
 ## State
 
 The block is **not signed off**, because the back-off power ratio misses its
 limit.
 The sign-off command itself gave SIGNOFF PASS on this layout (`make record`,
-runs/signoff.rst), but the project's own power check leaves the back-off ratio
+run record Sign-off), but the project's own power check leaves the back-off ratio
 open.
 Open items and their figures stand in `signoff/pending`:
 
 - Back-off power is 80.4% of full load against 80%, after three changes aimed
-  at it (runs/power.rst).
+  at it (run record First placement and power).
 - The 54% outline gives a 102.4 x 64.0 um notch and a 22.5 um east column,
   smaller than the plan's 109 x 68 um stand-in and 37 um column, which came from
   an area estimate.
 
 The block is also about 13% below the estimated 48,000 cells at the largest
 allowed alignment depth; nothing was added to reach that size.
-The RTL is frozen at commit abec3da (doc/specification.rst, section RTL freeze).
+The RTL is frozen at commit abec3da (the specification, section RTL freeze).
 
 ## Use
 
