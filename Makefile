@@ -111,8 +111,11 @@ $(PNR_DIR)/abstract.sum: $(PNR_DIR)/2_place.odb FORCE
 $(PNR_DIR)/okabena_dtx.lef: $(PNR_DIR)/abstract.sum
 	ABSTRACT_DB=$(PNR_DIR)/2_place.odb ABSTRACT_LEF=$@ $(PNR) flow/abstract.tcl 2>&1 | tee $(PNR_DIR)/logs/abstract.log
 
+NOTCH_DIR ?= build/notch_top
+
 notch-top: $(PNR_DIR)/okabena_dtx.lef
-	BLOCK_LEF=$< NOTCH_DIR=build/notch_top $(PNR) tests/notch_top/notch_top.tcl 2>&1 | tee $(PNR_DIR)/logs/notch_top.log
+	@mkdir -p $(NOTCH_DIR)
+	BLOCK_LEF=$< NOTCH_DIR=$(NOTCH_DIR) $(PNR) tests/notch_top/notch_top.tcl 2>&1 | tee $(NOTCH_DIR)/notch_top.log
 
 # continuous integration: function, the flow through global placement, early sign-off,
 # equivalence of the placed netlist and the floorplan targets

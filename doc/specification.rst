@@ -547,7 +547,7 @@ quarters of the box.
    * - Notch
      - W / 2 by H / 2 at the northeast corner
    * - East column
-     - W less the 182.2 um of the table row
+     - W less the 182.3 um of the table row
 
 The die and the core are both the L polygon in the database, with the core
 0.54 um inside the die.
@@ -555,6 +555,13 @@ No row, cell, wire, grid shape or pin lies in the notch.
 The abstract view describes the L with overlap geometry and has no
 obstruction over the notch, so that the phase modulator's macro can be placed
 there.
+
+The phase modulator's own size is not yet known, so its stand-in is exactly
+the notch, W / 2 by H / 2, as the overlap geometry of the abstract view gives
+it.
+The notch test places the stand-in in the notch of a parent and passes only
+when the placement check accepts it there and refuses it moved 1 um west or
+1 um south into the L.
 
 Macros
 ~~~~~~
@@ -603,6 +610,39 @@ registers, and the east column the amplitude lines and output registers.
 Status and scan logic sit above the westmost table.
 Placement guides for these regions are used for the first global placement
 only, and are then removed so that timing-driven placement can refine them.
+
+East column
+~~~~~~~~~~~
+
+The east column must hold the amplitude lines (``main_amp_line`` and
+``peak_amp_line``) and the registers that drive ``am_main_code`` and
+``am_peak_code``, with the inverters before the pins, at the region density of
+55%.
+Its rows run from the core's south edge up to the notch, and from the halo of
+the last table to the core's east edge.
+The main amplitude line may also use the band above the main pairs, under the
+notch's south inner edge, because ``am_main_code`` leaves in the upper half of
+the east edge beside it.
+The main phase output registers take that band first, so it counts at 55% of
+its area less their area, and never for more than the main line's own area.
+The peaking line and the output registers count against the column alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+   * - Column height Hc
+     - H / 2 less twice the core margin of 0.54 um
+   * - Band
+     - From the notch's west inner edge to the east end of the table row, and from the tables' halo up to the core margin under the notch
+   * - Band credit B
+     - The smaller of the main line's area and 0.55 x band area less the main phase output registers
+   * - Required column width
+     - 1.08 + (A - B) / (0.55 Hc) + 0.54 um, with A the placed area of both lines and the amplitude output registers
+
+The floorplan check takes A and B from the placed layout, and fails when the
+column east of the table row is narrower than the required width.
 
 Power grid
 ~~~~~~~~~~

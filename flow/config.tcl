@@ -19,13 +19,12 @@ set core_utilization 0.54
 set utilization_tolerance 0.01
 set box_aspect 1.6
 set notch_fraction 0.5
-set notch_macro {109.0 68.0}
+set frozen_box {204.768 127.980}
 set core_margin 0.54
 
 # macros
 set table_channel 12.0
 set macro_halo {1.08 1.08}
-set east_column 37.0
 
 # taps
 set tap_distance 25

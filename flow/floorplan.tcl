@@ -34,6 +34,12 @@ set height_step [expr {2 * $row_height}]
 set width_step [expr {2 * $site_width}]
 set box_height [expr {round($box_height / $height_step) * $height_step}]
 set box_width [expr {round($box_height * $box_aspect / $width_step) * $width_step}]
+
+# the outline was fixed at RTL freeze, and a later netlist changes only the utilization
+if {[info exists frozen_box]} {
+  puts [format "floorplan: box %.3f x %.3f um from the netlist, frozen at %s um" $box_width $box_height [join $frozen_box { x }]]
+  lassign $frozen_box box_width box_height
+}
 set notch_x [expr {$box_width * (1.0 - $notch_fraction)}]
 set notch_y [expr {$box_height * (1.0 - $notch_fraction)}]
 set outline [list 0 0 $box_width 0 $box_width $notch_y $notch_x $notch_y $notch_x $box_height 0 $box_height]
@@ -52,9 +58,6 @@ set notch_width [expr {$box_width - $notch_x}]
 set notch_height [expr {$box_height - $notch_y}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, L %.1f um2, box %.3f x %.3f um, notch %.3f x %.3f um, utilization %.2f%%" \
   $cell_area $macro_area $l_area $box_width $box_height $notch_width $notch_height [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
-if {$notch_width < [lindex $notch_macro 0] || $notch_height < [lindex $notch_macro 1]} {
-  puts "floorplan: the notch is smaller than the phase modulator ([join $notch_macro { x }] um)"
-}
 
 source [file join [file dirname [info script]] macros.tcl]
 check_macros

@@ -39,6 +39,3 @@ foreach name $row {
 
 set column_width [expr {$box_width - $core_margin - 4 * $pair_pitch}]
 puts [format "macros: table row %.2f um long, east column %.2f um wide" [expr {4 * $pair_pitch}] $column_width]
-if {$column_width < $east_column} {
-  puts [format "macros: the east column is narrower than %.1f um" $east_column]
-}

@@ -536,7 +536,7 @@ def check_macros(design, masters, settings, outline):
                     if masters[component["master"]]["class"] == "BLOCK")
     if not macros:
         return ["no macro found"], "", 0
-    xmin, ymin, xmax, _ = outline.box
+    xmin, ymin, _, _ = outline.box
     channel = round(float(settings["table_channel"]) * design.dbu)
     # macros sit on the core, a margin inside the die, snapped to the pin tracks
     margin = round((float(settings["core_margin"]) + 0.1) * design.dbu)
@@ -558,10 +558,95 @@ def check_macros(design, masters, settings, outline):
             failures.append(f"the channel before {name} is {design.um(box[0] - macros[index - 1][0][2]):.3f} um")
     if macros[0][0][0] - xmin > margin:
         failures.append(f"the table row starts at x = {design.um(macros[0][0][0]):.3f}, not at the west edge")
-    column = design.um(xmax - macros[-1][0][2])
-    if column < float(settings["east_column"]) - 1.0:
-        failures.append(("east_column", f"the east column is {column:.2f} um wide, under {settings['east_column']} um"))
     return failures, "eight tables, R0 and MY pairs along the south edge", max(box[3] for box, _ in macros)
+
+
+def output_registers(design, masters, port):
+    """The flops behind the pins of a bus, through buffers and inverters, with those buffers."""
+    net_of = {}
+    for net, connections in design.nets.items():
+        for connection in connections:
+            net_of[connection] = net
+    registers, buffers, failures = [], [], []
+    names = [name for name in design.pins if re.fullmatch(rf"{port}\[\d+\]", name)]
+    if not names:
+        failures.append(f"no {port} pin found")
+    for name in names:
+        net = net_of.get(("PIN", name))
+        for _ in range(8):
+            drivers = [component for component, pin in design.nets.get(net, []) if component != "PIN"
+                       and masters[design.components[component]["master"]]["pins"].get(pin) == "OUTPUT"]
+            if len(drivers) != 1:
+                failures.append(f"{name} has {len(drivers)} drivers on net {net}")
+                break
+            master = design.components[drivers[0]]["master"]
+            if FLOP.match(master):
+                registers.append(drivers[0])
+                break
+            if not BUFFER.match(master):
+                failures.append(f"{name} is driven by {drivers[0]} ({master}), not by a register")
+                break
+            buffers.append(drivers[0])
+            net = net_of.get((drivers[0], "A"))
+        else:
+            failures.append(f"{name} reaches no register through eight buffers")
+    return registers, buffers, failures
+
+
+def check_east_column(design, masters, settings, outline):
+    failures = []
+    _, ymin, xmax, _ = outline.box
+    notch_x, notch_y = outline.notch[0], outline.notch[1]
+    tables = [(component_box(design, masters, name), name) for name, component in design.components.items()
+              if masters[component["master"]]["class"] == "BLOCK"]
+    main_tables = [box for box, name in tables if "main" in name]
+    if not main_tables:
+        return ["no main table found, so the band above the main pairs is unknown"], ""
+    row_end = max(box[2] for box, _ in tables)
+    table_top = max(box[3] for box, _ in tables)
+    halo_x, halo_y = (float(value) for value in settings["macro_halo"].split())
+    margin = float(settings["core_margin"])
+    density = float(settings["region_density"])
+
+    def area(names):
+        return sum(masters[design.components[name]["master"]]["size"][0]
+                   * masters[design.components[name]["master"]]["size"][1] for name in names)
+
+    lines = {branch: [name for name in design.components if name.startswith(f"{branch}_amp_line.")]
+             for branch in ("main", "peak")}
+    for branch, names in lines.items():
+        if not names:
+            failures.append(f"no {branch}_amp_line cell found")
+    outputs = []
+    for port in ("am_main_code", "am_peak_code"):
+        registers, buffers, faults = output_registers(design, masters, port)
+        outputs += registers + buffers
+        failures += faults
+    phase_registers, phase_buffers, faults = output_registers(design, masters, "pm_main_code")
+    failures += faults
+    if failures:
+        return failures, ""
+
+    # the band above the main pairs and under the notch is shared with the main phase
+    # outputs, and only the main amplitude line may use what they leave
+    column_area = area(lines["main"]) + area(lines["peak"]) + area(outputs)
+    band_west = max(notch_x, min(box[0] for box in main_tables))
+    band = design.um(row_end - band_west) * (design.um(notch_y - table_top) - margin - halo_y)
+    band_room = max(0.0, density * band - area(phase_registers + phase_buffers))
+    credit = min(area(lines["main"]), band_room)
+    height = design.um(notch_y - ymin) - 2 * margin
+    rows = (column_area - credit) / (density * height)
+    required = halo_x + rows + margin
+    column = design.um(xmax - row_end)
+    filled = (column_area - credit) / ((column - halo_x - margin) * height)
+    if column < required:
+        failures.append(f"the east column is {column:.2f} um wide, under the {required:.2f} um that "
+                        f"{column_area - credit:.1f} um2 of amplitude cells need at {100 * density:.0f}% over {height:.2f} um, "
+                        f"{filled * 100:.1f}% in its rows")
+    detail = (f"{column:.2f} um wide, {required:.2f} um needed: {column_area:.1f} um2 of amplitude lines and "
+              f"output registers, less {credit:.1f} um2 of the main line in the band above the main pairs, "
+              f"at {100 * density:.0f}% over {height:.2f} um ({filled * 100:.1f}% in its rows)")
+    return failures, detail
 
 
 def check_layers(design, settings):
@@ -723,6 +808,7 @@ def main():
         report.run("pins", lambda: (check_pins(placed, outline, macros[2]), f"{len(placed.pins)} pins on their sides"))
     else:
         report.check("pins", ["the table row was not found, so the pins beside it were not judged"])
+    report.run("east column", check_east_column, placed, masters, settings, outline)
     report.run("routing layers", lambda: (check_layers(placed, settings), "signals end at M7"))
     report.run("scan chains", check_scan, placed, masters, settings)
     return report.close()

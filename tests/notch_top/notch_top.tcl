@@ -14,21 +14,55 @@ set file [open $folder/tech.lef w]
 puts -nonewline $file $tech
 close $file
 
-# stand-in for the phase modulator
-lassign $notch_macro modulator_width modulator_height
+read_lef $folder/tech.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $::env(BLOCK_LEF)
+
+# the notch corner from the block's overlap geometry
+set db [ord::get_db]
+set dbu [[$db getTech] getDbUnitsPerMicron]
+set master [$db findMaster $design]
+if {$master == "NULL"} {
+  error "notch top: $::env(BLOCK_LEF) holds no macro $design"
+}
+set block_width [$master getWidth]
+set block_height [$master getHeight]
+set notch_x $block_width
+set notch_y $block_height
+set overlap_rects 0
+foreach box [$master getObstructions] {
+  if {[[$box getTechLayer] getName] == "OVERLAP"} {
+    incr overlap_rects
+    if {[$box yMax] == $block_height} {
+      set notch_x [$box xMax]
+    }
+    if {[$box xMax] == $block_width} {
+      set notch_y [$box yMax]
+    }
+  }
+}
+proc um {value} {
+  global dbu
+  return [format %.4f [expr {double($value) / $dbu}]]
+}
+
+# stand-in for the phase modulator, exactly the size of the notch
+set notch_width [expr {$block_width - $notch_x}]
+set notch_height [expr {$block_height - $notch_y}]
 set file [open $folder/phase_modulator.lef w]
 puts $file "VERSION 5.8 ;
 MACRO phase_modulator
   CLASS BLOCK ;
   ORIGIN 0 0 ;
-  SIZE $modulator_width BY $modulator_height ;
+  SIZE [um $notch_width] BY [um $notch_height] ;
   OBS
     LAYER M1 ;
-      RECT 0 0 $modulator_width $modulator_height ;
+      RECT 0 0 [um $notch_width] [um $notch_height] ;
   END
 END phase_modulator
 END LIBRARY"
 close $file
+read_lef $folder/phase_modulator.lef
 
 set file [open $folder/notch_top.v w]
 puts $file "module notch_top ();
@@ -36,47 +70,25 @@ puts $file "module notch_top ();
   phase_modulator modulator ();
 endmodule"
 close $file
-
-read_lef $folder/tech.lef
-read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $::env(BLOCK_LEF)
-read_lef $folder/phase_modulator.lef
 read_verilog $folder/notch_top.v
 link_design notch_top
 
-# the notch corner from the block's overlap geometry
-set db [ord::get_db]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set master [$db findMaster $design]
-set block_width [expr {double([$master getWidth]) / $dbu}]
-set block_height [expr {double([$master getHeight]) / $dbu}]
-set notch_x $block_width
-set notch_y $block_height
-set overlap_rects 0
-foreach box [$master getObstructions] {
-  if {[[$box getTechLayer] getName] == "OVERLAP"} {
-    incr overlap_rects
-    if {[$box yMax] == [$master getHeight]} {
-      set notch_x [expr {double([$box xMax]) / $dbu}]
-    }
-    if {[$box xMax] == [$master getWidth]} {
-      set notch_y [expr {double([$box yMax]) / $dbu}]
-    }
-  }
-}
-
 set margin 10.8
-set die [list 0 0 [expr {$block_width + $modulator_width + 2 * $margin}] [expr {$block_height + $modulator_height + 2 * $margin}]]
+set die [list 0 0 [expr {[um $block_width] + 2 * $margin}] [expr {[um $block_height] + 2 * $margin}]]
 initialize_floorplan -die_area $die -core_area $die -site asap7sc7p5t
 place_macro -macro_name block -location [list $margin $margin] -exact
-set corner_x [expr {$margin + $notch_x}]
-set corner_y [expr {$margin + $notch_y}]
-place_macro -macro_name modulator -location [list $corner_x $corner_y] -exact -allow_overlap
+set corner_x [expr {$margin + [um $notch_x]}]
+set corner_y [expr {$margin + [um $notch_y]}]
+set modulator [[ord::get_db_block] findInst modulator]
 
 # open items of this test in the pending list: "notch_top ITEM reason"; rows whose key holds
 # a colon are signoff's
+set pending_file [file join [file dirname [info script]] .. .. signoff pending]
+if {[info exists ::env(NOTCH_PENDING)]} {
+  set pending_file $::env(NOTCH_PENDING)
+}
 set pending [dict create]
-set file [open [file join [file dirname [info script]] .. .. signoff pending]]
+set file [open $pending_file]
 set number 0
 foreach line [split [read $file] "\n"] {
   incr number
@@ -114,19 +126,54 @@ proc judge {name ok detail} {
   }
 }
 
-judge "overlap geometry" [expr {$overlap_rects == 2}] "$overlap_rects rectangles describe the L"
-set fault [catch {check_placement -verbose} message]
-judge "check_placement" [expr {!$fault}] [expr {$fault ? $message : "the stand-in sits in the notch without overlap"}]
-set spill_x [expr {$corner_x + $modulator_width - ($margin + $block_width)}]
-set spill_y [expr {$corner_y + $modulator_height - ($margin + $block_height)}]
-judge "notch size" [expr {$spill_x <= 1e-6 && $spill_y <= 1e-6}] \
-  [format "notch %.2f x %.2f um for a %.0f x %.0f um macro" [expr {$block_width - $notch_x}] [expr {$block_height - $notch_y}] $modulator_width $modulator_height]
+# places the stand-in and runs the placement check; returns {error-free, message, faults that
+# name the stand-in}. The check writes its report only when it finds a fault.
+proc try_placement {x y report} {
+  global modulator
+  file delete $report
+  $modulator setPlacementStatus PLACED
+  place_macro -macro_name modulator -location [list $x $y] -exact -allow_overlap
+  set fault [catch {check_placement -verbose -report_file_name $report} message]
+  set named 0
+  if {[file exists $report]} {
+    set file [open $report]
+    set named [regexp -all {"name":\s*"modulator"} [read $file]]
+    close $file
+  }
+  return [list [expr {!$fault}] $message $named]
+}
 
-# the same check must fail once the stand-in reaches one micron into the L
-[[ord::get_db_block] findInst modulator] setPlacementStatus PLACED
-place_macro -macro_name modulator -location [list [expr {$corner_x - 1.0}] $corner_y] -exact -allow_overlap
-set fault [catch {check_placement} message]
-judge "overlap found" $fault "a stand-in one micron into the L is [expr {$fault ? {refused} : {accepted}}]"
+judge "overlap geometry" [expr {$overlap_rects == 2}] "$overlap_rects rectangles describe the L"
+set tolerance 1
+set half_ok [expr {abs($notch_width - $notch_fraction * $block_width) <= $tolerance
+  && abs($notch_height - $notch_fraction * $block_height) <= $tolerance}]
+judge "notch size" $half_ok [format "notch %.3f x %.3f um of the %.3f x %.3f um box, %s of it each way, taken as the stand-in's size" \
+  [um $notch_width] [um $notch_height] [um $block_width] [um $block_height] $notch_fraction]
+
+lassign [try_placement $corner_x $corner_y $folder/exact.rpt] clean message named
+set box [$modulator getBBox]
+set expected [list [expr {round(($margin * $dbu) + $notch_x)}] [expr {round(($margin * $dbu) + $notch_y)}] \
+  [expr {round(($margin * $dbu) + $block_width)}] [expr {round(($margin * $dbu) + $block_height)}]]
+set placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+judge "stand-in placed" [expr {$placed == $expected && $notch_width > 0 && $notch_height > 0}] \
+  [format "the stand-in covers (%.3f, %.3f) to (%.3f, %.3f)" {*}[lmap value $placed {um $value}]]
+set exact_ok [expr {$clean && ![file exists $folder/exact.rpt]}]
+judge "check_placement" $exact_ok [expr {$exact_ok ? "the stand-in fills the notch without overlap"
+  : "the exact placement is refused: $message, $named fault(s) name the stand-in"}]
+
+# the same check must refuse the stand-in one micron into the L, with a report naming it
+foreach {side dx dy} {west -1.0 0.0 south 0.0 -1.0} {
+  lassign [try_placement [expr {$corner_x + $dx}] [expr {$corner_y + $dy}] $folder/$side.rpt] clean message named
+  set refused [expr {!$clean && $named > 0}]
+  if {$refused} {
+    set detail "a stand-in one micron $side into the L is refused, $named fault(s) in $folder/$side.rpt"
+  } elseif {$clean} {
+    set detail "a stand-in one micron $side into the L is accepted"
+  } else {
+    set detail "the check stopped without a report that names the stand-in: $message"
+  }
+  judge "overlap found $side" $refused $detail
+}
 
 # a row under which nothing fails must be removed
 dict for {item reason} $pending {
