@@ -121,7 +121,7 @@ notch-top: $(PNR_DIR)/okabena_dtx.lef
 # equivalence of the placed netlist and the floorplan targets
 SIGNOFF_CONFIG := signoff/okabena_dtx.toml
 CI_DIR := build/ci
-CI_STEPS := ci-function check-model place ci-early ci-equivalence check-floorplan
+CI_STEPS := ci-function check-model check-pins place ci-early ci-equivalence check-floorplan
 
 .PHONY: ci-function ci-early ci-equivalence
 
@@ -132,7 +132,7 @@ ci-early: $(PNR_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(CI_DIR)/early
 
 ci-equivalence: $(PNR_DIR)/2_place.v
-	$(MAKE) equivalence EQUIV_NETLIST=$(PNR_DIR)/2_place.v EQUIV_DIR=$(CI_DIR)/eqcheck
+	$(MAKE) equivalence EQUIV_NETLIST=$(PNR_DIR)/2_place.v EQUIV_DIR=$(CI_DIR)/equivalence
 
 ci:
 	@for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done
@@ -142,7 +142,7 @@ ci:
 # ECO, the whole sign-off run and the project's own checks on the final layout
 SIGNOFF_DIR := build/signoff_run
 FINAL := $(PNR_DIR)/7_eco
-SIGNOFF_CHECKS := check-model check-floorplan notch-top final-power final-gating final-vt check-xcheck \
+SIGNOFF_CHECKS := check-model check-pins check-floorplan notch-top final-power final-gating final-vt check-xcheck \
   final-scan final-clocks
 
 .PHONY: signoff-pre signoff-full final-power final-gating final-vt final-scan final-clocks
@@ -185,17 +185,19 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# hand-off views of the final layout, each timing view written in a session of its own
+# hand-off views of the final layout, each timing view and SDC written in a session of its own
 HANDOFF_DIR := build/handoff
 HANDOFF := $(HANDOFF_DIR)/$(TOP)
 VIEW_CORNERS := SS TT FF
-HANDOFF_VIEWS := $(addprefix $(HANDOFF),.gds .v .spef .lef $(VIEW_CORNERS:%=_%.lib) .func.sdc .shift.sdc)
+VIEW_MODES := func shift
+HANDOFF_SDC := $(foreach corner,$(VIEW_CORNERS),$(VIEW_MODES:%=$(HANDOFF)_$(corner).%.sdc))
+HANDOFF_VIEWS := $(addprefix $(HANDOFF),.gds .v .spef .lef $(VIEW_CORNERS:%=_%.lib)) $(HANDOFF_SDC)
 VIEWS_INPUTS := $(addprefix $(FINAL),.odb .v .gds .spef) constraints/func.sdc constraints/shift.sdc tools/tools.mk \
   $(PNR_HOOKS) $(addprefix flow/,config.tcl checks.tcl abstract.tcl views.tcl)
 
 # the router's sessions take eight threads each, so they run one at a time
-.PHONY: views
-.NOTPARALLEL: views
+.PHONY: views views-check views-selftest
+.NOTPARALLEL: views views-selftest
 
 $(HANDOFF_DIR)/views.sum: $(FINAL).odb FORCE
 	$(call content_stamp,$(VIEWS_INPUTS))
@@ -203,12 +205,17 @@ $(HANDOFF_DIR)/views.sum: $(FINAL).odb FORCE
 $(HANDOFF).gds $(HANDOFF).v $(HANDOFF).spef: $(HANDOFF)%: $(HANDOFF_DIR)/views.sum
 	cp $(FINAL)$* $@
 
-$(HANDOFF).func.sdc $(HANDOFF).shift.sdc: $(HANDOFF).%.sdc: $(HANDOFF_DIR)/views.sum
-	cp constraints/$*.sdc $@
-
 $(HANDOFF).lef: $(HANDOFF_DIR)/views.sum
 	@mkdir -p $(HANDOFF_DIR)/logs
 	ABSTRACT_DB=$(FINAL).odb ABSTRACT_LEF=$@ $(PNR) flow/abstract.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/abstract.log
+
+# the constraints count port budgets from a helper of the sign-off installation, so the SDC
+# handed off is written with its figures at each corner (the stem is CORNER.MODE)
+$(HANDOFF)_%.sdc: $(HANDOFF_DIR)/views.sum
+	@mkdir -p $(HANDOFF_DIR)/logs
+	VIEWS_STEP=sdc VIEW_CORNER=$(basename $*) VIEW_SOURCE_SDC=constraints/$(subst .,,$(suffix $*)).sdc \
+	  VIEW_DB=$(FINAL).odb VIEW_SPEF=$(FINAL).spef VIEW_SDC_OUT=$@ \
+	  $(PNR) flow/views.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/sdc_$*.log
 
 # write_timing_model counts the clock port's driving cell into every arc, so the timing
 # views are written without the drivers
@@ -226,12 +233,28 @@ $(HANDOFF)_%.lib: $(HANDOFF_DIR)/work/timing.sdc $(HANDOFF_DIR)/views.sum
 # there, because the reader can't elaborate them.
 RTL_READ := read_slang --top $(TOP) $(addprefix --blackboxed-module ,ICGx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L fakeram_256x64) \
   sim/asap7_cells.sv sim/fakeram_256x64.sv $(RTL_FILES)
+VIEWS_PORTS := $(HANDOFF_DIR)/work/ports.txt
+
+$(VIEWS_PORTS): design.json $(RTL_FILES) sim/asap7_cells.sv sim/fakeram_256x64.sv
+	@mkdir -p $(@D)
+	yosys -q -p '$(RTL_READ); tee -q -o $@ portlist $(TOP)'
+
+# checks the views in VIEWS_CHECK_DIR, which holds them under the names of HANDOFF_VIEWS
+VIEWS_CHECK_DIR := $(HANDOFF_DIR)
+
+views-check: $(VIEWS_PORTS)
+	@mkdir -p $(VIEWS_CHECK_DIR)/check
+	$(PYTHON) scripts/liberty_corners.py --ports $(VIEWS_PORTS) $(VIEW_CORNERS:%=$(VIEWS_CHECK_DIR)/$(TOP)_%.lib)
+	VIEWS_STEP=check VIEWS_DIR=$(VIEWS_CHECK_DIR) VIEWS_PORTS=$(VIEWS_PORTS) VIEWS_WORK=$(VIEWS_CHECK_DIR)/check \
+	  $(OPENROAD) -threads 4 -no_init -no_splash -exit flow/views.tcl 2>&1 | tee $(VIEWS_CHECK_DIR)/check/check.log
 
 views: $(HANDOFF_VIEWS)
-	@mkdir -p $(HANDOFF_DIR)/work $(HANDOFF_DIR)/logs
-	yosys -q -p '$(RTL_READ); tee -q -o $(HANDOFF_DIR)/work/ports.txt portlist $(TOP)'
-	VIEWS_STEP=check VIEWS_DIR=$(HANDOFF_DIR) VIEWS_PORTS=$(HANDOFF_DIR)/work/ports.txt VIEWS_WORK=$(HANDOFF_DIR)/work \
-	  $(OPENROAD) -no_init -no_splash -exit flow/views.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/check.log
+	$(MAKE) --no-print-directory views-check VIEWS_CHECK_DIR=$(HANDOFF_DIR)
+
+# copies of the views with one fault each must all fail the check, and the views themselves pass
+views-selftest: $(VIEWS_PORTS)
+	$(PYTHON) scripts/views_selftest.py --views $(HANDOFF_DIR) --top $(TOP) --work $(HANDOFF_DIR)/selftest -- \
+	  $(MAKE) --no-print-directory views-check VIEWS_CHECK_DIR=@DIR@
 
 # the README's picture of the final layout, committed with this rule as its generator
 .PHONY: picture
