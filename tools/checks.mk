@@ -68,6 +68,29 @@ $(POWER_DIR)/%.json: $(POWER_DIR)/%.vcd scripts/power.tcl scripts/power.py const
 check-power: $(foreach test,$(POWER_TESTS),$(POWER_DIR)/$(test).json)
 	python3 scripts/power.py judge $(POWER_DIR)
 
+# power by unit and by class, from the same dumps and windows as check-power
+.PHONY: power-breakdown
+
+$(POWER_DIR)/%_cells.json: $(POWER_DIR)/%.vcd scripts/power.tcl scripts/power_breakdown.tcl constraints/func.sdc $(POWER_DEF) $(POWER_SPEF)
+	window="$$(python3 scripts/power.py window $(POWER_DIR)/$*.log $<)" && \
+	PLATFORM_DIR=$(CHECK_PLATFORM_DIR) SDC=constraints/func.sdc POWER_WORKLOAD=$* \
+	  POWER_NETLIST=$(POWER_NETLIST) POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) \
+	  POWER_VCD=$< POWER_SCOPE=power_dump/tb/dut POWER_WINDOW_PS="$$window" \
+	  POWER_JSON=$(POWER_DIR)/$*_total.json POWER_INSTANCES_JSON=$@ \
+	  $(CHECK_PNR) scripts/power_breakdown.tcl > $(POWER_DIR)/$*_breakdown.log 2>&1 \
+	  || { tail -n 20 $(POWER_DIR)/$*_breakdown.log; exit 1; }
+	@tail -n 1 $(POWER_DIR)/$*_breakdown.log
+
+power-breakdown: $(foreach test,$(POWER_TESTS),$(POWER_DIR)/$(test)_cells.json)
+	python3 scripts/power_breakdown.py $(POWER_DIR) --netlist $(POWER_NETLIST) --liberty $(CELL_LIBERTY) \
+	  --macro-liberty $(filter %/fakeram_256x64.lib,$(CHECK_LIBERTY)) --json $(POWER_DIR)/breakdown.json \
+	  | tee $(POWER_DIR)/breakdown.txt
+
+# the dumps of a breakdown stay for a second look
+ifneq ($(filter power-breakdown,$(MAKECMDGOALS)),)
+.SECONDARY: $(foreach test,$(POWER_TESTS),$(POWER_DIR)/$(test).vcd)
+endif
+
 # clock gating and Vt mix
 GATING_NETLIST ?= build/pnr/2_place.v
 VT_DESIGN ?= build/pnr/2_place.def
@@ -136,6 +159,24 @@ check-clocks: $(foreach run,$(CLOCKS_RUNS),$(CLOCKS_DIR)/$(run).log)
 	@printf '%-6s %-6s %10s %8s %11s %12s %11s %8s %s\n' mode corner latency skew port_offset from_flops sram_advance slew verdict
 	@sed -n 's/^TABLE //p' $(CLOCKS_DIR)/clock_report.txt
 	@grep -c '^FIGURE' $(CLOCKS_DIR)/clock_report.txt | xargs printf '%s figures in $(CLOCKS_DIR)/clock_report.txt\n'
+
+# pin rules of the clock gates and SRAMs around every run of the testbench. The sign-off
+# bench may not reach inside the design, so these run in a top of their own.
+PINS_DIR ?= $(CHECKS_DIR)/pins
+
+.PHONY: check-pins
+
+check-pins: tb/dtx_pin_checks.sv
+	@mkdir -p $(PINS_DIR)
+	python3 -c 'import json; [print(a) for a in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' =' '_-'); \
+	  $(CHECK_SIM) $(CHECK_RTL) $(CHECK_CELLS) $(filter-out $(CHECK_CELLS),$(CHECK_BENCH)) tb/dtx_pin_checks.sv \
+	    $(CHECK_BENCH_INC) --top dtx_pin_check_tb $$args +period_ns=$(CHECK_PERIOD_NS) > $(PINS_DIR)/$$name.log 2>&1; \
+	  grep -qx 'BENCH PASS' $(PINS_DIR)/$$name.log && tail -n 1 $(PINS_DIR)/$$name.log | grep -qx 'PIN CHECKS PASS' \
+	    || { tail -n 20 $(PINS_DIR)/$$name.log; echo "$(PINS_DIR)/$$name.log does not end in PIN CHECKS PASS"; exit 1; }; \
+	  echo "$$name: $$(tail -n 2 $(PINS_DIR)/$$name.log | head -n 1)"; \
+	done
 
 # the reference model's CORDIC against exact arithmetic
 MODEL_DIR ?= $(CHECKS_DIR)/model
