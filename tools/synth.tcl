@@ -81,8 +81,17 @@ if {[llength $clock_gates] == 0} {
 set_dont_touch $clock_gates
 puts "clock gates kept: [llength $clock_gates]"
 
+# cells are chosen for the switching of the back-off workload, the block's usual
+# operating point; the clock gates are the RTL's own, so synthesis adds none
+set activity $::env(SYNTH_ACTIVITY)
+if {![file exists $activity]} {
+  error "no activity dump $activity"
+}
+read_activity -scope power_dump/tb/dut -clock clk $activity
+set_clock_gating -off
+
 set start [clock seconds]
-synthesize -effort high -stages $report_dir/stages
+synthesize -effort high -power 1 -stages $report_dir/stages
 set elapsed [expr {[clock seconds] - $start}]
 
 # reports

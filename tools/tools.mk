@@ -15,9 +15,23 @@ SYNTH_DIR ?= build/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 SYNTH_PARAMETERS ?=
 
-$(SYNTH_NETLIST): tools/synth.tcl design.json constraints/func.sdc $(RTL_FILES)
+# activity for synthesis: the ports of the RTL in the back-off run of the testbench
+SYNTH_ACTIVITY ?= $(SYNTH_DIR)/activity/backoff.vcd
+SYNTH_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SYNTH_BENCH_INC := $(shell python3 -c 'import json; print(" ".join("+incdir+" + d for d in json.load(open("design.json"))["bench"]["inc"]))')
+SYNTH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+$(SYNTH_ACTIVITY): design.json $(RTL_FILES) $(SYNTH_BENCH) sim/asap7_cells.sv tests/power/power_dump.sv
 	@mkdir -p $(@D)
-	gatesyn tools/synth.tcl $@ $(SYNTH_PARAMETERS) > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+	poppy sim --threads 4 $(RTL_FILES) sim/asap7_cells.sv $(SYNTH_BENCH) tests/power/power_dump.sv $(SYNTH_BENCH_INC) \
+	  --top power_dump +test=backoff +period_ns=$(SYNTH_PERIOD_NS) +vcd=$@ > $(@D)/backoff.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(@D)/backoff.log; exit 1; }
+	@tail -n 1 $(@D)/backoff.log | grep -qx 'BENCH PASS' || { rm -f $@; tail -n 20 $(@D)/backoff.log; exit 1; }
+
+$(SYNTH_NETLIST): tools/synth.tcl design.json constraints/func.sdc $(RTL_FILES) $(SYNTH_ACTIVITY)
+	@mkdir -p $(@D)
+	SYNTH_ACTIVITY=$(SYNTH_ACTIVITY) gatesyn tools/synth.tcl $@ $(SYNTH_PARAMETERS) > $(@D)/synth.log 2>&1 \
+	  || { tail -n 20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/synth_summary.txt
 
 # place and route
