@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] config.tcl]
-set_thread_count $thread_count
 
 read_db $::env(ABSTRACT_DB)
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
