@@ -63,9 +63,9 @@ $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v $(PNR_DIR)/sc
 	$(PNR) flow/place.tcl 2>&1 | tee $(PNR_DIR)/logs/2_place.log
 
 $(PNR_DIR)/3_cts.sum: $(PNR_DIR)/2_place.odb FORCE
-	$(call content_stamp,$(PNR_DIR)/2_place.odb $(STAGE_INPUTS) flow/cts.tcl)
+	$(call content_stamp,$(PNR_DIR)/2_place.odb $(STAGE_INPUTS) flow/cts.tcl flow/scan.tcl)
 
-$(PNR_DIR)/3_cts.odb $(PNR_DIR)/3_cts.def &: $(PNR_DIR)/3_cts.sum
+$(PNR_DIR)/3_cts.odb $(PNR_DIR)/3_cts.def $(PNR_DIR)/3_cts_scan_chains.txt &: $(PNR_DIR)/3_cts.sum
 	$(PNR) flow/cts.tcl 2>&1 | tee $(PNR_DIR)/logs/3_cts.log
 
 $(PNR_DIR)/5_route.sum: $(PNR_DIR)/3_cts.odb FORCE
@@ -111,11 +111,6 @@ $(PNR_DIR)/abstract.sum: $(PNR_DIR)/2_place.odb FORCE
 $(PNR_DIR)/okabena_dtx.lef: $(PNR_DIR)/abstract.sum
 	ABSTRACT_DB=$(PNR_DIR)/2_place.odb ABSTRACT_LEF=$@ $(PNR) flow/abstract.tcl 2>&1 | tee $(PNR_DIR)/logs/abstract.log
 
-NOTCH_DIR ?= build/notch_top
-
-notch-top: $(PNR_DIR)/okabena_dtx.lef
-	@mkdir -p $(NOTCH_DIR)
-	BLOCK_LEF=$< NOTCH_DIR=$(NOTCH_DIR) $(PNR) tests/notch_top/notch_top.tcl 2>&1 | tee $(NOTCH_DIR)/notch_top.log
 
 # continuous integration: function, the flow through global placement, early sign-off,
 # equivalence of the placed netlist and the floorplan targets
@@ -163,7 +158,7 @@ final-vt:
 	$(MAKE) check-vt VT_DESIGN=$(FINAL).def
 
 final-scan:
-	$(MAKE) check-scan SCAN_NETLIST=$(FINAL).v SCAN_DIR=$(CHECKS_DIR)/scan_final
+	$(MAKE) check-scan SCAN_NETLIST=$(FINAL).v SCAN_CHAINS=$(PNR_DIR)/3_cts_scan_chains.txt SCAN_DIR=$(CHECKS_DIR)/scan_final
 
 final-clocks:
 	$(MAKE) check-clocks CLOCKS_NETLIST=$(FINAL).v CLOCKS_SPEF=$(FINAL).spef CLOCKS_DIR=$(CHECKS_DIR)/clocks_final
@@ -255,6 +250,13 @@ views: $(HANDOFF_VIEWS)
 views-selftest: $(VIEWS_PORTS)
 	$(PYTHON) scripts/views_selftest.py --views $(HANDOFF_DIR) --top $(TOP) --work $(HANDOFF_DIR)/selftest -- \
 	  $(MAKE) --no-print-directory views-check VIEWS_CHECK_DIR=@DIR@
+
+# the notch test top places the released abstract
+NOTCH_DIR ?= build/notch_top
+
+notch-top: $(HANDOFF).lef
+	@mkdir -p $(NOTCH_DIR)
+	BLOCK_LEF=$< NOTCH_DIR=$(NOTCH_DIR) $(PNR) tests/notch_top/notch_top.tcl 2>&1 | tee $(NOTCH_DIR)/notch_top.log
 
 # the README's picture of the final layout, committed with this rule as its generator
 .PHONY: picture

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 read_db $::env(RESULTS)/2_place.odb
 read_constraints
@@ -77,6 +78,15 @@ detailed_placement
 
 # port budgets follow the tree from here on
 read_checked_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# the chains were stitched by location before the tree existed, so neighbours in a chain often
+# hang on leaves far apart in the tree and each such hop took hold buffers. They are stitched
+# again along the leaves, the scan_out buffers follow the new chain ends and the chain list is
+# written anew.
+scan_restitch $scan_chain_count $::env(RESULTS)/3_cts_scan_chains.txt FF
+detailed_placement
+check_placement
 estimate_parasitics -placement
 report_clock_tree {SS TT FF}
 report_worst_paths SS 10
