@@ -18,10 +18,11 @@ foreach corner {SS TT FF} {
 }
 
 proc read_constraints {} {
-  global platform_dir dont_use_cells signal_layers clock_layers
+  global platform_dir dont_use_cells hold_cells signal_layers clock_layers
   read_checked_sdc $::env(SDC)
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
   set_dont_use $dont_use_cells
+  unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
