@@ -21,9 +21,20 @@ set l_rects [format "      RECT %.3f %.3f %.3f %.3f ;\n      RECT %.3f %.3f %.3f
 set file [open $::env(ABSTRACT_LEF)]
 set text [read $file]
 close $file
+# the parent's grid crosses the macro on Pad and lands on the M9 supply pins through V9,
+# so the layers above M9 carry no obstruction
+set open_layers {V9 Pad}
 set count 0
 set lines [list]
+set layer ""
 foreach line [split $text "\n"] {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer] && $layer in $open_layers} {
+    continue
+  } elseif {[regexp {^\s*(RECT|POLYGON)\s} $line] && $layer in $open_layers} {
+    continue
+  } elseif {[regexp {^\s*END\b} $line]} {
+    set layer ""
+  }
   if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> x1 y1 x2 y2]
       && abs($x1 - $west) < 1e-6 && abs($y1 - $south) < 1e-6 && abs($x2 - $east) < 1e-6 && abs($y2 - $north) < 1e-6} {
     lappend lines [string trimright $l_rects "\n"]
