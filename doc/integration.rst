@@ -16,6 +16,7 @@ into ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 36 50
 
    * - View
      - File
@@ -36,8 +37,9 @@ into ``build/handoff``.
      - ``okabena_dtx_SS.lib``, ``okabena_dtx_TT.lib``, ``okabena_dtx_FF.lib``
      - One timing view per corner, each written in a session of its own
    * - SDC
-     - ``okabena_dtx.func.sdc``, ``okabena_dtx.shift.sdc``
-     - The functional and scan-shift constraints
+     - ``okabena_dtx_SS.func.sdc``, ``okabena_dtx_SS.shift.sdc`` and the same
+       pair for TT and FF
+     - Functional and scan-shift constraints, one file per mode and corner
 
 The timing views are written in functional mode from the extracted
 parasitics with the clock propagated, so their clock-to-output arcs include
@@ -46,65 +48,296 @@ They are written without the drivers of the constraints, because the writer
 would count the clock driver into every arc, and the parent times ``clk``
 with its own driver.
 ``scan_en`` is held at 0 there and has no arc, so scan shift is timed with
-the shift constraints.
-The target reads the abstract and the timing views back, and fails unless
-every port of the RTL is present with its direction and the clock-to-output
-and minimum period fall from SS to TT to FF.
-The ``abstract`` target writes the same abstract from the placed layout for
-the notch test.
+the netlist, the SPEF and the shift constraints.
+
+The constraints of the project count every port budget from the mean clock
+arrival at the port registers, which a helper of the sign-off installation
+finds at run time.
+The hand-off SDC files are generated from them and from the final layout, and
+carry the budgets as plain numbers.
+Each file offsets the budgets by the clock arrival at a reference register
+near that mean, as measured at its own corner, so a file is right at its own
+corner only.
+Its header names the reference register and its early and late arrival.
+Read alone with the netlist and the SPEF, the files give output slack slightly
+below that of the project's timing, because an output path loses the
+reconvergence credit that it shares with the reference register.
+They serve to time the macro by itself.
+The parent times the macro through the Liberty views under its own
+constraints.
+
+``make views`` reads every view back and fails when any of these holds:
+
+- a view is missing or empty
+- the abstract has a reader warning, lacks a port bit of the RTL, has a pin
+  that is not one, gives a direction other than the RTL's, has a pin without
+  shapes or with shapes off M4 and M5, has supply pins other than VDD and VSS,
+  has no L of overlap geometry, or has any shape over the notch
+- a Liberty view has a reader warning, lacks the cell or a port bit, gives a
+  direction other than the RTL's, has an arc that is faster at a slower corner,
+  or its earliest and latest clock-to-output and its minimum period do not
+  fall from SS to TT to FF
+- an SDC file does not begin by naming its generator, holds a command that is
+  not plain SDC, names a file or refers to a variable
+- the timer, reading an SDC file alone with the hand-off netlist and SPEF at
+  the file's corner, stops, reports no slack, or warns of anything but the fill
+  and tap cells, which have no timing view
+
+``make views-selftest`` runs the same check on copies of the hand-off views
+that each carry one fault (a port dropped from the abstract or a Liberty view,
+a direction flipped, a pin without shapes, the overlap geometry removed, a
+corner missing, two corners swapped, an SDC file that sources a script, an SDC
+file missing).
+It passes only when every copy fails on its own fault and the views themselves
+pass.
 
 Outline and notch
 -----------------
 
 The macro is an L.
-Its bounding box is 1.6 times as wide as it is tall, and the notch at the
+Its origin is the southwest corner of the bounding box, and the notch at the
 northeast corner, half the box in each direction, is kept free for the phase
 modulator's hard macro.
-No cell, wire, grid shape or obstruction of the macro lies in the notch.
-The abstract LEF marks the L with an OVERLAP layer.
-The ASAP7 technology LEF shipped with the platform has that layer commented
-out, so the parent must define it in its own technology LEF, as the notch test
-top does with a run-time copy.
+The outline is frozen with the RTL (the specification, section RTL freeze).
 
-The phase codes leave on the notch's two inner edges (``pm_main_code`` on the
-south inner edge, ``pm_peak_code`` on the west inner edge), so the phase
-modulator's pins should face them.
-The amplitude codes leave on the east edge below the notch, main above
-peaking, toward the amplifier row drivers.
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value (um)
+   * - Bounding box
+     - 204.768 x 127.980
+   * - Notch
+     - x from 102.384 to 204.768, y from 63.990 to 127.980
+   * - Core
+     - 0.54 inside the outline
+
+No cell, wire, grid shape or pin of the macro lies in the notch.
+The abstract describes the L by two rectangles on the OVERLAP layer (the south
+arm over the full width and the northwest arm above it), and its obstructions
+cover the same two rectangles on every metal layer from M1 to M9 and on the
+implant and well layers.
+There is no obstruction over the notch.
+The ASAP7 technology LEF has the OVERLAP layer commented out, so the parent
+must define it in its own technology LEF (a layer OVERLAP of type OVERLAP).
+The notch test top and the views check do the same in a run-time copy.
+
+While the macro is placed and routed, the notch is covered on every layer by
+the router's own system obstructions, which the DEF and the abstract leave
+out.
+A phase pin on an inner edge touches these obstructions, and the router
+treats them as wide metal, so each is opened by the layer's wide spacing
+(72 nm on M4 and M5) around every such pin.
+The openings exist in those hidden obstructions only.
+The parent sees a notch without any obstruction.
+
+The notch test top (``make notch-top``) reads the released abstract, the
+hand-off LEF, rather than an abstract of the placed layout.
+It places a stand-in of exactly the notch's size in the notch of a parent, and
+passes only when the placement check accepts it there and refuses it moved
+1 um west or 1 um south into the L.
+
+Pins
+----
+
+Signal pins sit on the tracks of their layer, inside the outline with one edge
+on it.
+Pins on vertical edges are on M4 (0.084 um deep, 0.024 um wide) and pins on
+horizontal edges on M5 (0.024 um wide, 0.084 um deep).
+Spans give the pin centres from the macro's origin, as written in the abstract
+of the final layout of run signoff-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 8 40
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``st_valid``, ``st_data``
+     - West (x = 0)
+     - M4
+     - ``st_valid`` at y = 45.228, then bit 0 at 45.468 up to bit 31 at 53.388
+   * - ``scan_out``
+     - West
+     - M4
+     - Bit 0 at y = 53.676 up to bit 15 at 57.516
+   * - ``scan_in``
+     - West
+     - M4
+     - Bit 0 at y = 57.756 up to bit 15 at 61.596
+   * - ``scan_en``
+     - West
+     - M4
+     - y = 61.884
+   * - ``clk``
+     - West, middle
+     - M4
+     - y = 63.996
+   * - ``rst_n``, ``bb_cfg``, ``bb_valid``
+     - West
+     - M4
+     - y = 66.204, 66.684 and 67.116
+   * - ``bb_data``
+     - West
+     - M4
+     - Bit 127 at y = 67.596 up to bit 0 at 125.772
+   * - ``am_peak_code``
+     - East (x = 204.768), below the notch
+     - M4
+     - Bit 0 at y = 2.316 up to bit 47 at 30.684
+   * - ``am_main_code``
+     - East, below the notch
+     - M4
+     - Bit 0 at y = 33.276 up to bit 47 at 61.692
+   * - ``pm_main_code``
+     - Notch, south inner edge (y = 63.990)
+     - M5
+     - Bit 0 at x = 105.420 east to bit 47 at 201.756
+   * - ``pm_peak_code``
+     - Notch, west inner edge (x = 102.384)
+     - M4
+     - Bit 0 at y = 66.636 up to bit 47 at 125.340
+
+No pin lies on the west edge beside the table row, on the north edge or on
+the south edge.
+The phase pins are reached from the notch, so the phase modulator's pins
+should face the two inner edges.
+The amplitude codes leave toward the amplifier row drivers east of the macro.
+The supply pins are described under Power.
 
 Clock and reset
 ---------------
 
-``clk`` enters in the middle of the west edge and must be driven like a
-BUFx4_ASAP7_75t_L.
-Every port budget counts from the mean clock arrival at the macro's port
-registers, so the parent must balance its clock to that arrival.
-The insertion delay at each corner is given by the clock report of the routed
-macro.
-``rst_n`` is asynchronous, must stay low for at least three clock edges, and
-the first beat is taken at the sixth rising edge after it rises.
-Scan shift runs at 10 ns with ``scan_en`` high, and leaving shift mode needs a
-reset.
+``clk`` must be driven like a BUFx4_ASAP7_75t_L, and every other input like a
+BUFx2_ASAP7_75t_L.
+Every port budget (the interface document, section Timing at the ports)
+counts from the mean clock arrival at the macro's port registers.
+The earliest change of an input and the hold requirement of an output are
+both taken at that arrival, with minimum delays of 0.
+The parent must therefore balance its clock to that arrival.
+The mean arrival and the spread of the port registers at each corner are in
+the run record Interface timing (section Clock insertion delay).
+
+``rst_n`` is asserted asynchronously and must stay low across at least three
+rising edges of ``clk``.
+Its release is retimed inside the macro, and the first beat or packet that is
+taken is the one at the sixth rising edge after ``rst_n`` rises.
+The interface document (section Reset) gives what happens in between.
+
+Scan
+----
+
+The macro holds 16 scan chains of SDFH flops, stitched along the clock tree's leaves and
+balanced to within one flop.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+The chains are 540 and 541 flops long (run signoff-2, run record Sign-off).
+The SRAMs and the three flops of the reset synchronizer are outside the
+chains.
+The chains can be traced in the hand-off netlist through the SI pins of the
+scan flops.
+
+The chains shift at a 10 ns period while ``scan_en`` is high.
+``scan_en`` also opens every clock gate through its test enable, and it has
+its own buffer tree inside the macro.
+A bit driven on ``scan_in[k]`` before rising edge t reaches ``scan_out[k]``
+after edge t + L - 1, where L is the chain's length.
+The scan cells have only QN, so every flop inverts, and inverters between
+flops add more.
+A chain therefore delivers each bit inverted when its count of inversions is
+odd, and that count differs from chain to chain.
+The scan check of the final netlist (``make final-scan``) prints the length
+and the inversion count of every chain and shifts at least 200 bits through
+each.
+
+``scan_out`` is not specified while ``scan_en`` is low.
+The budget of ``scan_in`` and ``scan_out`` is 4 ns in shift mode.
+In functional mode they are timed with the budgets of the baseband inputs and
+status outputs, which share the west edge with them.
+Shifting overwrites the control state of the macro, so leaving shift mode
+needs a reset before the first beat.
 
 Power
 -----
 
-The supplies are VDD and VSS, with their pins on the M9 straps of the macro
-(1.6 um wide, each rail at a 10.8 um pitch, running north to south).
-The static drop of each rail is analysed with the parent's grid crossing the
-macro in rows 43.2 um apart, the same rows over the whole L, and reaching
-every M9 strap of both rails where a row crosses it.
-The rows lie at y = 19.45 + 43.2 k um from the macro's origin, so that no
-point of a strap is more than 21.6 um from a feed.
-Each SRAM is taken at its Liberty power plus 2.0 mW, about 4.7 mW, in that
-analysis.
+The supplies are VDD and VSS, with their pins on the M9 straps of the macro.
+The straps are 1.6 um wide and run north to south, and the straps of each
+rail are 10.8 um apart, with each VSS strap 2.6 um east of a VDD strap.
+The first VDD strap lies at the west edge (x from 1.24 to 2.84 um).
+Straps that lie wholly west of the notch run the full height of the
+northwest arm, and the others stop 1 um below the notch.
+Below M9 the grid holds M8 and sparse M5 and M6 straps over the M1 and M2
+rails (the specification, section Power grid).
+
+The drop of each rail is analysed with the parent's grid crossing the macro
+in rows 43.2 um apart, the same rows over the whole L, and reaching every M9
+strap of both rails where a row crosses it.
+For the final layout of run signoff-2 the rows lie at y = 19.451, 62.651 and 105.851 um from
+the macro's origin, so that no point of a strap is more than 21.6 um from a
+feed.
+``make feed-points`` places the rows from the straps of the routed layout and
+writes the feed points that sign-off reads.
+
+The only layer above M9 in the ASAP7 technology LEF is Pad, a horizontal
+layer reached through V9.
+The parent's rows must therefore be a VDD and a VSS strap on Pad at each row,
+with V9 cuts on every M9 strap of their own rail.
+The abstract leaves V9 and Pad free of obstructions for these rows.
+
+The drop budget is 2.5% of 0.70 V (17.5 mV) per rail, from the parent's supply
+to the cells, and the macro shares it with the levels above it.
+The drop from the feed points to the cells was measured by sign-off under the
+rule above, with each SRAM at its Liberty power plus 2.0 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Static drop
+     - Run
+   * - VDD
+     - 11.4 mV (1.63%)
+     - signoff-2 (run record Sign-off)
+   * - VSS
+     - 13.0 mV (1.85%)
+     - signoff-2 (run record Sign-off)
+
+What remains of 2.5% on each rail is left for the parent's grid from its
+supply to the feed points.
 A parent whose feed is sparser, or does not reach every strap along those
-rows, must run the drop analysis again, because the macro's budget of 2.5% is
-shared with the levels above it.
+rows, must run the drop analysis of the macro again.
+With one feed point in the middle of each strap, a copy of the analysis read
+about 3.0% on VDD and 3.4% on VSS, a figure that no sign-off run confirmed
+(run record Static IR drop).
 
 SRAM views
 ----------
 
 fakeram_256x64 has a typical view only.
-Sign-off derates it by 10% at every corner, and every timing and power figure
-that rests on it is an estimate.
+Sign-off and the constraints derate its access, setup and hold by 10% at every
+corner, and its power is taken from the same view.
+Every timing and power figure that rests on the SRAMs is therefore an
+estimate.
+
+Timing for the parent
+---------------------
+
+The run record Interface timing gives the slack of every interface of the
+final layout (baseband, status, amplitude and phase codes, scan, reset and
+register to register) in functional and shift mode, setup at SS and hold at
+FF, from the flow's own timing and from sign-off.
+It also gives the clock arrival at the registers and at the port registers at
+every corner.
+``make handoff-interface`` generates it from the final layout and the last
+sign-off run, so it holds the figures of the layout that was handed off.
+
+Power for the parent
+--------------------
+
+The run record Power of the top gives the power of one instance and of the
+four instances of the transceiver in the three workloads of the
+specification (section Power workloads), standard cells and SRAMs apart,
+with and without sign-off's SRAM allowance, and the leakage at each corner.
+``make handoff-power`` generates it from the power check of the final layout.
+Its SRAM figures rest on the typical view and are estimates.
