@@ -188,3 +188,46 @@ check-model: tb/model_selfcheck_tb.sv tb/dtx_model.sv
 	$(CHECK_SIM) tb/dtx_model.sv tb/model_selfcheck_tb.sv +incdir+tb --top model_selfcheck_tb \
 	  > $(MODEL_DIR)/selfcheck.log 2>&1 || { tail -n 20 $(MODEL_DIR)/selfcheck.log; exit 1; }
 	@grep -E '^[0-9]+ passed, 0 failed$$' $(MODEL_DIR)/selfcheck.log || { tail -n 5 $(MODEL_DIR)/selfcheck.log; exit 1; }
+
+# timing and power of the final layout for the parent level. The layout, the power results and
+# the sign-off report are not prerequisites, because make would rebuild the layout through the
+# flow's stage rules. The scripts fail on any input that is missing, and the sessions always run.
+HANDOFF_REPORTS_DIR ?= build/handoff_reports
+HANDOFF_REPORTS_NETLIST ?= build/pnr/7_eco.v
+HANDOFF_REPORTS_DEF ?= build/pnr/7_eco.def
+HANDOFF_REPORTS_SPEF ?= build/pnr/7_eco.spef
+HANDOFF_REPORTS_SPEF_SS ?= $(HANDOFF_REPORTS_SPEF)
+HANDOFF_REPORTS_SPEF_TT ?= $(HANDOFF_REPORTS_SPEF)
+HANDOFF_REPORTS_SPEF_FF ?= $(HANDOFF_REPORTS_SPEF)
+HANDOFF_REPORTS_POWER ?= $(CHECKS_DIR)/power/final
+HANDOFF_REPORTS_SIGNOFF ?= build/signoff_run/full/report.json
+HANDOFF_REPORTS_RUNS ?= runs
+HANDOFF_REPORTS_SESSIONS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(HANDOFF_REPORTS_DIR)/$(mode)_$(corner).txt))
+HANDOFF_TABLES := python3 scripts/handoff_tables.py
+
+.PHONY: handoff-reports handoff-timing handoff-interface handoff-paths handoff-power
+
+# one timer session a mode and corner, because latencies mix when corners share a session
+$(HANDOFF_REPORTS_DIR)/%.txt: FORCE
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(CHECK_PLATFORM_DIR) TIMING_MODE=$(firstword $(subst _, ,$*)) TIMING_CORNER=$(lastword $(subst _, ,$*)) \
+	  TIMING_SDC=constraints/$(firstword $(subst _, ,$*)).sdc TIMING_NETLIST=$(HANDOFF_REPORTS_NETLIST) \
+	  TIMING_SPEF=$(HANDOFF_REPORTS_SPEF_$(lastword $(subst _, ,$*))) TIMING_POWER_JSON=$(@D)/$*_power.json \
+	  TIMING_RESULT=$@ $(CHECK_PNR) scripts/interface_timing.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -n 20 $(@D)/$*.log; exit 1; }
+	@tail -n 1 $(@D)/$*.log
+
+handoff-timing: $(HANDOFF_REPORTS_SESSIONS)
+
+handoff-interface: handoff-timing
+	$(HANDOFF_TABLES) interface --results $(HANDOFF_REPORTS_DIR) --signoff $(HANDOFF_REPORTS_SIGNOFF) \
+	  --layout $(HANDOFF_REPORTS_DEF) --output $(HANDOFF_REPORTS_RUNS)/interface_timing.rst
+
+handoff-paths: handoff-timing
+	$(HANDOFF_TABLES) paths --results $(HANDOFF_REPORTS_DIR) --output $(HANDOFF_REPORTS_RUNS)/paths.rst
+
+handoff-power: handoff-timing
+	$(HANDOFF_TABLES) power --results $(HANDOFF_REPORTS_DIR) --power $(HANDOFF_REPORTS_POWER) \
+	  --output $(HANDOFF_REPORTS_RUNS)/top_power.rst
+
+handoff-reports: handoff-interface handoff-paths handoff-power
