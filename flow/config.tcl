@@ -8,8 +8,8 @@ set lef_flavours {L SL R}
 set sram_master fakeram_256x64
 set tap_master TAPCELL_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
-# the delay cells, which the pattern above bars, serve hold repair: one of them stands for
-# several buffers and draws a fraction of their power
+# the delay cells, which the pattern above bars, serve hold repair alone: one of them stands
+# for several buffers and draws a fraction of their power
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing

@@ -93,7 +93,7 @@ report_worst_paths SS 10
 report_worst_hold FF 10
 
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 global_connect

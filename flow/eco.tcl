@@ -41,7 +41,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin -0.1
+repair_hold -0.1
 
 # cells that kept their master and place stay there; only new, resized and moved cells are legalized
 set locked [list]

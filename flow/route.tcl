@@ -19,7 +19,7 @@ report_worst_hold FF 10
 # incremental update left overflow that a full global route clears, so the route is made again.
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route_checked
 check_placement

@@ -18,11 +18,19 @@ foreach corner {SS TT FF} {
 }
 
 proc read_constraints {} {
-  global platform_dir dont_use_cells hold_cells signal_layers clock_layers
+  global platform_dir dont_use_cells signal_layers clock_layers
   read_checked_sdc $::env(SDC)
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
   set_dont_use $dont_use_cells
-  unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
   set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# the delay cells, which the kit's pattern bars, serve hold repair alone
+proc repair_hold {margin} {
+  global hold_cells
+  set cells [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $cells
 }
