@@ -261,9 +261,13 @@ notch-top: $(HANDOFF).lef
 # the README's picture of the final layout, committed with this rule as its generator
 .PHONY: picture
 
+# cells are filled in the colour of their unit, so the table row, the east column and the
+# empty notch stand apart; the routed picture shows mostly wires
+PICTURE_LEF := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef)
+
 picture: $(FINAL).def
-	IMAGE_DEF=$< IMAGE_PNG=doc/layout.png IMAGE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl
+	$(PYTHON) scripts/layout_picture.py $< doc/layout.png --lef $(PICTURE_LEF) --macros fakeram_256x64 --scale 0.4
 
 # the figures of record that sign-off's record check compares with; CI cannot record
 .PHONY: record
