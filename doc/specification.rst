@@ -476,8 +476,12 @@ path gains the same advance.
 Scan
 ~~~~
 
-Sixteen chains are stitched by location after the first global placement and
-balanced to within one flop.
+Sixteen chains are stitched by location after the first global placement, so
+that placement sees the scan nets, and stitched again after the clock tree so
+that neighbours in a chain share a leaf of the tree where possible.
+Between leaves, a hop goes from a flop clocked no earlier than the next one
+where the order allows, so that shift paths need few hold cells.
+The chains are balanced to within one flop.
 Flops are swapped to SDFHx*_ASAP7_75t_L after the floorplan.
 These cells have only QN, so chains invert.
 ``scan_en`` gets its own buffer tree.
