@@ -101,9 +101,10 @@ check-gating: $(GATING_NETLIST)
 check-vt: $(VT_DESIGN)
 	python3 scripts/vt_share.py $<
 
-# four-state run from an unknown start, on the RTL and on the synthesized netlist
+# four-state run from an unknown start, on the RTL and on a netlist
 XCHECK_NETLIST ?= build/synth/okabena_dtx.v
 XCHECK_DIR ?= $(CHECKS_DIR)/xcheck
+XCHECK_PLUSARGS ?=
 
 $(XCHECK_DIR)/netlist.v: $(XCHECK_NETLIST)
 	$(simulation_netlist)
@@ -114,7 +115,7 @@ check-xcheck: $(XCHECK_DIR)/netlist.v $(CELL_MODELS)
 	$(call expect_last_line,$(XCHECK_DIR)/rtl.log,XCHECK PASS)
 	@tail -n 2 $(XCHECK_DIR)/rtl.log | head -n 1
 	$(CHECK_SIM) -nospecify $(XCHECK_DIR)/netlist.v $(CELL_MODELS) $(CHECK_CELLS) tests/xcheck/xcheck_tb.sv \
-	  --top xcheck_tb +period_ns=$(CHECK_PERIOD_NS) > $(XCHECK_DIR)/netlist.log 2>&1 \
+	  --top xcheck_tb +period_ns=$(CHECK_PERIOD_NS) $(XCHECK_PLUSARGS) > $(XCHECK_DIR)/netlist.log 2>&1 \
 	  || { tail -n 20 $(XCHECK_DIR)/netlist.log; exit 1; }
 	$(call expect_last_line,$(XCHECK_DIR)/netlist.log,XCHECK PASS)
 	@tail -n 2 $(XCHECK_DIR)/netlist.log | head -n 1
