@@ -137,10 +137,10 @@ ci:
 # ECO, the whole sign-off run and the project's own checks on the final layout
 SIGNOFF_DIR := build/signoff_run
 FINAL := $(PNR_DIR)/7_eco
-SIGNOFF_CHECKS := check-model check-pins check-floorplan notch-top final-power final-gating final-vt check-xcheck \
+SIGNOFF_CHECKS := check-model check-pins check-floorplan notch-top final-power final-gating final-vt check-xcheck final-xcheck \
   final-scan final-clocks
 
-.PHONY: signoff-pre signoff-full final-power final-gating final-vt final-scan final-clocks
+.PHONY: signoff-pre signoff-full final-power final-gating final-vt final-xcheck final-scan final-clocks
 
 signoff-pre: $(PNR_DIR)/6_final.def
 	signoff run $(SIGNOFF_CONFIG) -D stage=6_final --only parasitics --out $(SIGNOFF_DIR)/pre
@@ -156,6 +156,9 @@ final-gating:
 
 final-vt:
 	$(MAKE) check-vt VT_DESIGN=$(FINAL).def
+
+final-xcheck:
+	$(MAKE) check-xcheck XCHECK_NETLIST=$(FINAL).v XCHECK_DIR=$(CHECKS_DIR)/xcheck_final XCHECK_PLUSARGS=+chains_stitched
 
 final-scan:
 	$(MAKE) check-scan SCAN_NETLIST=$(FINAL).v SCAN_CHAINS=$(PNR_DIR)/3_cts_scan_chains.txt SCAN_DIR=$(CHECKS_DIR)/scan_final

@@ -86,6 +86,10 @@ module xcheck_tb;
     end
   end
 
+  // in a stitched netlist scan_out shows the last flop of each chain, a datapath
+  // register that no reset clears, where the RTL ties it low
+  bit chains_stitched = 1'b0;
+
   function automatic string unknown_ports();
     string names;
     names = "";
@@ -95,14 +99,14 @@ module xcheck_tb;
     if ($isunknown(am_peak_code)) names = {names, " am_peak_code"};
     if ($isunknown(pm_main_code)) names = {names, " pm_main_code"};
     if ($isunknown(pm_peak_code)) names = {names, " pm_peak_code"};
-    if ($isunknown(scan_out)) names = {names, " scan_out"};
+    if ($isunknown(scan_out) && !chains_stitched) names = {names, " scan_out"};
     return names;
   endfunction
 
   always @(negedge clk) begin
     if (checking) begin
       checked++;
-      if ($isunknown({st_valid, st_data, am_main_code, am_peak_code, pm_main_code, pm_peak_code, scan_out})) begin
+      if (unknown_ports() != "") begin
         unknown_cycles++;
         if (unknown_cycles <= REPORT_LIMIT) begin
           $display("ERROR cycle %0d: unknown on%s", cycle, unknown_ports());
@@ -221,6 +225,7 @@ module xcheck_tb;
 
   initial begin : run
     void'($value$plusargs("period_ns=%f", period_ns));
+    chains_stitched = $test$plusargs("chains_stitched");
     void'($value$plusargs("seed=%d", rng_state));
     if (rng_state == 0) rng_state = 32'h5EED_0001;
 
