@@ -205,6 +205,7 @@ HANDOFF_REPORTS_SIGNOFF ?= build/signoff_run/full/report.json
 HANDOFF_REPORTS_RUNS ?= runs
 HANDOFF_REPORTS_SESSIONS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(HANDOFF_REPORTS_DIR)/$(mode)_$(corner).txt))
 HANDOFF_TABLES := python3 scripts/handoff_tables.py
+HANDOFF_RUN_NAME = --run $(or $(HANDOFF_REPORTS_RUN),$(error name the run of the table in HANDOFF_REPORTS_RUN))
 
 .PHONY: handoff-reports handoff-timing handoff-interface handoff-paths handoff-power
 
@@ -222,13 +223,13 @@ handoff-timing: $(HANDOFF_REPORTS_SESSIONS)
 
 handoff-interface: handoff-timing
 	$(HANDOFF_TABLES) interface --results $(HANDOFF_REPORTS_DIR) --signoff $(HANDOFF_REPORTS_SIGNOFF) \
-	  --layout $(HANDOFF_REPORTS_DEF) --output $(HANDOFF_REPORTS_RUNS)/interface_timing.rst
+	  --layout $(HANDOFF_REPORTS_DEF) --output $(HANDOFF_REPORTS_RUNS)/interface_timing.rst $(HANDOFF_RUN_NAME)
 
 handoff-paths: handoff-timing
-	$(HANDOFF_TABLES) paths --results $(HANDOFF_REPORTS_DIR) --output $(HANDOFF_REPORTS_RUNS)/paths.rst
+	$(HANDOFF_TABLES) paths --results $(HANDOFF_REPORTS_DIR) --output $(HANDOFF_REPORTS_RUNS)/paths.rst $(HANDOFF_RUN_NAME)
 
 handoff-power: handoff-timing
 	$(HANDOFF_TABLES) power --results $(HANDOFF_REPORTS_DIR) --power $(HANDOFF_REPORTS_POWER) \
-	  --output $(HANDOFF_REPORTS_RUNS)/top_power.rst
+	  --output $(HANDOFF_REPORTS_RUNS)/top_power.rst $(HANDOFF_RUN_NAME)
 
 handoff-reports: handoff-interface handoff-paths handoff-power
