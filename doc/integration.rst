@@ -145,7 +145,7 @@ on it.
 Pins on vertical edges are on M4 (0.084 um deep, 0.024 um wide) and pins on
 horizontal edges on M5 (0.024 um wide, 0.084 um deep).
 Spans give the pin centres from the macro's origin, as written in the abstract
-of the final layout of run signoff-2.
+of the final layout of run signoff-3.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +232,7 @@ Scan
 The macro holds 16 scan chains of SDFH flops, stitched along the clock tree's leaves and
 balanced to within one flop.
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
-The chains are 540 and 541 flops long (run signoff-2, run record Sign-off).
+The chains are 540 and 541 flops long (run signoff-3, run record Scan chains after the clock tree).
 The SRAMs and the three flops of the reset synchronizer are outside the
 chains.
 The chains can be traced in the hand-off netlist through the SI pins of the
@@ -273,7 +273,7 @@ rails (the specification, section Power grid).
 The drop of each rail is analysed with the parent's grid crossing the macro
 in rows 43.2 um apart, the same rows over the whole L, and reaching every M9
 strap of both rails where a row crosses it.
-For the final layout of run signoff-2 the rows lie at y = 19.451, 62.651 and 105.851 um from
+For the final layout of run signoff-3 the rows lie at y = 19.451, 62.651 and 105.851 um from
 the macro's origin, so that no point of a strap is more than 21.6 um from a
 feed.
 ``make feed-points`` places the rows from the straps of the routed layout and
@@ -297,11 +297,11 @@ rule above, with each SRAM at its Liberty power plus 2.0 mW:
      - Static drop
      - Run
    * - VDD
-     - 11.4 mV (1.63%)
-     - signoff-2 (run record Sign-off)
+     - 11.7 mV (1.68%)
+     - signoff-3 (run record Sign-off)
    * - VSS
-     - 13.0 mV (1.85%)
-     - signoff-2 (run record Sign-off)
+     - 12.3 mV (1.76%)
+     - signoff-3 (run record Sign-off)
 
 What remains of 2.5% on each rail is left for the parent's grid from its
 supply to the feed points.
@@ -331,6 +331,11 @@ It also gives the clock arrival at the registers and at the port registers at
 every corner.
 ``make handoff-interface`` generates it from the final layout and the last
 sign-off run, so it holds the figures of the layout that was handed off.
+The record follows here as generated, its sections standing as sections of
+these notes.
+
+.. include:: ../runs/interface_timing.rst
+   :start-line: 4
 
 Power for the parent
 --------------------
@@ -341,3 +346,7 @@ specification (section Power workloads), standard cells and SRAMs apart,
 with and without sign-off's SRAM allowance, and the leakage at each corner.
 ``make handoff-power`` generates it from the power check of the final layout.
 Its SRAM figures rest on the typical view and are estimates.
+The record follows here as generated.
+
+.. include:: ../runs/top_power.rst
+   :start-line: 4
