@@ -80,3 +80,24 @@ The IR budget could not be settled by reading, because the parent's feed pitch
 was not stated.
 The feed points are therefore a stated assumption in the integration notes,
 and the first routed run's drop decides the mesh.
+
+Corrections after the first full pass
+-------------------------------------
+
+Three figures of the plan came from the estimate of 6,500 um2 of cells, which
+the frozen netlist's 4,961 um2 replaced, and they were corrected rather than the
+design.
+
+- R11: the stand-in of the phase modulator is the notch itself, W / 2 by H / 2
+  of the frozen box (102.384 by 63.990 um). The notch test top places it from
+  the released abstract and passes only when check_placement accepts it in the
+  notch and refuses it 1 um west or south into the L.
+- R12: the east column of the frozen box is 22.47 um. It is checked against
+  the placed area of the amplitude lines and output registers at the region
+  density of 55%, with the main amplitude line allowed into the band above the
+  main pairs (the specification, section East column). The check needs
+  23.34 um and stays open; the placement puts most of the peaking amplitude
+  line into that band as well.
+- IR: the parent's grid is taken to reach every M9 strap of both rails in rows
+  43.2 um apart over the whole L, through V9 from Pad. The final layout reads
+  1.68% on VDD and 1.76% on VSS under that rule.

@@ -4,8 +4,11 @@ Runs
 Each row is a run that reached the stage given.
 WNS and TNS are setup at SS (func), hold is the worst hold slack at FF, both from
 sign-off's extraction where sign-off ran, else from the flow's own.
-Overflow is global-route edges over capacity, DRC is router markers that
-sign-off's routing check confirms, and area is standard-cell area.
+Overflow is global-route edges over capacity, DRC is the router's own count of
+markers at the end of detailed routing, and area is standard-cell area.
+Every routed run before signoff-3 also ended with the 192 markers at the notch
+pins that sign-off's routing check does not confirm (run record Routing,
+section Markers at the notch); the DRC column of those rows leaves them out.
 
 .. list-table::
    :header-rows: 1
@@ -109,4 +112,24 @@ sign-off's routing check confirms, and area is standard-cell area.
      - 0
      - 0
      - 6,359
+     - Sign-off
+   * - cts-trials
+     - 36,388 cells, synthesized for power
+     - clock tree (power trials)
+     - +16.7 to +37.0 (estimate)
+     - 0
+     - +5.4 to +5.9
+     -
+     -
+     -
+     - First placement and power
+   * - signoff-3
+     - 36,380 cells, sized tree, chains restitched
+     - sign-off (make signoff, clean checkout of b94723f)
+     - +47.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 6,087
      - Sign-off

@@ -48,250 +48,268 @@ in every workload, and it matches to the fourth decimal:
 By unit
 -------
 
+Power in mW.
+signoff-2 is the layout above; signoff-3 is the final netlist of the closing
+run, after synthesis for power, the tree sized by load, the delay cells for
+hold repair and the chains restitched along the tree (run record First
+placement and power, section Fourth attempt), measured by the same target with
+``POWER_NETLIST=build/pnr/7_eco.v POWER_SPEF=build/pnr/7_eco.spef``.
+
 .. list-table::
    :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
 
    * - Unit
-     - Cells
-     - Full (mW)
-     - Back-off (mW)
-     - Idle (mW)
-     - Back-off / full
+     - Full, signoff-2
+     - Back-off, signoff-2
+     - Full, signoff-3
+     - Back-off, signoff-3
+     - Idle, signoff-3
+     - Back-off / full, signoff-3
    * - ingress
-     - 1,322
      - 1.597
      - 1.423
-     - 1.145
-     - 89.1%
+     - 1.071
+     - 0.969
+     - 0.670
+     - 90.4%
    * - config
-     - 1,645
      - 0.037
      - 0.033
-     - 0.030
-     - 88.3%
+     - 0.014
+     - 0.013
+     - 0.012
+     - 94.3%
    * - NCO
-     - 1,625
      - 0.639
      - 0.639
-     - 0.638
-     - 100.0%
+     - 0.521
+     - 0.522
+     - 0.521
+     - 100.1%
    * - CORDIC lane 0
-     - 3,836
      - 3.053
      - 2.842
-     - 0.010
-     - 93.1%
+     - 2.822
+     - 2.615
+     - 0.021
+     - 92.7%
    * - CORDIC lane 1
-     - 3,794
      - 2.979
      - 2.767
-     - 0.010
-     - 92.9%
+     - 2.795
+     - 2.581
+     - 0.008
+     - 92.3%
    * - CORDIC lane 2
-     - 3,814
      - 2.999
      - 2.786
-     - 0.018
-     - 92.9%
+     - 2.795
+     - 2.586
+     - 0.015
+     - 92.5%
    * - CORDIC lane 3
-     - 3,777
      - 2.983
      - 2.776
-     - 0.018
-     - 93.1%
+     - 2.818
+     - 2.610
+     - 0.014
+     - 92.6%
    * - split
-     - 445
      - 0.914
      - 0.850
-     - 0.060
-     - 93.0%
-   * - main tables and interpolators
-     - 3,137
+     - 0.735
+     - 0.675
+     - 0.038
+     - 91.8%
+   * - main tables
      - 1.229
      - 1.924
-     - 0.025
-     - 156.5%
-   * - peak tables and interpolators
-     - 3,123
+     - 0.988
+     - 1.698
+     - 0.017
+     - 171.9%
+   * - peak tables
      - 1.988
      - 0.372
-     - 0.011
-     - 18.7%
+     - 1.823
+     - 0.339
+     - 0.019
+     - 18.6%
    * - main phase sums
-     - 243
      - 0.283
      - 0.285
-     - 0.106
-     - 100.7%
+     - 0.258
+     - 0.258
+     - 0.107
+     - 100.1%
    * - peak phase sums
-     - 247
      - 0.296
      - 0.123
-     - 0.099
-     - 41.7%
+     - 0.263
+     - 0.118
+     - 0.098
+     - 44.6%
    * - main_amp_line
-     - 3,448
      - 0.866
      - 1.305
-     - 0.009
-     - 150.7%
+     - 0.691
+     - 1.112
+     - 0.020
+     - 160.9%
    * - peak_amp_line
-     - 5,924
      - 2.017
      - 0.347
-     - 0.014
-     - 17.2%
+     - 2.004
+     - 0.328
+     - 0.012
+     - 16.4%
    * - peak_phase_line
-     - 3,463
      - 1.486
      - 0.276
-     - 0.009
+     - 1.293
+     - 0.240
+     - 0.016
      - 18.6%
    * - egress
-     - 1,366
      - 1.884
      - 1.462
-     - 0.004
-     - 77.6%
+     - 1.617
+     - 1.240
+     - 0.009
+     - 76.7%
    * - reset synchronizer
-     - 9
      - 0.007
      - 0.007
      - 0.006
-     - 95.3%
+     - 0.006
+     - 0.006
+     - 100.0%
    * - scan_en tree
-     - 546
+     - 0.001
+     - 0.001
      - 0.001
      - 0.001
      - 0.001
      - 100.0%
    * - shared clock trunk
-     - 37
      - 0.503
      - 0.503
-     - 0.503
+     - 0.326
+     - 0.326
+     - 0.326
      - 100.0%
-   * - other (scan_out drivers)
-     - 16
+   * - other
      - 0.013
      - 0.011
+     - 0.012
+     - 0.008
      - 0.013
-     - 85.3%
+     - 70.9%
    * - total
-     - 41,817
      - 25.775
      - 20.730
-     - 2.727
-     - 80.4%
+     - 22.853
+     - 18.245
+     - 1.944
+     - 79.8%
 
-The four CORDIC lanes draw 12.0 mW at full load and 11.2 mW in back-off, which
-is 54% of the back-off total.
+On signoff-2 the four CORDIC lanes drew 12.0 mW at full load and 11.2 mW in
+back-off, which is 54% of the back-off total.
 The main branch (tables, phase sums and main_amp_line) draws more in back-off
 than at full load, because the full-load amplitudes all lie above the
 transition and hold the main code constant.
 The peaking branch falls to 17 to 42% of its full-load power.
+On signoff-3 the lanes draw 11.2 and 10.4 mW, 57% of the back-off total.
 
 By class
 --------
 
 .. list-table::
    :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
 
    * - Class
-     - Cells
-     - Full (mW)
-     - Back-off (mW)
-     - Idle (mW)
-     - Back-off / full
+     - Full, signoff-2
+     - Back-off, signoff-2
+     - Full, signoff-3
+     - Back-off, signoff-3
+     - Idle, signoff-3
+     - Back-off / full, signoff-3
    * - clock tree to the gates
-     - 78
      - 0.980
      - 0.980
-     - 0.980
+     - 0.581
+     - 0.581
+     - 0.581
      - 100.0%
    * - clock gates and gated branches
-     - 1,300
      - 6.494
      - 4.774
-     - 0.022
-     - 73.5%
+     - 4.845
+     - 3.492
+     - 0.017
+     - 72.1%
    * - SRAM clock buffers
-     - 4
      - 0.153
      - 0.094
+     - 0.153
+     - 0.095
      - 0.000
      - 61.7%
    * - flops
-     - 8,653
      - 10.229
      - 8.085
-     - 0.853
-     - 79.0%
+     - 10.196
+     - 8.035
+     - 0.850
+     - 78.8%
    * - logic
-     - 27,406
      - 7.131
      - 6.177
-     - 0.403
-     - 86.6%
+     - 6.880
+     - 5.893
+     - 0.391
+     - 85.7%
    * - hold buffers
-     - 3,830
      - 0.787
      - 0.618
-     - 0.468
-     - 78.6%
+     - 0.197
+     - 0.148
+     - 0.104
+     - 75.1%
    * - scan_en buffers
-     - 546
+     - 0.001
+     - 0.001
      - 0.001
      - 0.001
      - 0.001
      - 100.0%
+   * - total
+     - 25.775
+     - 20.730
+     - 22.853
+     - 18.245
+     - 1.944
+     - 79.8%
 
-Of the 1,052 clock buffers, 78 form the always-on tree (38 BUFx12f and 40
-BUFx16f), 970 sit behind the 330 clock gates (662 BUFx12f and 308 BUFx16f), and
-4 drive the SRAM clocks (BUFx12f).
-The always-on tree draws 0.980 mW in every workload, 36% of the idle total.
-Of it, 0.503 mW is the shared trunk, and the rest feeds the ungated flops and
+On signoff-2, of the 1,052 clock buffers, 78 formed the always-on tree (38
+BUFx12f and 40 BUFx16f), 970 sat behind the 330 clock gates (662 BUFx12f and
+308 BUFx16f), and 4 drove the SRAM clocks (BUFx12f).
+The always-on tree drew 0.980 mW in every workload, 36% of the idle total.
+Of it, 0.503 mW was the shared trunk, and the rest fed the ungated flops and
 the gates of single units, mostly ingress (0.258 mW) and the NCO (0.115 mW).
-The idle figure of ingress (1.145 mW) comes from its ungated flops (0.420 mW)
+The idle figure of ingress (1.145 mW) came from its ungated flops (0.420 mW)
 and its 774 hold buffers (0.414 mW), which toggle with the filler data that
 the bench drives on ``bb_data`` between beats.
 
-The ten largest unit and class pairs whose back-off draw is at least 80% of
-their full-load draw are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit, class
-     - Cells
-     - Full (mW)
-     - Back-off (mW)
-     - Back-off / full
-   * - CORDIC lanes 0 to 3, logic
-     - 3,288 to 3,322 each
-     - 1.328 to 1.332 each
-     - 1.195 to 1.201 each
-     - 90.0 to 90.3%
-   * - CORDIC lanes 0 to 3, flops
-     - 403 each
-     - 1.153 to 1.167 each
-     - 1.078 to 1.087 each
-     - 93.1 to 93.6%
-   * - ingress, flops
-     - 343
-     - 0.735
-     - 0.661
-     - 89.9%
-   * - main tables, clock gates and gated branches
-     - 121
-     - 0.681
-     - 0.681
-     - 100.0%
-
-The largest single cells of that kind are clock buffers of 0.024 to 0.038 mW
-each (the two main-table SRAM clock buffers, the roots of the gated branches of
-the main tables and of CORDIC lanes 1 to 3, and the root and first leaves of the
-always-on tree).
+On signoff-3, of the 1,226 clock buffers, 68 form the always-on tree (15
+BUFx4f, 14 BUFx6f, 27 BUFx8, 9 BUFx12f and 3 BUFx16f), 1,154 sit behind the
+gates (579 BUFx4f, 434 BUFx6f, 53 BUFx8, 73 BUFx12f and 15 BUFx16f) and 4
+drive the SRAM clocks.
+The always-on tree draws 0.581 mW, and the 1,926 hold cells, mostly HB1xp67,
+draw 0.197 mW at full load against 0.787 mW for the 3,830 hold buffers of
+signoff-2.
 
 What a cut must reach
 ---------------------

@@ -71,5 +71,32 @@ ECO stage
      - 38,749
      - 41,749
 
-The router reports 192 markers at the pins on the notch's edges, which it
-models as an obstruction; sign-off's routing check finds none there.
+Markers at the notch
+--------------------
+
+Up to signoff-2 the router ended with 192 markers, a short and an end-of-line
+spacing marker at each of the 96 phase pins on the notch's inner edges
+(``pm_main_code`` on M5, ``pm_peak_code`` on M4), for example
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:pm_peak_code[0] obstruction:
+           bbox = (102.3830, 66.6240) - (102.3850, 66.6480) on Layer M4
+
+Sign-off's routing check found none, because the other side of each marker is
+no drawn shape.
+Given a polygon die, the floorplan covers the notch with a system-reserved
+obstruction on every layer, which the DEF and the abstract leave out.
+The router treats it as wide metal, which needs 72 nm of spacing on M4 and M5,
+and every pin on an inner edge touches it.
+The markers appear on a database with the pins alone, and go when the
+obstructions are taken off; moving the pins 1 dbu inward or outward did not
+clear them.
+The pin step now opens the obstruction by the layer's wide spacing around
+each such pin, and the pieces stay system-reserved, so the DEF, the abstract
+and the outline are unchanged (the new floorplan DEF is identical to the old
+one).
+The router's own check on the routed database of signoff-2 falls from 192
+markers to 0 with the openings, and the detailed route of signoff-3 ends with
+an empty marker report (``5_route_drc.rpt``, 0 lines).
