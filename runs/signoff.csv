@@ -4,16 +4,16 @@ okabena_dtx,bench_peak_active_pct,15.4
 okabena_dtx,bench_samples_per_cycle,4
 okabena_dtx,bench_window_end_ns,2170.5
 okabena_dtx,bench_window_start_ns,519.7
-okabena_dtx,cell_area_um2,6358.78
+okabena_dtx,cell_area_um2,6087.3
 okabena_dtx,core_area_um2,25848
 okabena_dtx,die_area_um2,26206.2
 okabena_dtx,excepted_endpoints,12
 okabena_dtx,exceptions,6
-okabena_dtx,hold_slack_ns,0.005722
+okabena_dtx,hold_slack_ns,0.005626
 okabena_dtx,max_delays_ns,0.8138
 okabena_dtx,period_ns,0.8138
-okabena_dtx,power_mw,56.4523
-okabena_dtx,setup_slack_ns,0.038857
-okabena_dtx,synth_cells,35513
+okabena_dtx,power_mw,54.1636
+okabena_dtx,setup_slack_ns,0.046984
+okabena_dtx,synth_cells,36380
 okabena_dtx,timed_endpoints,36800
-okabena_dtx,wire_length_um,229905
+okabena_dtx,wire_length_um,234242

@@ -1,62 +1,70 @@
 Sign-off
 ========
 
-``make signoff`` on commit 38bff60 rebuilt the layout from the floorplan, took
-sign-off's parasitics into the ECO (which found nothing to mend), and ran the
-whole sign-off and the project's checks.
-The sign-off run failed only on record, because no figures of record existed.
-``make record`` then ran the whole sign-off again on the same layout and wrote
-runs/signoff.csv.
-Its report, in part:
+Run signoff-3 is ``make signoff`` on a clean checkout of commit b94723f, with
+``build/`` empty at the start and an empty ``HOME``.
+It synthesized the frozen RTL, built the layout from the floorplan to the ECO
+(which found nothing to mend), and ran the whole sign-off and every project
+check.
+Its layout is identical, file for file, to that of the same flow run in the
+working checkout before it (final DEF, netlist and router report compared).
+
+The sign-off run failed only on record, because runs/signoff.csv still held the
+figures of signoff-2:
 
 .. code-block:: text
 
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   frozen       the configuration freezes nothing
    PASS  lock         2 of 2 items passed, 0 s
-   N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 39 s
-   PASS  size         2 of 2 items passed, 39 s
-   PASS  structure    6 of 6 items passed, 44 s
-   PASS  design       14 of 14 items passed, 59 s
-   PASS  grid         7 of 7 items passed, 60 s
-   PASS  crossings    3 of 3 items passed, 89 s
-   PASS  macros       7 of 7 items passed, 121 s
-   PASS  equiv        6 of 6 items passed, 122 s
-   PASS  bench        14 of 14 items passed, 123 s
-   PASS  coverage     3 of 3 items passed, 123 s
-   PASS  parasitics   3 of 3 items passed, 128 s
-   PASS  electrical   13 of 13 items passed, 129 s
-   PASS  slack        42 of 42 items passed, 134 s
-   PASS  corners      11 of 11 items passed, 136 s
-   PASS  lvs          7 of 7 items passed, 201 s
-   PASS  exceptions   3 of 3 items passed, 299 s
-   PASS  clocks       10 of 10 items passed, 299 s
-   PASS  constrained  19 of 19 items passed, 299 s
-   PASS  sdc          20 of 20 items passed, 300 s
-   PASS  routing      6 of 6 items passed, 320 s
-   PASS  gatesim      22 of 22 items passed, 342 s
-   PASS  rtl          7 of 7 items passed, 379 s
-   PASS  power        3 of 3 items passed, 387 s
-   PASS  drc          3 of 3 items passed, 413 s
-   PASS  mutants      2 of 2 items passed, 457 s
-   PASS  ir           2 of 2 items passed, 475 s
-   N/A   levels       no macro is a hardened block with a gds and no netlist
-   PASS  goals        2 of 2 items passed, 0 s
-   N/A   faults       no [[fault]] is listed for this run
-   N/A   record       18 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS okabena_dtx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, fau
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  placement    4 of 4 items passed, 31 s
+   PASS  structure    6 of 6 items passed, 32 s
+   PASS  grid         7 of 7 items passed, 51 s
+   PASS  design       14 of 14 items passed, 54 s
+   PASS  crossings    3 of 3 items passed, 71 s
+   PASS  macros       7 of 7 items passed, 88 s
+   PASS  equiv        6 of 6 items passed, 90 s
+   PASS  bench        14 of 14 items passed, 91 s
+   PASS  coverage     3 of 3 items passed, 99 s
+   PASS  parasitics   3 of 3 items passed, 112 s
+   PASS  electrical   13 of 13 items passed, 113 s
+   PASS  slack        42 of 42 items passed, 115 s
+   PASS  corners      11 of 11 items passed, 122 s
+   PASS  lvs          7 of 7 items passed, 192 s
+   PASS  exceptions   3 of 3 items passed, 277 s
+   PASS  clocks       10 of 10 items passed, 277 s
+   PASS  constrained  19 of 19 items passed, 277 s
+   PASS  sdc          20 of 20 items passed, 278 s
+   PASS  routing      6 of 6 items passed, 280 s
+   PASS  gatesim      22 of 22 items passed, 299 s
+   PASS  power        3 of 3 items passed, 317 s
+   PASS  rtl          7 of 7 items passed, 362 s
+   PASS  drc          3 of 3 items passed, 400 s
+   PASS  ir           2 of 2 items passed, 412 s
+   PASS  mutants      2 of 2 items passed, 448 s
+   PASS  goals        3 of 3 items passed, 0 s
+   FAIL  record       17 of 20 items passed, 0 s
+           fail cell_area_um2: 6087.3, recorded as 6358.8 (within 127)
+           fail power_mw: 54.164, recorded as 56.452 (within 1.13)
+           fail synth_cells: 36380, recorded as 35513 (within 710)
+   SIGNOFF FAIL okabena_dtx (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt
 
-Items of note in that run:
+``make record`` then ran the whole sign-off again on the same layout and wrote
+runs/signoff.csv with the figures of signoff-3.
 
-- ir: 1.6257% on VDD, 11.4 mV at a peaking table's amplitude register;
-  1.8544% on VSS, 13 mV at a hold buffer on the west edge, both at the 48 and
-  47 feed points of the integration notes.
-- rtl: 380 of 26,786 compare points rest on 20,000 random cycles rather than a
+Items of note:
+
+- slack: setup +46.98 ps at SS (``nco.fcw[1]`` to ``nco.accumulator_high[17]``),
+  hold +5.63 ps at FF, shift setup +461.8 ps at SS.
+- ir: 1.68% on VDD (11.7 mV) and 1.76% on VSS (12.3 mV), both at a clock
+  buffer at (118.4, 5.1) um beside the main tables, with the feed points of the integration
+  notes (48 on VDD, 47 on VSS).
+- routing: the router's own report ends with no marker (router_violations 0).
+- rtl: 390 of 26,786 compare points rest on 20,000 random cycles rather than a
   proof (CORDIC x and y stages).
-- drc: the deck is run on a sample of the die's windows (110 of 273 in the
-  drop run); markers of the classes that stock blocks also have are counted
-  apart (16,413).
+- drc: the deck ran on 55 of the die's 273 windows, and the 16,656 markers of
+  14 rules that stock blocks break too are not judged.
+- mutants: 27 of 30 over all modules and 15 of 20 in control logic, with the
+  survivors of the run record Mutants.
 
 The project's checks in the same ``make signoff``:
 
@@ -67,21 +75,24 @@ The project's checks in the same ``make signoff``:
      - Result
    * - Model self-check
      - 201,094 passed, 0 failed
+   * - Pin checks of the clock gates and SRAMs
+     - 11 bench runs pass
    * - Floorplan targets
-     - pass, east column open (22.5 um against 37)
-   * - Notch test top
-     - check_placement passes, notch size open (102.4 x 64.0 um against 109 x 68)
+     - 6 passed, east column open (22.47 um against 23.34 um)
+   * - Notch test top, on the released abstract
+     - 6 passed: the stand-in fills the notch and is refused 1 um west or south
    * - Power
-     - full 25.78 mW, back-off 20.73 mW (80.4%, open), idle 2.73 mW (10.6%)
+     - full 22.85 mW, back-off 18.25 mW (79.8%), idle 1.94 mW (8.5%)
    * - Gated flops
      - 96.98%
    * - SLVT share
-     - 1.61%
+     - 0.71%
    * - Four-state reset check
-     - 1,740 cycles, no unknown output, RTL and synthesized netlist
+     - 1,740 cycles, no unknown output, RTL, synthesized and final netlist
    * - Scan shift
-     - 16 chains of 540 to 541 flops pass
+     - 16 chains of 540 to 541 flops pass on the final netlist
    * - Clock report
-     - SS latency 260.8 ps, skew 17.9 ps, port registers within 12.5 ps, SRAM advance 55.2 ps (33.5 ps at FF), worst clock slew 63.8 ps
+     - SS latency 303.0 ps, skew 22.9 ps, port registers within 11.5 ps, SRAM advance 60.6 ps (35.3 ps at FF), worst clock slew 64.1 ps
 
-The block is not signed off while the back-off ratio misses its limit.
+The four-state check of the final netlist was added after this run and was run
+on the same layout by ``make final-xcheck``.

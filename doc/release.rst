@@ -1,0 +1,123 @@
+Okabena-DTX release 1.0
+=======================
+
+Release 1.0 of the Okabena-DTX macro is the commit on main whose message
+begins "Release 1.0".
+Its figures come from run signoff-3 and its release run, ``make signoff`` and
+``signoff run signoff/okabena_dtx.toml --release`` on a clean checkout, which
+the run record Sign-off names by commit.
+How the parent places, connects, times and powers the macro is given in the
+integration notes.
+
+Views
+-----
+
+``make views`` writes the views into ``build/handoff``.
+Its read-back check passes on them, and ``make views-selftest`` shows the
+check failing on eleven views with one fault each.
+
+- ``okabena_dtx.gds``, the layout
+- ``okabena_dtx.lef``, the abstract
+- ``okabena_dtx.v``, the routed netlist with the scan chains
+- ``okabena_dtx.spef``, the extracted parasitics
+- ``okabena_dtx_SS.lib``, ``okabena_dtx_TT.lib`` and ``okabena_dtx_FF.lib``,
+  the timing views
+- ``okabena_dtx_SS.func.sdc``, ``okabena_dtx_TT.func.sdc`` and
+  ``okabena_dtx_FF.func.sdc``, the functional constraints
+- ``okabena_dtx_SS.shift.sdc``, ``okabena_dtx_TT.shift.sdc`` and
+  ``okabena_dtx_FF.shift.sdc``, the scan-shift constraints
+
+Figures of record
+-----------------
+
+Slack is sign-off's, on its own extraction.
+Power counts standard cells at the typical corner with the bench's activity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Limit
+     - Value
+   * - Setup slack, functional mode, SS
+     - at least 0 ps, period 813.8 ps
+     - +47.0 ps
+   * - Hold slack, functional mode, FF
+     - at least 0 ps
+     - +5.6 ps
+   * - Setup slack, shift mode, SS
+     - at least 0 ps, period 10 ns
+     - +461.8 ps
+   * - Hold slack, shift mode, FF
+     - at least 0 ps
+     - +5.6 ps
+   * - Static IR drop, VDD
+     - at most 2.5%
+     - 1.68% (11.7 mV)
+   * - Static IR drop, VSS
+     - at most 2.5%
+     - 1.76% (12.3 mV)
+   * - Power, full load
+     -
+     - 22.85 mW
+   * - Power, back-off
+     -
+     - 18.25 mW
+   * - Power, idle
+     -
+     - 1.94 mW
+   * - Back-off against full load
+     - at most 80%
+     - 79.8%
+   * - Idle against full load
+     - at most 15%
+     - 8.5%
+   * - Flops behind clock gates
+     - at least 85%
+     - 97.0% (8,392 of 8,653)
+   * - SLVT share of cells
+     - at most 25%
+     - 0.7%
+   * - Standard cells, synthesized and placed
+     - about 48,000 (estimate)
+     - 36,380 synthesized, 40,874 placed
+   * - Utilization at the floorplan
+     - 54%
+     - 53.9%
+
+Open items
+----------
+
+- The east column of the frozen outline is 22.47 um wide, and the amplitude
+  lines and output registers need 23.34 um at the region density of 55%
+  (the specification, section East column). The placement puts most of the
+  peaking amplitude line into the band above the main pairs, where timing,
+  routing and sign-off pass.
+
+The back-off ratio passes at 79.8%, with 0.2 points in hand.
+
+Checks not run or resting on estimates
+--------------------------------------
+
+- fakeram_256x64 has a typical view only, derated by 10% at every corner.
+  Every timing and power figure that rests on the SRAMs is an estimate.
+- Sign-off's power and drop checks add 2.0 mW to the Liberty power of each
+  SRAM, an allowance rather than a characterized figure.
+- The drop is static only, under the feed rule of the integration notes
+  (section Power), with the feed taken at the M9 straps.
+  The parent's rows on Pad and their V9 cuts are not part of the analysis.
+- Sign-off's DRC runs the deck on a sample of the die's windows (55 of 273
+  in signoff-3), and does not judge the 16,656 markers of 14 rules that stock
+  blocks break too.
+- The kit has no antenna rules, so no antenna check ran.
+- Sign-off's RTL check rests 390 of 26,786 compare points (the CORDIC x and y
+  stages) on 20,000 random cycles rather than a proof.
+- The clock gate and SRAM pin rules are checked by the project's pin checks
+  around the bench, outside sign-off's bench.
+- Mutants that survive the bench are listed with their reasons in the run
+  record Mutants.
+- The notch test places a stand-in of exactly the notch's size, not a view of
+  the phase modulator.
+- Power is measured at the typical corner from activity of a simulation without
+  cell delays, so glitch power is left out.
