@@ -133,3 +133,13 @@ section Markers at the notch); the DRC column of those rows leaves them out.
      - 0
      - 6,087
      - Sign-off
+   * - release-1.0
+     - 36,380 cells, the layout of signoff-3
+     - sign-off and release run (clean checkout of 0b1a9f5)
+     - +47.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 6,087
+     - Sign-off

@@ -96,3 +96,36 @@ The project's checks in the same ``make signoff``:
 
 The four-state check of the final netlist was added after this run and was run
 on the same layout by ``make final-xcheck``.
+
+Release 1.0
+-----------
+
+Run release-1.0 is the release commit 0b1a9f5 on a clean checkout, with
+``build/`` empty and an empty ``HOME``, in three steps:
+``make signoff``, then ``signoff run signoff/okabena_dtx.toml --release``, then
+``make views`` and ``make views-selftest``.
+Its layout is identical to that of signoff-3 (same final DEF), so the figures
+above stand for it.
+
+.. code-block:: text
+
+   make signoff
+   SIGNOFF PASS okabena_dtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: 12 passed, 0 failed
+
+   signoff run signoff/okabena_dtx.toml --release
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS okabena_dtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   make views-selftest
+   views selftest: 11 of 11 cases as expected
+
+The twelve project steps of ``make signoff`` include the four-state check of
+the final netlist with the restitched chains (1,740 cycles, no unknown
+output) and the floorplan check, which passes with its one open item, the
+east column (``signoff/pending``).
+The release run judges the sign-off command's own checks, and the project's
+pending item does not enter it.
+``make views`` wrote the GDS, the abstract, the netlist, the SPEF, three
+Liberty views and six SDC files into ``build/handoff`` and read them back
+without a finding.

@@ -27,7 +27,8 @@ It is drawn by `make picture`.
 
 Figures come from run signoff-3, `make signoff` on a clean checkout of commit
 b94723f (RTL frozen at commit abec3da), reports under `build/signoff_run/full`
-and `build/checks` (run records Sign-off, First placement and power).
+and `build/checks` (run records Sign-off, First placement and power); run
+release-1.0 on the release commit 0b1a9f5 rebuilt the same layout.
 Timing is sign-off's, on its own extraction, with 5% derates and the
 specification's uncertainties.
 
@@ -61,9 +62,15 @@ in rows 43.2 um apart (integration notes, section Power).
 
 ## State
 
-The sign-off command gives SIGNOFF PASS on this layout (run record Sign-off).
-Every project check passes but one item of the floorplan check, which stands
-in `signoff/pending`:
+Release 1.0 is commit 0b1a9f5.
+On a clean checkout of it, `make signoff` gives SIGNOFF PASS with all twelve
+project steps passing, `signoff run signoff/okabena_dtx.toml --release` gives
+SIGNOFF PASS, and `make views` builds and reads back the hand-off views (run
+release-1.0, run record Sign-off, section Release 1.0; same layout as
+signoff-3).
+The block is signed off by the sign-off command.
+Every project check passes, and the floorplan check carries one open item in
+`signoff/pending`:
 
 - The frozen outline leaves a 22.47 um east column, and the amplitude lines and
   output registers need 23.34 um at the region density of 55%, with the main
