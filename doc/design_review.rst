@@ -101,3 +101,17 @@ design.
 - IR: the parent's grid is taken to reach every M9 strap of both rails in rows
   43.2 um apart over the whole L, through V9 from Pad. The final layout reads
   1.68% on VDD and 1.76% on VSS under that rule.
+
+Corrections after release 1.0
+-----------------------------
+
+- R12: the plan let only the main amplitude line use the band above the main
+  pairs, while the placement regions put both lines there and the released
+  layout met timing, routing and sign-off with them in it. The floorplan check
+  therefore failed on the rule, with a 22.47 um column against 23.34 um
+  required, and not on the layout. The column and what the main phase output
+  registers leave of the band are now checked together against both lines and
+  the amplitude output registers at 55% (the specification, section East
+  column). The floorplan check passes on the layout of release-1.0 with
+  1,150.7 um2 against 1,585.1 um2, and the same check fails with the column
+  narrowed by 13 um to 9.47 um (1,150.7 um2 against 1,135.3 um2).

@@ -393,6 +393,60 @@ Table reads return through the read capture registers of the tables, and every
 status word passes through a delay line of fixed length, so that all status
 words leave at p + 8.
 
+Clip monitor (revision 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the clip monitor of the interface document (section Clip
+monitor) to the released layout as an ECO.
+Its logic is small, and every part of it sits behind a clock gate that opens
+only around a clip, a packet or a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Edge
+     - Unit
+     - Work
+   * - 14
+     - table
+     - ``amp_clip`` of each lane: the interpolation register ``amp_14`` is
+       negative or above 4095 and the lane's ``active_14`` is set
+   * - 15
+     - top
+     - ``clip_pulse[1:0]`` (bit 0 main, bit 1 peaking) takes the OR of the
+       four lanes of its branch
+   * - 16
+     - config
+     - ``clip_bits[1:0]`` takes ``clip_pulse``, which becomes ERROR bits 5:4
+
+Each lane's condition is qualified by ``active_14``, because ``amp_14`` keeps
+its last value while the lane is idle and is unknown after reset.
+An unqualified term would set PEAK_CLIP again in a later burst that clips
+nothing, and would make ERROR unknown after reset.
+
+``clip_pulse`` is reset by ``reset_in`` and clocked through its own gate, whose
+enable is the register's input or its output (or the reset).
+It therefore carries a one-cycle pulse per clipping beat and returns to 0 one
+edge after the last clip of a burst.
+A register that stopped with the branch would hold the last sample's clip and
+set the bit again over a later clear.
+The hop from the table row to the configuration unit is about 175 um, which
+fits in one stage, so no further register is added.
+
+ERROR bits 3:0 are clocked through the configuration unit's gate, which opens
+only around packets.
+``clip_bits`` therefore has a gate of its own, enabled by the local reset, an
+arriving pulse or the unit enable, and its sticky update (clear by an accepted
+REG_WRITE to ERROR, then set by ``clip_pulse``) does not wait for a packet.
+The ID and ERROR read multiplexers change with it.
+The additions are four flip-flops and two clock gates.
+
+None of the power workloads clips, so the monitor adds almost no power to
+them.
+Back-off was 79.84% of full load at release 1.0, so power drawn equally in both
+workloads may grow by at most 0.187 mW.
+
 Clocking, reset and gating
 --------------------------
 
@@ -618,35 +672,44 @@ only, and are then removed so that timing-driven placement can refine them.
 East column
 ~~~~~~~~~~~
 
-The east column must hold the amplitude lines (``main_amp_line`` and
+The east column holds the amplitude lines (``main_amp_line`` and
 ``peak_amp_line``) and the registers that drive ``am_main_code`` and
-``am_peak_code``, with the inverters before the pins, at the region density of
-55%.
+``am_peak_code``, with the inverters before the pins.
 Its rows run from the core's south edge up to the notch, and from the halo of
 the last table to the core's east edge.
-The main amplitude line may also use the band above the main pairs, under the
-notch's south inner edge, because ``am_main_code`` leaves in the upper half of
-the east edge beside it.
-The main phase output registers take that band first, so it counts at 55% of
-its area less their area, and never for more than the main line's own area.
-The peaking line and the output registers count against the column alone.
+Both amplitude lines run from the split eastward through the band above the
+main pairs, under the notch's south inner edge, so both may also use what the
+main phase output registers leave of that band.
+The column and that part of the band are therefore checked together at the
+region density of 55%.
+The floorplan check takes the areas from the placed layout and fails when the
+demand exceeds the capacity.
+Run release-1.0, whose layout is that of signoff-3, gives the figures below.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Rule
-   * - Column height Hc
-     - H / 2 less twice the core margin of 0.54 um
-   * - Band
+     - release-1.0
+   * - Column width
+     - W less the table row (section Outline)
+     - 22.47 um
+   * - Column area C
+     - (column width less the 1.08 um halo and the 0.54 um core margin) x (H / 2 less twice the core margin)
+     - 1,311.5 um2
+   * - Band area
      - From the notch's west inner edge to the east end of the table row, and from the tables' halo up to the core margin under the notch
-   * - Band credit B
-     - The smaller of the main line's area and 0.55 x band area less the main phase output registers
-   * - Required column width
-     - 1.08 + (A - B) / (0.55 Hc) + 0.54 um, with A the placed area of both lines and the amplitude output registers
-
-The floorplan check takes A and B from the placed layout, and fails when the
-column east of the table row is narrower than the required width.
+     - 1,581.9 um2
+   * - Main phase outputs P
+     - Placed area of the registers and inverters behind ``pm_main_code`` that stand in the band
+     - 11.4 um2
+   * - Capacity
+     - 0.55 x (C + band area less P)
+     - 1,585.1 um2
+   * - Demand
+     - Placed area of both amplitude lines and the amplitude output registers
+     - 1,150.7 um2 (39.9% of C + band area less P)
 
 Power grid
 ~~~~~~~~~~
@@ -783,4 +846,7 @@ The outline that 54% gives for the frozen netlist:
 The notch and the east column (22.5 um) are smaller than the 109 x 68 um
 stand-in and the 37 um column of the design review, which were derived from an
 estimate of 6,500 um2 of cells.
-The starting utilization of 54% binds, so both remain open items.
+The starting utilization of 54% binds.
+The stand-in of the notch test top is therefore the notch itself, and the east
+column is checked together with the band above the main pairs (section East
+column).

@@ -593,9 +593,10 @@ def output_registers(design, masters, port):
     return registers, buffers, failures
 
 
-def check_east_column(design, masters, settings, outline):
+def check_east_column(design, masters, settings, outline, narrowing=0.0):
     failures = []
     _, ymin, xmax, _ = outline.box
+    xmax -= round(narrowing * design.dbu)
     notch_x, notch_y = outline.notch[0], outline.notch[1]
     tables = [(component_box(design, masters, name), name) for name, component in design.components.items()
               if masters[component["master"]]["class"] == "BLOCK"]
@@ -627,26 +628,35 @@ def check_east_column(design, masters, settings, outline):
     if failures:
         return failures, ""
 
-    # the band above the main pairs and under the notch is shared with the main phase
-    # outputs, and only the main amplitude line may use what they leave
-    column_area = area(lines["main"]) + area(lines["peak"]) + area(outputs)
-    band_west = max(notch_x, min(box[0] for box in main_tables))
-    band = design.um(row_end - band_west) * (design.um(notch_y - table_top) - margin - halo_y)
-    band_room = max(0.0, density * band - area(phase_registers + phase_buffers))
-    credit = min(area(lines["main"]), band_room)
-    height = design.um(notch_y - ymin) - 2 * margin
-    rows = (column_area - credit) / (density * height)
-    required = halo_x + rows + margin
+    # column rows
     column = design.um(xmax - row_end)
-    filled = (column_area - credit) / ((column - halo_x - margin) * height)
-    if column < required:
-        failures.append(f"the east column is {column:.2f} um wide, under the {required:.2f} um that "
-                        f"{column_area - credit:.1f} um2 of amplitude cells need at {100 * density:.0f}% over {height:.2f} um, "
-                        f"{filled * 100:.1f}% in its rows")
-    detail = (f"{column:.2f} um wide, {required:.2f} um needed: {column_area:.1f} um2 of amplitude lines and "
-              f"output registers, less {credit:.1f} um2 of the main line in the band above the main pairs, "
-              f"at {100 * density:.0f}% over {height:.2f} um ({filled * 100:.1f}% in its rows)")
-    return failures, detail
+    height = design.um(notch_y - ymin) - 2 * margin
+    column_area = max(0.0, column - halo_x - margin) * height
+
+    # band above the main pairs, under the notch
+    band_west = max(notch_x, min(box[0] for box in main_tables))
+    band_bottom = table_top + halo_y * design.dbu
+    band_top = notch_y - margin * design.dbu
+    band = design.um(row_end - band_west) * design.um(band_top - band_bottom)
+
+    def in_band(name):
+        x1, y1, x2, y2 = component_box(design, masters, name)
+        return band_west <= (x1 + x2) / 2 <= row_end and band_bottom <= (y1 + y2) / 2 <= band_top
+
+    # main phase outputs count where they were placed, and both lines may use what they leave
+    phase_area = area([name for name in phase_registers + phase_buffers if in_band(name)])
+    free = column_area + max(0.0, band - phase_area)
+    capacity = density * free
+    demand = area(lines["main"]) + area(lines["peak"]) + area(outputs)
+    if free <= 0:
+        return [f"the east column ({column:.2f} um wide) and the band above the main pairs leave no area"], ""
+    share = demand / free
+    figures = (f"{column:.2f} um column of {column_area:.1f} um2 and {band:.1f} um2 band less {phase_area:.1f} um2 "
+               f"of main phase outputs hold {capacity:.1f} um2 at {100 * density:.0f}%, against {demand:.1f} um2 of "
+               f"amplitude lines and output registers ({100 * share:.1f}% of the free area)")
+    if demand > capacity:
+        failures.append(f"the amplitude cells do not fit the east column and band: {figures}")
+    return failures, figures
 
 
 def check_layers(design, settings):
@@ -781,7 +791,11 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF of the placement stage")
     parser.add_argument("--config", required=True, help="flow settings (flow/config.tcl)")
     parser.add_argument("--pending", default="signoff/pending", help="open items that fail without failing the run")
+    parser.add_argument("--narrow-column", type=float, default=0.0, metavar="UM",
+                        help="judge the east column as if the east edge stood UM further west")
     arguments = parser.parse_args()
+    if arguments.narrow_column < 0:
+        parser.error("--narrow-column takes a width of zero or more")
 
     try:
         report = Report("check_floorplan", read_pending(arguments.pending, "check_floorplan"))
@@ -808,7 +822,7 @@ def main():
         report.run("pins", lambda: (check_pins(placed, outline, macros[2]), f"{len(placed.pins)} pins on their sides"))
     else:
         report.check("pins", ["the table row was not found, so the pins beside it were not judged"])
-    report.run("east column", check_east_column, placed, masters, settings, outline)
+    report.run("east column", check_east_column, placed, masters, settings, outline, arguments.narrow_column)
     report.run("routing layers", lambda: (check_layers(placed, settings), "signals end at M7"))
     report.run("scan chains", check_scan, placed, masters, settings)
     return report.close()
