@@ -115,3 +115,51 @@ Corrections after release 1.0
   column). The floorplan check passes on the layout of release-1.0 with
   1,150.7 um2 against 1,585.1 um2, and the same check fails with the column
   narrowed by 13 um to 9.47 um (1,150.7 um2 against 1,135.3 um2).
+
+Release 1.1 ECO (clip monitor)
+------------------------------
+
+The plan of the clip monitor was read against the requirements, the released
+RTL and the specification, for faults at limits, errors and mode changes, and
+against the budgets.
+Five faults were shown, and the plan was changed before the patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ERROR is clocked through the configuration unit's gate, which opens only around packets. A clip at edge 1500 of a burst from 1000 to 1999 never reaches ERROR, and the REG_READ after the window returns bit 4 at 0.
+     - high
+     - ``clip_bits`` has its own register and gate in dtx_config, enabled by the local reset, an arriving pulse or the unit enable, and its sticky update lies outside the packet condition.
+     - Bench run ``test=clip``: clips in mid-burst on every lane of both branches, read after the window.
+   * - E2
+     - A transport register that stops with the branch holds the clip of the burst's last sample. A clear with 0x10 after the window then meets a standing set, the set wins, and the next read returns 1.
+     - high
+     - ``clip_pulse`` carries a one-cycle pulse. It is reset, and gated on a change of its value (its input or its output).
+     - Bench run ``test=clip``: a clear after a burst whose last sample clipped.
+   * - E3
+     - The saturation terms are not qualified by the lane's active flag. A peaking lane that clipped in one burst keeps ``amp_14`` at 4300 and sets PEAK_CLIP again in a later burst that does not clip, and after reset ``amp_14`` is unknown, so ERROR goes X.
+     - high
+     - Each lane's condition is qualified by ``active_14`` before the OR.
+     - Bench run ``test=clip``: a clear, then a burst that does not clip, and a table write after a clear; the four-state check reads ERROR after reset.
+   * - E4
+     - The cones come from a netlist without scan flops, so the four new flops would be on no chain and the project's scan check fails.
+     - medium
+     - The ECO makes them scan flops and splices each into a chain that is one flop short, ahead of the nearest flop of that chain.
+     - The scan check and the scan shift simulation on the ECO's final netlist.
+   * - E5
+     - Copying the changed ID and ERROR read cones leaves old gates without a load. Removing them fails "no start cell removed", and keeping them leaves dead cells.
+     - medium
+     - They are removed, listed under the [frozen] exceptions with the reason, and the ECO's goals bound ``cells_removed`` and ``cells_added``.
+     - Sign-off's frozen check and goals on the ECO's configuration.
+
+The plan also gave the interpolation result 14 bits.
+The sum needs 15 bits (-15,872 to 15,870), and a 14-bit test misses every sum
+from -15,872 to -12,289, so the specification gives 15 bits and the bench
+drives sums down to -15,872.

@@ -271,8 +271,8 @@ reads return the unused bits as 0.
    * - 0x00
      - ID
      - 32
-     - 0xD7C001xx
-     - Read only. Bits 7:0 give ALIGN_DEPTH (0x40 at 64), bits 15:8 the revision 1
+     - 0xD7C0rrxx
+     - Read only. Bits 7:0 give ALIGN_DEPTH (0x40 at 64), bits 15:8 the revision rr (1 in release 1.0, 2 in release 1.1)
    * - 0x01
      - CONTROL
      - 1
@@ -280,9 +280,9 @@ reads return the unused bits as 0.
      - Bit 0 MUTE forces both amplitude outputs to 0
    * - 0x02
      - ERROR
-     - 4
+     - 6
      - 0
-     - Sticky error bits, cleared by writing 1. Bit 0 REJECTED, 1 BAD_OPCODE, 2 BAD_ADDRESS, 3 BAD_VALUE
+     - Sticky error bits, cleared by writing 1. Bit 0 REJECTED, 1 BAD_OPCODE, 2 BAD_ADDRESS, 3 BAD_VALUE, and from revision 2 bit 4 MAIN_CLIP and bit 5 PEAK_CLIP (section Clip monitor). Revision 1 reads bits 5:4 as 0
    * - 0x03
      - TRANSITION
      - 12
@@ -317,6 +317,49 @@ reads return the unused bits as 0.
 An accepted write to ERROR clears the bits that are 1 in its data.
 A rejected write to ERROR clears nothing and sets bit 0.
 A read of ERROR returns the bits as they are after every earlier packet.
+
+Clip monitor
+~~~~~~~~~~~~
+
+Revision 2 reports amplitude clipping in ERROR, so that the front end can learn
+in transmit-off whether its table contents drove a branch into saturation.
+Revision 1 has no clip monitor.
+
+The amplitude interpolation of a sample (specification, section Formats) is a
+15-bit two's complement sum from -15,872 to 15,870.
+The sample clips its branch when that sum is below 0 or above 4095, which is
+where the amplitude result saturates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Bit
+     - Name
+     - Set by
+   * - 4
+     - MAIN_CLIP
+     - A sample whose main amplitude interpolation clips, on any lane
+   * - 5
+     - PEAK_CLIP
+     - A peak-active sample whose peaking amplitude interpolation clips, on any lane
+
+Every sample carries a main sample, but only a peak-active sample (a > T)
+reads the peaking tables, so a peaking entry that would clip sets nothing while
+the samples that reach it are not peak-active.
+MUTE and the alignment registers have no effect on either bit.
+
+The clip of a sample of the beat at edge n is set in ERROR at edge n + 16,
+three edges before the beat's output code registers at zero alignment.
+An accepted write to ERROR clears bit 4 or 5 where its data bit 4 or 5 is 1,
+at edge p + 2 like bits 3:0.
+Where a clear and a clip meet in one edge the clip wins.
+Because a packet is accepted only when no sample beat has been taken in the B
+cycles before it, and B is larger than 16, an accepted REG_READ of ERROR
+sees the clip of every earlier sample, and an accepted clear never meets a clip.
+A clip of a sample after an accepted clear sets the bit again.
+Both bits are 0 after reset, and no sample in flight when the reset acts sets
+them afterwards.
 
 NCO
 ~~~
@@ -389,6 +432,8 @@ Requests that meet
      - No status word for packets in flight; a table write in flight writes all copies or none
    * - Reset in mid-burst
      - Samples in flight are dropped, lines are emptied, codes go to 0 at the third edge
+   * - Clip, then a clear of its bit (revision 2)
+     - The clear is accepted only after the window, so the bit reads 0 until a later sample clips
    * - Configuration access while clock gates are closed
      - The access opens the gates that it needs, with no lost write or stale read
 
