@@ -19,6 +19,7 @@ GROUPS = [
 LOGIC = (120, 120, 120)
 MACRO = (250, 250, 200)
 OUTLINE = (255, 255, 255)
+HIGHLIGHT = (255, 255, 255)
 SKIP = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 
@@ -99,7 +100,11 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--macros", nargs="+", required=True, help="masters drawn as macros")
     parser.add_argument("--scale", type=float, default=0.5, help="um per pixel")
+    parser.add_argument("--highlight", help="file of cell names drawn bright over a dimmed layout")
     args = parser.parse_args()
+    highlight = None
+    if args.highlight:
+        highlight = {line.split()[0] for line in Path(args.highlight).read_text().splitlines() if line.strip()}
 
     sizes = lef_sizes(args.lef)
     outline, cells = read_def(args.def_file, sizes)
@@ -121,10 +126,22 @@ def main():
 
     counts = {}
     drawn = sorted(cells, key=lambda cell: (cell[1] in args.macros, colour(cell[0], False) != LOGIC))
+    if highlight is not None:
+        found = {cell[0] for cell in cells} & highlight
+        if not found:
+            raise PictureError(f"{args.highlight}: no cell of the layout is named there")
+        drawn = sorted(cells, key=lambda cell: cell[0] in highlight)
     for name, master, x, y, w, h in drawn:
         rgb = colour(name, master in args.macros)
+        if highlight is not None and name not in highlight:
+            rgb = tuple(channel // 4 for channel in rgb)
         counts[rgb] = counts.get(rgb, 0) + 1
-        fill(x, y, x + w, y + h, rgb)
+        if highlight is not None and name in highlight:
+            # a new cell is a few pixels wide at most, so it is drawn with a margin
+            fill(x - 1.5, y - 1.5, x + w + 1.5, y + h + 1.5, HIGHLIGHT)
+            fill(x, y, x + w, y + h, rgb)
+        else:
+            fill(x, y, x + w, y + h, rgb)
 
     # the outline, edge by edge
     for (x1, y1), (x2, y2) in zip(outline, outline[1:] + outline[:1]):
@@ -132,6 +149,9 @@ def main():
 
     write_png(args.png, pixels, width, height)
     legend = [(label, rgb) for label, _, rgb in GROUPS] + [("other logic and buffers", LOGIC), ("SRAM macros", MACRO)]
+    if highlight is not None:
+        print(f"picture: {len(highlight & {cell[0] for cell in cells})} highlighted cells, framed in white")
+        legend = []
     for label, rgb in legend:
         print(f"picture: {label:38s} rgb{rgb} {counts.get(rgb, 0)} cells")
     print(f"picture: {width} x {height} pixels, {args.scale} um a pixel, written to {args.png}")
