@@ -49,7 +49,7 @@ def read_session(directory, mode, corner):
     for number, line in enumerate(lines, 1):
         fields = line.split("\t")
         kind, values = fields[0], fields[1:]
-        shape = {"session": 5, "path": 5, "latency": 5, "spread": 2, "power": 1, "done": 2}
+        shape = {"session": 5, "path": 5, "data_hold": 4, "latency": 5, "spread": 2, "power": 1, "done": 2}
         if kind not in shape or len(values) != shape[kind]:
             raise TableError(f"{path}:{number}: unparsed line: {line}")
         try:
@@ -62,6 +62,13 @@ def read_session(directory, mode, corner):
                 if check not in ("setup", "hold"):
                     raise ValueError(check)
                 session["paths"].append((check, group, float(slack), start, end))
+            elif kind == "data_hold":
+                group, slack, start, end = values
+                if "data_hold" in session:
+                    raise TableError(f"{path}:{number}: a second data_hold line")
+                if end.rsplit("/", 1)[-1] in ("SI", "SE"):
+                    raise TableError(f"{path}:{number}: the data_hold endpoint {end} is a scan pin")
+                session["data_hold"] = (group, float(slack), start, end)
             elif kind == "latency":
                 group, count, low, mean, high = values
                 session["latency"][group] = (int(count), float(low), float(mean), float(high))
@@ -76,6 +83,9 @@ def read_session(directory, mode, corner):
     for key in ("netlist", "spread", "power"):
         if key not in session:
             raise TableError(f"{path}: no {key} line")
+    if "data_hold" not in session:
+        raise TableError(f"{path}: no data_hold line with the worst hold at a data pin, "
+                         f"run the {mode} {corner} session again")
     for group in ("registers", "port_registers"):
         if group not in session["latency"]:
             raise TableError(f"{path}: no latency line for {group}")
@@ -270,6 +280,13 @@ def interface(args):
     write(args.output, out)
 
 
+def five_worst(session, check):
+    chosen = sorted((path for path in session["paths"] if path[0] == check), key=lambda path: path[2])
+    if len(chosen) < 5:
+        raise TableError(f"{session['file']}: only {len(chosen)} {check} paths")
+    return chosen[:5]
+
+
 def paths(args):
     sessions = read_sessions(args.results)
     out = generated("make handoff-paths") + heading("Worst paths", "=")
@@ -280,18 +297,41 @@ def paths(args):
         "Full path reports are left to the timer.",
         "",
     ]
+
+    scan_ends = [end for corner in CORNERS for *_, end in five_worst(sessions[("func", corner)], "hold")
+                 if end.endswith("/SI")]
+    every = len(scan_ends) == 5 * len(CORNERS)
+    if scan_ends:
+        out += [
+            ("The worst functional hold endpoints are scan inputs (SI) of the scan flops" if every else
+             "Scan inputs (SI) of the scan flops are among the worst functional hold endpoints")
+            + ", although the functional constraints hold ``scan_en`` low by case analysis.",
+            "The Liberty of the SDFH scan flops gives SI two hold arcs with a condition on SE and a third "
+            "without one.",
+            "In functional mode the timer disables the two conditional arcs by the constant on ``scan_en`` but "
+            "keeps the third, so SI hold is checked whatever the value of ``scan_en``.",
+            "Because most scan hops join the QN of one flop directly to the SI of the next, with no logic "
+            "between them, these checks have " + ("the least hold slack of the block." if every else
+                                                  "little hold slack."),
+            "They matter only in shift mode, because a flop does not capture SI while ``scan_en`` is low.",
+        ]
+    out += [
+        "The line under each table gives the worst hold at a data pin, which excludes SI, SE and the "
+        "asynchronous set and reset.",
+        "",
+    ]
+
     for mode in MODES:
         for corner in CORNERS:
             session = sessions[(mode, corner)]
             rows = []
             for check in ("setup", "hold"):
-                chosen = sorted((path for path in session["paths"] if path[0] == check), key=lambda path: path[2])
-                if len(chosen) < 5:
-                    raise TableError(f"{session['file']}: only {len(chosen)} {check} paths")
-                for _, _, slack, start, end in chosen[:5]:
+                for _, _, slack, start, end in five_worst(session, check):
                     rows.append([check, f"{slack:+.1f}", f"``{start}``", f"``{end}``"])
             out += heading(f"{mode} at {corner}", "-")
             out += table(["Check", "Slack", "Startpoint", "Endpoint"], rows, [8, 8, 42, 42])
+            _, slack, start, end = session["data_hold"]
+            out += [f"The worst hold at a data pin is {slack:+.1f} ps, from ``{start}`` to ``{end}``.", ""]
     write(args.output, out)
 
 

@@ -97,6 +97,15 @@ proc record {args} {
 }
 record session $mode $corner $netlist $spef $sdc_file
 
+proc path_fields {check path_end} {
+  set slack [get_property $path_end slack]
+  set endpoint [get_full_name [get_property $path_end endpoint]]
+  if {![string is double -strict $slack]} {
+    error "timing: $check slack '$slack' at $endpoint"
+  }
+  return [list [path_class $path_end] [format %.2f $slack] [get_full_name [get_property $path_end startpoint]] $endpoint]
+}
+
 # worst paths of every group, one per endpoint
 foreach {check delay} {setup max hold min} {
   set path_ends [find_timing_paths -path_delay $delay -group_path_count 5 -endpoint_path_count 1 \
@@ -105,14 +114,31 @@ foreach {check delay} {setup max hold min} {
     error "timing: no $check paths"
   }
   foreach path_end $path_ends {
-    set slack [get_property $path_end slack]
-    if {![string is double -strict $slack]} {
-      error "timing: $check slack '$slack' at [get_full_name [get_property $path_end endpoint]]"
-    }
-    record path $check [path_class $path_end] [format %.2f $slack] \
-      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]
+    record path $check {*}[path_fields $check $path_end]
   }
 }
+
+# worst hold at a data pin
+# SI is left out because its hold arc without a condition is checked even with scan_en held low
+set async_pins [dict create]
+foreach pin [all_registers -edge_triggered -async_pins] {
+  dict set async_pins [get_full_name $pin] 1
+}
+set hold_pins [list]
+foreach pin [all_registers -edge_triggered -data_pins] {
+  if {[get_property $pin lib_pin_name] ni {SI SE} && ![dict exists $async_pins [get_full_name $pin]]} {
+    lappend hold_pins $pin
+  }
+}
+if {[llength $hold_pins] == 0} {
+  error "timing: no register data pins apart from SI and SE"
+}
+set path_ends [find_timing_paths -path_delay min -to $hold_pins -group_path_count 1 -endpoint_path_count 1 \
+  -sort_by_slack]
+if {[llength $path_ends] == 0} {
+  error "timing: no hold path ends at a register data pin"
+}
+record data_hold {*}[path_fields hold [lindex $path_ends 0]]
 
 # clock arrival midway between early and late, as the port budgets count it
 proc arrival {pin} {
