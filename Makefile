@@ -423,3 +423,15 @@ eco-views-selftest: eco-views
 
 eco-notch-top: eco-views
 	$(ECO_VIEWS) notch-top NOTCH_DIR=$(ECO_DIR)/notch_top
+
+# the picture of the ECO's change for its run record, committed with this rule as its generator:
+# the cells that the ECO added, framed over the dimmed layout
+.PHONY: eco-picture
+
+$(ECO_FINAL)_new_cells.txt: $(ECO_FINAL).odb
+	echo 'source $(ECO_FINAL)_record.tcl; foreach item $$added {if {![string match *FILLER* [lindex $$item 0]]} {puts [lindex $$item 0]}}' \
+	  | tclsh | sed 's/\\//g' > $@
+
+eco-picture: $(ECO_FINAL)_new_cells.txt
+	$(PYTHON) scripts/layout_picture.py $(ECO_FINAL).def runs/eco_clip.png --lef $(PICTURE_LEF) --macros fakeram_256x64 \
+	  --scale 0.4 --highlight $<

@@ -9,14 +9,15 @@ proc toml_list {names} {
   return "\[\n[join [lmap name $names {string cat "  \"" $name "\""}] ",\n"]\n\]"
 }
 
+# names as sign-off prints them, without the database's escapes
 set new_registers [lmap item $added {
-  if {[regexp {^(SDF|ICG)} [lindex $item 1]]} {lindex $item 0} else {continue}
+  if {[regexp {^(SDF|ICG)} [lindex $item 1]]} {string map {\\ ""} [lindex $item 0]} else {continue}
 }]
-set dead_cells [lmap item $dead {lindex $item 0}]
+set dead_cells [lmap item $dead {string map {\\ ""} [lindex $item 0]}]
 # fill is no start cell for the placement check, so only the cells without load are listed
 foreach item $removed {
   lassign $item name master
-  if {[lsearch -exact $dead_cells $name] < 0 && ![string match FILLER* $master]} {
+  if {[lsearch -exact $dead_cells [string map {\\ ""} $name]] < 0 && ![string match FILLER* $master]} {
     error "eco_frozen: $name ($master) was removed, and the record gives no reason"
   }
 }
@@ -31,6 +32,6 @@ set new_gates [lmap name $new_registers {if {[string match *.icg $name]} {set na
 puts $handle "reason = \"The clip monitor adds the scan flops [join $new_flops {, }] and the clock gates\
   [join $new_gates {, }]. The cells [join $dead_cells {, }] fed only the old ID and ERROR read bits and were left without a\
   load when those cones were copied.\""
-puts $handle "except = [toml_list [lmap name [concat $new_registers $dead_cells] {string map {\\ ""} $name}]]"
+puts $handle "except = [toml_list [concat $new_registers $dead_cells]]"
 close $handle
 puts "eco_frozen: [llength $new_registers] new flops and gates, [llength $dead_cells] cells without load"
