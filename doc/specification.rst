@@ -425,8 +425,9 @@ its last value while the lane is idle and is unknown after reset.
 An unqualified term would set PEAK_CLIP again in a later burst that clips
 nothing, and would make ERROR unknown after reset.
 
-``clip_pulse`` is reset by ``reset_in`` and clocked through its own gate, whose
-enable is the register's input or its output (or the reset).
+``clip_pulse`` is reset by its own local reset ``clip_reset``, a registered
+copy of ``reset_in`` like that of every unit, and is clocked through its own
+gate, whose enable is the register's input or its output (or the local reset).
 It therefore carries a one-cycle pulse per clipping beat and returns to 0 one
 edge after the last clip of a burst.
 A register that stopped with the branch would hold the last sample's clip and
@@ -440,7 +441,7 @@ only around packets.
 arriving pulse or the unit enable, and its sticky update (clear by an accepted
 REG_WRITE to ERROR, then set by ``clip_pulse``) does not wait for a packet.
 The ID and ERROR read multiplexers change with it.
-The additions are four flip-flops and two clock gates.
+The additions are five flip-flops (with the local reset) and two clock gates.
 
 None of the power workloads clips, so the monitor adds almost no power to
 them.
