@@ -39,10 +39,11 @@ foreach net [$block getNets] {
 }
 
 # cones of the changed registers
-# The clip transport and clip bits are new. Of the status register's first stage only the
+# The clip transport with its local reset and the clip bits are new. Of the status register's first stage only the
 # bits that read ERROR 5:4 and ID 9:8 change, so only their cones are copied; equivalence
 # with the resynthesized netlist shows every other register unchanged.
 set changed_registers {
+  clip_reset
   clip_pulse*
   config_unit.clip_bits*
   config_unit.status_register_data[4]
@@ -263,26 +264,76 @@ proc centre {points} {
   return [list [mean [lmap point $points {lindex $point 0}]] [mean [lmap point $points {lindex $point 1}]]]
 }
 
+# a new register on the undivided clock (a local reset) joins the new gate that it feeds
+proc attached_gate {inst} {
+  global new_insts
+  set seen [dict create]
+  set queue [list $inst]
+  while {[llength $queue] > 0} {
+    set cell [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] == "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set other [$load getInst]
+        set master [[$other getMaster] getName]
+        if {[dict exists $seen [$other getName]] || ![dict exists $new_insts [$other getName]]
+            && ![string match eco_clip* [$other getName]]} {
+          continue
+        }
+        dict set seen [$other getName] 1
+        if {[string match ICG* $master]} {
+          return $other
+        } elseif {[string match SDFH* $master] && [$other findITerm CLK] != "NULL"
+                  && [[$other findITerm CLK] getNet] != "NULL"} {
+          return [net_driver_inst [[$other findITerm CLK] getNet]]
+        } elseif {![string match SDFH* $master]} {
+          lappend queue $other
+        }
+      }
+    }
+  }
+  error "eco: [$inst getName] feeds no new clock gate"
+}
+
 set positions [dict create]
 set free_insts [dict values $new_insts]
 set logic_insts [list]
+set gate_registers [dict create]
 foreach inst $free_insts {
   set master [[$inst getMaster] getName]
   if {[string match ICG* $master]} {
-    set registers [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    dict set gate_registers [$inst getName] [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
       if {[$iterm isInputSignal]} {$iterm getInst} else {continue}
     }]
-    set points [concat {*}[lmap register $registers {fanin_points $register}]]
-    foreach cell [concat [list $inst] $registers] {
-      dict set positions [$cell getName] [centre $points]
-    }
   } elseif {![string match SDFH* $master]} {
     lappend logic_insts $inst
   }
 }
+set local_resets [list]
+foreach inst $free_insts {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] == "NULL"} {
+    lappend local_resets $inst
+  }
+}
+foreach inst $local_resets {
+  dict lappend gate_registers [[attached_gate $inst] getName] $inst
+}
+dict for {gate registers} $gate_registers {
+  set gated [lmap register $registers {if {$register in $local_resets} {continue} else {set register}}]
+  set points [concat {*}[lmap register $gated {fanin_points $register}]]
+  foreach cell [concat [list [$block findInst $gate]] $registers] {
+    dict set positions [$cell getName] [centre $points]
+  }
+}
 foreach inst $free_insts {
   if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $positions [$inst getName]]} {
-    error "eco: [$inst getName] is behind no new clock gate"
+    error "eco: [$inst getName] is neither behind a new clock gate nor feeds one"
   }
 }
 for {set round 0} {$round < 30} {incr round} {
@@ -368,9 +419,7 @@ foreach gate $free_insts {
     continue
   }
   set gate_point [dict get $positions [$gate getName]]
-  set registers [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {$iterm getInst} else {continue}
-  }]
+  set registers [dict get $gate_registers [$gate getName]]
   set best ""
   set best_cost 1e30
   foreach leaf $leaves {
@@ -407,6 +456,11 @@ foreach gate $free_insts {
   }
   lassign $best leaf chosen
   connect_held [$gate findITerm CLK] [$block findNet $leaf]
+  foreach register $registers {
+    if {$register in $local_resets} {
+      connect_held [$register findITerm CLK] [$block findNet $leaf]
+    }
+  }
   foreach item $chosen {
     lassign $item register follower index
     dict set followers $register [list $follower $index]

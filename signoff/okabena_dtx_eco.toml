@@ -72,13 +72,13 @@ workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
-# the cones of four register bits, two new transport flops and the clip bits with their gates
-# came to 121 cells, and repair adds a few buffers. Fill put back around the new cells counts
-# on both sides.
+# The cones of the four changed read bits, the five new flops and their two gates come to
+# about 125 cells, and repair of the new paths adds a few buffers and delay cells. Only the old
+# read cones of those bits can be left without load, about two dozen cells.
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 180
 
 [[goal]]
 figure = "cells_removed"
-max = 600
+max = 40
