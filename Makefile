@@ -116,15 +116,20 @@ $(PNR_DIR)/okabena_dtx.lef: $(PNR_DIR)/abstract.sum
 # equivalence of the placed netlist and the floorplan targets
 SIGNOFF_CONFIG := signoff/okabena_dtx.toml
 CI_DIR := build/ci
-CI_STEPS := ci-function check-model check-pins place ci-early ci-equivalence check-floorplan
+CI_STEPS := ci-function check-model check-pins place ci-early ci-equivalence check-floorplan ci-eco-function
 
-.PHONY: ci-function ci-early ci-equivalence
+.PHONY: ci-function ci-early ci-equivalence ci-eco-function
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 ci-early: $(PNR_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(CI_DIR)/early
+
+# release 1.1: the patched testbench on the patched RTL, through the ECO's configuration
+ci-eco-function:
+	$(MAKE) --no-print-directory eco-src
+	signoff run signoff/okabena_dtx_eco.toml --only lock,design,bench --out $(CI_DIR)/eco_function
 
 ci-equivalence: $(PNR_DIR)/2_place.v
 	$(MAKE) equivalence EQUIV_NETLIST=$(PNR_DIR)/2_place.v EQUIV_DIR=$(CI_DIR)/equivalence
@@ -283,13 +288,10 @@ picture: $(FINAL).def
 	$(PYTHON) scripts/layout_picture.py $< doc/layout.png --lef $(PICTURE_LEF) --macros fakeram_256x64 --scale 0.4
 
 # the figures of record that sign-off's record check compares with; CI cannot record
-.PHONY: record eco-record
+.PHONY: record
 
 record:
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/record
-
-eco-record: $(ECO_DIR)/design.json
-	signoff run $(ECO_SIGNOFF_CONFIG) --record --out $(ECO_SIGNOFF_DIR)/record
 
 # release 1.1: the clip monitor as an ECO on the released layout. The patches in eco/ are
 # applied to a copy of the frozen sources, which synthesizes and checks itself with the
@@ -435,3 +437,9 @@ $(ECO_FINAL)_new_cells.txt: $(ECO_FINAL).odb
 eco-picture: $(ECO_FINAL)_new_cells.txt
 	$(PYTHON) scripts/layout_picture.py $(ECO_FINAL).def runs/eco_clip.png --lef $(PICTURE_LEF) --macros fakeram_256x64 \
 	  --scale 0.4 --highlight $<
+
+# the figures of record of release 1.1
+.PHONY: eco-record
+
+eco-record: $(ECO_DIR)/design.json
+	signoff run $(ECO_SIGNOFF_CONFIG) --record --out $(ECO_SIGNOFF_DIR)/record

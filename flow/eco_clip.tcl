@@ -542,6 +542,39 @@ proc legalize_new {} {
 }
 legalize_new
 
+# A new gate on a leaf clocks its registers well ahead of the tree's gated branches, which
+# reach their flops through two or three more buffers. Clock buffers go ahead of each new
+# gate until its registers are clocked within 15 ps of their scan followers at SS.
+foreach gate $free_insts {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set registers [lmap register [dict get $gate_registers [$gate getName]] {
+    if {$register in $local_resets} {continue} else {set register}
+  }]
+  set target [mean [lmap register $registers {
+    clock_latency [get_pins [lindex [dict get $followers [$register getName]] 0]/CLK] SS
+  }]]
+  for {set added 0} {$added < 12} {incr added} {
+    set latency [mean [lmap register $registers {clock_latency [get_pins [$register getName]/CLK] SS}]]
+    if {$latency >= $target - 15.0} {
+      break
+    }
+    insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell BUFx4f_ASAP7_75t_L \
+      -buffer_name eco_clip_clock -net_name eco_clip_clock_net
+  }
+  puts "eco: [$gate getName] takes $added clock buffers, its registers at [format %.1f $latency] ps\
+    against [format %.1f $target] ps at their followers (SS)"
+
+  # a local reset of the gate's registers takes the gate's own clock, so that it leaves with them
+  foreach register [dict get $gate_registers [$gate getName]] {
+    if {$register in $local_resets} {
+      connect_held [$register findITerm CLK] [[$gate findITerm CLK] getNet]
+    }
+  }
+}
+legalize_new
+
 set spliced [list]
 # each new flop goes into its chain ahead of its follower
 foreach inst $free_insts {
