@@ -284,7 +284,10 @@ notch-top: $(HANDOFF).lef
 PICTURE_LEF := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef)
 
-picture: $(FINAL).def
+# the picture is of the current release, the final layout of the ECO
+PICTURE_DEF := build/eco/pnr/8_clip.def
+
+picture: $(PICTURE_DEF)
 	$(PYTHON) scripts/layout_picture.py $< doc/layout.png --lef $(PICTURE_LEF) --macros fakeram_256x64 --scale 0.4
 
 # the figures of record that sign-off's record check compares with; CI cannot record
@@ -361,7 +364,8 @@ eco-frozen: $(ECO_FINAL).odb
 ECO_SIGNOFF_CONFIG := signoff/okabena_dtx_eco.toml
 ECO_SIGNOFF_DIR := $(ECO_DIR)/signoff_run
 ECO_FINAL_PATH := $(abspath $(ECO_FINAL))
-ECO_MAKE := $(MAKE) --no-print-directory -C $(ECO_SRC)
+ECO_CHECKS_DIR := $(abspath $(ECO_DIR)/checks)
+ECO_MAKE := $(MAKE) --no-print-directory -C $(ECO_SRC) CHECKS_DIR=$(ECO_CHECKS_DIR)
 ECO_CHECKS := eco-check-model eco-check-pins eco-check-floorplan eco-notch-top eco-power eco-gating eco-vt \
   eco-xcheck eco-final-xcheck eco-scan eco-clocks eco-views-selftest
 
@@ -379,7 +383,7 @@ eco-check-floorplan:
 
 eco-power: $(ECO_DIR)/design.json
 	$(ECO_MAKE) check-power POWER_NETLIST=$(ECO_FINAL_PATH).v POWER_DEF= POWER_SPEF=$(ECO_FINAL_PATH).spef \
-	  POWER_DIR=build/checks/power/final
+	  POWER_DIR=$(ECO_CHECKS_DIR)/power/final
 
 eco-gating: $(ECO_DIR)/design.json
 	$(ECO_MAKE) check-gating GATING_NETLIST=$(ECO_FINAL_PATH).v
@@ -388,19 +392,19 @@ eco-vt: $(ECO_DIR)/design.json
 	$(ECO_MAKE) check-vt VT_DESIGN=$(ECO_FINAL_PATH).def
 
 eco-xcheck: $(ECO_DIR)/design.json
-	$(ECO_MAKE) check-xcheck XCHECK_NETLIST=$(abspath $(ECO_SYNTH)) XCHECK_DIR=build/checks/xcheck
+	$(ECO_MAKE) check-xcheck XCHECK_NETLIST=$(abspath $(ECO_SYNTH)) XCHECK_DIR=$(ECO_CHECKS_DIR)/xcheck
 
 eco-final-xcheck: $(ECO_DIR)/design.json
-	$(ECO_MAKE) check-xcheck XCHECK_NETLIST=$(ECO_FINAL_PATH).v XCHECK_DIR=build/checks/xcheck_final \
+	$(ECO_MAKE) check-xcheck XCHECK_NETLIST=$(ECO_FINAL_PATH).v XCHECK_DIR=$(ECO_CHECKS_DIR)/xcheck_final \
 	  XCHECK_PLUSARGS=+chains_stitched
 
 eco-scan: $(ECO_DIR)/design.json
 	$(ECO_MAKE) check-scan SCAN_NETLIST=$(ECO_FINAL_PATH).v SCAN_CHAINS=$(ECO_FINAL_PATH)_scan_chains.txt \
-	  SCAN_DIR=build/checks/scan_final
+	  SCAN_DIR=$(ECO_CHECKS_DIR)/scan_final
 
 eco-clocks: $(ECO_DIR)/design.json
 	$(ECO_MAKE) check-clocks CLOCKS_NETLIST=$(ECO_FINAL_PATH).v CLOCKS_SPEF=$(ECO_FINAL_PATH).spef \
-	  CLOCKS_DIR=build/checks/clocks_final
+	  CLOCKS_DIR=$(ECO_CHECKS_DIR)/clocks_final
 
 eco-checks:
 	@passed=0; failed=0; \

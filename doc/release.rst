@@ -1,5 +1,117 @@
-Okabena-DTX release 1.0
-=======================
+Okabena-DTX releases
+====================
+
+Release 1.1
+-----------
+
+Release 1.1 adds the amplitude clip monitor of revision 2 to release 1.0:
+ERROR bit 4 (MAIN_CLIP) and bit 5 (PEAK_CLIP) report a saturating amplitude
+interpolation in either branch, and ID reads revision 2 (interface document,
+section Clip monitor).
+Nothing else that a port or register shows changes, and ports, pins, outline
+and abstract are those of release 1.0.
+The change is an ECO on the routed database of release 1.0: the patches in
+``eco/`` change a copy of the RTL, model and testbench, the frozen synthesis
+script synthesizes the patched RTL, and ``flow/eco_clip.tcl`` copies the
+changed registers' fan-in cones into the released layout (run record ECO of
+release 1.1).
+Release 1.1 is the commit on main whose message begins "Release 1.1", and
+release 1.0 is commit 0b1a9f5.
+``make signoff`` on a clean checkout rebuilds release 1.0 exactly, then the
+ECO, and runs both sign-offs and every project check on each.
+
+Views of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+``make eco-views`` writes the views of release 1.1 into
+``build/eco/handoff``, under the names of those of release 1.0 below, and
+reads them back; ``make eco-views-selftest`` shows the check failing on eleven
+views with one fault each.
+The interface timing, worst paths and power tables of the integration notes
+are those of release 1.1.
+
+Figures of record of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slack is sign-off's, on its own extraction, on the ECO's configuration
+``signoff/okabena_dtx_eco.toml``.
+Power counts standard cells at the typical corner with the bench's activity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Limit
+     - Value
+   * - Setup slack, functional mode, SS
+     - at least 0 ps, period 813.8 ps
+     - +47.5 ps
+   * - Hold slack, functional mode, FF
+     - at least 0 ps
+     - +5.6 ps
+   * - Setup slack, shift mode, SS
+     - at least 0 ps, period 10 ns
+     - +460.5 ps
+   * - Hold slack, shift mode, FF
+     - at least 0 ps
+     - +5.6 ps
+   * - Static IR drop, VDD
+     - at most 2.5%
+     - 2.05% (14.3 mV)
+   * - Static IR drop, VSS
+     - at most 2.5%
+     - 2.13% (14.9 mV)
+   * - Power, full load
+     -
+     - 22.91 mW
+   * - Power, back-off
+     -
+     - 18.30 mW
+   * - Power, idle
+     -
+     - 1.99 mW
+   * - Back-off against full load
+     - at most 80%
+     - 79.9%
+   * - Idle against full load
+     - at most 15%
+     - 8.7%
+   * - Flops behind clock gates
+     - at least 85%
+     - 97.0% (8,396 of 8,658)
+   * - SLVT share of cells
+     - at most 25%
+     - 0.7%
+   * - Port registers around the mean clock arrival, SS
+     - within 30 ps
+     - 16.2 ps
+   * - Cells added and removed by the ECO
+     - at most 180 and 40
+     - 137 and 23
+   * - Mutants caught, all modules and control logic
+     - 26 of 30, 14 of 20
+     - 27 of 30, 15 of 20
+
+The drop is higher than in release 1.0 because sign-off's power check now
+reads the sustained window of the full-load run, 22.69 mW of standard cells
+against 16.60 mW over the whole run (run record Power window of the sign-off
+check), not because of the ECO.
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None: ``signoff/pending`` is empty.
+The back-off ratio passes at 79.9%, with 0.1 points in hand.
+The east column item of release 1.0 is closed by the corrected rule.
+The checks that release 1.0 lists below as not run or resting on estimates
+stand for release 1.1 as well.
+The pin checks of the clock gates and SRAMs run around the patched testbench
+(``make eco-check-pins``), outside sign-off's bench, and the hand-made mutants
+of the clip logic are recorded in the run record Mutants.
+
+Release 1.0
+-----------
 
 Release 1.0 of the Okabena-DTX macro is the commit on main whose message
 begins "Release 1.0".
@@ -9,8 +121,8 @@ the run record Sign-off names by commit.
 How the parent places, connects, times and powers the macro is given in the
 integration notes.
 
-Views
------
+Views of release 1.0
+~~~~~~~~~~~~~~~~~~~~
 
 ``make views`` writes the views into ``build/handoff``.
 Its read-back check passes on them, and ``make views-selftest`` shows the
@@ -27,8 +139,8 @@ check failing on eleven views with one fault each.
 - ``okabena_dtx_SS.shift.sdc``, ``okabena_dtx_TT.shift.sdc`` and
   ``okabena_dtx_FF.shift.sdc``, the scan-shift constraints
 
-Figures of record
------------------
+Figures of record of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Slack is sign-off's, on its own extraction.
 Power counts standard cells at the typical corner with the bench's activity.
@@ -86,19 +198,21 @@ Power counts standard cells at the typical corner with the bench's activity.
      - 54%
      - 53.9%
 
-Open items
-----------
+Open items of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The east column of the frozen outline is 22.47 um wide, and the amplitude
-  lines and output registers need 23.34 um at the region density of 55%
-  (the specification, section East column). The placement puts most of the
-  peaking amplitude line into the band above the main pairs, where timing,
-  routing and sign-off pass.
+  lines and output registers need 23.34 um at the region density of 55%, with
+  only the main amplitude line counted in the band above the main pairs. The
+  placement puts most of the peaking amplitude line into that band, where
+  timing, routing and sign-off pass. The rule was corrected after the release
+  (design review, section Corrections after release 1.0), and the released
+  layout passes it.
 
 The back-off ratio passes at 79.8%, with 0.2 points in hand.
 
 Checks not run or resting on estimates
---------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - fakeram_256x64 has a typical view only, derated by 10% at every corner.
   Every timing and power figure that rests on the SRAMs is an estimate.

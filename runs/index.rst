@@ -143,3 +143,13 @@ section Markers at the notch); the DRC column of those rows leaves them out.
      - 0
      - 6,087
      - Sign-off
+   * - eco-1
+     - release-1.0 and the clip monitor ECO, 137 cells added, 23 removed
+     - ECO sign-off (make eco-record) and the project's checks
+     - +47.5
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 6,098
+     - ECO of release 1.1

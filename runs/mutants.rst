@@ -166,3 +166,149 @@ refused for B = 96 cycles after a beat).
 Without the mutant the rows are not written at delay 0 and stay empty from the
 last reset or flush, so a later nonzero delay finds the same empty rows in both
 versions.
+
+Release 1.1 (patched RTL)
+-------------------------
+
+The sign-off run of release 1.1 (run eco-1, ``make eco-record``, reports under
+``build/eco/signoff_run/record``) ran the patched testbench on the patched
+RTL, with coverage and mutants, on the ECO's configuration.
+Bench, coverage and mutants passed.
+The release 1.0 column is the run of the first section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Bench runs
+     - 11
+     - 12 (``+test=clip`` added)
+   * - Simulation time of all runs
+     - 1.32 s
+     - 1.37 s (0.17 s in the clip run)
+   * - Lines covered
+     - 374 of 374
+     - 387 of 387
+   * - Branches covered
+     - 129 of 129
+     - 135 of 135
+   * - Mutants caught, all modules
+     - 27 of 30
+     - 27 of 30
+   * - Mutants caught, control logic
+     - 15 of 20
+     - 15 of 20
+   * - Proved equivalent and redrawn
+     - 4
+     - 4
+   * - Set aside by the RAM pin rule and redrawn
+     - 3 (11, 12, 34)
+     - 3 (11, 12, 34)
+
+One mutant of the draw lies in the clip monitor: 91 (control), ``unit_enable``
+stuck at 0 in the enable of ``config_unit.u_clip_gate``.
+The clip run catches it, because an accepted clear of bit 4 or 5 then never
+reaches ``clip_bits`` and the read after the clear returns the bit.
+
+The eight survivors are those of release 1.0 at the same places, four of them
+under new numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 48 30
+
+   * - Mutant
+     - Release 1.0
+     - Place
+     - Caught by
+   * - 30
+     - 30
+     - Reset value of ``peak_amp_line.write_row``, 16 for 0
+     - Nothing, no output changes (section Survivors that no input shows)
+   * - 33
+     - 33
+     - ``lane_path[1].peak_table.ram_ce`` stuck at 1
+     - Pin checks, SRAM access rule
+   * - 36
+     - 36
+     - Bit 4 of ``peak_phase_line.far_select`` stuck at 0 in the row select of row 12
+     - Nothing, no output changes
+   * - 90
+     - 90
+     - Address gate enable of ``lane_path[0].main_table`` stuck at 1
+     - Pin checks, SRAM address rule
+   * - 94
+     - 93
+     - ``main_amp_line.bypass`` stuck at 0
+     - Nothing, no output changes
+   * - 97
+     - 96
+     - ``lane_path[0].split.stage_14_gate`` not forced open in reset
+     - Pin checks, reset window rule
+   * - 98
+     - 97
+     - Reset value of ``lane_path[2].peak_table.read_14``, 1 for 0
+     - Pin checks, read capture rule
+   * - 108
+     - 107
+     - ``peak_amp_line.line_row[11].data_gate`` not forced open in reset
+     - Pin checks, reset window rule
+
+The five that the pin checks catch change no output either.
+Mutant 33 adds SRAM reads in idle cycles, and 90 reloads the address registers
+in idle cycles, but every access loads its own address at the edge before it
+and every read word is used only after a read of the sample or packet that
+needs it.
+Mutants 97 and 108 leave closed, in reset, the gates of registers that have no
+reset (``modulation_phase`` and the row data), which a sample or a set flag
+loads before any output uses them.
+Mutant 98 captures read data in the reset cycles, and every table read
+captures its own word at p + 5, before the configuration unit takes it.
+
+Each of the five was rebuilt by hand in a copy of the patched RTL, selected by
+instance name, and run in the pin check top.
+All five pass the bench and are reported by their own checker in the config
+run.
+On the first version of the patch the pin check top did not pass without a
+mutant either: the transport gate ``clip_gate`` was opened by ``reset_in``,
+which is released one edge before the local resets, and the reset window rule
+failed once per reset.
+The patch now gives the transport a local reset of its own, ``clip_reset``,
+and ``make eco-check-pins`` passes on all twelve runs.
+
+Clip monitor mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Because the draw places only one mutant in the clip monitor, 24 mutants of its
+logic were made by hand in copies of the first version of the patch, in which
+``reset_in`` stood where ``clip_reset`` now stands, and run in the clip,
+config and reset runs.
+Those in ``amp_clip`` act on one table instance, chosen by name.
+The clip run catches 20 of them:
+
+- bit 14, bit 13 or bit 12 left out of ``amp_clip`` on one lane of either branch
+- ``active_14`` left out of ``amp_clip``, or ``amp_clip`` stuck at 1
+- the OR of the main lanes missing a lane
+- the input or output term left out of the enable of ``clip_gate``
+- the pulse or unit term left out of the enable of ``u_clip_gate``
+- ``clip_bits`` without its reset
+- the clear taken by any REG_WRITE, any packet, always, with bit 4 stuck at 1,
+  or with bits 5 and 4 swapped
+- bits 5 and 4 swapped in the ERROR read, and revision 1 in ID
+
+The other four change no output:
+
+- the reset term of the ``clip_gate`` enable, because the gate is closed only
+  when ``clip_any`` and ``clip_pulse`` are both 0, and the reset then has
+  nothing to clear
+- ``clip_pulse`` without its reset, because the tables clear ``active_14`` at
+  the 3rd edge after the fall, ``clip_pulse`` follows to 0 one edge later, and
+  ``clip_bits`` is held in reset from the 3rd edge after the fall to the 5th
+  after the rise
+- the ``reset_local`` term of the ``u_clip_gate`` enable, because
+  ``unit_enable`` registers ``reset_in`` at the same edges
+- the clear applied after the set, because an accepted clear acts at p + 2,
+  which is after the clip of every earlier sample (edge n + 16, with
+  p > n + B) and before the clip of any later one (n > p)

@@ -14,6 +14,9 @@ set new_registers [lmap item $added {
   if {[regexp {^(SDF|ICG)} [lindex $item 1]]} {string map {\\ ""} [lindex $item 0]} else {continue}
 }]
 set dead_cells [lmap item $dead {string map {\\ ""} [lindex $item 0]}]
+set clock_buffers [lmap item $added {
+  if {[string match eco_clip_clock* [lindex $item 0]]} {lindex $item 0} else {continue}
+}]
 # fill is no start cell for the placement check, so only the cells without load are listed
 foreach item $removed {
   lassign $item name master
@@ -30,8 +33,10 @@ puts $handle {keep = ["ports", "pins", "pin_order", "outline", "placement", "clo
 set new_flops [lmap name $new_registers {if {[string match *.icg $name]} {continue} else {set name}}]
 set new_gates [lmap name $new_registers {if {[string match *.icg $name]} {set name} else {continue}}]
 puts $handle "reason = \"The clip monitor adds the scan flops [join $new_flops {, }] and the clock gates\
-  [join $new_gates {, }]. The cells [join $dead_cells {, }] fed only the old ID and ERROR read bits and were left without a\
+  [join $new_gates {, }], and the clock buffers [join $clock_buffers {, }] ahead of those gates, which\
+  bring the gates' registers to the arrival of their neighbours on the tree. The cells [join $dead_cells {, }] fed only the old ID and ERROR read bits and were left without a\
   load when those cones were copied.\""
-puts $handle "except = [toml_list [concat $new_registers $dead_cells]]"
+puts $handle "except = [toml_list [concat $new_registers $clock_buffers $dead_cells]]"
 close $handle
-puts "eco_frozen: [llength $new_registers] new flops and gates, [llength $dead_cells] cells without load"
+puts "eco_frozen: [llength $new_registers] new flops and gates, [llength $clock_buffers] clock buffers,\
+  [llength $dead_cells] cells without load"

@@ -25,71 +25,83 @@ It is drawn by `make picture`.
 
 ## Targets and results
 
-Figures come from run signoff-3, `make signoff` on a clean checkout of commit
-b94723f (RTL frozen at commit abec3da), reports under `build/signoff_run/full`
-and `build/checks` (run records Sign-off, First placement and power); run
-release-1.0 on the release commit 0b1a9f5 rebuilt the same layout.
+Release 1.1 adds an amplitude clip monitor (ERROR bits 4 and 5, ID revision 2)
+to release 1.0 as an ECO on its routed database: the frozen RTL, scripts and
+layout stages are unchanged, and the change is a patch set in `eco/` and the
+script `flow/eco_clip.tcl` (run record ECO of release 1.1).
+Figures come from run eco-1, the ECO on the layout of release 1.0 with reports
+under `build/eco/signoff_run` and `build/eco/checks`, and from run
+release-1.1, which rebuilt both releases from a clean checkout (run record
+Sign-off, section Release 1.1).
 Timing is sign-off's, on its own extraction, with 5% derates and the
 specification's uncertainties.
 
-| Target | Limit | Measured | Verdict |
-|---|---|---|---|
-| Clock, func mode | 813.8 ps at SS, 0.63 V, 100 C | setup slack +47.0 ps (SS), hold slack +5.6 ps (FF) | met |
-| Scan shift mode | 10 ns | setup slack +461.8 ps (SS), hold slack +5.6 ps (FF) | met |
-| Throughput | 4 samples per cycle per branch | 4 (bench, full load) | met |
-| Latency, zero alignment | at most 26 cycles | 19 | met |
-| Port budgets | 370 ps in, 410 ps status, 330 ps codes | sign-off sdc and slack checks pass | met |
-| Port registers around the mean clock arrival | within 30 ps | 11.5 ps at SS, 5.3 ps at FF | met |
-| Idle power | at most 15% of full load | 8.5% (1.94 of 22.85 mW) | met |
-| Back-off power | at most 80% of full load | 79.8% (18.25 of 22.85 mW) | met |
-| Flops behind clock gates | at least 85% | 97.0% (8,392 of 8,653) | met |
-| SLVT share | at most 25% of cells | 0.7% | met |
-| Static IR drop | at most 2.5% per rail | VDD 1.68%, VSS 1.76% | met, under the feed rule of the integration notes |
-| Standard cells | about 48,000 (estimate) | 36,380 synthesized, 40,874 placed | below the estimate |
-| Utilization at the floorplan | 54% over the L | 53.9% | met |
-| Outline | frozen L, 204.768 x 127.980 um box, NE notch a quarter of the box | 204.768 x 127.980 um box, 102.384 x 63.990 um notch | met |
-| East column | holds the amplitude lines and output registers at 55% | 22.47 um wide, 23.34 um needed | **open** |
-| Routing layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply pins on M9 | met |
-| DRC and LVS | clean | pass; the router ends with no marker | met |
+| Target | Limit | Release 1.1 | Release 1.0 | Verdict |
+|---|---|---|---|---|
+| Clock, func mode | 813.8 ps at SS, 0.63 V, 100 C | setup +47.5 ps (SS), hold +5.6 ps (FF) | +47.0 ps, +5.6 ps | met |
+| Scan shift mode | 10 ns | setup +460.5 ps (SS), hold +5.6 ps (FF) | +461.8 ps, +5.6 ps | met |
+| Throughput | 4 samples per cycle per branch | 4 | 4 | met |
+| Latency, zero alignment | at most 26 cycles | 19 | 19 | met |
+| Port budgets | 370 ps in, 410 ps status, 330 ps codes | sign-off sdc and slack pass | pass | met |
+| Port registers around the mean clock arrival | within 30 ps | 16.2 ps at SS, 7.5 ps at FF | 11.5 ps, 5.3 ps | met |
+| Idle power | at most 15% of full load | 8.7% (1.99 of 22.91 mW) | 8.5% | met |
+| Back-off power | at most 80% of full load | 79.9% (18.30 of 22.91 mW) | 79.8% | met |
+| Flops behind clock gates | at least 85% | 97.0% (8,396 of 8,658) | 97.0% | met |
+| SLVT share | at most 25% of cells | 0.7% | 0.7% | met |
+| Static IR drop | at most 2.5% per rail | VDD 2.05%, VSS 2.13% | 1.68%, 1.76% | met, under the feed rule of the integration notes |
+| Standard cells | about 48,000 (estimate) | 35,911 synthesized, 40,988 placed | 36,380, 40,874 | below the estimate |
+| Utilization at the floorplan | 54% over the L | 53.9% | 53.9% | met |
+| Outline | frozen L, 204.768 x 127.980 um box, NE notch a quarter of the box | unchanged | as frozen | met |
+| East column | column and free band hold the amplitude lines and output registers at 55% | 1,151.0 of 1,585.0 um2 | 1,150.7 of 1,585.1 um2 | met |
+| Routing layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply pins on M9 | same | met |
+| DRC and LVS | clean | pass; the router ends with no marker | pass | met |
+| ECO size (release 1.1's own goals) | at most 180 cells added, 40 removed | 137 added, 23 removed | | met |
 
 Power counts standard cells only, at the typical corner, on the final netlist
 with extracted parasitics and the bench's activity.
-The back-off ratio passes with 0.2 points in hand, short of the 79% aimed at;
-the CORDIC lanes, busy in every workload, set its floor (run record First
-placement and power, section Fourth attempt).
+The ECO adds 0.04 mW to each workload, mostly in the twelve clock buffers that
+bring its two gates to the arrival of the tree, so back-off keeps 0.1 points in
+hand; the CORDIC lanes set its floor (run record First placement and power,
+section Fourth attempt).
+Sign-off's power check of release 1.1 reads the bench's sustained window and
+gives 22.69 mW of standard cells; that of release 1.0 read the whole run,
+configuration and drain included, and gave 16.60 mW (run record Power window
+of the sign-off check).
+That window also raises sign-off's IR figure from the release 1.0 figures
+above.
 The drop assumes the parent's grid reaches every M9 strap through V9 from Pad
 in rows 43.2 um apart (integration notes, section Power).
 
 ## State
 
-Release 1.0 is commit 0b1a9f5.
-On a clean checkout of it, `make signoff` gives SIGNOFF PASS with all twelve
-project steps passing, `signoff run signoff/okabena_dtx.toml --release` gives
-SIGNOFF PASS, and `make views` builds and reads back the hand-off views (run
-release-1.0, run record Sign-off, section Release 1.0; same layout as
-signoff-3).
-The block is signed off by the sign-off command.
-Every project check passes, and the floorplan check carries one open item in
-`signoff/pending`:
+Release 1.1 is the commit whose message begins "Release 1.1"; release 1.0 is
+commit 0b1a9f5, and `make signoff` rebuilds it exactly before the ECO.
+On run eco-1, sign-off gives SIGNOFF PASS on the ECO's configuration
+(`signoff/okabena_dtx_eco.toml`), and every project check passes on the ECO's
+final netlist.
+The release run is recorded in the run record Sign-off, section Release 1.1.
+Both releases are signed off by the sign-off command, and `signoff/pending` is
+empty.
 
-- The frozen outline leaves a 22.47 um east column, and the amplitude lines and
-  output registers need 23.34 um at the region density of 55%, with the main
-  amplitude line counted in the band above the main pairs (the specification,
-  section East column). The placement puts most of the peaking amplitude line
-  into that band as well, and timing, routing and sign-off pass with it there.
+The east column is closed: the specification now holds the column and what the
+main phase output registers leave of the band above the main pairs together
+to both amplitude lines, as the placement has always used them.
 
-The block synthesizes to about 24% fewer cells than the estimated 48,000 (15%
+The block synthesizes to about 25% fewer cells than the estimated 48,000 (15%
 fewer placed) at the largest allowed alignment depth; nothing was added to reach
 that size.
-The RTL is frozen at commit abec3da (the specification, section RTL freeze).
+The RTL of release 1.0 is frozen at commit abec3da (the specification, section
+RTL freeze); release 1.1 changes it only through `eco/rtl.patch`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, mutants, model self-check, flow through global placement, early sign-off, equivalence and the floorplan check |
-| `make signoff` | Rebuilds the layout from a clean checkout to GDS with the ECO, runs the whole sign-off and every project check |
-| `make views` | Hand-off views in `build/handoff`: GDS, abstract LEF, Liberty and SDC per corner, netlist, SPEF, read back and checked |
+| `make ci` | The test command: bench, mutants, model self-check, flow through global placement, early sign-off, equivalence, the floorplan check, and the patched bench of release 1.1 |
+| `make signoff` | Rebuilds release 1.0 from a clean checkout to GDS, then the ECO of release 1.1, and runs both sign-offs and every project check |
+| `make eco-views` | Hand-off views of release 1.1 in `build/eco/handoff`: GDS, abstract LEF, Liberty and SDC per corner, netlist, SPEF, read back and checked |
+| `make views` | The same views of release 1.0 in `build/handoff` |
+| `make eco-src`, `make eco-synth`, `make eco-clip` | The patched copy, its synthesis and the ECO on the released layout |
 | `make views-selftest` | Shows the views check failing on eleven views with one fault each |
 | `make handoff-reports` | Interface timing, worst paths and power for the parent, as run records |
 | `make picture` | The picture above, from the final DEF |
@@ -115,6 +127,7 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/` | Simulation models of the SRAM and of two kit cells |
 | `tb/` | Reference model, testbench and the model's self-check |
+| `eco/` | Patches of release 1.1 to the RTL, model and testbench |
 | `constraints/` | Functional and scan-shift SDC |
 | `flow/` | Floorplan, grid, placement, scan, clock, routing, ECO and view scripts |
 | `tools/` | Tool-specific make include, synthesis script and hooks |
