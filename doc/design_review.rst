@@ -123,6 +123,8 @@ The plan of the clip monitor was read against the requirements, the released
 RTL and the specification, for faults at limits, errors and mode changes, and
 against the budgets.
 Five faults were shown, and the plan was changed before the patch was written.
+The covering runs are the bench run ``test=clip`` on the patched RTL, and
+run eco-1 (run record ECO of release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +153,7 @@ Five faults were shown, and the plan was changed before the patch was written.
    * - E4
      - The cones come from a netlist without scan flops, so the four new flops would be on no chain and the project's scan check fails.
      - medium
-     - The ECO makes them scan flops and splices each into a chain that is one flop short, ahead of the nearest flop of that chain.
+     - The ECO makes them scan flops and splices each into a chain that is one flop short, ahead of a nearby flop on the same leaf of the clock tree as the new flop's gate.
      - The scan check and the scan shift simulation on the ECO's final netlist.
    * - E5
      - Copying the changed ID and ERROR read cones leaves old gates without a load. Removing them fails "no start cell removed", and keeping them leaves dead cells.
