@@ -448,10 +448,12 @@ eco-picture: $(ECO_FINAL)_new_cells.txt
 eco-record: $(ECO_DIR)/design.json
 	signoff run $(ECO_SIGNOFF_CONFIG) --record --out $(ECO_SIGNOFF_DIR)/record
 
-# timing and power of release 1.1 for the parent level (HANDOFF_REPORTS_RUN names the run)
+# timing and power of release 1.1 for the parent level (HANDOFF_REPORTS_RUN names the run). The
+# layout is named as sign-off read it, the netlist and wires as the power check in the patched
+# copy read them.
 .PHONY: eco-handoff-reports
 
 eco-handoff-reports:
 	$(MAKE) --no-print-directory handoff-reports HANDOFF_REPORTS_DIR=$(ECO_DIR)/handoff_reports \
-	  HANDOFF_REPORTS_NETLIST=$(ECO_FINAL).v HANDOFF_REPORTS_DEF=$(ECO_FINAL).def HANDOFF_REPORTS_SPEF=$(ECO_FINAL).spef \
+	  HANDOFF_REPORTS_NETLIST=$(ECO_FINAL_PATH).v HANDOFF_REPORTS_DEF=$(ECO_FINAL).def HANDOFF_REPORTS_SPEF=$(ECO_FINAL_PATH).spef \
 	  HANDOFF_REPORTS_POWER=$(ECO_CHECKS_DIR)/power/final HANDOFF_REPORTS_SIGNOFF=$(ECO_SIGNOFF_DIR)/full/report.json
