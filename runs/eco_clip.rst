@@ -178,6 +178,15 @@ buffers, which is within the 0.187 mW that back-off allowed at release 1.0.
 The clock skew grows by the five new registers, which the buffers bring to
 within 15 ps of their neighbours but not to the mean of the tree.
 
+The ECO's own scripts were each seen to refuse a bad input:
+``scripts/eco_cones.py`` stops on a register name that matches nothing
+("no register matches config_unit.no_such_register"), and
+``scripts/eco_frozen.tcl`` stops on a removed cell that the record does not
+explain ("_99999_ (NAND2xp5_ASAP7_75t_L) was removed, and the record gives
+no reason").
+Sign-off's equivalence and RTL checks stand for the completeness of the list
+of changed registers.
+
 What went wrong on the way
 --------------------------
 
