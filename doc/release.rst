@@ -15,8 +15,11 @@ The change is an ECO on the routed database of release 1.0: the patches in
 script synthesizes the patched RTL, and ``flow/eco_clip.tcl`` copies the
 changed registers' fan-in cones into the released layout (run record ECO of
 release 1.1).
-Release 1.1 is the commit on main whose message begins "Release 1.1", and
-release 1.0 is commit 0b1a9f5.
+Release 1.1 is commit 3ba6f1f, and release 1.0 is commit 0b1a9f5.
+On a clean checkout of 3ba6f1f, ``make signoff`` and ``signoff run
+signoff/okabena_dtx_eco.toml --release`` gave SIGNOFF PASS on both releases
+with every project step passing (run release-1.1, run record Sign-off,
+section Release 1.1).
 ``make signoff`` on a clean checkout rebuilds release 1.0 exactly, then the
 ECO, and runs both sign-offs and every project check on each.
 

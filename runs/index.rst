@@ -153,3 +153,13 @@ section Markers at the notch); the DRC column of those rows leaves them out.
      - 0
      - 6,098
      - ECO of release 1.1
+   * - release-1.1
+     - the layout of eco-1, rebuilt with release 1.0
+     - make signoff and the release run (clean checkout of 3ba6f1f)
+     - +47.5
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 6,098
+     - Sign-off

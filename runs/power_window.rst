@@ -217,6 +217,17 @@ Limits of these runs
 The folders of the release-1.0 run itself are not on this machine.
 The files read belong to the sign-off run of the same layout, whose bench
 differs from the release bench only in a message of the back-off run.
-The scratch runs ran only power and drop and the steps that these need, and
-no whole sign-off ran with the window.
+The scratch runs ran only power and drop and the steps that these need.
 Back-off and idle were not measured by the check, which reads one run.
+
+Release 1.1
+-----------
+
+The configuration of release 1.1 takes the window by the FIGURE names.
+Its whole sign-off runs (eco-1 and release-1.1, run record Sign-off, section
+Release 1.1) read 66.20 mW, of which 43.50 mW are the SRAMs with their
+allowance, so 22.69 mW of standard cells against the project's 22.91 mW on the
+same netlist.
+The drop over that window is 2.05% on VDD and 2.13% on VSS, against 1.68% and
+1.76% over the whole run at release 1.0, and ``runs/signoff.csv`` holds the
+windowed figure for ``okabena_dtx_eco``.

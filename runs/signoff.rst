@@ -129,3 +129,42 @@ pending item does not enter it.
 ``make views`` wrote the GDS, the abstract, the netlist, the SPEF, three
 Liberty views and six SDC files into ``build/handoff`` and read them back
 without a finding.
+
+Release 1.1
+-----------
+
+Run release-1.1 is the release commit 3ba6f1f on a clean checkout, with
+``build/`` empty and an empty ``HOME``: ``make signoff``, then
+``signoff run signoff/okabena_dtx_eco.toml --release``.
+``make signoff`` rebuilt release 1.0 to the same final DEF as signoff-3
+(sha256 c383136883c7), ran its sign-off and its twelve project steps, then
+the ECO, which gave the same final DEF as run eco-1 (sha256 de126580c4c3),
+the ECO's sign-off and its thirteen project steps in the patched copy.
+
+.. code-block:: text
+
+   make signoff
+   SIGNOFF PASS okabena_dtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: release 1.0: 12 passed, 0 failed
+   eco: 305 cells added, 519 removed (23 without load), 276 nets routed again, 0 router markers
+   SIGNOFF PASS okabena_dtx_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff: release 1.1: 13 passed, 0 failed
+
+   signoff run signoff/okabena_dtx_eco.toml --release
+   PASS  frozen       7 of 7 items passed
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS okabena_dtx_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ECO's count of added and removed cells includes fill; sign-off counts 137
+and 23 without it.
+The thirteen steps of release 1.1 are the model's self-check, the pin checks
+around the twelve runs of the patched testbench, the floorplan check, the
+notch test top on the abstract of release 1.1, the three power workloads,
+the gated-flop and SLVT shares, the four-state check of the patched RTL and
+of the final netlist (1,893 cycles with no unknown output, ERROR 0 after both
+resets), the scan shift simulation through the sixteen chains of the ECO's
+chain list, the clock report, and the views of release 1.1 with their
+self-test (11 of 11 faults caught).
+The figures are those of run eco-1 (run record ECO of release 1.1).
+The sign-off run of release 1.0 in this checkout still reads power over the
+whole workload run (54.16 mW), as its configuration was released.

@@ -74,12 +74,14 @@ in rows 43.2 um apart (integration notes, section Power).
 
 ## State
 
-Release 1.1 is the commit whose message begins "Release 1.1"; release 1.0 is
-commit 0b1a9f5, and `make signoff` rebuilds it exactly before the ECO.
-On run eco-1, sign-off gives SIGNOFF PASS on the ECO's configuration
-(`signoff/okabena_dtx_eco.toml`), and every project check passes on the ECO's
-final netlist.
-The release run is recorded in the run record Sign-off, section Release 1.1.
+Release 1.1 is commit 3ba6f1f; release 1.0 is commit 0b1a9f5.
+On a clean checkout of 3ba6f1f (run release-1.1), `make signoff` rebuilt
+release 1.0 to its released layout with SIGNOFF PASS and its twelve project
+steps passing, then the ECO to the layout of run eco-1 with SIGNOFF PASS on
+the ECO's configuration (`signoff/okabena_dtx_eco.toml`) and its thirteen
+project steps passing, and `signoff run signoff/okabena_dtx_eco.toml
+--release` gave SIGNOFF PASS (run record Sign-off, section Release 1.1).
+CI passes on a clean clone in 373 s.
 Both releases are signed off by the sign-off command, and `signoff/pending` is
 empty.
 
