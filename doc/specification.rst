@@ -50,7 +50,7 @@ The reference model follows this section bit for bit.
    * - Table entry
      - Amplitude value bits 55:42, amplitude slope 41:28, phase value 27:14, phase slope 13:0
    * - Interpolation
-     - value + ((slope * f + 8) >>> 4), with an arithmetic shift
+     - value + ((slope * f + 8) >>> 4), with an arithmetic shift; the amplitude sum is 15 bits, -15,872 to 15,870
    * - Amplitude result
      - Amplitude interpolation saturated to 0 to 4095
    * - Carrier phase of lane k
