@@ -116,20 +116,15 @@ $(PNR_DIR)/okabena_dtx.lef: $(PNR_DIR)/abstract.sum
 # equivalence of the placed netlist and the floorplan targets
 SIGNOFF_CONFIG := signoff/okabena_dtx.toml
 CI_DIR := build/ci
-CI_STEPS := ci-function check-model check-pins place ci-early ci-equivalence check-floorplan ci-eco-function
+CI_STEPS := ci-function check-model check-pins place ci-early ci-equivalence check-floorplan
 
-.PHONY: ci-function ci-early ci-equivalence ci-eco-function
+.PHONY: ci-function ci-early ci-equivalence
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 ci-early: $(PNR_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(CI_DIR)/early
-
-# release 1.1: the patched testbench on the patched RTL, through the ECO's configuration
-ci-eco-function:
-	$(MAKE) --no-print-directory eco-src
-	signoff run signoff/okabena_dtx_eco.toml --only lock,design,bench --out $(CI_DIR)/eco_function
 
 ci-equivalence: $(PNR_DIR)/2_place.v
 	$(MAKE) equivalence EQUIV_NETLIST=$(PNR_DIR)/2_place.v EQUIV_DIR=$(CI_DIR)/equivalence
@@ -176,8 +171,8 @@ final-clocks:
 feed-points: $(FINAL).def
 	$(PYTHON) scripts/feed_points.py $< signoff/okabena_dtx.feed.toml
 
-# release 1.0 first, then the ECO of release 1.1 on its final layout with the parasitics of
-# its sign-off run
+# the routed layout, sign-off's parasitics for the timing ECO, the ECO, the whole sign-off run
+# and every project check on the final layout
 signoff:
 	$(MAKE) final
 	$(MAKE) signoff-pre
@@ -188,15 +183,8 @@ signoff:
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \
-	echo "signoff: release 1.0: $$passed passed, $$failed failed"; \
-	$(MAKE) eco-clip || exit 1; \
-	eco_passed=0; eco_failed=0; \
-	for step in eco-signoff-full $(ECO_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$step; then eco_passed=$$((eco_passed + 1)); \
-	  else eco_failed=$$((eco_failed + 1)); echo "signoff: $$step failed"; fi; \
-	done; \
-	echo "signoff: release 1.1: $$eco_passed passed, $$eco_failed failed"; \
-	test $$failed -eq 0 -a $$eco_failed -eq 0
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # hand-off views of the final layout, each timing view and SDC written in a session of its own
 HANDOFF_DIR := build/handoff
@@ -284,8 +272,7 @@ notch-top: $(HANDOFF).lef
 PICTURE_LEF := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef)
 
-# the picture is of the current release, the final layout of the ECO
-PICTURE_DEF := build/eco/pnr/8_clip.def
+PICTURE_DEF := $(FINAL).def
 
 picture: $(PICTURE_DEF)
 	$(PYTHON) scripts/layout_picture.py $< doc/layout.png --lef $(PICTURE_LEF) --macros fakeram_256x64 --scale 0.4
@@ -295,165 +282,3 @@ picture: $(PICTURE_DEF)
 
 record:
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/record
-
-# release 1.1: the clip monitor as an ECO on the released layout. The patches in eco/ are
-# applied to a copy of the frozen sources, which synthesizes and checks itself with the
-# frozen scripts.
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := Makefile design.json constraints flow rtl scripts sim tb tests tools
-
-.PHONY: eco-src eco-synth
-
-$(ECO_DIR)/src.sum: FORCE
-	$(call content_stamp,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort))
-
-$(ECO_DIR)/design.json: $(ECO_DIR)/src.sum
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
-	$(PYTHON) scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $@
-
-eco-src: $(ECO_DIR)/design.json
-
-# the patched RTL with the frozen synthesis script, on the port activity of the release's
-# back-off run, which the patches leave unchanged
-ECO_SYNTH := $(ECO_DIR)/synth/$(TOP).v
-
-$(ECO_DIR)/synth.sum: $(ECO_DIR)/design.json $(SYNTH_ACTIVITY) FORCE
-	$(call content_stamp,$(ECO_SRC)/design.json $(ECO_SRC)/tools/synth.tcl $(ECO_SRC)/constraints/func.sdc \
-	  $(addprefix $(ECO_SRC)/,$(RTL_FILES)) $(SYNTH_ACTIVITY))
-
-$(ECO_SYNTH): $(ECO_DIR)/synth.sum
-	$(MAKE) -C $(ECO_SRC) -B $(abspath $@) SYNTH_DIR=$(abspath $(@D)) SYNTH_NETLIST=$(abspath $@) \
-	  SYNTH_ACTIVITY=$(abspath $(SYNTH_ACTIVITY)) -o $(abspath $(SYNTH_ACTIVITY))
-
-eco-synth: $(ECO_SYNTH)
-
-# the ECO on the release's final layout, with the parasitics of the release's sign-off run
-ECO_PNR := $(ECO_DIR)/pnr
-ECO_STAGE := 8_clip
-ECO_FINAL := $(ECO_PNR)/$(ECO_STAGE)
-ECO_START_SPEF_DIR ?= $(SIGNOFF_DIR)/full/parasitics
-
-.PHONY: eco-clip
-
-$(ECO_PNR)/$(ECO_STAGE).sum: $(RELEASE_FINAL).odb $(ECO_SYNTH) FORCE
-	$(call content_stamp,$(RELEASE_FINAL).odb $(RELEASE_FINAL).def $(RELEASE_FINAL).v $(ECO_SYNTH) $(PNR_DIR)/3_cts_scan_chains.txt \
-	  $(wildcard $(ECO_START_SPEF_DIR)/*.spef) $(STAGE_INPUTS) flow/eco_clip.tcl flow/scan.tcl scripts/eco_cones.py)
-
-$(ECO_FINAL).odb $(ECO_FINAL).def $(ECO_FINAL).v $(ECO_FINAL).gds $(ECO_FINAL).spef $(ECO_FINAL)_scan_chains.txt &: \
-  $(ECO_PNR)/$(ECO_STAGE).sum
-	@mkdir -p $(ECO_PNR)/logs
-	RESULTS=$(ECO_PNR) ECO_STAGE=$(ECO_STAGE) ECO_START_DB=$(RELEASE_FINAL).odb ECO_START_DEF=$(RELEASE_FINAL).def \
-	  ECO_SPEF_DIR=$(ECO_START_SPEF_DIR) ECO_NETLIST=$(ECO_SYNTH) ECO_LAYOUT_NETLIST=$(RELEASE_FINAL).v \
-	  ECO_CHAINS_IN=$(PNR_DIR)/3_cts_scan_chains.txt $(PNR) flow/eco_clip.tcl 2>&1 | tee $(ECO_PNR)/logs/$(ECO_STAGE).log
-
-eco-clip: $(ECO_FINAL).odb
-
-# the [frozen] table of the ECO's sign-off configuration, committed with this rule as its generator
-.PHONY: eco-frozen
-
-eco-frozen: $(ECO_FINAL).odb
-	tclsh scripts/eco_frozen.tcl $(ECO_FINAL)_record.tcl $(RELEASE_FINAL).def signoff/okabena_dtx_eco.frozen.toml
-
-# sign-off of the ECO and the project's checks on its final layout. The checks run in the
-# patched copy, so that they use the patched model, testbench and four-state test.
-ECO_SIGNOFF_CONFIG := signoff/okabena_dtx_eco.toml
-ECO_SIGNOFF_DIR := $(ECO_DIR)/signoff_run
-ECO_FINAL_PATH := $(abspath $(ECO_FINAL))
-ECO_CHECKS_DIR := $(abspath $(ECO_DIR)/checks)
-ECO_MAKE := $(MAKE) --no-print-directory -C $(ECO_SRC) CHECKS_DIR=$(ECO_CHECKS_DIR)
-ECO_CHECKS := eco-check-model eco-check-pins eco-check-floorplan eco-notch-top eco-power eco-gating eco-vt \
-  eco-xcheck eco-final-xcheck eco-scan eco-clocks eco-views-selftest
-
-.PHONY: eco-signoff-full $(ECO_CHECKS) eco-checks
-
-eco-signoff-full: $(ECO_DIR)/design.json
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_DIR)/full
-
-eco-check-model eco-check-pins: eco-%: $(ECO_DIR)/design.json
-	$(ECO_MAKE) $*
-
-eco-check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(ECO_FINAL).def \
-	  --config flow/config.tcl --pending signoff/pending
-
-eco-power: $(ECO_DIR)/design.json
-	$(ECO_MAKE) check-power POWER_NETLIST=$(ECO_FINAL_PATH).v POWER_DEF= POWER_SPEF=$(ECO_FINAL_PATH).spef \
-	  POWER_DIR=$(ECO_CHECKS_DIR)/power/final
-
-eco-gating: $(ECO_DIR)/design.json
-	$(ECO_MAKE) check-gating GATING_NETLIST=$(ECO_FINAL_PATH).v
-
-eco-vt: $(ECO_DIR)/design.json
-	$(ECO_MAKE) check-vt VT_DESIGN=$(ECO_FINAL_PATH).def
-
-eco-xcheck: $(ECO_DIR)/design.json
-	$(ECO_MAKE) check-xcheck XCHECK_NETLIST=$(abspath $(ECO_SYNTH)) XCHECK_DIR=$(ECO_CHECKS_DIR)/xcheck
-
-eco-final-xcheck: $(ECO_DIR)/design.json
-	$(ECO_MAKE) check-xcheck XCHECK_NETLIST=$(ECO_FINAL_PATH).v XCHECK_DIR=$(ECO_CHECKS_DIR)/xcheck_final \
-	  XCHECK_PLUSARGS=+chains_stitched
-
-eco-scan: $(ECO_DIR)/design.json
-	$(ECO_MAKE) check-scan SCAN_NETLIST=$(ECO_FINAL_PATH).v SCAN_CHAINS=$(ECO_FINAL_PATH)_scan_chains.txt \
-	  SCAN_DIR=$(ECO_CHECKS_DIR)/scan_final
-
-eco-clocks: $(ECO_DIR)/design.json
-	$(ECO_MAKE) check-clocks CLOCKS_NETLIST=$(ECO_FINAL_PATH).v CLOCKS_SPEF=$(ECO_FINAL_PATH).spef \
-	  CLOCKS_DIR=$(ECO_CHECKS_DIR)/clocks_final
-
-eco-checks:
-	@passed=0; failed=0; \
-	for step in $(ECO_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "eco-checks: $$step failed"; fi; \
-	done; \
-	echo "eco-checks: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-
-# hand-off views of release 1.1, from the ECO's final layout, and the notch test top with its abstract
-ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
-ECO_VIEWS := $(MAKE) --no-print-directory FINAL=$(ECO_FINAL) HANDOFF_DIR=$(ECO_HANDOFF_DIR)
-
-.PHONY: eco-views eco-views-selftest
-
-eco-views: $(ECO_FINAL).odb
-	$(ECO_VIEWS) views
-
-eco-views-selftest: eco-views
-	$(ECO_VIEWS) views-selftest
-
-eco-notch-top: eco-views
-	$(ECO_VIEWS) notch-top NOTCH_DIR=$(ECO_DIR)/notch_top
-
-# the picture of the ECO's change for its run record, committed with this rule as its generator:
-# the cells that the ECO added, framed over the dimmed layout
-.PHONY: eco-picture
-
-$(ECO_FINAL)_new_cells.txt: $(ECO_FINAL).odb
-	echo 'source $(ECO_FINAL)_record.tcl; foreach item $$added {if {![string match *FILLER* [lindex $$item 0]]} {puts [lindex $$item 0]}}' \
-	  | tclsh | sed 's/\\//g' > $@
-
-eco-picture: $(ECO_FINAL)_new_cells.txt
-	$(PYTHON) scripts/layout_picture.py $(ECO_FINAL).def runs/eco_clip.png --lef $(PICTURE_LEF) --macros fakeram_256x64 \
-	  --scale 0.4 --highlight $<
-
-# the figures of record of release 1.1
-.PHONY: eco-record
-
-eco-record: $(ECO_DIR)/design.json
-	signoff run $(ECO_SIGNOFF_CONFIG) --record --out $(ECO_SIGNOFF_DIR)/record
-
-# timing and power of release 1.1 for the parent level (HANDOFF_REPORTS_RUN names the run). The
-# layout is named as sign-off read it, the netlist and wires as the power check in the patched
-# copy read them.
-.PHONY: eco-handoff-reports
-
-eco-handoff-reports:
-	$(MAKE) --no-print-directory handoff-reports HANDOFF_REPORTS_DIR=$(ECO_DIR)/handoff_reports \
-	  HANDOFF_REPORTS_NETLIST=$(ECO_FINAL_PATH).v HANDOFF_REPORTS_DEF=$(ECO_FINAL).def HANDOFF_REPORTS_SPEF=$(ECO_FINAL_PATH).spef \
-	  HANDOFF_REPORTS_POWER=$(ECO_CHECKS_DIR)/power/final HANDOFF_REPORTS_SIGNOFF=$(ECO_SIGNOFF_DIR)/full/report.json

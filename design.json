@@ -50,6 +50,7 @@
       "+test=arith",
       "+test=gaps",
       "+test=reset",
+      "+test=clip",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

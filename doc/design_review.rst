@@ -123,8 +123,11 @@ The plan of the clip monitor was read against the requirements, the released
 RTL and the specification, for faults at limits, errors and mode changes, and
 against the budgets.
 Five faults were shown, and the plan was changed before the patch was written.
-The covering runs are the bench run ``test=clip`` on the patched RTL, and
-run eco-1 (run record ECO of release 1.1).
+The covering runs are the bench run ``test=clip``, on the patched RTL in
+release 1.1 and on the RTL itself since release 2.0, and runs eco-1 and
+release-1.1 (run records ECO of release 1.1 and Sign-off, section Release 1.1).
+The ECO's patches, script and configuration stay in release 1.1's commit
+3ba6f1f; since release 2.0 the clip monitor is part of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -154,12 +157,12 @@ run eco-1 (run record ECO of release 1.1).
      - The cones come from a netlist without scan flops, so the four new flops would be on no chain and the project's scan check fails.
      - medium
      - The ECO makes them scan flops and splices each into a chain that is one flop short, ahead of a nearby flop on the same leaf of the clock tree as the new flop's gate.
-     - The scan check and the scan shift simulation on the ECO's final netlist.
+     - The scan check and the scan shift simulation on the ECO's final netlist, run release-1.1 (run record Sign-off, section Release 1.1, and run record ECO of release 1.1, at commit 3ba6f1f).
    * - E5
      - Copying the changed ID and ERROR read cones leaves old gates without a load. Removing them fails "no start cell removed", and keeping them leaves dead cells.
      - medium
      - They are removed, listed under the [frozen] exceptions with the reason, and the ECO's goals bound ``cells_removed`` and ``cells_added``.
-     - Sign-off's frozen check and goals on the ECO's configuration.
+     - Sign-off's frozen check and goals on the ECO's configuration, run release-1.1 (run record Sign-off, section Release 1.1, at commit 3ba6f1f).
 
 The plan also gave the interpolation result 14 bits.
 The sum needs 15 bits (-15,872 to 15,870), and a 14-bit test misses every sum

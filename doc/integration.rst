@@ -11,13 +11,13 @@ derivation in the specification (section Floorplan).
 Views
 -----
 
-``make eco-views`` writes the hand-off views of release 1.1, the final layout
-of the clip monitor's ECO, into ``build/eco/handoff``.
-``make views`` writes those of release 1.0 into ``build/handoff``.
-Both releases have the same ports, pins, outline and abstract, and differ in
-ERROR bits 5:4 and the ID revision (interface document, section Clip
-monitor), so a parent built on release 1.0 takes release 1.1 with new timing
-views and no other change.
+``make views`` writes the hand-off views of the final layout into
+``build/handoff``; on a checkout of a release commit they are that release's
+views (the releases document names the commits).
+Releases 1.0, 1.1 and the work towards 2.0 have the same ports, pins, outline
+and abstract. Release 1.1 added ERROR bits 5:4 and the ID revision 2
+(interface document, section Clip monitor), so a parent built on release 1.0
+takes a later release with new timing views and no other change.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +88,7 @@ constraints.
   the file's corner, stops, reports no slack, or warns of anything but the fill
   and tap cells, which have no timing view
 
-``make views-selftest`` (``make eco-views-selftest`` for release 1.1) runs the same check on copies of the hand-off views
+``make views-selftest`` runs the same check on copies of the hand-off views
 that each carry one fault (a port dropped from the abstract or a Liberty view,
 a direction flipped, a pin without shapes, the overlap geometry removed, a
 corner missing, two corners swapped, an SDC file that sources a script, an SDC

@@ -1,6 +1,28 @@
 Okabena-DTX releases
 ====================
 
+Each release is rebuilt from its own commit with the commands it was released
+with, on a clean checkout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Release
+     - Commit
+     - Rebuild
+   * - 1.1
+     - 3ba6f1f
+     - ``git checkout 3ba6f1f && make signoff && signoff run signoff/okabena_dtx_eco.toml --release``
+   * - 1.0
+     - 0b1a9f5
+     - ``git checkout 0b1a9f5 && make signoff && signoff run signoff/okabena_dtx.toml --release``
+
+Since release 1.1, main carries the clip monitor in the RTL, the model and the
+bench, and the ECO's patches, script and configuration are left in 3ba6f1f.
+The ``make`` targets named in the sections below are those of each release's
+commit.
+
 Release 1.1
 -----------
 

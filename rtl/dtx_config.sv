@@ -23,6 +23,7 @@ module dtx_config #(
     output logic [55:0]  cfg_tab_wdata,
     input  logic [223:0] tab_rdata_main,
     input  logic [223:0] tab_rdata_peak,
+    input  logic [1:0]   clip_pulse,
     output logic         st_valid,
     output logic [31:0]  st_data
 );
@@ -48,7 +49,7 @@ module dtx_config #(
   localparam logic [3:0] CODE_BAD_ADDRESS = 4'd3;
   localparam logic [3:0] CODE_BAD_VALUE = 4'd4;
 
-  localparam logic [31:0] ID_VALUE = {16'hD7C0, 8'h01, 8'(ALIGN_DEPTH)};
+  localparam logic [31:0] ID_VALUE = {16'hD7C0, 8'h02, 8'(ALIGN_DEPTH)};
 
   // local reset and unit gate
   logic reset_local;
@@ -133,6 +134,30 @@ module dtx_config #(
 
   assign error_clear = (reg_write && address == ADDR_ERROR) ? data[3:0] : 4'd0;
 
+  // clip bits
+  // The clip pulses arrive while the unit gate is closed, so the two bits have a gate of
+  // their own, and their sticky update does not wait for a packet.
+  logic [1:0] clip_clear;
+  logic [1:0] clip_bits;
+  logic clip_clk;
+
+  assign clip_clear = (reg_write && address == ADDR_ERROR) ? data[5:4] : 2'd0;
+
+  dtx_clock_gate u_clip_gate (
+      .clk        (clk),
+      .enable     (reset_local | (|clip_pulse) | unit_enable),
+      .test_enable(scan_en),
+      .gated_clk  (clip_clk)
+  );
+
+  always_ff @(posedge clip_clk) begin
+    if (reset_local) begin
+      clip_bits <= 2'd0;
+    end else begin
+      clip_bits <= (clip_bits & ~clip_clear) | clip_pulse;
+    end
+  end
+
   // registers
   logic [31:0] nco_fcw;
   logic [31:0] nco_phase;
@@ -194,7 +219,7 @@ module dtx_config #(
     case (address)
       ADDR_ID: read_value = ID_VALUE;
       ADDR_CONTROL: read_value = {31'd0, mute};
-      ADDR_ERROR: read_value = {28'd0, error_bits};
+      ADDR_ERROR: read_value = {26'd0, clip_bits, error_bits};
       ADDR_TRANSITION: read_value = {20'd0, transition};
       ADDR_NCO_FCW: read_value = nco_fcw;
       ADDR_NCO_PHASE: read_value = nco_phase;

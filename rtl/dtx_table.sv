@@ -14,7 +14,8 @@ module dtx_table (
   output logic        correction_active,
   output logic [11:0] phase_correction,
   output logic        amp_active,
-  output logic [11:0] amp
+  output logic [11:0] amp,
+  output logic        amp_clip
 );
 
   logic               reset_local;
@@ -164,6 +165,9 @@ module dtx_table (
       amp_saturated = amp_14[11:0];
     end
   end
+
+  // clip of a lane that holds a sample
+  assign amp_clip = active_14 & (amp_14[14] | (amp_14[13:12] != 2'b00));
 
   dtx_clock_gate saturate_gate (
     .clk         (group_clk),

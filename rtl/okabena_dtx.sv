@@ -70,6 +70,12 @@ module okabena_dtx #(
   logic [3:0][11:0] peak_phase_aligned;
   logic [3:0]       peak_amp_flags;
   logic [3:0][11:0] peak_amp_aligned;
+  logic [3:0]       main_clip;
+  logic [3:0]       peak_clip;
+  logic [1:0]       clip_any;
+  logic [1:0]       clip_pulse;
+  logic             clip_clk;
+  logic             clip_reset;
 
   assign scan_out = 16'd0;
 
@@ -129,6 +135,7 @@ module okabena_dtx #(
     .cfg_tab_wdata   (cfg_tab_wdata),
     .tab_rdata_main  (tab_rdata_main),
     .tab_rdata_peak  (tab_rdata_peak),
+    .clip_pulse      (clip_pulse),
     .st_valid        (st_valid),
     .st_data         (st_data)
   );
@@ -210,7 +217,8 @@ module okabena_dtx #(
       .correction_active (main_correction_active[lane]),
       .phase_correction  (main_correction[lane]),
       .amp_active        (main_amp_active[lane]),
-      .amp               (main_amp[lane])
+      .amp               (main_amp[lane]),
+      .amp_clip          (main_clip[lane])
     );
 
     dtx_table peak_table (
@@ -229,7 +237,8 @@ module okabena_dtx #(
       .correction_active (peak_correction_active[lane]),
       .phase_correction  (peak_correction[lane]),
       .amp_active        (peak_amp_active[lane]),
-      .amp               (peak_amp[lane])
+      .amp               (peak_amp[lane]),
+      .amp_clip          (peak_clip[lane])
     );
 
     dtx_phase_sum main_phase_sum (
@@ -253,6 +262,31 @@ module okabena_dtx #(
       .correction       (peak_correction[lane]),
       .phase            (peak_phase[lane])
     );
+  end
+
+  // clip transport to the configuration unit
+  // The register carries a one-cycle pulse, so it is gated on a change of its value and
+  // returns to 0 after the last clip of a burst.
+  always_ff @(posedge clk) begin
+    clip_reset <= reset_in;
+  end
+
+  assign clip_any[0] = |main_clip;
+  assign clip_any[1] = |peak_clip;
+
+  dtx_clock_gate clip_gate (
+    .clk         (clk),
+    .enable      (clip_reset | (|clip_any) | (|clip_pulse)),
+    .test_enable (scan_en),
+    .gated_clk   (clip_clk)
+  );
+
+  always_ff @(posedge clip_clk) begin
+    if (clip_reset) begin
+      clip_pulse <= 2'b00;
+    end else begin
+      clip_pulse <= clip_any;
+    end
   end
 
   // alignment lines and output codes

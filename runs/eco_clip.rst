@@ -1,6 +1,10 @@
 ECO of release 1.1: the clip monitor
 ====================================
 
+This record belongs to release 1.1, commit 3ba6f1f, which holds the patches,
+the ECO script, its configuration and the ``make`` targets named below.
+Since release 2.0 the clip monitor is part of the RTL on main.
+
 Release 1.1 adds the clip monitor (specification, section Clip monitor
 (revision 2)) to the final routed database of release 1.0 without touching the
 frozen RTL, scripts or layout stages.

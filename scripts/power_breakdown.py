@@ -16,7 +16,7 @@ LIST_LENGTH = 10
 LANES = 4
 UNITS = (["ingress", "config", "NCO"] + [f"CORDIC lane {lane}" for lane in range(LANES)] +
          ["split", "main tables", "peak tables", "main phase sums", "peak phase sums",
-          "main_amp_line", "peak_amp_line", "peak_phase_line", "egress", "reset synchronizer",
+          "main_amp_line", "peak_amp_line", "peak_phase_line", "egress", "clip transport", "reset synchronizer",
           "scan_en tree", "shared clock trunk", "other"])
 
 CLASSES = ["clock tree to the gates", "clock gates and gated branches", "SRAM clock buffers",
@@ -35,6 +35,7 @@ UNIT_NAMES = [
     (re.compile(r"nco\."), "NCO"),
     (re.compile(r"(main_amp_line|peak_amp_line|peak_phase_line)\."), lambda match: match.group(1)),
     (re.compile(r"egress\."), "egress"),
+    (re.compile(r"clip_(gate\.|pulse|reset)"), "clip transport"),
     (re.compile(r"reset_sync\.|reset_in\$"), "reset synchronizer"),
     (re.compile(r"scan_en_buffer"), "scan_en tree"),
 ]

@@ -66,5 +66,9 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asserted asynchronously and released through the three-stage synchronizer"
 
+# the sustained window of the full-load run, which the testbench marks, so that sign-off and
+# the project's power script measure the same load (runs, section Power window)
 [power]
 workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

@@ -68,6 +68,7 @@ module xcheck_tb;
   int          status_words = 0;
   int          amplitude_cycles = 0;
   int          peak_cycles = 0;
+  int          error_reads = 0;
   int          failures = 0;
 
   // outputs are unspecified from the fall of rst_n up to the third edge after it
@@ -197,6 +198,20 @@ module xcheck_tb;
     idle(random_range(0, 3));
   endtask
 
+  // ERROR right after a reset, before any sample or refused packet, must be known and 0
+  task automatic read_error_after_reset();
+    reg_read(ADDR_ERROR);
+
+    // status word, in the cycle after edge p + 8
+    idle(9);
+    if (st_valid !== 1'b1 || st_data !== 32'h0) begin
+      $display("ERROR cycle %0d: ERROR after reset read valid %b data 0x%08h", cycle, st_valid, st_data);
+      failures++;
+    end else begin
+      error_reads++;
+    end
+  endtask
+
   // beats with short gaps, and now and then a packet that the window rejects
   task automatic burst(input int beats, input bit with_packets = 1'b1);
     for (int n = 0; n < beats; n++) begin
@@ -245,6 +260,7 @@ module xcheck_tb;
     repeat (4) @(posedge clk);
     reset_pulse();
     idle(6);
+    read_error_after_reset();
 
     // every entry is written before the first sample reads it
     for (int branch = 0; branch < 2; branch++) begin
@@ -265,6 +281,7 @@ module xcheck_tb;
     burst(40, 1'b0);
     reset_pulse();
     idle(6);
+    read_error_after_reset();
 
     // the tables keep their contents through reset
     configure();
@@ -283,12 +300,16 @@ module xcheck_tb;
       $display("ERROR %0d packets returned %0d status words", packets, status_words);
       failures++;
     end
+    if (error_reads != 2) begin
+      $display("ERROR the ERROR register read 0 after only %0d of 2 resets", error_reads);
+      failures++;
+    end
     if (amplitude_cycles == 0 || peak_cycles == 0) begin
       $display("ERROR no amplitude code left zero: %0d main and %0d peaking cycles", amplitude_cycles, peak_cycles);
       failures++;
     end
-    $display("xcheck: %0d cycles checked, %0d with an unknown output, %0d packets, %0d status words, %0d and %0d cycles with main and peaking amplitudes",
-             checked, unknown_cycles, packets, status_words, amplitude_cycles, peak_cycles);
+    $display("xcheck: %0d cycles checked, %0d with an unknown output, %0d packets, %0d status words, %0d and %0d cycles with main and peaking amplitudes, ERROR 0 after %0d resets",
+             checked, unknown_cycles, packets, status_words, amplitude_cycles, peak_cycles, error_reads);
     if (unknown_cycles == 0 && failures == 0) begin
       $display("XCHECK PASS");
       $finish;

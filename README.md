@@ -25,14 +25,26 @@ It is drawn by `make picture`.
 
 ## Targets and results
 
-Release 1.1 adds an amplitude clip monitor (ERROR bits 4 and 5, ID revision 2)
-to release 1.0 as an ECO on its routed database: the frozen RTL, scripts and
-layout stages are unchanged, and the change is a patch set in `eco/` and the
-script `flow/eco_clip.tcl` (run record ECO of release 1.1).
-Figures come from run eco-1, the ECO on the layout of release 1.0 with reports
-under `build/eco/signoff_run` and `build/eco/checks`, and from run
-release-1.1, which rebuilt both releases from a clean checkout (run record
-Sign-off, section Release 1.1).
+Main holds release 2.0 in progress: the clip monitor of release 1.1 is now
+part of the RTL, and the block is being brought to less power with the same
+function cycle for cycle (the specification, section Power recovery).
+Nothing on main is signed off yet. The last signed-off release is 1.1, and the
+table gives its figures.
+
+Earlier releases are rebuilt from their own commits, each with the commands
+it was released with, on a clean checkout:
+
+| Release | Commit | Rebuild |
+|---|---|---|
+| 1.1, clip monitor by ECO | 3ba6f1f | `git checkout 3ba6f1f && make signoff && signoff run signoff/okabena_dtx_eco.toml --release` |
+| 1.0 | 0b1a9f5 | `git checkout 0b1a9f5 && make signoff && signoff run signoff/okabena_dtx.toml --release` |
+
+Release 1.1 added the amplitude clip monitor (ERROR bits 4 and 5, ID revision
+2) to release 1.0 as an ECO on its routed database (run record ECO of release
+1.1).
+Figures come from run eco-1, the ECO on the layout of release 1.0, and from
+run release-1.1, which rebuilt both releases from a clean checkout of
+3ba6f1f (run record Sign-off, section Release 1.1).
 Timing is sign-off's, on its own extraction, with 5% derates and the
 specification's uncertainties.
 
@@ -78,12 +90,16 @@ Release 1.1 is commit 3ba6f1f; release 1.0 is commit 0b1a9f5.
 On a clean checkout of 3ba6f1f (run release-1.1), `make signoff` rebuilt
 release 1.0 to its released layout with SIGNOFF PASS and its twelve project
 steps passing, then the ECO to the layout of run eco-1 with SIGNOFF PASS on
-the ECO's configuration (`signoff/okabena_dtx_eco.toml`) and its thirteen
-project steps passing, and `signoff run signoff/okabena_dtx_eco.toml
---release` gave SIGNOFF PASS (run record Sign-off, section Release 1.1).
-CI passes on a clean clone in 373 s.
-Both releases are signed off by the sign-off command, and `signoff/pending` is
-empty.
+the ECO's configuration and its thirteen project steps passing, and
+`signoff run signoff/okabena_dtx_eco.toml --release` gave SIGNOFF PASS (run
+record Sign-off, section Release 1.1).
+Both releases are signed off by the sign-off command.
+
+On main, the ECO's patches, script and configuration are gone: `rtl/`, `tb/`
+and the four-state test are the patched files of release 1.1, the bench runs
+`test=clip`, and the sign-off configuration reads the bench's sustained power
+window as release 1.1's did.
+`make signoff` on main builds the folded RTL through the whole flow.
 
 The east column is closed: the specification now holds the column and what the
 main phase output registers leave of the band above the main pairs together
@@ -92,18 +108,17 @@ to both amplitude lines, as the placement has always used them.
 The block synthesizes to about 25% fewer cells than the estimated 48,000 (15%
 fewer placed) at the largest allowed alignment depth; nothing was added to reach
 that size.
-The RTL of release 1.0 is frozen at commit abec3da (the specification, section
-RTL freeze); release 1.1 changes it only through `eco/rtl.patch`.
+The RTL of release 1.0 was frozen at commit abec3da (the specification, section
+RTL freeze); release 1.1 changed it only through a patch set, which main now
+carries in the RTL itself.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, mutants, model self-check, flow through global placement, early sign-off, equivalence, the floorplan check, and the patched bench of release 1.1 |
-| `make signoff` | Rebuilds release 1.0 from a clean checkout to GDS, then the ECO of release 1.1, and runs both sign-offs and every project check |
-| `make eco-views` | Hand-off views of release 1.1 in `build/eco/handoff`: GDS, abstract LEF, Liberty and SDC per corner, netlist, SPEF, read back and checked |
-| `make views` | The same views of release 1.0 in `build/handoff` |
-| `make eco-src`, `make eco-synth`, `make eco-clip` | The patched copy, its synthesis and the ECO on the released layout |
+| `make ci` | The test command: bench (with the clip run), mutants, coverage, model self-check, flow through global placement, early sign-off, equivalence and the floorplan check |
+| `make signoff` | Builds the RTL from a clean checkout to GDS and runs sign-off and every project check on the final layout |
+| `make views` | Hand-off views in `build/handoff`: GDS, abstract LEF, Liberty and SDC per corner, netlist, SPEF, read back and checked |
 | `make views-selftest` | Shows the views check failing on eleven views with one fault each |
 | `make handoff-reports` | Interface timing, worst paths and power for the parent, as run records |
 | `make picture` | The picture above, from the final DEF |
@@ -129,7 +144,6 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/` | Simulation models of the SRAM and of two kit cells |
 | `tb/` | Reference model, testbench and the model's self-check |
-| `eco/` | Patches of release 1.1 to the RTL, model and testbench |
 | `constraints/` | Functional and scan-shift SDC |
 | `flow/` | Floorplan, grid, placement, scan, clock, routing, ECO and view scripts |
 | `tools/` | Tool-specific make include, synthesis script and hooks |
