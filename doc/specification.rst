@@ -851,3 +851,187 @@ The starting utilization of 54% binds.
 The stand-in of the notch test top is therefore the notch itself, and the east
 column is checked together with the band above the main pairs (section East
 column).
+
+Power recovery
+--------------
+
+Release 2.0 is revision 2 of the block at less power, with the same function
+cycle for cycle.
+Its goals are full load at most 21.5 mW of standard cells and back-off at
+most 79.0% of full load, measured as in section Power workloads, with idle
+within 15% and every other target as at release 1.1.
+The bounds of section Power workloads (back-off at most 80%, idle at most
+15%) stand as before.
+
+Baseline
+~~~~~~~~
+
+Run 2.0-base took the RTL with the clip monitor folded in through the whole
+flow unchanged (run record Release 2.0 power recovery, section Baseline).
+On its final netlist full load F is 23.015 mW, back-off B 18.447 mW (80.2%)
+and idle 2.066 mW.
+Cuts of x mW in all, of which back-off draws x b, meet both goals only when
+F - x is at most 21.5 mW and x (b - 0.79) is at least B - 0.79 F.
+From run 2.0-base that is x of at least 1.515 mW and x (b - 0.79) of at
+least 0.265 mW.
+A cut of b = 1 adds 0.21 x to the second sum, and a cut in the peaking
+branch, whose b lies between 0.15 and 0.43, takes 0.4 x to 0.6 x from it.
+
+Where the power is, on the final netlist of run 2.0-base (full load and
+back-off, mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit and class
+     - Full
+     - Back-off
+     - b
+   * - CORDIC lanes, clock branches behind the stage gates (156 buffers)
+     - 1.210
+     - 1.210
+     - 1.00
+   * - CORDIC lanes, flops (1,612)
+     - 4.678
+     - 4.376
+     - 0.94
+   * - CORDIC lanes, logic
+     - 4.946
+     - 4.426
+     - 0.89
+   * - phase transport, CORDIC stages 10 and 11 and split stages 12 and 13 (192 flops)
+     - 0.502
+     - 0.445
+     - 0.89
+   * - main phase stages 16 to 18 in egress (144 flops)
+     - 0.381
+     - 0.375
+     - 0.98
+   * - main tables, main phase sums and main amplitude line
+     - 2.046
+     - 3.166
+     - 1.55
+   * - peaking tables, phase sums and lines
+     - 5.337
+     - 1.010
+     - 0.19
+   * - always-on tree and shared trunk
+     - 1.057
+     - 1.057
+     - 1.00
+
+A clock gate costs about 2.2 uW on every edge that reaches it, open or not,
+and a flop clocked on every edge about 1.7 uW at its clock pin plus a share of
+its leaf buffer.
+The leaf buffers follow the number of clock pins, so a gate removed from in
+front of flops that stay clocked saves only its own 2.2 uW.
+
+Cuts
+~~~~
+
+Each cut gives its unit and class in the table above, its predicted x at full
+load and in back-off, its b, and its share of the needed 0.265 mW of
+x (b - 0.79).
+Logic and flop cuts are judged at placement with estimated parasitics
+(calibrated once against the final netlist), clock cuts after clock tree
+synthesis, and every cut is confirmed on the routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 9 9 7 9 26
+
+   * - Cut
+     - Unit and class
+     - x full (mW)
+     - x back-off (mW)
+     - b
+     - share
+     - New gates, equivalence
+   * - V, spare slack to power outside the peaking branch
+     - flops, logic and hold cells of every unit but the peaking branch; the bound is all of them at RVT (0.755 and 0.761 mW on run 2.0-base's activity), and the prediction takes 60% of it
+     - 0.45
+     - 0.46
+     - 1.0
+     - 39%
+     - No gates. Cells change threshold or size only, and the equivalence check proves the placed and final netlists equal to the RTL as for every layout.
+   * - T, phase transport ring
+     - CORDIC lanes and split, flops and their clock branches: the phase of a sample is written once into one of four slots at stage 10 and read into ``modulation_phase`` at stage 14, where it passed four registers before
+     - 0.42
+     - 0.38
+     - 0.91
+     - 18%
+     - Four slot gates a lane, each enabled by a registered valid and a compare of a registered 2-bit slot counter; the released gates with enables of that form have 338 to 411 ps of clock-gating slack at SS on run 2.0-base, and the prediction is above 250 ps. A miter of the old and new lane (CORDIC and split) at the split's valid-qualified outputs.
+   * - E, main phase ring
+     - egress, flops and their clock branches: the main phase is written once into one of three slots and read into ``pm_main_code``, where it passed phase stages 16 to 18
+     - 0.30
+     - 0.29
+     - 0.98
+     - 20%
+     - Three slot gates a lane, enabled like those of T; the released stage gates of egress have 280 ps at SS on run 2.0-base, and the prediction is above 250 ps. A miter of the old and new egress at its outputs.
+   * - K, tree buffers outside the peaking branch at RVT
+     - clock buffers of every unit but the peaking branch (0.161 and 0.158 mW at RVT on run 2.0-base's activity)
+     - 0.16
+     - 0.16
+     - 0.98
+     - 13%
+     - No gates. The tree is built from RVT buffers where it serves no peaking unit. Equivalence as for V.
+
+The four cuts predict x = 1.33 mW at full load, 1.29 mW in back-off, and
+x (b - 0.79) = 0.239 mW: full load 21.69 mW and back-off 17.16 mW (79.1%).
+Both fall short of the goals by about 0.19 mW of full load and 0.026 mW of
+the second sum, so the plan relies on V reaching more than 60% of its bound.
+If it does not, two cuts stand in reserve, each judged after clock tree
+synthesis:
+
+- C, sink clustering of the leaf buffers at a 40 um diameter and 24 sinks
+  (a trial on run 2.0-base: 0.557 mW at full load, b = 0.725). It meets the
+  full-load goal alone but takes 0.036 mW from the second sum, so it is taken
+  only with room in that sum.
+- L, a line gate in each alignment line in front of its row gates, closed in
+  bypass. It removes about 0.26 mW of tree per line at full load. In the main
+  line b is 1; in the two peaking lines b is about 0.2, and the three together
+  take about 0.25 mW from the second sum, so L is not taken for those lines.
+
+Cuts examined and dropped before any RTL:
+
+- Merging the CORDIC stage gates into the unit gate. Each gate costs 2.2 uW
+  and the leaf buffers follow the flops, which stay clocked, so the 40 gates
+  save about 0.09 mW and the function at partial traffic changes.
+- Rings for the negative-iteration bits of the CORDIC. Each bit waits a
+  different number of stages, and one gate for each slot and field, clocked on
+  every edge, costs more than the flops it stops.
+- A Vt swap of the peaking branch. It would cut full load alone (about
+  0.5 mW) and raise the back-off share.
+
+Equivalence
+~~~~~~~~~~~
+
+Cuts V and K keep every register and its load condition, so the register-matched
+proof of the netlist against the RTL covers them.
+Cuts T and E re-pipeline a transport: registers leave, slots come, and the
+load conditions change, so register matching cannot serve.
+Each is proven equal to the released unit by a miter: the old and new unit
+side by side, driven by the same free inputs, both from any start state
+(every register free at the first step), and a bounded check of the pipeline
+depth plus one cycles that asserts equality of the valid-qualified outputs at
+the last step.
+Because the start state is free, the last step stands for every cycle of
+every run, and the inputs are free, which covers values that no workload
+drives, such as I = -32768 in the quadrant fold, Q = -32768 and codes at the
+transition.
+The outputs compared for T are ``main_active``, ``peak_active``, ``main_code``
+where ``main_active`` is set, ``peak_code`` where ``peak_active`` is set, and
+``modulation_phase`` in each cycle after a load by a valid sample; for E
+every output code in every cycle, since every output register of egress is
+unchanged.
+The new slot registers are reset to 0 with their gates open, and the
+four-state check reads them after every reset.
+
+Gating
+~~~~~~
+
+Every new gate enable comes from registers with at most a compare before the
+gate: the valid of the stage that writes and the slot counter, which is a
+register.
+The clock-gating slack of the new gates at SS with the derates is measured on
+the routed layout of each cut (run record Release 2.0 power recovery).

@@ -163,3 +163,13 @@ section Markers at the notch); the DRC column of those rows leaves them out.
      - 0
      - 6,098
      - Sign-off
+   * - 2.0-base
+     - 45477de, the clip monitor folded into the RTL, 40,317 cells
+     - make signoff (fails the record check and the back-off share)
+     - +50.7
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 6,059
+     - Release 2.0 power recovery

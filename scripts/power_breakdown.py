@@ -385,6 +385,12 @@ def breakdown(args):
         pairs[(unit_of[name], class_of[name])].append(name)
     pair_power = {key: {workload: sum(power[workload][name] for name in names) for workload in WORKLOADS}
                   for key, names in pairs.items()}
+    print("power by unit and class (full, back-off, idle mW)")
+    for unit in UNITS:
+        for group in CLASSES:
+            if (unit, group) in pairs:
+                print(format_row(f"{unit}, {group}", pair_power[(unit, group)], len(pairs[(unit, group)])))
+    print()
     print(f"largest unit and class pairs with back-off at least {100 * CANDIDATE_RATIO:.0f}% of full load")
     for key in candidates(pair_power, lambda key, workload: pair_power[key][workload]):
         figures = pair_power[key]
@@ -406,6 +412,9 @@ def breakdown(args):
                               for workload in WORKLOADS} for row in CLASSES},
             "clock_buffers": {group: len([name for name in class_rows[group] if name in buffers])
                               for group in CLOCK_BUFFER_CLASSES},
+            "unit_classes": {f"{unit}, {group}": pair_power[(unit, group)]
+                             for unit in UNITS for group in CLASSES if (unit, group) in pairs},
+            "cells": {name: [unit_of[name], class_of[name]] for name in standard},
         }
         Path(args.json).write_text(json.dumps(figures, indent=1) + "\n")
 
