@@ -173,3 +173,37 @@ copy:
    gating: *egress*pm_main_gate*        4 gates, worst 294.2 ps
    gating: *cordic*g_stage_gate*       40 gates, worst 338.0 ps
    gating: *                          332 gates, worst 68.9 ps at peak_group_gate.icg
+
+Cut V, first attempt
+--------------------
+
+The first attempt loaded the RVT libraries in every stage, barred RVT from
+every step but power recovery, barred the four RVT XOR and XNOR cells whose
+fast views lack the A to Y arcs, and called the router's power recovery after
+setup repair at clock tree synthesis, with the 11,452 cells of the peaking
+branch held (3,909 of them named for it, the rest found by their loads).
+It ran from the floorplan at four threads.
+Power recovery changed no cell:
+
+.. code-block:: text
+
+   power recovery: before power recovery: 38212 LVT, 2996 RVT, 522 SLVT cells
+   power recovery: after power recovery: 38212 LVT, 2996 RVT, 522 SLVT cells
+
+The 2,996 RVT cells are the taps.
+Its table shows setup repair passes at 28.8 to 37.5 ps of WNS with nothing
+resized, so the step did not act as a threshold swap on this design.
+A loaded RVT library without the bar let timing-driven placement put 19,397
+cells on RVT, the peaking branch among them, which is why RVT stays barred
+outside the recovery step.
+
+The same run's final netlist measured 22.628 mW at full load and 18.124 mW in
+back-off (80.1%), against 23.015 and 18.447 mW for run 2.0-base, with no cell
+on RVT.
+The difference comes from the four threads, which give another placement and
+tree: two layouts of the same netlist differ by about 0.4 mW, so every cut is
+compared at the thread count of the flow, eight.
+The next attempt swaps cells by a script of its own, one at a time on the
+timed netlist after clock tree synthesis, keeping the margin on every path
+through the cell.
+The cut is not made, and V's prediction stands unmeasured.
