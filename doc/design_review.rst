@@ -168,3 +168,41 @@ The plan also gave the interpolation result 14 bits.
 The sum needs 15 bits (-15,872 to 15,870), and a 14-bit test misses every sum
 from -15,872 to -12,289, so the specification gives 15 bits and the bench
 drives sums down to -15,872.
+
+Power recovery (release 2.0)
+----------------------------
+
+P1 to P3 were taken into the plan of release 2.0 (the specification, section
+Power recovery) as it was drafted.
+The independent reading of the finished plan, the RTL of the units that the
+cuts touch and the recovery step of the flow has not returned its findings
+yet.
+Its findings become rows here, each with its test or run, before any RTL of
+cuts T and E is written.
+No cut is made yet, so the runs named below are those each cut must pass,
+and none of them has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A test that a cut lowers the share wherever its b lies above B / F lets a cut at b = 0.85 pass, which ends at 79.4%. A cut of 1.91 mW from the CORDIC lanes (b = 0.93) reaches 21.0 mW but leaves back-off at 78.7%, above a first draft's 78.5%.
+     - high
+     - Both goals hold only when F - x is at most 21.5 mW and x (b - 0.79) is at least B - 0.79 F, 0.265 mW from run 2.0-base. Each cut's prediction gives its x, b and share of that sum.
+     - The table of predicted against measured cuts (run record Release 2.0 power recovery), and the power check on the final netlist.
+   * - P2
+     - A cut that adds an enable or operand isolation to registers that keep their place fails register-matched equivalence although the outputs agree. A re-pipelined CORDIC that truncates wrongly on a rare input (the quadrant fold of I = -32768) passes the locked testbench, the mutants and the coverage.
+     - medium
+     - Register-matched equivalence only where registers and their load conditions stay. A re-pipelined or newly gated unit is proven equal to the released one at its valid-qualified outputs by a miter over the pipeline depth from any start state. A newly held register is shown known after reset in the four-state check.
+     - The miter proofs of cuts T and E, and the four-state check.
+   * - P3
+     - A data-dependent enable built like the data arrives 690 ps after launch. That meets the data's 700 ps stage but fails the clock-gating check, whose clock pin leads the flops by the gate and the buffers below it.
+     - medium
+     - Every new enable comes from registers with at most a compare before the gate, and each cut lists its gates' clock-gating slack at SS with the derates.
+     - Sign-off's timing and ``scripts/gating_slack.tcl`` on the layout of each cut.

@@ -31,6 +31,18 @@ function cycle for cycle (the specification, section Power recovery).
 Nothing on main is signed off yet. The last signed-off release is 1.1, and the
 table gives its figures.
 
+Release 2.0 stands at its plan.
+Run 2.0-base, the folded RTL through the unchanged flow at commit 45477de,
+draws 23.015 mW at full load and 18.447 mW in back-off (80.2%), so it fails
+the project's power check on the back-off share and the release goals of
+21.5 mW and 79.0% (run record Release 2.0 power recovery, section Baseline).
+The specification's section Power recovery gives the cuts and their
+predictions, which reach about 21.7 mW and 79.1% unless the threshold swap
+outside the peaking branch (cut V) gets more than 60% of its bound.
+No cut is made yet. The first attempt at V changed no cell, and the
+independent review of the plan has not yet returned its findings (design
+review, section Power recovery), so no RTL of the cuts is written.
+
 Earlier releases are rebuilt from their own commits, each with the commands
 it was released with, on a clean checkout:
 
