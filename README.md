@@ -40,8 +40,8 @@ The specification's section Power recovery gives the cuts and their
 predictions, which reach about 21.7 mW and 79.1% unless the threshold swap
 outside the peaking branch (cut V) gets more than 60% of its bound.
 No cut is made yet. The first attempt at V changed no cell, and the
-independent review of the plan has not yet returned its findings (design
-review, section Power recovery), so no RTL of the cuts is written.
+independent review of the plan returned 15 findings (design review, section
+Power recovery), which amend the plan before any RTL of the cuts is written.
 
 Earlier releases are rebuilt from their own commits, each with the commands
 it was released with, on a clean checkout:
