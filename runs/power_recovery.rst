@@ -178,8 +178,9 @@ Cut V, first attempt
 --------------------
 
 The first attempt loaded the RVT libraries in every stage, barred RVT from
-every step but power recovery, barred the four RVT XOR and XNOR cells whose
-fast views lack the A to Y arcs, and called the router's power recovery after
+every step but power recovery, barred the four RVT XOR and XNOR cells on which the
+timer warned of a missing A to Y group at FF (the Liberty holds those arcs, so
+the warning's cause is still open), and called the router's power recovery after
 setup repair at clock tree synthesis, with the 11,452 cells of the peaking
 branch held (3,909 of them named for it, the rest found by their loads).
 It ran from the floorplan at four threads.
