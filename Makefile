@@ -84,8 +84,17 @@ $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/6_
 ECO_SPEF_DIR ?= build/signoff_run/pre/parasitics
 export ECO_SPEF_DIR
 
-$(PNR_DIR)/7_eco.sum: $(PNR_DIR)/6_final.odb FORCE
-	$(call content_stamp,$(PNR_DIR)/6_final.odb $(wildcard $(ECO_SPEF_DIR)/*.spef) $(STAGE_INPUTS) flow/eco.tcl)
+# cells that the threshold recovery may move to RVT, by unit and class of the final netlist
+RECOVERY_CELLS := $(PNR_DIR)/recovery_cells.txt
+export RECOVERY_CELLS
+
+$(RECOVERY_CELLS): $(PNR_DIR)/6_final.v scripts/recovery_cells.py scripts/power_breakdown.py scripts/gated_flops.py
+	$(PYTHON) scripts/recovery_cells.py $< --liberty $(CELL_LIBERTY) \
+	  --macro-liberty $(filter %/fakeram_256x64.lib,$(CHECK_LIBERTY)) --out $@
+
+$(PNR_DIR)/7_eco.sum: $(PNR_DIR)/6_final.odb $(RECOVERY_CELLS) FORCE
+	$(call content_stamp,$(PNR_DIR)/6_final.odb $(wildcard $(ECO_SPEF_DIR)/*.spef) $(RECOVERY_CELLS) $(STAGE_INPUTS) \
+	  flow/eco.tcl flow/vt_recovery.tcl)
 
 $(PNR_DIR)/7_eco.odb $(PNR_DIR)/7_eco.def $(PNR_DIR)/7_eco.v $(PNR_DIR)/7_eco.gds $(PNR_DIR)/7_eco.spef &: $(PNR_DIR)/7_eco.sum
 	$(PNR) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/logs/7_eco.log

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] vt_recovery.tcl]
 
 read_db $::env(RESULTS)/6_final.odb
 set ::clock_tree_built 1
@@ -22,6 +23,15 @@ foreach corner {SS TT FF} {
 report_worst_paths SS 10
 report_worst_hold FF 10
 report_check_types -max_slew -max_capacitance -violators
+
+# Cells outside the peaking branch with spare setup slack move to RVT. RVT has the pin shapes
+# of LVT and differs only in its implant, so the wires stay and the parasitics hold.
+set handle [open $::env(RECOVERY_CELLS)]
+set recovery_names [split [string trim [read $handle]] "\n"]
+close $handle
+recover_threshold $recovery_names $recovery_margin_ps $recovery_bands_ps
+report_worst_paths SS 10
+report_worst_hold FF 10
 
 set block [ord::get_db_block]
 remove_fillers

@@ -238,6 +238,63 @@ def format_row(label, figures, count):
     return f"{label:42s} {figures['full']:9.3f} {figures['backoff']:12.3f} {figures['idle']:9.3f} {ratio:>14s}"
 
 
+def attribute(netlist, cells, macros, standard):
+    """Unit and class of every standard cell, with the clock network that the classes follow."""
+    loads = connectivity(netlist, cells)
+    output_ports = {}
+    for port in netlist.outputs:
+        for net in netlist.bits([("id", port)]):
+            output_ports[netlist.resolve(net)] = PORT_UNITS.get(port, "other")
+
+    buffers, gates, strays = trace_clock(netlist, cells, loads, macros)
+    named = {}
+    for name in standard:
+        if name in buffers or HOLD_BUFFER.match(name):
+            continue
+        unit = unit_by_name(name)
+        if unit is not None:
+            named[name] = unit
+    unnamed_gates = [name for name in gates if name not in named]
+    if unnamed_gates:
+        raise BreakdownError(f"clock gate {unnamed_gates[0]} has no unit in its name")
+
+    sink_unit = {}
+    for name in netlist.instances:
+        sink_unit[name] = named.get(name) or unit_by_name(name) or "other"
+    below = clock_buffer_units(buffers, sink_unit.get)
+
+    fixed = dict(named)
+    for name, units in below.items():
+        fixed[name] = next(iter(units)) if len(units) == 1 else "shared clock trunk"
+    logic = logic_units(netlist, cells, loads, fixed, macros, output_ports)
+
+    unit_of = {}
+    class_of = {}
+    for name in standard:
+        unit = fixed.get(name) or logic.get(name)
+        if unit is None:
+            raise BreakdownError(f"{name} was given no unit")
+        kind = cells[netlist.instances[name]["master"]]["kind"]
+        if SCAN_ENABLE_BUFFER.match(name):
+            group = "scan_en buffers"
+        elif SRAM_CLOCK_BUFFER.match(name):
+            group = "SRAM clock buffers"
+        elif HOLD_BUFFER.match(name):
+            group = "hold buffers"
+        elif kind == "gate" or (name in buffers and buffers[name]["gated"]):
+            group = "clock gates and gated branches"
+        elif name in buffers:
+            group = "clock tree to the gates"
+        elif kind in ("ff", "latch"):
+            group = "flops"
+        else:
+            group = "logic"
+        unit_of[name] = unit
+        class_of[name] = group
+
+    return unit_of, class_of, buffers, gates, strays
+
+
 def main():
     parser = argparse.ArgumentParser(description="standard-cell power of the three workloads by unit and by class")
     parser.add_argument("directory", help="folder with the instance and total power reports of each workload")
@@ -279,61 +336,12 @@ def breakdown(args):
             raise BreakdownError(f"{test}: power for {len(stray)} cells outside the netlist, {stray[0]} among them")
         power[workload] = instances
 
-    loads = connectivity(netlist, cells)
-    output_ports = {}
-    for port in netlist.outputs:
-        for net in netlist.bits([("id", port)]):
-            output_ports[netlist.resolve(net)] = PORT_UNITS.get(port, "other")
-
-    buffers, gates, strays = trace_clock(netlist, cells, loads, macros)
-    named = {}
-    for name in standard:
-        if name in buffers or HOLD_BUFFER.match(name):
-            continue
-        unit = unit_by_name(name)
-        if unit is not None:
-            named[name] = unit
-    unnamed_gates = [name for name in gates if name not in named]
-    if unnamed_gates:
-        raise BreakdownError(f"clock gate {unnamed_gates[0]} has no unit in its name")
-
-    sink_unit = {}
-    for name in netlist.instances:
-        sink_unit[name] = named.get(name) or unit_by_name(name) or "other"
-    below = clock_buffer_units(buffers, sink_unit.get)
-
-    fixed = dict(named)
-    for name, units in below.items():
-        fixed[name] = next(iter(units)) if len(units) == 1 else "shared clock trunk"
-    logic = logic_units(netlist, cells, loads, fixed, macros, output_ports)
-
+    unit_of, class_of, buffers, gates, strays = attribute(netlist, cells, macros, standard)
     unit_rows = defaultdict(list)
     class_rows = defaultdict(list)
-    unit_of = {}
-    class_of = {}
     for name in standard:
-        unit = fixed.get(name) or logic.get(name)
-        if unit is None:
-            raise BreakdownError(f"{name} was given no unit")
-        kind = cells[netlist.instances[name]["master"]]["kind"]
-        if SCAN_ENABLE_BUFFER.match(name):
-            group = "scan_en buffers"
-        elif SRAM_CLOCK_BUFFER.match(name):
-            group = "SRAM clock buffers"
-        elif HOLD_BUFFER.match(name):
-            group = "hold buffers"
-        elif kind == "gate" or (name in buffers and buffers[name]["gated"]):
-            group = "clock gates and gated branches"
-        elif name in buffers:
-            group = "clock tree to the gates"
-        elif kind in ("ff", "latch"):
-            group = "flops"
-        else:
-            group = "logic"
-        unit_rows[unit].append(name)
-        class_rows[group].append(name)
-        unit_of[name] = unit
-        class_of[name] = group
+        unit_rows[unit_of[name]].append(name)
+        class_rows[class_of[name]].append(name)
 
     print(f"netlist {args.netlist}: {len(standard)} standard cells and {len(netlist.instances) - len(standard)} macros "
           f"attributed, {len(buffers)} clock buffers, {len(gates)} clock gates")

@@ -1,0 +1,92 @@
+# threshold recovery: cells of the given list move from LVT to RVT in bands of setup slack,
+# from the most slack down, and a band's cells on any path left under the margin move back
+proc instance_slack {inst} {
+  set worst 1e9
+  set iter [$inst pin_iterator]
+  while {[$iter has_next]} {
+    set pin [$iter next]
+    if {[$pin is_driver]} {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "INF" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  $iter finish
+  return $worst
+}
+
+proc flavour_cell {inst flavour} {
+  set name [get_full_name [$inst liberty_cell]]
+  set base [regsub {_ASAP7_75t_[A-Z]+$} [lindex [split $name /] end] ""]
+  return [lindex [get_lib_cells */${base}_ASAP7_75t_$flavour] 0]
+}
+
+proc recover_threshold {names margin_ps bands_ps} {
+  # cells that earlier steps hold, such as the port buffers, keep their master
+  set candidates [list]
+  set held 0
+  foreach name $names {
+    set inst [sta::find_instance $name]
+    if {$inst == "NULL"} {
+      error "threshold recovery: no instance $name"
+    }
+    if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+      incr held
+      continue
+    }
+    lappend candidates $inst
+  }
+  puts "threshold recovery: [llength $candidates] candidates, $held held by earlier steps"
+  set regular [get_lib_cells */*_ASAP7_75t_R]
+  unset_dont_use $regular
+
+  set swapped [dict create]
+  set kept [dict create]
+  foreach band $bands_ps {
+    set batch [dict create]
+    foreach inst $candidates {
+      set name [get_full_name $inst]
+      if {[dict exists $swapped $name] || [dict exists $kept $name]} {
+        continue
+      }
+      if {[instance_slack $inst] >= $margin_ps + $band} {
+        dict set batch $name [flavour_cell $inst L]
+        replace_cell $inst [flavour_cell $inst R]
+      }
+    }
+
+    # cells of this band on the paths under the margin go back, until none is left
+    set reverted 0
+    while {1} {
+      set ends [find_timing_paths -path_delay max -slack_max $margin_ps -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+      if {[llength $ends] == 0} {
+        break
+      }
+      set found 0
+      foreach end $ends {
+        foreach pin [[$end path] pins] {
+          set name [get_full_name [$pin instance]]
+          if {[dict exists $batch $name]} {
+            replace_cell [sta::find_instance $name] [dict get $batch $name]
+            dict unset batch $name
+            dict set kept $name 1
+            incr found
+          }
+        }
+      }
+      if {$found == 0} {
+        error "threshold recovery: [llength $ends] paths under $margin_ps ps hold no cell of the band at $band ps"
+      }
+      incr reverted $found
+    }
+    dict for {name cell} $batch {
+      dict set swapped $name 1
+    }
+    puts [format "threshold recovery: band %4.0f ps, %5d cells to RVT, %4d back, worst setup slack %.1f ps" \
+      $band [dict size $batch] $reverted [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  }
+  set_dont_use $regular
+  puts "threshold recovery: [dict size $swapped] of [llength $candidates] cells at RVT"
+  return [dict keys $swapped]
+}
