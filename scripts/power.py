@@ -9,6 +9,10 @@ WORKLOADS = {"full": "workload", "backoff": "backoff", "idle": "idle"}
 IDLE_LIMIT_PCT = 15.0
 BACKOFF_LIMIT_PCT = 80.0
 
+# goals of release 2.0 (specification, section Power recovery)
+FULL_GOAL_MW = 21.5
+BACKOFF_GOAL_PCT = 79.0
+
 # the window must hold this many cycles, so that start-up effects stay small
 MINIMUM_WINDOW_CYCLES = 500
 
@@ -87,16 +91,23 @@ def judge(directory, pending_path):
 
     pending = read_pending(pending_path)
     failed = False
-    for item, label, value, limit in (("idle_ratio", "idle", idle_pct, IDLE_LIMIT_PCT),
-                                      ("backoff_ratio", "back-off", backoff_pct, BACKOFF_LIMIT_PCT)):
-        verdict = "PASS" if value <= limit else "FAIL"
+    checks = (("idle_ratio", f"idle at {idle_pct:.1f}% of full load against at most {IDLE_LIMIT_PCT:.1f}%",
+               idle_pct <= IDLE_LIMIT_PCT),
+              ("backoff_ratio", f"back-off at {backoff_pct:.1f}% of full load against at most {BACKOFF_LIMIT_PCT:.1f}%",
+               backoff_pct <= BACKOFF_LIMIT_PCT),
+              ("full_goal", f"full load at {power['full']:.3f} mW against the goal of at most {FULL_GOAL_MW:.1f} mW",
+               power["full"] <= FULL_GOAL_MW),
+              ("backoff_goal", f"back-off at {backoff_pct:.2f}% of full load against the goal of at most "
+               f"{BACKOFF_GOAL_PCT:.1f}%", backoff_pct <= BACKOFF_GOAL_PCT))
+    for item, label, met in checks:
+        verdict = "PASS" if met else "FAIL"
         if verdict == "FAIL" and item in pending:
             verdict = "OPEN"
         elif verdict == "PASS" and item in pending:
             print(f"power: FAIL, pending row check_power {item} has nothing failing under it and must be removed")
             failed = True
         failed |= verdict == "FAIL"
-        print(f"power: {verdict}, {label} at {value:.1f}% of full load against at most {limit:.0f}%")
+        print(f"power: {verdict}, {label}")
         if verdict == "OPEN":
             print(f"power: OPEN {item}: {pending[item]}")
     return 1 if failed else 0

@@ -72,3 +72,11 @@ reason = "rst_n is asserted asynchronously and released through the three-stage 
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Release 2.0's full-load goal of 21.5 mW of standard cells, in sign-off's own figure. On run
+# 2.0-base sign-off read 22.798 mW of standard cells in this window where the project's power
+# check read 23.015 mW, a ratio of 0.9906, so the goal is 21.30 mW here.
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 21.30
