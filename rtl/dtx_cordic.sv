@@ -9,7 +9,8 @@ module dtx_cordic (
     output logic        out_ahead,
     output logic        out_valid,
     output logic [11:0] out_amp,
-    output logic [11:0] out_phase
+    output logic [11:0] out_angle,
+    output logic        out_angle_valid
 );
 
   localparam logic [12:0][17:0] ATAN = {
@@ -190,7 +191,6 @@ module dtx_cordic (
   logic [17:0] angle_base;
   logic [17:0] angle_negative;
   logic [13:0] product_high;
-  logic [11:0] phase_code;
 
   always_comb begin
     angle_base = {fold_reg[9], 17'd32};
@@ -201,10 +201,14 @@ module dtx_cordic (
     end
   end
 
+  // The phase code is not registered here. The split writes it into its slot
+  // ring on the stage-10 edge, which is the edge that loads product_high.
+  assign out_angle = 12'((angle_base - angle_negative) >> 6);
+  assign out_angle_valid = valid[9];
+
   // x stays below 4.9e6, so the product needs 14 bits
   always_ff @(posedge stage_clk[10]) begin
     product_high <= 14'((37'(x_reg[9]) * GAIN) >> 22);
-    phase_code <= 12'((angle_base - angle_negative) >> 6);
   end
 
   // amplitude rounding and saturation
@@ -218,7 +222,6 @@ module dtx_cordic (
     end else begin
       out_amp <= amp_rounded[11:0];
     end
-    out_phase <= phase_code;
   end
 
 endmodule

@@ -5,7 +5,8 @@ module dtx_split (
   input  logic [11:0] transition,
   input  logic        in_valid,
   input  logic [11:0] in_amp,
-  input  logic [11:0] in_phase,
+  input  logic        in_angle_valid,
+  input  logic [11:0] in_angle,
   output logic        main_active,
   output logic [11:0] main_code,
   output logic        peak_active,
@@ -18,9 +19,10 @@ module dtx_split (
   logic        unit_clk;
   logic        valid_12;
   logic        valid_13;
-  logic [2:0]  stage_clk;
-  logic [11:0] phase_12;
-  logic [11:0] phase_13;
+  logic        stage_14_clk;
+  logic [1:0]  slot_count;
+  logic [3:0]  slot_clk;
+  logic [3:0][11:0] phase_slot;
 
   always_ff @(posedge clk) begin
     reset_local <= reset_in;
@@ -51,37 +53,48 @@ module dtx_split (
     end
   end
 
-  dtx_clock_gate stage_12_gate (
-    .clk         (unit_clk),
-    .enable      (reset_local | in_valid),
-    .test_enable (scan_en),
-    .gated_clk   (stage_clk[0])
-  );
+  // phase slot ring
+  // The count must run on clk. On a gated clock it stops between lone samples,
+  // and the sample would be read from another slot.
+  always_ff @(posedge clk) begin
+    if (reset_local) begin
+      slot_count <= 2'd0;
+    end else begin
+      slot_count <= slot_count + 2'd1;
+    end
+  end
 
-  dtx_clock_gate stage_13_gate (
-    .clk         (unit_clk),
-    .enable      (reset_local | valid_12),
-    .test_enable (scan_en),
-    .gated_clk   (stage_clk[1])
-  );
+  // the angle is written on the stage-10 edge and read four edges later
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    dtx_clock_gate slot_gate (
+      .clk         (clk),
+      .enable      (reset_local | (in_angle_valid & slot_count == 2'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[slot])
+    );
+
+    logic [11:0] phase;
+
+    always_ff @(posedge slot_clk[slot]) begin
+      if (reset_local) begin
+        phase <= 12'd0;
+      end else begin
+        phase <= in_angle;
+      end
+    end
+
+    assign phase_slot[slot] = phase;
+  end
 
   dtx_clock_gate stage_14_gate (
     .clk         (unit_clk),
     .enable      (reset_local | valid_13),
     .test_enable (scan_en),
-    .gated_clk   (stage_clk[2])
+    .gated_clk   (stage_14_clk)
   );
 
-  always_ff @(posedge stage_clk[0]) begin
-    phase_12 <= in_phase;
-  end
-
-  always_ff @(posedge stage_clk[1]) begin
-    phase_13 <= phase_12;
-  end
-
-  always_ff @(posedge stage_clk[2]) begin
-    modulation_phase <= phase_13;
+  always_ff @(posedge stage_14_clk) begin
+    modulation_phase <= phase_slot[slot_count];
   end
 
 endmodule

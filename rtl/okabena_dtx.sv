@@ -45,7 +45,8 @@ module okabena_dtx #(
   logic [47:0]      carrier;
   logic [3:0]       cordic_valid;
   logic [3:0][11:0] cordic_amp;
-  logic [3:0][11:0] cordic_phase;
+  logic [3:0]       cordic_angle_valid;
+  logic [3:0][11:0] cordic_angle;
   logic [3:0]       main_active;
   logic [3:0][11:0] main_code;
   logic [3:0]       peak_active;
@@ -173,17 +174,18 @@ module okabena_dtx #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     dtx_cordic cordic (
-      .clk       (clk),
-      .reset_in  (reset_in),
-      .scan_en   (scan_en),
-      .in_ahead  (sample_ahead),
-      .in_valid  (sample_valid),
-      .in_i      (sample_data[32*lane+:16]),
-      .in_q      (sample_data[32*lane+16+:16]),
-      .out_ahead (cordic_ahead),
-      .out_valid (cordic_valid[lane]),
-      .out_amp   (cordic_amp[lane]),
-      .out_phase (cordic_phase[lane])
+      .clk             (clk),
+      .reset_in        (reset_in),
+      .scan_en         (scan_en),
+      .in_ahead        (sample_ahead),
+      .in_valid        (sample_valid),
+      .in_i            (sample_data[32*lane+:16]),
+      .in_q            (sample_data[32*lane+16+:16]),
+      .out_ahead       (cordic_ahead),
+      .out_valid       (cordic_valid[lane]),
+      .out_amp         (cordic_amp[lane]),
+      .out_angle       (cordic_angle[lane]),
+      .out_angle_valid (cordic_angle_valid[lane])
     );
 
     dtx_split split (
@@ -193,7 +195,8 @@ module okabena_dtx #(
       .transition       (transition),
       .in_valid         (cordic_valid[lane]),
       .in_amp           (cordic_amp[lane]),
-      .in_phase         (cordic_phase[lane]),
+      .in_angle_valid   (cordic_angle_valid[lane]),
+      .in_angle         (cordic_angle[lane]),
       .main_active      (main_active[lane]),
       .main_code        (main_code[lane]),
       .peak_active      (peak_active[lane]),
