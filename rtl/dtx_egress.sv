@@ -22,9 +22,6 @@ module dtx_egress (
   logic [3:0]       phase_flags_16;
   logic [3:0]       phase_flags_17;
   logic [3:0]       phase_flags_18;
-  logic [3:0][11:0] phase_16;
-  logic [3:0][11:0] phase_17;
-  logic [3:0][11:0] phase_18;
   logic [3:0]       main_amp_shown;
   logic [3:0]       peak_amp_shown;
 
@@ -39,7 +36,7 @@ module dtx_egress (
     .gated_clk   (unit_clk)
   );
 
-  // main phase stages matching the alignment lines, and amplitudes still on the outputs
+  // main phase flags matching the alignment lines, and amplitudes still on the outputs
   // The main flags stay high under sustained traffic, so they are clocked only on a change.
   logic [15:0] main_flags;
   logic [15:0] main_flags_next;
@@ -77,58 +74,44 @@ module dtx_egress (
     end
   end
 
+  // main phase ring
+  // The count runs on the free clock, because the flags clock stops under steady traffic and
+  // the read three edges after a write must see the count of the write again.
+  logic [1:0] slot_count;
+
+  always_ff @(posedge clk) begin
+    slot_count <= (reset_local || slot_count[1]) ? 2'd0 : slot_count + 2'd1;
+  end
+
   for (genvar lane = 0; lane < 4; lane++) begin : lane_stage
-    logic        stage_16_clk;
-    logic        stage_17_clk;
-    logic        stage_18_clk;
     logic        am_main_clk;
     logic        am_peak_clk;
     logic        pm_main_clk;
     logic        pm_peak_clk;
-    logic [11:0] phase_16_lane;
-    logic [11:0] phase_17_lane;
-    logic [11:0] phase_18_lane;
+    logic [11:0] phase_read;
     logic [11:0] am_main_lane;
     logic [11:0] am_peak_lane;
     logic [11:0] pm_main_lane;
     logic [11:0] pm_peak_lane;
 
-    dtx_clock_gate stage_16_gate (
-      .clk         (unit_clk),
-      .enable      (reset_local | main_phase_flags[lane]),
-      .test_enable (scan_en),
-      .gated_clk   (stage_16_clk)
-    );
+    for (genvar slot = 0; slot < 3; slot++) begin : ring
+      logic        slot_clk;
+      logic [11:0] phase_slot;
 
-    dtx_clock_gate stage_17_gate (
-      .clk         (unit_clk),
-      .enable      (reset_local | phase_flags_16[lane]),
-      .test_enable (scan_en),
-      .gated_clk   (stage_17_clk)
-    );
+      dtx_clock_gate slot_gate (
+        .clk         (unit_clk),
+        .enable      (reset_local | (main_phase_flags[lane] & (slot_count == slot))),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
 
-    dtx_clock_gate stage_18_gate (
-      .clk         (unit_clk),
-      .enable      (reset_local | phase_flags_17[lane]),
-      .test_enable (scan_en),
-      .gated_clk   (stage_18_clk)
-    );
-
-    always_ff @(posedge stage_16_clk) begin
-      phase_16_lane <= main_phase[lane];
+      always_ff @(posedge slot_clk) begin
+        phase_slot <= reset_local ? 12'd0 : main_phase[lane];
+      end
     end
 
-    always_ff @(posedge stage_17_clk) begin
-      phase_17_lane <= phase_16[lane];
-    end
-
-    always_ff @(posedge stage_18_clk) begin
-      phase_18_lane <= phase_17[lane];
-    end
-
-    assign phase_16[lane] = phase_16_lane;
-    assign phase_17[lane] = phase_17_lane;
-    assign phase_18[lane] = phase_18_lane;
+    // a count of 3 lasts one edge from power-up and reads slot 0
+    assign phase_read = (slot_count == 2'd1) ? ring[1].phase_slot : (slot_count == 2'd2) ? ring[2].phase_slot : ring[0].phase_slot;
 
     // output code registers
     dtx_clock_gate am_main_gate (
@@ -167,9 +150,9 @@ module dtx_egress (
       am_peak_lane <= (reset_local | mute | !peak_amp_flags[lane]) ? 12'd0 : peak_amp[lane];
     end
 
-    // phase codes hold while their slot is empty, because these gates stay closed then
+    // phase codes hold while no phase arrives, because these gates stay closed then
     always_ff @(posedge pm_main_clk) begin
-      pm_main_lane <= reset_local ? 12'd0 : phase_18[lane];
+      pm_main_lane <= reset_local ? 12'd0 : phase_read;
     end
 
     always_ff @(posedge pm_peak_clk) begin
