@@ -1,6 +1,7 @@
 module dtx_align #(
   parameter int ALIGN_DEPTH = 64,
-  parameter int DELAY_TERMS = 1
+  parameter int DELAY_TERMS = 1,
+  parameter bit QUIET_BYPASS = 1'b0
 ) (
   input  logic             clk,
   input  logic             reset_in,
@@ -27,6 +28,7 @@ module dtx_align #(
   logic [3:0]             staged_flags;
   logic [3:0][11:0]       staged_data;
   logic [3:0][11:0]       bypass_data;
+  logic [3:0][11:0]       row_input;
   logic [3:0]             ahead_flags;
   logic [3:0]             line_flags;
   logic [3:0]             near_flags;
@@ -139,6 +141,25 @@ module dtx_align #(
     assign out_data[lane] = aligned;
   end
 
+  // In bypass the rows never load, yet their gates see every edge of the unit clock and
+  // their data pins follow every beat. A line with QUIET_BYPASS stops both: a line gate in
+  // front of the row gates and the rows' data inputs held at 0, each open in reset.
+  logic row_clk;
+
+  if (QUIET_BYPASS) begin : quiet_bypass
+    dtx_clock_gate line_gate (
+      .clk         (unit_clk),
+      .enable      (reset_local | !bypass),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    assign row_input = (reset_local | !bypass) ? staged_data : '0;
+  end else begin : open_bypass
+    assign row_clk = unit_clk;
+    assign row_input = staged_data;
+  end
+
   // line rows
   for (genvar row = 0; row < ROWS; row++) begin : line_row
     logic             flags_clk;
@@ -147,7 +168,7 @@ module dtx_align #(
     logic [3:0][11:0] data;
 
     dtx_clock_gate flags_gate (
-      .clk         (unit_clk),
+      .clk         (row_clk),
       .enable      (reset_local | (line_active & (write_row == ROW_WIDTH'(row)))),
       .test_enable (scan_en),
       .gated_clk   (flags_clk)
@@ -161,14 +182,14 @@ module dtx_align #(
 
     // rows without a flagged lane keep their old data
     dtx_clock_gate data_gate (
-      .clk         (unit_clk),
+      .clk         (row_clk),
       .enable      (reset_local | (!bypass & (staged_flags != 4'd0) & (write_row == ROW_WIDTH'(row)))),
       .test_enable (scan_en),
       .gated_clk   (data_clk)
     );
 
     always_ff @(posedge data_clk) begin
-      data <= staged_data;
+      data <= row_input;
     end
 
     assign row_data[row] = data;

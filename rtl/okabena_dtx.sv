@@ -293,9 +293,12 @@ module okabena_dtx #(
   end
 
   // alignment lines and output codes
+  // The main line alone keeps its rows still in bypass. The peaking lines' saving falls at
+  // full load only and would lift the back-off share above its bound.
   dtx_align #(
-    .ALIGN_DEPTH (ALIGN_DEPTH),
-    .DELAY_TERMS (1)
+    .ALIGN_DEPTH   (ALIGN_DEPTH),
+    .DELAY_TERMS   (1),
+    .QUIET_BYPASS  (1'b1)
   ) main_amp_line (
     .clk          (clk),
     .reset_in     (reset_in),
