@@ -105,12 +105,14 @@ check-vt: $(VT_DESIGN)
 XCHECK_NETLIST ?= build/synth/okabena_dtx.v
 XCHECK_DIR ?= $(CHECKS_DIR)/xcheck
 XCHECK_PLUSARGS ?=
+# the slot rings' own registers, which the ports cannot show; the names are the RTL's
+XCHECK_RTL_PROBES := tests/xcheck/transport_slots.sv tests/xcheck/egress_slots.sv
 
 $(XCHECK_DIR)/netlist.v: $(XCHECK_NETLIST)
 	$(simulation_netlist)
 
 check-xcheck: $(XCHECK_DIR)/netlist.v $(CELL_MODELS)
-	$(CHECK_SIM) $(CHECK_RTL) $(CHECK_CELLS) tests/xcheck/xcheck_tb.sv --top xcheck_tb \
+	$(CHECK_SIM) $(CHECK_RTL) $(CHECK_CELLS) tests/xcheck/xcheck_tb.sv $(XCHECK_RTL_PROBES) --top xcheck_tb \
 	  +period_ns=$(CHECK_PERIOD_NS) > $(XCHECK_DIR)/rtl.log 2>&1 || { tail -n 20 $(XCHECK_DIR)/rtl.log; exit 1; }
 	$(call expect_last_line,$(XCHECK_DIR)/rtl.log,XCHECK PASS)
 	@tail -n 2 $(XCHECK_DIR)/rtl.log | head -n 1
@@ -189,6 +191,28 @@ check-model: tb/model_selfcheck_tb.sv tb/dtx_model.sv
 	$(CHECK_SIM) tb/dtx_model.sv tb/model_selfcheck_tb.sv +incdir+tb --top model_selfcheck_tb \
 	  > $(MODEL_DIR)/selfcheck.log 2>&1 || { tail -n 20 $(MODEL_DIR)/selfcheck.log; exit 1; }
 	@grep -E '^[0-9]+ passed, 0 failed$$' $(MODEL_DIR)/selfcheck.log || { tail -n 5 $(MODEL_DIR)/selfcheck.log; exit 1; }
+
+# the current top beside the released one, cycle for cycle, for each seed once in four states
+# and once from a random two-state start of both tops
+CYCLE_MATCH_DIR ?= $(CHECKS_DIR)/cycle_match
+CYCLE_MATCH_SOURCES := $(CHECK_RTL) $(CHECK_CELLS) $(wildcard tests/released/*.sv) tests/cycle_match/cycle_match_tb.sv
+CYCLE_MATCH_RUNS := $(foreach seed,1 2 3,cycle-match-seed-$(seed))
+
+.PHONY: check-cycle-match $(CYCLE_MATCH_RUNS)
+
+$(CYCLE_MATCH_RUNS): cycle-match-seed-%: $(CYCLE_MATCH_SOURCES)
+	@mkdir -p $(CYCLE_MATCH_DIR)
+	$(CHECK_SIM) $(CYCLE_MATCH_SOURCES) --top cycle_match_tb +seed=$* > $(CYCLE_MATCH_DIR)/seed_$*.log 2>&1 \
+	  || { tail -n 20 $(CYCLE_MATCH_DIR)/seed_$*.log; exit 1; }
+	$(call expect_last_line,$(CYCLE_MATCH_DIR)/seed_$*.log,CYCLE MATCH PASS)
+	@tail -n 2 $(CYCLE_MATCH_DIR)/seed_$*.log | head -n 1
+	$(CHECK_SIM) --two-state=random:$* --two-state-module okabena_dtx --two-state-module okabena_dtx_released \
+	  $(CYCLE_MATCH_SOURCES) --top cycle_match_tb +seed=$* +phase=start > $(CYCLE_MATCH_DIR)/start_$*.log 2>&1 \
+	  || { tail -n 20 $(CYCLE_MATCH_DIR)/start_$*.log; exit 1; }
+	$(call expect_last_line,$(CYCLE_MATCH_DIR)/start_$*.log,CYCLE MATCH PASS)
+	@tail -n 2 $(CYCLE_MATCH_DIR)/start_$*.log | head -n 1
+
+check-cycle-match: $(CYCLE_MATCH_RUNS)
 
 # timing and power of the final layout for the parent level. The layout, the power results and
 # the sign-off report are not prerequisites, because make would rebuild the layout through the
