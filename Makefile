@@ -1,5 +1,8 @@
 include tools/tools.mk
 include tools/checks.mk
+include tests/equivalence/transport.mk
+include tests/equivalence/egress.mk
+include tests/equivalence/align.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -125,7 +128,10 @@ $(PNR_DIR)/okabena_dtx.lef: $(PNR_DIR)/abstract.sum
 # equivalence of the placed netlist and the floorplan targets
 SIGNOFF_CONFIG := signoff/okabena_dtx.toml
 CI_DIR := build/ci
-CI_STEPS := ci-function check-model check-pins place ci-early ci-equivalence check-floorplan
+# the miters prove the re-pipelined transports of release 2.0 equal to the released units, and
+# each is seen to fail on every mutant of its list
+CI_STEPS := ci-function check-model check-pins check-cycle-match miter-transport miter-transport-mutants \
+  miter-egress miter-egress-mutants miter-align miter-align-mutants place ci-early ci-equivalence check-floorplan
 
 .PHONY: ci-function ci-early ci-equivalence
 
