@@ -16,6 +16,29 @@ proc instance_slack {inst} {
   return $worst
 }
 
+# instances on a path, the loads of its nets and of the clock nets at both ends
+proc path_neighbours {end} {
+  set pins [[$end path] pins]
+  set capture [sta::find_pin "[get_full_name [[lindex $pins end] instance]]/CLK"]
+  if {$capture != "NULL"} {
+    lappend pins $capture
+  }
+  set names [list]
+  foreach pin $pins {
+    lappend names [get_full_name [$pin instance]]
+    set net [$pin net]
+    if {$net == "NULL"} {
+      continue
+    }
+    set iter [$net pin_iterator]
+    while {[$iter has_next]} {
+      lappend names [get_full_name [[$iter next] instance]]
+    }
+    $iter finish
+  }
+  return [lsort -unique $names]
+}
+
 proc flavour_cell {inst flavour} {
   set name [get_full_name [$inst liberty_cell]]
   set base [regsub {_ASAP7_75t_[A-Z]+$} [lindex [split $name /] end] ""]
@@ -41,6 +64,8 @@ proc recover_threshold {names margin_ps bands_ps} {
   set regular [get_lib_cells */*_ASAP7_75t_R]
   unset_dont_use $regular
 
+  # paths that start under the margin keep their slack
+  set floor [expr {min($margin_ps, [sta::worst_slack_cmd max] * 1e12)}]
   set swapped [dict create]
   set kept [dict create]
   foreach band $bands_ps {
@@ -56,17 +81,18 @@ proc recover_threshold {names margin_ps bands_ps} {
       }
     }
 
-    # cells of this band on the paths under the margin go back, until none is left
+    # Cells of this band on the paths under the floor go back, until none is left. A path can
+    # also slow down through a swapped load on one of its nets, such as a flop on the leaf that
+    # clocks its ends, so the loads of every net along it count as well.
     set reverted 0
     while {1} {
-      set ends [find_timing_paths -path_delay max -slack_max $margin_ps -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+      set ends [find_timing_paths -path_delay max -slack_max $floor -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
       if {[llength $ends] == 0} {
         break
       }
       set found 0
       foreach end $ends {
-        foreach pin [[$end path] pins] {
-          set name [get_full_name [$pin instance]]
+        foreach name [path_neighbours $end] {
           if {[dict exists $batch $name]} {
             replace_cell [sta::find_instance $name] [dict get $batch $name]
             dict unset batch $name
@@ -75,8 +101,18 @@ proc recover_threshold {names margin_ps bands_ps} {
           }
         }
       }
+      # a path that slowed with none of the band's cells near it sends the whole band back
+      if {$found == 0 && [dict size $batch] == 0} {
+        error "threshold recovery: [llength $ends] paths under $floor ps after the band at $band ps went back"
+      }
       if {$found == 0} {
-        error "threshold recovery: [llength $ends] paths under $margin_ps ps hold no cell of the band at $band ps"
+        puts "threshold recovery: [llength $ends] paths under $floor ps hold no cell of the band at $band ps, which goes back whole"
+        dict for {name cell} $batch {
+          replace_cell [sta::find_instance $name] $cell
+          dict set kept $name 1
+          incr found
+        }
+        set batch [dict create]
       }
       incr reverted $found
     }

@@ -12,9 +12,10 @@ from power_breakdown import BreakdownError, attribute
 PEAKING_UNITS = {"peak tables", "peak phase sums", "peak_amp_line", "peak_phase_line"}
 CLASSES = {"flops", "logic", "hold buffers"}
 
-# the RVT view at FF splits the A and B arcs of these cells by condition, where SS and TT
-# have one arc each, so a timer with the three corners loaded cannot map them
-BARRED = {"XOR2x1", "XOR2x2", "XNOR2x1", "XNOR2x2"}
+# The RVT view at FF (a later issue of the file, by its library name) splits the A and B arcs
+# of these cells by condition, where SS and TT have one arc each. A timer with the three
+# corners loaded then passes the FF arcs by, so the flow could not time their hold.
+BARRED = {"XOR2xp5", "XOR2x1", "XOR2x2", "XNOR2xp5", "XNOR2x1", "XNOR2x2", "HAxp5"}
 
 
 def main():
