@@ -53,6 +53,10 @@ set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx1
 set clock_root_buffer BUFx6f_ASAP7_75t_L
 set clock_max_skew 25
 set clock_max_slew 50
+# Leaves gather up to 24 sinks within 40 um. Fewer, fuller leaves cut the tree's power by
+# about 0.56 mW on run 2.0-base's layout, and at 60 um and 32 sinks global routing overflowed.
+set clock_cluster_size 24
+set clock_cluster_diameter 40
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set hold_margin 5
 

@@ -29,7 +29,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}[clock_tree_options]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  {*}[clock_tree_options]
 set ::clock_tree_built 1
 
 # one buffer for each pair of tables, in the channel beside their clock pins, driven from the
