@@ -177,10 +177,9 @@ Power recovery) as it was drafted.
 The Q rows come from an independent reading of the finished plan, the RTL of
 the units that the cuts touch and the first recovery step of the flow, by a
 reader with no part in them.
-The plan is to be amended by each fix before any RTL of cuts T and E is
-written.
-No cut is made yet, so the runs named below are those each cut must pass,
-and none of them has run.
+The plan was amended by each fix before the RTL of cuts T and E was
+written, and the runs named below are recorded in the run record Release 2.0
+power recovery.
 
 .. list-table::
    :header-rows: 1
@@ -210,52 +209,52 @@ and none of them has run.
      - With one beat and no other within 14 cycles, a slot counter on the CORDIC unit clock reads slot c + 3 instead of c, and one on the split unit clock reads c + 2. For E a counter on the main flags clock stops under steady traffic and returns a sample two beats late.
      - high
      - T's slot counter runs on the free clock. E's counter runs on the free clock or the egress unit clock.
-     - Miter of T and E, and a bench run of single beats with long gaps.
+     - Miters of T and E (a counter on a gated clock is among the mutants that fail each), and the cycle-match testbench, whose single-beat phase has 14 to 60 idle cycles on each side.
    * - Q2
      - The E miter as written fails on two equal designs, because their output registers start from independent free values and a modulo-3 counter can start at 3.
      - high
      - The registers that both versions keep share their start values, the comparison is qualified, and the counter settles from any value within one edge.
-     - Miter of E, seen to fail on a deliberate wrong-slot variant.
+     - Miter of E, which shares the kept registers' start values and fails on a read one slot off and on a count that stays at 3.
    * - Q3
      - A miter that abstracts the clock gates or lets scan_en move proves the wrong circuit, and a depth too short leaves samples in flight unchecked.
      - medium
      - The gate model is a latch and an AND, scan_en is held at 0 (shift mode is covered by the scan checks), and the depth is 13 edges for T and 4 for E. Each miter is seen to fail on a mutant.
-     - Miter runs and their mutant runs.
+     - ``make miter-transport miter-egress`` and their mutant targets in CI (9 of 9 mutants fail each).
    * - Q4
      - Slot registers reset to 0 hide a wrong-slot read from the four-state check, which reads only the ports.
      - medium
      - The four-state check reads the slots themselves after reset, and the miter, not the four-state check, covers the slot choice.
-     - Four-state check with the slot probes.
+     - Four-state check of the RTL with the slot probes of T and E, each seen to fail with the slot reset removed. The netlist run reads the ports only.
    * - Q5
      - Two layouts of the same netlist differed by 0.4 mW, more than any single cut and more than the plan's shortfall.
      - high
      - Cuts are compared at the flow's eight threads on whole layouts, and a cut is judged by its own cells in the breakdown as well as by the totals.
-     - Predicted against measured table with per-unit figures.
+     - Predicted against measured table with per-unit figures; every run of release 2.0 used eight threads.
    * - Q6
      - V must reach about 84% of its bound, not 60%. The barred XOR and XNOR cells and the hold cells added after the step are out of its reach, later setup repair can swap cells back, and run 2.0-base lost 24.8 ps on one path between clock tree synthesis and global route against a 25 ps margin. The installed Liberty holds A to Y arcs for the four XOR and XNOR cells at all three corners, so the stated reason for the bar does not explain the timer's warning.
      - high
      - V's prediction is restated against its reachable bound, its margin is set from the measured loss, the bar on the four cells is kept only with the warning's cause found, and the share of V left after routing is measured.
-     - Breakdown of the routed layout of V.
+     - Breakdown of the routed layout of V. The timer's warning comes from the FF view of the RVT SIMPLE library, a later issue that splits the XOR, XNOR and half-adder arcs by condition; those seven cells stay LVT. V runs after routing on sign-off's parasitics, so the CTS-to-route loss does not apply, and it keeps 10 ps.
    * - Q7
      - The peaking-branch selection misses escaped names such as am_peak_lane, depends on scan-chain order (33 of 96 egress peaking output flops fall outside), and its release of held cells lifts the hold on 182 scan_en buffers that placement set.
      - medium
      - Names are matched after unescaping, scan connections are left out of the load walk, and only the cells held by the step are released.
-     - Count of the selection against the breakdown's attribution.
+     - The selection is the breakdown's own attribution (``scripts/recovery_cells.py``), which follows functional loads only, and the held cells keep their master.
    * - Q8
      - The recovery step unbarred every RVT cell, the clock gate and the synchronizer flop among them, which have no RVT simulation models in the project.
      - medium
      - The clock gates, synchronizer flops and scan flops keep their flavour, or get models first.
-     - Netlist simulations of the recovered layout.
+     - Clock gates and synchronizer flops stay LVT; the scan flops have RVT models from Liberty. Netlist simulations of the final layout (power, four-state, scan shift).
    * - Q9
      - Of L's 0.263 mW tree in the main line only 0.080 mW serves the row gates alone, C alone leaves 22.458 mW, and L's gate without the local reset term leaves rows unknown after power-up.
      - medium
      - L's prediction is 0.08 mW in the main line, and its enable carries the local reset.
-     - Four-state check and a routed trial if L is taken.
+     - L is taken for the main line alone as part of the quiet bypass, with the local reset in its enable; its miter fails without that term.
    * - Q10
      - K has no mechanism. RVT buffers are 20 to 27% slower, so a swap after the tree is built unbalances it and splits the port registers between flavours.
      - medium
      - K is built by the tree builder from an RVT list for the branches outside the peaking branch, or dropped.
-     - Clock report and port register spread of K's layout.
+     - K was tried after routing (every tree buffer at RVT) and dropped: 30.9 ps setup miss at the peaking group gate, and 87 ps more latency against every output budget.
    * - Q11
      - Part of T's and E's saving lies in clock buffers outside their baseline rows, which a placement estimate cannot see.
      - low
@@ -265,19 +264,19 @@ and none of them has run.
      - The new enables go beyond the P3 form, and the existing gates, peak_group_gate at 68.9 ps among them, are not measured again after V.
      - low
      - Every gate group is measured on each cut's layout.
-     - Gating slack tables of each cut.
+     - Gating slack of every gate group on the final layout.
    * - Q13
      - The interface tables are not yet due for a change, the trial of a Vt swap of the peaking branch gives 0.33 mW rather than 0.5, and the 21.5 mW and 79.0% goals stand in no check yet.
      - low
      - The plan's figure is corrected, and the goals go into the power check and the sign-off configuration.
-     - Power check seen to fail above the goals.
+     - Power check, seen to fail on run 2.0-base and run 2.0-A, and the sign-off goal on its standard-cell figure.
    * - Q14
      - The project's equivalence run takes a netlist written before V's cells exist.
      - low
      - Equivalence runs on the final netlist of each cut.
-     - Equivalence of the final netlist.
+     - Sign-off's equivalence and the project's of the final netlist.
    * - Q15
      - The withdrawn call could also rebuild logic and move cells, and its margin sat above the design's worst slack, which may be why it changed nothing.
      - low
      - The next attempt swaps cells by its own script with the margin below the worst slack.
-     - Record of the next attempt at V.
+     - Cut V's own script with the margin under the worst slack, run 2.0-A and the final run.

@@ -11,6 +11,9 @@ with, on a clean checkout:
    * - Release
      - Commit
      - Rebuild
+   * - 2.0
+     - the commit whose message begins "Release 2.0:"
+     - ``make signoff && signoff run signoff/okabena_dtx.toml --release``
    * - 1.1
      - 3ba6f1f
      - ``git checkout 3ba6f1f && make signoff && signoff run signoff/okabena_dtx_eco.toml --release``
@@ -22,6 +25,176 @@ Since release 1.1, main carries the clip monitor in the RTL, the model and the
 bench, and the ECO's patches, script and configuration are left in 3ba6f1f.
 The ``make`` targets named in the sections below are those of each release's
 commit.
+
+Release 2.0
+-----------
+
+Release 2.0 is revision 2 of the block, the clip monitor of release 1.1 now
+in the RTL, at less power.
+Every port, register and output code is as in release 1.1, cycle for cycle;
+the outline, pins and macro placement are unchanged.
+Five cuts make it (the specification, section Power recovery):
+
+- V, in the timing ECO: flops, logic and hold buffers outside the peaking
+  branch move from LVT to RVT where setup slack allows, keeping 10 ps on
+  sign-off's parasitics. 19,856 cells moved.
+- T, a ring of four phase slots in the split in place of the phase registers
+  of stages 10 to 13.
+- E, a ring of three main phase slots in egress in place of phase stages 16
+  to 18.
+- Q, the quiet bypass of the main amplitude line: a line gate in front of the
+  row gates and the rows' data inputs held at 0 while the line is in bypass.
+- C, leaves of up to 24 sinks within 40 um in the clock tree.
+
+T, E and Q are proven equal to the released units by miters, each seen to fail
+on every mutant of its list, and a cycle-match testbench runs the current top
+beside the released one.
+The reasons, the trials and the measured gain of each cut, including those
+dropped (K, the tree at RVT; a quiet bypass and a Vt swap of the peaking
+branch), are in the run record Release 2.0 power recovery.
+
+Targets of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Figures of run 2.0-R (``make signoff`` on commit 11fc2f3, whose flow and RTL
+are those of the release commit); slack is sign-off's on its own extraction,
+and power counts standard cells at the typical corner with the bench's
+activity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Limit or goal
+     - Release 2.0
+     - Release 1.1
+   * - Power, full load
+     - at most 21.5 mW (release 2.0)
+     - 21.334 mW
+     - 22.91 mW
+   * - Back-off against full load
+     - at most 79.0% (release 2.0), 80% (specification)
+     - 78.7% (16.781 mW)
+     - 79.9% (18.30 mW)
+   * - Idle against full load
+     - at most 15%
+     - 11.1% (2.372 mW)
+     - 8.7% (1.99 mW)
+   * - Sign-off's standard-cell power
+     - at most 21.30 mW (release 2.0)
+     - 21.116 mW
+     - 22.69 mW
+   * - Setup slack, functional mode, SS
+     - at least 0 ps, period 813.8 ps
+     - +10.0 ps
+     - +47.5 ps
+   * - Hold slack, functional mode, FF
+     - at least 0 ps
+     - +6.9 ps
+     - +5.6 ps
+   * - Setup slack, shift mode, SS
+     - at least 0 ps, period 10 ns
+     - +446.7 ps
+     - +460.5 ps
+   * - Static IR drop, VDD and VSS
+     - at most 2.5%
+     - 1.87% and 1.98%
+     - 2.05% and 2.13%
+   * - Flops behind clock gates
+     - at least 85%
+     - 96.9%
+     - 97.0%
+   * - SLVT share of cells
+     - at most 25%
+     - 1.07% (RVT 48.6%)
+     - 0.7%
+   * - Port registers around the mean clock arrival, SS
+     - within 30 ps
+     - 24.3 ps
+     - 16.2 ps
+   * - Clock skew, sign-off
+     -
+     - 40.5 ps
+     -
+   * - Cells, synthesized and placed
+     - about 48,000 (estimate)
+     - 36,118 and 40,872
+     - 35,911 and 40,988
+   * - Mutants caught, all modules and control logic
+     - 26 of 30, 14 of 20
+     - 28 of 30, 16 of 20
+     - 27 of 30, 15 of 20
+
+Against run 2.0-base (the folded RTL through the flow of release 1.1), the
+cuts take 1.681 mW from full load and 1.666 mW from back-off; the plan
+predicted 1.33 and 1.29 mW.
+Setup slack is smaller by design: cut V spends the slack that release 1.1 left
+on paths outside the peaking branch, down to its margin.
+The flow's own timing on the router's extraction reads -2.6 ps at SS on the
+same layout (run record Interface timing), against sign-off's +10.0 ps on its
+own extraction, which is the figure of record.
+
+Hand-off views of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` writes GDS, abstract, Liberty per corner (each in a session of
+its own), netlist, SPEF and SDC per corner and mode into ``build/handoff``
+and reads them back; it passed on run 2.0-R's layout.
+The interface timing, worst paths and power tables for the parent are the run
+records Interface timing, Worst paths and Power at the top level, made again
+for run 2.0-R (``make handoff-reports HANDOFF_REPORTS_RUN=2.0-R``).
+Release 1.1's figures beside them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Flow STA, setup SS and hold FF (ps)
+     - Release 2.0
+     - Release 1.1
+   * - Baseband in (``bb_*``)
+     - +47.2, +37.5
+     - +146.1, +26.9
+   * - Status out (``st_*``)
+     - +101.9, +45.1
+     - +171.4, +32.9
+   * - Amplitude codes out (``am_*``)
+     - +201.5, +23.7
+     - +245.4, +16.8
+   * - Phase codes out (``pm_*``)
+     - +55.4, +19.1
+     - +229.5, +19.3
+   * - Register to register
+     - -2.6, +7.1
+     - +42.8, +6.3
+   * - Clock at the registers, SS (min, mean, max)
+     - 301.0, 317.1, 341.7
+     - 285.9, 303.8, 319.9
+   * - Instance power, full load, with the SRAMs
+     - 48.84 mW
+     - 50.42 mW
+   * - Instance power, back-off, with the SRAMs
+     - 34.18 mW
+     - 35.68 mW
+   * - Leakage of cells and SRAMs at SS
+     - 1.306 mW
+     - 1.465 mW
+
+The parent's port budgets are unchanged, so its constraints stand; the ports
+keep less setup slack than in release 1.1, all of it positive.
+
+Open items of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None in ``signoff/pending``.
+The power goals hold with 0.17 mW and 0.3 points in hand, less than the
+0.4 mW by which two layouts of one netlist can differ, so any later layout
+must measure power again.
+The four-state check reads the new slot registers in the RTL run; its netlist
+run reads the ports only.
+The miters are bounded checks of the pipeline depth whose kept registers
+share their start values; they are not unbounded proofs.
 
 Release 1.1
 -----------

@@ -271,7 +271,10 @@ Every unit also has ``clk``, ``reset_in`` and ``scan_en``.
      - ``out_ahead``
      - n + 10
    * - cordic, split
-     - ``out_valid``, ``out_amp[11:0]``, ``out_phase[11:0]``
+     - ``out_angle_valid``, ``out_angle[11:0]`` (formed from the stage-9 registers)
+     - n + 9, written into a phase slot of the split at n + 10
+   * - cordic, split
+     - ``out_valid``, ``out_amp[11:0]``
      - n + 11
    * - nco, phase sum
      - ``carrier[47:0]``, lane k in bits 12k+11:12k
@@ -321,7 +324,7 @@ Module ports
    * - dtx_ingress
      - ``clk``, ``reset_in``, ``rst_sync_n``, ``scan_en``, ``bb_valid``, ``bb_cfg``, ``bb_data[127:0]``, ``sample_ahead``, ``sample_valid``, ``sample_data[127:0]``, ``cfg_ahead``, ``cfg_valid``, ``cfg_accept``, ``cfg_word[71:0]``
    * - dtx_cordic
-     - ``clk``, ``reset_in``, ``scan_en``, ``in_ahead``, ``in_valid``, ``in_i[15:0]``, ``in_q[15:0]``, ``out_ahead``, ``out_valid``, ``out_amp[11:0]``, ``out_phase[11:0]``
+     - ``clk``, ``reset_in``, ``scan_en``, ``in_ahead``, ``in_valid``, ``in_i[15:0]``, ``in_q[15:0]``, ``out_ahead``, ``out_valid``, ``out_amp[11:0]``, ``out_angle[11:0]``, ``out_angle_valid``
    * - dtx_nco
      - ``clk``, ``reset_in``, ``scan_en``, ``nco_fcw_load``, ``nco_phase_load``, ``nco_value[31:0]``, ``carrier[47:0]``
    * - dtx_config
@@ -341,7 +344,9 @@ Alignment lines
 
 Three dtx_align instances hold the delayed streams: main amplitude (delay d1),
 peaking phase (d2) and peaking amplitude (d2 + d3).
-Main phase has no storage and passes through registers of the same stage count.
+Main phase has no line. It waits in a ring of three slots in egress, so that it
+reaches ``pm_main_code`` as many edges after the phase sum as the main amplitude
+with the line in bypass.
 The main amplitude and peaking phase lines hold ALIGN_DEPTH / 4 + 1 beats, and
 the peaking amplitude line holds ALIGN_DEPTH / 2 + 1 beats.
 
@@ -352,6 +357,11 @@ d = 4q + r, and rotates them by r lanes.
 Lane k then takes lane k - r of row q when k >= r, else lane k - r + 4 of
 row q + 1.
 A delay of zero takes a bypass of the same stage count.
+The rows never load in bypass, yet their data pins follow every beat, so the
+main amplitude line holds the rows' data inputs at 0 while it is in bypass and
+not in reset (parameter ``ROW_ISOLATION``).
+The peaking lines keep their rows' inputs open, because that saving would fall
+at full load alone and lift the back-off share above its bound.
 
 Every row carries one flag per lane, reset to empty.
 For the main amplitude line a flag is set when its lane held a sample, and for
@@ -929,109 +939,105 @@ front of flops that stay clocked saves only its own 2.2 uW.
 Cuts
 ~~~~
 
-Each cut gives its unit and class in the table above, its predicted x at full
-load and in back-off, its b, and its share of the needed 0.265 mW of
-x (b - 0.79).
-Logic and flop cuts are judged at placement with estimated parasitics
-(calibrated once against the final netlist), clock cuts after clock tree
-synthesis, and every cut is confirmed on the routed layout.
+Five cuts make release 2.0.
+Three change the RTL, and two change only the layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 9 9 7 9 26
+   :widths: 14 46 40
 
    * - Cut
-     - Unit and class
-     - x full (mW)
-     - x back-off (mW)
-     - b
-     - share
-     - New gates, equivalence
-   * - V, spare slack to power outside the peaking branch
-     - flops, logic and hold cells of every unit but the peaking branch; the bound is all of them at RVT (0.755 and 0.761 mW on run 2.0-base's activity), and the prediction takes 60% of it
-     - 0.45
-     - 0.46
-     - 1.0
-     - 39%
-     - No gates. Cells change threshold or size only, and the equivalence check proves the placed and final netlists equal to the RTL as for every layout.
+     - Change
+     - Equivalence
+   * - V, threshold recovery
+     - In the timing ECO, flops, logic and hold buffers outside the peaking branch move from LVT to RVT in bands of setup slack at SS on sign-off's parasitics, keeping 10 ps. RVT has the pin shapes of LVT, so no wire changes. Clock gates, synchronizer flops, held cells and seven RVT cells whose FF view the timer cannot map stay LVT.
+     - Registers and load conditions stay, so the register-matched proof of the final netlist against the RTL covers it.
    * - T, phase transport ring
-     - CORDIC lanes and split, flops and their clock branches: the phase of a sample is written once into one of four slots at stage 10 and read into ``modulation_phase`` at stage 14, where it passed four registers before
-     - 0.42
-     - 0.38
-     - 0.91
-     - 18%
-     - Four slot gates a lane, each enabled by a registered valid and a compare of a registered 2-bit slot counter; the released gates with enables of that form have 338 to 411 ps of clock-gating slack at SS on run 2.0-base, and the prediction is above 250 ps. A miter of the old and new lane (CORDIC and split) at the split's valid-qualified outputs.
+     - The phase of a sample waits in one of four slots of the split, written at the CORDIC's stage-10 edge and read into ``modulation_phase`` at stage 14, in place of the phase registers of stages 10 to 13. The slot count runs on the free clock.
+     - Miter of one lane against the released CORDIC and split, 13 edges.
    * - E, main phase ring
-     - egress, flops and their clock branches: the main phase is written once into one of three slots and read into ``pm_main_code``, where it passed phase stages 16 to 18
-     - 0.30
-     - 0.29
-     - 0.98
-     - 20%
-     - Three slot gates a lane, enabled like those of T; the released stage gates of egress have 280 ps at SS on run 2.0-base, and the prediction is above 250 ps. A miter of the old and new egress at its outputs.
-   * - K, tree buffers outside the peaking branch at RVT
-     - clock buffers of every unit but the peaking branch (0.161 and 0.158 mW at RVT on run 2.0-base's activity)
-     - 0.16
-     - 0.16
-     - 0.98
-     - 13%
-     - No gates. The tree is built from RVT buffers where it serves no peaking unit. Equivalence as for V.
+     - The main phase waits in one of three slots of egress and is read into ``pm_main_code``, in place of phase stages 16 to 18. The slot count runs on the free clock and returns to 0 from any value within one edge.
+     - Miter of egress against the released unit, 4 edges.
+   * - Q, quiet bypass of the main amplitude line
+     - In bypass a line gate stops the clock to the row gates, and the rows' data inputs are held at 0. Both open in reset.
+     - Every register loads as before, so a register-pair miter of one edge against the released line.
+   * - C, sink clustering
+     - The tree builder gathers up to 24 sinks within 40 um into a leaf.
+     - Clock tree only.
 
-The four cuts predict x = 1.33 mW at full load, 1.29 mW in back-off, and
-x (b - 0.79) = 0.239 mW: full load 21.69 mW and back-off 17.16 mW (79.1%).
-Both fall short of the goals by about 0.19 mW of full load and 0.026 mW of
-the second sum, so the plan relies on V reaching more than 60% of its bound.
-If it does not, two cuts stand in reserve, each judged after clock tree
-synthesis:
+Each cut's measured gain, and the cuts that were tried and dropped, are in the
+run record Release 2.0 power recovery, section Predicted against measured.
+The prediction of the plan for T and E (0.42 and 0.30 mW) assumed that a slot
+costs only its own clock edge.
+The slot read multiplexer changes with the count in every cycle, and T's
+sixteen slot gates see every edge of the free clock, so both gained less than
+predicted.
+The quiet bypass was found in the breakdown of the first trial of V: the
+idle rows' data pins of the main line drew 0.171 mW in back-off, where the
+main amplitude changes with every beat, and nothing at full load, where it
+stays at the transition.
 
-- C, sink clustering of the leaf buffers at a 40 um diameter and 24 sinks
-  (a trial on run 2.0-base: 0.557 mW at full load, b = 0.725). It meets the
-  full-load goal alone but takes 0.036 mW from the second sum, so it is taken
-  only with room in that sum.
-- L, a line gate in each alignment line in front of its row gates, closed in
-  bypass. It removes about 0.26 mW of tree per line at full load. In the main
-  line b is 1; in the two peaking lines b is about 0.2, and the three together
-  take about 0.25 mW from the second sum, so L is not taken for those lines.
+Dropped after trials:
 
-Cuts examined and dropped before any RTL:
+- K, clock buffers at RVT. Every buffer of the tree at RVT cut 0.214 mW at
+  full load at b = 0.76, made the tree 87 ps later at SS and broke the
+  peaking group gate's enable by 30.9 ps. A later tree costs every output
+  port as much of its budget.
+- Quiet bypass of the two peaking lines. Their idle rows drew 0.78 mW at
+  full load and 0.108 mW in back-off, so the cut would lift the back-off share
+  above 80%.
+- A Vt swap of the peaking branch, about 0.33 mW at b = 0.19, for the same
+  reason.
+- Merging the CORDIC stage gates into the unit gate, and rings for the
+  negative-iteration bits of the CORDIC, as the plan stated.
 
-- Merging the CORDIC stage gates into the unit gate. Each gate costs 2.2 uW
-  and the leaf buffers follow the flops, which stay clocked, so the 40 gates
-  save about 0.09 mW and the function at partial traffic changes.
-- Rings for the negative-iteration bits of the CORDIC. Each bit waits a
-  different number of stages, and one gate for each slot and field, clocked on
-  every edge, costs more than the flops it stops.
-- A Vt swap of the peaking branch. It would cut full load alone (about
-  0.5 mW) and raise the back-off share.
+RTL freeze 2.0
+~~~~~~~~~~~~~~
+
+The RTL of release 2.0 is frozen at the commit that the run record Release 2.0
+power recovery names for run 2.0-R.
+From there only the layout may change, unless a miss of the function is found.
 
 Equivalence
 ~~~~~~~~~~~
 
-Cuts V and K keep every register and its load condition, so the register-matched
-proof of the netlist against the RTL covers them.
+Cuts V and C keep every register and its load condition, so the
+register-matched proof of the netlist against the RTL covers them.
 Cuts T and E re-pipeline a transport: registers leave, slots come, and the
 load conditions change, so register matching cannot serve.
 Each is proven equal to the released unit by a miter: the old and new unit
-side by side, driven by the same free inputs, both from any start state
-(every register free at the first step), and a bounded check of the pipeline
-depth plus one cycles that asserts equality of the valid-qualified outputs at
-the last step.
-Because the start state is free, the last step stands for every cycle of
-every run, and the inputs are free, which covers values that no workload
-drives, such as I = -32768 in the quadrant fold, Q = -32768 and codes at the
-transition.
-The outputs compared for T are ``main_active``, ``peak_active``, ``main_code``
-where ``main_active`` is set, ``peak_code`` where ``peak_active`` is set, and
-``modulation_phase`` in each cycle after a load by a valid sample; for E
-every output code in every cycle, since every output register of egress is
-unchanged.
-The new slot registers are reset to 0 with their gates open, and the
-four-state check reads them after every reset.
+side by side, driven by the same free inputs, with ``scan_en`` held at 0 and
+the clock gate modelled as a latch and an AND, and a bounded check of the
+pipeline depth plus one edge.
+The registers that both versions keep share their start values, and every
+other register starts free, so the last step stands for every cycle that
+follows a valid load.
+With independent start values the released valid chain can hold a sample
+that the new one does not, and the two copies then differ for a reason that
+no reset allows.
+The inputs are free, which covers values that no workload drives, such as
+I = -32768 in the quadrant fold, Q = -32768 and codes at the transition.
+The outputs compared for T are ``main_active``, ``peak_active``,
+``main_code`` where ``main_active`` is set, ``peak_code`` where
+``peak_active`` is set, and ``modulation_phase`` at a load by a valid sample.
+For E every output code is compared in every cycle from the last step on, and
+``pm_main_code`` once its lane has loaded a phase written after the first step.
+Cut Q keeps every register, and its miter starts both lines from one shared
+state and compares every register pair and both outputs one edge later.
+Each miter fails on every mutant of its list (the slot read one off, the
+count on a gated clock, the count compare left out, the isolation without its
+reset term, among others).
+The slot registers are reset to 0 with their gates open, and the four-state
+check reads them after every reset.
+A cycle-match testbench runs the current top beside the released one on the
+same traffic and compares every output in every cycle.
 
 Gating
 ~~~~~~
 
 Every new gate enable comes from registers with at most a compare before the
-gate: the valid of the stage that writes and the slot counter, which is a
-register.
-The clock-gating slack of the new gates at SS with the derates is measured on
-the routed layout of each cut (run record Release 2.0 power recovery).
+gate: the valid of the stage that writes, the main phase flag and the slot
+count for the slot gates, and the delay registers for the line gate.
+The clock-gating slack of every gate group at SS with the derates is measured
+on the routed layout (run record Release 2.0 power recovery, section
+Gating).

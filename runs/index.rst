@@ -173,3 +173,43 @@ section Markers at the notch); the DRC column of those rows leaves them out.
      - 0
      - 6,059
      - Release 2.0 power recovery
+   * - 2.0-E
+     - 45477de with cut E, cut V in the ECO
+     - routed layout, ECO and power (flow STA, router's extraction)
+     - -5.9
+     -
+     - +6.5
+     - 0
+     - 0
+     -
+     - Release 2.0 power recovery
+   * - 2.0-A
+     - cuts V, T, E and the main line's row isolation, 36,717 cells
+     - make signoff (fails the full-load goal and the record check)
+     - +10.0 (sign-off's parasitics in the ECO; sign-off's slack check passed, its figure was not kept)
+     -
+     - +5.6 (same)
+     - 0
+     - 0
+     -
+     - Release 2.0 power recovery
+   * - 2.0-B
+     - 11fc2f3's flow and RTL, in a tree of its own
+     - routed layout, ECO and power
+     - +10.0 (sign-off's parasitics in the ECO)
+     -
+     - +6.9
+     - 0
+     - 0
+     -
+     - Release 2.0 power recovery
+   * - 2.0-R
+     - 11fc2f3, 40,872 cells
+     - make signoff and make record (every check passes; the record check before the record)
+     - +10.0
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 6,055
+     - Release 2.0 power recovery

@@ -312,3 +312,39 @@ The other four change no output:
 - the clear applied after the set, because an accepted clear acts at p + 2,
   which is after the clip of every earlier sample (edge n + 16, with
   p > n + B) and before the clip of any later one (n > p)
+
+Release 2.0
+-----------
+
+Sign-off's mutant check on run 2.0-R caught 28 of 30 in all modules (3 more
+proved equivalent, 2 set aside) and 16 of 20 in the control logic, against
+bars of 85% and 70%.
+The six survivors (``build/signoff_run/full/mutants/mutants.csv``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - Number
+     - Mutant
+     - Why no output changes
+   * - 30
+     - reset value of ``peak_amp_line.write_row``, bit 4 inverted
+     - The line reads rows relative to the row it writes, so any start of the pointer serves. Reasoned, not simulated.
+   * - 34
+     - ``peak_table.ram_ce`` of lane 1 stuck at 1
+     - The SRAM reads in cycles in which nothing uses its word. Reasoned, not simulated.
+   * - 90
+     - the reset term of a main table's address gate enable stuck at 1
+     - The address registers then load in every cycle, and the SRAM uses them only under ``ram_ce``. Reasoned, not simulated.
+   * - 91
+     - reset value of a split's ``slot_count``, bit 1 inverted
+     - The ring reads the slot it wrote four edges before from any count; the transport miter, whose count starts free, proves that.
+   * - 96
+     - ``main_amp_line.bypass`` stuck at 0
+     - At a delay of 0 the line's own path gives the bypass's outputs at the same edges. The cycle-match testbench passed on this mutant (seed 1, 240,631 cycles, random delays including 0); only power changes.
+   * - 101
+     - reset value of a peaking table's ``read_14``, bit 0 inverted
+     - The capture register then loads once after reset, and nothing reads it before the next table read loads it again. Reasoned, not simulated.
+
+No test was added for them, since no input shows any of them at the ports.

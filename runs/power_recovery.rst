@@ -208,3 +208,208 @@ The next attempt swaps cells by a script of its own, one at a time on the
 timed netlist after clock tree synthesis, keeping the margin on every path
 through the cell.
 The cut is not made, and V's prediction stands unmeasured.
+
+Trials on run 2.0-base's routed layout
+--------------------------------------
+
+Cut V as built swaps cells in the timing ECO, after routing, on sign-off's own
+parasitics.
+RVT and LVT cells of one function share their pin shapes and differ only in
+the implant layer, so a swap needs no new wire.
+The candidates are the flops, logic and hold buffers outside the peaking branch,
+by the units of the power breakdown (``scripts/recovery_cells.py``), without
+the clock gates, the synchronizer flops, the cells the flow holds and seven
+RVT cells whose FF view the timer cannot map (below).
+The script moves the candidates to RVT in bands of setup slack at SS, from
+250 ps down to 15 ps above a margin of 10 ps, and moves back every cell of a
+band that lies on, or loads a net of, a path left under the margin, the leaf
+clock nets at both ends included.
+
+On run 2.0-base's final layout it moved 21,350 of 26,257 candidates in 108 s.
+Worst setup slack fell from 50.6 to 10.0 ps and hold at FF rose from 5.8 to
+6.6 ps, with no slew or load violation.
+On run 2.0-base's own dumps and parasitics the netlist drew 22.458 mW at full
+load and 17.868 mW in back-off (79.6%), a cut of 0.557 and 0.579 mW
+(b = 1.04), 74% of the bound of 0.755 mW that all candidates at RVT would give.
+The 4,900 cells left at LVT lie on paths within about 25 ps of the margin.
+
+The FF view of the RVT SIMPLE library on this machine is a later issue than
+the SS and TT views (its library name ends in 250407).
+It splits the A and B arcs of XOR2xp5, XOR2x1, XOR2x2, XNOR2xp5, XNOR2x1,
+XNOR2x2 and HAxp5 by condition, where SS and TT have one arc each, and with
+the three corners loaded the timer passes the FF arcs by:
+
+.. code-block:: text
+
+   [WARNING STA-1111] cell asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407/XOR2x1_ASAP7_75t_R A -> Y timing group combinational not found in cell asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120/XOR2x1_ASAP7_75t_R.
+   [WARNING STA-1122] asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407/XOR2xp5_ASAP7_75t_R A to Y: the linked cell has no such group, so it is passed by.
+
+Those seven cells stay LVT, so that the flow's hold repair sees every path.
+This is the cause that design review row Q6 asked for.
+
+A second trial moved every clock buffer of that layout to RVT after the swap
+(1,337 buffers).
+It cut a further 0.214 mW at full load and 0.163 mW in back-off (b = 0.76), and
+broke setup at the peaking group gate's enable by 30.9 ps, because the tree's
+latency rose from 328 to 415 ps at SS while the gate, near the root, gained
+only 25 ps.
+With the tree later by 87 ps every output port also loses that much of its
+budget, so cut K is not made.
+
+Cut E alone
+-----------
+
+Run 2.0-E took run 2.0-base's RTL with cut E alone through the flow at eight
+threads, with cut V in the ECO.
+Its first ECO stopped in the last band, where a path had slowed with no cell
+of the band on it: a swapped flop changes the load of its leaf clock net and
+so the clock of its neighbours.
+The script now also moves back the band's cells that load a net of such a path,
+the leaf clock nets at both ends included.
+The run then drew 22.499 mW at full load and 17.906 mW in back-off (79.6%).
+Against the trial of V on run 2.0-base the egress unit drew 0.040 mW less at
+full load: its flops drew 0.199 mW less, but its gates and branches 0.056 mW
+and its logic 0.102 mW more, because the slot read multiplexer changes with
+the count in every cycle.
+The other units moved by up to 0.14 mW between the two layouts (the shared
+trunk alone by 0.144 mW), so the totals alone cannot judge a cut of this size.
+
+Sink clustering at 40 um and 24 sinks on run 2.0-E's placement left one gcell
+edge at the south edge over capacity after global routing (capacity 7, usage
+8, at x = 153 um), so the run stopped there.
+
+Runs 2.0-A and 2.0-B
+--------------------
+
+Run 2.0-A is ``make signoff`` on the tree of commit 103761d without cut C and
+with the main line's rows isolated in bypass but no line gate, cuts V, T and E
+in.
+Its ECO moved 20,110 of 25,132 candidates to RVT; a band at 15 ps went back
+whole when two paths slowed with none of its cells near them.
+Sign-off failed only its goals (the full-load goal) and its record:
+
+.. code-block:: text
+
+   FAIL  goals        3 of 4 items passed, 0 s
+   FAIL  record       17 of 20 items passed, 0 s
+   SIGNOFF FAIL okabena_dtx (not signed off): 27 passed; failed: goals, record; not applicable: frozen, antenna, rebuilt, levels, faults
+   power: FAIL, full load at 22.007 mW against the goal of at most 21.5 mW
+   power: PASS, back-off at 77.95% of full load against the goal of at most 79.0%
+
+The back-off share fell from 80.2% to 77.95%: the isolated rows of the main
+line took 0.289 mW from back-off and nothing from full load, and V took about
+as much from each.
+That left room in the share for cut C, whose b lies below 0.79.
+Run 2.0-B is run 2.0-A's tree with cut C and the main line's line gate, at
+commit 11fc2f3's flow and RTL (the files were compared).
+It routed without overflow and drew 21.334 mW at full load and 16.781 mW in
+back-off (78.7%), idle 2.372 mW (11.1%).
+Against run 2.0-A the gates and gated branches drew 0.650 mW less at full load
+and 0.389 mW less in back-off, the main line 0.156 and 0.167 mW less.
+
+Run 2.0-R
+---------
+
+Run 2.0-R is ``make signoff`` on commit 11fc2f3, whose flow and RTL are those
+of run 2.0-B; it repeated run 2.0-B's layout and figures exactly.
+Sign-off passed every check but its record, whose figures were those of
+release 1.1 until ``make record`` wrote the new ones; every project check
+passed:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   FAIL  record       16 of 20 items passed, 0 s
+   SIGNOFF FAIL okabena_dtx (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   power: PASS, idle at 11.1% of full load against at most 15.0%
+   power: PASS, back-off at 78.7% of full load against at most 80.0%
+   power: PASS, full load at 21.334 mW against the goal of at most 21.5 mW
+   power: PASS, back-off at 78.66% of full load against the goal of at most 79.0%
+
+Sign-off read 21.116 mW of standard cells against its goal of 21.30 mW, a
+ratio of 0.9898 to the project's figure, against 0.9906 on run 2.0-base.
+Setup is +10.0 ps at SS in func mode, hold +6.9 ps at FF, shift setup
++446.7 ps; clock skew 40.5 ps, port skew 18.4 ps, IR drop 1.98%.
+The threshold recovery moved 19,856 of 24,642 candidates to RVT and left
+10.0 ps on sign-off's parasitics, which sign-off's own timing repeated.
+Cell mix of the final layout: 48.6% RVT, 1.07% SLVT, the rest LVT.
+96.86% of the flops sit behind clock gates.
+
+Gating
+~~~~~~
+
+Clock-gating slack at SS in func mode on run 2.0-R, from
+``scripts/gating_slack.tcl`` on sign-off's SS parasitics:
+
+.. code-block:: text
+
+   pattern                     gates  worst_ps  gate
+   *split*slot_gate*              16     370.0  lane_path[3].split.g_slot[1].slot_gate.icg
+   *egress*slot_gate*             12     362.2  egress.lane_stage[0].ring[2].slot_gate.icg
+   *main_amp_line*line_gate*       1      80.1  main_amp_line.quiet_bypass.line_gate.icg
+   *split*stage_14_gate*           4     476.3  lane_path[1].split.stage_14_gate.icg
+   *egress*pm_main_gate*           4     236.3  egress.lane_stage[0].pm_main_gate.icg
+   *cordic*g_stage_gate*          40     231.9  lane_path[2].cordic.g_stage_gate[2].u_gate.icg
+   *                             341      11.9  egress.unit_gate.icg
+
+The line gate's enable passes the adder and compare of the two delay
+registers, so it keeps the least slack of the new gates.
+The worst gate of the block is egress's unit gate, whose enable ORs ten flag
+groups; the threshold recovery brought it from 68.9 ps on run 2.0-base's
+worst gate down to its margin.
+
+Predicted against measured
+--------------------------
+
+Figures in mW at full load and in back-off.
+Two layouts of one netlist differ by up to 0.4 mW in total and by about
+0.1 mW in a unit, so a cut measured by units of different layouts carries
+that much doubt.
+Cuts measured together in one run are split by their units and classes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 40 28
+
+   * - Cut
+     - Predicted
+     - Measured
+     - Where
+   * - V
+     - 0.45, 0.46
+     - 0.557, 0.579 (74% of its bound)
+     - Trial on run 2.0-base's layout and dumps
+   * - T
+     - 0.42, 0.38
+     - Not measured alone. The CORDIC lanes and the split drew 0.846 and 0.745 less than in run 2.0-base, of which V's trial accounted for about 0.41 and 0.38.
+     - Run 2.0-A against run 2.0-base, units
+   * - E
+     - 0.30, 0.29
+     - 0.040, 0.039
+     - Run 2.0-E against V's trial, egress unit
+   * - Q, row isolation
+     - none (found after the plan)
+     - 0.021, 0.289
+     - Run 2.0-A against run 2.0-base, main line
+   * - Q, line gate (L of the plan)
+     - 0.08, 0.08 (reserve)
+     - with C: main line 0.156, 0.167
+     - Run 2.0-B against run 2.0-A
+   * - C
+     - 0.557, 0.404 (reserve)
+     - gates and gated branches 0.650, 0.389; total with the line gate 0.673, 0.373
+     - Run 2.0-B against run 2.0-A
+   * - K
+     - 0.16, 0.16
+     - dropped; every tree buffer at RVT gave 0.214, 0.163 and broke setup by 30.9 ps
+     - Trial on run 2.0-base's layout
+   * - All
+     - 1.33, 1.29
+     - 1.681, 1.666
+     - Run 2.0-R against run 2.0-base
+
+Run 2.0-R draws 21.334 mW at full load and 16.781 mW in back-off (78.7%),
+against the goals of 21.5 mW and 79.0%.
+The margins are 0.17 mW and 0.3 points, below the 0.4 mW that another layout
+of the same netlist can move, so a later change of the layout must measure
+power again.
