@@ -12,8 +12,8 @@ with, on a clean checkout:
      - Commit
      - Rebuild
    * - 2.0
-     - the commit whose message begins "Release 2.0:"
-     - ``make signoff && signoff run signoff/okabena_dtx.toml --release``
+     - de4c903
+     - ``git checkout de4c903 && make signoff && signoff run signoff/okabena_dtx.toml --release``
    * - 1.1
      - 3ba6f1f
      - ``git checkout 3ba6f1f && make signoff && signoff run signoff/okabena_dtx_eco.toml --release``
@@ -183,6 +183,13 @@ Release 1.1's figures beside them:
 
 The parent's port budgets are unchanged, so its constraints stand; the ports
 keep less setup slack than in release 1.1, all of it positive.
+
+Release 2.0 is commit de4c903.
+On a clean clone of it with an empty ``HOME``, ``make signoff`` rebuilt the
+layout of run 2.0-R with SIGNOFF PASS and its twelve project steps passing,
+and ``signoff run signoff/okabena_dtx.toml --release`` gave SIGNOFF PASS (run
+release-2.0, run record Sign-off, section Release 2.0).
+``make views-selftest`` caught 11 of 11 faulty views.
 
 Open items of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~

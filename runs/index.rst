@@ -213,3 +213,13 @@ section Markers at the notch); the DRC column of those rows leaves them out.
      - 0
      - 6,055
      - Release 2.0 power recovery
+   * - release-2.0
+     - de4c903 on a clean clone, 40,872 cells
+     - make signoff and signoff run --release (SIGNOFF PASS both)
+     - +10.0
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 6,055
+     - Sign-off

@@ -130,6 +130,36 @@ pending item does not enter it.
 Liberty views and six SDC files into ``build/handoff`` and read them back
 without a finding.
 
+Release 2.0
+-----------
+
+Run release-2.0 is the release commit de4c903 on a clean clone, with
+``build/`` empty and an empty ``HOME``: ``make signoff`` (19 min 22 s), then
+``signoff run signoff/okabena_dtx.toml --release``.
+``make signoff`` rebuilt the layout of run 2.0-R exactly (final DEF sha256
+b7e377039083), and sign-off, the record included, and all twelve project
+steps passed:
+
+.. code-block:: text
+
+   make signoff
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS okabena_dtx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   power: PASS, full load at 21.334 mW against the goal of at most 21.5 mW
+   power: PASS, back-off at 78.66% of full load against the goal of at most 79.0%
+   signoff: 12 passed, 0 failed
+
+   signoff run signoff/okabena_dtx.toml --release
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS okabena_dtx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The clone stood where no locked limits lie beside it, so sign-off's lock
+check had nothing to compare there; run in the working checkout on the same
+commit, it passed (``PASS  lock  3 of 3 items passed``).
+The figures are those of run 2.0-R (run record Release 2.0 power recovery).
+
 Release 1.1
 -----------
 

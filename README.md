@@ -28,7 +28,7 @@ It is drawn by `make picture`.
 Release 2.0 is revision 2 of the block, the clip monitor in the RTL, at less
 power with the same function cycle for cycle (the specification, section
 Power recovery; [doc/release.rst](doc/release.rst)).
-It is the commit whose message begins "Release 2.0:".
+It is commit de4c903, whose message begins "Release 2.0:".
 Five cuts make it: a threshold swap to RVT outside the peaking branch in the
 timing ECO (V), phase slot rings in the split and in egress in place of
 pipeline stages (T and E), a quiet bypass of the main amplitude line (Q) and
@@ -86,7 +86,7 @@ released with, on a clean checkout:
 
 | Release | Commit | Rebuild |
 |---|---|---|
-| 2.0, power recovery | the commit "Release 2.0: ..." | `make signoff && signoff run signoff/okabena_dtx.toml --release` |
+| 2.0, power recovery | de4c903 | `git checkout de4c903 && make signoff && signoff run signoff/okabena_dtx.toml --release` |
 | 1.1, clip monitor by ECO | 3ba6f1f | `git checkout 3ba6f1f && make signoff && signoff run signoff/okabena_dtx_eco.toml --release` |
 | 1.0 | 0b1a9f5 | `git checkout 0b1a9f5 && make signoff && signoff run signoff/okabena_dtx.toml --release` |
 
@@ -98,8 +98,11 @@ layout once its figures were recorded, and every project check passed
 share, four-state on the RTL and the final netlist, scan shift, clock report).
 The RTL of release 2.0 is frozen (the specification, section RTL freeze 2.0).
 `signoff/pending` is empty.
-The release run on a clean checkout of the release commit is recorded in the
-run record Sign-off, section Release 2.0, once made.
+On a clean clone of the release commit de4c903 with an empty `HOME` (run
+release-2.0), `make signoff` rebuilt the same layout with SIGNOFF PASS, the
+record included, and its twelve project steps passing, and `signoff run
+signoff/okabena_dtx.toml --release` gave SIGNOFF PASS (run record Sign-off,
+section Release 2.0).
 
 Weaknesses that stay: the four-state check reads the new slot registers in
 the RTL run only, and the miters are bounded checks of the pipeline depth
