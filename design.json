@@ -19,8 +19,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.8138,
-      "target_ns": 0.8138
+      "period_ns": 0.67816,
+      "target_ns": 0.67816
     }
   ],
   "reset": {

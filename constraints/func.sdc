@@ -1,5 +1,5 @@
 # clock
-create_clock -name clk -period 813.8 [get_ports clk]
+create_clock -name clk -period 678.16 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
@@ -43,7 +43,7 @@ set_output_delay {*}$outside -min 0 [get_ports {am_main_code[*] am_peak_code[*] 
 set_input_delay {*}$outside 0 [get_ports rst_n]
 # rst_n is asynchronous to clk. Its assertion must reach the synchronizer and the
 # valid masks within one period, and its release is retimed by the synchronizer.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 813.8
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 678.16
 # the synchronizer takes the release, so no hold relation exists at the port
 set_false_path -hold -from [get_ports rst_n]
 

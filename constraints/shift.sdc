@@ -45,6 +45,6 @@ set_output_delay {*}$outside -min 0 [get_ports {am_main_code[*] am_peak_code[*] 
 set_input_delay {*}$outside 0 [get_ports rst_n]
 # rst_n is asynchronous to clk. Its assertion must reach the synchronizer and the
 # valid masks within one functional period, and its release is retimed by the synchronizer.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 813.8
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 678.16
 # the synchronizer takes the release, so no hold relation exists at the port
 set_false_path -hold -from [get_ports rst_n]

@@ -10,7 +10,7 @@ module cycle_match_tb;
   localparam int FIRST_TAKEN = 6;
   localparam int TABLE_FLIGHT = 8;
   localparam int WATCHDOG_CYCLES = 2000000;
-  localparam real PERIOD_NS = 0.8138;
+  localparam real PERIOD_NS = 0.67816;
   localparam int NEVER = -1000000;
 
   localparam logic [3:0] OP_REG_WRITE = 4'd1;
