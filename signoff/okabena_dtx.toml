@@ -73,10 +73,17 @@ workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
-# Release 2.0's full-load goal of 21.5 mW of standard cells, in sign-off's own figure. On run
-# 2.0-base sign-off read 22.798 mW of standard cells in this window where the project's power
-# check read 23.015 mW, a ratio of 0.9906, so the goal is 21.30 mW here.
+# Release 3.0's full-load goal of 27.5 mW of standard cells, in sign-off's own figure. On run
+# 3.0-T, release 2.0's RTL routed at 678.16 ps, sign-off read 26.711 mW of standard cells in this
+# window where the project's power check read 26.970 mW, a ratio of 0.9904, so the goal is
+# 27.23 mW here.
 [[goal]]
 figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 21.30
+max = 27.23
+
+# Release 3.0's own drop goal, under the limit of 2.5% per rail, so that the parent keeps its
+# share of the supply budget (integration notes, section Supply)
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.0
