@@ -257,3 +257,25 @@ handoff-power: handoff-timing
 	  --output $(HANDOFF_REPORTS_RUNS)/top_power.rst $(HANDOFF_RUN_NAME)
 
 handoff-reports: handoff-interface handoff-paths handoff-power
+
+# stage budget of a layout at SS: failing endpoints by unit and slack bin, and the worst path of
+# every endpoint group split into clock, start, logic and check. A placed layout is timed with
+# ideal clocks (BUDGET_PROPAGATED=0), a layout with its tree with propagated ones.
+BUDGET_DB ?= build/pnr/3_cts.odb
+BUDGET_PROPAGATED ?= 1
+BUDGET_SPEF ?=
+BUDGET_DIR ?= $(CHECKS_DIR)/budget/$(basename $(notdir $(BUDGET_DB)))
+BUDGET_TITLE ?= $(basename $(notdir $(BUDGET_DB)))
+BUDGET_SHOW_ABOVE ?= 100
+
+.PHONY: stage-budget
+
+stage-budget: $(BUDGET_DB) scripts/stage_budget.tcl scripts/stage_budget.py
+	@mkdir -p $(BUDGET_DIR)
+	BUDGET_CORNER=SS BUDGET_DIR=$(BUDGET_DIR) BUDGET_DB=$(BUDGET_DB) BUDGET_PROPAGATED=$(BUDGET_PROPAGATED) \
+	  BUDGET_SPEF=$(BUDGET_SPEF) PLATFORM_DIR=$(CHECK_PLATFORM_DIR) SDC=constraints/func.sdc \
+	  $(CHECK_PNR) scripts/stage_budget.tcl > $(BUDGET_DIR)/budget.log 2>&1 \
+	  || { tail -n 20 $(BUDGET_DIR)/budget.log; exit 1; }
+	@tail -n 1 $(BUDGET_DIR)/budget.log
+	python3 scripts/stage_budget.py $(BUDGET_DIR) --rst --title "$(BUDGET_TITLE)" \
+	  --show-above $(BUDGET_SHOW_ABOVE) > $(BUDGET_DIR)/budget.rst
