@@ -6,7 +6,7 @@ from collections import Counter
 from pathlib import Path
 
 from gated_flops import Netlist, NetlistError, read_liberty
-from power_breakdown import BreakdownError, attribute
+from power_breakdown import BreakdownError, attribute, connectivity, output_nets
 
 # the peaking branch draws mostly at full load, so a cut there raises the back-off share
 PEAKING_UNITS = {"peak tables", "peak phase sums", "peak_amp_line", "peak_phase_line"}
@@ -16,6 +16,89 @@ CLASSES = {"flops", "logic", "hold buffers"}
 # of these cells by condition, where SS and TT have one arc each. A timer with the three
 # corners loaded then passes the FF arcs by, so the flow could not time their hold.
 BARRED = {"XOR2xp5", "XOR2x1", "XOR2x2", "XNOR2xp5", "XNOR2x1", "XNOR2x2", "HAxp5"}
+
+# Port registers, the logic between them and the pins, and the enables of the gates that clock
+# them stay LVT, because the port budgets leave them no slack to give back and the input ones
+# arrive late from the parent's side of the interface (design review, finding S3).
+INPUT_PORTS = ("bb_valid", "bb_cfg", "bb_data")
+OUTPUT_PORTS = ("st_valid", "st_data", "am_main_code", "am_peak_code", "pm_main_code", "pm_peak_code")
+
+
+def port_cells(netlist, cells, macros):
+    loads = connectivity(netlist, cells)
+    drivers = {}
+    for name in netlist.instances:
+        if netlist.instances[name]["master"] in macros:
+            continue
+        for net in output_nets(netlist, cells, name):
+            drivers[net] = name
+
+    def kind(name):
+        return cells[netlist.instances[name]["master"]]["kind"]
+
+    def input_nets(name):
+        pins = cells[netlist.instances[name]["master"]]["pins"]
+        for pin, nets in netlist.instances[name]["pins"].items():
+            if pins[pin] == "input":
+                for net in nets:
+                    yield pin, netlist.resolve(net)
+
+    kept = set()
+    gates = set()
+
+    # forward from the inputs to the first registers
+    stack = []
+    for port in INPUT_PORTS:
+        if port not in netlist.inputs:
+            raise BreakdownError(f"no input port {port}")
+        for net in netlist.bits([("id", port)]):
+            stack.extend(load for load, _ in loads.get(netlist.resolve(net), []))
+    while stack:
+        name = stack.pop()
+        if name in kept or netlist.instances[name]["master"] in macros:
+            continue
+        kept.add(name)
+        if kind(name) in ("ff", "latch"):
+            continue
+        for net in output_nets(netlist, cells, name):
+            stack.extend(load for load, _ in loads.get(net, []))
+
+    # the gates that clock the input registers
+    for name in [name for name in kept if kind(name) in ("ff", "latch")]:
+        master = cells[netlist.instances[name]["master"]]
+        for pin, net in input_nets(name):
+            if pin == master["clock"]:
+                driver = drivers.get(net)
+                while driver is not None and kind(driver) != "gate" and kind(driver) not in ("ff", "latch"):
+                    driver = drivers.get(next(net for _, net in input_nets(driver)))
+                if driver is not None and kind(driver) == "gate":
+                    gates.add(driver)
+
+    # backward from the outputs and from those gates' enables to the registers
+    stack = []
+    for port in OUTPUT_PORTS:
+        if port not in netlist.outputs:
+            raise BreakdownError(f"no output port {port}")
+        for net in netlist.bits([("id", port)]):
+            driver = drivers.get(netlist.resolve(net))
+            if driver is not None:
+                stack.append(driver)
+    for gate in gates:
+        enable = cells[netlist.instances[gate]["master"]]["gate_enable"]
+        for pin, net in input_nets(gate):
+            if pin == enable and net in drivers:
+                stack.append(drivers[net])
+    while stack:
+        name = stack.pop()
+        if name in kept:
+            continue
+        kept.add(name)
+        if kind(name) in ("ff", "latch"):
+            continue
+        for _, net in input_nets(name):
+            if net in drivers:
+                stack.append(drivers[net])
+    return kept
 
 
 def main():
@@ -38,6 +121,7 @@ def main():
             raise BreakdownError(f"no Liberty view of {', '.join(unknown[:5])}")
         standard = sorted(name for name, inst in netlist.instances.items() if inst["master"] not in macros)
         unit_of, class_of, _, _, _ = attribute(netlist, cells, macros, standard)
+        at_ports = port_cells(netlist, cells, macros)
     except (OSError, ValueError, KeyError, NetlistError, BreakdownError) as error:
         print(f"recovery cells: FAIL, {error}", file=sys.stderr)
         return 1
@@ -47,7 +131,9 @@ def main():
     for name in standard:
         master = netlist.instances[name]["master"]
         base, _, flavour = master.rpartition("_ASAP7_75t_")
-        if unit_of[name] in PEAKING_UNITS or "peak" in name:
+        if name in at_ports:
+            left["port registers and their logic"] += 1
+        elif unit_of[name] in PEAKING_UNITS or "peak" in name:
             left["peaking branch"] += 1
         elif class_of[name] not in CLASSES:
             left[class_of[name]] += 1
