@@ -1041,3 +1041,265 @@ count for the slot gates, and the delay registers for the line gate.
 The clock-gating slack of every gate group at SS with the derates is measured
 on the routed layout (run record Release 2.0 power recovery, section
 Gating).
+
+Speed grade
+-----------
+
+Release 3.0 is the same block, cycle for cycle and in the same outline and
+pins, closed at 1474.56 MHz, 48 times the NR rate.
+The constraints take the period as 678.16 ps, because the exact period is
+678.168 ps and the period may not be longer than the specification's.
+Release 2.0 stays the 1228.8 MHz part.
+Every other target of the specification stands, the port budgets included in
+picoseconds, so the internal budgets become 283 ps for the inputs, 243 ps for
+the status outputs and 323 ps for the codes.
+The register-to-register budget is the period less the setup uncertainty,
+653.16 ps.
+
+Release 3.0's own goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Bound
+     - Derivation
+   * - Full load
+     - at most 27.5 mW of standard cells
+     - release 1.1's 18.64 pJ a cycle at 1474.56 MHz
+   * - Back-off
+     - at most 79.0% of full load
+     - release 2.0's margin under the bound of 80%
+   * - Sign-off's standard-cell power
+     - at most 27.23 mW
+     - 27.5 mW times 0.9904, the ratio of sign-off's figure to the power check's on run 3.0-T
+   * - Static drop
+     - at most 2.0% per rail
+     - the block's share of the 2.5% that the integration notes give the supply
+
+Trial
+~~~~~
+
+Run 3.0-T took release 2.0's RTL and flow through synthesis, placement, the
+clock tree and routing at 678.16 ps, with no threshold recovery (run record
+Release 3.0 speed grade, section Trial).
+Synthesis meets the new clock by itself: it prices SLVT at 30% over LVT and
+takes it only where a path needs it, and so the netlist grows from 36,110
+to 39,218 cells with 4.4% SLVT.
+Release 2.0's routed layout, synthesized for 813.8 ps and timed at 678.16 ps
+without its threshold recovery (run 3.0-base), fails by 100.8 ps at 1,142
+endpoints, most of them in the CORDIC lanes (696), the split (120), the
+tables (162) and the NCO (93).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of run 3.0-T
+     - Worst setup at SS
+     - Failing endpoints
+   * - Placement, ideal clock
+     - -14.4 ps
+     - 1 (a peaking phase sum, fed from the interpolator at edge 14)
+   * - Clock tree, before its repair
+     - -73.8 ps
+     - 4 (three peaking phase sum bits of lane 1, and the peaking group gate's enable at -28.5 ps)
+   * - Clock tree, after its repair
+     - +20.3 ps
+     - 0
+   * - Routed, the router's extraction
+     - +17.5 ps
+     - 0
+   * - Routed, sign-off
+     - +20.8 ps (hold +5.8 ps at FF)
+     - 0
+
+The stage budget of every endpoint group, with the clock-to-output, logic,
+check and skew of its worst path against 653.16 ps, is generated for the
+placed and the clock-tree layouts (run records Run 3.0-T at placement and
+Run 3.0-T after clock tree synthesis).
+The worst path of each unit after the tree:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Unit or interface
+     - Slack
+     - Worst path (start, logic, check, skew in ps)
+   * - CORDIC lanes
+     - +20.3
+     - stage 3 x to stage 4 x, two iterations (71.0, 524.8, 25.4, -11.7)
+   * - NCO
+     - +22.9
+     - carrier from the accumulator (106.6, 462.4, 23.4, -37.9)
+   * - Phase sums
+     - +25.8
+     - peaking phase from the NCO carrier (101.9, 454.4, 30.4, -40.6)
+   * - Alignment flags
+     - +27.2
+     - ``ahead_flags`` of the peaking amplitude line, behind the sum of the delay registers
+   * - Input ports (283 ps inside)
+     - +34.7
+     - ``cfg_captured`` from ``bb_cfg``; ``cfg_ahead`` (``bb_valid`` and ``bb_cfg``) +71.0, ``sample_ahead`` +46.8
+   * - Interpolators at edge 14
+     - +36.5
+     - peaking ``amp_14``; from the SRAM read (access 239.8 ps) +46.9 on ``phase_correction``
+   * - Gate enables
+     - +38.6
+     - peaking group gate; egress unit gate +44.5, main group gate +49.1
+   * - Status outputs (243 ps inside)
+     - +41.5
+     - ``st_data``
+   * - Split
+     - +61.9
+     - slot writes of the phase ring, from the CORDIC's stage-9 registers
+   * - Code outputs (323 ps inside)
+     - +65.0
+     - ``pm_main_code``
+   * - SRAM address register
+     - +72.9
+     - peaking ``ram_addr`` from the split's code
+
+SLVT by unit on the routed layout of run 3.0-T, against a plan ceiling of 20%
+of cells (the limit is 25%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - SLVT
+   * - CORDIC lanes
+     - 16,991
+     - 8.6%
+   * - Phase sums
+     - 554
+     - 14.8%
+   * - Configuration, split, NCO
+     - 4,353
+     - 6.5%
+   * - Tables
+     - 6,560
+     - 3.1%
+   * - Alignment lines, egress, ingress
+     - 14,430
+     - 1.7%
+   * - Whole block
+     - 43,541
+     - 5.2%
+
+Plan
+~~~~
+
+The trial decides the plan.
+No unit has a stage whose logic is too deep once synthesis meets the new
+clock, so no work moves across a register and no arithmetic is restructured.
+The RTL of release 2.0 stands.
+Each fix is budgeted in power as the cuts of release 2.0 were: x is its
+change of full load, b the ratio of its back-off change to x, and x (b - 0.79)
+its effect on the back-off ratio, in mW at 1474.56 MHz.
+The base is run 3.0-base, release 2.0's routed layout before its threshold
+recovery at the new clock, with 26.171 mW at full load and 20.685 mW in
+back-off (79.04%).
+The goals then need x (b - 0.79) of at least 0.011 mW in cuts before any cost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 12 14 22
+
+   * - Fix
+     - Change
+     - Predicted timing
+     - Predicted power, x and x (b - 0.79)
+     - Equivalence
+   * - Synthesis at the new period
+     - SLVT where synthesis prices it in, by unit as in the table above; repair after the tree and after global routing as before
+     - from -100.8 to +20 ps at SS
+     - +0.80 mW, -0.01 mW (run 3.0-T against run 3.0-base)
+     - register-matched proof of the final netlist against the RTL
+   * - Cut T kept
+     - The phase ring of the split stays (measured alone, section Trial of the run record)
+     - slot writes +61.9 ps, against +32.0 ps for the released phase register
+     - -0.578 mW at b = 0.86, +0.04 mW
+     - unchanged, the transport miter
+   * - Threshold recovery at the new period
+     - As in release 2.0, in bands of sign-off's setup slack with 10 ps kept, with the port registers, the logic to their pins and the enables of the input registers' gates left LVT
+     - every path kept at 10 ps or more
+     - -0.45 mW at b = 1.04, +0.11 mW
+     - register-matched proof
+   * - Power grid
+     - M9 pairs every 5.4 um in place of 10.8, the feed rows unchanged (section Power grid)
+     - none
+     - none
+     - none
+   * - Clock tree
+     - Unchanged builder settings, held to the targets below
+     - none
+     - none
+     - none
+
+Predicted together: full load about 26.5 mW and back-off about 78.6%, with
+the recovery alone carrying the back-off goal.
+Where a routed layout shows a path that the recovery's margin cannot cover,
+the fix of its unit follows from that path (a quasi-static register decoded a
+stage ahead for the alignment flags, the SRAM clock advance for the read
+path, a wider SLVT share for the CORDIC lanes).
+Such a change is judged at placement and confirmed on the routed layout.
+
+The gates' enables keep the structure of section Clock gating.
+The peaking group gate's enable is the compare of a lane's amplitude code with
+the transition, ORed over the four lanes, and failed by 28.5 ps before the
+tree's repair in the trial.
+Every enable pin and every register that feeds one has a row of the stage
+budget, and the clock-gating slack of each is listed at SS on the routed
+layout.
+
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+The targets come from run 3.0-T's tree, whose worst paths lost at most 41 ps
+to skew (the phase sums and the NCO carrier).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion to the registers
+     - Skew over the registers
+     - Port registers from the mean
+     - SRAM clock advance
+   * - SS
+     - at most 370 ps
+     - at most 80 ps
+     - at most 20 ps (limit 30 ps)
+     - 40 to 70 ps
+   * - TT
+     - at most 280 ps
+     - at most 60 ps
+     - at most 15 ps
+     - 30 to 50 ps
+   * - FF
+     - at most 230 ps
+     - at most 50 ps
+     - at most 15 ps
+     - 20 to 45 ps, with the SRAM inputs' hold at 5 ps or more
+
+Scan shift has the same tree and clock, so the same targets hold in both
+modes.
+The skew over the registers includes the gated branches, which start later.
+No useful skew is planned beyond the SRAM clock advance.
+
+Power grid
+~~~~~~~~~~
+
+At the new current sign-off's drop on run 3.0-T was 2.29% on VDD and 2.51%
+on VSS, worst in the table row between the SRAMs.
+Making each layer group ideal in turn, in a copy of the analysis, left the
+most drop with M9 ideal (12.4 of 17.5 mV on VSS), then M1 to M4 (13.4 mV),
+M5 and M6 (14.3 mV), the M6 to M9 stacks (14.4 mV) and M8 (17.1 mV).
+M9 pairs every 5.4 um, in place of 10.8, halve the M9 resistance between the
+feed rows and double the stacks, which land on M6 only where an M9 strap
+crosses it.
+On the same netlist the drop fell to 1.70% on VDD and 1.88% on VSS.
+The feed rows are unchanged in place and pitch: rows 43.2 um apart that reach
+every M9 strap they cross, now twice as many straps.

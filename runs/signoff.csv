@@ -18,21 +18,3 @@ okabena_dtx,standard_cell_power_mw,21.1164
 okabena_dtx,synth_cells,36110
 okabena_dtx,timed_endpoints,36882
 okabena_dtx,wire_length_um,240107
-okabena_dtx_eco,bench_latency_cycles,19
-okabena_dtx_eco,bench_peak_active_pct,15.4
-okabena_dtx_eco,bench_samples_per_cycle,4
-okabena_dtx_eco,bench_window_end_ns,2170.5
-okabena_dtx_eco,bench_window_start_ns,519.7
-okabena_dtx_eco,cell_area_um2,6098.01
-okabena_dtx_eco,core_area_um2,25848
-okabena_dtx_eco,die_area_um2,26206.2
-okabena_dtx_eco,excepted_endpoints,12
-okabena_dtx_eco,exceptions,6
-okabena_dtx_eco,hold_slack_ns,0.005626
-okabena_dtx_eco,max_delays_ns,0.8138
-okabena_dtx_eco,period_ns,0.8138
-okabena_dtx_eco,power_mw,66.1986
-okabena_dtx_eco,setup_slack_ns,0.047522
-okabena_dtx_eco,synth_cells,35911
-okabena_dtx_eco,timed_endpoints,36824
-okabena_dtx_eco,wire_length_um,237771

@@ -146,7 +146,8 @@ def main():
         groups[f"{row['role']} {row['group']}"].append(slack)
     worst = min(float(row["slack_ps"]) for row in endpoints)
     total_failing = sum(failing.values())
-    print(f"{args.title}{len(endpoints)} endpoints, {total_failing} failing, worst {worst:.1f} ps")
+    prefix = f"{args.title.strip().rstrip(':')}: " if args.title.strip() else ""
+    print(f"{prefix}{len(endpoints)} endpoints, {total_failing} failing, worst {worst:.1f} ps")
     print()
     print(f"{'unit':34s} {'failing':>7s} " + " ".join(f"{name:>11s}" for name in BIN_NAMES))
     for unit in sorted(bins, key=lambda name: min(float(row['slack_ps']) for row in endpoints

@@ -1,0 +1,213 @@
+Release 3.0 speed grade
+=======================
+
+Release 3.0 closes the block of release 2.0 at 1474.56 MHz (678.16 ps) with
+the same function cycle for cycle (the specification, section Speed grade).
+This record gives the base, the trial that decided the plan, cut T measured
+alone, the power grid at the new current and each run that followed, with the
+predicted and measured effect of every fix.
+Power is the project's power check on the routed netlist with the flow's
+extraction, at the new period, unless a row says otherwise.
+
+Base
+----
+
+Run 3.0-base is release 2.0's routed layout before its threshold recovery
+(run 2.0-R, stage 6_final), timed and measured at 678.16 ps without any
+change.
+The flow's timer with the router's extraction reads a worst setup slack of
+-100.8 ps at SS and 1,142 failing endpoints (run record Run 3.0-base, release
+2.0's routed layout at 678.16 ps):
+
+.. code-block:: text
+
+   unit                               failing   below -50  -50 to -25    -25 to 0
+   lane_path[*].cordic                    696         426         164         106
+   lane_path[*].split                     120          70          37          13
+   nco                                     93          46          22          25
+   lane_path[*].main_table                 90          33          24          33
+   lane_path[*].peak_table                 72          26          23          23
+   peak_amp_line                           40           4           5          31
+
+Power at the new clock:
+
+.. code-block:: text
+
+   FIGURE power_full_mw 26.171
+   FIGURE power_backoff_mw 20.685
+   FIGURE power_idle_mw 2.949
+   power: FAIL, back-off at 79.04% of full load against the goal of at most 79.0%
+
+Trial
+-----
+
+Run 3.0-T took release 2.0's RTL and flow (commit 690113e) through synthesis
+and the whole layout at 678.16 ps, with no timing ECO.
+Synthesis met the clock on its own estimate (+0.9 ps) with 39,218 cells and
+4.4% SLVT, against 36,110 cells at 813.8 ps.
+The layout then failed at one endpoint after placement and at four before the
+tree's repair, and at none afterwards:
+
+.. code-block:: text
+
+   worst setup slack at SS: -73.8 ps
+      -73.8  peak_table[1]      peak_phase_sum[1]  lane_path[1].peak_table.phase_correction[1]$_DFF_P_/QN -> lane_path[1].peak_phase_sum.phase[11]$_DFF_P_/D
+      -28.5  cordic[1]          peak_group_gate    lane_path[1].cordic.out_amp[0]$_DFF_P_/QN -> peak_group_gate.icg/ENA
+          1s |       0 |    2205 |        0 |      0 |    19 |    +0.1% |   16.904 |        0.0 |      0 | ...
+   [INFO RSZ-0051] Resized 4316 instances: 758 up, 0 up match, 535 down, 3023 VT
+   worst setup slack at SS: 20.3 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst setup at SS
+     - Failing
+     - Cells
+     - SLVT
+   * - Synthesis (estimate with layout)
+     - +0.9 ps
+     - 0
+     - 39,218
+     - 4.4%
+   * - Placement
+     - -14.4 ps
+     - 1
+     -
+     -
+   * - Clock tree, after repair
+     - +20.3 ps
+     - 0
+     -
+     -
+   * - Global route, after repair
+     - +11.7 ps
+     - 0
+     -
+     -
+   * - Routed, router's extraction
+     - +17.5 ps
+     - 0
+     - 43,541
+     - 5.2%
+   * - Routed, sign-off (SS setup, FF hold)
+     - +20.8 ps, +5.8 ps
+     - 0
+     -
+     -
+
+The stage budgets of the trial are generated files (run records Run 3.0-T at
+placement and Run 3.0-T after clock tree synthesis).
+Sign-off's partial run on the routed layout (parasitics, slack, clocks,
+power, ir) passed all but the drop:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 297 s
+           fail drop/VSS: 2.507 % (at most 2.5), 17.5 mV at clkbuf_leaf_1__09189_ (117.828, 34.56)
+
+Power of the trial:
+
+.. code-block:: text
+
+   FIGURE power_full_mw 26.970
+   FIGURE power_backoff_mw 21.309
+   FIGURE power_idle_mw 2.882
+   power: FAIL, back-off at 79.01% of full load against the goal of at most 79.0%
+
+Against run 3.0-base the new netlist costs x = +0.799 mW at full load and
++0.624 mW in back-off (b = 0.78), which leaves the ratio nearly where it was.
+Sign-off read 26.711 mW of standard cells on this layout, 0.9904 times the
+power check's figure, which sets the sign-off goal of 27.23 mW.
+
+Cut T alone
+-----------
+
+Run 3.0-T-off is run 3.0-T with cut T taken out of the RTL alone (the phase
+registers of stages 10 to 13 back in the CORDIC and the split, cuts E, Q, V
+and C kept), through the same flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - With T (3.0-T)
+     - Without T (3.0-T-off)
+   * - Full load
+     - 26.970 mW
+     - 27.548 mW
+   * - Back-off
+     - 21.309 mW (79.01%)
+     - 21.808 mW (79.16%)
+   * - Idle
+     - 2.882 mW
+     - 2.686 mW
+   * - Synthesized cells
+     - 39,218
+     - 38,067
+   * - Worst path of the phase transport after the tree
+     - +61.9 ps (slot writes)
+     - +32.0 ps (``cordic.phase_code``)
+   * - Routed worst setup, router's extraction
+     - +17.5 ps
+     - +11.7 ps
+
+T saves 0.578 mW at full load and 0.499 mW in back-off (b = 0.86, x (b - 0.79)
+= 0.04 mW) and its paths have more slack than the registers it replaced, so
+it stays.
+The slot writes had failed on release 2.0's netlist only because that netlist
+was synthesized for 813.8 ps.
+T costs 0.196 mW in idle, where the sixteen slot gates still see every edge.
+
+Power grid
+----------
+
+Each layer group of run 3.0-T's grid was made nearly ideal in turn, in a copy
+of sign-off's drop analysis that reproduced its figure on VSS (17.5 mV):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers made ideal
+     - Worst drop left on VSS
+   * - none
+     - 17.5 mV
+   * - M9
+     - 12.4 mV
+   * - M1 to M4 with their vias
+     - 13.4 mV
+   * - M5, V5 and M6
+     - 14.3 mV
+   * - M7 and the V6 to V8 stacks
+     - 14.4 mV
+   * - M8
+     - 17.1 mV
+
+The drop was worst in the table row between the SRAMs (map of the worst drop
+per 10.8 um square, mV):
+
+.. code-block:: text
+
+    43.2  6.2  8.5  9.6 10.0 11.2 14.2 14.0  9.7  9.5  9.9  9.0  8.9  8.6  9.9 10.9 10.7  6.5  5.8  6.1
+    32.4   .  12.1 12.0   .    .  14.1 16.6   .    .    .  17.5 17.5   .    .  12.7 12.7  9.2  9.2  8.0
+    21.6   .  13.3 15.6   .    .  13.2 13.2   .    .    .  16.4 16.3   .    .   9.5  8.3  8.6  8.6  7.0
+    10.8 15.5 13.4 13.2 16.2   .  16.6 13.4 16.2   .  16.0 12.8 14.8   .  14.9 10.1 10.2 12.2  7.0  6.1
+     0.0   .  12.4 12.4   .    .  13.9 14.2   .    .    .  15.4 15.4   .    .  12.1 12.2  9.4  9.4  6.9
+
+M9 carries the largest share, so M9 was changed first.
+Two variants of run 3.0-T's layout went through the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Result
+   * - M9 pairs 3.2 um wide at 10.8 um
+     - global routing overflowed at one M6 edge at the south edge after repair; not carried on
+   * - M9 pairs 1.6 um wide at 5.4 um
+     - routed, +15.3 ps at SS with the router's extraction; sign-off's drop 11.9 mV on VDD (1.70%) and 13.2 mV on VSS (1.88%)
+
+The second variant became the grid of release 3.0 (commit a09163f).
+The feed rows stay 43.2 um apart at the same heights and reach every strap
+they cross, 95 points on VDD and 92 on VSS in place of 48 and 47.
+Sign-off's power of the two layouts differs by 0.02 mW.
