@@ -279,3 +279,30 @@ stage-budget: $(BUDGET_DB) scripts/stage_budget.tcl scripts/stage_budget.py
 	@tail -n 1 $(BUDGET_DIR)/budget.log
 	python3 scripts/stage_budget.py $(BUDGET_DIR) --rst --title "$(BUDGET_TITLE)" \
 	  --show-above $(BUDGET_SHOW_ABOVE) > $(BUDGET_DIR)/budget.rst
+
+# slack at the worst endpoints on the flow's extraction against sign-off's, for a layout that
+# sign-off has timed. As with the hand-off reports, the layout and the sign-off run are not
+# prerequisites, and the script fails on any input that is missing.
+CORRELATION_NETLIST ?= build/pnr/7_eco.v
+CORRELATION_FLOW_SPEF ?= build/pnr/7_eco.spef
+CORRELATION_SIGNOFF_DIR ?= build/signoff_run/full
+CORRELATION_DIR ?= $(CHECKS_DIR)/correlation
+CORRELATION_SESSIONS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(CORRELATION_DIR)/$(mode)_$(corner).tsv))
+CORRELATION_RUN_NAME = --run $(or $(CORRELATION_RUN),$(error name the run of the table in CORRELATION_RUN))
+
+.PHONY: slack-correlation
+
+# one timer session a mode and corner, in which each extraction gets a design of its own
+$(CORRELATION_DIR)/%.tsv: FORCE
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(CHECK_PLATFORM_DIR) TIMING_MODE=$(firstword $(subst _, ,$*)) TIMING_CORNER=$(lastword $(subst _, ,$*)) \
+	  TIMING_SDC=constraints/$(firstword $(subst _, ,$*)).sdc TIMING_NETLIST=$(CORRELATION_NETLIST) \
+	  CORRELATION_FLOW_SPEF=$(CORRELATION_FLOW_SPEF) \
+	  CORRELATION_SIGNOFF_SPEF=$(CORRELATION_SIGNOFF_DIR)/parasitics/$(lastword $(subst _, ,$*)).spef \
+	  TIMING_RESULT=$@ $(CHECK_PNR) scripts/slack_correlation.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -n 20 $(@D)/$*.log; exit 1; }
+	@tail -n 1 $(@D)/$*.log
+
+slack-correlation: $(CORRELATION_SESSIONS)
+	python3 scripts/slack_correlation.py --results $(CORRELATION_DIR) --signoff $(CORRELATION_SIGNOFF_DIR)/report.json \
+	  --output $(CORRELATION_DIR)/correlation.rst $(CORRELATION_RUN_NAME)
