@@ -72,15 +72,13 @@ proc is_sram {inst} {
   return [expr {[get_property $inst ref_name] in $::block_masters}]
 }
 
-# rising-edge arrival midway between early and late, as the port budgets count it.
-# An arrival beyond half the period comes from the falling edge, so the pin has no rising one.
+# rising-edge arrival midway between early and late, as the port budgets count it. The timer
+# names the edge that each arrival comes from, so an arrival of the falling edge, which a
+# half-period test cannot tell from a long insertion delay, gives none.
 proc arrival {pin} {
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  foreach value [list $early $late] {
-    if {![string is double -strict $value] || abs($value) > $::period / 2.0} {
-      return ""
-    }
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  if {![regexp "\\($::clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return ""
   }
   return [expr {($early + $late) / 2.0}]
 }
@@ -177,7 +175,7 @@ dict for {name pin} [dict merge $flop_pins $sram_pins] {
   }
 }
 foreach pin [lrange $missing 0 9] {
-  fault "no rising clock edge within half a period at [get_full_name $pin] (early [get_property $pin arrival_min_rise], late [get_property $pin arrival_max_rise])"
+  fault "no rising clock edge at [get_full_name $pin]"
 }
 if {[llength $missing] > 10} {
   fault "no rising clock edge at [expr {[llength $missing] - 10}] more clock pins"
