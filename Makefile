@@ -207,9 +207,11 @@ HANDOFF := $(HANDOFF_DIR)/$(TOP)
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 HANDOFF_SDC := $(foreach corner,$(VIEW_CORNERS),$(VIEW_MODES:%=$(HANDOFF)_$(corner).%.sdc))
-HANDOFF_VIEWS := $(addprefix $(HANDOFF),.gds .v .spef .lef $(VIEW_CORNERS:%=_%.lib)) $(HANDOFF_SDC)
-VIEWS_INPUTS := $(addprefix $(FINAL),.odb .v .gds .spef) constraints/func.sdc constraints/shift.sdc tools/tools.mk \
-  $(PNR_HOOKS) $(addprefix flow/,config.tcl checks.tcl abstract.tcl views.tcl)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF),.gds .v .lef $(VIEW_CORNERS:%=_%.spef) $(VIEW_CORNERS:%=_%.lib)) $(HANDOFF_SDC)
+# the parasitics are those that sign-off extracted and timed, one file a corner
+VIEWS_SPEF_DIR ?= $(SIGNOFF_DIR)/full/parasitics
+VIEWS_INPUTS := $(addprefix $(FINAL),.odb .v .gds) $(VIEW_CORNERS:%=$(VIEWS_SPEF_DIR)/%.spef) constraints/func.sdc \
+  constraints/shift.sdc tools/tools.mk $(PNR_HOOKS) $(addprefix flow/,config.tcl checks.tcl abstract.tcl views.tcl)
 
 # the router's sessions take eight threads each, so they run one at a time
 .PHONY: views views-check views-selftest
@@ -218,8 +220,11 @@ VIEWS_INPUTS := $(addprefix $(FINAL),.odb .v .gds .spef) constraints/func.sdc co
 $(HANDOFF_DIR)/views.sum: $(FINAL).odb FORCE
 	$(call content_stamp,$(VIEWS_INPUTS))
 
-$(HANDOFF).gds $(HANDOFF).v $(HANDOFF).spef: $(HANDOFF)%: $(HANDOFF_DIR)/views.sum
+$(HANDOFF).gds $(HANDOFF).v: $(HANDOFF)%: $(HANDOFF_DIR)/views.sum
 	cp $(FINAL)$* $@
+
+$(HANDOFF)_%.spef: $(HANDOFF_DIR)/views.sum
+	cp $(VIEWS_SPEF_DIR)/$*.spef $@
 
 $(HANDOFF).lef: $(HANDOFF_DIR)/views.sum
 	@mkdir -p $(HANDOFF_DIR)/logs
@@ -230,7 +235,7 @@ $(HANDOFF).lef: $(HANDOFF_DIR)/views.sum
 $(HANDOFF)_%.sdc: $(HANDOFF_DIR)/views.sum
 	@mkdir -p $(HANDOFF_DIR)/logs
 	VIEWS_STEP=sdc VIEW_CORNER=$(basename $*) VIEW_SOURCE_SDC=constraints/$(subst .,,$(suffix $*)).sdc \
-	  VIEW_DB=$(FINAL).odb VIEW_SPEF=$(FINAL).spef VIEW_SDC_OUT=$@ \
+	  VIEW_DB=$(FINAL).odb VIEW_SPEF=$(VIEWS_SPEF_DIR)/$(basename $*).spef VIEW_SDC_OUT=$@ \
 	  $(PNR) flow/views.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/sdc_$*.log
 
 # write_timing_model counts the clock port's driving cell into every arc, so the timing
@@ -242,7 +247,7 @@ $(HANDOFF_DIR)/work/timing.sdc: $(HANDOFF_DIR)/views.sum
 
 $(HANDOFF)_%.lib: $(HANDOFF_DIR)/work/timing.sdc $(HANDOFF_DIR)/views.sum
 	@mkdir -p $(HANDOFF_DIR)/logs
-	VIEWS_STEP=timing VIEW_CORNER=$* VIEW_DB=$(FINAL).odb VIEW_SPEF=$(FINAL).spef VIEW_SDC=$< VIEW_LIBERTY=$@ \
+	VIEWS_STEP=timing VIEW_CORNER=$* VIEW_DB=$(FINAL).odb VIEW_SPEF=$(VIEWS_SPEF_DIR)/$*.spef VIEW_SDC=$< VIEW_LIBERTY=$@ \
 	  $(PNR) flow/views.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/timing_$*.log
 
 # the views are read back against the ports of the RTL. The cell models stay black boxes

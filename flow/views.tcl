@@ -146,9 +146,9 @@ if {$::env(VIEWS_STEP) == "sdc"} {
 
   # every view present
   set findings [list]
-  set names [list $design.gds $design.v $design.spef $design.lef]
+  set names [list $design.gds $design.v $design.lef]
   foreach corner $corners {
-    lappend names ${design}_$corner.lib {*}[lmap mode $modes {format %s_%s.%s.sdc $design $corner $mode}]
+    lappend names ${design}_$corner.spef ${design}_$corner.lib {*}[lmap mode $modes {format %s_%s.%s.sdc $design $corner $mode}]
   }
   foreach name $names {
     if {![file exists $views/$name] || [file size $views/$name] == 0} {
@@ -412,7 +412,7 @@ if {$::env(VIEWS_STEP) == "sdc"} {
       puts $file "puts {views: the hand-off follows}"
       puts $file "read_verilog $views/$design.v"
       puts $file "link_design $design"
-      puts $file "read_spef $views/$design.spef"
+      puts $file "read_spef $views/${design}_$corner.spef"
       puts $file "read_sdc $views/${design}_$corner.$mode.sdc"
       puts $file "puts \[format {views %s %s: OpenSTA reads worst setup slack %.1f ps, worst hold slack %.1f ps} $corner $mode \[worst_slack -max\] \[worst_slack -min\]\]"
       close $file

@@ -17,9 +17,9 @@ MODES = ("func", "shift")
 
 
 def view_names(top):
-    names = [f"{top}.gds", f"{top}.v", f"{top}.spef", f"{top}.lef"]
+    names = [f"{top}.gds", f"{top}.v", f"{top}.lef"]
     for corner in CORNERS:
-        names.append(f"{top}_{corner}.lib")
+        names += [f"{top}_{corner}.spef", f"{top}_{corner}.lib"]
         names += [f"{top}_{corner}.{mode}.sdc" for mode in MODES]
     return names
 
