@@ -280,3 +280,103 @@ power recovery.
      - low
      - The next attempt swaps cells by its own script with the margin below the worst slack.
      - Cut V's own script with the margin under the worst slack, run 2.0-A and the final run.
+
+Speed grade (release 3.0)
+-------------------------
+
+S1 to S5 come from a reading of the first draft of the plan against a timing
+report of release 2.0's routed layout at 678.17 ps, before the trial.
+The T rows come from an independent reading of the finished plan (the
+specification, section Speed grade) and the trial's stage budgets, by a
+reader with no part in either.
+The plan was amended by each fix before the final runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The power base of 21.33 mW and 78.7% includes the threshold recovery, which saved 0.557 and 0.579 mW on slack that the new clock takes away. Without it the base is about 26.27 mW and 79.3% at 1474.56 MHz, so 1.2 mW of speed cost in the CORDIC lanes at b = 0.93 would end near 79.9%.
+     - high
+     - The base is release 2.0's routed layout before its recovery, measured at the new clock (run 3.0-base, 26.171 mW and 79.04%). Every fix is budgeted in x and x (b - 0.79).
+     - Power check of runs 3.0-base, 3.0-T and the final run; the plan's budget table.
+   * - S2
+     - Sign-off's drop grows about 1.2 times with the current, from 1.98% to about 2.4% on VSS, which passes the block's 2.5% but leaves the parent almost none of its share.
+     - high
+     - Release 3.0's own goal of at most 2.0% per rail, fixed where the drop map shows the loss (M9 pairs every 5.4 um, the feed rows unchanged). The integration notes give each rail's current.
+     - Sign-off's drop on run 3.0-T (2.51%) and on the final run; the sign-off goal ``ir_drop_pct`` at most 2.0.
+   * - S3
+     - Ingress's ``cfg_ahead`` (``bb_valid`` and ``bb_cfg``, the enable of an ingress gate) failed by 17.8 ps against the 283 ps input budget after release 2.0's recovery had taken 70.6 ps from it.
+     - medium
+     - A row for each port interface in the stage budget. The port registers, the logic to their pins and the enables of the input registers' gates stay out of the threshold recovery.
+     - Stage budget of run 3.0-T (``cfg_ahead`` +71.0 ps after the tree); 1,035 cells left out of the recovery; the interface timing table of the final run.
+   * - S4
+     - Sixteen failing endpoints of release 2.0's netlist at the new clock were gate enables or registers that feed one, among them the egress unit gate (-47.0 ps) and twelve ``ahead_flags`` (down to -96.3 ps) behind the sum of the two delay registers.
+     - medium
+     - Every enable pin and every register that feeds an enable is a row of the stage budget. Decoding the delay registers a stage ahead stands ready if a routed layout needs it.
+     - Stage budgets of run 3.0-T (``ahead_flags`` +27.2 ps and the egress unit gate +44.5 ps after the tree, none failing); no decode was needed.
+   * - S5
+     - The split's 120 failing endpoints were all slot writes of cut T, whose gain was never measured alone.
+     - medium
+     - Cut T is measured alone before it is kept, reworked or dropped.
+     - Run 3.0-T-off: T saves 0.578 mW at b = 0.86 and its slot writes have +61.9 ps where the released phase register has +32.0 ps, so it stays.
+   * - T1
+     - The draft's advance window of 40 to 70 ps at SS allows only about 21 to 37 ps at FF at release 2.0's ratio, less than the SRAM hold at FF needs, and its ceiling protects nothing, since the address path has about 300 ps of setup.
+     - medium
+     - The advance is bounded below by the SRAM inputs' hold at FF (5 ps or more) and has no upper target.
+     - Clock report of the final run (advance 51.9 to 57.6 ps at SS, 28 to 33 ps at FF); the flow's SRAM input hold figure.
+   * - T2
+     - The targets were not stated as one kind of figure: derated path figures of run 3.0-T exceed the insertion target (386.1 ps) and the advance ceiling, while nominal ones pass.
+     - medium
+     - The targets are figures of the clock report (the middle of early and late arrival with the derates), and each run is read against them at every corner.
+     - Clock report of the final run in both modes at SS, TT and FF.
+   * - T3
+     - The stage budget's input rows include starts at the scan inputs, timed in functional mode with the baseband budget, and the logic of the port registers grows from placement to the tree, so the input slack may not be that of the baseband ports.
+     - medium
+     - None to the constraints: the scan ports keep the baseband and status budgets in functional mode by design (interface document). The rows were read: ``cfg_captured`` starts at ``bb_cfg``, and the logic added after placement is the hold buffers that the input's minimum delay of 0 needs against a clock arriving about 320 ps late.
+     - Stage budget rows with their start points (``endpoints.tsv`` of each run); the interface timing table.
+   * - T4
+     - The grid change was judged by a drop analysis, with no routed layout to show its cost to routing and timing.
+     - medium
+     - The change was routed before it was taken.
+     - Run record Release 3.0 speed grade, section Power grid (routed, +15.3 ps, no overflow), and the final run.
+   * - T5
+     - The draft budgeted T a second time although it is in the base, and printed x (b - 0.79) with the sign of a cost.
+     - low
+     - x is a saving, T is marked as in the base, and the synthesis cost's b is measured (0.78).
+     - The plan's table; predicted against measured in the run record.
+   * - T6
+     - The peaking group gate's enable is the block's tightest gating check and is not protected from the recovery.
+     - low
+     - None beyond the recovery's margin, which counts the clock-gating checks among the late checks it keeps at 10 ps.
+     - Gating slack list of the final run at SS.
+   * - T7
+     - The reset synchronizer's rows of the stage budget do not follow the formula slack = 653.16 - start - logic - check + skew.
+     - low
+     - Those paths are timed against the written maximum delay of ``rst_n`` (one period, without the uncertainty), which the generated tables now state.
+     - Header of the generated stage budgets.
+   * - T8
+     - A quasi-static register decoded a stage ahead, named as a fallback, would be a new register that the register-matched proof cannot pair.
+     - low
+     - If it is used, it gets a miter against the released unit as cuts T and E did.
+     - Not used in release 3.0.
+   * - T9
+     - The netlist grows by about 3,100 cells in the frozen outline, which can move the utilization at the floorplan out of 54% +/- 1.
+     - low
+     - The utilization is measured on each run against the floorplan check.
+     - Floorplan check of runs 3.0-A and 3.0-B.
+   * - T10
+     - The power workloads are not restated for the new clock: the same samples a cycle, or the same signal in time.
+     - low
+     - The same samples and packets a cycle, at the new period, as the testbench drives them.
+     - The specification, section Speed grade; every power run at 0.67816 ns.
+   * - T11
+     - The SRAM's minimum period and pulse width at 678.16 ps are not addressed.
+     - low
+     - fakeram_256x64 states a minimum period of 157 ps, and sign-off checks pulse width with the setup and hold.
+     - Sign-off's slack check (pulse width included) on the final run.

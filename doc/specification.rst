@@ -1195,13 +1195,14 @@ The trial decides the plan.
 No unit has a stage whose logic is too deep once synthesis meets the new
 clock, so no work moves across a register and no arithmetic is restructured.
 The RTL of release 2.0 stands.
-Each fix is budgeted in power as the cuts of release 2.0 were: x is its
-change of full load, b the ratio of its back-off change to x, and x (b - 0.79)
-its effect on the back-off ratio, in mW at 1474.56 MHz.
+Each fix is budgeted in power as the cuts of release 2.0 were: x is the
+saving at full load in mW at 1474.56 MHz (negative for a cost), b the ratio of
+its back-off saving to x, and x (b - 0.79) the amount by which it lowers the
+back-off ratio times full load.
 The base is run 3.0-base, release 2.0's routed layout before its threshold
 recovery at the new clock, with 26.171 mW at full load and 20.685 mW in
-back-off (79.04%).
-The goals then need x (b - 0.79) of at least 0.011 mW in cuts before any cost.
+back-off (79.04%), cuts T, E, Q and C already in it.
+The goals then need x (b - 0.79) of at least 0.010 mW in all.
 
 .. list-table::
    :header-rows: 1
@@ -1215,21 +1216,16 @@ The goals then need x (b - 0.79) of at least 0.011 mW in cuts before any cost.
    * - Synthesis at the new period
      - SLVT where synthesis prices it in, by unit as in the table above; repair after the tree and after global routing as before
      - from -100.8 to +20 ps at SS
-     - +0.80 mW, -0.01 mW (run 3.0-T against run 3.0-base)
+     - -0.80 mW at b = 0.78, -0.01 mW (run 3.0-T against run 3.0-base)
      - register-matched proof of the final netlist against the RTL
-   * - Cut T kept
-     - The phase ring of the split stays (measured alone, section Trial of the run record)
-     - slot writes +61.9 ps, against +32.0 ps for the released phase register
-     - -0.578 mW at b = 0.86, +0.04 mW
-     - unchanged, the transport miter
    * - Threshold recovery at the new period
      - As in release 2.0, in bands of sign-off's setup slack with 10 ps kept, with the port registers, the logic to their pins and the enables of the input registers' gates left LVT
      - every path kept at 10 ps or more
-     - -0.45 mW at b = 1.04, +0.11 mW
+     - 0.45 mW at b = 1.04, 0.11 mW
      - register-matched proof
    * - Power grid
      - M9 pairs every 5.4 um in place of 10.8, the feed rows unchanged (section Power grid)
-     - none
+     - none measurable (+15.3 against +17.5 ps routed)
      - none
      - none
    * - Clock tree
@@ -1238,6 +1234,13 @@ The goals then need x (b - 0.79) of at least 0.011 mW in cuts before any cost.
      - none
      - none
 
+Cut T was measured alone because its slot writes carried 120 of the failing
+endpoints of run 3.0-base.
+It stays, since it saves 0.578 mW at b = 0.86 and its paths have more slack
+than the registers it replaced (run record Release 3.0 speed grade, section
+Cut T alone).
+Its saving is in the base already.
+
 Predicted together: full load about 26.5 mW and back-off about 78.6%, with
 the recovery alone carrying the back-off goal.
 Where a routed layout shows a path that the recovery's margin cannot cover,
@@ -1245,20 +1248,38 @@ the fix of its unit follows from that path (a quasi-static register decoded a
 stage ahead for the alignment flags, the SRAM clock advance for the read
 path, a wider SLVT share for the CORDIC lanes).
 Such a change is judged at placement and confirmed on the routed layout.
+A new register would need a miter against the released unit, as for cuts T
+and E, since the register-matched proof cannot pair it.
+
+The netlist grows with the speed, and the outline is frozen.
+Run 3.0-A, the plan above on the flow, reached 55.06% over the L at the
+floorplan against 54% +/- 1 (section Size).
 
 The gates' enables keep the structure of section Clock gating.
 The peaking group gate's enable is the compare of a lane's amplitude code with
 the transition, ORed over the four lanes, and failed by 28.5 ps before the
 tree's repair in the trial.
+The threshold recovery keeps 10 ps on every late check, the clock-gating
+checks included, so no enable is left with less.
 Every enable pin and every register that feeds one has a row of the stage
 budget, and the clock-gating slack of each is listed at SS on the routed
 layout.
 
+The power workloads are the testbench's, cycle for cycle, at the new period:
+the same samples and packets in every cycle, so that the carrier offset of
+the NCO and the signal's bandwidth scale with the clock (100 MHz of offset
+becomes 120 MHz).
+Power per cycle is therefore comparable across the two releases.
+
 Clock tree targets
 ~~~~~~~~~~~~~~~~~~
 
-The targets come from run 3.0-T's tree, whose worst paths lost at most 41 ps
-to skew (the phase sums and the NCO carrier).
+The targets are figures of the clock report (``make final-clocks``), which
+takes the middle of the early and late arrival with the derates of the
+constraints.
+They come from run 3.0-T's tree and its paths: the worst register paths lost
+up to 41 ps to skew, and the paths of the input ports up to 49 ps, because
+the port registers sit at the west edge ahead of the mean.
 
 .. list-table::
    :header-rows: 1
@@ -1266,24 +1287,26 @@ to skew (the phase sums and the NCO carrier).
    * - Corner
      - Insertion to the registers
      - Skew over the registers
-     - Port registers from the mean
+     - Port registers from their mean
      - SRAM clock advance
    * - SS
      - at most 370 ps
      - at most 80 ps
      - at most 20 ps (limit 30 ps)
-     - 40 to 70 ps
+     - at least what keeps the SRAM inputs' hold at FF at 5 ps
    * - TT
      - at most 280 ps
      - at most 60 ps
      - at most 15 ps
-     - 30 to 50 ps
+     - as at SS
    * - FF
      - at most 230 ps
      - at most 50 ps
      - at most 15 ps
-     - 20 to 45 ps, with the SRAM inputs' hold at 5 ps or more
+     - at least 20 ps, with the SRAM inputs' hold at 5 ps or more
 
+The advance has no upper target, because the address path keeps about 300 ps
+of setup at SS, and more advance gives the read path more time.
 Scan shift has the same tree and clock, so the same targets hold in both
 modes.
 The skew over the registers includes the gated branches, which start later.
@@ -1300,6 +1323,8 @@ M5 and M6 (14.3 mV), the M6 to M9 stacks (14.4 mV) and M8 (17.1 mV).
 M9 pairs every 5.4 um, in place of 10.8, halve the M9 resistance between the
 feed rows and double the stacks, which land on M6 only where an M9 strap
 crosses it.
-On the same netlist the drop fell to 1.70% on VDD and 1.88% on VSS.
+On the same netlist, routed again with the new grid, the drop fell to 1.70%
+on VDD and 1.88% on VSS, and the worst setup slack moved from +17.5 to
++15.3 ps with the router's extraction.
 The feed rows are unchanged in place and pitch: rows 43.2 um apart that reach
 every M9 strap they cross, now twice as many straps.
