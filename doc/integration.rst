@@ -14,10 +14,13 @@ Views
 ``make views`` writes the hand-off views of the final layout into
 ``build/handoff``; on a checkout of a release commit they are that release's
 views (the releases document names the commits).
-Releases 1.0, 1.1 and the work towards 2.0 have the same ports, pins, outline
-and abstract. Release 1.1 added ERROR bits 5:4 and the ID revision 2
-(interface document, section Clip monitor), so a parent built on release 1.0
-takes a later release with new timing views and no other change.
+Releases 1.0 to 3.0 have the same ports, pins, outline and abstract.
+Release 1.1 added ERROR bits 5:4 and the ID revision 2 (interface document,
+section Clip monitor), so a parent built on release 1.0 takes a later release
+with new timing views and no other change.
+Release 3.0 runs the same function at 1474.56 MHz. A parent built on release
+2.0 takes it with its new timing views, a clock of 678.16 ps and the supply
+current of section Power, on the same feed rows.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +36,8 @@ takes a later release with new timing views and no other change.
      - ``okabena_dtx.v``
      - Verilog of the routed design, scan chains included
    * - SPEF
-     - ``okabena_dtx.spef``
-     - Parasitics extracted from the routed design
+     - ``okabena_dtx_SS.spef``, ``okabena_dtx_TT.spef``, ``okabena_dtx_FF.spef``
+     - Parasitics of the routed design as sign-off extracted and timed them, one file a corner
    * - Abstract LEF
      - ``okabena_dtx.lef``
      - L-shaped outline as overlap geometry, pins, obstructions cut to the L
@@ -46,8 +49,8 @@ takes a later release with new timing views and no other change.
        pair for TT and FF
      - Functional and scan-shift constraints, one file per mode and corner
 
-The timing views are written in functional mode from the extracted
-parasitics with the clock propagated, so their clock-to-output arcs include
+The timing views are written in functional mode from sign-off's extraction
+of their own corner with the clock propagated, so their clock-to-output arcs include
 the macro's insertion delay.
 They are written without the drivers of the constraints, because the writer
 would count the clock driver into every arc, and the parent times ``clk``
@@ -268,7 +271,8 @@ Power
 
 The supplies are VDD and VSS, with their pins on the M9 straps of the macro.
 The straps are 1.6 um wide and run north to south, and the straps of each
-rail are 10.8 um apart, with each VSS strap 2.6 um east of a VDD strap.
+rail are 5.4 um apart, with each VSS strap 2.7 um east of a VDD strap
+(release 2.0: 10.8 um apart, 2.6 um east).
 The first VDD strap lies at the west edge (x from 1.24 to 2.84 um).
 Straps that lie wholly west of the notch run the full height of the
 northwest arm, and the others stop 1 um below the notch.

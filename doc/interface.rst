@@ -21,7 +21,7 @@ Ports
    * - ``clk``
      - in
      - 1
-     - Transmit sample clock, 1228.8 MHz (813.8 ps)
+     - Transmit sample clock, 1474.56 MHz (678.16 ps) in release 3.0, 1228.8 MHz (813.8 ps) in release 2.0
    * - ``rst_n``
      - in
      - 1

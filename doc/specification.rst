@@ -3,15 +3,17 @@ Okabena-DTX specification
 
 Okabena-DTX is the Doherty digital-RF polar modulator of one transmit chain of
 a 5G transceiver.
-On every cycle of the 1228.8 MHz transmit sample clock it takes four baseband
+On every cycle of the 1474.56 MHz transmit sample clock it takes four baseband
 I/Q samples, converts each to amplitude and phase, splits the amplitude
 between a main and a peaking branch, corrects each branch through its own
 AM-AM/AM-PM table, adds the carrier phase of an offset NCO, aligns amplitude
 against phase and peaking against main, and drives amplitude codes to the
 amplifier row drivers on the east edge and phase codes to the phase modulator
 in the notch.
-The clock is 40 times the 30.72 MHz NR rate, so each branch carries
-4.9152 GS/s.
+The clock is 48 times the 30.72 MHz NR rate, so each branch carries
+5.898 GS/s.
+Release 3.0 is this speed grade (section Speed grade); release 2.0 is the
+same block at 1228.8 MHz, 40 times the NR rate.
 
 The block is hardened flat on ASAP7 as one macro of about 48,000 standard
 cells and eight fakeram_256x64 SRAMs, in an L-shaped outline.
@@ -464,7 +466,8 @@ Clocking, reset and gating
 Clock
 ~~~~~
 
-There is one functional clock domain, ``clk`` at 813.8 ps.
+There is one functional clock domain, ``clk`` at 678.16 ps (813.8 ps in
+release 2.0).
 The scan shift mode runs the same port at 10 ns.
 
 Reset
@@ -559,8 +562,11 @@ Power workloads
 
 Power counts standard cells only, at the typical corner, on the final netlist
 with extracted parasitics.
-The three workloads run with T = 2048, NCO_FCW = 87381333 (100 MHz offset),
-all alignment registers at 0, and every table loaded with the workload table:
+The three workloads run with T = 2048, NCO_FCW = 87381333 (an offset of
+100 MHz at 1228.8 MHz and 120 MHz at 1474.56 MHz), all alignment registers at
+0, and every table loaded with the workload table.
+The testbench drives the same samples in every cycle at either clock, so the
+tone frequencies below are those at 1228.8 MHz and scale with the clock:
 amplitude value 16i, amplitude slope 16, phase value round(200 (i / 255)^2)
 and phase slope the difference to the next entry's phase value (0 at i = 255).
 
@@ -802,15 +808,15 @@ cells and nets and 25 ps of setup uncertainty.
    * - Path
      - Budget
    * - Register to register
-     - About 700 ps for clock-to-output, logic and setup, after uncertainty and derate
+     - 678.16 - 25 = 653 ps for clock-to-output, logic, setup and skew, before the derates
    * - Input port to input register
-     - 813.8 - 370 - 25 = 419 ps for the port buffer and the register's setup
+     - 678.16 - 370 - 25 = 283 ps for the port buffer and the register's setup
    * - Output register to amplitude or phase pin
-     - 813.8 - 330 - 25 = 459 ps
+     - 678.16 - 330 - 25 = 323 ps
    * - Status register to pin
-     - 813.8 - 410 - 25 = 379 ps
+     - 678.16 - 410 - 25 = 243 ps
    * - SRAM read to interpolation register
-     - About 500 ps after the derated access of 240 ps, plus the SRAM clock advance
+     - About 390 ps after the derated access of 240 ps and the setup, plus the SRAM clock advance
 
 Port registers therefore sit within a few microns of their pins, and their
 clocks must arrive within 30 ps of the mean arrival.
@@ -1328,3 +1334,14 @@ on VDD and 1.88% on VSS, and the worst setup slack moved from +17.5 to
 +15.3 ps with the router's extraction.
 The feed rows are unchanged in place and pitch: rows 43.2 um apart that reach
 every M9 strap they cross, now twice as many straps.
+
+RTL freeze 3.0
+~~~~~~~~~~~~~~
+
+No run of release 3.0 called for an RTL change, so the RTL of release 3.0 is
+that of release 2.0, frozen at commit 11fc2f3 (section RTL freeze 2.0), and
+only the constraints, the synthesis settings and the layout changed.
+Every register and its load condition stay, so the register-matched proof of
+the final netlist against the RTL covers the release.
+The miters of cuts T, E and Q, their mutants and the cycle-match testbench
+run unchanged, the last at the new period.

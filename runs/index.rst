@@ -223,3 +223,73 @@ section Markers at the notch); the DRC column of those rows leaves them out.
      - 0
      - 6,055
      - Sign-off
+   * - 3.0-base
+     - run 2.0-R's routed layout before its recovery, timed and measured at 678.16 ps
+     - timing and power only
+     - -100.8 (flow's extraction)
+     -
+     -
+     -
+     -
+     -
+     - Release 3.0 speed grade
+   * - 3.0-T
+     - release 2.0's RTL and flow at 678.16 ps, 39,218 cells synthesized, 43,541 placed
+     - final, no ECO; sign-off's timing, power and drop
+     - +20.8
+     - 0
+     - +5.8
+     - 0
+     - 0
+     -
+     - Release 3.0 speed grade
+   * - 3.0-T-off
+     - run 3.0-T without cut T
+     - final, no ECO; power
+     - +11.7 (flow's extraction)
+     - 0
+     -
+     - 0
+     - 0
+     -
+     - Release 3.0 speed grade
+   * - 3.0-grid-wide
+     - run 3.0-T's netlist, M9 pairs 3.2 um wide
+     - global route (overflow after repair)
+     -
+     -
+     -
+     - 1 edge
+     -
+     -
+     - Release 3.0 speed grade
+   * - 3.0-grid-dense
+     - run 3.0-T's netlist, M9 pairs every 5.4 um
+     - final; sign-off's power and drop
+     - +15.3 (flow's extraction)
+     - 0
+     -
+     - 0
+     - 0
+     -
+     - Release 3.0 speed grade
+   * - 3.0-A
+     - 4d5b069, 39,210 cells synthesized, 43,555 placed
+     - make signoff (fails the record check, the clock report and the utilization at the floorplan)
+     - +10.2
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 6,267
+     - Release 3.0 speed grade
+   * - 3.0-B
+     - SLVT priced at 20%, 37,931 cells synthesized
+     - global route (overflow after repair)
+     - +2.6 (before repair, flow's extraction)
+     -
+     -
+     - 3 edges
+     -
+     -
+     - Release 3.0 speed grade

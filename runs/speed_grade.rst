@@ -211,3 +211,73 @@ The second variant became the grid of release 3.0 (commit a09163f).
 The feed rows stay 43.2 um apart at the same heights and reach every strap
 they cross, 95 points on VDD and 92 on VSS in place of 48 and 47.
 Sign-off's power of the two layouts differs by 0.02 mW.
+
+Run 3.0-A
+---------
+
+Run 3.0-A is ``make signoff`` on commit 4d5b069: release 2.0's RTL
+synthesized at 678.16 ps, the M9 pairs every 5.4 um, and the threshold
+recovery at the new period with the port registers left out.
+The recovery moved 18,930 of 23,987 candidates to RVT and kept 10.1 ps on
+sign-off's parasitics; 993 cells at the ports stayed LVT.
+Sign-off passed every check but its record, whose figures were those of
+release 2.0:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 138 s
+   PASS  ir           2 of 2 items passed, 562 s
+   PASS  goals        5 of 5 items passed, 0 s
+   FAIL  record       13 of 21 items passed, 0 s
+   SIGNOFF FAIL okabena_dtx (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Two project checks failed.
+The clock report read no rising edge at 6,683 clock pins, because its test
+took an arrival beyond half the period for one of the falling edge, and the
+tree's insertion (about 320 ps at SS) now comes near 339 ps; the report takes
+the edge that the timer names since commit 8bd29bd, and then passed in both
+modes at every corner.
+The floorplan check failed on the utilization over the L:
+
+.. code-block:: text
+
+   FAIL utilization at the floorplan: 1 finding(s)
+     utilization over the L is 55.06%, not 54% +/- 1
+
+The netlist of the new period has 39,210 cells against 36,110 at 813.8 ps,
+and the outline is frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 3.0-A
+   * - Setup, func, SS (sign-off)
+     - +10.2 ps
+   * - Hold, FF (sign-off)
+     - +5.3 ps
+   * - Setup, shift, SS (sign-off)
+     - +308.3 ps
+   * - Full load, back-off, idle
+     - 26.544 mW, 20.871 mW (78.63%), 2.813 mW (10.6%)
+   * - Sign-off's standard-cell power
+     - 26.281 mW
+   * - Drop, VDD and VSS
+     - 11.8 mV (1.69%), 13.2 mV (1.88%)
+   * - SLVT, gated flops
+     - 5.35%, 96.86%
+   * - Clock skew, port registers from their mean (SS)
+     - 30.1 ps, 12.2 ps
+
+Run 3.0-B
+---------
+
+Run 3.0-B priced SLVT at 20% over LVT in synthesis in place of 30%, since
+upsizing for speed costs area in the frozen outline where SLVT costs none.
+Synthesis gave 37,931 cells and 6.4% SLVT, and the floorplan 54.60%.
+The interpolators at edge 14, though, came out much slower after placement
+(-292.9 ps at placement, -250.2 ps before the tree's repair, from the SRAM
+read into ``phase_correction``), and the repair's buffers in the table
+channels overflowed global routing at three M6 edges near (75, 3) um, so the
+run stopped there.
+The price of 30% stands.

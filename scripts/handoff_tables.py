@@ -137,6 +137,10 @@ def read_signoff(path, layout):
     for name, check in checks.items():
         if check.get("status") not in ("pass", "n/a"):
             signoff["not_passing"].append(f"{name} ({check.get('status')})")
+    # the tables are those of the run of record, which passed every check
+    if signoff["not_passing"]:
+        raise TableError(f"{path}: verdict {signoff['verdict']}, with these checks not passing: "
+                         f"{', '.join(signoff['not_passing'])}; the tables come from a run that passed")
     for check in ("slack", "clocks"):
         if checks.get(check, {}).get("status") != "pass":
             raise TableError(f"{path}: the {check} check did not pass")
