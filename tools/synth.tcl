@@ -90,8 +90,10 @@ if {![file exists $activity]} {
 read_activity -scope power_dump/tb/dut -clock clk $activity
 set_clock_gating -off
 
+# The longest search on the sized cells takes about 4 minutes. At 678.16 ps it gives 0.8% less
+# cell area than high effort, which keeps the frozen outline at 54.65% at the floorplan.
 set start [clock seconds]
-synthesize -effort high -power 1 -stages $report_dir/stages
+synthesize -effort max -power 1 -stages $report_dir/stages
 set elapsed [expr {[clock seconds] - $start}]
 
 # reports
