@@ -14,7 +14,8 @@ Views
 ``make views`` writes the hand-off views of the final layout into
 ``build/handoff``; on a checkout of a release commit they are that release's
 views (the releases document names the commits).
-Releases 1.0 to 3.0 have the same ports, pins, outline and abstract.
+Releases 1.0 to 3.0 have the same ports, signal pins and outline, and the
+abstract of release 3.0 differs only in its M9 supply straps, twice as many.
 Release 1.1 added ERROR bits 5:4 and the ID revision 2 (interface document,
 section Clip monitor), so a parent built on release 1.0 takes a later release
 with new timing views and no other change.
@@ -240,7 +241,7 @@ Scan
 The macro holds 16 scan chains of SDFH flops, stitched along the clock tree's leaves and
 balanced to within one flop.
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
-The chains are 540 and 541 flops long (run signoff-3, run record Scan chains after the clock tree).
+The chains are 541 and 542 flops long in release 3.0 (run 3.0-C; 540 and 541 at run signoff-3, run record Scan chains after the clock tree).
 The SRAMs and the three flops of the reset synchronizer are outside the
 chains.
 The chains can be traced in the hand-off netlist through the SI pins of the
@@ -282,7 +283,7 @@ rails (the specification, section Power grid).
 The drop of each rail is analysed with the parent's grid crossing the macro
 in rows 43.2 um apart, the same rows over the whole L, and reaching every M9
 strap of both rails where a row crosses it.
-For the final layout of run signoff-3 the rows lie at y = 19.451, 62.651 and 105.851 um from
+For the final layouts of run signoff-3 and run 3.0-C the rows lie at y = 19.451, 62.651 and 105.851 um from
 the macro's origin, so that no point of a strap is more than 21.6 um from a
 feed.
 ``make feed-points`` places the rows from the straps of the routed layout and
@@ -297,20 +298,45 @@ The abstract leaves V9 and Pad free of obstructions for these rows.
 The drop budget is 2.5% of 0.70 V (17.5 mV) per rail, from the parent's supply
 to the cells, and the macro shares it with the levels above it.
 The drop from the feed points to the cells was measured by sign-off under the
-rule above, with each SRAM at its Liberty power plus 2.0 mW:
+rule above, with each SRAM at its Liberty power plus 2.4 mW (2.0 mW at
+release 2.0's clock):
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Static drop
-     - Run
+     - Release 3.0, 1474.56 MHz
+     - Release 2.0, 1228.8 MHz
    * - VDD
-     - 11.7 mV (1.68%)
-     - signoff-3 (run record Sign-off)
+     - 12.2 mV (1.74%)
+     - 13.1 mV (1.87%)
    * - VSS
-     - 12.3 mV (1.76%)
-     - signoff-3 (run record Sign-off)
+     - 13.2 mV (1.88%)
+     - 13.9 mV (1.98%)
+
+Release 3.0 keeps its own drop at 2.0% or less on each rail, so the parent
+keeps at least 0.5% of the budget for its grid from the supply to the feed
+points, at the same feed rows as release 2.0.
+Each rail carries the block's whole current in the full-load workload, at the
+typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Current per rail
+     - Release 3.0
+     - Release 2.0
+   * - Standard cells
+     - 37.6 mA (26.34 mW)
+     - 30.2 mA (21.12 mW)
+   * - SRAMs, Liberty power and allowance
+     - 74.3 mA (52.03 mW)
+     - 62.2 mA (43.51 mW)
+   * - Block
+     - 111.9 mA (78.36 mW)
+     - 92.3 mA (64.62 mW)
+
+The figures are sign-off's power at 0.70 V, from run 3.0-C and run 2.0-R.
 
 What remains of 2.5% on each rail is left for the parent's grid from its
 supply to the feed points.

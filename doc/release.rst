@@ -6,18 +6,26 @@ with, on a clean checkout:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 74
+   :widths: 10 12 14 64
 
    * - Release
+     - Clock
      - Commit
      - Rebuild
+   * - 3.0
+     - 1474.56 MHz
+     - the commit whose message begins "Release 3.0:"
+     - ``make signoff && signoff run signoff/okabena_dtx.toml --release`` on that commit
    * - 2.0
+     - 1228.8 MHz
      - de4c903
      - ``git checkout de4c903 && make signoff && signoff run signoff/okabena_dtx.toml --release``
    * - 1.1
+     - 1228.8 MHz
      - 3ba6f1f
      - ``git checkout 3ba6f1f && make signoff && signoff run signoff/okabena_dtx_eco.toml --release``
    * - 1.0
+     - 1228.8 MHz
      - 0b1a9f5
      - ``git checkout 0b1a9f5 && make signoff && signoff run signoff/okabena_dtx.toml --release``
 
@@ -25,6 +33,121 @@ Since release 1.1, main carries the clip monitor in the RTL, the model and the
 bench, and the ECO's patches, script and configuration are left in 3ba6f1f.
 The ``make`` targets named in the sections below are those of each release's
 commit.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 1474.56 MHz speed grade: revision 2 of the block, cycle for
+cycle as release 2.0, in the same outline and with the same signal pins, at
+48 times the NR rate (the specification, section Speed grade).
+A parent built on release 2.0 takes it with new timing views, a clock of
+678.16 ps and the supply current of the integration notes, on the same feed
+rows.
+Release 2.0 stays the 1228.8 MHz part.
+
+What changed, and why:
+
+- The constraints and design.json take the period as 678.16 ps, since the
+  exact period of 678.168 ps may not be exceeded. The port budgets stay in
+  picoseconds, so the internal budgets are 283, 243 and 323 ps.
+- Synthesis runs at the new period with SLVT priced in, and at its longest
+  search, which keeps the frozen outline at 54.65% at the floorplan. The trial
+  (run 3.0-T) showed that release 2.0's RTL meets the clock this way: its own
+  netlist of 813.8 ps had failed by 100.8 ps at 1,142 endpoints. No RTL
+  changed.
+- The threshold recovery runs again at the new period, and the port registers,
+  the logic to their pins and the enables of the input registers' gates stay
+  LVT.
+- The M9 supply straps are twice as dense (5.4 um), which holds sign-off's
+  drop at 1.74% on VDD and 1.88% on VSS at the new current, under release
+  3.0's goal of 2.0%, with the feed rows unchanged.
+- The hand-off SPEF, Liberty and SDC come from sign-off's extraction of each
+  corner, and the hand-off tables only from a sign-off run that passed.
+- Cut T was measured alone (0.578 mW at b = 0.86) and stays.
+
+Targets of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Figures of run 3.0-C, whose layout the checkout recorded (run record Release
+3.0 speed grade); slack is sign-off's on its own extraction, power is the
+project's power check, standard cells at the typical corner with the bench's
+activity, each at its release's clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Limit or goal
+     - Release 3.0
+     - Release 2.0
+   * - Clock period
+     - 678.16 ps (3.0), 813.8 ps (2.0)
+     - 678.16 ps
+     - 813.8 ps
+   * - Setup at SS, hold at FF, func
+     - 0 ps
+     - +10.1 ps, +6.9 ps
+     - +10.0 ps, +6.9 ps
+   * - Setup at SS, shift
+     - 0 ps
+     - +330.8 ps
+     - +446.7 ps
+   * - Power, full load
+     - at most 27.5 mW (3.0), 21.5 mW (2.0)
+     - 26.603 mW
+     - 21.334 mW
+   * - Back-off against full load
+     - at most 79.0%, and 80%
+     - 78.4% (20.854 mW)
+     - 78.7% (16.781 mW)
+   * - Idle against full load
+     - at most 15%
+     - 10.9% (2.898 mW)
+     - 11.1% (2.372 mW)
+   * - Sign-off's standard-cell power
+     - at most 27.23 mW (3.0), 21.30 mW (2.0)
+     - 26.336 mW
+     - 21.116 mW
+   * - Static drop, VDD and VSS
+     - at most 2.5%; 2.0% (3.0)
+     - 1.74%, 1.88%
+     - 1.87%, 1.98%
+   * - SLVT share
+     - at most 25% of cells
+     - 5.48%
+     - 1.07%
+   * - Flops behind clock gates
+     - at least 85%
+     - 96.9%
+     - 96.9%
+   * - Port registers from the mean clock arrival, SS
+     - at most 30 ps
+     - 12.9 ps
+     - 24.3 ps
+   * - Synthesized and placed cells (sign-off)
+     - about 48,000 (estimate)
+     - 38,078, 42,681
+     - 36,110, 40,872
+   * - Utilization at the floorplan
+     - 54% +/- 1
+     - 54.65%
+     - within 54% +/- 1
+
+Review of release 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+Four faults of release 2.0's records were mended on the way.
+Its hand-off tables named run 2.0-R, whose sign-off verdict was FAIL on the
+record check alone; the table script now refuses a run that did not pass, and
+release 3.0's tables come from its release run.
+The README gave 36,118 synthesized cells, the synthesis report's count, where
+sign-off read 36,110 on the same run; each figure of the README now names its
+source.
+``runs/signoff.csv`` still held the figures of the ECO configuration of
+release 1.1, which left main with release 2.0; they were removed.
+Mutant survivors 30, 34 and 90 were output-neutral by reasoning only (run
+record Mutants).
 
 Release 2.0
 -----------

@@ -293,3 +293,13 @@ section Markers at the notch); the DRC column of those rows leaves them out.
      -
      -
      - Release 3.0 speed grade
+   * - 3.0-C
+     - 657c89b's flow and RTL in a tree of its own, 38,078 cells synthesized, 42,681 placed
+     - make signoff, then make record on its layout (every check passes; the record check before the record)
+     - +10.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 6,206
+     - Release 3.0 speed grade

@@ -281,3 +281,117 @@ read into ``phase_correction``), and the repair's buffers in the table
 channels overflowed global routing at three M6 edges near (75, 3) um, so the
 run stopped there.
 The price of 30% stands.
+
+Run 3.0-C
+---------
+
+Run 3.0-C is run 3.0-A with synthesis at its longest search on the sized
+cells (commit 657c89b), which builds at high and medium effort as well and
+keeps the best.
+It gave 38,078 cells and 54.65% over the L at the floorplan, so the frozen
+outline holds the starting utilization again.
+The slower placement (-131.9 ps at placement, -95.1 ps before the tree's
+repair, +17.4 ps after it) routed without overflow, at +10.5 ps with the
+router's extraction before the recovery.
+The recovery moved 18,291 of 23,365 candidates and kept 10.1 ps on sign-off's
+parasitics; 924 cells at the ports stayed LVT.
+Sign-off passed every check but its record, and every project check passed:
+
+.. code-block:: text
+
+   FAIL  record       13 of 21 items passed, 0 s
+   SIGNOFF FAIL okabena_dtx (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS utilization at the floorplan: 54.65% (5123.6 um2 of cells and 5617.9 um2 of macros over 19654.7 um2)
+   power: PASS, full load at 26.603 mW against the goal of at most 27.5 mW
+   power: PASS, back-off at 78.39% of full load against the goal of at most 79.0%
+   signoff: 11 passed, 1 failed
+
+The lock check was N/A because the run stood in a work tree beside the
+checkout; the same layout was then recorded in the checkout (section Run of
+record).
+
+Clock tree of run 3.0-C against its targets (clock report, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion, mean and largest
+     - Skew
+     - Port registers from their mean
+     - SRAM clock advance, least
+   * - SS
+     - 302.2, 321.9 (target 370)
+     - 32.6 (80)
+     - 12.9 (20)
+     - 67.5
+   * - TT
+     - 218.3
+     - 24.1 (60)
+     - 8.2 (15)
+     - 48.9
+   * - FF
+     - 171.5, 183.9 (target 230)
+     - 19.9 (50)
+     - 6.5 (15)
+     - 38.4 (20), SRAM input hold +16.5
+
+Predicted against measured
+--------------------------
+
+Power in mW at full load and in back-off, x a saving (negative for a cost).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Fix
+     - Predicted
+     - Measured
+     - Runs
+   * - Synthesis at the new period
+     - x = -0.80, b = 0.78; from -100.8 to about +20 ps at SS
+     - x = -0.799, b = 0.78; -100.8 to +20.8 ps at SS (sign-off)
+     - 3.0-T against 3.0-base
+   * - Threshold recovery, ports kept LVT
+     - x = 0.45, b = 1.04; 10 ps kept
+     - x = 0.426, b = 1.03; 10.2 ps kept on sign-off's slack
+     - 3.0-A against 3.0-T (the grid also differs)
+   * - Cut T, kept
+     - in the base
+     - x = 0.578, b = 0.86 against T taken out; slot writes +61.9 ps against +32.0 ps
+     - 3.0-T against 3.0-T-off
+   * - M9 pairs every 5.4 um
+     - drop under 2.0%, no power or timing effect
+     - VSS 2.51% to 1.88%; sign-off's power +0.02 mW; routed -2.2 ps (flow's extraction)
+     - 3.0-grid-dense against 3.0-T
+   * - Synthesis at its longest search
+     - utilization back within 54% +/- 1
+     - 55.06% to 54.65%; full load 0.06 mW more and back-off 0.02 mW less, within the 0.4 mW by which layouts of one netlist differ
+     - 3.0-C against 3.0-A
+   * - Dropped: SLVT priced at 20%
+     - less area at the same timing
+     - 54.60%, but global routing overflowed
+     - 3.0-B
+   * - Dropped: M9 pairs 3.2 um wide
+     - about half the M9 loss
+     - global routing overflowed at one edge
+     - 3.0-grid-wide
+
+From run 3.0-base (26.171 mW, 79.04%) to run 3.0-C (26.603 mW, 78.39%),
+full load rose by 0.43 mW for the speed and the back-off ratio fell by 0.65
+points, against a prediction of about 26.5 mW and 78.6%.
+No RTL change was predicted or made.
+
+Run of record
+-------------
+
+The checkout was given run 3.0-C's build, and ``make record`` ran sign-off on
+that layout and wrote its figures into ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS okabena_dtx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal run 3.0-C's (setup +10.1 ps, hold +6.9 ps, 78.364 mW in
+all, 38,078 synthesized cells).

@@ -21,93 +21,99 @@ pairs, the phase lines and sums (orange), the CORDIC lanes (blue) in the
 northwest arm, the split and interpolators (green), ingress, configuration,
 NCO and egress (purple), unnamed logic and buffers (grey), and the empty
 northeast notch.
-It is drawn by `make picture`.
+It is drawn by `make picture` from the final layout of run 3.0-C.
 
 ## Targets and results
 
-Release 2.0 is revision 2 of the block, the clip monitor in the RTL, at less
-power with the same function cycle for cycle (the specification, section
-Power recovery; [doc/release.rst](doc/release.rst)).
-It is commit de4c903, whose message begins "Release 2.0:".
-Five cuts make it: a threshold swap to RVT outside the peaking branch in the
-timing ECO (V), phase slot rings in the split and in egress in place of
-pipeline stages (T and E), a quiet bypass of the main amplitude line (Q) and
-fuller clock leaves (C).
-The three RTL cuts are proven equal to the released units by miters, and a
-cycle-match testbench runs the current top beside the released one.
+Release 3.0 is the 1474.56 MHz speed grade of the block: revision 2, the
+same function and ports cycle for cycle as release 2.0, in the same outline
+and pins, at 48 times the NR rate (the specification, section Speed grade;
+[doc/release.rst](doc/release.rst)).
+Its RTL is release 2.0's.
+Synthesis at the new period, the threshold recovery at the new period with the
+port registers left LVT, and M9 supply straps twice as dense for the higher
+current make it.
+Release 2.0 stays the 1228.8 MHz part and is rebuilt from its own commit.
 
-Figures come from run 2.0-R, `make signoff` on commit 11fc2f3, whose flow and
-RTL are those of the release commit; every check of sign-off passed there
-but its record, which `make record` then wrote (run record Release 2.0 power
-recovery, section Run 2.0-R).
-Release 1.1's figures come from runs eco-1 and release-1.1 (run record
-Sign-off, section Release 1.1).
-Timing is sign-off's, on its own extraction, with 5% derates and the
-specification's uncertainties.
+Release 3.0's figures come from run 3.0-C, `make signoff` on the flow and RTL
+of the release commit in a work tree of its own, whose layout was then
+recorded by `make record` in the checkout (run record Release 3.0 speed
+grade).
+Release 2.0's figures come from run 2.0-R (run record Release 2.0 power
+recovery).
+Each figure names its source: sign-off means sign-off's report of the run,
+on its own extraction with 5% derates and the specification's
+uncertainties; the power check, the clock report, the gating and Vt checks
+and the floorplan check are the project's own.
 
-| Target | Limit or goal | Release 2.0 | Release 1.1 | Verdict |
-|---|---|---|---|---|
-| Power, full load (release 2.0 goal) | at most 21.5 mW | 21.334 mW | 22.91 mW | met |
-| Back-off power | at most 79.0% (release 2.0 goal), 80% of full load | 78.7% (16.781 mW) | 79.9% | met |
-| Idle power | at most 15% of full load | 11.1% (2.372 mW) | 8.7% | met |
-| Sign-off's standard-cell power (release 2.0 goal) | at most 21.30 mW | 21.116 mW | 22.69 mW | met |
-| Clock, func mode | 813.8 ps at SS, 0.63 V, 100 C | setup +10.0 ps (SS), hold +6.9 ps (FF) | +47.5 ps, +5.6 ps | met |
-| Scan shift mode | 10 ns | setup +446.7 ps (SS), hold +6.9 ps (FF) | +460.5 ps, +5.6 ps | met |
-| Throughput | 4 samples per cycle per branch | 4 | 4 | met |
-| Latency, zero alignment | at most 26 cycles | 19 | 19 | met |
-| Port budgets | 370 ps in, 410 ps status, 330 ps codes | sign-off sdc and slack pass | pass | met |
-| Port registers around the mean clock arrival | within 30 ps | 24.3 ps at SS, 12.5 ps at FF | 16.2 ps, 7.5 ps | met |
-| Flops behind clock gates | at least 85% | 96.9% | 97.0% | met |
-| SLVT share | at most 25% of cells | 1.07% (RVT 48.6%) | 0.7% | met |
-| Static IR drop | at most 2.5% per rail | VDD 1.87%, VSS 1.98% | 2.05%, 2.13% | met, under the feed rule of the integration notes |
-| Standard cells | about 48,000 (estimate) | 36,118 synthesized, 40,872 placed | 35,911, 40,988 | below the estimate |
-| Utilization at the floorplan | 54% over the L | unchanged | 53.9% | met |
-| Outline, pins, macros | frozen L, 204.768 x 127.980 um box, NE notch a quarter of the box | unchanged | as frozen | met |
-| Routing layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply pins on M9 | same | met |
-| DRC and LVS | clean | pass; the router ends with no marker | pass | met |
+| Target | Limit or goal | Release 3.0 | Release 2.0 | Source | Verdict |
+|---|---|---|---|---|---|
+| Clock, func mode | 678.16 ps (3.0), 813.8 ps (2.0), at SS, 0.63 V, 100 C | setup +10.1 ps (SS), hold +6.9 ps (FF) | +10.0 ps, +6.9 ps | sign-off | met |
+| Scan shift mode | 10 ns | setup +330.8 ps (SS), hold +6.9 ps (FF) | +446.7 ps, +6.9 ps | sign-off | met |
+| Power, full load | at most 27.5 mW (3.0 goal), 21.5 mW (2.0 goal) | 26.603 mW | 21.334 mW | power check | met |
+| Back-off power | at most 79.0% (goal), 80% of full load | 78.4% (20.854 mW) | 78.7% (16.781 mW) | power check | met |
+| Idle power | at most 15% of full load | 10.9% (2.898 mW) | 11.1% (2.372 mW) | power check | met |
+| Standard-cell power | at most 27.23 mW (3.0 goal), 21.30 mW (2.0 goal) | 26.336 mW | 21.116 mW | sign-off | met |
+| Static IR drop | at most 2.5% per rail; 2.0% (3.0 goal) | VDD 1.74%, VSS 1.88% | 1.87%, 1.98% | sign-off | met, under the feed rule of the integration notes |
+| Throughput | 4 samples per cycle per branch | 4 | 4 | sign-off (bench) | met |
+| Latency, zero alignment | at most 26 cycles | 19 | 19 | sign-off (bench) | met |
+| Port budgets | 370 ps in, 410 ps status, 330 ps codes | pass | pass | sign-off (sdc, slack) | met |
+| Port registers around the mean clock arrival | within 30 ps | 12.9 ps at SS, 6.5 ps at FF | 24.3 ps, 12.5 ps | clock report | met |
+| Flops behind clock gates | at least 85% | 96.9% | 96.9% | gating check | met |
+| SLVT share | at most 25% of cells | 5.48% | 1.07% | Vt check | met |
+| Utilization at the floorplan | 54% +/- 1 over the L | 54.65% | within 54% +/- 1 | floorplan check | met |
+| Standard cells | about 48,000 (estimate) | 38,078 synthesized, 42,681 placed | 36,110, 40,872 | sign-off | below the estimate |
+| Outline, pins, macros | frozen L, 204.768 x 127.980 um box, NE notch a quarter of the box | unchanged | as frozen | floorplan check | met |
+| Routing layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply pins on M9 | same | floorplan check | met |
+| DRC and LVS | clean | pass | pass | sign-off | met |
 
 Power counts standard cells only, at the typical corner, on the final netlist
 with extracted parasitics and the bench's activity, in the sustained windows
-of the three workloads.
-Against run 2.0-base, the folded RTL through release 1.1's flow (23.015 mW and
-80.2%), the cuts take 1.681 mW from full load and 1.666 mW from back-off; the
-plan predicted 1.33 and 1.29 mW, and the table of predicted against measured
-gains is in the run record Release 2.0 power recovery.
-The power goals hold with 0.17 mW and 0.3 points in hand, less than the
-0.4 mW by which two layouts of one netlist can differ, so a later layout must
-measure power again.
-Setup slack is smaller than in release 1.1 by design, because cut V spends
-spare slack down to its margin of 10 ps.
+of the three workloads, at each release's own clock.
+Against release 2.0's layout before its threshold recovery at the new clock
+(run 3.0-base, 26.171 mW and 79.04%), release 3.0 draws 0.43 mW more at full
+load and 0.65 points less in back-off; the plan predicted about 26.5 mW and
+78.6% (run record Release 3.0 speed grade, section Predicted against
+measured).
+Setup slack is 10 ps by design, because the threshold recovery spends slack
+down to that margin on sign-off's parasitics.
+The flow's own timer on the router's extraction reads the same layout 17 ps
+slower at SS (run record Slack correlation).
 The drop assumes the parent's grid reaches every M9 strap through V9 from Pad
 in rows 43.2 um apart (integration notes, section Power).
 
 Every release is rebuilt from its own commit, with the commands it was
 released with, on a clean checkout:
 
-| Release | Commit | Rebuild |
-|---|---|---|
-| 2.0, power recovery | de4c903 | `git checkout de4c903 && make signoff && signoff run signoff/okabena_dtx.toml --release` |
-| 1.1, clip monitor by ECO | 3ba6f1f | `git checkout 3ba6f1f && make signoff && signoff run signoff/okabena_dtx_eco.toml --release` |
-| 1.0 | 0b1a9f5 | `git checkout 0b1a9f5 && make signoff && signoff run signoff/okabena_dtx.toml --release` |
+| Release | Clock | Commit | Rebuild |
+|---|---|---|---|
+| 3.0, speed grade | 1474.56 MHz | the commit whose message begins "Release 3.0:" | `make signoff && signoff run signoff/okabena_dtx.toml --release` |
+| 2.0, power recovery | 1228.8 MHz | de4c903 | `git checkout de4c903 && make signoff && signoff run signoff/okabena_dtx.toml --release` |
+| 1.1, clip monitor by ECO | 1228.8 MHz | 3ba6f1f | `git checkout 3ba6f1f && make signoff && signoff run signoff/okabena_dtx_eco.toml --release` |
+| 1.0 | 1228.8 MHz | 0b1a9f5 | `git checkout 0b1a9f5 && make signoff && signoff run signoff/okabena_dtx.toml --release` |
 
 ## State
 
-Release 2.0 is closed at run 2.0-R: sign-off passed every check on its
-layout once its figures were recorded, and every project check passed
-(model, pins, floorplan, notch top, power with the release goals, gating, Vt
-share, four-state on the RTL and the final netlist, scan shift, clock report).
-The RTL of release 2.0 is frozen (the specification, section RTL freeze 2.0).
+Release 3.0 is closed at run 3.0-C: sign-off passed every check on its
+layout once its figures were recorded (SIGNOFF PASS in `make record`), and
+every project check passed (model, pins, floorplan, notch top, power with the
+release goals, gating, Vt share, four-state on the RTL and the final netlist,
+scan shift, clock report).
+The RTL of release 3.0 is that of release 2.0 (the specification, section
+RTL freeze 3.0).
 `signoff/pending` is empty.
-On a clean clone of the release commit de4c903 with an empty `HOME` (run
-release-2.0), `make signoff` rebuilt the same layout with SIGNOFF PASS, the
-record included, and its twelve project steps passing, and `signoff run
-signoff/okabena_dtx.toml --release` gave SIGNOFF PASS (run record Sign-off,
-section Release 2.0).
+The release run, `make signoff` and `signoff run --release` on a clean clone
+of the release commit, is recorded in the run record Sign-off, section
+Release 3.0, with the hand-off tables made from it.
 
-Weaknesses that stay: the four-state check reads the new slot registers in
-the RTL run only, and the miters are bounded checks of the pipeline depth
+Weaknesses that stay: the setup margin is the recovery's 10 ps on sign-off's
+parasitics, and the flow's own timer reads the same layout 17 ps slower; the
+back-off goal holds with 0.6 points and the full-load goal with 0.9 mW, the
+drop goal with 0.12 points on VSS.
+The four-state check reads the slot registers of release 2.0 in the RTL run
+only, and the miters of release 2.0 are bounded checks of the pipeline depth
 whose kept registers share their start values.
-The block synthesizes to about 25% fewer cells than the estimated 48,000 (15%
+The block synthesizes to about 21% fewer cells than the estimated 48,000 (11%
 fewer placed) at the largest allowed alignment depth; nothing was added to
 reach that size.
 
@@ -117,10 +123,12 @@ reach that size.
 |---|---|
 | `make ci` | The test command: bench (with the clip run), mutants, coverage, model self-check, pin checks, the cycle-match testbench, the miters of release 2.0 and their mutants, flow through global placement, early sign-off, equivalence and the floorplan check |
 | `make signoff` | Builds the RTL from a clean checkout to GDS and runs sign-off and every project check on the final layout |
-| `make views` | Hand-off views in `build/handoff`: GDS, abstract LEF, Liberty and SDC per corner, netlist, SPEF, read back and checked |
+| `make views` | Hand-off views in `build/handoff`: GDS, abstract LEF, netlist, and SPEF, Liberty and SDC per corner from sign-off's extraction, read back and checked |
 | `make views-selftest` | Shows the views check failing on eleven views with one fault each |
 | `make handoff-reports` | Interface timing, worst paths and power for the parent, as run records |
 | `make picture` | The picture above, from the final DEF |
+| `make stage-budget` | Failing endpoints by unit and slack bin, and the worst path of every endpoint group split into clock-to-output, logic, check and skew |
+| `make slack-correlation` | Slack of the final layout on the flow's extraction against sign-off's, for each mode and corner |
 | `make place`, `make final`, `make eco` | Flow stages, each redone only when the content of its inputs changes; the ECO holds the threshold recovery |
 | `make record` | Writes sign-off's figures of record into `runs/signoff.csv` |
 
