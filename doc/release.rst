@@ -146,8 +146,10 @@ sign-off read 36,110 on the same run; each figure of the README now names its
 source.
 ``runs/signoff.csv`` still held the figures of the ECO configuration of
 release 1.1, which left main with release 2.0; they were removed.
-Mutant survivors 30, 34 and 90 were output-neutral by reasoning only (run
-record Mutants).
+Mutant survivors 30, 34 and 90 (and 101) were output-neutral by reasoning
+only; each now has a formal proof in ``make ci``, seen to fail on twelve
+changes that do show at the outputs (run record Mutants, section Proofs of the
+survivors).
 
 Release 2.0
 -----------

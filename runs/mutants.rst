@@ -330,13 +330,13 @@ The six survivors (``build/signoff_run/full/mutants/mutants.csv``):
      - Why no output changes
    * - 30
      - reset value of ``peak_amp_line.write_row``, bit 4 inverted
-     - The line reads rows relative to the row it writes, so any start of the pointer serves. Reasoned, not simulated.
+     - The line reads rows relative to the row it writes, so any start of the pointer serves. Proved (section Proofs of the survivors).
    * - 34
      - ``peak_table.ram_ce`` of lane 1 stuck at 1
-     - The SRAM reads in cycles in which nothing uses its word. Reasoned, not simulated.
+     - The SRAM reads in cycles in which nothing uses its word. Proved, with ``busy`` of the table changed but no output of the block (section Proofs of the survivors).
    * - 90
      - the reset term of a main table's address gate enable stuck at 1
-     - The address registers then load in every cycle, and the SRAM uses them only under ``ram_ce``. Reasoned, not simulated.
+     - The address registers then load in every cycle, and the SRAM uses them only under ``ram_ce``. Proved (section Proofs of the survivors).
    * - 91
      - reset value of a split's ``slot_count``, bit 1 inverted
      - The ring reads the slot it wrote four edges before from any count; the transport miter, whose count starts free, proves that.
@@ -345,6 +345,146 @@ The six survivors (``build/signoff_run/full/mutants/mutants.csv``):
      - At a delay of 0 the line's own path gives the bypass's outputs at the same edges. The cycle-match testbench passed on this mutant (seed 1, 240,631 cycles, random delays including 0); only power changes.
    * - 101
      - reset value of a peaking table's ``read_14``, bit 0 inverted
-     - The capture register then loads once after reset, and nothing reads it before the next table read loads it again. Reasoned, not simulated.
+     - The capture register then loads once after reset, and nothing reads it before the next table read loads it again. Proved, with ``busy`` of the table changed but no output of the block (section Proofs of the survivors).
 
-No test was added for them, since no input shows any of them at the ports.
+No testbench run can show them, since no input shows any of them at the ports of the block.
+
+Proofs of the survivors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Survivors 30, 34, 90 and 101 of release 2.0, which sign-off's draw left again on
+run 3.0-C, are proved rather than reasoned.
+Each has a SymbiYosys miter in ``tests/survivors``, in which the unit as in the
+RTL runs beside a copy that make generates from the current RTL file with the
+mutant's change and a new module name.
+The two units share free inputs and start from any state.
+``reset_in`` is held for at least three edges at every reset, as the
+synchronizer holds it (the specification, section Reset), and every output is
+compared in every cycle after the first release.
+``make survivor-proofs`` runs the proof and a cover task of each miter and
+passes only when all of them pass.
+``make survivor-proofs-mutants`` makes a second change in each copy, twelve in
+all, and passes only when every one of them makes its miter fail.
+
+Mutant 30 is proved by k-induction on the peaking amplitude line, with the
+parameters that the top gives ``peak_amp_line`` (ALIGN_DEPTH 64, DELAY_TERMS 2),
+which the make rule checks against the top.
+The miter states, register by register, that the mutated line is the line as in
+the RTL with every row index moved by 16 modulo 33, and the induction closes in
+four steps.
+Each alignment is taken as at most ALIGN_DEPTH, because the configuration unit
+refuses a larger one.
+Without that bound ``near_offset`` wraps and the pairing fails.
+
+The table miters give the SRAM of both copies a free read word, and both SRAMs
+hold the same contents at the first release.
+Two reads of one address at one edge return the same word in both copies, and a
+read of the address read last returns the same word until the next write.
+The miter asserts that both copies write alike, so that the contents stay equal.
+An edge without a read leaves a free word of each copy's own, which stands for
+the X of the project's SRAM model.
+``read_data``, ``phase_correction`` and ``amp`` are therefore compared while the
+original holds a word that a read after the release returned, and ``amp_clip``
+while that word is held or ``correction_active`` is low.
+In every other cycle these outputs of the original are X in four-state
+simulation.
+The interpolator sums of the copy are cut from their multipliers and taken from
+the original whenever the SRAM word and the fraction agree, because the solver
+does not show two multipliers equal within minutes.
+PDR (ABC) proves every table miter without a bound.
+
+Mutants 34 and 101 change one output of the table, ``busy``.
+With ``ram_ce`` stuck at 1 it never falls, and with ``read_14`` reset to 1 it is
+high in the cycle after every release, which the cover tasks reach.
+In the top ``busy`` only opens the group gate of its branch, so the peaking
+group clock gets extra edges.
+A fifth miter pairs a table with a copy as in the RTL whose group clock has
+extra edges in free cycles, and proves every output equal, ``busy`` included.
+No output of the block therefore changes for 34 or 101, although at the table
+ports only 90 leaves every output as it was.
+
+The proofs rely on the length of the reset.
+With later resets of a single edge every table miter fails, and with resets of
+two edges the miter of 101 still fails.
+In each case a short reset leaves a data register of the copy loaded from a word
+or a fraction that differs from that of the original, while the register of the
+original holds a word that a read returned.
+The top never gives a reset shorter than three edges.
+Mutant 30 holds for resets of any length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 24 21 14 18 14
+
+   * - Survivor
+     - Claim
+     - Method
+     - Proof
+     - Result
+     - Time (proof, cover)
+   * - 30
+     - Every output equal
+     - Line against line moved by 16 rows
+     - k-induction, 4 steps
+     - Proved
+     - 44 s, 10 s
+   * - 34
+     - Every output but ``busy`` equal
+     - Free SRAM words, cut sums
+     - PDR, unbounded
+     - Proved, ``busy`` differs
+     - 18 s, 1 s
+   * - 90
+     - Every output equal
+     - Free SRAM words, cut sums
+     - PDR, unbounded
+     - Proved
+     - 10 s, 1 s
+   * - 101
+     - Every output but ``busy`` equal
+     - Free SRAM words, cut sums
+     - PDR, unbounded
+     - Proved, ``busy`` differs
+     - 11 s, 1 s
+   * - 34, 101
+     - Extra group clock edges change no output of a table
+     - Free SRAM words, cut sums
+     - PDR, unbounded
+     - Proved
+     - 9 s, 1 s
+
+Times are those of one thread on the build machine, 1 min 47 s for the proofs
+and covers together and 2 min 7 s for the second changes, each of which makes
+its miter fail:
+
+.. code-block:: text
+
+   write_row mutant 1 (row pointer reset outside the line): FAIL in 8 s
+   write_row mutant 2 (out_flags reset to 1): FAIL in 8 s
+   write_row mutant 3 (far row wraps to the row before the last): FAIL in 26 s
+   write_row mutant 4 (output registers skip the bypass): FAIL in 63 s
+   ram_ce mutant 1 (table accesses start an interpolation): FAIL in 1 s
+   ram_ce mutant 2 (table writes capture the ram output): FAIL in 8 s
+   address_gate mutant 1 (address without the table index): FAIL in 1 s
+   address_gate mutant 2 (fraction one bit up): FAIL in 2 s
+   read_14 mutant 1 (read capture never loads): FAIL in 1 s
+   read_14 mutant 2 (active_14 reset to 1): FAIL in 1 s
+   group_edges mutant 1 (busy without amp_active): FAIL in 3 s
+   group_edges mutant 2 (busy without read_14): FAIL in 6 s
+   12 of 12 mutants make their miter fail
+
+The row pointer miter is checked from reset over 24 steps for these, because the
+base case of its induction covers only four.
+It fails on the pairing of its registers for the first three changes and on
+``out_data`` for the fourth.
+The table miters fail the PDR proof itself, on an output for every change but
+the missing table index, which the check of the writes catches first.
+
+Left unchecked are scan shift, since ``scan_en`` is held at 0, a change inside
+the interpolator of the copy, which the cut sums hide, and the netlists.
+The SRAM is the free model above and not ``sim/fakeram_256x64.sv``, whose X
+values the solver cannot represent.
+The step from the tables to the block rests on the RTL of the top, in which
+``busy`` feeds only the group gate, and not on a miter of the block.
+Nothing is compared before the first release.
+``make ci`` runs both targets.
