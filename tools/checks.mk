@@ -220,10 +220,11 @@ check-cycle-match: $(CYCLE_MATCH_RUNS)
 HANDOFF_REPORTS_DIR ?= build/handoff_reports
 HANDOFF_REPORTS_NETLIST ?= build/pnr/7_eco.v
 HANDOFF_REPORTS_DEF ?= build/pnr/7_eco.def
-HANDOFF_REPORTS_SPEF ?= build/pnr/7_eco.spef
-HANDOFF_REPORTS_SPEF_SS ?= $(HANDOFF_REPORTS_SPEF)
-HANDOFF_REPORTS_SPEF_TT ?= $(HANDOFF_REPORTS_SPEF)
-HANDOFF_REPORTS_SPEF_FF ?= $(HANDOFF_REPORTS_SPEF)
+# the parasitics are those that sign-off extracted and timed, one file a corner
+HANDOFF_REPORTS_SPEF_DIR ?= build/signoff_run/full/parasitics
+HANDOFF_REPORTS_SPEF_SS ?= $(HANDOFF_REPORTS_SPEF_DIR)/SS.spef
+HANDOFF_REPORTS_SPEF_TT ?= $(HANDOFF_REPORTS_SPEF_DIR)/TT.spef
+HANDOFF_REPORTS_SPEF_FF ?= $(HANDOFF_REPORTS_SPEF_DIR)/FF.spef
 HANDOFF_REPORTS_POWER ?= $(CHECKS_DIR)/power/final
 HANDOFF_REPORTS_SIGNOFF ?= build/signoff_run/full/report.json
 HANDOFF_REPORTS_RUNS ?= runs
