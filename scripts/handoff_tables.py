@@ -213,8 +213,8 @@ def interface(args):
     constraints = " and ".join(f"``{sessions[(mode, 'SS')]['sdc']}``" for mode in MODES)
     out += layout_lines(sessions, args.run)
     out += [
-        f"The figures marked flow STA come from the flow's own timing of that layout, in one session for "
-        f"each mode and corner, with the constraints {constraints}, the corner's Liberty and the clock propagated.",
+        f"The figures marked project STA come from the project's own timer on that layout and those parasitics, "
+        f"in one session for each mode and corner, with the constraints {constraints}, the corner's Liberty and the clock propagated.",
         f"The figures marked sign-off come from the sign-off run ``{signoff['path']}``, which timed the same "
         f"layout (``{signoff['layout']}``, sha256 {signoff['layout_sha'][:12]}) on its own extraction.",
         f"Its verdict is {signoff['verdict']}"
@@ -238,10 +238,10 @@ def interface(args):
         for mode in MODES:
             row.append(ps(worst(sessions[(mode, "SS")], "setup", name)))
             row.append(ps(worst(sessions[(mode, "FF")], "hold", name)))
-        rows.append(row + ["flow STA"])
+        rows.append(row + ["project STA"])
     rows.append(["All paths"] + [ps(worst(sessions[(mode, corner)], check))
                                  for mode in MODES for check, corner in (("setup", "SS"), ("hold", "FF"))]
-                + ["flow STA"])
+                + ["project STA"])
     rows.append(["All paths"] + [ps(signoff[f"{check}_slack_{mode}_{corner}_ns"])
                                  for mode in MODES for check, corner in (("setup", "SS"), ("hold", "FF"))]
                 + ["sign-off"])
@@ -275,7 +275,7 @@ def interface(args):
                for mode in MODES for corner in CORNERS]
     out += [
         f"The sign-off run reads the mean port register arrival {min(offsets):.1f} to {max(offsets):.1f} ps "
-        "later than the flow STA.",
+        "later than the project STA.",
         "It times its own extraction, so the two are not expected to agree exactly.",
         "",
     ]
@@ -283,7 +283,7 @@ def interface(args):
     port_registers = sessions[("func", "SS")]["latency"]["port_registers"][0]
     spread_pin = sessions[("func", "SS")]["spread"][1]
     out += [
-        f"The flow STA counts {registers} registers and {port_registers} port registers.",
+        f"The project STA counts {registers} registers and {port_registers} port registers.",
         f"The widest port register at SS is ``{spread_pin}``.",
         "",
     ]
@@ -302,8 +302,8 @@ def paths(args):
     out = generated("make handoff-paths") + heading("Worst paths", "=")
     out += layout_lines(sessions, args.run)
     out += [
-        "The five worst setup and five worst hold endpoints of each mode and corner, from the flow's own "
-        "timing with one session a mode and corner, slack in ps.",
+        "The five worst setup and five worst hold endpoints of each mode and corner, from the project's own timer "
+        "with one session a mode and corner, slack in ps.",
         "Full path reports are left to the timer.",
         "",
     ]
