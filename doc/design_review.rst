@@ -319,7 +319,7 @@ The plan was amended by each fix before the final runs.
      - Sixteen failing endpoints of release 2.0's netlist at the new clock were gate enables or registers that feed one, among them the egress unit gate (-47.0 ps) and twelve ``ahead_flags`` (down to -96.3 ps) behind the sum of the two delay registers.
      - medium
      - Every enable pin and every register that feeds an enable is a row of the stage budget. Decoding the delay registers a stage ahead stands ready if a routed layout needs it.
-     - Stage budgets of run 3.0-T (``ahead_flags`` +27.2 ps and the egress unit gate +44.5 ps after the tree, none failing); no decode was needed.
+     - Stage budgets of run 3.0-T (``ahead_flags`` +27.2 ps and the egress unit gate +44.5 ps after the tree) and of the final layout on sign-off's extraction (``ahead_flags`` +10.9 ps, the egress unit gate +15.8 ps); no decode was needed.
    * - S5
      - The split's 120 failing endpoints were all slot writes of cut T, whose gain was never measured alone.
      - medium
@@ -354,7 +354,7 @@ The plan was amended by each fix before the final runs.
      - The peaking group gate's enable is the block's tightest gating check and is not protected from the recovery.
      - low
      - None beyond the recovery's margin, which counts the clock-gating checks among the late checks it keeps at 10 ps.
-     - Gating slack list of the final run at SS.
+     - Stage budget of the final layout on sign-off's extraction at SS (run record Run 3.0-C, final layout on sign-off's extraction): the peaking group gate at +13.1 ps, every enable at +12.8 ps or more.
    * - T7
      - The reset synchronizer's rows of the stage budget do not follow the formula slack = 653.16 - start - logic - check + skew.
      - low
@@ -369,7 +369,7 @@ The plan was amended by each fix before the final runs.
      - The netlist grows by about 3,100 cells in the frozen outline, which can move the utilization at the floorplan out of 54% +/- 1.
      - low
      - The utilization is measured on each run against the floorplan check.
-     - Floorplan check of runs 3.0-A and 3.0-B.
+     - Floorplan check: 55.06% on run 3.0-A, then 54.65% on run 3.0-C with synthesis at its longest search.
    * - T10
      - The power workloads are not restated for the new clock: the same samples a cycle, or the same signal in time.
      - low
