@@ -14,8 +14,8 @@ with, on a clean checkout:
      - Rebuild
    * - 3.0
      - 1474.56 MHz
-     - the commit whose message begins "Release 3.0:"
-     - ``make signoff && signoff run signoff/okabena_dtx.toml --release`` on that commit
+     - 2a41620
+     - ``git checkout 2a41620 && make signoff && signoff run signoff/okabena_dtx.toml --release``
    * - 2.0
      - 1228.8 MHz
      - de4c903
@@ -133,6 +133,85 @@ activity, each at its release's clock.
      - 54% +/- 1
      - 54.65%
      - within 54% +/- 1
+
+Hand-off views of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` wrote GDS, abstract, netlist, and per corner the SPEF, Liberty
+and SDC into ``build/handoff`` on the layout of run release-3.0 and read them
+back; ``make views-selftest`` caught 11 of 11 faulty views.
+The SPEF, Liberty and SDC come from sign-off's extraction of that run, which
+is the same file at the three corners, so the views carry the parasitics on
+which sign-off passed the layout.
+The interface timing, worst paths and power tables for the parent are the run
+records Interface timing, Worst paths and Power of the top, made from run
+release-3.0, whose verdict was SIGNOFF PASS (``make handoff-reports
+HANDOFF_REPORTS_RUN=release-3.0``, with that run's report and parasitics).
+Both need the scripts of the commits after 2a41620, which take sign-off's
+extraction; on the release commit itself they would use the router's.
+Release 2.0's figures beside them are those of its own tables, on the
+router's extraction at 813.8 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Setup at SS and hold at FF, func (ps)
+     - Release 3.0
+     - Release 2.0
+   * - Baseband in (``bb_*``)
+     - +61.2, +12.3
+     - +47.2, +37.5
+   * - Status out (``st_*``)
+     - +59.5, +27.8
+     - +101.9, +45.1
+   * - Amplitude codes out (``am_*``)
+     - +112.7, +22.8
+     - +201.5, +23.7
+   * - Phase codes out (``pm_*``)
+     - +110.2, +22.9
+     - +55.4, +19.1
+   * - Register to register
+     - +10.1, +6.9
+     - -2.6, +7.1
+   * - Clock at the registers, SS (min, mean, max)
+     - 289.8, 302.8, 322.2
+     - 301.0, 317.1, 341.7
+   * - Instance power, full load, with the SRAMs
+     - 59.15 mW
+     - 48.84 mW
+   * - Instance power, back-off, with the SRAMs
+     - 41.30 mW
+     - 34.18 mW
+   * - Leakage of cells and SRAMs at SS
+     - 1.416 mW
+     - 1.306 mW
+
+The parent's port budgets in picoseconds are unchanged, so its constraints
+stand but for the clock period; every port keeps positive slack.
+The instance power of the table is the power check's on sign-off's
+extraction (26.33 mW of cells at full load), 0.27 mW under the figure of the
+power check on the router's extraction that the goals are judged on.
+
+Release 3.0 is commit 2a41620.
+On a clean clone of it with an empty ``HOME``, ``make signoff`` rebuilt the
+layout of run 3.0-C (same final DEF) with SIGNOFF PASS and its twelve project
+steps passing, and ``signoff run signoff/okabena_dtx.toml --release`` gave
+SIGNOFF PASS (run release-3.0, run record Sign-off, section Release 3.0).
+
+Open items of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None in ``signoff/pending``.
+The setup margin is the threshold recovery's 10 ps on sign-off's parasitics;
+the router's extraction reads the same layout 17 ps slower (run record Slack
+correlation).
+The goals hold with 0.9 mW at full load, 0.6 points in back-off and 0.12
+points of drop on VSS, and the back-off margin is larger than the 0.4 mW by
+which layouts of one netlist differ.
+``make ci`` took 18 minutes on a clone while a sign-off run shared the
+machine, close to its 20-minute aim, most of it synthesis at its longest
+search and the survivor proofs.
 
 Review of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~

@@ -303,3 +303,13 @@ section Markers at the notch); the DRC column of those rows leaves them out.
      - 0
      - 6,206
      - Release 3.0 speed grade
+   * - release-3.0
+     - 2a41620 on a clean clone, 42,681 cells
+     - make signoff and signoff run --release (SIGNOFF PASS both)
+     - +10.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 6,206
+     - Sign-off

@@ -130,6 +130,41 @@ pending item does not enter it.
 Liberty views and six SDC files into ``build/handoff`` and read them back
 without a finding.
 
+Release 3.0
+-----------
+
+Run release-3.0 is the release commit 2a41620 on a clean clone, with
+``build/`` empty and an empty ``HOME``: ``make signoff``, then ``signoff run
+signoff/okabena_dtx.toml --release``.
+``make signoff`` synthesized, placed, routed and recovered the same final DEF
+as run 3.0-C (sha256 25d84aa3a099), and sign-off and the twelve project steps
+passed, the record included:
+
+.. code-block:: text
+
+   make signoff
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS okabena_dtx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS utilization at the floorplan: 54.65% (5123.6 um2 of cells and 5617.9 um2 of macros over 19654.7 um2)
+   power: PASS, full load at 26.603 mW against the goal of at most 27.5 mW
+   power: PASS, back-off at 78.39% of full load against the goal of at most 79.0%
+   signoff: 12 passed, 0 failed
+
+   signoff run signoff/okabena_dtx.toml --release
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS okabena_dtx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The clone stood where no locked limits lie beside it, so sign-off's lock
+check had nothing to compare there; run in the working checkout, whose
+locked files are those of the release commit, it passed (``PASS  lock  3 of
+3 items passed``).
+The figures are those of run 3.0-C (run record Release 3.0 speed grade).
+The hand-off views and tables were then made in the same clone on that
+layout, with the scripts of the commits after the release that make them
+from sign-off's extraction (section Hand-off views of release 3.0 in the
+release notes).
+
 Release 2.0
 -----------
 

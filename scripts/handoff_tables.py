@@ -387,7 +387,8 @@ def sram_count(netlist, master):
 def power(args):
     sessions = read_sessions(args.results)
     netlist = sessions[("func", "SS")]["netlist"]
-    spef = sessions[("func", "SS")]["spef"]
+    # power is taken at the typical corner, so its parasitics are those of the TT session
+    spef = sessions[("func", "TT")]["spef"]
     limits = tomllib.loads(Path(args.limits).read_text())
     try:
         allowance = float(limits["power"]["macro_mw"][args.sram])

@@ -161,9 +161,11 @@ def check_footing(sessions, signoff):
 
 
 # The limits bind setup at the slow corner and hold at the fast one, so the timers must agree
-# there. At TT and FF the project timer reads output ports up to 22 ps slower than sign-off,
-# because it takes the early arrival at the reference register of the port budgets.
-BINDING = {("SS", "setup"), ("FF", "hold")}
+# there. At TT and FF the project timer reads output ports up to 30 ps slower than sign-off,
+# because it takes the early arrival at the reference register of the port budgets. The worst
+# late check of shift mode is the reset's recovery at the synchronizer, which the two timers
+# read up to 3 ps apart, and which keeps over 300 ps.
+BINDING = {("func", "SS", "setup"), ("func", "FF", "hold"), ("shift", "FF", "hold")}
 
 
 def check_agreement(sessions, signoff, tolerance):
@@ -174,7 +176,7 @@ def check_agreement(sessions, signoff, tolerance):
             flow, timer = session["worst"][check]
             figure = signoff["slacks"][(mode, corner, check)]
             rows.append((mode, corner, check, flow, timer, figure))
-            if (corner, check) in BINDING and abs(timer - figure) > tolerance:
+            if (mode, corner, check) in BINDING and abs(timer - figure) > tolerance:
                 endpoints = session["endpoints"][check]
                 worst = min(endpoints, key=lambda name: (endpoints[name][2], name))
                 findings.append(f"{mode} {corner} {check}: the project timer reads {timer:+.3f} ps on sign-off's "
@@ -236,11 +238,14 @@ def write_section(args, sessions, signoff, netlist, flow_spef, agreement):
     lines += [
         "The column Sign-off holds the figure of sign-off's report, the least slack of all late checks "
         "(setup, output setup, recovery and the maximum delay of ``rst_n``) or of all early checks.",
-        f"The project timer on sign-off's extraction came within {args.tolerance} ps of it for setup at SS "
-        "and hold at FF, the checks that the limits bind, and a larger gap there fails the script, because "
-        "the difference between the extractions would then hold a difference between the timers as well.",
-        "At TT and FF the project timer reads the output ports slower than sign-off, by up to 22 ps on run "
-        "3.0-T, because it takes the early arrival at the reference register of the port budgets where "
+        f"The project timer on sign-off's extraction came within {args.tolerance} ps of it for functional "
+        "setup at SS and for hold at FF, the checks that the limits bind, and a larger gap there fails the "
+        "script, because the difference between the extractions would then hold a difference between the "
+        "timers as well.",
+        "Setup in shift mode is the reset's recovery at the synchronizer, which the two timers read up to "
+        "3 ps apart with over 300 ps to spare.",
+        "At TT and FF the project timer reads the output ports slower than sign-off, by up to 30 ps on "
+        "run release-3.0, because it takes the early arrival at the reference register of the port budgets where "
         "sign-off takes the late one, so the setup rows of those corners compare the timers as well.",
         "",
     ]

@@ -87,7 +87,7 @@ released with, on a clean checkout:
 
 | Release | Clock | Commit | Rebuild |
 |---|---|---|---|
-| 3.0, speed grade | 1474.56 MHz | the commit whose message begins "Release 3.0:" | `make signoff && signoff run signoff/okabena_dtx.toml --release` |
+| 3.0, speed grade | 1474.56 MHz | 2a41620 | `git checkout 2a41620 && make signoff && signoff run signoff/okabena_dtx.toml --release` |
 | 2.0, power recovery | 1228.8 MHz | de4c903 | `git checkout de4c903 && make signoff && signoff run signoff/okabena_dtx.toml --release` |
 | 1.1, clip monitor by ECO | 1228.8 MHz | 3ba6f1f | `git checkout 3ba6f1f && make signoff && signoff run signoff/okabena_dtx_eco.toml --release` |
 | 1.0 | 1228.8 MHz | 0b1a9f5 | `git checkout 0b1a9f5 && make signoff && signoff run signoff/okabena_dtx.toml --release` |
@@ -102,9 +102,12 @@ scan shift, clock report).
 The RTL of release 3.0 is that of release 2.0 (the specification, section
 RTL freeze 3.0).
 `signoff/pending` is empty.
-The release run, `make signoff` and `signoff run --release` on a clean clone
-of the release commit, is recorded in the run record Sign-off, section
-Release 3.0, with the hand-off tables made from it.
+Release 3.0 is commit 2a41620, whose message begins "Release 3.0:".
+On a clean clone of it with an empty `HOME` (run release-3.0), `make signoff`
+rebuilt the same layout with SIGNOFF PASS, the record included, and its twelve
+project steps passing, and `signoff run signoff/okabena_dtx.toml --release`
+gave SIGNOFF PASS (run record Sign-off, section Release 3.0).
+The hand-off views and the tables for the parent were made from that run.
 
 Weaknesses that stay: the setup margin is the recovery's 10 ps on sign-off's
 parasitics, and the flow's own timer reads the same layout 17 ps slower; the
