@@ -361,7 +361,8 @@ Timing for the parent
 The run record Interface timing gives the slack of every interface of the
 final layout (baseband, status, amplitude and phase codes, scan, reset and
 register to register) in functional and shift mode, setup at SS and hold at
-FF, from the flow's own timing and from sign-off.
+FF, from the project's own timer on sign-off's extraction and from sign-off
+itself.
 It also gives the clock arrival at the registers and at the port registers at
 every corner.
 ``make handoff-interface`` generates it from the final layout and the last
