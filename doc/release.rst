@@ -209,9 +209,9 @@ correlation).
 The goals hold with 0.9 mW at full load, 0.6 points in back-off and 0.12
 points of drop on VSS, and the back-off margin is larger than the 0.4 mW by
 which layouts of one netlist differ.
-``make ci`` took 18 minutes on a clone while a sign-off run shared the
-machine, close to its 20-minute aim, most of it synthesis at its longest
-search and the survivor proofs.
+``make ci`` took 16.5 minutes on a clean clone with an empty ``HOME`` (16
+steps passed), under its 20-minute aim with little to spare, most of it
+synthesis at its longest search and the survivor proofs.
 
 Review of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~
