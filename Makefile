@@ -209,8 +209,8 @@ HANDOFF := $(HANDOFF_DIR)/$(TOP)
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 HANDOFF_SDC := $(foreach corner,$(VIEW_CORNERS),$(VIEW_MODES:%=$(HANDOFF)_$(corner).%.sdc))
-HANDOFF_VIEWS := $(addprefix $(HANDOFF),.gds .v .lef $(VIEW_CORNERS:%=_%.spef) $(VIEW_CORNERS:%=_%.lib)) $(HANDOFF_SDC)
-# the parasitics are those that sign-off extracted and timed, one file a corner
+HANDOFF_VIEWS := $(addprefix $(HANDOFF),.gds .v .lef .spef $(VIEW_CORNERS:%=_%.lib)) $(HANDOFF_SDC)
+# the parasitics are those that sign-off extracted and timed, in its file for each corner
 VIEWS_SPEF_DIR ?= $(SIGNOFF_DIR)/full/parasitics
 VIEWS_INPUTS := $(addprefix $(FINAL),.odb .v .gds) $(VIEW_CORNERS:%=$(VIEWS_SPEF_DIR)/%.spef) constraints/func.sdc \
   constraints/shift.sdc tools/tools.mk $(PNR_HOOKS) $(addprefix flow/,config.tcl checks.tcl abstract.tcl views.tcl)
@@ -225,8 +225,15 @@ $(HANDOFF_DIR)/views.sum: $(FINAL).odb FORCE
 $(HANDOFF).gds $(HANDOFF).v: $(HANDOFF)%: $(HANDOFF_DIR)/views.sum
 	cp $(FINAL)$* $@
 
-$(HANDOFF)_%.spef: $(HANDOFF_DIR)/views.sum
-	cp $(VIEWS_SPEF_DIR)/$*.spef $@
+# the kit's extraction has one RC corner, so sign-off writes the same parasitics for every corner
+# and one file is handed off. Corner files that differ stop the views, because a kit with RC
+# corners of its own needs a SPEF a corner.
+$(HANDOFF).spef: $(HANDOFF_DIR)/views.sum
+	@for corner in $(VIEW_CORNERS); do \
+	  cmp $(VIEWS_SPEF_DIR)/$(firstword $(VIEW_CORNERS)).spef $(VIEWS_SPEF_DIR)/$$corner.spef \
+	    || { echo "views: the $$corner parasitics in $(VIEWS_SPEF_DIR) are not those of $(firstword $(VIEW_CORNERS)), so one SPEF can't stand for every corner"; exit 1; }; \
+	done
+	cp $(VIEWS_SPEF_DIR)/$(firstword $(VIEW_CORNERS)).spef $@
 
 $(HANDOFF).lef: $(HANDOFF_DIR)/views.sum
 	@mkdir -p $(HANDOFF_DIR)/logs
@@ -234,10 +241,10 @@ $(HANDOFF).lef: $(HANDOFF_DIR)/views.sum
 
 # the constraints count port budgets from a helper of the sign-off installation, so the SDC
 # handed off is written with its figures at each corner (the stem is CORNER.MODE)
-$(HANDOFF)_%.sdc: $(HANDOFF_DIR)/views.sum
+$(HANDOFF)_%.sdc: $(HANDOFF).spef $(HANDOFF_DIR)/views.sum
 	@mkdir -p $(HANDOFF_DIR)/logs
 	VIEWS_STEP=sdc VIEW_CORNER=$(basename $*) VIEW_SOURCE_SDC=constraints/$(subst .,,$(suffix $*)).sdc \
-	  VIEW_DB=$(FINAL).odb VIEW_SPEF=$(VIEWS_SPEF_DIR)/$(basename $*).spef VIEW_SDC_OUT=$@ \
+	  VIEW_DB=$(FINAL).odb VIEW_SPEF=$< VIEW_SDC_OUT=$@ \
 	  $(PNR) flow/views.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/sdc_$*.log
 
 # write_timing_model counts the clock port's driving cell into every arc, so the timing
@@ -247,9 +254,9 @@ $(HANDOFF_DIR)/work/timing.sdc: $(HANDOFF_DIR)/views.sum
 	sed '/^\s*set_driving_cell\b/d' $(SDC) > $@
 	! grep -q set_driving_cell $@
 
-$(HANDOFF)_%.lib: $(HANDOFF_DIR)/work/timing.sdc $(HANDOFF_DIR)/views.sum
+$(HANDOFF)_%.lib: $(HANDOFF_DIR)/work/timing.sdc $(HANDOFF).spef $(HANDOFF_DIR)/views.sum
 	@mkdir -p $(HANDOFF_DIR)/logs
-	VIEWS_STEP=timing VIEW_CORNER=$* VIEW_DB=$(FINAL).odb VIEW_SPEF=$(VIEWS_SPEF_DIR)/$*.spef VIEW_SDC=$< VIEW_LIBERTY=$@ \
+	VIEWS_STEP=timing VIEW_CORNER=$* VIEW_DB=$(FINAL).odb VIEW_SPEF=$(HANDOFF).spef VIEW_SDC=$< VIEW_LIBERTY=$@ \
 	  $(PNR) flow/views.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/timing_$*.log
 
 # the views are read back against the ports of the RTL. The cell models stay black boxes

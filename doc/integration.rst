@@ -12,8 +12,9 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the final layout into
-``build/handoff``; on a checkout of a release commit they are that release's
-views (the releases document names the commits).
+``build/handoff``.
+On a checkout of the commit that the README (section Targets and results)
+names for a release's hand-off, they are that release's views.
 Releases 1.0 to 3.0 have the same ports, signal pins and outline, and the
 abstract of release 3.0 differs only in its M9 supply straps, twice as many.
 Release 1.1 added ERROR bits 5:4 and the ID revision 2 (interface document,
@@ -37,8 +38,8 @@ current of section Power, on the same feed rows.
      - ``okabena_dtx.v``
      - Verilog of the routed design, scan chains included
    * - SPEF
-     - ``okabena_dtx_SS.spef``, ``okabena_dtx_TT.spef``, ``okabena_dtx_FF.spef``
-     - Parasitics of the routed design as sign-off extracted and timed them, one file a corner
+     - ``okabena_dtx.spef``
+     - Parasitics of the routed design as sign-off extracted and timed them, one extraction for every corner
    * - Abstract LEF
      - ``okabena_dtx.lef``
      - L-shaped outline as overlap geometry, pins, obstructions cut to the L
@@ -50,9 +51,21 @@ current of section Power, on the same feed rows.
        pair for TT and FF
      - Functional and scan-shift constraints, one file per mode and corner
 
+The kit's extraction has a single RC corner, so sign-off writes the same
+parasitics for SS, TT and FF.
+The timing views at the three corners differ in their cell libraries, and the
+parasitics under all of them are the one extraction in ``okabena_dtx.spef``.
+``make views`` compares sign-off's three corner files before it hands one of
+them off, and stops when they differ, because a kit with RC corners of its
+own needs a SPEF for each corner.
+Release 3.0 handed off the same extraction under three corner names
+(``okabena_dtx_SS.spef``, ``okabena_dtx_TT.spef`` and ``okabena_dtx_FF.spef``,
+identical byte for byte), and a parent that read those files reads
+``okabena_dtx.spef`` in their place.
+
 The timing views are written in functional mode from sign-off's extraction
-of their own corner with the clock propagated, so their clock-to-output arcs include
-the macro's insertion delay.
+with the clock propagated, so their clock-to-output arcs include the macro's
+insertion delay.
 They are written without the drivers of the constraints, because the writer
 would count the clock driver into every arc, and the parent times ``clk``
 with its own driver.
@@ -91,12 +104,14 @@ constraints.
 - the timer, reading an SDC file alone with the hand-off netlist and SPEF at
   the file's corner, stops, reports no slack, or warns of anything but the fill
   and tap cells, which have no timing view
+- the SPEF leaves a net with a load without parasitics (unused SRAM outputs
+  and full-adder carries have no load)
 
 ``make views-selftest`` runs the same check on copies of the hand-off views
 that each carry one fault (a port dropped from the abstract or a Liberty view,
 a direction flipped, a pin without shapes, the overlap geometry removed, a
 corner missing, two corners swapped, an SDC file that sources a script, an SDC
-file missing).
+file missing, the SPEF missing, a net dropped from the SPEF).
 It passes only when every copy fails on its own fault and the views themselves
 pass.
 

@@ -18,6 +18,28 @@ proc cell_libraries {corner} {
   return $files
 }
 
+# every net with a load has parasitics (unused SRAM outputs and full-adder carries have no load).
+# The check step copies this proc into OpenSTA's own sessions, so it keeps to OpenSTA commands.
+proc annotation_findings {report label} {
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.} $report -> count pins partial]} {
+    return [list "no parasitic annotation report read"]
+  }
+  set unannotated [list]
+  foreach name [split [string trim $pins] "\n"] {
+    set name [string trim $name]
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {[llength $net] != 1
+        || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+      lappend unannotated $name
+    }
+  }
+  if {[llength $unannotated] > 0 || $partial > 0} {
+    return [list "[llength $unannotated] nets with loads lack parasitics, such as that of [lindex $unannotated 0], and $partial in part"]
+  }
+  puts "views $label: $count drivers without parasitics, each on a net without load"
+  return {}
+}
+
 if {$::env(VIEWS_STEP) == "sdc"} {
   # the source SDC counts port budgets from the clock's mean arrival at the registers through a
   # helper of the sign-off installation, which names a register near that mean at the loaded
@@ -108,26 +130,8 @@ if {$::env(VIEWS_STEP) == "sdc"} {
   set text [captured [list read_spef $::env(VIEW_SPEF)]]
   set findings [lsearch -all -inline -regexp [split $text "\n"] {^\[(WARNING|ERROR)}]
 
-  # every net with a load has parasitics (unused SRAM outputs and full-adder carries have no load)
   set text [captured {report_parasitic_annotation -report_unannotated}]
-  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.} $text -> count pins partial]} {
-    lappend findings "no parasitic annotation report read"
-  } else {
-    set unannotated [list]
-    foreach name [split [string trim $pins] "\n"] {
-      set name [string trim $name]
-      set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-      if {[llength $net] != 1
-          || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-        lappend unannotated $name
-      }
-    }
-    if {[llength $unannotated] > 0 || $partial > 0} {
-      lappend findings "[llength $unannotated] nets with loads lack parasitics, such as that of [lindex $unannotated 0], and $partial in part"
-    } else {
-      puts "views $corner: $count drivers without parasitics, each on a net without load"
-    }
-  }
+  lappend findings {*}[annotation_findings $text $corner]
   report_findings "parasitics $::env(VIEW_SPEF)" $findings
 
   set ::clock_tree_built 1
@@ -146,9 +150,9 @@ if {$::env(VIEWS_STEP) == "sdc"} {
 
   # every view present
   set findings [list]
-  set names [list $design.gds $design.v $design.lef]
+  set names [list $design.gds $design.v $design.lef $design.spef]
   foreach corner $corners {
-    lappend names ${design}_$corner.spef ${design}_$corner.lib {*}[lmap mode $modes {format %s_%s.%s.sdc $design $corner $mode}]
+    lappend names ${design}_$corner.lib {*}[lmap mode $modes {format %s_%s.%s.sdc $design $corner $mode}]
   }
   foreach name $names {
     if {![file exists $views/$name] || [file size $views/$name] == 0} {
@@ -398,7 +402,7 @@ if {$::env(VIEWS_STEP) == "sdc"} {
   }
   report_findings views $findings
 
-  # each SDC is read by OpenSTA on the netlist and parasitics of the hand-off at its own corner.
+  # each SDC is read by OpenSTA on the netlist and the one SPEF of the hand-off at its own corner.
   # The kit's fill and tap cells have no timing view, so their black boxes are the only warning
   # allowed once the libraries are read.
   foreach corner $corners {
@@ -412,7 +416,10 @@ if {$::env(VIEWS_STEP) == "sdc"} {
       puts $file "puts {views: the hand-off follows}"
       puts $file "read_verilog $views/$design.v"
       puts $file "link_design $design"
-      puts $file "read_spef $views/${design}_$corner.spef"
+      puts $file "read_spef $views/$design.spef"
+      puts $file "proc annotation_findings {report label} {[info body annotation_findings]}"
+      puts $file {with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}}
+      puts $file "foreach finding \[annotation_findings \$annotation {$corner $mode}\] {puts \"views finding: \$finding\"}"
       puts $file "read_sdc $views/${design}_$corner.$mode.sdc"
       puts $file "puts \[format {views %s %s: OpenSTA reads worst setup slack %.1f ps, worst hold slack %.1f ps} $corner $mode \[worst_slack -max\] \[worst_slack -min\]\]"
       close $file
@@ -426,13 +433,25 @@ if {$::env(VIEWS_STEP) == "sdc"} {
         continue
       }
       set result ""
+      set annotated 0
       foreach line [split [string range $text $start end] "\n"] {
         if {[regexp {^views \S+ \S+: OpenSTA reads} $line]} {
           set result $line
+        } elseif {[regexp {^views \S+ \S+: \d+ drivers without parasitics} $line]} {
+          set annotated 1
+          puts $line
+        } elseif {[regexp {^views finding: (.*)$} $line -> finding]} {
+          set annotated 1
+          if {"$design.spef: $finding" ni $findings} {
+            lappend findings "$design.spef: $finding"
+          }
         } elseif {[regexp -nocase {^(warning|error)} $line]
                   && ![regexp {module (FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_[A-Z]+ not found} $line]} {
           lappend findings "${design}_$corner.$mode.sdc: $line"
         }
+      }
+      if {!$annotated} {
+        lappend findings "$design.spef: OpenSTA gave no annotation report at $corner $mode"
       }
       if {$result == ""} {
         lappend findings "${design}_$corner.$mode.sdc: OpenSTA gave no slack"
@@ -442,7 +461,7 @@ if {$::env(VIEWS_STEP) == "sdc"} {
     }
   }
   report_findings views $findings
-  puts "views: the LEF and [llength $corners] Liberty views carry the [dict size $ports] port bits of the RTL, their timing falls from SS to FF, and [expr {[llength $corners] * [llength $modes]}] SDC files read alone"
+  puts "views: the LEF and [llength $corners] Liberty views carry the [dict size $ports] port bits of the RTL, their timing falls from SS to FF, and [expr {[llength $corners] * [llength $modes]}] SDC files read alone on the one SPEF"
 
 } else {
   error "views: VIEWS_STEP is timing or check, not $::env(VIEWS_STEP)"

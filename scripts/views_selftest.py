@@ -17,9 +17,9 @@ MODES = ("func", "shift")
 
 
 def view_names(top):
-    names = [f"{top}.gds", f"{top}.v", f"{top}.lef"]
+    names = [f"{top}.gds", f"{top}.v", f"{top}.lef", f"{top}.spef"]
     for corner in CORNERS:
-        names += [f"{top}_{corner}.spef", f"{top}_{corner}.lib"]
+        names.append(f"{top}_{corner}.lib")
         names += [f"{top}_{corner}.{mode}.sdc" for mode in MODES]
     return names
 
@@ -79,6 +79,9 @@ def faults(top):
         return text[:start] + replace_once(text[start:end], r"direction : input;", "direction : output;",
                                            "direction of bb_cfg") + text[end:]
 
+    def drop_spef_net(text):
+        return replace_once(text, r"^\*D_NET .*?^\*END\n\n?", "", "SPEF net")
+
     def add_source(text):
         return replace_once(text, r"^(create_clock )", r"source /opt/signoff/sdc.tcl\n\1", "create_clock")
 
@@ -102,6 +105,8 @@ def faults(top):
         "sdc_sources_a_script": ({f"{top}_SS.func.sdc": add_source},
                                  rf"{top}_SS\.func\.sdc line \d+: source is no plain SDC command"),
         "sdc_missing": ({f"{top}_TT.shift.sdc": None}, rf"{top}_TT\.shift\.sdc is missing"),
+        "spef_missing": ({f"{top}.spef": None}, rf"{top}\.spef is missing"),
+        "spef_net_dropped": ({f"{top}.spef": drop_spef_net}, rf"{top}\.spef: [1-9]\d* nets with loads lack parasitics"),
     }
 
 

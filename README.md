@@ -2,15 +2,16 @@
 
 Okabena-DTX is the Doherty digital-RF polar modulator of one transmit chain of a
 5G transceiver.
-On every cycle of the 1228.8 MHz transmit sample clock it takes four baseband
-I/Q samples, converts each to a 12-bit amplitude and phase with a pipelined
-CORDIC, splits the amplitude between a main and a peaking branch at a
-programmable transition, corrects each branch through its own AM-AM/AM-PM
-tables in eight 256x64 SRAMs, adds the carrier phase of a 32-bit offset NCO,
-aligns amplitude against phase and peaking against main by up to 64 samples,
-and drives amplitude codes east to the amplifier row drivers and phase codes to
-the phase modulator in the notch of its L-shaped outline.
+On every cycle of the 1474.56 MHz transmit sample clock (period 678.16 ps)
+it takes four baseband I/Q samples, converts each to a 12-bit amplitude and
+phase with a pipelined CORDIC, splits the amplitude between a main and a
+peaking branch at a programmable transition, corrects each branch through its
+own AM-AM/AM-PM tables in eight 256x64 SRAMs, adds the carrier phase of a
+32-bit offset NCO, aligns amplitude against phase and peaking against main by
+up to 64 samples, and drives amplitude codes east to the amplifier row drivers
+and phase codes to the phase modulator in the notch of its L-shaped outline.
 It is hardened flat on ASAP7.
+Release 2.0 and the releases before it run at 1228.8 MHz.
 
 ![Placed cells of the final layout](doc/layout.png)
 
@@ -83,14 +84,24 @@ The drop assumes the parent's grid reaches every M9 strap through V9 from Pad
 in rows 43.2 um apart (integration notes, section Power).
 
 Every release is rebuilt from its own commit, with the commands it was
-released with, on a clean checkout:
+released with, on a clean checkout.
+Its hand-off, the views and the tables for the parent, is made after the
+rebuild in the same work tree, on the layout and sign-off runs that the
+rebuild leaves in `build/`, from the commit and with the commands of the last
+column:
 
-| Release | Clock | Commit | Rebuild |
-|---|---|---|---|
-| 3.0, speed grade | 1474.56 MHz | 2a41620 | `git checkout 2a41620 && make signoff && signoff run signoff/okabena_dtx.toml --release` |
-| 2.0, power recovery | 1228.8 MHz | de4c903 | `git checkout de4c903 && make signoff && signoff run signoff/okabena_dtx.toml --release` |
-| 1.1, clip monitor by ECO | 1228.8 MHz | 3ba6f1f | `git checkout 3ba6f1f && make signoff && signoff run signoff/okabena_dtx_eco.toml --release` |
-| 1.0 | 1228.8 MHz | 0b1a9f5 | `git checkout 0b1a9f5 && make signoff && signoff run signoff/okabena_dtx.toml --release` |
+| Release | Clock | Commit | Rebuild | Hand-off rebuilt from |
+|---|---|---|---|---|
+| 3.0, speed grade | 1474.56 MHz | 2a41620 | `git checkout 2a41620 && make signoff && signoff run signoff/okabena_dtx.toml --release` | b79dac9: `git checkout b79dac9 && make views && make check-power POWER_NETLIST=build/pnr/7_eco.v POWER_DEF= POWER_SPEF=build/signoff_release/parasitics/TT.spef POWER_DIR=build/checks/power/handoff && make handoff-reports HANDOFF_REPORTS_RUN=release-3.0 HANDOFF_REPORTS_SPEF_DIR=build/signoff_release/parasitics HANDOFF_REPORTS_SIGNOFF=build/signoff_release/report.json HANDOFF_REPORTS_POWER=build/checks/power/handoff` |
+| 2.0, power recovery | 1228.8 MHz | de4c903 | `git checkout de4c903 && make signoff && signoff run signoff/okabena_dtx.toml --release` | de4c903: `make views handoff-reports HANDOFF_REPORTS_RUN=2.0-R` |
+| 1.1, clip monitor by ECO | 1228.8 MHz | 3ba6f1f | `git checkout 3ba6f1f && make signoff && signoff run signoff/okabena_dtx_eco.toml --release` | 3ba6f1f: `make eco-views eco-handoff-reports HANDOFF_REPORTS_RUN=eco-1` |
+| 1.0 | 1228.8 MHz | 0b1a9f5 | `git checkout 0b1a9f5 && make signoff && signoff run signoff/okabena_dtx.toml --release` | 0b1a9f5: `make views handoff-reports HANDOFF_REPORTS_RUN=release-1.0` |
+
+Release 3.0's hand-off comes from b79dac9 rather than its release commit
+because its tables were made with the scripts of b79dac9, which time the final
+layout on the release run's own sign-off extraction where those of 2a41620
+read the router's, and b79dac9 changes no file that builds the layout or the
+views.
 
 ## State
 
