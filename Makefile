@@ -48,7 +48,8 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) tools/tools.mk $(PNR_HOOKS) \
   $(addprefix flow/,config.tcl setup.tcl checks.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl)
 
 PLACE_INPUTS := $(PNR_DIR)/1_floorplan.odb $(SDC) tools/tools.mk $(PNR_HOOKS) \
-  $(addprefix flow/,config.tcl setup.tcl checks.tcl place.tcl scan.tcl regions.tcl report.tcl)
+  $(addprefix flow/,config.tcl setup.tcl checks.tcl place.tcl scan.tcl regions.tcl report.tcl spares.tcl) \
+  scripts/spare_sites.py scripts/spare_rules.py
 
 STAGE_INPUTS := $(SDC) tools/tools.mk $(PNR_HOOKS) $(addprefix flow/,config.tcl setup.tcl checks.tcl report.tcl)
 

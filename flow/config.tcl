@@ -45,6 +45,14 @@ set region_density 0.55
 set region_density_limit 0.7
 set place_seed 1
 
+# spare groups
+# Radii are reduced by the 99th percentile of the register displacement from placement to run
+# 3.0-C's final layout, 2.37 um over 8,668 flops (run record Spare cells).
+set spare_radius_reduction 2.4
+# The feet of the table channels, where the tables' pin nets meet the south edge, were the
+# most crowded gcells of every global route of release 3.0, and a group there overflowed M6.
+set spare_sites_args {--grid 1.0 --row-step 4 --rounds 30 --seed 1 --channel-foot 8.0}
+
 # clock tree
 # the tree sizes each buffer by its load from this list; with the two largest alone the
 # tree drew about 40% more power, most of it behind gates that drive few registers

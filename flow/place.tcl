@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 read_db $::env(RESULTS)/1_floorplan.odb
 check_macros
@@ -51,6 +52,12 @@ scan_stitch $scan_chain_count $::env(RESULTS)/scan_chains.txt
 scan_enable_tree $scan_en_fanout
 set_dont_touch [concat [get_nets scan_en] [get_nets scan_en_*] [get_cells scan_en_buffer_*]]
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+
+# The spare groups are sited on this last placement, because the incremental one moved the
+# registers by 7 um at the median from the first. They are fixed, their flops join the chain
+# of the nearest flop, and their gates become sinks of the tree.
+spare_groups $::env(RESULTS)/spares $spare_radius_reduction
+spare_stitch $::env(RESULTS)/scan_chains.txt
 global_connect
 check_supply_pins
 check_constraints
@@ -82,3 +89,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_db $::env(RESULTS)/2_place.odb
 write_def $::env(RESULTS)/2_place.def
 write_verilog $::env(RESULTS)/2_place.v
+
+# the groups' sites are judged on a trial global route, after the database is written
+spare_route_trial $::env(RESULTS)/spares
