@@ -134,7 +134,7 @@ CI_DIR := build/ci
 # each is seen to fail on every mutant of its list
 CI_STEPS := ci-function check-model check-pins check-cycle-match miter-transport miter-transport-mutants \
   miter-egress miter-egress-mutants miter-align miter-align-mutants survivor-proofs survivor-proofs-mutants \
-  place ci-early ci-equivalence check-floorplan
+  place ci-early ci-equivalence check-floorplan spare-check-selftest
 
 .PHONY: ci-function ci-early ci-equivalence
 
@@ -156,8 +156,8 @@ ci:
 SIGNOFF_DIR := build/signoff_run
 RELEASE_FINAL := $(PNR_DIR)/7_eco
 FINAL := $(RELEASE_FINAL)
-SIGNOFF_CHECKS := check-model check-pins check-floorplan notch-top final-power final-gating final-vt check-xcheck final-xcheck \
-  final-scan final-clocks
+SIGNOFF_CHECKS := check-model check-pins check-floorplan check-spares-final notch-top final-power final-gating final-vt check-xcheck \
+  final-xcheck final-scan final-clocks
 
 .PHONY: signoff-pre signoff-full final-power final-gating final-vt final-xcheck final-scan final-clocks
 
@@ -312,3 +312,24 @@ picture: $(PICTURE_DEF)
 
 record:
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/record
+
+# spare groups: the spare checks and the free tracks beside each group on the final layout,
+# and the spare checks seen to fail on copies of a layout with one fault each
+.PHONY: check-spares-final spare-check-selftest
+
+SPARES_DIR := $(CHECKS_DIR)/spares
+# the spare report reads the track table from here
+SPARE_TRACKS := $(CHECKS_DIR)/floorplan/spare_tracks.tsv
+
+check-spares-final: $(FINAL).def $(PNR_DIR)/1_floorplan.def
+	@mkdir -p $(dir $(SPARE_TRACKS))
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --final $(FINAL).def --config flow/config.tcl \
+	  --pending signoff/pending --tracks-out $(SPARE_TRACKS)
+
+# CI takes the placed design; SPARE_SELFTEST_STAGE=final SPARE_SELFTEST_DEF=$(FINAL).def takes the final layout
+SPARE_SELFTEST_STAGE ?= placed
+SPARE_SELFTEST_DEF ?= $(PNR_DIR)/2_place.def
+
+spare-check-selftest: $(SPARE_SELFTEST_DEF) $(PNR_DIR)/1_floorplan.def
+	$(PYTHON) scripts/spare_check_selftest.py --floorplan $(PNR_DIR)/1_floorplan.def --$(SPARE_SELFTEST_STAGE) $(SPARE_SELFTEST_DEF) \
+	  --config flow/config.tcl --pending signoff/pending --work $(SPARES_DIR)/selftest_$(SPARE_SELFTEST_STAGE)

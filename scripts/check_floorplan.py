@@ -5,12 +5,19 @@ import re
 import sys
 from pathlib import Path
 
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import spare_rules as rules  # noqa: E402
+
 SECTIONS = {"COMPONENTS", "PINS", "SPECIALNETS", "NETS", "VIAS", "BLOCKAGES", "REGIONS", "GROUPS",
             "SCANCHAINS", "NONDEFAULTRULES", "PROPERTYDEFINITIONS", "FILLS", "STYLES", "PINPROPERTIES"}
 HEADER = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA", "ROW", "TRACKS", "GCELLGRID",
           "TECHNOLOGY", "HISTORY"}
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
 BUFFER = re.compile(r"^(BUF|INV|HB)")
+REPEATER = re.compile(r"^(BUF|HB)")
+OUTPUT_BUSES = ("am_main_code", "am_peak_code", "pm_main_code", "pm_peak_code", "st_data", "st_valid")
 
 
 class ParseError(Exception):
@@ -46,17 +53,21 @@ def read_sites(paths):
 
 
 def read_lef(paths):
+    """Masters with their size, class, pin directions and the pin and obstruction boxes of
+    each layer, in um from the master's origin."""
     masters = {}
     for path in paths:
         name = None
         pin = None
+        layer = None
         for line in Path(path).read_text().splitlines():
             words = line.split()
             if not words:
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"size": None, "class": None, "pins": {}}
+                masters[name] = {"size": None, "class": None, "pins": {}, "shapes": []}
+                layer = None
             elif name is None:
                 continue
             elif words[0] == "SIZE" and pin is None:
@@ -66,13 +77,59 @@ def read_lef(paths):
             elif words[0] == "PIN":
                 pin = words[1]
                 masters[name]["pins"][pin] = None
+                layer = None
             elif words[0] == "DIRECTION" and pin is not None:
                 masters[name]["pins"][pin] = words[1]
+            elif words[0] == "OBS":
+                layer = None
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT" and layer is not None:
+                values = [float(word) for word in words[1:] if word != ";" and re.fullmatch(r"-?[\d.]+", word)]
+                masters[name]["shapes"].append((layer, *values[-4:]))
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
+                layer = None
             elif words[0] == "END" and len(words) > 1 and words[1] == name:
                 name = None
     return masters
+
+
+def read_technology(path):
+    """Direction and width of each routing layer, and the boxes of each fixed via, in um."""
+    layers, vias = {}, {}
+    layer = via = rule = None
+    via_layer = None
+    for line in Path(path).read_text().splitlines():
+        words = line.split("#")[0].replace(";", " ").split()
+        if not words:
+            continue
+        if rule is not None:
+            if words == ["END", rule]:
+                rule = None
+        elif words[0] in ("VIARULE", "PROPERTYDEFINITIONS", "NONDEFAULTRULE", "SITE", "MACRO"):
+            rule = words[1] if len(words) > 1 else words[0]
+        elif words[0] == "LAYER" and via is None:
+            layer = words[1]
+            layers[layer] = {"type": None, "direction": None, "width": None}
+        elif words[0] == "VIA" and len(words) > 1:
+            via = words[1]
+            vias[via] = []
+        elif words[0] == "END" and len(words) > 1 and words[1] in (layer, via):
+            layer = via = None
+        elif via is not None and words[0] == "LAYER":
+            via_layer = words[1]
+        elif via is not None and words[0] == "RECT":
+            vias[via].append((via_layer, *(float(value) for value in words[1:5])))
+        elif layer is not None:
+            fields = layers[layer]
+            if words[0] == "TYPE" and fields["type"] is None:
+                fields["type"] = words[1]
+            elif words[0] == "DIRECTION" and fields["direction"] is None:
+                fields["direction"] = words[1]
+            elif words[0] == "WIDTH" and len(words) == 2 and fields["width"] is None:
+                fields["width"] = float(words[1])
+    return {name: fields for name, fields in layers.items() if fields["type"] == "ROUTING"}, vias
 
 
 def tokens_of(path):
@@ -200,6 +257,49 @@ def wiring_of(words):
     return [shape for shape in shapes if shape[5] != "point"]
 
 
+def via_shapes(words):
+    """Metal and cut boxes of a DEF via, as (layer, x1, y1, x2, y2) around its origin, from its
+    rectangles or from the cut array of its via rule."""
+    shapes = []
+    rule = {}
+    index = 0
+    while index < len(words):
+        if words[index] != "+":
+            index += 1
+            continue
+        key = words[index + 1]
+        if key in ("RECT", "POLYGON"):
+            points, used = points_of(words[index + 3:])
+            xs = [x for x, _ in points]
+            ys = [y for _, y in points]
+            shapes.append((words[index + 2], min(xs), min(ys), max(xs), max(ys)))
+            index += 3 + used
+            continue
+        values = []
+        for word in words[index + 2:]:
+            if word == "+":
+                break
+            values.append(word)
+        rule[key] = values
+        index += 2 + len(values)
+    if "LAYERS" in rule:
+        bottom, cut, top = rule["LAYERS"]
+        cut_x, cut_y = (int(value) for value in rule["CUTSIZE"])
+        space_x, space_y = (int(value) for value in rule["CUTSPACING"])
+        rows, columns = (int(value) for value in rule.get("ROWCOL", (1, 1)))
+        bottom_x, bottom_y, top_x, top_y = (int(value) for value in rule["ENCLOSURE"])
+        origin_x, origin_y = (int(value) for value in rule.get("ORIGIN", (0, 0)))
+        offsets = [int(value) for value in rule.get("OFFSET", (0, 0, 0, 0))]
+        half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+        half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+        for layer, enclose_x, enclose_y, shift_x, shift_y in ((bottom, bottom_x, bottom_y, *offsets[:2]),
+                                                            (cut, 0, 0, 0, 0), (top, top_x, top_y, *offsets[2:])):
+            x, y = origin_x + shift_x, origin_y + shift_y
+            shapes.append((layer, round(x - half_x - enclose_x), round(y - half_y - enclose_y),
+                           round(x + half_x + enclose_x), round(y + half_y + enclose_y)))
+    return shapes
+
+
 class Def:
     def __init__(self, path):
         self.path = path
@@ -211,6 +311,8 @@ class Def:
         self.special = []
         self.wires = []
         self.nets = {}
+        self.tracks = {}
+        self.vias = {}
         for section, words in split_statements(tokens_of(path)):
             self.take(section, words)
         if self.dbu is None or not self.die:
@@ -227,6 +329,11 @@ class Def:
                 self.rows.append({"name": words[1], "site": words[2], "x": int(words[3]), "y": int(words[4]),
                                   "orient": words[5], "count_x": int(words[7]), "count_y": int(words[9]),
                                   "step_x": int(words[11]), "step_y": int(words[12])})
+            elif keyword == "TRACKS":
+                start, count, step = int(words[2]), int(words[4]), int(words[6])
+                for layer in words[words.index("LAYER") + 1:]:
+                    self.tracks.setdefault(layer, {}).setdefault(words[1], set()).update(
+                        range(start, start + count * step, step))
             elif keyword not in HEADER:
                 raise ParseError(f"{self.path}: cannot read '{' '.join(words[:6])}'")
         elif section == "COMPONENTS":
@@ -289,7 +396,9 @@ class Def:
                 if word == "+" and words[start + 1] in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
                     for shape in wiring_of(words[start + 1:]):
                         self.wires.append((name, *shape))
-        # vias, blockages, regions, groups and properties are not judged here
+        elif section == "VIAS":
+            self.vias[words[1]] = via_shapes(words[2:])
+        # blockages, regions, groups and properties are not judged here
 
     def um(self, value):
         return value / self.dbu
@@ -306,6 +415,11 @@ def polygon_area(points):
 def overlaps(a, b):
     """Positive-area overlap of two boxes (x1, y1, x2, y2)."""
     return min(a[2], b[2]) > max(a[0], b[0]) and min(a[3], b[3]) > max(a[1], b[1])
+
+
+def center(design, masters, name):
+    x1, y1, x2, y2 = component_box(design, masters, name)
+    return (x1 + x2) / 2, (y1 + y2) / 2
 
 
 def component_box(design, masters, name):
@@ -405,6 +519,8 @@ class Report:
                 print(f"  {failure}")
             if len(failing) > 20:
                 print(f"  ... and {len(failing) - 20} more")
+            if detail:
+                print(f"  figures: {detail}")
         elif items:
             self.opened += 1
         else:
@@ -561,14 +677,15 @@ def check_macros(design, masters, settings, outline):
     return failures, "eight tables, R0 and MY pairs along the south edge", max(box[3] for box, _ in macros)
 
 
-def output_registers(design, masters, port):
-    """The flops behind the pins of a bus, through buffers and inverters, with those buffers."""
+def output_registers(design, masters, port, logic=False):
+    """The flops behind the pins of a bus, through buffers and inverters, with those buffers.
+    With logic, a pin driven by other logic counts that cell in place of a register."""
     net_of = {}
     for net, connections in design.nets.items():
         for connection in connections:
             net_of[connection] = net
     registers, buffers, failures = [], [], []
-    names = [name for name in design.pins if re.fullmatch(rf"{port}\[\d+\]", name)]
+    names = [name for name in design.pins if re.fullmatch(rf"{port}(\[\d+\])?", name)]
     if not names:
         failures.append(f"no {port} pin found")
     for name in names:
@@ -581,6 +698,9 @@ def output_registers(design, masters, port):
                 break
             master = design.components[drivers[0]]["master"]
             if FLOP.match(master):
+                registers.append(drivers[0])
+                break
+            if not BUFFER.match(master) and logic:
                 registers.append(drivers[0])
                 break
             if not BUFFER.match(master):
@@ -674,7 +794,9 @@ def check_layers(design, settings):
     return failures
 
 
-def check_scan(design, masters, settings):
+def walk_chains(design, masters, settings):
+    """Follows every chain from its scan_in to its scan_out: (failures, the flops of each whole chain,
+    chained flops)."""
     failures = []
     scan = re.compile(settings["scan_flop_pattern"])
     sync = re.compile(settings["sync_flop_pattern"])
@@ -701,14 +823,6 @@ def check_scan(design, masters, settings):
             if way == "OUTPUT":
                 return net_of.get((component, pin))
         return None
-
-    flops = [name for name, component in design.components.items() if FLOP.match(component["master"])]
-    syncs = [name for name in flops if sync.match(master(name))]
-    scans = [name for name in flops if scan.match(master(name))]
-    others = [name for name in flops if name not in syncs and name not in scans]
-    failures += [f"{name} ({master(name)}) is neither a scan flop nor a synchronizer flop" for name in others]
-    if len(syncs) != 3:
-        failures.append(f"found {len(syncs)} synchronizer flops, expected 3")
 
     def follows_synchronizer(flop):
         net = net_of.get((flop, "D"))
@@ -743,7 +857,7 @@ def check_scan(design, masters, settings):
                     queue.append(output_net(component))
         return found
 
-    lengths = []
+    chains = []
     chained = set()
     for chain in range(count):
         start, end = f"scan_in[{chain}]", f"scan_out[{chain}]"
@@ -775,20 +889,595 @@ def check_scan(design, masters, settings):
             continue
         if follows_synchronizer(flops_in_chain[-1]):
             failures.append(f"chain {chain} ends on {flops_in_chain[-1]}, which takes a synchronizer output")
-        lengths.append(len(flops_in_chain))
+        chains.append(flops_in_chain)
+    return failures, chains, chained
+
+
+def check_scan(design, masters, settings):
+    scan = re.compile(settings["scan_flop_pattern"])
+    sync = re.compile(settings["sync_flop_pattern"])
+    count = int(settings["scan_chain_count"])
+    flops = [name for name, component in design.components.items() if FLOP.match(component["master"])]
+    syncs = [name for name in flops if sync.match(design.components[name]["master"])]
+    scans = [name for name in flops if scan.match(design.components[name]["master"])]
+    others = [name for name in flops if name not in syncs and name not in scans]
+    failures = [f"{name} ({design.components[name]['master']}) is neither a scan flop nor a synchronizer flop"
+                for name in others]
+    if len(syncs) != 3:
+        failures.append(f"found {len(syncs)} synchronizer flops, expected 3")
+    walked, chains, chained = walk_chains(design, masters, settings)
+    lengths = [len(chain) for chain in chains]
+    failures += walked
     missing = [name for name in scans if name not in chained]
     if missing:
         failures.append(f"{len(missing)} scan flops are on no chain, such as {missing[0]}")
     if len(lengths) == count and max(lengths) - min(lengths) > 1:
-        failures.append(f"chains hold {min(lengths)} to {max(lengths)} flops, more than one apart")
+        spares = [sum(1 for flop in chain if rules.SPARE_NAME.match(flop)) for chain in chains]
+        others = [length - spare for length, spare in zip(lengths, spares)]
+        failures.append(f"chains hold {min(lengths)} to {max(lengths)} flops, more than one apart, with {min(spares)} to "
+                        f"{max(spares)} spare flops each ({min(others)} to {max(others)} flops without them)")
     detail = f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops" if lengths else ""
     return failures, detail
 
 
+# A track beside a group counts as free when it is clear over the group's length along its
+# layer and 1 um past each end, anywhere within the group's box widened by 2 um. A wire of a fix
+# can jog that far to its pin, and it needs the stretch to pass the group and leave it.
+TRACK_LAYERS = ("M2", "M3", "M4")
+TRACK_WINDOW_UM = 2.0
+TRACK_OVERHANG_UM = 1.0
+# A fix that puts a two-input spare gate into the logic brings two inputs into the group and
+# takes one output out, and each of the three wires needs a track of its own. The rule binds M3
+# and M4, where those wires run. M2 carries the rails' neighbours and the flops' own straps, so
+# a fix reaches a pin there with a short hop, and its free tracks are reported without a bound.
+MIN_FREE_TRACKS = 3
+BOUND_LAYERS = ("M3", "M4")
+
+
+class Netlist:
+    """Connections of a DEF by pin, with the pin directions of the masters."""
+
+    def __init__(self, design, masters):
+        self.design = design
+        self.masters = masters
+        self.net_of = {}
+        for net, connections in design.nets.items():
+            for connection in connections:
+                self.net_of[connection] = net
+
+    def master(self, component):
+        return self.design.components[component]["master"]
+
+    def direction(self, component, pin):
+        if component == "PIN":
+            port = self.design.pins.get(pin) or {}
+            return {"INPUT": "OUTPUT", "OUTPUT": "INPUT"}.get(port.get("direction"))
+        master = self.masters.get(self.master(component))
+        return master["pins"].get(pin) if master else None
+
+    def drivers(self, net):
+        return [connection for connection in self.design.nets.get(net, []) if self.direction(*connection) == "OUTPUT"]
+
+    def output_net(self, component):
+        for pin, way in self.masters[self.master(component)]["pins"].items():
+            if way == "OUTPUT":
+                return self.net_of.get((component, pin))
+        return None
+
+    def fanout(self, net, through=REPEATER):
+        """Nets reached from a net through buffers, and the other loads met on the way."""
+        nets, loads = set(), []
+        queue = [net]
+        while queue:
+            current = queue.pop()
+            if current is None or current in nets:
+                continue
+            nets.add(current)
+            for component, pin in self.design.nets.get(current, []):
+                if self.direction(component, pin) != "INPUT":
+                    continue
+                if component != "PIN" and through.match(self.master(component)):
+                    queue.append(self.output_net(component))
+                else:
+                    loads.append((component, pin))
+        return nets, loads
+
+    def source(self, net, through=REPEATER):
+        """The nets from a net back through buffers to the first other driver."""
+        path = []
+        while net is not None and net not in path:
+            path.append(net)
+            drivers = self.drivers(net)
+            if len(drivers) != 1 or drivers[0][0] == "PIN" or not through.match(self.master(drivers[0][0])):
+                break
+            net = self.net_of.get((drivers[0][0], "A"))
+        return path
+
+    def origin(self, net):
+        """The nets from a net back through buffers and inverters, as (net, inverted) pairs."""
+        path, inverted = [], False
+        while net is not None and net not in (found for found, _ in path):
+            path.append((net, inverted))
+            drivers = self.drivers(net)
+            if len(drivers) != 1 or drivers[0][0] == "PIN" or not BUFFER.match(self.master(drivers[0][0])):
+                break
+            inverted ^= self.master(drivers[0][0]).startswith("INV")
+            net = self.net_of.get((drivers[0][0], "A"))
+        return path
+
+
+class Spares:
+    """The spare groups, gates and enable cells of a layout, found by name."""
+
+    def __init__(self, design):
+        self.groups, self.gates, self.enables, self.strays = {}, {}, {}, []
+        for name in design.components:
+            cell = rules.SPARE_NAME.match(name)
+            gate = rules.GATE_NAME.match(name)
+            enable = rules.ENABLE_NAME.match(name)
+            if cell:
+                self.groups.setdefault(cell[1], {})[f"{cell[2]}_{cell[3]}"] = name
+            elif gate:
+                self.gates[gate[1]] = name
+            elif enable:
+                self.enables[enable[1]] = name
+            elif name.startswith("spare_"):
+                self.strays.append(name)
+
+    def cells(self):
+        return ([name for group in self.groups.values() for name in group.values()] + list(self.gates.values())
+                + list(self.enables.values()))
+
+    def boxes(self, design, masters, number):
+        """Cell boxes of a group in um."""
+        return [tuple(design.um(value) for value in component_box(design, masters, name))
+                for name in self.groups[number].values() if design.components[name]["x"] is not None]
+
+
+def check_spare_groups(design, spares):
+    failures = [f"{name} carries a spare name but belongs to no group or gate" for name in spares.strays]
+    numbers = sorted(spares.groups, key=int)
+    count = int(numbers[-1]) + 1 if numbers else 0
+    for number in numbers:
+        if number != f"{int(number):02d}":
+            failures.append(f"group {number} is not numbered with two digits")
+    missing = [f"{index:02d}" for index in range(count) if f"{index:02d}" not in spares.groups]
+    if missing:
+        failures.append(f"groups {', '.join(missing)} are missing from 00 to {count - 1:02d}")
+    if len(numbers) < 2 or len(numbers) % 2:
+        failures.append(f"found {len(numbers)} groups, but the gates need an even count of at least 2")
+
+    expected = rules.masters_of_group()
+    for number in numbers:
+        group = spares.groups[number]
+        for cell, master in expected.items():
+            name = f"spare_{number}_{cell}"
+            if cell not in group:
+                failures.append(f"group {number} lacks {name} ({master})")
+            elif design.components[name]["master"] != master:
+                failures.append(f"{name} is {design.components[name]['master']}, not {master}")
+        failures += [f"{group[cell]} is no cell of a group" for cell in sorted(set(group) - set(expected))]
+
+    gates = sorted(spares.gates, key=int)
+    wanted = [f"{index:02d}" for index in range(len(numbers) // 2)]
+    if gates != wanted:
+        failures.append(f"spare gates {', '.join(gates) or 'none'} stand where {len(wanted)} gates, "
+                        f"{wanted[0] if wanted else '00'} to {wanted[-1] if wanted else '00'}, belong")
+    for number in gates:
+        name = spares.gates[number]
+        if design.components[name]["master"] != rules.GATE_MASTER:
+            failures.append(f"{name} is {design.components[name]['master']}, not {rules.GATE_MASTER}")
+
+    # one enable cell a gate
+    for number in gates:
+        if number not in spares.enables:
+            failures.append(f"{spares.gates[number]} has no enable cell {rules.enable_name(int(number))}")
+    for number, name in sorted(spares.enables.items()):
+        if number not in spares.gates:
+            failures.append(f"{name} stands without its gate {rules.gate_name(int(number))}")
+        if design.components[name]["master"] != rules.ENABLE_MASTER:
+            failures.append(f"{name} is {design.components[name]['master']}, not {rules.ENABLE_MASTER}")
+    return failures, (f"{len(numbers)} groups of {len(expected)} cells, {len(gates)} spare gates "
+                      f"and {len(spares.enables)} enable cells")
+
+
+def check_spare_ties(design, masters, settings, spares, final):
+    failures = []
+    netlist = Netlist(design, masters)
+    net_of = netlist.net_of
+    scan_enable, _ = netlist.fanout(net_of.get(("PIN", "scan_en")))
+    clock_port = net_of.get(("PIN", "clk"))
+    clock, _ = netlist.fanout(clock_port)
+    if final:
+        # a gate on the port net would be outside the tree
+        clock.discard(clock_port)
+    _, _, chained = walk_chains(design, masters, settings)
+
+    def on(name, pin):
+        return net_of.get((name, pin))
+
+    # logic and ties of each group
+    kinds = {cell: cell.rsplit("_", 1)[0] for cell in rules.masters_of_group()}
+    for number, group in sorted(spares.groups.items()):
+        low = on(group.get("tielo_0"), rules.TIE_OUTPUT["tielo"])
+        high = on(group.get("tiehi_0"), rules.TIE_OUTPUT["tiehi"])
+        for cell, name in sorted(group.items()):
+            kind = kinds.get(cell)
+            for pin in rules.TIED_LOW.get(kind, ()):
+                if low is None or on(name, pin) != low:
+                    failures.append(f"{name} {pin} is on {on(name, pin) or 'no net'}, not on the TIELO net of group {number}")
+            for pin in rules.TIED_HIGH.get(kind, ()):
+                if high is None or on(name, pin) != high:
+                    failures.append(f"{name} {pin} is on {on(name, pin) or 'no net'}, not on the TIEHI net of group {number}")
+            if kind in rules.TIED_LOW:
+                for pin, way in masters[design.components[name]["master"]]["pins"].items():
+                    net = on(name, pin)
+                    if way == "OUTPUT" and net is not None and len(design.nets[net]) > 1:
+                        failures.append(f"{name} {pin} drives net {net}")
+
+        # the flop
+        flop = group.get("flop_0")
+        if flop is None:
+            continue
+        if on(flop, "SE") not in scan_enable:
+            failures.append(f"{flop} SE is on {on(flop, 'SE') or 'no net'}, outside the scan_en tree")
+        if not netlist.drivers(on(flop, "SI")):
+            failures.append(f"{flop} SI is not driven")
+        elif flop not in chained:
+            failures.append(f"{flop} is on no scan chain from scan_in to scan_out")
+
+    # Each gate clocks the flops of its pair, enabled by the OR of their QN. Two groups count as
+    # neighbours within twice the far radius, the farthest apart that the registers they serve
+    # can meet.
+    clocked = {}
+    spans = []
+    for number, gate in sorted(spares.gates.items()):
+        if on(gate, "CLK") not in clock:
+            where = "the clock tree" if final else "the clock"
+            failures.append(f"{gate} CLK is on {on(gate, 'CLK') or 'no net'}, not on {where}")
+        if on(gate, "SE") not in scan_enable:
+            failures.append(f"{gate} SE is on {on(gate, 'SE') or 'no net'}, outside the scan_en tree")
+        _, loads = netlist.fanout(on(gate, "GCLK"))
+        pair = sorted((rules.SPARE_NAME.match(name)[1], name) for name, pin in loads
+                      if pin == "CLK" and name != "PIN" and rules.SPARE_NAME.match(name)
+                      and rules.SPARE_NAME.match(name)[2] == "flop")
+        others = [f"{name}/{pin}" for name, pin in loads if (name, pin) not in {(flop, "CLK") for _, flop in pair}]
+        if others:
+            failures.append(f"{gate} GCLK also drives {', '.join(others[:4])}")
+        for _, flop in pair:
+            clocked.setdefault(flop, []).append(gate)
+        if len(pair) != 2:
+            failures.append(f"{gate} GCLK clocks {len(pair)} spare flops, not the two of a pair")
+        else:
+            (x1, y1), (x2, y2) = (center(design, masters, flop) for _, flop in pair)
+            span = design.um(abs(x1 - x2) + abs(y1 - y2))
+            spans.append((span, gate))
+            if span > rules.MAX_PAIR_UM:
+                failures.append(f"{gate} pairs groups {pair[0][0]} and {pair[1][0]}, whose flops are {span:.1f} um apart, "
+                                f"over {rules.MAX_PAIR_UM:.0f} um")
+
+        # the enable cell
+        enable = spares.enables.get(number)
+        if enable is None:
+            failures.append(f"{gate} ENA is on {on(gate, 'ENA') or 'no net'}, with no enable cell to drive it")
+            continue
+        output = on(enable, "Y")
+        _, loads = netlist.fanout(output)
+        if output != rules.enable_net(int(number)) or loads != [(gate, "ENA")]:
+            reached = ", ".join(f"{name}/{pin}" for name, pin in loads[:4]) or "nothing"
+            failures.append(f"{enable} Y is on {output or 'no net'} and drives {reached}, "
+                            f"not {gate} ENA alone on {rules.enable_net(int(number))}")
+        # The pair's first flop is the lower group, which holds the gate. Repair may buffer a
+        # long QN net, so an input may reach its QN through buffers or an even run of inverters.
+        for pin, (_, flop) in zip(("A", "B"), pair if len(pair) == 2 else ()):
+            qn = on(flop, "QN")
+            named = rules.flop_net(int(rules.SPARE_NAME.match(flop)[1]))
+            if qn is None or qn != named or (qn, False) not in netlist.origin(on(enable, pin)):
+                failures.append(f"{enable} {pin} is on {on(enable, pin) or 'no net'}, not on the QN net of {flop}")
+    for number, group in sorted(spares.groups.items()):
+        flop = group.get("flop_0")
+        if flop is not None and len(clocked.get(flop, [])) != 1:
+            source = [name for name, _ in netlist.drivers(on(flop, "CLK"))]
+            failures.append(f"{flop} CLK is clocked by {len(clocked.get(flop, []))} spare gates "
+                            f"(net {on(flop, 'CLK') or 'none'}, driven by {', '.join(source) or 'nothing'})")
+    stage = "the clock tree" if final else "the clock"
+    widest = f", pairs at most {max(spans)[0]:.1f} um apart ({max(spans)[1]})" if spans else ""
+    return failures, (f"logic inputs on their TIELO, flop D on their TIEHI, {len(spares.gates)} gates on {stage} "
+                      f"and scan_en, each clocking its pair and enabled by an OR of the pair's two QN{widest}")
+
+
+def check_spare_placement(design, masters, settings, outline, spares):
+    failures = []
+    dbu = design.dbu
+    rows = {}
+    for row in design.rows:
+        rows.setdefault(row["y"], []).append(row)
+    flipped = {"N": "FN", "FN": "N", "S": "FS", "FS": "S"}
+
+    outputs = []
+    for port in OUTPUT_BUSES:
+        if not any(re.fullmatch(rf"{port}(\[\d+\])?", name) for name in design.pins):
+            continue
+        # st_valid leaves through logic, whose cell is kept clear like a register
+        registers, _, faults = output_registers(design, masters, port, logic=True)
+        failures += faults
+        outputs += registers
+    keepout = round(rules.OUTPUT_KEEPOUT_UM * dbu)
+    halo_x, halo_y = (round(float(value) * dbu) for value in settings["macro_halo"].split())
+    halos = [(name, (box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y))
+             for name, box in ((name, component_box(design, masters, name)) for name, component in design.components.items()
+                               if masters[component["master"]]["class"] == "BLOCK")]
+    output_boxes = [(name, component_box(design, masters, name)) for name in outputs]
+
+    nearest = None
+    for name in spares.cells():
+        component = design.components[name]
+        if component["status"] != "FIXED":
+            failures.append(f"{name} is {component['status'] or 'without a status'}, not FIXED")
+        if component["x"] is None:
+            continue
+        box = component_box(design, masters, name)
+        on_row = [row for row in rows.get(box[1], []) if row["x"] <= box[0]
+                  and box[2] <= row["x"] + row["count_x"] * row["step_x"] and (box[0] - row["x"]) % row["step_x"] == 0]
+        if not on_row:
+            failures.append(f"{name} at ({design.um(box[0]):.3f}, {design.um(box[1]):.3f}) stands on no row's sites")
+        elif component["orient"] not in (on_row[0]["orient"], flipped.get(on_row[0]["orient"])):
+            failures.append(f"{name} is {component['orient']} on row {on_row[0]['name']} ({on_row[0]['orient']})")
+        if overlaps(box, outline.notch):
+            failures.append(f"{name} lies in the notch")
+        for macro, halo in halos:
+            if overlaps(box, halo):
+                failures.append(f"{name} lies in the halo of {macro}")
+        for output, other in output_boxes:
+            gap = max(other[0] - box[2], box[0] - other[2], other[1] - box[3], box[1] - other[3], 0)
+            if nearest is None or gap < nearest[0]:
+                nearest = (gap, name, output)
+            if gap < keepout:
+                failures.append(f"{name} is {design.um(gap):.3f} um from output cell {output}, "
+                                f"under {rules.OUTPUT_KEEPOUT_UM} um")
+    detail = f"{len(spares.cells())} cells fixed on rows, clear of the notch and the halos"
+    if nearest is not None:
+        detail += f", nearest output cell {design.um(nearest[0]):.3f} um ({nearest[1]} to {nearest[2]})"
+    return failures, detail
+
+
+def check_spare_distances(design, masters, settings, spares):
+    failures = []
+    halo_x, halo_y = (float(value) for value in settings["macro_halo"].split())
+    tables = [tuple(design.um(value) for value in component_box(design, masters, name))
+              for name, component in design.components.items() if masters[component["master"]]["class"] == "BLOCK"]
+    channels = rules.table_channels(tables, halo_x, halo_y) if tables else []
+    if len(channels) != 4:
+        failures.append(f"found {len(channels)} table channels, expected 4")
+
+    numbers = sorted(spares.groups)
+    boxes, owners = [], []
+    for number in numbers:
+        for box in spares.boxes(design, masters, number):
+            boxes.append(box)
+            owners.append(number)
+    if not boxes:
+        return failures + ["no spare cell is placed"], ""
+    boxes = np.array(boxes)
+
+    # registers: the flops and the two group gates, less the spare flops
+    group_gates = dict(rules.NEAR_UNITS)["group gates"]
+    names, points = [], []
+    for name, component in design.components.items():
+        if component["x"] is None or rules.SPARE_NAME.match(name):
+            continue
+        if FLOP.match(component["master"]) or group_gates.search(name):
+            x1, y1, x2, y2 = component_box(design, masters, name)
+            names.append(name)
+            points.append((design.um(x1 + x2) / 2, design.um(y1 + y2) / 2))
+    points = np.array(points)
+    distance = np.full(len(points), np.inf)
+    for start in range(0, len(points), 2000):
+        chunk = points[start:start + 2000]
+        x, y = chunk[:, 0:1], chunk[:, 1:2]
+        spread = (np.maximum(np.maximum(boxes[None, :, 0] - x, x - boxes[None, :, 2]), 0)
+                  + np.maximum(np.maximum(boxes[None, :, 1] - y, y - boxes[None, :, 3]), 0))
+        distance[start:start + 2000] = spread.min(axis=1)
+
+    worst = {}
+    misses = []
+    for name, (x, y), reach in zip(names, points, distance):
+        radius, reason = rules.radius_of(name, x, y, channels)
+        margin = radius - reach
+        if margin < 0:
+            # global placement can leave a register over a table, which legalization moves out
+            over = " (its centre lies over a table)" if any(rules.box_distance(x, y, table) == 0 for table in tables) else ""
+            misses.append((margin, f"{name} ({reason}) is {reach:.2f} um from the nearest group, over {radius:.0f} um{over}"))
+        if radius not in worst or margin < worst[radius][0]:
+            worst[radius] = (margin, name)
+    margins = ", ".join(f"{margin:.2f} um under the {radius:.0f} um rule ({name})"
+                        for radius, (margin, name) in sorted(worst.items()))
+    if misses:
+        failures.append(f"{len(misses)} of {len(names)} registers lie beyond their radius; worst margins {margins}")
+        failures += [text for _, text in sorted(misses)]
+
+    held = []
+    for index, (x1, y1, x2, y2) in enumerate(channels):
+        inside = [number for number in numbers
+                  if all(x1 <= box[0] and box[2] <= x2 and y1 <= box[1] and box[3] <= y2
+                         for box in spares.boxes(design, masters, number))]
+        if not inside:
+            failures.append(f"table channel {index} ({x1:.2f} to {x2:.2f} um) holds no group of its own")
+        held.append("/".join(inside) or "none")
+    detail = f"{len(names)} registers, worst margins {margins}; table channels hold groups {', '.join(held)}"
+    return failures, detail
+
+
+def check_spare_area(floorplan, design, masters, settings, outline, spares):
+    failures = []
+    spare = sum(masters[design.components[name]["master"]]["size"][0] * masters[design.components[name]["master"]]["size"][1]
+                for name in spares.cells())
+    if spare > rules.MAX_AREA_UM2:
+        failures.append(f"the spare cells take {spare:.2f} um2, over {rules.MAX_AREA_UM2} um2")
+    cells = macros = 0.0
+    for name, component in floorplan.components.items():
+        master = masters.get(component["master"])
+        if master is None or any(pattern.match(name) for pattern in (rules.SPARE_NAME, rules.GATE_NAME, rules.ENABLE_NAME)):
+            continue
+        area = master["size"][0] * master["size"][1]
+        if master["class"] == "BLOCK":
+            macros += area
+        elif master["class"] == "CORE":
+            cells += area
+    l_area = outline.area / design.dbu ** 2
+    without = (cells + macros) / l_area
+    with_spares = (cells + macros + spare) / l_area
+    target = float(settings["core_utilization"])
+    tolerance = float(settings["utilization_tolerance"])
+    if abs(with_spares - target) > tolerance:
+        failures.append(f"utilization at the floorplan is {100 * with_spares:.2f}% with the spares "
+                        f"({100 * without:.2f}% without), not {100 * target:.0f}% +/- {100 * tolerance:.0f}")
+    return failures, (f"{spare:.2f} um2 of spare cells (at most {rules.MAX_AREA_UM2:.0f}), utilization at the floorplan "
+                      f"{100 * without:.2f}% without and {100 * with_spares:.2f}% with them")
+
+
+def placed_shapes(design, masters, name, layers):
+    """Pin and obstruction boxes of a placed cell on the given layers, in DEF units."""
+    component = design.components[name]
+    master = masters[component["master"]]
+    width, height = (round(value * design.dbu) for value in master["size"])
+    x, y, orient = component["x"], component["y"], component["orient"]
+    boxes = []
+    for layer, *box in master["shapes"]:
+        if layer not in layers:
+            continue
+        x1, y1, x2, y2 = (round(value * design.dbu) for value in box)
+        if orient == "N":
+            placed = (x1, y1, x2, y2)
+        elif orient == "S":
+            placed = (width - x2, height - y2, width - x1, height - y1)
+        elif orient == "FN":
+            placed = (width - x2, y1, width - x1, y2)
+        elif orient == "FS":
+            placed = (x1, height - y2, x2, height - y1)
+        else:
+            raise ParseError(f"{name} is placed {orient}, whose shapes are not read")
+        boxes.append((layer, x + placed[0], y + placed[1], x + placed[2], y + placed[3]))
+    return boxes
+
+
+def longest_gap(intervals, start, end):
+    cursor, best = start, 0
+    for low, high in sorted(intervals):
+        if low > cursor:
+            best = max(best, min(low, end) - cursor)
+        cursor = max(cursor, high)
+        if cursor >= end:
+            break
+    return max(best, end - cursor)
+
+
+def check_spare_tracks(design, masters, technology, spares, out):
+    failures = []
+    layers, fixed_vias = technology
+    dbu = design.dbu
+    vias = {name: [(layer, *(round(value * dbu) for value in box)) for layer, *box in shapes]
+            for name, shapes in fixed_vias.items()}
+    vias.update(design.vias)
+    window = round(TRACK_WINDOW_UM * dbu)
+    overhang = round(TRACK_OVERHANG_UM * dbu)
+
+    groups = {}
+    for number in sorted(spares.groups):
+        boxes = [component_box(design, masters, name) for name in spares.groups[number].values()
+                 if design.components[name]["x"] is not None]
+        if boxes:
+            groups[number] = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                              max(box[2] for box in boxes), max(box[3] for box in boxes))
+    if not groups:
+        return ["no group is placed"], ""
+    windows = np.array([(x1 - window, y1 - window, x2 + window, y2 + window) for x1, y1, x2, y2 in groups.values()])
+
+    # wires at their drawn or default width, vias with their metal, and the cells' pins and
+    # obstructions, the tables' included
+    shapes = {layer: [] for layer in TRACK_LAYERS}
+    unknown = set()
+    half = {layer: round(layers[layer]["width"] * dbu / 2) for layer in TRACK_LAYERS}
+    for wiring, widened in ((design.wires, True), (design.special, False)):
+        for _, layer, x1, y1, x2, y2, kind in wiring:
+            if kind == "via":
+                if layer not in vias:
+                    unknown.add(layer)
+                for via_layer, a1, b1, a2, b2 in vias.get(layer, ()):
+                    if via_layer in shapes:
+                        shapes[via_layer].append((x1 + a1, y1 + b1, x1 + a2, y1 + b2))
+            elif layer in shapes:
+                grow = half[layer] if widened and kind == "wire" else 0
+                shapes[layer].append((x1 - grow, y1 - grow, x2 + grow, y2 + grow))
+    failures += [f"via {name} has no definition" for name in sorted(unknown)]
+    names = [name for name, component in design.components.items() if component["x"] is not None]
+    cells = np.array([component_box(design, masters, name) for name in names])
+    near = ((cells[:, None, 0] < windows[None, :, 2]) & (cells[:, None, 2] > windows[None, :, 0])
+            & (cells[:, None, 1] < windows[None, :, 3]) & (cells[:, None, 3] > windows[None, :, 1])).any(axis=1)
+    for index in np.flatnonzero(near):
+        for layer, *box in placed_shapes(design, masters, names[index], TRACK_LAYERS):
+            shapes[layer].append(tuple(box))
+    shapes = {layer: np.array(found, dtype=np.int64).reshape(-1, 4) for layer, found in shapes.items()}
+
+    # tracks across the preferred direction of each layer
+    lines = {}
+    for layer in TRACK_LAYERS:
+        axis = "Y" if layers[layer]["direction"] == "HORIZONTAL" else "X"
+        lines[layer] = np.array(sorted(design.tracks.get(layer, {}).get(axis, ())), dtype=np.int64)
+        if not len(lines[layer]):
+            failures.append(f"the layout has no {axis} tracks on {layer}")
+
+    rows = []
+    for (number, (x1, y1, x2, y2)), (wx1, wy1, wx2, wy2) in zip(groups.items(), windows):
+        free, total = {}, {}
+        for layer in TRACK_LAYERS:
+            width = half[layer]
+            if layers[layer]["direction"] == "HORIZONTAL":
+                length, (start, end), (low, high), along, across = x2 - x1, (wx1, wx2), (wy1, wy2), (0, 2), (1, 3)
+            else:
+                length, (start, end), (low, high), along, across = y2 - y1, (wy1, wy2), (wx1, wx2), (1, 3), (0, 2)
+            coordinates = lines[layer][(lines[layer] >= low) & (lines[layer] <= high)]
+            found = shapes[layer]
+            inside = found[(found[:, along[0]] < end) & (found[:, along[1]] > start)
+                           & (found[:, across[0]] < high + width) & (found[:, across[1]] > low - width)]
+            count = 0
+            for track in coordinates:
+                crossing = inside[(inside[:, across[0]] < track + width) & (inside[:, across[1]] > track - width)]
+                gap = longest_gap(zip(crossing[:, along[0]].tolist(), crossing[:, along[1]].tolist()), start, end)
+                count += gap >= length + 2 * overhang
+            free[layer], total[layer] = count, len(coordinates)
+        rows.append((number, design.um(x1 + x2) / 2, design.um(y1 + y2) / 2, free, total))
+
+    for layer in BOUND_LAYERS:
+        short = [f"{number} ({free[layer]} of {total[layer]})" for number, _, _, free, total in rows
+                 if free[layer] < MIN_FREE_TRACKS]
+        if short:
+            failures.append(f"{layer}: {len(short)} groups have fewer than {MIN_FREE_TRACKS} free tracks: {', '.join(short)}")
+    if out:
+        table = ["group\tx\ty\t" + "\t".join(f"free {layer}" for layer in TRACK_LAYERS)
+                 + "\t" + "\t".join(f"tracks {layer}" for layer in TRACK_LAYERS)]
+        table += [f"{number}\t{x:.3f}\t{y:.3f}\t" + "\t".join(str(free[layer]) for layer in TRACK_LAYERS)
+                  + "\t" + "\t".join(str(total[layer]) for layer in TRACK_LAYERS) for number, x, y, free, total in rows]
+        Path(out).write_text("\n".join(table) + "\n")
+    fewest = []
+    for layer in TRACK_LAYERS:
+        least = min(free[layer] for *_, free, _ in rows)
+        fewest.append(f"{layer} {least} ({', '.join(number for number, *_, free, _ in rows if free[layer] == least)})")
+    return failures, (f"fewest free tracks beside a group: {'; '.join(fewest)}, at least {MIN_FREE_TRACKS} on "
+                      f"{' and '.join(BOUND_LAYERS)}, "
+                      f"free over the group's length and {TRACK_OVERHANG_UM:g} um past each end within "
+                      f"{TRACK_WINDOW_UM:g} um of the group")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Holds the floorplan and the placed design to the floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Holds the floorplan and the placed design to the floorplan and scan targets, "
+                                                 "and the placed or final layout to the rules of the spare groups.")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
-    parser.add_argument("--placed", required=True, help="DEF of the placement stage")
+    layout = parser.add_mutually_exclusive_group(required=True)
+    layout.add_argument("--placed", help="DEF of the placement stage")
+    layout.add_argument("--final", help="DEF of the final layout, for the spare checks and their free tracks alone")
+    parser.add_argument("--spares-only", action="store_true", help="run only the spare checks on the placed design")
+    parser.add_argument("--tracks-out", metavar="FILE", help="free tracks beside each group of the final layout, as TSV")
     parser.add_argument("--config", required=True, help="flow settings (flow/config.tcl)")
     parser.add_argument("--pending", default="signoff/pending", help="open items that fail without failing the run")
     parser.add_argument("--narrow-column", type=float, default=0.0, metavar="UM",
@@ -796,35 +1485,64 @@ def main():
     arguments = parser.parse_args()
     if arguments.narrow_column < 0:
         parser.error("--narrow-column takes a width of zero or more")
+    if arguments.tracks_out and not arguments.final:
+        parser.error("--tracks-out needs --final")
+    final = arguments.final is not None
+    spares_only = final or arguments.spares_only
+    spare_checks = ["spare groups", "spare ties", "spare placement", "spare distances", "spare area"]
+    if final:
+        spare_checks.append("spare tracks")
 
     try:
-        report = Report("check_floorplan", read_pending(arguments.pending, "check_floorplan"))
+        # rows of checks that this run does not make stay out of its pending list
+        pending = read_pending(arguments.pending, "check_floorplan")
+        if spares_only:
+            pending = {item: reason for item, reason in pending.items()
+                       if item in {name.replace(" ", "_") for name in spare_checks}}
+        elif "spare_tracks" in pending:
+            del pending["spare_tracks"]
+        report = Report("check_floorplan", pending)
         settings = read_settings(arguments.config)
         platform = Path(os.environ.get("PLATFORM_DIR") or Path(os.environ["FLOW_HOME"]) / "platforms/asap7")
         lefs = [platform / f"lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in settings["lef_flavours"].split()]
         lefs.append(platform / f"lef/{settings['sram_master']}.lef")
         masters = read_lef(lefs)
-        sites = read_sites([platform / "lef/asap7_tech_1x_201209.lef", *lefs])
+        technology_lef = platform / "lef/asap7_tech_1x_201209.lef"
+        sites = read_sites([technology_lef, *lefs])
+        technology = read_technology(technology_lef) if final else None
         floorplan = Def(arguments.floorplan)
-        placed = Def(arguments.placed)
+        placed = Def(arguments.final or arguments.placed)
         outline = Outline(placed, settings)
         if Outline(floorplan, settings).box != outline.box:
             raise ParseError("the floorplan and the placed design have different outlines")
+        unknown = sorted({component["master"] for component in placed.components.values()} - set(masters))
+        if unknown:
+            raise ParseError(f"masters {', '.join(unknown[:5])} are in no LEF")
     except (ParseError, OSError, KeyError, ValueError, IndexError) as error:
         print(f"FAIL inputs: {error}")
         print("0 passed, 1 failed")
         return 1
 
-    report.run("utilization at the floorplan", check_utilization, floorplan, masters, settings, outline)
-    report.run("notch", check_notch, placed, masters, sites, outline)
-    macros = report.run("macros", check_macros, placed, masters, settings, outline)
-    if macros is not None:
-        report.run("pins", lambda: (check_pins(placed, outline, macros[2]), f"{len(placed.pins)} pins on their sides"))
-    else:
-        report.check("pins", ["the table row was not found, so the pins beside it were not judged"])
-    report.run("east column", check_east_column, placed, masters, settings, outline, arguments.narrow_column)
-    report.run("routing layers", lambda: (check_layers(placed, settings), "signals end at M7"))
-    report.run("scan chains", check_scan, placed, masters, settings)
+    if not spares_only:
+        report.run("utilization at the floorplan", check_utilization, floorplan, masters, settings, outline)
+        report.run("notch", check_notch, placed, masters, sites, outline)
+        macros = report.run("macros", check_macros, placed, masters, settings, outline)
+        if macros is not None:
+            report.run("pins", lambda: (check_pins(placed, outline, macros[2]), f"{len(placed.pins)} pins on their sides"))
+        else:
+            report.check("pins", ["the table row was not found, so the pins beside it were not judged"])
+        report.run("east column", check_east_column, placed, masters, settings, outline, arguments.narrow_column)
+        report.run("routing layers", lambda: (check_layers(placed, settings), "signals end at M7"))
+        report.run("scan chains", check_scan, placed, masters, settings)
+
+    spares = Spares(placed)
+    report.run("spare groups", check_spare_groups, placed, spares)
+    report.run("spare ties", check_spare_ties, placed, masters, settings, spares, final)
+    report.run("spare placement", check_spare_placement, placed, masters, settings, outline, spares)
+    report.run("spare distances", check_spare_distances, placed, masters, settings, spares)
+    report.run("spare area", check_spare_area, floorplan, placed, masters, settings, outline, spares)
+    if final:
+        report.run("spare tracks", check_spare_tracks, placed, masters, technology, spares, arguments.tracks_out)
     return report.close()
 
 
