@@ -111,15 +111,20 @@ XCHECK_RTL_PROBES := tests/xcheck/transport_slots.sv tests/xcheck/egress_slots.s
 $(XCHECK_DIR)/netlist.v: $(XCHECK_NETLIST)
 	$(simulation_netlist)
 
-check-xcheck: $(XCHECK_DIR)/netlist.v $(CELL_MODELS)
+# every flip-flop of the netlist, read at the end of the netlist run
+$(XCHECK_DIR)/registers.sv: $(XCHECK_DIR)/netlist.v tests/xcheck/registers.py scripts/gated_flops.py scripts/spare_rules.py
+	python3 tests/xcheck/registers.py $< --liberty $(CHECK_LIBERTY) --out $@
+
+check-xcheck: $(XCHECK_DIR)/netlist.v $(XCHECK_DIR)/registers.sv $(CELL_MODELS)
 	$(CHECK_SIM) $(CHECK_RTL) $(CHECK_CELLS) tests/xcheck/xcheck_tb.sv $(XCHECK_RTL_PROBES) --top xcheck_tb \
 	  +period_ns=$(CHECK_PERIOD_NS) > $(XCHECK_DIR)/rtl.log 2>&1 || { tail -n 20 $(XCHECK_DIR)/rtl.log; exit 1; }
 	$(call expect_last_line,$(XCHECK_DIR)/rtl.log,XCHECK PASS)
 	@tail -n 2 $(XCHECK_DIR)/rtl.log | head -n 1
 	$(CHECK_SIM) -nospecify $(XCHECK_DIR)/netlist.v $(CELL_MODELS) $(CHECK_CELLS) tests/xcheck/xcheck_tb.sv \
-	  --top xcheck_tb +period_ns=$(CHECK_PERIOD_NS) $(XCHECK_PLUSARGS) > $(XCHECK_DIR)/netlist.log 2>&1 \
-	  || { tail -n 20 $(XCHECK_DIR)/netlist.log; exit 1; }
+	  $(XCHECK_DIR)/registers.sv +define+XCHECK_REGISTERS --top xcheck_tb +period_ns=$(CHECK_PERIOD_NS) $(XCHECK_PLUSARGS) \
+	  > $(XCHECK_DIR)/netlist.log 2>&1 || { tail -n 20 $(XCHECK_DIR)/netlist.log; exit 1; }
 	$(call expect_last_line,$(XCHECK_DIR)/netlist.log,XCHECK PASS)
+	@grep '^registers: ' $(XCHECK_DIR)/netlist.log || { echo "$(XCHECK_DIR)/netlist.log reads no register"; exit 1; }
 	@tail -n 2 $(XCHECK_DIR)/netlist.log | head -n 1
 
 # shift through every scan chain of the stitched netlist
