@@ -5,6 +5,8 @@ import re
 import sys
 from collections import Counter
 
+import spare_rules
+
 LIMIT_PCT = 85.0
 
 # the synchronizer flops are clocked by the free clock and stay outside the gating count
@@ -13,7 +15,8 @@ SYNCHRONIZER_COUNT = 3
 
 LIBERTY_ITEM = re.compile(
     r'\b(cell|pin|bus|ff|latch)\s*\(\s*"?([^")]*?)"?\s*\)\s*\{'
-    r'|\b(direction|function|clocked_on|clock_gate_out_pin|clock_gate_enable_pin|clock_gating_integrated_cell)'
+    r'|\b(direction|function|clocked_on|clock_gate_out_pin|clock_gate_enable_pin|clock_gate_clock_pin'
+    r'|clock_gating_integrated_cell)'
     r'\s*:\s*"?([^";]*?)"?\s*;'
 )
 
@@ -50,7 +53,8 @@ def read_liberty(paths):
         for match in LIBERTY_ITEM.finditer(text):
             group, name, attribute, value = match.groups()
             if group == "cell":
-                cell = {"pins": {}, "functions": {}, "kind": None, "clock": None, "gate_out": None, "gate_enable": None}
+                cell = {"pins": {}, "functions": {}, "kind": None, "clock": None, "gate_out": None, "gate_enable": None,
+                        "gate_clock": None}
                 cells[name] = cell
                 pin = None
             elif cell is None:
@@ -75,6 +79,8 @@ def read_liberty(paths):
                 cell["gate_out"] = pin
             elif attribute == "clock_gate_enable_pin" and value.strip() == "true":
                 cell["gate_enable"] = pin
+            elif attribute == "clock_gate_clock_pin" and value.strip() == "true":
+                cell["gate_clock"] = pin
 
     # buffers and inverters, from their one input and one output
     for cell in cells.values():
@@ -303,6 +309,71 @@ def clock_source(netlist, cells, drivers, inst_name, pin):
     return "loop", net
 
 
+def spare_flop(name):
+    match = spare_rules.SPARE_NAME.match(name)
+    return bool(match) and match.group(2) == "flop"
+
+
+def logic_driver(netlist, cells, drivers, net):
+    """First driver of a net that is no buffer or inverter, as (name, pin), with the inversions
+    on the way. A constant or undriven net gives (None, None)."""
+    inversions = 0
+    for _ in range(100):
+        net = netlist.resolve(net)
+        if net.startswith("const:") or net not in drivers:
+            return (None, None), inversions
+        name, pin = drivers[net]
+        inst = netlist.instances[name]
+        cell = cells[inst["master"]]
+        if cell["kind"] not in ("buffer", "inverter"):
+            return (name, pin), inversions
+        inversions += cell["kind"] == "inverter"
+        (in_pin,) = [p for p, d in cell["pins"].items() if d == "input"]
+        net = inst["pins"][in_pin][0]
+    return (None, None), inversions
+
+
+def spare_enable_faults(netlist, cells, drivers, gate, flops):
+    """Faults of a spare gate's enable, which must be the OR of the QN of the two flops that the
+    gate clocks. Buffers and pairs of inverters that timing repair puts on the way are allowed."""
+    cell = cells[netlist.instances[gate]["master"]]
+    enable_nets = netlist.instances[gate]["pins"].get(cell["gate_enable"], [])
+    expected = f"{gate}_enable"
+    if len(flops) != 2:
+        return [f"{gate} clocks {len(flops)} spare flops, not a pair"]
+    kind, where = clock_source(netlist, cells, drivers, gate, cell["gate_clock"])
+    if kind != "port":
+        return [f"{gate}/{cell['gate_clock']} is not on the clock tree ({kind} {where})"]
+    if len(enable_nets) != 1 or constant_net(netlist, cells, drivers, enable_nets):
+        return [f"enable of {gate} is tied or open"]
+    (driver, _), inversions = logic_driver(netlist, cells, drivers, enable_nets[0])
+    if driver is None:
+        return [f"enable of {gate} is tied or open"]
+    if driver != expected or inversions % 2 or netlist.instances[driver]["master"] != spare_rules.ENABLE_MASTER:
+        return [f"enable of {gate} comes from {driver} ({netlist.instances[driver]['master']}) "
+                f"with {inversions} inversions, not from {expected} ({spare_rules.ENABLE_MASTER})"]
+
+    # one input on the QN of each flop, so that the gate stays open until both hold their tied-high D
+    enable = netlist.instances[expected]
+    inputs = [pin for pin, direction in cells[enable["master"]]["pins"].items() if direction == "input"]
+    sources = []
+    faults = []
+    for pin in inputs:
+        nets = enable["pins"].get(pin, [])
+        if len(nets) != 1:
+            faults.append(f"{expected}/{pin} is open")
+            continue
+        (source, source_pin), inversions = logic_driver(netlist, cells, drivers, nets[0])
+        if source not in flops or source_pin != "QN" or inversions % 2:
+            shown = f"{source}/{source_pin}" if source else "a constant or nothing"
+            faults.append(f"{expected}/{pin} reads {shown} with {inversions} inversions, not the QN of a flop of {gate}")
+            continue
+        sources.append(source)
+    if not faults and sorted(sources) != sorted(flops):
+        faults.append(f"{expected} reads {', '.join(sources)}, not both flops of {gate}")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="share of flip-flops clocked through a clock gate")
     parser.add_argument("netlist")
@@ -344,9 +415,16 @@ def main():
     reasons = Counter()
     synchronizers = 0
     flops = 0
+    spares = 0
+    spares_gated = 0
+    spare_gates = {}
+    misplaced = []
     for name, inst in sorted(netlist.instances.items()):
         cell = cells[inst["master"]]
+        is_spare = spare_flop(name)
         if cell["kind"] != "ff":
+            if is_spare:
+                misplaced.append(f"{name} ({inst['master']}) is no flip-flop")
             continue
         flops += 1
         scope = name.rsplit(".", 1)[0] if "." in name else "(top)"
@@ -356,14 +434,42 @@ def main():
             reasons["synchronizer"] += 1
             continue
         kind, where = clock_source(netlist, cells, drivers, name, cell["clock"])
-        if kind == "gated":
-            gated += 1
-            continue
         if kind in ("unconnected", "undriven", "constant", "loop"):
             print(f"gated flops: clock of {name} is {kind} ({where})", file=sys.stderr)
             return 1
+
+        # spare flops and spare gates belong to each other alone
+        behind_spare_gate = kind in ("gated", "constant enable") and bool(spare_rules.GATE_NAME.match(where))
+        if is_spare:
+            spares += 1
+            if behind_spare_gate:
+                spare_gates.setdefault(where, []).append(name)
+            if kind != "gated" or not behind_spare_gate:
+                misplaced.append(f"spare flop {name} has clock source {kind} ({where})")
+        elif behind_spare_gate:
+            misplaced.append(f"{name} is clocked through the spare gate {where}")
+
+        if kind == "gated":
+            gated += 1
+            spares_gated += is_spare
+            continue
         ungated[scope] += 1
         reasons[f"{kind} {where}"] += 1
+
+    groups = {match.group(1) for match in map(spare_rules.SPARE_NAME.match, netlist.instances) if match}
+    for group in sorted(groups):
+        if not any(spare_flop(name) and name.startswith(f"spare_{group}_") for name in netlist.instances):
+            misplaced.append(f"spare group {group} has no flop")
+
+    # spare gate enables
+    live_enables = 0
+    for gate in sorted(name for name in netlist.instances if spare_rules.GATE_NAME.match(name)):
+        faults = spare_enable_faults(netlist, cells, drivers, gate, spare_gates.get(gate, []))
+        live_enables += not faults
+        misplaced += faults
+    for enable in sorted(name for name in netlist.instances if spare_rules.ENABLE_NAME.match(name)):
+        if enable.removesuffix("_enable") not in netlist.instances:
+            misplaced.append(f"{enable} has no spare gate")
 
     if flops == 0:
         print("gated flops: the netlist holds no flip-flop", file=sys.stderr)
@@ -373,18 +479,35 @@ def main():
         return 1
 
     share = 100.0 * gated / flops
+    design_flops = flops - spares
+    design_gated = gated - spares_gated
     print(f"netlist {args.netlist}: {flops} flip-flops, {gated} behind a clock gate, {flops - gated} ungated")
+    print(f"spare flops: {spares}, {spares_gated} of them behind {len(spare_gates)} spare clock gates, "
+          f"{live_enables} of these enabled by the OR of their pair")
+    print(f"without the spare flops: {design_flops} flip-flops, {design_gated} behind a clock gate")
     print("ungated flops by source:")
     for reason, count in reasons.most_common():
         print(f"  {count:6d}  {reason}")
     print("ungated flops by scope:")
     for scope, count in ungated.most_common(args.list):
         print(f"  {count:6d}  {scope}")
+    design_share = 100.0 * design_gated / design_flops if design_flops else 0.0
     print(f"FIGURE gated_flops_pct {share:.2f}")
+    print(f"FIGURE gated_flops_without_spares_pct {design_share:.2f}")
+
+    failed = False
+    for reason in misplaced[:args.list]:
+        print(f"gated flops: FAIL, {reason}")
+    if misplaced:
+        print(f"gated flops: FAIL, spare flops or gates out of their class ({len(misplaced)})")
+        failed = True
     if share < LIMIT_PCT:
-        print(f"gated flops: FAIL, {share:.2f}% is below {LIMIT_PCT:.0f}%")
+        print(f"gated flops: FAIL, {share:.2f}% with the spare flops is below {LIMIT_PCT:.0f}%")
+        failed = True
+    if failed:
         return 1
-    print(f"gated flops: PASS, {share:.2f}% against at least {LIMIT_PCT:.0f}%")
+    print(f"gated flops: PASS, {share:.2f}% with the spare flops ({design_share:.2f}% without) "
+          f"against at least {LIMIT_PCT:.0f}%")
     return 0
 
 

@@ -6,6 +6,7 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
+import spare_rules
 from gated_flops import Netlist, NetlistError, read_liberty
 
 WORKLOADS = {"full": "workload", "backoff": "backoff", "idle": "idle"}
@@ -17,11 +18,21 @@ LANES = 4
 UNITS = (["ingress", "config", "NCO"] + [f"CORDIC lane {lane}" for lane in range(LANES)] +
          ["split", "main tables", "peak tables", "main phase sums", "peak phase sums",
           "main_amp_line", "peak_amp_line", "peak_phase_line", "egress", "clip transport", "reset synchronizer",
-          "scan_en tree", "shared clock trunk", "other"])
+          "spares", "scan_en tree", "shared clock trunk", "other"])
 
 CLASSES = ["clock tree to the gates", "clock gates and gated branches", "SRAM clock buffers",
-           "flops", "logic", "hold buffers", "scan_en buffers"]
+           "flops", "logic", "hold buffers", "scan_en buffers", "spare cells"]
 CLOCK_BUFFER_CLASSES = CLASSES[:3]
+
+# the spare class: spare groups, gates and their enables, and the clock buffers that serve spare
+# gates alone
+SPARE_CELL = re.compile("|".join(pattern.pattern for pattern in
+                                 (spare_rules.SPARE_NAME, spare_rules.GATE_NAME, spare_rules.ENABLE_NAME)))
+# In function a spare cell only leaks, except for the clock pin of a spare gate and the SI pin of
+# a spare flop, which its neighbour in the chain toggles. Any switching of a spare output, the
+# gated clock and the enable included, means a group or gate is not at rest. The limit is the
+# report's rounding.
+SPARE_SWITCHING_LIMIT_MW = 1e-6
 
 UNIT_NAMES = [
     (re.compile(r"lane_path\[(\d+)\]\.cordic\."), lambda match: f"CORDIC lane {match.group(1)}"),
@@ -38,6 +49,7 @@ UNIT_NAMES = [
     (re.compile(r"clip_(gate\.|pulse|reset)"), "clip transport"),
     (re.compile(r"reset_sync\.|reset_in\$"), "reset synchronizer"),
     (re.compile(r"scan_en_buffer"), "scan_en tree"),
+    (SPARE_CELL, "spares"),
 ]
 
 PORT_UNITS = {"am_main_code": "egress", "am_peak_code": "egress", "pm_main_code": "egress",
@@ -61,15 +73,18 @@ def unit_by_name(name):
 
 
 def read_power(directory, test):
-    """Instance power in mW, and report_power's own standard-cell and macro totals."""
+    """Instance power in mW, its internal, switching and leakage parts, and report_power's own
+    standard-cell and macro totals."""
     cells_path = Path(directory) / f"{test}_cells.json"
     total_path = Path(directory) / f"{test}_total.json"
     power = {}
+    parts = {}
     for row in json.loads(cells_path.read_text()):
         name = row["name"].replace("\\", "")
         if name in power:
             raise BreakdownError(f"{cells_path}: {name} appears twice")
         power[name] = 1000.0 * float(row["total"])
+        parts[name] = {part: 1000.0 * float(row[part]) for part in ("internal", "switching", "leakage")}
     groups = json.loads(total_path.read_text())
     try:
         total = groups["Total"]["total"]
@@ -77,7 +92,7 @@ def read_power(directory, test):
         pad = groups["Pad"]["total"]
     except KeyError as missing:
         raise BreakdownError(f"{total_path}: no group {missing}")
-    return power, 1000.0 * (total - macro - pad), 1000.0 * macro
+    return power, parts, 1000.0 * (total - macro - pad), 1000.0 * macro
 
 
 def connectivity(netlist, cells):
@@ -262,6 +277,7 @@ def attribute(netlist, cells, macros, standard):
     for name in netlist.instances:
         sink_unit[name] = named.get(name) or unit_by_name(name) or "other"
     below = clock_buffer_units(buffers, sink_unit.get)
+    spare_buffers = {name for name, units in below.items() if units == {"spares"}}
 
     fixed = dict(named)
     for name, units in below.items():
@@ -275,7 +291,9 @@ def attribute(netlist, cells, macros, standard):
         if unit is None:
             raise BreakdownError(f"{name} was given no unit")
         kind = cells[netlist.instances[name]["master"]]["kind"]
-        if SCAN_ENABLE_BUFFER.match(name):
+        if SPARE_CELL.match(name) or name in spare_buffers:
+            group = "spare cells"
+        elif SCAN_ENABLE_BUFFER.match(name):
             group = "scan_en buffers"
         elif SRAM_CLOCK_BUFFER.match(name):
             group = "SRAM clock buffers"
@@ -293,6 +311,36 @@ def attribute(netlist, cells, macros, standard):
         class_of[name] = group
 
     return unit_of, class_of, buffers, gates, strays
+
+
+def spare_power(names, buffers, parts):
+    """Spare cells by kind, and those whose outputs switch in some workload."""
+    kinds = {"spare logic and ties": [], "spare flops": [], "spare gates": [], "spare gate enables": [],
+             "spare gated clock buffers": [], "clock buffers to spare gates only": []}
+    for name in names:
+        match = spare_rules.SPARE_NAME.match(name)
+        if match:
+            kinds["spare flops" if match.group(2) == "flop" else "spare logic and ties"].append(name)
+        elif spare_rules.GATE_NAME.match(name):
+            kinds["spare gates"].append(name)
+        elif spare_rules.ENABLE_NAME.match(name):
+            kinds["spare gate enables"].append(name)
+        elif buffers[name]["gated"]:
+            kinds["spare gated clock buffers"].append(name)
+        else:
+            kinds["clock buffers to spare gates only"].append(name)
+
+    # the logic, ties and enables have constant inputs as well, so they draw no internal power either
+    faults = []
+    for kind in ("spare logic and ties", "spare flops", "spare gates", "spare gate enables", "spare gated clock buffers"):
+        for name in kinds[kind]:
+            dynamic = {workload: parts[workload][name]["switching"] for workload in WORKLOADS}
+            if kind in ("spare logic and ties", "spare gate enables"):
+                dynamic = {workload: value + parts[workload][name]["internal"] for workload, value in dynamic.items()}
+            if max(dynamic.values()) > SPARE_SWITCHING_LIMIT_MW:
+                detail = ", ".join(f"{1000.0 * value:.4f} uW {workload}" for workload, value in dynamic.items())
+                faults.append(f"{name} is not at rest: {detail}")
+    return kinds, faults
 
 
 def main():
@@ -324,10 +372,11 @@ def breakdown(args):
     standard = sorted(name for name, inst in netlist.instances.items() if inst["master"] not in macros)
 
     power = {}
+    parts = {}
     reported = {}
     reported_macro = {}
     for workload, test in WORKLOADS.items():
-        instances, reported[workload], reported_macro[workload] = read_power(args.directory, test)
+        instances, parts[workload], reported[workload], reported_macro[workload] = read_power(args.directory, test)
         missing = [name for name in netlist.instances if name not in instances]
         if missing:
             raise BreakdownError(f"{test}: no instance power for {len(missing)} cells, {missing[0]} among them")
@@ -383,6 +432,21 @@ def breakdown(args):
         print(f"  {group:32s} {sum(masters.values()):5d}  {detail}")
     print()
 
+    spare_kinds, spare_faults = spare_power(class_rows["spare cells"], buffers, parts)
+    print("spare cells by kind (full, back-off, idle mW)")
+    for kind, names in spare_kinds.items():
+        figures = {workload: sum(power[workload][name] for name in names) for workload in WORKLOADS}
+        print(format_row(kind, figures, len(names)))
+    for kind, names in spare_kinds.items():
+        leakage = sum(parts["full"][name]["leakage"] for name in names)
+        internal = sum(parts["full"][name]["internal"] for name in names)
+        switching = sum(parts["full"][name]["switching"] for name in names)
+        print(f"  {kind:40s} full load: leakage {1000.0 * leakage:8.3f} uW, internal {1000.0 * internal:8.3f} uW, "
+              f"switching {1000.0 * switching:8.3f} uW")
+    for fault in spare_faults[:LIST_LENGTH]:
+        print(fault)
+    print()
+
     def candidates(keys, figure):
         chosen = [key for key in keys if figure(key, "full") > 0
                   and figure(key, "backoff") >= CANDIDATE_RATIO * figure(key, "full")]
@@ -420,14 +484,19 @@ def breakdown(args):
                               for workload in WORKLOADS} for row in CLASSES},
             "clock_buffers": {group: len([name for name in class_rows[group] if name in buffers])
                               for group in CLOCK_BUFFER_CLASSES},
+            "spare_kinds": {kind: {workload: sum(power[workload][name] for name in names) for workload in WORKLOADS}
+                            for kind, names in spare_kinds.items()},
             "unit_classes": {f"{unit}, {group}": pair_power[(unit, group)]
                              for unit in UNITS for group in CLASSES if (unit, group) in pairs},
             "cells": {name: [unit_of[name], class_of[name]] for name in standard},
         }
         Path(args.json).write_text(json.dumps(figures, indent=1) + "\n")
 
+    if spare_faults:
+        print(f"power breakdown: FAIL, spare cells switch in function ({len(spare_faults)})")
     if failed:
         print("power breakdown: FAIL, the attributed totals differ from report_power's")
+    if failed or spare_faults:
         return 1
     print("power breakdown: PASS")
     return 0

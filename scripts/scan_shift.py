@@ -5,7 +5,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-from gated_flops import Netlist, NetlistError, read_liberty
+import spare_rules
+from gated_flops import Netlist, NetlistError, clock_source, read_liberty, spare_flop
 
 CHAIN_COUNT = 16
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_[A-Z]+$")
@@ -50,7 +51,9 @@ def check_list(chains):
             seen[flop] = index
     lengths = [chain["length"] for chain in chains.values()]
     if max(lengths) - min(lengths) > 1:
-        raise ChainError(f"chains of {min(lengths)} to {max(lengths)} flops, not balanced within one")
+        design = [sum(not spare_flop(flop) for flop in chain["flops"]) for chain in chains.values()]
+        raise ChainError(f"chains of {min(lengths)} to {max(lengths)} flops, not balanced within one "
+                         f"({min(design)} to {max(design)} without the spare flops)")
     return seen
 
 
@@ -115,6 +118,50 @@ def trace(netlist, cells, loads, index):
         net = netlist.resolve(outputs[0])
 
 
+def source_port(netlist, cells, drivers, net):
+    """Port that drives a net through buffers and inverters, with the inversions on the way."""
+    inversions = 0
+    for _ in range(100):
+        net = netlist.resolve(net)
+        if net.split("[")[0] in netlist.inputs:
+            return net, inversions
+        if net not in drivers:
+            return None, inversions
+        inst = netlist.instances[drivers[net][0]]
+        cell = cells[inst["master"]]
+        if cell["kind"] not in ("buffer", "inverter"):
+            return None, inversions
+        inversions += cell["kind"] == "inverter"
+        (in_pin,) = [pin for pin, direction in cell["pins"].items() if direction == "input"]
+        net = inst["pins"][in_pin][0]
+    return None, inversions
+
+
+def check_spare_shift(netlist, cells, spares):
+    """Every spare flop shifts on scan_en through its own spare gate, which scan_en opens."""
+    drivers = {}
+    for name, inst in netlist.instances.items():
+        for pin, nets in inst["pins"].items():
+            if cells[inst["master"]]["pins"].get(pin) == "output":
+                for net in nets:
+                    drivers[netlist.resolve(net)] = (name, pin)
+    gates = set()
+    for flop in sorted(spares):
+        port, inversions = source_port(netlist, cells, drivers, netlist.instances[flop]["pins"]["SE"][0])
+        if port != "scan_en" or inversions % 2:
+            raise ChainError(f"SE of {flop} is not on the scan_en tree")
+        kind, gate = clock_source(netlist, cells, drivers, flop, cells[netlist.instances[flop]["master"]]["clock"])
+        if kind not in ("gated", "constant enable") or not spare_rules.GATE_NAME.match(gate):
+            raise ChainError(f"{flop} is clocked from {kind} {gate}, not through a spare gate")
+        gates.add(gate)
+    for gate in sorted(gates):
+        test_enable = netlist.instances[gate]["pins"].get("SE")
+        port, inversions = source_port(netlist, cells, drivers, test_enable[0]) if test_enable else (None, 0)
+        if port != "scan_en" or inversions % 2:
+            raise ChainError(f"SE of {gate} is not on the scan_en tree, so its flops would stop shifting")
+    return gates
+
+
 def main():
     parser = argparse.ArgumentParser(description="scan chains of a stitched netlist against the chain list")
     parser.add_argument("chains", help="chain list of the flow")
@@ -143,6 +190,9 @@ def main():
         unknown = sorted({inst["master"] for inst in netlist.instances.values()} - set(cells))
         if unknown:
             raise ChainError(f"no Liberty view of {', '.join(unknown[:5])}")
+        spares = {name for name in scan_flops if spare_flop(name)}
+        gates = check_spare_shift(netlist, cells, spares)
+
         loads = input_loads(netlist, cells)
         lines = []
         for index, chain in sorted(chains.items()):
@@ -152,15 +202,19 @@ def main():
                                 min(len(flops), len(chain["flops"])))
                 raise ChainError(f"chain {index} in the netlist has {len(flops)} flops and leaves the list at "
                                  f"position {position}")
-            lines.append(f"+chain_length_{index}={chain['length']} +chain_inversions_{index}={inversions}")
-            print(f"chain {index:2d}: {chain['length']} flops, {inversions} inversions from scan_in to scan_out")
+            chain_spares = sum(spare_flop(flop) for flop in flops)
+            lines.append(f"+chain_length_{index}={chain['length']} +chain_inversions_{index}={inversions} "
+                         f"+chain_spares_{index}={chain_spares}")
+            print(f"chain {index:2d}: {chain['length']} flops, {chain_spares} of them spare, "
+                  f"{inversions} inversions from scan_in to scan_out")
     except (OSError, NetlistError, ChainError) as error:
         print(f"scan chains: {error}", file=sys.stderr)
         return 1
 
     Path(args.plusargs).write_text("\n".join(lines) + "\n")
     print(f"scan chains: {len(chains)} chains of {min(len(c['flops']) for c in chains.values())} to "
-          f"{max(len(c['flops']) for c in chains.values())} flops match the netlist")
+          f"{max(len(c['flops']) for c in chains.values())} flops match the netlist, {len(spares)} spare flops "
+          f"among them behind {len(gates)} spare gates that scan_en opens")
     return 0
 
 

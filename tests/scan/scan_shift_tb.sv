@@ -44,6 +44,7 @@ module scan_shift_tb;
   logic [31:0] rng_state = 32'h5CA1_0001;
   int          length [CHAINS];
   int          inversions [CHAINS];
+  int          spares [CHAINS];
   logic [15:0] applied [$];
   int          compared [CHAINS];
   int          wrong [CHAINS];
@@ -63,8 +64,9 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("chain_length_%0d=%%d", chain), length[chain])
           || !$value$plusargs($sformatf("chain_inversions_%0d=%%d", chain), inversions[chain])
+          || !$value$plusargs($sformatf("chain_spares_%0d=%%d", chain), spares[chain])
           || length[chain] < 1) begin
-        $display("ERROR no length or inversion count for chain %0d", chain);
+        $display("ERROR no length, inversion or spare count for chain %0d", chain);
         $error("chain list incomplete");
         $finish;
       end
@@ -102,10 +104,12 @@ module scan_shift_tb;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (wrong[chain] != 0 || compared[chain] < COMPARED_BITS) begin
-        $display("chain %2d: %0d flops, %0d of %0d bits wrong", chain, length[chain], wrong[chain], compared[chain]);
+        $display("chain %2d: %0d flops (%0d spare), %0d of %0d bits wrong", chain, length[chain], spares[chain],
+                 wrong[chain], compared[chain]);
         failures++;
       end else begin
-        $display("chain %2d: %0d flops, %0d bits shifted through", chain, length[chain], compared[chain]);
+        $display("chain %2d: %0d flops (%0d spare), %0d bits shifted through", chain, length[chain], spares[chain],
+                 compared[chain]);
       end
     end
     if (failures == 0) begin

@@ -88,7 +88,7 @@ module xcheck_tb;
   end
 
   // in a stitched netlist scan_out shows the last flop of each chain, a datapath
-  // register that no reset clears, where the RTL ties it low
+  // register or a spare flop that no reset clears, where the RTL ties it low
   bit chains_stitched = 1'b0;
 
   function automatic string unknown_ports();
@@ -118,6 +118,55 @@ module xcheck_tb;
       if (am_peak_code !== 48'h0) peak_cycles++;
     end
   end
+
+  // registers left unknown at the end of a netlist run, read through the generated probe
+  int registers_read = 0;
+  int unknown_registers = 0;
+  int unknown_spares = 0;
+  int spare_flops = 0;
+
+  // Spare flops have no reset, so they are accepted unknown by name and counted. They should
+  // end known all the same. Every state of a pair but (1, 1) opens its gate through the OR of
+  // the two QN, so the first clock edge loads the tied-high D into both flops and the gate then
+  // stays closed. The simulator takes the first edge of the unknown gated clock as a rising one
+  // and ends in (1, 1) as well, so no start state is forced.
+  function automatic bit spare_flop(string name);
+    int group;
+    if ($sscanf(name, "spare_%d_flop_0", group) != 1) return 1'b0;
+    return name == $sformatf("spare_%02d_flop_0", group);
+  endfunction
+
+`ifdef XCHECK_REGISTERS
+  task automatic read_registers();
+    string spare_names;
+    spare_names = "";
+    registers_read = registers_probe.COUNT;
+    for (int index = 0; index < registers_probe.COUNT; index++) begin
+      string name;
+      name = registers_probe.names[index];
+      if (spare_flop(name)) spare_flops++;
+      if (!$isunknown(registers_probe.state[index])) continue;
+      if (spare_flop(name)) begin
+        unknown_spares++;
+        spare_names = {spare_names, " ", name};
+      end else begin
+        unknown_registers++;
+        if (unknown_registers <= REPORT_LIMIT) begin
+          $display("ERROR register %s unknown at the end of the run", name);
+        end
+      end
+    end
+    if (spare_flops != registers_probe.SPARE_COUNT) begin
+      $display("ERROR %0d spare flops by name, the probe lists %0d", spare_flops, registers_probe.SPARE_COUNT);
+      failures++;
+    end
+    if (unknown_spares != 0) begin
+      $display("spare flops left unknown:%s", spare_names);
+    end
+    $display("registers: %0d read, %0d unknown: %0d of %0d spare flops and %0d others",
+             registers_read, unknown_spares + unknown_registers, unknown_spares, spare_flops, unknown_registers);
+  endtask
+`endif
 
   function automatic logic [31:0] random32();
     rng_state ^= rng_state << 13;
@@ -292,6 +341,22 @@ module xcheck_tb;
     end
     idle(WINDOW + 20);
 
+    // a last burst with every line bypassed, so that the bypass registers hold samples too
+    reg_write(ADDR_ALIGN_MAIN_AP, 32'd0);
+    reg_write(ADDR_ALIGN_PEAK_AP, 32'd0);
+    reg_write(ADDR_ALIGN_PEAK_MAIN, 32'd0);
+    idle(WINDOW + 1);
+    burst(40, 1'b0);
+    idle(WINDOW + 20);
+
+    // the ingress registers sample the ports on every edge, so the ports are known before the read
+    @(negedge clk);
+    bb_cfg = 1'b0;
+    bb_data = '0;
+    repeat (2) @(negedge clk);
+`ifdef XCHECK_REGISTERS
+    read_registers();
+`endif
     if (checked < MINIMUM_CHECKED) begin
       $display("ERROR only %0d cycles were checked", checked);
       failures++;
@@ -310,7 +375,7 @@ module xcheck_tb;
     end
     $display("xcheck: %0d cycles checked, %0d with an unknown output, %0d packets, %0d status words, %0d and %0d cycles with main and peaking amplitudes, ERROR 0 after %0d resets",
              checked, unknown_cycles, packets, status_words, amplitude_cycles, peak_cycles, error_reads);
-    if (unknown_cycles == 0 && failures == 0) begin
+    if (unknown_cycles == 0 && unknown_registers == 0 && failures == 0) begin
       $display("XCHECK PASS");
       $finish;
     end
