@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Cells of a netlist that the threshold recovery of the ECO may move from LVT to RVT."""
 import argparse
+import re
 import sys
 from collections import Counter
 from pathlib import Path
@@ -21,7 +22,24 @@ BARRED = {"XOR2xp5", "XOR2x1", "XOR2x2", "XNOR2xp5", "XNOR2x1", "XNOR2x2", "HAxp
 # them stay LVT, because the port budgets leave them no slack to give back and the input ones
 # arrive late from the parent's side of the interface (design review, finding S3).
 INPUT_PORTS = ("bb_valid", "bb_cfg", "bb_data")
+# spares keep the masters they were placed with, so that a metal-only fix finds them as drawn
+SPARE = re.compile(r"^spare_(\d+_[a-z0-9]+_\d+|gate_\d+|gate_\d+_enable)$")
+
 OUTPUT_PORTS = ("st_valid", "st_data", "am_main_code", "am_peak_code", "pm_main_code", "pm_peak_code")
+
+# A metal-only fix can neither resize nor swap a threshold, so the logic where fixes land keeps
+# its LVT slack for a spare gate and its wire (the specification, section Spare cells). A class
+# holds registers with the logic of their data inputs back to the previous registers, and the
+# gate enables take the registers at the sources of their cones as well.
+FIX_SITE_REGISTERS = (
+    ("status registers", re.compile(r"^config_unit\.(status_|st_|read_data)")),
+    ("configuration unit", re.compile(r"^config_unit\.")),
+    ("valid and active flags", re.compile(r"(valid|active)[^.]*$")),
+)
+# the row selects of the alignment lines, the lines' output registers behind the beat select
+# and lane rotation, and egress's code registers behind the mute and phase ring selects
+OUTPUT_SELECTS = re.compile(r"^((main_amp|peak_amp|peak_phase)_line\.((near|far)_select|lane_stage\[\d+\]\.aligned)"
+                            r"|egress\.(slot_count|lane_stage\[\d+\]\.(am|pm)_(main|peak)_lane))")
 
 
 def port_cells(netlist, cells, macros):
@@ -101,6 +119,96 @@ def port_cells(netlist, cells, macros):
     return kept
 
 
+def fix_site_cells(netlist, cells, macros):
+    """Class of every cell where a metal-only fix would land, by the first class that takes it."""
+    drivers = {}
+    for name in netlist.instances:
+        if netlist.instances[name]["master"] not in macros:
+            for net in output_nets(netlist, cells, name):
+                drivers[net] = name
+
+    def kind(name):
+        return cells[netlist.instances[name]["master"]]["kind"]
+
+    def cone(name, pins):
+        found = set()
+        stack = []
+        for pin in pins:
+            for net in netlist.instances[name]["pins"].get(pin, []):
+                net = netlist.resolve(net)
+                if net in drivers:
+                    stack.append(drivers[net])
+        while stack:
+            cell = stack.pop()
+            if cell in found or SPARE.match(cell):
+                continue
+            found.add(cell)
+            if kind(cell) in ("ff", "latch", "gate"):
+                continue
+            master = cells[netlist.instances[cell]["master"]]
+            for pin, nets in netlist.instances[cell]["pins"].items():
+                if master["pins"][pin] == "input":
+                    for net in nets:
+                        net = netlist.resolve(net)
+                        if net in drivers:
+                            stack.append(drivers[net])
+        return found
+
+    def logic_only(found):
+        return {cell for cell in found if kind(cell) not in ("ff", "latch", "gate")}
+
+    registers = sorted(name for name in netlist.instances
+                       if kind(name) in ("ff", "latch") and netlist.instances[name]["master"] not in macros
+                       and not SPARE.match(name))
+    classes = {}
+
+    def claim(label, found):
+        for cell in found:
+            classes.setdefault(cell, label)
+
+    loads = connectivity(netlist, cells)
+
+    def fanout(name):
+        found = set()
+        stack = [load for net in output_nets(netlist, cells, name) for load, _ in loads.get(net, [])]
+        while stack:
+            cell = stack.pop()
+            if cell in found or SPARE.match(cell) or netlist.instances[cell]["master"] in macros:
+                continue
+            if kind(cell) in ("ff", "latch", "gate"):
+                continue
+            found.add(cell)
+            stack.extend(load for net in output_nets(netlist, cells, cell) for load, _ in loads.get(net, []))
+        return found
+
+    # A configuration register is changed where it is used as often as where it is loaded, so the
+    # logic from it to the next registers stays LVT too.
+    for label, pattern in FIX_SITE_REGISTERS:
+        for name in registers:
+            if pattern.search(name):
+                claim(label, {name} | logic_only(cone(name, ["D"])))
+                if label == "configuration unit":
+                    claim(label, fanout(name))
+
+    # the enable cones, and the logic that loads the registers at their start
+    gates = [name for name in netlist.instances if kind(name) == "gate" and not SPARE.match(name)]
+    if not gates:
+        raise BreakdownError("no clock gate in the netlist")
+    for name in gates:
+        enable = cells[netlist.instances[name]["master"]]["gate_enable"]
+        found = {cell for cell in cone(name, [enable]) if kind(cell) != "gate"}
+        for source in [cell for cell in found if kind(cell) in ("ff", "latch")]:
+            found |= logic_only(cone(source, ["D"]))
+        claim("gate enables and their registers", found)
+
+    selects = [name for name in registers if OUTPUT_SELECTS.search(name)]
+    if not selects:
+        raise BreakdownError("no output select register in the netlist")
+    for name in selects:
+        claim("output selects", {name} | logic_only(cone(name, ["D"])))
+    return classes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -122,6 +230,7 @@ def main():
         standard = sorted(name for name, inst in netlist.instances.items() if inst["master"] not in macros)
         unit_of, class_of, _, _, _ = attribute(netlist, cells, macros, standard)
         at_ports = port_cells(netlist, cells, macros)
+        fix_sites = fix_site_cells(netlist, cells, macros)
     except (OSError, ValueError, KeyError, NetlistError, BreakdownError) as error:
         print(f"recovery cells: FAIL, {error}", file=sys.stderr)
         return 1
@@ -131,8 +240,12 @@ def main():
     for name in standard:
         master = netlist.instances[name]["master"]
         base, _, flavour = master.rpartition("_ASAP7_75t_")
-        if name in at_ports:
+        if SPARE.match(name):
+            left["spare cells"] += 1
+        elif name in at_ports:
             left["port registers and their logic"] += 1
+        elif name in fix_sites:
+            left[f"fix sites ({fix_sites[name]})"] += 1
         elif unit_of[name] in PEAKING_UNITS or "peak" in name:
             left["peaking branch"] += 1
         elif class_of[name] not in CLASSES:
