@@ -312,3 +312,72 @@ $(CORRELATION_DIR)/%.tsv: FORCE
 slack-correlation: $(CORRELATION_SESSIONS)
 	python3 scripts/slack_correlation.py --results $(CORRELATION_DIR) --signoff $(CORRELATION_SIGNOFF_DIR)/report.json \
 	  --output $(CORRELATION_DIR)/correlation.rst $(CORRELATION_RUN_NAME)
+
+# setup slack where a metal-only fix lands (configuration and status registers, valid and active
+# flags, gate enables and the registers that feed them, output selects), on a final layout at SS
+# with propagated clocks, against the reserve of one spare level and its wire. As with the
+# hand-off reports, the layout and the sign-off run are not prerequisites, and the session fails
+# on any input that is missing.
+FIX_RESERVE_PS ?= 40
+FIX_SITES_DB ?= build/pnr/7_eco.odb
+FIX_SITES_SPEF ?= build/signoff_run/full/parasitics/SS.spef
+FIX_SITES_PROPAGATED ?= 1
+FIX_SITES_DIR ?= $(CHECKS_DIR)/fix_sites
+FIX_SITES_TITLE ?= $(basename $(notdir $(FIX_SITES_DB)))
+FIX_SITES_OUTPUT ?= $(FIX_SITES_DIR)/fix_reserve.rst
+
+.PHONY: fix-sites spare-reserve spare-report
+
+fix-sites: scripts/fix_sites.tcl scripts/fix_sites.py scripts/recovery_cells.py scripts/stage_budget.py
+	@mkdir -p $(FIX_SITES_DIR)
+	python3 scripts/fix_sites.py patterns > $(FIX_SITES_DIR)/patterns.tsv
+	FIX_CORNER=SS FIX_DIR=$(FIX_SITES_DIR) FIX_DB=$(FIX_SITES_DB) FIX_SPEF=$(FIX_SITES_SPEF) \
+	  FIX_PROPAGATED=$(FIX_SITES_PROPAGATED) FIX_PATTERNS=$(FIX_SITES_DIR)/patterns.tsv \
+	  PLATFORM_DIR=$(CHECK_PLATFORM_DIR) SDC=constraints/func.sdc \
+	  $(CHECK_PNR) scripts/fix_sites.tcl > $(FIX_SITES_DIR)/fix_sites.log 2>&1 \
+	  || { tail -n 20 $(FIX_SITES_DIR)/fix_sites.log; exit 1; }
+	@tail -n 1 $(FIX_SITES_DIR)/fix_sites.log
+	python3 scripts/fix_sites.py table $(FIX_SITES_DIR) --reserve $(FIX_RESERVE_PS) --title "$(FIX_SITES_TITLE)" \
+	  --output $(FIX_SITES_OUTPUT)
+
+# cost of one spare level and the wire of the near rule at SS, on a netlist of its own, with the
+# median input slew of the fix-site session. The driver is a spare kind. The reserve is set by
+# one NAND2 level, and the other kinds are timed and listed beside it (RESERVE_KINDS adds them
+# to the judged ones; an AOI22 into a gate enable takes up to 46 ps).
+RESERVE_DIR ?= $(CHECKS_DIR)/spare_reserve
+RESERVE_DRIVER ?= nand2
+RESERVE_KINDS ?= nand2
+RESERVE_WIRE_UM = $(shell python3 -c 'import sys; sys.path.insert(0, "scripts"); from spare_rules import NEAR_UM; print(NEAR_UM)')
+
+spare-reserve: fix-sites scripts/spare_reserve.tcl
+	@mkdir -p $(RESERVE_DIR)
+	python3 scripts/fix_sites.py spares > $(RESERVE_DIR)/spares.tsv
+	RESERVE_CORNER=SS RESERVE_DIR=$(RESERVE_DIR) RESERVE_PS=$(FIX_RESERVE_PS) RESERVE_WIRE_UM=$(RESERVE_WIRE_UM) \
+	  RESERVE_SLEW_FILE=$(FIX_SITES_DIR)/slew.txt RESERVE_SPARES=$(RESERVE_DIR)/spares.tsv \
+	  RESERVE_DRIVER=$(RESERVE_DRIVER) RESERVE_KINDS="$(RESERVE_KINDS)" PLATFORM_DIR=$(CHECK_PLATFORM_DIR) \
+	  SDC=constraints/func.sdc $(CHECK_PNR) scripts/spare_reserve.tcl > $(RESERVE_DIR)/reserve.log 2>&1 \
+	  || { cat $(RESERVE_DIR)/reserve.txt 2>/dev/null; grep -E '^(RESERVE|Error)' $(RESERVE_DIR)/reserve.log \
+	  || tail -n 20 $(RESERVE_DIR)/reserve.log; exit 1; }
+	@cat $(RESERVE_DIR)/reserve.txt
+	@tail -n 1 $(RESERVE_DIR)/reserve.log
+
+# place, nearest registers, free tracks and nearby slack of every spare group. The track table
+# comes from the floorplan check, and the report fails when it is missing.
+SPARE_REPORT_DB ?= build/pnr/7_eco.odb
+SPARE_REPORT_SPEF ?= build/signoff_run/full/parasitics/SS.spef
+SPARE_REPORT_PROPAGATED ?= 1
+SPARE_REPORT_TRACKS ?= $(CHECKS_DIR)/floorplan/spare_tracks.tsv
+SPARE_REPORT_DIR ?= $(CHECKS_DIR)/spare_report
+SPARE_REPORT_TITLE ?= $(basename $(notdir $(SPARE_REPORT_DB)))
+SPARE_REPORT_OUTPUT ?= $(SPARE_REPORT_DIR)/spare_groups.rst
+
+spare-report: scripts/spare_report.tcl scripts/spare_report.py scripts/spare_rules.py
+	@mkdir -p $(SPARE_REPORT_DIR)
+	@test -f $(SPARE_REPORT_TRACKS) || { echo "spare report: FAIL, track table $(SPARE_REPORT_TRACKS) is missing"; exit 1; }
+	SPARE_CORNER=SS SPARE_DIR=$(SPARE_REPORT_DIR) SPARE_DB=$(SPARE_REPORT_DB) SPARE_SPEF=$(SPARE_REPORT_SPEF) \
+	  SPARE_PROPAGATED=$(SPARE_REPORT_PROPAGATED) PLATFORM_DIR=$(CHECK_PLATFORM_DIR) SDC=constraints/func.sdc \
+	  $(CHECK_PNR) scripts/spare_report.tcl > $(SPARE_REPORT_DIR)/spare_report.log 2>&1 \
+	  || { tail -n 20 $(SPARE_REPORT_DIR)/spare_report.log; exit 1; }
+	@tail -n 1 $(SPARE_REPORT_DIR)/spare_report.log
+	python3 scripts/spare_report.py $(SPARE_REPORT_DIR) --tracks $(SPARE_REPORT_TRACKS) --title "$(SPARE_REPORT_TITLE)" \
+	  --output $(SPARE_REPORT_OUTPUT)
