@@ -167,8 +167,10 @@ signoff-pre: $(PNR_DIR)/6_final.def
 signoff-full:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full
 
+# the breakdown names the spares as a class and fails if a spare output switches in function
 final-power:
 	$(MAKE) check-power POWER_NETLIST=$(FINAL).v POWER_DEF= POWER_SPEF=$(FINAL).spef POWER_DIR=$(CHECKS_DIR)/power/final
+	$(MAKE) power-breakdown POWER_NETLIST=$(FINAL).v POWER_DEF= POWER_SPEF=$(FINAL).spef POWER_DIR=$(CHECKS_DIR)/power/final
 
 final-gating:
 	$(MAKE) check-gating GATING_NETLIST=$(FINAL).v

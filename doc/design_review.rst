@@ -380,3 +380,70 @@ The plan was amended by each fix before the final runs.
      - low
      - fakeram_256x64 states a minimum period of 157 ps, and sign-off checks pulse width with the setup and hold.
      - Sign-off's slack check (pulse width included) on the final run.
+
+Spare cells (release 3.1)
+-------------------------
+
+U1 to U5 come from a reading of the plan of release 3.1 against the
+requirements, release 3.0's plan and records, the flow's scripts and the
+kit's cell views, in ordinary operation, at limits and mode changes (scan
+shift, reset, a fix that later uses a spare, a spare never used) and against
+the budgets.
+The plan was amended by each fix before the runs.
+U6 to U9 were found by the runs of the spare flow, and each changed the
+design before the final run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - U1
+     - The first draft tied every spare input, the clock pin of the spare gate and of a tied-off flop included. The gate's enables then have setup checks with no clock, which the flow's constraint check after placement and sign-off's constrained check both fail, and the chain stitching stops on a scan flop with no rising clock edge.
+     - high
+     - No clock pin is tied. The spare flops sit behind spare gates that are sinks of the tree.
+     - The flow's constraint check after placement, sign-off's constrained check and the chain stitching on the final run (run 3.1-F).
+   * - U2
+     - A spare has no load, so the threshold recovery reads its slack as unbounded and moves it, tie cells included, to RVT in its first band. A fix cannot swap it back under frozen base layers, and an RVT NAND2xp5 is about 8 ps slower at SS than LVT.
+     - medium
+     - Spares are a class of their own that the recovery, repair and the timing ECO leave untouched, and the floorplan check compares each spare's master, Vt included, on the final layout.
+     - The floorplan check on the final layout, seen failing on a spare moved to RVT (``make spare-check-selftest``).
+   * - U3
+     - The first draft placed groups after the first global placement, where no global route exists to judge overflow and the placement after it moves the registers, so a 15 um or 25 um rule met at placement can fail on the final layout. Each table channel needs a group inside its own 9.84 um of rows, where run 3.0-B overflowed.
+     - medium
+     - Groups are placed on the last placement of the stage against radii reduced by the measured register displacement, judged with a trial global route, and the final layout leaves a stated number of free tracks beside each group.
+     - The floorplan check in CI and on the final layout, and the group report.
+   * - U4
+     - With the recovery spending slack down to 10 ps, the paths where fixes land read 10.9 to 15.8 ps on run 3.0-C, while one spare level and 15 um of wire cost 27 to 33 ps at SS, and frozen base layers forbid resizing or buffering.
+     - high
+     - The logic where fixes land stays out of the threshold recovery, and the specification lists those paths with their final slack against a reserve of about 40 ps, naming any that cannot hold it at LVT.
+     - The slack table of the fix sites on the final layout (run record Spare cells) and the power check.
+   * - U5
+     - A spare flop clocked from its nearest leaf near the configuration unit sits behind that unit's gate, which opens only around packets, so it cannot hold a sticky bit as release 1.1's fix needed. A tied spare gate hung on a leaf later cost release 1.1 twelve clock buffers, which frozen base layers forbid, and SDFH has only QN.
+     - high
+     - Every spare flop sits behind a spare gate that the tree balances, whose functional enable is closed in function and whose test enable is ``scan_en``, so the flops shift in the chains and draw no clock power. A fix rewires the gate's enable and the flops' D and QN.
+     - The scan shift simulation through the spare flops, the four-state check naming them, and the gating figure with and without the spares.
+   * - U6
+     - With the spare gates' functional enable tied low as planned, the timer propagates the tie's constant through the gate in both modes, since ``scan_en`` is held at 0 in function and the gate passes no edge with the enable held. The 42 spare flops were unclocked, and sign-off's constrained check failed in both modes on 42 scan inputs after them.
+     - high
+     - The enable is the OR of the pair's two QN, with the flops' data tied high, so the gate is closed in function from the first edge on but is not a constant for the timer.
+     - Early sign-off on the first placement with spares (constrained failed, 17 of 19 items); the flow's constraint check; the final run's constrained check.
+   * - U7
+     - With the enable on the QN of the pair's first flop alone, the gate closes after one edge, but sign-off's equivalence check left the next state of ten second flops undecided, which fails it.
+     - high
+     - The OR of both QN makes every spare flop's next state 1 from any state.
+     - Sign-off's equivalence check on the run with the single enable (undecided, ten registers) and on the final run.
+   * - U8
+     - Groups at the foot of a table channel, where the tables' pin nets meet the south edge, overflowed M6 by one track at a channel's mouth in two runs, at (152.8, 5.7) um and (119.7, 3.4) um.
+     - medium
+     - No group centre in the lowest 8 um of a channel, and each group moves to the least crowded centre that still covers its registers.
+     - The route stage's global route of the final run without overflow.
+   * - U9
+     - Sited on the first placement, the groups left 280 registers out of reach after the incremental placement that follows the stitching, which moved registers 7.4 um at the median. Sited on the last placement, the greedy pairing left one gate with groups 194 um apart, and the spare flops lengthened some chains by up to four.
+     - medium
+     - The groups are sited on the last placement of the stage, pairs swap partners while the sum of squared lengths falls, with pairs bound to 50 um, and the spare flops join the chains so that the chains stay within one flop of each other.
+     - The floorplan check on the placed and the final layout.

@@ -23,6 +23,9 @@ with new timing views and no other change.
 Release 3.0 runs the same function at 1474.56 MHz. A parent built on release
 2.0 takes it with its new timing views, a clock of 678.16 ps and the supply
 current of section Power, on the same feed rows.
+Release 3.1 is release 3.0 with spare cells inside the core, with the same
+ports, pins, outline and clock, so a parent built on release 3.0 takes it with
+its new views and no other change.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +259,7 @@ Scan
 The macro holds 16 scan chains of SDFH flops, stitched along the clock tree's leaves and
 balanced to within one flop.
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
-The chains are 541 and 542 flops long in release 3.0 (run 3.0-C; 540 and 541 at run signoff-3, run record Scan chains after the clock tree).
+The chains are 544 and 545 flops long in release 3.1, the 42 spare flops among them (run 3.1-F), and 541 and 542 in release 3.0 (run 3.0-C; 540 and 541 at run signoff-3, run record Scan chains after the clock tree).
 The SRAMs and the three flops of the reset synchronizer are outside the
 chains.
 The chains can be traced in the hand-off netlist through the SI pins of the
@@ -320,16 +323,19 @@ release 2.0's clock):
    :header-rows: 1
 
    * - Rail
+     - Release 3.1, 1474.56 MHz
      - Release 3.0, 1474.56 MHz
      - Release 2.0, 1228.8 MHz
    * - VDD
+     - 11.1 mV (1.58%)
      - 12.2 mV (1.74%)
      - 13.1 mV (1.87%)
    * - VSS
+     - 12.0 mV (1.71%)
      - 13.2 mV (1.88%)
      - 13.9 mV (1.98%)
 
-Release 3.0 keeps its own drop at 2.0% or less on each rail, so the parent
+Releases 3.0 and 3.1 keep its own drop at 2.0% or less on each rail, so the parent
 keeps at least 0.5% of the budget for its grid from the supply to the feed
 points, at the same feed rows as release 2.0.
 Each rail carries the block's whole current in the full-load workload, at the
@@ -339,19 +345,23 @@ typical corner:
    :header-rows: 1
 
    * - Current per rail
+     - Release 3.1
      - Release 3.0
      - Release 2.0
    * - Standard cells
+     - 37.7 mA (26.42 mW)
      - 37.6 mA (26.34 mW)
      - 30.2 mA (21.12 mW)
    * - SRAMs, Liberty power and allowance
      - 74.3 mA (52.03 mW)
+     - 74.3 mA (52.03 mW)
      - 62.2 mA (43.51 mW)
    * - Block
+     - 112.1 mA (78.44 mW)
      - 111.9 mA (78.36 mW)
      - 92.3 mA (64.62 mW)
 
-The figures are sign-off's power at 0.70 V, from run 3.0-C and run 2.0-R.
+The figures are sign-off's power at 0.70 V, from runs 3.1-F, 3.0-C and 2.0-R.
 
 What remains of 2.5% on each rail is left for the parent's grid from its
 supply to the feed points.

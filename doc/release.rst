@@ -34,6 +34,111 @@ bench, and the ECO's patches, script and configuration are left in 3ba6f1f.
 The ``make`` targets named in the sections below are those of each release's
 commit.
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with spare cells in its base layers, so that a
+later functional fix can be made in metal only and signed off with the base
+layers frozen (the specification, section Spare cells).
+Function, ports, clock, outline, pins, SRAM placement, grid, modes, limits
+and goals are release 3.0's, and a parent built on release 3.0 takes it with
+new views and no other change.
+
+What changed, and why:
+
+- 42 spare groups (two inverters, two NAND2, two NOR2, an AOI22, an OAI22, an
+  XOR2, a buffer, a scan flop, TIELO and TIEHI, all LVT) are placed after the
+  placement stage by a set cover of the registers, so that every register has
+  one within 25 um and the units where fixes land within 15 um, against radii
+  reduced by the register displacement measured on release 3.0. They take
+  55.72 um2 and leave the utilization at the floorplan at 54.93%.
+- Each pair of groups shares a spare clock gate on the tree, whose enable is
+  the OR of the pair's QN with the flops' D tied high. The gate closes on its
+  first edge, so the spare flops draw no clock power, shift in the chains and
+  are timed and proved like any register. A gate tied closed failed sign-off's
+  constrained check, and one flop's QN alone its equivalence check.
+- The threshold recovery leaves the fix sites LVT (configuration and status,
+  the valid and active flags, every gate enable with the registers that feed
+  it, the output selects), so that 153 of their 158 groups keep the 40 ps that
+  one spare level takes.
+- The floorplan, scan, four-state, gating and power checks know the spares,
+  and a group report lists each group for the next fix.
+- The hand-off holds one SPEF file, because the kit's extraction has one RC
+  corner, and the README's release table names the commit that rebuilds each
+  release's hand-off.
+
+Targets of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Figures of run 3.1-F, whose layout the checkout recorded (run record Release
+3.1 spare cells), beside release 3.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Limit or goal
+     - Release 3.1
+     - Release 3.0
+   * - Setup at SS, hold at FF, func
+     - 0 ps
+     - +10.0 ps, +5.7 ps
+     - +10.1 ps, +6.9 ps
+   * - Worst check at SS, shift
+     - 0 ps
+     - +275.5 ps
+     - +330.8 ps
+   * - Power, full load
+     - at most 27.5 mW
+     - 26.685 mW
+     - 26.603 mW
+   * - Back-off against full load
+     - at most 79.0%, and 80%
+     - 78.93% (21.061 mW)
+     - 78.4% (20.854 mW)
+   * - Idle against full load
+     - at most 15%
+     - 11.2% (2.984 mW)
+     - 10.9% (2.898 mW)
+   * - Sign-off's standard-cell power
+     - at most 27.23 mW
+     - 26.416 mW
+     - 26.336 mW
+   * - Static drop, VDD and VSS
+     - at most 2.5%; 2.0% (goal)
+     - 1.58%, 1.71%
+     - 1.74%, 1.88%
+   * - SLVT share
+     - at most 25% of cells
+     - 5.11%
+     - 5.48%
+   * - Flops behind clock gates
+     - at least 85%
+     - 96.88% (96.86% without the spare flops)
+     - 96.86%
+   * - Port registers from the mean clock arrival, SS
+     - at most 30 ps
+     - 21.5 ps
+     - 12.9 ps
+   * - Utilization at the floorplan
+     - 54% +/- 1, spares counted
+     - 54.93% (54.65% without the spares)
+     - 54.65%
+   * - Spare groups and area
+     - at most 60 um2
+     - 42 and 21 gates, 55.72 um2
+     - none
+   * - Cells, final layout
+     - about 48,000 (estimate)
+     - 42,886 and 588 spare cells
+     - 42,681
+
+Open items of release 3.1: five fix-site groups hold 37.5 to 37.9 ps, under
+the 40 ps reserve, because their logic is long even at LVT; the spare gates
+keep 17 clock buffers of their own (0.114 mW in every workload); the back-off
+goal holds with 0.07 points.
+
 Release 3.0
 -----------
 
@@ -147,8 +252,9 @@ The interface timing, worst paths and power tables for the parent are the run
 records Interface timing, Worst paths and Power of the top, made from run
 release-3.0, whose verdict was SIGNOFF PASS (``make handoff-reports
 HANDOFF_REPORTS_RUN=release-3.0``, with that run's report and parasitics).
-Both need the scripts of the commits after 2a41620, which take sign-off's
-extraction; on the release commit itself they would use the router's.
+The views come from the release commit itself; the tables need the scripts of
+b79dac9, which time the layout on the release run's own extraction, where
+those of 2a41620 read the router's.
 Release 2.0's figures beside them are those of its own tables, on the
 router's extraction at 813.8 ps:
 

@@ -1345,3 +1345,253 @@ Every register and its load condition stay, so the register-matched proof of
 the final netlist against the RTL covers the release.
 The miters of cuts T, E and Q, their mutants and the cycle-match testbench
 run unchanged, the last at the new period.
+
+Spare cells
+-----------
+
+Release 3.1 is release 3.0 with spare cells in its base layers, so that a
+later functional fix can be made in metal only and signed off with the base
+layers frozen.
+It is the same part: the revision 2 function, release 3.0's RTL, clock,
+outline, pins, SRAM placement, grid, modes, limits and goals.
+Fixes on this block land in the configuration and status logic, the valid and
+active flags, the gate enables and the output selects, and release 1.1's fix
+needed flops behind a clock gate of their own, and-or logic and compares.
+Every cell count in this document leaves the spares out, because they serve
+later fixes and not the function.
+
+Spare group
+~~~~~~~~~~~
+
+A group holds the cells below, all LVT, because a fix usually sits on a path
+with little slack.
+The two-input and complex gates are the kit's smallest sizes, which synthesis
+uses throughout the netlist, so a group takes about 1.15 um2 and its cells
+still drive a few loads over a short wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Master
+     - Count
+     - Use in a fix
+   * - Inverter
+     - INVx1_ASAP7_75t_L
+     - 2
+     - inversion, or an AND or OR from a NAND2 or NOR2
+   * - NAND2
+     - NAND2xp5_ASAP7_75t_L
+     - 2
+     - AND, OR of inverted inputs
+   * - NOR2
+     - NOR2xp33_ASAP7_75t_L
+     - 2
+     - OR, AND of inverted inputs
+   * - AOI22
+     - AOI22xp5_ASAP7_75t_L
+     - 1
+     - and-or, a two-input select with an inverter
+   * - OAI22
+     - OAI22xp5_ASAP7_75t_L
+     - 1
+     - or-and
+   * - XOR2
+     - XOR2xp5_ASAP7_75t_L
+     - 1
+     - a compare bit
+   * - Buffer
+     - BUFx2_ASAP7_75t_L
+     - 1
+     - a new load on a long wire
+   * - Scan flop
+     - SDFHx1_ASAP7_75t_L
+     - 1
+     - a register bit behind the pair's gate
+   * - Tie low
+     - TIELOx1_ASAP7_75t_L
+     - 1
+     - ties the group's logic inputs
+   * - Tie high
+     - TIEHIx1_ASAP7_75t_L
+     - 1
+     - ties the flop's data input, and gives a fix a constant one
+
+Each pair of neighbouring groups shares a spare clock gate (ICGx1_ASAP7_75t_L)
+and an OR2x2_ASAP7_75t_L that enables it, so that a fix can build a two-bit
+register behind one gate.
+A group with its half of the gate and the OR takes 1.33 um2.
+
+The logic inputs are on the group's TIELO and the logic outputs are open, so
+that no spare output toggles.
+No clock pin is tied, because a clock pin without a clock leaves its checks
+unconstrained and stops the chain stitching.
+The spare gate is a sink of the tree like the design's gates, so the tree
+balances it, and its test enable is on ``scan_en``, so the spare flops are in
+the chains and shift.
+Its functional enable is the OR of the QN outputs of its two flops, whose data
+inputs are tied high.
+The gate is open while either flop holds 0, so on the first clock edge after
+power-up, reset or a scan shift both flops load 1 and the gate closes for
+good.
+The spare flops therefore draw no clock power in any workload and are known
+one edge after the clock starts.
+Two simpler forms were tried and fail sign-off (design review, findings U6
+and U7).
+With the enable tied low, the timer sees a constant gated clock in both modes,
+and the 42 spare flops and the scan inputs after them are unconstrained.
+With the enable on the QN of the first flop alone, the equivalence check
+cannot decide the next state of the second.
+
+A fix uses the spares by rewiring in metal:
+
+- logic cell: its inputs come off the TIELO net and go to the fix's nets, and
+  its output drives the net to be changed;
+- flop: the pair's gate enable comes off the OR and goes to the register's
+  load condition (with the local reset ORed in where the register needs
+  one, from the group's NOR2 and inverter), D comes off the TIEHI, and QN,
+  which stays in its chain, drives the logic;
+- no fix needs a new clock-tree cell.
+
+Spares are a class of their own.
+The spare logic, ties and OR carry dont_touch from placement on, so repair
+and the timing ECO leave them, and the threshold recovery's list leaves out
+every spare.
+The flops and gates are left free for the tree builder, which stops on a
+dont_touch flop, and are fixed in place like every spare.
+The floorplan check compares each spare's master, Vt included, on the final
+layout.
+
+Count and place
+~~~~~~~~~~~~~~~
+
+Every register has a group within 25 um (Manhattan, from the register's
+centre to the nearest cell of the group).
+The registers of the configuration unit, ingress, egress and the split, the
+two group gates and every register in the four table channels have one within
+15 um, because most fixes land there, and each channel holds a group of its
+own.
+The spare area is at most 60 um2, so that the utilization at the floorplan,
+counted with the spares, stays within 54% +/- 1.
+No spare cell lies within 1.5 um of an output register, because the port
+registers sit where the clock report's mean arrival and the pins want them,
+and the two groups of a pair lie within 50 um of each other.
+
+The groups are placed after the last placement of the placement stage, on
+which the registers are found by query.
+A set cover picks the fewest group centres on a 1 um grid, against radii
+reduced by 2.4 um, the 99th percentile of the register displacement from
+placement to the final layout on run 3.0-C (run record Spare cells).
+Each group then moves to the least crowded centre that still reaches the
+registers that it alone reaches, and the feet of the table channels (8 um
+above the south edge) take no group, because a group there overflowed M6 at a
+channel's mouth (design review, finding U8).
+Each group is laid into two neighbouring rows next to its centre, its flop
+goes into the chain of the nearest flop with the chains kept within one flop
+of each other, and its cells are fixed before repair and the tree.
+A trial global route judges the sites at placement.
+
+Release 3.1 has 42 groups and 21 spare gates in 55.72 um2, and the
+utilization at the floorplan is 54.93% with the spares (54.65% without).
+On the final layout every group has at least three free tracks on M3 and on
+M4 over its length and 1 um past each end within 2 um of it, for the wires of
+a fix.
+M2 carries the cells' own metal, so a fix reaches a pin there with a short
+hop, and the group report gives its free tracks without a bound.
+
+Slack reserve
+~~~~~~~~~~~~~
+
+A metal-only fix can neither resize a cell, change its threshold nor add a
+buffer, so it lives on the setup slack that the base layers leave.
+The reserve is one spare level and the 15 um of wire to its group, timed at SS
+on a netlist of its own (``make spare-reserve``): a NAND2xp5 LVT driver, with
+the median slew of the block's logic inputs on the final layout, drives a
+register's D or a gate enable either directly or through a spare with 15 um of
+wire (0.0323 kohm and 0.173 fF per um, the parasitic estimates' values), with
+the 5% late derates of the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - NAND2xp5
+     - AOI22xp5
+   * - Spare cell with its load
+     - 21 to 36 ps
+     - 20 to 36 ps
+   * - Driver, with the wire's 2.6 fF and the spare's input added
+     - 21 to 22 ps when it drives the wire, under 1 ps otherwise
+     - 22 to 23 ps when it drives the wire, under 2 ps otherwise
+   * - RC of the wire
+     - 1 ps
+     - 1 ps
+   * - Loss into a register
+     - 34.3 to 37.0 ps
+     - 34.8 to 36.6 ps
+   * - Loss into a gate enable
+     - 38.2 to 38.3 ps
+     - 41.7 to 45.9 ps
+
+The wire's capacitance on whichever cell drives it costs the time, and its own
+delay is about 1 ps.
+The reserve is therefore 40 ps, which holds one NAND2xp5 level with its wire
+on either side, and one AOI22xp5 level in front of a register.
+An AOI22xp5 in front of a gate enable takes up to 46 ps, a NOR2xp33, OAI22xp5
+or XOR2xp5 level 41 to 71 ps and a BUFx2 level 51 to 53 ps, so those spares go
+where a path has that slack.
+A group 15 um from both the driver and the endpoint doubles the wire, and one
+level then takes 58 to 80 ps.
+
+The logic where fixes land stays LVT, out of the threshold recovery: the
+configuration and status registers with the logic that loads them, and for the
+configuration registers the logic from them to the next registers, the valid
+and active flags with their logic, every gate enable's logic with the
+registers that feed it and the logic that loads those registers, and the
+output selects with their logic.
+The ports' registers and logic stay LVT as before (design review, finding S3).
+The slack of each of these groups on the final layout is listed in the run
+record Spare cells (generated by ``make fix-sites``).
+On release 3.1's layout 153 of the 158 groups keep the reserve.
+Five cannot, although their worst paths hold no RVT cell, because the logic
+between their registers is long even at LVT (458 to 508 ps, with 8 to 12 of
+their 18 to 20 cells already SLVT): ``peak_phase_line.ahead_flags`` with the ``write_row`` registers
+that feed it (+37.5 ps), ``peak_amp_line.ahead_flags`` (+37.7 ps), and the
+paths out of ``config_unit.align_peak_main`` (+37.7 ps) and
+``config_unit.align_peak_ap`` (+37.9 ps).
+A fix there takes one NAND2xp5 level with its wire on one side only.
+
+Closure
+~~~~~~~
+
+The block closes again at 1474.56 MHz with every limit and release 3.0's
+goals.
+The spares draw leakage, their gates' clock pins and the clock buffers that the
+tree builder gives the spare gates, 0.127 mW in every workload, which raises
+the back-off share by about 0.1 points.
+Keeping the fix sites LVT gives back part of the recovery: 18,085 cells were
+left to it, against 19,621 in release 3.0.
+Sign-off's equivalence and RTL checks prove the netlist with the spares, whose
+logic outputs drive nothing and whose flops are held from the first edge in
+function.
+
+The checks of the spares are:
+
+- the floorplan check on the placed design in CI and on the final layout:
+  count, kinds, masters with their Vt, ties, gates on the tree and
+  ``scan_en`` with their OR enable, fixed on rows clear of the notch, halos
+  and output registers, the distance rules, the channels' own groups, the
+  spare area and the utilization with the spares, and on the final layout
+  the free tracks beside each group; it is seen to fail on copies with a group
+  removed, an untied input, a spare at RVT and four more faults
+  (``make spare-check-selftest``);
+- the scan check and the scan shift simulation, which shift through the spare
+  flops in their chains;
+- the four-state check, which accepts only the spare flops as unknown after
+  reset and finds none, because every pair loads 1 on its first edge;
+- the gating figure with and without the spares, each spare gate checked for
+  its OR enable;
+- the power check, whose breakdown gives the spares a class of their own and
+  fails if a spare output switches in function;
+- the group report (``make spare-report``), which gives each group's place,
+  nearest registers, free tracks and the slack of the paths within 15 um.

@@ -27,7 +27,12 @@ proc annotation_findings {report label} {
   set unannotated [list]
   foreach name [split [string trim $pins] "\n"] {
     set name [string trim $name]
-    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    set pin [get_pins -quiet $name]
+    # a driver on no net, such as a spare cell's output, has nothing to annotate
+    if {[llength $pin] == 1 && [$pin net] == "NULL"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
     if {[llength $net] != 1
         || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
       lappend unannotated $name

@@ -313,3 +313,73 @@ section Markers at the notch); the DRC column of those rows leaves them out.
      - 0
      - 6,206
      - Sign-off
+   * - 3.1-T0
+     - 38,078 cells, 42 spare groups, gate enable tied low
+     - placement and early sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 3.1 spare cells
+   * - 3.1-A
+     - enable from the first flop's QN
+     - make signoff (equivalence undecided on 10 spare flops; two earlier tries overflowed at the channels' feet)
+     - +10.2
+     - 0
+     - +6.0
+     - 0
+     -
+     - 6,271
+     - Release 3.1 spare cells
+   * - 3.1-B
+     - enable from the OR of both QN
+     - routed; sign-off's equivalence, structure and constrained checks
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - Release 3.1 spare cells
+   * - 3.1-C
+     - groups sited on the last placement
+     - make signoff (all but the record)
+     - +10.0
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 6,288
+     - Release 3.1 spare cells
+   * - 3.1-D
+     - pairs and chains balanced, first fix-site list
+     - make signoff (all but the record)
+     - +10.0
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 6,279
+     - Release 3.1 spare cells
+   * - 3.1-E
+     - spare gates moved to the design's leaves
+     - global route (overflow)
+     - +3.3 (tree, flow's extraction)
+     -
+     -
+     - 10 edges
+     -
+     -
+     - Release 3.1 spare cells
+   * - 3.1-F
+     - 3.1-D with the fix-site list extended, 42,886 cells and 588 spare cells
+     - make signoff, then make record (every check passes)
+     - +10.0
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 6,278
+     - Release 3.1 spare cells

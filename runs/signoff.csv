@@ -4,17 +4,17 @@ okabena_dtx,bench_peak_active_pct,15.4
 okabena_dtx,bench_samples_per_cycle,4
 okabena_dtx,bench_window_end_ns,1807.9
 okabena_dtx,bench_window_start_ns,432.9
-okabena_dtx,cell_area_um2,6205.61
+okabena_dtx,cell_area_um2,6278.45
 okabena_dtx,core_area_um2,25848
 okabena_dtx,die_area_um2,26206.2
 okabena_dtx,excepted_endpoints,12
 okabena_dtx,exceptions,6
-okabena_dtx,hold_slack_ns,0.006864
+okabena_dtx,hold_slack_ns,0.005733
 okabena_dtx,max_delays_ns,0.67816
 okabena_dtx,period_ns,0.67816
-okabena_dtx,power_mw,78.3636
-okabena_dtx,setup_slack_ns,0.010143
-okabena_dtx,standard_cell_power_mw,26.3364
+okabena_dtx,power_mw,78.4439
+okabena_dtx,setup_slack_ns,0.01
+okabena_dtx,standard_cell_power_mw,26.4161
 okabena_dtx,synth_cells,38078
-okabena_dtx,timed_endpoints,36882
-okabena_dtx,wire_length_um,240195
+okabena_dtx,timed_endpoints,37008
+okabena_dtx,wire_length_um,245040

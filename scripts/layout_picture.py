@@ -10,6 +10,7 @@ from pathlib import Path
 # unit colours, first match wins; registers and gates carry their unit in the name, so
 # unnamed logic stays grey and the regions show through their registers
 GROUPS = [
+    ("spare groups", re.compile(r"^spare_"), (40, 230, 230)),
     ("amplitude lines and outputs", re.compile(r"^(main_amp_line|peak_amp_line)\.|^egress\..*am_"), (230, 60, 60)),
     ("phase lines and sums", re.compile(r"^peak_phase_line\.|phase_sum\.|^egress\..*pm_"), (240, 170, 40)),
     ("CORDIC lanes", re.compile(r"\.cordic\."), (70, 130, 230)),

@@ -22,64 +22,66 @@ pairs, the phase lines and sums (orange), the CORDIC lanes (blue) in the
 northwest arm, the split and interpolators (green), ingress, configuration,
 NCO and egress (purple), unnamed logic and buffers (grey), and the empty
 northeast notch.
-It is drawn by `make picture` from the final layout of run 3.0-C.
+The small cyan marks are the 42 spare-cell groups of release 3.1.
+It is drawn by `make picture` from the final layout of run 3.1-F.
 
 ## Targets and results
 
-Release 3.0 is the 1474.56 MHz speed grade of the block: revision 2, the
-same function and ports cycle for cycle as release 2.0, in the same outline
-and pins, at 48 times the NR rate (the specification, section Speed grade;
+Release 3.1 is release 3.0, the 1474.56 MHz speed grade of revision 2, with
+spare cells in its base layers so that a later functional fix can be made in
+metal only (the specification, section Spare cells;
 [doc/release.rst](doc/release.rst)).
-Its RTL is release 2.0's.
-Synthesis at the new period, the threshold recovery at the new period with the
-port registers left LVT, and M9 supply straps twice as dense for the higher
-current make it.
-Release 2.0 stays the 1228.8 MHz part and is rebuilt from its own commit.
+Its RTL, clock, outline, pins, SRAM placement, grid, modes, limits and goals
+are release 3.0's.
+Each pair of its 42 groups shares a spare clock gate that the tree balances
+and that closes on its first edge, the groups reach every register within
+25 um and the units where fixes land within 15 um, and the logic where fixes
+land is kept LVT so that it holds a 40 ps reserve for one spare level.
+Release 3.0 stays the part without spares and is rebuilt from its own
+commit.
 
-Release 3.0's figures come from run 3.0-C, `make signoff` on the flow and RTL
-of the release commit in a work tree of its own, whose layout was then
-recorded by `make record` in the checkout (run record Release 3.0 speed
+Release 3.1's figures come from run 3.1-F, `make signoff` and `make record`
+in the checkout (run record Release 3.1 spare cells).
+Release 3.0's figures come from run 3.0-C (run record Release 3.0 speed
 grade).
-Release 2.0's figures come from run 2.0-R (run record Release 2.0 power
-recovery).
 Each figure names its source: sign-off means sign-off's report of the run,
 on its own extraction with 5% derates and the specification's
 uncertainties; the power check, the clock report, the gating and Vt checks
 and the floorplan check are the project's own.
 
-| Target | Limit or goal | Release 3.0 | Release 2.0 | Source | Verdict |
+| Target | Limit or goal | Release 3.1 | Release 3.0 | Source | Verdict |
 |---|---|---|---|---|---|
-| Clock, func mode | 678.16 ps (3.0), 813.8 ps (2.0), at SS, 0.63 V, 100 C | setup +10.1 ps (SS), hold +6.9 ps (FF) | +10.0 ps, +6.9 ps | sign-off | met |
-| Scan shift mode | 10 ns | setup +330.8 ps (SS), hold +6.9 ps (FF) | +446.7 ps, +6.9 ps | sign-off | met |
-| Power, full load | at most 27.5 mW (3.0 goal), 21.5 mW (2.0 goal) | 26.603 mW | 21.334 mW | power check | met |
-| Back-off power | at most 79.0% (goal), 80% of full load | 78.4% (20.854 mW) | 78.7% (16.781 mW) | power check | met |
-| Idle power | at most 15% of full load | 10.9% (2.898 mW) | 11.1% (2.372 mW) | power check | met |
-| Standard-cell power | at most 27.23 mW (3.0 goal), 21.30 mW (2.0 goal) | 26.336 mW | 21.116 mW | sign-off | met |
-| Static IR drop | at most 2.5% per rail; 2.0% (3.0 goal) | VDD 1.74%, VSS 1.88% | 1.87%, 1.98% | sign-off | met, under the feed rule of the integration notes |
+| Clock, func mode | 678.16 ps at SS, 0.63 V, 100 C | setup +10.0 ps (SS), hold +5.7 ps (FF) | +10.1 ps, +6.9 ps | sign-off | met |
+| Scan shift mode | 10 ns | worst check +275.5 ps (SS, `rst_n` recovery), hold +5.7 ps (FF) | +330.8 ps, +6.9 ps | sign-off | met |
+| Power, full load | at most 27.5 mW (goal) | 26.685 mW | 26.603 mW | power check | met |
+| Back-off power | at most 79.0% (goal), 80% of full load | 78.93% (21.061 mW) | 78.4% (20.854 mW) | power check | met |
+| Idle power | at most 15% of full load | 11.2% (2.984 mW) | 10.9% (2.898 mW) | power check | met |
+| Standard-cell power | at most 27.23 mW (goal) | 26.416 mW | 26.336 mW | sign-off | met |
+| Static IR drop | at most 2.5% per rail; 2.0% (goal) | VDD 1.58%, VSS 1.71% | 1.74%, 1.88% | sign-off | met, under the feed rule of the integration notes |
 | Throughput | 4 samples per cycle per branch | 4 | 4 | sign-off (bench) | met |
 | Latency, zero alignment | at most 26 cycles | 19 | 19 | sign-off (bench) | met |
 | Port budgets | 370 ps in, 410 ps status, 330 ps codes | pass | pass | sign-off (sdc, slack) | met |
-| Port registers around the mean clock arrival | within 30 ps | 12.9 ps at SS, 6.5 ps at FF | 24.3 ps, 12.5 ps | clock report | met |
-| Flops behind clock gates | at least 85% | 96.9% | 96.9% | gating check | met |
-| SLVT share | at most 25% of cells | 5.48% | 1.07% | Vt check | met |
-| Utilization at the floorplan | 54% +/- 1 over the L | 54.65% | within 54% +/- 1 | floorplan check | met |
-| Standard cells | about 48,000 (estimate) | 38,078 synthesized, 42,681 placed | 36,110, 40,872 | sign-off | below the estimate |
-| Outline, pins, macros | frozen L, 204.768 x 127.980 um box, NE notch a quarter of the box | unchanged | as frozen | floorplan check | met |
+| Port registers around the mean clock arrival | within 30 ps | 21.5 ps at SS, 14.0 ps at FF | 12.9 ps, 6.5 ps | clock report | met |
+| Flops behind clock gates | at least 85% | 96.88% (96.86% without the spare flops) | 96.86% | gating check | met |
+| SLVT share | at most 25% of cells | 5.11% | 5.48% | Vt check | met |
+| Utilization at the floorplan | 54% +/- 1 over the L, spares counted | 54.93% (54.65% without the spares) | 54.65% | floorplan check | met |
+| Spare groups | every register within 25 um, fix sites within 15 um, at most 60 um2 | 42 groups, 21 spare gates, 55.72 um2; worst margins 3.75 um (25 um rule) and 3.25 um (15 um rule) | none | floorplan check | met |
+| Fix-site reserve | 40 ps at SS for one spare level | 153 of 158 groups; 5 at +37.5 to +37.9 ps, long even at LVT | none | fix-site table | 5 named in the specification |
+| Standard cells | about 48,000 (estimate) | 38,078 synthesized, 42,886 in the final layout and 588 spare cells | 38,078, 42,681 | sign-off, final DEF | below the estimate |
+| Outline, pins, macros | frozen L, 204.768 x 127.980 um box, NE notch a quarter of the box | unchanged | unchanged | floorplan check | met |
 | Routing layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply pins on M9 | same | floorplan check | met |
 | DRC and LVS | clean | pass | pass | sign-off | met |
 
 Power counts standard cells only, at the typical corner, on the final netlist
 with extracted parasitics and the bench's activity, in the sustained windows
-of the three workloads, at each release's own clock.
-Against release 2.0's layout before its threshold recovery at the new clock
-(run 3.0-base, 26.171 mW and 79.04%), release 3.0 draws 0.43 mW more at full
-load and 0.65 points less in back-off; the plan predicted about 26.5 mW and
-78.6% (run record Release 3.0 speed grade, section Predicted against
-measured).
+of the three workloads.
+The spares draw 0.127 mW in every workload, nearly all of it in the clock
+buffers that the tree builder gave the spare gates, and keeping the fix sites
+LVT left the recovery 18,085 cells where release 3.0 had 19,621; together
+they cost 0.08 mW at full load and 0.54 points of back-off, which holds its
+goal with 0.07 points.
 Setup slack is 10 ps by design, because the threshold recovery spends slack
-down to that margin on sign-off's parasitics.
-The flow's own timer on the router's extraction reads the same layout 17 ps
-slower at SS (run record Slack correlation).
+down to that margin on sign-off's parasitics, outside the fix sites.
 The drop assumes the parent's grid reaches every M9 strap through V9 from Pad
 in rows 43.2 um apart (integration notes, section Power).
 
@@ -92,6 +94,7 @@ column:
 
 | Release | Clock | Commit | Rebuild | Hand-off rebuilt from |
 |---|---|---|---|---|
+| 3.1, spare cells | 1474.56 MHz | the commit "Release 3.1:" | `make signoff && signoff run signoff/okabena_dtx.toml --release` on it | the same commit: `make views && make handoff-reports` after the rebuild |
 | 3.0, speed grade | 1474.56 MHz | 2a41620 | `git checkout 2a41620 && make signoff && signoff run signoff/okabena_dtx.toml --release` | b79dac9: `git checkout b79dac9 && make views && make check-power POWER_NETLIST=build/pnr/7_eco.v POWER_DEF= POWER_SPEF=build/signoff_release/parasitics/TT.spef POWER_DIR=build/checks/power/handoff && make handoff-reports HANDOFF_REPORTS_RUN=release-3.0 HANDOFF_REPORTS_SPEF_DIR=build/signoff_release/parasitics HANDOFF_REPORTS_SIGNOFF=build/signoff_release/report.json HANDOFF_REPORTS_POWER=build/checks/power/handoff` |
 | 2.0, power recovery | 1228.8 MHz | de4c903 | `git checkout de4c903 && make signoff && signoff run signoff/okabena_dtx.toml --release` | de4c903: `make views handoff-reports HANDOFF_REPORTS_RUN=2.0-R` |
 | 1.1, clip monitor by ECO | 1228.8 MHz | 3ba6f1f | `git checkout 3ba6f1f && make signoff && signoff run signoff/okabena_dtx_eco.toml --release` | 3ba6f1f: `make eco-views eco-handoff-reports HANDOFF_REPORTS_RUN=eco-1` |
@@ -105,28 +108,24 @@ views.
 
 ## State
 
-Release 3.0 is closed at run 3.0-C: sign-off passed every check on its
+Release 3.1 is closed at run 3.1-F: sign-off passed every check on its
 layout once its figures were recorded (SIGNOFF PASS in `make record`), and
-every project check passed (model, pins, floorplan, notch top, power with the
-release goals, gating, Vt share, four-state on the RTL and the final netlist,
-scan shift, clock report).
-The RTL of release 3.0 is that of release 2.0 (the specification, section
-RTL freeze 3.0).
+every project check passed on it (model, pins, floorplan with the spares,
+the spare checks of the final layout with their free tracks, notch top,
+power with the release goals, gating, Vt share, four-state on the RTL and the
+final netlist, scan shift, clock report).
 `signoff/pending` is empty.
-Release 3.0 is commit 2a41620, whose message begins "Release 3.0:".
-On a clean clone of it with an empty `HOME` (run release-3.0), `make signoff`
-rebuilt the same layout with SIGNOFF PASS, the record included, and its twelve
-project steps passing, and `signoff run signoff/okabena_dtx.toml --release`
-gave SIGNOFF PASS (run record Sign-off, section Release 3.0).
-The hand-off views and the tables for the parent were made from that run.
+Release 3.1 is the commit whose message begins "Release 3.1:", and run
+3.1-F's layout is its layout; its release run on a clean clone is recorded in
+the run record Sign-off, section Release 3.1.
 
-Weaknesses that stay: the setup margin is the recovery's 10 ps on sign-off's
-parasitics, and the flow's own timer reads the same layout 17 ps slower; the
-back-off goal holds with 0.6 points and the full-load goal with 0.9 mW, the
-drop goal with 0.12 points on VSS.
-The four-state check reads the slot registers of release 2.0 in the RTL run
-only, and the miters of release 2.0 are bounded checks of the pipeline depth
-whose kept registers share their start values.
+Open, and not hidden by any figure above: five fix-site groups hold 37.5 to
+37.9 ps where the reserve asks 40 ps, because their logic is long even at
+LVT (the specification, section Slack reserve); the back-off goal holds with
+0.07 points and the setup margin is the recovery's 10 ps; the spare gates
+keep 17 clock buffers of their own (0.114 mW), because moving the gates onto
+the design's leaves overflowed M6 at a table channel (run 3.1-E); no
+metal-only fix has yet been made on this base.
 The block synthesizes to about 21% fewer cells than the estimated 48,000 (11%
 fewer placed) at the largest allowed alignment depth; nothing was added to
 reach that size.
@@ -135,15 +134,19 @@ reach that size.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench (with the clip run), mutants, coverage, model self-check, pin checks, the cycle-match testbench, the miters of release 2.0 and their mutants, flow through global placement, early sign-off, equivalence and the floorplan check |
+| `make ci` | The test command: bench (with the clip run), mutants, coverage, model self-check, pin checks, the cycle-match testbench, the miters of release 2.0 and their mutants, flow through global placement with the spare groups, early sign-off, equivalence, the floorplan check and the spare checks' self-test |
 | `make signoff` | Builds the RTL from a clean checkout to GDS and runs sign-off and every project check on the final layout |
-| `make views` | Hand-off views in `build/handoff`: GDS, abstract LEF, netlist, and SPEF, Liberty and SDC per corner from sign-off's extraction, read back and checked |
-| `make views-selftest` | Shows the views check failing on eleven views with one fault each |
+| `make views` | Hand-off views in `build/handoff`: GDS, abstract LEF, netlist, one SPEF from sign-off's extraction (the kit has one RC corner), and Liberty and SDC per corner, read back and checked |
+| `make views-selftest` | Shows the views check failing on twelve copies of the views with one fault each |
 | `make handoff-reports` | Interface timing, worst paths and power for the parent, as run records |
 | `make picture` | The picture above, from the final DEF |
 | `make stage-budget` | Failing endpoints by unit and slack bin, and the worst path of every endpoint group split into clock-to-output, logic, check and skew |
 | `make slack-correlation` | Slack of the final layout on the flow's extraction against sign-off's, for each mode and corner |
 | `make place`, `make final`, `make eco` | Flow stages, each redone only when the content of its inputs changes; the ECO holds the threshold recovery |
+| `make spare-check-selftest` | Shows the spare checks failing on seven copies of a layout with one fault each |
+| `make check-spares-final` | The spare checks and the free tracks beside each group on the final layout |
+| `make fix-sites`, `make spare-reserve` | Slack of the fix sites against the 40 ps reserve, and the timing of one spare level that derives it |
+| `make spare-report` | Each spare group's place, nearest registers, free tracks and nearby slack |
 | `make record` | Writes sign-off's figures of record into `runs/signoff.csv` |
 
 `build/` is a working folder and is never committed.
