@@ -391,7 +391,8 @@ shift, reset, a fix that later uses a spare, a spare never used) and against
 the budgets.
 The plan was amended by each fix before the runs.
 U6 to U9 were found by the runs of the spare flow, and each changed the
-design before the final run.
+design before the final run; U10 was found by the first hand-off of the
+release commit and fixed before the release.
 
 .. list-table::
    :header-rows: 1
@@ -447,3 +448,8 @@ design before the final run.
      - medium
      - The groups are sited on the last placement of the stage, pairs swap partners while the sum of squared lengths falls, with pairs bound to 50 um, and the spare flops join the chains so that the chains stay within one flop of each other.
      - The floorplan check on the placed and the final layout.
+   * - U10
+     - The views check reads the parasitic annotation of every driver in a timer session of its own, and a spare cell's open output has no net, so the session warned on each of them and the check failed 5,040 times on the views of release 3.1.
+     - medium
+     - A driver on no net is passed over, as a driver without a load already was.
+     - ``make views`` and ``make views-selftest`` (13 of 13 cases) on the release run's layout.

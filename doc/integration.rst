@@ -25,7 +25,8 @@ Release 3.0 runs the same function at 1474.56 MHz. A parent built on release
 current of section Power, on the same feed rows.
 Release 3.1 is release 3.0 with spare cells inside the core, with the same
 ports, pins, outline and clock, so a parent built on release 3.0 takes it with
-its new views and no other change.
+its new views and its clock balanced to the new arrival at the port registers
+(section Clock and reset).
 
 .. list-table::
    :header-rows: 1
@@ -246,6 +247,8 @@ both taken at that arrival, with minimum delays of 0.
 The parent must therefore balance its clock to that arrival.
 The mean arrival and the spread of the port registers at each corner are in
 the run record Interface timing (section Clock insertion delay).
+In release 3.1 that arrival is 349.0 ps at SS, 46 ps later than in release
+3.0, so a parent balanced to release 3.0 must balance its clock again.
 
 ``rst_n`` is asserted asynchronously and must stay low across at least three
 rising edges of ``clk``.

@@ -12,6 +12,10 @@ with, on a clean checkout:
      - Clock
      - Commit
      - Rebuild
+   * - 3.1
+     - 1474.56 MHz
+     - 328e707
+     - ``git checkout 328e707 && make signoff && signoff run signoff/okabena_dtx.toml --release --out build/signoff_release``
    * - 3.0
      - 1474.56 MHz
      - 2a41620
@@ -42,7 +46,8 @@ later functional fix can be made in metal only and signed off with the base
 layers frozen (the specification, section Spare cells).
 Function, ports, clock, outline, pins, SRAM placement, grid, modes, limits
 and goals are release 3.0's, and a parent built on release 3.0 takes it with
-new views and no other change.
+new views and its clock balanced again to the later arrival at the port
+registers (section Hand-off views of release 3.1).
 
 What changed, and why:
 
@@ -138,6 +143,75 @@ Open items of release 3.1: five fix-site groups hold 37.5 to 37.9 ps, under
 the 40 ps reserve, because their logic is long even at LVT; the spare gates
 keep 17 clock buffers of their own (0.114 mW in every workload); the back-off
 goal holds with 0.07 points.
+
+Hand-off views of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` wrote GDS, abstract, netlist, one SPEF, and per corner the
+Liberty and SDC into ``build/handoff`` on the layout of run release-3.1 and
+read them back; ``make views-selftest`` caught all 12 faulty copies and passed
+the views themselves.
+The SPEF is sign-off's extraction of that run, which the kit makes with one RC
+corner, so one file stands for SS, TT and FF, and the views stop if the
+corner files ever differ.
+The interface timing, worst paths and power tables for the parent are the run
+records Interface timing, Worst paths and Power of the top, made from run
+release-3.1, whose verdict was SIGNOFF PASS, with the release commit's own
+scripts (the command is in the README's release table).
+Release 3.0's figures beside them are those of its own tables:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Setup at SS and hold at FF, func (ps)
+     - Release 3.1
+     - Release 3.0
+   * - Baseband in (``bb_*``)
+     - +58.6, +11.5
+     - +61.2, +12.3
+   * - Status out (``st_*``)
+     - +66.7, +31.7
+     - +59.5, +27.8
+   * - Amplitude codes out (``am_*``)
+     - +101.9, +19.2
+     - +112.7, +22.8
+   * - Phase codes out (``pm_*``)
+     - +89.1, +20.4
+     - +110.2, +22.9
+   * - Scan out (``scan_out``)
+     - +10.2, +34.4
+     - +24.4, +36.3
+   * - Register to register
+     - +10.0, +5.8
+     - +10.1, +6.9
+   * - Clock at the registers, SS (min, mean, max)
+     - 331.0, 353.7, 378.9
+     - 289.8, 302.8, 322.2
+   * - Instance power, full load, with the SRAMs
+     - 59.23 mW
+     - 59.15 mW
+   * - Instance power, back-off, with the SRAMs
+     - 41.50 mW
+     - 41.30 mW
+   * - Leakage of cells and SRAMs at SS
+     - 1.453 mW
+     - 1.416 mW
+
+The clock reaches the registers about 51 ps later than in release 3.0 at SS
+(mean 353.7 against 302.8 ps), inside the specification's target of 370 ps,
+so a parent that balances its clock to the mean of the port registers takes
+the new arrival from the views (349.0 ps at SS for the port registers).
+The worst functional scan-out path now starts at a spare flop at a chain's end
+(``spare_18_flop_0`` to ``scan_out[8]``), with +10.2 ps against the status
+budget that the scan ports share in functional mode.
+
+Release 3.1 is commit 328e707.
+On a clean clone of it with an empty ``HOME`` and the locked limits beside it,
+``make signoff`` rebuilt the layout of run 3.1-F (same final DEF) with SIGNOFF
+PASS and its thirteen project steps passing, and ``signoff run
+signoff/okabena_dtx.toml --release`` gave SIGNOFF PASS (run release-3.1, run
+record Sign-off, section Release 3.1).
 
 Release 3.0
 -----------

@@ -1570,7 +1570,9 @@ The spares draw leakage, their gates' clock pins and the clock buffers that the
 tree builder gives the spare gates, 0.127 mW in every workload, which raises
 the back-off share by about 0.1 points.
 Keeping the fix sites LVT gives back part of the recovery: 18,085 cells were
-left to it, against 19,621 in release 3.0.
+left to it, against 23,464 under release 3.0's rules on the same layout, which
+costs 0.034 mW at full load and 0.07 points of back-off (run record Spare
+cells).
 Sign-off's equivalence and RTL checks prove the netlist with the spares, whose
 logic outputs drive nothing and whose flops are held from the first edge in
 function.

@@ -373,6 +373,16 @@ section Markers at the notch); the DRC column of those rows leaves them out.
      -
      -
      - Release 3.1 spare cells
+   * - 3.1-F0
+     - 3.1-F's routed layout with release 3.0's recovery rules
+     - ECO and power check (pricing the fix sites)
+     - +10.0 (flow, on sign-off's parasitics)
+     -
+     -
+     - 0
+     -
+     -
+     - Release 3.1 spare cells
    * - 3.1-F
      - 3.1-D with the fix-site list extended, 42,886 cells and 588 spare cells
      - make signoff, then make record (every check passes)
@@ -383,3 +393,13 @@ section Markers at the notch); the DRC column of those rows leaves them out.
      - 0
      - 6,278
      - Release 3.1 spare cells
+   * - release-3.1
+     - 328e707 on a clean clone, 42,886 cells and 588 spare cells
+     - make signoff and signoff run --release (SIGNOFF PASS both)
+     - +10.0
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 6,278
+     - Sign-off

@@ -130,6 +130,53 @@ pending item does not enter it.
 Liberty views and six SDC files into ``build/handoff`` and read them back
 without a finding.
 
+Release 3.1
+-----------
+
+Run release-3.1 is the release commit 328e707 on a clean clone, with
+``build/`` empty, an empty ``HOME`` and the locked limits beside it:
+``make signoff`` (21 min 4 s), then ``signoff run signoff/okabena_dtx.toml
+--release``.
+``make signoff`` synthesized the same netlist and rebuilt the layout of run
+3.1-F exactly (final DEF sha256 d6f7e43f7a5c), and sign-off, the lock and the
+record included, and the thirteen project steps passed:
+
+.. code-block:: text
+
+   make signoff
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS okabena_dtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS spare area: 55.72 um2 of spare cells (at most 60), utilization at the floorplan 54.65% without and 54.93% with them
+   PASS spare tracks: fewest free tracks beside a group: M2 0 (05, 16, 22, 23, 25, 35); M3 49 (35); M4 15 (15), at least 3 on M3 and M4
+   power: PASS, full load at 26.685 mW against the goal of at most 27.5 mW
+   power: PASS, back-off at 78.93% of full load against the goal of at most 79.0%
+   power breakdown: PASS
+   gated flops: PASS, 96.88% with the spare flops (96.86% without) against at least 85%
+   registers: 8710 read, 0 unknown: 0 of 42 spare flops and 0 others
+   scan shift: 16 chains pass
+   signoff: 13 passed, 0 failed
+
+   signoff run signoff/okabena_dtx.toml --release
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS okabena_dtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures are those of run 3.1-F (run record Release 3.1 spare cells).
+The hand-off views and tables were then made in the same clone on that
+layout, with the release commit's own scripts (section Hand-off views of
+release 3.1 in the release notes).
+
+Two earlier forms of the release commit were replaced.
+The run of the first was stopped at its routed layout, because its power step
+did not yet run the breakdown that names the spares.
+The second passed ``make signoff`` (24 min 58 s) and ``--release`` on the
+same final DEF, and its ``make views`` then failed 5,040 times on the spare
+cells' open outputs (design review, finding U10), which the views check of
+the release commit passes over.
+
 Release 3.0
 -----------
 

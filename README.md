@@ -77,9 +77,9 @@ with extracted parasitics and the bench's activity, in the sustained windows
 of the three workloads.
 The spares draw 0.127 mW in every workload, nearly all of it in the clock
 buffers that the tree builder gave the spare gates, and keeping the fix sites
-LVT left the recovery 18,085 cells where release 3.0 had 19,621; together
-they cost 0.08 mW at full load and 0.54 points of back-off, which holds its
-goal with 0.07 points.
+LVT costs 0.034 mW at full load and 0.07 points of back-off against release
+3.0's recovery rules on the same layout (run 3.1-F0); back-off holds its goal
+with 0.07 points.
 Setup slack is 10 ps by design, because the threshold recovery spends slack
 down to that margin on sign-off's parasitics, outside the fix sites.
 The drop assumes the parent's grid reaches every M9 strap through V9 from Pad
@@ -94,7 +94,7 @@ column:
 
 | Release | Clock | Commit | Rebuild | Hand-off rebuilt from |
 |---|---|---|---|---|
-| 3.1, spare cells | 1474.56 MHz | the commit "Release 3.1:" | `make signoff && signoff run signoff/okabena_dtx.toml --release` on it | the same commit: `make views && make handoff-reports` after the rebuild |
+| 3.1, spare cells | 1474.56 MHz | 328e707 | `git checkout 328e707 && make signoff && signoff run signoff/okabena_dtx.toml --release --out build/signoff_release` | 328e707: `make views && make check-power POWER_NETLIST=build/pnr/7_eco.v POWER_DEF= POWER_SPEF=build/signoff_release/parasitics/TT.spef POWER_DIR=build/checks/power/handoff && make handoff-reports HANDOFF_REPORTS_RUN=release-3.1 HANDOFF_REPORTS_SPEF_DIR=build/signoff_release/parasitics HANDOFF_REPORTS_SIGNOFF=build/signoff_release/report.json HANDOFF_REPORTS_POWER=build/checks/power/handoff` |
 | 3.0, speed grade | 1474.56 MHz | 2a41620 | `git checkout 2a41620 && make signoff && signoff run signoff/okabena_dtx.toml --release` | b79dac9: `git checkout b79dac9 && make views && make check-power POWER_NETLIST=build/pnr/7_eco.v POWER_DEF= POWER_SPEF=build/signoff_release/parasitics/TT.spef POWER_DIR=build/checks/power/handoff && make handoff-reports HANDOFF_REPORTS_RUN=release-3.0 HANDOFF_REPORTS_SPEF_DIR=build/signoff_release/parasitics HANDOFF_REPORTS_SIGNOFF=build/signoff_release/report.json HANDOFF_REPORTS_POWER=build/checks/power/handoff` |
 | 2.0, power recovery | 1228.8 MHz | de4c903 | `git checkout de4c903 && make signoff && signoff run signoff/okabena_dtx.toml --release` | de4c903: `make views handoff-reports HANDOFF_REPORTS_RUN=2.0-R` |
 | 1.1, clip monitor by ECO | 1228.8 MHz | 3ba6f1f | `git checkout 3ba6f1f && make signoff && signoff run signoff/okabena_dtx_eco.toml --release` | 3ba6f1f: `make eco-views eco-handoff-reports HANDOFF_REPORTS_RUN=eco-1` |
@@ -115,10 +115,19 @@ the spare checks of the final layout with their free tracks, notch top,
 power with the release goals, gating, Vt share, four-state on the RTL and the
 final netlist, scan shift, clock report).
 `signoff/pending` is empty.
-Release 3.1 is the commit whose message begins "Release 3.1:", and run
-3.1-F's layout is its layout; its release run on a clean clone is recorded in
-the run record Sign-off, section Release 3.1.
+Release 3.1 is commit 328e707, whose message begins "Release 3.1:".
+On a clean clone of it with an empty `HOME` and the locked limits beside it
+(run release-3.1), `make signoff` rebuilt run 3.1-F's layout (same final DEF)
+with SIGNOFF PASS, the lock and the record included, and its thirteen project
+steps passing, and `signoff run signoff/okabena_dtx.toml --release` gave
+SIGNOFF PASS (run record Sign-off, section Release 3.1).
+The hand-off views and the tables for the parent were made from that run with
+the release commit's own scripts.
 
+The clock reaches the port registers 46 ps later than in release 3.0 (349.0 ps
+at SS, inside the tree's target), so a parent balanced to release 3.0 balances
+its clock again from the new views (release notes, section Hand-off views of
+release 3.1).
 Open, and not hidden by any figure above: five fix-site groups hold 37.5 to
 37.9 ps where the reserve asks 40 ps, because their logic is long even at
 LVT (the specification, section Slack reserve); the back-off goal holds with
