@@ -422,7 +422,7 @@ release commit and fixed before the release.
      - With the recovery spending slack down to 10 ps, the paths where fixes land read 10.9 to 15.8 ps on run 3.0-C, while one spare level and 15 um of wire cost 27 to 33 ps at SS, and frozen base layers forbid resizing or buffering.
      - high
      - The logic where fixes land stays out of the threshold recovery, and the specification lists those paths with their final slack against a reserve of about 40 ps, naming any that cannot hold it at LVT.
-     - The slack table of the fix sites on the final layout (run record Spare cells) and the power check.
+     - The slack table of the fix sites on the final layout (run record Release 3.1 spare cells) and the power check.
    * - U5
      - A spare flop clocked from its nearest leaf near the configuration unit sits behind that unit's gate, which opens only around packets, so it cannot hold a sticky bit as release 1.1's fix needed. A tied spare gate hung on a leaf later cost release 1.1 twelve clock buffers, which frozen base layers forbid, and SDFH has only QN.
      - high
