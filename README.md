@@ -170,7 +170,7 @@ OpenROAD draws the pictures and reads the views, SymbiYosys with Yices proves th
 of release 2.0 (the equivalence checker matches registers and refused the
 re-pipelined units), Yosys builds simulation cell
 models and port lists, Verilator runs the bench inside sign-off, and Python 3
-runs the project's own checks.
+with NumPy runs the project's own checks and picks the spare sites.
 The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 ## Layout of the repository
