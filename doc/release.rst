@@ -212,6 +212,8 @@ On a clean clone of it with an empty ``HOME`` and the locked limits beside it,
 PASS and its thirteen project steps passing, and ``signoff run
 signoff/okabena_dtx.toml --release`` gave SIGNOFF PASS (run release-3.1, run
 record Sign-off, section Release 3.1).
+``make ci`` then passed its 17 steps in 14 min 39 s on a clean clone of
+main at 086de4b with an empty ``HOME``.
 
 Release 3.0
 -----------
