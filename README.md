@@ -36,12 +36,14 @@ are release 3.0's.
 Each pair of its 42 groups shares a spare clock gate that the tree balances
 and that closes on its first edge, the groups reach every register within
 25 um and the units where fixes land within 15 um, and the logic where fixes
-land is kept LVT so that it holds a 40 ps reserve for one spare level.
+land is kept LVT so that 153 of its 158 path groups hold a 40 ps reserve for
+one spare level.
 Release 3.0 stays the part without spares and is rebuilt from its own
 commit.
 
 Release 3.1's figures come from run 3.1-F, `make signoff` and `make record`
-in the checkout (run record Release 3.1 spare cells).
+in the checkout (run record Release 3.1 spare cells), whose layout the
+release run rebuilt exactly.
 Release 3.0's figures come from run 3.0-C (run record Release 3.0 speed
 grade).
 Each figure names its source: sign-off means sign-off's report of the run,
