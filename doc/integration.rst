@@ -13,8 +13,8 @@ Views
 
 ``make views`` writes the hand-off views of the final layout into
 ``build/handoff``.
-On a checkout of the commit that the README (section Targets and results)
-names for a release's hand-off, they are that release's views.
+On a checkout of the commit that the release notes (section Rebuild and
+hand-off) name for a release's hand-off, they are that release's views.
 Releases 1.0 to 3.0 have the same ports, signal pins and outline, and the
 abstract of release 3.0 differs only in its M9 supply straps, twice as many.
 Release 1.1 added ERROR bits 5:4 and the ID revision 2 (interface document,
@@ -77,8 +77,8 @@ with its own driver.
 the netlist, the SPEF and the shift constraints.
 
 The constraints of the project count every port budget from the mean clock
-arrival at the port registers, which a helper of the sign-off installation
-finds at run time.
+arrival at the port registers, which a Tcl procedure of the sign-off
+installation finds at run time.
 The hand-off SDC files are generated from them and from the final layout, and
 carry the budgets as plain numbers.
 Each file offsets the budgets by the clock arrival at a reference register
@@ -249,6 +249,20 @@ The mean arrival and the spread of the port registers at each corner are in
 the run record Interface timing (section Clock insertion delay).
 In release 3.1 that arrival is 349.0 ps at SS, 46 ps later than in release
 3.0, so a parent balanced to release 3.0 must balance its clock again.
+
+The later arrival comes from the top of the macro's tree, above its first
+clock gates.
+In release 3.1 the root buffer drives a single BUFx4f, which splits the clock
+into the two halves of the die one level further down than in release 3.0,
+so the clock reaches the heads of the halves at 139.4 ps at SS against
+94.0 ps, and the first gate of a gated register 53.2 ps later on average.
+Below the gates the trees of the two releases take nearly the same time
+(157.9 ps on average in release 3.1 against 159.7 ps).
+The form of the root is the tree builder's choice, which small changes of its
+input flip, and not a cost of the spare gates as such (release notes, section
+Clock arrival of release 3.1).
+A metal-only fix on release 3.1 cannot change the tree, so it keeps this
+arrival.
 
 ``rst_n`` is asserted asynchronously and must stay low across at least three
 rising edges of ``clk``.

@@ -1,6 +1,9 @@
 Okabena-DTX releases
 ====================
 
+Rebuild and hand-off
+--------------------
+
 Each release is rebuilt from its own commit with the commands it was released
 with, on a clean checkout:
 
@@ -12,19 +15,19 @@ with, on a clean checkout:
      - Clock
      - Commit
      - Rebuild
-   * - 3.1
+   * - 3.1, spare cells
      - 1474.56 MHz
      - 328e707
      - ``git checkout 328e707 && make signoff && signoff run signoff/okabena_dtx.toml --release --out build/signoff_release``
-   * - 3.0
+   * - 3.0, speed grade
      - 1474.56 MHz
      - 2a41620
      - ``git checkout 2a41620 && make signoff && signoff run signoff/okabena_dtx.toml --release``
-   * - 2.0
+   * - 2.0, power recovery
      - 1228.8 MHz
      - de4c903
      - ``git checkout de4c903 && make signoff && signoff run signoff/okabena_dtx.toml --release``
-   * - 1.1
+   * - 1.1, clip monitor by ECO
      - 1228.8 MHz
      - 3ba6f1f
      - ``git checkout 3ba6f1f && make signoff && signoff run signoff/okabena_dtx_eco.toml --release``
@@ -33,10 +36,91 @@ with, on a clean checkout:
      - 0b1a9f5
      - ``git checkout 0b1a9f5 && make signoff && signoff run signoff/okabena_dtx.toml --release``
 
+A release's hand-off, the views and the tables for the parent, is made after
+the rebuild in the same work tree, on the layout and sign-off runs that the
+rebuild leaves in ``build/``, from the commit and with the commands below:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Release
+     - Commit
+     - Hand-off
+   * - 3.1
+     - 328e707
+     - ``make views && make check-power POWER_NETLIST=build/pnr/7_eco.v POWER_DEF= POWER_SPEF=build/signoff_release/parasitics/TT.spef POWER_DIR=build/checks/power/handoff && make handoff-reports HANDOFF_REPORTS_RUN=release-3.1 HANDOFF_REPORTS_SPEF_DIR=build/signoff_release/parasitics HANDOFF_REPORTS_SIGNOFF=build/signoff_release/report.json HANDOFF_REPORTS_POWER=build/checks/power/handoff``
+   * - 3.0
+     - b79dac9
+     - ``git checkout b79dac9 && make views && make check-power POWER_NETLIST=build/pnr/7_eco.v POWER_DEF= POWER_SPEF=build/signoff_release/parasitics/TT.spef POWER_DIR=build/checks/power/handoff && make handoff-reports HANDOFF_REPORTS_RUN=release-3.0 HANDOFF_REPORTS_SPEF_DIR=build/signoff_release/parasitics HANDOFF_REPORTS_SIGNOFF=build/signoff_release/report.json HANDOFF_REPORTS_POWER=build/checks/power/handoff``
+   * - 2.0
+     - de4c903
+     - ``make views handoff-reports HANDOFF_REPORTS_RUN=2.0-R``
+   * - 1.1
+     - 3ba6f1f
+     - ``make eco-views eco-handoff-reports HANDOFF_REPORTS_RUN=eco-1``
+   * - 1.0
+     - 0b1a9f5
+     - ``make views handoff-reports HANDOFF_REPORTS_RUN=release-1.0``
+
+Release 3.0's hand-off comes from b79dac9 rather than its release commit,
+because its tables were made with the scripts of b79dac9, which time the final
+layout on the release run's own sign-off extraction where those of 2a41620
+read the router's, and b79dac9 changes no file that builds the layout or the
+views.
+
 Since release 1.1, main carries the clip monitor in the RTL, the model and the
 bench, and the ECO's patches, script and configuration are left in 3ba6f1f.
 The ``make`` targets named in the sections below are those of each release's
 commit.
+
+Make targets
+------------
+
+Beside ``make ci``, the test command, and ``make signoff``, which builds the
+RTL from a clean checkout to GDS and runs sign-off and every project check on
+the final layout, main (release 3.1) has these targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Command
+     - What it does
+   * - ``make views``
+     - Hand-off views in ``build/handoff``: GDS, abstract LEF, netlist, one SPEF from sign-off's extraction (the kit has one RC corner), and Liberty and SDC per corner, read back and checked
+   * - ``make views-selftest``
+     - Shows the views check failing on twelve copies of the views with one fault each
+   * - ``make handoff-reports``
+     - Interface timing, worst paths and power for the parent, as run records
+   * - ``make picture``
+     - The README's picture, from the final DEF
+   * - ``make stage-budget``
+     - Failing endpoints by unit and slack bin, and the worst path of every endpoint group split into clock-to-output, logic, check and skew
+   * - ``make slack-correlation``
+     - Slack of the final layout on the flow's extraction against sign-off's, for each mode and corner
+   * - ``make place``, ``make final``, ``make eco``
+     - Flow stages, each redone only when the content of its inputs changes; the ECO holds the threshold recovery
+   * - ``make spare-check-selftest``
+     - Shows the spare checks failing on seven copies of a layout with one fault each
+   * - ``make check-spares-final``
+     - The spare checks and the free tracks beside each group on the final layout
+   * - ``make fix-sites``, ``make spare-reserve``
+     - Slack of the fix sites against the 40 ps reserve, and the timing of one spare level that derives it
+   * - ``make spare-report``
+     - Each spare group's place, nearest registers, free tracks and nearby slack
+   * - ``make record``
+     - Writes sign-off's figures of record into ``runs/signoff.csv``
+
+The synthesis tool, the router, the simulator and the equivalence checker are
+listed with their versions and steps in Tools, the notes in ``tools/``, and
+open tools do the rest.
+OpenROAD draws the pictures and reads the views, SymbiYosys with Yices proves
+the miters of release 2.0 (the equivalence checker matches registers and
+refused the re-pipelined units), Yosys builds simulation cell models and port
+lists, Verilator runs the bench inside sign-off, and Python 3 with NumPy runs
+the project's own checks and picks the spare sites.
+The ASAP7 platform is read in place from ``$FLOW_HOME/platforms/asap7``.
 
 Release 3.1
 -----------
@@ -47,7 +131,8 @@ layers frozen (the specification, section Spare cells).
 Function, ports, clock, outline, pins, SRAM placement, grid, modes, limits
 and goals are release 3.0's, and a parent built on release 3.0 takes it with
 new views and its clock balanced again to the later arrival at the port
-registers (section Hand-off views of release 3.1).
+registers (section Clock arrival of release 3.1).
+Release 3.0 stays the part without spares and is rebuilt from its own commit.
 
 What changed, and why:
 
@@ -69,14 +154,20 @@ What changed, and why:
 - The floorplan, scan, four-state, gating and power checks know the spares,
   and a group report lists each group for the next fix.
 - The hand-off holds one SPEF file, because the kit's extraction has one RC
-  corner, and the README's release table names the commit that rebuilds each
-  release's hand-off.
+  corner, and the hand-off table (section Rebuild and hand-off) names the
+  commit that rebuilds each release's hand-off.
 
 Targets of release 3.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Figures of run 3.1-F, whose layout the checkout recorded (run record Release
-3.1 spare cells), beside release 3.0's.
+Figures of run 3.1-F, ``make signoff`` and ``make record`` in the checkout
+(run record Release 3.1 spare cells), whose layout the release run rebuilt
+exactly, beside release 3.0's of run 3.0-C.
+Slack is sign-off's, on its own extraction with 5% derates and the
+specification's uncertainties.
+Power is the project's power check, which counts standard cells only, at the
+typical corner, on the final netlist with extracted parasitics and the bench's
+activity, in the sustained windows of the three workloads.
 
 .. list-table::
    :header-rows: 1
@@ -139,10 +230,16 @@ Figures of run 3.1-F, whose layout the checkout recorded (run record Release
      - 42,886 and 588 spare cells
      - 42,681
 
-Open items of release 3.1: five fix-site groups hold 37.5 to 37.9 ps, under
-the 40 ps reserve, because their logic is long even at LVT; the spare gates
-keep 17 clock buffers of their own (0.114 mW in every workload); the back-off
-goal holds with 0.07 points.
+The spares draw 0.127 mW in every workload, nearly all of it in the clock
+buffers that the tree builder gave the spare gates.
+Keeping the fix sites LVT costs 0.034 mW at full load and 0.07 points of
+back-off against release 3.0's recovery rules on the same layout (run
+3.1-F0), and back-off holds its goal with 0.07 points.
+Setup slack is 10 ps by design, because the threshold recovery spends slack
+down to that margin on sign-off's parasitics, outside the fix sites.
+The block synthesizes to about 21% fewer cells than the estimated 48,000 (11%
+fewer placed) at the largest allowed alignment depth, and nothing was added to
+reach that size.
 
 Hand-off views of release 3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -157,7 +254,7 @@ corner files ever differ.
 The interface timing, worst paths and power tables for the parent are the run
 records Interface timing, Worst paths and Power of the top, made from run
 release-3.1, whose verdict was SIGNOFF PASS, with the release commit's own
-scripts (the command is in the README's release table).
+scripts (the command is in section Rebuild and hand-off).
 Release 3.0's figures beside them are those of its own tables:
 
 .. list-table::
@@ -202,18 +299,154 @@ The clock reaches the registers about 51 ps later than in release 3.0 at SS
 (mean 353.7 against 302.8 ps), inside the specification's target of 370 ps,
 so a parent that balances its clock to the mean of the port registers takes
 the new arrival from the views (349.0 ps at SS for the port registers).
+Its cause is in section Clock arrival of release 3.1.
 The worst functional scan-out path now starts at a spare flop at a chain's end
 (``spare_18_flop_0`` to ``scan_out[8]``), with +10.2 ps against the status
 budget that the scan ports share in functional mode.
 
-Release 3.1 is commit 328e707.
+Release 3.1 was closed at run 3.1-F.
+Sign-off passed every check on its layout once its figures were recorded
+(SIGNOFF PASS in ``make record``), and every project check passed on it:
+model, pins, floorplan with the spares, the spare checks of the final layout
+with their free tracks, notch top, power with the release goals, gating, Vt
+share, four-state on the RTL and the final netlist, scan shift and clock
+report.
+Release 3.1 is commit 328e707, whose message begins "Release 3.1:".
 On a clean clone of it with an empty ``HOME`` and the locked limits beside it,
 ``make signoff`` rebuilt the layout of run 3.1-F (same final DEF) with SIGNOFF
-PASS and its thirteen project steps passing, and ``signoff run
-signoff/okabena_dtx.toml --release`` gave SIGNOFF PASS (run release-3.1, run
-record Sign-off, section Release 3.1).
+PASS, the lock and the record included, and its thirteen project steps
+passing, and ``signoff run signoff/okabena_dtx.toml --release`` gave SIGNOFF
+PASS (run release-3.1, run record Sign-off, section Release 3.1).
 ``make ci`` then passed its 17 steps in 14 min 39 s on a clean clone of
 main at 086de4b with an empty ``HOME``.
+
+Clock arrival of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock reaches the registers later than in release 3.0 because the tree
+builder put one more buffer at the root of the tree.
+In run 3.1-F the root buffer drives a single BUFx4f 54 um to its east, which
+drives the two halves of the die through two BUFx8, where in run 3.0-C the
+root drove the two halves directly through two BUFx16f.
+The clock reaches the heads of the halves 45.3 ps later at SS, and 7,362 of
+the 8,668 registers of release 3.0 are one or two cells further from ``clk``.
+All of the difference lies in the tree of ``clk`` itself, above the first
+clock gate of each path.
+The gated registers see the clock at their first gate 53.2 ps later on
+average, the rest of their path is 1.8 ps shorter, and the 272 registers that
+no gate serves see it 36.8 ps later.
+Each of the 45 gates that ``clk`` drives in both releases is reached 26.1 to
+72.6 ps later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Clock tree, at SS on sign-off's extraction
+     - Run 3.0-C
+     - Run 3.1-F
+   * - Cells from ``clk`` to a register, fewest to most, and mean
+     - 9 to 12, 10.35
+     - 10 to 12, 11.27
+   * - Buffers above the first clock gate, mean over the registers
+     - 4.17
+     - 5.18
+   * - Loads of the root buffer (BUFx6f), and its wire
+     - two BUFx16f, 102.7 um
+     - one BUFx4f, 60.1 um
+   * - Heads of the two halves, their fanout and wire
+     - the two BUFx16f (5 and 4, 180.8 and 128.9 um)
+     - two BUFx8 (2 and 3, 79.2 and 112.6 um)
+   * - Clock at the heads of the halves
+     - 94.0 ps
+     - 139.4 ps
+   * - Clock at the first gate of a gated register, mean
+     - 143.1 ps
+     - 196.3 ps
+   * - First gate to the register, mean
+     - 159.7 ps
+     - 157.9 ps
+   * - Registers that no gate serves (272), mean
+     - 304.2 ps
+     - 341.1 ps
+   * - Sinks, leaves, buffers and wire of the tree of ``clk``
+     - 317, 55, 103, 1,800 um
+     - 338, 70, 93, 2,404 um
+   * - Tree builder's latency at the clock tree stage
+     - 318.6 to 341.9 ps
+     - 374.5 to 398.1 ps
+
+The structure and wire come from each final DEF.
+The times are midpoints of the early and late rising arrival, from the timer
+reading each final netlist with sign-off's SS extraction and the clock
+constraints of the functional mode, and give the registers' minimum, mean and
+maximum within 0.2 ps of the hand-off tables.
+The builder's latency is its own estimate in the clock tree stage's log, so
+the form was set when the tree was built and the router did not change it.
+
+The 21 spare gates are sinks of the tree of ``clk``, beside the 317 sinks of
+release 3.0, which are in the same places on the placement of both releases.
+They take 15 leaves more and 17 buffers of their own, but they do not by
+themselves give the root a single load.
+Built again from the placement of each release with the flow's settings, the
+tree builder repeated both trees (the same buffers, fanout, depth and latency
+in its log), and on the placement of run 3.1-F it gave these trees:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Tree builder's input
+     - Loads of the root
+     - Latency at the builder
+   * - As in run 3.1-F, 21 spare gates on ``clk``
+     - one
+     - 374.5 to 398.1 ps
+   * - Every spare gate taken off ``clk``
+     - one
+     - 359.2 to 381.5 ps
+   * - The 14 spare gates north of y = 44 um alone
+     - two
+     - 320.6 to 344.4 ps
+   * - The 7 spare gates south of y = 44 um alone
+     - two
+     - 326.6 to 351.4 ps
+   * - Every spare cell deleted after legalizing
+     - two
+     - 331.6 to 355.4 ps
+   * - 21 spare gates, legalized with the SRAM clock pins already off the tree
+     - two
+     - 334.4 to 358.4 ps
+
+The form of the root is thus a choice of the tree builder that small changes
+of its input flip.
+With all 21 spare gates on ``clk``, the tree whose root split was 40.1 ps
+earlier at the builder than run 3.1-F's.
+Every tree whose root split came within 16 ps of release 3.0's 318.6 ps, with
+or without the spare gates, so their own cost is smaller than what the builder
+varies by.
+The tree cannot change in a metal-only fix, so a fix on this base keeps the
+arrival.
+For the next base layout, the clock tree stage can check that the root buffer
+drives two branches and stop when it does not.
+
+Open items of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None in ``signoff/pending``.
+These stay open, and no figure of the targets hides them:
+
+- Five fix-site groups hold 37.5 to 37.9 ps, under the 40 ps reserve, because
+  their logic is long even at LVT (the specification, section Slack reserve).
+- The back-off goal holds with 0.07 points, and the setup margin is the
+  recovery's 10 ps.
+- The spare gates keep 17 clock buffers of their own (0.114 mW in every
+  workload), because moving the gates onto the design's leaves overflowed M6
+  at a table channel (run 3.1-E).
+- The clock reaches the port registers 46 ps later than in release 3.0
+  (349.0 ps at SS, inside the tree's target), so a parent balanced to release
+  3.0 balances its clock again from the new views.
+- No metal-only fix has yet been made on this base.
 
 Release 3.0
 -----------
