@@ -9,6 +9,7 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import spare_rules as rules  # noqa: E402
+from gated_flops import UsedSparesError, read_used_spares  # noqa: E402
 
 SECTIONS = {"COMPONENTS", "PINS", "SPECIALNETS", "NETS", "VIAS", "BLOCKAGES", "REGIONS", "GROUPS",
             "SCANCHAINS", "NONDEFAULTRULES", "PROPERTYDEFINITIONS", "FILLS", "STYLES", "PINPROPERTIES"}
@@ -1081,8 +1082,12 @@ def check_spare_groups(design, spares):
                       f"and {len(spares.enables)} enable cells")
 
 
-def check_spare_ties(design, masters, settings, spares, final):
+def check_spare_ties(design, masters, settings, spares, final, used=frozenset()):
+    """The wiring of the spares. A used spare is excused from the rules that keep a spare at rest
+    (tied inputs, open outputs, the flop's TIEHI and the OR of the pair's QN). The third result
+    holds the used spares that still meet those rules, which the fix left as they were."""
     failures = []
+    excused = set()
     netlist = Netlist(design, masters)
     net_of = netlist.net_of
     scan_enable, _ = netlist.fanout(net_of.get(("PIN", "scan_en")))
@@ -1096,6 +1101,12 @@ def check_spare_ties(design, masters, settings, spares, final):
     def on(name, pin):
         return net_of.get((name, pin))
 
+    def at_rest(text, *cells):
+        # a finding of a rule that a fix lifts, when every cell it concerns is used
+        excused.update(cells)
+        if not all(cell in used for cell in cells):
+            failures.append(text)
+
     # logic and ties of each group
     kinds = {cell: cell.rsplit("_", 1)[0] for cell in rules.masters_of_group()}
     for number, group in sorted(spares.groups.items()):
@@ -1105,15 +1116,21 @@ def check_spare_ties(design, masters, settings, spares, final):
             kind = kinds.get(cell)
             for pin in rules.TIED_LOW.get(kind, ()):
                 if low is None or on(name, pin) != low:
-                    failures.append(f"{name} {pin} is on {on(name, pin) or 'no net'}, not on the TIELO net of group {number}")
+                    at_rest(f"{name} {pin} is on {on(name, pin) or 'no net'}, not on the TIELO net of group {number}", name)
             for pin in rules.TIED_HIGH.get(kind, ()):
                 if high is None or on(name, pin) != high:
-                    failures.append(f"{name} {pin} is on {on(name, pin) or 'no net'}, not on the TIEHI net of group {number}")
+                    at_rest(f"{name} {pin} is on {on(name, pin) or 'no net'}, not on the TIEHI net of group {number}", name)
             if kind in rules.TIED_LOW:
                 for pin, way in masters[design.components[name]["master"]]["pins"].items():
                     net = on(name, pin)
                     if way == "OUTPUT" and net is not None and len(design.nets[net]) > 1:
-                        failures.append(f"{name} {pin} drives net {net}")
+                        at_rest(f"{name} {pin} drives net {net}", name)
+            # a used tie is changed once its net reaches a pin outside its group
+            if kind in rules.TIE_OUTPUT and name in used:
+                net = on(name, rules.TIE_OUTPUT[kind])
+                members = set(group.values())
+                if net is None or any(component not in members for component, _ in design.nets.get(net, [])):
+                    excused.add(name)
 
         # the flop
         flop = group.get("flop_0")
@@ -1155,25 +1172,33 @@ def check_spare_ties(design, masters, settings, spares, final):
             if span > rules.MAX_PAIR_UM:
                 failures.append(f"{gate} pairs groups {pair[0][0]} and {pair[1][0]}, whose flops are {span:.1f} um apart, "
                                 f"over {rules.MAX_PAIR_UM:.0f} um")
+        for _, flop in pair:
+            if flop in used and gate not in used:
+                failures.append(f"{flop} is on the list of used spares, but its gate {gate} is not")
 
         # the enable cell
         enable = spares.enables.get(number)
         if enable is None:
-            failures.append(f"{gate} ENA is on {on(gate, 'ENA') or 'no net'}, with no enable cell to drive it")
+            at_rest(f"{gate} ENA is on {on(gate, 'ENA') or 'no net'}, with no enable cell to drive it", gate)
             continue
         output = on(enable, "Y")
         _, loads = netlist.fanout(output)
         if output != rules.enable_net(int(number)) or loads != [(gate, "ENA")]:
             reached = ", ".join(f"{name}/{pin}" for name, pin in loads[:4]) or "nothing"
-            failures.append(f"{enable} Y is on {output or 'no net'} and drives {reached}, "
-                            f"not {gate} ENA alone on {rules.enable_net(int(number))}")
+            at_rest(f"{enable} Y is on {output or 'no net'} and drives {reached}, "
+                    f"not {gate} ENA alone on {rules.enable_net(int(number))}", enable, gate)
         # The pair's first flop is the lower group, which holds the gate. Repair may buffer a
         # long QN net, so an input may reach its QN through buffers or an even run of inverters.
         for pin, (_, flop) in zip(("A", "B"), pair if len(pair) == 2 else ()):
             qn = on(flop, "QN")
             named = rules.flop_net(int(rules.SPARE_NAME.match(flop)[1]))
             if qn is None or qn != named or (qn, False) not in netlist.origin(on(enable, pin)):
-                failures.append(f"{enable} {pin} is on {on(enable, pin) or 'no net'}, not on the QN net of {flop}")
+                at_rest(f"{enable} {pin} is on {on(enable, pin) or 'no net'}, not on the QN net of {flop}", enable, gate)
+            # a used flop is changed once its QN reaches more than its chain and its enable cell
+            if flop in used:
+                _, reached = netlist.fanout(qn)
+                if any(load_pin != "SI" and load not in ("PIN", enable) for load, load_pin in reached):
+                    excused.add(flop)
     for number, group in sorted(spares.groups.items()):
         flop = group.get("flop_0")
         if flop is not None and len(clocked.get(flop, [])) != 1:
@@ -1182,8 +1207,12 @@ def check_spare_ties(design, masters, settings, spares, final):
                             f"(net {on(flop, 'CLK') or 'none'}, driven by {', '.join(source) or 'nothing'})")
     stage = "the clock tree" if final else "the clock"
     widest = f", pairs at most {max(spans)[0]:.1f} um apart ({max(spans)[1]})" if spans else ""
-    return failures, (f"logic inputs on their TIELO, flop D on their TIEHI, {len(spares.gates)} gates on {stage} "
-                      f"and scan_en, each clocking its pair and enabled by an OR of the pair's two QN{widest}")
+    detail = (f"logic inputs on their TIELO, flop D on their TIEHI, {len(spares.gates)} gates on {stage} "
+              f"and scan_en, each clocking its pair and enabled by an OR of the pair's two QN{widest}")
+    if used:
+        detail += f"; used spares ({len(used)}) held to the clock, scan_en and chain rules alone"
+    unchanged = sorted(name for name in used if name not in excused)
+    return failures, detail, unchanged
 
 
 def check_spare_placement(design, masters, settings, outline, spares):
@@ -1241,7 +1270,7 @@ def check_spare_placement(design, masters, settings, outline, spares):
     return failures, detail
 
 
-def check_spare_distances(design, masters, settings, spares):
+def check_spare_distances(design, masters, settings, spares, used=frozenset()):
     failures = []
     halo_x, halo_y = (float(value) for value in settings["macro_halo"].split())
     tables = [tuple(design.um(value) for value in component_box(design, masters, name))
@@ -1260,11 +1289,11 @@ def check_spare_distances(design, masters, settings, spares):
         return failures + ["no spare cell is placed"], ""
     boxes = np.array(boxes)
 
-    # registers: the flops and the two group gates, less the spare flops
+    # registers: the flops and the two group gates, less the spare flops that no fix used
     group_gates = dict(rules.NEAR_UNITS)["group gates"]
     names, points = [], []
     for name, component in design.components.items():
-        if component["x"] is None or rules.SPARE_NAME.match(name):
+        if component["x"] is None or rules.SPARE_NAME.match(name) and name not in used:
             continue
         if FLOP.match(component["master"]) or group_gates.search(name):
             x1, y1, x2, y2 = component_box(design, masters, name)
@@ -1304,7 +1333,11 @@ def check_spare_distances(design, masters, settings, spares):
         if not inside:
             failures.append(f"table channel {index} ({x1:.2f} to {x2:.2f} um) holds no group of its own")
         held.append("/".join(inside) or "none")
-    detail = f"{len(names)} registers, worst margins {margins}; table channels hold groups {', '.join(held)}"
+    registers = f"{len(names)} registers"
+    counted = sum(1 for name in names if rules.SPARE_NAME.match(name))
+    if counted:
+        registers += f" ({counted} of them used spare flops)"
+    detail = f"{registers}, worst margins {margins}; table channels hold groups {', '.join(held)}"
     return failures, detail
 
 
@@ -1334,6 +1367,80 @@ def check_spare_area(floorplan, design, masters, settings, outline, spares):
                         f"({100 * without:.2f}% without), not {100 * target:.0f}% +/- {100 * tolerance:.0f}")
     return failures, (f"{spare:.2f} um2 of spare cells (at most {rules.MAX_AREA_UM2:.0f}), utilization at the floorplan "
                       f"{100 * without:.2f}% without and {100 * with_spares:.2f}% with them")
+
+
+# orientations of the router's site list, as DEF writes them
+SITE_ORIENTS = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN"}
+
+
+def read_base_sites(path, dbu):
+    """Spare cells of the base layout from its placement's site list: name to (master, x, y,
+    orientation) in DEF units, and the two groups of each spare gate."""
+    cells, pairs = {}, {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if words[:1] == ["cell"] and len(words) == 6 and words[5] in SITE_ORIENTS:
+            cells[words[1]] = (words[2], round(float(words[3]) * dbu), round(float(words[4]) * dbu), SITE_ORIENTS[words[5]])
+        elif words[:1] == ["pair"] and len(words) == 4:
+            pairs[words[1]] = (f"{int(words[2]):02d}", f"{int(words[3]):02d}")
+        elif words:
+            raise ParseError(f"{path}:{number}: cannot read '{line.strip()[:80]}'")
+    if not cells:
+        raise ParseError(f"{path} places no spare cell")
+    return cells, pairs
+
+
+def check_spare_use(design, masters, spares, used, base, unchanged):
+    """The spares on the fix's list: each one a spare of the layout, the same cell at the same
+    place as in the base layout, and rewired."""
+    failures = []
+    sites, pairs = base
+    known = set(spares.cells())
+    for name, (master, _) in sorted(used.items()):
+        component = design.components.get(name)
+        if component is None or name not in known:
+            failures.append(f"{name} is on the list of used spares, but {'is no spare' if component else 'not'} in the layout")
+            continue
+        if component["master"] != master:
+            failures.append(f"{name} is {component['master']} in the layout, but {master} on the list")
+        place = (component["master"], component["x"], component["y"], component["orient"])
+        if name not in sites:
+            failures.append(f"{name} has no place in the base layout")
+        elif place != sites[name]:
+            was, now = sites[name], place
+            failures.append(f"{name} is {now[0]} at ({design.um(now[1]):.3f}, {design.um(now[2]):.3f}) {now[3]}, "
+                            f"but {was[0]} at ({design.um(was[1]):.3f}, {design.um(was[2]):.3f}) {was[3]} in the base layout")
+    # A listed spare that still meets every rule of a spare at rest fails, because the list is
+    # the record of what the next fix can no longer use, and an entry that the layout does not
+    # bear out loosens the power and four-state checks for a cell that was never wired in.
+    if unchanged is None:
+        failures.append("the spare ties could not be judged, so the list was not held against the wiring")
+    else:
+        failures += [f"{name} is on the list of used spares, but is still wired as a spare at rest" for name in unchanged]
+
+    # the group of each used cell; a gate and its enable stand in the lower group of their pair
+    host = {}
+    for number, group in spares.groups.items():
+        host.update((name, number) for name in group.values())
+    for number, gate in spares.gates.items():
+        lower = pairs.get(gate, (None,))[0]
+        host[gate] = lower
+        if number in spares.enables:
+            host[spares.enables[number]] = lower
+    touched = sorted({host[name] for name in used if host.get(name)})
+    whole = [number for number in sorted(spares.groups) if number not in touched]
+    kinds = {}
+    for name in used:
+        cell = rules.SPARE_NAME.match(name)
+        kind = cell[2] if cell else "gate" if rules.GATE_NAME.match(name) else "enable"
+        kinds[kind] = kinds.get(kind, 0) + 1
+    sizes = [masters[design.components[name]["master"]]["size"] for name in used if name in known]
+    area = sum(width * height for width, height in sizes)
+    counts = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+    detail = (f"{len(used)} of {len(known)} spares used ({counts}, {area:.2f} um2), each at its place of the base "
+              f"layout, in groups {', '.join(touched) or 'none'}; {len(whole)} of {len(spares.groups)} groups left "
+              f"whole: {', '.join(whole) or 'none'}")
+    return failures, detail
 
 
 def placed_shapes(design, masters, name, layers):
@@ -1372,7 +1479,7 @@ def longest_gap(intervals, start, end):
     return max(best, end - cursor)
 
 
-def check_spare_tracks(design, masters, technology, spares, out):
+def check_spare_tracks(design, masters, technology, spares, out, used=frozenset()):
     failures = []
     layers, fixed_vias = technology
     dbu = design.dbu
@@ -1448,9 +1555,11 @@ def check_spare_tracks(design, masters, technology, spares, out):
             free[layer], total[layer] = count, len(coordinates)
         rows.append((number, design.um(x1 + x2) / 2, design.um(y1 + y2) / 2, free, total))
 
+    # the tracks serve the next fix, so a group that the fix used up is not bound
+    spent = {number for number, group in spares.groups.items() if set(group.values()) <= set(used)}
     for layer in BOUND_LAYERS:
         short = [f"{number} ({free[layer]} of {total[layer]})" for number, _, _, free, total in rows
-                 if free[layer] < MIN_FREE_TRACKS]
+                 if free[layer] < MIN_FREE_TRACKS and number not in spent]
         if short:
             failures.append(f"{layer}: {len(short)} groups have fewer than {MIN_FREE_TRACKS} free tracks: {', '.join(short)}")
     if out:
@@ -1463,10 +1572,13 @@ def check_spare_tracks(design, masters, technology, spares, out):
     for layer in TRACK_LAYERS:
         least = min(free[layer] for *_, free, _ in rows)
         fewest.append(f"{layer} {least} ({', '.join(number for number, *_, free, _ in rows if free[layer] == least)})")
-    return failures, (f"fewest free tracks beside a group: {'; '.join(fewest)}, at least {MIN_FREE_TRACKS} on "
-                      f"{' and '.join(BOUND_LAYERS)}, "
-                      f"free over the group's length and {TRACK_OVERHANG_UM:g} um past each end within "
-                      f"{TRACK_WINDOW_UM:g} um of the group")
+    detail = (f"fewest free tracks beside a group: {'; '.join(fewest)}, at least {MIN_FREE_TRACKS} on "
+              f"{' and '.join(BOUND_LAYERS)}, "
+              f"free over the group's length and {TRACK_OVERHANG_UM:g} um past each end within "
+              f"{TRACK_WINDOW_UM:g} um of the group")
+    if spent:
+        detail += f", groups {', '.join(sorted(spent))} used up and not bound"
+    return failures, detail
 
 
 def main():
@@ -1482,6 +1594,9 @@ def main():
     parser.add_argument("--pending", default="signoff/pending", help="open items that fail without failing the run")
     parser.add_argument("--narrow-column", type=float, default=0.0, metavar="UM",
                         help="judge the east column as if the east edge stood UM further west")
+    parser.add_argument("--used-spares", metavar="FILE", help="spares that a metal-only fix rewired (instance, master, use)")
+    parser.add_argument("--base-sites", metavar="FILE",
+                        help="spare sites of the base layout's placement, against which the used spares are compared")
     arguments = parser.parse_args()
     if arguments.narrow_column < 0:
         parser.error("--narrow-column takes a width of zero or more")
@@ -1494,6 +1609,11 @@ def main():
         spare_checks.append("spare tracks")
 
     try:
+        used = read_used_spares(arguments.used_spares)
+        if used:
+            spare_checks.append("spare use")
+        if used and not arguments.base_sites:
+            raise ParseError("the used spares need the base layout's spare sites (--base-sites)")
         # rows of checks that this run does not make stay out of its pending list
         pending = read_pending(arguments.pending, "check_floorplan")
         if spares_only:
@@ -1518,7 +1638,8 @@ def main():
         unknown = sorted({component["master"] for component in placed.components.values()} - set(masters))
         if unknown:
             raise ParseError(f"masters {', '.join(unknown[:5])} are in no LEF")
-    except (ParseError, OSError, KeyError, ValueError, IndexError) as error:
+        base = read_base_sites(arguments.base_sites, placed.dbu) if used else None
+    except (ParseError, OSError, KeyError, ValueError, IndexError, UsedSparesError) as error:
         print(f"FAIL inputs: {error}")
         print("0 passed, 1 failed")
         return 1
@@ -1537,12 +1658,15 @@ def main():
 
     spares = Spares(placed)
     report.run("spare groups", check_spare_groups, placed, spares)
-    report.run("spare ties", check_spare_ties, placed, masters, settings, spares, final)
+    ties = report.run("spare ties", check_spare_ties, placed, masters, settings, spares, final, set(used))
     report.run("spare placement", check_spare_placement, placed, masters, settings, outline, spares)
-    report.run("spare distances", check_spare_distances, placed, masters, settings, spares)
+    report.run("spare distances", check_spare_distances, placed, masters, settings, spares, set(used))
     report.run("spare area", check_spare_area, floorplan, placed, masters, settings, outline, spares)
+    if used:
+        report.run("spare use", check_spare_use, placed, masters, spares, used, base, ties[2] if ties else None)
     if final:
-        report.run("spare tracks", check_spare_tracks, placed, masters, technology, spares, arguments.tracks_out)
+        report.run("spare tracks", check_spare_tracks, placed, masters, technology, spares, arguments.tracks_out,
+                   set(used))
     return report.close()
 
 

@@ -4,6 +4,7 @@ import gzip
 import re
 import sys
 from collections import Counter
+from pathlib import Path
 
 import spare_rules
 
@@ -35,6 +36,66 @@ DECLARATIONS = {"input", "output", "inout", "wire", "supply0", "supply1", "tri",
 
 class NetlistError(Exception):
     pass
+
+
+# the fix stage's list of the spares that a metal-only fix rewired
+USED_SPARES_HEADER = ("instance", "master", "use")
+
+
+class UsedSparesError(Exception):
+    pass
+
+
+def spare_master(name):
+    """The master that the spare rules give a spare name, or None for a name of no spare."""
+    cell = spare_rules.SPARE_NAME.match(name)
+    if cell:
+        return spare_rules.masters_of_group().get(f"{cell[2]}_{cell[3]}")
+    if spare_rules.GATE_NAME.match(name):
+        return spare_rules.GATE_MASTER
+    if spare_rules.ENABLE_NAME.match(name):
+        return spare_rules.ENABLE_MASTER
+    return None
+
+
+def read_used_spares(path):
+    """Instance to (master, use). No path, or a list that holds its header alone, means that no
+    spare is used. A list that is named but missing fails, like any other missing input."""
+    if not path:
+        return {}
+    lines = Path(path).read_text().splitlines()
+    if not lines or tuple(field.strip() for field in lines[0].split("\t")) != USED_SPARES_HEADER:
+        raise UsedSparesError(f"{path}: the first line is not the header {'<TAB>'.join(USED_SPARES_HEADER)}")
+    used = {}
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        if len(fields) != len(USED_SPARES_HEADER) or not all(fields):
+            raise UsedSparesError(f"{path}:{number}: expected an instance, its master and its use, "
+                                  f"separated by tabs: '{line.strip()[:80]}'")
+        name, master, use = fields
+        expected = spare_master(name)
+        if expected is None:
+            raise UsedSparesError(f"{path}:{number}: {name} is no spare name")
+        if master != expected:
+            raise UsedSparesError(f"{path}:{number}: {name} is listed as {master}, but that spare is {expected}")
+        if name in used:
+            raise UsedSparesError(f"{path}:{number}: {name} is listed twice")
+        used[name] = (master, use)
+    return used
+
+
+def used_spare_faults(used, masters):
+    """Listed spares that a design does not hold under their listed master; masters maps every
+    instance of the design to its master."""
+    faults = []
+    for name, (master, _) in sorted(used.items()):
+        if name not in masters:
+            faults.append(f"{name} is on the list of used spares, but not in the design")
+        elif masters[name] != master:
+            faults.append(f"{name} is {masters[name]} in the design, but {master} on the list of used spares")
+    return faults
 
 
 def open_text(path):
@@ -380,12 +441,14 @@ def main():
     parser.add_argument("--top", default="okabena_dtx")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--list", type=int, default=12, help="ungated register groups to print")
+    parser.add_argument("--used-spares", metavar="FILE", help="spares that a fix rewired, which count as the design's")
     args = parser.parse_args()
 
     try:
         cells = read_liberty(args.liberty)
         netlist = Netlist(args.netlist, args.top)
-    except (OSError, NetlistError) as error:
+        used = read_used_spares(args.used_spares)
+    except (OSError, NetlistError, UsedSparesError) as error:
         print(f"gated flops: {error}", file=sys.stderr)
         return 1
 
@@ -419,11 +482,12 @@ def main():
     spares_gated = 0
     spare_gates = {}
     misplaced = []
+    used_flops = 0
     for name, inst in sorted(netlist.instances.items()):
         cell = cells[inst["master"]]
-        is_spare = spare_flop(name)
+        is_spare = spare_flop(name) and name not in used
         if cell["kind"] != "ff":
-            if is_spare:
+            if spare_flop(name):
                 misplaced.append(f"{name} ({inst['master']}) is no flip-flop")
             continue
         flops += 1
@@ -438,7 +502,8 @@ def main():
             print(f"gated flops: clock of {name} is {kind} ({where})", file=sys.stderr)
             return 1
 
-        # spare flops and spare gates belong to each other alone
+        # Spare flops and spare gates belong to each other alone. A used gate is a clock gate of
+        # the design, and an unused flop of its pair may stay behind it.
         behind_spare_gate = kind in ("gated", "constant enable") and bool(spare_rules.GATE_NAME.match(where))
         if is_spare:
             spares += 1
@@ -446,8 +511,12 @@ def main():
                 spare_gates.setdefault(where, []).append(name)
             if kind != "gated" or not behind_spare_gate:
                 misplaced.append(f"spare flop {name} has clock source {kind} ({where})")
-        elif behind_spare_gate:
-            misplaced.append(f"{name} is clocked through the spare gate {where}")
+        elif behind_spare_gate and where not in used:
+            if name in used:
+                misplaced.append(f"{name} is on the list of used spares, but its gate {where} is not")
+            else:
+                misplaced.append(f"{name} is clocked through the spare gate {where}")
+        used_flops += name in used
 
         if kind == "gated":
             gated += 1
@@ -461,9 +530,17 @@ def main():
         if not any(spare_flop(name) and name.startswith(f"spare_{group}_") for name in netlist.instances):
             misplaced.append(f"spare group {group} has no flop")
 
-    # spare gate enables
+    # spare gate enables, and the clock of the used gates
     live_enables = 0
+    used_gates = 0
     for gate in sorted(name for name in netlist.instances if spare_rules.GATE_NAME.match(name)):
+        if gate in used:
+            used_gates += 1
+            clock_pin = cells[netlist.instances[gate]["master"]]["gate_clock"]
+            kind, where = clock_source(netlist, cells, drivers, gate, clock_pin)
+            if kind != "port":
+                misplaced.append(f"used spare gate {gate}/{clock_pin} is not on the clock tree ({kind} {where})")
+            continue
         faults = spare_enable_faults(netlist, cells, drivers, gate, spare_gates.get(gate, []))
         live_enables += not faults
         misplaced += faults
@@ -482,8 +559,11 @@ def main():
     design_flops = flops - spares
     design_gated = gated - spares_gated
     print(f"netlist {args.netlist}: {flops} flip-flops, {gated} behind a clock gate, {flops - gated} ungated")
-    print(f"spare flops: {spares}, {spares_gated} of them behind {len(spare_gates)} spare clock gates, "
+    print(f"spare flops: {spares}, {spares_gated} of them behind {len(set(spare_gates) - set(used))} spare clock gates, "
           f"{live_enables} of these enabled by the OR of their pair")
+    if used:
+        print(f"used spares: {len(used)} listed (flops {used_flops}, clock gates {used_gates}), "
+              f"counted as the design's")
     print(f"without the spare flops: {design_flops} flip-flops, {design_gated} behind a clock gate")
     print("ungated flops by source:")
     for reason, count in reasons.most_common():
@@ -496,6 +576,12 @@ def main():
     print(f"FIGURE gated_flops_without_spares_pct {design_share:.2f}")
 
     failed = False
+    listed = used_spare_faults(used, {name: inst["master"] for name, inst in netlist.instances.items()})
+    for fault in listed[:args.list]:
+        print(f"gated flops: FAIL, {fault}")
+    if listed:
+        print(f"gated flops: FAIL, the list of used spares does not fit the netlist ({len(listed)})")
+        failed = True
     for reason in misplaced[:args.list]:
         print(f"gated flops: FAIL, {reason}")
     if misplaced:

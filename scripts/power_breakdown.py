@@ -7,7 +7,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 import spare_rules
-from gated_flops import Netlist, NetlistError, read_liberty
+from gated_flops import Netlist, NetlistError, UsedSparesError, read_liberty, read_used_spares, used_spare_faults
 
 WORKLOADS = {"full": "workload", "backoff": "backoff", "idle": "idle"}
 TOTAL_TOLERANCE = 0.001
@@ -23,6 +23,9 @@ UNITS = (["ingress", "config", "NCO"] + [f"CORDIC lane {lane}" for lane in range
 CLASSES = ["clock tree to the gates", "clock gates and gated branches", "SRAM clock buffers",
            "flops", "logic", "hold buffers", "scan_en buffers", "spare cells"]
 CLOCK_BUFFER_CLASSES = CLASSES[:3]
+# the spares that a fix rewired, with the clock buffers that serve them alone, whose switching is
+# the fix's function
+FIX_CLASS = "fix logic"
 
 # the spare class: spare groups, gates and their enables, and the clock buffers that serve spare
 # gates alone
@@ -253,7 +256,15 @@ def format_row(label, figures, count):
     return f"{label:42s} {figures['full']:9.3f} {figures['backoff']:12.3f} {figures['idle']:9.3f} {ratio:>14s}"
 
 
-def attribute(netlist, cells, macros, standard):
+def gate_above(buffers, name):
+    """The clock gate above a clock buffer, or None on the ungated tree."""
+    parent = buffers[name]["parent"]
+    while parent in buffers:
+        parent = buffers[parent]["parent"]
+    return parent
+
+
+def attribute(netlist, cells, macros, standard, used=frozenset()):
     """Unit and class of every standard cell, with the clock network that the classes follow."""
     loads = connectivity(netlist, cells)
     output_ports = {}
@@ -278,6 +289,8 @@ def attribute(netlist, cells, macros, standard):
         sink_unit[name] = named.get(name) or unit_by_name(name) or "other"
     below = clock_buffer_units(buffers, sink_unit.get)
     spare_buffers = {name for name, units in below.items() if units == {"spares"}}
+    fix_buffers = {name for name, sinks in clock_buffer_units(buffers, lambda sink: sink in used).items() if sinks == {True}}
+    fix_buffers |= {name for name in buffers if buffers[name]["gated"] and gate_above(buffers, name) in used}
 
     fixed = dict(named)
     for name, units in below.items():
@@ -291,7 +304,9 @@ def attribute(netlist, cells, macros, standard):
         if unit is None:
             raise BreakdownError(f"{name} was given no unit")
         kind = cells[netlist.instances[name]["master"]]["kind"]
-        if SPARE_CELL.match(name) or name in spare_buffers:
+        if name in used or name in fix_buffers:
+            group = FIX_CLASS
+        elif SPARE_CELL.match(name) or name in spare_buffers:
             group = "spare cells"
         elif SCAN_ENABLE_BUFFER.match(name):
             group = "scan_en buffers"
@@ -343,6 +358,23 @@ def spare_power(names, buffers, parts):
     return kinds, faults
 
 
+def fix_power(names):
+    """The used spares and their clock buffers by kind."""
+    kinds = {"fix logic and ties": [], "fix flops": [], "fix clock gates": [], "fix gate enables": [],
+             "fix clock buffers": []}
+    for name in names:
+        match = spare_rules.SPARE_NAME.match(name)
+        if match:
+            kinds["fix flops" if match.group(2) == "flop" else "fix logic and ties"].append(name)
+        elif spare_rules.GATE_NAME.match(name):
+            kinds["fix clock gates"].append(name)
+        elif spare_rules.ENABLE_NAME.match(name):
+            kinds["fix gate enables"].append(name)
+        else:
+            kinds["fix clock buffers"].append(name)
+    return kinds
+
+
 def main():
     parser = argparse.ArgumentParser(description="standard-cell power of the three workloads by unit and by class")
     parser.add_argument("directory", help="folder with the instance and total power reports of each workload")
@@ -351,11 +383,12 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--macro-liberty", nargs="+", required=True)
     parser.add_argument("--json", help="write the figures here as well")
+    parser.add_argument("--used-spares", metavar="FILE", help="spares that a fix rewired, reported as the fix's logic")
     args = parser.parse_args()
 
     try:
         return breakdown(args)
-    except (OSError, ValueError, KeyError, NetlistError, BreakdownError) as error:
+    except (OSError, ValueError, KeyError, NetlistError, BreakdownError, UsedSparesError) as error:
         print(f"power breakdown: FAIL, {error}", file=sys.stderr)
         return 1
 
@@ -364,11 +397,16 @@ def breakdown(args):
     cells = read_liberty(args.liberty + args.macro_liberty)
     macros = set(read_liberty(args.macro_liberty))
     netlist = Netlist(args.netlist, args.top)
+    used = read_used_spares(args.used_spares)
+    listed = used_spare_faults(used, {name: inst["master"] for name, inst in netlist.instances.items()})
+    if listed:
+        raise BreakdownError(f"the list of used spares does not fit the netlist: {'; '.join(listed[:4])}")
     for name in [name for name, inst in netlist.instances.items() if not inst["pins"]]:
         del netlist.instances[name]
     unknown = sorted({inst["master"] for inst in netlist.instances.values()} - set(cells))
     if unknown:
         raise BreakdownError(f"no Liberty view of {', '.join(unknown[:5])}")
+    classes = CLASSES + [FIX_CLASS] if used else CLASSES
     standard = sorted(name for name, inst in netlist.instances.items() if inst["master"] not in macros)
 
     power = {}
@@ -385,7 +423,7 @@ def breakdown(args):
             raise BreakdownError(f"{test}: power for {len(stray)} cells outside the netlist, {stray[0]} among them")
         power[workload] = instances
 
-    unit_of, class_of, buffers, gates, strays = attribute(netlist, cells, macros, standard)
+    unit_of, class_of, buffers, gates, strays = attribute(netlist, cells, macros, standard, set(used))
     unit_rows = defaultdict(list)
     class_rows = defaultdict(list)
     for name in standard:
@@ -402,7 +440,7 @@ def breakdown(args):
     lines, unit_sums = table("power by unit", unit_rows, power, UNITS)
     print("\n".join(lines))
     print()
-    lines, class_sums = table("power by class", class_rows, power, CLASSES)
+    lines, class_sums = table("power by class", class_rows, power, classes)
     print("\n".join(lines))
     print()
 
@@ -447,6 +485,20 @@ def breakdown(args):
         print(fault)
     print()
 
+    fix_kinds = fix_power(class_rows[FIX_CLASS])
+    if used:
+        print(f"{FIX_CLASS} by kind, the {len(used)} used spares and the clock buffers that serve them alone "
+              f"(full, back-off, idle mW)")
+        for kind, names in fix_kinds.items():
+            figures = {workload: sum(power[workload][name] for name in names) for workload in WORKLOADS}
+            print(format_row(kind, figures, len(names)))
+        for kind, names in fix_kinds.items():
+            leakage, internal, switching = (sum(parts["full"][name][part] for name in names)
+                                            for part in ("leakage", "internal", "switching"))
+            print(f"  {kind:40s} full load: leakage {1000.0 * leakage:8.3f} uW, internal {1000.0 * internal:8.3f} uW, "
+                  f"switching {1000.0 * switching:8.3f} uW")
+        print()
+
     def candidates(keys, figure):
         chosen = [key for key in keys if figure(key, "full") > 0
                   and figure(key, "backoff") >= CANDIDATE_RATIO * figure(key, "full")]
@@ -459,7 +511,7 @@ def breakdown(args):
                   for key, names in pairs.items()}
     print("power by unit and class (full, back-off, idle mW)")
     for unit in UNITS:
-        for group in CLASSES:
+        for group in classes:
             if (unit, group) in pairs:
                 print(format_row(f"{unit}, {group}", pair_power[(unit, group)], len(pairs[(unit, group)])))
     print()
@@ -481,15 +533,18 @@ def breakdown(args):
             "units": {row: {workload: sum(power[workload][name] for name in unit_rows.get(row, ()))
                             for workload in WORKLOADS} for row in UNITS},
             "classes": {row: {workload: sum(power[workload][name] for name in class_rows.get(row, ()))
-                              for workload in WORKLOADS} for row in CLASSES},
+                              for workload in WORKLOADS} for row in classes},
             "clock_buffers": {group: len([name for name in class_rows[group] if name in buffers])
                               for group in CLOCK_BUFFER_CLASSES},
             "spare_kinds": {kind: {workload: sum(power[workload][name] for name in names) for workload in WORKLOADS}
                             for kind, names in spare_kinds.items()},
             "unit_classes": {f"{unit}, {group}": pair_power[(unit, group)]
-                             for unit in UNITS for group in CLASSES if (unit, group) in pairs},
+                             for unit in UNITS for group in classes if (unit, group) in pairs},
             "cells": {name: [unit_of[name], class_of[name]] for name in standard},
         }
+        if used:
+            figures["fix_kinds"] = {kind: {workload: sum(power[workload][name] for name in names) for workload in WORKLOADS}
+                                    for kind, names in fix_kinds.items()}
         Path(args.json).write_text(json.dumps(figures, indent=1) + "\n")
 
     if spare_faults:

@@ -6,7 +6,8 @@ from collections import defaultdict
 from pathlib import Path
 
 import spare_rules
-from gated_flops import Netlist, NetlistError, clock_source, read_liberty, spare_flop
+from gated_flops import (Netlist, NetlistError, UsedSparesError, clock_source, read_liberty, read_used_spares, spare_flop,
+                         used_spare_faults)
 
 CHAIN_COUNT = 16
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_[A-Z]+$")
@@ -36,7 +37,7 @@ def read_chains(path):
     return chains
 
 
-def check_list(chains):
+def check_list(chains, used=frozenset()):
     if sorted(chains) != list(range(CHAIN_COUNT)):
         raise ChainError(f"chains {sorted(chains)} listed, expected 0 to {CHAIN_COUNT - 1}")
     seen = {}
@@ -51,7 +52,7 @@ def check_list(chains):
             seen[flop] = index
     lengths = [chain["length"] for chain in chains.values()]
     if max(lengths) - min(lengths) > 1:
-        design = [sum(not spare_flop(flop) for flop in chain["flops"]) for chain in chains.values()]
+        design = [sum(not spare_flop(flop) or flop in used for flop in chain["flops"]) for chain in chains.values()]
         raise ChainError(f"chains of {min(lengths)} to {max(lengths)} flops, not balanced within one "
                          f"({min(design)} to {max(design)} without the spare flops)")
     return seen
@@ -138,7 +139,8 @@ def source_port(netlist, cells, drivers, net):
 
 
 def check_spare_shift(netlist, cells, spares):
-    """Every spare flop shifts on scan_en through its own spare gate, which scan_en opens."""
+    """Every spare flop, used or not, shifts on scan_en through its own spare gate, which scan_en
+    opens."""
     drivers = {}
     for name, inst in netlist.instances.items():
         for pin, nets in inst["pins"].items():
@@ -169,11 +171,13 @@ def main():
     parser.add_argument("--top", default="okabena_dtx")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--plusargs", required=True, help="file of chain lengths for the shift testbench")
+    parser.add_argument("--used-spares", metavar="FILE", help="spares that a fix rewired, whose flops count as the design's")
     args = parser.parse_args()
 
     try:
+        used = read_used_spares(args.used_spares)
         chains = read_chains(args.chains)
-        listed = check_list(chains)
+        listed = check_list(chains, used)
         cells = read_liberty(args.liberty)
         netlist = Netlist(args.netlist, args.top)
         for name in [name for name, inst in netlist.instances.items() if not inst["pins"]]:
@@ -190,8 +194,12 @@ def main():
         unknown = sorted({inst["master"] for inst in netlist.instances.values()} - set(cells))
         if unknown:
             raise ChainError(f"no Liberty view of {', '.join(unknown[:5])}")
-        spares = {name for name in scan_flops if spare_flop(name)}
-        gates = check_spare_shift(netlist, cells, spares)
+        faults = used_spare_faults(used, {name: inst["master"] for name, inst in netlist.instances.items()})
+        if faults:
+            raise ChainError(f"the list of used spares does not fit the netlist: {'; '.join(faults[:4])}")
+        # a used flop keeps its place in the chain and its spare gate, and counts as the design's
+        gates = check_spare_shift(netlist, cells, {name for name in scan_flops if spare_flop(name)})
+        spares = {name for name in scan_flops if spare_flop(name) and name not in used}
 
         loads = input_loads(netlist, cells)
         lines = []
@@ -202,19 +210,21 @@ def main():
                                 min(len(flops), len(chain["flops"])))
                 raise ChainError(f"chain {index} in the netlist has {len(flops)} flops and leaves the list at "
                                  f"position {position}")
-            chain_spares = sum(spare_flop(flop) for flop in flops)
+            chain_spares = sum(flop in spares for flop in flops)
             lines.append(f"+chain_length_{index}={chain['length']} +chain_inversions_{index}={inversions} "
                          f"+chain_spares_{index}={chain_spares}")
             print(f"chain {index:2d}: {chain['length']} flops, {chain_spares} of them spare, "
                   f"{inversions} inversions from scan_in to scan_out")
-    except (OSError, NetlistError, ChainError) as error:
+    except (OSError, NetlistError, ChainError, UsedSparesError) as error:
         print(f"scan chains: {error}", file=sys.stderr)
         return 1
 
     Path(args.plusargs).write_text("\n".join(lines) + "\n")
+    shifted = sum(1 for name in used if name in listed)
     print(f"scan chains: {len(chains)} chains of {min(len(c['flops']) for c in chains.values())} to "
           f"{max(len(c['flops']) for c in chains.values())} flops match the netlist, {len(spares)} spare flops "
-          f"among them behind {len(gates)} spare gates that scan_en opens")
+          f"among them behind {len(gates)} spare gates that scan_en opens"
+          + (f", and {shifted} used spare flops in their chains as the design's" if used else ""))
     return 0
 
 

@@ -8,6 +8,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import spare_rules as rules  # noqa: E402
+from gated_flops import USED_SPARES_HEADER, UsedSparesError, read_used_spares  # noqa: E402
 
 CHECK = Path(__file__).resolve().parent / "check_floorplan.py"
 WORKERS = 4
@@ -126,6 +127,80 @@ def unfix_enable(text, group):
     return text
 
 
+def add_net(text, statement):
+    head, end = section(text, "NETS")
+    count = int(head[1]) + 1
+    return f"{text[:head.start()]}NETS {count} ;\n{text[head.end():end]}{statement}{text[end:]}"
+
+
+def nearest_register(text, cell):
+    """The design flop nearest a cell, by the DEF name that the NETS section uses."""
+    head, end = section(text, "COMPONENTS")
+    place = re.compile(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", re.M)
+    found = {match[1]: (match[2], int(match[3]), int(match[4])) for match in place.finditer(text, head.end(), end)}
+    if cell not in found:
+        raise FaultError(f"{cell} is not placed in the layout")
+    _, x, y = found[cell]
+    flops = [(abs(fx - x) + abs(fy - y), name) for name, (master, fx, fy) in found.items()
+             if rules.FLOP_PATTERN.match(master) and not name.startswith("spare_")]
+    if not flops:
+        raise FaultError("the layout holds no design flop")
+    return min(flops)[1]
+
+
+def rewire_inverter(text, group):
+    """A fix in miniature: the group's second inverter comes off its TIELO and goes in front of
+    the D pin of the nearest design flop, on a net of its own. The new net is not routed."""
+    cell = rules.cell_name(int(group), "inv", 1)
+    flop = nearest_register(text, cell)
+    data_pin = re.compile(rf"\( {re.escape(flop)} D \) ?")
+    tie_pin = re.compile(rf"\( {cell} A \) ?")
+    found = []
+
+    def edit(name, statement):
+        if name == rules.tie_net(int(group)):
+            statement, count = tie_pin.subn("", statement)
+            found.append(("tie", count))
+        elif data_pin.search(statement):
+            statement, count = data_pin.subn("", statement)
+            statement = re.sub(r"^(\s*- \S+ )", lambda match: f"{match[1]}( {cell} A ) ", statement, count=1)
+            found.append(("data", count))
+        return statement
+
+    text = rewrite(text, "NETS", edit)
+    if sorted(found) != [("data", 1), ("tie", 1)]:
+        raise FaultError(f"{cell} A is not on {rules.tie_net(int(group))}, or D of {flop} is not on one net")
+    return add_net(text, f"    - fix_{group}_inv_1 ( {cell} Y ) ( {flop} D ) + USE SIGNAL ;\n"), flop
+
+
+def move_east(text, cell):
+    """Moves a cell by one site of the row, 0.054 um, to the east."""
+    text, count = re.subn(rf"^(\s*- {cell} \S+ \+ FIXED \( )(\d+)( \d+ \))",
+                          lambda match: f"{match[1]}{int(match[2]) + 54}{match[3]}", text, flags=re.M)
+    if count != 1:
+        raise FaultError(f"{cell} is not FIXED in the layout")
+    return text
+
+
+def write_list(path, used, extra=()):
+    rows = ["\t".join(USED_SPARES_HEADER)]
+    rows += [f"{name}\t{master}\t{use}" for name, (master, use) in sorted(used.items())]
+    rows += [f"{name}\t{master}\t{use}" for name, master, use in extra]
+    path.write_text("\n".join(rows) + "\n")
+    return path
+
+
+def untouched(text, group, used):
+    """Whether a fault made in the group stays clear of the cells that the layout's fix used."""
+    if any(name.startswith(f"spare_{group}_") for name in used):
+        return False
+    try:
+        pair, _ = pair_of(text, group)
+    except FaultError:
+        return False
+    return rules.gate_name(pair) not in used and rules.enable_name(pair) not in used
+
+
 def faults(group):
     lvt = rules.masters_of_group()["inv_0"]
     enable = r"spare_gate_\d+_enable"
@@ -170,35 +245,89 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--group", default="01", help="the group that the faults are made in, not the last")
+    parser.add_argument("--used-spares", metavar="FILE", help="the spares that the layout's own fix used")
+    parser.add_argument("--base-sites", required=True, help="spare sites of the base layout's placement")
     parser.add_argument("--work", required=True, help="folder for the faulty copies and the logs")
     arguments = parser.parse_args()
 
     source = Path(arguments.final or arguments.placed)
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
+    try:
+        used = read_used_spares(arguments.used_spares)
+    except (OSError, UsedSparesError) as error:
+        print(f"FAIL setup: {error}")
+        return 1
     text = source.read_text()
     groups = sorted(set(re.findall(r"^\s*- spare_(\d+)_flop_0 ", text, re.M)))
     if arguments.group not in groups[:-1]:
         print(f"FAIL setup: group {arguments.group} is not a group of {source} short of the last ({', '.join(groups[-1:])})")
         return 1
-
-    # the copies first, then one check run each
-    cases = [("original", "the layout itself", source, None, None)]
-    for name, title, make, check, pattern in faults(arguments.group):
-        copy = work / f"{name}.def"
-        try:
-            copy.write_text(make(text, arguments.group))
-        except FaultError as error:
-            print(f"FAIL {title}: the fault could not be made: {error}")
+    group = arguments.group
+    if not untouched(text, group, used):
+        free = [number for number in groups[:-1] if untouched(text, number, used)]
+        if not free:
+            print("FAIL setup: the layout's fix uses a cell of every group short of the last, or of its pair")
             return 1
-        cases.append((name, title, copy, check, pattern))
-    del text
+        print(f"note: the layout's fix uses group {group} or its pair, so the faults are made in group {free[0]}")
+        group = free[0]
+
+    # The faults are made once in the layout and once in a copy whose second inverter of the
+    # group is wired in as a fix would wire it. The first series runs with the layout's own list,
+    # the second with that list and the inverter.
+    own_list = write_list(work / "used_spares.tsv", used)
+    inverter = rules.cell_name(int(group), "inv", 1)
+    master = rules.masters_of_group()["inv_1"]
+    try:
+        rewired, flop = rewire_inverter(text, group)
+    except FaultError as error:
+        print(f"FAIL {inverter} wired in: the copy could not be made: {error}")
+        return 1
+    fix_list = write_list(work / "used_spares_fix.tsv", used, [(inverter, master, f"inverts D of {flop}")])
+    tied = rules.cell_name(int(group), "nand2", 1)
+    tied_list = write_list(work / "used_spares_tied.tsv", used, [(tied, rules.masters_of_group()["nand2_1"], "left tied")])
+    absent = f"spare_{len(groups):02d}_inv_0"
+    absent_list = write_list(work / "used_spares_absent.tsv", used, [(inverter, master, f"inverts D of {flop}"),
+                                                                     (absent, master, "a group that the layout lacks")])
+
+    cases = [("original", "the layout itself", source, None, None, own_list)]
+    copies = [("", "", text, own_list), ("fix_", f"with {inverter} wired in and listed, ", rewired, fix_list)]
+    for prefix, preface, layout, listed in copies:
+        if prefix:
+            copy = work / f"{prefix}original.def"
+            copy.write_text(layout)
+            cases.append((f"{prefix}original", f"the layout {preface.removesuffix(', ')}", copy, None, None, listed))
+        for name, title, make, check, pattern in faults(group):
+            copy = work / f"{prefix}{name}.def"
+            try:
+                copy.write_text(make(layout, group))
+            except FaultError as error:
+                print(f"FAIL {preface}{title}: the fault could not be made: {error}")
+                return 1
+            cases.append((f"{prefix}{name}", f"{preface}{title}", copy, check, pattern, listed))
+    lifted = rf"{inverter} A is on \S+, not on the TIELO net of group {group}"
+    cases.append(("unlisted_fix", f"{inverter} wired in and left off the list", work / "fix_original.def",
+                  "spare ties", lifted, own_list))
+    cases.append(("listed_tied", f"{tied} on the list but still tied", source, "spare use",
+                  rf"{tied} is on the list of used spares, but is still wired as a spare at rest", tied_list))
+    cases.append(("listed_absent", f"{absent} on the list but not in the layout", work / "fix_original.def",
+                  "spare use", rf"{absent} is on the list of used spares, but not in the layout", absent_list))
+    moved = work / "fix_moved.def"
+    try:
+        moved.write_text(move_east(rewired, inverter))
+    except FaultError as error:
+        print(f"FAIL {inverter} moved: the fault could not be made: {error}")
+        return 1
+    cases.append(("fix_moved", f"with {inverter} wired in and listed, {inverter} moved one site east", moved,
+                  "spare use", rf"{inverter} is {master} at .* in the base layout", fix_list))
+    del text, rewired
     option = "--final" if arguments.final else "--placed"
 
     def run(case):
-        name, _, path, _, _ = case
+        name, _, path, _, _, listed = case
         command = [sys.executable, str(CHECK), "--floorplan", arguments.floorplan, option, str(path),
-                   "--config", arguments.config, "--pending", arguments.pending]
+                   "--config", arguments.config, "--pending", arguments.pending,
+                   "--used-spares", str(listed), "--base-sites", arguments.base_sites]
         if not arguments.final:
             command.append("--spares-only")
         with open(work / f"{name}.log", "w") as log:
@@ -210,7 +339,7 @@ def main():
     # The layout itself passes only if every spare check passes on it. Where a check already
     # fails on the layout, a faulty copy still has to show its own finding.
     passed = failed = 0
-    for (name, title, path, check, pattern), code in zip(cases, codes):
+    for (name, title, path, check, pattern, _), code in zip(cases, codes):
         output = (work / f"{name}.log").read_text()
         if check is None:
             good = code == 0 and not re.search(r"^FAIL ", output, re.M)

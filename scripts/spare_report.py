@@ -7,6 +7,7 @@ import re
 import sys
 from pathlib import Path
 
+from gated_flops import UsedSparesError, read_used_spares
 from spare_rules import NEAR_UM, SPARE_NAME, box_distance
 
 NEAREST = 5
@@ -32,14 +33,36 @@ def read_tsv(path, columns):
 
 
 def read_groups(path):
+    """Cell boxes of each group, by name."""
     groups = {}
     for row in read_tsv(path, ["name", "x1", "y1", "x2", "y2"]):
         match = SPARE_NAME.match(row["name"])
         if not match:
             raise SpareReportError(f"{path}: {row['name']} is no spare cell")
         box = tuple(float(row[key]) for key in ("x1", "y1", "x2", "y2"))
-        groups.setdefault(int(match.group(1)), []).append(box)
+        groups.setdefault(int(match.group(1)), {})[row["name"]] = box
     return groups
+
+
+def host_groups(path, groups):
+    """The group that holds each spare gate and enable cell: the one whose cells it touches."""
+    hosts = {}
+    for row in read_tsv(path, ["name", "x1", "y1", "x2", "y2"]):
+        x1, y1, x2, y2 = (float(row[key]) for key in ("x1", "y1", "x2", "y2"))
+        reach, group = min((min(box_distance((x1 + x2) / 2, (y1 + y2) / 2, box) for box in boxes.values()), group)
+                           for group, boxes in groups.items())
+        if reach > (x2 - x1) + TRACK_POINT_UM:
+            raise SpareReportError(f"{path}: {row['name']} stands {reach:.2f} um from the nearest group, {group:02d}")
+        hosts[row["name"]] = group
+    return hosts
+
+
+def short_name(name):
+    match = SPARE_NAME.match(name)
+    if match:
+        return f"{match.group(2)}_{match.group(3)}"
+    number = re.search(r"\d+", name).group(0)
+    return f"enable {number}" if name.endswith("_enable") else f"gate {number}"
 
 
 def read_tracks(path):
@@ -77,6 +100,7 @@ def slack(value):
 
 def report(args):
     groups = read_groups(Path(args.folder) / "spare_cells.tsv")
+    used = read_used_spares(args.used_spares)
     registers = read_tsv(Path(args.folder) / "registers.tsv", ["name", "x", "y", "into_ps", "out_ps"])
     tracks = read_tracks(args.tracks)
     missing = sorted(set(groups) - set(tracks))
@@ -86,8 +110,19 @@ def report(args):
     if extra:
         raise SpareReportError(f"{args.tracks} names group {extra[0]:02d}, which the layout does not hold")
 
+    # the cells of each group that the fix used, and those it left
+    members = {group: set(cells) for group, cells in groups.items()}
+    if used:
+        for name, group in host_groups(Path(args.folder) / "spare_gates.tsv", groups).items():
+            members[group].add(name)
+        known = set().union(*members.values())
+        strangers = sorted(set(used) - known)
+        if strangers:
+            raise SpareReportError(f"the list of used spares names {', '.join(strangers[:4])}, which the layout does not hold")
+
     rows = []
-    for group, boxes in sorted(groups.items()):
+    for group, cells in sorted(groups.items()):
+        boxes = list(cells.values())
         box = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
         x, y, free = tracks[group]
         if box_distance(x, y, box) > TRACK_POINT_UM:
@@ -104,6 +139,8 @@ def report(args):
         rows.append({
             "group": group, "box": box, "nearest": distances[:NEAREST], "free": free, "near": len(near),
             "into": min(into) if into else None, "out": min(out) if out else None,
+            "used": sorted(name for name in members[group] if name in used),
+            "left": sum(1 for name in members[group] if name not in used),
         })
 
     title = args.title or Path(args.folder).name
@@ -115,10 +152,18 @@ def report(args):
     lines.append("are those beside the group on M2, M3 and M4. Into and out of are the worst setup slacks at")
     lines.append(f"SS, in ps, of the paths into and out of the registers within {NEAR_UM:.0f} um of the group, the")
     lines.append("scan inputs and chain ends left out.")
+    touched = [row["group"] for row in rows if row["used"]]
+    whole = [row["group"] for row in rows if not row["used"]]
+    if used:
+        lines.append(f"Used names the cells of the group that the fix rewired, from {args.used_spares}, with a")
+        lines.append("pair's gate and its enable in the group that holds them, and Left counts the cells still")
+        lines.append(f"free. The fix used {len(used)} spares in {len(touched)} groups "
+                     f"({', '.join(f'{group:02d}' for group in touched)}), and {len(whole)} of {len(rows)} groups are")
+        lines.append(f"left whole ({', '.join(f'{group:02d}' for group in whole) or 'none'}).")
     lines.append("")
     lines += [".. list-table::", "   :header-rows: 1", ""]
     header = ["Group", "x", "y", "Nearest registers", "M2", "M3", "M4",
-              f"Within {NEAR_UM:.0f} um", "Into", "Out of"]
+              f"Within {NEAR_UM:.0f} um", "Into", "Out of"] + (["Used", "Left"] if used else [])
     lines.append(f"   * - {header[0]}")
     lines += [f"     - {cell}" for cell in header[1:]]
     for row in rows:
@@ -131,6 +176,9 @@ def report(args):
         lines += [f"     - {count}" for count in row["free"]]
         lines.append(f"     - {row['near']}")
         lines += [f"     - {'-' if row[key] is None else format(row[key], '.1f')}" for key in ("into", "out")]
+        if used:
+            lines.append(f"     - {', '.join(short_name(name) for name in row['used']) or 'none'}")
+            lines.append(f"     - {row['left']}")
     lines.append("")
     Path(args.output).write_text("\n".join(lines))
 
@@ -141,7 +189,9 @@ def report(args):
     least, group = min(timed)
     lonely = sum(1 for row in rows if row["near"] == 0)
     print(f"spare report: {len(rows)} groups, worst slack within {NEAR_UM:.0f} um {least:.1f} ps at group "
-          f"{group:02d}, {lonely} groups with no register within {NEAR_UM:.0f} um")
+          f"{group:02d}, {lonely} groups with no register within {NEAR_UM:.0f} um"
+          + (f"; {len(used)} spares used in groups {', '.join(f'{number:02d}' for number in touched)}, "
+             f"{len(whole)} groups left whole" if used else ""))
     return 0
 
 
@@ -151,10 +201,11 @@ def main():
     parser.add_argument("--tracks", required=True, help="free tracks by group, from the floorplan check")
     parser.add_argument("--title", default="")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--used-spares", metavar="FILE", help="spares that a fix rewired, whose use each group shows")
     args = parser.parse_args()
     try:
         return report(args)
-    except (OSError, KeyError, ValueError, SpareReportError) as error:
+    except (OSError, KeyError, ValueError, SpareReportError, UsedSparesError) as error:
         print(f"spare report: FAIL, {error}", file=sys.stderr)
         return 1
 

@@ -39,12 +39,28 @@ proc worst_slack_of {args} {
   return [format %.1f [get_property $path_end slack]]
 }
 
-# spare cells by their boxes, and every register with its centre and the worst slack into and
-# out of it: the flops by their masters and the two group gates by name
+# the flops that a fix used are registers of the design
+set used_flops {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  set list [open $::env(SPARE_USED)]
+  gets $list
+  while {[gets $list line] >= 0} {
+    set name [lindex [split $line \t] 0]
+    if {[regexp {^spare_\d+_flop_\d+$} $name]} {
+      lappend used_flops $name
+    }
+  }
+  close $list
+}
+
+# spare cells, gates and enables by their boxes, and every register with its centre and the
+# worst slack into and out of it: the flops by their masters and the two group gates by name
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set spares [open $out_dir/spare_cells.tsv w]
 puts $spares "name\tmaster\tx1\ty1\tx2\ty2"
+set gates [open $out_dir/spare_gates.tsv w]
+puts $gates "name\tmaster\tx1\ty1\tx2\ty2"
 set registers [open $out_dir/registers.tsv w]
 puts $registers "name\tx\ty\tinto_ps\tout_ps"
 set spare_count 0
@@ -53,14 +69,20 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   set box [$inst getBBox]
-  if {[regexp {^spare_\d+_[a-z0-9]+_\d+$} $name]} {
-    puts $spares [format "%s\t%s\t%.4f\t%.4f\t%.4f\t%.4f" $name $master [expr {[$box xMin] / $dbu}] \
-      [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
-    incr spare_count
-    continue
-  }
   if {[string match spare_* $name]} {
-    continue
+    set row [format "%s\t%s\t%.4f\t%.4f\t%.4f\t%.4f" $name $master [expr {[$box xMin] / $dbu}] \
+      [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+    if {![regexp {^spare_\d+_[a-z0-9]+_\d+$} $name]} {
+      if {[regexp {^spare_gate_\d+(_enable)?$} $name]} {
+        puts $gates $row
+      }
+      continue
+    }
+    puts $spares $row
+    incr spare_count
+    if {[lsearch -exact $used_flops $name] < 0} {
+      continue
+    }
   }
   set flop [regexp {^(DFF|SDF)} $master]
   if {!$flop && ![regexp {^(main|peak)_group_gate\.} $name]} {
@@ -82,6 +104,7 @@ foreach inst [$block getInsts] {
   incr register_count
 }
 close $spares
+close $gates
 close $registers
 if {$spare_count == 0} {
   error "spare report: no spare cell in $::env(SPARE_DB)"
