@@ -18,6 +18,11 @@ CHECK_CELLS := sim/asap7_cells.sv sim/fakeram_256x64.sv
 
 .PHONY: check-power check-gating check-vt check-xcheck check-scan
 
+# the fix stage's list of the spares that a metal-only fix rewired (instance, master, use); empty
+# for a layout without a fix
+SPARES_USED ?=
+SPARES_USED_OPTION = $(if $(SPARES_USED),--used-spares $(SPARES_USED))
+
 # a run passes on its own last line, whatever its exit status
 define expect_last_line
 	@tail -n 1 $(1) | grep -qx '$(2)' || { tail -n 20 $(1); echo "$(1) does not end in $(2)"; exit 1; }
@@ -84,7 +89,7 @@ $(POWER_DIR)/%_cells.json: $(POWER_DIR)/%.vcd scripts/power.tcl scripts/power_br
 power-breakdown: $(foreach test,$(POWER_TESTS),$(POWER_DIR)/$(test)_cells.json)
 	python3 scripts/power_breakdown.py $(POWER_DIR) --netlist $(POWER_NETLIST) --liberty $(CELL_LIBERTY) \
 	  --macro-liberty $(filter %/fakeram_256x64.lib,$(CHECK_LIBERTY)) --json $(POWER_DIR)/breakdown.json \
-	  | tee $(POWER_DIR)/breakdown.txt
+	  $(SPARES_USED_OPTION) | tee $(POWER_DIR)/breakdown.txt
 
 # the dumps of a breakdown stay for a second look
 ifneq ($(filter power-breakdown,$(MAKECMDGOALS)),)
@@ -96,7 +101,7 @@ GATING_NETLIST ?= build/pnr/2_place.v
 VT_DESIGN ?= build/pnr/2_place.def
 
 check-gating: $(GATING_NETLIST)
-	python3 scripts/gated_flops.py $< --liberty $(CHECK_LIBERTY)
+	python3 scripts/gated_flops.py $< --liberty $(CHECK_LIBERTY) $(SPARES_USED_OPTION)
 
 check-vt: $(VT_DESIGN)
 	python3 scripts/vt_share.py $<
@@ -111,9 +116,10 @@ XCHECK_RTL_PROBES := tests/xcheck/transport_slots.sv tests/xcheck/egress_slots.s
 $(XCHECK_DIR)/netlist.v: $(XCHECK_NETLIST)
 	$(simulation_netlist)
 
-# every flip-flop of the netlist, read at the end of the netlist run
-$(XCHECK_DIR)/registers.sv: $(XCHECK_DIR)/netlist.v tests/xcheck/registers.py scripts/gated_flops.py scripts/spare_rules.py
-	python3 tests/xcheck/registers.py $< --liberty $(CHECK_LIBERTY) --out $@
+# every flip-flop of the netlist, read at the end of the netlist run. The probe is written on
+# every run, because the list of used spares decides which flops it holds known.
+$(XCHECK_DIR)/registers.sv: $(XCHECK_DIR)/netlist.v tests/xcheck/registers.py scripts/gated_flops.py scripts/spare_rules.py FORCE
+	python3 tests/xcheck/registers.py $< --liberty $(CHECK_LIBERTY) --out $@ $(SPARES_USED_OPTION)
 
 check-xcheck: $(XCHECK_DIR)/netlist.v $(XCHECK_DIR)/registers.sv $(CELL_MODELS)
 	$(CHECK_SIM) $(CHECK_RTL) $(CHECK_CELLS) tests/xcheck/xcheck_tb.sv $(XCHECK_RTL_PROBES) --top xcheck_tb \
@@ -137,7 +143,7 @@ $(SCAN_DIR)/netlist.v: $(SCAN_NETLIST)
 
 check-scan: $(SCAN_DIR)/netlist.v $(SCAN_CHAINS) $(CELL_MODELS)
 	python3 scripts/scan_shift.py $(SCAN_CHAINS) $(SCAN_NETLIST) --liberty $(CHECK_LIBERTY) \
-	  --plusargs $(SCAN_DIR)/chains.f > $(SCAN_DIR)/chains.log || { cat $(SCAN_DIR)/chains.log; exit 1; }
+	  --plusargs $(SCAN_DIR)/chains.f $(SPARES_USED_OPTION) > $(SCAN_DIR)/chains.log || { cat $(SCAN_DIR)/chains.log; exit 1; }
 	@tail -n 1 $(SCAN_DIR)/chains.log
 	$(CHECK_SIM) -nospecify $(SCAN_DIR)/netlist.v $(CELL_MODELS) $(CHECK_CELLS) tests/scan/scan_shift_tb.sv \
 	  --top scan_shift_tb -f $(SCAN_DIR)/chains.f > $(SCAN_DIR)/shift.log 2>&1 \
@@ -361,8 +367,9 @@ spare-reserve: fix-sites scripts/spare_reserve.tcl
 	@cat $(RESERVE_DIR)/reserve.txt
 	@tail -n 1 $(RESERVE_DIR)/reserve.log
 
-# place, nearest registers, free tracks and nearby slack of every spare group. The track table
-# comes from the floorplan check, and the report fails when it is missing.
+# place, nearest registers, free tracks and nearby slack of every spare group, and with
+# SPARES_USED the cells of each that a fix used. The track table comes from the floorplan check,
+# and the report fails when it is missing.
 SPARE_REPORT_DB ?= build/pnr/7_eco.odb
 SPARE_REPORT_SPEF ?= build/signoff_run/full/parasitics/SS.spef
 SPARE_REPORT_PROPAGATED ?= 1
@@ -375,9 +382,9 @@ spare-report: scripts/spare_report.tcl scripts/spare_report.py scripts/spare_rul
 	@mkdir -p $(SPARE_REPORT_DIR)
 	@test -f $(SPARE_REPORT_TRACKS) || { echo "spare report: FAIL, track table $(SPARE_REPORT_TRACKS) is missing"; exit 1; }
 	SPARE_CORNER=SS SPARE_DIR=$(SPARE_REPORT_DIR) SPARE_DB=$(SPARE_REPORT_DB) SPARE_SPEF=$(SPARE_REPORT_SPEF) \
-	  SPARE_PROPAGATED=$(SPARE_REPORT_PROPAGATED) PLATFORM_DIR=$(CHECK_PLATFORM_DIR) SDC=constraints/func.sdc \
-	  $(CHECK_PNR) scripts/spare_report.tcl > $(SPARE_REPORT_DIR)/spare_report.log 2>&1 \
+	  SPARE_PROPAGATED=$(SPARE_REPORT_PROPAGATED) SPARE_USED=$(SPARES_USED) PLATFORM_DIR=$(CHECK_PLATFORM_DIR) \
+	  SDC=constraints/func.sdc $(CHECK_PNR) scripts/spare_report.tcl > $(SPARE_REPORT_DIR)/spare_report.log 2>&1 \
 	  || { tail -n 20 $(SPARE_REPORT_DIR)/spare_report.log; exit 1; }
 	@tail -n 1 $(SPARE_REPORT_DIR)/spare_report.log
 	python3 scripts/spare_report.py $(SPARE_REPORT_DIR) --tracks $(SPARE_REPORT_TRACKS) --title "$(SPARE_REPORT_TITLE)" \
-	  --output $(SPARE_REPORT_OUTPUT)
+	  --output $(SPARE_REPORT_OUTPUT) $(SPARES_USED_OPTION)
