@@ -388,3 +388,9 @@ spare-report: scripts/spare_report.tcl scripts/spare_report.py scripts/spare_rul
 	@tail -n 1 $(SPARE_REPORT_DIR)/spare_report.log
 	python3 scripts/spare_report.py $(SPARE_REPORT_DIR) --tracks $(SPARE_REPORT_TRACKS) --title "$(SPARE_REPORT_TITLE)" \
 	  --output $(SPARE_REPORT_OUTPUT) $(SPARES_USED_OPTION)
+
+# release 3.2: mutants of the PEAK_SEEN logic in copies of the patched RTL, each through the
+# patched bench and the collision top (eco/revision3.mk makes the copy)
+r32-mutants: r32-src
+	python3 scripts/r32_mutants.py --design $(R32_DIR)/design.json --src $(R32_SRC) --work $(R32_DIR)/mutants \
+	  --jobs $(R32_MUTANT_JOBS) --top-option=--top -- $(SIM)
