@@ -272,7 +272,7 @@ reads return the unused bits as 0.
      - ID
      - 32
      - 0xD7C0rrxx
-     - Read only. Bits 7:0 give ALIGN_DEPTH (0x40 at 64), bits 15:8 the revision rr (1 in release 1.0, 2 in release 1.1)
+     - Read only. Bits 7:0 give ALIGN_DEPTH (0x40 at 64), bits 15:8 the revision rr (1 in release 1.0, 2 in releases 1.1 to 3.1, 3 in release 3.2)
    * - 0x01
      - CONTROL
      - 1
@@ -280,9 +280,9 @@ reads return the unused bits as 0.
      - Bit 0 MUTE forces both amplitude outputs to 0
    * - 0x02
      - ERROR
-     - 6
+     - 7
      - 0
-     - Sticky error bits, cleared by writing 1. Bit 0 REJECTED, 1 BAD_OPCODE, 2 BAD_ADDRESS, 3 BAD_VALUE, and from revision 2 bit 4 MAIN_CLIP and bit 5 PEAK_CLIP (section Clip monitor). Revision 1 reads bits 5:4 as 0
+     - Sticky error bits, cleared by writing 1. Bit 0 REJECTED, 1 BAD_OPCODE, 2 BAD_ADDRESS, 3 BAD_VALUE, from revision 2 bit 4 MAIN_CLIP and bit 5 PEAK_CLIP (section Clip monitor), and from revision 3 bit 6 PEAK_SEEN (section Peak monitor). Revision 1 reads bits 6:4 as 0 and revision 2 reads bit 6 as 0
    * - 0x03
      - TRANSITION
      - 12
@@ -361,6 +361,41 @@ A clip of a sample after an accepted clear sets the bit again.
 Both bits are 0 after reset, and no sample in flight when the reset acts sets
 them afterwards.
 
+Peak monitor
+~~~~~~~~~~~~
+
+Revision 3 reports in ERROR whether the peaking amplifier was driven since the
+bit was last cleared.
+The front end reads it in transmit-off during power calibration, to place the
+Doherty transition without reading the tables.
+Revisions 1 and 2 read the bit as 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Bit
+     - Name
+     - Set by
+   * - 6
+     - PEAK_SEEN
+     - A peak-active sample (a > T), on any lane
+
+A sample at a = T or below never sets the bit.
+MUTE and the alignment registers have no effect on it.
+
+A peak-active sample of the beat at edge n sets PEAK_SEEN at edge n + 13, six
+edges before the beat's output code registers at zero alignment, and three
+before a clip of the same beat reaches ERROR.
+An accepted write to ERROR clears the bit where its data bit 6 (packet bit 22)
+is 1, at edge p + 2 like the other bits.
+Where a clear and a set meet in one edge the set wins.
+Because B is larger than 13, an accepted REG_READ of ERROR sees every earlier
+sample, and an accepted clear never meets a set.
+A peak-active sample after an accepted clear sets the bit again.
+The bit is 0 after reset, and no sample in flight when the reset acts sets it
+afterwards.
+
 NCO
 ~~~
 
@@ -434,6 +469,8 @@ Requests that meet
      - Samples in flight are dropped, lines are emptied, codes go to 0 at the third edge
    * - Clip, then a clear of its bit (revision 2)
      - The clear is accepted only after the window, so the bit reads 0 until a later sample clips
+   * - Peak-active sample, then a clear of PEAK_SEEN (revision 3)
+     - The clear is accepted only after the window, so the bit reads 0 until a later peak-active sample
    * - Configuration access while clock gates are closed
      - The access opens the gates that it needs, with no lost write or stale read
 

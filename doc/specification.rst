@@ -290,6 +290,9 @@ Every unit also has ``clk``, ``reset_in`` and ``scan_en``.
    * - table, config
      - ``tab_rdata_main[223:0]``, ``tab_rdata_peak[223:0]``, lane k in bits 56k+55:56k
      - p + 5
+   * - peaking tables, config
+     - ``peak_active_any``, the OR of the four ``stage_12_active`` (revision 3)
+     - n + 12
    * - config, split, align, egress
      - ``transition[11:0]``, ``align_main_ap[6:0]``, ``align_peak_ap[6:0]``, ``align_peak_main[6:0]``, ``mute``
      - static while samples flow
@@ -330,7 +333,7 @@ Module ports
    * - dtx_nco
      - ``clk``, ``reset_in``, ``scan_en``, ``nco_fcw_load``, ``nco_phase_load``, ``nco_value[31:0]``, ``carrier[47:0]``
    * - dtx_config
-     - ``clk``, ``reset_in``, ``rst_sync_n``, ``scan_en``, ``cfg_ahead``, ``cfg_valid``, ``cfg_accept``, ``cfg_word[71:0]``, ``transition[11:0]``, ``mute``, ``align_main_ap[6:0]``, ``align_peak_ap[6:0]``, ``align_peak_main[6:0]``, ``nco_fcw_load``, ``nco_phase_load``, ``nco_value[31:0]``, ``cfg_tab_open[1:0]``, ``cfg_tab_we``, ``cfg_tab_index[7:0]``, ``cfg_tab_wdata[55:0]``, ``tab_rdata_main[223:0]``, ``tab_rdata_peak[223:0]``, ``st_valid``, ``st_data[31:0]``
+     - ``clk``, ``reset_in``, ``rst_sync_n``, ``scan_en``, ``cfg_ahead``, ``cfg_valid``, ``cfg_accept``, ``cfg_word[71:0]``, ``transition[11:0]``, ``mute``, ``align_main_ap[6:0]``, ``align_peak_ap[6:0]``, ``align_peak_main[6:0]``, ``nco_fcw_load``, ``nco_phase_load``, ``nco_value[31:0]``, ``cfg_tab_open[1:0]``, ``cfg_tab_we``, ``cfg_tab_index[7:0]``, ``cfg_tab_wdata[55:0]``, ``tab_rdata_main[223:0]``, ``tab_rdata_peak[223:0]``, ``clip_pulse[1:0]``, ``peak_active_any``, ``st_valid``, ``st_data[31:0]``
    * - dtx_reset_sync
      - ``clk``, ``rst_n``, ``rst_sync_n``
    * - dtx_clock_gate
@@ -459,6 +462,77 @@ None of the power workloads clips, so the monitor adds almost no power to
 them.
 Back-off was 79.84% of full load at release 1.0, so power drawn equally in both
 workloads may grow by at most 0.187 mW.
+
+Peak monitor (revision 3)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.2 adds PEAK_SEEN, ERROR bit 6 of the interface document (section
+Peak monitor), to release 3.1's layout in metal only.
+The logic is therefore exactly what spare cells build: one register behind a
+clock gate of its own, an OR of four flags and the clear decode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Edge
+     - Unit
+     - Work
+   * - 12
+     - table
+     - ``active_12`` of each peaking table, the split's peak-active flag registered at the SRAM pins, leaves as ``stage_12_active``
+   * - 12
+     - top
+     - ``peak_active_any`` is the OR of the four peaking tables' ``stage_12_active``, with no register
+   * - 13
+     - config
+     - ``peak_seen`` takes the set, which becomes ERROR bit 6
+
+The set is taken from these flags, and from no other register, because their
+paths keep more than 400 ps of slack on the released layout.
+The main tables' ``stage_12_active`` is left open.
+The flag follows a > T alone, so MUTE, which acts in egress, and the alignment
+lines, which lie behind the tables, cannot change it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Term
+     - Function
+   * - ``peak_set``
+     - ``peak_active_any``
+   * - ``peak_clear``
+     - ``reg_write && address == ADDR_ERROR && data[6]``, an accepted REG_WRITE to ERROR with packet bit 22 at 1, in the cycle before p + 2
+   * - ``peak_seen`` (D)
+     - ``~reset_local & (peak_set | (peak_seen & ~peak_clear))``, so the set wins over a clear in the same edge, and the local reset clears the bit synchronously
+   * - ``u_peak_gate`` enable
+     - ``reset_local | unit_enable | (peak_set & ~peak_seen)``, clocking ``peak_clk``
+
+``reset_local``, ``unit_enable`` and ``reg_write`` are the unit's own signals.
+The flags arrive while the unit gate is closed, so ``peak_seen`` has a gate of
+its own.
+A set opens it only while the bit is 0, so in sustained traffic it opens once
+after each clear or reset, and otherwise only around packets through
+``unit_enable``, which lets the clear in.
+While the gate is closed the unit holds no packet, so ``peak_clear`` is 0, and
+either the bit is 1 or the set is 0, so the register would load its own value.
+Any change that only opens the gate more often is therefore invisible at the
+outputs.
+The ``reset_local`` term never opens the gate alone, because ``unit_enable``
+is also a registered copy of ``reset_in``, and it is kept because every
+gate enable is forced high by its unit's local reset.
+
+An accepted clear cannot meet a set through the ports, because no packet is
+accepted within B cycles of a sample beat, so the priority of the set shows
+only to a test that forces the transmit-off window open.
+The local reset clears ``peak_seen`` at the same edges as the tables'
+``active_12``, and both stay cleared until the local resets are released, so
+no sample in flight at the reset sets the bit afterwards.
+The ERROR read multiplexer takes ``{25'd0, peak_seen, clip_bits, error_bits}``
+and the ID's revision byte is 0x03.
+The additions are one flip-flop, one clock gate, the OR of four flags, the
+clear decode and a wider read multiplexer.
 
 Clocking, reset and gating
 --------------------------
@@ -594,6 +668,105 @@ imaginary part of the sum over m of 1453 exp(i (2 pi f_m j / 4.9152 GHz + theta_
 rounded, which makes the RMS of abs(I + jQ) / 8 equal to 1453.
 Both are clipped to 16 bits.
 The limits are idle at most 15% and back-off at most 80% of full-load power.
+
+Verification
+------------
+
+The testbench drives the ports alone and compares every output with the
+reference model in every cycle, beside the expectations that each test states
+on its own.
+Revision 3's testbench, model and collision top are release 3.2's patches to
+the locked sources of release 3.1, and ``make r32-src`` applies them to a copy.
+The model sets PEAK_SEEN when it takes a peak-active sample, which no read can
+tell from edge n + 13.
+The bench follows T and PEAK_SEEN with its own CORDIC, so that the revision 2
+tests that read ERROR expect bit 6 as well, and it fails a read that it can no
+longer predict after a write of unknown outcome.
+Sign-off allows the bench twelve runs, so the tests of PEAK_SEEN follow those
+of the clip monitor in run ``test=clip``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Test
+     - Stimulus and expectation
+   * - ID
+     - ID reads 0xD7C00340
+   * - First read after reset
+     - ERROR is read in the sixth edge after the rise, the first that takes packets, after the first reset and after every reset of the reset tests, and reads 0
+   * - At and below T
+     - Samples at a = T on each lane and below T on the others, with T at 0, 1, 2000, 4094 and 4095 (with saturated amplitudes at 4095), and MUTE clear and set, leave the bit at 0
+   * - Each lane
+     - One sample of T + 1 to T + 255 on one lane, the others at or below T, sets the bit for the first accepted read at s + B + 1, on each lane, with T at 0, 2000 and 4094, MUTE clear and set, and the three alignment registers at ALIGN_DEPTH
+   * - Set again
+     - After each clear a new peak-active sample sets the bit again
+   * - Persistence
+     - Refused clears before and after the set lands, writes with data bit 6 to every other register, BAD_ADDRESS, BAD_VALUE and BAD_OPCODE packets with packet bit 22 at 1, table writes and reads, samples at or below T and 4B cycles without beats leave the bit set, and so do accepted writes to ERROR of 0xFFFFFFBF, 0x3F and 0x80
+   * - Clear
+     - 0x40 clears bit 6 alone and leaves bits 5:0 set, and 0x7F and 0xFFFFFFFF clear all seven
+   * - Reset
+     - Resets of the minimum length that fall 0 to 20 edges after one peak-active beat, every other one with the bit already set, and one in traffic that is peak-active in every beat and is offered through the reset, leave the bit at 0 in the first read and 40 cycles later
+   * - Collision
+     - In ``dtx_peak_collision_tb`` the ingress window is forced open. Reads 1 to 20 edges after a beat show the set at n + 13, as a probe of the register does, and a clear acts at p + 2. A clear at n + 11 then lands in the set's own edge, where the set and clear terms are both seen high, and leaves the bit set whether it was 0 or 1, while a clear one edge later clears it and one edge earlier is overtaken by the set
+
+The collision top reaches inside the design, which sign-off refuses in its
+bench, so it runs beside the bench in ``make r32-mutants``.
+That rule runs the bench and the collision top with the simulator on copies of
+the patched RTL, each with one mutant of the new logic, and fails unless every
+mutant is caught and the four equivalent mutants of the gate enable pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Mutant
+     - Change
+     - Result
+   * - ``set_lane_0`` to ``set_lane_3``
+     - One lane's flag left out of ``peak_active_any``
+     - Caught by ``test=clip``
+   * - ``set_stage_13``
+     - ``stage_12_active`` driven by ``active_13``
+     - Caught by the collision top
+   * - ``clear_any_address``
+     - The clear decode without the address
+     - Caught by ``test=clip``
+   * - ``clear_refused_write``
+     - ``cfg_valid`` and the opcode in place of ``reg_write``
+     - Caught by ``test=clip``
+   * - ``clear_any_opcode``
+     - ``packet_ok`` in place of ``reg_write``
+     - Caught by ``test=clip``
+   * - ``clear_data_5``, ``clear_data_7``, ``clear_no_data``
+     - Data bit 5 or 7 in place of bit 6, or no data bit
+     - Caught by ``test=clip``
+   * - ``clear_wins``
+     - ``(peak_set | peak_seen) & ~peak_clear``
+     - Caught by the collision top
+   * - ``no_reset``
+     - The local reset left out of D
+     - Caught by ``test=clip``
+   * - ``enable_no_unit``, ``enable_no_set``, ``enable_set_when_seen``
+     - ``unit_enable`` or the set term left out of the enable, or the set term taken while the bit is 1
+     - Caught by ``test=clip``
+   * - ``enable_no_reset``
+     - ``reset_local`` left out of the enable
+     - Equivalent, passes every run
+   * - ``enable_any_set``, ``enable_while_clear``, ``enable_always``
+     - The set term without ``~peak_seen`` or without ``peak_set``, or the enable at 1
+     - Equivalent, passes every run
+   * - ``read_bit_7``, ``read_zero``
+     - PEAK_SEEN read at bit 7, or bit 6 read as 0
+     - Caught by ``test=clip``
+   * - ``identity_2``
+     - Revision byte 0x02
+     - Caught by ``test=clip``
+
+Only the collision top catches ``clear_wins`` and ``set_stage_13``, because an
+accepted read or clear never comes within B cycles of a set through the ports.
+The four equivalent mutants are those of the reasoning in section Peak monitor
+(revision 3).
 
 Floorplan
 ---------
@@ -1597,3 +1770,140 @@ The checks of the spares are:
   fails if a spare output switches in function;
 - the group report (``make spare-report``), which gives each group's place,
   nearest registers, free tracks and the slack of the paths within 15 um.
+
+Metal-only fix
+--------------
+
+Release 3.2 is revision 3 (section Peak monitor (revision 3)) made in metal
+only on release 3.1's final layout.
+Sixteen logic spares, one pair of spare flops with its gate and the gate's
+enable cell are rewired; no cell is added, removed, moved or resized, and no
+fill moves.
+Sign-off's frozen check keeps base_layers, pins and outline against release
+3.1's final DEF.
+
+Spares used
+~~~~~~~~~~~
+
+The fix sits at the configuration unit's registers that it reads and writes
+(``reset_local``, ``unit_enable`` and ``status_register_data[6]`` and ``[8]``),
+between x = 32 and 55 um and y = 44 and 57 um.
+The pair of gate 10 (groups 20 and 21) is the nearest to them, and the four
+peaking tables' ``active_12`` registers lie within 10 um of group 11.
+Each logic cell is the free spare of its kind that gives the least new wire:
+the plan starts at the spares nearest the pair and moves or swaps cells while
+the half-perimeter of the new nets and the growth of the source nets shrink.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Spare
+     - Role
+     - Function
+   * - ``spare_20_flop_0``, ``spare_21_flop_0``
+     - ``peak_seen``
+     - both take ``fix_peak_next`` and are clones of one register; their QN stay in their chains
+   * - ``spare_gate_10``
+     - ``u_peak_gate``
+     - its CLK, SE and ENA keep their release 3.1 nets
+   * - ``spare_gate_10_enable`` (OR2)
+     - gate enable
+     - ``fix_peak_reset | fix_peak_load``
+   * - NAND2, NAND2, NOR2
+     - ``peak_set_n``
+     - ``~(active_12[0] | ... | active_12[3])`` from the four registers' QN
+   * - INV
+     - ``fix_peak_reset``
+     - ``reset_local`` from its QN
+   * - INV, INV
+     - ``fix_peak_q``, ``fix_peak_q_load``
+     - ``peak_seen`` from each flop's QN
+   * - OAI22
+     - ``fix_peak_hold_n``
+     - ``~(Q & (~wr | ~d6))``, that is ``QN | peak_clear``
+   * - AOI22
+     - ``fix_peak_next`` (D)
+     - ``~(reset | (set_n & hold_n))``, that is ``~reset & (set | (Q & ~peak_clear))``
+   * - OAI22
+     - ``fix_peak_load``
+     - ``~(~unit_enable & (set_n | Q))``, that is ``unit_enable | (set & ~Q)``
+   * - NAND2, NOR2
+     - ``fix_read_peak``
+     - ``~half & (address == ERROR) & Q``
+   * - AOI22, INV
+     - ``fix_read_6`` to ``status_register_data[6]``
+     - the old D or ``reg_read & fix_read_peak``
+   * - NOR2
+     - ``fix_read_id``
+     - ``~half & (address == ID)``
+   * - AOI22, INV
+     - ``fix_read_8`` to ``status_register_data[8]``
+     - the old D or ``reg_read & fix_read_id``
+
+The list of used spares, with each instance, is written by the fix stage
+(``build/r32/pnr/spares_used.tsv``); groups 11, 20 and 21 give the logic, and
+the other 39 groups are left whole.
+
+Source nets
+~~~~~~~~~~~
+
+The source nets are found by function, not by name: the fix stage simulates
+the released netlist's logic between registers on 4,096 random draws, with the
+configuration words drawn so that the addresses and opcodes of interest occur,
+and takes a net that equals the wanted function of the registers on every
+draw.
+Of the nets that qualify, it takes the one whose pins already reach nearest
+the fix, and of those the shortest, because each source net is routed again.
+The sign-off equivalence check of the trial netlist then proves the choice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Function
+     - Net, driver
+     - Why this net
+   * - ``~active_12`` of each peaking table
+     - the four registers' QN
+     - the set's registers, with over 430 ps of setup slack on their own paths; the fix-site table's gate-enable nets are too short
+   * - ``~reset_local``, ``~unit_enable``
+     - the two registers' QN
+     - the registers themselves, so the gate enable comes from registers alone
+   * - ``~(reg_write & address == ERROR)``
+     - ``_13431_``, the NAND2 of the clip and error clears
+     - the clear decode, which already reaches D pins with about 100 ps of slack
+   * - ``~data[6]``
+     - ``net1490``, an inverter of ``cfg_word[22]``
+     - it already feeds the unit's write registers, 5 um from the fix
+   * - ``reg_read``
+     - ``_12760_``, the AND3 of the read decode
+     - it settles last, about 776 ps at SS, so it meets the new terms only at the final AOI22
+   * - ``address == ERROR``, ``~(address == ID)``
+     - ``_12615_`` and ``_11408_``, the address decodes of the read multiplexer
+     - the decodes that the read multiplexer itself uses
+   * - ``half``
+     - ``net1931``, a buffer of ``cfg_word[4]``
+     - the copy at the unit, whose other copies start 60 um away
+   * - old D of ``status_register_data[6]`` and ``[8]``
+     - ``_12919_`` and ``_12930_``
+     - the read multiplexer's outputs, ORed with the new bits ahead of the D pins
+
+A first plan took ``~reg_read`` into a NOR2 ahead of the AOI22, which put three
+cells behind the latest net and left ``status_register_data[8]`` 32 ps short at
+SS on the flow's extraction (run 3.2-A); the new terms now meet ``reg_read``
+only at the AOI22.
+
+Routing
+~~~~~~~
+
+The changed nets are the new nets, the source nets that gain a load, the old D
+nets and the spare nets that give up pins (ties, QN and the flops' TIEHI
+nets).
+They are routed in a scratch session from the patched DEF in which every
+other net, the clock nets included, is held as special wiring with exactly its
+shapes, on M2 to M5, because the table channels' mouths hold M6 near its limit.
+Their wiring is spliced into release 3.1's DEF, and the stage compares every
+unchanged net's entry with release 3.1's and stops on a difference.
+M6 to M9 and the grid keep release 3.1's wiring, except the M6 segments of
+source nets that are routed again.
