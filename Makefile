@@ -115,7 +115,7 @@ $(PNR_DIR)/%.png: $(PNR_DIR)/%_image.sum
 
 check-floorplan: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/2_place.def
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/2_place.def --config flow/config.tcl \
-	  --pending signoff/pending
+	  --pending signoff/pending $(SPARE_USE_OPTIONS)
 
 abstract: $(PNR_DIR)/okabena_dtx.lef
 
@@ -167,10 +167,12 @@ signoff-pre: $(PNR_DIR)/6_final.def
 signoff-full:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full
 
-# the breakdown names the spares as a class and fails if a spare output switches in function
+# the breakdown names the spares as a class, and the spares that a fix used as another, and fails
+# if an unused spare output switches in function
 final-power:
 	$(MAKE) check-power POWER_NETLIST=$(FINAL).v POWER_DEF= POWER_SPEF=$(FINAL).spef POWER_DIR=$(CHECKS_DIR)/power/final
-	$(MAKE) power-breakdown POWER_NETLIST=$(FINAL).v POWER_DEF= POWER_SPEF=$(FINAL).spef POWER_DIR=$(CHECKS_DIR)/power/final
+	$(MAKE) power-breakdown POWER_NETLIST=$(FINAL).v POWER_DEF= POWER_SPEF=$(FINAL).spef POWER_DIR=$(CHECKS_DIR)/power/final \
+	  SPARES_USED=$(SPARES_USED)
 
 final-gating:
 	$(MAKE) check-gating GATING_NETLIST=$(FINAL).v
@@ -191,19 +193,34 @@ final-clocks:
 feed-points: $(FINAL).def
 	$(PYTHON) scripts/feed_points.py $< signoff/okabena_dtx.feed.toml
 
-# the routed layout, sign-off's parasitics for the timing ECO, the ECO, the whole sign-off run
-# and every project check on the final layout
-signoff:
+# release 3.1's layout (the routed layout, sign-off's parasitics for the timing ECO, the ECO),
+# release 3.2's fix on it, and release 3.2's sign-off run with every project check on the
+# fixed layout. signoff-3.1 signs off release 3.1's layout itself.
+.PHONY: release-3.1-layout signoff-3.1
+
+release-3.1-layout:
 	$(MAKE) final
 	$(MAKE) signoff-pre
 	$(MAKE) eco
 	$(MAKE) feed-points
+
+signoff: release-3.1-layout
+	$(MAKE) fix
 	@passed=0; failed=0; \
-	for step in signoff-full $(SIGNOFF_CHECKS); do \
+	for step in r32-signoff-full r32-fix-paths $(R32_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-3.1: release-3.1-layout
+	@passed=0; failed=0; \
+	for step in signoff-full $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff-3.1: $$step failed"; fi; \
+	done; \
+	echo "signoff-3.1: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # hand-off views of the final layout, each timing view and SDC written in a session of its own
@@ -322,16 +339,23 @@ record:
 SPARES_DIR := $(CHECKS_DIR)/spares
 # the spare report reads the track table from here
 SPARE_TRACKS := $(CHECKS_DIR)/floorplan/spare_tracks.tsv
+# the used spares of a fix (SPARES_USED) keep the places that the base layout's placement gave them
+SPARE_BASE_SITES ?= $(PNR_DIR)/spares/sites.txt
+SPARE_USE_OPTIONS = $(if $(SPARES_USED),--used-spares $(SPARES_USED) --base-sites $(SPARE_BASE_SITES))
 
 check-spares-final: $(FINAL).def $(PNR_DIR)/1_floorplan.def
 	@mkdir -p $(dir $(SPARE_TRACKS))
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --final $(FINAL).def --config flow/config.tcl \
-	  --pending signoff/pending --tracks-out $(SPARE_TRACKS)
+	  --pending signoff/pending --tracks-out $(SPARE_TRACKS) $(SPARE_USE_OPTIONS)
 
-# CI takes the placed design; SPARE_SELFTEST_STAGE=final SPARE_SELFTEST_DEF=$(FINAL).def takes the final layout
+# CI takes the placed design; SPARE_SELFTEST_STAGE=final SPARE_SELFTEST_DEF=$(FINAL).def takes the final layout.
+# The faults are made once in the layout and once in a copy with one more spare wired in.
 SPARE_SELFTEST_STAGE ?= placed
 SPARE_SELFTEST_DEF ?= $(PNR_DIR)/2_place.def
 
 spare-check-selftest: $(SPARE_SELFTEST_DEF) $(PNR_DIR)/1_floorplan.def
 	$(PYTHON) scripts/spare_check_selftest.py --floorplan $(PNR_DIR)/1_floorplan.def --$(SPARE_SELFTEST_STAGE) $(SPARE_SELFTEST_DEF) \
-	  --config flow/config.tcl --pending signoff/pending --work $(SPARES_DIR)/selftest_$(SPARE_SELFTEST_STAGE)
+	  --config flow/config.tcl --pending signoff/pending --base-sites $(SPARE_BASE_SITES) $(SPARES_USED_OPTION) \
+	  --work $(SPARES_DIR)/selftest_$(SPARE_SELFTEST_STAGE)
+include eco/revision3.mk
+include eco/fix.mk
