@@ -453,3 +453,66 @@ release commit and fixed before the release.
      - medium
      - A driver on no net is passed over, as a driver without a load already was.
      - ``make views`` and ``make views-selftest`` (13 of 13 cases) on the release run's layout.
+
+Metal-only fix (release 3.2)
+----------------------------
+
+M1 to M4 come from a reading of the plan of release 3.2 against the
+requirements, the interface, the specification's section on spare cells,
+release 3.1's group report and fix-site table, the configuration unit's RTL
+and sign-off's notes on the frozen, equivalence and RTL checks and on ECOs, in
+ordinary operation, at limits and mode changes (reset, a set and a clear
+meeting, scan shift) and against the budgets.
+The plan was amended by each fix before the runs.
+M5 to M8 were found while the fix was built, and each changed the design or
+the flow before the final run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - The fix moves the pair gate's enable off the OR onto the bit's load condition. The pair's other flop keeps D on its tie-high, so while the gate is closed it holds its state, and from a start state of 0 its next state is undecided, which fails sign-off's equivalence check as finding U7 did.
+     - high
+     - Both flops of the pair take the bit's D net and are clones of one register. The fix is proved on a trial netlist before routing.
+     - Sign-off's equivalence check on the trial netlist (``make fix`` stops before routing unless it passes) and on the fixed layout.
+   * - M2
+     - Release 3.1's spare checks reject a wired spare by construction: the floorplan check wants every spare input on its tie and every spare gate on its OR, the gating check wants that OR, and the power breakdown fails on a spare output that switches. A correct fix would fail make signoff.
+     - medium
+     - The fix stage writes the list of spares that it used (empty for release 3.1). Unused spares keep release 3.1's rules and used ones are counted as the fix's logic, with their base master, Vt and place checked. The self-test gains a copy with a used spare left off the list.
+     - The spare checks and their self-test on the fixed layout (``make r32-check-spares``, ``make r32-spare-selftest``), the gating, power, four-state and scan checks with the list.
+   * - M3
+     - Incremental routing of the fix's nets also moves neighbouring nets and clock trunks, which holding them as fixed or dont_touch does not stop. Release 3.1 holds +5.7 ps of hold at FF and its channel mouths run at 107 to 110% on M6, and a metal-only fix cannot add a hold buffer, so a moved clock wire could leave a miss with no remedy.
+     - high
+     - The changed nets are routed in a scratch session from the DEF with every unchanged net held as special wiring, and spliced into release 3.1's DEF. The stage compares every unchanged net's wiring with release 3.1's and stops on a difference, and the goals bound nets_rerouted.
+     - The stage's wiring comparison and its self-test (``make fix-wiring-selftest``), sign-off's frozen check, hold at FF on the fixed layout.
+   * - M4
+     - The first draft put the set, the clear decode and the reset into the spare gate's enable. The decode reaches D pins with 101 to 134 ps, but a gate enable captures earlier and each spare level costs 38 to 71 ps there, so setup at SS is near zero. It also breaks the block's rule that an enable comes from registers, and with the set in the enable the gate opens on every peak-active beat.
+     - medium
+     - The clear and the set go into D as NOT reset AND (set OR (Q AND NOT clear)), so the set wins, and the gate's enable is reset OR the configuration unit's enable OR (set AND NOT Q), as the clip bits are built.
+     - Setup at SS on the fixed layout, the power check with the used spares' class, and the collision test where a clear meets a set.
+   * - M5
+     - The first plan took ``~reg_read`` into a NOR2 ahead of the read bits' AOI22. ``reg_read`` settles last in the read decode (about 776 ps at SS), and three cells behind it left ``status_register_data[8]`` 32 ps and ``[6]`` 21 ps short at SS on the flow's extraction (run 3.2-A).
+     - high
+     - The new read terms are built from the early nets (address decodes, ``half``, the bit) and meet ``reg_read`` only at the final AOI22.
+     - The fix's path report on the flow's and on sign-off's extraction (run 3.2-B and the final run).
+   * - M6
+     - The spares and their tie nets carry dont_touch against the flow's repairs, and the database refused to disconnect their pins (ODB-0370, ODB-0372).
+     - low
+     - The fix stage lifts dont_touch for each edit and sets it again after.
+     - The fix stage's log.
+   * - M7
+     - A clear can never meet a set through the ports, because no packet is accepted within B cycles of a sample beat, so the bench alone cannot show that the set wins, and sign-off's mutants draw could leave that order as a survivor.
+     - medium
+     - A collision top forces the transmit-off window open and lands a clear and a set in one edge, checked against k = 13. It runs with the project's mutants of the new logic in CI.
+     - ``make r32-mutants`` (19 caught, 4 equivalent enable mutants named, the set-wins mutant caught by the collision top).
+   * - M8
+     - Read from DEF, the die's notch becomes an obstruction, and the router marks 192 spacing and short faults on the 96 code pins at the notch edge; release 3.1's own DEF read back shows the same 192. Judged on the count alone, no fix could ever pass the scratch route.
+     - low
+     - The scratch session checks the held layout before routing and fails on any marker that the route adds or that names a changed net. The read-back check of the fixed DEF fails on any marker on a changed net.
+     - ``make fix`` and ``make fix-check`` on the final run; sign-off's DRC and routing checks on the fixed GDS.

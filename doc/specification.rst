@@ -1875,7 +1875,7 @@ The sign-off equivalence check of the trial netlist then proves the choice.
      - the clear decode, which already reaches D pins with about 100 ps of slack
    * - ``~data[6]``
      - ``net1490``, an inverter of ``cfg_word[22]``
-     - it already feeds the unit's write registers, 5 um from the fix
+     - its loads already lie in the configuration unit, while the register itself sits 60 um away at ingress
    * - ``reg_read``
      - ``_12760_``, the AND3 of the read decode
      - it settles last, about 776 ps at SS, so it meets the new terms only at the final AOI22
@@ -1883,8 +1883,8 @@ The sign-off equivalence check of the trial netlist then proves the choice.
      - ``_12615_`` and ``_11408_``, the address decodes of the read multiplexer
      - the decodes that the read multiplexer itself uses
    * - ``half``
-     - ``net1931``, a buffer of ``cfg_word[4]``
-     - the copy at the unit, whose other copies start 60 um away
+     - ``net1931``, the copy of ``cfg_word[4]`` that the read multiplexer takes
+     - it is driven inside the unit, where the register's own output starts 60 um away
    * - old D of ``status_register_data[6]`` and ``[8]``
      - ``_12919_`` and ``_12930_``
      - the read multiplexer's outputs, ORed with the new bits ahead of the D pins

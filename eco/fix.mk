@@ -122,8 +122,9 @@ r32-gating: r32-src fix
 r32-vt: r32-src fix
 	$(R32_MAKE) check-vt VT_DESIGN=$(FIX_PATH).def
 
+# the resynthesized netlist has no spares, so it takes no list
 r32-xcheck: r32-src $(R32_SYNTH)
-	$(R32_MAKE) check-xcheck XCHECK_NETLIST=$(abspath $(R32_SYNTH)) XCHECK_DIR=$(R32_CHECKS_DIR)/xcheck
+	$(R32_MAKE) check-xcheck XCHECK_NETLIST=$(abspath $(R32_SYNTH)) XCHECK_DIR=$(R32_CHECKS_DIR)/xcheck SPARES_USED=
 
 r32-final-xcheck: r32-src fix
 	$(R32_MAKE) check-xcheck XCHECK_NETLIST=$(FIX_PATH).v XCHECK_DIR=$(R32_CHECKS_DIR)/xcheck_final \

@@ -18,3 +18,22 @@ okabena_dtx,standard_cell_power_mw,26.4161
 okabena_dtx,synth_cells,38078
 okabena_dtx,timed_endpoints,37008
 okabena_dtx,wire_length_um,245040
+okabena_dtx_r32,bench_latency_cycles,19
+okabena_dtx_r32,bench_peak_active_pct,15.4
+okabena_dtx_r32,bench_samples_per_cycle,4
+okabena_dtx_r32,bench_window_end_ns,1807.9
+okabena_dtx_r32,bench_window_start_ns,432.9
+okabena_dtx_r32,cell_area_um2,6278.45
+okabena_dtx_r32,core_area_um2,25848
+okabena_dtx_r32,die_area_um2,26206.2
+okabena_dtx_r32,excepted_endpoints,12
+okabena_dtx_r32,exceptions,6
+okabena_dtx_r32,hold_slack_ns,0.005714
+okabena_dtx_r32,max_delays_ns,0.67816
+okabena_dtx_r32,period_ns,0.67816
+okabena_dtx_r32,power_mw,78.4454
+okabena_dtx_r32,setup_slack_ns,0.009973
+okabena_dtx_r32,standard_cell_power_mw,26.4176
+okabena_dtx_r32,synth_cells,37719
+okabena_dtx_r32,timed_endpoints,37012
+okabena_dtx_r32,wire_length_um,245367
