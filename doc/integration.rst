@@ -27,6 +27,13 @@ Release 3.1 is release 3.0 with spare cells inside the core, with the same
 ports, pins, outline and clock, so a parent built on release 3.0 takes it with
 its new views and its clock balanced to the new arrival at the port registers
 (section Clock and reset).
+Release 3.2 is release 3.1 with revision 3 made in metal only: ERROR reads
+PEAK_SEEN in bit 6 and ID reads revision 3 (interface document, section Peak
+monitor), and the ports, pins, outline, cells and clock tree are release
+3.1's, so a parent built on release 3.1 takes it with its new views alone.
+The clock report of the fixed layout gives the port registers' mean arrival
+of release 3.1 at every corner, and their latest within 0.1 ps (run record
+Release 3.2 metal-only fix).
 
 .. list-table::
    :header-rows: 1
@@ -261,8 +268,8 @@ Below the gates the trees of the two releases take nearly the same time
 The form of the root is the tree builder's choice, which small changes of its
 input flip, and not a cost of the spare gates as such (release notes, section
 Clock arrival of release 3.1).
-A metal-only fix on release 3.1 cannot change the tree, so it keeps this
-arrival.
+A metal-only fix on release 3.1 cannot change the tree, so release 3.2 keeps
+this arrival.
 
 ``rst_n`` is asserted asynchronously and must stay low across at least three
 rising edges of ``clk``.

@@ -15,6 +15,10 @@ with, on a clean checkout:
      - Clock
      - Commit
      - Rebuild
+   * - 3.2, revision 3 by a metal-only fix
+     - 1474.56 MHz
+     - the commit whose message begins "Release 3.2:" (section Release 3.2)
+     - ``make signoff && signoff run signoff/okabena_dtx_r32.toml --release --out build/r32/signoff_release``
    * - 3.1, spare cells
      - 1474.56 MHz
      - 328e707
@@ -47,6 +51,9 @@ rebuild leaves in ``build/``, from the commit and with the commands below:
    * - Release
      - Commit
      - Hand-off
+   * - 3.2
+     - the release commit
+     - ``make r32-views R32_VIEWS_SPEF_DIR=build/r32/signoff_release/parasitics && make r32-handoff-reports HANDOFF_REPORTS_RUN=release-3.2``
    * - 3.1
      - 328e707
      - ``make views && make check-power POWER_NETLIST=build/pnr/7_eco.v POWER_DEF= POWER_SPEF=build/signoff_release/parasitics/TT.spef POWER_DIR=build/checks/power/handoff && make handoff-reports HANDOFF_REPORTS_RUN=release-3.1 HANDOFF_REPORTS_SPEF_DIR=build/signoff_release/parasitics HANDOFF_REPORTS_SIGNOFF=build/signoff_release/report.json HANDOFF_REPORTS_POWER=build/checks/power/handoff``
@@ -77,9 +84,10 @@ commit.
 Make targets
 ------------
 
-Beside ``make ci``, the test command, and ``make signoff``, which builds the
-RTL from a clean checkout to GDS and runs sign-off and every project check on
-the final layout, main (release 3.1) has these targets:
+Beside ``make ci``, the test command, and ``make signoff``, which builds
+release 3.1's layout from a clean checkout, makes release 3.2's fix on it and
+runs release 3.2's sign-off and every project check on the fixed layout, main
+(release 3.2) has these targets:
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +119,20 @@ the final layout, main (release 3.1) has these targets:
      - Each spare group's place, nearest registers, free tracks and nearby slack
    * - ``make record``
      - Writes sign-off's figures of record into ``runs/signoff.csv``
+   * - ``make signoff-3.1``
+     - Release 3.1's layout, its own sign-off run and its project checks
+   * - ``make r32-src``, ``make r32-synth``
+     - Revision 3's patched copy of the sources in ``build/r32/src`` and its resynthesized netlist
+   * - ``make fix``
+     - Release 3.2's fix on release 3.1's final layout: plan, connections, trial equivalence, scratch route, splice and comparison, final views of the layout in ``build/r32/pnr``
+   * - ``make r32-signoff-full``, ``make r32-checks``, ``make r32-record``
+     - Release 3.2's sign-off run, the project's checks on the fixed layout, and its figures of record
+   * - ``make r32-fix-paths``
+     - Setup and hold of every path through the fix's new nets on sign-off's extraction
+   * - ``make r32-views``, ``make r32-handoff-reports``, ``make r32-spare-report``
+     - Release 3.2's hand-off views and tables, and the group report with the groups used and left
+   * - ``make r32-mutants``
+     - Mutants of the PEAK_SEEN logic through the patched bench and the collision top
 
 The synthesis tool, the router, the simulator and the equivalence checker are
 listed with their versions and steps in Tools, the notes in ``tools/``, and
@@ -121,6 +143,114 @@ refused the re-pipelined units), Yosys builds simulation cell models and port
 lists, Verilator runs the bench inside sign-off, and Python 3 with NumPy runs
 the project's own checks and picks the spare sites.
 The ASAP7 platform is read in place from ``$FLOW_HOME/platforms/asap7``.
+
+Release 3.2
+-----------
+
+Release 3.2 is revision 3 of the function, made in metal only on release
+3.1's final layout (the specification, sections Peak monitor (revision 3) and
+Metal-only fix).
+ERROR gains bit 6, PEAK_SEEN, set at edge n + 13 by any peak-active sample of
+edge n on any lane, sticky until a write of ERROR with bit 6 at 1, with the
+set winning over a clear in the same edge, and ID reads revision 3 (the
+interface, section Peak monitor).
+The front end reads it in transmit-off to learn whether the peaking amplifier
+was driven during the last interval, which places the Doherty transition
+during power calibration without reading the tables.
+A revision 2 part reads the bit as 0.
+Cells, their places, fill, clock tree, outline, pins, SRAM placement, grid,
+modes, limits and goals are release 3.1's, so the parent takes new views with
+the same clock arrival.
+
+What changed, and why:
+
+- The revision 3 RTL, model and bench are a patch set in ``eco/`` that make
+  applies to a copy, so that release 3.1 still builds exactly from this commit
+  and the locked bench still passes on it.
+- A scripted stage on release 3.1's final database finds the source nets by
+  function and the spares by place, rewires 20 spares (the pair of gate 10,
+  its gate and enable cell, and 16 logic cells of groups 11, 20 and 21), and
+  writes the list of used spares. The trial netlist is proved with sign-off's
+  equivalence check before anything is routed.
+- The 37 changed nets are routed on M2 to M5 in a scratch session that holds
+  every other net as special wiring, and spliced into release 3.1's DEF; the
+  stage stops if any other net's wiring differs from release 3.1's. The
+  router's own incremental mode moves neighbouring nets and clock trunks, and
+  a moved clock wire at FF would be a hold miss that no metal-only fix mends.
+- The spare checks read the list of used spares, so that unused spares keep
+  release 3.1's rules and the used ones are counted as the fix's logic.
+- Release 3.2 has its own sign-off configuration, with the locked limits, a
+  frozen table keeping base_layers, pins and outline against release 3.1's
+  final DEF, and a goal of at most 40 rerouted nets.
+
+Targets of release 3.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Figures of run 3.2-C, ``make fix``, ``make r32-signoff-full`` with
+``--record`` and ``make r32-checks`` in the checkout (run record Release 3.2
+metal-only fix), beside release 3.1's of run 3.1-F.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 3.2
+     - Release 3.1
+   * - Setup at SS, hold at FF
+     - +10.0 ps, +5.7 ps
+     - +10.0 ps, +5.7 ps
+   * - The fix's new paths, setup at SS and hold at FF
+     - +40.9 ps, +42.3 ps
+     - none
+   * - Full load, back-off, idle
+     - 26.686 mW, 78.93%, 11.2%
+     - 26.685 mW, 78.93%, 11.2%
+   * - Standard-cell power (sign-off)
+     - 26.418 mW
+     - 26.416 mW
+   * - Drop, VDD and VSS
+     - 1.58%, 1.71%
+     - 1.58%, 1.71%
+   * - Port registers around the mean arrival, SS
+     - 21.6 ps
+     - 21.5 ps
+   * - Gated flops, SLVT share
+     - 96.88%, 5.11%
+     - 96.88%, 5.11%
+   * - Base layers, pins, outline
+     - 0 changes (sign-off's frozen check)
+     - base
+   * - Rerouted nets
+     - 37 (goal at most 40)
+     - none
+   * - Spares used
+     - 20 of 588, in groups 11, 20 and 21
+     - none
+
+Release 3.2 was closed at run 3.2-C with SIGNOFF PASS (29 checks) and the
+project's 14 checks on the fixed layout passing.
+
+Open items of release 3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None in ``signoff/pending``.
+These stay open, and no figure of the targets hides them:
+
+- Release 3.1's open items stand, since a metal-only fix changes no cell: the
+  five fix-site groups under the reserve, the back-off margin of 0.07 points,
+  the spare gates' 17 clock buffers, the table channels' M6 mouths at 107 to
+  110% in global route, and the clock 46 ps later at the port registers than
+  in release 3.0.
+- A clear cannot meet a set of PEAK_SEEN through the ports, because no
+  packet is accepted within B cycles of a sample beat. The set's priority is
+  shown by a test top that forces the transmit-off window open, which runs with
+  the project's mutants, and sign-off's own mutants draw sees only the bench.
+- Four mutants of the gate enable that only open the gate more often change
+  no output; they are named as equivalent by reasoning and passing runs, not
+  by a proof.
+- The fix used the configuration unit's groups 11, 20 and 21. Group 21 keeps
+  only its XOR2 and buffer and group 20 its NAND2s, NOR2s, XOR2 and buffer, so
+  a later fix at the configuration unit takes groups further away.
 
 Release 3.1
 -----------

@@ -1907,3 +1907,24 @@ Their wiring is spliced into release 3.1's DEF, and the stage compares every
 unchanged net's entry with release 3.1's and stops on a difference.
 M6 to M9 and the grid keep release 3.1's wiring, except the M6 segments of
 source nets that are routed again.
+
+Closure
+~~~~~~~
+
+Run 3.2-C closes with every limit and release 3.1's goals (run record Release
+3.2 metal-only fix).
+The new paths hold at least +40.9 ps of setup at SS and +42.3 ps of hold at FF
+on sign-off's extraction, so no spare was spent on hold.
+Setup at SS (+10.0 ps), hold at FF (+5.7 ps), the drop and the clock report are
+release 3.1's, and the fix's cells draw 0.001 mW in every workload, because
+the set terms switch only with the peaking flags and the gate opens only on a
+change of the bit or around packets.
+
+Every spare check reads the fix stage's list of used spares.
+Unused spares keep release 3.1's rules; a used spare must keep its base
+master, Vt, place and orientation, a used flop needs its gate on the list, a
+listed spare that is still wired at rest fails, the power breakdown gives the
+used spares the class fix logic, whose switching is allowed, and the
+four-state check needs the used flops known after reset.
+The self-test of the spare checks fails on a copy with a used spare left off
+the list, on a tied spare listed and on a listed spare moved by one site.

@@ -86,8 +86,9 @@ R32_HANDOFF_DIR := $(R32_DIR)/handoff
 FIX_PATH := $(abspath $(FIX))
 FIX_USED_PATH := $(abspath $(FIX_USED))
 R32_MAKE := $(MAKE) --no-print-directory -C $(R32_SRC) CHECKS_DIR=$(R32_CHECKS_DIR) SPARES_USED=$(FIX_USED_PATH)
+R32_VIEWS_SPEF_DIR ?= $(R32_SIGNOFF_DIR)/full/parasitics
 R32_LAYOUT_MAKE := $(MAKE) --no-print-directory FINAL=$(FIX) SPARES_USED=$(FIX_USED) CHECKS_DIR=$(R32_CHECKS_DIR) \
-  HANDOFF_DIR=$(R32_HANDOFF_DIR) VIEWS_SPEF_DIR=$(R32_SIGNOFF_DIR)/full/parasitics
+  HANDOFF_DIR=$(R32_HANDOFF_DIR) VIEWS_SPEF_DIR=$(R32_VIEWS_SPEF_DIR)
 R32_CHECKS := r32-check-model r32-check-pins r32-check-spares r32-spare-selftest fix-check fix-wiring-selftest \
   r32-notch-top r32-power r32-gating r32-vt r32-xcheck r32-final-xcheck r32-scan r32-clocks
 
@@ -154,7 +155,8 @@ r32-views: fix
 # the group report again, with the groups that the fix used and those left whole
 r32-spare-report: fix
 	$(R32_LAYOUT_MAKE) spare-report SPARE_REPORT_DB=$(FIX).odb SPARE_REPORT_SPEF=$(R32_SIGNOFF_DIR)/full/parasitics/SS.spef \
-	  SPARE_REPORT_TRACKS=$(R32_CHECKS_DIR)/floorplan/spare_tracks.tsv SPARE_REPORT_DIR=$(R32_CHECKS_DIR)/spare_report
+	  SPARE_REPORT_TRACKS=$(R32_DIR)/checks/floorplan/spare_tracks.tsv SPARE_REPORT_DIR=$(R32_DIR)/checks/spare_report \
+	  SPARE_REPORT_OUTPUT=runs/spare_groups.rst SPARE_REPORT_TITLE="Spare groups of run 3.2-C, fixed layout on sign-off's extraction"
 
 # setup and hold of every path through the fix's new nets, on sign-off's extraction
 R32_FIX_PATHS := $(R32_CHECKS_DIR)/fix_paths.tsv
@@ -165,3 +167,16 @@ r32-fix-paths: fix
 	  FIX_PATHS=$(R32_FIX_PATHS) $(PNR) scripts/fix_paths.tcl > $(R32_CHECKS_DIR)/fix_paths.log 2>&1 \
 	  || { tail -n 20 $(R32_CHECKS_DIR)/fix_paths.log; exit 1; }
 	@tail -n 1 $(R32_CHECKS_DIR)/fix_paths.log
+
+# interface timing, worst paths and power of release 3.2 for the parent, from the release run's
+# extraction; the power runs in the patched copy on the typical parasitics
+R32_RELEASE_DIR := $(R32_DIR)/signoff_release
+
+.PHONY: r32-handoff-reports
+
+r32-handoff-reports: r32-src
+	$(R32_MAKE) check-power POWER_NETLIST=$(FIX_PATH).v POWER_DEF= POWER_SPEF=$(abspath $(R32_RELEASE_DIR))/parasitics/TT.spef \
+	  POWER_DIR=$(R32_CHECKS_DIR)/power/handoff
+	$(MAKE) --no-print-directory handoff-reports HANDOFF_REPORTS_DIR=$(R32_DIR)/handoff_reports \
+	  HANDOFF_REPORTS_NETLIST=$(FIX).v HANDOFF_REPORTS_DEF=$(FIX).def HANDOFF_REPORTS_SPEF_DIR=$(R32_RELEASE_DIR)/parasitics \
+	  HANDOFF_REPORTS_SIGNOFF=$(R32_RELEASE_DIR)/report.json HANDOFF_REPORTS_POWER=$(R32_CHECKS_DIR)/power/handoff

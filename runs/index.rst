@@ -403,3 +403,33 @@ section Markers at the notch); the DRC column of those rows leaves them out.
      - 0
      - 6,278
      - Sign-off
+   * - 3.2-A
+     - run 3.1-F's final layout with the first fix plan (16 spares, read bits behind ``~reg_read``), routed on M2 to M7
+     - fix stage through its timing report (new read paths short)
+     - -32.0 (flow, fix paths)
+     -
+     - +38.8 (flow, fix paths)
+     - 0
+     - 0
+     - 6,278
+     - Release 3.2 metal-only fix
+   * - 3.2-B
+     - 3.2-A with the read terms meeting ``reg_read`` at the final AOI22, 37 nets rerouted on M2 to M7
+     - fix stage and a trial sign-off with release 3.1's bench (bench checks fail on revision 3's reads, the rest pass)
+     - +10.0 (+41.6 on the fix paths)
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 6,278
+     - Release 3.2 metal-only fix
+   * - 3.2-C
+     - 3.2-B routed on M2 to M5, 37 nets rerouted, 20 spares used
+     - make fix, make r32-signoff-full with --record, make r32-checks (SIGNOFF PASS, 14 of 14 checks)
+     - +10.0 (+40.9 on the fix paths)
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 6,278
+     - Release 3.2 metal-only fix

@@ -14,9 +14,10 @@ It is hardened flat on ASAP7.
 
 ![Placed cells of the final layout](doc/layout.png)
 
-Every cell of the final layout of run 3.1-F is filled in the colour of its
-unit: the eight tables (pale yellow) along the south edge, the amplitude lines
-and output registers (red) in the east column and above the main pairs, the
+Every cell of the final layout of run 3.1-F, whose cells and places release
+3.2 keeps, is filled in the colour of its unit: the eight tables (pale yellow)
+along the south edge, the amplitude lines and output registers (red) in the
+east column and above the main pairs, the
 phase lines and sums (orange), the CORDIC lanes (blue) in the northwest arm,
 the split and interpolators (green), ingress, configuration, NCO and egress
 (purple), and other logic and buffers (grey), with the 42 spare groups as
@@ -24,33 +25,41 @@ cyan marks and the northeast notch empty (`make picture`).
 
 ## Targets and results
 
+Release 3.2 is revision 3 of the function, which adds ERROR bit 6 (PEAK_SEEN)
+and reads revision 3 in ID, made in metal only on release 3.1's final layout:
+20 of its 588 spare cells are rewired, and its cells, their places and its fill
+are exactly release 3.1's (the specification, section Metal-only fix).
 Release 3.1 is release 3.0, the 1474.56 MHz speed grade of revision 2, with
-spare cells in its base layers so that a later functional fix can be made in
-metal only (the specification, section Spare cells).
-Its figures come from run 3.1-F and release 3.0's from run 3.0-C (release
-notes, sections Targets of release 3.1 and 3.0), where sign-off is sign-off's
-report of the run and the other sources are the project's own checks.
+spare cells in its base layers.
+Release 3.2's figures come from run 3.2-C and release 3.1's from run 3.1-F
+(release notes, sections Targets of release 3.2 and 3.1), where sign-off is
+sign-off's report of the run and the other sources are the project's own
+checks.
 
-| Target | Limit or goal | Release 3.1 | Release 3.0 | Source | Verdict |
+| Target | Limit or goal | Release 3.2 | Release 3.1 | Source | Verdict |
 |---|---|---|---|---|---|
-| Clock, func mode | 678.16 ps at SS, 0.63 V, 100 C | setup +10.0 ps (SS), hold +5.7 ps (FF) | +10.1 ps, +6.9 ps | sign-off | met |
-| Scan shift mode | 10 ns | worst check +275.5 ps (SS, `rst_n` recovery), hold +5.7 ps (FF) | +330.8 ps, +6.9 ps | sign-off | met |
-| Power, full load | at most 27.5 mW (goal) | 26.685 mW | 26.603 mW | power check | met |
-| Back-off power | at most 79.0% (goal), 80% of full load | 78.93% (21.061 mW) | 78.4% (20.854 mW) | power check | met |
-| Idle power | at most 15% of full load | 11.2% (2.984 mW) | 10.9% (2.898 mW) | power check | met |
-| Standard-cell power | at most 27.23 mW (goal) | 26.416 mW | 26.336 mW | sign-off | met |
-| Static IR drop | at most 2.5% per rail; 2.0% (goal) | VDD 1.58%, VSS 1.71% | 1.74%, 1.88% | sign-off | met, under the feed rule of the integration notes |
+| Clock, func mode | 678.16 ps at SS, 0.63 V, 100 C | setup +10.0 ps (SS), hold +5.7 ps (FF) | +10.0 ps, +5.7 ps | sign-off | met |
+| New paths of the fix | setup at SS, hold at FF with 8 ps | setup +40.9 ps, hold +42.3 ps | none | timer on sign-off's extraction | met |
+| Scan shift mode | 10 ns | worst check +277.9 ps (SS, `rst_n` recovery), hold +5.7 ps (FF) | +275.5 ps, +5.7 ps | sign-off | met |
+| Power, full load | at most 27.5 mW (goal) | 26.686 mW | 26.685 mW | power check | met |
+| Back-off power | at most 79.0% (goal), 80% of full load | 78.93% | 78.93% (21.061 mW) | power check | met |
+| Idle power | at most 15% of full load | 11.2% (2.985 mW) | 11.2% (2.984 mW) | power check | met |
+| Standard-cell power | at most 27.23 mW (goal) | 26.418 mW | 26.416 mW | sign-off | met |
+| Static IR drop | at most 2.5% per rail; 2.0% (goal) | VDD 1.58%, VSS 1.71% | 1.58%, 1.71% | sign-off | met, under the feed rule of the integration notes |
 | Throughput | 4 samples per cycle per branch | 4 | 4 | sign-off (bench) | met |
 | Latency, zero alignment | at most 26 cycles | 19 | 19 | sign-off (bench) | met |
+| PEAK_SEEN | set at edge n + 13 by a peak-active sample of edge n, sticky, set wins | bench and collision test pass; 19 of 23 mutants caught, 4 named equivalent | none | sign-off (bench), mutants | met |
 | Port budgets | 370 ps in, 410 ps status, 330 ps codes | pass | pass | sign-off (sdc, slack) | met |
-| Port registers around the mean clock arrival | within 30 ps | 21.5 ps at SS, 14.0 ps at FF | 12.9 ps, 6.5 ps | clock report | met |
-| Flops behind clock gates | at least 85% | 96.88% (96.86% without the spare flops) | 96.86% | gating check | met |
-| SLVT share | at most 25% of cells | 5.11% | 5.48% | Vt check | met |
-| Utilization at the floorplan | 54% +/- 1 over the L, spares counted | 54.93% (54.65% without the spares) | 54.65% | floorplan check | met |
-| Spare groups | every register within 25 um, fix sites within 15 um, at most 60 um2 | 42 groups, 21 spare gates, 55.72 um2; worst margins 3.75 um (25 um rule) and 3.25 um (15 um rule) | none | floorplan check | met |
-| Fix-site reserve | 40 ps at SS for one spare level | 153 of 158 groups; 5 at +37.5 to +37.9 ps, long even at LVT | none | fix-site table | 5 named in the specification |
-| Standard cells | about 48,000 (estimate) | 38,078 synthesized, 42,886 in the final layout and 588 spare cells | 38,078, 42,681 | sign-off, final DEF | below the estimate |
-| Outline, pins, macros | frozen L, 204.768 x 127.980 um box, NE notch a quarter of the box | unchanged | unchanged | floorplan check | met |
+| Port registers around the mean clock arrival | within 30 ps | 21.6 ps at SS, 14.0 ps at FF | 21.5 ps, 14.0 ps | clock report | met |
+| Flops behind clock gates | at least 85% | 96.88% (96.86% without the spare flops) | 96.88% (96.86%) | gating check | met |
+| SLVT share | at most 25% of cells | 5.11% | 5.11% | Vt check | met |
+| Base layers | cells, places and fill of release 3.1 | 0 changes, 0 cells added, removed, resized or moved | base | sign-off (frozen) | met |
+| Rerouted nets | at most 40 (goal) | 37, on M2 to M5; M7 to M9 and the grid unchanged | none | sign-off (frozen), wiring comparison | met |
+| Spares | fix on spares alone | 20 used in groups 11, 20 and 21, 39 of 42 groups whole | 42 groups, 21 spare gates, 55.72 um2 | floorplan check | met |
+| Utilization at the floorplan | 54% +/- 1 over the L, spares counted | 54.93% | 54.93% (54.65% without the spares) | floorplan check | met |
+| Fix-site reserve | 40 ps at SS for one spare level | as release 3.1 | 153 of 158 groups; 5 at +37.5 to +37.9 ps, long even at LVT | fix-site table | 5 named in the specification |
+| Standard cells | about 48,000 (estimate) | 42,886 and 588 spare cells in the final layout | 38,078 synthesized, 42,886 and 588 spare cells | sign-off, final DEF | below the estimate |
+| Outline, pins, macros | frozen L, 204.768 x 127.980 um box, NE notch a quarter of the box | unchanged | unchanged | sign-off (frozen), floorplan check | met |
 | Routing layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply pins on M9 | same | floorplan check | met |
 | DRC and LVS | clean | pass | pass | sign-off | met |
 
@@ -58,6 +67,7 @@ report of the run and the other sources are the project's own checks.
 
 | Release | Commit | Clock |
 |---|---|---|
+| 3.2, revision 3 by a metal-only fix | (release commit) | 1474.56 MHz |
 | 3.1, spare cells | 328e707 | 1474.56 MHz |
 | 3.0, speed grade | 2a41620 | 1474.56 MHz |
 | 2.0, power recovery | de4c903 | 1228.8 MHz |
@@ -72,26 +82,32 @@ hand-off made after the rebuild, with the commands of the
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench (with the clip run), mutants, coverage, model self-check, pin checks, the cycle-match testbench, the miters of release 2.0 and their mutants, flow through global placement with the spare groups, early sign-off, equivalence, the floorplan check and the spare checks' self-test |
-| `make signoff` | Builds the RTL from a clean checkout to GDS and runs sign-off and every project check on the final layout |
+| `make ci` | The test command: bench (with the clip run), mutants, coverage, model self-check, pin checks, the cycle-match testbench, the miters of release 2.0 and their mutants, flow through global placement with the spare groups, early sign-off, equivalence, the floorplan check, the spare checks' self-test, and revision 3's patched bench and mutants |
+| `make signoff` | Builds release 3.1's layout from a clean checkout, makes release 3.2's metal-only fix on it, and runs release 3.2's sign-off and every project check on the fixed layout |
 
 The other targets are listed in the release notes (section Make targets).
 `build/` is a working folder and is never committed.
 
 ## State
 
-Release 3.1 is closed at run 3.1-F with SIGNOFF PASS and every project check
-passing, and its release run rebuilt the same layout from commit 328e707.
+Release 3.2 is closed at run 3.2-C with SIGNOFF PASS, the base layers frozen
+against release 3.1's final DEF, and every project check on the fixed layout
+passing.
 Open, and not hidden by any figure above (release notes, section Open items
-of release 3.1):
+of release 3.2):
 
-- five fix-site groups hold 37.5 to 37.9 ps where the reserve asks 40 ps
+- five fix-site groups of the base hold 37.5 to 37.9 ps where the reserve asks
+  40 ps; the fix used none of them
 - the back-off goal holds with 0.07 points and the setup margin is 10 ps
-- the spare gates keep 17 clock buffers of their own (0.114 mW)
+- the spare gates keep 17 clock buffers of their own (0.114 mW), and the table
+  channels' M6 mouths run at 107 to 110% in global route; both wait for the
+  next base layout
 - the clock reaches the port registers 46 ps later than in release 3.0,
   through one more buffer at the root of the tree, so a parent balanced to
   release 3.0 balances its clock again
-- no metal-only fix has yet been made on this base
+- a clear cannot meet a set of PEAK_SEEN through the ports, so the set's
+  priority is shown by a test top that forces the transmit-off window, not by
+  the bench
 
 ## Tools
 
