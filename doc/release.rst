@@ -17,8 +17,8 @@ with, on a clean checkout:
      - Rebuild
    * - 3.2, revision 3 by a metal-only fix
      - 1474.56 MHz
-     - the commit whose message begins "Release 3.2:" (section Release 3.2)
-     - ``make signoff && signoff run signoff/okabena_dtx_r32.toml --release --out build/r32/signoff_release``
+     - 06727e2
+     - ``git checkout 06727e2 && make signoff && signoff run signoff/okabena_dtx_r32.toml --release --out build/r32/signoff_release``
    * - 3.1, spare cells
      - 1474.56 MHz
      - 328e707
@@ -52,7 +52,7 @@ rebuild leaves in ``build/``, from the commit and with the commands below:
      - Commit
      - Hand-off
    * - 3.2
-     - the release commit
+     - the commit whose message begins "Release 3.2 run record"
      - ``make r32-views R32_VIEWS_SPEF_DIR=build/r32/signoff_release/parasitics && make r32-handoff-reports HANDOFF_REPORTS_RUN=release-3.2``
    * - 3.1
      - 328e707
@@ -230,6 +230,90 @@ metal-only fix), beside release 3.1's of run 3.1-F.
 Release 3.2 was closed at run 3.2-C with SIGNOFF PASS (29 checks) and the
 project's 14 checks on the fixed layout passing.
 
+Hand-off views of release 3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.2 is commit 06727e2, whose message begins "Release 3.2:".
+On a clean clone of it with an empty ``HOME`` and the locked limits beside it,
+``make signoff`` rebuilt release 3.1's final layout (same DEF) and the fixed
+layout of run 3.2-C (same DEF) with SIGNOFF PASS, the lock, the frozen base
+layers and the record included, and its sixteen project steps passing, in 29
+min 35 s, and ``signoff run signoff/okabena_dtx_r32.toml --release`` gave
+SIGNOFF PASS (run release-3.2, run record Sign-off, section Release 3.2).
+``make ci`` passed its 20 steps in 16 min 6 s on a clean clone of 06727e2
+with an empty ``HOME``, the revision 3 bench, its mutants and the collision
+top among them.
+
+``make r32-views`` then wrote GDS, abstract, netlist, one SPEF, and per
+corner the Liberty and SDC into ``build/r32/handoff`` from the fixed layout
+and the release run's extraction, and read them back; ``make views-selftest``
+on them caught all 12 faulty copies and passed the views themselves.
+The interface timing, worst paths and power tables for the parent are the run
+records Interface timing, Worst paths and Power of the top, made from run
+release-3.2, whose verdict was SIGNOFF PASS.
+The interface and paths tables came from the release commit's scripts; its
+power table stopped there, because the power run names its files from the
+patched copy's folder and the table compared the names rather than the files,
+so the power table was made with the commit that compares the files (the hand-off
+table of section Rebuild and hand-off names it).
+Release 3.1's figures beside them are those of its own tables:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Setup at SS and hold at FF, func (ps)
+     - Release 3.2
+     - Release 3.1
+   * - Baseband in (``bb_*``)
+     - +54.4, +11.3
+     - +58.6, +11.5
+   * - Status out (``st_*``)
+     - +49.5, +28.4
+     - +66.7, +31.7
+   * - Amplitude codes out (``am_*``)
+     - +103.8, +24.8
+     - +101.9, +19.2
+   * - Phase codes out (``pm_*``)
+     - +91.0, +26.1
+     - +89.1, +20.4
+   * - Scan out (``scan_out``)
+     - +0.2, +29.1
+     - +10.2, +34.4
+   * - Register to register
+     - +10.0, +5.7
+     - +10.0, +5.8
+   * - Clock at the registers, SS (min, mean, max)
+     - 331.0, 353.7, 378.9
+     - 331.0, 353.7, 378.9
+   * - Instance power, full load, with the SRAMs
+     - 59.23 mW
+     - 59.23 mW
+   * - Instance power, back-off, with the SRAMs
+     - 41.50 mW
+     - 41.50 mW
+
+The port rows moved although no port path changed: the status nets and their
+parasitics are release 3.1's, and register to register, the clock and the
+power are unchanged.
+The constraints take the port budgets against the register nearest the mean
+clock arrival, which the sign-off installation's Tcl procedure picks on each
+layout, and the arrivals moved by hundredths of a ps, so the project's timer
+session picked ``main_amp_line.line_row[3].data[32]`` in the east column at SS
+where release 3.1's picked ``lane_path[1].split.g_slot[0].phase[9]`` in the
+west.
+The budgets then hang on a clock path that shares less of the tree with the
+west-edge ports, which shifts the inputs by 4.2 ps, the status outputs by
+17.2 ps and the code outputs by 1.9 ps.
+Sign-off, which takes the budgets against its own mean arrival, passed every
+port in both releases.
+The worst functional scan-out path starts at the unused spare flop
+``spare_18_flop_0``, which holds 1 from its first edge in function, and reads
++0.2 ps. The read-back of the views in OpenSTA, with the hand-off's own SDC
+at SS, reads it at -10.6 ps in function (release 3.1's views: -6.4 ps), so a
+parent that times ``scan_out`` in function sees that path at its budget; the
+path carries no data in function.
+
 Open items of release 3.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -241,6 +325,10 @@ These stay open, and no figure of the targets hides them:
   the spare gates' 17 clock buffers, the table channels' M6 mouths at 107 to
   110% in global route, and the clock 46 ps later at the port registers than
   in release 3.0.
+- The worst functional scan-out path, from the unused spare flop
+  ``spare_18_flop_0``, reads +0.2 ps in the hand-off's interface table and
+  -10.6 ps in the views' read-back at SS (release 3.1: +10.2 and -6.4 ps), a
+  path that carries no data in function (section Hand-off views of release 3.2).
 - A clear cannot meet a set of PEAK_SEEN through the ports, because no
   packet is accepted within B cycles of a sample beat. The set's priority is
   shown by a test top that forces the transmit-off window open, which runs with

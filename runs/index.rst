@@ -433,3 +433,13 @@ section Markers at the notch); the DRC column of those rows leaves them out.
      - 0
      - 6,278
      - Release 3.2 metal-only fix
+   * - release-3.2
+     - 06727e2 on a clean clone, release 3.1's layout rebuilt (DEF d6f7e43f7a5c) and the fix made on it, 37 nets rerouted
+     - make signoff and signoff run signoff/okabena_dtx_r32.toml --release (SIGNOFF PASS both)
+     - +10.0 (+40.9 on the fix paths)
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 6,278
+     - Sign-off

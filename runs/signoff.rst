@@ -130,6 +130,55 @@ pending item does not enter it.
 Liberty views and six SDC files into ``build/handoff`` and read them back
 without a finding.
 
+Release 3.2
+-----------
+
+Run release-3.2 is the release commit 06727e2 on a clean clone, with
+``build/`` empty, an empty ``HOME`` and the locked limits beside it:
+``make signoff`` (29 min 35 s), then ``signoff run
+signoff/okabena_dtx_r32.toml --release`` (10 min 44 s).
+``make signoff`` rebuilt release 3.1's final layout exactly (DEF sha256
+d6f7e43f7a5c), made the fix on it with the same fixed DEF as run 3.2-C, and
+sign-off of release 3.2, the lock, the frozen base layers and the record
+included, and the sixteen project steps passed:
+
+.. code-block:: text
+
+   make signoff
+   fix plan: 16 logic spares, pair spare_gate_10 (spare_20_flop_0, spare_21_flop_0), 59 connections, 310.7 um of new wire by half-perimeter
+   trial equivalence: pass
+   summary: 44815 unchanged nets identical, 37 changed nets, 590.433 um of wire and 545 vias on them
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       3 of 3 items passed, 163 s
+   PASS  equiv        6 of 6 items passed, 206 s
+   PASS  rtl          7 of 7 items passed, 457 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS okabena_dtx_r32: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS spare use: 20 of 588 spares used (3 aoi22, 1 enable, 2 flop, 1 gate, 5 inv, 3 nand2, 3 nor2, 2 oai22, 2.08 um2), each at its place of the base layout, in groups 11, 20, 21
+   spare_check_selftest: 20 passed, 0 failed
+   fix check: build/r32/pnr/8_fix.def has 192 violations, 0 on the changed nets
+   power: PASS, full load at 26.686 mW against the goal of at most 27.5 mW
+   power: PASS, back-off at 78.93% of full load against the goal of at most 79.0%
+   gated flops: PASS, 96.88% with the spare flops (96.86% without) against at least 85%
+   registers: 8710 read, 0 unknown: 0 of 40 spare flops and 0 others
+   scan shift: 16 chains pass
+   signoff: 16 passed, 0 failed
+
+   signoff run signoff/okabena_dtx_r32.toml --release
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       3 of 3 items passed, 152 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS okabena_dtx_r32: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The figures are those of run 3.2-C (run record Release 3.2 metal-only fix).
+The hand-off views and tables were then made in the same clone on that
+layout, with the release commit's own scripts (release notes, section
+Release 3.2).
+``make signoff`` no longer signs off release 3.1's layout itself; ``make
+signoff-3.1`` does, and release 3.1 was not signed off again in this run.
+
 Release 3.1
 -----------
 

@@ -368,7 +368,9 @@ def power_run(log, netlist, spef):
     match = re.match(r"^power (\w+): netlist (\S+), wires SPEF (\S+), window (\d+) ps to (\d+) ps$", lines[-1])
     if not match:
         raise TableError(f"{log}: unparsed last line: {lines[-1]}")
-    if (match.group(2), match.group(3)) != (str(netlist), str(spef)):
+    # the power run may name its files from another folder, so the files themselves are compared
+    ran = tuple(os.path.realpath(name) for name in (match.group(2), match.group(3)))
+    if ran != (os.path.realpath(netlist), os.path.realpath(spef)):
         raise TableError(f"{log}: power ran on {match.group(2)} with {match.group(3)}, not {netlist} with {spef}")
     return int(match.group(4)) / 1000.0, int(match.group(5)) / 1000.0
 

@@ -67,7 +67,7 @@ checks.
 
 | Release | Commit | Clock |
 |---|---|---|
-| 3.2, revision 3 by a metal-only fix | (release commit) | 1474.56 MHz |
+| 3.2, revision 3 by a metal-only fix | 06727e2 | 1474.56 MHz |
 | 3.1, spare cells | 328e707 | 1474.56 MHz |
 | 3.0, speed grade | 2a41620 | 1474.56 MHz |
 | 2.0, power recovery | de4c903 | 1228.8 MHz |
@@ -92,7 +92,9 @@ The other targets are listed in the release notes (section Make targets).
 
 Release 3.2 is closed at run 3.2-C with SIGNOFF PASS, the base layers frozen
 against release 3.1's final DEF, and every project check on the fixed layout
-passing.
+passing; its release run on a clean clone of commit 06727e2 rebuilt release
+3.1's layout and the same fixed layout, and passed `make signoff` and
+`signoff run --release`.
 Open, and not hidden by any figure above (release notes, section Open items
 of release 3.2):
 
@@ -105,6 +107,9 @@ of release 3.2):
 - the clock reaches the port registers 46 ps later than in release 3.0,
   through one more buffer at the root of the tree, so a parent balanced to
   release 3.0 balances its clock again
+- the worst functional scan-out path, from an unused spare flop that carries
+  no data in function, reads +0.2 ps in the hand-off's interface table and
+  -10.6 ps in the views' read-back at SS
 - a clear cannot meet a set of PEAK_SEEN through the ports, so the set's
   priority is shown by a test top that forces the transmit-off window, not by
   the bench
