@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Plans the metal-only fix of revision 3 (PEAK_SEEN) on the spares of the released layout.
-
-The source nets are found by function: the combinational logic of the released netlist is
-simulated on packets drawn at random, and a net is taken when it equals the wanted function of
-the registers on every draw. The fix's cells are the nearest free spares of each kind. The plan
-is written as pin connections for the fix stage, with the list of spares that it uses.
-"""
+"""Plans the metal-only fix of revision 3 (PEAK_SEEN) on the spares of the released layout."""
 import argparse
 import os
 import random
