@@ -193,34 +193,23 @@ final-clocks:
 feed-points: $(FINAL).def
 	$(PYTHON) scripts/feed_points.py $< signoff/okabena_dtx.feed.toml
 
-# release 3.1's layout (the routed layout, sign-off's parasitics for the timing ECO, the ECO),
-# release 3.2's fix on it, and release 3.2's sign-off run with every project check on the
-# fixed layout. signoff-3.1 signs off release 3.1's layout itself.
-.PHONY: release-3.1-layout signoff-3.1
+# the routed layout, sign-off's parasitics for the timing ECO, the ECO, and the whole sign-off
+# run with every project check on the final layout
+.PHONY: layout
 
-release-3.1-layout:
+layout:
 	$(MAKE) final
 	$(MAKE) signoff-pre
 	$(MAKE) eco
 	$(MAKE) feed-points
 
-signoff: release-3.1-layout
-	$(MAKE) fix
+signoff: layout
 	@passed=0; failed=0; \
-	for step in r32-signoff-full r32-fix-paths $(R32_CHECKS); do \
+	for step in signoff-full $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-
-signoff-3.1: release-3.1-layout
-	@passed=0; failed=0; \
-	for step in signoff-full $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "signoff-3.1: $$step failed"; fi; \
-	done; \
-	echo "signoff-3.1: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # hand-off views of the final layout, each timing view and SDC written in a session of its own
@@ -357,5 +346,3 @@ spare-check-selftest: $(SPARE_SELFTEST_DEF) $(PNR_DIR)/1_floorplan.def
 	$(PYTHON) scripts/spare_check_selftest.py --floorplan $(PNR_DIR)/1_floorplan.def --$(SPARE_SELFTEST_STAGE) $(SPARE_SELFTEST_DEF) \
 	  --config flow/config.tcl --pending signoff/pending --base-sites $(SPARE_BASE_SITES) $(SPARES_USED_OPTION) \
 	  --work $(SPARES_DIR)/selftest_$(SPARE_SELFTEST_STAGE)
-include eco/revision3.mk
-include eco/fix.mk

@@ -24,6 +24,7 @@ module dtx_config #(
     input  logic [223:0] tab_rdata_main,
     input  logic [223:0] tab_rdata_peak,
     input  logic [1:0]   clip_pulse,
+    input  logic         peak_active_any,
     output logic         st_valid,
     output logic [31:0]  st_data
 );
@@ -49,7 +50,7 @@ module dtx_config #(
   localparam logic [3:0] CODE_BAD_ADDRESS = 4'd3;
   localparam logic [3:0] CODE_BAD_VALUE = 4'd4;
 
-  localparam logic [31:0] ID_VALUE = {16'hD7C0, 8'h02, 8'(ALIGN_DEPTH)};
+  localparam logic [31:0] ID_VALUE = {16'hD7C0, 8'h03, 8'(ALIGN_DEPTH)};
 
   // local reset and unit gate
   logic reset_local;
@@ -158,6 +159,32 @@ module dtx_config #(
     end
   end
 
+  // peak seen
+  // The stage-12 flags of the peaking tables arrive while the unit gate is closed, so the bit
+  // has a gate of its own, which a set opens only while the bit is still 0.
+  logic peak_set;
+  logic peak_clear;
+  logic peak_seen;
+  logic peak_clk;
+
+  assign peak_set = peak_active_any;
+  assign peak_clear = reg_write && address == ADDR_ERROR && data[6];
+
+  dtx_clock_gate u_peak_gate (
+      .clk        (clk),
+      .enable     (reset_local | unit_enable | (peak_set & ~peak_seen)),
+      .test_enable(scan_en),
+      .gated_clk  (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk) begin
+    if (reset_local) begin
+      peak_seen <= 1'b0;
+    end else begin
+      peak_seen <= peak_set | (peak_seen & ~peak_clear);
+    end
+  end
+
   // registers
   logic [31:0] nco_fcw;
   logic [31:0] nco_phase;
@@ -219,7 +246,7 @@ module dtx_config #(
     case (address)
       ADDR_ID: read_value = ID_VALUE;
       ADDR_CONTROL: read_value = {31'd0, mute};
-      ADDR_ERROR: read_value = {26'd0, clip_bits, error_bits};
+      ADDR_ERROR: read_value = {25'd0, peak_seen, clip_bits, error_bits};
       ADDR_TRANSITION: read_value = {20'd0, transition};
       ADDR_NCO_FCW: read_value = nco_fcw;
       ADDR_NCO_PHASE: read_value = nco_phase;

@@ -15,7 +15,8 @@ module dtx_table (
   output logic [11:0] phase_correction,
   output logic        amp_active,
   output logic [11:0] amp,
-  output logic        amp_clip
+  output logic        amp_clip,
+  output logic        stage_12_active
 );
 
   logic               reset_local;
@@ -75,6 +76,7 @@ module dtx_table (
   end
 
   assign correction_active = active_14;
+  assign stage_12_active = active_12;
   assign busy = reset_local | cfg_open | in_active | ram_ce | active_13 | active_14 | amp_active | read_14;
 
   // address registers at the ram pins

@@ -77,6 +77,8 @@ module okabena_dtx #(
   logic [1:0]       clip_pulse;
   logic             clip_clk;
   logic             clip_reset;
+  logic [3:0]       peak_stage_12;
+  logic             peak_active_any;
 
   assign scan_out = 16'd0;
 
@@ -137,6 +139,7 @@ module okabena_dtx #(
     .tab_rdata_main  (tab_rdata_main),
     .tab_rdata_peak  (tab_rdata_peak),
     .clip_pulse      (clip_pulse),
+    .peak_active_any (peak_active_any),
     .st_valid        (st_valid),
     .st_data         (st_data)
   );
@@ -221,7 +224,8 @@ module okabena_dtx #(
       .phase_correction  (main_correction[lane]),
       .amp_active        (main_amp_active[lane]),
       .amp               (main_amp[lane]),
-      .amp_clip          (main_clip[lane])
+      .amp_clip          (main_clip[lane]),
+      .stage_12_active   ()
     );
 
     dtx_table peak_table (
@@ -241,7 +245,8 @@ module okabena_dtx #(
       .phase_correction  (peak_correction[lane]),
       .amp_active        (peak_amp_active[lane]),
       .amp               (peak_amp[lane]),
-      .amp_clip          (peak_clip[lane])
+      .amp_clip          (peak_clip[lane]),
+      .stage_12_active   (peak_stage_12[lane])
     );
 
     dtx_phase_sum main_phase_sum (
@@ -291,6 +296,11 @@ module okabena_dtx #(
       clip_pulse <= clip_any;
     end
   end
+
+  // peak-active flags of stage 12 to the configuration unit
+  // The set must come from these registers, whose paths keep the slack that the metal-only
+  // fix of release 3.2 needs.
+  assign peak_active_any = |peak_stage_12;
 
   // alignment lines and output codes
   // The main line alone keeps its rows still in bypass. The peaking lines' saving falls at
