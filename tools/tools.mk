@@ -21,14 +21,25 @@ SYNTH_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 SYNTH_BENCH_INC := $(shell python3 -c 'import json; print(" ".join("+incdir+" + d for d in json.load(open("design.json"))["bench"]["inc"]))')
 SYNTH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
-$(SYNTH_ACTIVITY): design.json $(RTL_FILES) $(SYNTH_BENCH) sim/asap7_cells.sv tests/power/power_dump.sv
+# both synthesis steps follow their inputs' content, not their dates, since every checkout gives
+# the files new dates
+SYNTH_ACTIVITY_INPUTS := design.json $(RTL_FILES) $(SYNTH_BENCH) sim/asap7_cells.sv tests/power/power_dump.sv
+SYNTH_INPUTS := tools/synth.tcl tools/tools.mk design.json constraints/func.sdc $(RTL_FILES) $(SYNTH_ACTIVITY_INPUTS)
+
+$(SYNTH_DIR)/activity.sum: FORCE
+	$(call content_stamp,$(SYNTH_ACTIVITY_INPUTS))
+
+$(SYNTH_DIR)/synth.sum: FORCE
+	$(call content_stamp,$(sort $(SYNTH_INPUTS)))
+
+$(SYNTH_ACTIVITY): $(SYNTH_DIR)/activity.sum
 	@mkdir -p $(@D)
 	poppy sim --threads 4 $(RTL_FILES) sim/asap7_cells.sv $(SYNTH_BENCH) tests/power/power_dump.sv $(SYNTH_BENCH_INC) \
 	  --top power_dump +test=backoff +period_ns=$(SYNTH_PERIOD_NS) +vcd=$@ > $(@D)/backoff.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(@D)/backoff.log; exit 1; }
 	@tail -n 1 $(@D)/backoff.log | grep -qx 'BENCH PASS' || { rm -f $@; tail -n 20 $(@D)/backoff.log; exit 1; }
 
-$(SYNTH_NETLIST): tools/synth.tcl design.json constraints/func.sdc $(RTL_FILES) $(SYNTH_ACTIVITY)
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum | $(SYNTH_ACTIVITY)
 	@mkdir -p $(@D)
 	SYNTH_ACTIVITY=$(SYNTH_ACTIVITY) gatesyn tools/synth.tcl $@ $(SYNTH_PARAMETERS) > $(@D)/synth.log 2>&1 \
 	  || { tail -n 20 $(@D)/synth.log; exit 1; }
