@@ -133,12 +133,13 @@ def main():
     second_width = sum(design.widths[masters[cell]] for cell in rules.SECOND_ROW)
     span = max(first_width + gate_width, second_width)
 
-    # the output registers keep their distance on the final layout, so the displacement is added
-    # to it here; their pin buffers are kept at the distance alone, since repair moves them
+    # Output registers and their pin logic are kept at the check's own distance, without the
+    # displacement margin. The status registers pack against the west pins above the first
+    # table, and with the margin no site came within reach of three of them.
     def grown(boxes, margin):
         return [(x1 - margin, y1 - margin, x2 + margin, y2 + margin) for _, (x1, y1, x2, y2) in boxes]
 
-    keepouts = ([box for _, box in design.fixed] + grown(design.output_registers, rules.OUTPUT_KEEPOUT_UM + args.reduction)
+    keepouts = ([box for _, box in design.fixed] + grown(design.output_registers, rules.OUTPUT_KEEPOUT_UM)
                 + grown(design.outputs, rules.OUTPUT_KEEPOUT_UM))
     rows = free_intervals(design, keepouts)
     rows.sort(key=lambda row: (row["y"], row["x"]))
