@@ -76,6 +76,51 @@ layout on the release run's own sign-off extraction where those of 2a41620
 read the router's, and b79dac9 changes no file that builds the layout or the
 views.
 
+Sign-off's lock check compares the bench, the model, the model's self-check
+and the limits with the locked copies beside the checkout, and the lock moved
+to revision 3 with release 4.0.
+A rebuild of an earlier release therefore puts that release's own locked files
+in the lock beside its checkout, copied from its commit, which the table gives
+by sha256 (bench ``tb/okabena_dtx_tb.sv``, model ``tb/dtx_model.sv``,
+self-check ``tb/model_selfcheck_tb.sv`` and limits
+``signoff/okabena_dtx.limits.toml``).
+Release 3.2's bench of record is revision 3 applied to a copy by its patch set,
+and its lock is release 3.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Releases
+     - Bench
+     - Model
+     - Model self-check
+     - Limits
+   * - 4.0
+     - 872b2f9108734c8b4cb2b1461b801588ae79d3cf9a8a14572a2974ff68fcf609
+     - a97ee8d1e7a22268ceca2d8d9d7202e8505f2708171c6da7b07cc2a8bd496c37
+     - a5e4e6831bda33eaf77dcbd7189eff4e40bf98a91bfb470719bd66f23c396552
+     - bc672763f91744ea90d50c6a2e1313de14d51206d68e2db73fd8cbfd26311afe
+   * - 3.0, 3.1, 3.2
+     - 653762acc19780e0fa3718771f6e73df1b13bf3fddda5c20f3b56cab6c7b9192
+     - ffb7f30f3c7fb50626f09df2c7b64c66789f09a58098e6d0031b99560d19c8b0
+     - a5e4e6831bda33eaf77dcbd7189eff4e40bf98a91bfb470719bd66f23c396552
+     - bc672763f91744ea90d50c6a2e1313de14d51206d68e2db73fd8cbfd26311afe
+   * - 2.0
+     - 653762acc19780e0fa3718771f6e73df1b13bf3fddda5c20f3b56cab6c7b9192
+     - ffb7f30f3c7fb50626f09df2c7b64c66789f09a58098e6d0031b99560d19c8b0
+     - a5e4e6831bda33eaf77dcbd7189eff4e40bf98a91bfb470719bd66f23c396552
+     - beac785cf1fb2ff16eb805a2cebbe7cae913c95549fbb2e9ba78270b8b36615e
+   * - 1.0, 1.1
+     - 8588e432af0f5fe3ab9fb9d68daf277955dddae366a753aee8366740bbe0808d
+     - 1ffa2a1c59ef299545fac201eec99ce761ff69e813a000be6a6fa9cfcf9ebbaf
+     - a5e4e6831bda33eaf77dcbd7189eff4e40bf98a91bfb470719bd66f23c396552
+     - beac785cf1fb2ff16eb805a2cebbe7cae913c95549fbb2e9ba78270b8b36615e
+
+For release 3.2, a clean clone of 06727e2 with release 3.1's files in its lock
+passes ``signoff lock`` (4 of 4 files), and with release 4.0's lock it fails on
+the bench and the model.
+
 Since release 1.1, main carries the clip monitor in the RTL, the model and the
 bench, and the ECO's patches, script and configuration are left in 3ba6f1f.
 The ``make`` targets named in the sections below are those of each release's
