@@ -51,7 +51,9 @@ set place_seed 1
 set spare_radius_reduction 2.4
 # The feet of the table channels, where the tables' pin nets meet the south edge, were the
 # most crowded gcells of every global route of release 3.0, and a group there overflowed M6.
-set spare_sites_args {--grid 1.0 --row-step 4 --rounds 30 --seed 1 --channel-foot 8.0}
+# Output registers moved at most 0.87 um from the site search to the final layout of run 4.0-A,
+# so they are kept at the check's distance plus 1 um.
+set spare_sites_args {--grid 1.0 --row-step 4 --rounds 30 --seed 1 --channel-foot 8.0 --output-margin 1.0}
 
 # clock tree
 # the tree sizes each buffer by its load from this list; with the two largest alone the

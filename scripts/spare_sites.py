@@ -106,6 +106,8 @@ def main():
     parser.add_argument("design", help="dump of flow/spares.tcl")
     parser.add_argument("--reduction", type=float, required=True,
                         help="um taken off every radius for the register displacement after placement")
+    parser.add_argument("--output-margin", type=float, default=None,
+                        help="um added to the distance from output registers for their displacement (default: the reduction)")
     parser.add_argument("--grid", type=float, default=1.0, help="spacing of candidate centres, um")
     parser.add_argument("--row-step", type=int, default=4, help="rows between candidate centres")
     parser.add_argument("--channel-foot", type=float, default=0.0,
@@ -115,6 +117,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if args.output_margin is None:
+        args.output_margin = args.reduction
 
     design = Design(args.design)
     site = design.site_width
@@ -133,13 +137,14 @@ def main():
     second_width = sum(design.widths[masters[cell]] for cell in rules.SECOND_ROW)
     span = max(first_width + gate_width, second_width)
 
-    # Output registers and their pin logic are kept at the check's own distance, without the
-    # displacement margin. The status registers pack against the west pins above the first
-    # table, and with the margin no site came within reach of three of them.
+    # The output registers keep their distance on the final layout, so their own displacement
+    # is added to it. They sit at their pins and move far less than the registers at large, and
+    # with the registers' margin no site reached the status registers packed at the west pins.
+    # Their pin buffers are kept at the distance alone, since repair moves them.
     def grown(boxes, margin):
         return [(x1 - margin, y1 - margin, x2 + margin, y2 + margin) for _, (x1, y1, x2, y2) in boxes]
 
-    keepouts = ([box for _, box in design.fixed] + grown(design.output_registers, rules.OUTPUT_KEEPOUT_UM)
+    keepouts = ([box for _, box in design.fixed] + grown(design.output_registers, rules.OUTPUT_KEEPOUT_UM + args.output_margin)
                 + grown(design.outputs, rules.OUTPUT_KEEPOUT_UM))
     rows = free_intervals(design, keepouts)
     rows.sort(key=lambda row: (row["y"], row["x"]))
