@@ -466,10 +466,13 @@ workloads may grow by at most 0.187 mW.
 Peak monitor (revision 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 3.2 adds PEAK_SEEN, ERROR bit 6 of the interface document (section
-Peak monitor), to release 3.1's layout in metal only.
-The logic is therefore exactly what spare cells build: one register behind a
-clock gate of its own, an OR of four flags and the clear decode.
+Revision 3 adds PEAK_SEEN, ERROR bit 6 of the interface document (section
+Peak monitor).
+Release 3.2 made it in metal only on release 3.1's spare cells, and release
+4.0 holds the same logic in the RTL of the configuration unit, cycle for
+cycle.
+The logic is what spare cells can build: one register behind a clock gate of
+its own, an OR of four flags and the clear decode.
 
 .. list-table::
    :header-rows: 1
