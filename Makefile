@@ -4,6 +4,7 @@ include tests/equivalence/transport.mk
 include tests/equivalence/egress.mk
 include tests/equivalence/align.mk
 include tests/survivors/survivors.mk
+include tests/peak_seen/peak_seen.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -134,7 +135,7 @@ CI_DIR := build/ci
 # each is seen to fail on every mutant of its list
 CI_STEPS := ci-function check-model check-pins check-cycle-match miter-transport miter-transport-mutants \
   miter-egress miter-egress-mutants miter-align miter-align-mutants survivor-proofs survivor-proofs-mutants \
-  place ci-early ci-equivalence check-floorplan spare-check-selftest
+  peak-collision peak-mutants peak-gate-proofs-mutants place ci-early ci-equivalence check-floorplan spare-check-selftest
 
 .PHONY: ci-function ci-early ci-equivalence
 
