@@ -389,8 +389,24 @@ spare-report: scripts/spare_report.tcl scripts/spare_report.py scripts/spare_rul
 	python3 scripts/spare_report.py $(SPARE_REPORT_DIR) --tracks $(SPARE_REPORT_TRACKS) --title "$(SPARE_REPORT_TITLE)" \
 	  --output $(SPARE_REPORT_OUTPUT) $(SPARES_USED_OPTION)
 
-# release 3.2: mutants of the PEAK_SEEN logic in copies of the patched RTL, each through the
-# patched bench and the collision top (eco/revision3.mk makes the copy)
-r32-mutants: r32-src
-	python3 scripts/r32_mutants.py --design $(R32_DIR)/design.json --src $(R32_SRC) --work $(R32_DIR)/mutants \
-	  --jobs $(R32_MUTANT_JOBS) --top-option=--top -- $(SIM)
+# PEAK_SEEN: the collision top, which forces the transmit-off window open so that a set and a
+# clear meet in one edge, and the mutants of the logic, each through the bench and the collision
+# top. A mutant that no run catches must have its miter in the proof list, and the proofs run
+# first.
+PEAK_DIR ?= $(CHECKS_DIR)/peak_seen
+PEAK_COLLISION ?= tests/peak_seen/peak_collision_tb.sv
+PEAK_PROOF_LIST ?= tests/survivors/peak_gate.txt
+
+.PHONY: peak-collision peak-mutants
+
+peak-collision: $(PEAK_COLLISION)
+	@mkdir -p $(PEAK_DIR)
+	$(CHECK_SIM) $(CHECK_RTL) $(CHECK_CELLS) $(filter-out $(CHECK_CELLS) tb/okabena_dtx_tb.sv,$(CHECK_BENCH)) $(PEAK_COLLISION) \
+	  $(CHECK_BENCH_INC) --top peak_collision_tb +period_ns=$(CHECK_PERIOD_NS) > $(PEAK_DIR)/collision.log 2>&1 \
+	  || { tail -n 20 $(PEAK_DIR)/collision.log; exit 1; }
+	$(call expect_last_line,$(PEAK_DIR)/collision.log,COLLISION PASS)
+	@grep -E '^(FIGURE|collision:)' $(PEAK_DIR)/collision.log
+
+peak-mutants: peak-gate-proofs
+	python3 scripts/peak_mutants.py --design design.json --collision $(PEAK_COLLISION) --collision-top peak_collision_tb \
+	  --proofs $(PEAK_PROOF_LIST) --work $(PEAK_DIR)/mutants --jobs 2 --top-option=--top -- poppy sim --threads 2
