@@ -68,7 +68,7 @@ module cycle_match_tb;
     .scan_out     (current_scan_out)
   );
 
-  okabena_dtx_released #(.ALIGN_DEPTH(ALIGN_DEPTH)) released (
+  okabena_dtx_r32 #(.ALIGN_DEPTH(ALIGN_DEPTH)) released (
     .clk          (clk),
     .rst_n        (rst_n),
     .bb_valid     (bb_valid),
@@ -115,6 +115,21 @@ module cycle_match_tb;
   int          peak_cycles = 0;
   int          status_words = 0;
   logic [47:0] last_codes [4];
+
+  // PEAK_SEEN sets and clears by packet in the released top, whose names are frozen. They only
+  // show that the random traffic reaches revision 3's logic, which the ports then compare.
+  int   peak_sets = 0;
+  int   peak_clears = 0;
+  logic peak_seen_before = 1'b0;
+
+  always @(posedge clk) begin
+    #(PERIOD_NS / 4.0);
+    if (released.config_unit.peak_seen === 1'b1 && peak_seen_before === 1'b0) peak_sets++;
+    if (released.config_unit.peak_seen === 1'b0 && peak_seen_before === 1'b1 && released.config_unit.reset_local === 1'b0) begin
+      peak_clears++;
+    end
+    peak_seen_before = released.config_unit.peak_seen;
+  end
 
   task automatic check_port(input string name, input int lanes, input logic [47:0] current_value,
                             input logic [47:0] released_value);
@@ -514,7 +529,7 @@ module cycle_match_tb;
     words.push_back(write_word(ADDR_ALIGN_PEAK_MAIN, random_alignment()));
     words.push_back(write_word(ADDR_CONTROL, chance(6) ? 32'h1 : 32'h0));
     words.push_back(read_word(ADDR_ERROR));
-    words.push_back(write_word(ADDR_ERROR, 32'h3F));
+    words.push_back(write_word(ADDR_ERROR, chance(2) ? 32'h7F : 32'h3F));
     repeat (random_range(0, 8)) words.push_back(random_packet());
     foreach (words[n]) packet(words[n]);
   endtask
@@ -713,9 +728,9 @@ module cycle_match_tb;
     // the comparison of the last falling edge runs before the counts are read
     @(posedge clk);
 
-    $display("cycle match: phase %s seed %0d, %0d cycles compared of %0d expected, %0d beats sent, %0d taken, %0d delivered, %0d active output cycles, %0d with peaking amplitude, %0d status words of %0d expected, %0d packets sent, %0d resets",
+    $display("cycle match: phase %s seed %0d, %0d cycles compared of %0d expected, %0d beats sent, %0d taken, %0d delivered, %0d active output cycles, %0d with peaking amplitude, %0d status words of %0d expected, %0d packets sent, %0d resets, %0d PEAK_SEEN sets, %0d clears",
              phase, seed, compared_cycles, compares_expected, beats_sent, beats_taken, beats_delivered, active_cycles,
-             peak_cycles, status_words, status_expected, packets_sent, resets);
+             peak_cycles, status_words, status_expected, packets_sent, resets, peak_sets, peak_clears);
     if (compared_cycles < compares_expected) $fatal(1, "only %0d of %0d cycles compared", compared_cycles, compares_expected);
     if (status_words < status_expected || status_words > packets_taken) begin
       $fatal(1, "%0d status words for %0d packets that must return one and %0d taken", status_words, status_expected,
@@ -728,6 +743,10 @@ module cycle_match_tb;
     if (beats_delivered == 0) $fatal(1, "no beat reached the outputs");
     if (active_cycles < minimum_active) $fatal(1, "outputs moved in %0d cycles, expected at least %0d", active_cycles, minimum_active);
     if (peak_cycles == 0) $fatal(1, "no peaking amplitude was seen");
+    // the short start phase offers few clears
+    if (peak_sets == 0 || (phase == "all" && peak_clears == 0)) begin
+      $fatal(1, "PEAK_SEEN was set %0d and cleared %0d times", peak_sets, peak_clears);
+    end
     $display("CYCLE MATCH PASS");
     $finish;
   end
