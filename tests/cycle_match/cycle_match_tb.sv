@@ -280,8 +280,10 @@ module cycle_match_tb;
   localparam int BEAT = 1;
   localparam int PACKET = 2;
 
-  int          pending_kind = IDLE;
-  logic [71:0] pending_word = '0;
+  int           pending_kind = IDLE;
+  logic [71:0]  pending_word = '0;
+  bit           pending_given = 1'b0;
+  logic [127:0] pending_samples = '0;
   event        driven;
 
   task automatic send(input int kind, input logic [71:0] word);
@@ -292,6 +294,12 @@ module cycle_match_tb;
 
   task automatic idle(input int cycles);
     repeat (cycles) send(IDLE, '0);
+  endtask
+
+  task automatic given_beat(input logic [127:0] samples);
+    pending_given = 1'b1;
+    pending_samples = samples;
+    send(BEAT, '0);
   endtask
 
   task automatic beat();
@@ -461,7 +469,7 @@ module cycle_match_tb;
       BEAT: begin
         bb_valid = 1'b1;
         bb_cfg = 1'b0;
-        bb_data = random_beat();
+        bb_data = pending_given ? pending_samples : random_beat();
         beats_sent++;
         if (!dropped(edge_number)) begin
           beats_taken++;
@@ -502,6 +510,7 @@ module cycle_match_tb;
       end
     endcase
     pending_kind = IDLE;
+    pending_given = 1'b0;
 
     move_reset_pin(edge_number);
     if (reset_planned && edge_number >= rise_edge + FIRST_TAKEN) reset_planned = 1'b0;
@@ -600,6 +609,29 @@ module cycle_match_tb;
     repeat (random_range(40, 200)) beat();
     drain();
     configure();
+  endtask
+
+  // single beats, each lane above or below T, with ERROR cleared before the beat and read
+  // after it, so that every read shows which lanes of one beat set PEAK_SEEN
+  task automatic phase_peak();
+    logic [127:0] samples;
+    int amplitude;
+    open_window();
+    configure();
+    repeat (200) begin
+      packet(write_word(ADDR_ERROR, 32'h7F));
+      for (int lane = 0; lane < 4; lane++) begin
+        amplitude = chance(2) ? transition + random_range(8, 300) : transition - random_range(8, 300);
+        if (amplitude < 0) amplitude = 0;
+        if (amplitude > 4095) amplitude = 4095;
+        samples[32 * lane +: 32] = polar_sample(amplitude, random_range(0, 4095));
+      end
+      given_beat(samples);
+      drain();
+      packet(read_word(ADDR_ERROR));
+      if (chance(8)) configure();
+    end
+    drain();
   endtask
 
   // one cycle of traffic of a kind: 0 sustained, 1 gaps of 1 to 12, 2 single beats, 3 beats
@@ -706,7 +738,7 @@ module cycle_match_tb;
     rng_state = 32'(seed) ^ 32'h9E37_79B9;
     if (rng_state == 0) rng_state = 32'h1;
 
-    if (phase == "all") phases = '{"start", "sustained", "single", "gaps", "burst", "reset"};
+    if (phase == "all") phases = '{"start", "sustained", "single", "gaps", "burst", "peak", "reset"};
     else phases = '{phase};
 
     power_up();
@@ -717,6 +749,7 @@ module cycle_match_tb;
         "single": phase_single();
         "gaps": phase_gaps();
         "burst": phase_burst();
+        "peak": phase_peak();
         "reset": phase_reset();
         default: $fatal(1, "unknown phase %s", phases[n]);
       endcase
