@@ -675,8 +675,8 @@ Verification
 The testbench drives the ports alone and compares every output with the
 reference model in every cycle, beside the expectations that each test states
 on its own.
-Revision 3's testbench, model and collision top are release 3.2's patches to
-the locked sources of release 3.1, and ``make r32-src`` applies them to a copy.
+Revision 3's testbench and model are the locked ones, and the collision top
+is ``peak_collision_tb`` in ``tests/peak_seen``.
 The model sets PEAK_SEEN when it takes a peak-active sample, which no read can
 tell from edge n + 13.
 The bench follows T and PEAK_SEEN with its own CORDIC, so that the revision 2
@@ -708,13 +708,15 @@ of the clip monitor in run ``test=clip``.
    * - Reset
      - Resets of the minimum length that fall 0 to 20 edges after one peak-active beat, every other one with the bit already set, and one in traffic that is peak-active in every beat and is offered through the reset, leave the bit at 0 in the first read and 40 cycles later
    * - Collision
-     - In ``dtx_peak_collision_tb`` the ingress window is forced open. Reads 1 to 20 edges after a beat show the set at n + 13, as a probe of the register does, and a clear acts at p + 2. A clear at n + 11 then lands in the set's own edge, where the set and clear terms are both seen high, and leaves the bit set whether it was 0 or 1, while a clear one edge later clears it and one edge earlier is overtaken by the set
+     - In ``peak_collision_tb`` the ingress window is forced open. Reads 1 to 20 edges after a beat show the set at n + 13, as a probe of the register does, and a clear acts at p + 2. A clear at n + 11 then lands in the set's own edge, where the set and clear terms are both seen high, and leaves the bit set whether it was 0 or 1, while a clear one edge later clears it and one edge earlier is overtaken by the set
 
 The collision top reaches inside the design, which sign-off refuses in its
-bench, so it runs beside the bench in ``make r32-mutants``.
-That rule runs the bench and the collision top with the simulator on copies of
-the patched RTL, each with one mutant of the new logic, and fails unless every
-mutant is caught and the four equivalent mutants of the gate enable pass.
+bench, so ``make peak-collision`` runs it on its own.
+``make peak-mutants`` runs the bench and the collision top with the simulator
+on copies of the RTL, each with one mutant of the PEAK_SEEN logic.
+It fails unless every mutant is caught by a run, or passes every run and is
+proved equal to the RTL by a miter of its own (``make peak-gate-proofs``, which
+it runs first).
 
 .. list-table::
    :header-rows: 1
@@ -726,8 +728,8 @@ mutant is caught and the four equivalent mutants of the gate enable pass.
    * - ``set_lane_0`` to ``set_lane_3``
      - One lane's flag left out of ``peak_active_any``
      - Caught by ``test=clip``
-   * - ``set_stage_13``
-     - ``stage_12_active`` driven by ``active_13``
+   * - ``set_stage_13``, ``set_stage_11``
+     - ``stage_12_active`` driven by ``active_13`` or by ``in_active``
      - Caught by the collision top
    * - ``clear_any_address``
      - The clear decode without the address
@@ -738,35 +740,64 @@ mutant is caught and the four equivalent mutants of the gate enable pass.
    * - ``clear_any_opcode``
      - ``packet_ok`` in place of ``reg_write``
      - Caught by ``test=clip``
-   * - ``clear_data_5``, ``clear_data_7``, ``clear_no_data``
-     - Data bit 5 or 7 in place of bit 6, or no data bit
+   * - ``clear_data_5``, ``clear_data_7``, ``clear_no_data``, ``clear_data_0``
+     - Data bit 5 or 7 in place of bit 6, no data bit, or bit 6 at 0
      - Caught by ``test=clip``
    * - ``clear_wins``
      - ``(peak_set | peak_seen) & ~peak_clear``
      - Caught by the collision top
-   * - ``no_reset``
-     - The local reset left out of D
+   * - ``no_clear``, ``no_set``
+     - The clear or the set left out of D
+     - Caught by ``test=clip``
+   * - ``no_reset``, ``reset_to_1``
+     - The local reset left out of D, or setting the bit
      - Caught by ``test=clip``
    * - ``enable_no_unit``, ``enable_no_set``, ``enable_set_when_seen``
      - ``unit_enable`` or the set term left out of the enable, or the set term taken while the bit is 1
      - Caught by ``test=clip``
    * - ``enable_no_reset``
      - ``reset_local`` left out of the enable
-     - Equivalent, passes every run
-   * - ``enable_any_set``, ``enable_while_clear``, ``enable_always``
-     - The set term without ``~peak_seen`` or without ``peak_set``, or the enable at 1
-     - Equivalent, passes every run
-   * - ``read_bit_7``, ``read_zero``
-     - PEAK_SEEN read at bit 7, or bit 6 read as 0
+     - Proved, from a start where the local reset implies the unit enable
+   * - ``enable_any_set``, ``enable_while_clear``
+     - The set term without ``~peak_seen`` or without ``peak_set``
+     - Proved, from any start
+   * - ``enable_always``, ``gate_no_test``
+     - The enable at 1, or the test enable of ``u_peak_gate`` at 0
+     - Proved, from a start where a valid packet implies the unit enable
+   * - ``read_bit_7``, ``read_zero``, ``read_inverted``
+     - PEAK_SEEN read at bit 7, as 0, or inverted
      - Caught by ``test=clip``
    * - ``identity_2``
      - Revision byte 0x02
      - Caught by ``test=clip``
 
-Only the collision top catches ``clear_wins`` and ``set_stage_13``, because an
-accepted read or clear never comes within B cycles of a set through the ports.
-The four equivalent mutants are those of the reasoning in section Peak monitor
-(revision 3).
+Only the collision top catches ``clear_wins``, ``set_stage_13`` and
+``set_stage_11``, because an accepted read or clear never comes within B
+cycles of a set through the ports.
+
+The five gate mutants are proved with SymbiYosys (``tests/survivors``,
+``peak_gate*``).
+Each miter runs ``dtx_config`` beside a copy with the mutant, from free inputs
+and from any start in which every register and gate latch of the copy equals
+that of the original, with ``scan_en`` free.
+It asserts in every step that PEAK_SEEN, the status word and every other
+output are equal, and k-induction closes the proof.
+The inputs change only at a rising edge, and ``cfg_valid`` rises only in the
+cycle after ``cfg_ahead``, as the ingress registers both from one capture.
+The start also has ``unit_enable`` high wherever ``reset_local`` or
+``cfg_valid`` is, which every state after the first edge satisfies, and the
+miter asserts both in every later step.
+``enable_any_set`` and ``enable_while_clear`` hold without that start, and
+the other three do not.
+``make peak-gate-proofs-mutants`` makes a second change in each copy, and
+passes only when every one of them makes its miter fail.
+
+The cycle-match testbench (``make check-cycle-match``) runs the current top
+beside release 3.2's and compares their ports in every cycle.
+A phase of single beats, each between a clear and a read of ERROR, lets the
+ports show which lanes of a beat set PEAK_SEEN.
+A run fails unless PEAK_SEEN was set, and a whole run also unless it was
+cleared.
 
 Floorplan
 ---------

@@ -488,3 +488,196 @@ The step from the tables to the block rests on the RTL of the top, in which
 ``busy`` feeds only the group gate, and not on a miter of the block.
 Nothing is compared before the first release.
 ``make ci`` runs both targets.
+
+Release 4.0
+-----------
+
+Revision 3 now stands in the RTL, so the PEAK_SEEN logic is checked on the
+RTL itself rather than on a patched copy of release 3.1's sources.
+
+Sign-off's mutation analysis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The function step of CI,
+``signoff run signoff/okabena_dtx.toml --only lock,design,bench,coverage,mutants``,
+passed on commit ``41a76da`` in 3 min 26 s (bench 131 s, coverage 142 s,
+mutants 205 s).
+Coverage reached 397 of 397 lines and 151 of 151 branches.
+The draw caught 28 of 30 over all modules (bar 26), with 4, 18 and 21 proved
+equivalent and 11 and 12 set aside by the RAM pin rule, and 16 of 20 in control
+logic (bar 14).
+
+One mutant of the draw lies in the PEAK_SEEN logic: 102 (control),
+``address == ADDR_ERROR`` stuck at 0 in ``peak_clear``, caught by
+``test=clip``.
+None of the survivors lies in it.
+They are release 2.0's six at the same places (section Release 2.0), 95 being
+release 2.0's 96:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Mutant
+     - Place
+   * - 30
+     - Reset value of ``peak_amp_line.write_row``, bit 4 inverted
+   * - 34
+     - ``lane_path[1].peak_table.ram_ce`` stuck at 1
+   * - 90
+     - Reset term of ``lane_path[0].main_table.address_gate`` enable stuck at 1
+   * - 91
+     - Reset value of ``lane_path[0].split.slot_count``, bit 1 inverted
+   * - 95
+     - ``main_amp_line.bypass`` stuck at 0
+   * - 101
+     - Reset value of ``lane_path[2].peak_table.read_14``, bit 0 inverted
+
+Mutants of the PEAK_SEEN logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make peak-mutants`` runs release 3.2's 23 mutants and seven more on the RTL
+through the twelve bench runs and the collision top, and the specification
+lists them (section Verification).
+The seven are the stage-11 flag as the set, the clear on data bit 6 at 0, D
+without the clear or without the set, the reset setting the bit, the read
+inverted, and the test enable of ``u_peak_gate`` at 0.
+The run catches 25, and the other five pass every run and are proved by their
+miters, which the rule runs first::
+
+   no mutant: 13 of 13 runs pass
+   set_stage_11           rtl/dtx_table.sv     caught by collision
+   clear_wins             rtl/dtx_config.sv    caught by collision
+   enable_no_reset        rtl/dtx_config.sv    passes every run, proved by miter peak_gate_no_reset
+   gate_no_test           rtl/dtx_config.sv    passes every run, proved by miter peak_gate_no_test
+   peak mutants: 25 caught, 5 proved, 0 wrong, of 30, in 23 s
+
+The collision top catches the two stage mutants and ``clear_wins``, and
+``test=clip`` catches the other 22.
+
+Proofs of the gate mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.2 named four gate enable mutants equivalent by reasoning.
+They are proved now, with the test enable mutant beside them, by one miter
+(``tests/survivors/peak_gate_miter.sv``) that runs ``dtx_config`` beside a
+copy with the mutant.
+Make generates the copy from the current RTL through the rules of the
+survivor proofs, with the list ``peak_gate.txt``.
+Both units take the same free inputs, ``scan_en`` included, and start from
+any state in which every register and gate latch of the copy equals that of
+the original.
+Every output, the status word among them, and ``peak_seen`` are compared in
+every step, and so is every register pair but the peak gate's latch.
+k-induction of three steps closes each proof.
+
+Inputs change only at a rising edge, as the registers that drive them do, and
+``cfg_valid`` is high only in the cycle after ``cfg_ahead``, as in the
+ingress.
+The start has ``unit_enable`` high wherever ``reset_local`` or ``cfg_valid``
+is.
+Every state after the first edge has both, since ``unit_enable`` registers
+``reset_in`` and ``cfg_ahead`` at the edges where ``reset_local`` and the
+ingress take them, and the miter asserts both in every later step.
+Without that start, three of the proofs fail on a start that the unit never
+reaches after its first edge, and two hold from any paired start:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 18 18
+
+   * - Miter (mutant)
+     - Start it needs
+     - Proof
+     - Time (proof, cover)
+   * - ``peak_gate_no_reset`` (``enable_no_reset``)
+     - ``reset_local`` implies ``unit_enable``
+     - Proved
+     - 6 s, 4 s
+   * - ``peak_gate_any_set`` (``enable_any_set``)
+     - Any paired start
+     - Proved
+     - 7 s, 6 s
+   * - ``peak_gate_while_clear`` (``enable_while_clear``)
+     - Any paired start
+     - Proved
+     - 5 s, 5 s
+   * - ``peak_gate_always`` (``enable_always``)
+     - ``cfg_valid`` implies ``unit_enable``
+     - Proved
+     - 6 s, 5 s
+   * - ``peak_gate_no_test`` (``gate_no_test``)
+     - ``cfg_valid`` implies ``unit_enable``
+     - Proved
+     - 5 s, 5 s
+
+The cover task of each miter reaches, after a local reset, a status word with
+bit 6 set, a clear of PEAK_SEEN by a packet and one by the reset, all after
+the two gates have given their edges apart.
+Without the reset term the gates never part, so that cover omits the parting.
+``make peak-gate-proofs-mutants`` makes two second changes in each copy, and
+a bounded check of 16 steps finds each of them::
+
+   peak_gate_no_reset mutant 1 (unit enable without the reset): FAIL in 1 s
+   peak_gate_any_set mutant 1 (a set clears a bit at 1): FAIL in 1 s
+   peak_gate_always mutant 1 (the bit held only while the unit gate opens): FAIL in 1 s
+   peak_gate_no_test mutant 2 (PEAK_SEEN read as 0): FAIL in 1 s
+   10 of 10 mutants make their miter fail
+
+The same miter fails on ``clear_wins`` and on ``enable_no_unit`` given as
+the change of a miter of their own.
+
+Cycle match against release 3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-cycle-match`` now runs the current top beside release 3.2's
+(``okabena_dtx_r32`` in ``tests/released_r32``) and compares the ports alone,
+so that the units behind them can change.
+A phase of 200 single beats, each lane above or below T and each beat between
+a clear and a read of ERROR, lets a read show which lanes of one beat set
+PEAK_SEEN.
+Without it a lane left out of the set (``set_lane_0``) passed seeds 1 and 2,
+and with it every seed fails on a read of ERROR::
+
+   MISMATCH cycle 116597 st_data current 0x0 released 0x40
+
+Revision byte 0x02 in ID fails at the first read of ID.
+On the RTL the three seeds pass, each in four states and from a random
+two-state start::
+
+   cycle match: phase all seed 1, 260430 cycles compared of 260430 expected, ... 302 resets, 574 PEAK_SEEN sets, 320 clears
+
+A run fails unless PEAK_SEEN was set, and a whole run also unless it was
+cleared, counted on the released top's register.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+The mutants script fails when a proved mutant has no miter with the same
+change in the list, when the collision top is missing, when a mutant marked
+to be caught passes every run (``enable_any_set``), and when a mutant with a
+proof is caught (``clear_wins`` given a miter).
+
+CI steps
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - ``check-cycle-match``
+     - 10 s
+   * - ``peak-collision``
+     - 2 s
+   * - ``peak-mutants`` (with the five proofs and covers)
+     - 75 s
+   * - ``peak-gate-proofs-mutants``
+     - 23 s
+
+Left unchecked are the netlists, scan shift beyond the test enable of the
+peak gate, and the step from ``dtx_config`` to the block, which rests on the
+RTL of the top, where the gate clocks ``peak_seen`` alone.
+The miter names the registers of ``dtx_config``, so a register added there
+starts free in each copy and fails the proof until it is paired.
+The collision top reaches ``config_unit`` and ``ingress`` by name.
