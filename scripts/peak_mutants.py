@@ -122,6 +122,8 @@ def main():
         print(f"peak mutants: FAIL, the proof list names miters of no mutant: {', '.join(unused)}")
         return 1
 
+    # A run that ends in neither its pass nor its fail line did not run to its verdict (a copy
+    # that does not compile, a crash), which is no catch.
     def run_one(name, rtl, stop_early):
         folder = work / name
         folder.mkdir(parents=True, exist_ok=True)
@@ -131,10 +133,15 @@ def main():
             command = args.simulator + rtl + [CELLS] + files + incdirs + [args.top_option, top] + extra + [f"+period_ns={period}"]
             with open(log, "w") as handle:
                 code = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL).returncode
-            lines = log.read_text().splitlines()
-            passed = code == 0 and bool(lines) and lines[-1].strip() == last
-            results.append((label, passed))
-            if not passed and stop_early:
+            lines = [line.strip() for line in log.read_text().splitlines()]
+            if code == 0 and lines and lines[-1] == last:
+                outcome = "pass"
+            elif last.replace("PASS", "FAIL") in lines:
+                outcome = "fail"
+            else:
+                outcome = "broken"
+            results.append((label, outcome))
+            if outcome != "pass" and stop_early:
                 break
         return results
 
@@ -152,7 +159,7 @@ def main():
 
     start = time.monotonic()
     baseline = run_one("none", list(design["files"]), False)
-    failed = [label for label, passed in baseline if not passed]
+    failed = [label for label, outcome in baseline if outcome != "pass"]
     print(f"no mutant: {len(baseline) - len(failed)} of {len(baseline)} runs pass")
     if failed:
         print(f"peak mutants: FAIL, with no mutant these runs fail: {', '.join(failed)} (logs in {work / 'none'})")
@@ -167,8 +174,12 @@ def main():
             if results is None:
                 problems.append(f"{name}: {path} is not among the design file's RTL")
                 continue
-            failing = [label for label, passed in results if not passed]
-            if proof is None:
+            failing = [label for label, outcome in results if outcome != "pass"]
+            broken = [label for label, outcome in results if outcome == "broken"]
+            if broken:
+                verdict = f"BROKEN in {broken[0]}"
+                problems.append(f"{name}: run {broken[0]} ended in no verdict (log in {work / name})")
+            elif proof is None:
                 verdict = f"caught by {failing[0]}" if failing else "SURVIVED"
                 if failing:
                     caught += 1
