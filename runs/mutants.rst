@@ -655,8 +655,11 @@ Checks seen to fail
 
 The mutants script fails when a proved mutant has no miter with the same
 change in the list, when the collision top is missing, when a mutant marked
-to be caught passes every run (``enable_any_set``), and when a mutant with a
-proof is caught (``clear_wins`` given a miter).
+to be caught passes every run (``enable_any_set``), when a mutant with a
+proof is caught (``clear_wins`` given a miter), and when a copy does not
+compile (``identity_2`` without its semicolon).
+A run counts as a catch only when it ends in its fail line, since the
+simulator exits with 1 both on a failed run and on a source it cannot read.
 
 CI steps
 ~~~~~~~~
