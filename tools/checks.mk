@@ -203,10 +203,10 @@ check-model: tb/model_selfcheck_tb.sv tb/dtx_model.sv
 	  > $(MODEL_DIR)/selfcheck.log 2>&1 || { tail -n 20 $(MODEL_DIR)/selfcheck.log; exit 1; }
 	@grep -E '^[0-9]+ passed, 0 failed$$' $(MODEL_DIR)/selfcheck.log || { tail -n 5 $(MODEL_DIR)/selfcheck.log; exit 1; }
 
-# the current top beside the released one, cycle for cycle, for each seed once in four states
-# and once from a random two-state start of both tops
+# the current top beside release 3.2's, cycle for cycle at the ports, for each seed once in four
+# states and once from a random two-state start of both tops
 CYCLE_MATCH_DIR ?= $(CHECKS_DIR)/cycle_match
-CYCLE_MATCH_SOURCES := $(CHECK_RTL) $(CHECK_CELLS) $(wildcard tests/released/*.sv) tests/cycle_match/cycle_match_tb.sv
+CYCLE_MATCH_SOURCES := $(CHECK_RTL) $(CHECK_CELLS) $(wildcard tests/released_r32/*.sv) tests/cycle_match/cycle_match_tb.sv
 CYCLE_MATCH_RUNS := $(foreach seed,1 2 3,cycle-match-seed-$(seed))
 
 .PHONY: check-cycle-match $(CYCLE_MATCH_RUNS)
@@ -217,7 +217,7 @@ $(CYCLE_MATCH_RUNS): cycle-match-seed-%: $(CYCLE_MATCH_SOURCES)
 	  || { tail -n 20 $(CYCLE_MATCH_DIR)/seed_$*.log; exit 1; }
 	$(call expect_last_line,$(CYCLE_MATCH_DIR)/seed_$*.log,CYCLE MATCH PASS)
 	@tail -n 2 $(CYCLE_MATCH_DIR)/seed_$*.log | head -n 1
-	$(CHECK_SIM) --two-state=random:$* --two-state-module okabena_dtx --two-state-module okabena_dtx_released \
+	$(CHECK_SIM) --two-state=random:$* --two-state-module okabena_dtx --two-state-module okabena_dtx_r32 \
 	  $(CYCLE_MATCH_SOURCES) --top cycle_match_tb +seed=$* +phase=start > $(CYCLE_MATCH_DIR)/start_$*.log 2>&1 \
 	  || { tail -n 20 $(CYCLE_MATCH_DIR)/start_$*.log; exit 1; }
 	$(call expect_last_line,$(CYCLE_MATCH_DIR)/start_$*.log,CYCLE MATCH PASS)
@@ -389,8 +389,24 @@ spare-report: scripts/spare_report.tcl scripts/spare_report.py scripts/spare_rul
 	python3 scripts/spare_report.py $(SPARE_REPORT_DIR) --tracks $(SPARE_REPORT_TRACKS) --title "$(SPARE_REPORT_TITLE)" \
 	  --output $(SPARE_REPORT_OUTPUT) $(SPARES_USED_OPTION)
 
-# release 3.2: mutants of the PEAK_SEEN logic in copies of the patched RTL, each through the
-# patched bench and the collision top (eco/revision3.mk makes the copy)
-r32-mutants: r32-src
-	python3 scripts/r32_mutants.py --design $(R32_DIR)/design.json --src $(R32_SRC) --work $(R32_DIR)/mutants \
-	  --jobs $(R32_MUTANT_JOBS) --top-option=--top -- $(SIM)
+# PEAK_SEEN: the collision top, which forces the transmit-off window open so that a set and a
+# clear meet in one edge, and the mutants of the logic, each through the bench and the collision
+# top. A mutant that no run catches must have its miter in the proof list, and the proofs run
+# first.
+PEAK_DIR ?= $(CHECKS_DIR)/peak_seen
+PEAK_COLLISION ?= tests/peak_seen/peak_collision_tb.sv
+PEAK_PROOF_LIST ?= tests/survivors/peak_gate.txt
+
+.PHONY: peak-collision peak-mutants
+
+peak-collision: $(PEAK_COLLISION)
+	@mkdir -p $(PEAK_DIR)
+	$(CHECK_SIM) $(CHECK_RTL) $(CHECK_CELLS) $(filter-out $(CHECK_CELLS) tb/okabena_dtx_tb.sv,$(CHECK_BENCH)) $(PEAK_COLLISION) \
+	  $(CHECK_BENCH_INC) --top peak_collision_tb +period_ns=$(CHECK_PERIOD_NS) > $(PEAK_DIR)/collision.log 2>&1 \
+	  || { tail -n 20 $(PEAK_DIR)/collision.log; exit 1; }
+	$(call expect_last_line,$(PEAK_DIR)/collision.log,COLLISION PASS)
+	@grep -E '^(FIGURE|collision:)' $(PEAK_DIR)/collision.log
+
+peak-mutants: peak-gate-proofs
+	python3 scripts/peak_mutants.py --design design.json --collision $(PEAK_COLLISION) --collision-top peak_collision_tb \
+	  --proofs $(PEAK_PROOF_LIST) --work $(PEAK_DIR)/mutants --jobs 2 --top-option=--top -- poppy sim --threads 2

@@ -68,7 +68,7 @@ module cycle_match_tb;
     .scan_out     (current_scan_out)
   );
 
-  okabena_dtx_released #(.ALIGN_DEPTH(ALIGN_DEPTH)) released (
+  okabena_dtx_r32 #(.ALIGN_DEPTH(ALIGN_DEPTH)) released (
     .clk          (clk),
     .rst_n        (rst_n),
     .bb_valid     (bb_valid),
@@ -115,6 +115,21 @@ module cycle_match_tb;
   int          peak_cycles = 0;
   int          status_words = 0;
   logic [47:0] last_codes [4];
+
+  // PEAK_SEEN sets and clears by packet in the released top, whose names are frozen. They only
+  // show that the random traffic reaches revision 3's logic, which the ports then compare.
+  int   peak_sets = 0;
+  int   peak_clears = 0;
+  logic peak_seen_before = 1'b0;
+
+  always @(posedge clk) begin
+    #(PERIOD_NS / 4.0);
+    if (released.config_unit.peak_seen === 1'b1 && peak_seen_before === 1'b0) peak_sets++;
+    if (released.config_unit.peak_seen === 1'b0 && peak_seen_before === 1'b1 && released.config_unit.reset_local === 1'b0) begin
+      peak_clears++;
+    end
+    peak_seen_before = released.config_unit.peak_seen;
+  end
 
   task automatic check_port(input string name, input int lanes, input logic [47:0] current_value,
                             input logic [47:0] released_value);
@@ -265,8 +280,10 @@ module cycle_match_tb;
   localparam int BEAT = 1;
   localparam int PACKET = 2;
 
-  int          pending_kind = IDLE;
-  logic [71:0] pending_word = '0;
+  int           pending_kind = IDLE;
+  logic [71:0]  pending_word = '0;
+  bit           pending_given = 1'b0;
+  logic [127:0] pending_samples = '0;
   event        driven;
 
   task automatic send(input int kind, input logic [71:0] word);
@@ -277,6 +294,12 @@ module cycle_match_tb;
 
   task automatic idle(input int cycles);
     repeat (cycles) send(IDLE, '0);
+  endtask
+
+  task automatic given_beat(input logic [127:0] samples);
+    pending_given = 1'b1;
+    pending_samples = samples;
+    send(BEAT, '0);
   endtask
 
   task automatic beat();
@@ -446,7 +469,7 @@ module cycle_match_tb;
       BEAT: begin
         bb_valid = 1'b1;
         bb_cfg = 1'b0;
-        bb_data = random_beat();
+        bb_data = pending_given ? pending_samples : random_beat();
         beats_sent++;
         if (!dropped(edge_number)) begin
           beats_taken++;
@@ -487,6 +510,7 @@ module cycle_match_tb;
       end
     endcase
     pending_kind = IDLE;
+    pending_given = 1'b0;
 
     move_reset_pin(edge_number);
     if (reset_planned && edge_number >= rise_edge + FIRST_TAKEN) reset_planned = 1'b0;
@@ -514,7 +538,7 @@ module cycle_match_tb;
     words.push_back(write_word(ADDR_ALIGN_PEAK_MAIN, random_alignment()));
     words.push_back(write_word(ADDR_CONTROL, chance(6) ? 32'h1 : 32'h0));
     words.push_back(read_word(ADDR_ERROR));
-    words.push_back(write_word(ADDR_ERROR, 32'h3F));
+    words.push_back(write_word(ADDR_ERROR, chance(2) ? 32'h7F : 32'h3F));
     repeat (random_range(0, 8)) words.push_back(random_packet());
     foreach (words[n]) packet(words[n]);
   endtask
@@ -585,6 +609,29 @@ module cycle_match_tb;
     repeat (random_range(40, 200)) beat();
     drain();
     configure();
+  endtask
+
+  // single beats, each lane above or below T, with ERROR cleared before the beat and read
+  // after it, so that every read shows which lanes of one beat set PEAK_SEEN
+  task automatic phase_peak();
+    logic [127:0] samples;
+    int amplitude;
+    open_window();
+    configure();
+    repeat (200) begin
+      packet(write_word(ADDR_ERROR, 32'h7F));
+      for (int lane = 0; lane < 4; lane++) begin
+        amplitude = chance(2) ? transition + random_range(8, 300) : transition - random_range(8, 300);
+        if (amplitude < 0) amplitude = 0;
+        if (amplitude > 4095) amplitude = 4095;
+        samples[32 * lane +: 32] = polar_sample(amplitude, random_range(0, 4095));
+      end
+      given_beat(samples);
+      drain();
+      packet(read_word(ADDR_ERROR));
+      if (chance(8)) configure();
+    end
+    drain();
   endtask
 
   // one cycle of traffic of a kind: 0 sustained, 1 gaps of 1 to 12, 2 single beats, 3 beats
@@ -691,7 +738,7 @@ module cycle_match_tb;
     rng_state = 32'(seed) ^ 32'h9E37_79B9;
     if (rng_state == 0) rng_state = 32'h1;
 
-    if (phase == "all") phases = '{"start", "sustained", "single", "gaps", "burst", "reset"};
+    if (phase == "all") phases = '{"start", "sustained", "single", "gaps", "burst", "peak", "reset"};
     else phases = '{phase};
 
     power_up();
@@ -702,6 +749,7 @@ module cycle_match_tb;
         "single": phase_single();
         "gaps": phase_gaps();
         "burst": phase_burst();
+        "peak": phase_peak();
         "reset": phase_reset();
         default: $fatal(1, "unknown phase %s", phases[n]);
       endcase
@@ -713,9 +761,9 @@ module cycle_match_tb;
     // the comparison of the last falling edge runs before the counts are read
     @(posedge clk);
 
-    $display("cycle match: phase %s seed %0d, %0d cycles compared of %0d expected, %0d beats sent, %0d taken, %0d delivered, %0d active output cycles, %0d with peaking amplitude, %0d status words of %0d expected, %0d packets sent, %0d resets",
+    $display("cycle match: phase %s seed %0d, %0d cycles compared of %0d expected, %0d beats sent, %0d taken, %0d delivered, %0d active output cycles, %0d with peaking amplitude, %0d status words of %0d expected, %0d packets sent, %0d resets, %0d PEAK_SEEN sets, %0d clears",
              phase, seed, compared_cycles, compares_expected, beats_sent, beats_taken, beats_delivered, active_cycles,
-             peak_cycles, status_words, status_expected, packets_sent, resets);
+             peak_cycles, status_words, status_expected, packets_sent, resets, peak_sets, peak_clears);
     if (compared_cycles < compares_expected) $fatal(1, "only %0d of %0d cycles compared", compared_cycles, compares_expected);
     if (status_words < status_expected || status_words > packets_taken) begin
       $fatal(1, "%0d status words for %0d packets that must return one and %0d taken", status_words, status_expected,
@@ -728,6 +776,10 @@ module cycle_match_tb;
     if (beats_delivered == 0) $fatal(1, "no beat reached the outputs");
     if (active_cycles < minimum_active) $fatal(1, "outputs moved in %0d cycles, expected at least %0d", active_cycles, minimum_active);
     if (peak_cycles == 0) $fatal(1, "no peaking amplitude was seen");
+    // the short start phase offers few clears
+    if (peak_sets == 0 || (phase == "all" && peak_clears == 0)) begin
+      $fatal(1, "PEAK_SEEN was set %0d and cleared %0d times", peak_sets, peak_clears);
+    end
     $display("CYCLE MATCH PASS");
     $finish;
   end
