@@ -1,29 +1,28 @@
 module dtx_align #(
   parameter int ALIGN_DEPTH = 64,
   parameter int DELAY_TERMS = 1,
-  parameter bit QUIET_BYPASS = 1'b0
+  parameter bit QUIET_BYPASS = 1'b0,
+  localparam int ROWS = DELAY_TERMS * ALIGN_DEPTH / 4 + 1,
+  localparam int ROW_WIDTH = $clog2(ROWS)
 ) (
-  input  logic             clk,
-  input  logic             reset_in,
-  input  logic             scan_en,
-  input  logic [6:0]       delay_first,
-  input  logic [6:0]       delay_second,
-  input  logic [3:0]       in_flags,
-  input  logic [3:0][11:0] in_data,
-  output logic [3:0]       out_flags,
-  output logic [3:0][11:0] out_data
+  input  logic                 clk,
+  input  logic                 reset_in,
+  input  logic                 scan_en,
+  input  logic                 bypass,
+  input  logic [1:0]           lanes,
+  input  logic [ROW_WIDTH-1:0] beats,
+  input  logic [ROW_WIDTH-1:0] near_wrap,
+  input  logic [ROW_WIDTH-1:0] far_wrap,
+  input  logic [3:0]           in_flags,
+  input  logic [3:0][11:0]     in_data,
+  output logic [3:0]           out_flags,
+  output logic [3:0][11:0]     out_data
 );
 
-  localparam int ROWS = DELAY_TERMS * ALIGN_DEPTH / 4 + 1;
-  localparam int ROW_WIDTH = $clog2(ROWS);
   localparam int COUNT_WIDTH = $clog2(ROWS + 1);
 
   logic                   reset_local;
   logic                   unit_clk;
-  logic [7:0]             delay;
-  logic [5:0]             beats;
-  logic [1:0]             lanes;
-  logic                   bypass;
   logic                   line_active;
   logic [3:0]             staged_flags;
   logic [3:0][11:0]       staged_data;
@@ -41,7 +40,8 @@ module dtx_align #(
   logic [ROW_WIDTH-1:0]   far_row;
   logic [ROW_WIDTH-1:0]   near_select;
   logic [ROW_WIDTH-1:0]   far_select;
-  logic [6:0]             near_offset;
+  logic [ROW_WIDTH:0]     near_offset;
+  logic [ROW_WIDTH:0]     far_offset;
   logic [COUNT_WIDTH-1:0] flush_count;
   logic [3:0]             row_flags [ROWS];
   logic [3:0][11:0]       row_data [ROWS];
@@ -49,12 +49,6 @@ module dtx_align #(
   always_ff @(posedge clk) begin
     reset_local <= reset_in;
   end
-
-  // delay as beats and lanes
-  assign delay = {1'b0, delay_first} + {1'b0, delay_second};
-  assign beats = delay[7:2];
-  assign lanes = delay[1:0];
-  assign bypass = delay == 8'd0;
 
   // the line runs until every row has been written once after its last flagged row
   assign line_active = !bypass && (staged_flags != 4'd0 || flush_count != '0);
@@ -196,16 +190,20 @@ module dtx_align #(
   end
 
   // rows q and q + 1 behind the row written at this edge
-  assign near_offset = 7'(write_row) + 7'(ROWS) - {1'b0, beats};
-  assign near_row = near_offset >= 7'(ROWS) ? ROW_WIDTH'(near_offset - 7'(ROWS)) : ROW_WIDTH'(near_offset);
-  assign far_row = near_row == '0 ? ROW_WIDTH'(ROWS - 1) : near_row - 1'b1;
+  // Both rows are taken from write_row at once, each as a difference or, where that borrows,
+  // as a sum with the wrap that the configuration unit decodes. A modulo after the difference
+  // and a decrement after the near row would put them in series on the flag paths.
+  assign near_offset = {1'b0, write_row} - {1'b0, beats};
+  assign far_offset = {1'b0, write_row} - {1'b0, beats} - 1'b1;
+  assign near_row = near_offset[ROW_WIDTH] ? write_row + near_wrap : near_offset[ROW_WIDTH-1:0];
+  assign far_row = far_offset[ROW_WIDTH] ? write_row + far_wrap : far_offset[ROW_WIDTH-1:0];
 
   // flags one edge ahead of the data, so that every data gate has a registered enable
   always_comb begin
-    near_flags = beats == 6'd0 ? staged_flags : 4'd0;
+    near_flags = beats == '0 ? staged_flags : 4'd0;
     far_flags = 4'd0;
     for (int row = 0; row < ROWS; row++) begin
-      if (beats != 6'd0 && near_row == ROW_WIDTH'(row)) begin
+      if (beats != '0 && near_row == ROW_WIDTH'(row)) begin
         near_flags = row_flags[row];
       end
       if (far_row == ROW_WIDTH'(row)) begin
@@ -241,5 +239,35 @@ module dtx_align #(
       end
     end
   end
+
+endmodule
+
+module dtx_align_decode #(
+  parameter int ALIGN_DEPTH = 64,
+  parameter int DELAY_TERMS = 1,
+  localparam int ROWS = DELAY_TERMS * ALIGN_DEPTH / 4 + 1,
+  localparam int ROW_WIDTH = $clog2(ROWS)
+) (
+  input  logic [6:0]           delay_first,
+  input  logic [6:0]           delay_second,
+  output logic                 bypass,
+  output logic [1:0]           lanes,
+  output logic [ROW_WIDTH-1:0] beats,
+  output logic [ROW_WIDTH-1:0] near_wrap,
+  output logic [ROW_WIDTH-1:0] far_wrap
+);
+
+  logic [7:0] delay;
+
+  // delay as beats and lanes
+  // The sum cannot carry out of 8 bits, so it is 0 only where both terms are.
+  assign delay = {1'b0, delay_first} + {1'b0, delay_second};
+  assign bypass = delay_first == 7'd0 && delay_second == 7'd0;
+  assign lanes = delay[1:0];
+  assign beats = ROW_WIDTH'(delay[7:2]);
+
+  // rows to add where the line's row difference borrows
+  assign near_wrap = ROW_WIDTH'(ROWS) - beats;
+  assign far_wrap = ROW_WIDTH'(ROWS - 1) - beats;
 
 endmodule

@@ -1,32 +1,46 @@
 module dtx_config #(
-    parameter int ALIGN_DEPTH = 64
+    parameter int ALIGN_DEPTH = 64,
+    localparam int ONE_TERM_WIDTH = $clog2(ALIGN_DEPTH / 4 + 1),
+    localparam int TWO_TERM_WIDTH = $clog2(2 * ALIGN_DEPTH / 4 + 1)
 ) (
-    input  logic         clk,
-    input  logic         reset_in,
-    input  logic         rst_sync_n,
-    input  logic         scan_en,
-    input  logic         cfg_ahead,
-    input  logic         cfg_valid,
-    input  logic         cfg_accept,
-    input  logic [71:0]  cfg_word,
-    output logic [11:0]  transition,
-    output logic         mute,
-    output logic [6:0]   align_main_ap,
-    output logic [6:0]   align_peak_ap,
-    output logic [6:0]   align_peak_main,
-    output logic         nco_fcw_load,
-    output logic         nco_phase_load,
-    output logic [31:0]  nco_value,
-    output logic [1:0]   cfg_tab_open,
-    output logic         cfg_tab_we,
-    output logic [7:0]   cfg_tab_index,
-    output logic [55:0]  cfg_tab_wdata,
-    input  logic [223:0] tab_rdata_main,
-    input  logic [223:0] tab_rdata_peak,
-    input  logic [1:0]   clip_pulse,
-    input  logic         peak_active_any,
-    output logic         st_valid,
-    output logic [31:0]  st_data
+    input  logic                      clk,
+    input  logic                      reset_in,
+    input  logic                      rst_sync_n,
+    input  logic                      scan_en,
+    input  logic                      cfg_ahead,
+    input  logic                      cfg_valid,
+    input  logic                      cfg_accept,
+    input  logic [71:0]               cfg_word,
+    output logic [11:0]               transition,
+    output logic                      mute,
+    output logic                      main_amp_bypass,
+    output logic [1:0]                main_amp_lanes,
+    output logic [ONE_TERM_WIDTH-1:0] main_amp_beats,
+    output logic [ONE_TERM_WIDTH-1:0] main_amp_near_wrap,
+    output logic [ONE_TERM_WIDTH-1:0] main_amp_far_wrap,
+    output logic                      peak_phase_bypass,
+    output logic [1:0]                peak_phase_lanes,
+    output logic [ONE_TERM_WIDTH-1:0] peak_phase_beats,
+    output logic [ONE_TERM_WIDTH-1:0] peak_phase_near_wrap,
+    output logic [ONE_TERM_WIDTH-1:0] peak_phase_far_wrap,
+    output logic                      peak_amp_bypass,
+    output logic [1:0]                peak_amp_lanes,
+    output logic [TWO_TERM_WIDTH-1:0] peak_amp_beats,
+    output logic [TWO_TERM_WIDTH-1:0] peak_amp_near_wrap,
+    output logic [TWO_TERM_WIDTH-1:0] peak_amp_far_wrap,
+    output logic                      nco_fcw_load,
+    output logic                      nco_phase_load,
+    output logic [31:0]               nco_value,
+    output logic [1:0]                cfg_tab_open,
+    output logic                      cfg_tab_we,
+    output logic [7:0]                cfg_tab_index,
+    output logic [55:0]               cfg_tab_wdata,
+    input  logic [223:0]              tab_rdata_main,
+    input  logic [223:0]              tab_rdata_peak,
+    input  logic [1:0]                clip_pulse,
+    input  logic                      peak_active_any,
+    output logic                      st_valid,
+    output logic [31:0]               st_data
 );
 
   localparam logic [3:0] OP_REG_WRITE = 4'd1;
@@ -188,6 +202,9 @@ module dtx_config #(
   // registers
   logic [31:0] nco_fcw;
   logic [31:0] nco_phase;
+  logic [6:0] align_main_ap;
+  logic [6:0] align_peak_ap;
+  logic [6:0] align_peak_main;
 
   always_ff @(posedge unit_clk) begin
     if (reset_local) begin
@@ -213,6 +230,91 @@ module dtx_config #(
           default: ;
         endcase
       end
+    end
+  end
+
+  // alignments decoded for the lines
+  // The decoded registers load with their alignment registers, at the same edge and from the
+  // same write data, so that the lines start their row arithmetic from registers. The sum of
+  // the peaking amplitude line takes the written value and the other peaking alignment.
+  logic [6:0] align_written;
+  logic [6:0] align_other_peak;
+  logic main_amp_load;
+  logic peak_phase_load;
+  logic peak_amp_load;
+
+  assign align_written = reset_local ? 7'd0 : data[6:0];
+  assign align_other_peak = reset_local ? 7'd0 : address == ADDR_ALIGN_PEAK_AP ? align_peak_main : align_peak_ap;
+
+  assign main_amp_load = reset_local || (reg_write && address == ADDR_ALIGN_MAIN_AP);
+  assign peak_phase_load = reset_local || (reg_write && address == ADDR_ALIGN_PEAK_MAIN);
+  assign peak_amp_load = reset_local || (reg_write && (address == ADDR_ALIGN_PEAK_MAIN || address == ADDR_ALIGN_PEAK_AP));
+
+  logic                      one_term_bypass;
+  logic [1:0]                one_term_lanes;
+  logic [ONE_TERM_WIDTH-1:0] one_term_beats;
+  logic [ONE_TERM_WIDTH-1:0] one_term_near_wrap;
+  logic [ONE_TERM_WIDTH-1:0] one_term_far_wrap;
+
+  dtx_align_decode #(
+      .ALIGN_DEPTH(ALIGN_DEPTH),
+      .DELAY_TERMS(1)
+  ) one_term_decode (
+      .delay_first (align_written),
+      .delay_second(7'd0),
+      .bypass      (one_term_bypass),
+      .lanes       (one_term_lanes),
+      .beats       (one_term_beats),
+      .near_wrap   (one_term_near_wrap),
+      .far_wrap    (one_term_far_wrap)
+  );
+
+  always_ff @(posedge unit_clk) begin
+    if (main_amp_load) begin
+      main_amp_bypass <= one_term_bypass;
+      main_amp_lanes <= one_term_lanes;
+      main_amp_beats <= one_term_beats;
+      main_amp_near_wrap <= one_term_near_wrap;
+      main_amp_far_wrap <= one_term_far_wrap;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (peak_phase_load) begin
+      peak_phase_bypass <= one_term_bypass;
+      peak_phase_lanes <= one_term_lanes;
+      peak_phase_beats <= one_term_beats;
+      peak_phase_near_wrap <= one_term_near_wrap;
+      peak_phase_far_wrap <= one_term_far_wrap;
+    end
+  end
+
+  logic                      two_term_bypass;
+  logic [1:0]                two_term_lanes;
+  logic [TWO_TERM_WIDTH-1:0] two_term_beats;
+  logic [TWO_TERM_WIDTH-1:0] two_term_near_wrap;
+  logic [TWO_TERM_WIDTH-1:0] two_term_far_wrap;
+
+  dtx_align_decode #(
+      .ALIGN_DEPTH(ALIGN_DEPTH),
+      .DELAY_TERMS(2)
+  ) two_term_decode (
+      .delay_first (align_written),
+      .delay_second(align_other_peak),
+      .bypass      (two_term_bypass),
+      .lanes       (two_term_lanes),
+      .beats       (two_term_beats),
+      .near_wrap   (two_term_near_wrap),
+      .far_wrap    (two_term_far_wrap)
+  );
+
+  always_ff @(posedge unit_clk) begin
+    if (peak_amp_load) begin
+      peak_amp_bypass <= two_term_bypass;
+      peak_amp_lanes <= two_term_lanes;
+      peak_amp_beats <= two_term_beats;
+      peak_amp_near_wrap <= two_term_near_wrap;
+      peak_amp_far_wrap <= two_term_far_wrap;
     end
   end
 

@@ -19,6 +19,9 @@ module okabena_dtx #(
   output logic [15:0]  scan_out
 );
 
+  localparam int ONE_TERM_WIDTH = $clog2(ALIGN_DEPTH / 4 + 1);
+  localparam int TWO_TERM_WIDTH = $clog2(2 * ALIGN_DEPTH / 4 + 1);
+
   logic             rst_sync_n;
   logic             reset_in;
   logic             sample_ahead;
@@ -30,9 +33,6 @@ module okabena_dtx #(
   logic [71:0]      cfg_word;
   logic [11:0]      transition;
   logic             mute;
-  logic [6:0]       align_main_ap;
-  logic [6:0]       align_peak_ap;
-  logic [6:0]       align_peak_main;
   logic             nco_fcw_load;
   logic             nco_phase_load;
   logic [31:0]      nco_value;
@@ -80,6 +80,23 @@ module okabena_dtx #(
   logic [3:0]       peak_stage_12;
   logic             peak_active_any;
 
+  // decoded alignments
+  logic                      main_amp_bypass;
+  logic [1:0]                main_amp_lanes;
+  logic [ONE_TERM_WIDTH-1:0] main_amp_beats;
+  logic [ONE_TERM_WIDTH-1:0] main_amp_near_wrap;
+  logic [ONE_TERM_WIDTH-1:0] main_amp_far_wrap;
+  logic                      peak_phase_bypass;
+  logic [1:0]                peak_phase_lanes;
+  logic [ONE_TERM_WIDTH-1:0] peak_phase_beats;
+  logic [ONE_TERM_WIDTH-1:0] peak_phase_near_wrap;
+  logic [ONE_TERM_WIDTH-1:0] peak_phase_far_wrap;
+  logic                      peak_amp_bypass;
+  logic [1:0]                peak_amp_lanes;
+  logic [TWO_TERM_WIDTH-1:0] peak_amp_beats;
+  logic [TWO_TERM_WIDTH-1:0] peak_amp_near_wrap;
+  logic [TWO_TERM_WIDTH-1:0] peak_amp_far_wrap;
+
   assign scan_out = 16'd0;
 
   // reset distribution
@@ -116,32 +133,44 @@ module okabena_dtx #(
   dtx_config #(
     .ALIGN_DEPTH (ALIGN_DEPTH)
   ) config_unit (
-    .clk             (clk),
-    .reset_in        (reset_in),
-    .rst_sync_n      (rst_sync_n),
-    .scan_en         (scan_en),
-    .cfg_ahead       (cfg_ahead),
-    .cfg_valid       (cfg_valid),
-    .cfg_accept      (cfg_accept),
-    .cfg_word        (cfg_word),
-    .transition      (transition),
-    .mute            (mute),
-    .align_main_ap   (align_main_ap),
-    .align_peak_ap   (align_peak_ap),
-    .align_peak_main (align_peak_main),
-    .nco_fcw_load    (nco_fcw_load),
-    .nco_phase_load  (nco_phase_load),
-    .nco_value       (nco_value),
-    .cfg_tab_open    (cfg_tab_open),
-    .cfg_tab_we      (cfg_tab_we),
-    .cfg_tab_index   (cfg_tab_index),
-    .cfg_tab_wdata   (cfg_tab_wdata),
-    .tab_rdata_main  (tab_rdata_main),
-    .tab_rdata_peak  (tab_rdata_peak),
-    .clip_pulse      (clip_pulse),
-    .peak_active_any (peak_active_any),
-    .st_valid        (st_valid),
-    .st_data         (st_data)
+    .clk                  (clk),
+    .reset_in             (reset_in),
+    .rst_sync_n           (rst_sync_n),
+    .scan_en              (scan_en),
+    .cfg_ahead            (cfg_ahead),
+    .cfg_valid            (cfg_valid),
+    .cfg_accept           (cfg_accept),
+    .cfg_word             (cfg_word),
+    .transition           (transition),
+    .mute                 (mute),
+    .main_amp_bypass      (main_amp_bypass),
+    .main_amp_lanes       (main_amp_lanes),
+    .main_amp_beats       (main_amp_beats),
+    .main_amp_near_wrap   (main_amp_near_wrap),
+    .main_amp_far_wrap    (main_amp_far_wrap),
+    .peak_phase_bypass    (peak_phase_bypass),
+    .peak_phase_lanes     (peak_phase_lanes),
+    .peak_phase_beats     (peak_phase_beats),
+    .peak_phase_near_wrap (peak_phase_near_wrap),
+    .peak_phase_far_wrap  (peak_phase_far_wrap),
+    .peak_amp_bypass      (peak_amp_bypass),
+    .peak_amp_lanes       (peak_amp_lanes),
+    .peak_amp_beats       (peak_amp_beats),
+    .peak_amp_near_wrap   (peak_amp_near_wrap),
+    .peak_amp_far_wrap    (peak_amp_far_wrap),
+    .nco_fcw_load         (nco_fcw_load),
+    .nco_phase_load       (nco_phase_load),
+    .nco_value            (nco_value),
+    .cfg_tab_open         (cfg_tab_open),
+    .cfg_tab_we           (cfg_tab_we),
+    .cfg_tab_index        (cfg_tab_index),
+    .cfg_tab_wdata        (cfg_tab_wdata),
+    .tab_rdata_main       (tab_rdata_main),
+    .tab_rdata_peak       (tab_rdata_peak),
+    .clip_pulse           (clip_pulse),
+    .peak_active_any      (peak_active_any),
+    .st_valid             (st_valid),
+    .st_data              (st_data)
   );
 
   dtx_nco nco (
@@ -313,8 +342,11 @@ module okabena_dtx #(
     .clk          (clk),
     .reset_in     (reset_in),
     .scan_en      (scan_en),
-    .delay_first  (align_main_ap),
-    .delay_second (7'd0),
+    .bypass       (main_amp_bypass),
+    .lanes        (main_amp_lanes),
+    .beats        (main_amp_beats),
+    .near_wrap    (main_amp_near_wrap),
+    .far_wrap     (main_amp_far_wrap),
     .in_flags     (main_amp_active),
     .in_data      (main_amp),
     .out_flags    (main_amp_flags),
@@ -328,8 +360,11 @@ module okabena_dtx #(
     .clk          (clk),
     .reset_in     (reset_in),
     .scan_en      (scan_en),
-    .delay_first  (align_peak_main),
-    .delay_second (7'd0),
+    .bypass       (peak_phase_bypass),
+    .lanes        (peak_phase_lanes),
+    .beats        (peak_phase_beats),
+    .near_wrap    (peak_phase_near_wrap),
+    .far_wrap     (peak_phase_far_wrap),
     .in_flags     (peak_amp_active),
     .in_data      (peak_phase),
     .out_flags    (peak_phase_flags),
@@ -343,8 +378,11 @@ module okabena_dtx #(
     .clk          (clk),
     .reset_in     (reset_in),
     .scan_en      (scan_en),
-    .delay_first  (align_peak_main),
-    .delay_second (align_peak_ap),
+    .bypass       (peak_amp_bypass),
+    .lanes        (peak_amp_lanes),
+    .beats        (peak_amp_beats),
+    .near_wrap    (peak_amp_near_wrap),
+    .far_wrap     (peak_amp_far_wrap),
     .in_flags     (peak_amp_active),
     .in_data      (peak_amp),
     .out_flags    (peak_amp_flags),
