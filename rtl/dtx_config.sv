@@ -244,7 +244,10 @@ module dtx_config #(
   logic peak_amp_load;
 
   assign align_written = reset_local ? 7'd0 : data[6:0];
-  assign align_other_peak = reset_local ? 7'd0 : address == ADDR_ALIGN_PEAK_AP ? align_peak_main : align_peak_ap;
+
+  // PEAK_MAIN (08h) and PEAK_AP (07h), the two writes that load the sum, differ in address
+  // bit 3, which picks the other term at once instead of behind the address decode.
+  assign align_other_peak = reset_local ? 7'd0 : address[3] ? align_peak_ap : align_peak_main;
 
   assign main_amp_load = reset_local || (reg_write && address == ADDR_ALIGN_MAIN_AP);
   assign peak_phase_load = reset_local || (reg_write && address == ADDR_ALIGN_PEAK_MAIN);
