@@ -267,7 +267,10 @@ module dtx_align_decode #(
   assign beats = ROW_WIDTH'(delay[7:2]);
 
   // rows to add where the line's row difference borrows
-  assign near_wrap = ROW_WIDTH'(ROWS) - beats;
-  assign far_wrap = ROW_WIDTH'(ROWS - 1) - beats;
+  // ROWS - beats is the quarter of 4 * ROWS + 3 - delay, rounded down, and ROWS - 1 - beats
+  // that of 4 * ROWS - 1 - delay. Both are taken from the terms, so that they do not wait for
+  // the sum on the configuration unit's write path.
+  assign near_wrap = ROW_WIDTH'((9'(4 * ROWS + 3) - {2'b0, delay_first} - {2'b0, delay_second}) >> 2);
+  assign far_wrap = ROW_WIDTH'((9'(4 * ROWS - 1) - {2'b0, delay_first} - {2'b0, delay_second}) >> 2);
 
 endmodule
