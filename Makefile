@@ -3,6 +3,7 @@ include tools/checks.mk
 include tests/equivalence/transport.mk
 include tests/equivalence/egress.mk
 include tests/equivalence/align.mk
+include tests/equivalence/r32.mk
 include tests/survivors/survivors.mk
 
 SHELL := /bin/bash
@@ -133,7 +134,8 @@ CI_DIR := build/ci
 # the miters prove the re-pipelined transports of release 2.0 equal to the released units, and
 # each is seen to fail on every mutant of its list
 CI_STEPS := ci-function check-model check-pins check-cycle-match miter-transport miter-transport-mutants \
-  miter-egress miter-egress-mutants miter-align miter-align-mutants survivor-proofs survivor-proofs-mutants \
+  miter-egress miter-egress-mutants miter-align miter-align-mutants miter-config-r32 miter-config-r32-mutants \
+  miter-align-r32 miter-align-r32-mutants survivor-proofs survivor-proofs-mutants \
   place ci-early ci-equivalence check-floorplan spare-check-selftest
 
 .PHONY: ci-function ci-early ci-equivalence

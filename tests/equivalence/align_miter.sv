@@ -13,10 +13,17 @@ module align_miter (
   localparam int ROWS = ALIGN_DEPTH / 4 + 1;
   localparam logic SCAN_EN = 1'b0;
 
-  logic [3:0]       released_flags;
-  logic [3:0][11:0] released_data;
-  logic [3:0]       revised_flags;
-  logic [3:0][11:0] revised_data;
+  localparam int ROW_WIDTH = $clog2(ROWS);
+
+  logic [3:0]           released_flags;
+  logic [3:0][11:0]     released_data;
+  logic [3:0]           revised_flags;
+  logic [3:0][11:0]     revised_data;
+  logic                 bypass;
+  logic [1:0]           lanes;
+  logic [ROW_WIDTH-1:0] beats;
+  logic [ROW_WIDTH-1:0] near_wrap;
+  logic [ROW_WIDTH-1:0] far_wrap;
 
   dtx_align_released #(
     .ALIGN_DEPTH (ALIGN_DEPTH),
@@ -33,6 +40,20 @@ module align_miter (
     .out_data     (released_data)
   );
 
+  // the revised line takes the delays as the configuration unit decodes them
+  dtx_align_decode #(
+    .ALIGN_DEPTH (ALIGN_DEPTH),
+    .DELAY_TERMS (1)
+  ) decode (
+    .delay_first  (delay_first),
+    .delay_second (delay_second),
+    .bypass       (bypass),
+    .lanes        (lanes),
+    .beats        (beats),
+    .near_wrap    (near_wrap),
+    .far_wrap     (far_wrap)
+  );
+
   dtx_align #(
     .ALIGN_DEPTH   (ALIGN_DEPTH),
     .DELAY_TERMS   (1),
@@ -41,8 +62,11 @@ module align_miter (
     .clk          (clk),
     .reset_in     (reset_in),
     .scan_en      (SCAN_EN),
-    .delay_first  (delay_first),
-    .delay_second (delay_second),
+    .bypass       (bypass),
+    .lanes        (lanes),
+    .beats        (beats),
+    .near_wrap    (near_wrap),
+    .far_wrap     (far_wrap),
     .in_flags     (in_flags),
     .in_data      (in_data),
     .out_flags    (revised_flags),
@@ -71,6 +95,13 @@ module align_miter (
     end else begin
       assume (clk != step_clk_before);
     end
+  end
+
+  // delays as the configuration unit holds them
+  // It refuses an alignment above ALIGN_DEPTH, and the line's wrap sums hold only up to that
+  // delay. The configuration miter proves the bound after every edge.
+  always_comb begin
+    assume ({1'b0, delay_first} + {1'b0, delay_second} <= 8'(ALIGN_DEPTH));
   end
 
   // register pairs
