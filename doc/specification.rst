@@ -1734,6 +1734,117 @@ paths out of ``config_unit.align_peak_main`` (+37.7 ps) and
 ``config_unit.align_peak_ap`` (+37.9 ps).
 A fix there takes one NAND2xp5 level with its wire on one side only.
 
+Fix-site reserve of release 4.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 4.0 shortens these five groups in the RTL.
+In release 3.2 each alignment line added its two delays, took the near row as
+``write_row`` + ROWS - q modulo ROWS and the far row as the near row less one,
+all in the cycle that loads ``ahead_flags``.
+The configuration unit now decodes the delay of each line into registers of
+its own, and the lines take these registers in place of the alignments.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Register
+     - Value, for a delay d = 4q + r
+     - Width
+   * - ``bypass``
+     - 1 where d is 0
+     - 1
+   * - ``lanes``
+     - r
+     - 2
+   * - ``beats``
+     - q
+     - row pointer
+   * - ``near_wrap``
+     - ROWS - q
+     - row pointer
+   * - ``far_wrap``
+     - ROWS - 1 - q
+     - row pointer
+
+The set is held three times, as ``main_amp_*``, ``peak_phase_*`` and
+``peak_amp_*``, for the delays d1, d2 and d2 + d3, with row pointers of 5, 5
+and 6 bits at an ALIGN_DEPTH of 64.
+Each set loads at the edge that loads its alignment register, from the same
+write data, and takes the decode of 0 in reset.
+The block therefore stays cycle for cycle equal to release 3.2, and a write
+acts at the same edge as before.
+A write of ALIGN_PEAK_MAIN or ALIGN_PEAK_AP loads the peaking amplitude set
+from the written value and the other peaking alignment.
+The alignment registers stay and read back as before, so the register
+interface does not change.
+One module, dtx_align_decode, defines the decode for the configuration unit
+and for the miters.
+
+A line now forms the rows q and q + 1 behind the write pointer w side by side,
+as w - q and w - q - 1, or as w + ``near_wrap`` and w + ``far_wrap`` where the
+difference borrows.
+The delay adder, the modulo's compare and subtract and the far row's decrement
+leave the paths into ``ahead_flags``, and the paths out of
+``align_peak_main`` and ``align_peak_ap`` end at the decoded registers.
+The wraps are decoded from the two terms rather than from their sum, so that
+the write path of the new registers stays close to that of the alignment
+registers.
+The synthesized netlists, timed at SS with an ideal clock, give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - Release 3.2 RTL
+     - Release 4.0 RTL
+   * - Into ``peak_phase_line.ahead_flags``
+     - 18 cells, 5 SLVT, 506 ps
+     - 16 cells, 2 SLVT, 501 ps
+   * - Into ``peak_amp_line.ahead_flags``
+     - 20 cells, 12 SLVT, 512 ps
+     - 17 cells, 7 SLVT, 490 ps
+   * - Into ``main_amp_line.ahead_flags``
+     - 17 cells, 5 SLVT, 508 ps
+     - 18 cells, 1 SLVT, 502 ps
+   * - Out of ``config_unit.align_peak_main``
+     - 18 cells, 500 ps, to ``peak_amp_line.ahead_flags``
+     - 14 cells, 423 ps, to ``peak_amp_far_wrap``
+   * - Out of ``config_unit.align_peak_ap``
+     - 20 cells, 512 ps, to ``peak_amp_line.ahead_flags``
+     - 14 cells, 426 ps, to ``peak_amp_far_wrap``
+   * - Into the peaking alignment registers, and into the ``peak_amp_*`` set
+     - 13 cells, 416 ps
+     - 11 cells, 391 ps, and 15 cells, 487 ps
+
+Synthesis spends the time that the shorter logic frees on smaller cells and
+fewer SLVT cells, so the arrivals stay near 500 ps.
+The reserve itself is read on the fix-site table of release 4.0's layout, where
+the decoded registers count as configuration registers.
+The write path of the ``peak_amp_*`` set, with its adder, is the longest of
+the new group.
+
+Two miters prove the change against release 3.2's units with sby, each over one
+edge from any state in which the registers are paired, as in section
+Equivalence.
+``make miter-config-r32`` pairs every register of the two configuration units
+and each decoded register with the decode of the released alignment
+registers, and holds the bound d <= ALIGN_DEPTH of every alignment as an
+invariant.
+``make miter-align-r32`` pairs the three lines of release 3.2 with the new
+ones, wired as in the top, and feeds the released lines the alignments and the
+new lines their decode, under that bound.
+Beyond that bound the two lines part.
+Release 2.0's miter (``make miter-align``) feeds the new main amplitude line
+the decode in the same way.
+In each miter every flop must feed an assertion, and a cover task reaches the
+edge with a write of each alignment register and with both rows of every line
+taken across the wrap.
+Each miter fails on every mutant of its list (a wrap from the wrong sum, the
+far row without its extra beat, the peaking sum from the old value of the
+written register, a decoded register without its reset load, among others).
+
 Closure
 ~~~~~~~
 
