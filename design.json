@@ -12,6 +12,7 @@
     "rtl/dtx_table.sv",
     "rtl/dtx_phase_sum.sv",
     "rtl/dtx_align.sv",
+    "rtl/dtx_align_decode.sv",
     "rtl/dtx_egress.sv",
     "rtl/okabena_dtx.sv"
   ],

@@ -2,7 +2,7 @@
 # survivor proofs, with a list, sources and folder of their own. The parameter check of those
 # rules concerns the alignment miter alone, so it is left out here.
 PEAK_GATE_DIR ?= $(CHECKS_DIR)/peak_seen/gate
-PEAK_GATE_SOURCES := sim/asap7_cells.sv rtl/dtx_clock_gate.sv rtl/dtx_config.sv tests/survivors/change.py \
+PEAK_GATE_SOURCES := sim/asap7_cells.sv rtl/dtx_clock_gate.sv rtl/dtx_config.sv rtl/dtx_align.sv rtl/dtx_align_decode.sv tests/survivors/change.py \
   $(wildcard tests/survivors/peak_gate*)
 
 .PHONY: peak-gate-proofs peak-gate-proofs-mutants

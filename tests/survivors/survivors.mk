@@ -1,7 +1,7 @@
 SURVIVOR_DIR ?= build/survivors
 SURVIVOR_LIST := tests/survivors/survivors.txt
 SURVIVOR_TOP ?= rtl/okabena_dtx.sv
-SURVIVOR_SOURCES := sim/asap7_cells.sv rtl/dtx_clock_gate.sv rtl/dtx_align.sv rtl/dtx_table.sv \
+SURVIVOR_SOURCES := sim/asap7_cells.sv rtl/dtx_clock_gate.sv rtl/dtx_align.sv rtl/dtx_align_decode.sv rtl/dtx_table.sv \
   rtl/dtx_table_ram.sv $(filter-out %.mk %.rst,$(wildcard tests/survivors/*))
 
 .PHONY: survivor-parameters survivor-proofs survivor-proofs-mutants

@@ -17,10 +17,31 @@ module write_row_miter (
   // row of the mutated line that stands where row 0 of the line as in the rtl stands
   localparam int SHIFT = 16;
 
+  localparam int ROW_WIDTH = $clog2(ROWS);
+
+  logic                 bypass;
+  logic [1:0]           lanes;
+  logic [ROW_WIDTH-1:0] beats;
+  logic [ROW_WIDTH-1:0] near_wrap;
+  logic [ROW_WIDTH-1:0] far_wrap;
   logic [3:0]       original_flags;
   logic [3:0][11:0] original_data;
   logic [3:0]       survivor_flags;
   logic [3:0][11:0] survivor_data;
+
+  // both lines take the delays as the configuration unit decodes them
+  dtx_align_decode #(
+    .ALIGN_DEPTH (ALIGN_DEPTH),
+    .DELAY_TERMS (DELAY_TERMS)
+  ) decode (
+    .delay_first  (delay_first),
+    .delay_second (delay_second),
+    .bypass       (bypass),
+    .lanes        (lanes),
+    .beats        (beats),
+    .near_wrap    (near_wrap),
+    .far_wrap     (far_wrap)
+  );
 
   dtx_align #(
     .ALIGN_DEPTH (ALIGN_DEPTH),
@@ -29,8 +50,11 @@ module write_row_miter (
     .clk          (clk),
     .reset_in     (reset_in),
     .scan_en      (SCAN_EN),
-    .delay_first  (delay_first),
-    .delay_second (delay_second),
+    .bypass       (bypass),
+    .lanes        (lanes),
+    .beats        (beats),
+    .near_wrap    (near_wrap),
+    .far_wrap     (far_wrap),
     .in_flags     (in_flags),
     .in_data      (in_data),
     .out_flags    (original_flags),
@@ -44,8 +68,11 @@ module write_row_miter (
     .clk          (clk),
     .reset_in     (reset_in),
     .scan_en      (SCAN_EN),
-    .delay_first  (delay_first),
-    .delay_second (delay_second),
+    .bypass       (bypass),
+    .lanes        (lanes),
+    .beats        (beats),
+    .near_wrap    (near_wrap),
+    .far_wrap     (far_wrap),
     .in_flags     (in_flags),
     .in_data      (in_data),
     .out_flags    (survivor_flags),
