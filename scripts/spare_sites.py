@@ -9,6 +9,7 @@ to its centre. Writes the cells with their places for flow/spares.tcl to create.
 """
 import argparse
 import math
+import random
 import sys
 from pathlib import Path
 
@@ -115,6 +116,7 @@ def main():
     parser.add_argument("--window", type=float, default=4.0, help="half width in um of the density window")
     parser.add_argument("--rounds", type=int, default=30, help="rounds of moving groups and removing one")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--pairing-starts", type=int, default=200, help="random starts of the pairing search")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.output_margin is None:
@@ -337,28 +339,41 @@ def main():
     if len(partner) != len(centres):
         sys.exit("spare_sites: groups left without a partner")
 
-    # the greedy matching leaves its last pairs far apart, so pairs swap partners while the sum of
-    # squared lengths falls
+    # The greedy matching leaves its last pairs far apart, so pairs swap partners while the sum of
+    # the lengths' fourth powers falls, which works mostly on the longest pair. One local search
+    # can still stop with a long pair, so it starts again from matchings drawn at random with the
+    # run's seed, and the matching with the shortest longest pair is kept.
     def length(i, j):
         return abs(centres[i][0] - centres[j][0]) + abs(centres[i][1] - centres[j][1])
 
-    pairs = sorted({tuple(sorted((i, j))) for i, j in partner.items()})
-    swapped = True
-    while swapped:
-        swapped = False
-        for p in range(len(pairs)):
-            for q in range(p + 1, len(pairs)):
-                (a, b), (c, d) = pairs[p], pairs[q]
-                now = length(a, b) ** 2 + length(c, d) ** 2
-                for first, second in (((a, c), (b, d)), ((a, d), (b, c))):
-                    if length(*first) ** 2 + length(*second) ** 2 < now - 1e-9:
-                        pairs[p], pairs[q] = tuple(sorted(first)), tuple(sorted(second))
-                        swapped = True
-                        break
-                if swapped:
-                    break
-            if swapped:
-                break
+    def improved(pairs):
+        pairs = list(pairs)
+        swapped = True
+        while swapped:
+            swapped = False
+            for p in range(len(pairs)):
+                for q in range(p + 1, len(pairs)):
+                    (a, b), (c, d) = pairs[p], pairs[q]
+                    now = length(a, b) ** 4 + length(c, d) ** 4
+                    for first, second in (((a, c), (b, d)), ((a, d), (b, c))):
+                        if length(*first) ** 4 + length(*second) ** 4 < now * (1 - 1e-12):
+                            pairs[p], pairs[q] = tuple(sorted(first)), tuple(sorted(second))
+                            (a, b), (c, d) = pairs[p], pairs[q]
+                            now = length(a, b) ** 4 + length(c, d) ** 4
+                            swapped = True
+        return pairs
+
+    def score(pairs):
+        return (max(length(i, j) for i, j in pairs), sum(length(i, j) ** 2 for i, j in pairs))
+
+    pairs = improved(sorted({tuple(sorted((i, j))) for i, j in partner.items()}))
+    shuffler = random.Random(args.seed)
+    for _ in range(args.pairing_starts):
+        order = list(range(len(centres)))
+        shuffler.shuffle(order)
+        trial = improved([tuple(sorted(order[k:k + 2])) for k in range(0, len(order), 2)])
+        if score(trial) < score(pairs):
+            pairs = trial
     pairs.sort()
     longest = max(length(i, j) for i, j in pairs)
     if longest > rules.MAX_PAIR_UM:
