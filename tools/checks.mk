@@ -238,6 +238,8 @@ HANDOFF_REPORTS_SPEF_TT ?= $(HANDOFF_REPORTS_SPEF_DIR)/TT.spef
 HANDOFF_REPORTS_SPEF_FF ?= $(HANDOFF_REPORTS_SPEF_DIR)/FF.spef
 HANDOFF_REPORTS_POWER ?= $(CHECKS_DIR)/power/final
 HANDOFF_REPORTS_SIGNOFF ?= build/signoff_run/full/report.json
+# the same run's constraints as read, which name the budgets' reference register of each session
+HANDOFF_REPORTS_SIGNOFF_TIMING ?= $(patsubst %/report.json,%,$(HANDOFF_REPORTS_SIGNOFF))/timing
 HANDOFF_REPORTS_RUNS ?= runs
 HANDOFF_REPORTS_SESSIONS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(HANDOFF_REPORTS_DIR)/$(mode)_$(corner).txt))
 HANDOFF_TABLES := python3 scripts/handoff_tables.py
@@ -251,6 +253,7 @@ $(HANDOFF_REPORTS_DIR)/%.txt: FORCE
 	PLATFORM_DIR=$(CHECK_PLATFORM_DIR) TIMING_MODE=$(firstword $(subst _, ,$*)) TIMING_CORNER=$(lastword $(subst _, ,$*)) \
 	  TIMING_SDC=constraints/$(firstword $(subst _, ,$*)).sdc TIMING_NETLIST=$(HANDOFF_REPORTS_NETLIST) \
 	  TIMING_SPEF=$(HANDOFF_REPORTS_SPEF_$(lastword $(subst _, ,$*))) TIMING_POWER_JSON=$(@D)/$*_power.json \
+	  TIMING_SIGNOFF_SDC=$(HANDOFF_REPORTS_SIGNOFF_TIMING)/$(firstword $(subst _, ,$*))/$(lastword $(subst _, ,$*))/effective.sdc \
 	  TIMING_RESULT=$@ $(CHECK_PNR) scripts/interface_timing.tcl > $(@D)/$*.log 2>&1 \
 	  || { tail -n 20 $(@D)/$*.log; exit 1; }
 	@tail -n 1 $(@D)/$*.log
