@@ -220,10 +220,13 @@ VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 HANDOFF_SDC := $(foreach corner,$(VIEW_CORNERS),$(VIEW_MODES:%=$(HANDOFF)_$(corner).%.sdc))
 HANDOFF_VIEWS := $(addprefix $(HANDOFF),.gds .v .lef .spef $(VIEW_CORNERS:%=_%.lib)) $(HANDOFF_SDC)
-# the parasitics are those that sign-off extracted and timed, in its file for each corner
-VIEWS_SPEF_DIR ?= $(SIGNOFF_DIR)/full/parasitics
-VIEWS_INPUTS := $(addprefix $(FINAL),.odb .v .gds) $(VIEW_CORNERS:%=$(VIEWS_SPEF_DIR)/%.spef) constraints/func.sdc \
-  constraints/shift.sdc tools/tools.mk $(PNR_HOOKS) $(addprefix flow/,config.tcl checks.tcl abstract.tcl views.tcl)
+# the parasitics are those that sign-off extracted and timed, in its file for each corner, and the
+# budgets count from the register that its session of each mode and corner named as reference
+VIEWS_SIGNOFF_DIR ?= $(SIGNOFF_DIR)/full
+VIEWS_SPEF_DIR ?= $(VIEWS_SIGNOFF_DIR)/parasitics
+VIEWS_SIGNOFF_SDC := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS_SIGNOFF_DIR)/timing/$(mode)/%/effective.sdc))
+VIEWS_INPUTS := $(addprefix $(FINAL),.odb .v .gds) $(VIEW_CORNERS:%=$(VIEWS_SPEF_DIR)/%.spef) $(VIEWS_SIGNOFF_SDC) \
+  constraints/func.sdc constraints/shift.sdc tools/tools.mk $(PNR_HOOKS) $(addprefix flow/,config.tcl checks.tcl abstract.tcl views.tcl)
 
 # the router's sessions take eight threads each, so they run one at a time
 .PHONY: views views-check views-selftest
@@ -249,11 +252,12 @@ $(HANDOFF).lef: $(HANDOFF_DIR)/views.sum
 	@mkdir -p $(HANDOFF_DIR)/logs
 	ABSTRACT_DB=$(FINAL).odb ABSTRACT_LEF=$@ $(PNR) flow/abstract.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/abstract.log
 
-# the constraints count port budgets from a helper of the sign-off installation, so the SDC
-# handed off is written with its figures at each corner (the stem is CORNER.MODE)
+# the constraints count port budgets from a procedure of the sign-off installation, so the SDC
+# handed off names sign-off's reference register of each mode and corner (the stem is CORNER.MODE)
 $(HANDOFF)_%.sdc: $(HANDOFF).spef $(HANDOFF_DIR)/views.sum
 	@mkdir -p $(HANDOFF_DIR)/logs
 	VIEWS_STEP=sdc VIEW_CORNER=$(basename $*) VIEW_SOURCE_SDC=constraints/$(subst .,,$(suffix $*)).sdc \
+	  VIEW_SIGNOFF_SDC=$(VIEWS_SIGNOFF_DIR)/timing/$(subst .,,$(suffix $*))/$(basename $*)/effective.sdc \
 	  VIEW_DB=$(FINAL).odb VIEW_SPEF=$< VIEW_SDC_OUT=$@ \
 	  $(PNR) flow/views.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/sdc_$*.log
 
@@ -279,7 +283,8 @@ $(VIEWS_PORTS): design.json $(RTL_FILES) sim/asap7_cells.sv sim/fakeram_256x64.s
 	@mkdir -p $(@D)
 	yosys -q -p '$(RTL_READ); tee -q -o $@ portlist $(TOP)'
 
-# checks the views in VIEWS_CHECK_DIR, which holds them under the names of HANDOFF_VIEWS
+# checks the views in VIEWS_CHECK_DIR, which holds them under the names of HANDOFF_VIEWS. The
+# slack of every port in the read-back must agree with sign-off's and the interface table's.
 VIEWS_CHECK_DIR := $(HANDOFF_DIR)
 
 views-check: $(VIEWS_PORTS)
@@ -287,8 +292,14 @@ views-check: $(VIEWS_PORTS)
 	$(PYTHON) scripts/liberty_corners.py --ports $(VIEWS_PORTS) $(VIEW_CORNERS:%=$(VIEWS_CHECK_DIR)/$(TOP)_%.lib)
 	VIEWS_STEP=check VIEWS_DIR=$(VIEWS_CHECK_DIR) VIEWS_PORTS=$(VIEWS_PORTS) VIEWS_WORK=$(VIEWS_CHECK_DIR)/check \
 	  $(OPENROAD) -threads 4 -no_init -no_splash -exit flow/views.tcl 2>&1 | tee $(VIEWS_CHECK_DIR)/check/check.log
+	$(PYTHON) scripts/handoff_tables.py ports --results $(HANDOFF_REPORTS_DIR) --signoff $(VIEWS_SIGNOFF_DIR) \
+	  --views $(VIEWS_CHECK_DIR) --readback $(VIEWS_CHECK_DIR)/check --output $(VIEWS_CHECK_DIR)/check/ports.tsv \
+	  2>&1 | tee $(VIEWS_CHECK_DIR)/check/ports.log
 
+# the interface table's sessions are timed on the same layout, parasitics and reference
 views: $(HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory handoff-timing HANDOFF_REPORTS_NETLIST=$(FINAL).v HANDOFF_REPORTS_SPEF_DIR=$(VIEWS_SPEF_DIR) \
+	  HANDOFF_REPORTS_SIGNOFF_TIMING=$(VIEWS_SIGNOFF_DIR)/timing
 	$(MAKE) --no-print-directory views-check VIEWS_CHECK_DIR=$(HANDOFF_DIR)
 
 # copies of the views with one fault each must all fail the check, and the views themselves pass

@@ -45,65 +45,115 @@ proc annotation_findings {report label} {
   return {}
 }
 
+# The kit's clock gates give the fall arc from CLK to GCLK the condition ENA + !ENA * SE, and
+# OpenSTA disables that arc once scan_en holds SE at 1, so in shift mode no rising clock reaches
+# the registers behind a gate. The read-back takes a copy of the sequential libraries without the
+# condition, as sign-off does.
+proc readback_libraries {corner work} {
+  set files [list]
+  foreach library [cell_libraries $corner] {
+    if {![regexp {_SEQ_[A-Z]+_[A-Z]+_nldm_\d+\.lib$} $library]} {
+      lappend files $library
+      continue
+    }
+    set handle [open $library]
+    set text [read $handle]
+    close $handle
+    set count [regsub -all {(timing_type : combinational_fall;\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} $text {\1} text]
+    if {$count == 0} {
+      error "views: $library has no clock gate arc with the condition on SE"
+    }
+    set copy $work/[file tail $library]
+    set handle [open $copy w]
+    puts -nonewline $handle $text
+    close $handle
+    lappend files $copy
+  }
+  return $files
+}
+
+# worst setup and hold slack at each port bit, with the other end of the path, as the interface
+# timing sessions write it. The check step copies this proc into OpenSTA's own sessions.
+proc port_slacks {file} {
+  set handle [open $file w]
+  foreach {side far ports} [list from endpoint [all_inputs] to startpoint [all_outputs]] {
+    foreach port $ports {
+      set name [get_full_name $port]
+      if {$name in {clk scan_en}} {
+        continue
+      }
+      foreach {check delay} {setup max hold min} {
+        set worst ""
+        foreach path_end [find_timing_paths -$side $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+          if {$worst == "" || [get_property $path_end slack] < [get_property $worst slack]} {
+            set worst $path_end
+          }
+        }
+        if {$worst != ""} {
+          puts $handle [join [list port $check $name [format %.2f [get_property $worst slack]] [get_full_name [get_property $worst $far]]] "\t"]
+        }
+      }
+    }
+  }
+  close $handle
+}
+
+# the one register clock pin that sign-off's constraints as read name as the budgets' reference
+proc signoff_reference {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set names [lsort -unique [lmap {match braced bare} [regexp -all -inline {\-reference_pin \[get_pins (?:\{([^\}]*)\}|(\S+))\]} $text] {
+    expr {$braced != "" ? $braced : $bare}
+  }]]
+  if {[llength $names] != 1} {
+    error "views: $file names [llength $names] reference pins, not one"
+  }
+  return [lindex $names 0]
+}
+
 if {$::env(VIEWS_STEP) == "sdc"} {
-  # the source SDC counts port budgets from the clock's mean arrival at the registers through a
-  # helper of the sign-off installation, which names a register near that mean at the loaded
-  # corner. Its arrivals there are written out as numbers, one file a mode and corner.
+  # The source SDC counts port budgets from the register that a procedure of the sign-off
+  # installation picks near the mean clock arrival, and each timer session picks again. The file
+  # handed off names the register that sign-off picked in its own session of this mode and corner
+  # as the reference pin of every port delay, so that any reading of it takes sign-off's budgets.
   set corner $::env(VIEW_CORNER)
+  set source $::env(VIEW_SOURCE_SDC)
+  set reference [signoff_reference $::env(VIEW_SIGNOFF_SDC)]
   define_corners $corner
   foreach file [cell_libraries $corner] {
     read_liberty -corner $corner $file
   }
   read_db $::env(VIEW_DB)
   read_spef $::env(VIEW_SPEF)
-
-  set ::clock_tree_built 1
-  set source $::env(VIEW_SOURCE_SDC)
-  read_checked_sdc $source
-  set_propagated_clock [all_clocks]
+  set pin [get_pins -quiet $reference]
+  if {[llength $pin] != 1 || ![get_property $pin is_register_clock]} {
+    error "views: sign-off's reference $reference is no register clock pin of the final layout"
+  }
 
   set file [open $source]
   set lines [split [string trimright [read $file]] "\n"]
   close $file
-  set references [dict create]
-  foreach line $lines {
-    if {[regexp {^set (\w+) \[at_mean_arrival \S+\]$} $line -> name]} {
-      set value [set ::$name]
-      if {[llength $value] != 4 || [lindex $value 0] != "-clock" || [lindex $value 2] != "-reference_pin"} {
-        error "views: $name is {$value}, not a clock and a reference pin"
-      }
-      set pin [lindex $value 3]
-      dict set references $name [dict create clock [lindex $value 1] pin [get_full_name $pin] \
-        late [get_property $pin arrival_max_rise] early [get_property $pin arrival_min_rise]]
-    }
-  }
-  if {[dict size $references] == 0} {
-    error "views: $source sets no budget reference"
-  }
-
-  # inputs arrive after the reference's late edge at most and its early edge at least; outputs
-  # are required by its early edge for setup and its late edge for hold
   set text [list "# generated by flow/views.tcl from $source and the final layout, for the $corner corner only"]
-  dict for {name reference} $references {
-    lappend text [format "# port budgets count from the arrival of clock %s at %s, %.2f ps late and %.2f ps early" \
-      [dict get $reference clock] [dict get $reference pin] [dict get $reference late] [dict get $reference early]]
-  }
-  lappend text "# output paths lose the reconvergence credit that this register shares with theirs, so their slack reads low"
+  lappend text "# Port budgets count from the clock arrival at $reference, the register that sign-off"
+  lappend text "# took for the mean arrival over all registers at $corner. The timer takes its late edge for"
+  lappend text "# setup and its early edge for hold, as sign-off does. The Liberty views name no reference, since"
+  lappend text "# the format has none, and their arcs count from the clk pin with the insertion delay included."
   lappend text ""
+  set references [dict create]
   set unread [list]
   foreach line $lines {
-    # the helper's own script is left behind; anything else it defines fails the check below
-    if {[regexp {^set (\w+) \[at_mean_arrival \S+\]$} $line] || [regexp {^source \S+$} $line]} {
+    # the procedure's own script is left behind; anything else it defines fails the check below
+    if {[regexp {^set (\w+) \[at_mean_arrival (\S+)\]$} $line -> name clock]} {
+      dict set references $name $clock
       continue
     }
-    if {[regexp {^(set_input_delay|set_output_delay) \{\*\}\$(\w+)(?: -(max|min))? (-?[0-9.]+) (\S.*)$} $line \
-          -> command name side delay targets] && [dict exists $references $name]} {
-      set reference [dict get $references $name]
-      foreach bound [expr {$side == "" ? {max min} : $side}] {
-        set edge [expr {($command == "set_input_delay") == ($bound == "max") ? "late" : "early"}]
-        set value [expr {$command == "set_input_delay" ? $delay + [dict get $reference $edge] : $delay - [dict get $reference $edge]}]
-        lappend text [format "%s -clock %s -%s %.2f %s" $command [dict get $reference clock] $bound $value $targets]
-      }
+    if {[regexp {^source \S+$} $line]} {
+      continue
+    }
+    if {[regexp {^(set_input_delay|set_output_delay) \{\*\}\$(\w+) (\S.*)$} $line -> command name rest]
+        && [dict exists $references $name]} {
+      lappend text [format "%s -clock %s -reference_pin \[get_pins {%s}\] %s" $command [dict get $references $name] $reference $rest]
       continue
     }
     if {[string index [string trimleft $line] 0] != "#" && [regexp {\$|\{\*\}|at_mean_arrival|^\s*source\s} $line]} {
@@ -114,13 +164,19 @@ if {$::env(VIEWS_STEP) == "sdc"} {
       lappend text "set_propagated_clock \[all_clocks\]"
     }
   }
+  if {[dict size $references] == 0} {
+    lappend unread "no budget reference set by at_mean_arrival"
+  }
   report_findings "views $source" [lmap line $unread {format "unread line: %s" $line}]
 
   set file [open $::env(VIEW_SDC_OUT) w]
   puts $file [regsub -all {\n{3,}} [join $text "\n"] "\n\n"]
   close $file
-  puts [format "views %s: %s written from %s, worst setup slack %.1f ps, worst hold slack %.1f ps with the source" \
-    $corner $::env(VIEW_SDC_OUT) $source [worst_slack -max] [worst_slack -min]]
+
+  # the file as written, read back on the final layout
+  read_checked_sdc $::env(VIEW_SDC_OUT)
+  puts [format "views %s: %s written from %s against %s, %.2f ps late and %.2f ps early" \
+    $corner $::env(VIEW_SDC_OUT) $source $reference [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 
 } elseif {$::env(VIEWS_STEP) == "timing"} {
   # one corner is loaded a session, because a view written with all three loaded took the
@@ -139,13 +195,14 @@ if {$::env(VIEWS_STEP) == "sdc"} {
   lappend findings {*}[annotation_findings $text $corner]
   report_findings "parasitics $::env(VIEW_SPEF)" $findings
 
+  # the port delays of this session count from the register that this timer picks, so no port
+  # slack is read here
   set ::clock_tree_built 1
   read_checked_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
-  puts [format "views %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \
-    [worst_slack -max] [worst_slack -min]]
 
   write_timing_model -library_name ${design}_$corner $::env(VIEW_LIBERTY)
+  puts "views $corner: $::env(VIEW_LIBERTY) written"
 
 } elseif {$::env(VIEWS_STEP) == "check"} {
   set views $::env(VIEWS_DIR)
@@ -395,12 +452,16 @@ if {$::env(VIEWS_STEP) == "sdc"} {
           continue
         }
         set command [lindex [split $line] 0]
+        # a name in braces is taken as it stands, dollar signs of the netlist's names included
+        set bare [regsub -all {\{[^\{\}]*\}} $line {}]
         if {$command ni $sdc_commands} {
           lappend findings "$name line $number: $command is no plain SDC command"
         } elseif {[regexp {(^|[\s\{\["])(/|~|\.\./)\S*} $line path]} {
           lappend findings "$name line $number: names the file [string trim $path]"
-        } elseif {[regexp {\$} $line]} {
+        } elseif {[regexp {\$} $bare]} {
           lappend findings "$name line $number: refers to a variable"
+        } elseif {$command in {set_input_delay set_output_delay} && ![regexp {\s-reference_pin\s} $line]} {
+          lappend findings "$name line $number: $command has no reference pin"
         }
       }
     }
@@ -415,7 +476,7 @@ if {$::env(VIEWS_STEP) == "sdc"} {
       set script $work/read_${corner}_$mode.tcl
       set file [open $script w]
       puts $file "define_corners $corner"
-      foreach library [cell_libraries $corner] {
+      foreach library [readback_libraries $corner $work] {
         puts $file "read_liberty -corner $corner $library"
       }
       puts $file "puts {views: the hand-off follows}"
@@ -426,8 +487,11 @@ if {$::env(VIEWS_STEP) == "sdc"} {
       puts $file {with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}}
       puts $file "foreach finding \[annotation_findings \$annotation {$corner $mode}\] {puts \"views finding: \$finding\"}"
       puts $file "read_sdc $views/${design}_$corner.$mode.sdc"
+      puts $file "proc port_slacks {file} {[info body port_slacks]}"
+      puts $file "port_slacks $work/ports_${corner}_$mode.tsv"
       puts $file "puts \[format {views %s %s: OpenSTA reads worst setup slack %.1f ps, worst hold slack %.1f ps} $corner $mode \[worst_slack -max\] \[worst_slack -min\]\]"
       close $file
+      file delete -force $work/ports_${corner}_$mode.tsv
       if {[catch {exec sta -threads 1 -no_splash -exit $script 2>@1} text]} {
         lappend findings "${design}_$corner.$mode.sdc: OpenSTA stopped: [lindex [split [string trim $text] "\n"] end]"
         continue

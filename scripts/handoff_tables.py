@@ -45,12 +45,13 @@ def read_session(directory, mode, corner):
     path = Path(directory) / f"{mode}_{corner}.txt"
     if not path.is_file():
         raise TableError(f"{path}: missing, run the {mode} {corner} session first")
-    session = {"paths": [], "latency": {}, "file": path}
+    session = {"paths": [], "latency": {}, "ports": {}, "file": path}
     lines = path.read_text().splitlines()
     for number, line in enumerate(lines, 1):
         fields = line.split("\t")
         kind, values = fields[0], fields[1:]
-        shape = {"session": 5, "path": 5, "data_hold": 4, "latency": 5, "spread": 2, "power": 1, "done": 2}
+        shape = {"session": 5, "reference": 3, "path": 5, "data_hold": 4, "port": 4, "latency": 5, "spread": 2,
+                 "power": 1, "done": 2}
         if kind not in shape or len(values) != shape[kind]:
             raise TableError(f"{path}:{number}: unparsed line: {line}")
         try:
@@ -58,6 +59,13 @@ def read_session(directory, mode, corner):
                 if values[:2] != [mode, corner]:
                     raise TableError(f"{path}: holds the {values[0]} {values[1]} session")
                 session["netlist"], session["spef"], session["sdc"] = values[2:]
+            elif kind == "reference":
+                session["reference"] = (values[0], float(values[1]), float(values[2]))
+            elif kind == "port":
+                check, name, slack, far = values
+                if check not in ("setup", "hold"):
+                    raise ValueError(check)
+                session["ports"][(check, name)] = (float(slack), far)
             elif kind == "path":
                 check, group, slack, start, end = values
                 if check not in ("setup", "hold"):
@@ -81,9 +89,11 @@ def read_session(directory, mode, corner):
             raise TableError(f"{path}:{number}: unparsed line: {line}")
     if not lines or lines[-1].split("\t") != ["done", mode, corner]:
         raise TableError(f"{path}: does not end in the done line, the session stopped early")
-    for key in ("netlist", "spread", "power"):
+    for key in ("netlist", "reference", "spread", "power"):
         if key not in session:
             raise TableError(f"{path}: no {key} line")
+    if not session["ports"]:
+        raise TableError(f"{path}: no port lines, run the {mode} {corner} session again")
     if "data_hold" not in session:
         raise TableError(f"{path}: no data_hold line with the worst hold at a data pin, "
                          f"run the {mode} {corner} session again")
@@ -211,6 +221,15 @@ def interface(args):
     signoff = read_signoff(args.signoff, args.layout)
     out = generated("make handoff-interface") + heading("Interface timing", "=")
     constraints = " and ".join(f"``{sessions[(mode, 'SS')]['sdc']}``" for mode in MODES)
+    timing = Path(args.signoff).parent / "timing"
+    references = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            reference = signoff_reference(timing, mode, corner)
+            if sessions[(mode, corner)]["reference"][0] != reference:
+                raise TableError(f"{sessions[(mode, corner)]['file']}: counts from "
+                                 f"{sessions[(mode, corner)]['reference'][0]}, sign-off from {reference}")
+            references.setdefault(corner, set()).add(reference)
     out += layout_lines(sessions, args.run)
     out += [
         f"The figures marked project STA come from the project's own timer on that layout and those parasitics, "
@@ -219,6 +238,16 @@ def interface(args):
         f"layout (``{signoff['layout']}``, sha256 {signoff['layout_sha'][:12]}) on its own extraction.",
         f"Its verdict is {signoff['verdict']}"
         + (f", with these checks not passing: {', '.join(signoff['not_passing'])}." if signoff["not_passing"] else "."),
+        "",
+        "The port budgets count from the clock arrival at one register for each mode and corner, the register "
+        "that sign-off took for the mean arrival over all registers in its own session, as its constraints "
+        "name it (section Clock insertion delay).",
+        "The inputs name that register as their reference pin, so that an input path keeps the reconvergence "
+        "credit of the clock path it shares with it.",
+        "The outputs count from its late edge for setup and its early edge for hold, as plain numbers, "
+        "because sign-off reads a reference pin on an output that way and the project's timer does not.",
+        "``make views`` compares the slack at every port bit from these sessions with sign-off's and with "
+        "the hand-off SDC read back on the hand-off netlist and parasitics, and fails on a difference over 2 ps.",
         "",
     ]
 
@@ -250,12 +279,14 @@ def interface(args):
 
     out += heading("Clock insertion delay", "-")
     out += [
+        "The port budgets count from the mean arrival over all registers, which sign-off measures and "
+        "represents by the register nearest it.",
         "The parent balances its clock to the mean arrival at the port registers, the registers that "
         "take a data input or drive an output.",
         "Arrivals are the midpoint of the early and late rising edge at each register's clock pin, in ps.",
         "The registers exclude the SRAM clocks, which run ahead of the flops by design.",
         "The spread is the largest offset of a port register's clock from the mean of the port registers, "
-        "and the sign-off skew is that offset measured by the sign-off run.",
+        "and the sign-off skew is the largest offset that sign-off measures from its mean over all registers.",
         "",
     ]
     rows = {}
@@ -264,19 +295,26 @@ def interface(args):
             session = sessions[(mode, corner)]
             _, low, mean, high = session["latency"]["registers"]
             port_mean = session["latency"]["port_registers"][2]
-            row = (corner, f"{low:.1f}", f"{mean:.1f}", f"{high:.1f}", f"{port_mean:.1f}",
-                   f"{signoff[f'clock_arrival_clk_{mode}_{corner}_ns']:.1f}",
-                   f"{session['spread'][0]:.1f}", f"{signoff[f'port_skew_{mode}_{corner}']:.1f}")
+            _, late, early = session["reference"]
+            row = (corner, f"{low:.1f}", f"{mean:.1f}", f"{high:.1f}",
+                   f"{signoff[f'clock_arrival_clk_{mode}_{corner}_ns']:.1f}", f"{(late + early) / 2:.1f}",
+                   f"{port_mean:.1f}", f"{session['spread'][0]:.1f}", f"{signoff[f'port_skew_{mode}_{corner}']:.1f}")
             rows.setdefault(row, []).append(mode)
-    out += table(["Modes", "Corner", "Registers min", "Registers mean", "Registers max", "Port registers mean",
-                  "Port registers mean, sign-off", "Port spread", "Port skew, sign-off"],
+    out += table(["Modes", "Corner", "Registers min", "Registers mean", "Registers max", "Registers mean, sign-off",
+                  "Reference register", "Port registers mean", "Port spread", "Port skew, sign-off"],
                  [[", ".join(modes)] + list(row) for row, modes in rows.items()])
-    offsets = [signoff[f"clock_arrival_clk_{mode}_{corner}_ns"] - sessions[(mode, corner)]["latency"]["port_registers"][2]
+    out += ["The reference registers, the same in both modes, are:", ""]
+    for corner in CORNERS:
+        names = references[corner]
+        if len(names) != 1:
+            raise TableError(f"sign-off named {len(names)} reference registers at {corner} across the modes")
+        out.append(f"- {corner}: ``{next(iter(names))}``")
+    out.append("")
+    offsets = [signoff[f"clock_arrival_clk_{mode}_{corner}_ns"] - sessions[(mode, corner)]["latency"]["registers"][2]
                for mode in MODES for corner in CORNERS]
     out += [
-        f"The sign-off run reads the mean port register arrival {min(offsets):.1f} to {max(offsets):.1f} ps "
-        "later than the project STA.",
-        "It times its own extraction, so the two are not expected to agree exactly.",
+        f"Sign-off's mean over all registers lies {min(offsets):+.1f} to {max(offsets):+.1f} ps from the project "
+        "STA's.",
         "",
     ]
     registers = sessions[("func", "SS")]["latency"]["registers"][0]
@@ -463,6 +501,152 @@ def power(args):
     write(args.output, out)
 
 
+def reference_pins(path):
+    """The register clock pins that a constraints file names as a reference."""
+    path = Path(path)
+    if not path.is_file():
+        raise TableError(f"{path}: missing")
+    return {braced or bare for braced, bare in
+            re.findall(r"-reference_pin \[get_pins (?:\{([^}]*)\}|(\S+))\]", path.read_text())}
+
+
+def signoff_reference(timing, mode, corner):
+    path = Path(timing) / mode / corner / "effective.sdc"
+    names = reference_pins(path)
+    if len(names) != 1:
+        raise TableError(f"{path}: names {len(names)} reference pins, not one")
+    return names.pop()
+
+
+def signoff_port_slacks(timing, mode, corner):
+    """Sign-off's worst slack at each output, and at each endpoint of each input, in ps."""
+    path = Path(timing) / mode / corner / "sta.tsv"
+    if not path.is_file():
+        raise TableError(f"{path}: missing")
+    outputs, inputs = {}, {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.startswith("slack\t"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) < 7:
+                raise TableError(f"{path}:{number}: unparsed slack line: {line.strip()}")
+            _, delay, role, _, slack, end, start = fields[:7]
+            check = {"max": "setup", "min": "hold"}.get(delay)
+            if check is None:
+                raise TableError(f"{path}:{number}: unparsed slack line: {line.strip()}")
+            value = 1000.0 * float(slack)
+            if role.startswith("output"):
+                outputs[(check, end)] = min(value, outputs.get((check, end), value))
+            elif "/" not in start:
+                inputs.setdefault((check, start), {})[end] = value
+    if not outputs:
+        raise TableError(f"{path}: no output slack")
+    return outputs, inputs
+
+
+def read_ports(path):
+    path = Path(path)
+    if not path.is_file():
+        raise TableError(f"{path}: missing, the read-back wrote no port slack")
+    found = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 5 or fields[0] != "port" or fields[1] not in ("setup", "hold"):
+            raise TableError(f"{path}:{number}: unparsed line: {line}")
+        found[(fields[1], fields[2])] = (float(fields[3]), fields[4])
+    return found
+
+
+def bus(name):
+    return re.sub(r"\[\d+\]$", "", name)
+
+
+def ports(args):
+    """Port slack as sign-off, the interface table and the views' read-back give it, per mode and corner."""
+    sessions = read_sessions(args.results)
+    timing = Path(args.signoff) / "timing"
+    views_netlist = Path(args.views) / f"{args.top}.v"
+    if digest(sessions[("func", "SS")]["netlist"]) != digest(views_netlist):
+        raise TableError(f"{args.results}: the sessions timed {sessions[('func', 'SS')]['netlist']}, "
+                         f"which differs from {views_netlist}")
+    rows, problems, unlisted = [], [], 0
+    summary = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            session = sessions[(mode, corner)]
+            reference = signoff_reference(timing, mode, corner)
+            if session["reference"][0] != reference:
+                problems.append(f"{mode} {corner}: the interface session counts from {session['reference'][0]}, "
+                                f"sign-off from {reference}")
+            sdc = Path(args.views) / f"{args.top}_{corner}.{mode}.sdc"
+            named = reference_pins(sdc)
+            if named != {reference}:
+                problems.append(f"{mode} {corner}: {sdc.name} counts from {', '.join(sorted(named)) or 'no reference pin'}, "
+                                f"sign-off from {reference}")
+            outputs, inputs = signoff_port_slacks(timing, mode, corner)
+            readback = read_ports(Path(args.readback) / f"ports_{corner}_{mode}.tsv")
+            keys = set(session["ports"]) | set(readback) | set(outputs)
+            for key in sorted(keys):
+                check, name = key
+                table_slack, far = session["ports"].get(key, (None, ""))
+                read_slack = readback.get(key, (None, ""))[0]
+                if key in outputs:
+                    signoff_slack = outputs[key]
+                else:
+                    signoff_slack = inputs.get(key, {}).get(far)
+                    if signoff_slack is None and table_slack is not None:
+                        unlisted += 1
+                if table_slack is None or read_slack is None:
+                    problems.append(f"{mode} {corner} {check} {name}: no slack in the "
+                                    + ("interface session" if table_slack is None else "read-back"))
+                    continue
+                values = [value for value in (signoff_slack, table_slack, read_slack) if value is not None]
+                difference = max(values) - min(values)
+                if difference > args.tolerance:
+                    problems.append(f"{mode} {corner} {check} {name}: sign-off {ps(signoff_slack)}, "
+                                    f"table {ps(table_slack)}, read-back {ps(read_slack)} ps")
+                rows.append((mode, corner, check, name, signoff_slack, table_slack, read_slack, far))
+                entry = summary.setdefault((mode, corner, bus(name), check), [None, None, None, 0.0])
+                for index, value in enumerate((signoff_slack, table_slack, read_slack)):
+                    if value is not None:
+                        entry[index] = value if entry[index] is None else min(entry[index], value)
+                entry[3] = max(entry[3], difference)
+
+    if not rows:
+        raise TableError(f"{args.results}: no port slack to compare")
+    with open(args.output, "w") as handle:
+        handle.write("mode\tcorner\tcheck\tport\tsign-off\ttable\tread-back\tother end\n")
+        for mode, corner, check, name, *values, far in rows:
+            handle.write("\t".join([mode, corner, check, name] + [ps(value) for value in values] + [far]) + "\n")
+
+    print(f"{'mode':6}{'corner':8}{'port':16}{'setup: sign-off':>16}{'table':>9}{'read-back':>11}{'apart':>7}"
+          f"{'hold: sign-off':>16}{'table':>9}{'read-back':>11}{'apart':>7}")
+    for mode in MODES:
+        for corner in CORNERS:
+            for name in sorted({key[2] for key in summary if key[:2] == (mode, corner)}):
+                line = f"{mode:6}{corner:8}{name:16}"
+                for check in ("setup", "hold"):
+                    entry = summary.get((mode, corner, name, check))
+                    if entry is None:
+                        line += f"{'none':>16}{'none':>9}{'none':>11}{'':>7}"
+                    else:
+                        line += f"{ps(entry[0]):>16}{ps(entry[1]):>9}{ps(entry[2]):>11}{entry[3]:>7.2f}"
+                print(line)
+    largest = max(rows, key=lambda row: max(v for v in row[4:7] if v is not None) - min(v for v in row[4:7] if v is not None))
+    spread = max(v for v in largest[4:7] if v is not None) - min(v for v in largest[4:7] if v is not None)
+    print(f"ports: {len(rows)} port checks in {len(MODES) * len(CORNERS)} sessions, the largest difference "
+          f"{spread:.2f} ps at {largest[2]} of {largest[3]} ({largest[0]} {largest[1]}); {unlisted} inputs "
+          f"whose worst path ends where sign-off lists another start are compared between the table and the read-back")
+    print(f"ports: every port slack in {args.output}")
+    if problems:
+        for problem in problems[:20]:
+            print(f"ports: {problem}")
+        raise TableError(f"{len(problems)} port readings disagree by more than {args.tolerance:.1f} ps or name "
+                         f"another reference, first: {problems[0]}")
+    print(f"ports: sign-off, the interface table and the views' read-back agree within {args.tolerance:.1f} ps")
+
+
 def write(path, lines):
     Path(path).write_text("\n".join(lines).rstrip() + "\n")
     print(f"wrote {path}")
@@ -471,12 +655,18 @@ def write(path, lines):
 def main():
     parser = argparse.ArgumentParser(description="timing and power tables of the final layout for the parent level")
     commands = parser.add_subparsers(dest="command", required=True)
-    for name, function in (("interface", interface), ("paths", paths), ("power", power)):
+    for name, function in (("interface", interface), ("paths", paths), ("power", power), ("ports", ports)):
         command = commands.add_parser(name)
         command.set_defaults(function=function)
         command.add_argument("--results", required=True, help="folder of the timing sessions")
         command.add_argument("--output", required=True)
-        command.add_argument("--run", required=True, help="name of the run in the run table")
+        if name != "ports":
+            command.add_argument("--run", required=True, help="name of the run in the run table")
+    commands.choices["ports"].add_argument("--signoff", required=True, help="the sign-off run's folder")
+    commands.choices["ports"].add_argument("--views", required=True, help="folder of the hand-off views")
+    commands.choices["ports"].add_argument("--readback", required=True, help="folder of the views' read-back")
+    commands.choices["ports"].add_argument("--top", default="okabena_dtx")
+    commands.choices["ports"].add_argument("--tolerance", type=float, default=2.0, help="ps")
     commands.choices["interface"].add_argument("--signoff", required=True, help="report.json of the sign-off run")
     commands.choices["interface"].add_argument("--layout", required=True,
                                                help="the DEF that the sign-off run must have read")

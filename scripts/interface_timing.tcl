@@ -6,9 +6,10 @@ set corner $::env(TIMING_CORNER)
 set sdc_file $::env(TIMING_SDC)
 set netlist $::env(TIMING_NETLIST)
 set spef $::env(TIMING_SPEF)
+set signoff_sdc $::env(TIMING_SIGNOFF_SDC)
 set lib_dir $platform_dir/lib/NLDM
 
-foreach file [list $sdc_file $netlist $spef] {
+foreach file [list $sdc_file $netlist $spef $signoff_sdc] {
   if {![file isfile $file]} {
     error "timing: input $file is missing"
   }
@@ -46,8 +47,62 @@ if {$unmapped > 0} {
 
 read_spef $spef
 set ::clock_tree_built 1
-read_checked_sdc $sdc_file
+
+# The budgets count from the register that sign-off picked for the mean clock arrival in its own
+# session of this mode and corner, as its constraints name it, and not from this session's pick.
+set file [open $signoff_sdc]
+set text [read $file]
+close $file
+set references [lsort -unique [lmap {match braced bare} [regexp -all -inline {\-reference_pin \[get_pins (?:\{([^\}]*)\}|(\S+))\]} $text] {
+  expr {$braced != "" ? $braced : $bare}
+}]]
+if {[llength $references] != 1} {
+  error "timing: $signoff_sdc names [llength $references] reference pins, not one"
+}
+set reference [lindex $references 0]
+if {[llength [get_pins -quiet $reference]] != 1} {
+  error "timing: the reference pin $reference is not in $netlist"
+}
+
+# Inputs keep the reference pin, and with it the reconvergence credit. For an output the timer
+# takes the reference's early edge and a credit, where sign-off takes its late edge (early for
+# hold) and none, so the outputs are read with the reference's arrivals as plain numbers.
+set file [open $sdc_file]
+set lines [split [read $file] "\n"]
+close $file
+set outputs [list]
+set copy [list]
+foreach line $lines {
+  if {[regexp {^set (\w+) \[at_mean_arrival (\S+)\]$} $line -> name clock]} {
+    set referenced($name) $clock
+    lappend copy "set $name \[list -clock $clock -reference_pin \[get_pins {$reference}\]\]"
+  } elseif {[regexp {^set_output_delay \{\*\}\$(\w+)((?: -(?:max|min))?) (-?[0-9.]+) (\S.*)$} $line -> name side delay targets]
+            && [info exists referenced($name)]} {
+    lappend outputs [list $referenced($name) $side $delay $targets]
+  } else {
+    lappend copy $line
+  }
+}
+if {[llength [lsearch -all -regexp $copy {^\s*set_output_delay .*\$}]] > 0} {
+  error "timing: $sdc_file has an output delay on a reference in a form this script does not read"
+}
+set constraints [file rootname $::env(TIMING_RESULT)]_constraints.sdc
+set file [open $constraints w]
+puts $file [join $copy "\n"]
+close $file
+read_checked_sdc $constraints
 set_propagated_clock [all_clocks]
+
+set reference_pin [get_pins $reference]
+set reference_late [get_property $reference_pin arrival_max_rise]
+set reference_early [get_property $reference_pin arrival_min_rise]
+foreach output $outputs {
+  lassign $output clock side delay targets
+  foreach bound [expr {$side == "" ? {max min} : [string range $side 2 end]}] {
+    set edge [expr {$bound == "max" ? $reference_late : $reference_early}]
+    uplevel #0 [format "set_output_delay -clock %s -%s %.4f %s" $clock $bound [expr {$delay - $edge}] $targets]
+  }
+}
 
 # slack and arrival properties come in the library's unit, which must be ps
 with_output_to_variable units report_units
@@ -96,6 +151,7 @@ proc record {args} {
   lappend ::records [join $args "\t"]
 }
 record session $mode $corner $netlist $spef $sdc_file
+record reference $reference [format %.2f $reference_late] [format %.2f $reference_early]
 
 proc path_fields {check path_end} {
   set slack [get_property $path_end slack]
@@ -139,6 +195,27 @@ if {[llength $path_ends] == 0} {
   error "timing: no hold path ends at a register data pin"
 }
 record data_hold {*}[path_fields hold [lindex $path_ends 0]]
+
+# worst slack at each port bit, with the other end of its path
+foreach {side far ports} [list from endpoint [all_inputs] to startpoint [all_outputs]] {
+  foreach port $ports {
+    set name [get_full_name $port]
+    if {$name in {clk scan_en}} {
+      continue
+    }
+    foreach {check delay} {setup max hold min} {
+      set worst ""
+      foreach path_end [find_timing_paths -$side $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+        if {$worst == "" || [get_property $path_end slack] < [get_property $worst slack]} {
+          set worst $path_end
+        }
+      }
+      if {$worst != ""} {
+        record port $check $name [format %.2f [get_property $worst slack]] [get_full_name [get_property $worst $far]]
+      }
+    }
+  }
+}
 
 # clock arrival midway between early and late, as the port budgets count it
 proc arrival {pin} {

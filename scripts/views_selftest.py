@@ -85,6 +85,19 @@ def faults(top):
     def add_source(text):
         return replace_once(text, r"^(create_clock )", r"source /opt/signoff/sdc.tcl\n\1", "create_clock")
 
+    def drop_reference(text):
+        result, count = re.subn(r" -reference_pin \[get_pins (\{[^}]*\}|\S+)\]", "", text)
+        if count == 0:
+            raise RuntimeError("the views hold no reference pin to drop")
+        return result
+
+    # the clk port stands where a register should, so every port reading moves by the insertion delay
+    def move_reference(text):
+        result, count = re.subn(r"-reference_pin \[get_pins (\{[^}]*\}|\S+)\]", "-reference_pin [get_ports clk]", text)
+        if count == 0:
+            raise RuntimeError("the views hold no reference pin to move")
+        return result
+
     swapped = {
         f"{top}_SS.lib": lambda text, views: read(os.path.join(views, f"{top}_FF.lib")).replace(
             f"library ({top}_FF)", f"library ({top}_SS)"),
@@ -105,6 +118,10 @@ def faults(top):
         "sdc_sources_a_script": ({f"{top}_SS.func.sdc": add_source},
                                  rf"{top}_SS\.func\.sdc line \d+: source is no plain SDC command"),
         "sdc_missing": ({f"{top}_TT.shift.sdc": None}, rf"{top}_TT\.shift\.sdc is missing"),
+        "sdc_without_reference": ({f"{top}_SS.func.sdc": drop_reference},
+                                  rf"{top}_SS\.func\.sdc line \d+: set_input_delay has no reference pin"),
+        "sdc_reference_at_clk": ({f"{top}_FF.shift.sdc": move_reference},
+                                 r"ports: shift FF \S+ \S+: sign-off [-+0-9.]+, table [-+0-9.]+, read-back"),
         "spef_missing": ({f"{top}.spef": None}, rf"{top}\.spef is missing"),
         "spef_net_dropped": ({f"{top}.spef": drop_spef_net}, rf"{top}\.spef: [1-9]\d* nets with loads lack parasitics"),
     }
