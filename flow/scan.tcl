@@ -143,6 +143,56 @@ proc remove_unloaded_tie {net} {
   odb::dbNet_destroy $net
 }
 
+# Of the candidates ({x y name}), the flops nearest any scan_out pin end the chains, one each,
+# matched to the pins in order of height so that no two tails cross. A chain that ends far from
+# its pin drives the port through a long wire, which the functional output budget of scan_out
+# pays for.
+proc chain_tails {candidates out_places} {
+  set count [llength $out_places]
+  if {[llength $candidates] < $count} {
+    error "scan: [llength $candidates] flops may end a chain, $count chains need one each"
+  }
+  set ranked [lmap candidate $candidates {
+    set here [lrange $candidate 0 1]
+    list [tcl::mathfunc::min {*}[lmap place $out_places {manhattan $here $place}]] {*}$candidate
+  }]
+  set nearest [lrange [lsort -real -index 0 [lsort -index 3 $ranked]] 0 [expr {$count - 1}]]
+  set nearest [lsort -real -index 2 [lsort -real -index 1 $nearest]]
+  set chains [list]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    lappend chains [list [lindex $out_places $chain 1] $chain]
+  }
+  set tails [lrepeat $count ""]
+  foreach chain [lsort -real -index 0 [lsort -integer -index 1 $chains]] candidate $nearest {
+    lset tails [lindex $chain 1] [lindex $candidate 3]
+  }
+  return $tails
+}
+
+proc is_spare_flop {name} {
+  return [regexp {^spare_\d+_flop_\d+$} $name]
+}
+
+# flops that drive a functional output, through buffers and inverters only. A tail of this kind
+# carries the scan_out buffer on its own output path, and placement pulled such tails toward
+# their chains and away from their own pins.
+proc output_flops {} {
+  set found [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] != "OUTPUT" || [string match scan_out* [$bterm getName]]} {
+      continue
+    }
+    set driver [net_driver [$bterm getNet]]
+    while {$driver != "NULL" && [regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      set driver [net_driver [[$driver findITerm A] getNet]]
+    }
+    if {$driver != "NULL"} {
+      dict set found [$driver getName] 1
+    }
+  }
+  return $found
+}
+
 proc scan_stitch {chain_count chain_file} {
   global scan_flop_pattern
   set db [ord::get_db]
@@ -154,16 +204,32 @@ proc scan_stitch {chain_count chain_file} {
     }
   }
 
-  # chains are horizontal bands of equal count, chain 0 the southernmost; each runs east
-  # along the lower half of its band and back west along the upper half, so that both
-  # of its ends lie near the scan pins on the west edge
+  # each chain ends on a flop beside its scan_out pin, which is no spare, drives no other
+  # output and takes no synchronizer output
+  set excluded [dict merge [synchronizer_followers] [output_flops]]
+  set out_places [list]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lappend out_places [bterm_center [$block findBTerm "scan_out\[$chain\]"]]
+  }
+  set tails [chain_tails [lmap flop $flops {
+    expr {[dict exists $excluded [lindex $flop 3]] || [is_spare_flop [lindex $flop 3]] ? [continue] : [lreplace $flop 2 2]}
+  }] $out_places]
+  set tail_of [dict create]
+  foreach name $tails {
+    dict set tail_of $name 1
+  }
+  set tail_insts [lmap name $tails {$block findInst $name}]
+  set flops [lmap flop $flops {expr {[dict exists $tail_of [lindex $flop 3]] ? [continue] : $flop}}]
+
+  # the other flops form horizontal bands of equal count, chain 0 the southernmost; each runs
+  # east along the lower half of its band and back west along the upper half to its tail
   set flops [lsort -integer -index 1 [lsort -integer -index 0 [lsort -index 3 $flops]]]
   set total [llength $flops]
 
-  set followers [synchronizer_followers]
   set buffer [$db findMaster BUFx2_ASAP7_75t_L]
   set out [open $chain_file w]
   set sizes [list]
+  set tail_distances [list]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * $total / $chain_count}]
     set last [expr {($chain + 1) * $total / $chain_count - 1}]
@@ -172,21 +238,8 @@ proc scan_stitch {chain_count chain_file} {
     set east [lsort -integer -index 0 [lrange $band 0 [expr {$half - 1}]]]
     set west [lsort -integer -decreasing -index 0 [lrange $band $half end]]
     set order [lmap flop [concat $east $west] {lindex $flop 2}]
-
-    # no chain may end on a flop that takes a synchronizer output
-    set last [expr {[llength $order] - 1}]
-    for {set index $last} {$index >= 0} {incr index -1} {
-      if {![dict exists $followers [[lindex $order $index] getName]]} {
-        break
-      }
-    }
-    if {$index < 0} {
-      error "scan: chain $chain holds only synchronizer followers"
-    }
-    if {$index != $last} {
-      set tail [lindex $order $index]
-      set order [concat [lreplace $order $index $index] [list $tail]]
-    }
+    lappend order [lindex $tail_insts $chain]
+    lappend tail_distances [manhattan [inst_center [lindex $tail_insts $chain]] [lindex $out_places $chain]]
 
     set in_port [$block findBTerm "scan_in\[$chain\]"]
     set net [$in_port getNet]
@@ -237,7 +290,10 @@ proc scan_stitch {chain_count chain_file} {
     lappend sizes [llength $order]
   }
   close $out
-  puts "scan: $chain_count chains of [tcl::mathfunc::min {*}$sizes] to [tcl::mathfunc::max {*}$sizes] flops"
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "scan: %d chains of %d to %d flops, each ending %.1f to %.1f um from its scan_out pin" $chain_count \
+    [tcl::mathfunc::min {*}$sizes] [tcl::mathfunc::max {*}$sizes] \
+    [expr {double([tcl::mathfunc::min {*}$tail_distances]) / $dbu}] [expr {double([tcl::mathfunc::max {*}$tail_distances]) / $dbu}]]
 }
 
 proc scan_enable_tree {fanout} {
@@ -518,7 +574,7 @@ proc improve_route {route cost_name} {
 
 # moves of one to three flops of a chain, turned or not, next to one of their nearest
 # neighbours in the chain, wherever that lowers the cost of the chain
-proc refine_chain {order in_place out_place mean weights} {
+proc refine_chain {order in_place out_place mean weights {out_window {}}} {
   upvar 1 flops flops leaves leaves windows windows
   lassign $weights tolerance penalty long_hop long_penalty
   set count [llength $order]
@@ -530,6 +586,9 @@ proc refine_chain {order in_place out_place mean weights} {
     set leaf($node) ""
     set early($node) $mean
     set late($node) $mean
+  }
+  if {[llength $out_window] == 3} {
+    lassign $out_window leaf($last) early($last) late($last)
   }
   set node 1
   foreach name $order {
@@ -721,6 +780,7 @@ proc scan_restitch {chain_count chain_file corner {tolerance 10.0} {penalty 4.0}
   # the chains as they stand, for the comparison in the log
   set old_wire 0.0
   set old_skew 0
+  set old_tail_distances [list]
   dict for {name flop} $flops {
     set net [[[dict get $flop inst] findITerm SI] getNet]
     set source [net_driver $net]
@@ -754,13 +814,34 @@ proc scan_restitch {chain_count chain_file corner {tolerance 10.0} {penalty 4.0}
     }
     set from [dict get $flops [$source getName]]
     set there [lmap value [bterm_center $out_port] {expr {double($value) / $dbu}}]
-    set old_wire [expr {$old_wire + [manhattan [list [dict get $from x] [dict get $from y]] $there]}]
+    lappend old_tail_distances [manhattan [list [dict get $from x] [dict get $from y]] $there]
+    set old_wire [expr {$old_wire + [lindex $old_tail_distances end]}]
+  }
+
+  # the tails, chosen as at the first stitching
+  set excluded [dict merge [synchronizer_followers] [output_flops]]
+  set out_places [list]
+  for {set chain_index 0} {$chain_index < $chain_count} {incr chain_index} {
+    lappend out_places [lmap value [bterm_center [$block findBTerm "scan_out\[$chain_index\]"]] {expr {double($value) / $dbu}}]
+  }
+  set candidates [list]
+  dict for {name flop} $flops {
+    if {![dict exists $excluded $name] && ![is_spare_flop $name]} {
+      lappend candidates [list [dict get $flop x] [dict get $flop y] $name]
+    }
+  }
+  set tails [chain_tails $candidates $out_places]
+  set tail_of [dict create]
+  foreach name $tails {
+    dict set tail_of $name 1
   }
 
   # groups of one leaf, taken in order of height and cut where a chain is full
   set groups [dict create]
   dict for {name flop} $flops {
-    dict lappend groups [dict get $flop leaf] $name
+    if {![dict exists $tail_of $name]} {
+      dict lappend groups [dict get $flop leaf] $name
+    }
   }
   set centers [list]
   dict for {leaf names} $groups {
@@ -772,7 +853,7 @@ proc scan_restitch {chain_count chain_file corner {tolerance 10.0} {penalty 4.0}
   set chains [list]
   set chain [list]
   set chain_index 0
-  set size [expr {($chain_index + 1) * $total / $chain_count}]
+  set size [expr {($chain_index + 1) * $total / $chain_count - ($chain_index + 1)}]
   set filled 0
   foreach center $centers {
     set names [lsort -command [list apply {{flops a b} {
@@ -789,7 +870,7 @@ proc scan_restitch {chain_count chain_file corner {tolerance 10.0} {penalty 4.0}
         lappend chains $chain
         set chain [list]
         incr chain_index
-        set size [expr {($chain_index + 1) * $total / $chain_count}]
+        set size [expr {($chain_index + 1) * $total / $chain_count - ($chain_index + 1)}]
       }
     }
   }
@@ -797,9 +878,9 @@ proc scan_restitch {chain_count chain_file corner {tolerance 10.0} {penalty 4.0}
     error "scan: [llength $chains] chains filled from $total flops, expected $chain_count"
   }
 
-  set followers [synchronizer_followers]
   set out [open $chain_file w]
   set sizes [list]
+  set tail_distances [list]
   set old_nets_all [list]
   set new_wire 0.0
   set new_skew 0
@@ -810,8 +891,11 @@ proc scan_restitch {chain_count chain_file corner {tolerance 10.0} {penalty 4.0}
     set in_place [lmap value [bterm_center $in_port] {expr {double($value) / $dbu}}]
     set out_place [lmap value [bterm_center $out_port] {expr {double($value) / $dbu}}]
 
-    # nodes are the two ports, then one per group with its centre and mean window
-    set nodes [list [list $in_place "" $mean $mean] [list $out_place "" $mean $mean]]
+    # nodes are the scan_in port and the tail, then one per group with its centre and mean window
+    set tail [dict get $flops [lindex $tails $chain_index]]
+    set tail_place [list [dict get $tail x] [dict get $tail y]]
+    set tail_window [list [dict get $tail leaf] [dict get $tail early] [dict get $tail late]]
+    set nodes [list [list $in_place "" $mean $mean] [list $tail_place {*}$tail_window]]
     foreach group [lindex $chains $chain_index] {
       set count [llength $group]
       set x [expr {[tcl::mathop::+ {*}[lmap name $group {dict get $flops $name x}]] / $count}]
@@ -832,7 +916,7 @@ proc scan_restitch {chain_count chain_file corner {tolerance 10.0} {penalty 4.0}
       }
     }
 
-    # the groups nearest the ports open and close the chain and stay there
+    # the groups nearest the port and the tail open and close the chain and stay there
     set inner [list]
     for {set index 2} {$index < $node_count} {incr index} {
       lappend inner [concat $index [lindex $nodes $index 0]]
@@ -863,7 +947,7 @@ proc scan_restitch {chain_count chain_file corner {tolerance 10.0} {penalty 4.0}
       if {$index + 1 < [llength $groups_in_order]} {
         set next [lindex $nodes [lindex $route [expr {$index + 2}]] 0]
       } else {
-        set next $out_place
+        set next $tail_place
       }
       set points [lmap name $group {list [dict get $flops $name x] [dict get $flops $name y] $name}]
       foreach point [short_path $here $points $next] {
@@ -872,22 +956,9 @@ proc scan_restitch {chain_count chain_file corner {tolerance 10.0} {penalty 4.0}
       set last [dict get $flops [lindex $order end]]
       set here [list [dict get $last x] [dict get $last y]]
     }
-    set order [refine_chain $order $in_place $out_place $mean [list $tolerance $penalty $long_hop $long_penalty]]
-
-    # no chain may end on a flop that takes a synchronizer output
-    set last [expr {[llength $order] - 1}]
-    for {set index $last} {$index >= 0} {incr index -1} {
-      if {![dict exists $followers [lindex $order $index]]} {
-        break
-      }
-    }
-    if {$index < 0} {
-      error "scan: chain $chain_index holds only synchronizer followers"
-    }
-    if {$index != $last} {
-      set tail [lindex $order $index]
-      set order [concat [lreplace $order $index $index] [list $tail]]
-    }
+    set order [refine_chain $order $in_place $tail_place $mean [list $tolerance $penalty $long_hop $long_penalty] $tail_window]
+    lappend order [lindex $tails $chain_index]
+    lappend tail_distances [manhattan $tail_place $out_place]
 
     # wire and hold skew of the new order
     set place $in_place
@@ -953,4 +1024,11 @@ proc scan_restitch {chain_count chain_file corner {tolerance 10.0} {penalty 4.0}
     $total [dict size $groups] $chain_count [tcl::mathfunc::min {*}$sizes] [tcl::mathfunc::max {*}$sizes] $leaf_hops]
   puts [format "scan: chain wire %.0f um, was %.0f um; hops with hold skew over %.1f ps at %s: %d, were %d" \
     $new_wire $old_wire $tolerance $corner $new_skew $old_skew]
+  puts [format "scan: chains end %.1f to %.1f um from their scan_out pins, were %.1f to %.1f um" \
+    [tcl::mathfunc::min {*}$tail_distances] [tcl::mathfunc::max {*}$tail_distances] \
+    [tcl::mathfunc::min {*}$old_tail_distances] [tcl::mathfunc::max {*}$old_tail_distances]]
+  for {set chain_index 0} {$chain_index < $chain_count} {incr chain_index} {
+    puts [format "scan: chain %d ends on %s, %.1f um from scan_out\[%d\]" $chain_index \
+      [string map {\\ {}} [lindex $tails $chain_index]] [lindex $tail_distances $chain_index] $chain_index]
+  }
 }
