@@ -84,20 +84,32 @@ with its own driver.
 the netlist, the SPEF and the shift constraints.
 
 The constraints of the project count every port budget from the mean clock
-arrival at the port registers, which a Tcl procedure of the sign-off
-installation finds at run time.
-The hand-off SDC files are generated from them and from the final layout, and
-carry the budgets as plain numbers.
-Each file offsets the budgets by the clock arrival at a reference register
-near that mean, as measured at its own corner, so a file is right at its own
-corner only.
-Its header names the reference register and its early and late arrival.
-Read alone with the netlist and the SPEF, the files give output slack slightly
-below that of the project's timing, because an output path loses the
-reconvergence credit that it shares with the reference register.
-They serve to time the macro by itself.
-The parent times the macro through the Liberty views under its own
-constraints.
+arrival over all registers, which a Tcl procedure of the sign-off installation
+represents by the register nearest it.
+Every timer session picks that register again, and two sessions of one layout
+can pick different registers, so every reading takes the register that
+sign-off picked in its own session of the mode and corner, as its constraints
+as read name it.
+The hand-off SDC files name that register as the reference pin of every input
+and output delay, one file for each mode and corner, so a file is right at its
+own corner only.
+A timer reading them takes the reference's late arrival for setup and its early
+arrival for hold, as sign-off does, and an input path keeps the reconvergence
+credit of the clock path that it shares with the reference.
+The Liberty views name no reference, since the format has none, and their arcs
+count from ``clk`` at the macro's pin.
+The parent times the macro through them under its own constraints, and uses
+the SDC files to time the macro by itself.
+The reference register of each corner, the mean over all registers that the
+budgets count from and the mean at the port registers that the parent balances
+to are in the run record Interface timing (section Clock insertion delay).
+
+The kit's clock gates give their fall arc from CLK to GCLK a condition on the
+test enable, and OpenSTA disables that arc when ``scan_en`` holds it at 1, so
+that no rising clock reaches a gated register in shift mode.
+Sign-off and the views' read-back take copies of the sequential libraries
+without that condition, and a parent that times shift mode in OpenSTA must do
+the same.
 
 ``make views`` reads every view back and fails when any of these holds:
 
@@ -112,17 +124,25 @@ constraints.
   fall from SS to TT to FF
 - an SDC file does not begin by naming its generator, holds a command that is
   not plain SDC, names a file or refers to a variable
+- an input or output delay of an SDC file names no reference pin
 - the timer, reading an SDC file alone with the hand-off netlist and SPEF at
   the file's corner, stops, reports no slack, or warns of anything but the fill
   and tap cells, which have no timing view
+- the worst setup or hold slack at a port bit, so read back, differs by more
+  than 2 ps from sign-off's or from that of the interface table's session of
+  the same mode and corner, or the three count from different reference
+  registers
 - the SPEF leaves a net with a load without parasitics (unused SRAM outputs
   and full-adder carries have no load)
 
+``make views`` times the interface table's sessions on the hand-off layout
+and parasitics before the check.
 ``make views-selftest`` runs the same check on copies of the hand-off views
 that each carry one fault (a port dropped from the abstract or a Liberty view,
 a direction flipped, a pin without shapes, the overlap geometry removed, a
 corner missing, two corners swapped, an SDC file that sources a script, an SDC
-file missing, the SPEF missing, a net dropped from the SPEF).
+file missing, an SDC file without reference pins, an SDC file whose reference
+is the ``clk`` port, the SPEF missing, a net dropped from the SPEF).
 It passes only when every copy fails on its own fault and the views themselves
 pass.
 
@@ -248,14 +268,17 @@ Clock and reset
 ``clk`` must be driven like a BUFx4_ASAP7_75t_L, and every other input like a
 BUFx2_ASAP7_75t_L.
 Every port budget (the interface document, section Timing at the ports)
-counts from the mean clock arrival at the macro's port registers.
-The earliest change of an input and the hold requirement of an output are
-both taken at that arrival, with minimum delays of 0.
-The parent must therefore balance its clock to that arrival.
-The mean arrival and the spread of the port registers at each corner are in
-the run record Interface timing (section Clock insertion delay).
-In release 3.1 that arrival is 349.0 ps at SS, 46 ps later than in release
-3.0, so a parent balanced to release 3.0 must balance its clock again.
+counts from the mean clock arrival over all registers of the macro, and the
+earliest change of an input and the hold requirement of an output are both
+taken at that arrival, with minimum delays of 0.
+The parent balances its clock to the mean arrival at the port registers, a
+few ps earlier (release 3.1 at SS: 349.0 ps at the port registers against
+353.8 ps over all registers), and must allow for that difference when it
+applies the budgets.
+Both means and the spread of the port registers at each corner are in the run
+record Interface timing (section Clock insertion delay).
+In release 3.1 the port registers' arrival is 46 ps later than in release 3.0,
+so a parent balanced to release 3.0 must balance its clock again.
 
 The later arrival comes from the top of the macro's tree, above its first
 clock gates.
@@ -286,6 +309,11 @@ Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
 The chains are 544 and 545 flops long in release 3.1, the 42 spare flops among them (run 3.1-F), and 541 and 542 in release 3.0 (run 3.0-C; 540 and 541 at run signoff-3, run record Scan chains after the clock tree).
 The SRAMs and the three flops of the reset synchronizer are outside the
 chains.
+Each chain ends on one of the 16 flops nearest the ``scan_out`` pins at the
+west edge, none of them a spare flop, a flop that drives another output or a
+flop that takes a synchronizer output, so that the tail lies within a few um
+of its pin (release 3.1 ended chains up to 62 um from their pins, chain 8 on
+the unused spare flop ``spare_18_flop_0``).
 The chains can be traced in the hand-off netlist through the SI pins of the
 scan flops.
 
