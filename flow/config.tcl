@@ -54,9 +54,10 @@ set spare_radius_reduction 2.4
 set spare_sites_args {--grid 1.0 --row-step 4 --rounds 30 --seed 1 --channel-foot 8.0}
 
 # clock tree
-# the tree sizes each buffer by its load from this list; with the two largest alone the
-# tree drew about 40% more power, most of it behind gates that drive few registers
-set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The builder takes the largest buffer it may use on every net that -clk_nets names: given
+# BUFx4f to BUFx16f, it built 1,300 of its 1,470 buffers as BUFx12f. Every other buffer is
+# barred while it builds, and it builds with the two sizes that make most of release 3.1's tree.
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 # the root buffer also heads the branch behind every clock gate
 set clock_root_buffer BUFx6f_ASAP7_75t_L
 set clock_max_skew 25
@@ -66,6 +67,22 @@ set clock_max_slew 50
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
+# Delay stages (BUFx4f, about 16 ps at SS and 9 ps at FF each) in front of the trunk heads.
+# The trees below the heads take 185 ps (west) to 265 ps (east) at SS on the placement of
+# release 4.0, and the counts bring every region's registers to within 15 ps of each other.
+set clock_delay_buffer BUFx4f_ASAP7_75t_L
+array set clock_head_stages {west 5 arm 4 phase 5 tables 2 east 0}
+# Spare gates: the nets tried for each, at most two gates a net, within 80 um. The guess that
+# ranks the nets counts an ICGx1 with its pair of flops, the wire and a tap buffer at SS, and a
+# tap must save 20 ps to be kept, since every tap is a clock cell that serves spares alone.
+set spare_trials 8
+set spare_gates_per_branch 2
+set spare_reach 80.0
+set spare_gate_delay 45.0
+set spare_wire_delay 0.4
+set spare_tap_buffer BUFx4f_ASAP7_75t_L
+set spare_tap_delay 20.0
+set spare_tap_penalty 20.0
 set hold_margin 5
 
 # routing stages

@@ -29,9 +29,53 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  {*}[clock_tree_options]
+# the spare gates leave the root net and take their clock from the tree once it stands
+set spare_gates [list]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_gate_\d+$} [$inst getName]]} {
+    lappend spare_gates $inst
+    [$inst findITerm CLK] disconnect
+  }
+}
+
+source [file join [file dirname [info script]] clock_top.tcl]
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clock_trunk_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Trees are built from the deepest gates up and then below the heads, so that each build sees
+# the delay behind the gates of the level below. A build that also timed the data paths moved
+# a whole region by up to 60 ps on a small change of the trunk, so the builds go by skew alone.
+set gated_levels [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $spare_gates $inst] >= 0} {
+    continue
+  }
+  set depth 0
+  set driver [net_driver [[$inst findITerm CLK] getNet]]
+  while {$driver != "NULL" && ![string match clock_trunk_* [$driver getName]]} {
+    incr depth
+    set driver [net_driver [[$driver findITerm CLK] getNet]]
+  }
+  dict lappend gated_levels $depth [[[$inst findITerm GCLK] getNet] getName]
+}
+set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -no_timing {*}[clock_tree_options]]
+set barred [lsort -unique [lmap cell [get_lib_cells */BUF*] {get_name $cell}]]
+foreach name $clock_buffers {
+  set barred [lsearch -all -inline -not -exact $barred $name]
+}
+set_dont_use [get_lib_cells [lmap name $barred {string cat */ $name}]]
+foreach depth [lsort -integer -decreasing [dict keys $gated_levels]] {
+  puts "cts: [llength [dict get $gated_levels $depth]] gated nets at depth $depth"
+  clock_tree_synthesis -clk_nets [dict get $gated_levels $depth] {*}$tree_options
+}
+clock_tree_synthesis -clk_nets $clock_head_nets {*}$tree_options
+unset_dont_use [get_lib_cells [lmap name $barred {string cat */ $name}]]
+set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 
 # one buffer for each pair of tables, in the channel beside their clock pins, driven from the
@@ -75,6 +119,151 @@ dict for {driver pins} $pairs {
     incr index
   }
 }
+
+# Each spare gate takes its clock from a net of the tree that serves no gate above it, near
+# the gate, so that its flops see the clock near the registers' mean. On a leaf itself they came
+# 40 to 60 ps after the leaf's registers, which is the gate's own delay, and the east column
+# has few registers without a gate. The nearest nets, ranked by their arrival plus the gate and
+# its wire, are tried in turn, and the one that brings the spare flops nearest the mean is kept.
+set branches [dict create]
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {[$net getSigType] != "CLOCK" || $driver == "NULL" || ![string match clkbuf_* [$driver getName]]} {
+    continue
+  }
+  set up $driver
+  while {$up != "NULL" && [string match BUF* [[$up getMaster] getName]] && ![string match clock_trunk_* [$up getName]]} {
+    set up [net_driver [[$up findITerm A] getNet]]
+  }
+  if {$up == "NULL" || ![string match clock_trunk_* [$up getName]]} {
+    continue
+  }
+  set places [list [inst_center $driver]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend places [inst_center [$iterm getInst]]
+    }
+  }
+  dict set branches [$net getName] [list [$driver getName] $places]
+}
+
+# clock pins below a net through buffers alone
+proc branch_sinks {net} {
+  set pins [list]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend pins {*}[branch_sinks [[$inst findITerm Y] getNet]]
+    } else {
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+estimate_parasitics -placement
+set registers [lmap pin [tree_sinks] {expr {[string match spare_* [get_full_name [get_property $pin instance]]] ? [continue] : $pin}}]
+set register_mean [mean [lmap pin $registers {clock_latency $pin SS}]]
+
+# gates with the fewest nets in reach choose first
+set choices [list]
+foreach gate $spare_gates {
+  lassign [inst_center $gate] x y
+  set count 0
+  dict for {name branch} $branches {
+    foreach place [lindex $branch 1] {
+      if {(abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)) <= $spare_reach * $dbu} {
+        incr count
+        break
+      }
+    }
+  }
+  lappend choices [list $count [$gate getName] $gate]
+}
+set taken [dict create]
+foreach choice [lsort -integer -index 0 [lsort -index 1 $choices]] {
+  set gate [lindex $choice 2]
+  lassign [inst_center $gate] x y
+  set ranked [list]
+  dict for {name branch} $branches {
+    if {[dict exists $taken $name] && [dict get $taken $name] >= $spare_gates_per_branch} {
+      continue
+    }
+    lassign $branch driver places
+    set nearest ""
+    foreach place $places {
+      set distance [expr {double(abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)) / $dbu}]
+      if {$nearest == "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $place]
+      }
+    }
+    lassign $nearest distance place
+    if {$distance > $spare_reach} {
+      continue
+    }
+    set arrival [clock_latency [get_pins $driver/Y] SS]
+    set guess [expr {$arrival + $spare_gate_delay + $spare_wire_delay * $distance}]
+    lappend ranked [list [expr {abs($guess - $register_mean)}] $name $distance $place 0]
+    set guess [expr {$guess + $spare_tap_delay}]
+    lappend ranked [list [expr {abs($guess - $register_mean)}] $name $distance $place 1]
+  }
+  if {[llength $ranked] == 0} {
+    error "cts: no branch of ungated registers within $spare_reach um of [$gate getName]"
+  }
+  set flops [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [get_pins [[$iterm getInst] getName]/CLK] : [continue]}
+  }]
+
+  # a tap buffer at the branch takes the long wire off the branch's own leaves
+  regexp {(\d+)$} [$gate getName] -> index
+  set tap [odb::dbInst_create $block [$db findMaster $spare_tap_buffer] clock_spare_tap_$index]
+  set tap_net [odb::dbNet_create $block clock_spare_$index]
+  $tap_net setSigType CLOCK
+  [$tap findITerm Y] connect $tap_net
+  set best ""
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$spare_trials - 1}]] {
+    lassign $entry - name distance place tapped
+    set net [$block findNet $name]
+    set below [branch_sinks $net]
+    set before [mean [lmap pin $below {clock_latency $pin SS}]]
+    if {$tapped} {
+      $tap setLocation {*}$place
+      $tap setPlacementStatus PLACED
+      [$tap findITerm A] connect $net
+      [$gate findITerm CLK] connect $tap_net
+    } else {
+      [$gate findITerm CLK] connect $net
+    }
+    estimate_parasitics -placement
+    set offset [expr {[mean [lmap pin $flops {clock_latency $pin SS}]] - $register_mean}]
+    set delay [expr {[mean [lmap pin $below {clock_latency $pin SS}]] - $before}]
+    set cost [expr {abs($offset) + 2.0 * $delay + $tapped * $spare_tap_penalty}]
+    if {$best == "" || $cost < [lindex $best 0]} {
+      set best [list $cost $offset $delay $name $distance $place $tapped]
+    }
+    [$gate findITerm CLK] disconnect
+    [$tap findITerm A] disconnect
+  }
+  lassign $best - offset delay name distance place tapped
+  dict incr taken $name
+  if {$tapped} {
+    $tap setLocation {*}$place
+    [$tap findITerm A] connect [$block findNet $name]
+    [$gate findITerm CLK] connect $tap_net
+    set way "through [$tap getName]"
+  } else {
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $tap_net
+    [$gate findITerm CLK] connect [$block findNet $name]
+    set way directly
+  }
+  puts [format "cts: %s on %s %s, %.1f um away, its flops %+.1f ps from the mean of %.1f ps at SS, the net's own sinks %+.1f ps" \
+    [$gate getName] $name $way $distance $offset $register_mean $delay]
+}
+
 global_connect
 detailed_placement
 
