@@ -91,15 +91,20 @@ proc register_clock_pin {inst} {
   return [lindex [get_pins -of_objects $inst -filter "is_register_clock == 1"] 0]
 }
 
-# walk the tree from the clock source through buffers, inverters and clock gates
+# walk the tree from the clock source through buffers, inverters and clock gates. Each pin
+# takes the region of the trunk head above it, and each cell keeps the cells and pins it drives.
+set heads {west arm phase tables east}
 set tree_cells [dict create]
 set tree_pins [dict create]
 set flop_pins [dict create]
 set sram_pins [dict create]
-set nets [lmap source [get_property $clock sources] {get_nets [get_full_name $source]}]
+set pin_regions [dict create]
+set loads [dict create]
+set parents [dict create]
+set nets [lmap source [get_property $clock sources] {list [get_nets [get_full_name $source]] none ""}]
 set seen [dict create]
 while {[llength $nets] > 0} {
-  set net [lindex $nets 0]
+  lassign [lindex $nets 0] net region parent
   set nets [lrange $nets 1 end]
   if {[dict exists $seen [get_full_name $net]]} {
     continue
@@ -115,14 +120,23 @@ while {[llength $nets] > 0} {
       dict set tree_pins $name $pin
       continue
     }
+    dict set pin_regions $name $region
+    if {$parent != ""} {
+      dict lappend loads $parent [list [get_full_name $inst] $name]
+      dict set parents [get_full_name $inst] $parent
+    }
     if {[is_sram $inst]} {
       dict set tree_pins $name $pin
       dict set sram_pins $name $pin
     } elseif {[get_property $inst is_clock_gate] || [get_property $inst is_buffer] || [get_property $inst is_inverter]} {
       dict set tree_pins $name $pin
       dict incr tree_cells [get_property $inst ref_name]
+      set below $region
+      if {[regexp {^clock_trunk_([a-z]+)$} [get_full_name $inst] -> head] && $head in $heads} {
+        set below $head
+      }
       foreach output [get_pins -of_objects $inst -filter "direction == output"] {
-        lappend nets [get_nets -of_objects $output]
+        lappend nets [list [get_nets -of_objects $output] $below [get_full_name $inst]]
       }
     } elseif {[get_property $pin is_register_clock]} {
       dict set tree_pins $name $pin
@@ -246,11 +260,17 @@ line "clock report $mode $corner: $netlist with $spef, $sdc_file, propagated clo
 line [format "tree: %d flops, %d SRAMs, %d pins, cells %s" [dict size $flop_pins] [dict size $sram_pins] \
   [dict size $tree_pins] [join [lmap {master count} $tree_cells {string cat $master " " $count}] ", "]]
 line ""
+set spare_flops [lsearch -all -inline -regexp [dict keys $flop_pins] {^spare_\d+_flop_}]
 line [format "%-16s %6s %9s %9s %9s %9s" group pins min_ps mean_ps max_ps skew_ps]
 foreach {label key names} [list \
     "flops" clock [dict keys $flop_pins] \
     "port registers" port_clock [dict keys $port_pins] \
+    "spare flops" spare_clock $spare_flops \
     "sram clocks" sram_clock [dict keys $sram_pins]] {
+  if {$key == "spare_clock" && [llength $names] == 0} {
+    line "spare flops: none"
+    continue
+  }
   set values [spread $names]
   if {$values == ""} {
     fault "$label: no arrival measured"
@@ -293,6 +313,81 @@ if {$flop_values != "" && $port_values != ""} {
       fault [format "port register %s is %.1f ps from %s, over %.0f ps" [lindex $worst 1] [lindex $worst 0] $reference $port_limit]
     }
   }
+}
+
+# flops by the trunk head above them; a tree without the trunk has the one region none
+line ""
+line [format "%-16s %6s %9s %9s %9s %9s" region flops min_ps mean_ps max_ps skew_ps]
+set regions [dict create]
+foreach name [dict keys $flop_pins] {
+  if {[lsearch -exact $spare_flops $name] < 0} {
+    dict lappend regions [dict get $pin_regions $name] $name
+  }
+}
+foreach region [concat $heads none] {
+  if {![dict exists $regions $region]} {
+    continue
+  }
+  set values [spread [dict get $regions $region]]
+  if {$values == ""} {
+    fault "region $region: no arrival measured"
+    continue
+  }
+  lassign $values count low average high skew
+  line [format "%-16s %6d %9.1f %9.1f %9.1f %9.1f" $region $count $low $average $high $skew]
+  figure region_${region}_latency_mean_ps $average
+}
+
+# Clock cells above the spare gates whose every sink is a spare gate or another such cell serve
+# the spares alone. Release 3.1 had 17 such buffers, which is the limit. Cells behind a spare
+# gate are counted apart.
+set spare_cell_limit 17
+proc behind_spare_gate {inst} {
+  while {[dict exists $::parents $inst]} {
+    set inst [dict get $::parents $inst]
+    if {[regexp {^spare_gate_\d+$} $inst]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc serves_spares_alone {inst} {
+  global loads spare_alone
+  if {[dict exists $spare_alone $inst]} {
+    return [dict get $spare_alone $inst]
+  }
+  set alone 1
+  foreach load [dict get $loads $inst] {
+    lassign $load cell pin
+    if {[regexp {^spare_gate_\d+$} $cell] || [regexp {^spare_\d+_flop_} $cell]} {
+      continue
+    }
+    if {![dict exists $loads $cell] || ![serves_spares_alone $cell]} {
+      set alone 0
+    }
+  }
+  dict set spare_alone $inst $alone
+  return $alone
+}
+set spare_alone [dict create]
+set spare_cells [list]
+set behind [list]
+foreach inst [dict keys $loads] {
+  if {[regexp {^spare_gate_\d+$} $inst]} {
+    continue
+  }
+  if {[behind_spare_gate $inst]} {
+    lappend behind $inst
+  } elseif {[serves_spares_alone $inst]} {
+    lappend spare_cells $inst
+  }
+}
+line [format "clock cells that serve spare gates alone: %d, limit %d%s" [llength $spare_cells] $spare_cell_limit \
+  [expr {[llength $spare_cells] ? " ([join [lsort $spare_cells] {, }])" : ""}]]
+line "clock cells behind the spare gates: [llength $behind]"
+figure spare_only_clock_cells [llength $spare_cells]
+if {[llength $spare_cells] >= $spare_cell_limit} {
+  fault "[llength $spare_cells] clock cells serve spare gates alone, release 3.1 had $spare_cell_limit"
 }
 
 # sram clock advance over the registers that drive each SRAM's inputs
