@@ -172,6 +172,7 @@ check-clocks: $(foreach run,$(CLOCKS_RUNS),$(CLOCKS_DIR)/$(run).log)
 	cat $(foreach run,$(CLOCKS_RUNS),$(CLOCKS_DIR)/$(run).txt) > $(CLOCKS_DIR)/clock_report.txt
 	@printf '%-6s %-6s %10s %8s %11s %12s %11s %8s %s\n' mode corner latency skew port_offset from_flops sram_advance slew verdict
 	@sed -n 's/^TABLE //p' $(CLOCKS_DIR)/clock_report.txt
+	@grep -h -E '^(spare flops|clock cells (that serve|behind))' $(CLOCKS_DIR)/func_SS.txt
 	@grep -c '^FIGURE' $(CLOCKS_DIR)/clock_report.txt | xargs printf '%s figures in $(CLOCKS_DIR)/clock_report.txt\n'
 
 # pin rules of the clock gates and SRAMs around every run of the testbench. The sign-off
