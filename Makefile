@@ -104,6 +104,34 @@ $(PNR_DIR)/7_eco.sum: $(PNR_DIR)/6_final.odb $(RECOVERY_CELLS) FORCE
 $(PNR_DIR)/7_eco.odb $(PNR_DIR)/7_eco.def $(PNR_DIR)/7_eco.v $(PNR_DIR)/7_eco.gds $(PNR_DIR)/7_eco.spef &: $(PNR_DIR)/7_eco.sum
 	$(PNR) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/logs/7_eco.log
 
+# The tree built again on the same placement, once without the spare cells and once with
+# leaves of 20 sinks in place of 24. Each region's mean arrival, the port registers' mean and
+# window and the SRAM clock advance at FF must stay within 5 ps of the base build.
+STABILITY_DIR := build/clock_stability
+STABILITY_BUILDS := base spares cluster
+
+.PHONY: clock-stability
+
+$(STABILITY_DIR)/%/2_place.odb: $(PNR_DIR)/2_place.odb
+	@mkdir -p $(@D)/logs
+	if [ $* = spares ]; then \
+	  CLOCK_STEP=strip CLOCK_DB=$< CLOCK_STRIPPED=$@ $(PNR) scripts/clock_stability.tcl > $(@D)/logs/strip.log 2>&1 \
+	    || { tail -n 20 $(@D)/logs/strip.log; exit 1; }; \
+	else cp $< $@; fi
+
+$(STABILITY_DIR)/%/figures.txt: $(STABILITY_DIR)/%/2_place.odb flow/cts.tcl flow/clock_top.tcl flow/config.tcl scripts/clock_stability.tcl
+	echo 'source $(PNR_HOOKS)' > $(@D)/hooks.tcl
+	if [ $* = cluster ]; then echo 'set clock_cluster_size 20' >> $(@D)/hooks.tcl; fi
+	RESULTS=$(@D) PNR_HOOKS=$(@D)/hooks.tcl $(PNR) flow/cts.tcl > $(@D)/logs/3_cts.log 2>&1 \
+	  || { tail -n 20 $(@D)/logs/3_cts.log; exit 1; }
+	CLOCK_DB=$(@D)/3_cts.odb CLOCK_FIGURES=$@ $(PNR) scripts/clock_stability.tcl > $(@D)/logs/figures.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(@D)/logs/figures.log; exit 1; }
+
+clock-stability: $(STABILITY_BUILDS:%=$(STABILITY_DIR)/%/figures.txt)
+	$(PYTHON) scripts/clock_stability.py $(STABILITY_DIR)/base/figures.txt \
+	  $(foreach build,$(filter-out base,$(STABILITY_BUILDS)),$(build)=$(STABILITY_DIR)/$(build)/figures.txt) \
+	  | tee $(STABILITY_DIR)/stability.txt
+
 # pictures of a stage's DEF
 .PRECIOUS: $(PNR_DIR)/%_image.sum
 $(PNR_DIR)/%_image.sum: $(PNR_DIR)/%.def FORCE

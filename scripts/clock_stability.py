@@ -1,0 +1,69 @@
+"""Compares the clock figures of rebuilt trees with those of the base build."""
+import argparse
+import sys
+
+
+def read_figures(path):
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            key, value = line.split()
+            figures[key] = float(value)
+    return figures
+
+
+def compared_keys(figures):
+    keys = []
+    for key in sorted(figures):
+        corner = key.rsplit("_", 1)[-1]
+        if key.startswith("region_") and key.endswith(("_mean_SS", "_mean_FF")) and "_none_" not in key:
+            keys.append(key)
+        elif key in ("port_mean_SS", "port_mean_FF", "port_window_SS", "port_window_FF"):
+            keys.append(key)
+        elif key.startswith("sram_advance_") and corner == "FF":
+            keys.append(key)
+    return keys
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("base")
+    parser.add_argument("builds", nargs="+", help="NAME=FIGURES")
+    parser.add_argument("--limit", type=float, default=5.0)
+    args = parser.parse_args()
+
+    base = read_figures(args.base)
+    keys = compared_keys(base)
+    if not any(key.startswith("region_") for key in keys):
+        print("clock stability: the base build has no regions")
+        return 1
+    builds = []
+    for item in args.builds:
+        name, path = item.split("=", 1)
+        builds.append((name, read_figures(path)))
+
+    faults = []
+    print("%-24s %9s" % ("figure_ps", "base") + "".join(" %18s" % name for name, _ in builds))
+    for key in keys:
+        row = "%-24s %9.1f" % (key, base[key])
+        for name, figures in builds:
+            if key not in figures:
+                faults.append("%s: no %s" % (name, key))
+                row += " %18s" % "missing"
+                continue
+            move = figures[key] - base[key]
+            row += " %9.1f (%+6.1f)" % (figures[key], move)
+            if abs(move) > args.limit:
+                faults.append("%s: %s moved %+.1f ps" % (name, key, move))
+        print(row)
+    for fault in faults:
+        print("FAIL " + fault)
+    if faults:
+        print("CLOCK STABILITY FAIL: %d fault(s), limit %.1f ps" % (len(faults), args.limit))
+        return 1
+    print("CLOCK STABILITY PASS: %d figures within %.1f ps in %d builds" % (len(keys), args.limit, len(builds)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
