@@ -55,7 +55,7 @@ set spare_sites_args {--grid 1.0 --row-step 4 --rounds 30 --seed 1 --channel-foo
 
 # clock tree
 # The builder takes the largest buffer it may use on every net that -clk_nets names: given
-# BUFx4f to BUFx16f, it built 1,300 of its 1,470 buffers as BUFx12f. Every other buffer is
+# BUFx4f to BUFx16f, it built 1,298 of its 1,441 buffers as SLVT BUFx12f. Every other buffer is
 # barred while it builds, and it builds with the two sizes that make most of release 3.1's tree.
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 # the root buffer also heads the branch behind every clock gate

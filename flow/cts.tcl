@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
 
 # Trees are built from the deepest gates up and then below the heads, so that each build sees
 # the delay behind the gates of the level below. A build that also timed the data paths moved
-# a whole region by up to 60 ps on a small change of the trunk, so the builds go by skew alone.
+# a whole region by 67 ps on a small change of the trunk, so the builds go by skew alone.
 set gated_levels [dict create]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $spare_gates $inst] >= 0} {
