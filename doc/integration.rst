@@ -254,22 +254,19 @@ both taken at that arrival, with minimum delays of 0.
 The parent must therefore balance its clock to that arrival.
 The mean arrival and the spread of the port registers at each corner are in
 the run record Interface timing (section Clock insertion delay).
-In release 3.1 that arrival is 349.0 ps at SS, 46 ps later than in release
-3.0, so a parent balanced to release 3.0 must balance its clock again.
 
-The later arrival comes from the top of the macro's tree, above its first
-clock gates.
-In release 3.1 the root buffer drives a single BUFx4f, which splits the clock
-into the two halves of the die one level further down than in release 3.0,
-so the clock reaches the heads of the halves at 139.4 ps at SS against
-94.0 ps, and the first gate of a gated register 53.2 ps later on average.
-Below the gates the trees of the two releases take nearly the same time
-(157.9 ps on average in release 3.1 against 159.7 ps).
-The form of the root is the tree builder's choice, which small changes of its
-input flip, and not a cost of the spare gates as such (release notes, section
-Clock arrival of release 3.1).
-A metal-only fix on release 3.1 cannot change the tree, so release 3.2 keeps
-this arrival.
+In release 3.1 the port registers' mean arrival moved to 349.0 ps at SS, 46 ps
+later than in release 3.0, because the tree builder put one more buffer at
+the root of the tree, a choice that small changes of its input flipped
+(release notes, section Clock arrival of release 3.1).
+Release 3.2 kept that arrival.
+From release 4.0 the top of the tree is a fixed trunk from the west ``clk``
+pin to one head for each region of the floorplan, placed from the floorplan's
+coordinates, so the same floorplan gives the same trunk on every run
+(specification, section Clock tree targets).
+The trunk is sized to keep the port registers' mean arrival within 5 ps of
+release 3.2's at SS and at FF (run record Clock top), so that a parent
+balanced to release 3.2 needs no new balance.
 
 ``rst_n`` is asserted asynchronously and must stay low across at least three
 rising edges of ``clk``.

@@ -1488,8 +1488,64 @@ The advance has no upper target, because the address path keeps about 300 ps
 of setup at SS, and more advance gives the read path more time.
 Scan shift has the same tree and clock, so the same targets hold in both
 modes.
-The skew over the registers includes the gated branches, which start later.
+The skew over the registers includes the gated branches, which start later,
+and the spare flops.
 No useful skew is planned beyond the SRAM clock advance.
+
+From release 4.0 the port registers' mean arrival must also stay within 5 ps
+of release 3.2's (349.0 ps at SS and 199.0 ps at FF in the hand-off tables,
+347.0 ps and 197.2 ps in the clock report), so that a parent balanced to
+release 3.2 keeps its balance.
+Fewer than 17 clock cells, the count of release 3.1, may serve spare gates
+alone.
+
+The tree is built in two parts.
+A fixed trunk, placed at the clock tree stage from the floorplan's
+coordinates alone, takes ``clk`` from a BUFx16f root at the west pin to a hub
+west of the notch and through a relay to the east head, and from the hub to
+the other four heads.
+Each head is a BUFx12f and serves one region, to which every sink of ``clk``
+is assigned by its unit, or by its place where the unit names none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Delay stages
+   * - west
+     - ingress, configuration unit, reset synchronizer, clip monitor
+     - 5
+   * - arm
+     - the four CORDIC lanes, NCO
+     - 4
+   * - phase
+     - split, phase sums, peaking phase line
+     - 5
+   * - tables
+     - the two table group gates and the table channels
+     - 2
+   * - east
+     - both amplitude lines, egress
+     - 0
+
+The delay stages are BUFx4f cells between the hub and a head.
+They make up for the trees below the heads, which take 185 ps (west) to
+265 ps (east) at SS, so that every region's mean arrival lies within 15 ps of
+the others.
+Below the heads the tree builder builds the nets behind the clock gates from
+the deepest gate up, and last the head nets, each build by skew alone and
+with BUFx4f and BUFx6f only.
+The SRAM clock pins are then hung on the tree ahead of their address
+registers (section SRAM clock advance).
+
+Each spare gate takes its clock after the build from a net of the tree with
+no gate above it, within 80 um, at most two gates on a net.
+The nets are tried by timing, and the one that brings the spare flops nearest
+the registers' mean arrival at SS is kept.
+Where the wire to the gate would hold back the net's own registers, a BUFx4f
+tap at the net drives the gate, and the tap is a clock cell that serves the
+spares alone.
 
 Power grid
 ~~~~~~~~~~
