@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
   dict lappend gated_levels $depth [[[$inst findITerm GCLK] getNet] getName]
 }
 set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -no_timing {*}[clock_tree_options]]
+  -sink_clustering_max_diameter $clock_cluster_diameter {*}[clock_tree_options]]
 set barred [lsort -unique [lmap cell [get_lib_cells */BUF*] {get_name $cell}]]
 foreach name $clock_buffers {
   set barred [lsearch -all -inline -not -exact $barred $name]

@@ -32,9 +32,9 @@ and the heads last, each build sees the delay behind the gates below it, and
 the spread within a region fell to 20 to 55 ps.
 
 Three settings of the builder had to change for the trunk to hold.
-It timed the data paths and delayed whole trees to spare hold cells
-(CTS-0957), which moved the phase region by 67 ps on a change of the delay
-stages of the other heads, so every build runs with ``-no_timing``.
+It timed the data paths and delayed whole trees to spare hold cells, which
+moved the phase region by 67 ps on a change of the delay stages of the other
+heads, so every build goes by skew alone, an option that the router's hooks give.
 It took the largest buffer it was allowed, and with ``-clk_nets`` it ignored
 the list it was given and took BUFx12f of the SLVT library for 1,298 of 1,441
 buffers, so every buffer other than BUFx4f and BUFx6f (LVT) is barred
@@ -130,8 +130,8 @@ Figures
 The routed layout is run 4.0-CT: the stage as committed, routed with the
 global route's overflow allowed, because ``flow/route.tcl`` stops at one gcell
 over capacity at (152.76, 3.99) um, the foot of the fourth table channel.
-Main's own route of the builder's tree stopped there too
-(``global route overflow: capacity:7 usage:8 at (152.7600, 3.4200)``).
+Main's own route of the builder's tree stopped at the same channel foot, at
+(152.76, 3.42) um.
 The detailed route ended with no markers.
 Release 3.1 is run 3.1-F's final netlist in the same report.
 
@@ -268,7 +268,7 @@ groups take room in the table channels, which may explain the first change;
 it was not proven.
 The spare hookups add to the base build's regions too, by up to 16 ps on the
 branches that take a gate directly.
-A builder slew aim of 30 ps (``-max_slew``) made the group gates' trees agree
+A builder slew aim of 30 ps made the group gates' trees agree
 within 1.4 ps, but the east and table regions still moved by 16 and 14 ps, so
 it was not kept.
 
