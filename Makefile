@@ -119,7 +119,8 @@ $(STABILITY_DIR)/%/2_place.odb: $(PNR_DIR)/2_place.odb
 	    || { tail -n 20 $(@D)/logs/strip.log; exit 1; }; \
 	else cp $< $@; fi
 
-$(STABILITY_DIR)/%/figures.txt: $(STABILITY_DIR)/%/2_place.odb flow/cts.tcl flow/clock_top.tcl flow/config.tcl scripts/clock_stability.tcl
+$(STABILITY_DIR)/%/figures.txt: $(STABILITY_DIR)/%/2_place.odb flow/cts.tcl flow/clock_top.tcl flow/config.tcl $(PNR_HOOKS) \
+  scripts/clock_stability.tcl
 	echo 'source $(PNR_HOOKS)' > $(@D)/hooks.tcl
 	if [ $* = cluster ]; then echo 'set clock_cluster_size 20' >> $(@D)/hooks.tcl; fi
 	RESULTS=$(@D) PNR_HOOKS=$(@D)/hooks.tcl $(PNR) flow/cts.tcl > $(@D)/logs/3_cts.log 2>&1 \

@@ -47,8 +47,7 @@ foreach inst [$block getInsts] {
 }
 
 # Trees are built from the deepest gates up and then below the heads, so that each build sees
-# the delay behind the gates of the level below. A build that also timed the data paths moved
-# a whole region by 67 ps on a small change of the trunk, so the builds go by skew alone.
+# the delay behind the gates of the level below.
 set gated_levels [dict create]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $spare_gates $inst] >= 0} {
@@ -64,6 +63,7 @@ foreach inst [$block getInsts] {
 }
 set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter {*}[clock_tree_options]]
+# the builder's own buffers, the rest barred while it runs
 set barred [lsort -unique [lmap cell [get_lib_cells */BUF*] {get_name $cell}]]
 foreach name $clock_buffers {
   set barred [lsearch -all -inline -not -exact $barred $name]
