@@ -118,6 +118,20 @@ check-floorplan: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/2_place.def
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/2_place.def --config flow/config.tcl \
 	  --pending signoff/pending $(SPARE_USE_OPTIONS)
 
+# the table channels' mouths on the route stage's last global route; MOUTH_DB takes another
+# global-routed database, such as a copy of an earlier release's 4_groute.odb
+MOUTH_DB ?= $(PNR_DIR)/4_groute.odb
+MOUTH_DIR ?= $(CHECKS_DIR)/channel_mouths
+
+.PHONY: check-channel-mouths
+
+check-channel-mouths: $(MOUTH_DB) scripts/channel_mouths.tcl scripts/channel_mouths.py
+	@mkdir -p $(MOUTH_DIR)
+	MOUTH_DB=$(MOUTH_DB) MOUTH_MAP=$(MOUTH_DIR)/gcells.txt MOUTH_GUIDES=$(MOUTH_DIR)/route.guide \
+	  $(PNR) scripts/channel_mouths.tcl > $(MOUTH_DIR)/map.log 2>&1 || { tail -n 20 $(MOUTH_DIR)/map.log; exit 1; }
+	$(PYTHON) scripts/channel_mouths.py $(MOUTH_DIR)/gcells.txt $(MOUTH_DIR)/route.guide --png $(MOUTH_DIR)/mouths.png \
+	  | tee $(MOUTH_DIR)/mouths.txt
+
 abstract: $(PNR_DIR)/okabena_dtx.lef
 
 $(PNR_DIR)/abstract.sum: $(PNR_DIR)/2_place.odb FORCE
