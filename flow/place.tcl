@@ -36,14 +36,108 @@ scan_swap
 
 source [file join [file dirname [info script]] regions.tcl]
 
+# registers of a pair's tables that belong at its pins, and the logic in front of them back
+# to the previous registers; the address side is fed from the split and stays above the row
+proc table_logic {tables} {
+  set block [ord::get_db_block]
+  set members [dict create]
+  set queue [list]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(lane_path\\?\[\d+\\?\]\.(main|peak)_table)\.} $name -> table] && $table in $tables
+        && [regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]
+        && ![regexp {_table\.(ram_addr|ram_ce|ram_we|active_\d+|read_\d+|fraction_12|amp_active|reset_local|address_gate)\M} $name]} {
+      dict set members $inst 1
+      lappend queue $inst
+    }
+  }
+  set head 0
+  while {$head < [llength $queue]} {
+    set inst [lindex $queue $head]
+    incr head
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] == "NULL"} {
+        continue
+      }
+      foreach source [[$iterm getNet] getITerms] {
+        set driver [$source getInst]
+        set master [$driver getMaster]
+        if {![$source isOutputSignal] || [dict exists $members $driver] || [$master isBlock]
+            || [regexp {^(DFF|SDF|ICG|DHL|DLL|TIE)} [$master getName]]} {
+          continue
+        }
+        dict set members $driver 1
+        lappend queue $driver
+      }
+    }
+  }
+  return [dict keys $members]
+}
+
+# Each pair's pin-side logic stays in its channel through both placements, and its read
+# capture registers, with the configuration unit's read register in channel 0, in the band
+# from a quarter to half of the channel's height. Left free, the capture registers and the
+# readback multiplexer behind them sat at the foot of the row, and channel 3's logic slid
+# into channels 2 and 1, so that both crossed the tables on M6 there (run record Table
+# channel mouths).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set srams [lsort -integer -index 1 [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [list $inst [[$inst getBBox] xMin]] : [continue]}
+}]]
+set pairs [list]
+set owners [dict create]
+for {set index 0} {$index < [llength $srams]} {incr index 2} {
+  set west [lindex $srams $index 0]
+  set east [lindex $srams [expr {$index + 1}] 0]
+  set members [table_logic [lmap inst [list $west $east] {regsub {\.ram\.ram$} [$inst getName] {}}]]
+  foreach inst $members {
+    dict incr owners $inst
+  }
+  set x1 [expr {double([[$west getBBox] xMax]) / $dbu + [lindex $macro_halo 0]}]
+  set x2 [expr {double([[$east getBBox] xMin]) / $dbu - [lindex $macro_halo 0]}]
+  set y2 [expr {double([[$west getBBox] yMax]) / $dbu}]
+  lappend pairs [list channel_[expr {$index / 2}] $x1 $x2 $y2 $members]
+}
+set status [lmap inst [$block getInsts] {expr {[regexp {^config_unit\.read_data\\?\[} [$inst getName]] ? $inst : [continue]}}]
+foreach pair $pairs {
+  lassign $pair name x1 x2 y2 members
+  set capture [list]
+  set rest [list]
+  foreach inst $members {
+    if {[dict get $owners $inst] > 1} {
+      continue
+    }
+    if {[regexp {_table\.read_data\\?\[} [$inst getName]]} {
+      lappend capture $inst
+    } else {
+      lappend rest $inst
+    }
+  }
+  if {$name == "channel_0"} {
+    lappend capture {*}$status
+  }
+  set height [expr {$y2 - $core_margin}]
+  make_region $name [list [list $x1 $core_margin $x2 $y2]] $rest
+  make_region ${name}_capture [list [list $x1 [expr {$core_margin + $height / 4}] $x2 [expr {$core_margin + $height / 2}]]] $capture
+  puts "place: $name holds [llength $rest] cells and [llength $capture] capture registers"
+}
+
+proc drop_regions {{keep ""}} {
+  foreach region [[ord::get_db_block] getRegions] {
+    if {[string match $keep [$region getName]]} {
+      continue
+    }
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+}
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 report_region_utilization
-foreach region [[ord::get_db_block] getRegions] {
-  foreach group [$region getGroups] {
-    odb::dbGroup_destroy $group
-  }
-  odb::dbRegion_destroy $region
-}
+drop_regions channel_*
 
 # stitch by location, then place the new cells. The scan_en tree stays held to the end of
 # the flow, because repair sees its nets as constant and takes its buffers out, which leaves
@@ -52,6 +146,8 @@ scan_stitch $scan_chain_count $::env(RESULTS)/scan_chains.txt
 scan_enable_tree $scan_en_fanout
 set_dont_touch [concat [get_nets scan_en] [get_nets scan_en_*] [get_cells scan_en_buffer_*]]
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+report_region_utilization
+drop_regions
 
 # The spare groups are sited on this last placement, because the incremental one moved the
 # registers by 7 um at the median from the first. They are fixed, their flops join the chain
