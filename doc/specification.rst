@@ -850,8 +850,8 @@ Macros
 
 The eight tables form one row along the south edge, starting at the west edge.
 They stand as four pairs whose pin edges face each other across a 12 um
-channel, which holds the address registers, read capture and interpolators of
-the two lanes.
+channel, which holds the read capture, interpolators and write data registers
+of the pair's two tables (section Placement).
 The west member of each pair is MY and the east member R0, because the M4 pins
 of fakeram_256x64 must leave horizontally.
 The peaking pairs sit at the west end, below the northwest arm and near the
@@ -889,9 +889,26 @@ The peaking phase line and its output registers sit at the east end of the
 northwest arm along the notch's west edge.
 The band above the table row holds the phase sums and the main phase output
 registers, and the east column the amplitude lines and output registers.
-Status and scan logic sit above the westmost table.
+Status and scan logic sit above the westmost table, except the configuration
+unit's read register, which sits in the westmost channel (below).
 Placement guides for these regions are used for the first global placement
 only, and are then removed so that timing-driven placement can refine them.
+
+The logic at each pair's pins stays in the pair's channel through both global
+placements: the read capture, interpolation, amplitude and phase correction
+and write data registers of its two tables, with the logic in front of them.
+The read capture registers are held between a quarter and half of the
+channel's height, and the configuration unit's read register
+(``config_unit.read_data``) in the same band of the westmost channel, so that
+the readback multiplexer crosses the tables above the foot of the row.
+Each table's address side (address, enables and the activity pipeline) is fed
+from the split and stays free.
+M6 is the only horizontal signal layer over the SRAMs, and left free, the
+capture registers, the readback multiplexer and the logic of the eastmost
+channel had crowded it at the foot of the row (run record Table channel
+mouths).
+In global routing every GCell over the tables of a pair keeps at least one
+free track on every layer.
 
 East column
 ~~~~~~~~~~~
