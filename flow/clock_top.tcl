@@ -57,7 +57,7 @@ dict for {name entry} $trunk {
   lassign $entry driver master x y
   lassign [dict get $trunk_places $driver] from_x from_y
   set net [dict get $trunk_nets $driver]
-  set stages [expr {[info exists clock_head_stages($name)] ? $clock_head_stages($name) : 0}]
+  set stages [expr {[dict exists $clock_head_stages $name] ? [dict get $clock_head_stages $name] : 0}]
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set share [expr {double($stage) / ($stages + 1)}]
     set net [trunk_buffer ${name}_$stage $clock_delay_buffer [expr {$from_x + ($x - $from_x) * $share}] \

@@ -73,7 +73,7 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 # The trees below the heads take 185 ps (west) to 265 ps (east) at SS on the placement of
 # release 4.0, and the counts bring every region's registers to within 15 ps of each other.
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
-array set clock_head_stages {west 5 arm 4 phase 5 tables 2 east 0}
+set clock_head_stages {west 5 arm 4 phase 5 tables 2 east 0}
 # Spare gates: the nets tried for each, at most two gates a net, within 80 um. The guess that
 # ranks the nets counts an ICGx1 with its pair of flops, the wire and a tap buffer at SS, and a
 # tap must save 20 ps to be kept, since every tap is a clock cell that serves spares alone.
