@@ -10,14 +10,27 @@ read_db $::env(FIX_DB)
 if {$::env(FIX_PROPAGATED)} {
   set ::clock_tree_built 1
 }
-read_constraints
-if {$::env(FIX_PROPAGATED)} {
-  set_propagated_clock [all_clocks]
-}
-if {[info exists ::env(FIX_SPEF)] && $::env(FIX_SPEF) ne ""} {
+
+# On a final layout the ports are timed against sign-off's reference register with its arrival
+# convention, as the interface table is, so a port's reserve is the one that sign-off sees.
+if {[info exists ::env(FIX_SIGNOFF_SDC)] && $::env(FIX_SIGNOFF_SDC) ne ""} {
+  if {![file isfile $::env(FIX_SIGNOFF_SDC)] || !$::env(FIX_PROPAGATED) || $::env(FIX_SPEF) eq ""} {
+    error "fix sites: the sign-off reference needs $::env(FIX_SIGNOFF_SDC), a built tree and parasitics"
+  }
+  source [file join [file dirname [info script]] signoff_reference.tcl]
   read_spef $::env(FIX_SPEF)
+  lassign [read_at_signoff_reference $::env(SDC) $::env(FIX_SIGNOFF_SDC) $out_dir/constraints.sdc] reference
+  puts "fix sites: port budgets from sign-off's reference $reference"
 } else {
-  estimate_parasitics -placement
+  read_constraints
+  if {$::env(FIX_PROPAGATED)} {
+    set_propagated_clock [all_clocks]
+  }
+  if {[info exists ::env(FIX_SPEF)] && $::env(FIX_SPEF) ne ""} {
+    read_spef $::env(FIX_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
 with_output_to_variable units report_units
