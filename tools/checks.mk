@@ -332,17 +332,19 @@ FIX_RESERVE_PS ?= 40
 FIX_SITES_DB ?= build/pnr/7_eco.odb
 FIX_SITES_SPEF ?= build/signoff_run/full/parasitics/SS.spef
 FIX_SITES_PROPAGATED ?= 1
+# the ports are timed against the reference register that sign-off names in its constraints as read
+FIX_SITES_SIGNOFF_SDC ?= build/signoff_run/full/timing/func/SS/effective.sdc
 FIX_SITES_DIR ?= $(CHECKS_DIR)/fix_sites
 FIX_SITES_TITLE ?= $(basename $(notdir $(FIX_SITES_DB)))
 FIX_SITES_OUTPUT ?= $(FIX_SITES_DIR)/fix_reserve.rst
 
 .PHONY: fix-sites spare-reserve spare-report
 
-fix-sites: scripts/fix_sites.tcl scripts/fix_sites.py scripts/recovery_cells.py scripts/stage_budget.py
+fix-sites: scripts/fix_sites.tcl scripts/signoff_reference.tcl scripts/fix_sites.py scripts/recovery_cells.py scripts/stage_budget.py
 	@mkdir -p $(FIX_SITES_DIR)
 	python3 scripts/fix_sites.py patterns > $(FIX_SITES_DIR)/patterns.tsv
 	FIX_CORNER=SS FIX_DIR=$(FIX_SITES_DIR) FIX_DB=$(FIX_SITES_DB) FIX_SPEF=$(FIX_SITES_SPEF) \
-	  FIX_PROPAGATED=$(FIX_SITES_PROPAGATED) FIX_PATTERNS=$(FIX_SITES_DIR)/patterns.tsv \
+	  FIX_PROPAGATED=$(FIX_SITES_PROPAGATED) FIX_PATTERNS=$(FIX_SITES_DIR)/patterns.tsv FIX_SIGNOFF_SDC=$(FIX_SITES_SIGNOFF_SDC) \
 	  PLATFORM_DIR=$(CHECK_PLATFORM_DIR) SDC=constraints/func.sdc \
 	  $(CHECK_PNR) scripts/fix_sites.tcl > $(FIX_SITES_DIR)/fix_sites.log 2>&1 \
 	  || { tail -n 20 $(FIX_SITES_DIR)/fix_sites.log; exit 1; }
