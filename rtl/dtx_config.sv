@@ -1,6 +1,5 @@
 module dtx_config #(
     parameter int ALIGN_DEPTH = 64,
-    localparam int ONE_TERM_WIDTH = $clog2(ALIGN_DEPTH / 4 + 1),
     localparam int TWO_TERM_WIDTH = $clog2(2 * ALIGN_DEPTH / 4 + 1)
 ) (
     input  logic                      clk,
@@ -13,16 +12,8 @@ module dtx_config #(
     input  logic [71:0]               cfg_word,
     output logic [11:0]               transition,
     output logic                      mute,
-    output logic                      main_amp_bypass,
-    output logic [1:0]                main_amp_lanes,
-    output logic [ONE_TERM_WIDTH-1:0] main_amp_beats,
-    output logic [ONE_TERM_WIDTH-1:0] main_amp_near_wrap,
-    output logic [ONE_TERM_WIDTH-1:0] main_amp_far_wrap,
-    output logic                      peak_phase_bypass,
-    output logic [1:0]                peak_phase_lanes,
-    output logic [ONE_TERM_WIDTH-1:0] peak_phase_beats,
-    output logic [ONE_TERM_WIDTH-1:0] peak_phase_near_wrap,
-    output logic [ONE_TERM_WIDTH-1:0] peak_phase_far_wrap,
+    output logic [6:0]                align_main_ap,
+    output logic [6:0]                align_peak_main,
     output logic                      peak_amp_bypass,
     output logic [1:0]                peak_amp_lanes,
     output logic [TWO_TERM_WIDTH-1:0] peak_amp_beats,
@@ -202,9 +193,7 @@ module dtx_config #(
   // registers
   logic [31:0] nco_fcw;
   logic [31:0] nco_phase;
-  logic [6:0] align_main_ap;
   logic [6:0] align_peak_ap;
-  logic [6:0] align_peak_main;
 
   always_ff @(posedge unit_clk) begin
     if (reset_local) begin
@@ -233,14 +222,14 @@ module dtx_config #(
     end
   end
 
-  // alignments decoded for the lines
-  // The decoded registers load with their alignment registers, at the same edge and from the
-  // same write data, so that the lines start their row arithmetic from registers. The sum of
-  // the peaking amplitude line takes the written value and the other peaking alignment.
+  // peaking amplitude decode
+  // Only the peaking amplitude line takes its decode from registers, because its two-term sum
+  // ended the short paths out of both peaking alignments. The one-term lines keep their slack
+  // with the decode in front of them and are decoded at the top. These registers load with the
+  // alignment registers, at the same edge and from the same write data, and the sum takes the
+  // written value and the other peaking alignment.
   logic [6:0] align_written;
   logic [6:0] align_other_peak;
-  logic main_amp_load;
-  logic peak_phase_load;
   logic peak_amp_load;
 
   assign align_written = reset_local ? 7'd0 : data[6:0];
@@ -249,48 +238,7 @@ module dtx_config #(
   // bit 3, which picks the other term at once instead of behind the address decode.
   assign align_other_peak = reset_local ? 7'd0 : address[3] ? align_peak_ap : align_peak_main;
 
-  assign main_amp_load = reset_local || (reg_write && address == ADDR_ALIGN_MAIN_AP);
-  assign peak_phase_load = reset_local || (reg_write && address == ADDR_ALIGN_PEAK_MAIN);
   assign peak_amp_load = reset_local || (reg_write && (address == ADDR_ALIGN_PEAK_MAIN || address == ADDR_ALIGN_PEAK_AP));
-
-  logic                      one_term_bypass;
-  logic [1:0]                one_term_lanes;
-  logic [ONE_TERM_WIDTH-1:0] one_term_beats;
-  logic [ONE_TERM_WIDTH-1:0] one_term_near_wrap;
-  logic [ONE_TERM_WIDTH-1:0] one_term_far_wrap;
-
-  dtx_align_decode #(
-      .ALIGN_DEPTH(ALIGN_DEPTH),
-      .DELAY_TERMS(1)
-  ) one_term_decode (
-      .delay_first (align_written),
-      .delay_second(7'd0),
-      .bypass      (one_term_bypass),
-      .lanes       (one_term_lanes),
-      .beats       (one_term_beats),
-      .near_wrap   (one_term_near_wrap),
-      .far_wrap    (one_term_far_wrap)
-  );
-
-  always_ff @(posedge unit_clk) begin
-    if (main_amp_load) begin
-      main_amp_bypass <= one_term_bypass;
-      main_amp_lanes <= one_term_lanes;
-      main_amp_beats <= one_term_beats;
-      main_amp_near_wrap <= one_term_near_wrap;
-      main_amp_far_wrap <= one_term_far_wrap;
-    end
-  end
-
-  always_ff @(posedge unit_clk) begin
-    if (peak_phase_load) begin
-      peak_phase_bypass <= one_term_bypass;
-      peak_phase_lanes <= one_term_lanes;
-      peak_phase_beats <= one_term_beats;
-      peak_phase_near_wrap <= one_term_near_wrap;
-      peak_phase_far_wrap <= one_term_far_wrap;
-    end
-  end
 
   logic                      two_term_bypass;
   logic [1:0]                two_term_lanes;

@@ -80,7 +80,9 @@ module okabena_dtx #(
   logic [3:0]       peak_stage_12;
   logic             peak_active_any;
 
-  // decoded alignments
+  // alignments and their decode
+  logic [6:0]                align_main_ap;
+  logic [6:0]                align_peak_main;
   logic                      main_amp_bypass;
   logic [1:0]                main_amp_lanes;
   logic [ONE_TERM_WIDTH-1:0] main_amp_beats;
@@ -143,16 +145,8 @@ module okabena_dtx #(
     .cfg_word             (cfg_word),
     .transition           (transition),
     .mute                 (mute),
-    .main_amp_bypass      (main_amp_bypass),
-    .main_amp_lanes       (main_amp_lanes),
-    .main_amp_beats       (main_amp_beats),
-    .main_amp_near_wrap   (main_amp_near_wrap),
-    .main_amp_far_wrap    (main_amp_far_wrap),
-    .peak_phase_bypass    (peak_phase_bypass),
-    .peak_phase_lanes     (peak_phase_lanes),
-    .peak_phase_beats     (peak_phase_beats),
-    .peak_phase_near_wrap (peak_phase_near_wrap),
-    .peak_phase_far_wrap  (peak_phase_far_wrap),
+    .align_main_ap        (align_main_ap),
+    .align_peak_main      (align_peak_main),
     .peak_amp_bypass      (peak_amp_bypass),
     .peak_amp_lanes       (peak_amp_lanes),
     .peak_amp_beats       (peak_amp_beats),
@@ -334,6 +328,22 @@ module okabena_dtx #(
   // alignment lines and output codes
   // The main line alone keeps its rows still in bypass. The peaking lines' saving falls at
   // full load only and would lift the back-off share above its bound.
+  // The one-term lines keep their fix-site slack with the decode in front of them, so their
+  // alignments are decoded here. The peaking amplitude line takes registers of the
+  // configuration unit.
+  dtx_align_decode #(
+    .ALIGN_DEPTH (ALIGN_DEPTH),
+    .DELAY_TERMS (1)
+  ) main_amp_decode (
+    .delay_first  (align_main_ap),
+    .delay_second (7'd0),
+    .bypass       (main_amp_bypass),
+    .lanes        (main_amp_lanes),
+    .beats        (main_amp_beats),
+    .near_wrap    (main_amp_near_wrap),
+    .far_wrap     (main_amp_far_wrap)
+  );
+
   dtx_align #(
     .ALIGN_DEPTH   (ALIGN_DEPTH),
     .DELAY_TERMS   (1),
@@ -351,6 +361,19 @@ module okabena_dtx #(
     .in_data      (main_amp),
     .out_flags    (main_amp_flags),
     .out_data     (main_amp_aligned)
+  );
+
+  dtx_align_decode #(
+    .ALIGN_DEPTH (ALIGN_DEPTH),
+    .DELAY_TERMS (1)
+  ) peak_phase_decode (
+    .delay_first  (align_peak_main),
+    .delay_second (7'd0),
+    .bypass       (peak_phase_bypass),
+    .lanes        (peak_phase_lanes),
+    .beats        (peak_phase_beats),
+    .near_wrap    (peak_phase_near_wrap),
+    .far_wrap     (peak_phase_far_wrap)
   );
 
   dtx_align #(
