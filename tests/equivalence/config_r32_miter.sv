@@ -15,7 +15,6 @@ module config_r32_miter (
 
   // as okabena_dtx sets them
   localparam int ALIGN_DEPTH = 64;
-  localparam int ONE_TERM_WIDTH = $clog2(ALIGN_DEPTH / 4 + 1);
   localparam int TWO_TERM_WIDTH = $clog2(2 * ALIGN_DEPTH / 4 + 1);
   localparam logic SCAN_EN = 1'b0;
 
@@ -41,6 +40,8 @@ module config_r32_miter (
 
   logic [11:0]  revised_transition;
   logic         revised_mute;
+  logic [6:0]   revised_align_main_ap;
+  logic [6:0]   revised_align_peak_main;
   logic         revised_nco_fcw_load;
   logic         revised_nco_phase_load;
   logic [31:0]  revised_nco_value;
@@ -51,16 +52,6 @@ module config_r32_miter (
   logic         revised_st_valid;
   logic [31:0]  revised_st_data;
 
-  logic                      main_amp_bypass;
-  logic [1:0]                main_amp_lanes;
-  logic [ONE_TERM_WIDTH-1:0] main_amp_beats;
-  logic [ONE_TERM_WIDTH-1:0] main_amp_near_wrap;
-  logic [ONE_TERM_WIDTH-1:0] main_amp_far_wrap;
-  logic                      peak_phase_bypass;
-  logic [1:0]                peak_phase_lanes;
-  logic [ONE_TERM_WIDTH-1:0] peak_phase_beats;
-  logic [ONE_TERM_WIDTH-1:0] peak_phase_near_wrap;
-  logic [ONE_TERM_WIDTH-1:0] peak_phase_far_wrap;
   logic                      peak_amp_bypass;
   logic [1:0]                peak_amp_lanes;
   logic [TWO_TERM_WIDTH-1:0] peak_amp_beats;
@@ -111,16 +102,8 @@ module config_r32_miter (
     .cfg_word             (cfg_word),
     .transition           (revised_transition),
     .mute                 (revised_mute),
-    .main_amp_bypass      (main_amp_bypass),
-    .main_amp_lanes       (main_amp_lanes),
-    .main_amp_beats       (main_amp_beats),
-    .main_amp_near_wrap   (main_amp_near_wrap),
-    .main_amp_far_wrap    (main_amp_far_wrap),
-    .peak_phase_bypass    (peak_phase_bypass),
-    .peak_phase_lanes     (peak_phase_lanes),
-    .peak_phase_beats     (peak_phase_beats),
-    .peak_phase_near_wrap (peak_phase_near_wrap),
-    .peak_phase_far_wrap  (peak_phase_far_wrap),
+    .align_main_ap        (revised_align_main_ap),
+    .align_peak_main      (revised_align_peak_main),
     .peak_amp_bypass      (peak_amp_bypass),
     .peak_amp_lanes       (peak_amp_lanes),
     .peak_amp_beats       (peak_amp_beats),
@@ -141,48 +124,12 @@ module config_r32_miter (
     .st_data              (revised_st_data)
   );
 
-  // the released alignments, decoded as the top wires them to the lines
-  logic                      main_amp_expected_bypass;
-  logic [1:0]                main_amp_expected_lanes;
-  logic [ONE_TERM_WIDTH-1:0] main_amp_expected_beats;
-  logic [ONE_TERM_WIDTH-1:0] main_amp_expected_near_wrap;
-  logic [ONE_TERM_WIDTH-1:0] main_amp_expected_far_wrap;
-  logic                      peak_phase_expected_bypass;
-  logic [1:0]                peak_phase_expected_lanes;
-  logic [ONE_TERM_WIDTH-1:0] peak_phase_expected_beats;
-  logic [ONE_TERM_WIDTH-1:0] peak_phase_expected_near_wrap;
-  logic [ONE_TERM_WIDTH-1:0] peak_phase_expected_far_wrap;
+  // the released peaking alignments, decoded for the peaking amplitude line
   logic                      peak_amp_expected_bypass;
   logic [1:0]                peak_amp_expected_lanes;
   logic [TWO_TERM_WIDTH-1:0] peak_amp_expected_beats;
   logic [TWO_TERM_WIDTH-1:0] peak_amp_expected_near_wrap;
   logic [TWO_TERM_WIDTH-1:0] peak_amp_expected_far_wrap;
-
-  dtx_align_decode #(
-    .ALIGN_DEPTH (ALIGN_DEPTH),
-    .DELAY_TERMS (1)
-  ) main_amp_decode (
-    .delay_first  (released_align_main_ap),
-    .delay_second (7'd0),
-    .bypass       (main_amp_expected_bypass),
-    .lanes        (main_amp_expected_lanes),
-    .beats        (main_amp_expected_beats),
-    .near_wrap    (main_amp_expected_near_wrap),
-    .far_wrap     (main_amp_expected_far_wrap)
-  );
-
-  dtx_align_decode #(
-    .ALIGN_DEPTH (ALIGN_DEPTH),
-    .DELAY_TERMS (1)
-  ) peak_phase_decode (
-    .delay_first  (released_align_peak_main),
-    .delay_second (7'd0),
-    .bypass       (peak_phase_expected_bypass),
-    .lanes        (peak_phase_expected_lanes),
-    .beats        (peak_phase_expected_beats),
-    .near_wrap    (peak_phase_expected_near_wrap),
-    .far_wrap     (peak_phase_expected_far_wrap)
-  );
 
   dtx_align_decode #(
     .ALIGN_DEPTH (ALIGN_DEPTH),
@@ -259,16 +206,6 @@ module config_r32_miter (
       assume (revised.status_word == released.status_word);
       assume (revised.status_out == released.status_out);
       assume (revised.st_data == released.st_data);
-      assume (main_amp_bypass == main_amp_expected_bypass);
-      assume (main_amp_lanes == main_amp_expected_lanes);
-      assume (main_amp_beats == main_amp_expected_beats);
-      assume (main_amp_near_wrap == main_amp_expected_near_wrap);
-      assume (main_amp_far_wrap == main_amp_expected_far_wrap);
-      assume (peak_phase_bypass == peak_phase_expected_bypass);
-      assume (peak_phase_lanes == peak_phase_expected_lanes);
-      assume (peak_phase_beats == peak_phase_expected_beats);
-      assume (peak_phase_near_wrap == peak_phase_expected_near_wrap);
-      assume (peak_phase_far_wrap == peak_phase_expected_far_wrap);
       assume (peak_amp_bypass == peak_amp_expected_bypass);
       assume (peak_amp_lanes == peak_amp_expected_lanes);
       assume (peak_amp_beats == peak_amp_expected_beats);
@@ -308,16 +245,6 @@ module config_r32_miter (
       assert (revised.status_word == released.status_word);
       assert (revised.status_out == released.status_out);
       assert (revised.st_data == released.st_data);
-      assert (main_amp_bypass == main_amp_expected_bypass);
-      assert (main_amp_lanes == main_amp_expected_lanes);
-      assert (main_amp_beats == main_amp_expected_beats);
-      assert (main_amp_near_wrap == main_amp_expected_near_wrap);
-      assert (main_amp_far_wrap == main_amp_expected_far_wrap);
-      assert (peak_phase_bypass == peak_phase_expected_bypass);
-      assert (peak_phase_lanes == peak_phase_expected_lanes);
-      assert (peak_phase_beats == peak_phase_expected_beats);
-      assert (peak_phase_near_wrap == peak_phase_expected_near_wrap);
-      assert (peak_phase_far_wrap == peak_phase_expected_far_wrap);
       assert (peak_amp_bypass == peak_amp_expected_bypass);
       assert (peak_amp_lanes == peak_amp_expected_lanes);
       assert (peak_amp_beats == peak_amp_expected_beats);
@@ -334,6 +261,8 @@ module config_r32_miter (
     if (!step_first) begin
       assert (revised_transition == released_transition);
       assert (revised_mute == released_mute);
+      assert (revised_align_main_ap == released_align_main_ap);
+      assert (revised_align_peak_main == released_align_peak_main);
       assert (revised_nco_fcw_load == released_nco_fcw_load);
       assert (revised_nco_phase_load == released_nco_phase_load);
       assert (revised_nco_value == released_nco_value);
@@ -348,11 +277,12 @@ module config_r32_miter (
 
   // each alignment register is written at the edge, with a value that moves its lines
   always_comb begin
-    cover (!step_first && clk && step_align_write[0] && main_amp_beats != '0 && main_amp_lanes != '0);
+    cover (!step_first && clk && step_align_write[0] && revised_align_main_ap[6:2] != '0
+           && revised_align_main_ap[1:0] != '0);
     cover (!step_first && clk && step_align_write[1] && peak_amp_beats != '0 && peak_amp_lanes != '0
            && released.align_peak_main != 7'd0);
-    cover (!step_first && clk && step_align_write[2] && peak_phase_beats != '0 && peak_phase_lanes != '0
-           && peak_amp_beats != '0 && released.align_peak_ap != 7'd0);
+    cover (!step_first && clk && step_align_write[2] && revised_align_peak_main[6:2] != '0
+           && revised_align_peak_main[1:0] != '0 && peak_amp_beats != '0 && released.align_peak_ap != 7'd0);
   end
 
 endmodule

@@ -5,8 +5,8 @@ r32_sources = $(shell sed -n '/^\[files\]/,/^\[/{/^[^[]/p}' tests/equivalence/$(
 
 .PHONY: miter-align-r32 miter-align-r32-mutants miter-config-r32 miter-config-r32-mutants r32-miter-parameters
 
-# The miters stand for the top's units, so their ALIGN_DEPTH, and the parameters of each line
-# pair, must be those that the top gives.
+# The miters stand for the top's units, so their ALIGN_DEPTH, the parameters of each line pair
+# and the decode in front of it must be those that the top gives.
 define r32_parameters
 import re, sys
 top, *miters = sys.argv[1:]
@@ -19,22 +19,44 @@ for miter in miters:
     if not depth or not given or depth.group(1) != given.group(1):
         print(f"{miter}: ALIGN_DEPTH {given and given.group(1)}, the top's {depth and depth.group(1)}")
         failed = True
-lines = {name: block for block, name in re.findall(r"dtx_align #\(([^;]*?)\) (\w+_line) \(", text)}
-pairs = {name: block for block, name in re.findall(r"align_r32_pair #\(([^;]*?)\) (\w+_line) \(", open(miters[0]).read())}
-def parameters(block):
-    found = dict(re.findall(r"\.(\w+)\s*\(([^()]*)\)", block))
+def instances(module, source):
+    return {name: (dict(re.findall(r"\.(\w+)\s*\(([^()]*)\)", block)), dict(re.findall(r"\.(\w+)\s*\(([^()]*)\)", ports)))
+            for block, name, ports in re.findall(module + r" #\(([^;]*?)\) (\w+) \(([^;]*?)\);", source)}
+lines = {name: found for name, found in instances("dtx_align", text).items() if name.endswith("_line")}
+pairs = {name: found for name, found in instances("align_r32_pair", open(miters[0]).read()).items() if name.endswith("_line")}
+decodes = instances("dtx_align_decode", text)
+config_ports = instances("dtx_config", text).get("config_unit", ({}, {}))[1]
+def parameters(found):
+    found = dict(found)
     found.setdefault("QUIET_BYPASS", "1'b0")
     return found
 if set(lines) != set(pairs) or not lines:
     print(f"lines of the top {sorted(lines)}, pairs of the miter {sorted(pairs)}")
     failed = True
 for name in sorted(set(lines) & set(pairs)):
-    if parameters(lines[name]) != parameters(pairs[name]):
-        print(f"{name}: top {parameters(lines[name])}, miter {parameters(pairs[name])}")
+    if parameters(lines[name][0]) != parameters(pairs[name][0]):
+        print(f"{name}: top {parameters(lines[name][0])}, miter {parameters(pairs[name][0])}")
+        failed = True
+# A line decoded in the top must be decoded as in its pair. A line decoded in the configuration
+# unit takes that unit's registers of its own name, which the configuration miter pairs.
+decoded = ("bypass", "lanes", "beats", "near_wrap", "far_wrap")
+for name in sorted(set(lines) & set(pairs)):
+    inputs = {port: lines[name][1].get(port) for port in decoded}
+    sources = [found for found in decodes.values() if all(found[1].get(port) == inputs[port] for port in decoded)]
+    expected = {key: pairs[name][0][key] for key in ("ALIGN_DEPTH", "DELAY_TERMS")}
+    expected.update({key: pairs[name][1].get(key) for key in ("delay_first", "delay_second")})
+    if len(sources) == 1:
+        given = dict(sources[0][0])
+        given.update({key: sources[0][1].get(key) for key in ("delay_first", "delay_second")})
+        if given != expected:
+            print(f"{name}: decoded in the top from {given}, the miter from {expected}")
+            failed = True
+    elif sources or any(config_ports.get(name[:-4] + port) != inputs[port] for port in decoded):
+        print(f"{name}: takes {inputs}, from neither one decode of the top nor the configuration unit's registers")
         failed = True
 if failed:
     sys.exit(1)
-print(f"line pairs as in the top: {', '.join(sorted(lines))}")
+print(f"line pairs and their decode as in the top: {', '.join(sorted(lines))}")
 endef
 
 r32-miter-parameters: export R32_PARAMETERS = $(r32_parameters)

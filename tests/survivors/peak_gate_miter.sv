@@ -16,22 +16,13 @@ module peak_gate_miter #(
   input logic         peak_active_any
 );
 
-  localparam int ONE_TERM_WIDTH = 5;
   localparam int TWO_TERM_WIDTH = 6;
 
   // configuration unit as in the rtl
   logic [11:0] original_transition;
   logic        original_mute;
-  logic                      original_main_amp_bypass;
-  logic [1:0]                original_main_amp_lanes;
-  logic [ONE_TERM_WIDTH-1:0] original_main_amp_beats;
-  logic [ONE_TERM_WIDTH-1:0] original_main_amp_near_wrap;
-  logic [ONE_TERM_WIDTH-1:0] original_main_amp_far_wrap;
-  logic                      original_peak_phase_bypass;
-  logic [1:0]                original_peak_phase_lanes;
-  logic [ONE_TERM_WIDTH-1:0] original_peak_phase_beats;
-  logic [ONE_TERM_WIDTH-1:0] original_peak_phase_near_wrap;
-  logic [ONE_TERM_WIDTH-1:0] original_peak_phase_far_wrap;
+  logic [6:0]                original_align_main_ap;
+  logic [6:0]                original_align_peak_main;
   logic                      original_peak_amp_bypass;
   logic [1:0]                original_peak_amp_lanes;
   logic [TWO_TERM_WIDTH-1:0] original_peak_amp_beats;
@@ -58,16 +49,8 @@ module peak_gate_miter #(
     .cfg_word        (cfg_word),
     .transition      (original_transition),
     .mute            (original_mute),
-    .main_amp_bypass (original_main_amp_bypass),
-    .main_amp_lanes (original_main_amp_lanes),
-    .main_amp_beats (original_main_amp_beats),
-    .main_amp_near_wrap (original_main_amp_near_wrap),
-    .main_amp_far_wrap (original_main_amp_far_wrap),
-    .peak_phase_bypass (original_peak_phase_bypass),
-    .peak_phase_lanes (original_peak_phase_lanes),
-    .peak_phase_beats (original_peak_phase_beats),
-    .peak_phase_near_wrap (original_peak_phase_near_wrap),
-    .peak_phase_far_wrap (original_peak_phase_far_wrap),
+    .align_main_ap (original_align_main_ap),
+    .align_peak_main (original_align_peak_main),
     .peak_amp_bypass (original_peak_amp_bypass),
     .peak_amp_lanes (original_peak_amp_lanes),
     .peak_amp_beats (original_peak_amp_beats),
@@ -91,16 +74,8 @@ module peak_gate_miter #(
   // mutated unit
   logic [11:0] survivor_transition;
   logic        survivor_mute;
-  logic                      survivor_main_amp_bypass;
-  logic [1:0]                survivor_main_amp_lanes;
-  logic [ONE_TERM_WIDTH-1:0] survivor_main_amp_beats;
-  logic [ONE_TERM_WIDTH-1:0] survivor_main_amp_near_wrap;
-  logic [ONE_TERM_WIDTH-1:0] survivor_main_amp_far_wrap;
-  logic                      survivor_peak_phase_bypass;
-  logic [1:0]                survivor_peak_phase_lanes;
-  logic [ONE_TERM_WIDTH-1:0] survivor_peak_phase_beats;
-  logic [ONE_TERM_WIDTH-1:0] survivor_peak_phase_near_wrap;
-  logic [ONE_TERM_WIDTH-1:0] survivor_peak_phase_far_wrap;
+  logic [6:0]                survivor_align_main_ap;
+  logic [6:0]                survivor_align_peak_main;
   logic                      survivor_peak_amp_bypass;
   logic [1:0]                survivor_peak_amp_lanes;
   logic [TWO_TERM_WIDTH-1:0] survivor_peak_amp_beats;
@@ -127,16 +102,8 @@ module peak_gate_miter #(
     .cfg_word        (cfg_word),
     .transition      (survivor_transition),
     .mute            (survivor_mute),
-    .main_amp_bypass (survivor_main_amp_bypass),
-    .main_amp_lanes (survivor_main_amp_lanes),
-    .main_amp_beats (survivor_main_amp_beats),
-    .main_amp_near_wrap (survivor_main_amp_near_wrap),
-    .main_amp_far_wrap (survivor_main_amp_far_wrap),
-    .peak_phase_bypass (survivor_peak_phase_bypass),
-    .peak_phase_lanes (survivor_peak_phase_lanes),
-    .peak_phase_beats (survivor_peak_phase_beats),
-    .peak_phase_near_wrap (survivor_peak_phase_near_wrap),
-    .peak_phase_far_wrap (survivor_peak_phase_far_wrap),
+    .align_main_ap (survivor_align_main_ap),
+    .align_peak_main (survivor_align_peak_main),
     .peak_amp_bypass (survivor_peak_amp_bypass),
     .peak_amp_lanes (survivor_peak_amp_lanes),
     .peak_amp_beats (survivor_peak_amp_beats),
@@ -227,16 +194,6 @@ module peak_gate_miter #(
                   survivor.align_main_ap == original.align_main_ap &&
                   survivor.align_peak_ap == original.align_peak_ap &&
                   survivor.align_peak_main == original.align_peak_main &&
-                  survivor.main_amp_bypass == original.main_amp_bypass &&
-                  survivor.main_amp_lanes == original.main_amp_lanes &&
-                  survivor.main_amp_beats == original.main_amp_beats &&
-                  survivor.main_amp_near_wrap == original.main_amp_near_wrap &&
-                  survivor.main_amp_far_wrap == original.main_amp_far_wrap &&
-                  survivor.peak_phase_bypass == original.peak_phase_bypass &&
-                  survivor.peak_phase_lanes == original.peak_phase_lanes &&
-                  survivor.peak_phase_beats == original.peak_phase_beats &&
-                  survivor.peak_phase_near_wrap == original.peak_phase_near_wrap &&
-                  survivor.peak_phase_far_wrap == original.peak_phase_far_wrap &&
                   survivor.peak_amp_bypass == original.peak_amp_bypass &&
                   survivor.peak_amp_lanes == original.peak_amp_lanes &&
                   survivor.peak_amp_beats == original.peak_amp_beats &&
@@ -281,16 +238,8 @@ module peak_gate_miter #(
     assert (survivor_st_data == original_st_data);
     assert (survivor_transition == original_transition);
     assert (survivor_mute == original_mute);
-    assert (survivor_main_amp_bypass == original_main_amp_bypass);
-    assert (survivor_main_amp_lanes == original_main_amp_lanes);
-    assert (survivor_main_amp_beats == original_main_amp_beats);
-    assert (survivor_main_amp_near_wrap == original_main_amp_near_wrap);
-    assert (survivor_main_amp_far_wrap == original_main_amp_far_wrap);
-    assert (survivor_peak_phase_bypass == original_peak_phase_bypass);
-    assert (survivor_peak_phase_lanes == original_peak_phase_lanes);
-    assert (survivor_peak_phase_beats == original_peak_phase_beats);
-    assert (survivor_peak_phase_near_wrap == original_peak_phase_near_wrap);
-    assert (survivor_peak_phase_far_wrap == original_peak_phase_far_wrap);
+    assert (survivor_align_main_ap == original_align_main_ap);
+    assert (survivor_align_peak_main == original_align_peak_main);
     assert (survivor_peak_amp_bypass == original_peak_amp_bypass);
     assert (survivor_peak_amp_lanes == original_peak_amp_lanes);
     assert (survivor_peak_amp_beats == original_peak_amp_beats);
