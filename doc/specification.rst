@@ -333,7 +333,7 @@ Module ports
    * - dtx_nco
      - ``clk``, ``reset_in``, ``scan_en``, ``nco_fcw_load``, ``nco_phase_load``, ``nco_value[31:0]``, ``carrier[47:0]``
    * - dtx_config
-     - ``clk``, ``reset_in``, ``rst_sync_n``, ``scan_en``, ``cfg_ahead``, ``cfg_valid``, ``cfg_accept``, ``cfg_word[71:0]``, ``transition[11:0]``, ``mute``, ``align_main_ap[6:0]``, ``align_peak_ap[6:0]``, ``align_peak_main[6:0]``, ``nco_fcw_load``, ``nco_phase_load``, ``nco_value[31:0]``, ``cfg_tab_open[1:0]``, ``cfg_tab_we``, ``cfg_tab_index[7:0]``, ``cfg_tab_wdata[55:0]``, ``tab_rdata_main[223:0]``, ``tab_rdata_peak[223:0]``, ``clip_pulse[1:0]``, ``peak_active_any``, ``st_valid``, ``st_data[31:0]``
+     - ``clk``, ``reset_in``, ``rst_sync_n``, ``scan_en``, ``cfg_ahead``, ``cfg_valid``, ``cfg_accept``, ``cfg_word[71:0]``, ``transition[11:0]``, ``mute``, ``align_main_ap[6:0]``, ``align_peak_main[6:0]``, ``peak_amp_bypass``, ``peak_amp_lanes[1:0]``, ``peak_amp_beats[5:0]``, ``peak_amp_near_wrap[5:0]``, ``peak_amp_far_wrap[5:0]``, ``nco_fcw_load``, ``nco_phase_load``, ``nco_value[31:0]``, ``cfg_tab_open[1:0]``, ``cfg_tab_we``, ``cfg_tab_index[7:0]``, ``cfg_tab_wdata[55:0]``, ``tab_rdata_main[223:0]``, ``tab_rdata_peak[223:0]``, ``clip_pulse[1:0]``, ``peak_active_any``, ``st_valid``, ``st_data[31:0]``
    * - dtx_reset_sync
      - ``clk``, ``rst_n``, ``rst_sync_n``
    * - dtx_clock_gate
@@ -1775,14 +1775,14 @@ Release 4.0 shortens these five groups in the RTL.
 In release 3.2 each alignment line added its two delays, took the near row as
 ``write_row`` + ROWS - q modulo ROWS and the far row as the near row less one,
 all in the cycle that loads ``ahead_flags``.
-The configuration unit now decodes the delay of each line into registers of
-its own, and the lines take these registers in place of the alignments.
+Each line now takes its delay decoded, in the values below, in place of the
+alignments.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 50 30
 
-   * - Register
+   * - Signal
      - Value, for a delay d = 4q + r
      - Width
    * - ``bypass``
@@ -1801,29 +1801,46 @@ its own, and the lines take these registers in place of the alignments.
      - ROWS - 1 - q
      - row pointer
 
-The set is held three times, as ``main_amp_*``, ``peak_phase_*`` and
+The set exists three times, as ``main_amp_*``, ``peak_phase_*`` and
 ``peak_amp_*``, for the delays d1, d2 and d2 + d3, with row pointers of 5, 5
 and 6 bits at an ALIGN_DEPTH of 64.
-Each set loads at the edge that loads its alignment register, from the same
-write data, and takes the decode of 0 in reset.
+Only the peaking amplitude set is held in registers, in the configuration
+unit.
+In release 3.1 the short groups out of ``align_peak_main`` and
+``align_peak_ap`` both ended at ``peak_amp_line.ahead_flags`` through the sum
+d2 + d3, while a one-term line kept the reserve with all of its row arithmetic
+in front of it (+58.1 ps from ``align_main_ap`` to ``main_amp_line.ahead_flags``).
+The configuration unit therefore passes ``align_main_ap`` and
+``align_peak_main`` to the top, which decodes them in front of the main
+amplitude and peaking phase lines.
+Registers for all three sets added 54 um2 to the 10,606.5 um2 that release
+3.2's RTL synthesizes to, and put the utilization at the floorplan at 55.10%,
+outside its bound.
+With the one-term lines decoded at the top the RTL synthesizes to
+10,634.6 um2.
+
+The ``peak_amp_*`` registers load at the edge that loads ALIGN_PEAK_MAIN or
+ALIGN_PEAK_AP, from the written value and the other peaking alignment, and take
+the decode of 0 in reset.
 The block therefore stays cycle for cycle equal to release 3.2, and a write
 acts at the same edge as before.
-A write of ALIGN_PEAK_MAIN or ALIGN_PEAK_AP loads the peaking amplitude set
-from the written value and the other peaking alignment.
 The alignment registers stay and read back as before, so the register
 interface does not change.
-One module, dtx_align_decode, defines the decode for the configuration unit
-and for the miters.
+One module, dtx_align_decode, defines the decode for the configuration unit,
+the top and the miters.
 
 A line now forms the rows q and q + 1 behind the write pointer w side by side,
 as w - q and w - q - 1, or as w + ``near_wrap`` and w + ``far_wrap`` where the
 difference borrows.
-The delay adder, the modulo's compare and subtract and the far row's decrement
-leave the paths into ``ahead_flags``, and the paths out of
-``align_peak_main`` and ``align_peak_ap`` end at the decoded registers.
+The modulo's compare and subtract and the far row's decrement leave the paths
+into every line's ``ahead_flags``.
+The delay adder of the peaking amplitude line leaves them as well, and the
+paths out of ``align_peak_main`` and ``align_peak_ap`` through the sum end at
+the ``peak_amp_*`` registers.
+A one-term line has no adder, and its wraps are a subtraction from a constant.
 The wraps are decoded from the two terms rather than from their sum, so that
-the write path of the new registers stays close to that of the alignment
-registers.
+the write path of the ``peak_amp_*`` registers stays close to that of the
+alignment registers.
 The synthesized netlists, timed at SS with an ideal clock, give:
 
 .. list-table::
@@ -1835,41 +1852,53 @@ The synthesized netlists, timed at SS with an ideal clock, give:
      - Release 4.0 RTL
    * - Into ``peak_phase_line.ahead_flags``
      - 18 cells, 5 SLVT, 506 ps
-     - 16 cells, 2 SLVT, 501 ps
+     - 18 cells, 0 SLVT, 493 ps
    * - Into ``peak_amp_line.ahead_flags``
      - 20 cells, 12 SLVT, 512 ps
-     - 17 cells, 7 SLVT, 490 ps
+     - 18 cells, 5 SLVT, 511 ps
    * - Into ``main_amp_line.ahead_flags``
      - 17 cells, 5 SLVT, 508 ps
-     - 18 cells, 1 SLVT, 502 ps
+     - 18 cells, 1 SLVT, 484 ps
+   * - Out of ``config_unit.align_main_ap``
+     - 17 cells, 500 ps, to ``main_amp_line.ahead_flags``
+     - 18 cells, 484 ps, to ``main_amp_line.ahead_flags``
    * - Out of ``config_unit.align_peak_main``
      - 18 cells, 500 ps, to ``peak_amp_line.ahead_flags``
-     - 14 cells, 423 ps, to ``peak_amp_far_wrap``
+     - 15 cells, 505 ps, to ``peak_phase_line.ahead_flags``
    * - Out of ``config_unit.align_peak_ap``
      - 20 cells, 512 ps, to ``peak_amp_line.ahead_flags``
-     - 14 cells, 426 ps, to ``peak_amp_far_wrap``
+     - 14 cells, 388 ps, to ``peak_amp_far_wrap``
    * - Into the peaking alignment registers, and into the ``peak_amp_*`` set
      - 13 cells, 416 ps
-     - 11 cells, 391 ps, and 15 cells, 487 ps
+     - 13 cells, 418 ps, and 15 cells, 446 ps
 
 Synthesis spends the time that the shorter logic frees on smaller cells and
 fewer SLVT cells, so the arrivals stay near 500 ps.
 The reserve itself is read on the fix-site table of release 4.0's layout, where
-the decoded registers count as configuration registers.
+the ``peak_amp_*`` registers count as configuration registers.
+Out of ``align_peak_main`` the worst path now runs through the one-term decode
+into ``peak_phase_line.ahead_flags``, with 15 cells where registers for all
+three lines left 14 cells and 423 ps to ``peak_amp_far_wrap``.
+That group is therefore the first to read on the layout's table.
 The write path of the ``peak_amp_*`` set, with its adder, is the longest of
-the new group.
+the new registers' inputs.
 
 Two miters prove the change against release 3.2's units with sby, each over one
 edge from any state in which the registers are paired, as in section
 Equivalence.
 ``make miter-config-r32`` pairs every register of the two configuration units
-and each decoded register with the decode of the released alignment
-registers, and holds the bound d <= ALIGN_DEPTH of every alignment as an
+and each ``peak_amp_*`` register with the decode of the released peaking
+alignments, compares every output, ``align_main_ap`` and ``align_peak_main``
+among them, and holds the bound d <= ALIGN_DEPTH of every alignment as an
 invariant.
 ``make miter-align-r32`` pairs the three lines of release 3.2 with the new
 ones, wired as in the top, and feeds the released lines the alignments and the
 new lines their decode, under that bound.
 Beyond that bound the two lines part.
+Its parameter check fails unless each one-term line of the top takes one
+dtx_align_decode with the alignment and parameters of its pair, and the
+peaking amplitude line takes the configuration unit's ``peak_amp_*``
+registers.
 Release 2.0's miter (``make miter-align``) feeds the new main amplitude line
 the decode in the same way.
 In each miter every flop must feed an assertion, and a cover task reaches the
