@@ -85,6 +85,9 @@ set spare_wire_delay 0.4
 set spare_tap_buffer BUFx4f_ASAP7_75t_L
 set spare_tap_delay 20.0
 set spare_tap_penalty 20.0
+# registers that take their clock one buffer after their leaf (useful skew)
+set clock_late_registers {peak_phase_line.ahead_flags* peak_amp_line.ahead_flags*}
+set clock_late_buffer BUFx2_ASAP7_75t_L
 set hold_margin 5
 
 # routing stages

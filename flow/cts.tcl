@@ -264,6 +264,20 @@ foreach choice [lsort -integer -index 0 [lsort -index 1 $choices]] {
     [$gate getName] $name $way $distance $offset $register_mean $delay]
 }
 
+# The flags one edge ahead of the peaking lines take their clock one buffer later. Their logic
+# from write_row is the longest of the fix sites, and their own paths out, into the lane gates'
+# enables and out_flags, keep more than 200 ps.
+foreach pattern $clock_late_registers {
+  set leaves [dict create]
+  foreach pin [get_pins -of_objects [get_cells $pattern] -filter "lib_pin_name == CLK"] {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for {leaf pins} $leaves {
+    set buffer [insert_buffer -buffer_cell $clock_late_buffer -load_pins $pins -buffer_name clock_late -net_name clock_late]
+    puts "cts: [$buffer getName] delays [llength $pins] clock pins of $pattern on $leaf"
+  }
+}
+
 global_connect
 detailed_placement
 
