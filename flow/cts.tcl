@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
   }
   dict lappend gated_levels $depth [[[$inst findITerm GCLK] getNet] getName]
 }
-set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter {*}[clock_tree_options]]
 # the builder's own buffers, the rest barred while it runs
 set barred [lsort -unique [lmap cell [get_lib_cells */BUF*] {get_name $cell}]]
