@@ -132,7 +132,7 @@ while {[llength $nets] > 0} {
       dict set tree_pins $name $pin
       dict incr tree_cells [get_property $inst ref_name]
       set below $region
-      if {[regexp {^clock_trunk_([a-z]+)$} [get_full_name $inst] -> head] && $head in $heads} {
+      if {[regexp {^clock_trunk_([a-z]+)} [get_full_name $inst] -> head] && $head in $heads} {
         set below $head
       }
       foreach output [get_pins -of_objects $inst -filter "direction == output"] {

@@ -42,7 +42,12 @@ def main():
         name, path = item.split("=", 1)
         builds.append((name, read_figures(path)))
 
+    # every register of the design hangs below one of the heads
     faults = []
+    for name, figures in [("base", base)] + builds:
+        if any(key.startswith("region_none_") for key in figures):
+            faults.append("%s: registers outside every region" % name)
+
     print("%-24s %9s" % ("figure_ps", "base") + "".join(" %18s" % name for name, _ in builds))
     for key in keys:
         row = "%-24s %9.1f" % (key, base[key])

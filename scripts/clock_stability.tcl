@@ -79,7 +79,7 @@ set block [ord::get_db_block]
 set corners {SS FF}
 set heads {west arm phase tables east}
 
-# region of a clock pin: the trunk head above it
+# region of a clock pin: the trunk head above it, or the head whose chain feeds its gate
 set net_regions [dict create]
 proc net_region {net} {
   global net_regions
@@ -90,7 +90,7 @@ proc net_region {net} {
   set region none
   set driver [net_driver $net]
   if {$driver != "NULL"} {
-    if {[regexp {^clock_trunk_(\w+)$} [$driver getName] -> head] && $head in $::heads} {
+    if {[regexp {^clock_trunk_([a-z]+)} [$driver getName] -> head] && $head in $::heads} {
       set region $head
     } else {
       set input [$driver findITerm CLK]
