@@ -87,6 +87,7 @@ foreach entry $sram_pins {
   dict lappend pairs $driver $pin
 }
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_pairs [list]
 set index 0
 dict for {driver pins} $pairs {
   set trunk [$driver getNet]
@@ -116,9 +117,15 @@ dict for {driver pins} $pairs {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts "cts: [$net getName] drives [[$west getInst] getName] and [[$east getInst] getName] from [$trunk getName]"
+    lappend sram_pairs [list $index $trunk $buffer [list [[$west getInst] getName] [[$east getInst] getName]]]
     incr index
   }
 }
+
+# The heads are trimmed before the spare gates choose their nets, so that the gates see the
+# arrivals that stay, and again after, for the load that the hookups add.
+estimate_parasitics -placement
+trim_heads
 
 # Each spare gate takes its clock from a net of the tree that serves no gate above it, near
 # the gate, so that its flops see the clock near the registers' mean. On a leaf itself they came
@@ -128,7 +135,11 @@ dict for {driver pins} $pairs {
 set branches [dict create]
 foreach net [$block getNets] {
   set driver [net_driver $net]
-  if {[$net getSigType] != "CLOCK" || $driver == "NULL" || ![string match clkbuf_* [$driver getName]]} {
+  if {[$net getSigType] != "CLOCK" || $driver == "NULL"} {
+    continue
+  }
+  set head [expr {[regexp {^clock_trunk_([a-z]+)$} [$driver getName] -> region] && $region in $clock_heads}]
+  if {!$head && ![string match clkbuf_* [$driver getName]]} {
     continue
   }
   set up $driver
@@ -241,6 +252,9 @@ foreach choice [lsort -integer -index 0 [lsort -index 1 $choices]] {
     set offset [expr {[mean [lmap pin $flops {clock_latency $pin SS}]] - $register_mean}]
     set delay [expr {[mean [lmap pin $below {clock_latency $pin SS}]] - $before}]
     set cost [expr {abs($offset) + 2.0 * $delay + $tapped * $spare_tap_penalty}]
+    if {!$tapped && $delay > $spare_sink_delay_limit} {
+      set cost Inf
+    }
     if {$best == "" || $cost < [lindex $best 0]} {
       set best [list $cost $offset $delay $name $distance $place $tapped]
     }
@@ -264,6 +278,10 @@ foreach choice [lsort -integer -index 0 [lsort -index 1 $choices]] {
     [$gate getName] $name $way $distance $offset $register_mean $delay]
 }
 
+estimate_parasitics -placement
+trim_heads
+trim_srams $sram_pairs
+
 # The flags one edge ahead of the peaking lines take their clock one buffer later. Their logic
 # from write_row is the longest of the fix sites, and their own paths out, into the lane gates'
 # enables and out_flags, keep more than 200 ps.
@@ -280,6 +298,11 @@ foreach pattern $clock_late_registers {
 
 global_connect
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[regexp {^(clock_trunk_|sram_clock_stage_)} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # port budgets follow the tree from here on
 read_checked_sdc $::env(SDC)
