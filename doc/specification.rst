@@ -1563,40 +1563,63 @@ is assigned by its unit, or by its place where the unit names none.
 
    * - Region
      - Units
-     - Delay stages
    * - west
      - ingress, configuration unit, reset synchronizer, clip monitor
-     - 5
    * - arm
      - the four CORDIC lanes, NCO
-     - 4
    * - phase
      - split, phase sums, peaking phase line
-     - 5
    * - tables
      - the two table group gates and the table channels
-     - 2
    * - east
      - both amplitude lines, egress
-     - 0
 
-The delay stages are BUFx4f cells between the hub and a head.
-They make up for the trees below the heads, which take 185 ps (west) to
-265 ps (east) at SS, so that every region's mean arrival lies within 15 ps of
-the others.
-Below the heads the tree builder builds the nets behind the clock gates from
-the deepest gate up, and last the head nets, each build by skew alone and
-with BUFx4f and BUFx6f only.
+A clock gate that drives other gates and has at least 200 registers below it
+does not hang on its head.
+It takes the clock from the hub (the relay in the east region) through a
+chain of delay stages of its own.
+These are the two table group gates and the unit gates of both amplitude
+lines, of egress, of the peaking phase line and of the four CORDIC lanes.
+Below the heads and these gates the tree builder builds the nets behind the
+clock gates from the deepest gate up, and last the head nets, each build by
+skew alone and with BUFx4f and BUFx6f only.
 The SRAM clock pins are then hung on the tree ahead of their address
 registers (section SRAM clock advance).
 
+The delay stages of every head and of every such gate are set by timing at
+the clock tree stage, with the stage's estimate of the parasitics from
+placement.
+Each chain is built again until the mean arrival of the registers behind it
+is 366 ps at SS, within 1 ps.
+The estimate runs about 17 ps above the clock report of the routed layout at
+SS, so this target puts the port registers' mean near release 3.2's.
+A chain holds up to 16 stages, BUFx4f except the last two, which may be any
+LVT buffer from BUFx2 to BUFx10 and step the delay by 1 to 3 ps.
+The chains are set once before the spare gates take their nets and again
+after, for the load that the spare gates add.
+Each SRAM pair's clock buffer takes up to three stages from the first net
+behind its group gate, and a size from BUFx8 to BUFx24, until the mean
+advance of the pair at FF over its input registers is 30 ps.
+
+The tree builder adds or drops a level on small changes of its input, and on
+a head's net it delays every sink to the deepest branch, so that a region
+moved by up to 32 ps when the spare cells were deleted or the leaves held 20
+sinks in place of 24.
+With the chains set by timing, a region's arrival follows its target and not
+the levels below.
+``make clock-stability`` builds the tree again on the same placement without
+the spare cells and with leaves of 20 sinks.
+Each region's mean arrival, the port registers' mean and window and the SRAM
+advance at FF must stay within 5 ps of the base build.
+
 Each spare gate takes its clock after the build from a net of the tree with
-no gate above it, within 80 um, at most two gates on a net.
+no gate above it, a head's own net included, within 80 um and at most two
+gates on a net.
 The nets are tried by timing, and the one that brings the spare flops nearest
 the registers' mean arrival at SS is kept.
-Where the wire to the gate would hold back the net's own registers, a BUFx4f
-tap at the net drives the gate, and the tap is a clock cell that serves the
-spares alone.
+Where the wire to the gate would hold back the net's own registers by more
+than 8 ps, a BUFx4f tap at the net drives the gate, and the tap is a clock
+cell that serves the spares alone.
 
 Power grid
 ~~~~~~~~~~
