@@ -215,8 +215,103 @@ Stability
 as it stands (base), with every spare cell deleted and each chain closed over
 its spare flop (spares), and with leaves of 20 sinks in place of 24
 (cluster).
-The trunk holds: every head's arrival stays within 1.7 ps of the base build.
-The trees below the heads do not, and the rule fails.
+Each region's mean arrival, the port registers' mean and window and the SRAM
+clock advance at FF must stay within 5 ps of the base build.
+The runs in this section are on the placement of the table-channel floorplan
+(``build/pnr/2_place.odb`` of 12:25 UTC), where the stage as first committed
+failed the rule by up to 32 ps, and every figure is the rule's own, at the
+clock tree stage with parasitics estimated from placement.
+
+Cause
+~~~~~
+
+The trees behind the leaf gates did not move.
+Behind each 48-flop row gate of the amplitude lines and each CORDIC stage
+gate, the spares build stayed within 3 ps of the base build (row 0 of the
+main amplitude line took 96.4 ps from gate to flops in the base build and
+93.0 ps without spares).
+The clock reached the gates themselves 15 to 40 ps later in the east region
+and 13 to 41 ps later in the arm region, while the trunk heads stayed within
+2 ps.
+
+The builder's logs show the head nets and the nets behind the unit gates
+gaining levels, and on a head's net the builder delays every sink to its
+deepest branch:
+
+.. code-block:: text
+
+   net                   base                            spares deleted
+   clock_arm             depth 7-9,  200.1 to 230.6 ps   depth 9-12, 230.3 to 249.5 ps
+   clock_east            depth 9-12, 249.7 to 276.9 ps   depth 9-13, 266.6 to 306.0 ps
+   peak amp. unit gate   depth 6-7,  180.0 to 197.0 ps   depth 6-8,  190.1 to 211.2 ps
+   egress unit gate      depth 5-6,  159.1 to 175.6 ps   depth 5-6,  183.9 to 205.6 ps
+
+The builder gets the same sinks in both builds, because the spare gates leave
+the tree before it is built, and only the room that the spare cells take in
+the rows differs.
+It repeats itself on the same input (the base build matched the integration
+run's log to 0.1 ps), but its level choice on the large nets flips on small
+changes.
+The east region's registers sat 160 to 255 ps below their head, and the head
+had no delay stage to give back when the region came out 29 ps late.
+
+Attempts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Build
+     - Result
+   * - Stage as committed
+     - Fails 23 figures: west +32.1 ps (cluster), east +28.9 ps (spares), port
+       mean +26.2 ps (cluster), port window +30.7 ps (spares), SRAM advance
+       -9.2 ps (spares)
+   * - Builder slew aim of 30 ps
+     - Fails 14 figures against the spares build alone: arm +19.2, west
+       +16.4, east +15.3, tables -13.2 ps
+   * - Chains of the five heads trimmed to a target, replayed on the base
+       build's database
+     - Every region within 1.6 ps of its target, but a chain can only add
+       delay, and the east region of the spares build came out at 378.6 ps
+       with no stage at all, above any target that keeps the port registers'
+       mean, so it was not built further
+   * - Every gate that drives gates on a chain of its own from the hub or
+       relay, all chains trimmed at SS and FF
+     - Regions within 2.1 ps and the port mean within 2.5 ps, but the SRAM
+       advance moved +7.4 ps, the two-corner aim left misses of 3 ps, and the
+       spare flops, hung before the trim, reached 456 ps
+   * - Chains only for gates with 200 registers or more, trimmed at SS alone,
+       before and after the spare hookups; SRAM buffers trimmed
+     - Regions within 1.0 ps, but the port mean moved -6.4 ps and the window
+       -5.8 ps, from spare gates wired directly to leaves of port registers,
+       which held those registers back by up to 14 ps
+   * - Direct hookups limited to 8 ps on the net's registers, a head's own net
+       open to the spare gates (kept)
+     - Passes, every figure within 4.9 ps
+   * - The same with a target of 363 ps, or with four spare gates on a head's
+       net
+     - Pass against the spares build, but the input path from ``bb_cfg``
+       ended at +4.6 and +1.5 ps of setup at the stage, so neither was kept
+
+The kept stage moves no trunk place.
+In the base build the heads' chains hold 6 (west, phase) to 13 stages
+(tables), and the chains of the nine large gates 2 to 9, so that the trunk
+grows from 24 to 111 cells.
+The two table pairs of the main line take one stage and a BUFx16f, the
+peaking pairs none and a BUFx12f.
+
+Figures
+~~~~~~~
+
+``make clock-stability`` on the kept stage:
+
+.. code-block:: text
+
+   region_east_mean_SS          366.3     366.1 (  -0.2)     366.2 (  -0.1)
+   sram_advance_main_2_FF        28.3      32.2 (  +3.9)      28.3 (  +0.0)
+   CLOCK STABILITY PASS: 22 figures within 5.0 ps in 2 builds
 
 .. list-table::
    :header-rows: 1
@@ -226,67 +321,125 @@ The trees below the heads do not, and the rule fails.
      - Spares deleted
      - Leaves of 20
    * - Port registers' mean, SS / FF
-     - 367.8 / 211.8 ps
-     - -11.1 / -5.9 ps
-     - -12.2 / -7.5 ps
+     - 365.6 / 209.4 ps
+     - -0.9 / -2.1 ps
+     - +1.6 / -0.6 ps
    * - Port registers' window, SS / FF
-     - 11.9 / 7.4 ps
-     - +3.5 / -0.5 ps
-     - +31.6 / +18.7 ps
+     - 9.0 / 4.4 ps
+     - +0.0 / +4.5 ps
+     - +4.9 / +4.5 ps
    * - west, SS / FF
-     - 368.4 / 212.1 ps
-     - -7.1 / -4.5 ps
-     - -22.2 / -12.8 ps
+     - 365.9 / 210.4 ps
+     - +0.0 / -0.6 ps
+     - -0.1 / -1.0 ps
    * - arm, SS / FF
-     - 372.3 / 213.2 ps
-     - -5.1 / -2.0 ps
-     - -10.9 / -5.4 ps
+     - 365.7 / 211.0 ps
+     - -0.2 / -0.1 ps
+     - -0.2 / -0.5 ps
    * - phase, SS / FF
-     - 375.6 / 214.6 ps
-     - -4.3 / -2.0 ps
-     - +12.6 / +6.8 ps
+     - 366.4 / 208.1 ps
+     - -0.5 / +0.2 ps
+     - -1.3 / +0.0 ps
    * - tables, SS / FF
-     - 373.1 / 212.8 ps
-     - -20.1 / -10.6 ps
-     - +24.0 / +14.0 ps
+     - 364.7 / 208.2 ps
+     - +0.9 / -0.3 ps
+     - +0.3 / -0.1 ps
    * - east, SS / FF
-     - 360.2 / 208.5 ps
-     - -13.4 / -7.5 ps
-     - -2.5 / -1.5 ps
-   * - SRAM clock advance at FF, 8 tables
-     - 42.8 to 54.6 ps
-     - -6.7 to +0.5 ps
-     - -6.1 to +14.5 ps
+     - 366.3 / 210.2 ps
+     - -0.2 / -0.7 ps
+     - -0.1 / -1.5 ps
+   * - SRAM clock advance at FF, main tables 0 to 3
+     - 30.4, 28.0, 28.3, 28.6 ps
+     - -0.2, +1.8, +3.9, +0.7 ps
+     - +0.0, +0.1, +0.0, -0.1 ps
+   * - SRAM clock advance at FF, peaking tables 0 to 3
+     - 29.2, 29.2, 30.0, 30.8 ps
+     - +2.7, -1.8, -1.9, -1.9 ps
+     - +0.0, +0.0, +0.0, +0.0 ps
 
-The moves come from the builder's trees, which gain or lose a level on
-either change.
-The tree behind the peaking group gate (700 flops) had 6 to 7 levels and
-175 ps in the base build, 5 to 6 levels and 151 ps with the spares deleted,
-and 6 to 8 levels with leaves of 20.
-The builder eases its slew aim where the rows lack room, and the spare
-groups take room in the table channels, which may explain the first change;
-it was not proven.
-The spare hookups add to the base build's regions too, by up to 16 ps on the
-branches that take a gate directly.
-A builder slew aim of 30 ps made the group gates' trees agree
-within 1.4 ps, but the east and table regions still moved by 16 and 14 ps, so
-it was not kept.
+The base build was routed with ``flow/route.tcl`` (no global route overflow,
+no detailed route markers) and finished with ``flow/final.tcl``, and the
+clock report passes every mode and corner:
 
-The same stage on release 3.1's placement (revision 2, 21 spare gates), with
-the delay stages counted for release 4.0, gave the regions 355.9 (west) to
-381.7 ps (phase) at SS, the port registers' mean 363.6 ps at SS and 209.5 ps
-at FF against 367.8 and 211.8 ps on release 4.0's, registers from 342.0 to
-406.2 ps and 8 taps.
+.. code-block:: text
+
+   mode   corner    latency     skew port_offset   from_flops sram_advance     slew verdict
+   func   FF          202.6     42.8         7.2          8.9        27.4     37.8 PASS
+   func   SS          354.0     79.2        15.9         20.4        51.8     73.5 PASS
+   func   TT          257.5     55.7        10.4         12.8        36.3     48.3 PASS
+   spare flops          42     327.2     349.6     406.4      79.2
+   clock cells that serve spare gates alone: 15, limit 17 (clock_spare_tap_00, ...)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Stage as committed
+     - Kept stage
+   * - Port registers' mean, SS / FF (clock report)
+     - 347.0 / 197.2 +/- 5 ps
+     - 331.0 / 190.3 ps
+     - 348.5 / 199.9 ps
+   * - Skew over the registers, SS (clock report)
+     - 80 ps
+     - 80.2 ps
+     - 79.2 ps
+   * - Port registers from their mean, SS (clock report)
+     - 20 ps
+     - 18.2 ps
+     - 15.9 ps
+   * - Worst setup slack at the clock tree stage, after repair
+     - not below the committed stage
+     - +8.4 ps
+     - +11.0 ps
+   * - Worst hold slack at the clock tree stage, after repair
+     - 5 ps margin
+     - +6.2 ps
+     - +5.6 ps
+   * - SRAM input hold at the clock tree stage
+     - 5 ps
+     - +16.9 ps
+     - +13.9 ps
+   * - Worst setup and hold slack after ``flow/route.tcl``
+     -
+     -
+     - +7.5 / +6.5 ps
+   * - Spare taps
+     - fewer than 17 clock cells
+     - 11
+     - 15
+
+The stage as committed gives the port registers' mean 16 ps below release
+3.2's on this placement, because its delay stages were counted on main's
+placement of 11:05; the chains now hold the mean whatever the placement.
+The skew over all registers, spare flops included, sits 0.8 ps inside its
+target at SS, as the stage as committed sat 0.2 ps outside it.
+The design's own registers span 353.3 to 380.1 ps at the stage, and the
+spread comes from the spare flops: the east column's spare gates reach only
+the late nets of the east head's small tree, and the latest spare flop
+arrives at 406.4 ps in the clock report.
 
 Unchecked
 ---------
 
-- The stage ran on main's placement of 11:05, not on a placement of the
-  table-channel floorplan that a later run of main will bring, and the delay
-  stages are counted for this placement: on another the regions will need new
-  counts.
+- Run 4.0-CT ran on main's placement of 11:05, and its delay stages were
+  counted for that placement. The stability runs and the routed check of the
+  kept stage are on the placement of 12:25 UTC only, where the chains are set
+  by timing.
 - The routed figures come from a route with the overflow allowed, because the
   stage itself stops at the channel foot; sign-off did not run.
 - Power was not measured: the tree has 1,620 buffers, most of them BUFx6f,
   against release 3.1's 1,320, most of them BUFx4f.
-- The stability rule fails, as above.
+- The stage with the chains was routed once, for the clock report and the
+  route stage's slack; sign-off, power and the ECO stage did not run on it.
+  The power of the chains was not measured.
+- The clock report's skew at SS (79.2 ps) holds by 0.8 ps because of four
+  spare gates in the east column (up to 67 ps after the registers' mean at
+  the stage).
+- The stage's setup slack after repair wanders by about 10 ps between
+  builds that differ only in the spare hookups, through the hold buffers on
+  the input paths from ``bb_cfg`` and ``bb_valid``.
+- The specification's section SRAM clock advance still gives the advance of
+  earlier releases (about 45 ps at FF); the trim now holds 30 ps at the
+  stage, 27.4 ps at the earliest register in the clock report.
