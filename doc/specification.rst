@@ -1541,7 +1541,13 @@ Scan shift has the same tree and clock, so the same targets hold in both
 modes.
 The skew over the registers includes the gated branches, which start later,
 and the spare flops.
-No useful skew is planned beyond the SRAM clock advance.
+Beyond the SRAM clock advance, the only planned useful skew is at the flags
+one edge ahead of the two peaking lines (``peak_phase_line.ahead_flags`` and
+``peak_amp_line.ahead_flags``), whose clock pins take one BUFx2 after their
+leaf, about 20 ps at SS.
+Their logic from ``write_row`` is the longest of the fix sites (section Slack
+reserve), and their own paths out, into the lane gates' enables and
+``out_flags``, keep more than 200 ps.
 
 From release 4.0 the port registers' mean arrival must also stay within 5 ps
 of release 3.2's (349.0 ps at SS and 199.0 ps at FF in the hand-off tables,
@@ -1729,9 +1735,13 @@ The logic inputs are on the group's TIELO and the logic outputs are open, so
 that no spare output toggles.
 No clock pin is tied, because a clock pin without a clock leaves its checks
 unconstrained and stops the chain stitching.
-The spare gate is a sink of the tree like the design's gates, so the tree
-balances it, and its test enable is on ``scan_en``, so the spare flops are in
-the chains and shift.
+In release 3.1 the spare gate was a sink of the tree like the design's
+gates.
+From release 4.0 it takes its clock after the tree is built, from a nearby
+branch of ungated registers or a tap buffer on one (section Clock tree
+targets), so that its flops see the clock near the registers' mean.
+Its test enable is on ``scan_en``, so the spare flops are in the chains and
+shift.
 Its functional enable is the OR of the QN outputs of its two flops, whose data
 inputs are tied high.
 The gate is open while either flop holds 0, so on the first clock edge after
