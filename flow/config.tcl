@@ -56,6 +56,18 @@ set spare_radius_reduction 2.4
 set spare_sites_args {--grid 1.0 --row-step 4 --rounds 30 --seed 1 --channel-foot 8.0 --output-margin 1.0}
 
 # clock tree
+# The designed form (a fixed trunk to five region heads, trees built below them and trimmed to
+# fixed arrivals) holds the tree stable, but its trees below the heads drew 0.6 mW more at full
+# load than the builder's own tree from the clock pin (runs 4.0-F and 4.0-B) and put the block
+# over its 27.5 mW goal, so the builder's form builds the tree.
+set clock_tree_form builder
+set clock_builder_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The port registers' mean arrival of release 3.2, 347.0 ps at SS and 197.2 ps at FF in the clock
+# report, as the clock tree stage's estimate reads it: 24.5 and 14.5 ps higher on runs 4.0-A and
+# 4.0-B. The chain at the clock pin takes up to three cells, the last of them any of these.
+set clock_port_targets {SS 371.5 FF 211.7}
+set clock_port_chain 3
+set clock_port_cells {BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 # The builder takes the largest buffer it may use on every net that -clk_nets names: given
 # BUFx4f to BUFx16f, it built 1,298 of its 1,441 buffers as SLVT BUFx12f. Every other buffer is
 # barred while it builds, and it builds with the two sizes that make most of release 3.1's tree.

@@ -11,6 +11,8 @@ check_placement
 # the SRAM clock pins leave the tree, so that the builder does not balance them against the
 # registers, and are hung on it again ahead of the address registers
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
 set sram_pins [list]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -38,44 +40,51 @@ foreach inst [$block getInsts] {
   }
 }
 
-source [file join [file dirname [info script]] clock_top.tcl]
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[string match clock_trunk_* [$inst getName]]} {
-    $inst setPlacementStatus FIRM
+if {$clock_tree_form == "designed"} {
+  source [file join [file dirname [info script]] clock_top.tcl]
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[string match clock_trunk_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
   }
-}
 
-# Trees are built from the deepest gates up and then below the heads, so that each build sees
-# the delay behind the gates of the level below.
-set gated_levels [dict create]
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $spare_gates $inst] >= 0} {
-    continue
+  # Trees are built from the deepest gates up and then below the heads, so that each build sees
+  # the delay behind the gates of the level below.
+  set gated_levels [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $spare_gates $inst] >= 0} {
+      continue
+    }
+    set depth 0
+    set driver [net_driver [[$inst findITerm CLK] getNet]]
+    while {$driver != "NULL" && ![string match clock_trunk_* [$driver getName]]} {
+      incr depth
+      set driver [net_driver [[$driver findITerm CLK] getNet]]
+    }
+    dict lappend gated_levels $depth [[[$inst findITerm GCLK] getNet] getName]
   }
-  set depth 0
-  set driver [net_driver [[$inst findITerm CLK] getNet]]
-  while {$driver != "NULL" && ![string match clock_trunk_* [$driver getName]]} {
-    incr depth
-    set driver [net_driver [[$driver findITerm CLK] getNet]]
+  set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter {*}[clock_tree_options]]
+  # the builder's own buffers, the rest barred while it runs
+  set barred [lsort -unique [lmap cell [get_lib_cells */BUF*] {get_name $cell}]]
+  foreach name $clock_buffers {
+    set barred [lsearch -all -inline -not -exact $barred $name]
   }
-  dict lappend gated_levels $depth [[[$inst findITerm GCLK] getNet] getName]
+  set_dont_use [get_lib_cells [lmap name $barred {string cat */ $name}]]
+  foreach depth [lsort -integer -decreasing [dict keys $gated_levels]] {
+    puts "cts: [llength [dict get $gated_levels $depth]] gated nets at depth $depth"
+    clock_tree_synthesis -clk_nets [dict get $gated_levels $depth] {*}$tree_options
+  }
+  clock_tree_synthesis -clk_nets $clock_head_nets {*}$tree_options
+  unset_dont_use [get_lib_cells [lmap name $barred {string cat */ $name}]]
+  set_dont_use $dont_use_cells
+} else {
+  set clock_heads {}
+  clock_tree_synthesis -buf_list $clock_builder_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    {*}[clock_tree_options 0]
 }
-set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter {*}[clock_tree_options]]
-# the builder's own buffers, the rest barred while it runs
-set barred [lsort -unique [lmap cell [get_lib_cells */BUF*] {get_name $cell}]]
-foreach name $clock_buffers {
-  set barred [lsearch -all -inline -not -exact $barred $name]
-}
-set_dont_use [get_lib_cells [lmap name $barred {string cat */ $name}]]
-foreach depth [lsort -integer -decreasing [dict keys $gated_levels]] {
-  puts "cts: [llength [dict get $gated_levels $depth]] gated nets at depth $depth"
-  clock_tree_synthesis -clk_nets [dict get $gated_levels $depth] {*}$tree_options
-}
-clock_tree_synthesis -clk_nets $clock_head_nets {*}$tree_options
-unset_dont_use [get_lib_cells [lmap name $barred {string cat */ $name}]]
-set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 
 # one buffer for each pair of tables, in the channel beside their clock pins, driven from the
@@ -124,8 +133,10 @@ dict for {driver pins} $pairs {
 
 # The heads are trimmed before the spare gates choose their nets, so that the gates see the
 # arrivals that stay, and again after, for the load that the hookups add.
-estimate_parasitics -placement
-trim_heads
+if {$clock_tree_form == "designed"} {
+  estimate_parasitics -placement
+  trim_heads
+}
 
 # Each spare gate takes its clock from a net of the tree that serves no gate above it, near
 # the gate, so that its flops see the clock near the registers' mean. On a leaf itself they came
@@ -146,7 +157,7 @@ foreach net [$block getNets] {
   while {$up != "NULL" && [string match BUF* [[$up getMaster] getName]] && ![string match clock_trunk_* [$up getName]]} {
     set up [net_driver [[$up findITerm A] getNet]]
   }
-  if {$up == "NULL" || ![string match clock_trunk_* [$up getName]]} {
+  if {$clock_tree_form == "designed" ? ($up == "NULL" || ![string match clock_trunk_* [$up getName]]) : $up != "NULL"} {
     continue
   }
   set places [list [inst_center $driver]]
@@ -278,9 +289,73 @@ foreach choice [lsort -integer -index 0 [lsort -index 1 $choices]] {
     [$gate getName] $name $way $distance $offset $register_mean $delay]
 }
 
-estimate_parasitics -placement
-trim_heads
-trim_srams $sram_pairs
+if {$clock_tree_form == "designed"} {
+  estimate_parasitics -placement
+  trim_heads
+  trim_srams $sram_pairs
+}
+
+# The builder's tree sets its own insertion, which moved the port registers by 46 ps between
+# releases 3.0 and 3.1, and parents balance to that arrival. A chain at the clock pin brings the
+# port registers' mean arrival back to release 3.2's at both corners: the chain grows a cell
+# at a time, its last cell takes each size in turn, and the best of all is kept.
+if {$clock_tree_form == "builder"} {
+  set port_pins [register_clock_pins [concat \
+    [get_fanout -from [get_ports {bb_valid bb_cfg bb_data[*] scan_in[*]}] -endpoints_only] \
+    [get_fanin -to [all_outputs] -startpoints_only]]]
+  proc port_offset {} {
+    global port_pins clock_port_targets
+    estimate_parasitics -placement
+    set offsets [list]
+    dict for {corner target} $clock_port_targets {
+      lappend offsets [expr {[mean [lmap pin $port_pins {clock_latency $pin $corner}]] - $target}]
+    }
+    return $offsets
+  }
+  set clock_port [$block findBTerm clk]
+  set chain [list]
+  set best [list [tcl::mathfunc::max {*}[lmap offset [port_offset] {expr {abs($offset)}}]] 0 ""]
+  for {set length 1} {$length <= $clock_port_chain} {incr length} {
+    set net [expr {[llength $chain] ? [[[lindex $chain end] findITerm Y] getNet] : [$clock_port getNet]}]
+    set created [insert_buffer -buffer_cell [lindex $clock_port_cells 0] -net [get_nets [$net getName]] \
+      -buffer_name clock_port_delay -net_name clock_port_delay]
+    set buffer [$block findInst [$created getName]]
+    lappend chain $buffer
+    foreach master $clock_port_cells {
+      replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells */$master] 0]
+      set offsets [port_offset]
+      set error [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+      puts [format "cts: clock pin chain of %d ending in %s, port registers %s ps from their targets" $length $master \
+        [join [lmap offset $offsets {format %+.1f $offset}] " / "]]
+      if {$error < [lindex $best 0]} {
+        set best [list $error $length $master]
+      }
+    }
+  }
+  lassign $best error length master
+  while {[llength $chain] > $length} {
+    set buffer [lindex $chain end]
+    set chain [lrange $chain 0 end-1]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  if {$length > 0} {
+    foreach buffer [lrange $chain 0 end-1] {
+      replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells */[lindex $clock_port_cells 0]] 0]
+    }
+    replace_cell [get_cells [[lindex $chain end] getName]] [lindex [get_lib_cells */$master] 0]
+  }
+  puts [format "cts: clock pin chain of %d cells, the last %s, port registers at most %.1f ps from their targets" \
+    $length $master $error]
+}
 
 # The flags one edge ahead of the peaking lines take their clock one buffer later. Their logic
 # from write_row is the longest of the fix sites, and their own paths out, into the lane gates'
