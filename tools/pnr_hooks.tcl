@@ -2,10 +2,14 @@
 
 # The tree builder spends skew on timing unless its skew is bounded. It also delays whole
 # trees to spare hold cells, which moved a region of the clock top by 67 ps on a small change
-# of the trunk, so it builds by skew alone.
-proc clock_tree_options {} {
+# of the trunk, so the designed form builds by skew alone.
+proc clock_tree_options {{by_skew 1}} {
   global clock_max_skew clock_max_slew
-  return [list -max_skew $clock_max_skew -max_sink_slew $clock_max_slew -no_timing]
+  set options [list -max_skew $clock_max_skew -max_sink_slew $clock_max_slew]
+  if {$by_skew} {
+    lappend options -no_timing
+  }
+  return $options
 }
 
 # the cells stay instances of the kit's layouts; fakeram_256x64 has no layout and stays empty
