@@ -302,8 +302,8 @@ grows from 24 to 111 cells.
 The two table pairs of the main line take one stage and a BUFx16f, the
 peaking pairs none and a BUFx12f.
 
-Figures
-~~~~~~~
+Kept stage
+~~~~~~~~~~
 
 ``make clock-stability`` on the kept stage:
 
