@@ -294,6 +294,10 @@ Attempts
        net
      - Pass against the spares build, but the input path from ``bb_cfg``
        ended at +4.6 and +1.5 ps of setup at the stage, so neither was kept
+   * - Spare gates reaching 120 um in place of 80 um (base build only)
+     - The latest spare flop came 17 ps earlier (414.8 ps at the stage), but
+       the gates took 17 taps, which the limit of fewer than 17 spare-only
+       clock cells bars
 
 The kept stage moves no trunk place.
 In the base build the heads' chains hold 6 (west, phase) to 13 stages
