@@ -516,3 +516,52 @@ the flow before the final run.
      - low
      - The scratch session checks the held layout before routing and fails on any marker that the route adds or that names a changed net. The read-back check of the fixed DEF fails on any marker on a changed net.
      - ``make fix`` and ``make fix-check`` on the final run; sign-off's DRC and routing checks on the fixed GDS.
+
+New base (release 4.0)
+----------------------
+
+B1 to B5 come from a reading of the plan of release 4.0 against the
+requirements, the plans of releases 3.0 to 3.2, the specification's clock
+tree targets, spare cells and fix sites, release 3.1's clock arrival record,
+release 3.2's hand-off tables, the clock tree, spare and scan scripts, the
+functional constraints and sign-off's notes on timing and layout, in ordinary
+operation, at limits and mode changes (scan shift, reset, a later metal fix on
+this base) and against the budgets.
+The plan was amended by each fix before the runs.
+B6 to B12 were found in the runs of release 4.0 (run record index, runs 4.0-A
+to 4.0-H), and each changed the design or the flow before the final run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - B1
+     - Hung on the regional trees with no buffer of their own, the spare gates would clock their flops about 125 to 160 ps ahead of the registers, because the design's gates see the clock at 143 to 196 ps at SS against the registers' 303 to 354 ps. Skew over the registers would reach about 144 ps against 80, and release 3.1's tree, which clustered the gates apart, spent 17 buffers and 0.114 mW on them.
+     - high
+     - The spare gates leave the clock before the tree is built and take it afterwards from a nearby branch of ungated registers, directly or through one tap buffer, the hookup that brings their flops nearest the registers' mean at SS.
+     - The clock report on the final layout lists the spare flops' arrival and the clock cells that serve spare gates alone; the power breakdown's spare class.
+   * - B2
+     - The interface table, the views' read-back and sign-off read scan_out[8] at +0.2, -10.6 and at least +10.0 ps, because the views' constraints carry plain numbers that lose the reconvergence credit shared with the reference register, and the project's timer takes the reference's early arrival where sign-off takes the late one.
+     - medium
+     - One reference for every reading: the register that sign-off names in its constraints as read, as the reference pin of the views' constraints, and sign-off's arrival convention in the interface table and the fix-site table. ``make views`` prints the three readings of each port and fails on a difference over 2 ps.
+     - ``make views`` and ``make views-selftest`` on the release run's layout; the interface table.
+   * - B3
+     - A stability run that bounds only the heads and the mean over all registers passes a two-level flip in the ingress and configuration region, which moves the port registers' mean by about 17 ps.
+     - medium
+     - The stability rule bounds each region's mean, the port registers' mean and window and the SRAM clock advance at FF within 5 ps, with the spares removed and with leaves of 20 sinks.
+     - ``make clock-stability`` on the designed form (run record Clock top, section Stability); open for the tree that release 4.0 builds (release notes, section Open items of release 4.0).
+   * - B4
+     - With the lock at revision 3, a rebuild of releases 3.1 and 3.2 from their commits fails the lock check and cannot repeat its recorded verdict.
+     - medium
+     - The release notes give each release's locked bench, model, self-check and limits by sha256, and a rebuild of an earlier release puts that release's own files in the lock beside the checkout.
+     - ``signoff lock`` on a clean clone of 06727e2 with release 3.1's files (LOCK PASS) and with release 4.0's (LOCK FAIL on the bench and the model).
+   * - B5
+     - A tree aimed at release 3.0's 302.8 ps would cost a parent balanced to releases 3.1 and 3.2 about 28 ps of hold at FF on the codes and 46 ps of baseband setup.
+     - medium
+     - A chain at the clock pin, chosen at the clock tree stage from one to three cells, sets the port registers' mean arrival to release 3.2's at SS and FF.
+     - The clock report at SS and FF on the final layout; the interface table against release 3.2's.

@@ -285,13 +285,16 @@ later than in release 3.0, because the tree builder put one more buffer at
 the root of the tree, a choice that small changes of its input flipped
 (release notes, section Clock arrival of release 3.1).
 Release 3.2 kept that arrival.
-From release 4.0 the top of the tree is a fixed trunk from the west ``clk``
-pin to one head for each region of the floorplan, placed from the floorplan's
-coordinates, so the same floorplan gives the same trunk on every run
-(specification, section Clock tree targets).
-The trunk is sized to keep the port registers' mean arrival within 5 ps of
-release 3.2's at SS and at FF (run record Clock top), so that a parent
-balanced to release 3.2 needs no new balance.
+From release 4.0 a chain at the ``clk`` pin, chosen at the clock tree stage,
+sets the port registers' mean arrival to release 3.2's at SS and at FF
+whatever form the tree builder gives the tree below it (specification, section
+Clock tree targets), so that a parent balanced to release 3.2 needs no new
+balance.
+The arrivals of the release are in the run record Interface timing.
+The chain moves every register alike, so it does not move the budgets.
+The builder's own tree can still change its shape on small changes of its
+input, and the chain absorbs that only in the port registers' mean, not in
+their spread, which the clock report bounds at 20 ps at SS.
 
 ``rst_n`` is asserted asynchronously and must stay low across at least three
 rising edges of ``clk``.

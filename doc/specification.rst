@@ -1556,7 +1556,24 @@ release 3.2 keeps its balance.
 Fewer than 17 clock cells, the count of release 3.1, may serve spare gates
 alone.
 
-The tree is built in two parts.
+Release 4.0 builds the tree with the tree builder from the ``clk`` pin, as
+releases 3.0 and 3.1 did, and sets its insertion with a chain at the pin.
+After the build the chain grows a cell at a time, up to three, and its last
+cell takes each of BUFx4f, BUFx2, BUFx3 and BUFx6f in turn.
+The chain kept is the one that brings the port registers' mean arrival, in the
+stage's estimate, nearest to 371.5 ps at SS and 211.7 ps at FF, both at once.
+The estimate of the builder's tree reads 24.5 ps above the routed clock report
+at SS and 14.5 ps above it at FF (runs 4.0-A and 4.0-B), so these targets are
+release 3.2's 347.0 and 197.2 ps.
+The chain delays every sink alike, so the port budgets, which count from the
+mean arrival, do not move with it.
+
+A designed form of the tree stays in the flow (``clock_tree_form`` in the
+flow's settings), and release 4.0 does not use it.
+Its trees below the heads took about 230 more buffers than the builder's own
+tree and drew 0.59 mW more at full load (run 4.0-F, 27.824 mW against the goal
+of 27.5 mW; release notes, section Open items of release 4.0).
+The designed form is built in two parts.
 A fixed trunk, placed at the clock tree stage from the floorplan's
 coordinates alone, takes ``clk`` from a BUFx16f root at the west pin to a hub
 west of the notch and through a relay to the east head, and from the hub to
@@ -1618,9 +1635,9 @@ the spare cells and with leaves of 20 sinks.
 Each region's mean arrival, the port registers' mean and window and the SRAM
 advance at FF must stay within 5 ps of the base build.
 
-Each spare gate takes its clock after the build from a net of the tree with
-no gate above it, a head's own net included, within 80 um and at most two
-gates on a net.
+In either form, each spare gate takes its clock after the build from a net of
+the tree with no gate above it, a head's own net included, within 80 um and at
+most two gates on a net.
 The nets are tried by timing, and the one that brings the spare flops nearest
 the registers' mean arrival at SS is kept.
 Where the wire to the gate would hold back the net's own registers by more
