@@ -424,6 +424,88 @@ spread comes from the spare flops: the east column's spare gates reach only
 the late nets of the east head's small tree, and the latest spare flop
 arrives at 406.4 ps in the clock report.
 
+Power
+-----
+
+The designed form costs power below the heads.
+On runs of the whole flow (run record index, release 4.0 runs), with the
+builder's own tree of earlier releases beside it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run
+     - Full load (power check)
+     - Sign-off's standard cells
+     - Clock gates and gated branches
+   * - 4.0-B, the builder's tree from the pin
+     - 27.237 mW
+     - 26.959 mW
+     - 5.457 mW (1,551 cells)
+   * - 4.0-C, designed form as first built
+     - 28.136 mW
+     - 27.845 mW
+     - 6.102 mW (1,768 cells)
+   * - 4.0-E, 4.0-C with BUFx4f alone
+     - 28.202 mW
+     - 27.898 mW
+     - 
+   * - 4.0-F, designed form on the frozen RTL
+     - 27.824 mW
+     - 27.542 mW
+     - 6.047 mW (1,747 cells)
+
+The goals are at most 27.5 mW at full load and 27.23 mW in sign-off's figure.
+The difference lies almost all in the class of the clock gates and their
+branches: run 4.0-F has 175 more buffers behind the gates than run 4.0-B on
+the same netlist, 93 of them behind the 109 gates that drive eight registers
+or fewer, which the builder gives a root buffer and a leaf where its own tree
+from the pin gives one buffer.
+
+Trees built on run 4.0-F's placement and priced at the clock tree stage
+(``report_power`` at TT with the placement's parasitics and the default
+activity, the clock group) ranked the forms as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Tree
+     - Clock group
+     - Clock buffers
+   * - Builder's tree from the pin, spare gates on branches, chain at the pin (kept)
+     - 10.8 mW
+     - 1,272
+   * - Builder's tree from the pin, release 3.1's spare gates (run 4.0-B's placement)
+     - 11.2 mW
+     - 1,408
+   * - Designed form as first built
+     - 11.7 mW
+     - 1,558
+   * - Designed form, chains trimmed by timing (stable)
+     - 12.5 mW
+     - 1,601
+   * - Designed form, leaves of 32 within 50 um
+     - 12.3 mW
+     - 1,569
+   * - Designed form, skew limit 40 ps
+     - 12.8 mW
+     - 1,585
+   * - Designed form, gates of eight registers or fewer left unbuffered
+     - 12.7 mW
+     - 1,685
+   * - Designed form, one call for every net
+     - 10.9 mW, with port registers up to 96.8 ps from their mean
+     - 1,363
+
+No designed form that holds its arrivals came within 0.5 mW of the builder's
+own tree, so release 4.0 builds the builder's tree from the pin and sets its
+insertion with a chain at the pin (specification, section Clock tree
+targets).
+The designed form, its trims and the stability rule stay in the flow for the
+next base.
+
 Unchecked
 ---------
 

@@ -443,3 +443,73 @@ section Markers at the notch); the DRC column of those rows leaves them out.
      - 0
      - 6,278
      - Sign-off
+   * - 4.0-A
+     - revision 3 in the RTL, release 3.2's flow, 42,755 cells and 560 spare cells
+     - make signoff in a copy whose route stages pass the global route's overflow (1 edge at a table channel's foot); sign-off's drop goal and two spare checks fail
+     - +6.8
+     - 0
+     - +5.6
+     - 1 edge
+     - 0
+     - 6,235
+     - Release 4.0 new base
+   * - 4.0-B
+     - 4.0-A with every alignment line's delay decoded in registers and the chains ending at the scan_out pins
+     - as 4.0-A (overflow passed); utilization at the floorplan 55.10%, six fix-site groups short
+     - +10.2
+     - 0
+     - +6.5
+     - 1 edge
+     - 0
+     - 6,313
+     - Release 4.0 new base
+   * - 4.0-C
+     - 4.0-B with the designed clock top and the table channels held
+     - make signoff; sign-off's power goal fails (27.845 mW), full load 28.136 mW
+     - +10.0
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 6,391
+     - Release 4.0 new base
+   * - 4.0-E
+     - 4.0-C with BUFx4f alone below the heads
+     - make signoff; insertion 383 ps at SS, full load 28.202 mW
+     - +5.0
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 6,420
+     - Release 4.0 new base
+   * - 4.0-G
+     - 4.0-C with the builder's sink clustering flag
+     - clock tree stage (the same tree as 4.0-C, stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 4.0 new base
+   * - 4.0-F
+     - one-term lines decoded at the top (RTL freeze 4.0), designed clock top, useful skew at the peaking lines' flags
+     - make signoff; sign-off's power goal (27.542 mW) and port register skew (44.3 ps) fail, full load 27.824 mW
+     - +10.1
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 6,369
+     - Release 4.0 new base
+   * - 4.0-S
+     - 4.0-F's placement, the designed clock top with chains trimmed by timing, and eleven other trees
+     - clock tree stage and its power estimate; the stability rule on the trimmed form (PASS)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clock top
