@@ -119,8 +119,10 @@ set clock_late_buffer BUFx2_ASAP7_75t_L
 set hold_margin 5
 
 # routing stages
-# M4 keeps every track, because the gcells at the SRAM pin edges overflowed on it
-set route_layer_adjustments {M2 0.15 M3 0.15 M4 0 M5 0.15 M6 0.15 M7 0.15}
+# M4 keeps every track, because the gcells at the SRAM pin edges overflowed on it. M7 carries
+# about 12% of its tracks and keeps 90% of them, because two gcell edges in the third table
+# channel went over the capacity left at 85% while their tracks were free (run 4.0-H).
+set route_layer_adjustments {M2 0.15 M3 0.15 M4 0 M5 0.15 M6 0.15 M7 0.10}
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set cell_gds_flavours {L SL R}
 
