@@ -2031,6 +2031,20 @@ Each miter fails on every mutant of its list (a wrap from the wrong sum, the
 far row without its extra beat, the peaking sum from the old value of the
 written register, a decoded register without its reset load, among others).
 
+The peaking lines' flags one edge ahead also take their clock one buffer late
+(section Clock tree targets), since their logic from ``write_row`` stays the
+longest of the fix sites with the decode taken out of it.
+
+RTL freeze 4.0
+^^^^^^^^^^^^^^
+
+The RTL of release 4.0 is frozen at the commit that registers the peaking
+amplitude decode alone (e39e3f8), the last change that a run called for: run
+4.0-B put the utilization at the floorplan at 55.10% with registers for all
+three lines.
+The layout, the clock tree, the constraints' readings and the flow changed
+after it, and the RTL did not.
+
 Closure
 ~~~~~~~
 
