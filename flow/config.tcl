@@ -101,12 +101,11 @@ set spare_tap_penalty 20.0
 # that a hookup on a leaf of port registers moves no port register out of its window.
 set spare_sink_delay_limit 8.0
 # Trims: each region's registers at SS and FF, and each SRAM pair's advance at FF over its input
-# registers. The heads' chains may grow to 10 stages, the last two of any of these cells, which
-# add -2.5 to +8 ps at SS to a BUFx4f stage.
+# registers. A chain holds up to 16 stages, the last two of any of these cells, which add -2.5
+# to +8 ps at SS to a BUFx4f stage.
 set clock_region_targets {west 366.0 arm 366.0 phase 366.0 tables 366.0 east 366.0}
 set clock_sram_advance 30.0
-set clock_trim_cells {BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L
-  BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_trim_cells {BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_trim_max_stages 16
 set clock_branch_registers 200
 set clock_trim_trials 5

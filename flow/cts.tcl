@@ -13,6 +13,13 @@ check_placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
+
+# The spare groups are sited for the two group gates where placement put them, and the clock
+# tree stage moved the main group gate 20.6 um toward its registers, 15.74 um from its nearest
+# group (run 4.0-H), so both gates keep their places from here on.
+foreach name {main_group_gate.icg peak_group_gate.icg} {
+  [$block findInst $name] setPlacementStatus FIRM
+}
 set sram_pins [list]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
