@@ -16,7 +16,7 @@ set db [ord::get_db]
 
 # The spare groups are sited for the two group gates where placement put them, and the clock
 # tree stage moved the main group gate 20.6 um toward its registers, 15.74 um from its nearest
-# group (run 4.0-H), so both gates keep their places from here on.
+# group (run 4.0-J), so both gates keep their places from here on.
 foreach name {main_group_gate.icg peak_group_gate.icg} {
   [$block findInst $name] setPlacementStatus FIRM
 }
