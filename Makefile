@@ -70,7 +70,7 @@ $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v $(PNR_DIR)/sc
 	$(PNR) flow/place.tcl 2>&1 | tee $(PNR_DIR)/logs/2_place.log
 
 $(PNR_DIR)/3_cts.sum: $(PNR_DIR)/2_place.odb FORCE
-	$(call content_stamp,$(PNR_DIR)/2_place.odb $(STAGE_INPUTS) flow/cts.tcl flow/clock_top.tcl flow/scan.tcl)
+	$(call content_stamp,$(PNR_DIR)/2_place.odb $(STAGE_INPUTS) flow/cts.tcl flow/clock_top.tcl flow/scan.tcl flow/spares.tcl)
 
 $(PNR_DIR)/3_cts.odb $(PNR_DIR)/3_cts.def $(PNR_DIR)/3_cts_scan_chains.txt &: $(PNR_DIR)/3_cts.sum
 	$(PNR) flow/cts.tcl 2>&1 | tee $(PNR_DIR)/logs/3_cts.log

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 read_db $::env(RESULTS)/2_place.odb
 read_constraints
@@ -19,6 +20,11 @@ set db [ord::get_db]
 # group (run 4.0-J), so both gates keep their places from here on.
 foreach name {main_group_gate.icg peak_group_gate.icg} {
   [$block findInst $name] setPlacementStatus FIRM
+}
+# The output registers and their pin logic keep their places too, since the groups keep clear of
+# them: the repair after the tree moved an output AND2 3.4 um, to 0.27 um from group 20 (run 4.0-K).
+dict for {name inst} [output_cells $block] {
+  $inst setPlacementStatus FIRM
 }
 set sram_pins [list]
 foreach inst [$block getInsts] {

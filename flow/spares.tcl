@@ -44,7 +44,19 @@ proc spare_dump {path} {
       incr registers
     }
   }
-  # output registers and the buffers between them and their pins
+  set outputs [output_cells $block]
+  dict for {name inst} $outputs {
+    set box [$inst getBBox]
+    set kind [expr {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]] ? "output_register" : "output"}]
+    puts $out [format "%s %s %.4f %.4f %.4f %.4f" $kind $name [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+      [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+  }
+  close $out
+  puts "spares: $registers registers and [dict size $outputs] output cells written to $path"
+}
+
+# output registers and the buffers between them and their pins, which the spare groups keep clear of
+proc output_cells {block} {
   set outputs [dict create]
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] != "OUTPUT" || [string match scan_out* [$bterm getName]]} {
@@ -56,24 +68,16 @@ proc spare_dump {path} {
       if {$driver == "NULL"} {
         break
       }
-      dict set outputs [$driver getName] $driver
+      if {![regexp {^TIE} [[$driver getMaster] getName]]} {
+        dict set outputs [$driver getName] $driver
+      }
       if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
         break
       }
       set net [[$driver findITerm A] getNet]
     }
   }
-  dict for {name inst} $outputs {
-    if {[regexp {^TIE} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set kind [expr {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]] ? "output_register" : "output"}]
-    puts $out [format "%s %s %.4f %.4f %.4f %.4f" $kind $name [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
-      [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
-  }
-  close $out
-  puts "spares: $registers registers and [dict size $outputs] output cells written to $path"
+  return $outputs
 }
 
 proc spare_masters {} {
