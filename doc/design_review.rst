@@ -529,7 +529,7 @@ operation, at limits and mode changes (scan shift, reset, a later metal fix on
 this base) and against the budgets.
 The plan was amended by each fix before the runs.
 B6 to B12 were found in the runs of release 4.0 (run record index, runs 4.0-A
-to 4.0-H), and each changed the design or the flow before the final run.
+to 4.0-L), and each changed the design or the flow before the final run.
 
 .. list-table::
    :header-rows: 1
@@ -565,3 +565,38 @@ to 4.0-H), and each changed the design or the flow before the final run.
      - medium
      - A chain at the clock pin, chosen at the clock tree stage from one to three cells, sets the port registers' mean arrival to release 3.2's at SS and FF.
      - The clock report at SS and FF on the final layout; the interface table against release 3.2's.
+   * - B6
+     - Registers for the decoded delays of all three alignment lines added 54 um2 to the synthesized netlist and put the utilization at the floorplan at 55.10% with the spares, outside 54% +/- 1 (run 4.0-B).
+     - medium
+     - Only the peaking amplitude line's decode is held in registers, where the two-term sum made both short groups of release 3.1; the one-term lines are decoded at the top, where they kept the reserve.
+     - The floorplan check on the placed design in CI and on the final layout; the config and line miters against release 3.2's units.
+   * - B7
+     - The status registers pack against the west pins above the first table, and with the registers' displacement margin added to the output keepout no site reached three of them, so placement stopped (run 4.0-A). Without any margin a group ended 1.35 um from an output register on the final layout.
+     - medium
+     - Output registers keep the check's 1.5 um plus their own measured displacement, at most 0.87 um in run 4.0-A, so 1 um.
+     - The floorplan check's spare placement on the placed and final layout.
+   * - B8
+     - With the channels held, the greedy pairing left two groups 53.7 um apart, over the 50 um bound, and placement stopped (run 4.0-C).
+     - low
+     - The pairing swaps partners by the fourth power of the lengths and starts again from 200 matchings drawn with the run's seed, keeping the one with the shortest longest pair (37.6 um there).
+     - The floorplan check's spare ties on the placed and final layout.
+   * - B9
+     - The fix-site table timed the ports on the router's own reference pick and early edge, and read the status outputs at +28.6 ps where sign-off's convention gives +82.0 ps (run 4.0-C).
+     - medium
+     - The fix-site table times the ports against the reference register that sign-off names, with its convention, through the same procedure as the interface table.
+     - ``make fix-sites`` on the final layout.
+   * - B10
+     - The designed clock top drew 0.59 mW more at full load than the builder's own tree, all of it in the branches behind the clock gates (175 more buffers), and put the block at 27.824 mW against its 27.5 mW goal (run 4.0-F); no variant that held its arrivals came within 0.5 mW.
+     - high
+     - Release 4.0 builds the builder's tree from the pin and sets its insertion with a chain at the pin; the designed form stays in the flow (release notes, section Open items of release 4.0).
+     - The power check and sign-off's power goal on the final layout; the run record Clock top, section Power.
+   * - B11
+     - The clock gates' CLK to GCLK arc carries a condition on SE, which the timer disables in shift mode, so no rising edge reached the gated registers in the views' read-back of shift mode, and release 3.1's read-back gave +30.0 ps of hold where sign-off gives +5.7 ps.
+     - medium
+     - The read-back takes a copy of the sequential libraries without that condition, as sign-off does.
+     - ``make views`` and ``make views-selftest`` on the release run's layout.
+   * - B12
+     - The clock tree stage moved the main group gate 20.6 um toward its registers, 15.74 um from its nearest spare group (run 4.0-J), and an output AND2 3.4 um, to 0.27 um from group 20 (run 4.0-K), after the groups had been sited.
+     - medium
+     - The two group gates, the output registers and their pin logic keep the places that placement gave them from the clock tree stage on.
+     - The spare checks on the final layout.

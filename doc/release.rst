@@ -130,9 +130,8 @@ Make targets
 ------------
 
 Beside ``make ci``, the test command, and ``make signoff``, which builds
-release 3.1's layout from a clean checkout, makes release 3.2's fix on it and
-runs release 3.2's sign-off and every project check on the fixed layout, main
-(release 3.2) has these targets:
+release 4.0's layout from a clean checkout and runs its sign-off and every
+project check on the final layout, main (release 4.0) has these targets:
 
 .. list-table::
    :header-rows: 1
@@ -141,9 +140,9 @@ runs release 3.2's sign-off and every project check on the fixed layout, main
    * - Command
      - What it does
    * - ``make views``
-     - Hand-off views in ``build/handoff``: GDS, abstract LEF, netlist, one SPEF from sign-off's extraction (the kit has one RC corner), and Liberty and SDC per corner, read back and checked
+     - Hand-off views in ``build/handoff``: GDS, abstract LEF, netlist, one SPEF from sign-off's extraction (the kit has one RC corner), and Liberty and SDC per corner, read back and checked; prints sign-off's, the interface table's and the read-back's slack of every port and fails on a difference over 2 ps
    * - ``make views-selftest``
-     - Shows the views check failing on twelve copies of the views with one fault each
+     - Shows the views check failing on copies of the views with one fault each
    * - ``make handoff-reports``
      - Interface timing, worst paths and power for the parent, as run records
    * - ``make picture``
@@ -155,29 +154,23 @@ runs release 3.2's sign-off and every project check on the fixed layout, main
    * - ``make place``, ``make final``, ``make eco``
      - Flow stages, each redone only when the content of its inputs changes; the ECO holds the threshold recovery
    * - ``make spare-check-selftest``
-     - Shows the spare checks failing on seven copies of a layout with one fault each
+     - Shows the spare checks failing on copies of a layout with one fault each
    * - ``make check-spares-final``
      - The spare checks and the free tracks beside each group on the final layout
    * - ``make fix-sites``, ``make spare-reserve``
-     - Slack of the fix sites against the 40 ps reserve, and the timing of one spare level that derives it
+     - Slack of the fix sites against the 40 ps reserve, the ports against sign-off's reference register, and the timing of one spare level that derives it
    * - ``make spare-report``
      - Each spare group's place, nearest registers, free tracks and nearby slack
+   * - ``make check-channel-mouths``
+     - Fails if any GCell over the tables beside a table channel is full on any layer in the route stage's last global route
+   * - ``make clock-stability``
+     - Builds the clock tree again on the same placement without the spare cells and with leaves of 20 sinks, and fails if a region's mean, the port registers' mean or window or an SRAM clock advance at FF moves by more than 5 ps
+   * - ``make miter-config-r32``, ``make miter-align-r32``
+     - Miters of the configuration unit and the alignment lines against release 3.2's units, with their mutants
+   * - ``make peak-collision``, ``make peak-mutants``, ``make peak-gate-proofs``
+     - The collision top of PEAK_SEEN, the mutants of its logic through the bench and the collision top, and the miters of the gate mutants that no run can see
    * - ``make record``
      - Writes sign-off's figures of record into ``runs/signoff.csv``
-   * - ``make signoff-3.1``
-     - Release 3.1's layout, its own sign-off run and its project checks
-   * - ``make r32-src``, ``make r32-synth``
-     - Revision 3's patched copy of the sources in ``build/r32/src`` and its resynthesized netlist
-   * - ``make fix``
-     - Release 3.2's fix on release 3.1's final layout: plan, connections, trial equivalence, scratch route, splice and comparison, final views of the layout in ``build/r32/pnr``
-   * - ``make r32-signoff-full``, ``make r32-checks``, ``make r32-record``
-     - Release 3.2's sign-off run, the project's checks on the fixed layout, and its figures of record
-   * - ``make r32-fix-paths``
-     - Setup and hold of every path through the fix's new nets on sign-off's extraction
-   * - ``make r32-views``, ``make r32-handoff-reports``, ``make r32-spare-report``
-     - Release 3.2's hand-off views and tables, and the group report with the groups used and left
-   * - ``make r32-mutants``
-     - Mutants of the PEAK_SEEN logic through the patched bench and the collision top
 
 The synthesis tool, the router, the simulator and the equivalence checker are
 listed with their versions and steps in Tools, the notes in ``tools/``, and

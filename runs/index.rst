@@ -513,3 +513,33 @@ section Markers at the notch); the DRC column of those rows leaves them out.
      -
      -
      - Clock top
+   * - 4.0-H
+     - 4.0-F with the builder's tree from the pin, spare gates on branches and the chain at the pin
+     - route stage (two M7 gcell edges in the third table channel over the capacity left at 85%)
+     -
+     -
+     -
+     - 2 edges
+     -
+     -
+     - Release 4.0 new base
+   * - 4.0-J
+     - 4.0-H with 90% of M7's tracks in global route
+     - make signoff; sign-off passes all but the record, the final spare check finds the main group gate 15.74 um from a group
+     - +10.1
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 6,294
+     - Release 4.0 new base
+   * - 4.0-K
+     - 4.0-J with the group gates kept in place from the clock tree stage
+     - make signoff; sign-off passes all but the record, the final spare check finds an output AND2 0.27 um from group 20
+     - +10.0
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 6,291
+     - Release 4.0 new base
