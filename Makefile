@@ -202,8 +202,8 @@ ci:
 SIGNOFF_DIR := build/signoff_run
 RELEASE_FINAL := $(PNR_DIR)/7_eco
 FINAL := $(RELEASE_FINAL)
-SIGNOFF_CHECKS := check-model check-pins check-floorplan check-spares-final notch-top final-power final-gating final-vt check-xcheck \
-  final-xcheck final-scan final-clocks
+SIGNOFF_CHECKS := check-model check-pins check-floorplan check-spares-final check-channel-mouths notch-top final-power final-gating \
+  final-vt check-xcheck final-xcheck final-scan final-clocks
 
 .PHONY: signoff-pre signoff-full final-power final-gating final-vt final-xcheck final-scan final-clocks
 

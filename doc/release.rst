@@ -15,6 +15,10 @@ with, on a clean checkout:
      - Clock
      - Commit
      - Rebuild
+   * - 4.0, revision 3 in a new base
+     - 1474.56 MHz
+     - the commit whose message begins "Release 4.0:"
+     - ``make signoff && signoff run signoff/okabena_dtx.toml --release --out build/signoff_release``
    * - 3.2, revision 3 by a metal-only fix
      - 1474.56 MHz
      - 06727e2
@@ -51,6 +55,9 @@ rebuild leaves in ``build/``, from the commit and with the commands below:
    * - Release
      - Commit
      - Hand-off
+   * - 4.0
+     - the release commit
+     - ``make views && make handoff-reports HANDOFF_REPORTS_RUN=release-4.0``
    * - 3.2
      - the commit whose message begins "Release 3.2 run record"
      - ``make r32-views R32_VIEWS_SPEF_DIR=build/r32/signoff_release/parasitics && make r32-handoff-reports HANDOFF_REPORTS_RUN=release-3.2``
@@ -181,6 +188,169 @@ refused the re-pipelined units), Yosys builds simulation cell models and port
 lists, Verilator runs the bench inside sign-off, and Python 3 with NumPy runs
 the project's own checks and picks the spare sites.
 The ASAP7 platform is read in place from ``$FLOW_HOME/platforms/asap7``.
+
+Release 4.0
+-----------
+
+Release 4.0 is the next full-layer base: revision 3 of the function written in
+the RTL, laid out again at 1474.56 MHz in the frozen outline with the same
+pins, SRAM placement, modes and locked limits, and cycle for cycle with
+release 3.2 at the ports.
+ERROR bit 6 (PEAK_SEEN) and ID revision 3 behave exactly as in release 3.2
+(the interface, section Peak monitor), and the register interface does not
+change.
+Spare cells are again in the base layers, and none is used.
+A parent built on release 3.2 takes release 4.0 with new views and the same
+clock arrival at the port registers.
+
+What changed, and why:
+
+- Revision 3 is ordinary logic of the configuration unit. The lock moved to
+  release 3.2's revision 3 bench and model, release 3.2's patch set and fix
+  stage left main, and the collision top, the PEAK_SEEN mutants with miter
+  proofs of the five gate mutants that no run can observe, and the cycle-match
+  testbench against release 3.2's top run in CI.
+- The five fix-site groups that release 3.1 left short of the 40 ps reserve
+  are mended at their cause: the peaking amplitude line's delay is decoded in
+  registers of the configuration unit, loaded with the alignment registers,
+  the one-term lines are decoded at the top, every line forms its near and far
+  rows side by side, and the peaking lines' flags one edge ahead take their
+  clock one buffer late. Miters prove both changed units equal to release
+  3.2's (specification, section Fix-site reserve of release 4.0). Registers
+  for all three lines had put the utilization at 55.10% (run 4.0-B).
+- The clock tree is the builder's own tree from the ``clk`` pin, and a chain
+  at the pin, chosen by timing at the clock tree stage, sets the port
+  registers' mean arrival to release 3.2's at SS and FF. The spare gates take
+  their clock after the build from nearby ungated branches, so their flops
+  see the clock near the registers' mean and fewer clock cells serve them
+  alone. The designed top (a fixed trunk to five region heads, with chains
+  trimmed by timing) held every stability figure within 5 ps but drew 0.6 mW
+  more at full load and broke the 27.5 mW goal (run record Clock top, section
+  Power); it stays in the flow for the next base.
+- The table pairs' pin-side logic is held in its channel and the read capture
+  registers a quarter to half way up, so the channel mouths keep a free track
+  on every layer in global route (run record Table channel mouths).
+- Each scan chain ends on a flop beside its ``scan_out`` pin, and every port
+  reading, the views' constraints, the interface table, the views' read-back
+  and the fix-site table, takes sign-off's reference register and arrival
+  convention.
+- Synthesis and its activity run follow the content of their inputs.
+
+Targets of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Figures of run 4.0-L, ``make signoff`` on a clean clone of the commit before
+the release commit (run record index), beside release 3.2's of run 3.2-C.
+Sign-off passed every check but the record, whose figures ``make record`` then
+wrote from the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 4.0
+     - Release 3.2
+   * - Setup at SS, hold at FF
+     - +10.0 ps, +5.5 ps
+     - +10.0 ps, +5.7 ps
+   * - Worst port path at SS, func (sign-off)
+     - +20.3 ps (``scan_in[10]``), outputs +52.5 ps
+     - +0.2 ps in the interface table (``scan_out[8]``)
+   * - Full load, back-off, idle
+     - 27.152 mW, 78.7%, 11.4%
+     - 26.686 mW, 78.93%, 11.2%
+   * - Standard-cell power (sign-off)
+     - 26.879 mW
+     - 26.418 mW
+   * - Drop, VDD and VSS
+     - 1.57%, 1.68%
+     - 1.58%, 1.71%
+   * - Port registers' mean arrival, SS and FF (clock report)
+     - 348.6 ps, 197.7 ps
+     - 347.0 ps, 197.2 ps
+   * - Port registers around their mean, SS
+     - 18.0 ps
+     - 21.6 ps
+   * - Skew over the registers, SS (design registers alone)
+     - 86.1 ps (35.8 ps)
+     - 48.6 ps
+   * - Clock cells serving spare gates alone
+     - 9
+     - 17 (0.114 mW)
+   * - Gated flops, SLVT share
+     - 96.89%, 3.57%
+     - 96.88%, 5.11%
+   * - Utilization at the floorplan with the spares
+     - 54.98% (54.69% without)
+     - 54.93%
+   * - Spare groups
+     - 44 groups, 616 cells, 58.38 um2, none used
+     - 42 groups, 20 cells used
+   * - Fix-site groups at 40 ps or more, SS
+     - 158 of 165, worst +18.8 ps
+     - 153 of 158, worst +37.5 ps
+   * - Table channel mouths in global route
+     - no full GCell on any layer
+     - M6 at 107 to 110%
+   * - Chain ends from their ``scan_out`` pins
+     - within a few um, no spare flop
+     - up to 62 um, chain 8 on a spare flop
+   * - Standard cells
+     - 42,885 and 616 spare cells
+     - 42,886 and 588 spare cells
+
+The SLVT share fell because the synthesized netlist of the frozen RTL took
+fewer SLVT cells (3.76%) and the fix sites stay LVT.
+
+Open items of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rows of ``signoff/pending`` hold these, each with its figure:
+
+- Fix-site reserve (step 2 of the plan). 7 of 165 groups hold less than
+  40 ps at SS, against 5 of 158 in release 3.1. The worst are the peaking
+  amplitude line's flags one edge ahead (+18.8 ps, with two hold buffers at
+  their data pins behind their late clock, and +19.0 and +19.4 ps out of the
+  ``peak_amp_near_wrap`` and ``peak_amp_beats`` registers to them), the
+  interpolators' ``amp_14`` registers (+23.8 ps in the main tables, +30.1 ps
+  in the peaking tables) and ``ingress.sample_ahead`` from ``bb_valid``
+  (+36.5 ps). The decode taken out of the paths mended the groups out of
+  the alignment registers (+45.0 to +188.8 ps, against +37.7 and +37.9 ps in
+  release 3.1), but the row logic from ``write_row`` stayed long, and the late clock at the flags drew hold
+  buffers onto the same data pins. Three changes were tried: registers for
+  every line's decode, for the peaking amplitude line's alone, and the late
+  clock. A metal fix at the short groups takes one NAND2xp5 level or none.
+- Designed clock top (step 3). The designed top, a fixed trunk to five region
+  heads with chains trimmed by timing, passed the stability rule (every
+  figure within 4.9 ps, run 4.0-S) but drew 0.59 mW more at full load than
+  the builder's tree and broke the 27.5 mW goal (run 4.0-F, 27.824 mW), with
+  every variant tried 0.5 mW or more above the builder's tree (run record
+  Clock top, section Power). Release 4.0 builds the builder's tree and holds
+  the port registers' mean with the chain at the pin, which closes findings
+  B1 and B5 and leaves B3 open: the builder's tree may still change its shape
+  on a small change of its input, and only the port registers' mean is held
+  against it.
+- Spare flops' clock. The latest spare flop arrives 58 ps after the
+  registers' mean, so the skew over all registers, the spare flops included,
+  is 86.1 ps at SS and 54.8 ps at FF against the targets of 80 and 50 ps. The
+  design's own registers span 35.8 ps at SS, and the spare flops carry no
+  data until a metal fix uses them.
+
+Noticed and left as they are:
+
+- The back-off margin is 0.3 points (78.7% against 79.0%), and full load
+  holds 0.35 mW under its goal.
+- The stage estimate of the builder's tree reads 24.5 and 14.5 ps above the
+  routed clock report at SS and FF; the chain at the pin takes those offsets
+  from runs 4.0-A and 4.0-B, and run 4.0-L lands at +1.6 and +0.5 ps from the
+  targets.
+- The gate proofs of PEAK_SEEN assume the ingress protocol (``cfg_valid`` only
+  in the cycle after ``cfg_ahead``), which they model and do not prove on
+  ``dtx_ingress``.
+- Sign-off picks its reference register per layout, so the port rows of two
+  layouts can differ by a few ps with no port path changed; every reading of
+  one layout takes the same register.
+
 
 Release 3.2
 -----------

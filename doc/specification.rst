@@ -613,7 +613,9 @@ SRAM clock advance
 
 The SRAM clock pins are clocked ahead of the address registers by enough to
 cover the 55 ps hold at the fast corner, about 45 ps there and about 85 ps at
-the slow corner.
+the slow corner in release 2.0, and at least 26.8 ps at FF and 46.5 ps at SS
+over the mean of each SRAM's input registers in release 4.0 (run 4.0-L), with
+the SRAM inputs' hold at 5 ps or more.
 No rows of hold buffers then form at the 592 input pins of the macros.
 The address path keeps about 600 ps of setup at the slow corner, and the read
 path gains the same advance.

@@ -1,10 +1,13 @@
 Clock top
 =========
 
-Release 4.0 replaces the top of the clock tree, which the tree builder chose
-for itself in every earlier release, by a fixed trunk of placed buffers from
-the west ``clk`` pin to one head for each region of the floorplan
-(specification, section Clock tree targets).
+The designed form of the clock tree replaces the top of the tree, which the
+tree builder chose for itself in every earlier release, by a fixed trunk of
+placed buffers from the west ``clk`` pin to one head for each region of the
+floorplan (specification, section Clock tree targets).
+Release 4.0 does not use it, because its trees below the heads drew more
+power than the full-load goal leaves (section Power), and builds the
+builder's tree with a chain at the pin instead.
 In release 3.1 the builder's root drove a single BUFx4f, the port registers'
 mean arrival moved from 302.8 to 349.0 ps at SS, and trees built again on the
 same placement came out up to 40 ps apart (release notes, section Clock

@@ -504,8 +504,8 @@ section Markers at the notch); the DRC column of those rows leaves them out.
      - 6,369
      - Release 4.0 new base
    * - 4.0-S
-     - 4.0-F's placement, the designed clock top with chains trimmed by timing, and eleven other trees
-     - clock tree stage and its power estimate; the stability rule on the trimmed form (PASS)
+     - 4.0-F's placement, the designed clock top with chains trimmed by timing, and eight other trees
+     - clock tree stage and its power estimate; the stability rule on the trimmed form on 4.0-C's placement (PASS)
      -
      -
      -
@@ -542,4 +542,14 @@ section Markers at the notch); the DRC column of those rows leaves them out.
      - 0
      - 0
      - 6,291
+     - Release 4.0 new base
+   * - 4.0-L
+     - 4.0-K with the output registers and their pin logic kept in place from the clock tree stage, 42,885 cells and 616 spare cells
+     - make signoff on a clean clone, then make record (every check passes)
+     - +10.0
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 6,310
      - Release 4.0 new base
