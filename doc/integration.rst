@@ -290,7 +290,10 @@ sets the port registers' mean arrival to release 3.2's at SS and at FF
 whatever form the tree builder gives the tree below it (specification, section
 Clock tree targets), so that a parent balanced to release 3.2 needs no new
 balance.
-The arrivals of the release are in the run record Interface timing.
+In release 4.0 the port registers' mean arrival is 350.3 ps at SS and 199.2 ps
+at FF (release 3.2: 349.0 and 199.0 ps), and the mean over all registers,
+which the budgets count from, 350.0 and 199.3 ps in sign-off's reading; the
+reference register of each corner is named in the run record Interface timing.
 The chain moves every register alike, so it does not move the budgets.
 The builder's own tree can still change its shape on small changes of its
 input, and the chain absorbs that only in the port registers' mean, not in

@@ -17,7 +17,7 @@ with, on a clean checkout:
      - Rebuild
    * - 4.0, revision 3 in a new base
      - 1474.56 MHz
-     - the commit whose message begins "Release 4.0:"
+     - 95f03d4
      - ``make signoff && signoff run signoff/okabena_dtx.toml --release --out build/signoff_release``
    * - 3.2, revision 3 by a metal-only fix
      - 1474.56 MHz
@@ -56,8 +56,8 @@ rebuild leaves in ``build/``, from the commit and with the commands below:
      - Commit
      - Hand-off
    * - 4.0
-     - the release commit
-     - ``make views && make handoff-reports HANDOFF_REPORTS_RUN=release-4.0``
+     - 95f03d4
+     - ``make views && make views-selftest && make handoff-reports HANDOFF_REPORTS_RUN=release-4.0``
    * - 3.2
      - the commit whose message begins "Release 3.2 run record"
      - ``make r32-views R32_VIEWS_SPEF_DIR=build/r32/signoff_release/parasitics && make r32-handoff-reports HANDOFF_REPORTS_RUN=release-3.2``
@@ -301,6 +301,66 @@ wrote from the same layout.
 
 The SLVT share fell because the synthesized netlist of the frozen RTL took
 fewer SLVT cells (3.76%) and the fix sites stay LVT.
+
+Hand-off views of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0 is commit 95f03d4, whose message begins "Release 4.0:".
+On a clean clone of it with an empty ``HOME`` and the locked files beside it,
+``make signoff`` built run 4.0-L's final layout exactly (same DEF) with
+SIGNOFF PASS, the lock and the record included, and its fourteen project
+steps passing, in 20 min 6 s, and ``signoff run signoff/okabena_dtx.toml
+--release`` gave SIGNOFF PASS (run release-4.0, run record Sign-off, section
+Release 4.0).
+``make ci`` passed its 24 steps in 21 min 10 s on a clean clone of 95f03d4
+with an empty ``HOME``, with the release run sharing the machine.
+
+``make views`` then wrote GDS, abstract, netlist, one SPEF, and per corner the
+Liberty and SDC into ``build/handoff`` from the final layout and the release
+run's extraction, read them back, and printed sign-off's, the interface
+table's and the read-back's slack of every port: the three agree within
+0.26 ps over 4,650 port checks.
+``make views-selftest`` caught every faulty copy and passed the views
+themselves.
+The interface timing, worst paths and power tables for the parent are the run
+records Interface timing, Worst paths and Power of the top, made from run
+release-4.0.
+Release 3.2's figures beside them are those of its own tables, read on the
+router's own reference register, so its port rows are not read the same way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Setup at SS and hold at FF, func (ps)
+     - Release 4.0
+     - Release 3.2
+   * - Baseband in (``bb_*``)
+     - +36.4, +15.0
+     - +54.4, +11.3
+   * - Status out (``st_*``)
+     - +81.8, +52.6
+     - +49.5, +28.4
+   * - Amplitude codes out (``am_*``)
+     - +144.8, +40.2
+     - +103.8, +24.8
+   * - Phase codes out (``pm_*``)
+     - +129.7, +43.7
+     - +91.0, +26.1
+   * - Scan out (``scan_out``)
+     - +52.5, +56.7
+     - +0.2, +29.1
+   * - Scan in (``scan_in``), func
+     - +20.3, +19.1
+     - 
+   * - Register to register
+     - +10.0, +5.5
+     - +10.0, +5.7
+@POWERROWS@
+The rows differ with the new layout and with the reading: every reading now
+takes sign-off's reference register and its late arrival for an output's
+setup, where release 3.2's table took the router's own pick and its early
+arrival, and the inputs no longer take that early arrival.
 
 Open items of release 4.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -130,6 +130,54 @@ pending item does not enter it.
 Liberty views and six SDC files into ``build/handoff`` and read them back
 without a finding.
 
+Release 4.0
+-----------
+
+Run release-4.0 is the release commit 95f03d4 on a clean clone, with
+``build/`` empty, an empty ``HOME`` and the locked files beside it:
+``make signoff`` (20 min 6 s), then ``signoff run signoff/okabena_dtx.toml
+--release`` (8 min 36 s).
+``make signoff`` built run 4.0-L's final layout exactly (DEF sha256
+ca2760f78701), and sign-off, the lock and the record included, and the
+fourteen project steps passed:
+
+.. code-block:: text
+
+   make signoff
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 97 s
+   PASS  slack        42 of 42 items passed, 100 s
+   PASS  clocks       10 of 10 items passed, 320 s
+   PASS  bench        15 of 15 items passed, 341 s
+   PASS  power        3 of 3 items passed, 463 s
+   PASS  drc          3 of 3 items passed, 471 s
+   PASS  ir           2 of 2 items passed, 528 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS okabena_dtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS spare area: 58.38 um2 of spare cells (at most 60), utilization at the floorplan 54.69% without and 54.98% with them
+   channel mouths: PASS, no full GCell in 4 mouths on 6 layers
+   power: PASS, full load at 27.152 mW against the goal of at most 27.5 mW
+   power: PASS, back-off at 78.68% of full load against the goal of at most 79.0%
+   gated flops: PASS, 96.89% with the spare flops (96.87% without) against at least 85%
+   registers: 8734 read, 0 unknown: 0 of 44 spare flops and 0 others
+   scan shift: 16 chains pass
+   signoff: 14 passed, 0 failed
+
+   signoff run signoff/okabena_dtx.toml --release
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS okabena_dtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures are those of run 4.0-L (run record Release 4.0 new base).
+The open rows of ``signoff/pending`` are the project's own and name no check
+of sign-off.
+The hand-off views and tables were then made in the same clone on that
+layout (release notes, section Release 4.0).
+``make ci`` passed its 24 steps in 21 min 10 s on a clean clone of 95f03d4
+with an empty ``HOME``, while the release run shared the machine.
+
 Release 3.2
 -----------
 

@@ -69,7 +69,7 @@ checks.
 
 | Release | Commit | Clock |
 |---|---|---|
-| 4.0, revision 3 in a new base | the commit "Release 4.0:" | 1474.56 MHz |
+| 4.0, revision 3 in a new base | 95f03d4 | 1474.56 MHz |
 | 3.2, revision 3 by a metal-only fix | 06727e2 | 1474.56 MHz |
 | 3.1, spare cells | 328e707 | 1474.56 MHz |
 | 3.0, speed grade | 2a41620 | 1474.56 MHz |
