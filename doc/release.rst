@@ -321,7 +321,7 @@ run's extraction, read them back, and printed sign-off's, the interface
 table's and the read-back's slack of every port: the three agree within
 0.26 ps over 4,650 port checks.
 ``make views-selftest`` caught every faulty copy and passed the views
-themselves.
+themselves (15 of 15 cases).
 The interface timing, worst paths and power tables for the parent are the run
 records Interface timing, Worst paths and Power of the top, made from run
 release-4.0.
@@ -356,7 +356,12 @@ router's own reference register, so its port rows are not read the same way:
    * - Register to register
      - +10.0, +5.5
      - +10.0, +5.7
-@POWERROWS@
+   * - Instance power, full load, with the SRAMs
+     - 59.68 mW
+     - 59.23 mW
+   * - Instance power, back-off, with the SRAMs
+     - 41.78 mW
+     - 41.50 mW
 The rows differ with the new layout and with the reading: every reading now
 takes sign-off's reference register and its late arrival for an output's
 setup, where release 3.2's table took the router's own pick and its early
