@@ -57,7 +57,7 @@ rebuild leaves in ``build/``, from the commit and with the commands below:
      - Hand-off
    * - 4.0
      - 95f03d4
-     - ``make views && make views-selftest && make handoff-reports HANDOFF_REPORTS_RUN=release-4.0``
+     - ``make views && make views-selftest && make handoff-interface handoff-paths HANDOFF_REPORTS_RUN=release-4.0 && make check-power POWER_NETLIST=build/pnr/7_eco.v POWER_DEF= POWER_SPEF=build/signoff_run/full/parasitics/TT.spef POWER_DIR=build/checks/power/handoff && make handoff-power HANDOFF_REPORTS_RUN=release-4.0 HANDOFF_REPORTS_POWER=build/checks/power/handoff``
    * - 3.2
      - the commit whose message begins "Release 3.2 run record"
      - ``make r32-views R32_VIEWS_SPEF_DIR=build/r32/signoff_release/parasitics && make r32-handoff-reports HANDOFF_REPORTS_RUN=release-3.2``
