@@ -2011,8 +2011,9 @@ the new registers' inputs.
 On release 4.0's final layout (run 4.0-L, run record Fix sites of run 4.0-L)
 158 of 165 groups keep the reserve, and the groups out of the alignment
 registers hold +45.0 to +188.8 ps.
-Seven fall short: the peaking amplitude line's flags one edge ahead and the
-two ``peak_amp_*`` groups that end there (+18.8 to +19.4 ps), the
+Seven fall short: the peaking amplitude line's flags one edge ahead, with the
+``write_row`` registers and the two ``peak_amp_*`` groups whose paths end
+there (+18.8 to +19.4 ps), the
 interpolators' ``amp_14`` registers of the main and peaking tables (+23.8 and
 +30.1 ps) and ``ingress.sample_ahead`` (+36.5 ps).
 The row logic from ``write_row`` stays the longest path into the flags, and
