@@ -405,6 +405,9 @@ Noticed and left as they are:
 
 - The back-off margin is 0.3 points (78.7% against 79.0%), and full load
   holds 0.35 mW under its goal.
+- ``make ci`` took 21 min 10 s for its 24 steps with the release run sharing
+  the machine, against the 20 minutes that CI is to stay under; it was not
+  timed alone before the release.
 - The stage estimate of the builder's tree reads 24.5 and 14.5 ps above the
   routed clock report at SS and FF; the chain at the pin takes those offsets
   from runs 4.0-A and 4.0-B, and run 4.0-L lands at +1.6 and +0.5 ps from the
