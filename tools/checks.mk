@@ -165,8 +165,9 @@ $(CLOCKS_DIR)/%.log: $(CLOCKS_NETLIST) $(CLOCKS_SPEF) scripts/clock_report.tcl c
 	PLATFORM_DIR=$(CHECK_PLATFORM_DIR) CLOCK_MODE=$(firstword $(subst _, ,$*)) CLOCK_CORNER=$(lastword $(subst _, ,$*)) \
 	  CLOCK_SDC=constraints/$(firstword $(subst _, ,$*)).sdc CLOCK_NETLIST=$(CLOCKS_NETLIST) CLOCK_SPEF=$(CLOCKS_SPEF) \
 	  CLOCK_REPORT=$(CLOCKS_DIR)/$*.txt $(CHECK_PNR) scripts/clock_report.tcl > $@ 2>&1 \
-	  || { grep -E '^(FAIL|Error|CLOCKS)' $@ || tail -n 20 $@; exit 1; }
-	$(call expect_last_line,$@,CLOCKS PASS $(subst _, ,$*))
+	  || { grep -E '^(FAIL|MISS|Error|CLOCKS)' $@ || tail -n 20 $@; exit 1; }
+	@tail -n 1 $@ | grep -qE '^CLOCKS (PASS|MISS) $(subst _, ,$*)(:|$$)' \
+	  || { tail -n 20 $@; echo "$@ ends in neither CLOCKS PASS nor CLOCKS MISS"; exit 1; }
 
 check-clocks: $(foreach run,$(CLOCKS_RUNS),$(CLOCKS_DIR)/$(run).log)
 	cat $(foreach run,$(CLOCKS_RUNS),$(CLOCKS_DIR)/$(run).txt) > $(CLOCKS_DIR)/clock_report.txt
@@ -174,6 +175,8 @@ check-clocks: $(foreach run,$(CLOCKS_RUNS),$(CLOCKS_DIR)/$(run).log)
 	@sed -n 's/^TABLE //p' $(CLOCKS_DIR)/clock_report.txt
 	@grep -h -E '^(spare flops|clock cells (that serve|behind))' $(CLOCKS_DIR)/func_SS.txt
 	@grep -c '^FIGURE' $(CLOCKS_DIR)/clock_report.txt | xargs printf '%s figures in $(CLOCKS_DIR)/clock_report.txt\n'
+	@! grep -h '^MISS ' $(CLOCKS_DIR)/clock_report.txt \
+	  || { echo "MISSED $$(sed -n 's/^MISS \([^:]*\):.*/\1/p' $(CLOCKS_DIR)/clock_report.txt | sort -u | tr '\n' ' ')"; exit 1; }
 
 # pin rules of the clock gates and SRAMs around every run of the testbench. The sign-off
 # bench may not reach inside the design, so these run in a top of their own.
@@ -337,6 +340,8 @@ FIX_SITES_SIGNOFF_SDC ?= build/signoff_run/full/timing/func/SS/effective.sdc
 FIX_SITES_DIR ?= $(CHECKS_DIR)/fix_sites
 FIX_SITES_TITLE ?= $(basename $(notdir $(FIX_SITES_DB)))
 FIX_SITES_OUTPUT ?= $(FIX_SITES_DIR)/fix_reserve.rst
+# --fail-short makes a group short of the reserve fail the table
+FIX_SITES_FAIL_SHORT ?=
 
 .PHONY: fix-sites spare-reserve spare-report
 
@@ -350,7 +355,7 @@ fix-sites: scripts/fix_sites.tcl scripts/signoff_reference.tcl scripts/fix_sites
 	  || { tail -n 20 $(FIX_SITES_DIR)/fix_sites.log; exit 1; }
 	@tail -n 1 $(FIX_SITES_DIR)/fix_sites.log
 	python3 scripts/fix_sites.py table $(FIX_SITES_DIR) --reserve $(FIX_RESERVE_PS) --title "$(FIX_SITES_TITLE)" \
-	  --output $(FIX_SITES_OUTPUT)
+	  --output $(FIX_SITES_OUTPUT) $(FIX_SITES_FAIL_SHORT)
 
 # cost of one spare level and the wire of the near rule at SS, on a netlist of its own, with the
 # median input slew of the fix-site session. The driver is a spare kind. The reserve is set by
