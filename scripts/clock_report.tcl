@@ -11,9 +11,25 @@ set lib_dir $platform_dir/lib/NLDM
 # the specification's limit on port register clocks against the mean arrival
 set port_limit 30.0
 
+# the specification's clock tree targets at this corner. A missed target is named by its
+# key in signoff/pending, so that make signoff can tell an open target from a fault.
+set targets {
+  SS {insertion 370.0 skew 80.0 port_window 20.0}
+  TT {insertion 280.0 skew 60.0 port_window 15.0}
+  FF {insertion 230.0 skew 50.0 port_window 15.0 sram_advance 20.0}
+}
+if {![dict exists $targets $corner]} {
+  error "clocks: no clock tree targets for corner $corner"
+}
+set corner_targets [dict get $targets $corner]
+
 set faults [list]
 proc fault {text} {
   lappend ::faults $text
+}
+set misses [list]
+proc miss {key text} {
+  lappend ::misses [list $key $text]
 }
 
 # this corner's Liberty of every flavour that the flow maps to
@@ -284,9 +300,33 @@ foreach {label key names} [list \
   figure ${key}_skew_ps $skew
 }
 
+# insertion and skew over every register, spare flops included
+set flop_values [spread [dict keys $flop_pins]]
+set design_values [spread [lsearch -all -inline -not -regexp [dict keys $flop_pins] {^spare_\d+_flop_}]]
+if {$flop_values != "" && $design_values != ""} {
+  lassign $flop_values count low average high skew
+  set design_skew [lindex $design_values 4]
+  figure design_clock_skew_ps $design_skew
+  set insertion_target [dict get $corner_targets insertion]
+  set skew_target [dict get $corner_targets skew]
+  line [format "targets: insertion %.1f ps against %.0f ps, skew %.1f ps against %.0f ps (%.1f ps without the spare flops)" \
+    $average $insertion_target $skew $skew_target $design_skew]
+  if {$average > $insertion_target} {
+    miss clock-insertion [format "mean arrival over the registers %.1f ps, over the target of %.0f ps" $average $insertion_target]
+  }
+  if {$skew > $skew_target} {
+    if {$design_skew > $skew_target} {
+      miss clock-skew [format "skew over the registers %.1f ps, over the target of %.0f ps (%.1f ps without the spare flops)" \
+        $skew $skew_target $design_skew]
+    } else {
+      miss spare-clock-skew [format "skew over the registers %.1f ps with the spare flops, over the target of %.0f ps (%.1f ps without them)" \
+        $skew $skew_target $design_skew]
+    }
+  }
+}
+
 # port registers against their own mean and against the mean of every flop, from which
 # the port budgets count
-set flop_values [spread [dict keys $flop_pins]]
 set port_values [spread [dict keys $port_pins]]
 if {$flop_values != "" && $port_values != ""} {
   set flop_mean [lindex $flop_values 2]
@@ -312,6 +352,11 @@ if {$flop_values != "" && $port_values != ""} {
     if {[lindex $worst 0] > $port_limit} {
       fault [format "port register %s is %.1f ps from %s, over %.0f ps" [lindex $worst 1] [lindex $worst 0] $reference $port_limit]
     }
+  }
+  set window_target [dict get $corner_targets port_window]
+  if {[lindex $own_worst 0] > $window_target} {
+    miss port-clock-window [format "port register %s is %.1f ps from their mean, over the target of %.0f ps" \
+      [lindex $own_worst 1] [lindex $own_worst 0] $window_target]
   }
 }
 
@@ -437,6 +482,10 @@ foreach name [lsort [dict keys $sram_pins]] {
 if {[llength $advances] > 0} {
   figure sram_clock_advance_min_ps [tcl::mathfunc::min {*}$advances]
   figure sram_clock_advance_mean_ps [mean $advances]
+  if {[dict exists $corner_targets sram_advance] && [tcl::mathfunc::min {*}$advances] < [dict get $corner_targets sram_advance]} {
+    miss sram-clock-advance [format "least SRAM clock advance %.1f ps, under the target of %.0f ps" \
+      [tcl::mathfunc::min {*}$advances] [dict get $corner_targets sram_advance]]
+  }
 }
 
 # liberty max_transition of a cell pin, else the library default, in ps
@@ -588,13 +637,16 @@ if {$timer_faults > 10} {
 }
 
 # report and verdict
-if {[llength $faults] > 0} {
+if {[llength $faults] > 0 || [llength $misses] > 0} {
   line ""
   foreach text $faults {
     line "FAIL $text"
   }
+  foreach item $misses {
+    line "MISS [lindex $item 0]: $mode $corner, [lindex $item 1]"
+  }
 }
-set verdict [expr {[llength $faults] > 0 ? "FAIL" : "PASS"}]
+set verdict [expr {[llength $faults] > 0 ? "FAIL" : ([llength $misses] > 0 ? "MISS" : "PASS")}]
 set row [list $mode $corner]
 foreach key {clock_latency_mean_ps clock_skew_ps port_offset_ps port_offset_from_flops_ps sram_clock_advance_min_ps clock_slew_ps} {
   set found [lsearch -inline -glob $figures "FIGURE ${key}_${mode}_${corner} *"]
@@ -604,6 +656,8 @@ set report [linsert $report 1 [format "TABLE %-6s %-6s %10s %8s %11s %12s %11s %
 lappend report {*}$figures
 if {[llength $faults] > 0} {
   lappend report "CLOCKS FAIL $mode $corner: [llength $faults] fault(s)"
+} elseif {[llength $misses] > 0} {
+  lappend report "CLOCKS MISS $mode $corner: [join [lsort -unique [lmap item $misses {lindex $item 0}]] { }]"
 } else {
   lappend report "CLOCKS PASS $mode $corner"
 }

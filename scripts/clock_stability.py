@@ -12,11 +12,18 @@ def read_figures(path):
     return figures
 
 
+def has_heads(figures):
+    return any(key.startswith("region_") and not key.startswith("region_none_") for key in figures)
+
+
+# a tree built from the clock pin alone has no heads, and its one region (none) holds every
+# register of the design
 def compared_keys(figures):
+    headed = has_heads(figures)
     keys = []
     for key in sorted(figures):
         corner = key.rsplit("_", 1)[-1]
-        if key.startswith("region_") and key.endswith(("_mean_SS", "_mean_FF")) and "_none_" not in key:
+        if key.startswith("region_") and key.endswith(("_mean_SS", "_mean_FF")) and headed != key.startswith("region_none_"):
             keys.append(key)
         elif key in ("port_mean_SS", "port_mean_FF", "port_window_SS", "port_window_FF"):
             keys.append(key)
@@ -30,25 +37,30 @@ def main():
     parser.add_argument("base")
     parser.add_argument("builds", nargs="+", help="NAME=FIGURES")
     parser.add_argument("--limit", type=float, default=5.0)
+    parser.add_argument("--key", default="clock-stability", help="name of the target when a figure moves too far")
     args = parser.parse_args()
 
     base = read_figures(args.base)
     keys = compared_keys(base)
     if not any(key.startswith("region_") for key in keys):
-        print("clock stability: the base build has no regions")
+        print("clock stability: the base build has no region figures")
         return 1
     builds = []
     for item in args.builds:
         name, path = item.split("=", 1)
         builds.append((name, read_figures(path)))
 
-    # every register of the design hangs below one of the heads
+    # with heads, every register of the design hangs below one of them, and every build has the
+    # form of the base
     faults = []
-    for name, figures in [("base", base)] + builds:
-        if any(key.startswith("region_none_") for key in figures):
+    for name, figures in [("stage", base)] + builds:
+        if has_heads(base) and any(key.startswith("region_none_") for key in figures):
             faults.append("%s: registers outside every region" % name)
+        if has_heads(figures) != has_heads(base):
+            faults.append("%s: the tree has %s heads, the stage's build %s" % (name, "its" if has_heads(figures) else "no",
+                                                                      "its" if has_heads(base) else "none"))
 
-    print("%-24s %9s" % ("figure_ps", "base") + "".join(" %18s" % name for name, _ in builds))
+    print("%-24s %9s" % ("figure_ps", "stage") + "".join(" %18s" % name for name, _ in builds))
     for key in keys:
         row = "%-24s %9.1f" % (key, base[key])
         for name, figures in builds:
@@ -65,6 +77,8 @@ def main():
         print("FAIL " + fault)
     if faults:
         print("CLOCK STABILITY FAIL: %d fault(s), limit %.1f ps" % (len(faults), args.limit))
+        if all(" moved " in fault for fault in faults):
+            print("MISSED " + args.key)
         return 1
     print("CLOCK STABILITY PASS: %d figures within %.1f ps in %d builds" % (len(keys), args.limit, len(builds)))
     return 0

@@ -156,6 +156,9 @@ def table(args):
         message += f", worst {group} at {worst:.1f} ps"
     print(message)
     if args.fail_short and short:
+        for worst, group in sorted(short):
+            print(f"MISS fix-site-reserve: {group} at {worst:.1f} ps, {args.reserve - worst:.1f} ps short")
+        print("MISSED fix-site-reserve")
         return 1
     return 0
 
