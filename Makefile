@@ -187,12 +187,18 @@ $(PNR_DIR)/okabena_dtx.lef: $(PNR_DIR)/abstract.sum
 # equivalence of the placed netlist and the floorplan targets
 SIGNOFF_CONFIG := signoff/okabena_dtx.toml
 CI_DIR := build/ci
-# the miters prove the re-pipelined transports of release 2.0 equal to the released units, and
-# each is seen to fail on every mutant of its list
-CI_STEPS := ci-function check-model check-pins check-cycle-match miter-transport miter-transport-mutants \
-  miter-egress miter-egress-mutants miter-align miter-align-mutants miter-config-r32 miter-config-r32-mutants \
-  miter-align-r32 miter-align-r32-mutants survivor-proofs survivor-proofs-mutants \
-  peak-collision peak-mutants peak-gate-proofs-mutants place ci-early ci-equivalence check-floorplan spare-check-selftest
+# Four lanes run side by side, each step in its own make and each tool at its pinned thread
+# count: the function run and the simulations, the miters of earlier releases' units and their
+# mutants, the survivor and gate proofs with the PEAK_SEEN runs, and the flow through global
+# placement with its checks. The miters prove the re-pipelined transports of release 2.0 equal
+# to the released units, and each is seen to fail on every mutant of its list.
+CI_LANES := function miters proofs layout
+CI_LANE_function := ci-function check-model check-pins check-cycle-match
+CI_LANE_miters := miter-transport miter-transport-mutants miter-egress miter-egress-mutants miter-align miter-align-mutants \
+  miter-config-r32 miter-config-r32-mutants miter-align-r32 miter-align-r32-mutants
+CI_LANE_proofs := survivor-proofs survivor-proofs-mutants peak-collision peak-mutants peak-gate-proofs-mutants
+CI_LANE_layout := place ci-early ci-equivalence check-floorplan spare-check-selftest
+CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
 .PHONY: ci-function ci-early ci-equivalence
 
@@ -206,8 +212,9 @@ ci-equivalence: $(PNR_DIR)/2_place.v
 	$(MAKE) equivalence EQUIV_NETLIST=$(PNR_DIR)/2_place.v EQUIV_DIR=$(CI_DIR)/equivalence
 
 ci:
-	@for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+	@rm -rf $(CI_DIR)/steps
+	$(PYTHON) scripts/ci_lanes.py --logs $(CI_DIR)/steps --make "$(MAKE)" \
+	  $(foreach lane,$(CI_LANES),--lane $(lane) $(CI_LANE_$(lane)))
 
 # sign-off from a clean checkout: the routed layout, sign-off's parasitics for the ECO, the
 # ECO, the whole sign-off run and the project's own checks on the final layout
