@@ -553,3 +553,13 @@ section Markers at the notch); the DRC column of those rows leaves them out.
      - 0
      - 6,310
      - Release 4.0 new base
+   * - 4.0-M
+     - 4.0-L's placement and clock tree stage, the tree built again without the spare cells and with leaves of 20 sinks
+     - clock tree stage; the stability rule on the shipped tree (FAIL, main tables' SRAM advance at FF +14.0 to +20.0 ps)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clock stability of the shipped tree
