@@ -4,7 +4,7 @@ Clock top
 The designed form of the clock tree replaces the top of the tree, which the
 tree builder chose for itself in every earlier release, by a fixed trunk of
 placed buffers from the west ``clk`` pin to one head for each region of the
-floorplan (specification, section Clock tree targets).
+floorplan (section Designed form).
 Release 4.0 does not use it, because its trees below the heads drew more
 power than the full-load goal leaves (section Power), and builds the
 builder's tree with a chain at the pin instead.
@@ -21,6 +21,63 @@ followed by ``flow/route.tcl`` and ``flow/final.tcl`` where a routed figure is
 given, and the clock report on the final netlist and its extraction.
 Figures at the clock tree stage come from ``scripts/clock_stability.tcl``,
 which reads the stage's database with parasitics estimated from placement.
+
+Designed form
+-------------
+
+The designed form (``clock_tree_form designed`` in the flow's settings) is
+built in two parts.
+A fixed trunk, placed at the clock tree stage from the floorplan's
+coordinates alone, takes ``clk`` from a BUFx16f root at the west pin to a hub
+west of the notch and through a relay to the east head, and from the hub to
+the other four heads.
+Each head is a BUFx12f and serves one region, to which every sink of ``clk``
+is assigned by its unit, or by its place where the unit names none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+   * - west
+     - ingress, configuration unit, reset synchronizer, clip monitor
+   * - arm
+     - the four CORDIC lanes, NCO
+   * - phase
+     - split, phase sums, peaking phase line
+   * - tables
+     - the two table group gates and the table channels
+   * - east
+     - both amplitude lines, egress
+
+A clock gate that drives other gates and has at least 200 registers below it
+does not hang on its head.
+It takes the clock from the hub (the relay in the east region) through a
+chain of delay stages of its own.
+These are the two table group gates and the unit gates of both amplitude
+lines, of egress, of the peaking phase line and of the four CORDIC lanes.
+Below the heads and these gates the tree builder builds the nets behind the
+clock gates from the deepest gate up, and last the head nets, each build by
+skew alone and with BUFx4f and BUFx6f only.
+The SRAM clock pins are then hung on the tree ahead of their address
+registers.
+
+The delay stages of every head and of every such gate are set by timing at
+the clock tree stage, with the stage's estimate of the parasitics from
+placement.
+Each chain is built again until the mean arrival of the registers behind it
+is 366 ps at SS, within 1 ps.
+The estimate runs about 17 ps above the clock report of the routed layout at
+SS, so this target puts the port registers' mean near release 3.2's.
+A chain holds up to 16 stages, BUFx4f except the last two, which may be any
+LVT buffer from BUFx2 to BUFx10 and step the delay by 1 to 3 ps.
+The chains are set once before the spare gates take their nets and again
+after, for the load that the spare gates add.
+Each SRAM pair's clock buffer takes up to three stages from the first net
+behind its group gate, and a size from BUFx8 to BUFx24, until the mean
+advance of the pair at FF over its input registers is 30 ps.
+With the chains set by timing, a region's arrival follows its target and not
+the levels that the builder adds or drops below it.
 
 Cause and fix
 -------------
@@ -504,8 +561,7 @@ activity, the clock group) ranked the forms as follows:
 
 No designed form that holds its arrivals came within 0.5 mW of the builder's
 own tree, so release 4.0 builds the builder's tree from the pin and sets its
-insertion with a chain at the pin (specification, section Clock tree
-targets).
+insertion with a chain at the pin (specification, section Tree).
 The designed form, its trims and the stability rule stay in the flow for the
 next base.
 
@@ -529,6 +585,6 @@ Unchecked
 - The stage's setup slack after repair wanders by about 10 ps between
   builds that differ only in the spare hookups, through the hold buffers on
   the input paths from ``bb_cfg`` and ``bb_valid``.
-- The specification's section SRAM clock advance still gives the advance of
-  earlier releases (about 45 ps at FF); the trim now holds 30 ps at the
-  stage, 27.4 ps at the earliest register in the clock report.
+- The specification's section SRAM clock advance then gave the advance of
+  earlier releases (about 45 ps at FF); the trim held 30 ps at the stage,
+  27.4 ps at the earliest register in the clock report.

@@ -2,8 +2,13 @@ Release 3.2 metal-only fix
 ==========================
 
 Release 3.2 makes revision 3 (ERROR bit 6 PEAK_SEEN, ID revision 3) by
-rewiring spares of release 3.1's final layout (the specification, section
-Metal-only fix).
+rewiring spares of release 3.1's final layout (specification, section Peak
+monitor (revision 3)).
+Sixteen logic spares, one pair of spare flops with its gate and the gate's
+enable cell are rewired, and no cell is added, removed, moved or resized, and
+no fill moves.
+Sign-off's frozen check keeps base_layers, pins and outline against release
+3.1's final DEF.
 This record gives the three runs of the fix, the final run 3.2-C against
 release 3.1's run 3.1-F, and the paths, layers, nets and spares that the fix
 changed.
@@ -109,6 +114,15 @@ inverter pair was spent on hold.
 Layers and nets
 ---------------
 
+The changed nets are the new nets, the source nets that gain a load, the old D
+nets and the spare nets that give up pins (ties, QN and the flops' TIEHI
+nets).
+They are routed in a scratch session from the patched DEF in which every
+other net, the clock nets included, is held as special wiring with exactly its
+shapes, on M2 to M5, because the table channels' mouths hold M6 near its limit.
+Their wiring is spliced into release 3.1's DEF, and the stage compares every
+unchanged net's entry with release 3.1's and stops on a difference.
+
 The stage's comparison found 44,815 unchanged nets identical in connections
 and wiring, and SPECIALNETS, COMPONENTS, PINS, VIAS, ROWS, TRACKS and the
 rest unchanged (build/r32/pnr/wiring_summary.txt).
@@ -171,6 +185,62 @@ load and carry no wire).
 Spares used
 -----------
 
+The fix sits at the configuration unit's registers that it reads and writes
+(``reset_local``, ``unit_enable`` and ``status_register_data[6]`` and ``[8]``),
+between x = 32 and 55 um and y = 44 and 57 um.
+The pair of gate 10 (groups 20 and 21) is the nearest to them, and the four
+peaking tables' ``active_12`` registers lie within 10 um of group 11.
+Each logic cell is the free spare of its kind that gives the least new wire:
+the plan starts at the spares nearest the pair and moves or swaps cells while
+the half-perimeter of the new nets and the growth of the source nets shrink.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Spare
+     - Role
+     - Function
+   * - ``spare_20_flop_0``, ``spare_21_flop_0``
+     - ``peak_seen``
+     - both take ``fix_peak_next`` and are clones of one register; their QN stay in their chains
+   * - ``spare_gate_10``
+     - ``u_peak_gate``
+     - its CLK, SE and ENA keep their release 3.1 nets
+   * - ``spare_gate_10_enable`` (OR2)
+     - gate enable
+     - ``fix_peak_reset | fix_peak_load``
+   * - NAND2, NAND2, NOR2
+     - ``peak_set_n``
+     - ``~(active_12[0] | ... | active_12[3])`` from the four registers' QN
+   * - INV
+     - ``fix_peak_reset``
+     - ``reset_local`` from its QN
+   * - INV, INV
+     - ``fix_peak_q``, ``fix_peak_q_load``
+     - ``peak_seen`` from each flop's QN
+   * - OAI22
+     - ``fix_peak_hold_n``
+     - ``~(Q & (~wr | ~d6))``, that is ``QN | peak_clear``
+   * - AOI22
+     - ``fix_peak_next`` (D)
+     - ``~(reset | (set_n & hold_n))``, that is ``~reset & (set | (Q & ~peak_clear))``
+   * - OAI22
+     - ``fix_peak_load``
+     - ``~(~unit_enable & (set_n | Q))``, that is ``unit_enable | (set & ~Q)``
+   * - NAND2, NOR2
+     - ``fix_read_peak``
+     - ``~half & (address == ERROR) & Q``
+   * - AOI22, INV
+     - ``fix_read_6`` to ``status_register_data[6]``
+     - the old D or ``reg_read & fix_read_peak``
+   * - NOR2
+     - ``fix_read_id``
+     - ``~half & (address == ID)``
+   * - AOI22, INV
+     - ``fix_read_8`` to ``status_register_data[8]``
+     - the old D or ``reg_read & fix_read_id``
+
 The fix used 20 of the 588 spares (build/r32/pnr/spares_used.tsv): the pair of
 gate 10 (``spare_20_flop_0``, ``spare_21_flop_0``), ``spare_gate_10`` and its
 enable cell, and 16 logic spares from groups 11, 20 and 21 (3 AOI22, 5 INV, 3
@@ -181,8 +251,57 @@ Group 20 keeps its NAND2s, NOR2s, XOR2 and buffer, group 21 its XOR2 and buffer,
 group 11 an INV, a NAND2, a NOR2, the OAI22, the XOR2, the buffer and its
 flop.
 
+Source nets
+-----------
+
+The source nets are found by function, not by name: the fix stage simulates
+the released netlist's logic between registers on 4,096 random draws, with the
+configuration words drawn so that the addresses and opcodes of interest occur,
+and takes a net that equals the wanted function of the registers on every
+draw.
+Of the nets that qualify, it takes the one whose pins already reach nearest
+the fix, and of those the shortest, because each source net is routed again.
+The sign-off equivalence check of the trial netlist then proves the choice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Function
+     - Net, driver
+     - Why this net
+   * - ``~active_12`` of each peaking table
+     - the four registers' QN
+     - the set's registers, with over 430 ps of setup slack on their own paths; the fix-site table's gate-enable nets are too short
+   * - ``~reset_local``, ``~unit_enable``
+     - the two registers' QN
+     - the registers themselves, so the gate enable comes from registers alone
+   * - ``~(reg_write & address == ERROR)``
+     - ``_13431_``, the NAND2 of the clip and error clears
+     - the clear decode, which already reaches D pins with about 100 ps of slack
+   * - ``~data[6]``
+     - ``net1490``, an inverter of ``cfg_word[22]``
+     - its loads already lie in the configuration unit, while the register itself sits 60 um away at ingress
+   * - ``reg_read``
+     - ``_12760_``, the AND3 of the read decode
+     - it settles last, about 776 ps at SS, so it meets the new terms only at the final AOI22
+   * - ``address == ERROR``, ``~(address == ID)``
+     - ``_12615_`` and ``_11408_``, the address decodes of the read multiplexer
+     - the decodes that the read multiplexer itself uses
+   * - ``half``
+     - ``net1931``, the copy of ``cfg_word[4]`` that the read multiplexer takes
+     - it is driven inside the unit, where the register's own output starts 60 um away
+   * - old D of ``status_register_data[6]`` and ``[8]``
+     - ``_12919_`` and ``_12930_``
+     - the read multiplexer's outputs, ORed with the new bits ahead of the D pins
+
 Figures
 -------
+
+Run 3.2-C closes with every limit and release 3.1's goals.
+The fix's cells draw 0.001 mW in every workload, because the set terms switch
+only with the peaking flags and the gate opens only on a change of the bit or
+around packets.
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +377,6 @@ wiring faults) and the wiring self-test (11 of 11), the notch top, the three
 workloads, gating, Vt share, four-state on the resynthesized revision 3
 netlist and on the fixed netlist (8,710 registers, 0 unknown, the 2 used spare
 flops held known), scan check and shift (16 chains), and the clock report.
+Every spare check read the fix stage's list of used spares, and their
+self-test failed on a copy with a used spare left off the list, on a tied
+spare listed and on a listed spare moved by one site.

@@ -55,3 +55,79 @@ overflow check lifted so that the later stages could be read; from 4.0-C on,
 every run is the flow as committed.
 Power of the runs before 4.0-J was read from the power check and sign-off of
 each run, and runs 4.0-E and 4.0-G were stopped once their trees were read.
+
+Fix-site reserve
+----------------
+
+Release 3.1 left five fix-site groups short of the 40 ps reserve, all of them
+on the alignment lines' row arithmetic.
+In release 3.2 each line added its two delays, took the near row as
+``write_row`` + ROWS - q modulo ROWS and the far row as the near row less one,
+all in the cycle that loads ``ahead_flags``.
+The groups out of ``align_peak_main`` and ``align_peak_ap`` both ended at
+``peak_amp_line.ahead_flags`` through the sum d2 + d3, while a one-term line
+kept the reserve with all of its row arithmetic in front of it (+58.1 ps from
+``align_main_ap`` to ``main_amp_line.ahead_flags``).
+Release 4.0 therefore takes each line's delay decoded
+(specification, section Alignment lines).
+Registers for all three decoded sets added 54 um2 to the 10,606.5 um2 that
+release 3.2's RTL synthesizes to and put the utilization at the floorplan at
+55.10%, outside its bound (run 4.0-B).
+With only the peaking amplitude set in registers and the one-term lines
+decoded at the top, the RTL synthesizes to 10,634.6 um2.
+
+The synthesized netlists, timed at SS with an ideal clock, give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - Release 3.2 RTL
+     - Release 4.0 RTL
+   * - Into ``peak_phase_line.ahead_flags``
+     - 18 cells, 5 SLVT, 506 ps
+     - 18 cells, 0 SLVT, 493 ps
+   * - Into ``peak_amp_line.ahead_flags``
+     - 20 cells, 12 SLVT, 512 ps
+     - 18 cells, 5 SLVT, 511 ps
+   * - Into ``main_amp_line.ahead_flags``
+     - 17 cells, 5 SLVT, 508 ps
+     - 18 cells, 1 SLVT, 484 ps
+   * - Out of ``config_unit.align_main_ap``
+     - 17 cells, 500 ps, to ``main_amp_line.ahead_flags``
+     - 18 cells, 484 ps, to ``main_amp_line.ahead_flags``
+   * - Out of ``config_unit.align_peak_main``
+     - 18 cells, 500 ps, to ``peak_amp_line.ahead_flags``
+     - 15 cells, 505 ps, to ``peak_phase_line.ahead_flags``
+   * - Out of ``config_unit.align_peak_ap``
+     - 20 cells, 512 ps, to ``peak_amp_line.ahead_flags``
+     - 14 cells, 388 ps, to ``peak_amp_far_wrap``
+   * - Into the peaking alignment registers, and into the ``peak_amp_*`` set
+     - 13 cells, 416 ps
+     - 13 cells, 418 ps, and 15 cells, 446 ps
+
+Synthesis spends the time that the shorter logic frees on smaller cells and
+fewer SLVT cells, so the arrivals stay near 500 ps.
+Out of ``align_peak_main`` the worst path now runs through the one-term decode
+into ``peak_phase_line.ahead_flags``, with 15 cells, where registers for all
+three lines left 14 cells and 423 ps to ``peak_amp_far_wrap``.
+The write path of the ``peak_amp_*`` set, with its adder, is the longest of
+the new registers' inputs.
+
+On run 4.0-L's layout the groups out of the alignment registers hold +45.0 to
++188.8 ps, but the row logic from ``write_row`` stayed the longest path into
+the peaking amplitude line's flags, and the late clock at the flags drew two
+hold buffers onto their data pins, so seven groups fall short (run record Fix
+sites of run 4.0-L).
+Registers for every line's decode, for the peaking amplitude line's alone,
+and the late clock were tried.
+
+RTL freeze
+----------
+
+The RTL of release 4.0 is frozen at e39e3f8, the commit that registers the
+peaking amplitude decode alone, the last change that a run called for (run
+4.0-B put the utilization at 55.10% with registers for all three lines).
+The layout, the clock tree, the constraints' readings and the flow changed
+after it, and the RTL did not.

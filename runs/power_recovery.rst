@@ -2,9 +2,12 @@ Release 2.0 power recovery
 ==========================
 
 Release 2.0 cuts the standard-cell power of the block with the function of
-revision 2 unchanged (the specification, section Power recovery).
-This record gives the baseline, the trials behind the plan and each cut with
-its predicted and measured gain.
+revision 2 unchanged, cycle for cycle.
+Its goals were full load at most 21.5 mW of standard cells and back-off at
+most 79.0% of full load, with idle within 15% and every other target as at
+release 1.1.
+This record gives the baseline, the cuts, the trials behind them and each cut
+with its predicted and measured gain.
 
 Baseline
 --------
@@ -106,6 +109,109 @@ Each clock gate draws about 2.2 uW and each flop clocked on every edge about
 Behind the CORDIC stage gates lie 156 leaf buffers (1.21 mW).
 The main amplitude line, in bypass in every workload, spends 0.263 mW on the
 tree from its unit gate to its 47 gates, 34 of which stay closed.
+The leaf buffers follow the number of clock pins, so a gate removed from in
+front of flops that stay clocked saves only its own 2.2 uW.
+
+A cut of b = 1 adds 0.21 x to the second sum, and a cut in the peaking branch,
+whose b lies between 0.15 and 0.43, takes 0.4 x to 0.6 x from it.
+The power that a cut could reach, grouped from the tables above (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit and class
+     - Full
+     - Back-off
+     - b
+   * - CORDIC lanes, clock branches behind the stage gates (156 buffers)
+     - 1.210
+     - 1.210
+     - 1.00
+   * - CORDIC lanes, flops (1,612)
+     - 4.678
+     - 4.376
+     - 0.94
+   * - CORDIC lanes, logic
+     - 4.946
+     - 4.426
+     - 0.89
+   * - phase transport, CORDIC stages 10 and 11 and split stages 12 and 13 (192 flops)
+     - 0.502
+     - 0.445
+     - 0.89
+   * - main phase stages 16 to 18 in egress (144 flops)
+     - 0.381
+     - 0.375
+     - 0.98
+   * - main tables, main phase sums and main amplitude line
+     - 2.046
+     - 3.166
+     - 1.55
+   * - peaking tables, phase sums and lines
+     - 5.337
+     - 1.010
+     - 0.19
+   * - always-on tree and shared trunk
+     - 1.057
+     - 1.057
+     - 1.00
+
+Cuts
+----
+
+Five cuts make release 2.0.
+Three change the RTL, and two change only the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Cut
+     - Change
+     - Equivalence
+   * - V, threshold recovery
+     - In the timing ECO, flops, logic and hold buffers outside the peaking branch move from LVT to RVT in bands of setup slack at SS on sign-off's parasitics, keeping 10 ps. Clock gates, synchronizer flops, held cells and seven RVT cells whose FF view the timer cannot map stay LVT.
+     - Registers and load conditions stay, so the register-matched proof of the final netlist against the RTL covers it.
+   * - T, phase transport ring
+     - The phase of a sample waits in one of four slots of the split, written at the CORDIC's stage-10 edge and read into ``modulation_phase`` at stage 14, in place of the phase registers of stages 10 to 13.
+     - Miter of one lane against the released CORDIC and split, 13 edges.
+   * - E, main phase ring
+     - The main phase waits in one of three slots of egress and is read into ``pm_main_code``, in place of phase stages 16 to 18.
+     - Miter of egress against the released unit, 4 edges.
+   * - Q, quiet bypass of the main amplitude line
+     - In bypass a line gate stops the clock to the row gates, and the rows' data inputs are held at 0.
+     - A register-pair miter of one edge against the released line.
+   * - C, sink clustering
+     - The tree builder gathers up to 24 sinks within 40 um into a leaf.
+     - Clock tree only.
+
+The prediction for T and E (0.42 and 0.30 mW) assumed that a slot costs only
+its own clock edge.
+The slot read multiplexer changes with the count in every cycle, and T's
+sixteen slot gates see every edge of the free clock, so both gained less than
+predicted (section Predicted against measured).
+The quiet bypass was found in the breakdown of the first trial of V: the idle
+rows' data pins of the main line drew 0.171 mW in back-off, where the main
+amplitude changes with every beat, and nothing at full load, where it stays
+at the transition.
+
+Dropped after trials:
+
+- K, clock buffers at RVT. Every buffer of the tree at RVT cut 0.214 mW at
+  full load at b = 0.76, made the tree 87 ps later at SS and broke the
+  peaking group gate's enable by 30.9 ps. A later tree costs every output
+  port as much of its budget.
+- Quiet bypass of the two peaking lines. Their idle rows drew 0.78 mW at
+  full load and 0.108 mW in back-off, so the cut would lift the back-off share
+  above 80%.
+- A Vt swap of the peaking branch, about 0.33 mW at b = 0.19, for the same
+  reason.
+- Merging the CORDIC stage gates into the unit gate, and rings for the
+  negative-iteration bits of the CORDIC.
+
+The RTL of release 2.0 was frozen at commit 11fc2f3, the RTL of run 2.0-R.
+From there only the layout could change, unless a miss of the function was
+found.
 
 Trials for the plan
 -------------------

@@ -1,11 +1,15 @@
 Release 3.0 speed grade
 =======================
 
-Release 3.0 closes the block of release 2.0 at 1474.56 MHz (678.16 ps) with
-the same function cycle for cycle (the specification, section Speed grade).
+Release 3.0 closes the block of release 2.0 at 1474.56 MHz (678.16 ps),
+48 times the NR rate, with the same function cycle for cycle and in the same
+outline and pins.
+Every target stood, the port budgets included in picoseconds, and release 3.0
+set the power goals that later releases keep (specification, section Power
+goals).
 This record gives the base, the trial that decided the plan, cut T measured
-alone, the power grid at the new current and each run that followed, with the
-predicted and measured effect of every fix.
+alone, the plan, the power grid at the new current and each run that
+followed, with the predicted and measured effect of every fix.
 Power is the project's power check on the routed netlist with the flow's
 extraction, at the new period, unless a row says otherwise.
 
@@ -98,6 +102,77 @@ tree's repair, and at none afterwards:
 
 The stage budgets of the trial are generated files (run records Run 3.0-T at
 placement and Run 3.0-T after clock tree synthesis).
+The worst path of each unit after the tree:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Unit or interface
+     - Slack
+     - Worst path (start, logic, check, skew in ps)
+   * - CORDIC lanes
+     - +20.3
+     - stage 3 x to stage 4 x, two iterations (71.0, 524.8, 25.4, -11.7)
+   * - NCO
+     - +22.9
+     - carrier from the accumulator (106.6, 462.4, 23.4, -37.9)
+   * - Phase sums
+     - +25.8
+     - peaking phase from the NCO carrier (101.9, 454.4, 30.4, -40.6)
+   * - Alignment flags
+     - +27.2
+     - ``ahead_flags`` of the peaking amplitude line, behind the sum of the delay registers
+   * - Input ports (283 ps inside)
+     - +34.7
+     - ``cfg_captured`` from ``bb_cfg``; ``cfg_ahead`` (``bb_valid`` and ``bb_cfg``) +71.0, ``sample_ahead`` +46.8
+   * - Interpolators at edge 14
+     - +36.5
+     - peaking ``amp_14``; from the SRAM read (access 239.8 ps) +46.9 on ``phase_correction``
+   * - Gate enables
+     - +38.6
+     - peaking group gate; egress unit gate +44.5, main group gate +49.1
+   * - Status outputs (243 ps inside)
+     - +41.5
+     - ``st_data``
+   * - Split
+     - +61.9
+     - slot writes of the phase ring, from the CORDIC's stage-9 registers
+   * - Code outputs (323 ps inside)
+     - +65.0
+     - ``pm_main_code``
+   * - SRAM address register
+     - +72.9
+     - peaking ``ram_addr`` from the split's code
+
+SLVT by unit on the routed layout, against a plan ceiling of 20% of cells
+(the limit is 25%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - SLVT
+   * - CORDIC lanes
+     - 16,991
+     - 8.6%
+   * - Phase sums
+     - 554
+     - 14.8%
+   * - Configuration, split, NCO
+     - 4,353
+     - 6.5%
+   * - Tables
+     - 6,560
+     - 3.1%
+   * - Alignment lines, egress, ingress
+     - 14,430
+     - 1.7%
+   * - Whole block
+     - 43,541
+     - 5.2%
+
 Sign-off's partial run on the routed layout (parasitics, slack, clocks,
 power, ir) passed all but the drop:
 
@@ -158,6 +233,68 @@ it stays.
 The slot writes had failed on release 2.0's netlist only because that netlist
 was synthesized for 813.8 ps.
 T costs 0.196 mW in idle, where the sixteen slot gates still see every edge.
+
+Plan
+----
+
+The trial decided the plan.
+No unit had a stage whose logic was too deep once synthesis met the new
+clock, so no work moved across a register and no arithmetic was restructured,
+and the RTL of release 2.0 stood.
+Each fix was budgeted in power as the cuts of release 2.0 were: x is the
+saving at full load in mW at 1474.56 MHz (negative for a cost), b the ratio of
+its back-off saving to x, and x (b - 0.79) the amount by which it lowers the
+back-off ratio times full load.
+The base is run 3.0-base, with 26.171 mW at full load and 20.685 mW in
+back-off (79.04%), cuts T, E, Q and C already in it, so the goals needed
+x (b - 0.79) of at least 0.010 mW in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 12 14 22
+
+   * - Fix
+     - Change
+     - Predicted timing
+     - Predicted power, x and x (b - 0.79)
+     - Equivalence
+   * - Synthesis at the new period
+     - SLVT where synthesis prices it in; repair after the tree and after global routing as before
+     - from -100.8 to +20 ps at SS
+     - -0.80 mW at b = 0.78, -0.01 mW (run 3.0-T against run 3.0-base)
+     - register-matched proof of the final netlist against the RTL
+   * - Threshold recovery at the new period
+     - As in release 2.0, with the port registers, the logic to their pins and the enables of the input registers' gates left LVT
+     - every path kept at 10 ps or more
+     - 0.45 mW at b = 1.04, 0.11 mW
+     - register-matched proof
+   * - Power grid
+     - M9 pairs every 5.4 um in place of 10.8, the feed rows unchanged (section Power grid)
+     - none measurable (+15.3 against +17.5 ps routed)
+     - none
+     - none
+   * - Clock tree
+     - Unchanged builder settings, held to the clock tree targets set from this trial
+     - none
+     - none
+     - none
+
+Together the plan predicted full load of about 26.5 mW and back-off of about
+78.6%, with the recovery alone carrying the back-off goal.
+A path that the recovery's margin could not cover was to be fixed in its unit
+and judged at placement (a quasi-static register decoded a stage ahead for the
+alignment flags, the SRAM clock advance for the read path, a wider SLVT share
+for the CORDIC lanes), and no such fix reached the RTL.
+The power workloads stayed the testbench's, cycle for cycle, at the new
+period, so that the NCO's offset and the signal's bandwidth scale with the
+clock (100 MHz of offset becomes 120 MHz) and power per cycle stays
+comparable.
+
+No run of release 3.0 called for an RTL change, so the RTL of release 3.0 is
+that of release 2.0 at commit 11fc2f3, and only the constraints, the synthesis
+settings and the layout changed.
+The miters of cuts T, E and Q, their mutants and the cycle-match testbench ran
+unchanged, the last at the new period.
 
 Power grid
 ----------

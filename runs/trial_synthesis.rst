@@ -41,3 +41,40 @@ after the first iteration selects the adders of the second
 (``g_iteration[4].g_y.y_stage[23]`` to ``g_iteration[5].x_stage[23]``, +4.6 ps
 by the estimate, -123 ps with wires estimated by fan-out alone).
 Placement met them with 60 ps to spare, so no spare latency cycle was spent.
+
+RTL freeze
+----------
+
+The RTL was first frozen at commit abec3da, after which a change needed a
+reason from a report, a review or a failing test, named in its commit
+message.
+The frozen RTL synthesized to 35,513 cells and placed to 41,828 with scan,
+clock tree and repair buffers, about 13% below the planned size (run
+signoff-1).
+Its 4,960.7 um2 of synthesized cells and the 5,617.9 um2 of the SRAMs gave the
+outline at the starting utilization of 54% (specification, section Outline):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Synthesized cell area
+     - 4,960.7 um2
+   * - SRAM area
+     - 5,617.9 um2
+   * - L area
+     - 19,654.7 um2
+   * - Bounding box
+     - 204.768 x 127.980 um
+   * - Notch
+     - 102.384 x 63.990 um
+   * - Utilization at the floorplan
+     - 53.82%
+
+The notch and the east column (22.5 um) came out smaller than the 109 x 68 um
+stand-in and the 37 um column of the design review, which were derived from
+an estimate of 6,500 um2 of cells, because the starting utilization of 54%
+binds.
+The stand-in of the notch test top is therefore the notch itself, and the
+east column is checked together with the band above the main pairs.
