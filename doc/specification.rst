@@ -12,15 +12,20 @@ amplifier row drivers on the east edge and phase codes to the phase modulator
 in the notch.
 The clock is 48 times the 30.72 MHz NR rate, so each branch carries
 5.898 GS/s.
-Release 3.0 is this speed grade (section Speed grade); release 2.0 is the
-same block at 1228.8 MHz, 40 times the NR rate.
 
-The block is hardened flat on ASAP7 as one macro of about 48,000 standard
-cells and eight fakeram_256x64 SRAMs, in an L-shaped outline.
+The block is hardened flat on ASAP7 as one macro with eight fakeram_256x64
+SRAMs in an L-shaped outline.
+Release 4.0 holds revision 3 of the function, which adds the peak monitor,
+and its final layout (run 4.0-L) has 42,885 standard cells and 616 spare
+cells.
 The ports, packet format, registers and reset behaviour are given in the
 interface document (Interface).
-This document gives the function bit for bit, the microarchitecture, and the
-floorplan, clocking and power plan with the derivation of their sizes.
+This document gives the function bit for bit, the microarchitecture, the
+clocking, the floorplan, clock tree and spare cells with the derivation of
+their sizes and margins, the timing and power budgets, and the checks that
+hold the block to them.
+Figures of release 4.0 name their run, and the runs are listed in the run
+record index.
 
 Function
 --------
@@ -167,6 +172,9 @@ Units
    * - dtx_align
      - 3
      - Delay lines for main amplitude, peaking phase and peaking amplitude
+   * - dtx_align_decode
+     - 3
+     - A line's delay as beats, lanes and row wraps
    * - dtx_egress
      - 1
      - Output code registers, muting and hold
@@ -184,6 +192,8 @@ The top-level parameter ALIGN_DEPTH (a multiple of four from 32 to 64) sets the
 alignment range.
 It is 64, the depth whose synthesis comes nearest the planned size (section
 Size).
+Each phase code goes through the split and egress in rings of slots rather
+than in pipeline registers (section Phase rings).
 
 Pipeline
 ~~~~~~~~
@@ -317,6 +327,32 @@ This is exact because no packet is accepted within B cycles after a beat, so
 no load can fall between n and n + 11.
 It saves a twelve-stage delay line of ungated flops.
 
+Phase rings
+~~~~~~~~~~~
+
+A phase code waits in two places where its pipeline would otherwise hold it
+in registers clocked on every beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Ring
+     - Function
+   * - Split, four slots
+     - The CORDIC's phase of a sample is written into one slot at edge n + 10, from the stage-9 registers, and read into ``modulation_phase`` at edge n + 14. It takes the place of phase registers at edges 10 to 13.
+   * - Egress, three slots
+     - The main phase from the phase sum is written into one slot and read into ``pm_main_code`` as many edges after the phase sum as the main amplitude takes with its line in bypass. It takes the place of main phase registers at edges 16 to 18.
+
+Each slot is a register behind a gate that opens only for the write into it.
+The slot counts run on the free clock, because a count behind a gate would
+lose its place when the unit stops.
+The egress count returns to 0 from any value within one edge.
+The slot registers are reset to 0 with their gates open, so that the
+four-state check can read them after every reset.
+The split's ring saves 0.578 mW at full load against phase registers at
+edges 10 to 13 (run 3.0-T against run 3.0-T-off).
+
 Module ports
 ~~~~~~~~~~~~
 
@@ -340,6 +376,8 @@ Module ports
      - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
    * - dtx_table_ram
      - ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[55:0]``, ``rdata[55:0]``
+   * - dtx_align_decode
+     - ``delay_first[6:0]``, ``delay_second[6:0]``, ``bypass``, ``lanes[1:0]``, ``beats``, ``near_wrap``, ``far_wrap``
 
 The modules with ALIGN_DEPTH as a parameter are okabena_dtx, dtx_ingress,
 dtx_config and dtx_align.
@@ -362,11 +400,57 @@ d = 4q + r, and rotates them by r lanes.
 Lane k then takes lane k - r of row q when k >= r, else lane k - r + 4 of
 row q + 1.
 A delay of zero takes a bypass of the same stage count.
-The rows never load in bypass, yet their data pins follow every beat, so the
-main amplitude line holds the rows' data inputs at 0 while it is in bypass and
-not in reset (parameter ``ROW_ISOLATION``).
-The peaking lines keep their rows' inputs open, because that saving would fall
-at full load alone and lift the back-off share above its bound.
+The rows never load in bypass, yet their gates see every edge and their data
+pins follow every beat, so the main amplitude line stops both while it is in
+bypass and not in reset (parameter ``QUIET_BYPASS``): a line gate in front of
+the row gates closes, and the rows' data inputs are held at 0.
+The peaking lines keep their rows open, because that saving would fall at full
+load alone and lift the back-off share above its bound.
+
+Each line takes its delay decoded by dtx_align_decode, so that neither the
+delay sum nor a modulo lies on the paths into its flags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Signal
+     - Value, for a delay d = 4q + r
+     - Width
+   * - ``bypass``
+     - 1 where d is 0
+     - 1
+   * - ``lanes``
+     - r
+     - 2
+   * - ``beats``
+     - q
+     - row pointer
+   * - ``near_wrap``
+     - ROWS - q
+     - row pointer
+   * - ``far_wrap``
+     - ROWS - 1 - q
+     - row pointer
+
+ROWS is the line's row count, and the row pointers are 5, 5 and 6 bits wide
+for the three lines at an ALIGN_DEPTH of 64.
+The set exists three times, as ``main_amp_*``, ``peak_phase_*`` and
+``peak_amp_*``, for the delays d1, d2 and d2 + d3.
+The top decodes ``align_main_ap`` and ``align_peak_main`` in front of the
+main amplitude and peaking phase lines.
+The ``peak_amp_*`` set is held in registers of the configuration unit, which
+load at the edge that loads ALIGN_PEAK_MAIN or ALIGN_PEAK_AP, from the written
+value and the other peaking alignment, and take the decode of 0 in reset.
+A write therefore acts at the same edge as in release 3.2, and the alignment
+registers read back unchanged.
+The wraps are decoded from the two terms rather than from their sum, so that
+the write path of the ``peak_amp_*`` registers stays close to that of the
+alignment registers.
+
+A line forms the rows q and q + 1 behind its write pointer w side by side, as
+w - q and w - q - 1, or as w + ``near_wrap`` and w + ``far_wrap`` where the
+difference borrows.
 
 Every row carries one flag per lane, reset to empty.
 For the main amplitude line a flag is set when its lane held a sample, and for
@@ -411,8 +495,8 @@ words leave at p + 8.
 Clip monitor (revision 2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 adds the clip monitor of the interface document (section Clip
-monitor) to the released layout as an ECO.
+The clip monitor sets ERROR bits 5:4 of the interface document (section Clip
+monitor).
 Its logic is small, and every part of it sits behind a clock gate that opens
 only around a clip, a packet or a reset.
 
@@ -460,19 +544,17 @@ The additions are five flip-flops (with the local reset) and two clock gates.
 
 None of the power workloads clips, so the monitor adds almost no power to
 them.
-Back-off was 79.84% of full load at release 1.0, so power drawn equally in both
-workloads may grow by at most 0.187 mW.
 
 Peak monitor (revision 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Revision 3 adds PEAK_SEEN, ERROR bit 6 of the interface document (section
 Peak monitor).
-Release 3.2 made it in metal only on release 3.1's spare cells, and release
-4.0 holds the same logic in the RTL of the configuration unit, cycle for
-cycle.
-The logic is what spare cells can build: one register behind a clock gate of
-its own, an OR of four flags and the clear decode.
+The logic sits in the configuration unit and is what spare cells can build:
+one register behind a clock gate of its own, an OR of four flags and the clear
+decode.
+It is cycle for cycle that of release 3.2, which made it in metal only from
+spare cells (run record Release 3.2 metal-only fix).
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +574,8 @@ its own, an OR of four flags and the clear decode.
      - ``peak_seen`` takes the set, which becomes ERROR bit 6
 
 The set is taken from these flags, and from no other register, because their
-paths keep more than 400 ps of slack on the released layout.
+paths kept more than 400 ps of setup slack on release 3.1's layout (run
+3.1-F), on which release 3.2 built the monitor from spares.
 The main tables' ``stage_12_active`` is left open.
 The flag follows a > T alone, so MUTE, which acts in egress, and the alignment
 lines, which lie behind the tables, cannot change it.
@@ -543,9 +626,12 @@ Clocking, reset and gating
 Clock
 ~~~~~
 
-There is one functional clock domain, ``clk`` at 678.16 ps (813.8 ps in
-release 2.0).
+There is one functional clock domain, ``clk`` at 1474.56 MHz.
+The exact period is 678.168 ps, and the constraints take it as 678.16 ps, so
+that the constrained period is never longer than the specified one.
 The scan shift mode runs the same port at 10 ns.
+Release 2.0 and earlier ran the same function at 1228.8 MHz (813.8 ps), 40
+times the NR rate.
 
 Reset
 ~~~~~
@@ -600,6 +686,9 @@ its peak-active, through every stage from the table read to the output
 register.
 Every enable comes from a register, with at most a compare between that
 register and the gate, and is forced high while the local reset is asserted.
+The slot gates of the phase rings take the stage's valid, the main phase flag
+and the slot count, and the line gate of the main amplitude line takes the
+bypass decode.
 The NCO is the one datapath unit without a unit gate, because its carrier phase
 must stay continuous in time.
 Its accumulator runs on the free clock, while the frequency control word and
@@ -607,21 +696,26 @@ the four lane offsets sit behind a gate that opens only on a load.
 Registers that hold their value for long stretches of traffic (the CORDIC
 valid chain and the egress flags) are gated on a change of their next value,
 which compares a register with its own next state.
+At least 85% of the flops must sit behind a clock gate.
+On run 4.0-L 96.89% do, and 96.87% without the spare flops.
 
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
 
-The SRAM clock pins are clocked ahead of the address registers by enough to
-cover the 55 ps hold at the fast corner, about 45 ps there and about 85 ps at
-the slow corner in release 2.0, and at least 26.8 ps at FF and 46.5 ps at SS
-over the mean of each SRAM's input registers in release 4.0 (run 4.0-L), with
-the SRAM inputs' hold at 5 ps or more.
-No rows of hold buffers then form at the 592 input pins of the macros.
-The address path keeps about 600 ps of setup at the slow corner, and the read
-path gains the same advance.
+The SRAM clock pins are clocked ahead of their input registers, because the
+derated view of fakeram_256x64 asks a long hold (section Tables).
+Without the advance, hold buffers would fill the channels at the 592 input
+pins of the macros.
+The address registers sit beside the pins, so their path keeps far more setup
+than the advance takes, and the read path gains the same advance.
+Each table pair's clock buffer is placed in its channel and driven from the
+first net behind the group gate on which the tree branches.
+The gate's own output is avoided, because the wire to the pair slowed every
+register behind the gate by about 50 ps.
+The advance is a target of the clock tree (section Clock tree targets).
 
 Scan
-~~~~
+----
 
 Sixteen chains are stitched by location after the first global placement, so
 that placement sees the scan nets, and stitched again after the clock tree so
@@ -629,12 +723,775 @@ that neighbours in a chain share a leaf of the tree where possible.
 Between leaves, a hop goes from a flop clocked no earlier than the next one
 where the order allows, so that shift paths need few hold cells.
 The chains are balanced to within one flop.
+Each chain ends on one of the 16 flops nearest the ``scan_out`` pins, matched
+to the pins in order of height, because the functional output budget of
+``scan_out`` pays for the wire from the tail to its pin.
+A tail is never a spare flop, which a spare gate clocks late, a flop that
+drives another output or a flop that takes a synchronizer output.
 Flops are swapped to SDFHx*_ASAP7_75t_L after the floorplan.
 These cells have only QN, so chains invert.
 ``scan_en`` gets its own buffer tree.
-The SRAMs and the synchronizer flops stay outside the chains.
+The SRAMs and the synchronizer flops stay outside the chains, and the spare
+flops are in them.
 The scan ports stand in the RTL, with ``scan_out`` tied low.
 Leaving shift mode needs a reset.
+
+Floorplan
+---------
+
+Size
+~~~~
+
+ALIGN_DEPTH was set by trial synthesis to the depth that comes nearest the
+planned 48,000 standard cells, and even 64, the top of the allowed range,
+falls short of it (run synth-depth).
+Release 4.0's RTL synthesizes to 38,025 cells and 10,634.6 um2 with the SRAMs,
+and its final layout holds 42,885 standard cells with scan, clock tree and
+repair buffers, and 616 spare cells (run 4.0-L).
+The block is therefore about 11% below the estimate, and no logic is added to
+close the gap.
+
+Outline
+~~~~~~~
+
+The core is an L.
+Its area at the floorplan is the synthesized cell area plus the SRAM area,
+over the starting utilization of 54%.
+The bounding box is 1.6 times as wide as it is tall, and the notch at the
+northeast corner is half the box in each direction, so the L holds three
+quarters of the box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+   * - L area
+     - (cell area + 8 x 16.72 x 42.0 um2) / 0.54
+   * - Box area
+     - L area / 0.75
+   * - Box height H, width W
+     - H = sqrt(box area / 1.6), W = 1.6 H, both on the row and site grid
+   * - Notch
+     - W / 2 by H / 2 at the northeast corner
+   * - East column
+     - W less the 182.3 um of the table row
+
+The outline was sized once, for the 4,960.7 um2 of synthesized cells of the
+first frozen RTL (run signoff-1), and is frozen with the pins and the macro
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - SRAM area
+     - 5,617.9 um2
+   * - L area
+     - 19,654.7 um2
+   * - Bounding box
+     - 204.768 x 127.980 um
+   * - Notch
+     - 102.384 x 63.990 um
+   * - East column
+     - 22.47 um
+
+A later netlist changes only the utilization at the floorplan, which must
+stay within 54% +/- 1 over the L with the spare cells counted.
+Release 4.0 fills 54.98% with them and 54.69% without (5,130.7 um2 of cells,
+run 4.0-L), which leaves about 3 um2 of cells below the bound of 55%.
+
+The die and the core are both the L polygon in the database, with the core
+0.54 um inside the die.
+No row, cell, wire, grid shape or pin lies in the notch.
+The abstract view describes the L with overlap geometry and has no
+obstruction over the notch, so that the phase modulator's macro can be placed
+there.
+
+The phase modulator's own size is not yet known, so its stand-in is exactly
+the notch, W / 2 by H / 2, as the overlap geometry of the abstract view gives
+it.
+The notch test places the stand-in in the notch of a parent and passes only
+when the placement check accepts it there and refuses it moved 1 um west or
+1 um south into the L.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - West, northwest arm
+     - ``clk`` (middle), ``rst_n``, ``bb_valid``, ``bb_cfg``, ``bb_data``, ``scan_en``, ``scan_in``, ``scan_out``, and ``st_valid``, ``st_data`` just above the table row
+   * - East, below the notch
+     - ``am_main_code`` in the upper half, ``am_peak_code`` in the lower half
+   * - Notch, south inner edge
+     - ``pm_main_code``
+   * - Notch, west inner edge
+     - ``pm_peak_code``
+
+No pin lies on the west edge beside the table row.
+Pins on vertical edges are on M4 and those on horizontal edges on M5.
+
+Macros
+~~~~~~
+
+The eight tables form one row along the south edge, starting at the west edge.
+They stand as four pairs whose pin edges face each other across a 12 um
+channel, which holds the read capture, interpolators and write data registers
+of the pair's two tables (section Placement).
+The west member of each pair is MY and the east member R0, because the M4 pins
+of fakeram_256x64 must leave horizontally.
+The peaking pairs sit at the west end, below the northwest arm and near the
+notch's west inner edge, and the main pairs at the east end, below the notch's
+south inner edge, so that each branch's phase codes leave near its tables.
+A halo of 1.08 um surrounds each macro.
+
+Placement
+~~~~~~~~~
+
+The northwest arm holds the input registers along the west edge, the four
+CORDIC lanes running east, the NCO and the configuration unit.
+The split sits at the inner corner.
+The peaking phase line and its output registers sit at the east end of the
+northwest arm along the notch's west edge.
+The band above the table row holds the phase sums and the main phase output
+registers, and the east column the amplitude lines and output registers.
+Status and scan logic sit above the westmost table, except the configuration
+unit's read register, which sits in the westmost channel (below).
+Placement guides for these regions are used for the first global placement
+only, and are then removed so that timing-driven placement can refine them.
+
+The logic at each pair's pins stays in the pair's channel through both global
+placements: the read capture, interpolation, amplitude and phase correction
+and write data registers of its two tables, with the logic in front of them.
+The read capture registers are held between a quarter and half of the
+channel's height, and the configuration unit's read register
+(``config_unit.read_data``) in the same band of the westmost channel, so that
+the readback multiplexer crosses the tables above the foot of the row.
+Each table's address side (address, enables and the activity pipeline) is fed
+from the split and stays free.
+M6 is the only horizontal signal layer over the SRAMs, and left free, the
+capture registers, the readback multiplexer and the logic of the eastmost
+channel had crowded it at the foot of the row (run record Table channel
+mouths).
+In global routing every GCell over the tables of a pair keeps at least one
+free track on every layer.
+The two group gates, and the output registers with the logic between them and
+their pins, keep their places from the clock tree stage on, because the spare
+groups are sited against those places at placement.
+The clock tree stage had moved the main group gate to 15.74 um from its
+nearest group (run 4.0-J), and its repair an output AND2 to 0.27 um from a
+group (run 4.0-K).
+
+Global routing leaves 15% of the tracks of M2, M3, M5 and M6 and 10% of M7
+unused, and uses every track of M4, whose GCells at the SRAM pin edges
+overflowed with less.
+M7 leaves only 10%, because at 15% two of its GCell edges in the third table
+channel went over capacity while their tracks were free (run 4.0-H).
+
+East column
+~~~~~~~~~~~
+
+The east column holds the amplitude lines (``main_amp_line`` and
+``peak_amp_line``) and the registers that drive ``am_main_code`` and
+``am_peak_code``, with the inverters before the pins.
+Its rows run from the core's south edge up to the notch, and from the halo of
+the last table to the core's east edge.
+Both amplitude lines run from the split eastward through the band above the
+main pairs, under the notch's south inner edge, so both may also use what the
+main phase output registers leave of that band.
+The column and that part of the band are therefore checked together at the
+region density of 55%.
+The floorplan check takes the areas from the placed layout and fails when the
+demand exceeds the capacity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - Run 4.0-L
+   * - Column width
+     - W less the table row (section Outline)
+     - 22.47 um
+   * - Column area C
+     - (column width less the 1.08 um halo and the 0.54 um core margin) x (H / 2 less twice the core margin)
+     - 1,311.5 um2
+   * - Band area
+     - From the notch's west inner edge to the east end of the table row, and from the tables' halo up to the core margin under the notch
+     - 1,581.9 um2
+   * - Main phase outputs P
+     - Placed area of the registers and inverters behind ``pm_main_code`` that stand in the band
+     - 15.0 um2
+   * - Capacity
+     - 0.55 x (C + band area less P)
+     - 1,583.1 um2
+   * - Demand
+     - Placed area of both amplitude lines and the amplitude output registers
+     - 1,151.3 um2 (40.0% of C + band area less P)
+
+Power grid
+~~~~~~~~~~
+
+Signals stay on M2 to M7 (M1 carries only cell pins and rails).
+M1 and M2 carry the rails, M5 and M6 sparse straps, and M8 and M9 the main
+mesh, with the supply pins on M9.
+The M8 straps of each rail are 10.8 um apart and the M9 straps 5.4 um apart,
+and the first M9 pair lies at the west edge, beside the input registers.
+Every crossing of an M6 and an M9 strap of one rail holds a via stack.
+Over the SRAMs a macro grid of M5 straps at a 2.16 um pitch joins their M4
+supply pins to the M6 straps above.
+The feed points are those of the integration notes (section Power): rows
+43.2 um apart that reach every M9 strap they cross, which leave no point of a
+strap more than 21.6 um from a feed.
+
+The static drop may take 2.5% of 0.70 V, or 17.5 mV per rail.
+The goal is 2.0% (14.0 mV), the block's share of the 2.5% that the
+integration notes give the supply.
+The grid below M8 is derived from that budget at an estimated 1.8 W/mm2
+(2.57 uA/um2) over the logic, with M9 straps every 10.8 um.
+In that estimate each SRAM draws its Liberty power plus 2.0 mW, about 4.7 mW
+or 9.6 uA/um2, so the table also gives the drop over the SRAMs.
+Sign-off now adds 2.4 mW to each SRAM, the 2.0 mW scaled to 1474.56 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Size and model
+     - Logic
+     - SRAMs
+   * - M1 and M2 rails in parallel
+     - 10.8 um between M5 straps
+     - 0.57 mV
+     -
+   * - Vias M2 to M5
+     - 3, 2 and 2 cuts in series, 15 uA
+     - 0.30 mV
+     -
+   * - M5 straps
+     - 0.12 um wide at a 10.8 um pitch (2.16 um over the SRAMs), 10.8 um between M6 straps
+     - 1.56 mV
+     - 1.16 mV
+   * - Via M5 to M6
+     - 2 cuts, 0.30 mA (0.22 mA over the SRAMs)
+     - 1.77 mV
+     - 1.32 mV
+   * - M6 straps
+     - 0.288 um wide at a 10.8 um pitch, 10.8 um between M9 straps
+     - 0.54 mV
+     - 2.00 mV
+   * - Vias M6 to M9
+     - 6, 6 and 4 cuts, 0.30 mA (1.12 mA over the SRAMs)
+     - 1.29 mV
+     - 4.80 mV
+   * - Below M8
+     -
+     - 6.03 mV
+     - 9.28 mV
+
+The SRAM column leaves out the macro's own M4 pins, and the logic near the
+west edge draws more than the average, so the drop analysis of the routed
+layout is the check against the budget.
+M8 and M9 straps 1.6 um wide at a 10.8 um pitch would add about 1.6 mV over
+the logic and 6.0 mV over the SRAMs in the estimate, but at 1474.56 MHz the
+analysis put the largest share of the drop in M9.
+With M9 at 10.8 um, sign-off read 2.51% on VSS in the table row between the
+SRAMs, and 12.4 of the 17.5 mV remained with M9 made ideal (run 3.0-T).
+M9 pairs every 5.4 um halve the M9 resistance between the feed rows and
+double the stacks, which land on M6 only where an M9 strap crosses it, and
+bring the drop to 1.57% on VDD and 1.68% on VSS (run 4.0-L).
+Wider M9 pairs at 10.8 um overflowed global routing at an M6 edge on the
+south edge (run 3.0-grid-wide).
+
+The vias from M6 to M9 use a cut pitch of 0.34 by 0.114 um, which keeps 52 nm
+between V6 cuts against the 45 nm that the rule deck asks for.
+They take at most two columns of cuts, because a wider stack lands on M7
+beyond the 0.64 um width limit of rule M7.W.2.
+Stacks are therefore added by number rather than by size.
+
+Clock tree
+----------
+
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+The targets are figures of the clock report (``make final-clocks``), which
+takes each arrival of the rising edge midway between early and late, with the
+derates of the constraints, in both modes at every corner.
+Insertion is the mean arrival over the registers.
+Skew is the spread of arrival over the registers, the spare flops and the
+registers behind the gated branches included.
+The port registers' window is the largest distance of a port register from
+the port registers' own mean, and the SRAM clock advance is the lead of each
+SRAM's clock pin over the mean of its input registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion
+     - Skew
+     - Port registers' window
+     - SRAM clock advance
+   * - SS
+     - at most 370 ps
+     - at most 80 ps
+     - at most 20 ps
+     - at least what the SRAM inputs' hold at FF needs
+   * - TT
+     - at most 280 ps
+     - at most 60 ps
+     - at most 15 ps
+     - as at SS
+   * - FF
+     - at most 230 ps
+     - at most 50 ps
+     - at most 15 ps
+     - at least 20 ps, with the SRAM inputs' hold at 5 ps or more
+
+Besides these targets:
+
+- no port register may lie beyond the limit that the port budgets assume
+  (section Timing budgets);
+- the port registers' mean stays within 5 ps of release 3.2's, 347.0 ps at SS
+  and 197.2 ps at FF, so that a parent balanced to release 3.2 keeps its
+  balance;
+- fewer than 17 clock cells, the count of release 3.1, may serve spare gates
+  alone;
+- every pin of the tree keeps its slew within Liberty's ``max_transition``,
+  since the constraints set no limit of their own.
+
+Scan shift has the same tree, so the same targets hold in both modes.
+The advance has no upper target, because more advance gives the read path
+more time.
+The targets come from run 3.0-T's tree and its paths: the worst register
+paths lost up to 41 ps to skew, and the paths of the input ports up to 49 ps,
+because the port registers sit at the west edge ahead of the mean.
+
+Release 4.0's tree against the targets (run 4.0-L, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion
+     - Skew, and without the spare flops
+     - Port registers' window
+     - Least SRAM clock advance
+   * - SS
+     - 349.1
+     - 86.1, 35.8
+     - 18.0
+     - 46.5
+   * - TT
+     - 252.4
+     - 66.1, 28.2
+     - 11.8
+     - 33.8
+   * - FF
+     - 198.2
+     - 54.8, 26.6
+     - 9.2
+     - 26.8
+
+The port registers' mean is 348.6 ps at SS and 197.7 ps at FF, the worst clock
+slew 86.6 ps at SS, and 9 clock cells serve spare gates alone.
+The skew misses its target at every corner because of the spare flops alone:
+the latest of them arrives 58 ps after the registers' mean at SS.
+The miss stands open (section Targets and their checks), since the spare
+flops carry no data until a metal fix uses them.
+
+Tree
+~~~~
+
+The tree builder builds the tree from the ``clk`` pin with BUFx4f, BUFx6f,
+BUFx8, BUFx12f and BUFx16f, and a BUFx6f root that also heads the branch
+behind every clock gate.
+Leaves gather up to 24 sinks within 40 um.
+Fewer and fuller leaves cut the tree's power by about 0.56 mW on run
+2.0-base's layout, and leaves of 32 sinks within 60 um overflowed global
+routing.
+
+The builder sets its own insertion, and parents balance to the arrival at the
+port registers, so a chain of buffers at the ``clk`` pin sets it.
+After the build the chain grows a cell at a time, up to three, and its last
+cell takes each of BUFx4f, BUFx2, BUFx3 and BUFx6f in turn.
+The chain kept is the one that brings the port registers' mean arrival, in the
+clock tree stage's estimate, nearest to 371.5 ps at SS and 211.7 ps at FF,
+both at once.
+The estimate of the builder's tree reads 24.5 ps above the routed clock report
+at SS and 14.5 ps above it at FF (runs 4.0-A and 4.0-B), so these targets are
+release 3.2's arrivals.
+The chain delays every sink alike, so the port budgets, which count from the
+mean arrival, do not move with it.
+On run 4.0-L the chain is one BUFx3.
+
+The SRAM clock pins leave the tree while it is built, so that the builder does
+not balance them against the registers, and are then hung on it ahead of
+their input registers (section SRAM clock advance).
+
+Beyond the SRAM clock advance, the only planned useful skew is at the flags
+one edge ahead of the two peaking lines (``peak_phase_line.ahead_flags`` and
+``peak_amp_line.ahead_flags``), whose clock pins take one BUFx2 after their
+leaf, about 20 ps at SS.
+Their logic from ``write_row`` is the longest of the fix sites (section
+Fix-site reserve), and their own paths out, into the lane gates' enables and
+``out_flags``, keep more than 200 ps.
+
+The flow also holds a designed form of the tree (``clock_tree_form``), a fixed
+trunk from the pin to five region heads with the trees below them trimmed by
+timing.
+Release 4.0 does not use it, because its trees below the heads drew 0.59 mW
+more at full load than the builder's own tree and broke the full-load goal
+(run 4.0-F, run record Clock top).
+
+Spare gate clocks
+~~~~~~~~~~~~~~~~~
+
+Each spare gate takes its clock after the build, from a net of the tree with
+no gate above it, within 80 um and with at most two spare gates on a net.
+The nets are tried by timing, and the one that brings the spare flops nearest
+the registers' mean arrival at SS is kept.
+Where the wire to the gate would hold back the net's own registers by more
+than 8 ps, a BUFx4f tap at the net drives the gate, so that a hookup on a leaf
+of port registers moves no port register out of its window.
+The tap is a clock cell that serves the spares alone, and a tap must save
+20 ps to be kept.
+
+Stability
+~~~~~~~~~
+
+The tree must not move on a small change of its input.
+``make clock-stability`` builds the tree again on the same placement twice,
+once without the spare cells and once with leaves of 20 sinks in place of 24.
+Each region's mean arrival at SS and FF, the port registers' mean and window
+at SS and FF, and the SRAM clock advance at FF must stay within 5 ps of the
+base build.
+The rule stands because the builder adds or drops a level on small changes of
+its input, which moved a region's arrival by up to 32 ps (run record Clock
+top, section Stability).
+
+Spare cells
+-----------
+
+The base layers hold spare cells, so that a later functional fix can be made
+in metal only and signed off with the base layers frozen.
+Fixes on this block land in the configuration and status logic, the valid and
+active flags, the gate enables and the output selects, and need flops behind a
+clock gate of their own, and-or logic and compares, as the clip monitor's fix
+of release 1.1 and the peak monitor's of release 3.2 did.
+Every cell count in this document leaves the spares out, because they serve
+later fixes and not the function.
+
+Spare group
+~~~~~~~~~~~
+
+A group holds the cells below, all LVT, because a fix usually sits on a path
+with little slack.
+The two-input and complex gates are the kit's smallest sizes, which synthesis
+uses throughout the netlist, so a group takes about 1.15 um2 and its cells
+still drive a few loads over a short wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Master
+     - Count
+     - Use in a fix
+   * - Inverter
+     - INVx1_ASAP7_75t_L
+     - 2
+     - inversion, or an AND or OR from a NAND2 or NOR2
+   * - NAND2
+     - NAND2xp5_ASAP7_75t_L
+     - 2
+     - AND, OR of inverted inputs
+   * - NOR2
+     - NOR2xp33_ASAP7_75t_L
+     - 2
+     - OR, AND of inverted inputs
+   * - AOI22
+     - AOI22xp5_ASAP7_75t_L
+     - 1
+     - and-or, a two-input select with an inverter
+   * - OAI22
+     - OAI22xp5_ASAP7_75t_L
+     - 1
+     - or-and
+   * - XOR2
+     - XOR2xp5_ASAP7_75t_L
+     - 1
+     - a compare bit
+   * - Buffer
+     - BUFx2_ASAP7_75t_L
+     - 1
+     - a new load on a long wire
+   * - Scan flop
+     - SDFHx1_ASAP7_75t_L
+     - 1
+     - a register bit behind the pair's gate
+   * - Tie low
+     - TIELOx1_ASAP7_75t_L
+     - 1
+     - ties the group's logic inputs
+   * - Tie high
+     - TIEHIx1_ASAP7_75t_L
+     - 1
+     - ties the flop's data input, and gives a fix a constant one
+
+Each pair of neighbouring groups shares a spare clock gate (ICGx1_ASAP7_75t_L)
+and an OR2x2_ASAP7_75t_L that enables it, so that a fix can build a two-bit
+register behind one gate.
+A group with its half of the gate and the OR takes 1.33 um2.
+
+The logic inputs are on the group's TIELO and the logic outputs are open, so
+that no spare output toggles.
+No clock pin is tied, because a clock pin without a clock leaves its checks
+unconstrained and stops the chain stitching.
+The spare gate takes its clock after the tree is built, from a nearby branch
+of ungated registers or a tap buffer on one (section Spare gate clocks), so
+that its flops see the clock near the registers' mean.
+Its test enable is on ``scan_en``, so the spare flops are in the chains and
+shift.
+Its functional enable is the OR of the QN outputs of its two flops, whose data
+inputs are tied high.
+The gate is open while either flop holds 0, so on the first clock edge after
+power-up, reset or a scan shift both flops load 1 and the gate closes for
+good.
+The spare flops therefore draw no clock power in any workload and are known
+one edge after the clock starts.
+Two simpler forms were tried and fail sign-off (design review, findings U6
+and U7).
+With the enable tied low, the timer sees a constant gated clock in both modes,
+and the spare flops and the scan inputs after them are unconstrained.
+With the enable on the QN of the first flop alone, the equivalence check
+cannot decide the next state of the second.
+
+A fix uses the spares by rewiring in metal:
+
+- logic cell: its inputs come off the TIELO net and go to the fix's nets, and
+  its output drives the net to be changed;
+- flop: the pair's gate enable comes off the OR and goes to the register's
+  load condition (with the local reset ORed in where the register needs
+  one, from the group's NOR2 and inverter), D comes off the TIEHI, and QN,
+  which stays in its chain, drives the logic;
+- no fix needs a new clock-tree cell.
+
+Spares are a class of their own.
+The spare logic, ties and OR carry dont_touch from placement on, so repair
+and the timing ECO leave them, and the threshold recovery's list leaves out
+every spare.
+The flops and gates are left free for the tree builder, which stops on a
+dont_touch flop, and are fixed in place like every spare.
+The floorplan check compares each spare's master, Vt included, on the final
+layout.
+
+Count and place
+~~~~~~~~~~~~~~~
+
+Every register has a group within 25 um (Manhattan, from the register's
+centre to the nearest cell of the group).
+The registers of the configuration unit, ingress, egress and the split, the
+two group gates and every register in the four table channels have one within
+15 um, because most fixes land there, and each channel holds a group of its
+own.
+The spare area is at most 60 um2, so that the utilization at the floorplan,
+counted with the spares, stays within its bound (section Outline).
+No spare cell lies within 1.5 um of an output register, because the port
+registers sit where the clock report's mean arrival and the pins want them,
+and the two groups of a pair lie within 50 um of each other.
+
+The groups are placed after the last placement of the placement stage, on
+which the registers are found by query.
+A set cover picks the fewest group centres on a 1 um grid, against radii
+reduced by 2.4 um, the 99th percentile of the register displacement from
+placement to the final layout on run 3.0-C.
+Each group then moves to the least crowded centre that still reaches the
+registers that it alone reaches, and the feet of the table channels (8 um
+above the south edge) take no group, because a group there overflowed M6 at a
+channel's mouth (design review, finding U8).
+Each group is laid into two neighbouring rows next to its centre, its flop
+goes into the chain of the nearest flop with the chains kept within one flop
+of each other, and its cells are fixed before repair and the tree.
+A trial global route judges the sites at placement.
+
+Release 4.0 has 44 groups and 22 spare gates, 616 cells in 58.38 um2 (run
+4.0-L), and the utilization at the floorplan of section Outline counts them.
+On the final layout every group has at least three free tracks on M3 and on
+M4 over its length and 1 um past each end within 2 um of it, for the wires of
+a fix.
+M2 carries the cells' own metal, so a fix reaches a pin there with a short
+hop, and the group report gives its free tracks without a bound.
+
+Slack reserve
+~~~~~~~~~~~~~
+
+A metal-only fix can neither resize a cell, change its threshold nor add a
+buffer, so it lives on the setup slack that the base layers leave.
+The reserve is one spare level and the 15 um of wire to its group, timed at SS
+on a netlist of its own (``make spare-reserve``): a NAND2xp5 LVT driver, with
+the median slew of the block's logic inputs on the final layout, drives a
+register's D or a gate enable either directly or through a spare with 15 um of
+wire (0.0323 kohm and 0.173 fF per um, the parasitic estimates' values), with
+the 5% late derates of the constraints.
+The figures below are those of run 3.1-F.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - NAND2xp5
+     - AOI22xp5
+   * - Spare cell with its load
+     - 21 to 36 ps
+     - 20 to 36 ps
+   * - Driver, with the wire's 2.6 fF and the spare's input added
+     - 21 to 22 ps when it drives the wire, under 1 ps otherwise
+     - 22 to 23 ps when it drives the wire, under 2 ps otherwise
+   * - RC of the wire
+     - 1 ps
+     - 1 ps
+   * - Loss into a register
+     - 34.3 to 37.0 ps
+     - 34.8 to 36.6 ps
+   * - Loss into a gate enable
+     - 38.2 to 38.3 ps
+     - 41.7 to 45.9 ps
+
+The wire's capacitance on whichever cell drives it costs the time, and its own
+delay is about 1 ps.
+The reserve is therefore 40 ps, which holds one NAND2xp5 level with its wire
+on either side, and one AOI22xp5 level in front of a register.
+An AOI22xp5 in front of a gate enable takes up to 46 ps, a NOR2xp33, OAI22xp5
+or XOR2xp5 level 41 to 71 ps and a BUFx2 level 51 to 53 ps, so those spares go
+where a path has that slack.
+A group 15 um from both the driver and the endpoint doubles the wire, and one
+level then takes 58 to 80 ps.
+
+The logic where fixes land stays LVT, out of the threshold recovery: the
+configuration and status registers with the logic that loads them, and for the
+configuration registers the logic from them to the next registers, the valid
+and active flags with their logic, every gate enable's logic with the
+registers that feed it and the logic that loads those registers, and the
+output selects with their logic.
+The ports' registers and logic stay LVT as well (design review, finding S3).
+
+Fix-site reserve
+~~~~~~~~~~~~~~~~
+
+Every group of fix sites must keep the reserve at SS on the final layout.
+The fix-site table (``make fix-sites``) lists the worst setup slack into and
+out of each group on sign-off's extraction, with the ``peak_amp_*`` registers
+counted as configuration registers, and the ports against sign-off's
+reference register.
+
+On release 4.0's final layout 158 of 165 groups keep the reserve (run 4.0-L,
+run record Fix sites of run 4.0-L), and the groups out of the alignment
+registers hold +45.0 to +188.8 ps.
+Seven fall short:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Group
+     - Slack at SS
+   * - ``peak_amp_line.ahead_flags``, into
+     - +18.8 ps
+   * - ``peak_amp_line.write_row``, out of, to those flags
+     - +18.8 ps
+   * - ``config_unit.peak_amp_near_wrap``, out of, to those flags
+     - +19.0 ps
+   * - ``config_unit.peak_amp_beats``, out of, to those flags
+     - +19.4 ps
+   * - ``lane_path[*].main_table.amp_14``, into
+     - +23.8 ps
+   * - ``lane_path[*].peak_table.amp_14``, into
+     - +30.1 ps
+   * - ``ingress.sample_ahead``, into, from ``bb_valid``
+     - +36.5 ps
+
+The row logic from ``write_row`` stays the longest path into the flags, and
+the hold repair put two delay cells on their data pins behind their late
+clock (section Tree).
+A metal fix at a short group takes one NAND2xp5 level with its wire on one
+side only, or none.
+The shortfall stands open (section Targets and their checks).
+
+Spares in a fix
+~~~~~~~~~~~~~~~
+
+A fix made in metal lists the spares that it uses, and every spare check takes
+that list (``SPARES_USED``).
+Unused spares keep the rules above.
+A used spare must keep its base master, Vt, place and orientation, a used
+flop needs its gate on the list, and a listed spare that is still wired at
+rest fails.
+The power breakdown gives the used spares the class fix logic, whose
+switching is allowed, and the four-state check needs the used flops known
+after reset.
+Release 4.0 uses no spare.
+
+Timing budgets
+--------------
+
+All budgets are at the slow corner (SS, 0.63 V, 100 C) with 5% derates on
+cells and nets and 25 ps of setup uncertainty.
+The parent takes 370 ps of the period before the input ports, 410 ps after
+the status ports and 330 ps after the code ports, and the scan ports take the
+budgets of the baseband and status ports in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Register to register
+     - 678.16 - 25 = 653.16 ps for clock-to-output, logic, setup and skew, before the derates
+   * - Input port to input register
+     - 678.16 - 370 - 25 = 283 ps for the port buffer and the register's setup
+   * - Output register to amplitude or phase pin
+     - 678.16 - 330 - 25 = 323 ps
+   * - Status register to pin
+     - 678.16 - 410 - 25 = 243 ps
+   * - SRAM read to interpolation register
+     - About 390 ps after the derated access of 240 ps and the setup, plus the SRAM clock advance
+
+Budgets count from the mean clock arrival at the registers.
+Port registers therefore sit within a few microns of their pins, and their
+clocks must arrive within 30 ps of the mean arrival.
+The hold uncertainty is 8 ps, and the flow repairs hold with a margin of 5 ps.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+The block uses LVT, SLVT and RVT cells.
+Synthesis prices SLVT at 30% over LVT and takes it only where a path needs it.
+At most 25% of the cells may be SLVT.
+On run 4.0-L 3.57% are.
+A price of 20% gave slower interpolators after placement, whose repair
+buffers overflowed global routing in the table channels (run 3.0-B).
+
+The timing ECO moves flops, logic and hold buffers from LVT to RVT in bands of
+setup slack at SS on sign-off's parasitics, from the most slack down, and
+keeps 10 ps on every late check, the clock-gating checks included.
+RVT has the pin shapes of LVT, so no wire changes.
+These cells stay LVT:
+
+- the peaking branch, which draws mostly at full load, so that a cut there
+  would raise the back-off share;
+- clock gates, synchronizer flops and cells held by earlier steps;
+- XOR2, XNOR2 and half-adder cells, whose RVT view at FF splits their arcs by
+  condition, which the timer with three corners loaded passes by;
+- the port registers, the logic between them and the pins, and the enables of
+  the gates that clock them (design review, finding S3);
+- the fix sites (section Slack reserve) and every spare cell.
 
 Power workloads
 ---------------
@@ -644,8 +1501,10 @@ with extracted parasitics.
 The three workloads run with T = 2048, NCO_FCW = 87381333 (an offset of
 100 MHz at 1228.8 MHz and 120 MHz at 1474.56 MHz), all alignment registers at
 0, and every table loaded with the workload table.
-The testbench drives the same samples in every cycle at either clock, so the
-tone frequencies below are those at 1228.8 MHz and scale with the clock:
+The testbench drives the same samples in every cycle at any clock, so the
+tone frequencies below are those at 1228.8 MHz and scale with the clock, and
+power per cycle is comparable across clocks.
+Every table entry i holds
 amplitude value 16i, amplitude slope 16, phase value round(200 (i / 255)^2)
 and phase slope the difference to the next entry's phase value (0 at i = 255).
 
@@ -674,8 +1533,47 @@ rounded, which makes the RMS of abs(I + jQ) / 8 equal to 1453.
 Both are clipped to 16 bits.
 The limits are idle at most 15% and back-off at most 80% of full-load power.
 
+Power goals
+~~~~~~~~~~~
+
+Besides those limits the block holds goals of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Bound
+     - Derivation
+     - Run 4.0-L
+   * - Full load
+     - at most 27.5 mW of standard cells
+     - release 1.1's 18.64 pJ a cycle at 1474.56 MHz
+     - 27.152 mW
+   * - Back-off
+     - at most 79.0% of full load
+     - release 2.0's margin under the back-off limit
+     - 78.7%
+   * - Sign-off's standard-cell power
+     - at most 27.23 mW
+     - the full-load goal times 0.9904, the ratio of sign-off's figure to the power check's on run 3.0-T
+     - 26.879 mW
+
+Idle draws 11.4% of full load on run 4.0-L.
+The back-off goal holds with 0.3 points and full load with 0.35 mW, while two
+layouts of one netlist differ by up to 0.4 mW (run record Release 2.0 power
+recovery), so a change of the layout must measure power again.
+The spare cells draw 0.096 mW in every workload, 0.081 mW of it in the clock
+cells that serve them alone (run 4.0-L).
+
 Verification
 ------------
+
+Sign-off's bench runs the locked testbench against the locked reference model,
+and ``make ci`` and ``make signoff`` run the project's own checks beside it.
+A check that cannot run fails.
+
+Testbench
+~~~~~~~~~
 
 The testbench drives the ports alone and compares every output with the
 reference model in every cycle, beside the expectations that each test states
@@ -804,1226 +1702,47 @@ ports show which lanes of a beat set PEAK_SEEN.
 A run fails unless PEAK_SEEN was set, and a whole run also unless it was
 cleared.
 
-Floorplan
----------
-
-Outline
-~~~~~~~
-
-The core is an L.
-Its area at the floorplan is the synthesized cell area plus the SRAM area,
-over the starting utilization of 54%.
-The bounding box is 1.6 times as wide as it is tall, and the notch at the
-northeast corner is half the box in each direction, so the L holds three
-quarters of the box.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Quantity
-     - Rule
-   * - L area
-     - (cell area + 8 x 16.72 x 42.0 um2) / 0.54
-   * - Box area
-     - L area / 0.75
-   * - Box height H, width W
-     - H = sqrt(box area / 1.6), W = 1.6 H, both on the row and site grid
-   * - Notch
-     - W / 2 by H / 2 at the northeast corner
-   * - East column
-     - W less the 182.3 um of the table row
-
-The die and the core are both the L polygon in the database, with the core
-0.54 um inside the die.
-No row, cell, wire, grid shape or pin lies in the notch.
-The abstract view describes the L with overlap geometry and has no
-obstruction over the notch, so that the phase modulator's macro can be placed
-there.
-
-The phase modulator's own size is not yet known, so its stand-in is exactly
-the notch, W / 2 by H / 2, as the overlap geometry of the abstract view gives
-it.
-The notch test places the stand-in in the notch of a parent and passes only
-when the placement check accepts it there and refuses it moved 1 um west or
-1 um south into the L.
-
-Macros
-~~~~~~
-
-The eight tables form one row along the south edge, starting at the west edge.
-They stand as four pairs whose pin edges face each other across a 12 um
-channel, which holds the read capture, interpolators and write data registers
-of the pair's two tables (section Placement).
-The west member of each pair is MY and the east member R0, because the M4 pins
-of fakeram_256x64 must leave horizontally.
-The peaking pairs sit at the west end, below the northwest arm and near the
-notch's west inner edge, and the main pairs at the east end, below the notch's
-south inner edge, so that each branch's phase codes leave near its tables.
-A halo of 1.08 um surrounds each macro.
-
-Pins
-~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Ports
-   * - West, northwest arm
-     - ``clk`` (middle), ``rst_n``, ``bb_valid``, ``bb_cfg``, ``bb_data``, ``scan_en``, ``scan_in``, ``scan_out``, and ``st_valid``, ``st_data`` just above the table row
-   * - East, below the notch
-     - ``am_main_code`` in the upper half, ``am_peak_code`` in the lower half
-   * - Notch, south inner edge
-     - ``pm_main_code``
-   * - Notch, west inner edge
-     - ``pm_peak_code``
-
-No pin lies on the west edge beside the table row.
-Pins on vertical edges are on M4 and those on horizontal edges on M5.
-
-Placement
-~~~~~~~~~
-
-The northwest arm holds the input registers along the west edge, the four
-CORDIC lanes running east, the NCO and the configuration unit.
-The split sits at the inner corner.
-The peaking phase line and its output registers sit at the east end of the
-northwest arm along the notch's west edge.
-The band above the table row holds the phase sums and the main phase output
-registers, and the east column the amplitude lines and output registers.
-Status and scan logic sit above the westmost table, except the configuration
-unit's read register, which sits in the westmost channel (below).
-Placement guides for these regions are used for the first global placement
-only, and are then removed so that timing-driven placement can refine them.
-
-The logic at each pair's pins stays in the pair's channel through both global
-placements: the read capture, interpolation, amplitude and phase correction
-and write data registers of its two tables, with the logic in front of them.
-The read capture registers are held between a quarter and half of the
-channel's height, and the configuration unit's read register
-(``config_unit.read_data``) in the same band of the westmost channel, so that
-the readback multiplexer crosses the tables above the foot of the row.
-Each table's address side (address, enables and the activity pipeline) is fed
-from the split and stays free.
-M6 is the only horizontal signal layer over the SRAMs, and left free, the
-capture registers, the readback multiplexer and the logic of the eastmost
-channel had crowded it at the foot of the row (run record Table channel
-mouths).
-In global routing every GCell over the tables of a pair keeps at least one
-free track on every layer.
-
-East column
-~~~~~~~~~~~
-
-The east column holds the amplitude lines (``main_amp_line`` and
-``peak_amp_line``) and the registers that drive ``am_main_code`` and
-``am_peak_code``, with the inverters before the pins.
-Its rows run from the core's south edge up to the notch, and from the halo of
-the last table to the core's east edge.
-Both amplitude lines run from the split eastward through the band above the
-main pairs, under the notch's south inner edge, so both may also use what the
-main phase output registers leave of that band.
-The column and that part of the band are therefore checked together at the
-region density of 55%.
-The floorplan check takes the areas from the placed layout and fails when the
-demand exceeds the capacity.
-Run release-1.0, whose layout is that of signoff-3, gives the figures below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Quantity
-     - Rule
-     - release-1.0
-   * - Column width
-     - W less the table row (section Outline)
-     - 22.47 um
-   * - Column area C
-     - (column width less the 1.08 um halo and the 0.54 um core margin) x (H / 2 less twice the core margin)
-     - 1,311.5 um2
-   * - Band area
-     - From the notch's west inner edge to the east end of the table row, and from the tables' halo up to the core margin under the notch
-     - 1,581.9 um2
-   * - Main phase outputs P
-     - Placed area of the registers and inverters behind ``pm_main_code`` that stand in the band
-     - 11.4 um2
-   * - Capacity
-     - 0.55 x (C + band area less P)
-     - 1,585.1 um2
-   * - Demand
-     - Placed area of both amplitude lines and the amplitude output registers
-     - 1,150.7 um2 (39.9% of C + band area less P)
-
-Power grid
-~~~~~~~~~~
-
-Signals stay on M2 to M7 (M1 carries only cell pins and rails).
-M1 and M2 carry the rails, M5 and M6 sparse straps, and M8 and M9 the main
-mesh, with the supply pins on M9.
-The M8 and M9 straps of each rail are 10.8 um apart, and the first M9 pair
-lies at the west edge, beside the input registers.
-Every crossing of an M6 and an M9 strap of one rail holds a via stack.
-Over the SRAMs a macro grid of M5 straps at a 2.16 um pitch joins their M4
-supply pins to the M6 straps above.
-
-The mesh is derived from the drop budget of 2.5% of 0.70 V, or 17.5 mV per
-rail, at an estimated 1.8 W/mm2 (2.57 uA/um2) over the logic.
-In the drop analysis each SRAM draws its Liberty power plus 2.0 mW, about
-4.7 mW or 9.6 uA/um2, so the table also gives the drop over the SRAMs.
-The feed points are those of the integration notes (section Power), which
-leave no point of a strap more than 21.6 um from a feed.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - Size and model
-     - Logic
-     - SRAMs
-   * - M1 and M2 rails in parallel
-     - 10.8 um between M5 straps
-     - 0.57 mV
-     -
-   * - Vias M2 to M5
-     - 3, 2 and 2 cuts in series, 15 uA
-     - 0.30 mV
-     -
-   * - M5 straps
-     - 0.12 um wide at a 10.8 um pitch (2.16 um over the SRAMs), 10.8 um between M6 straps
-     - 1.56 mV
-     - 1.16 mV
-   * - Via M5 to M6
-     - 2 cuts, 0.30 mA (0.22 mA over the SRAMs)
-     - 1.77 mV
-     - 1.32 mV
-   * - M6 straps
-     - 0.288 um wide at a 10.8 um pitch, 10.8 um between M9 straps
-     - 0.54 mV
-     - 2.00 mV
-   * - Vias M6 to M9
-     - 6, 6 and 4 cuts, 0.30 mA (1.12 mA over the SRAMs)
-     - 1.29 mV
-     - 4.80 mV
-   * - M8 and M9 straps
-     - 1.6 um wide at a 10.8 um pitch, at most 21.6 um from a feed
-     - 1.62 mV
-     - 6.01 mV
-   * - Total
-     -
-     - 7.65 mV (1.09%)
-     - 15.3 mV (2.18%)
-
-The SRAM column leaves out the macro's own M4 pins, and the logic near the
-west edge draws more than the average, so the drop analysis of the routed
-layout is the check against the budget.
-The vias from M6 to M9 use a cut pitch of 0.34 by 0.114 um, which keeps 52 nm
-between V6 cuts against the 45 nm that the rule deck asks for.
-They take at most two columns of cuts, because a wider stack lands on M7
-beyond the 0.64 um width limit of rule M7.W.2.
-Stacks are therefore added by number rather than by size.
-
-Timing budgets
---------------
-
-All budgets are at the slow corner (SS, 0.63 V, 100 C) with 5% derates on
-cells and nets and 25 ps of setup uncertainty.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Path
-     - Budget
-   * - Register to register
-     - 678.16 - 25 = 653 ps for clock-to-output, logic, setup and skew, before the derates
-   * - Input port to input register
-     - 678.16 - 370 - 25 = 283 ps for the port buffer and the register's setup
-   * - Output register to amplitude or phase pin
-     - 678.16 - 330 - 25 = 323 ps
-   * - Status register to pin
-     - 678.16 - 410 - 25 = 243 ps
-   * - SRAM read to interpolation register
-     - About 390 ps after the derated access of 240 ps and the setup, plus the SRAM clock advance
-
-Port registers therefore sit within a few microns of their pins, and their
-clocks must arrive within 30 ps of the mean arrival.
-Budgets count from the mean clock arrival at the registers.
-
-Size
-----
-
-ALIGN_DEPTH was set by trial synthesis to the depth that comes nearest the
-planned 48,000 standard cells.
-At 64, the top of the allowed range, the frozen RTL synthesizes to 35,513 cells
-and places to 41,828 with scan, clock tree and repair buffers (runs, Trial
-synthesis and depth).
-The block is therefore about 13% below the estimate, and no logic was added to
-close the gap.
-
-RTL freeze
-----------
-
-The RTL is frozen at commit abec3da.
-A later change needs a reason from a report, a review or a failing test, named
-in its commit message.
-
-The outline that 54% gives for the frozen netlist:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Quantity
-     - Value
-   * - Synthesized cell area
-     - 4,960.7 um2
-   * - SRAM area
-     - 5,617.9 um2
-   * - L area
-     - 19,654.7 um2
-   * - Bounding box
-     - 204.768 x 127.980 um
-   * - Notch
-     - 102.384 x 63.990 um
-   * - Utilization at the floorplan
-     - 53.82%
-
-The notch and the east column (22.5 um) are smaller than the 109 x 68 um
-stand-in and the 37 um column of the design review, which were derived from an
-estimate of 6,500 um2 of cells.
-The starting utilization of 54% binds.
-The stand-in of the notch test top is therefore the notch itself, and the east
-column is checked together with the band above the main pairs (section East
-column).
-
-Power recovery
---------------
-
-Release 2.0 is revision 2 of the block at less power, with the same function
-cycle for cycle.
-Its goals are full load at most 21.5 mW of standard cells and back-off at
-most 79.0% of full load, measured as in section Power workloads, with idle
-within 15% and every other target as at release 1.1.
-The bounds of section Power workloads (back-off at most 80%, idle at most
-15%) stand as before.
-
-Baseline
-~~~~~~~~
-
-Run 2.0-base took the RTL with the clip monitor folded in through the whole
-flow unchanged (run record Release 2.0 power recovery, section Baseline).
-On its final netlist full load F is 23.015 mW, back-off B 18.447 mW (80.2%)
-and idle 2.066 mW.
-Cuts of x mW in all, of which back-off draws x b, meet both goals only when
-F - x is at most 21.5 mW and x (b - 0.79) is at least B - 0.79 F.
-From run 2.0-base that is x of at least 1.515 mW and x (b - 0.79) of at
-least 0.265 mW.
-A cut of b = 1 adds 0.21 x to the second sum, and a cut in the peaking
-branch, whose b lies between 0.15 and 0.43, takes 0.4 x to 0.6 x from it.
-
-Where the power is, on the final netlist of run 2.0-base (full load and
-back-off, mW):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit and class
-     - Full
-     - Back-off
-     - b
-   * - CORDIC lanes, clock branches behind the stage gates (156 buffers)
-     - 1.210
-     - 1.210
-     - 1.00
-   * - CORDIC lanes, flops (1,612)
-     - 4.678
-     - 4.376
-     - 0.94
-   * - CORDIC lanes, logic
-     - 4.946
-     - 4.426
-     - 0.89
-   * - phase transport, CORDIC stages 10 and 11 and split stages 12 and 13 (192 flops)
-     - 0.502
-     - 0.445
-     - 0.89
-   * - main phase stages 16 to 18 in egress (144 flops)
-     - 0.381
-     - 0.375
-     - 0.98
-   * - main tables, main phase sums and main amplitude line
-     - 2.046
-     - 3.166
-     - 1.55
-   * - peaking tables, phase sums and lines
-     - 5.337
-     - 1.010
-     - 0.19
-   * - always-on tree and shared trunk
-     - 1.057
-     - 1.057
-     - 1.00
-
-A clock gate costs about 2.2 uW on every edge that reaches it, open or not,
-and a flop clocked on every edge about 1.7 uW at its clock pin plus a share of
-its leaf buffer.
-The leaf buffers follow the number of clock pins, so a gate removed from in
-front of flops that stay clocked saves only its own 2.2 uW.
-
-Cuts
-~~~~
-
-Five cuts make release 2.0.
-Three change the RTL, and two change only the layout.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 46 40
-
-   * - Cut
-     - Change
-     - Equivalence
-   * - V, threshold recovery
-     - In the timing ECO, flops, logic and hold buffers outside the peaking branch move from LVT to RVT in bands of setup slack at SS on sign-off's parasitics, keeping 10 ps. RVT has the pin shapes of LVT, so no wire changes. Clock gates, synchronizer flops, held cells and seven RVT cells whose FF view the timer cannot map stay LVT.
-     - Registers and load conditions stay, so the register-matched proof of the final netlist against the RTL covers it.
-   * - T, phase transport ring
-     - The phase of a sample waits in one of four slots of the split, written at the CORDIC's stage-10 edge and read into ``modulation_phase`` at stage 14, in place of the phase registers of stages 10 to 13. The slot count runs on the free clock.
-     - Miter of one lane against the released CORDIC and split, 13 edges.
-   * - E, main phase ring
-     - The main phase waits in one of three slots of egress and is read into ``pm_main_code``, in place of phase stages 16 to 18. The slot count runs on the free clock and returns to 0 from any value within one edge.
-     - Miter of egress against the released unit, 4 edges.
-   * - Q, quiet bypass of the main amplitude line
-     - In bypass a line gate stops the clock to the row gates, and the rows' data inputs are held at 0. Both open in reset.
-     - Every register loads as before, so a register-pair miter of one edge against the released line.
-   * - C, sink clustering
-     - The tree builder gathers up to 24 sinks within 40 um into a leaf.
-     - Clock tree only.
-
-Each cut's measured gain, and the cuts that were tried and dropped, are in the
-run record Release 2.0 power recovery, section Predicted against measured.
-The prediction of the plan for T and E (0.42 and 0.30 mW) assumed that a slot
-costs only its own clock edge.
-The slot read multiplexer changes with the count in every cycle, and T's
-sixteen slot gates see every edge of the free clock, so both gained less than
-predicted.
-The quiet bypass was found in the breakdown of the first trial of V: the
-idle rows' data pins of the main line drew 0.171 mW in back-off, where the
-main amplitude changes with every beat, and nothing at full load, where it
-stays at the transition.
-
-Dropped after trials:
-
-- K, clock buffers at RVT. Every buffer of the tree at RVT cut 0.214 mW at
-  full load at b = 0.76, made the tree 87 ps later at SS and broke the
-  peaking group gate's enable by 30.9 ps. A later tree costs every output
-  port as much of its budget.
-- Quiet bypass of the two peaking lines. Their idle rows drew 0.78 mW at
-  full load and 0.108 mW in back-off, so the cut would lift the back-off share
-  above 80%.
-- A Vt swap of the peaking branch, about 0.33 mW at b = 0.19, for the same
-  reason.
-- Merging the CORDIC stage gates into the unit gate, and rings for the
-  negative-iteration bits of the CORDIC, as the plan stated.
-
-RTL freeze 2.0
-~~~~~~~~~~~~~~
-
-The RTL of release 2.0 is frozen at the commit that the run record Release 2.0
-power recovery names for run 2.0-R.
-From there only the layout may change, unless a miss of the function is found.
-
 Equivalence
 ~~~~~~~~~~~
 
-Cuts V and C keep every register and its load condition, so the
-register-matched proof of the netlist against the RTL covers them.
-Cuts T and E re-pipeline a transport: registers leave, slots come, and the
-load conditions change, so register matching cannot serve.
-Each is proven equal to the released unit by a miter: the old and new unit
-side by side, driven by the same free inputs, with ``scan_en`` held at 0 and
-the clock gate modelled as a latch and an AND, and a bounded check of the
-pipeline depth plus one edge.
-The registers that both versions keep share their start values, and every
-other register starts free, so the last step stands for every cycle that
-follows a valid load.
+Sign-off proves the final netlist equal to the RTL by matching registers, and
+CI proves the placed netlist the same way.
+The proof covers the threshold recovery, the clock tree, repair and the spare
+cells, whose logic outputs drive nothing and whose flops are held from the
+first edge in function.
+
+The phase rings and the quiet bypass of the main amplitude line re-pipeline
+or regate registers, so register matching cannot pair them with the units
+that held the registers in their place, those of commit 45477de.
+Each is proven equal to that unit by a miter in SymbiYosys: the old and new
+unit side by side, driven by the same free inputs, with ``scan_en`` held at 0
+and the clock gate modelled as a latch and an AND.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Miter
+     - Proof
+   * - ``make miter-transport``
+     - One lane's CORDIC and split against the released ones, a bounded check of 13 edges. The outputs compared are ``main_active``, ``peak_active``, ``main_code`` where ``main_active`` is set, ``peak_code`` where ``peak_active`` is set, and ``modulation_phase`` at a load by a valid sample.
+   * - ``make miter-egress``
+     - Egress against the released unit, 4 edges. Every output code is compared in every cycle from the last step on, and ``pm_main_code`` once its lane has loaded a phase written after the first step.
+   * - ``make miter-align``
+     - The main amplitude line against the released one, fed the decode of its delay, from one shared state, comparing every register pair and both outputs one edge later.
+
+In the bounded miters the registers that both versions keep share their start
+values, and every other register starts free, so the last step stands for
+every cycle that follows a valid load.
 With independent start values the released valid chain can hold a sample
 that the new one does not, and the two copies then differ for a reason that
 no reset allows.
 The inputs are free, which covers values that no workload drives, such as
 I = -32768 in the quadrant fold, Q = -32768 and codes at the transition.
-The outputs compared for T are ``main_active``, ``peak_active``,
-``main_code`` where ``main_active`` is set, ``peak_code`` where
-``peak_active`` is set, and ``modulation_phase`` at a load by a valid sample.
-For E every output code is compared in every cycle from the last step on, and
-``pm_main_code`` once its lane has loaded a phase written after the first step.
-Cut Q keeps every register, and its miter starts both lines from one shared
-state and compares every register pair and both outputs one edge later.
-Each miter fails on every mutant of its list (the slot read one off, the
-count on a gated clock, the count compare left out, the isolation without its
-reset term, among others).
-The slot registers are reset to 0 with their gates open, and the four-state
-check reads them after every reset.
-A cycle-match testbench runs the current top beside the released one on the
-same traffic and compares every output in every cycle.
 
-Gating
-~~~~~~
-
-Every new gate enable comes from registers with at most a compare before the
-gate: the valid of the stage that writes, the main phase flag and the slot
-count for the slot gates, and the delay registers for the line gate.
-The clock-gating slack of every gate group at SS with the derates is measured
-on the routed layout (run record Release 2.0 power recovery, section
-Gating).
-
-Speed grade
------------
-
-Release 3.0 is the same block, cycle for cycle and in the same outline and
-pins, closed at 1474.56 MHz, 48 times the NR rate.
-The constraints take the period as 678.16 ps, because the exact period is
-678.168 ps and the period may not be longer than the specification's.
-Release 2.0 stays the 1228.8 MHz part.
-Every other target of the specification stands, the port budgets included in
-picoseconds, so the internal budgets become 283 ps for the inputs, 243 ps for
-the status outputs and 323 ps for the codes.
-The register-to-register budget is the period less the setup uncertainty,
-653.16 ps.
-
-Release 3.0's own goals:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Goal
-     - Bound
-     - Derivation
-   * - Full load
-     - at most 27.5 mW of standard cells
-     - release 1.1's 18.64 pJ a cycle at 1474.56 MHz
-   * - Back-off
-     - at most 79.0% of full load
-     - release 2.0's margin under the bound of 80%
-   * - Sign-off's standard-cell power
-     - at most 27.23 mW
-     - 27.5 mW times 0.9904, the ratio of sign-off's figure to the power check's on run 3.0-T
-   * - Static drop
-     - at most 2.0% per rail
-     - the block's share of the 2.5% that the integration notes give the supply
-
-Trial
-~~~~~
-
-Run 3.0-T took release 2.0's RTL and flow through synthesis, placement, the
-clock tree and routing at 678.16 ps, with no threshold recovery (run record
-Release 3.0 speed grade, section Trial).
-Synthesis meets the new clock by itself: it prices SLVT at 30% over LVT and
-takes it only where a path needs it, and so the netlist grows from 36,110
-to 39,218 cells with 4.4% SLVT.
-Release 2.0's routed layout, synthesized for 813.8 ps and timed at 678.16 ps
-without its threshold recovery (run 3.0-base), fails by 100.8 ps at 1,142
-endpoints, most of them in the CORDIC lanes (696), the split (120), the
-tables (162) and the NCO (93).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage of run 3.0-T
-     - Worst setup at SS
-     - Failing endpoints
-   * - Placement, ideal clock
-     - -14.4 ps
-     - 1 (a peaking phase sum, fed from the interpolator at edge 14)
-   * - Clock tree, before its repair
-     - -73.8 ps
-     - 4 (three peaking phase sum bits of lane 1, and the peaking group gate's enable at -28.5 ps)
-   * - Clock tree, after its repair
-     - +20.3 ps
-     - 0
-   * - Routed, the router's extraction
-     - +17.5 ps
-     - 0
-   * - Routed, sign-off
-     - +20.8 ps (hold +5.8 ps at FF)
-     - 0
-
-The stage budget of every endpoint group, with the clock-to-output, logic,
-check and skew of its worst path against 653.16 ps, is generated for the
-placed and the clock-tree layouts (run records Run 3.0-T at placement and
-Run 3.0-T after clock tree synthesis).
-The worst path of each unit after the tree:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 12 58
-
-   * - Unit or interface
-     - Slack
-     - Worst path (start, logic, check, skew in ps)
-   * - CORDIC lanes
-     - +20.3
-     - stage 3 x to stage 4 x, two iterations (71.0, 524.8, 25.4, -11.7)
-   * - NCO
-     - +22.9
-     - carrier from the accumulator (106.6, 462.4, 23.4, -37.9)
-   * - Phase sums
-     - +25.8
-     - peaking phase from the NCO carrier (101.9, 454.4, 30.4, -40.6)
-   * - Alignment flags
-     - +27.2
-     - ``ahead_flags`` of the peaking amplitude line, behind the sum of the delay registers
-   * - Input ports (283 ps inside)
-     - +34.7
-     - ``cfg_captured`` from ``bb_cfg``; ``cfg_ahead`` (``bb_valid`` and ``bb_cfg``) +71.0, ``sample_ahead`` +46.8
-   * - Interpolators at edge 14
-     - +36.5
-     - peaking ``amp_14``; from the SRAM read (access 239.8 ps) +46.9 on ``phase_correction``
-   * - Gate enables
-     - +38.6
-     - peaking group gate; egress unit gate +44.5, main group gate +49.1
-   * - Status outputs (243 ps inside)
-     - +41.5
-     - ``st_data``
-   * - Split
-     - +61.9
-     - slot writes of the phase ring, from the CORDIC's stage-9 registers
-   * - Code outputs (323 ps inside)
-     - +65.0
-     - ``pm_main_code``
-   * - SRAM address register
-     - +72.9
-     - peaking ``ram_addr`` from the split's code
-
-SLVT by unit on the routed layout of run 3.0-T, against a plan ceiling of 20%
-of cells (the limit is 25%):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Cells
-     - SLVT
-   * - CORDIC lanes
-     - 16,991
-     - 8.6%
-   * - Phase sums
-     - 554
-     - 14.8%
-   * - Configuration, split, NCO
-     - 4,353
-     - 6.5%
-   * - Tables
-     - 6,560
-     - 3.1%
-   * - Alignment lines, egress, ingress
-     - 14,430
-     - 1.7%
-   * - Whole block
-     - 43,541
-     - 5.2%
-
-Plan
-~~~~
-
-The trial decides the plan.
-No unit has a stage whose logic is too deep once synthesis meets the new
-clock, so no work moves across a register and no arithmetic is restructured.
-The RTL of release 2.0 stands.
-Each fix is budgeted in power as the cuts of release 2.0 were: x is the
-saving at full load in mW at 1474.56 MHz (negative for a cost), b the ratio of
-its back-off saving to x, and x (b - 0.79) the amount by which it lowers the
-back-off ratio times full load.
-The base is run 3.0-base, release 2.0's routed layout before its threshold
-recovery at the new clock, with 26.171 mW at full load and 20.685 mW in
-back-off (79.04%), cuts T, E, Q and C already in it.
-The goals then need x (b - 0.79) of at least 0.010 mW in all.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 34 12 14 22
-
-   * - Fix
-     - Change
-     - Predicted timing
-     - Predicted power, x and x (b - 0.79)
-     - Equivalence
-   * - Synthesis at the new period
-     - SLVT where synthesis prices it in, by unit as in the table above; repair after the tree and after global routing as before
-     - from -100.8 to +20 ps at SS
-     - -0.80 mW at b = 0.78, -0.01 mW (run 3.0-T against run 3.0-base)
-     - register-matched proof of the final netlist against the RTL
-   * - Threshold recovery at the new period
-     - As in release 2.0, in bands of sign-off's setup slack with 10 ps kept, with the port registers, the logic to their pins and the enables of the input registers' gates left LVT
-     - every path kept at 10 ps or more
-     - 0.45 mW at b = 1.04, 0.11 mW
-     - register-matched proof
-   * - Power grid
-     - M9 pairs every 5.4 um in place of 10.8, the feed rows unchanged (section Power grid)
-     - none measurable (+15.3 against +17.5 ps routed)
-     - none
-     - none
-   * - Clock tree
-     - Unchanged builder settings, held to the targets below
-     - none
-     - none
-     - none
-
-Cut T was measured alone because its slot writes carried 120 of the failing
-endpoints of run 3.0-base.
-It stays, since it saves 0.578 mW at b = 0.86 and its paths have more slack
-than the registers it replaced (run record Release 3.0 speed grade, section
-Cut T alone).
-Its saving is in the base already.
-
-Predicted together: full load about 26.5 mW and back-off about 78.6%, with
-the recovery alone carrying the back-off goal.
-Where a routed layout shows a path that the recovery's margin cannot cover,
-the fix of its unit follows from that path (a quasi-static register decoded a
-stage ahead for the alignment flags, the SRAM clock advance for the read
-path, a wider SLVT share for the CORDIC lanes).
-Such a change is judged at placement and confirmed on the routed layout.
-A new register would need a miter against the released unit, as for cuts T
-and E, since the register-matched proof cannot pair it.
-
-The netlist grows with the speed, and the outline is frozen.
-Run 3.0-A, the plan above on the flow, reached 55.06% over the L at the
-floorplan against 54% +/- 1 (section Size).
-
-The gates' enables keep the structure of section Clock gating.
-The peaking group gate's enable is the compare of a lane's amplitude code with
-the transition, ORed over the four lanes, and failed by 28.5 ps before the
-tree's repair in the trial.
-The threshold recovery keeps 10 ps on every late check, the clock-gating
-checks included, so no enable is left with less.
-Every enable pin and every register that feeds one has a row of the stage
-budget, and the clock-gating slack of each is listed at SS on the routed
-layout.
-
-The power workloads are the testbench's, cycle for cycle, at the new period:
-the same samples and packets in every cycle, so that the carrier offset of
-the NCO and the signal's bandwidth scale with the clock (100 MHz of offset
-becomes 120 MHz).
-Power per cycle is therefore comparable across the two releases.
-
-Clock tree targets
-~~~~~~~~~~~~~~~~~~
-
-The targets are figures of the clock report (``make final-clocks``), which
-takes the middle of the early and late arrival with the derates of the
-constraints.
-They come from run 3.0-T's tree and its paths: the worst register paths lost
-up to 41 ps to skew, and the paths of the input ports up to 49 ps, because
-the port registers sit at the west edge ahead of the mean.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Insertion to the registers
-     - Skew over the registers
-     - Port registers from their mean
-     - SRAM clock advance
-   * - SS
-     - at most 370 ps
-     - at most 80 ps
-     - at most 20 ps (limit 30 ps)
-     - at least what keeps the SRAM inputs' hold at FF at 5 ps
-   * - TT
-     - at most 280 ps
-     - at most 60 ps
-     - at most 15 ps
-     - as at SS
-   * - FF
-     - at most 230 ps
-     - at most 50 ps
-     - at most 15 ps
-     - at least 20 ps, with the SRAM inputs' hold at 5 ps or more
-
-The advance has no upper target, because the address path keeps about 300 ps
-of setup at SS, and more advance gives the read path more time.
-Scan shift has the same tree and clock, so the same targets hold in both
-modes.
-The skew over the registers includes the gated branches, which start later,
-and the spare flops.
-Beyond the SRAM clock advance, the only planned useful skew is at the flags
-one edge ahead of the two peaking lines (``peak_phase_line.ahead_flags`` and
-``peak_amp_line.ahead_flags``), whose clock pins take one BUFx2 after their
-leaf, about 20 ps at SS.
-Their logic from ``write_row`` is the longest of the fix sites (section Slack
-reserve), and their own paths out, into the lane gates' enables and
-``out_flags``, keep more than 200 ps.
-
-From release 4.0 the port registers' mean arrival must also stay within 5 ps
-of release 3.2's (349.0 ps at SS and 199.0 ps at FF in the hand-off tables,
-347.0 ps and 197.2 ps in the clock report), so that a parent balanced to
-release 3.2 keeps its balance.
-Fewer than 17 clock cells, the count of release 3.1, may serve spare gates
-alone.
-
-Release 4.0 builds the tree with the tree builder from the ``clk`` pin, as
-releases 3.0 and 3.1 did, and sets its insertion with a chain at the pin.
-After the build the chain grows a cell at a time, up to three, and its last
-cell takes each of BUFx4f, BUFx2, BUFx3 and BUFx6f in turn.
-The chain kept is the one that brings the port registers' mean arrival, in the
-stage's estimate, nearest to 371.5 ps at SS and 211.7 ps at FF, both at once.
-The estimate of the builder's tree reads 24.5 ps above the routed clock report
-at SS and 14.5 ps above it at FF (runs 4.0-A and 4.0-B), so these targets are
-release 3.2's 347.0 and 197.2 ps.
-The chain delays every sink alike, so the port budgets, which count from the
-mean arrival, do not move with it.
-
-A designed form of the tree stays in the flow (``clock_tree_form`` in the
-flow's settings), and release 4.0 does not use it.
-Its trees below the heads took about 230 more buffers than the builder's own
-tree and drew 0.59 mW more at full load (run 4.0-F, 27.824 mW against the goal
-of 27.5 mW; release notes, section Open items of release 4.0).
-The designed form is built in two parts.
-A fixed trunk, placed at the clock tree stage from the floorplan's
-coordinates alone, takes ``clk`` from a BUFx16f root at the west pin to a hub
-west of the notch and through a relay to the east head, and from the hub to
-the other four heads.
-Each head is a BUFx12f and serves one region, to which every sink of ``clk``
-is assigned by its unit, or by its place where the unit names none.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Region
-     - Units
-   * - west
-     - ingress, configuration unit, reset synchronizer, clip monitor
-   * - arm
-     - the four CORDIC lanes, NCO
-   * - phase
-     - split, phase sums, peaking phase line
-   * - tables
-     - the two table group gates and the table channels
-   * - east
-     - both amplitude lines, egress
-
-A clock gate that drives other gates and has at least 200 registers below it
-does not hang on its head.
-It takes the clock from the hub (the relay in the east region) through a
-chain of delay stages of its own.
-These are the two table group gates and the unit gates of both amplitude
-lines, of egress, of the peaking phase line and of the four CORDIC lanes.
-Below the heads and these gates the tree builder builds the nets behind the
-clock gates from the deepest gate up, and last the head nets, each build by
-skew alone and with BUFx4f and BUFx6f only.
-The SRAM clock pins are then hung on the tree ahead of their address
-registers (section SRAM clock advance).
-
-The delay stages of every head and of every such gate are set by timing at
-the clock tree stage, with the stage's estimate of the parasitics from
-placement.
-Each chain is built again until the mean arrival of the registers behind it
-is 366 ps at SS, within 1 ps.
-The estimate runs about 17 ps above the clock report of the routed layout at
-SS, so this target puts the port registers' mean near release 3.2's.
-A chain holds up to 16 stages, BUFx4f except the last two, which may be any
-LVT buffer from BUFx2 to BUFx10 and step the delay by 1 to 3 ps.
-The chains are set once before the spare gates take their nets and again
-after, for the load that the spare gates add.
-Each SRAM pair's clock buffer takes up to three stages from the first net
-behind its group gate, and a size from BUFx8 to BUFx24, until the mean
-advance of the pair at FF over its input registers is 30 ps.
-
-The tree builder adds or drops a level on small changes of its input, and on
-a head's net it delays every sink to the deepest branch, so that a region
-moved by up to 32 ps when the spare cells were deleted or the leaves held 20
-sinks in place of 24.
-With the chains set by timing, a region's arrival follows its target and not
-the levels below.
-``make clock-stability`` builds the tree again on the same placement without
-the spare cells and with leaves of 20 sinks.
-Each region's mean arrival, the port registers' mean and window and the SRAM
-advance at FF must stay within 5 ps of the base build.
-
-In either form, each spare gate takes its clock after the build from a net of
-the tree with no gate above it, a head's own net included, within 80 um and at
-most two gates on a net.
-The nets are tried by timing, and the one that brings the spare flops nearest
-the registers' mean arrival at SS is kept.
-Where the wire to the gate would hold back the net's own registers by more
-than 8 ps, a BUFx4f tap at the net drives the gate, and the tap is a clock
-cell that serves the spares alone.
-
-Power grid
-~~~~~~~~~~
-
-At the new current sign-off's drop on run 3.0-T was 2.29% on VDD and 2.51%
-on VSS, worst in the table row between the SRAMs.
-Making each layer group ideal in turn, in a copy of the analysis, left the
-most drop with M9 ideal (12.4 of 17.5 mV on VSS), then M1 to M4 (13.4 mV),
-M5 and M6 (14.3 mV), the M6 to M9 stacks (14.4 mV) and M8 (17.1 mV).
-M9 pairs every 5.4 um, in place of 10.8, halve the M9 resistance between the
-feed rows and double the stacks, which land on M6 only where an M9 strap
-crosses it.
-On the same netlist, routed again with the new grid, the drop fell to 1.70%
-on VDD and 1.88% on VSS, and the worst setup slack moved from +17.5 to
-+15.3 ps with the router's extraction.
-The feed rows are unchanged in place and pitch: rows 43.2 um apart that reach
-every M9 strap they cross, now twice as many straps.
-
-RTL freeze 3.0
-~~~~~~~~~~~~~~
-
-No run of release 3.0 called for an RTL change, so the RTL of release 3.0 is
-that of release 2.0, frozen at commit 11fc2f3 (section RTL freeze 2.0), and
-only the constraints, the synthesis settings and the layout changed.
-Every register and its load condition stay, so the register-matched proof of
-the final netlist against the RTL covers the release.
-The miters of cuts T, E and Q, their mutants and the cycle-match testbench
-run unchanged, the last at the new period.
-
-Spare cells
------------
-
-Release 3.1 is release 3.0 with spare cells in its base layers, so that a
-later functional fix can be made in metal only and signed off with the base
-layers frozen.
-It is the same part: the revision 2 function, release 3.0's RTL, clock,
-outline, pins, SRAM placement, grid, modes, limits and goals.
-Fixes on this block land in the configuration and status logic, the valid and
-active flags, the gate enables and the output selects, and release 1.1's fix
-needed flops behind a clock gate of their own, and-or logic and compares.
-Every cell count in this document leaves the spares out, because they serve
-later fixes and not the function.
-
-Spare group
-~~~~~~~~~~~
-
-A group holds the cells below, all LVT, because a fix usually sits on a path
-with little slack.
-The two-input and complex gates are the kit's smallest sizes, which synthesis
-uses throughout the netlist, so a group takes about 1.15 um2 and its cells
-still drive a few loads over a short wire.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell
-     - Master
-     - Count
-     - Use in a fix
-   * - Inverter
-     - INVx1_ASAP7_75t_L
-     - 2
-     - inversion, or an AND or OR from a NAND2 or NOR2
-   * - NAND2
-     - NAND2xp5_ASAP7_75t_L
-     - 2
-     - AND, OR of inverted inputs
-   * - NOR2
-     - NOR2xp33_ASAP7_75t_L
-     - 2
-     - OR, AND of inverted inputs
-   * - AOI22
-     - AOI22xp5_ASAP7_75t_L
-     - 1
-     - and-or, a two-input select with an inverter
-   * - OAI22
-     - OAI22xp5_ASAP7_75t_L
-     - 1
-     - or-and
-   * - XOR2
-     - XOR2xp5_ASAP7_75t_L
-     - 1
-     - a compare bit
-   * - Buffer
-     - BUFx2_ASAP7_75t_L
-     - 1
-     - a new load on a long wire
-   * - Scan flop
-     - SDFHx1_ASAP7_75t_L
-     - 1
-     - a register bit behind the pair's gate
-   * - Tie low
-     - TIELOx1_ASAP7_75t_L
-     - 1
-     - ties the group's logic inputs
-   * - Tie high
-     - TIEHIx1_ASAP7_75t_L
-     - 1
-     - ties the flop's data input, and gives a fix a constant one
-
-Each pair of neighbouring groups shares a spare clock gate (ICGx1_ASAP7_75t_L)
-and an OR2x2_ASAP7_75t_L that enables it, so that a fix can build a two-bit
-register behind one gate.
-A group with its half of the gate and the OR takes 1.33 um2.
-
-The logic inputs are on the group's TIELO and the logic outputs are open, so
-that no spare output toggles.
-No clock pin is tied, because a clock pin without a clock leaves its checks
-unconstrained and stops the chain stitching.
-In release 3.1 the spare gate was a sink of the tree like the design's
-gates.
-From release 4.0 it takes its clock after the tree is built, from a nearby
-branch of ungated registers or a tap buffer on one (section Clock tree
-targets), so that its flops see the clock near the registers' mean.
-Its test enable is on ``scan_en``, so the spare flops are in the chains and
-shift.
-Its functional enable is the OR of the QN outputs of its two flops, whose data
-inputs are tied high.
-The gate is open while either flop holds 0, so on the first clock edge after
-power-up, reset or a scan shift both flops load 1 and the gate closes for
-good.
-The spare flops therefore draw no clock power in any workload and are known
-one edge after the clock starts.
-Two simpler forms were tried and fail sign-off (design review, findings U6
-and U7).
-With the enable tied low, the timer sees a constant gated clock in both modes,
-and the 42 spare flops and the scan inputs after them are unconstrained.
-With the enable on the QN of the first flop alone, the equivalence check
-cannot decide the next state of the second.
-
-A fix uses the spares by rewiring in metal:
-
-- logic cell: its inputs come off the TIELO net and go to the fix's nets, and
-  its output drives the net to be changed;
-- flop: the pair's gate enable comes off the OR and goes to the register's
-  load condition (with the local reset ORed in where the register needs
-  one, from the group's NOR2 and inverter), D comes off the TIEHI, and QN,
-  which stays in its chain, drives the logic;
-- no fix needs a new clock-tree cell.
-
-Spares are a class of their own.
-The spare logic, ties and OR carry dont_touch from placement on, so repair
-and the timing ECO leave them, and the threshold recovery's list leaves out
-every spare.
-The flops and gates are left free for the tree builder, which stops on a
-dont_touch flop, and are fixed in place like every spare.
-The floorplan check compares each spare's master, Vt included, on the final
-layout.
-
-Count and place
-~~~~~~~~~~~~~~~
-
-Every register has a group within 25 um (Manhattan, from the register's
-centre to the nearest cell of the group).
-The registers of the configuration unit, ingress, egress and the split, the
-two group gates and every register in the four table channels have one within
-15 um, because most fixes land there, and each channel holds a group of its
-own.
-The spare area is at most 60 um2, so that the utilization at the floorplan,
-counted with the spares, stays within 54% +/- 1.
-No spare cell lies within 1.5 um of an output register, because the port
-registers sit where the clock report's mean arrival and the pins want them,
-and the two groups of a pair lie within 50 um of each other.
-
-The groups are placed after the last placement of the placement stage, on
-which the registers are found by query.
-A set cover picks the fewest group centres on a 1 um grid, against radii
-reduced by 2.4 um, the 99th percentile of the register displacement from
-placement to the final layout on run 3.0-C (run record Release 3.1 spare cells).
-Each group then moves to the least crowded centre that still reaches the
-registers that it alone reaches, and the feet of the table channels (8 um
-above the south edge) take no group, because a group there overflowed M6 at a
-channel's mouth (design review, finding U8).
-Each group is laid into two neighbouring rows next to its centre, its flop
-goes into the chain of the nearest flop with the chains kept within one flop
-of each other, and its cells are fixed before repair and the tree.
-A trial global route judges the sites at placement.
-
-Release 3.1 has 42 groups and 21 spare gates in 55.72 um2, and the
-utilization at the floorplan is 54.93% with the spares (54.65% without).
-On the final layout every group has at least three free tracks on M3 and on
-M4 over its length and 1 um past each end within 2 um of it, for the wires of
-a fix.
-M2 carries the cells' own metal, so a fix reaches a pin there with a short
-hop, and the group report gives its free tracks without a bound.
-
-Slack reserve
-~~~~~~~~~~~~~
-
-A metal-only fix can neither resize a cell, change its threshold nor add a
-buffer, so it lives on the setup slack that the base layers leave.
-The reserve is one spare level and the 15 um of wire to its group, timed at SS
-on a netlist of its own (``make spare-reserve``): a NAND2xp5 LVT driver, with
-the median slew of the block's logic inputs on the final layout, drives a
-register's D or a gate enable either directly or through a spare with 15 um of
-wire (0.0323 kohm and 0.173 fF per um, the parasitic estimates' values), with
-the 5% late derates of the constraints.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - NAND2xp5
-     - AOI22xp5
-   * - Spare cell with its load
-     - 21 to 36 ps
-     - 20 to 36 ps
-   * - Driver, with the wire's 2.6 fF and the spare's input added
-     - 21 to 22 ps when it drives the wire, under 1 ps otherwise
-     - 22 to 23 ps when it drives the wire, under 2 ps otherwise
-   * - RC of the wire
-     - 1 ps
-     - 1 ps
-   * - Loss into a register
-     - 34.3 to 37.0 ps
-     - 34.8 to 36.6 ps
-   * - Loss into a gate enable
-     - 38.2 to 38.3 ps
-     - 41.7 to 45.9 ps
-
-The wire's capacitance on whichever cell drives it costs the time, and its own
-delay is about 1 ps.
-The reserve is therefore 40 ps, which holds one NAND2xp5 level with its wire
-on either side, and one AOI22xp5 level in front of a register.
-An AOI22xp5 in front of a gate enable takes up to 46 ps, a NOR2xp33, OAI22xp5
-or XOR2xp5 level 41 to 71 ps and a BUFx2 level 51 to 53 ps, so those spares go
-where a path has that slack.
-A group 15 um from both the driver and the endpoint doubles the wire, and one
-level then takes 58 to 80 ps.
-
-The logic where fixes land stays LVT, out of the threshold recovery: the
-configuration and status registers with the logic that loads them, and for the
-configuration registers the logic from them to the next registers, the valid
-and active flags with their logic, every gate enable's logic with the
-registers that feed it and the logic that loads those registers, and the
-output selects with their logic.
-The ports' registers and logic stay LVT as before (design review, finding S3).
-The slack of each of these groups on the final layout is listed in the run
-record Release 3.1 spare cells (generated by ``make fix-sites``).
-On release 3.1's layout 153 of the 158 groups keep the reserve.
-Five cannot, although their worst paths hold no RVT cell, because the logic
-between their registers is long even at LVT (458 to 508 ps, with 8 to 12 of
-their 18 to 20 cells already SLVT): ``peak_phase_line.ahead_flags`` with the ``write_row`` registers
-that feed it (+37.5 ps), ``peak_amp_line.ahead_flags`` (+37.7 ps), and the
-paths out of ``config_unit.align_peak_main`` (+37.7 ps) and
-``config_unit.align_peak_ap`` (+37.9 ps).
-A fix there takes one NAND2xp5 level with its wire on one side only.
-
-Fix-site reserve of release 4.0
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-Release 4.0 shortens these five groups in the RTL.
-In release 3.2 each alignment line added its two delays, took the near row as
-``write_row`` + ROWS - q modulo ROWS and the far row as the near row less one,
-all in the cycle that loads ``ahead_flags``.
-Each line now takes its delay decoded, in the values below, in place of the
-alignments.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 50 30
-
-   * - Signal
-     - Value, for a delay d = 4q + r
-     - Width
-   * - ``bypass``
-     - 1 where d is 0
-     - 1
-   * - ``lanes``
-     - r
-     - 2
-   * - ``beats``
-     - q
-     - row pointer
-   * - ``near_wrap``
-     - ROWS - q
-     - row pointer
-   * - ``far_wrap``
-     - ROWS - 1 - q
-     - row pointer
-
-The set exists three times, as ``main_amp_*``, ``peak_phase_*`` and
-``peak_amp_*``, for the delays d1, d2 and d2 + d3, with row pointers of 5, 5
-and 6 bits at an ALIGN_DEPTH of 64.
-Only the peaking amplitude set is held in registers, in the configuration
-unit.
-In release 3.1 the short groups out of ``align_peak_main`` and
-``align_peak_ap`` both ended at ``peak_amp_line.ahead_flags`` through the sum
-d2 + d3, while a one-term line kept the reserve with all of its row arithmetic
-in front of it (+58.1 ps from ``align_main_ap`` to ``main_amp_line.ahead_flags``).
-The configuration unit therefore passes ``align_main_ap`` and
-``align_peak_main`` to the top, which decodes them in front of the main
-amplitude and peaking phase lines.
-Registers for all three sets added 54 um2 to the 10,606.5 um2 that release
-3.2's RTL synthesizes to, and put the utilization at the floorplan at 55.10%,
-outside its bound.
-With the one-term lines decoded at the top the RTL synthesizes to
-10,634.6 um2.
-
-The ``peak_amp_*`` registers load at the edge that loads ALIGN_PEAK_MAIN or
-ALIGN_PEAK_AP, from the written value and the other peaking alignment, and take
-the decode of 0 in reset.
-The block therefore stays cycle for cycle equal to release 3.2, and a write
-acts at the same edge as before.
-The alignment registers stay and read back as before, so the register
-interface does not change.
-One module, dtx_align_decode, defines the decode for the configuration unit,
-the top and the miters.
-
-A line now forms the rows q and q + 1 behind the write pointer w side by side,
-as w - q and w - q - 1, or as w + ``near_wrap`` and w + ``far_wrap`` where the
-difference borrows.
-The modulo's compare and subtract and the far row's decrement leave the paths
-into every line's ``ahead_flags``.
-The delay adder of the peaking amplitude line leaves them as well, and the
-paths out of ``align_peak_main`` and ``align_peak_ap`` through the sum end at
-the ``peak_amp_*`` registers.
-A one-term line has no adder, and its wraps are a subtraction from a constant.
-The wraps are decoded from the two terms rather than from their sum, so that
-the write path of the ``peak_amp_*`` registers stays close to that of the
-alignment registers.
-The synthesized netlists, timed at SS with an ideal clock, give:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Path
-     - Release 3.2 RTL
-     - Release 4.0 RTL
-   * - Into ``peak_phase_line.ahead_flags``
-     - 18 cells, 5 SLVT, 506 ps
-     - 18 cells, 0 SLVT, 493 ps
-   * - Into ``peak_amp_line.ahead_flags``
-     - 20 cells, 12 SLVT, 512 ps
-     - 18 cells, 5 SLVT, 511 ps
-   * - Into ``main_amp_line.ahead_flags``
-     - 17 cells, 5 SLVT, 508 ps
-     - 18 cells, 1 SLVT, 484 ps
-   * - Out of ``config_unit.align_main_ap``
-     - 17 cells, 500 ps, to ``main_amp_line.ahead_flags``
-     - 18 cells, 484 ps, to ``main_amp_line.ahead_flags``
-   * - Out of ``config_unit.align_peak_main``
-     - 18 cells, 500 ps, to ``peak_amp_line.ahead_flags``
-     - 15 cells, 505 ps, to ``peak_phase_line.ahead_flags``
-   * - Out of ``config_unit.align_peak_ap``
-     - 20 cells, 512 ps, to ``peak_amp_line.ahead_flags``
-     - 14 cells, 388 ps, to ``peak_amp_far_wrap``
-   * - Into the peaking alignment registers, and into the ``peak_amp_*`` set
-     - 13 cells, 416 ps
-     - 13 cells, 418 ps, and 15 cells, 446 ps
-
-Synthesis spends the time that the shorter logic frees on smaller cells and
-fewer SLVT cells, so the arrivals stay near 500 ps.
-The reserve itself is read on the fix-site table of release 4.0's layout, where
-the ``peak_amp_*`` registers count as configuration registers.
-Out of ``align_peak_main`` the worst path now runs through the one-term decode
-into ``peak_phase_line.ahead_flags``, with 15 cells where registers for all
-three lines left 14 cells and 423 ps to ``peak_amp_far_wrap``.
-That group is therefore the first to read on the layout's table.
-The write path of the ``peak_amp_*`` set, with its adder, is the longest of
-the new registers' inputs.
-
-On release 4.0's final layout (run 4.0-L, run record Fix sites of run 4.0-L)
-158 of 165 groups keep the reserve, and the groups out of the alignment
-registers hold +45.0 to +188.8 ps.
-Seven fall short: the peaking amplitude line's flags one edge ahead, with the
-``write_row`` registers and the two ``peak_amp_*`` groups whose paths end
-there (+18.8 to +19.4 ps), the
-interpolators' ``amp_14`` registers of the main and peaking tables (+23.8 and
-+30.1 ps) and ``ingress.sample_ahead`` (+36.5 ps).
-The row logic from ``write_row`` stays the longest path into the flags, and
-the hold repair put two delay cells on their data pins.
-They are open items of the release (release notes, section Open items of
-release 4.0).
-
-Two miters prove the change against release 3.2's units with sby, each over one
-edge from any state in which the registers are paired, as in section
-Equivalence.
+The delay decode of the alignment lines is proven against release 3.2's units
+by two miters, each over one edge from any state in which the registers are
+paired.
 ``make miter-config-r32`` pairs every register of the two configuration units
 and each ``peak_amp_*`` register with the decode of the released peaking
 alignments, compares every output, ``align_main_ap`` and ``align_peak_main``
@@ -2032,225 +1751,105 @@ invariant.
 ``make miter-align-r32`` pairs the three lines of release 3.2 with the new
 ones, wired as in the top, and feeds the released lines the alignments and the
 new lines their decode, under that bound.
-Beyond that bound the two lines part.
+Beyond that bound the two lines part, and the configuration unit refuses such
+an alignment.
 Its parameter check fails unless each one-term line of the top takes one
 dtx_align_decode with the alignment and parameters of its pair, and the
 peaking amplitude line takes the configuration unit's ``peak_amp_*``
 registers.
-Release 2.0's miter (``make miter-align``) feeds the new main amplitude line
-the decode in the same way.
-In each miter every flop must feed an assertion, and a cover task reaches the
-edge with a write of each alignment register and with both rows of every line
-taken across the wrap.
-Each miter fails on every mutant of its list (a wrap from the wrong sum, the
-far row without its extra beat, the peaking sum from the old value of the
-written register, a decoded register without its reset load, among others).
+In each of these miters every flop must feed an assertion, and a cover task
+reaches the edge with a write of each alignment register and with both rows
+of every line taken across the wrap.
 
-The peaking lines' flags one edge ahead also take their clock one buffer late
-(section Clock tree targets), since their logic from ``write_row`` stays the
-longest of the fix sites with the decode taken out of it.
+Each miter fails on every mutant of its list (the slot read one off, the
+count on a gated clock, a wrap from the wrong sum, the far row without its
+extra beat, a decoded register without its reset load, among others), and the
+``-mutants`` target of each miter passes only when every mutant fails.
 
-RTL freeze 4.0
-^^^^^^^^^^^^^^
+Checks of the spares
+~~~~~~~~~~~~~~~~~~~~
 
-The RTL of release 4.0 is frozen at the commit that registers the peaking
-amplitude decode alone (e39e3f8), the last change that a run called for: run
-4.0-B put the utilization at the floorplan at 55.10% with registers for all
-three lines.
-The layout, the clock tree, the constraints' readings and the flow changed
-after it, and the RTL did not.
+- The floorplan check, on the placed design in CI and on the final layout,
+  holds count, kinds, masters with their Vt, ties, gates on the tree and
+  ``scan_en`` with their OR enable, fixed places on rows clear of the notch,
+  halos and output registers, the distance rules, the channels' own groups,
+  the spare area and the utilization with the spares, and on the final layout
+  the free tracks beside each group.
+  ``make spare-check-selftest`` shows it failing on copies with a group
+  removed, an untied input, a spare at RVT and other faults.
+- The scan check and the scan shift simulation shift through the spare flops
+  in their chains.
+- The four-state check accepts only the spare flops as unknown after reset
+  and finds none, because every pair loads 1 on its first edge.
+- The gating check gives its figure with and without the spares and checks
+  each spare gate for its OR enable.
+- The power check's breakdown gives the spares a class of their own and fails
+  if a spare output switches in function.
+- The group report (``make spare-report``) gives each group's place, nearest
+  registers, free tracks and the slack of the paths within 15 um.
 
-Closure
-~~~~~~~
+Targets and their checks
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block closes again at 1474.56 MHz with every limit and release 3.0's
-goals.
-The spares draw leakage, their gates' clock pins and the clock buffers that the
-tree builder gives the spare gates, 0.127 mW in every workload, which raises
-the back-off share by about 0.1 points.
-Keeping the fix sites LVT gives back part of the recovery: 18,085 cells were
-left to it, against 23,464 under release 3.0's rules on the same layout, which
-costs 0.034 mW at full load and 0.07 points of back-off (run record Release 3.1 spare
-cells).
-Sign-off's equivalence and RTL checks prove the netlist with the spares, whose
-logic outputs drive nothing and whose flops are held from the first edge in
-function.
-
-The checks of the spares are:
-
-- the floorplan check on the placed design in CI and on the final layout:
-  count, kinds, masters with their Vt, ties, gates on the tree and
-  ``scan_en`` with their OR enable, fixed on rows clear of the notch, halos
-  and output registers, the distance rules, the channels' own groups, the
-  spare area and the utilization with the spares, and on the final layout
-  the free tracks beside each group; it is seen to fail on copies with a group
-  removed, an untied input, a spare at RVT and four more faults
-  (``make spare-check-selftest``);
-- the scan check and the scan shift simulation, which shift through the spare
-  flops in their chains;
-- the four-state check, which accepts only the spare flops as unknown after
-  reset and finds none, because every pair loads 1 on its first edge;
-- the gating figure with and without the spares, each spare gate checked for
-  its OR enable;
-- the power check, whose breakdown gives the spares a class of their own and
-  fails if a spare output switches in function;
-- the group report (``make spare-report``), which gives each group's place,
-  nearest registers, free tracks and the slack of the paths within 15 um.
-
-Metal-only fix
---------------
-
-Release 3.2 is revision 3 (section Peak monitor (revision 3)) made in metal
-only on release 3.1's final layout.
-Sixteen logic spares, one pair of spare flops with its gate and the gate's
-enable cell are rewired; no cell is added, removed, moved or resized, and no
-fill moves.
-Sign-off's frozen check keeps base_layers, pins and outline against release
-3.1's final DEF.
-
-Spares used
-~~~~~~~~~~~
-
-The fix sits at the configuration unit's registers that it reads and writes
-(``reset_local``, ``unit_enable`` and ``status_register_data[6]`` and ``[8]``),
-between x = 32 and 55 um and y = 44 and 57 um.
-The pair of gate 10 (groups 20 and 21) is the nearest to them, and the four
-peaking tables' ``active_12`` registers lie within 10 um of group 11.
-Each logic cell is the free spare of its kind that gives the least new wire:
-the plan starts at the spares nearest the pair and moves or swaps cells while
-the half-perimeter of the new nets and the growth of the source nets shrink.
+``make signoff`` builds the final layout from a clean checkout, runs sign-off
+on it and then each step below.
+A step that fails only because it missed targets of the project's own prints
+the key of each missed target.
+Such a miss stands open when ``signoff/pending`` holds a row under its key:
+``make signoff`` prints the row and counts the step open rather than failed.
+A row under which nothing fails is itself a failure, so a row cannot outlive
+its miss.
+The run ends with ``signoff: N passed, N failed, N open``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 20 56
+   :widths: 40 30 30
 
-   * - Spare
-     - Role
-     - Function
-   * - ``spare_20_flop_0``, ``spare_21_flop_0``
-     - ``peak_seen``
-     - both take ``fix_peak_next`` and are clones of one register; their QN stay in their chains
-   * - ``spare_gate_10``
-     - ``u_peak_gate``
-     - its CLK, SE and ENA keep their release 3.1 nets
-   * - ``spare_gate_10_enable`` (OR2)
-     - gate enable
-     - ``fix_peak_reset | fix_peak_load``
-   * - NAND2, NAND2, NOR2
-     - ``peak_set_n``
-     - ``~(active_12[0] | ... | active_12[3])`` from the four registers' QN
-   * - INV
-     - ``fix_peak_reset``
-     - ``reset_local`` from its QN
-   * - INV, INV
-     - ``fix_peak_q``, ``fix_peak_q_load``
-     - ``peak_seen`` from each flop's QN
-   * - OAI22
-     - ``fix_peak_hold_n``
-     - ``~(Q & (~wr | ~d6))``, that is ``QN | peak_clear``
-   * - AOI22
-     - ``fix_peak_next`` (D)
-     - ``~(reset | (set_n & hold_n))``, that is ``~reset & (set | (Q & ~peak_clear))``
-   * - OAI22
-     - ``fix_peak_load``
-     - ``~(~unit_enable & (set_n | Q))``, that is ``unit_enable | (set & ~Q)``
-   * - NAND2, NOR2
-     - ``fix_read_peak``
-     - ``~half & (address == ERROR) & Q``
-   * - AOI22, INV
-     - ``fix_read_6`` to ``status_register_data[6]``
-     - the old D or ``reg_read & fix_read_peak``
-   * - NOR2
-     - ``fix_read_id``
-     - ``~half & (address == ID)``
-   * - AOI22, INV
-     - ``fix_read_8`` to ``status_register_data[8]``
-     - the old D or ``reg_read & fix_read_id``
+   * - Target
+     - Bound
+     - Step
+   * - Setup and hold in both modes, port paths, function, equivalence, DRC and LVS, the drop limit, sign-off's standard-cell power and drop goal
+     - constraints, locked limits, sections Timing budgets, Power grid and Power goals
+     - ``signoff-full`` (sign-off)
+   * - Full load, back-off and idle, spare outputs quiet
+     - section Power workloads
+     - ``final-power``
+   * - Flops behind clock gates
+     - section Clock gating
+     - ``final-gating``
+   * - SLVT share
+     - section Threshold voltages
+     - ``final-vt``
+   * - Registers known after reset
+     - only spare flops may stay unknown
+     - ``check-xcheck``, ``final-xcheck``
+   * - Scan chains shift
+     - every chain
+     - ``final-scan``
+   * - Model self-check and pin checks
+     - every check
+     - ``check-model``, ``check-pins``
+   * - Outline, notch, pins, macros, utilization, east column, chains, spare rules
+     - sections Floorplan and Spare cells
+     - ``check-floorplan``, ``notch-top``
+   * - Free tracks beside the spare groups
+     - section Count and place
+     - ``check-spares-final``
+   * - Table channel mouths
+     - section Placement
+     - ``check-channel-mouths``
+   * - Insertion, port registers' window and mean, SRAM clock advance, clock cells of the spare gates, slew
+     - section Clock tree targets
+     - ``final-clocks``
+   * - Skew over the registers
+     - section Clock tree targets
+     - ``final-clocks``, key ``spare-clock-skew`` where the registers without the spare flops meet the target, else ``clock-skew``
+   * - Fix-site reserve
+     - section Fix-site reserve
+     - ``final-fix-sites`` (the fix-site table on the final layout), key ``fix-site-reserve``
+   * - Clock stability
+     - section Stability
+     - ``clock-stability``
 
-The list of used spares, with each instance, is written by the fix stage
-(``build/r32/pnr/spares_used.tsv``); groups 11, 20 and 21 give the logic, and
-the other 39 groups are left whole.
-
-Source nets
-~~~~~~~~~~~
-
-The source nets are found by function, not by name: the fix stage simulates
-the released netlist's logic between registers on 4,096 random draws, with the
-configuration words drawn so that the addresses and opcodes of interest occur,
-and takes a net that equals the wanted function of the registers on every
-draw.
-Of the nets that qualify, it takes the one whose pins already reach nearest
-the fix, and of those the shortest, because each source net is routed again.
-The sign-off equivalence check of the trial netlist then proves the choice.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 34 40
-
-   * - Function
-     - Net, driver
-     - Why this net
-   * - ``~active_12`` of each peaking table
-     - the four registers' QN
-     - the set's registers, with over 430 ps of setup slack on their own paths; the fix-site table's gate-enable nets are too short
-   * - ``~reset_local``, ``~unit_enable``
-     - the two registers' QN
-     - the registers themselves, so the gate enable comes from registers alone
-   * - ``~(reg_write & address == ERROR)``
-     - ``_13431_``, the NAND2 of the clip and error clears
-     - the clear decode, which already reaches D pins with about 100 ps of slack
-   * - ``~data[6]``
-     - ``net1490``, an inverter of ``cfg_word[22]``
-     - its loads already lie in the configuration unit, while the register itself sits 60 um away at ingress
-   * - ``reg_read``
-     - ``_12760_``, the AND3 of the read decode
-     - it settles last, about 776 ps at SS, so it meets the new terms only at the final AOI22
-   * - ``address == ERROR``, ``~(address == ID)``
-     - ``_12615_`` and ``_11408_``, the address decodes of the read multiplexer
-     - the decodes that the read multiplexer itself uses
-   * - ``half``
-     - ``net1931``, the copy of ``cfg_word[4]`` that the read multiplexer takes
-     - it is driven inside the unit, where the register's own output starts 60 um away
-   * - old D of ``status_register_data[6]`` and ``[8]``
-     - ``_12919_`` and ``_12930_``
-     - the read multiplexer's outputs, ORed with the new bits ahead of the D pins
-
-A first plan took ``~reg_read`` into a NOR2 ahead of the AOI22, which put three
-cells behind the latest net and left ``status_register_data[8]`` 32 ps short at
-SS on the flow's extraction (run 3.2-A); the new terms now meet ``reg_read``
-only at the AOI22.
-
-Routing
-~~~~~~~
-
-The changed nets are the new nets, the source nets that gain a load, the old D
-nets and the spare nets that give up pins (ties, QN and the flops' TIEHI
-nets).
-They are routed in a scratch session from the patched DEF in which every
-other net, the clock nets included, is held as special wiring with exactly its
-shapes, on M2 to M5, because the table channels' mouths hold M6 near its limit.
-Their wiring is spliced into release 3.1's DEF, and the stage compares every
-unchanged net's entry with release 3.1's and stops on a difference.
-M6 to M9 and the grid keep release 3.1's wiring, except the M6 segments of
-source nets that are routed again.
-
-Closure
-~~~~~~~
-
-Run 3.2-C closes with every limit and release 3.1's goals (run record Release
-3.2 metal-only fix).
-The new paths hold at least +40.9 ps of setup at SS and +42.3 ps of hold at FF
-on sign-off's extraction, so no spare was spent on hold.
-Setup at SS (+10.0 ps), hold at FF (+5.7 ps), the drop and the clock report are
-release 3.1's, and the fix's cells draw 0.001 mW in every workload, because
-the set terms switch only with the peaking flags and the gate opens only on a
-change of the bit or around packets.
-
-Every spare check reads the fix stage's list of used spares.
-Unused spares keep release 3.1's rules; a used spare must keep its base
-master, Vt, place and orientation, a used flop needs its gate on the list, a
-listed spare that is still wired at rest fails, the power breakdown gives the
-used spares the class fix logic, whose switching is allowed, and the
-four-state check needs the used flops known after reset.
-The self-test of the spare checks fails on a copy with a used spare left off
-the list, on a tied spare listed and on a listed spare moved by one site.
+On release 4.0's layout the skew at SS, TT and FF and the fix-site reserve
+stand open, each under its row of ``signoff/pending``.
