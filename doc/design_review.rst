@@ -172,8 +172,8 @@ drives sums down to -15,872.
 Power recovery (release 2.0)
 ----------------------------
 
-P1 to P3 were taken into the plan of release 2.0 (the specification, section
-Power recovery) as it was drafted.
+P1 to P3 were taken into the plan of release 2.0 (run record Release 2.0 power
+recovery, section Cuts) as it was drafted.
 The Q rows come from an independent reading of the finished plan, the RTL of
 the units that the cuts touch and the first recovery step of the flow, by a
 reader with no part in them.
@@ -286,8 +286,8 @@ Speed grade (release 3.0)
 
 S1 to S5 come from a reading of the first draft of the plan against a timing
 report of release 2.0's routed layout at 678.17 ps, before the trial.
-The T rows come from an independent reading of the finished plan (the
-specification, section Speed grade) and the trial's stage budgets, by a
+The T rows come from an independent reading of the finished plan (run record
+Release 3.0 speed grade, section Plan) and the trial's stage budgets, by a
 reader with no part in either.
 The plan was amended by each fix before the final runs.
 
@@ -374,7 +374,7 @@ The plan was amended by each fix before the final runs.
      - The power workloads are not restated for the new clock: the same samples a cycle, or the same signal in time.
      - low
      - The same samples and packets a cycle, at the new period, as the testbench drives them.
-     - The specification, section Speed grade; every power run at 0.67816 ns.
+     - The specification, section Power workloads; every power run at 0.67816 ns.
    * - T11
      - The SRAM's minimum period and pulse width at 678.16 ps are not addressed.
      - low

@@ -8,7 +8,7 @@ set netlist $::env(CLOCK_NETLIST)
 set spef $::env(CLOCK_SPEF)
 set lib_dir $platform_dir/lib/NLDM
 
-# the specification's limit on port register clocks against the mean arrival
+# limit on port register clocks against the mean arrival (specification, section Timing budgets)
 set port_limit 30.0
 
 set faults [list]

@@ -9,7 +9,7 @@ WORKLOADS = {"full": "workload", "backoff": "backoff", "idle": "idle"}
 IDLE_LIMIT_PCT = 15.0
 BACKOFF_LIMIT_PCT = 80.0
 
-# goals of release 3.0 (specification, section Speed grade): release 1.1's 18.64 pJ a cycle
+# goals of release 3.0 (specification, section Power goals): release 1.1's 18.64 pJ a cycle
 # at 1474.56 MHz, and release 2.0's margin on the back-off ratio
 FULL_GOAL_MW = 27.5
 BACKOFF_GOAL_PCT = 79.0
