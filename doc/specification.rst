@@ -794,8 +794,6 @@ placement.
      - 204.768 x 127.980 um
    * - Notch
      - 102.384 x 63.990 um
-   * - East column
-     - 22.47 um
 
 A later netlist changes only the utilization at the floorplan, which must
 stay within 54% +/- 1 over the L with the spare cells counted.
@@ -950,8 +948,8 @@ The feed points are those of the integration notes (section Power): rows
 strap more than 21.6 um from a feed.
 
 The static drop may take 2.5% of 0.70 V, or 17.5 mV per rail.
-The goal is 2.0% (14.0 mV), the block's share of the 2.5% that the
-integration notes give the supply.
+The goal is 2.0% (14.0 mV), the block's share of the supply's drop in the
+integration notes.
 The grid below M8 is derived from that budget at an estimated 1.8 W/mm2
 (2.57 uA/um2) over the logic, with M9 straps every 10.8 um.
 In that estimate each SRAM draws its Liberty power plus 2.0 mW, about 4.7 mW
@@ -1056,14 +1054,14 @@ SRAM's clock pin over the mean of its input registers.
 
 Besides these targets:
 
-- no port register may lie beyond the limit that the port budgets assume
-  (section Timing budgets);
-- the port registers' mean stays within 5 ps of release 3.2's, 347.0 ps at SS
+- No port register may lie beyond the limit that the port budgets assume
+  (section Timing budgets).
+- The port registers' mean stays within 5 ps of release 3.2's, 347.0 ps at SS
   and 197.2 ps at FF, so that a parent balanced to release 3.2 keeps its
-  balance;
-- fewer than 17 clock cells, the count of release 3.1, may serve spare gates
-  alone;
-- every pin of the tree keeps its slew within Liberty's ``max_transition``,
+  balance.
+- Fewer than 17 clock cells, the count of release 3.1, may serve spare gates
+  alone.
+- Every pin of the tree keeps its slew within Liberty's ``max_transition``,
   since the constraints set no limit of their own.
 
 Scan shift has the same tree, so the same targets hold in both modes.
@@ -1484,14 +1482,14 @@ keeps 10 ps on every late check, the clock-gating checks included.
 RVT has the pin shapes of LVT, so no wire changes.
 These cells stay LVT:
 
-- the peaking branch, which draws mostly at full load, so that a cut there
-  would raise the back-off share;
-- clock gates, synchronizer flops and cells held by earlier steps;
+- The peaking branch, which draws mostly at full load, so that a cut there
+  would raise the back-off share.
+- Clock gates, synchronizer flops and cells held by earlier steps.
 - XOR2, XNOR2 and half-adder cells, whose RVT view at FF splits their arcs by
-  condition, which the timer with three corners loaded passes by;
-- the port registers, the logic between them and the pins, and the enables of
-  the gates that clock them (design review, finding S3);
-- the fix sites (section Slack reserve) and every spare cell.
+  condition, which the timer with three corners loaded passes by.
+- The port registers, the logic between them and the pins, and the enables of
+  the gates that clock them (design review, finding S3).
+- The fix sites (section Slack reserve) and every spare cell.
 
 Power workloads
 ---------------
