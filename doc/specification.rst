@@ -345,8 +345,7 @@ in registers clocked on every beat.
      - The main phase from the phase sum is written into one slot and read into ``pm_main_code`` as many edges after the phase sum as the main amplitude takes with its line in bypass. It takes the place of main phase registers at edges 16 to 18.
 
 Each slot is a register behind a gate that opens only for the write into it.
-The slot counts run on the free clock, because a count behind a gate would
-lose its place when the unit stops.
+The slot counts run on the free clock.
 The egress count returns to 0 from any value within one edge.
 The slot registers are reset to 0 with their gates open, so that the
 four-state check can read them after every reset.

@@ -5,8 +5,8 @@ Release 3.2 makes revision 3 (ERROR bit 6 PEAK_SEEN, ID revision 3) by
 rewiring spares of release 3.1's final layout (specification, section Peak
 monitor (revision 3)).
 Sixteen logic spares, one pair of spare flops with its gate and the gate's
-enable cell are rewired, and no cell is added, removed, moved or resized, and
-no fill moves.
+enable cell are rewired.
+No cell is added, removed, moved or resized, and no fill moves.
 Sign-off's frozen check keeps base_layers, pins and outline against release
 3.1's final DEF.
 This record gives the three runs of the fix, the final run 3.2-C against
