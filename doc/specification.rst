@@ -1170,8 +1170,8 @@ Each region's mean arrival at SS and FF, the port registers' mean and window
 at SS and FF, and the SRAM clock advance at FF must stay within 5 ps of the
 base build.
 The rule stands because the builder adds or drops a level on small changes of
-its input, which moved a region's arrival by up to 32 ps (run record Clock
-top, section Stability).
+its input, which moved a region of the designed form as first built by up to
+32 ps (run record Clock top, section Stability).
 
 Spare cells
 -----------
