@@ -1164,14 +1164,27 @@ Stability
 ~~~~~~~~~
 
 The tree must not move on a small change of its input.
-``make clock-stability`` builds the tree again on the same placement twice,
-once without the spare cells and once with leaves of 20 sinks in place of 24.
+``make clock-stability`` builds the tree again on the clock tree stage's
+placement twice, once without the spare cells and once with leaves of 20
+sinks in place of 24.
 Each region's mean arrival at SS and FF, the port registers' mean and window
 at SS and FF, and the SRAM clock advance at FF must stay within 5 ps of the
-base build.
+stage's own build.
+The builder's tree has no region heads, and its one region holds every
+register of the design.
 The rule stands because the builder adds or drops a level on small changes of
 its input, which moved a region of the designed form as first built by up to
 32 ps (run record Clock top, section Stability).
+
+Release 4.0's tree fails the rule (run 4.0-M, run record Clock stability of
+the shipped tree).
+The main tables' SRAM clock advance at FF moves by +14.0 to +20.0 ps, because
+the builder splits the main table group gate's tree differently in each build
+and nothing trims the SRAM buffers in this form, and every other figure stays
+within 4.8 ps.
+The advance stays above its 20 ps target in each build.
+The designed form passes the rule within 4.9 ps (run 4.0-S), and the miss
+stands open under the row of the clock top (section Targets and their checks).
 
 Spare cells
 -----------
@@ -1835,8 +1848,11 @@ The run ends with ``signoff: N passed, N failed, N open``.
    * - Table channel mouths
      - section Placement
      - ``check-channel-mouths``
-   * - Insertion, port registers' window and mean, SRAM clock advance, clock cells of the spare gates, slew
+   * - Insertion, port registers' window and mean, SRAM clock advance at FF
      - section Clock tree targets
+     - ``final-clocks``, keys ``clock-insertion``, ``port-clock-window``, ``port-clock-mean`` and ``sram-clock-advance``
+   * - Port registers' limit, clock cells of the spare gates, slew, SRAM clock advance at SS and TT
+     - sections Timing budgets and Clock tree targets
      - ``final-clocks``
    * - Skew over the registers
      - section Clock tree targets
@@ -1846,7 +1862,8 @@ The run ends with ``signoff: N passed, N failed, N open``.
      - ``final-fix-sites`` (the fix-site table on the final layout), key ``fix-site-reserve``
    * - Clock stability
      - section Stability
-     - ``clock-stability``
+     - ``clock-stability``, key ``clock-top``
 
-On release 4.0's layout the skew at SS, TT and FF and the fix-site reserve
-stand open, each under its row of ``signoff/pending``.
+On release 4.0's layout the skew at SS, TT and FF, the fix-site reserve and
+the clock stability rule stand open, each under its row of
+``signoff/pending``.

@@ -21,11 +21,11 @@ its row in ``signoff/pending``:
      - Key of a miss
    * - ``final-clocks``
      - insertion (mean arrival over the registers), skew over the registers,
-       port registers' window, SRAM clock advance at FF, at each corner of
-       both modes
+       port registers' window, port registers' mean against release 3.2's at
+       SS and FF, SRAM clock advance at FF, at each corner of both modes
      - ``clock-insertion``, ``clock-skew`` or ``spare-clock-skew`` (the
        latter when the registers without the spare flops meet the target),
-       ``port-clock-window``, ``sram-clock-advance``
+       ``port-clock-window``, ``port-clock-mean``, ``sram-clock-advance``
    * - ``final-fix-sites``
      - 40 ps of setup slack at SS at every fix-site group
      - ``fix-site-reserve``
@@ -65,7 +65,8 @@ run (run 4.0-L's layout, ``7_eco``), with the pending rows of this change:
 The skew target is missed at TT as well (66.1 ps against 60 ps), which the
 pending row of release 4.0 did not say.
 Insertion, the port registers' window (18.0 / 11.8 / 9.2 ps against 20 / 15 /
-15 ps) and the SRAM advance at FF (26.8 ps against 20 ps) are met.
+15 ps), their mean (348.6 and 197.7 ps against release 3.2's 347.0 and
+197.2 ps) and the SRAM advance at FF (26.8 ps against 20 ps) are met.
 The clock stability figures are in the run record Clock stability of the
 shipped tree.
 
@@ -84,7 +85,8 @@ Each new check was seen to fail:
    * - The functional constraints with ``set_clock_latency -source 60``
        added, through the clock report at SS, TT and FF
      - ``MISS clock-insertion`` at 409.1, 312.4 and 258.2 ps against 370,
-       280 and 230 ps, beside the skew miss
+       280 and 230 ps, and ``MISS port-clock-mean`` at 408.6 and 257.7 ps
+       against 347.0 and 197.2 ps at SS and FF, beside the skew miss
    * - A pending list without the row ``spare-clock-skew``, step
        ``final-clocks``
      - ``final-clocks failed, spare-clock-skew missed with no row``

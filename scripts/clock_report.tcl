@@ -14,9 +14,9 @@ set port_limit 30.0
 # the specification's clock tree targets at this corner. A missed target is named by its
 # key in signoff/pending, so that make signoff can tell an open target from a fault.
 set targets {
-  SS {insertion 370.0 skew 80.0 port_window 20.0}
+  SS {insertion 370.0 skew 80.0 port_window 20.0 port_mean 347.0}
   TT {insertion 280.0 skew 60.0 port_window 15.0}
-  FF {insertion 230.0 skew 50.0 port_window 15.0 sram_advance 20.0}
+  FF {insertion 230.0 skew 50.0 port_window 15.0 sram_advance 20.0 port_mean 197.2}
 }
 if {![dict exists $targets $corner]} {
   error "clocks: no clock tree targets for corner $corner"
@@ -352,6 +352,11 @@ if {$flop_values != "" && $port_values != ""} {
     if {[lindex $worst 0] > $port_limit} {
       fault [format "port register %s is %.1f ps from %s, over %.0f ps" [lindex $worst 1] [lindex $worst 0] $reference $port_limit]
     }
+  }
+  # a parent balanced to release 3.2 keeps its balance within 5 ps
+  if {[dict exists $corner_targets port_mean] && abs($port_mean - [dict get $corner_targets port_mean]) > 5.0} {
+    miss port-clock-mean [format "port registers' mean %.1f ps, more than 5 ps from release 3.2's %.1f ps" \
+      $port_mean [dict get $corner_targets port_mean]]
   }
   set window_target [dict get $corner_targets port_window]
   if {[lindex $own_worst 0] > $window_target} {
