@@ -554,7 +554,7 @@ to 4.0-L), and each changed the design or the flow before the final run.
      - A stability run that bounds only the heads and the mean over all registers passes a two-level flip in the ingress and configuration region, which moves the port registers' mean by about 17 ps.
      - medium
      - The stability rule bounds each region's mean, the port registers' mean and window and the SRAM clock advance at FF within 5 ps, with the spares removed and with leaves of 20 sinks.
-     - ``make clock-stability`` on the designed form (run record Clock top, section Stability); open for the tree that release 4.0 builds (release notes, section Open items of release 4.0).
+     - ``make clock-stability``, a step of ``make signoff``: passes on the designed form (run 4.0-S) and fails on the tree that release 4.0 ships, on the main tables' SRAM advance at FF (run 4.0-M, run record Clock stability of the shipped tree); open under the row ``clock-top``.
    * - B4
      - With the lock at revision 3, a rebuild of releases 3.1 and 3.2 from their commits fails the lock check and cannot repeat its recorded verdict.
      - medium
@@ -584,7 +584,7 @@ to 4.0-L), and each changed the design or the flow before the final run.
      - The fix-site table timed the ports on the router's own reference pick and early edge, and read the status outputs at +28.6 ps where sign-off's convention gives +82.0 ps (run 4.0-C).
      - medium
      - The fix-site table times the ports against the reference register that sign-off names, with its convention, through the same procedure as the interface table.
-     - ``make fix-sites`` on the final layout.
+     - ``make final-fix-sites``, a step of ``make signoff`` on the final layout.
    * - B10
      - The designed clock top drew 0.59 mW more at full load than the builder's own tree, all of it in the branches behind the clock gates (175 more buffers), and put the block at 27.824 mW against its 27.5 mW goal (run 4.0-F); no variant that held its arrivals came within 0.5 mW.
      - high
