@@ -631,7 +631,7 @@ Cycle match against release 3.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make check-cycle-match`` now runs the current top beside release 3.2's
-(``okabena_dtx_r32`` in ``tests/released_r32``) and compares the ports alone,
+(``okabena_dtx_r32`` in ``tests/cases/released_r32``) and compares the ports alone,
 so that the units behind them can change.
 A phase of 200 single beats, each lane above or below T and each beat between
 a clear and a read of ERROR, lets a read show which lanes of one beat set

@@ -1,6 +1,6 @@
 MITER_DIR ?= build/miters
 ALIGN_SBY := tests/equivalence/align.sby
-ALIGN_MUTANTS ?= tests/equivalence/align_mutants.txt
+ALIGN_MUTANTS ?= tests/cases/mutants/align_mutants.txt
 ALIGN_SOURCES := $(shell sed -n '/^\[files\]/,/^\[/{/^[^[]/p}' $(ALIGN_SBY))
 
 # the miter's line has as many rows as the main amplitude line, which takes the top's ALIGN_DEPTH

@@ -1,6 +1,6 @@
 MITER_DIR ?= build/miters
 EGRESS_SBY := tests/equivalence/egress.sby
-EGRESS_MUTANTS ?= tests/equivalence/egress_mutants.txt
+EGRESS_MUTANTS ?= tests/cases/mutants/egress_mutants.txt
 EGRESS_SOURCES := $(shell sed -n '/^\[files\]/,/^\[/{/^[^[]/p}' $(EGRESS_SBY))
 
 .PHONY: miter-egress miter-egress-mutants

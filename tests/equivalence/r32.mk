@@ -119,16 +119,16 @@ define r32_mutants
 	    echo "mutant $$count ($$description): $${status:-no status}, not caught (see $$tree/run.log)"; \
 	    missed=$$((missed + 1)); \
 	  fi; \
-	done < tests/equivalence/$(1)_r32_mutants.txt; \
-	[ $$count -gt 0 ] || { echo "no mutant in tests/equivalence/$(1)_r32_mutants.txt"; exit 1; }; \
+	done < tests/cases/mutants/$(1)_r32_mutants.txt; \
+	[ $$count -gt 0 ] || { echo "no mutant in tests/cases/mutants/$(1)_r32_mutants.txt"; exit 1; }; \
 	echo "$$((count - missed)) of $$count mutants make the $(1) miter fail"; \
 	[ $$missed -eq 0 ]
 endef
 
 miter-align-r32-mutants miter-config-r32-mutants: export R32_MUTATE = $(r32_mutate)
 
-miter-align-r32-mutants: $(call r32_sby,align) $(call r32_sources,align) tests/equivalence/align_r32_mutants.txt
+miter-align-r32-mutants: $(call r32_sby,align) $(call r32_sources,align) tests/cases/mutants/align_r32_mutants.txt
 	$(call r32_mutants,align)
 
-miter-config-r32-mutants: $(call r32_sby,config) $(call r32_sources,config) tests/equivalence/config_r32_mutants.txt
+miter-config-r32-mutants: $(call r32_sby,config) $(call r32_sources,config) tests/cases/mutants/config_r32_mutants.txt
 	$(call r32_mutants,config)

@@ -1,7 +1,7 @@
 MITER_DIR ?= build/miters
-TRANSPORT_MUTANTS := tests/equivalence/transport_mutants.txt
+TRANSPORT_MUTANTS := tests/cases/mutants/transport_mutants.txt
 TRANSPORT_SOURCES := rtl/dtx_clock_gate.sv rtl/dtx_cordic.sv rtl/dtx_split.sv sim/asap7_cells.sv \
-  tests/released/dtx_clock_gate_released.sv tests/released/dtx_cordic_released.sv tests/released/dtx_split_released.sv \
+  tests/cases/released/dtx_clock_gate_released.sv tests/cases/released/dtx_cordic_released.sv tests/cases/released/dtx_split_released.sv \
   tests/equivalence/transport_miter.sv tests/equivalence/transport.sby
 
 .PHONY: miter-transport miter-transport-mutants

@@ -8,5 +8,5 @@ PEAK_GATE_SOURCES := sim/asap7_cells.sv rtl/dtx_clock_gate.sv rtl/dtx_config.sv 
 .PHONY: peak-gate-proofs peak-gate-proofs-mutants
 
 peak-gate-proofs peak-gate-proofs-mutants: peak-gate-%:
-	$(MAKE) --no-print-directory -o survivor-parameters survivor-$* SURVIVOR_LIST=tests/survivors/peak_gate.txt \
+	$(MAKE) --no-print-directory -o survivor-parameters survivor-$* SURVIVOR_LIST=tests/cases/proofs/peak_gate.txt \
 	  SURVIVOR_SOURCES="$(PEAK_GATE_SOURCES)" SURVIVOR_DIR=$(PEAK_GATE_DIR)

@@ -1,5 +1,5 @@
 SURVIVOR_DIR ?= build/survivors
-SURVIVOR_LIST := tests/survivors/survivors.txt
+SURVIVOR_LIST := tests/cases/proofs/survivors.txt
 SURVIVOR_TOP ?= rtl/okabena_dtx.sv
 SURVIVOR_SOURCES := sim/asap7_cells.sv rtl/dtx_clock_gate.sv rtl/dtx_align.sv rtl/dtx_align_decode.sv rtl/dtx_table.sv \
   rtl/dtx_table_ram.sv $(filter-out %.mk %.rst,$(wildcard tests/survivors/*))
@@ -34,7 +34,7 @@ survivor-parameters: $(SURVIVOR_TOP) tests/survivors/write_row_miter.sv
 # survivor/MODULE_survivor.sv. sby takes the paths of its [files] from that tree. A run passes
 # only on PASS in the status file of both its proof and its cover task, so a proof whose
 # properties are never reached fails as well.
-survivor-proofs: survivor-parameters $(SURVIVOR_SOURCES)
+survivor-proofs: survivor-parameters $(SURVIVOR_LIST) $(SURVIVOR_SOURCES)
 	@rm -rf $(SURVIVOR_DIR)/proofs
 	@mkdir -p $(SURVIVOR_DIR)/proofs
 	@tab="$$(printf '\t')"; count=0; failed=0; \
@@ -65,13 +65,13 @@ survivor-proofs: survivor-parameters $(SURVIVOR_SOURCES)
 # carry it. For the tables the mutants task is the proof itself, whose engine finds a
 # counterexample of any length. For the row pointer it is a check from reset over 24 steps,
 # because the base case of its induction covers only four.
-survivor-proofs-mutants: $(SURVIVOR_SOURCES)
+survivor-proofs-mutants: $(SURVIVOR_LIST) $(SURVIVOR_SOURCES)
 	@rm -rf $(SURVIVOR_DIR)/mutants
 	@mkdir -p $(SURVIVOR_DIR)/mutants
 	@tab="$$(printf '\t')"; count=0; missed=0; \
 	while IFS="$$tab" read -r name sby source module own_find own_replacement own_description; do \
 	  [ -n "$$name" ] || continue; \
-	  list=tests/survivors/$${name}_mutants.txt; \
+	  list=tests/cases/mutants/$${name}_mutants.txt; \
 	  [ -s $$list ] || { echo "$$name: no mutant in $$list"; missed=$$((missed + 1)); continue; }; \
 	  number=0; \
 	  while IFS="$$tab" read -r find replacement description; do \
