@@ -207,7 +207,7 @@ check-model: tb/model_selfcheck_tb.sv tb/dtx_model.sv
 # the current top beside release 3.2's, cycle for cycle at the ports, for each seed once in four
 # states and once from a random two-state start of both tops
 CYCLE_MATCH_DIR ?= $(CHECKS_DIR)/cycle_match
-CYCLE_MATCH_SOURCES := $(CHECK_RTL) $(CHECK_CELLS) $(wildcard tests/released_r32/*.sv) tests/cycle_match/cycle_match_tb.sv
+CYCLE_MATCH_SOURCES := $(CHECK_RTL) $(CHECK_CELLS) $(wildcard tests/cases/released_r32/*.sv) tests/cycle_match/cycle_match_tb.sv
 CYCLE_MATCH_RUNS := $(foreach seed,1 2 3,cycle-match-seed-$(seed))
 
 .PHONY: check-cycle-match $(CYCLE_MATCH_RUNS)
@@ -401,7 +401,7 @@ spare-report: scripts/spare_report.tcl scripts/spare_report.py scripts/spare_rul
 # first.
 PEAK_DIR ?= $(CHECKS_DIR)/peak_seen
 PEAK_COLLISION ?= tests/peak_seen/peak_collision_tb.sv
-PEAK_PROOF_LIST ?= tests/survivors/peak_gate.txt
+PEAK_PROOF_LIST ?= tests/cases/proofs/peak_gate.txt
 
 .PHONY: peak-collision peak-mutants
 
