@@ -50,7 +50,9 @@ ingress-order-proof: $(INGRESS_ORDER_TREE)
 	[ $$failed -eq 0 ]
 
 # one mutant a line: file, text, replacement and description, split by tabs, with \n for a line
-# break. A mutant is caught when the wiring check fails, or when both proofs end in FAIL.
+# break. A mutant is caught when a net of the wiring check is missing, when both proofs end in
+# FAIL, or when the cover fails, as for a cfg_valid that is never set. A copy that can't be read
+# is not caught.
 ingress-order-mutants: $(INGRESS_ORDER_TREE) $(INGRESS_ORDER_MUTANTS) tests/survivors/change.py
 	@rm -rf $(INGRESS_ORDER_DIR)/mutants
 	@mkdir -p $(INGRESS_ORDER_DIR)/mutants
@@ -64,13 +66,14 @@ ingress-order-mutants: $(INGRESS_ORDER_TREE) $(INGRESS_ORDER_MUTANTS) tests/surv
 	  if ! python3 tests/survivors/change.py $$tree/$$file $$tree/$$file "$$find" "$$replacement" < /dev/null; then \
 	    echo "mutant $$count ($$description): not applied"; missed=$$((missed + 1)); continue; \
 	  fi; \
-	  if (cd $$tree && $(INGRESS_WIRING) < /dev/null > wiring.log 2>&1); then wiring=PASS; else wiring=FAIL; fi; \
+	  if (cd $$tree && $(INGRESS_WIRING) < /dev/null > wiring.log 2>&1); then wiring=PASS; \
+	  elif grep -q 'Assertion failed: selection' $$tree/wiring.log; then wiring=FAIL; else wiring=ERROR; fi; \
 	  result="wiring $$wiring"; caught=$$([ $$wiring = FAIL ] && echo 1 || echo 0); failures=0; \
-	  for task in reset any_start; do \
+	  for task in reset any_start cover; do \
 	    (cd $$tree && sby -f -d $$task $(INGRESS_ORDER_SBY) $$task < /dev/null > $$task.log 2>&1); \
 	    status=; seconds=; read -r status code seconds < $$tree/$$task/status 2>/dev/null; \
 	    result="$$result, $$task $${status:-no status} in $${seconds:-?} s"; \
-	    [ "$$status" != FAIL ] || failures=$$((failures + 1)); \
+	    [ "$$status" != FAIL ] || case $$task in cover) caught=1;; *) failures=$$((failures + 1));; esac; \
 	  done; \
 	  [ $$failures -lt 2 ] || caught=1; \
 	  if [ $$caught = 1 ]; then \
