@@ -1688,8 +1688,8 @@ Only the collision top catches ``clear_wins``, ``set_stage_13`` and
 ``set_stage_11``, because an accepted read or clear never comes within B
 cycles of a set through the ports.
 
-The five gate mutants are proved with SymbiYosys (``tests/survivors``,
-``peak_gate*``).
+The five gate mutants are proved with SymbiYosys (miters
+``tests/survivors/peak_gate*``, list in ``tests/cases/proofs``).
 Each miter runs ``dtx_config`` beside a copy with the mutant, from free inputs
 and from any start in which every register and gate latch of the copy equals
 that of the original, with ``scan_en`` free.
@@ -1697,6 +1697,15 @@ It asserts in every step that PEAK_SEEN, the status word and every other
 output are equal, and k-induction closes the proof.
 The inputs change only at a rising edge, and ``cfg_valid`` rises only in the
 cycle after ``cfg_ahead``, as the ingress registers both from one capture.
+``make ingress-order-proof`` proves that order on ``dtx_ingress`` from its
+reset state and from any start after two edges, and checks that the top wires
+both flags from the ingress to the configuration unit with nothing between.
+From any start one edge after power-up the order can fail (the proof's
+``first_edge`` task must find that case), so the gate proofs hold for every
+state after reset or after two edges, and not for a start one edge after an
+arbitrary power-up, which the reset of section Reset never leaves.
+``make ingress-order-mutants`` passes only when each of its nine mutants of
+the ingress and the top makes the check fail.
 The start also has ``unit_enable`` high wherever ``reset_local`` or
 ``cfg_valid`` is, which every state after the first edge satisfies, and the
 miter asserts both in every later step.
