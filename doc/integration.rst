@@ -4,7 +4,8 @@ Integration notes
 Okabena-DTX is delivered as a hard macro for one transmit chain.
 Four instances serve the four chains of the transceiver.
 This document gives what the parent level needs to place, connect, time and
-power the macro.
+power release 4.0 of the macro, and what changes for a parent built on an
+earlier release (section Earlier releases).
 The port behaviour is in the interface document, and the sizes and their
 derivation in the specification (section Floorplan).
 
@@ -15,25 +16,7 @@ Views
 ``build/handoff``.
 On a checkout of the commit that the release notes (section Rebuild and
 hand-off) name for a release's hand-off, they are that release's views.
-Releases 1.0 to 3.0 have the same ports, signal pins and outline, and the
-abstract of release 3.0 differs only in its M9 supply straps, twice as many.
-Release 1.1 added ERROR bits 5:4 and the ID revision 2 (interface document,
-section Clip monitor), so a parent built on release 1.0 takes a later release
-with new timing views and no other change.
-Release 3.0 runs the same function at 1474.56 MHz. A parent built on release
-2.0 takes it with its new timing views, a clock of 678.16 ps and the supply
-current of section Power, on the same feed rows.
-Release 3.1 is release 3.0 with spare cells inside the core, with the same
-ports, pins, outline and clock, so a parent built on release 3.0 takes it with
-its new views and its clock balanced to the new arrival at the port registers
-(section Clock and reset).
-Release 3.2 is release 3.1 with revision 3 made in metal only: ERROR reads
-PEAK_SEEN in bit 6 and ID reads revision 3 (interface document, section Peak
-monitor), and the ports, pins, outline, cells and clock tree are release
-3.1's, so a parent built on release 3.1 takes it with its new views alone.
-The clock report of the fixed layout gives the port registers' mean arrival
-of release 3.1 at every corner, and their latest within 0.1 ps (run record
-Release 3.2 metal-only fix).
+Release 4.0's views come from run release-4.0.
 
 .. list-table::
    :header-rows: 1
@@ -69,10 +52,6 @@ parasitics under all of them are the one extraction in ``okabena_dtx.spef``.
 ``make views`` compares sign-off's three corner files before it hands one of
 them off, and stops when they differ, because a kit with RC corners of its
 own needs a SPEF for each corner.
-Release 3.0 handed off the same extraction under three corner names
-(``okabena_dtx_SS.spef``, ``okabena_dtx_TT.spef`` and ``okabena_dtx_FF.spef``,
-identical byte for byte), and a parent that read those files reads
-``okabena_dtx.spef`` in their place.
 
 The timing views are written in functional mode from sign-off's extraction
 with the clock propagated, so their clock-to-output arcs include the macro's
@@ -100,9 +79,8 @@ The Liberty views name no reference, since the format has none, and their arcs
 count from ``clk`` at the macro's pin.
 The parent times the macro through them under its own constraints, and uses
 the SDC files to time the macro by itself.
-The reference register of each corner, the mean over all registers that the
-budgets count from and the mean at the port registers that the parent balances
-to are in the run record Interface timing (section Clock insertion delay).
+The reference register of each corner and the mean over all registers that
+the budgets count from are in section Clock insertion delay below.
 
 The kit's clock gates give their fall arc from CLK to GCLK a condition on the
 test enable, and OpenSTA disables that arc when ``scan_en`` holds it at 1, so
@@ -153,7 +131,7 @@ The macro is an L.
 Its origin is the southwest corner of the bounding box, and the notch at the
 northeast corner, half the box in each direction, is kept free for the phase
 modulator's hard macro.
-The outline is frozen with the RTL (the specification, section RTL freeze).
+The outline is frozen with the RTL (the specification, section Outline).
 
 .. list-table::
    :header-rows: 1
@@ -199,8 +177,9 @@ Signal pins sit on the tracks of their layer, inside the outline with one edge
 on it.
 Pins on vertical edges are on M4 (0.084 um deep, 0.024 um wide) and pins on
 horizontal edges on M5 (0.024 um wide, 0.084 um deep).
-Spans give the pin centres from the macro's origin, as written in the abstract
-of the final layout of run signoff-3.
+Spans give the pin centres from the macro's origin, as written in the hand-off
+abstract.
+The pins are frozen with the outline and have not moved since release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -271,33 +250,53 @@ Every port budget (the interface document, section Timing at the ports)
 counts from the mean clock arrival over all registers of the macro, and the
 earliest change of an input and the hold requirement of an output are both
 taken at that arrival, with minimum delays of 0.
-The parent balances its clock to the mean arrival at the port registers, a
-few ps earlier (release 3.1 at SS: 349.0 ps at the port registers against
-353.8 ps over all registers), and must allow for that difference when it
-applies the budgets.
-Both means and the spread of the port registers at each corner are in the run
-record Interface timing (section Clock insertion delay).
-In release 3.1 the port registers' arrival is 46 ps later than in release 3.0,
-so a parent balanced to release 3.0 must balance its clock again.
 
-In release 3.1 the port registers' mean arrival moved to 349.0 ps at SS, 46 ps
-later than in release 3.0, because the tree builder put one more buffer at
-the root of the tree, a choice that small changes of its input flipped
-(release notes, section Clock arrival of release 3.1).
-Release 3.2 kept that arrival.
-From release 4.0 a chain at the ``clk`` pin, chosen at the clock tree stage,
-sets the port registers' mean arrival to release 3.2's at SS and at FF
-whatever form the tree builder gives the tree below it (specification, section
-Clock tree targets), so that a parent balanced to release 3.2 needs no new
-balance.
-In release 4.0 the port registers' mean arrival is 350.3 ps at SS and 199.2 ps
-at FF (release 3.2: 349.0 and 199.0 ps), and the mean over all registers,
-which the budgets count from, 350.0 and 199.3 ps in sign-off's reading; the
-reference register of each corner is named in the run record Interface timing.
+The parent balances its clock to the mean arrival at the port registers, the
+383 registers that take a data input or drive an output.
+For release 4.0 that arrival is 350.3 ps at SS, 253.7 ps at TT and 199.2 ps at
+FF, the port registers' mean of the interface table of run release-4.0
+(section Clock insertion delay below).
+The table times the final netlist on sign-off's extraction, the parasitics
+that the hand-off SPEF and Liberty views carry, so a parent that times the
+macro through its views sees the same insertion.
+The mean over all registers, from which the budgets count, lies within
+0.4 ps of it at every corner in the same table, and the parent allows for that
+difference when it applies the budgets.
+
+The clock report of the final layout (``make final-clocks``) reads the port
+registers' mean 1.7 ps earlier at SS and 1.5 ps earlier at FF.
+It takes the same netlist, the same constraints with their 5% derates, the
+same rule for the port registers (the same 383 clock pins) and the same
+midpoint of the early and late rising arrival, but it times the netlist on
+the flow's own extraction of the final layout (``build/pnr/7_eco.spef``,
+which the ECO stage writes), where the interface table reads sign-off's
+(``build/signoff_run/full/parasitics``).
+Sign-off's reference register plays no part in either figure, because it
+sets only the point from which the port budgets count.
+Run on sign-off's extraction of run release-4.0, the clock report gives
+exactly the interface table's means over the registers and over the port
+registers at all three corners, so the difference lies wholly in the two
+extractions of the clock nets:
+
+.. code-block:: text
+
+   make check-clocks CLOCKS_NETLIST=build/pnr/7_eco.v \
+     CLOCKS_SPEF=build/signoff_run/full/parasitics/SS.spef CLOCKS_DIR=build/checks/clocks_signoff
+
+Sign-off writes one extraction under the three corner names, so its SS file
+serves every corner.
+The clock report's figures judge the tree against its own targets
+(specification, section Clock tree targets) and are not handed off.
+
+The chain at the ``clk`` pin, chosen at the clock tree stage, sets the port
+registers' mean arrival to release 3.2's at SS and FF whatever form the tree
+builder gives the tree below it, so a parent balanced to release 3.2 needs no
+new balance (section Earlier releases).
 The chain moves every register alike, so it does not move the budgets.
 The builder's own tree can still change its shape on small changes of its
 input, and the chain absorbs that only in the port registers' mean, not in
-their spread, which the clock report bounds at 20 ps at SS.
+their spread, which the clock report bounds at each corner (specification,
+section Clock tree targets).
 
 ``rst_n`` is asserted asynchronously and must stay low across at least three
 rising edges of ``clk``.
@@ -308,17 +307,17 @@ The interface document (section Reset) gives what happens in between.
 Scan
 ----
 
-The macro holds 16 scan chains of SDFH flops, stitched along the clock tree's leaves and
-balanced to within one flop.
+The macro holds 16 scan chains of SDFH flops, stitched along the clock tree's
+leaves and balanced to within one flop.
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
-The chains are 544 and 545 flops long in release 3.1, the 42 spare flops among them (run 3.1-F), and 541 and 542 in release 3.0 (run 3.0-C; 540 and 541 at run signoff-3, run record Scan chains after the clock tree).
+In release 4.0 the chains are 545 and 546 flops long, the 44 spare flops among
+them (the scan check of run release-4.0).
 The SRAMs and the three flops of the reset synchronizer are outside the
 chains.
 Each chain ends on one of the 16 flops nearest the ``scan_out`` pins at the
 west edge, none of them a spare flop, a flop that drives another output or a
 flop that takes a synchronizer output, so that the tail lies within a few um
-of its pin (release 3.1 ended chains up to 62 um from their pins, chain 8 on
-the unused spare flop ``spare_18_flop_0``).
+of its pin.
 The chains can be traced in the hand-off netlist through the SI pins of the
 scan flops.
 
@@ -347,8 +346,7 @@ Power
 
 The supplies are VDD and VSS, with their pins on the M9 straps of the macro.
 The straps are 1.6 um wide and run north to south, and the straps of each
-rail are 5.4 um apart, with each VSS strap 2.7 um east of a VDD strap
-(release 2.0: 10.8 um apart, 2.6 um east).
+rail are 5.4 um apart, with each VSS strap 2.7 um east of a VDD strap.
 The first VDD strap lies at the west edge (x from 1.24 to 2.84 um).
 Straps that lie wholly west of the notch run the full height of the
 northwest arm, and the others stop 1 um below the notch.
@@ -358,9 +356,8 @@ rails (the specification, section Power grid).
 The drop of each rail is analysed with the parent's grid crossing the macro
 in rows 43.2 um apart, the same rows over the whole L, and reaching every M9
 strap of both rails where a row crosses it.
-For the final layouts of run signoff-3 and run 3.0-C the rows lie at y = 19.451, 62.651 and 105.851 um from
-the macro's origin, so that no point of a strap is more than 21.6 um from a
-feed.
+The rows lie at y = 19.451, 62.651 and 105.851 um from the macro's origin, so
+that no point of a strap is more than 21.6 um from a feed.
 ``make feed-points`` places the rows from the straps of the routed layout and
 writes the feed points that sign-off reads.
 
@@ -372,29 +369,32 @@ The abstract leaves V9 and Pad free of obstructions for these rows.
 
 The drop budget is 2.5% of 0.70 V (17.5 mV) per rail, from the parent's supply
 to the cells, and the macro shares it with the levels above it.
-The drop from the feed points to the cells was measured by sign-off under the
-rule above, with each SRAM at its Liberty power plus 2.4 mW (2.0 mW at
-release 2.0's clock):
+Sign-off measured the drop from the feed points to the cells under the rule
+above, with each SRAM at its Liberty power plus the allowance of the locked
+limits:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Release 3.1, 1474.56 MHz
-     - Release 3.0, 1474.56 MHz
+     - Release 4.0
+     - Releases 3.1 and 3.2
+     - Release 3.0
      - Release 2.0, 1228.8 MHz
    * - VDD
+     - 11.0 mV (1.57%)
      - 11.1 mV (1.58%)
      - 12.2 mV (1.74%)
      - 13.1 mV (1.87%)
    * - VSS
+     - 11.7 mV (1.68%)
      - 12.0 mV (1.71%)
      - 13.2 mV (1.88%)
      - 13.9 mV (1.98%)
 
-Releases 3.0 and 3.1 keep its own drop at 2.0% or less on each rail, so the parent
+The macro keeps its own drop at 2.0% or less on each rail, so the parent
 keeps at least 0.5% of the budget for its grid from the supply to the feed
-points, at the same feed rows as release 2.0.
+points.
 Each rail carries the block's whole current in the full-load workload, at the
 typical corner:
 
@@ -402,26 +402,29 @@ typical corner:
    :header-rows: 1
 
    * - Current per rail
-     - Release 3.1
+     - Release 4.0
+     - Releases 3.1 and 3.2
      - Release 3.0
      - Release 2.0
    * - Standard cells
+     - 38.4 mA (26.88 mW)
      - 37.7 mA (26.42 mW)
      - 37.6 mA (26.34 mW)
      - 30.2 mA (21.12 mW)
    * - SRAMs, Liberty power and allowance
+     - 74.3 mA (52.01 mW)
      - 74.3 mA (52.03 mW)
      - 74.3 mA (52.03 mW)
      - 62.2 mA (43.51 mW)
    * - Block
+     - 112.7 mA (78.89 mW)
      - 112.1 mA (78.44 mW)
      - 111.9 mA (78.36 mW)
      - 92.3 mA (64.62 mW)
 
-The figures are sign-off's power at 0.70 V, from runs 3.1-F, 3.0-C and 2.0-R.
+The figures are sign-off's power at 0.70 V, from runs release-4.0, 3.1-F,
+3.0-C and 2.0-R.
 
-What remains of 2.5% on each rail is left for the parent's grid from its
-supply to the feed points.
 A parent whose feed is sparser, or does not reach every strap along those
 rows, must run the drop analysis of the macro again.
 With one feed point in the middle of each strap, a copy of the analysis read
@@ -446,7 +449,8 @@ register to register) in functional and shift mode, setup at SS and hold at
 FF, from the project's own timer on sign-off's extraction and from sign-off
 itself.
 It also gives the clock arrival at the registers and at the port registers at
-every corner.
+every corner, which is the arrival that the parent balances to (section Clock
+and reset).
 ``make handoff-interface`` generates it from the final layout and the last
 sign-off run, so it holds the figures of the layout that was handed off.
 The record follows here as generated, its sections standing as sections of
@@ -468,3 +472,54 @@ The record follows here as generated.
 
 .. include:: ../runs/top_power.rst
    :start-line: 4
+
+Earlier releases
+----------------
+
+Every release has the same ports, signal pins, outline and feed rows, so a
+parent moves from one release to another with new views and the changes
+below.
+A parent built on an older release takes the changes of every row above its
+own as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - From release
+     - To move to release 4.0
+   * - 3.2
+     - New views alone. The port registers' mean arrival in release 3.2's
+       interface table (run release-3.2) lies within 1.3 ps of release
+       4.0's at SS and FF, and ERROR and ID read as in release 3.2.
+   * - 3.1
+     - New views. ERROR bit 6 (PEAK_SEEN) and ID revision 3 are new (the
+       interface document, section Peak monitor). The port registers' mean
+       arrival in release 3.1's interface table (run release-3.1) lies
+       within 1.3 ps of release 4.0's at SS and FF.
+   * - 3.0
+     - New views, and the clock balanced again. In release 3.1 the tree
+       builder put one more buffer at the root of the tree, and the port
+       registers' mean arrival moved 46 ps later than release 3.0's at SS
+       (run record Release 3.1 targets and views, section Clock arrival of
+       release 3.1), where releases 3.2 and 4.0 keep it.
+   * - 2.0
+     - New timing views, a clock of 678.16 ps and the supply current of
+       section Power, on the same feed rows. The port budgets stay in
+       picoseconds, so the parent's constraints stand but for the clock
+       period. Release 3.0's abstract differs only in its M9 supply straps,
+       twice as many (release 2.0: 10.8 um apart, each VSS strap 2.6 um east
+       of a VDD strap).
+   * - 1.0, 1.1
+     - As from release 2.0. Release 1.1 added ERROR bits 5:4 and ID revision
+       2 (the interface document, section Clip monitor).
+
+Release 3.0 handed off one extraction under three corner names
+(``okabena_dtx_SS.spef``, ``okabena_dtx_TT.spef`` and ``okabena_dtx_FF.spef``,
+identical byte for byte), and a parent that read those files reads
+``okabena_dtx.spef`` in their place.
+Releases 3.1 and 3.2 ended chains up to 62 um from their ``scan_out`` pins,
+chain 8 on the unused spare flop ``spare_18_flop_0``, and their chains are
+544 and 545 flops long (541 and 542 in release 3.0).
+Each release's views come from the commit that the release notes name for
+its hand-off (section Rebuild and hand-off).
