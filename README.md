@@ -14,24 +14,24 @@ It is hardened flat on ASAP7.
 
 ![Placed cells of the final layout](doc/layout.png)
 
-Every cell of the final layout of run 4.0-L is filled in the colour of its
-unit: the eight tables (pale yellow) along the south edge, the amplitude lines
-and output registers (red) in the east column and above the main pairs, the
-phase lines and sums (orange), the CORDIC lanes (blue) in the northwest arm,
-the split and interpolators (green), ingress, configuration, NCO and egress
-(purple), and other logic and buffers (grey), with the 44 spare groups
-as cyan marks and the northeast notch empty (`make picture`).
+Every cell of release 4.0's final layout is filled in the colour of its unit:
+the eight tables (pale yellow) along the south edge, the amplitude lines and
+output registers (red) in the east column and above the main pairs, the phase
+lines and sums (orange), the CORDIC lanes (blue) in the northwest arm, the
+split and interpolators (green), ingress, configuration, NCO and egress
+(purple), and other logic and buffers (grey), with the 44 spare groups as cyan
+marks and the northeast notch empty (`make picture`).
 
 ## Targets and results
 
-Release 4.0 is revision 3 of the function, which reads PEAK_SEEN in ERROR bit
-6 and revision 3 in ID, written in the RTL and laid out as a new base, cycle
-for cycle with release 3.2 at the ports, with spare cells in its base layers
-and none of them used.
-Release 3.2 made revision 3 in metal only on release 3.1's layout.
-Release 4.0's figures come from run 4.0-L and release 3.2's from run 3.2-C
-(release notes, sections Targets of release 4.0 and 3.2), where sign-off is
-sign-off's report of the run and the other sources are the project's own
+Release 4.0 is commit 95f03d4, revision 3 of the function written in the RTL
+and laid out as a new base, cycle for cycle with release 3.2 at the ports.
+Its figures come from run 4.0-L, which the release run (run release-4.0)
+reproduced on a clean clone of 95f03d4 with the same final layout.
+Release 3.2 (commit 06727e2) made revision 3 in metal only on release 3.1's
+layout, and its figures come from run 3.2-C.
+Sign-off is sign-off's report of the run, the interface table is the hand-off
+table of the integration notes, and the other sources are the project's own
 checks.
 
 | Target | Limit or goal | Release 4.0 | Release 3.2 | Source | Verdict |
@@ -39,20 +39,21 @@ checks.
 | Clock, func mode | 678.16 ps at SS, 0.63 V, 100 C | setup +10.0 ps (SS), hold +5.5 ps (FF) | +10.0 ps, +5.7 ps | sign-off | met |
 | Scan shift mode | 10 ns | worst check +280.8 ps (SS, `rst_n` recovery), hold +5.5 ps (FF) | +277.9 ps, +5.7 ps | sign-off | met |
 | Port paths | 10 ps at SS, scan ports in func included | +20.3 ps (`scan_in[10]`), outputs +52.5 ps | +0.2 ps (`scan_out[8]`, interface table) | sign-off | met |
+| Port budgets | 370 ps in, 410 ps status, 330 ps codes | pass | pass | sign-off | met |
 | Power, full load | at most 27.5 mW (goal) | 27.152 mW | 26.686 mW | power check | met |
 | Back-off power | at most 79.0% (goal), 80% of full load | 78.7% | 78.93% | power check | met |
 | Idle power | at most 15% of full load | 11.4% | 11.2% | power check | met |
 | Standard-cell power | at most 27.23 mW (goal) | 26.879 mW | 26.418 mW | sign-off | met |
-| Static IR drop | at most 2.5% per rail; 2.0% (goal) | VDD 1.57%, VSS 1.68% | 1.58%, 1.71% | sign-off | met, under the feed rule of the integration notes |
+| Static IR drop | at most 2.5% per rail, 2.0% (goal) | VDD 1.57%, VSS 1.68% | 1.58%, 1.71% | sign-off | met |
 | Throughput | 4 samples per cycle per branch | 4 | 4 | sign-off (bench) | met |
 | Latency, zero alignment | at most 26 cycles | 19 | 19 | sign-off (bench) | met |
 | PEAK_SEEN | set at edge n + 13, sticky, set wins | bench, collision top, 25 mutants caught and 5 proved by miters | metal fix, 4 mutants by reasoning | sign-off (bench), mutants, miters | met |
-| Port budgets | 370 ps in, 410 ps status, 330 ps codes | pass | pass | sign-off (sdc, slack) | met |
-| Port registers' mean arrival | within 5 ps of 347.0 ps (SS) and 197.2 ps (FF) | 348.6 ps, 197.7 ps | 347.0 ps, 197.2 ps | clock report | met |
-| Port registers around their mean | within 20 ps at SS (limit 30) | 18.0 ps | 21.6 ps | clock report | met |
-| Skew over the registers | at most 80 ps at SS, 50 ps at FF | 86.1 ps, 54.8 ps with the spare flops; 35.8 ps at SS without | 48.6 ps, 23.1 ps | clock report | open (spare flops) |
+| Clock insertion, mean over the registers | at most 370 / 280 / 230 ps at SS / TT / FF | 349.1 / 252.4 / 198.2 ps | 353.1 ps at SS | clock report | met |
+| Skew over the registers | at most 80 / 60 / 50 ps at SS / TT / FF | 86.1 / 66.1 / 54.8 ps, 35.8 ps at SS without the spare flops | 48.6 ps at SS | clock report | open |
+| Port registers around their mean | at most 20 / 15 / 15 ps at SS / TT / FF | 18.0 / 11.8 / 9.2 ps | 21.6 ps at SS | clock report | met |
+| Port registers' mean arrival, the parent's balance | within 5 ps of release 3.2's | 350.3 ps (SS), 199.2 ps (FF) | 349.1 ps, 199.0 ps | interface table | met |
 | Clock cells of the spare gates | fewer than 17 | 9 | 17 | clock report | met |
-| Clock tree stability | every region within 5 ps when rebuilt | builder's tree; the designed top passes (run 4.0-S) and costs 0.59 mW | none | clock stability rule | open |
+| Clock tree stability | every region within 5 ps when rebuilt | the designed top passes (run 4.0-S) and costs 0.59 mW, so release 4.0 builds the builder's tree | none | clock stability rule | open |
 | Flops behind clock gates | at least 85% | 96.89% (96.87% without the spare flops) | 96.88% | gating check | met |
 | SLVT share | at most 25% of cells | 3.57% | 5.11% | Vt check | met |
 | Utilization at the floorplan | 54% +/- 1 over the L, spares counted | 54.98% (54.69% without) | 54.93% | floorplan check | met |
@@ -65,60 +66,54 @@ checks.
 | Routing layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply pins on M9 | same | floorplan check | met |
 | DRC and LVS | clean | pass | pass | sign-off | met |
 
-## Releases
+The drop holds under the feed rule of the integration notes (section Power).
+The clock report times the final layout on the flow's own extraction, and the
+interface table on sign-off's, which the hand-off views carry (integration
+notes, section Clock and reset).
 
-| Release | Commit | Clock |
-|---|---|---|
-| 4.0, revision 3 in a new base | 95f03d4 | 1474.56 MHz |
-| 3.2, revision 3 by a metal-only fix | 06727e2 | 1474.56 MHz |
-| 3.1, spare cells | 328e707 | 1474.56 MHz |
-| 3.0, speed grade | 2a41620 | 1474.56 MHz |
-| 2.0, power recovery | de4c903 | 1228.8 MHz |
-| 1.1, clip monitor by ECO | 3ba6f1f | 1228.8 MHz |
-| 1.0 | 0b1a9f5 | 1228.8 MHz |
+## Closed and open
 
-Each release is rebuilt from its own commit on a clean checkout, with its own
-locked files beside it, and its hand-off made after the rebuild, with the
-commands of the [release notes](doc/release.rst) (section Rebuild and
-hand-off).
+Release 4.0 is signed off: sign-off gave SIGNOFF PASS on run 4.0-L and again
+in the release run, and every project check passed on the final layout
+(release notes, section Release 4.0).
+Three of the project's own targets stay open, each a row of
+`signoff/pending` under its key (release notes, section Open items of
+release 4.0):
 
-## Build and test
+- `fix-site-reserve`: seven fix-site groups hold less than the 40 ps reserve,
+  the worst the peaking amplitude line's flags one edge ahead at +18.8 ps
+- `spare-clock-skew`: the latest spare flop arrives 58 ps after the
+  registers' mean, which puts the skew over the registers over its target at
+  every corner, while the design's own registers meet it
+- `clock-top`: the designed clock top draws 0.59 mW more than the tree
+  builder's own tree and breaks the full-load goal, so release 4.0 builds the
+  builder's tree and holds only the port registers' mean arrival with a chain
+  at the clock pin
+
+Everything else in the table above is closed.
+
+## Build and sign-off
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench (with the clip run), mutants, coverage, model self-check, pin checks, the cycle-match testbench against release 3.2's top, the miters of releases 2.0 and 4.0 and their mutants, the PEAK_SEEN collision top, mutants and gate proofs, flow through global placement with the spare groups, early sign-off, equivalence, the floorplan check and the spare checks' self-test |
-| `make signoff` | Builds release 4.0's layout from a clean checkout and runs its sign-off and every project check on the final layout |
+| `make ci` | The test command: function and simulations, miters, proofs and layout, in four lanes side by side |
+| `make signoff` | Builds release 4.0's layout from a clean checkout, runs sign-off and every project check on the final layout, and counts a check open only where `signoff/pending` holds a row for each target it missed |
+| `signoff run signoff/okabena_dtx.toml --release` | The release run, after `make signoff` in the same work tree |
+| `make views` | The hand-off views, read back against sign-off |
 
-The other targets are listed in the release notes (section Make targets).
+Every release is rebuilt from its own commit with its own locked files, and
+its hand-off made after the rebuild, with the commands of the
+[release notes](doc/release.rst) (section Rebuild and hand-off), which also
+list the other make targets (section Make targets).
 `build/` is a working folder and is never committed.
-
-## State
-
-Release 4.0 is signed off at run 4.0-L, with every sign-off check passing
-(SIGNOFF PASS with the record) and every project check on the final layout
-passing; its release run on a clean clone of the release commit is recorded
-in the commit "Release 4.0 run record" and in the run record Sign-off.
-Open, and not hidden by any figure above (release notes, section Open items
-of release 4.0, and `signoff/pending`):
-
-- seven fix-site groups hold less than the 40 ps reserve, the worst the
-  peaking amplitude line's flags one edge ahead at +18.8 ps, where release 3.1
-  had five at +37.5 to +37.9 ps
-- the designed clock top passes its stability rule but draws 0.59 mW more than
-  the tree builder's own tree and breaks the full-load goal, so release 4.0
-  builds the builder's tree and holds only the port registers' mean arrival
-  with a chain at the clock pin
-- the latest spare flop arrives 58 ps after the registers' mean, which puts
-  the skew with the spare flops at 86.1 ps at SS against 80
-- the back-off goal holds with 0.3 points and full load with 0.35 mW
 
 ## Tools
 
-The project's sign-off is the `signoff` command, and only its SIGNOFF PASS
+The project needs the sign-off command `signoff`, and only its SIGNOFF PASS
 signs the block off.
 Synthesis, place and route, simulation and equivalence checking run on the
-tools in [tools/](tools/README.rst), and open tools do the rest (release
-notes, section Make targets).
+tools listed with their versions in [tools/](tools/README.rst), and open tools
+do the rest (release notes, section Make targets).
 
 ## Documents and folders
 
@@ -128,10 +123,10 @@ notes, section Make targets).
 | `runs/` | Records of the runs that decided something, and every run in [runs/index.rst](runs/index.rst) |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/` | Simulation models of the SRAM and of two kit cells |
-| `tb/` | Reference model, testbench and the model's self-check |
+| `tb/` | Reference model, testbench and the model's self-check, the locked copies |
 | `constraints/` | Functional and scan-shift SDC |
 | `flow/` | Floorplan, grid, placement, scan, clock, routing, ECO and view scripts |
 | `tools/` | Tool-specific make include, synthesis script and hooks |
 | `scripts/` | The project's own checks |
-| `tests/` | Harnesses of the checks, the notch test top |
+| `tests/` | Testbenches, miters and proof scripts of the checks, with the project's own test inputs in `tests/cases/` ([tests/README.rst](tests/README.rst)) |
 | `signoff/` | Sign-off configuration, locked limits, open items |
