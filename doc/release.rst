@@ -5,9 +5,9 @@ Each release of Okabena-DTX is a commit on main whose layout passed sign-off
 and the project's own checks, rebuilt once more on a clean clone of that
 commit (the release run) before its views were handed off.
 Release 4.0 is the current part.
-Releases 3.0 to 3.2 run at the same clock and are kept so that a parent built
-on one of them can be rebuilt, and releases 1.0 to 2.0 are the 1228.8 MHz
-parts.
+Releases 3.0 to 3.2 run at the same clock, releases 1.0 to 2.0 are the
+1228.8 MHz parts, and each can be rebuilt from its own commit for a parent
+built on it.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +106,7 @@ Targets of release 4.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Figures of run 4.0-L, ``make signoff`` on a clean clone of the commit before
-the release commit (run record index), beside release 3.2's of run 3.2-C.
+the release commit (run record Runs), beside release 3.2's of run 3.2-C.
 Sign-off passed every check but the record, whose figures ``make record`` then
 wrote from the same layout.
 The release run built the same final DEF, so its reports give the same
