@@ -266,7 +266,7 @@ difference when it applies the budgets.
 The clock report of the final layout (``make final-clocks``) reads the port
 registers' mean 1.7 ps earlier at SS and 1.5 ps earlier at FF.
 It takes the same netlist, the same constraints with their 5% derates, the
-same rule for the port registers (the same 383 clock pins) and the same
+same rule for the port registers (383 clock pins in both) and the same
 midpoint of the early and late rising arrival, but it times the netlist on
 the flow's own extraction of the final layout (``build/pnr/7_eco.spef``,
 which the ECO stage writes), where the interface table reads sign-off's
