@@ -290,8 +290,8 @@ The clock report's figures judge the tree against its own targets
 
 The chain at the ``clk`` pin, chosen at the clock tree stage, sets the port
 registers' mean arrival to release 3.2's at SS and FF whatever form the tree
-builder gives the tree below it, so a parent balanced to release 3.2 needs no
-new balance (section Earlier releases).
+builder gives the tree below it (specification, section Tree), so a parent
+balanced to release 3.2 needs no new balance (section Earlier releases).
 The chain moves every register alike, so it does not move the budgets.
 The builder's own tree can still change its shape on small changes of its
 input, and the chain absorbs that only in the port registers' mean, not in

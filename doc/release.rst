@@ -81,7 +81,8 @@ What changed, and why:
   had put the utilization at 55.10% (run 4.0-B).
 - The clock tree is the builder's own tree from the ``clk`` pin, and a chain
   at the pin, chosen by timing at the clock tree stage, sets the port
-  registers' mean arrival to release 3.2's at SS and FF. The spare gates take
+  registers' mean arrival to release 3.2's at SS and FF (specification,
+  section Tree). The spare gates take
   their clock after the build from nearby ungated branches, so their flops
   see the clock near the registers' mean and fewer clock cells serve them
   alone. The designed top (a fixed trunk to five region heads, with chains
@@ -525,7 +526,7 @@ Main (release 4.0) also has these targets:
    * - ``make check-channel-mouths``
      - Fails if any GCell over the tables beside a table channel is full on any layer in the route stage's last global route
    * - ``make clock-stability``
-     - Builds the clock tree again on the same placement without the spare cells and with leaves of 20 sinks, and fails if a region's mean, the port registers' mean or window or an SRAM clock advance at FF moves by more than 5 ps
+     - Builds the clock tree again on the same placement without the spare cells and with leaves of 20 sinks, and fails on the specification's stability rule (section Stability)
    * - ``make miter-config-r32``, ``make miter-align-r32``
      - Miters of the configuration unit and the alignment lines against release 3.2's units, with their mutants
    * - ``make peak-collision``, ``make peak-mutants``, ``make peak-gate-proofs``
