@@ -46,6 +46,8 @@ built on it.
      - 0b1a9f5
      - First release
 
+Section Rebuild and hand-off gives every release's rebuild and hand-off
+commands and the sha256 of its locked files.
 The figures of each earlier release, its targets and its hand-off tables, are
 kept in a run record of its own, named in its section below.
 
