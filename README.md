@@ -76,7 +76,8 @@ notes, section Clock and reset).
 Release 4.0 is signed off.
 Sign-off passed run 4.0-L once `make record` had written its figures, the
 release run gave SIGNOFF PASS again on the same layout, and every project
-check passed on the final layout (release notes, section Release 4.0).
+check of the release commit passed on the final layout (release notes,
+section Release 4.0).
 Three of the project's own targets stay open, each a row of
 `signoff/pending` under its key (release notes, section Open items of
 release 4.0):
