@@ -658,7 +658,7 @@ Release 3.0
 
 Release 3.0 is the 1474.56 MHz speed grade: revision 2 of the block, cycle for
 cycle as release 2.0, in the same outline and with the same signal pins, at
-48 times the NR rate (specification, section Clock).
+48 times the NR rate (run record Release 3.0 speed grade).
 A parent built on release 2.0 takes it with new timing views, a clock of
 678.16 ps and the supply current of the integration notes, on the same feed
 rows.
