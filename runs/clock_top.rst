@@ -10,8 +10,8 @@ power than the full-load goal leaves (section Power), and builds the
 builder's tree with a chain at the pin instead.
 In release 3.1 the builder's root drove a single BUFx4f, the port registers'
 mean arrival moved from 302.8 to 349.0 ps at SS, and trees built again on the
-same placement came out up to 40 ps apart (release notes, section Clock
-arrival of release 3.1).
+same placement came out up to 40 ps apart (run record Release 3.1 targets and
+views, section Clock arrival of release 3.1).
 This record gives the runs that set the trunk, the tree of release 4.0's
 placement against release 3.1's, and the stability runs.
 

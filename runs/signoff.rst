@@ -263,8 +263,8 @@ record included, and the thirteen project steps passed:
 
 The figures are those of run 3.1-F (run record Release 3.1 spare cells).
 The hand-off views and tables were then made in the same clone on that
-layout, with the release commit's own scripts (section Hand-off views of
-release 3.1 in the release notes).
+layout, with the release commit's own scripts (run record Release 3.1 targets
+and views, section Hand-off views of release 3.1).
 
 Two earlier forms of the release commit were replaced.
 The run of the first was stopped at its routed layout, because its power step
@@ -306,8 +306,8 @@ locked files are those of the release commit, it passed (``PASS  lock  3 of
 The figures are those of run 3.0-C (run record Release 3.0 speed grade).
 The hand-off views and tables were then made in the same clone on that
 layout, with the scripts of the commits after the release that make them
-from sign-off's extraction (section Hand-off views of release 3.0 in the
-release notes).
+from sign-off's extraction (run record Release 3.0 targets and views, section
+Hand-off views of release 3.0).
 
 Release 2.0
 -----------
