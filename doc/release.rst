@@ -276,9 +276,12 @@ project's checks print when they miss it:
   was 0.5 mW or more above the builder's tree (run record Clock top, section
   Power). Release 4.0 builds the builder's tree and holds the port registers'
   mean with the chain at the pin, which closes findings B1 and B5 of the
-  design review. Finding B3 stays open, because the builder's tree may still
-  change its shape on a small change of its input and only the port
-  registers' mean is held against it.
+  design review. Finding B3 stays open: rebuilt on the same placement without
+  the spare cells and with leaves of 20 sinks, the builder's tree fails the
+  stability rule on the main tables' SRAM clock advance at FF, which moves by
+  +14.0 to +20.0 ps while every other figure stays within 4.8 ps (run 4.0-M,
+  run record Clock stability of the shipped tree). The advance stays above
+  its 20 ps target in every build.
 
 Noticed and left as they are:
 
@@ -291,8 +294,9 @@ Noticed and left as they are:
   routed clock report at SS and FF. The chain at the pin takes those offsets
   from runs 4.0-A and 4.0-B.
 - The gate proofs of PEAK_SEEN assume the ingress protocol (``cfg_valid`` only
-  in the cycle after ``cfg_ahead``), which they model and do not prove on
-  ``dtx_ingress``.
+  in the cycle after ``cfg_ahead``). After the release, ``make
+  ingress-order-proof`` proved it on ``dtx_ingress`` from reset and from any
+  start after two edges (specification, section Testbench).
 - Sign-off picks its reference register per layout, so the port rows of two
   layouts can differ by a few ps with no port path changed. Every reading of
   one layout takes the same register.
@@ -324,8 +328,9 @@ Checks not run or resting on estimates
   the phase modulator.
 - Power is measured at the typical corner from activity of a simulation without
   cell delays, so glitch power is left out.
-- The clock stability rule ran on the designed form of the tree (run 4.0-S),
-  not on the builder's tree that release 4.0 ships.
+- The clock stability rule ran on the designed form of the tree (run 4.0-S)
+  before the release and on the builder's tree that release 4.0 ships after
+  it (run 4.0-M, which fails).
 
 Rebuild and hand-off
 --------------------

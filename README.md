@@ -53,7 +53,7 @@ checks.
 | Port registers around their mean | at most 20 / 15 / 15 ps at SS / TT / FF | 18.0 / 11.8 / 9.2 ps | 21.6 ps at SS | clock report | met |
 | Port registers' mean arrival, the parent's balance | within 5 ps of release 3.2's | 350.3 ps (SS), 199.2 ps (FF) | 349.1 ps, 199.0 ps | interface table | met |
 | Clock cells of the spare gates | fewer than 17 | 9 | 17 | clock report | met |
-| Clock tree stability | every region within 5 ps when rebuilt | the designed top passes (run 4.0-S) and costs 0.59 mW, so release 4.0 builds the builder's tree | none | clock stability rule | open |
+| Clock tree stability | every figure within 5 ps when rebuilt | fails: main tables' SRAM advance at FF moves +14.0 to +20.0 ps, every other figure within 4.8 ps (run 4.0-M); the designed top passes (run 4.0-S) but costs 0.59 mW | none | clock stability rule | open |
 | Flops behind clock gates | at least 85% | 96.89% (96.87% without the spare flops) | 96.88% | gating check | met |
 | SLVT share | at most 25% of cells | 3.57% | 5.11% | Vt check | met |
 | Utilization at the floorplan | 54% +/- 1 over the L, spares counted | 54.98% (54.69% without) | 54.93% | floorplan check | met |
@@ -73,24 +73,25 @@ notes, section Clock and reset).
 
 ## Closed and open
 
-Release 4.0 is signed off.
-Sign-off passed run 4.0-L once `make record` had written its figures, the
-release run gave SIGNOFF PASS again on the same layout, and every project
-check of the release commit passed on the final layout (release notes,
-section Release 4.0).
-Three of the project's own targets stay open, each a row of
-`signoff/pending` under its key (release notes, section Open items of
-release 4.0):
+The sign-off command gives SIGNOFF PASS on release 4.0's layout: it passed
+run 4.0-L once `make record` had written its figures, and the release run
+gave SIGNOFF PASS again on the same layout (release notes, section Release
+4.0).
+Three of the project's own targets are missed, so release 4.0 is not signed
+off in full.
+Each stands open as a row of `signoff/pending` under its key, and `make
+signoff` counts its step open (release notes, section Open items of release
+4.0):
 
 - `fix-site-reserve`: seven fix-site groups hold less than the 40 ps reserve,
   the worst the peaking amplitude line's flags one edge ahead at +18.8 ps
 - `spare-clock-skew`: the latest spare flop arrives 58 ps after the
   registers' mean, which puts the skew over the registers over its target at
   every corner, while the design's own registers meet it
-- `clock-top`: the designed clock top draws 0.59 mW more than the tree
-  builder's own tree and breaks the full-load goal, so release 4.0 builds the
-  builder's tree and holds only the port registers' mean arrival with a chain
-  at the clock pin
+- `clock-top`: the tree builder's own tree, which release 4.0 ships, fails
+  the clock stability rule on the main tables' SRAM clock advance at FF
+  (+14.0 to +20.0 ps, run 4.0-M), and the designed clock top, which passes
+  it, draws 0.59 mW more and breaks the full-load goal
 
 Everything else in the table above is closed.
 
