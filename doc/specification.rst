@@ -1096,8 +1096,13 @@ Release 4.0's tree against the targets (run 4.0-L, ps):
      - 9.2
      - 26.8
 
-The port registers' mean is 348.6 ps at SS and 197.7 ps at FF, the worst clock
-slew 86.6 ps at SS, and 9 clock cells serve spare gates alone.
+On the flow's own extraction the clock report reads the port registers' mean
+at 348.6 ps at SS and 197.7 ps at FF, within 1.6 ps of release 3.2's 347.0
+and 197.2 ps in the same report.
+The arrival that a parent balances to is the interface table's, on sign-off's
+extraction (integration notes, section Clock and reset).
+The worst clock slew is 86.6 ps at SS, and 9 clock cells serve spare gates
+alone.
 The skew misses its target at every corner because of the spare flops alone:
 the latest of them arrives 58 ps after the registers' mean at SS.
 The miss stands open (section Targets and their checks), since the spare

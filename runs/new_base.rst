@@ -48,7 +48,9 @@ Targets of release 4.0).
 Its fix-site table is the run record Fix sites of run 4.0-L and its group
 report the run record Spare groups of run 4.0-L.
 The chain at the pin was one BUFx3 there, which put the port registers' mean
-at 348.6 ps at SS and 197.7 ps at FF against release 3.2's 347.0 and 197.2 ps.
+in the clock report at 348.6 ps at SS and 197.7 ps at FF against release
+3.2's 347.0 and 197.2 ps in the same report (the interface table's arrival
+for the parent is in the integration notes, section Clock and reset).
 
 The runs ran in copies of the checkout, 4.0-A and 4.0-B with the route stages'
 overflow check lifted so that the later stages could be read; from 4.0-C on,
