@@ -117,6 +117,7 @@ STABILITY_BUILDS := spares cluster
 STABILITY_KEY := clock-top
 
 .PHONY: clock-stability
+.PRECIOUS: $(STABILITY_DIR)/%/2_place.odb $(STABILITY_DIR)/%/3_cts.odb
 
 $(STABILITY_DIR)/%/2_place.odb: $(PNR_DIR)/2_place.odb
 	@mkdir -p $(@D)/logs
