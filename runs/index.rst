@@ -9,6 +9,9 @@ markers at the end of detailed routing, and area is standard-cell area.
 Every routed run before signoff-3 also ended with the 192 markers at the notch
 pins that sign-off's routing check does not confirm (run record Routing,
 section Markers at the notch); the DRC column of those rows leaves them out.
+The targets and hand-off tables of the earlier releases are kept in the run
+records Release 3.2, 3.1, 3.0 and 2.0 targets and views and Release 1.1 and
+1.0 figures of record.
 
 .. list-table::
    :header-rows: 1
