@@ -83,7 +83,7 @@ value = "power_mw - macro_power_mw"
 max = 27.23
 
 # Release 3.0's own drop goal, under the limit of 2.5% per rail, so that the parent keeps its
-# share of the supply budget (integration notes, section Supply)
+# share of the supply budget (integration notes, section Power)
 [[goal]]
 figure = "ir_drop_pct"
 max = 2.0
