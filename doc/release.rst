@@ -289,7 +289,8 @@ Noticed and left as they are:
   holds 0.35 mW under its goal.
 - ``make ci`` took 21 min 10 s for its 24 steps with the release run sharing
   the machine, against the 20 minutes that CI is to stay under, and it was
-  not timed alone before the release.
+  not timed alone before the release (section Main after release 4.0 gives
+  its time in lanes).
 - The stage estimate of the builder's tree reads 24.5 and 14.5 ps above the
   routed clock report at SS and FF. The chain at the pin takes those offsets
   from runs 4.0-A and 4.0-B.
@@ -331,6 +332,34 @@ Checks not run or resting on estimates
 - The clock stability rule ran on the designed form of the tree (run 4.0-S)
   before the release and on the builder's tree that release 4.0 ships after
   it (run 4.0-M, which fails).
+
+Main after release 4.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The commits after 95f03d4 change no RTL, constraint, floorplan, clock or
+routing script and no figure of release 4.0's layout, and release 4.0's views
+stand.
+They make the project's checks fail where the specification's own targets are
+missed and run the two checks that the release left unrun:
+
+- The clock report judges insertion, skew, the port registers' window and
+  mean and the SRAM clock advance at each corner, and the fix-site table and
+  the clock stability rule are steps of ``make signoff``. A step that misses
+  only targets with a row in ``signoff/pending`` stands open, and a row with
+  no miss fails (run record Own targets in make signoff). The skew was also
+  missed at TT, which the row of release 4.0 left out.
+- The stability rule on the shipped tree fails on the main tables' SRAM clock
+  advance at FF (run 4.0-M), which stands open under ``clock-top``.
+- ``make ingress-order-proof`` proves on ``dtx_ingress`` the packet order
+  that the PEAK_SEEN gate miters assume, with nine mutants, in CI.
+- The project's own test inputs sit in ``tests/cases/`` (``tests/README.rst``).
+- CI runs in four lanes: 26 steps in 6 min 1 s on an idle machine (commit
+  89eef3b).
+
+Run 4.0-N, ``make signoff`` on a clean clone of 89eef3b, built release 4.0's
+final layout again with the same DEF and SIGNOFF PASS, and ended "signoff: 13
+passed, 0 failed, 3 open" (run record Sign-off, section Closing run after
+release 4.0).
 
 Rebuild and hand-off
 --------------------
@@ -476,22 +505,24 @@ Make targets
 ------------
 
 ``make ci`` is the test command.
-It runs its steps in four lanes side by side (function and simulations,
-miters, proofs, layout) and keeps every step of CI, each of which must pass.
+It runs its 26 steps in four lanes side by side (function and simulations,
+miters, proofs, layout), each step in a make of its own with every tool at its
+pinned thread count, and each must pass.
 
 ``make signoff`` builds release 4.0's layout from a clean checkout, runs its
 sign-off and runs every project check on the final layout as a step of its
 own.
-The clock report (``make final-clocks``) judges the insertion and the skew
-over the registers at each corner against the specification's targets
-(section Clock tree targets), besides the port registers' window, the SRAM
-clock advance and the slew.
+The clock report (``make final-clocks``) judges the insertion, the skew over
+the registers, the port registers' window and mean and the SRAM clock advance
+at each corner against the specification's targets (section Clock tree
+targets), besides the port registers' limit, the clock cells of the spare
+gates and the slew.
 A skew miss is named ``spare-clock-skew`` when the registers without the
 spare flops meet the target, and ``clock-skew`` otherwise.
 The fix-site table of the final layout (``make final-fix-sites``) fails as
 ``fix-site-reserve`` when a group holds less than the reserve at SS
-(specification, section Slack reserve), and ``make clock-stability`` is a
-step as well.
+(specification, section Fix-site reserve), and ``make clock-stability`` fails
+as ``clock-top`` on the stability rule.
 A step that fails only because it missed the project's own targets prints the
 keys of those targets.
 ``make signoff`` counts such a step open when every key has a row in
@@ -538,6 +569,8 @@ Main (release 4.0) also has these targets:
      - Miters of the configuration unit and the alignment lines against release 3.2's units, with their mutants
    * - ``make peak-collision``, ``make peak-mutants``, ``make peak-gate-proofs``
      - The collision top of PEAK_SEEN, the mutants of its logic through the bench and the collision top, and the miters of the gate mutants that no run can see
+   * - ``make ingress-order-proof``, ``make ingress-order-mutants``
+     - The proof that the ingress gives ``cfg_valid`` only in the cycle after ``cfg_ahead``, which the gate miters assume, and its nine mutants
    * - ``make record``
      - Writes sign-off's figures of record into ``runs/signoff.csv``
 

@@ -566,3 +566,13 @@ records Release 3.2, 3.1, 3.0 and 2.0 targets and views and Release 1.1 and
      -
      -
      - Clock stability of the shipped tree
+   * - 4.0-N
+     - 4.0-L, at commit 89eef3b with the own targets as steps
+     - make signoff on a clean clone (SIGNOFF PASS; 13 passed, 0 failed, 3 open)
+     - +10.0
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 6,310
+     - Sign-off

@@ -130,6 +130,59 @@ pending item does not enter it.
 Liberty views and six SDC files into ``build/handoff`` and read them back
 without a finding.
 
+Closing run after release 4.0
+-----------------------------
+
+Run 4.0-N is ``make signoff`` on a clean clone of commit 89eef3b, with an
+empty ``HOME`` and the locked files beside it, after the documents were
+brought into reference form, the project's own targets were made steps of
+``make signoff``, the test inputs moved to ``tests/cases/`` and CI ran in
+lanes.
+No RTL, constraint or flow stage changed since release 4.0.
+It took 21 min 9 s and built run 4.0-L's final layout exactly (final DEF
+sha256 ca2760f78701...).
+Sign-off's report gives the same 97 figures as the release run, all but its
+own RTL simulation time equal.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 96 s
+   PASS  ir           2 of 2 items passed, 482 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS okabena_dtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: final-clocks open, row spare-clock-skew open: the latest spare flop arrives 58 ps ...
+   signoff: final-fix-sites open, row fix-site-reserve open: 7 of 165 fix-site groups ...
+   signoff: clock-stability open, row clock-top open: release 4.0 builds the tree builder's ...
+   signoff: open final-clocks final-fix-sites clock-stability
+   signoff: 13 passed, 0 failed, 3 open
+
+The figures are run 4.0-L's: setup +10.0 ps at SS and hold +5.5 ps at FF,
+scan shift +280.8 ps, drop 1.68%, standard cells 26.879 mW, full load
+27.152 mW, back-off 78.7% and idle 11.4% of it, 96.89% of the flops gated and
+SLVT on 3.57% of the cells.
+The three open steps are the misses of the rows in ``signoff/pending``: skew
+over the registers with the spare flops at every corner, seven fix-site groups
+short of the reserve, and the clock stability rule on the shipped tree (run
+record Own targets in make signoff).
+
+On the same commit, ``make ci`` through ``.ci/run`` on a clean clone with an
+empty ``HOME`` and the machine otherwise idle passed its 26 steps in 6 min
+1 s, against 21 min 10 s for release 4.0's 24 steps run one after another
+with the release run sharing the machine:
+
+.. code-block:: text
+
+   ci: lane function, 4 steps in 187 s
+   ci: lane miters, 10 steps in 361 s
+   ci: lane proofs, 7 steps in 288 s
+   ci: lane layout, 5 steps in 311 s
+   ci: 26 passed, 0 failed, in 6 min 1 s
+
+The miters lane is the longest, with 221 s in
+``miter-align-r32-mutants``.
+The views were not made again, since the layout and sign-off's extraction
+are those of the release run.
+
 Release 4.0
 -----------
 

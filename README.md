@@ -27,7 +27,9 @@ marks and the northeast notch empty (`make picture`).
 Release 4.0 is commit 95f03d4, revision 3 of the function written in the RTL
 and laid out as a new base, cycle for cycle with release 3.2 at the ports.
 Its figures come from run 4.0-L, which the release run (run release-4.0)
-reproduced on a clean clone of 95f03d4 with the same final layout.
+reproduced on a clean clone of 95f03d4 with the same final layout, and which
+run 4.0-N reproduced again on commit 89eef3b, where the project's own targets
+are steps of `make signoff`.
 Release 3.2 (commit 06727e2) made revision 3 in metal only on release 3.1's
 layout, and its figures come from run 3.2-C.
 Sign-off is sign-off's report of the run, the interface table is the hand-off
@@ -99,8 +101,8 @@ Everything else in the table above is closed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function and simulations, miters, proofs and layout, in four lanes side by side |
-| `make signoff` | Builds release 4.0's layout from a clean checkout, runs sign-off and every project check on the final layout, and counts a check open only where `signoff/pending` holds a row for each target it missed |
+| `make ci` | The test command: function and simulations, miters, proofs and layout, in four lanes side by side (26 steps in 6 min 1 s on an idle machine, commit 89eef3b) |
+| `make signoff` | Builds release 4.0's layout from a clean checkout, runs sign-off and every project check on the final layout, and counts a check open only where `signoff/pending` holds a row for each target it missed (SIGNOFF PASS and "13 passed, 0 failed, 3 open" in 21 min 9 s, run 4.0-N) |
 | `signoff run signoff/okabena_dtx.toml --release` | The release run, after `make signoff` in the same work tree |
 | `make views` | The hand-off views, read back against sign-off |
 
