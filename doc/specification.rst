@@ -1532,7 +1532,7 @@ and phase slope the difference to the next entry's phase value (0 at i = 255).
    * - Full load
      - A sample beat in every cycle. Each sample has an amplitude code uniform over 2100 to 4089 and a phase uniform over 4096 steps, both drawn independently for every sample, so both branches work on every sample.
    * - Back-off
-     - A sample beat in every cycle, carrying an NR-like OFDM signal whose mean power is 9 dB below the full-scale code of 4095 (RMS code 1453). The signal is the sum of 64 tones of equal amplitude at (m - 31.5)/3200 of the sample rate for m = 0 to 63, which is 1.8432 MHz apart and 118.0 MHz in all at 5.898 GS/s (the testbench states them at the 4.9152 GS/s of the 1228.8 MHz clock, 1.536 MHz apart). The tone phases are drawn from the generator below. 15.4% of samples are peak-active in the back-off run of the testbench, which measures that share and prints it (run signoff-2).
+     - A sample beat in every cycle, carrying an NR-like OFDM signal whose mean power is 9 dB below the full-scale code of 4095 (RMS code 1453). The signal is the sum of 64 tones of equal amplitude at (m - 31.5)/3200 of the sample rate for m = 0 to 63, which is 1.8432 MHz apart and 118.0 MHz in all at 5.898 GS/s (1.536 MHz apart at the 4.9152 GS/s of the 1228.8 MHz clock, for which the workload was first stated, and the model's ``backoff_sample`` takes them per sample). The tone phases are drawn from the generator below. 15.4% of samples are peak-active in the back-off run of the testbench, which measures that share and prints it (run signoff-2).
    * - Idle
      - No beats, clock running, after the pipeline and the lines have drained.
 
