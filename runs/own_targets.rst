@@ -87,6 +87,16 @@ Each new check was seen to fail:
      - ``MISS clock-insertion`` at 409.1, 312.4 and 258.2 ps against 370,
        280 and 230 ps, and ``MISS port-clock-mean`` at 408.6 and 257.7 ps
        against 347.0 and 197.2 ps at SS and FF, beside the skew miss
+   * - The functional constraints with ``set_assigned_delay`` of 60 ps on
+       ``sram_clock_buffer_0`` and 80 ps on ``clkbuf_leaf_36_clk``, the leaf
+       of the input register ``ingress.data_captured[0]``, through the clock
+       report at FF and SS
+     - at FF ``MISS clock-skew`` (87.3 ps, 78.3 ps without the spare flops),
+       ``MISS port-clock-window`` (69.2 ps) and ``MISS sram-clock-advance``
+       (-11.0 ps), and at SS ``MISS port-clock-window`` (56.1 ps); the port
+       register beyond its 30 ps limit and the late SRAM clock are faults, so
+       the runs end ``CLOCKS FAIL`` and would fail ``make signoff`` whatever
+       the pending rows
    * - A pending list without the row ``spare-clock-skew``, step
        ``final-clocks``
      - ``final-clocks failed, spare-clock-skew missed with no row``
@@ -94,8 +104,9 @@ Each new check was seen to fail:
      - ``row extra-row ... stands over no miss of this run``, with the two
        rows whose steps were not run
 
-The ``clock-skew``, ``port-clock-window`` and ``sram-clock-advance`` misses
-were not seen on a layout, because no layout at hand misses them.
+The bad inputs of the clock report change the constraints of release 4.0's
+final layout, not the layout, because no layout at hand misses these
+targets.
 The old pending forms ``check_floorplan ITEM`` and ``check_power ITEM``, which
 those checks read themselves and report as OPEN, are counted open by the step
 runner from that report; no such row stands at present, so that path was not
