@@ -2,6 +2,7 @@ module dtx_align #(
   parameter int ALIGN_DEPTH = 64,
   parameter int DELAY_TERMS = 1,
   parameter bit QUIET_BYPASS = 1'b0,
+  parameter bit ROW_POINTERS = 1'b0,
   localparam int ROWS = DELAY_TERMS * ALIGN_DEPTH / 4 + 1,
   localparam int ROW_WIDTH = $clog2(ROWS)
 ) (
@@ -13,6 +14,11 @@ module dtx_align #(
   input  logic [ROW_WIDTH-1:0] beats,
   input  logic [ROW_WIDTH-1:0] near_wrap,
   input  logic [ROW_WIDTH-1:0] far_wrap,
+  input  logic                 next_load,
+  input  logic                 next_enable,
+  input  logic [ROW_WIDTH-1:0] next_beats,
+  input  logic [ROW_WIDTH-1:0] next_near_wrap,
+  input  logic [ROW_WIDTH-1:0] next_far_wrap,
   input  logic [3:0]           in_flags,
   input  logic [3:0][11:0]     in_data,
   output logic [3:0]           out_flags,
@@ -38,6 +44,8 @@ module dtx_align #(
   logic [ROW_WIDTH-1:0]   write_row;
   logic [ROW_WIDTH-1:0]   near_row;
   logic [ROW_WIDTH-1:0]   far_row;
+  logic [ROW_WIDTH-1:0]   near_flag_row;
+  logic [ROW_WIDTH-1:0]   far_flag_row;
   logic [ROW_WIDTH-1:0]   near_select;
   logic [ROW_WIDTH-1:0]   far_select;
   logic [ROW_WIDTH:0]     near_offset;
@@ -73,8 +81,8 @@ module dtx_align #(
       staged_flags <= in_flags;
       ahead_flags <= bypass ? staged_flags : line_flags;
       out_flags <= ahead_flags;
-      near_select <= near_row;
-      far_select <= far_row;
+      near_select <= near_flag_row;
+      far_select <= far_flag_row;
       if (line_active) begin
         write_row <= write_row == ROW_WIDTH'(ROWS - 1) ? '0 : write_row + 1'b1;
       end
@@ -198,15 +206,66 @@ module dtx_align #(
   assign near_row = near_offset[ROW_WIDTH] ? write_row + near_wrap : near_offset[ROW_WIDTH-1:0];
   assign far_row = far_offset[ROW_WIDTH] ? write_row + far_wrap : far_offset[ROW_WIDTH-1:0];
 
+  function automatic logic [ROW_WIDTH-1:0] rows_behind(input logic [ROW_WIDTH-1:0] row, input logic [ROW_WIDTH:0] distance,
+                                                       input logic [ROW_WIDTH-1:0] wrap);
+    logic [ROW_WIDTH:0] difference;
+    difference = {1'b0, row} - distance;
+    return difference[ROW_WIDTH] ? row + wrap : difference[ROW_WIDTH-1:0];
+  endfunction
+
+  // row pointers
+  // With ROW_POINTERS the two rows are held in registers that step with write_row, so the
+  // flag select starts at a register. A write of the line's terms loads them with the rows
+  // that write_row's next value and the new terms give, at the edge that loads the terms.
+  if (ROW_POINTERS) begin : row_pointers
+    logic                 pointer_clk;
+    logic                 pointer_load;
+    logic [ROW_WIDTH-1:0] load_row;
+    logic [ROW_WIDTH-1:0] near_pointer;
+    logic [ROW_WIDTH-1:0] far_pointer;
+
+    // The configuration unit's gate enable opens this gate as well, so that a write reaches
+    // the pointers while the unit gate is closed.
+    dtx_clock_gate pointer_gate (
+      .clk         (clk),
+      .enable      (reset_local | next_enable | (|staged_flags) | (flush_count != '0)),
+      .test_enable (scan_en),
+      .gated_clk   (pointer_clk)
+    );
+
+    assign pointer_load = next_load & next_enable;
+    assign load_row = !line_active ? write_row : write_row == ROW_WIDTH'(ROWS - 1) ? '0 : write_row + 1'b1;
+
+    // reset leaves write_row at 0 and the terms at the decode of 0 beats
+    always_ff @(posedge pointer_clk) begin
+      if (reset_local) begin
+        near_pointer <= '0;
+        far_pointer <= ROW_WIDTH'(ROWS - 1);
+      end else if (pointer_load) begin
+        near_pointer <= rows_behind(load_row, {1'b0, next_beats}, next_near_wrap);
+        far_pointer <= rows_behind(load_row, {1'b0, next_beats} + 1'b1, next_far_wrap);
+      end else if (line_active) begin
+        near_pointer <= near_pointer == ROW_WIDTH'(ROWS - 1) ? '0 : near_pointer + 1'b1;
+        far_pointer <= far_pointer == ROW_WIDTH'(ROWS - 1) ? '0 : far_pointer + 1'b1;
+      end
+    end
+
+    assign near_flag_row = near_pointer;
+    assign far_flag_row = far_pointer;
+  end else begin : row_arithmetic
+    assign near_flag_row = near_row;
+    assign far_flag_row = far_row;
+  end
+
   // flags one edge ahead of the data, so that every data gate has a registered enable
   always_comb begin
     near_flags = beats == '0 ? staged_flags : 4'd0;
     far_flags = 4'd0;
     for (int row = 0; row < ROWS; row++) begin
-      if (beats != '0 && near_row == ROW_WIDTH'(row)) begin
+      if (beats != '0 && near_flag_row == ROW_WIDTH'(row)) begin
         near_flags = row_flags[row];
       end
-      if (far_row == ROW_WIDTH'(row)) begin
+      if (far_flag_row == ROW_WIDTH'(row)) begin
         far_flags = row_flags[row];
       end
     end

@@ -19,6 +19,11 @@ module dtx_config #(
     output logic [TWO_TERM_WIDTH-1:0] peak_amp_beats,
     output logic [TWO_TERM_WIDTH-1:0] peak_amp_near_wrap,
     output logic [TWO_TERM_WIDTH-1:0] peak_amp_far_wrap,
+    output logic                      peak_amp_next_load,
+    output logic                      peak_amp_next_enable,
+    output logic [TWO_TERM_WIDTH-1:0] peak_amp_next_beats,
+    output logic [TWO_TERM_WIDTH-1:0] peak_amp_next_near_wrap,
+    output logic [TWO_TERM_WIDTH-1:0] peak_amp_next_far_wrap,
     output logic                      nco_fcw_load,
     output logic                      nco_phase_load,
     output logic [31:0]               nco_value,
@@ -268,6 +273,13 @@ module dtx_config #(
       peak_amp_far_wrap <= two_term_far_wrap;
     end
   end
+
+  // the line's row pointers load with these registers at a write, at an edge the unit gate passes
+  assign peak_amp_next_load = reg_write && (address == ADDR_ALIGN_PEAK_MAIN || address == ADDR_ALIGN_PEAK_AP);
+  assign peak_amp_next_enable = unit_enable;
+  assign peak_amp_next_beats = two_term_beats;
+  assign peak_amp_next_near_wrap = two_term_near_wrap;
+  assign peak_amp_next_far_wrap = two_term_far_wrap;
 
   // requests to the nco and the tables
   always_ff @(posedge unit_clk) begin

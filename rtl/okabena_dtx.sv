@@ -98,6 +98,11 @@ module okabena_dtx #(
   logic [TWO_TERM_WIDTH-1:0] peak_amp_beats;
   logic [TWO_TERM_WIDTH-1:0] peak_amp_near_wrap;
   logic [TWO_TERM_WIDTH-1:0] peak_amp_far_wrap;
+  logic                      peak_amp_next_load;
+  logic                      peak_amp_next_enable;
+  logic [TWO_TERM_WIDTH-1:0] peak_amp_next_beats;
+  logic [TWO_TERM_WIDTH-1:0] peak_amp_next_near_wrap;
+  logic [TWO_TERM_WIDTH-1:0] peak_amp_next_far_wrap;
 
   assign scan_out = 16'd0;
 
@@ -152,6 +157,11 @@ module okabena_dtx #(
     .peak_amp_beats       (peak_amp_beats),
     .peak_amp_near_wrap   (peak_amp_near_wrap),
     .peak_amp_far_wrap    (peak_amp_far_wrap),
+    .peak_amp_next_load   (peak_amp_next_load),
+    .peak_amp_next_enable (peak_amp_next_enable),
+    .peak_amp_next_beats  (peak_amp_next_beats),
+    .peak_amp_next_near_wrap (peak_amp_next_near_wrap),
+    .peak_amp_next_far_wrap (peak_amp_next_far_wrap),
     .nco_fcw_load         (nco_fcw_load),
     .nco_phase_load       (nco_phase_load),
     .nco_value            (nco_value),
@@ -330,7 +340,7 @@ module okabena_dtx #(
   // full load only and would lift the back-off share above its bound.
   // The one-term lines keep their fix-site slack with the decode in front of them, so their
   // alignments are decoded here. The peaking amplitude line takes registers of the
-  // configuration unit.
+  // configuration unit, and its row pointers load with them.
   dtx_align_decode #(
     .ALIGN_DEPTH (ALIGN_DEPTH),
     .DELAY_TERMS (1)
@@ -349,18 +359,23 @@ module okabena_dtx #(
     .DELAY_TERMS   (1),
     .QUIET_BYPASS  (1'b1)
   ) main_amp_line (
-    .clk          (clk),
-    .reset_in     (reset_in),
-    .scan_en      (scan_en),
-    .bypass       (main_amp_bypass),
-    .lanes        (main_amp_lanes),
-    .beats        (main_amp_beats),
-    .near_wrap    (main_amp_near_wrap),
-    .far_wrap     (main_amp_far_wrap),
-    .in_flags     (main_amp_active),
-    .in_data      (main_amp),
-    .out_flags    (main_amp_flags),
-    .out_data     (main_amp_aligned)
+    .clk            (clk),
+    .reset_in       (reset_in),
+    .scan_en        (scan_en),
+    .bypass         (main_amp_bypass),
+    .lanes          (main_amp_lanes),
+    .beats          (main_amp_beats),
+    .near_wrap      (main_amp_near_wrap),
+    .far_wrap       (main_amp_far_wrap),
+    .next_load      (1'b0),
+    .next_enable    (1'b0),
+    .next_beats     ('0),
+    .next_near_wrap ('0),
+    .next_far_wrap  ('0),
+    .in_flags       (main_amp_active),
+    .in_data        (main_amp),
+    .out_flags      (main_amp_flags),
+    .out_data       (main_amp_aligned)
   );
 
   dtx_align_decode #(
@@ -380,36 +395,47 @@ module okabena_dtx #(
     .ALIGN_DEPTH (ALIGN_DEPTH),
     .DELAY_TERMS (1)
   ) peak_phase_line (
-    .clk          (clk),
-    .reset_in     (reset_in),
-    .scan_en      (scan_en),
-    .bypass       (peak_phase_bypass),
-    .lanes        (peak_phase_lanes),
-    .beats        (peak_phase_beats),
-    .near_wrap    (peak_phase_near_wrap),
-    .far_wrap     (peak_phase_far_wrap),
-    .in_flags     (peak_amp_active),
-    .in_data      (peak_phase),
-    .out_flags    (peak_phase_flags),
-    .out_data     (peak_phase_aligned)
+    .clk            (clk),
+    .reset_in       (reset_in),
+    .scan_en        (scan_en),
+    .bypass         (peak_phase_bypass),
+    .lanes          (peak_phase_lanes),
+    .beats          (peak_phase_beats),
+    .near_wrap      (peak_phase_near_wrap),
+    .far_wrap       (peak_phase_far_wrap),
+    .next_load      (1'b0),
+    .next_enable    (1'b0),
+    .next_beats     ('0),
+    .next_near_wrap ('0),
+    .next_far_wrap  ('0),
+    .in_flags       (peak_amp_active),
+    .in_data        (peak_phase),
+    .out_flags      (peak_phase_flags),
+    .out_data       (peak_phase_aligned)
   );
 
   dtx_align #(
-    .ALIGN_DEPTH (ALIGN_DEPTH),
-    .DELAY_TERMS (2)
+    .ALIGN_DEPTH  (ALIGN_DEPTH),
+    .DELAY_TERMS  (2),
+    .ROW_POINTERS (1'b1)
   ) peak_amp_line (
-    .clk          (clk),
-    .reset_in     (reset_in),
-    .scan_en      (scan_en),
-    .bypass       (peak_amp_bypass),
-    .lanes        (peak_amp_lanes),
-    .beats        (peak_amp_beats),
-    .near_wrap    (peak_amp_near_wrap),
-    .far_wrap     (peak_amp_far_wrap),
-    .in_flags     (peak_amp_active),
-    .in_data      (peak_amp),
-    .out_flags    (peak_amp_flags),
-    .out_data     (peak_amp_aligned)
+    .clk            (clk),
+    .reset_in       (reset_in),
+    .scan_en        (scan_en),
+    .bypass         (peak_amp_bypass),
+    .lanes          (peak_amp_lanes),
+    .beats          (peak_amp_beats),
+    .near_wrap      (peak_amp_near_wrap),
+    .far_wrap       (peak_amp_far_wrap),
+    .next_load      (peak_amp_next_load),
+    .next_enable    (peak_amp_next_enable),
+    .next_beats     (peak_amp_next_beats),
+    .next_near_wrap (peak_amp_next_near_wrap),
+    .next_far_wrap  (peak_amp_next_far_wrap),
+    .in_flags       (peak_amp_active),
+    .in_data        (peak_amp),
+    .out_flags      (peak_amp_flags),
+    .out_data       (peak_amp_aligned)
   );
 
   dtx_egress egress (
