@@ -6,6 +6,7 @@ include tests/equivalence/align.mk
 include tests/equivalence/r32.mk
 include tests/survivors/survivors.mk
 include tests/peak_seen/peak_seen.mk
+include tests/align_pointers/pointers.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -198,7 +199,7 @@ CI_LANE_function := ci-function check-model check-pins check-cycle-match
 CI_LANE_miters := miter-transport miter-transport-mutants miter-egress miter-egress-mutants miter-align miter-align-mutants \
   miter-config-r32 miter-config-r32-mutants miter-align-r32 miter-align-r32-mutants
 CI_LANE_proofs := survivor-proofs survivor-proofs-mutants peak-collision peak-mutants peak-gate-proofs-mutants ingress-order-proof \
-  ingress-order-mutants
+  ingress-order-mutants align-pointer-proof align-pointer-mutants
 CI_LANE_layout := place ci-early ci-equivalence check-floorplan spare-check-selftest
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
