@@ -5,6 +5,10 @@ module align_r32_miter (
   input logic [6:0]       align_main_ap,
   input logic [6:0]       align_peak_ap,
   input logic [6:0]       align_peak_main,
+  input logic             peak_amp_next_load,
+  input logic             peak_amp_next_enable,
+  input logic [6:0]       next_peak_ap,
+  input logic [6:0]       next_peak_main,
   input logic [3:0]       main_amp_flags,
   input logic [3:0][11:0] main_amp_data,
   input logic [3:0]       peak_phase_flags,
@@ -23,11 +27,24 @@ module align_r32_miter (
   logic       step_clk_before;
   logic [2:0] step_wrapped;
   logic [2:0] wrapped;
+  logic       step_loaded;
+  logic [6:0] step_peak_ap;
+  logic [6:0] step_peak_main;
+  logic [5:0] step_peak_beats;
+  logic       loaded;
+  logic       cleared;
+
+  assign loaded = peak_amp_next_load & peak_amp_next_enable;
+  assign cleared = peak_amp_line.revised.reset_local;
 
   always_ff @(posedge step) begin
     step_first <= 1'b0;
     step_clk_before <= clk;
     step_wrapped <= wrapped;
+    step_loaded <= loaded;
+    step_peak_ap <= cleared ? 7'd0 : loaded ? next_peak_ap : align_peak_ap;
+    step_peak_main <= cleared ? 7'd0 : loaded ? next_peak_main : align_peak_main;
+    step_peak_beats <= peak_amp_line.beats;
   end
 
   // one rising edge, from the low phase
@@ -47,6 +64,20 @@ module align_r32_miter (
     assume (align_main_ap <= 7'(ALIGN_DEPTH));
     assume (align_peak_ap <= 7'(ALIGN_DEPTH));
     assume (align_peak_main <= 7'(ALIGN_DEPTH));
+    assume (next_peak_ap <= 7'(ALIGN_DEPTH));
+    assume (next_peak_main <= 7'(ALIGN_DEPTH));
+  end
+
+  // peaking alignments after the edge
+  // The configuration unit loads the peak_amp_* registers with the next terms at the edge at
+  // which the line's pointers load, with the decode of 0 where its local reset is asserted,
+  // which is where the line's is, and holds them otherwise. The alignments after the edge
+  // therefore set the terms against which the pointers are checked.
+  always_comb begin
+    if (!step_first) begin
+      assume (align_peak_ap == step_peak_ap);
+      assume (align_peak_main == step_peak_main);
+    end
   end
 
   // the three lines, wired as in the top
@@ -60,6 +91,10 @@ module align_r32_miter (
     .reset_in     (reset_in),
     .delay_first  (align_main_ap),
     .delay_second (7'd0),
+    .next_load    (1'b0),
+    .next_enable  (1'b0),
+    .next_first   (7'd0),
+    .next_second  (7'd0),
     .in_flags     (main_amp_flags),
     .in_data      (main_amp_data),
     .wrapped      (wrapped[0])
@@ -75,6 +110,10 @@ module align_r32_miter (
     .reset_in     (reset_in),
     .delay_first  (align_peak_main),
     .delay_second (7'd0),
+    .next_load    (1'b0),
+    .next_enable  (1'b0),
+    .next_first   (7'd0),
+    .next_second  (7'd0),
     .in_flags     (peak_phase_flags),
     .in_data      (peak_phase_data),
     .wrapped      (wrapped[1])
@@ -83,13 +122,18 @@ module align_r32_miter (
   align_r32_pair #(
     .ALIGN_DEPTH  (ALIGN_DEPTH),
     .DELAY_TERMS  (2),
-    .QUIET_BYPASS (1'b0)
+    .QUIET_BYPASS (1'b0),
+    .ROW_POINTERS (1'b1)
   ) peak_amp_line (
     .clk          (clk),
     .step_first   (step_first),
     .reset_in     (reset_in),
     .delay_first  (align_peak_main),
     .delay_second (align_peak_ap),
+    .next_load    (peak_amp_next_load),
+    .next_enable  (peak_amp_next_enable),
+    .next_first   (next_peak_main),
+    .next_second  (next_peak_ap),
     .in_flags     (peak_amp_flags),
     .in_data      (peak_amp_data),
     .wrapped      (wrapped[2])
@@ -102,12 +146,18 @@ module align_r32_miter (
     end
   end
 
+  // the peaking amplitude line's pointers load at the edge with terms other than those before it
+  always_comb begin
+    cover (!step_first && clk && step_loaded && peak_amp_line.beats != step_peak_beats);
+  end
+
 endmodule
 
 module align_r32_pair #(
   parameter int ALIGN_DEPTH = 64,
   parameter int DELAY_TERMS = 1,
   parameter bit QUIET_BYPASS = 1'b0,
+  parameter bit ROW_POINTERS = 1'b0,
   localparam int ROWS = DELAY_TERMS * ALIGN_DEPTH / 4 + 1,
   localparam int ROW_WIDTH = $clog2(ROWS)
 ) (
@@ -116,6 +166,10 @@ module align_r32_pair #(
   input logic             reset_in,
   input logic [6:0]       delay_first,
   input logic [6:0]       delay_second,
+  input logic             next_load,
+  input logic             next_enable,
+  input logic [6:0]       next_first,
+  input logic [6:0]       next_second,
   input logic [3:0]       in_flags,
   input logic [3:0][11:0] in_data,
   output logic            wrapped
@@ -132,6 +186,9 @@ module align_r32_pair #(
   logic [ROW_WIDTH-1:0] beats;
   logic [ROW_WIDTH-1:0] near_wrap;
   logic [ROW_WIDTH-1:0] far_wrap;
+  logic [ROW_WIDTH-1:0] next_beats;
+  logic [ROW_WIDTH-1:0] next_near_wrap;
+  logic [ROW_WIDTH-1:0] next_far_wrap;
 
   dtx_align_r32 #(
     .ALIGN_DEPTH  (ALIGN_DEPTH),
@@ -163,24 +220,61 @@ module align_r32_pair #(
     .far_wrap     (far_wrap)
   );
 
+  // the terms that the configuration unit loads at a write
+  dtx_align_decode #(
+    .ALIGN_DEPTH (ALIGN_DEPTH),
+    .DELAY_TERMS (DELAY_TERMS)
+  ) next_decode (
+    .delay_first  (next_first),
+    .delay_second (next_second),
+    .bypass       (),
+    .lanes        (),
+    .beats        (next_beats),
+    .near_wrap    (next_near_wrap),
+    .far_wrap     (next_far_wrap)
+  );
+
   dtx_align #(
     .ALIGN_DEPTH  (ALIGN_DEPTH),
     .DELAY_TERMS  (DELAY_TERMS),
-    .QUIET_BYPASS (QUIET_BYPASS)
+    .QUIET_BYPASS (QUIET_BYPASS),
+    .ROW_POINTERS (ROW_POINTERS)
   ) revised (
-    .clk          (clk),
-    .reset_in     (reset_in),
-    .scan_en      (SCAN_EN),
-    .bypass       (bypass),
-    .lanes        (lanes),
-    .beats        (beats),
-    .near_wrap    (near_wrap),
-    .far_wrap     (far_wrap),
-    .in_flags     (in_flags),
-    .in_data      (in_data),
-    .out_flags    (revised_flags),
-    .out_data     (revised_data)
+    .clk            (clk),
+    .reset_in       (reset_in),
+    .scan_en        (SCAN_EN),
+    .bypass         (bypass),
+    .lanes          (lanes),
+    .beats          (beats),
+    .near_wrap      (near_wrap),
+    .far_wrap       (far_wrap),
+    .next_load      (next_load),
+    .next_enable    (next_enable),
+    .next_beats     (next_beats),
+    .next_near_wrap (next_near_wrap),
+    .next_far_wrap  (next_far_wrap),
+    .in_flags       (in_flags),
+    .in_data        (in_data),
+    .out_flags      (revised_flags),
+    .out_data       (revised_data)
   );
+
+  // row pointers
+  // The row pointer proof (make align-pointer-proof) shows that from reset each pointer equals
+  // the row that write_row and the terms give, and that write_row stays below ROWS. The start
+  // holds both, and the pointers must give the rows of the terms after the edge.
+  if (ROW_POINTERS) begin : pointer_pair
+    always_comb begin
+      if (step_first) begin
+        assume (revised.write_row < ROW_WIDTH'(ROWS));
+        assume (revised.row_pointers.near_pointer == revised.near_row);
+        assume (revised.row_pointers.far_pointer == revised.far_row);
+      end else begin
+        assert (revised.row_pointers.near_pointer == revised.near_row);
+        assert (revised.row_pointers.far_pointer == revised.far_row);
+      end
+    end
+  end
 
   // register pairs
   // Every register starts equal to its twin at the first step and must be equal again after

@@ -29,6 +29,7 @@ config_ports = instances("dtx_config", text).get("config_unit", ({}, {}))[1]
 def parameters(found):
     found = dict(found)
     found.setdefault("QUIET_BYPASS", "1'b0")
+    found.setdefault("ROW_POINTERS", "1'b0")
     return found
 if set(lines) != set(pairs) or not lines:
     print(f"lines of the top {sorted(lines)}, pairs of the miter {sorted(pairs)}")
@@ -54,6 +55,15 @@ for name in sorted(set(lines) & set(pairs)):
     elif sources or any(config_ports.get(name[:-4] + port) != inputs[port] for port in decoded):
         print(f"{name}: takes {inputs}, from neither one decode of the top nor the configuration unit's registers")
         failed = True
+# A line with row pointers takes their load, its enable and the next terms from that unit's
+# outputs of its own name as well.
+loaded = ("next_load", "next_enable", "next_beats", "next_near_wrap", "next_far_wrap")
+for name in sorted(set(lines) & set(pairs)):
+    if parameters(lines[name][0])["ROW_POINTERS"] != "1'b0":
+        inputs = {port: lines[name][1].get(port) for port in loaded}
+        if any(config_ports.get(name[:-4] + port) != inputs[port] for port in loaded):
+            print(f"{name}: its row pointers take {inputs}, not the configuration unit's outputs of the same name")
+            failed = True
 if failed:
     sys.exit(1)
 print(f"line pairs and their decode as in the top: {', '.join(sorted(lines))}")
