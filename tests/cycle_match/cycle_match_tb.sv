@@ -51,6 +51,14 @@ module cycle_match_tb;
   logic [47:0]  released_pm_peak_code;
   logic [15:0]  released_scan_out;
 
+  logic         r32_st_valid;
+  logic [31:0]  r32_st_data;
+  logic [47:0]  r32_am_main_code;
+  logic [47:0]  r32_am_peak_code;
+  logic [47:0]  r32_pm_main_code;
+  logic [47:0]  r32_pm_peak_code;
+  logic [15:0]  r32_scan_out;
+
   okabena_dtx #(.ALIGN_DEPTH(ALIGN_DEPTH)) current (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -68,7 +76,8 @@ module cycle_match_tb;
     .scan_out     (current_scan_out)
   );
 
-  okabena_dtx_r32 #(.ALIGN_DEPTH(ALIGN_DEPTH)) released (
+  // release 4.0, and release 3.2, which release 4.0 matches cycle for cycle
+  okabena_dtx_r40 #(.ALIGN_DEPTH(ALIGN_DEPTH)) released (
     .clk          (clk),
     .rst_n        (rst_n),
     .bb_valid     (bb_valid),
@@ -83,6 +92,23 @@ module cycle_match_tb;
     .scan_en      (scan_en),
     .scan_in      (scan_in),
     .scan_out     (released_scan_out)
+  );
+
+  okabena_dtx_r32 #(.ALIGN_DEPTH(ALIGN_DEPTH)) released_r32 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .bb_valid     (bb_valid),
+    .bb_cfg       (bb_cfg),
+    .bb_data      (bb_data),
+    .st_valid     (r32_st_valid),
+    .st_data      (r32_st_data),
+    .am_main_code (r32_am_main_code),
+    .am_peak_code (r32_am_peak_code),
+    .pm_main_code (r32_pm_main_code),
+    .pm_peak_code (r32_pm_peak_code),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (r32_scan_out)
   );
 
   string phase = "all";
@@ -131,37 +157,44 @@ module cycle_match_tb;
     peak_seen_before = released.config_unit.peak_seen;
   end
 
-  task automatic check_port(input string name, input int lanes, input logic [47:0] current_value,
+  task automatic check_port(input string version, input string name, input int lanes, input logic [47:0] current_value,
                             input logic [47:0] released_value);
     int width;
     width = 48 / lanes;
     if (current_value !== released_value) begin
-      $display("MISMATCH cycle %0d %s current 0x%0h released 0x%0h", cycle, name, current_value, released_value);
+      $display("MISMATCH cycle %0d %s current 0x%0h release %s 0x%0h", cycle, name, current_value, version, released_value);
       for (int lane = 0; lane < lanes && lanes > 1; lane++) begin
         if (current_value[lane * width +: 12] !== released_value[lane * width +: 12]) begin
           $display("  lane %0d current %0d released %0d", lane, current_value[lane * width +: 12],
                    released_value[lane * width +: 12]);
         end
       end
-      $fatal(1, "%s differs at cycle %0d", name, cycle);
+      $fatal(1, "%s differs from release %s at cycle %0d", name, version, cycle);
     end
     if ($isunknown(released_value)) begin
-      $display("UNKNOWN cycle %0d %s current 0x%0h released 0x%0h", cycle, name, current_value, released_value);
-      $fatal(1, "%s unknown at cycle %0d", name, cycle);
+      $display("UNKNOWN cycle %0d %s current 0x%0h release %s 0x%0h", cycle, name, current_value, version, released_value);
+      $fatal(1, "%s of release %s unknown at cycle %0d", name, version, cycle);
     end
   endtask
 
   always @(negedge clk) begin
     if (fallen) begin
-      check_port("st_valid", 1, 48'(current_st_valid), 48'(released_st_valid));
+      check_port("4.0", "st_valid", 1, 48'(current_st_valid), 48'(released_st_valid));
+      check_port("3.2", "st_valid", 1, 48'(current_st_valid), 48'(r32_st_valid));
     end
     if (!holding) begin
-      check_port("st_data", 1, 48'(current_st_data), 48'(released_st_data));
-      check_port("am_main_code", 4, current_am_main_code, released_am_main_code);
-      check_port("am_peak_code", 4, current_am_peak_code, released_am_peak_code);
-      check_port("pm_main_code", 4, current_pm_main_code, released_pm_main_code);
-      check_port("pm_peak_code", 4, current_pm_peak_code, released_pm_peak_code);
-      check_port("scan_out", 1, 48'(current_scan_out), 48'(released_scan_out));
+      check_port("4.0", "st_data", 1, 48'(current_st_data), 48'(released_st_data));
+      check_port("4.0", "am_main_code", 4, current_am_main_code, released_am_main_code);
+      check_port("4.0", "am_peak_code", 4, current_am_peak_code, released_am_peak_code);
+      check_port("4.0", "pm_main_code", 4, current_pm_main_code, released_pm_main_code);
+      check_port("4.0", "pm_peak_code", 4, current_pm_peak_code, released_pm_peak_code);
+      check_port("4.0", "scan_out", 1, 48'(current_scan_out), 48'(released_scan_out));
+      check_port("3.2", "st_data", 1, 48'(current_st_data), 48'(r32_st_data));
+      check_port("3.2", "am_main_code", 4, current_am_main_code, r32_am_main_code);
+      check_port("3.2", "am_peak_code", 4, current_am_peak_code, r32_am_peak_code);
+      check_port("3.2", "pm_main_code", 4, current_pm_main_code, r32_pm_main_code);
+      check_port("3.2", "pm_peak_code", 4, current_pm_peak_code, r32_pm_peak_code);
+      check_port("3.2", "scan_out", 1, 48'(current_scan_out), 48'(r32_scan_out));
       compared_cycles++;
       // phase codes hold their last value, so only a change of them counts
       if (released_am_main_code != 48'h0 || released_am_peak_code != 48'h0 || released_am_main_code != last_codes[0]
