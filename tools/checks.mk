@@ -207,10 +207,11 @@ check-model: tb/model_selfcheck_tb.sv tb/dtx_model.sv
 	  > $(MODEL_DIR)/selfcheck.log 2>&1 || { tail -n 20 $(MODEL_DIR)/selfcheck.log; exit 1; }
 	@grep -E '^[0-9]+ passed, 0 failed$$' $(MODEL_DIR)/selfcheck.log || { tail -n 5 $(MODEL_DIR)/selfcheck.log; exit 1; }
 
-# the current top beside release 3.2's, cycle for cycle at the ports, for each seed once in four
-# states and once from a random two-state start of both tops
+# the current top beside release 4.0's and release 3.2's, cycle for cycle at the ports, for each
+# seed once in four states and once from a random two-state start of every top
 CYCLE_MATCH_DIR ?= $(CHECKS_DIR)/cycle_match
-CYCLE_MATCH_SOURCES := $(CHECK_RTL) $(CHECK_CELLS) $(wildcard tests/cases/released_r32/*.sv) tests/cycle_match/cycle_match_tb.sv
+CYCLE_MATCH_SOURCES := $(CHECK_RTL) $(CHECK_CELLS) $(wildcard tests/cases/released_40/*.sv) $(wildcard tests/cases/released_r32/*.sv) \
+  tests/cycle_match/cycle_match_tb.sv
 CYCLE_MATCH_RUNS := $(foreach seed,1 2 3,cycle-match-seed-$(seed))
 
 .PHONY: check-cycle-match $(CYCLE_MATCH_RUNS)
@@ -221,7 +222,7 @@ $(CYCLE_MATCH_RUNS): cycle-match-seed-%: $(CYCLE_MATCH_SOURCES)
 	  || { tail -n 20 $(CYCLE_MATCH_DIR)/seed_$*.log; exit 1; }
 	$(call expect_last_line,$(CYCLE_MATCH_DIR)/seed_$*.log,CYCLE MATCH PASS)
 	@tail -n 2 $(CYCLE_MATCH_DIR)/seed_$*.log | head -n 1
-	$(CHECK_SIM) --two-state=random:$* --two-state-module okabena_dtx --two-state-module okabena_dtx_r32 \
+	$(CHECK_SIM) --two-state=random:$* --two-state-module okabena_dtx --two-state-module okabena_dtx_r40 --two-state-module okabena_dtx_r32 \
 	  $(CYCLE_MATCH_SOURCES) --top cycle_match_tb +seed=$* +phase=start > $(CYCLE_MATCH_DIR)/start_$*.log 2>&1 \
 	  || { tail -n 20 $(CYCLE_MATCH_DIR)/start_$*.log; exit 1; }
 	$(call expect_last_line,$(CYCLE_MATCH_DIR)/start_$*.log,CYCLE MATCH PASS)
