@@ -450,6 +450,36 @@ alignment registers.
 A line forms the rows q and q + 1 behind its write pointer w side by side, as
 w - q and w - q - 1, or as w + ``near_wrap`` and w + ``far_wrap`` where the
 difference borrows.
+The peaking amplitude line holds these two rows in registers of its own, the
+row pointers (parameter ``ROW_POINTERS``), so that its flag select starts at a
+register and no sum on w lies in front of ``ahead_flags``.
+The near and far selects of its data take the pointers one edge later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Event
+     - Row pointers at the edge
+   * - Local reset
+     - Rows 0 and ROWS - 1, those of w = 0 with the decode of 0
+   * - Write of ALIGN_PEAK_MAIN or ALIGN_PEAK_AP
+     - The rows of the next value of w with the newly decoded terms, at the edge that loads the ``peak_amp_*`` registers
+   * - Step of w
+     - One row on, with the wrap at ROWS - 1 of w
+
+The configuration unit gives the line its load, the decode that feeds the
+``peak_amp_*`` registers and its own unit gate enable.
+The pointers have a gate of their own, opened by that enable, the line's local
+reset and the line's activity, so that a write reaches them while the line's
+unit clock is stopped.
+The line then reads neither wrap register, and synthesis removes both.
+``make align-pointer-proof`` proves by induction that each pointer equals the
+row that w and the ``peak_amp_*`` registers give, in every state after three
+edges of reset from any start, and shows that the equality fails from a start
+without reset.
+``make align-pointer-mutants`` passes only when each mutant of the pointers'
+logic fails that proof.
 
 Every row carries one flag per lane, reset to empty.
 For the main amplitude line a flag is set when its lane held a sample, and for
