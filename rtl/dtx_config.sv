@@ -275,7 +275,7 @@ module dtx_config #(
   end
 
   // the line's row pointers load with these registers at a write, at an edge the unit gate passes
-  assign peak_amp_next_load = reg_write && (address == ADDR_ALIGN_PEAK_MAIN || address == ADDR_ALIGN_PEAK_AP);
+  assign peak_amp_next_load = peak_amp_load & ~reset_local;
   assign peak_amp_next_enable = unit_enable;
   assign peak_amp_next_beats = two_term_beats;
   assign peak_amp_next_near_wrap = two_term_near_wrap;
