@@ -43,75 +43,15 @@ set_false_path -to [get_ports scan_out*]
 set_false_path -to [get_pins -hierarchical -filter "lib_pin_name == SI"]
 
 # register classes, in the order in which they claim a register
-set classes {}
+source [file join [file dirname [info script]] fix_site_classes.tcl]
 set in [open $::env(FIX_PATTERNS)]
-while {[gets $in line] >= 0} {
-  lassign [split $line \t] label pattern
-  lappend classes $label $pattern
-}
+set classes [read_fix_site_patterns [read $in]]
 close $in
-if {![dict exists $classes "output selects"]} {
-  error "fix sites: $::env(FIX_PATTERNS) names no output selects"
-}
-set selects [dict get $classes "output selects"]
-dict unset classes "output selects"
-
-proc group_of {name} {
-  regsub -all {lane_path\\?\[\d+\\?\]} $name {lane_path[*]} name
-  regsub {\$_[A-Z0-9_]+_$} $name {} name
-  regsub -all {\\?\[\d+\\?\]$} $name {} name
-  regsub -all {g_iteration\\?\[(\d+)\\?\]} $name {g_iteration<\1>} name
-  regsub -all {\\?\[\d+\\?\]} $name {[]} name
-  regsub -all {g_iteration<(\d+)>} $name {g_iteration[\1]} name
-  return $name
-}
-
-# gate enables and the registers at the start of their cones
-set feeders [dict create]
-set members [dict create]
-foreach pin [get_pins -hierarchical -filter "lib_pin_name == ENA"] {
-  set gate [get_property $pin instance]
-  set name [get_full_name $gate]
-  if {[string match spare_* $name]} {
-    continue
-  }
-  dict lappend members [list "gate enables" [group_of $name]] $gate
-  foreach inst [get_fanin -to $pin -startpoints_only -only_cells] {
-    dict set feeders [get_full_name $inst] 1
-  }
-}
-if {[dict size $members] == 0} {
-  error "fix sites: no clock-gate enable found"
-}
-
-foreach inst [get_cells -hierarchical *] {
-  set name [get_full_name $inst]
-  if {![regexp {^(DFF|SDF)} [get_property $inst ref_name]] || [string match spare_* $name]} {
-    continue
-  }
-  set class ""
-  dict for {label pattern} $classes {
-    if {[regexp -- $pattern $name]} {
-      set class $label
-      break
-    }
-  }
-  if {$class eq "" && [dict exists $feeders $name]} {
-    set class "feeds an enable"
-  }
-  if {$class eq "" && [regexp -- $selects $name]} {
-    set class "output selects"
-  }
-  if {$class ne ""} {
-    dict lappend members [list $class [group_of $name]] $inst
-  }
-}
-set found [lmap key [dict keys $members] {lindex $key 0}]
-foreach label [concat [dict keys $classes] {"feeds an enable" "output selects"}] {
-  if {$label ni $found} {
-    error "fix sites: no register of class $label"
-  }
-}
+set gates [lmap pin [get_pins -hierarchical -filter "lib_pin_name == ENA"] {get_property $pin instance}]
+set registers [lmap inst [get_cells -hierarchical *] {
+  expr {[regexp {^(DFF|SDF)} [get_property $inst ref_name]] ? $inst : [continue]}
+}]
+set members [fix_site_members $classes $registers $gates]
 
 proc path_cells {path_end} {
   set names {}
