@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] vt_recovery.tcl]
+source [file join [file dirname [info script]] reserve.tcl]
 
 read_db $::env(RESULTS)/6_final.odb
 set ::clock_tree_built 1
@@ -29,7 +30,9 @@ report_check_types -max_slew -max_capacitance -violators
 set handle [open $::env(RECOVERY_CELLS)]
 set recovery_names [split [string trim [read $handle]] "\n"]
 close $handle
+fix_site_reserve
 recover_threshold $recovery_names $recovery_margin_ps $recovery_bands_ps
+remove_fix_site_reserve
 report_worst_paths SS 10
 report_worst_hold FF 10
 
@@ -49,9 +52,11 @@ foreach net [$block getNets] {
 # hold margin stays just under zero. Setup keeps 5 ps in hand, because rerouting the touched
 # nets took 2 ps back from a repair aimed at zero.
 global_route -start_incremental
+fix_site_reserve
 repair_design
 repair_timing -setup -setup_margin 5
 repair_hold -0.1
+remove_fix_site_reserve
 
 # cells that kept their master and place stay there; only new, resized and moved cells are legalized
 set locked [list]

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] reserve.tcl]
 
 read_db $::env(RESULTS)/1_floorplan.odb
 check_macros
@@ -135,6 +136,8 @@ proc drop_regions {{keep ""}} {
   }
 }
 
+# the scan swap has replaced the flops, so the reserve goes on their new clock pins
+fix_site_reserve
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 report_region_utilization
 drop_regions channel_*
@@ -177,6 +180,7 @@ foreach inst [$block getInsts] {
 
 # reports
 estimate_parasitics -placement
+remove_fix_site_reserve
 report_utilization placed
 report_worst_paths SS 20
 report_tns -digits 1

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] reserve.tcl]
 
 read_db $::env(RESULTS)/3_cts.odb
 set ::clock_tree_built 1
@@ -17,6 +18,7 @@ report_worst_hold FF 10
 
 # repairs on the global routes. The hold buffers crowd the channels at the SRAM pins, where an
 # incremental update left overflow that a full global route clears, so the route is made again.
+fix_site_reserve
 repair_design
 repair_timing -setup
 repair_hold $hold_margin
@@ -27,6 +29,7 @@ global_connect
 check_supply_pins
 
 estimate_parasitics -global_routing
+remove_fix_site_reserve
 report_clock_tree {SS TT FF}
 report_utilization groute
 report_worst_paths SS 20

@@ -64,8 +64,14 @@ proc recover_threshold {names margin_ps bands_ps} {
   set regular [get_lib_cells */*_ASAP7_75t_R]
   unset_dont_use $regular
 
-  # paths that start under the margin keep their slack
-  set floor [expr {min($margin_ps, [sta::worst_slack_cmd max] * 1e12)}]
+  # Ends that start under the margin keep their own slack, and every other end keeps the margin.
+  # Under the fix-site reserve the worst end can start far below zero, so one floor for all
+  # would let the rest of the design fall to it.
+  set floors [dict create]
+  foreach end [find_timing_paths -path_delay max -slack_max $margin_ps -group_path_count 100000 -endpoint_path_count 1] {
+    dict set floors [get_full_name [get_property $end endpoint]] [get_property $end slack]
+  }
+  puts "threshold recovery: [dict size $floors] ends start under $margin_ps ps and keep their slack"
   set swapped [dict create]
   set kept [dict create]
   foreach band $bands_ps {
@@ -86,7 +92,11 @@ proc recover_threshold {names margin_ps bands_ps} {
     # clocks its ends, so the loads of every net along it count as well.
     set reverted 0
     while {1} {
-      set ends [find_timing_paths -path_delay max -slack_max $floor -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+      set ends [lmap end [find_timing_paths -path_delay max -slack_max $margin_ps -group_path_count 100000 -endpoint_path_count 1] {
+        set name [get_full_name [get_property $end endpoint]]
+        set end_floor [expr {[dict exists $floors $name] ? [dict get $floors $name] : $margin_ps}]
+        expr {[get_property $end slack] < $end_floor ? $end : [continue]}
+      }]
       if {[llength $ends] == 0} {
         break
       }
@@ -103,10 +113,10 @@ proc recover_threshold {names margin_ps bands_ps} {
       }
       # a path that slowed with none of the band's cells near it sends the whole band back
       if {$found == 0 && [dict size $batch] == 0} {
-        error "threshold recovery: [llength $ends] paths under $floor ps after the band at $band ps went back"
+        error "threshold recovery: [llength $ends] paths under their floor after the band at $band ps went back"
       }
       if {$found == 0} {
-        puts "threshold recovery: [llength $ends] paths under $floor ps hold no cell of the band at $band ps, which goes back whole"
+        puts "threshold recovery: [llength $ends] paths under their floor hold no cell of the band at $band ps, which goes back whole"
         dict for {name cell} $batch {
           replace_cell [sta::find_instance $name] $cell
           dict set kept $name 1
