@@ -66,10 +66,17 @@ proc recover_threshold {names margin_ps bands_ps} {
 
   # Ends that start under the margin keep their own slack, and every other end keeps the margin.
   # Under the fix-site reserve the worst end can start far below zero, so one floor for all
-  # would let the rest of the design fall to it.
+  # would let the rest of the design fall to it. Swaps anywhere move the tree's arrivals and the
+  # mean arrival that the port budgets count from by a few tenths of a ps, which no cell on the
+  # path explains, so an end under the margin may give up to 0.5 ps.
+  set drift_ps 0.5
   set floors [dict create]
   foreach end [find_timing_paths -path_delay max -slack_max $margin_ps -group_path_count 100000 -endpoint_path_count 1] {
-    dict set floors [get_full_name [get_property $end endpoint]] [get_property $end slack]
+    set name [get_full_name [get_property $end endpoint]]
+    set slack [get_property $end slack]
+    if {![dict exists $floors $name] || $slack < [dict get $floors $name]} {
+      dict set floors $name $slack
+    }
   }
   puts "threshold recovery: [dict size $floors] ends start under $margin_ps ps and keep their slack"
   set swapped [dict create]
@@ -94,7 +101,7 @@ proc recover_threshold {names margin_ps bands_ps} {
     while {1} {
       set ends [lmap end [find_timing_paths -path_delay max -slack_max $margin_ps -group_path_count 100000 -endpoint_path_count 1] {
         set name [get_full_name [get_property $end endpoint]]
-        set end_floor [expr {[dict exists $floors $name] ? [dict get $floors $name] : $margin_ps}]
+        set end_floor [expr {[dict exists $floors $name] ? [dict get $floors $name] - $drift_ps : $margin_ps}]
         expr {[get_property $end slack] < $end_floor ? $end : [continue]}
       }]
       if {[llength $ends] == 0} {
@@ -116,7 +123,9 @@ proc recover_threshold {names margin_ps bands_ps} {
         error "threshold recovery: [llength $ends] paths under their floor after the band at $band ps went back"
       }
       if {$found == 0} {
-        puts "threshold recovery: [llength $ends] paths under their floor hold no cell of the band at $band ps, which goes back whole"
+        set first [lindex $ends 0]
+        puts [format "threshold recovery: %d paths under their floor hold no cell of the band at %s ps, which goes back whole\
+          (%s at %.2f ps)" [llength $ends] $band [get_full_name [get_property $first endpoint]] [get_property $first slack]]
         dict for {name cell} $batch {
           replace_cell [sta::find_instance $name] $cell
           dict set kept $name 1
