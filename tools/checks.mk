@@ -346,7 +346,8 @@ FIX_SITES_FAIL_SHORT ?=
 
 .PHONY: fix-sites spare-reserve spare-report
 
-fix-sites: scripts/fix_sites.tcl scripts/signoff_reference.tcl scripts/fix_sites.py scripts/recovery_cells.py scripts/stage_budget.py
+fix-sites: scripts/fix_sites.tcl scripts/fix_site_classes.tcl scripts/signoff_reference.tcl scripts/fix_sites.py scripts/recovery_cells.py \
+  scripts/stage_budget.py
 	@mkdir -p $(FIX_SITES_DIR)
 	python3 scripts/fix_sites.py patterns > $(FIX_SITES_DIR)/patterns.tsv
 	FIX_CORNER=SS FIX_DIR=$(FIX_SITES_DIR) FIX_DB=$(FIX_SITES_DB) FIX_SPEF=$(FIX_SITES_SPEF) \
@@ -422,3 +423,39 @@ peak-collision: $(PEAK_COLLISION)
 peak-mutants: peak-gate-proofs
 	python3 scripts/peak_mutants.py --design design.json --collision $(PEAK_COLLISION) --collision-top peak_collision_tb \
 	  --proofs $(PEAK_PROOF_LIST) --work $(PEAK_DIR)/mutants --jobs 2 --top-option=--top -- poppy sim --threads 2
+
+# The stages apply the fix-site reserve before every repair and timing-driven placement, and no
+# constraint, view, table or sign-off file carries it. On a database every fix-site end must
+# lose exactly the reserve, every other end keep its slack, and taking it off restore them all.
+RESERVE_CHECK_DB ?= build/pnr/2_place.odb
+RESERVE_CHECK_SPEF ?=
+RESERVE_CHECK_PROPAGATED ?= 0
+RESERVE_CHECK_DIR ?= $(CHECKS_DIR)/reserve
+RESERVE_TCL ?= flow/reserve.tcl
+# a class whose registers the session renames first, which must fail it
+RESERVE_DROP_CLASS ?=
+
+.PHONY: reserve-check reserve-check-static reserve-check-session reserve-check-selftest reserve-check-mutants
+
+reserve-check: reserve-check-static reserve-check-session
+
+reserve-check-static:
+	python3 scripts/reserve_check.py static
+
+reserve-check-session: scripts/reserve_check.tcl flow/reserve.tcl scripts/fix_site_classes.tcl scripts/fix_sites.py
+	@mkdir -p $(RESERVE_CHECK_DIR)
+	RESERVE_DB=$(RESERVE_CHECK_DB) RESERVE_SPEF=$(RESERVE_CHECK_SPEF) RESERVE_PROPAGATED=$(RESERVE_CHECK_PROPAGATED) \
+	  RESERVE_TCL=$(RESERVE_TCL) RESERVE_DROP_CLASS="$(RESERVE_DROP_CLASS)" RESERVE_FAULTS=$(RESERVE_CHECK_DIR)/faults.txt \
+	  PLATFORM_DIR=$(CHECK_PLATFORM_DIR) SDC=constraints/func.sdc \
+	  $(CHECK_PNR) scripts/reserve_check.tcl > $(RESERVE_CHECK_DIR)/session.log 2>&1 \
+	  || { tail -n 20 $(RESERVE_CHECK_DIR)/session.log; exit 1; }
+	@grep -E '^reserve' $(RESERVE_CHECK_DIR)/session.log
+
+# the static check on copies of the tree with one fault each
+reserve-check-mutants:
+	python3 scripts/reserve_check.py selftest --work $(RESERVE_CHECK_DIR)/mutants
+
+# the session on a database without one class and with a reserve that leaks past the gates
+reserve-check-selftest: reserve-check-mutants
+	python3 scripts/reserve_check.py session-selftest --work $(RESERVE_CHECK_DIR)/sessions -- \
+	  $(MAKE) --no-print-directory reserve-check-session RESERVE_CHECK_DB=$(RESERVE_CHECK_DB)

@@ -73,6 +73,30 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # of the tree must not shift the ports
 set_clock_latency 0 [get_clocks clk]
 
+# The fix sites keep the reserve of a metal-only fix as a path margin into their registers and
+# gate enables. gatesyn reads a clock uncertainty on a pin, the flow's form, for the whole clock.
+set reserve_ps $::env(SYNTH_RESERVE_PS)
+set reserved_registers {}
+set reserved_gates {}
+if {$reserve_ps > 0} {
+  source scripts/fix_site_classes.tcl
+  set handle [open $::env(SYNTH_FIX_PATTERNS)]
+  set classes [read_fix_site_patterns [read $handle]]
+  close $handle
+  set members [fix_site_members $classes [all_registers -cells] [get_cells -hierarchical -filter "ref_name =~ ICG*"]]
+  dict for {key insts} $members {
+    if {[lindex $key 0] eq "gate enables"} {
+      lappend reserved_gates {*}$insts
+    } else {
+      lappend reserved_registers {*}$insts
+    }
+  }
+  set_path_margin -setup $reserve_ps -to $reserved_registers
+  set_path_margin -setup $reserve_ps -to [get_pins -of_objects $reserved_gates -filter "name == ENA"]
+  puts "reserve: [llength $reserved_registers] registers and [llength $reserved_gates] gates in\
+    [dict size $members] groups keep $reserve_ps ps"
+}
+
 # an ICG whose enable is constant would otherwise be removed
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $clock_gates] == 0} {
@@ -102,6 +126,7 @@ report_cell_usage -flat > $report_dir/synth_cells.txt
 report_checks -path_count 10 > $report_dir/synth_paths.txt
 report_checks -path_count 100 -format end > $report_dir/synth_ends.txt
 report_estimate -path_count 4 > $report_dir/synth_estimate.txt
+report_power > $report_dir/synth_power.txt
 write_register_record $report_dir/synth_registers.tsv
 
 # summary and Vt share
@@ -143,6 +168,9 @@ puts $summary [format "area_um2 %.1f" $area]
 puts $summary [format "setup_wns_ps %.1f" $estimate_wns]
 puts $summary [format "setup_wns_fanout_wires_ps %.1f" [worst_slack -max]]
 puts $summary [format "slvt_percent %.2f" $slvt_share]
+puts $summary "reserve_ps $reserve_ps"
+puts $summary "reserve_registers [llength $reserved_registers]"
+puts $summary "reserve_gates [llength $reserved_gates]"
 puts $summary "seconds $elapsed"
 close $summary
 

@@ -24,13 +24,19 @@ SYNTH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design
 # both synthesis steps follow their inputs' content, not their dates, since every checkout gives
 # the files new dates
 SYNTH_ACTIVITY_INPUTS := design.json $(RTL_FILES) $(SYNTH_BENCH) sim/asap7_cells.sv tests/power/power_dump.sv
-SYNTH_INPUTS := tools/synth.tcl tools/tools.mk design.json constraints/func.sdc $(RTL_FILES) $(SYNTH_ACTIVITY_INPUTS)
+SYNTH_INPUTS := tools/synth.tcl tools/tools.mk design.json constraints/func.sdc $(RTL_FILES) $(SYNTH_ACTIVITY_INPUTS) \
+  scripts/fix_sites.py scripts/recovery_cells.py scripts/fix_site_classes.tcl
+
+# setup slack in ps that synthesis keeps at the fix sites for a metal-only fix; 0 leaves it out
+SYNTH_RESERVE_PS ?= 40
 
 $(SYNTH_DIR)/activity.sum: FORCE
 	$(call content_stamp,$(SYNTH_ACTIVITY_INPUTS))
 
 $(SYNTH_DIR)/synth.sum: FORCE
-	$(call content_stamp,$(sort $(SYNTH_INPUTS)))
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(SYNTH_INPUTS)); echo "reserve $(SYNTH_RESERVE_PS) ps"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_ACTIVITY): $(SYNTH_DIR)/activity.sum
 	@mkdir -p $(@D)
@@ -41,7 +47,9 @@ $(SYNTH_ACTIVITY): $(SYNTH_DIR)/activity.sum
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum | $(SYNTH_ACTIVITY)
 	@mkdir -p $(@D)
-	SYNTH_ACTIVITY=$(SYNTH_ACTIVITY) gatesyn tools/synth.tcl $@ $(SYNTH_PARAMETERS) > $(@D)/synth.log 2>&1 \
+	python3 scripts/fix_sites.py patterns > $(@D)/fix_site_patterns.tsv
+	SYNTH_ACTIVITY=$(SYNTH_ACTIVITY) SYNTH_RESERVE_PS=$(SYNTH_RESERVE_PS) SYNTH_FIX_PATTERNS=$(@D)/fix_site_patterns.tsv \
+	  gatesyn tools/synth.tcl $@ $(SYNTH_PARAMETERS) > $(@D)/synth.log 2>&1 \
 	  || { tail -n 20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/synth_summary.txt
 
