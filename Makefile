@@ -50,11 +50,14 @@ endef
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) tools/tools.mk $(PNR_HOOKS) \
   $(addprefix flow/,config.tcl setup.tcl checks.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl)
 
+# the fix-site reserve and the class rules that it shares with the fix-site table
+RESERVE_INPUTS := flow/reserve.tcl scripts/fix_site_classes.tcl scripts/fix_sites.py scripts/recovery_cells.py
+
 PLACE_INPUTS := $(PNR_DIR)/1_floorplan.odb $(SDC) tools/tools.mk $(PNR_HOOKS) \
   $(addprefix flow/,config.tcl setup.tcl checks.tcl place.tcl scan.tcl regions.tcl report.tcl spares.tcl) \
-  scripts/spare_sites.py scripts/spare_rules.py
+  scripts/spare_sites.py scripts/spare_rules.py $(RESERVE_INPUTS)
 
-STAGE_INPUTS := $(SDC) tools/tools.mk $(PNR_HOOKS) $(addprefix flow/,config.tcl setup.tcl checks.tcl report.tcl)
+STAGE_INPUTS := $(SDC) tools/tools.mk $(PNR_HOOKS) $(addprefix flow/,config.tcl setup.tcl checks.tcl report.tcl) $(RESERVE_INPUTS)
 
 $(PNR_DIR)/1_floorplan.sum: FORCE | $(SYNTH_NETLIST)
 	$(call content_stamp,$(FLOORPLAN_INPUTS))
@@ -200,7 +203,7 @@ CI_LANE_miters := miter-transport miter-transport-mutants miter-egress miter-egr
   miter-config-r32 miter-config-r32-mutants miter-align-r32 miter-align-r32-mutants
 CI_LANE_proofs := survivor-proofs survivor-proofs-mutants peak-collision peak-mutants peak-gate-proofs-mutants ingress-order-proof \
   ingress-order-mutants align-pointer-proof align-pointer-mutants
-CI_LANE_layout := place ci-early ci-equivalence check-floorplan spare-check-selftest
+CI_LANE_layout := place ci-early ci-equivalence check-floorplan spare-check-selftest reserve-check reserve-check-mutants
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
 .PHONY: ci-function ci-early ci-equivalence

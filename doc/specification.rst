@@ -1436,6 +1436,24 @@ out of each group on sign-off's extraction, with the ``peak_amp_*`` registers
 counted as configuration registers, and the ports against sign-off's
 reference register.
 
+Synthesis and the flow's repair keep the reserve as a constraint, because
+otherwise they spend slack at the fix sites that a later run cannot win back.
+Synthesis ends every path into a fix-site register or gate enable 40 ps
+early.
+The placement, routing and ECO stages raise the setup uncertainty on the
+clock pins of those registers and gates from 25 ps to 65 ps before each repair
+and timing-driven placement, and lower it again before their reports.
+Every session finds the members with the class rules of the fix-site table, on
+the names that it sees, and on release 4.0 these are 1109 registers and 342
+gates in 165 groups.
+The threshold recovery keeps its 10 ps beyond the reserve at the fix sites,
+and an end that starts under its margin may lose at most 0.5 ps.
+A path out of a fix site into a register, port or SRAM pin of no class is not
+covered, and on release 4.0's final layout the worst of these holds +53.0 ps
+(``config_unit.transition`` into a peaking table's address register).
+The hand-off constraints, the fix-site table and sign-off never carry the
+reserve, and ``make reserve-check`` fails where they do.
+
 On release 4.0's final layout 158 of 165 groups keep the reserve (run 4.0-L,
 run record Fix sites of run 4.0-L), and the groups out of the alignment
 registers hold +45.0 to +188.8 ps.
