@@ -74,9 +74,10 @@ $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v $(PNR_DIR)/sc
 	$(PNR) flow/place.tcl 2>&1 | tee $(PNR_DIR)/logs/2_place.log
 
 $(PNR_DIR)/3_cts.sum: $(PNR_DIR)/2_place.odb FORCE
-	$(call content_stamp,$(PNR_DIR)/2_place.odb $(STAGE_INPUTS) flow/cts.tcl flow/clock_top.tcl flow/scan.tcl flow/spares.tcl)
+	$(call content_stamp,$(PNR_DIR)/2_place.odb $(STAGE_INPUTS) flow/cts.tcl flow/clock_top.tcl flow/clock_trim.tcl flow/scan.tcl \
+	  flow/spares.tcl)
 
-$(PNR_DIR)/3_cts.odb $(PNR_DIR)/3_cts.def $(PNR_DIR)/3_cts_scan_chains.txt &: $(PNR_DIR)/3_cts.sum
+$(PNR_DIR)/3_cts.odb $(PNR_DIR)/3_cts.def $(PNR_DIR)/3_cts_scan_chains.txt $(PNR_DIR)/3_cts_clock_choices.txt &: $(PNR_DIR)/3_cts.sum
 	$(PNR) flow/cts.tcl 2>&1 | tee $(PNR_DIR)/logs/3_cts.log
 
 $(PNR_DIR)/5_route.sum: $(PNR_DIR)/3_cts.odb FORCE
@@ -111,11 +112,11 @@ $(PNR_DIR)/7_eco.odb $(PNR_DIR)/7_eco.def $(PNR_DIR)/7_eco.v $(PNR_DIR)/7_eco.gd
 	$(PNR) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/logs/7_eco.log
 
 # The tree built again on the same placement, once without the spare cells and once with
-# leaves of 20 sinks in place of 24, beside the clock tree stage's own build. Each region's mean
-# arrival, the port registers' mean and window and the SRAM clock advance at FF must stay
-# within 5 ps of the stage's build. A tree built from the clock pin has one region, which holds
-# every register of the design. A miss stands open under the row of the clock top, because the
-# designed top is the form that meets the rule.
+# leaves of 20 sinks in place of 24, beside the clock tree stage's own build. Each rebuild takes
+# the stage's chain at the clock pin and its SRAM trims as they were chosen. The mean arrival of
+# each region and of the registers below each table group gate and of the rest, each SRAM clock
+# pin's arrival and advance, and the port registers' mean and window must stay within 5 ps of
+# the stage's build at SS and FF.
 STABILITY_DIR := build/clock_stability
 STABILITY_BUILDS := spares cluster
 STABILITY_KEY := clock-top
@@ -130,10 +131,11 @@ $(STABILITY_DIR)/%/2_place.odb: $(PNR_DIR)/2_place.odb
 	    || { tail -n 20 $(@D)/logs/strip.log; exit 1; }; \
 	else cp $< $@; fi
 
-$(STABILITY_DIR)/%/3_cts.odb: $(STABILITY_DIR)/%/2_place.odb flow/cts.tcl flow/clock_top.tcl flow/config.tcl $(PNR_HOOKS)
+$(STABILITY_DIR)/%/3_cts.odb: $(STABILITY_DIR)/%/2_place.odb $(PNR_DIR)/3_cts.odb flow/cts.tcl flow/clock_top.tcl flow/clock_trim.tcl $(RESERVE_INPUTS) \
+  flow/config.tcl $(PNR_HOOKS)
 	echo 'source $(PNR_HOOKS)' > $(@D)/hooks.tcl
 	if [ $* = cluster ]; then echo 'set clock_cluster_size 20' >> $(@D)/hooks.tcl; fi
-	RESULTS=$(@D) PNR_HOOKS=$(@D)/hooks.tcl $(PNR) flow/cts.tcl > $(@D)/logs/3_cts.log 2>&1 \
+	CLOCK_REPLAY=$(PNR_DIR)/3_cts_clock_choices.txt RESULTS=$(@D) PNR_HOOKS=$(@D)/hooks.tcl $(PNR) flow/cts.tcl > $(@D)/logs/3_cts.log 2>&1 \
 	  || { tail -n 20 $(@D)/logs/3_cts.log; exit 1; }
 
 define stability_figures

@@ -81,39 +81,57 @@ set clock_max_slew 50
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
+# Each table group gate drives its branch through a driver beside it, and a BUFx4f stage below
+# the driver holds the group's registers late enough behind it that every SRAM pair, hung from
+# the driver, reaches the advance with stages to spare for the trim.
+set clock_group_driver BUFx12f_ASAP7_75t_L
+set clock_group_stages {main 1 peak 1}
 # Delay stages (BUFx4f, about 16 ps at SS and 9 ps at FF each) in front of the trunk heads.
 # The trees below the heads take 185 ps (west) to 265 ps (east) at SS on the placement of
 # release 4.0, and the counts bring every region's registers to within 15 ps of each other.
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_head_stages {west 5 arm 4 phase 5 tables 2 east 0}
-# Spare gates: the nets tried for each, at most two gates a net, within 80 um. The guess that
-# ranks the nets counts an ICGx1 with its pair of flops, the wire and a tap buffer at SS, and a
-# tap must save 20 ps to be kept, since every tap is a clock cell that serves spares alone.
-set spare_trials 8
-set spare_gates_per_branch 2
+# Spare gates: the nets tried for each, at most three gates wired directly to a net, within
+# 80 um. The guess that ranks the nets counts an ICGx1 with its pair of flops, the wire and a tap
+# buffer at SS. Each tried hookup is timed at every corner against the skew targets over the
+# design's registers, with the latest spare flop aimed at most 50 ps after their mean at SS and
+# the same share of the target at TT and FF. A tap costs as much as 20 ps of that margin, fewer
+# than 17 clock cells may serve spare gates alone, and gates with the fewest hookups that keep
+# 10 ps inside the aims choose first.
+set spare_trials 12
+set spare_gates_per_branch 3
 set spare_reach 80.0
 set spare_gate_delay 45.0
 set spare_wire_delay 0.4
 set spare_tap_buffer BUFx4f_ASAP7_75t_L
 set spare_tap_delay 20.0
 set spare_tap_penalty 20.0
-# A gate wired to a net directly may hold the net's own registers back by 8 ps at most, so
-# that a hookup on a leaf of port registers moves no port register out of its window.
+set spare_tap_limit 16
+set spare_tap_share 0.5
+set spare_margin_floor 10.0
+set spare_skew_targets {SS 80.0 TT 60.0 FF 50.0}
+set spare_clock_aims {SS 50.0 TT 38.5 FF 32.0}
+# The gates wired to a net directly may hold the net's own registers back by 8 ps at most. A net
+# with port registers or the ingress flags below takes a tap, and no hookup may move one of
+# them by more than 0.5 ps at any corner.
 set spare_sink_delay_limit 8.0
+set spare_guarded_registers {ingress.sample_ahead* ingress.cfg_ahead*}
+set spare_guarded_move 0.5
 # Trims: each region's registers at SS and FF, and each SRAM pair's advance at FF over its input
 # registers. A chain holds up to 16 stages, the last two of any of these cells, which add -2.5
-# to +8 ps at SS to a BUFx4f stage.
+# to +8 ps at SS to a BUFx4f stage. The advance is the specification's, set from the read paths
+# into amp_14 (section SRAM clock advance).
 set clock_region_targets {west 366.0 arm 366.0 phase 366.0 tables 366.0 east 366.0}
-set clock_sram_advance 30.0
+set clock_sram_advance 39.0
 set clock_trim_cells {BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_trim_max_stages 16
 set clock_branch_registers 200
-set clock_trim_trials 5
+set clock_trim_trials 8
 set clock_trim_tolerance 1.0
 set clock_sram_buffers {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_sram_max_stages 3
+set clock_sram_max_stages 4
 # registers that take their clock one buffer after their leaf (useful skew)
-set clock_late_registers {peak_phase_line.ahead_flags* peak_amp_line.ahead_flags*}
+set clock_late_registers {peak_phase_line.ahead_flags*}
 set clock_late_buffer BUFx2_ASAP7_75t_L
 set hold_margin 5
 

@@ -2,6 +2,8 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] clock_trim.tcl]
+source [file join [file dirname [info script]] reserve.tcl]
 
 read_db $::env(RESULTS)/2_place.odb
 read_constraints
@@ -43,6 +45,17 @@ foreach inst [$block getInsts] {
     $pin disconnect
   }
 }
+
+# A rebuild for the stability rule replays the chain at the clock pin and the SRAM trims of its
+# reference build, which the stage writes beside its database.
+set clock_replay [dict create]
+if {[info exists ::env(CLOCK_REPLAY)] && $::env(CLOCK_REPLAY) ne ""} {
+  set handle [open $::env(CLOCK_REPLAY)]
+  set clock_replay [string trim [read $handle]]
+  close $handle
+  puts "cts: replaying [join [dict keys $clock_replay] {, }] from $::env(CLOCK_REPLAY)"
+}
+set clock_choices [dict create]
 
 # the spare gates leave the root net and take their clock from the tree once it stands
 set spare_gates [list]
@@ -93,6 +106,50 @@ if {$clock_tree_form == "designed"} {
   unset_dont_use [get_lib_cells [lmap name $barred {string cat */ $name}]]
   set_dont_use $dont_use_cells
 } else {
+  # Each table group gate drives its branch through a driver beside it, from which the SRAM pairs
+  # take their clock. The branch below the driver takes delay stages, so that the group's
+  # registers arrive late enough behind the driver for every pair to reach its advance.
+  set placed [list]
+  set group_drivers [dict create]
+  foreach entry $sram_pins {
+    set gate [[lindex $entry 1] getInst]
+    if {[dict exists $group_drivers [$gate getName]]} {
+      continue
+    }
+    regexp {^([a-z]+)_group_gate} [$gate getName] -> kind
+    set branch [[$gate findITerm GCLK] getNet]
+    set loads [lmap iterm [$branch getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set x [[$gate getBBox] xMax]
+    set y [[$gate getBBox] yMin]
+    set net $branch
+    set stages [list clock_group_$kind $clock_group_driver]
+    for {set stage 1} {$stage <= [dict get $clock_group_stages $kind]} {incr stage} {
+      lappend stages clock_group_${kind}_stage_$stage $clock_delay_buffer
+    }
+    foreach {name master} $stages {
+      set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+      set out [odb::dbNet_create $block $name]
+      $out setSigType CLOCK
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $out
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set x [expr {$x + [[$inst getMaster] getWidth]}]
+      lappend placed $inst
+      set net $out
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    dict set group_drivers [$gate getName] [$block findInst clock_group_$kind]
+  }
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus FIRM
+    puts "cts: [$inst getName] ([regsub {_ASAP7.*} [[$inst getMaster] getName] {}]) at [$inst getLocation]"
+  }
+
   set clock_heads {}
   clock_tree_synthesis -buf_list $clock_builder_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -100,9 +157,10 @@ if {$clock_tree_form == "designed"} {
 }
 set ::clock_tree_built 1
 
-# one buffer for each pair of tables, in the channel beside their clock pins, driven from the
-# first net behind the group gate that the tree branches on. The gate's own output is no place
-# for them: the wire to the pairs slowed every register behind the gate by about 50 ps.
+# One buffer for each pair of tables, in the channel beside their clock pins, driven from the
+# group's driver (in the designed form, from the first net behind the group gate that the tree
+# branches on). The gate's own output is no place for them: the wire to the pairs slowed every
+# register behind the gate by about 50 ps.
 set pairs [dict create]
 foreach entry $sram_pins {
   lassign $entry pin driver
@@ -113,7 +171,10 @@ set sram_pairs [list]
 set index 0
 dict for {driver pins} $pairs {
   set trunk [$driver getNet]
-  while 1 {
+  if {$clock_tree_form == "builder"} {
+    set trunk [[[dict get $group_drivers [[$driver getInst] getName]] findITerm Y] getNet]
+  }
+  while {$clock_tree_form == "designed"} {
     set loads [list]
     foreach iterm [$trunk getITerms] {
       if {[$iterm isInputSignal]} {
@@ -199,34 +260,132 @@ proc branch_sinks {net} {
   return $pins
 }
 
+# Hookups are judged at every corner against that corner's skew target over the design's own
+# registers. The skew scales by about 0.77 from SS to TT and 0.64 to FF, so a gate ranked at SS
+# alone fits SS and misses the others. The latest spare flop aims at most spare_clock_aims after
+# the registers' mean.
 estimate_parasitics -placement
-set registers [lmap pin [tree_sinks] {expr {[string match spare_* [get_full_name [get_property $pin instance]]] ? [continue] : $pin}}]
-set register_mean [mean [lmap pin $registers {clock_latency $pin SS}]]
+set registers [list]
+foreach pin [tree_sinks] {
+  set inst [get_property $pin instance]
+  if {![string match spare_* [get_full_name $inst]] && [get_property $inst ref_name] != $sram_master} {
+    lappend registers $pin
+  }
+}
+set spare_corners [dict keys $spare_skew_targets]
+set windows [dict create]
+foreach corner $spare_corners {
+  set times [lmap pin $registers {clock_latency $pin $corner}]
+  set average [mean $times]
+  set earliest [tcl::mathfunc::min {*}$times]
+  set latest [tcl::mathfunc::max {*}$times]
+  set target [dict get $spare_skew_targets $corner]
+  set late [expr {min($earliest + $target, $average + [dict get $spare_clock_aims $corner])}]
+  dict set windows $corner [list [expr {$latest - $target}] $late $average]
+  puts [format "cts: registers at %s from %.1f to %.1f ps, mean %.1f, spare flops aimed inside %.1f to %.1f ps" \
+    $corner $earliest $latest $average [expr {$latest - $target}] $late]
+}
+set register_mean [lindex [dict get $windows SS] 2]
 
-# gates with the fewest nets in reach choose first
-set choices [list]
-foreach gate $spare_gates {
-  lassign [inst_center $gate] x y
-  set count 0
-  dict for {name branch} $branches {
-    foreach place [lindex $branch 1] {
-      if {(abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)) <= $spare_reach * $dbu} {
-        incr count
-        break
-      }
+# Registers on port paths must not move by more than the hookup limit, since the spares rebuild
+# deletes the hookups and the port window already moves there. The ingress flags one edge ahead
+# count with them, because their hold repair moved with earlier hookups.
+set port_pins [register_clock_pins [concat \
+  [get_fanout -from [get_ports {bb_valid bb_cfg bb_data[*] scan_in[*]}] -endpoints_only] \
+  [get_fanin -to [all_outputs] -startpoints_only]]]
+set guarded [dict create]
+foreach pin [concat $port_pins [get_pins -of_objects [get_cells $spare_guarded_registers] -filter "lib_pin_name == CLK"]] {
+  dict set guarded [get_full_name $pin] 1
+}
+
+# the worst margin of a set of flops to the aims, in SS picoseconds
+proc spare_margin {flops} {
+  global spare_corners windows spare_skew_targets
+  set worst Inf
+  foreach corner $spare_corners {
+    lassign [dict get $windows $corner] early late
+    set times [lmap pin $flops {clock_latency $pin $corner}]
+    set scale [expr {[dict get $spare_skew_targets SS] / double([dict get $spare_skew_targets $corner])}]
+    set margin [expr {min([tcl::mathfunc::min {*}$times] - $early, $late - [tcl::mathfunc::max {*}$times]) * $scale}]
+    set worst [expr {min($worst, $margin)}]
+  }
+  return $worst
+}
+
+proc guarded_arrivals {pins} {
+  global spare_corners
+  set arrivals [list]
+  foreach pin $pins {
+    foreach corner $spare_corners {
+      lappend arrivals [clock_latency $pin $corner]
     }
   }
-  lappend choices [list $count [$gate getName] $gate]
+  return $arrivals
 }
-set taken [dict create]
-foreach choice [lsort -integer -index 0 [lsort -index 1 $choices]] {
-  set gate [lindex $choice 2]
+
+# A tap sits partway from the net to the gate, so that the net and the tap each drive a share of
+# the wire. At the net, the tap alone drove it all and its gate's flops came 60 ps after the mean.
+proc spare_tap_place {place x y} {
+  global spare_tap_share
+  lassign $place from_x from_y
+  return [list [expr {round($from_x + ($x - $from_x) * $spare_tap_share)}] [expr {round($from_y + ($y - $from_y) * $spare_tap_share)}]]
+}
+
+proc spare_guess {gate driver distance} {
+  global spare_gate_delay spare_wire_delay
+  return [expr {[clock_latency [get_pins $driver/Y] SS] + $spare_gate_delay + $spare_wire_delay * $distance}]
+}
+
+# the flops of a spare gate and its tap, which stays unplaced and unwired until it is used
+proc spare_flops {gate} {
+  return [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [get_pins [[$iterm getInst] getName]/CLK] : [continue]}
+  }]
+}
+
+proc spare_tap {gate} {
+  global block db spare_tap_buffer
+  regexp {(\d+)$} [$gate getName] -> index
+  set tap [$block findInst clock_spare_tap_$index]
+  if {$tap == "NULL"} {
+    set tap [odb::dbInst_create $block [$db findMaster $spare_tap_buffer] clock_spare_tap_$index]
+    set net [odb::dbNet_create $block clock_spare_$index]
+    $net setSigType CLOCK
+    [$tap findITerm Y] connect $net
+  }
+  return $tap
+}
+
+proc spare_hook {gate name place tapped} {
+  global block
+  set net [$block findNet $name]
+  if {$tapped} {
+    set tap [spare_tap $gate]
+    lassign [inst_center $gate] x y
+    $tap setLocation {*}[spare_tap_place $place $x $y]
+    $tap setPlacementStatus PLACED
+    [$tap findITerm A] connect $net
+    [$gate findITerm CLK] connect [[$tap findITerm Y] getNet]
+  } else {
+    [$gate findITerm CLK] connect $net
+  }
+}
+
+proc spare_unhook {gate} {
+  [$gate findITerm CLK] disconnect
+  [[spare_tap $gate] findITerm A] disconnect
+}
+
+# Each gate tries the nets whose guess lands nearest half the aim after the mean, each wired
+# directly and through a tap, until a number of trials keep the limits. A net with guarded
+# registers below is never wired directly.
+proc spare_trials {gate taps} {
+  global block dbu branches taken baselines guarded register_mean spare_clock_aims spare_reach spare_trials \
+    spare_gates_per_branch spare_tap_limit spare_tap_delay spare_tap_penalty spare_sink_delay_limit spare_guarded_move
   lassign [inst_center $gate] x y
   set ranked [list]
+  set aim [expr {$register_mean + [dict get $spare_clock_aims SS] / 2.0}]
   dict for {name branch} $branches {
-    if {[dict exists $taken $name] && [dict get $taken $name] >= $spare_gates_per_branch} {
-      continue
-    }
     lassign $branch driver places
     set nearest ""
     foreach place $places {
@@ -239,83 +398,107 @@ foreach choice [lsort -integer -index 0 [lsort -index 1 $choices]] {
     if {$distance > $spare_reach} {
       continue
     }
-    set arrival [clock_latency [get_pins $driver/Y] SS]
-    set guess [expr {$arrival + $spare_gate_delay + $spare_wire_delay * $distance}]
-    lappend ranked [list [expr {abs($guess - $register_mean)}] $name $distance $place 0]
-    set guess [expr {$guess + $spare_tap_delay}]
-    lappend ranked [list [expr {abs($guess - $register_mean)}] $name $distance $place 1]
+    set guess [spare_guess $gate $driver $distance]
+    if {![dict exists $taken $name] || [dict get $taken $name] < $spare_gates_per_branch} {
+      lappend ranked [list [expr {abs($guess - $aim)}] $name $distance $place 0]
+    }
+    if {$taps < $spare_tap_limit} {
+      lappend ranked [list [expr {abs($guess + $spare_tap_delay - $aim)}] $name $distance $place 1]
+    }
   }
-  if {[llength $ranked] == 0} {
-    error "cts: no branch of ungated registers within $spare_reach um of [$gate getName]"
-  }
-  set flops [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    expr {[$iterm isInputSignal] ? [get_pins [[$iterm getInst] getName]/CLK] : [continue]}
-  }]
-
-  # a tap buffer at the branch takes the long wire off the branch's own leaves
-  regexp {(\d+)$} [$gate getName] -> index
-  set tap [odb::dbInst_create $block [$db findMaster $spare_tap_buffer] clock_spare_tap_$index]
-  set tap_net [odb::dbNet_create $block clock_spare_$index]
-  $tap_net setSigType CLOCK
-  [$tap findITerm Y] connect $tap_net
-  set best ""
-  foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$spare_trials - 1}]] {
+  set flops [spare_flops $gate]
+  set trials [list]
+  foreach entry [lsort -real -index 0 $ranked] {
+    if {[llength $trials] >= $spare_trials} {
+      break
+    }
     lassign $entry - name distance place tapped
-    set net [$block findNet $name]
-    set below [branch_sinks $net]
-    set before [mean [lmap pin $below {clock_latency $pin SS}]]
-    if {$tapped} {
-      $tap setLocation {*}$place
-      $tap setPlacementStatus PLACED
-      [$tap findITerm A] connect $net
-      [$gate findITerm CLK] connect $tap_net
-    } else {
-      [$gate findITerm CLK] connect $net
+    set below [branch_sinks [$block findNet $name]]
+    set watched [lmap pin $below {expr {[dict exists $guarded [get_full_name $pin]] ? $pin : [continue]}}]
+    if {!$tapped && [llength $watched] > 0} {
+      continue
     }
+    if {![dict exists $baselines $name]} {
+      dict set baselines $name [mean [lmap pin $below {clock_latency $pin SS}]]
+    }
+    set watched_before [guarded_arrivals $watched]
+    spare_hook $gate $name $place $tapped
     estimate_parasitics -placement
-    set offset [expr {[mean [lmap pin $flops {clock_latency $pin SS}]] - $register_mean}]
-    set delay [expr {[mean [lmap pin $below {clock_latency $pin SS}]] - $before}]
-    set cost [expr {abs($offset) + 2.0 * $delay + $tapped * $spare_tap_penalty}]
-    if {!$tapped && $delay > $spare_sink_delay_limit} {
-      set cost Inf
+    set margin [spare_margin $flops]
+    set delay [expr {[mean [lmap pin $below {clock_latency $pin SS}]] - [dict get $baselines $name]}]
+    set moved 0.0
+    foreach after [guarded_arrivals $watched] previous $watched_before {
+      set moved [expr {max($moved, $after - $previous)}]
     }
-    if {$best == "" || $cost < [lindex $best 0]} {
-      set best [list $cost $offset $delay $name $distance $place $tapped]
+    spare_unhook $gate
+    if {(!$tapped && $delay > $spare_sink_delay_limit) || $moved > $spare_guarded_move} {
+      continue
     }
-    [$gate findITerm CLK] disconnect
-    [$tap findITerm A] disconnect
+    lappend trials [list [expr {-$margin + 2.0 * $delay + $tapped * $spare_tap_penalty}] $margin $delay $name $distance $place \
+      $tapped $moved]
   }
-  lassign $best - offset delay name distance place tapped
-  dict incr taken $name
+  return [lsort -real -index 0 $trials]
+}
+
+# A first round times every gate's trials alone, and the gates with the fewest hookups that clear
+# the floor choose first in the second. Ordered by the nets in reach, two gates with other choices
+# took both places on the one early leaf that an east-corner gate needed.
+set taken [dict create]
+set baselines [dict create]
+set choices [list]
+foreach gate $spare_gates {
+  set clearing 0
+  foreach trial [spare_trials $gate 0] {
+    if {[lindex $trial 1] >= $spare_margin_floor} {
+      incr clearing
+    }
+  }
+  lappend choices [list $clearing [$gate getName] $gate]
+}
+set choices [lsort -integer -index 0 [lsort -index 1 $choices]]
+puts "cts: hookups of each spare gate that clear the floor alone: [join [lmap choice $choices {format %s:%d [lindex $choice 1] [lindex $choice 0]}] { }]"
+
+set taps 0
+foreach choice $choices {
+  set gate [lindex $choice 2]
+  set trials [spare_trials $gate $taps]
+  if {[llength $trials] == 0} {
+    error "cts: no hookup for [$gate getName] keeps the guarded registers within $spare_guarded_move ps"
+  }
+  lassign [lindex $trials 0] - margin delay name distance place tapped moved
+  spare_hook $gate $name $place $tapped
   if {$tapped} {
-    $tap setLocation {*}$place
-    [$tap findITerm A] connect [$block findNet $name]
-    [$gate findITerm CLK] connect $tap_net
-    set way "through [$tap getName]"
+    set way "through clock_spare_tap_[regsub {.*_} [$gate getName] {}]"
+    incr taps
   } else {
+    set tap [spare_tap $gate]
+    set net [[$tap findITerm Y] getNet]
     odb::dbInst_destroy $tap
-    odb::dbNet_destroy $tap_net
-    [$gate findITerm CLK] connect [$block findNet $name]
+    odb::dbNet_destroy $net
+    dict incr taken $name
     set way directly
   }
-  puts [format "cts: %s on %s %s, %.1f um away, its flops %+.1f ps from the mean of %.1f ps at SS, the net's own sinks %+.1f ps" \
-    [$gate getName] $name $way $distance $offset $register_mean $delay]
-}
-
-if {$clock_tree_form == "designed"} {
   estimate_parasitics -placement
-  trim_heads
-  trim_srams $sram_pairs
+  set flops [spare_flops $gate]
+  set offsets [lmap corner $spare_corners {
+    format "%+.1f" [expr {[tcl::mathfunc::max {*}[lmap pin $flops {clock_latency $pin $corner}]] - [lindex [dict get $windows $corner] 2]}]
+  }]
+  puts [format "cts: %s on %s %s, %.1f um away, its latest flop %s ps from the mean at %s, %.1f ps inside the aims, the net's own sinks %+.1f ps, guarded registers %+.2f ps" \
+    [$gate getName] $name $way $distance [join $offsets " / "] [join $spare_corners " / "] $margin $delay $moved]
 }
+puts "cts: $taps clock cells serve spare gates alone"
+
+estimate_parasitics -placement
+if {$clock_tree_form == "designed"} {
+  trim_heads
+}
+set clock_choices [dict merge $clock_choices [trim_srams $sram_pairs]]
 
 # The builder's tree sets its own insertion, which moved the port registers by 46 ps between
 # releases 3.0 and 3.1, and parents balance to that arrival. A chain at the clock pin brings the
 # port registers' mean arrival back to release 3.2's at both corners: the chain grows a cell
 # at a time, its last cell takes each size in turn, and the best of all is kept.
 if {$clock_tree_form == "builder"} {
-  set port_pins [register_clock_pins [concat \
-    [get_fanout -from [get_ports {bb_valid bb_cfg bb_data[*] scan_in[*]}] -endpoints_only] \
-    [get_fanin -to [all_outputs] -startpoints_only]]]
   proc port_offset {} {
     global port_pins clock_port_targets
     estimate_parasitics -placement
@@ -328,7 +511,11 @@ if {$clock_tree_form == "builder"} {
   set clock_port [$block findBTerm clk]
   set chain [list]
   set best [list [tcl::mathfunc::max {*}[lmap offset [port_offset] {expr {abs($offset)}}]] 0 ""]
-  for {set length 1} {$length <= $clock_port_chain} {incr length} {
+  set longest $clock_port_chain
+  if {[dict exists $clock_replay port_chain]} {
+    set longest [lindex [dict get $clock_replay port_chain] 0]
+  }
+  for {set length 1} {$length <= $longest} {incr length} {
     set net [expr {[llength $chain] ? [[[lindex $chain end] findITerm Y] getNet] : [$clock_port getNet]}]
     set created [insert_buffer -buffer_cell [lindex $clock_port_cells 0] -net [get_nets [$net getName]] \
       -buffer_name clock_port_delay -net_name clock_port_delay]
@@ -346,6 +533,10 @@ if {$clock_tree_form == "builder"} {
     }
   }
   lassign $best error length master
+  if {[dict exists $clock_replay port_chain]} {
+    lassign [dict get $clock_replay port_chain] length master
+  }
+  dict set clock_choices port_chain [list $length $master]
   while {[llength $chain] > $length} {
     set buffer [lindex $chain end]
     set chain [lrange $chain 0 end-1]
@@ -353,8 +544,11 @@ if {$clock_tree_form == "builder"} {
     set output [[$buffer findITerm Y] getNet]
     foreach iterm [$output getITerms] {
       if {[$iterm isInputSignal]} {
+        set held [[$iterm getInst] isDoNotTouch]
+        [$iterm getInst] setDoNotTouch 0
         $iterm disconnect
         $iterm connect $input
+        [$iterm getInst] setDoNotTouch $held
       }
     }
     odb::dbInst_destroy $buffer
@@ -370,9 +564,9 @@ if {$clock_tree_form == "builder"} {
     $length $master $error]
 }
 
-# The flags one edge ahead of the peaking lines take their clock one buffer later. Their logic
-# from write_row is the longest of the fix sites, and their own paths out, into the lane gates'
-# enables and out_flags, keep more than 200 ps.
+# The flags one edge ahead of the peaking phase line take their clock one buffer later. Their
+# logic from write_row is the longest of its fix sites, and their own paths out, into the lane
+# gates' enables and out_flags, keep more than 200 ps.
 foreach pattern $clock_late_registers {
   set leaves [dict create]
   foreach pin [get_pins -of_objects [get_cells $pattern] -filter "lib_pin_name == CLK"] {
@@ -408,6 +602,7 @@ report_clock_tree {SS TT FF}
 report_worst_paths SS 10
 report_worst_hold FF 10
 
+fix_site_reserve
 repair_timing -setup
 repair_hold $hold_margin
 detailed_placement
@@ -416,6 +611,7 @@ global_connect
 check_supply_pins
 
 estimate_parasitics -placement
+remove_fix_site_reserve
 report_clock_tree {SS TT FF}
 report_utilization cts
 report_worst_paths SS 20
@@ -423,5 +619,10 @@ report_worst_hold FF 20
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+set handle [open $::env(RESULTS)/3_cts_clock_choices.txt w]
+dict for {key value} $clock_choices {
+  puts $handle [list $key $value]
+}
+close $handle
 write_db $::env(RESULTS)/3_cts.odb
 write_def $::env(RESULTS)/3_cts.def

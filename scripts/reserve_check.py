@@ -9,7 +9,7 @@ import sys
 import tempfile
 from pathlib import Path
 
-STAGES = ["flow/place.tcl", "flow/route.tcl", "flow/eco.tcl"]
+STAGES = ["flow/place.tcl", "flow/cts.tcl", "flow/route.tcl", "flow/eco.tcl"]
 # the hand-off constraints and every script that times against them
 CLEAN = ["constraints/func.sdc", "constraints/shift.sdc", "flow/views.tcl", "flow/abstract.tcl", "flow/final.tcl",
          "scripts/fix_sites.tcl", "scripts/clock_report.tcl", "scripts/interface_timing.tcl",
