@@ -16,18 +16,24 @@ def has_heads(figures):
     return any(key.startswith("region_") and not key.startswith("region_none_") for key in figures)
 
 
-# a tree built from the clock pin alone has no heads, and its one region (none) holds every
-# register of the design
+# A tree built from the clock pin alone has no heads, and its one region (none) holds every
+# register of the design. Either form has one group below each table group gate and the rest,
+# because one mean over the whole design hid a move of 10.9 ps at FF of the main table's input
+# registers.
 def compared_keys(figures):
     headed = has_heads(figures)
     keys = []
     for key in sorted(figures):
         corner = key.rsplit("_", 1)[-1]
-        if key.startswith("region_") and key.endswith(("_mean_SS", "_mean_FF")) and headed != key.startswith("region_none_"):
+        if corner not in ("SS", "FF"):
+            continue
+        if key.startswith("region_") and key.endswith("_mean_" + corner) and headed != key.startswith("region_none_"):
             keys.append(key)
-        elif key in ("port_mean_SS", "port_mean_FF", "port_window_SS", "port_window_FF"):
+        elif key.startswith("group_") and key.endswith("_mean_" + corner):
             keys.append(key)
-        elif key.startswith("sram_advance_") and corner == "FF":
+        elif key in ("port_mean_" + corner, "port_window_" + corner):
+            keys.append(key)
+        elif key.startswith(("sram_advance_", "sram_clock_")):
             keys.append(key)
     return keys
 
@@ -42,9 +48,10 @@ def main():
 
     base = read_figures(args.base)
     keys = compared_keys(base)
-    if not any(key.startswith("region_") for key in keys):
-        print("clock stability: the base build has no region figures")
-        return 1
+    for prefix in ("region_", "group_main_", "group_peak_", "group_rest_", "sram_clock_", "sram_advance_"):
+        if not any(key.startswith(prefix) for key in keys):
+            print("clock stability: the base build has no %s figures" % prefix.rstrip("_"))
+            return 1
     builds = []
     for item in args.builds:
         name, path = item.split("=", 1)

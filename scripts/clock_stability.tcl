@@ -106,6 +106,33 @@ proc net_region {net} {
   return $region
 }
 
+# group of a clock pin: the table group gate above it, or the rest of the design
+set net_groups [dict create]
+proc net_group {net} {
+  global net_groups
+  set name [$net getName]
+  if {[dict exists $net_groups $name]} {
+    return [dict get $net_groups $name]
+  }
+  set group rest
+  set driver [net_driver $net]
+  if {$driver != "NULL"} {
+    if {[regexp {^(main|peak)_group_gate\.} [$driver getName] -> kind]} {
+      set group $kind
+    } else {
+      set input [$driver findITerm CLK]
+      if {$input == "NULL"} {
+        set input [$driver findITerm A]
+      }
+      if {$input != "NULL" && [$input getNet] != "NULL"} {
+        set group [net_group [$input getNet]]
+      }
+    }
+  }
+  dict set net_groups $name $group
+  return $group
+}
+
 # registers on port paths, counted as the clock report counts them
 set data_inputs [list]
 foreach port [all_inputs] {
@@ -142,6 +169,7 @@ foreach pin [tree_sinks] {
   if {![string match spare_* $name]} {
     dict lappend groups design $pin
     dict lappend groups region_[net_region [$iterm getNet]] $pin
+    dict lappend groups group_[net_group [$iterm getNet]] $pin
   }
   if {[dict exists $port_registers $name] && ![string match spare_* $name]} {
     dict lappend groups port $pin
@@ -182,7 +210,7 @@ foreach corner $corners {
     }
   }
 
-  # advance of each SRAM clock over the mean of the registers that drive its inputs
+  # arrival of each SRAM clock and its advance over the mean of the registers that drive its inputs
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -198,7 +226,9 @@ foreach corner $corners {
     }
     set registers [mean [lmap pin $drivers {clock_latency $pin $corner}]]
     regexp {lane_path\\?\[(\d)\\?\]\.(main|peak)_table} $name -> lane kind
-    figure sram_advance_${kind}_${lane}_$corner [expr {$registers - [clock_latency [get_pins $name/clk] $corner]}]
+    set clock [clock_latency [get_pins $name/clk] $corner]
+    figure sram_clock_${kind}_${lane}_$corner $clock
+    figure sram_advance_${kind}_${lane}_$corner [expr {$registers - $clock}]
   }
 }
 close $out
