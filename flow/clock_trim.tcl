@@ -51,7 +51,7 @@ proc build_chain {prefix masters from_net from_place load to_place} {
   for {set stage 1} {$stage <= $count} {incr stage} {
     set share [expr {double($stage) / ($count + 1)}]
     set inst [odb::dbInst_create $block [$db findMaster [lindex $masters $stage-1]] ${prefix}_$stage]
-    set out [odb::dbNet_create $block [string map {clock_trunk_ clock_} ${prefix}]_$stage]
+    set out [odb::dbNet_create $block [string map {clock_trunk_ clock_} ${prefix}]_${stage}_net]
     $out setSigType CLOCK
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $out

@@ -95,19 +95,20 @@ set clock_head_stages {west 5 arm 4 phase 5 tables 2 east 0}
 # 80 um. The guess that ranks the nets counts an ICGx1 with its pair of flops, the wire and a tap
 # buffer at SS. Each tried hookup is timed at every corner against the skew targets over the
 # design's registers, with the latest spare flop aimed at most 50 ps after their mean at SS and
-# the same share of the target at TT and FF. A tap costs as much as 20 ps of that margin, fewer
+# the same share of the target at TT and FF. A tap costs as much as 40 ps of that margin, fewer
 # than 17 clock cells may serve spare gates alone, and gates with the fewest hookups that keep
-# 10 ps inside the aims choose first.
-set spare_trials 12
+# 10 ps inside the aims choose first. A gate with no such hookup within 80 um looks within 160 um.
+set spare_trials 16
 set spare_gates_per_branch 3
 set spare_reach 80.0
+set spare_reach_far 160.0
 set spare_gate_delay 45.0
 set spare_wire_delay 0.4
 set spare_tap_buffer BUFx4f_ASAP7_75t_L
 set spare_tap_delay 20.0
-set spare_tap_penalty 20.0
+set spare_tap_penalty 40.0
 set spare_tap_limit 16
-set spare_tap_share 0.5
+set spare_tap_shares {0.0 0.5}
 set spare_margin_floor 10.0
 set spare_skew_targets {SS 80.0 TT 60.0 FF 50.0}
 set spare_clock_aims {SS 50.0 TT 38.5 FF 32.0}

@@ -128,7 +128,7 @@ if {$clock_tree_form == "designed"} {
     }
     foreach {name master} $stages {
       set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-      set out [odb::dbNet_create $block $name]
+      set out [odb::dbNet_create $block ${name}_net]
       $out setSigType CLOCK
       [$inst findITerm A] connect $net
       [$inst findITerm Y] connect $out
@@ -323,12 +323,12 @@ proc guarded_arrivals {pins} {
   return $arrivals
 }
 
-# A tap sits partway from the net to the gate, so that the net and the tap each drive a share of
-# the wire. At the net, the tap alone drove it all and its gate's flops came 60 ps after the mean.
-proc spare_tap_place {place x y} {
-  global spare_tap_share
+# A tap sits at the net or partway from the net to the gate. Partway, the net and the tap each
+# drive a share of the wire, which took an east-corner gate's flops from 60 ps after the mean to
+# 26 ps; at the net, the net's own port registers see the least of the tap's load.
+proc spare_tap_place {place x y share} {
   lassign $place from_x from_y
-  return [list [expr {round($from_x + ($x - $from_x) * $spare_tap_share)}] [expr {round($from_y + ($y - $from_y) * $spare_tap_share)}]]
+  return [list [expr {round($from_x + ($x - $from_x) * $share)}] [expr {round($from_y + ($y - $from_y) * $share)}]]
 }
 
 proc spare_guess {gate driver distance} {
@@ -359,10 +359,12 @@ proc spare_tap {gate} {
 proc spare_hook {gate name place tapped} {
   global block
   set net [$block findNet $name]
-  if {$tapped} {
+  if {$tapped eq "shared"} {
+    [$gate findITerm CLK] connect $net
+  } elseif {$tapped ne "0"} {
     set tap [spare_tap $gate]
     lassign [inst_center $gate] x y
-    $tap setLocation {*}[spare_tap_place $place $x $y]
+    $tap setLocation {*}[spare_tap_place $place $x $y $tapped]
     $tap setPlacementStatus PLACED
     [$tap findITerm A] connect $net
     [$gate findITerm CLK] connect [[$tap findITerm Y] getNet]
@@ -379,9 +381,12 @@ proc spare_unhook {gate} {
 # Each gate tries the nets whose guess lands nearest half the aim after the mean, each wired
 # directly and through a tap, until a number of trials keep the limits. A net with guarded
 # registers below is never wired directly.
-proc spare_trials {gate taps} {
-  global block dbu branches taken baselines guarded register_mean spare_clock_aims spare_reach spare_trials \
-    spare_gates_per_branch spare_tap_limit spare_tap_delay spare_tap_penalty spare_sink_delay_limit spare_guarded_move
+proc spare_trials {gate taps {reach ""}} {
+  global block dbu branches taken baselines guarded shared_taps spare_margin_floor register_mean spare_clock_aims spare_reach spare_trials \
+    spare_gates_per_branch spare_tap_limit spare_tap_shares spare_tap_delay spare_tap_penalty spare_sink_delay_limit spare_guarded_move
+  if {$reach eq ""} {
+    set reach $spare_reach
+  }
   lassign [inst_center $gate] x y
   set ranked [list]
   set aim [expr {$register_mean + [dict get $spare_clock_aims SS] / 2.0}]
@@ -395,7 +400,7 @@ proc spare_trials {gate taps} {
       }
     }
     lassign $nearest distance place
-    if {$distance > $spare_reach} {
+    if {$distance > $reach} {
       continue
     }
     set guess [spare_guess $gate $driver $distance]
@@ -403,11 +408,33 @@ proc spare_trials {gate taps} {
       lappend ranked [list [expr {abs($guess - $aim)}] $name $distance $place 0]
     }
     if {$taps < $spare_tap_limit} {
-      lappend ranked [list [expr {abs($guess + $spare_tap_delay - $aim)}] $name $distance $place 1]
+      foreach share $spare_tap_shares {
+        lappend ranked [list [expr {abs($guess + $spare_tap_delay - $aim)}] $name $distance $place $share]
+      }
     }
   }
   set flops [spare_flops $gate]
   set trials [list]
+
+  # a tap that serves other spare gates already takes this one too, at no new cell, where the
+  # other gates' flops stay inside the aims
+  dict for {tap users} $shared_taps {
+    set inst [$block findInst $tap]
+    set distance [expr {double(abs([lindex [inst_center $inst] 0] - $x) + abs([lindex [inst_center $inst] 1] - $y)) / $dbu}]
+    if {$distance > $reach} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    [$gate findITerm CLK] connect $net
+    estimate_parasitics -placement
+    set margin [spare_margin $flops]
+    set others [spare_margin [concat {*}[lmap user $users {spare_flops [$block findInst $user]}]]]
+    [$gate findITerm CLK] disconnect
+    if {$others >= $spare_margin_floor} {
+      lappend trials [list [expr {-$margin}] $margin 0.0 [$net getName] $distance {} shared 0.0]
+    }
+  }
+
   foreach entry [lsort -real -index 0 $ranked] {
     if {[llength $trials] >= $spare_trials} {
       break
@@ -415,7 +442,7 @@ proc spare_trials {gate taps} {
     lassign $entry - name distance place tapped
     set below [branch_sinks [$block findNet $name]]
     set watched [lmap pin $below {expr {[dict exists $guarded [get_full_name $pin]] ? $pin : [continue]}}]
-    if {!$tapped && [llength $watched] > 0} {
+    if {$tapped eq "0" && [llength $watched] > 0} {
       continue
     }
     if {![dict exists $baselines $name]} {
@@ -431,13 +458,25 @@ proc spare_trials {gate taps} {
       set moved [expr {max($moved, $after - $previous)}]
     }
     spare_unhook $gate
-    if {(!$tapped && $delay > $spare_sink_delay_limit) || $moved > $spare_guarded_move} {
+    set direct [expr {$tapped eq "0"}]
+    if {($direct && $delay > $spare_sink_delay_limit) || $moved > $spare_guarded_move} {
       continue
     }
-    lappend trials [list [expr {-$margin + 2.0 * $delay + $tapped * $spare_tap_penalty}] $margin $delay $name $distance $place \
+    lappend trials [list [expr {-$margin + 2.0 * $delay + !$direct * $spare_tap_penalty}] $margin $delay $name $distance $place \
       $tapped $moved]
   }
   return [lsort -real -index 0 $trials]
+}
+
+# A gate whose nets in reach give no hookup that clears the floor looks further, since the
+# table row's east end holds no register without a gate within 80 um of its spare gates.
+proc spare_hookups {gate taps} {
+  global spare_margin_floor spare_reach_far
+  set trials [spare_trials $gate $taps]
+  if {[llength $trials] == 0 || [lindex $trials 0 1] < $spare_margin_floor} {
+    set trials [lsort -real -index 0 [concat $trials [spare_trials $gate $taps $spare_reach_far]]]
+  }
+  return $trials
 }
 
 # A first round times every gate's trials alone, and the gates with the fewest hookups that clear
@@ -445,10 +484,11 @@ proc spare_trials {gate taps} {
 # took both places on the one early leaf that an east-corner gate needed.
 set taken [dict create]
 set baselines [dict create]
+set shared_taps [dict create]
 set choices [list]
 foreach gate $spare_gates {
   set clearing 0
-  foreach trial [spare_trials $gate 0] {
+  foreach trial [spare_hookups $gate 0] {
     if {[lindex $trial 1] >= $spare_margin_floor} {
       incr clearing
     }
@@ -461,20 +501,29 @@ puts "cts: hookups of each spare gate that clear the floor alone: [join [lmap ch
 set taps 0
 foreach choice $choices {
   set gate [lindex $choice 2]
-  set trials [spare_trials $gate $taps]
+  set trials [spare_hookups $gate $taps]
+  puts "cts: [$gate getName] keeps [llength $trials] trials, margins [join [lmap trial [lrange $trials 0 4] {format %.1f [lindex $trial 1]}] { }] ps"
   if {[llength $trials] == 0} {
     error "cts: no hookup for [$gate getName] keeps the guarded registers within $spare_guarded_move ps"
   }
   lassign [lindex $trials 0] - margin delay name distance place tapped moved
-  spare_hook $gate $name $place $tapped
-  if {$tapped} {
-    set way "through clock_spare_tap_[regsub {.*_} [$gate getName] {}]"
-    incr taps
-  } else {
+  if {$tapped eq "0" || $tapped eq "shared"} {
     set tap [spare_tap $gate]
     set net [[$tap findITerm Y] getNet]
     odb::dbInst_destroy $tap
     odb::dbNet_destroy $net
+  }
+  spare_hook $gate $name $place $tapped
+  if {$tapped eq "shared"} {
+    set tap [[net_driver [$block findNet $name]] getName]
+    dict lappend shared_taps $tap [$gate getName]
+    set way "through $tap, shared"
+  } elseif {$tapped ne "0"} {
+    set tap clock_spare_tap_[regsub {.*_} [$gate getName] {}]
+    dict lappend shared_taps $tap [$gate getName]
+    set way "through $tap"
+    incr taps
+  } else {
     dict incr taken $name
     set way directly
   }
