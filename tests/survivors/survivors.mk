@@ -1,27 +1,52 @@
 SURVIVOR_DIR ?= build/survivors
 SURVIVOR_LIST := tests/cases/proofs/survivors.txt
 SURVIVOR_TOP ?= rtl/okabena_dtx.sv
-SURVIVOR_SOURCES := sim/asap7_cells.sv rtl/dtx_clock_gate.sv rtl/dtx_align.sv rtl/dtx_align_decode.sv rtl/dtx_table.sv \
+SURVIVOR_SOURCES := sim/asap7_cells.sv rtl/dtx_clock_gate.sv rtl/dtx_align.sv rtl/dtx_align_decode.sv rtl/dtx_config.sv rtl/dtx_table.sv \
   rtl/dtx_table_ram.sv $(filter-out %.mk %.rst,$(wildcard tests/survivors/*))
 
 .PHONY: survivor-parameters survivor-proofs survivor-proofs-mutants
 
-# The row pointer miter stands for peak_amp_line, so its ALIGN_DEPTH and DELAY_TERMS must be
-# those that the top gives that instance, and the instance must take no other parameter.
+# The row pointer miter stands for peak_amp_line, so both of its lines must take the parameters
+# that the top gives that instance, and every port but the samples must be driven by the same
+# net, from the same port of the configuration unit, as in the top.
 define survivor_parameters
 import re, sys
 top, miter = sys.argv[1:3]
-text = open(top).read()
-end = text.find(") peak_amp_line (")
-if end < 0:
-    sys.exit(f"{top}: no peak_amp_line")
-given = dict(re.findall(r"\.(\w+)\s*\(([^()]*)\)", text[text.rfind("dtx_align #(", 0, end):end]))
-depth = re.search(r"parameter int ALIGN_DEPTH = (\d+)", text)
-miter_text = open(miter).read()
-expected = {name: re.search(rf"localparam int {name} = (\d+);", miter_text).group(1) for name in ("ALIGN_DEPTH", "DELAY_TERMS")}
-if given != {"ALIGN_DEPTH": "ALIGN_DEPTH", "DELAY_TERMS": expected["DELAY_TERMS"]} or not depth or depth.group(1) != expected["ALIGN_DEPTH"]:
-    sys.exit(f"peak_amp_line takes {given} with ALIGN_DEPTH {depth and depth.group(1)}, the miter {expected}")
-print(f"peak_amp_line parameters as in the miter: {expected}")
+
+def instance(text, module, name):
+    header = re.search(rf"\)\s*{name}\s*\(", text)
+    start = text.rfind(f"{module} #(", 0, header.start()) if header else -1
+    if start < 0:
+        print(f"no {module} {name}")
+        return {}, {}
+    blocks = (text[start:header.start()], text[header.end():text.index(");", header.end())])
+    return [dict(re.findall(r"\.(\w+)\s*\(([^()]*)\)", block)) for block in blocks]
+
+def resolved(text, given):
+    values = dict(re.findall(r"(?:local)?param(?:eter)? int (\w+) = (\d+)", text))
+    return {name: values.get(value.strip(), value.strip()) for name, value in given.items()}
+
+def driven(text, ports):
+    config = instance(text, "dtx_config", "config_unit")[1]
+    sources = {net.strip(): port for port, net in config.items()}
+    return {port: (ports[port].strip(), sources.get(ports[port].strip())) for port in ports
+            if port not in ("scan_en", "in_flags", "in_data", "out_flags", "out_data")}
+
+top_text, miter_text = open(top).read(), open(miter).read()
+parameters, ports = instance(top_text, "dtx_align", "peak_amp_line")
+expected = (resolved(top_text, parameters), driven(top_text, ports))
+failed = False
+for module, name in (("dtx_align", "original"), ("dtx_align_survivor", "survivor")):
+    line_parameters, line_ports = instance(miter_text, module, name)
+    found = (resolved(miter_text, line_parameters), driven(miter_text, line_ports))
+    for index, what in enumerate(("parameter", "port")):
+        for key in sorted(set(found[index]) | set(expected[index])):
+            if found[index].get(key) != expected[index].get(key):
+                print(f"{name}: {what} {key} {found[index].get(key)}, in peak_amp_line {expected[index].get(key)}")
+                failed = True
+if failed:
+    sys.exit("the row pointer miter does not match peak_amp_line of the top")
+print(f"peak_amp_line as in the miter: {expected[0]}, {len(expected[1])} ports driven alike")
 endef
 
 survivor-parameters: export SURVIVOR_PARAMETERS = $(survivor_parameters)
