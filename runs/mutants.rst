@@ -366,15 +366,26 @@ passes only when all of them pass.
 ``make survivor-proofs-mutants`` makes a second change in each copy, twelve in
 all, and passes only when every one of them makes its miter fail.
 
-Mutant 30 is proved by k-induction on the peaking amplitude line, with the
-parameters that the top gives ``peak_amp_line`` (ALIGN_DEPTH 64, DELAY_TERMS 2),
-which the make rule checks against the top.
-The miter states, register by register, that the mutated line is the line as in
-the RTL with every row index moved by 16 modulo 33, and the induction closes in
-four steps.
-Each alignment is taken as at most ALIGN_DEPTH, because the configuration unit
-refuses a larger one.
-Without that bound ``near_offset`` wraps and the pairing fails.
+Mutant 30 is proved by k-induction on the peaking amplitude line as the top
+builds it in release 4.1, with its row pointers (ALIGN_DEPTH 64, DELAY_TERMS 2,
+ROW_POINTERS 1), driven by one configuration unit from free packets.
+The make rule checks these parameters against ``peak_amp_line`` of the top,
+and checks that every port but the samples takes the same net from the same
+port of the configuration unit.
+Reset leaves the pointers of both lines at rows 0 and 32 while the mutated
+``write_row`` stands at 16, and the line stays in bypass, with every row
+holding the same data, until the first accepted write of ALIGN_PEAK_MAIN or
+ALIGN_PEAK_AP loads each line's pointers from its own ``write_row``.
+From that write on the miter states, register by register, that the mutated
+line is the line as in the RTL with every row index moved by 16 modulo 33, the
+pointers and selects included, and the induction closes in four steps (85 s,
+cover 6 s).
+The bound of at most ALIGN_DEPTH on each alignment is asserted on the unit's
+registers rather than assumed.
+Seven second changes make the miter fail within 24 steps, four of them in the
+pointers' load and gate.
+None lies in the row arithmetic, because the line with pointers does not read
+it.
 
 The table miters give the SRAM of both copies a free read word, and both SRAMs
 hold the same contents at the first release.
