@@ -957,6 +957,16 @@ proc scan_restitch {chain_count chain_file corner {tolerance 10.0} {penalty 4.0}
       set here [list [dict get $last x] [dict get $last y]]
     }
     set order [refine_chain $order $in_place $tail_place $mean [list $tolerance $penalty $long_hop $long_penalty] $tail_window]
+
+    # A chain starts at a design flop. A spare flop there stands among the port registers behind
+    # scan_in, and its hookup is not aimed at their window (run 4.1-H put one 25 ps off their mean).
+    set first 0
+    while {$first < [llength $order] && [is_spare_flop [lindex $order $first]]} {
+      incr first
+    }
+    if {$first > 0 && $first < [llength $order]} {
+      set order [linsert [lreplace $order $first $first] 0 [lindex $order $first]]
+    }
     lappend order [lindex $tails $chain_index]
     lappend tail_distances [manhattan $tail_place $out_place]
 
