@@ -47,7 +47,7 @@ set place_seed 1
 
 # spare groups
 # Radii are reduced by the 99th percentile of the register displacement from placement to run
-# 3.0-C's final layout, 2.37 um over 8,668 flops (run record Spare cells).
+# 3.0-C's final layout, 2.37 um over 8,668 flops (run record Release 3.1 spare cells).
 set spare_radius_reduction 2.4
 # The feet of the table channels, where the tables' pin nets meet the south edge, were the
 # most crowded gcells of every global route of release 3.0, and a group there overflowed M6.
