@@ -178,3 +178,35 @@ The SRAM buffer trim of the designed top was not tried on the builder's
 tree, because the tree is not changed in this release.
 The miss stands open under the row ``clock-top`` of ``signoff/pending``, and
 ``make signoff`` reports the step open under it.
+
+The rule of release 4.1
+=======================
+
+Run 4.0-M read one region over the whole design, and that mean moved by
+-0.3 ps while ``main_0``'s input registers moved by +10.9 ps at FF.
+Release 4.1's rule reads the registers below each table group gate (groups
+``main`` and ``peak``) apart from the rest, every SRAM clock pin's arrival and
+its advance, and the port registers' mean and window, all at SS and FF, and a
+rebuild replays the stage's chain at the pin and SRAM trims instead of
+choosing them again (specification, section Stability).
+
+Run 4.1-A reads run 4.0-M's three databases (the stage's build and the two
+rebuilds) with the new figures.
+The rule fails with 34 faults, and the group of the main table gate now shows
+the move that the one region hid:
+
+.. code-block:: text
+
+   figure_ps                    stage             spares            cluster
+   group_main_mean_FF           210.8     212.9 (  +2.1)     217.4 (  +6.6)
+   group_main_mean_SS           373.3     382.8 (  +9.5)     372.8 (  -0.5)
+   group_rest_mean_SS           371.1     370.4 (  -0.7)     370.1 (  -1.0)
+   sram_advance_main_0_FF        28.9      48.9 ( +20.0)      45.8 ( +16.9)
+   sram_clock_main_2_SS         329.2     308.9 ( -20.3)     297.5 ( -31.7)
+   sram_clock_peak_0_FF         188.4     185.2 (  -3.2)     188.1 (  -0.3)
+   CLOCK STABILITY FAIL: 34 fault(s), limit 5.0 ps
+   MISSED clock-top
+
+Every fault lies in the main table group: its registers' mean, its four SRAM
+clock pins and their advance.
+The peaking group and the rest stay within 4.1 ps.

@@ -576,3 +576,63 @@ records Release 3.2, 3.1, 3.0 and 2.0 targets and views and Release 1.1 and
      - 0
      - 6,310
      - Sign-off
+   * - 4.1-A
+     - 4.0-M's three databases read by release 4.1's stability rule
+     - the rule with one group per table group gate and each SRAM clock pin (FAIL, 34 faults, all in the main table group)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clock stability of the shipped tree
+   * - 4.1-B
+     - 4.0-L's placement, a driver beside each table group gate with the SRAM pairs on it
+     - clock tree stage (advance 26.9 to 34.7 ps at FF, short of 39 ps before any trim)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 4.1 clock tree
+   * - 4.1-C
+     - 4.1-B with one BUFx4f stage below each driver, SRAM trims to 39 ps, spare hookups timed at every corner
+     - clock tree stage and stability rule (advance 37.5 to 40.7 ps; spare flops -10 to +30 ps of the mean at SS; FAIL, 44 faults, main SRAM clocks +23.9 ps at SS)
+     - +4.6
+     - 0
+     - +5.8
+     -
+     -
+     -
+     - Release 4.1 clock tree
+   * - 4.1-D
+     - 4.1-C with two and with three stages below each driver
+     - clock tree stage and stability rule (FAIL, 53 and 49 faults)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 4.1 clock tree
+   * - 4.1-E
+     - 4.1-C with the SRAM pairs hung 3, 4 and 5 cells above their input registers
+     - clock tree stage and stability rule (FAIL, 10, 8 and 35 faults; 3 and 4 cells short of the advance)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 4.1 clock tree
+   * - 4.1-F
+     - 4.1-C with each group's tree built as a clock of its own and its gate fed from the root through a trimmed chain
+     - clock tree stage and stability rule (FAIL, 36 faults, the rest of the design -48.2 ps at SS without the spares)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 4.1 clock tree
