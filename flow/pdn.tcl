@@ -3,11 +3,14 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid: rails, sparse M5 and M6 straps, main mesh on M8 and M9
+# core grid: rails, M5 and sparse M6 straps, main mesh on M8 and M9
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+# The table channels hold about 10 um of row between the macros' halos, and at 10.8 um one M5
+# pair served each channel, up to 6 um of rail from the cells at its ends. The peaking group's
+# clock cells there took the drop to 2.27% on VSS (run 4.1-I); at 5.4 um it read 1.39%.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 3.5
 # The first M9 pair sits at the west edge, beside the input registers. M9 carries most of the
