@@ -148,6 +148,8 @@ set cell_gds_flavours {L SL R}
 # Sign-off's parasitics hold for the swapped cells, and the two timers agreed within 0.2 ps on
 # run 2.0-base, so 10 ps of setup stays in hand for the hold buffers and their wires.
 set recovery_margin_ps 10
+# port paths keep 10 ps more, since their budgets count from this session's own reference
+set recovery_port_margin_ps 20
 set recovery_bands_ps {250 180 130 100 80 65 50 40 30 20 15}
 
 # scan

@@ -31,7 +31,7 @@ set handle [open $::env(RECOVERY_CELLS)]
 set recovery_names [split [string trim [read $handle]] "\n"]
 close $handle
 fix_site_reserve
-recover_threshold $recovery_names $recovery_margin_ps $recovery_bands_ps
+recover_threshold $recovery_names $recovery_margin_ps $recovery_bands_ps $recovery_port_margin_ps
 remove_fix_site_reserve
 report_worst_paths SS 10
 report_worst_hold FF 10

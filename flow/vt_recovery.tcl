@@ -45,7 +45,20 @@ proc flavour_cell {inst flavour} {
   return [lindex [get_lib_cells */${base}_ASAP7_75t_$flavour] 0]
 }
 
-proc recover_threshold {names margin_ps bands_ps} {
+# the worst path of each end, among all paths or among those from an input or to an output
+proc recovery_ends {slack_ps {ports 0}} {
+  if {!$ports} {
+    return [find_timing_paths -path_delay max -slack_max $slack_ps -group_path_count 100000 -endpoint_path_count 1]
+  }
+  return [concat \
+    [find_timing_paths -path_delay max -from [all_inputs] -slack_max $slack_ps -group_path_count 100000 -endpoint_path_count 1] \
+    [find_timing_paths -path_delay max -to [all_outputs] -slack_max $slack_ps -group_path_count 100000 -endpoint_path_count 1]]
+}
+
+proc recover_threshold {names margin_ps bands_ps {port_margin_ps ""}} {
+  if {$port_margin_ps eq ""} {
+    set port_margin_ps $margin_ps
+  }
   # cells that earlier steps hold, such as the port buffers, keep their master
   set candidates [list]
   set held 0
@@ -71,11 +84,23 @@ proc recover_threshold {names margin_ps bands_ps} {
   # path explains, so an end under the margin may give up to 0.5 ps.
   set drift_ps 0.5
   set floors [dict create]
-  foreach end [find_timing_paths -path_delay max -slack_max $margin_ps -group_path_count 100000 -endpoint_path_count 1] {
+  foreach end [recovery_ends $margin_ps] {
     set name [get_full_name [get_property $end endpoint]]
     set slack [get_property $end slack]
     if {![dict exists $floors $name] || $slack < [dict get $floors $name]} {
       dict set floors $name $slack
+    }
+  }
+
+  # Port paths keep a margin of their own. The port budgets count from a reference register that
+  # this session picks for itself, and sign-off read scan_in[13] to ingress 1.4 ps under 10 ps
+  # where this session had kept 10 ps after the swap of its hold buffers.
+  set port_floors [dict create]
+  foreach end [recovery_ends $port_margin_ps 1] {
+    set name [get_full_name [get_property $end endpoint]]
+    set slack [get_property $end slack]
+    if {![dict exists $port_floors $name] || $slack < [dict get $port_floors $name]} {
+      dict set port_floors $name $slack
     }
   }
   puts "threshold recovery: [dict size $floors] ends start under $margin_ps ps and keep their slack"
@@ -99,11 +124,18 @@ proc recover_threshold {names margin_ps bands_ps} {
     # clocks its ends, so the loads of every net along it count as well.
     set reverted 0
     while {1} {
-      set ends [lmap end [find_timing_paths -path_delay max -slack_max $margin_ps -group_path_count 100000 -endpoint_path_count 1] {
+      set ends [lmap end [recovery_ends $margin_ps] {
         set name [get_full_name [get_property $end endpoint]]
         set end_floor [expr {[dict exists $floors $name] ? [dict get $floors $name] - $drift_ps : $margin_ps}]
         expr {[get_property $end slack] < $end_floor ? $end : [continue]}
       }]
+      foreach end [recovery_ends $port_margin_ps 1] {
+        set name [get_full_name [get_property $end endpoint]]
+        set end_floor [expr {[dict exists $port_floors $name] ? [dict get $port_floors $name] - $drift_ps : $port_margin_ps}]
+        if {[get_property $end slack] < $end_floor} {
+          lappend ends $end
+        }
+      }
       if {[llength $ends] == 0} {
         break
       }
