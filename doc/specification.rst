@@ -736,11 +736,31 @@ derated view of fakeram_256x64 asks a long hold (section Tables).
 Without the advance, hold buffers would fill the channels at the 592 input
 pins of the macros.
 The address registers sit beside the pins, so their path keeps far more setup
-than the advance takes, and the read path gains the same advance.
-Each table pair's clock buffer is placed in its channel and driven from the
-first net behind the group gate on which the tree branches.
-The gate's own output is avoided, because the wire to the pair slowed every
+than the advance takes, and the read path into ``amp_14`` gains the advance
+one for one.
+
+Every pair takes one advance of 39 ps at FF over the mean of its input
+registers.
+The figure is set by the read paths.
+With advances of 26.6 ps (main) and 30.9 ps (peaking) at FF, the ``amp_14``
+groups held +23.8 and +30.1 ps at SS, 16.2 and 9.9 ps short of the 40 ps
+fix-site reserve (section Fix-site reserve).
+The advance at SS is 1.73 times that at FF on the same tree, so the main
+pairs need 9.4 ps more at FF and the peaking pairs 5.7 ps more, 36.0 and
+36.6 ps, and 39 ps keeps about 2.5 ps for the difference between the flow's
+extraction, on which the tree is trimmed, and sign-off's, on which the
+reserve is judged.
+The SRAM inputs' hold only gains from the earlier clock.
+
+Each table group gate drives its branch through a BUFx12f placed beside it
+before the tree is built, followed by one BUFx4f stage, and each pair's clock
+buffer, placed in its channel, hangs from the driver through a chain of up to
+four delay stages.
+The gate's own output is avoided, because the wire to the pairs slowed every
 register behind the gate by about 50 ps.
+After the build the chain, its last cell and the pair buffer's size are
+chosen together to bring the pair's mean advance to 39 ps, and the choice is
+written beside the clock tree stage's database.
 The advance is a target of the clock tree (section Clock tree targets).
 
 Scan
@@ -1164,16 +1184,19 @@ mean arrival, do not move with it.
 On run 4.0-L the chain is one BUFx3.
 
 The SRAM clock pins leave the tree while it is built, so that the builder does
-not balance them against the registers, and are then hung on it ahead of
-their input registers (section SRAM clock advance).
+not balance them against the registers, and are then hung from the table
+group drivers ahead of their input registers (section SRAM clock advance).
+The builder balances each group gate with the time behind it, the driver and
+its stage included.
 
 Beyond the SRAM clock advance, the only planned useful skew is at the flags
-one edge ahead of the two peaking lines (``peak_phase_line.ahead_flags`` and
-``peak_amp_line.ahead_flags``), whose clock pins take one BUFx2 after their
-leaf, about 20 ps at SS.
-Their logic from ``write_row`` is the longest of the fix sites (section
-Fix-site reserve), and their own paths out, into the lane gates' enables and
-``out_flags``, keep more than 200 ps.
+one edge ahead of the peaking phase line (``peak_phase_line.ahead_flags``),
+whose clock pins take one BUFx2 after their leaf, about 20 ps at SS.
+Their logic from ``write_row`` is the longest of that line's fix sites
+(section Fix-site reserve), and their own paths out, into the lane gates'
+enables and ``out_flags``, keep more than 200 ps.
+The peaking amplitude line's flags take their row from the row pointers
+(section Alignment lines) and need no later clock.
 
 The flow also holds a designed form of the tree (``clock_tree_form``), a fixed
 trunk from the pin to five region heads with the trees below them trimmed by
@@ -1185,15 +1208,36 @@ more at full load than the builder's own tree and broke the full-load goal
 Spare gate clocks
 ~~~~~~~~~~~~~~~~~
 
-Each spare gate takes its clock after the build, from a net of the tree with
-no gate above it, within 80 um and with at most two spare gates on a net.
-The nets are tried by timing, and the one that brings the spare flops nearest
-the registers' mean arrival at SS is kept.
-Where the wire to the gate would hold back the net's own registers by more
-than 8 ps, a BUFx4f tap at the net drives the gate, so that a hookup on a leaf
-of port registers moves no port register out of its window.
-The tap is a clock cell that serves the spares alone, and a tap must save
-20 ps to be kept.
+Each spare gate takes its clock after the build from a net of the tree with
+no gate above it, directly or through a BUFx4f tap at the net or halfway to
+the gate.
+Every tried hookup is timed at SS, TT and FF against a window per corner: no
+earlier than the latest design register less the corner's skew target, and
+no later than the earliest design register plus the target or the mean plus
+50 / 38.5 / 32 ps at SS / TT / FF, whichever is earlier.
+The skew scales by about 0.77 from SS to TT and 0.64 to FF, so a hookup
+ranked at SS alone misses the other corners.
+The margin inside the window, read at each corner in SS picoseconds, ranks
+the hookups, and a new tap costs 40 ps of it.
+
+The rules of a hookup:
+
+- At most three gates are wired directly to a net, and together they hold the
+  net's own registers back by 8 ps at most.
+- A net with port registers or the ingress flags ``sample_ahead`` and
+  ``cfg_ahead`` below it takes a tap, and no hookup moves such a register by
+  more than 0.5 ps at any corner, because the spares rebuild of the stability
+  rule deletes the hookups.
+- A tap that serves other spare gates takes one more where their flops stay
+  10 ps inside the window.
+- Fewer than 17 clock cells serve spare gates alone.
+
+Gates choose in order of the hookups that keep 10 ps inside the window when
+timed alone, fewest first, within 80 um, or within 160 um for a gate with
+none, since the table row's east end holds no register without a gate near
+its spare gates.
+Scan chains start at a design flop, so that no spare flop stands among the
+port registers behind ``scan_in``.
 
 Stability
 ~~~~~~~~~
@@ -1202,24 +1246,17 @@ The tree must not move on a small change of its input.
 ``make clock-stability`` builds the tree again on the clock tree stage's
 placement twice, once without the spare cells and once with leaves of 20
 sinks in place of 24.
-Each region's mean arrival at SS and FF, the port registers' mean and window
-at SS and FF, and the SRAM clock advance at FF must stay within 5 ps of the
-stage's own build.
-The builder's tree has no region heads, and its one region holds every
-register of the design.
+Each rebuild takes the stage's chain at the ``clk`` pin and its SRAM trims as
+the stage chose them (``3_cts_clock_choices.txt``), because a figure that a
+trim sets anew in every build measures the trim.
+At SS and FF, the mean arrival of the registers below each table group gate
+(groups ``main`` and ``peak``) and of the rest, each SRAM clock pin's arrival
+and advance, and the port registers' mean and window must stay within 5 ps of
+the stage's own build.
 The rule stands because the builder adds or drops a level on small changes of
-its input, which moved a region of the designed form as first built by up to
-32 ps (run record Clock top, section Stability).
+its input.
 
-Release 4.0's tree fails the rule (run 4.0-M, run record Clock stability of
-the shipped tree).
-The main tables' SRAM clock advance at FF moves by +14.0 to +20.0 ps, because
-the builder splits the main table group gate's tree differently in each build
-and nothing trims the SRAM buffers in this form, and every other figure stays
-within 4.8 ps.
-The advance stays above its 20 ps target in each build.
-The designed form passes the rule within 4.9 ps (run 4.0-S), and the miss
-stands open under the row of the clock top (section Targets and their checks).
+@@STABILITY_RESULT@@
 
 Spare cells
 -----------
