@@ -71,3 +71,45 @@ horizontal signal layer there, and that grid overflowed in global routing.
 Under the old feed rule the new grid reads about 3.0% and 3.4% in the copy of
 the analysis; that figure was not confirmed by a sign-off run.
 DRC, LVS and the grid check pass on the new layout.
+
+Table channels of release 4.1
+-----------------------------
+
+Run 4.1-I read 2.27% on VSS (15.9 mV) and 2.02% on VDD against the 2.0% goal,
+so sign-off's goals check failed.
+The worst points lay in the peaking table channels, at (72.9, 28.6) and about
+(18, 20) um, where release 4.0 read under 11 mV.
+The largest local draws there were the peaking group's clock buffers
+(``clkbuf_leaf_1_clock_group_peak_stage_1_net``, a BUFx16f at a row end, 39 uW,
+and a BUFx12f leaf, 34 uW, both mostly the switching of their wires), against
+26 and 16 uW for the corresponding buffers of release 4.0; the 10 by 10 um
+window around the first drew 467 uW in all, against 455 uW on release 4.0.
+A channel holds about 10 um of row between the macros' halos, and with M5
+straps every 10.8 um one pair served each channel, up to 6 um of M1 and M2
+rail from the cells at its ends.
+
+Two layouts of the same netlist were made in run 4.1-G, each with
+``make layout`` and sign-off's power, drop and goals checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Drop (worst rail)
+     - Standard-cell power
+   * - Run 4.1-I, M5 every 10.8 um
+     - 2.27%
+     - 26.525 mW
+   * - M5 every 5.4 um
+     - 1.39%
+     - 26.679 mW
+   * - Leaves within 30 um in place of 40 um
+     - 1.70%
+     - 27.045 mW
+
+The grid with M5 every 5.4 um was kept.
+On its layout the router left no violation, the channel mouths stayed below a
+full GCell on every layer, and the floorplan and spare checks passed.
+The goals check of that partial run also failed on figures that a partial run
+does not measure (the bench's, the die area); it was read for the drop alone.
+Smaller leaves cost 0.37 mW of standard-cell power and were not kept.
