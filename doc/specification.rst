@@ -15,16 +15,16 @@ The clock is 48 times the 30.72 MHz NR rate, so each branch carries
 
 The block is hardened flat on ASAP7 as one macro with eight fakeram_256x64
 SRAMs in an L-shaped outline.
-Release 4.0 holds revision 3 of the function, which adds the peak monitor,
-and its final layout (run 4.0-L) has 42,885 standard cells and 616 spare
-cells.
+Release 4.1 holds revision 3 of the function, which adds the peak monitor,
+and its final layout (run 4.1-J) has {{cells}} standard cells and
+{{spare_cells}} spare cells.
 The ports, packet format, registers and reset behaviour are given in the
 interface document (Interface).
 This document gives the function bit for bit, the microarchitecture, the
 clocking, the floorplan, clock tree and spare cells with the derivation of
 their sizes and margins, the timing and power budgets, and the checks that
 hold the block to them.
-Figures of release 4.0 name their run, and the runs are listed in the run
+Figures of release 4.1 name their run, and the runs are listed in the run
 record index.
 
 Function
@@ -726,7 +726,8 @@ Registers that hold their value for long stretches of traffic (the CORDIC
 valid chain and the egress flags) are gated on a change of their next value,
 which compares a register with its own next state.
 At least 85% of the flops must sit behind a clock gate.
-On run 4.0-L 96.89% do, and 96.87% without the spare flops.
+On run 4.1-J {{gated_pct}}% do, and {{gated_pct_nospare}}% without the spare
+flops.
 
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
@@ -775,8 +776,10 @@ The chains are balanced to within one flop.
 Each chain ends on one of the 16 flops nearest the ``scan_out`` pins, matched
 to the pins in order of height, because the functional output budget of
 ``scan_out`` pays for the wire from the tail to its pin.
-A tail is never a spare flop, which a spare gate clocks late, a flop that
-drives another output or a flop that takes a synchronizer output.
+A tail is never a spare flop, a flop that drives another output or a flop
+that takes a synchronizer output, and every chain starts at a design flop.
+The clock report counts the first and last flop of a chain among the port
+registers, and a spare gate's clock is not held to their window.
 Flops are swapped to SDFHx*_ASAP7_75t_L after the floorplan.
 These cells have only QN, so chains invert.
 ``scan_en`` gets its own buffer tree.
@@ -794,11 +797,11 @@ Size
 ALIGN_DEPTH was set by trial synthesis to the depth that comes nearest the
 planned 48,000 standard cells, and even 64, the top of the allowed range,
 falls short of it (run synth-depth).
-Release 4.0's RTL synthesizes to 38,025 cells and 10,634.6 um2 with the SRAMs,
-and its final layout holds 42,885 standard cells with scan, clock tree and
-repair buffers, and 616 spare cells (run 4.0-L).
-The block is therefore about 11% below the estimate, and no logic is added to
-close the gap.
+Release 4.1's RTL synthesizes to {{synth_cells}} cells, and its final layout
+holds {{cells}} standard cells with scan, clock tree and repair buffers, and
+{{spare_cells}} spare cells (run 4.1-J).
+The block therefore stays below the estimate, and no logic is added to close
+the gap.
 
 Outline
 ~~~~~~~
@@ -846,8 +849,8 @@ placement.
 
 A later netlist changes only the utilization at the floorplan, which must
 stay within 54% +/- 1 over the L with the spare cells counted.
-Release 4.0 fills 54.98% with them and 54.69% without (5,130.7 um2 of cells,
-run 4.0-L), which leaves about 3 um2 of cells below the bound of 55%.
+Release 4.1 fills {{util_with}}% with them and {{util_without}}% without (run
+4.1-J).
 
 The die and the core are both the L polygon in the database, with the core
 0.54 um inside the die.
@@ -961,7 +964,7 @@ demand exceeds the capacity.
 
    * - Quantity
      - Rule
-     - Run 4.0-L
+     - Run 4.1-J
    * - Column width
      - W less the table row (section Outline)
      - 22.47 um
@@ -973,22 +976,23 @@ demand exceeds the capacity.
      - 1,581.9 um2
    * - Main phase outputs P
      - Placed area of the registers and inverters behind ``pm_main_code`` that stand in the band
-     - 15.0 um2
+     - {{east_outputs_area}} um2
    * - Capacity
      - 0.55 x (C + band area less P)
-     - 1,583.1 um2
+     - {{east_capacity}} um2
    * - Demand
      - Placed area of both amplitude lines and the amplitude output registers
-     - 1,151.3 um2 (40.0% of C + band area less P)
+     - {{east_demand}} um2 ({{east_demand_pct}}% of C + band area less P)
 
 Power grid
 ~~~~~~~~~~
 
 Signals stay on M2 to M7 (M1 carries only cell pins and rails).
-M1 and M2 carry the rails, M5 and M6 sparse straps, and M8 and M9 the main
-mesh, with the supply pins on M9.
-The M8 straps of each rail are 10.8 um apart and the M9 straps 5.4 um apart,
-and the first M9 pair lies at the west edge, beside the input registers.
+M1 and M2 carry the rails, M5 and M6 straps join them to the main mesh on M8
+and M9, and the supply pins are on M9.
+The straps of each rail are 5.4 um apart on M5 and M9 and 10.8 um apart on M6
+and M8, and the first M9 pair lies at the west edge, beside the input
+registers.
 Every crossing of an M6 and an M9 strap of one rail holds a via stack.
 Over the SRAMs a macro grid of M5 straps at a 2.16 um pitch joins their M4
 supply pins to the M6 straps above.
@@ -1004,6 +1008,10 @@ The grid below M8 is derived from that budget at an estimated 1.8 W/mm2
 In that estimate each SRAM draws its Liberty power plus 2.0 mW, about 4.7 mW
 or 9.6 uA/um2, so the table also gives the drop over the SRAMs.
 Sign-off now adds 2.4 mW to each SRAM, the 2.0 mW scaled to 1474.56 MHz.
+The rows below M6 are given for M5 straps every 5.4 um.
+The drop along the rails falls with the square of the distance between
+straps, and each M5 strap and its vias carry half the current that they
+carried at 10.8 um.
 
 .. list-table::
    :header-rows: 1
@@ -1013,20 +1021,20 @@ Sign-off now adds 2.4 mW to each SRAM, the 2.0 mW scaled to 1474.56 MHz.
      - Logic
      - SRAMs
    * - M1 and M2 rails in parallel
-     - 10.8 um between M5 straps
-     - 0.57 mV
+     - 5.4 um between M5 straps
+     - 0.14 mV
      -
    * - Vias M2 to M5
-     - 3, 2 and 2 cuts in series, 15 uA
-     - 0.30 mV
+     - 3, 2 and 2 cuts in series, 7.5 uA
+     - 0.15 mV
      -
    * - M5 straps
-     - 0.12 um wide at a 10.8 um pitch (2.16 um over the SRAMs), 10.8 um between M6 straps
-     - 1.56 mV
+     - 0.12 um wide at a 5.4 um pitch (2.16 um over the SRAMs), 10.8 um between M6 straps
+     - 0.78 mV
      - 1.16 mV
    * - Via M5 to M6
-     - 2 cuts, 0.30 mA (0.22 mA over the SRAMs)
-     - 1.77 mV
+     - 2 cuts, 0.15 mA (0.22 mA over the SRAMs)
+     - 0.88 mV
      - 1.32 mV
    * - M6 straps
      - 0.288 um wide at a 10.8 um pitch, 10.8 um between M9 straps
@@ -1038,7 +1046,7 @@ Sign-off now adds 2.4 mW to each SRAM, the 2.0 mW scaled to 1474.56 MHz.
      - 4.80 mV
    * - Below M8
      -
-     - 6.03 mV
+     - 3.79 mV
      - 9.28 mV
 
 The SRAM column leaves out the macro's own M4 pins, and the logic near the
@@ -1050,10 +1058,20 @@ analysis put the largest share of the drop in M9.
 With M9 at 10.8 um, sign-off read 2.51% on VSS in the table row between the
 SRAMs, and 12.4 of the 17.5 mV remained with M9 made ideal (run 3.0-T).
 M9 pairs every 5.4 um halve the M9 resistance between the feed rows and
-double the stacks, which land on M6 only where an M9 strap crosses it, and
-bring the drop to 1.57% on VDD and 1.68% on VSS (run 4.0-L).
+double the stacks, which land on M6 only where an M9 strap crosses it.
 Wider M9 pairs at 10.8 um overflowed global routing at an M6 edge on the
 south edge (run 3.0-grid-wide).
+
+The M5 straps are 5.4 um apart because of the table channels, which hold
+about 10 um of rows between the macros' halos.
+With M5 every 10.8 um one pair served each channel, and the cells at the
+channel's ends lay up to 6 um of rail from it.
+The peaking group's clock buffers in two of those channels draw 34 to 39 uW
+each, mostly in their wires, and sign-off read 2.27% on VSS and 2.02% on VDD
+there (run 4.1-I).
+With M5 every 5.4 um the same netlist read 1.39%, with every channel mouth
+still free of a full GCell (run 4.1-G).
+The final layout reads {{ir_vdd}}% on VDD and {{ir_vss}}% on VSS (run 4.1-J).
 
 The vias from M6 to M9 use a cut pitch of 0.34 by 0.114 um, which keeps 52 nm
 between V6 cuts against the 45 nm that the rule deck asks for.
@@ -1120,7 +1138,7 @@ The targets come from run 3.0-T's tree and its paths: the worst register
 paths lost up to 41 ps to skew, and the paths of the input ports up to 49 ps,
 because the port registers sit at the west edge ahead of the mean.
 
-Release 4.0's tree against the targets (run 4.0-L, ps):
+Release 4.1's tree against the targets (run 4.1-J, ps):
 
 .. list-table::
    :header-rows: 1
@@ -1131,32 +1149,31 @@ Release 4.0's tree against the targets (run 4.0-L, ps):
      - Port registers' window
      - Least SRAM clock advance
    * - SS
-     - 349.1
-     - 86.1, 35.8
-     - 18.0
-     - 46.5
+     - {{insertion_ss}}
+     - {{skew_ss}}, {{skew_design_ss}}
+     - {{port_window_ss}}
+     - {{sram_adv_ss_min}}
    * - TT
-     - 252.4
-     - 66.1, 28.2
-     - 11.8
-     - 33.8
+     - {{insertion_tt}}
+     - {{skew_tt}}, {{skew_design_tt}}
+     - {{port_window_tt}}
+     - {{sram_adv_tt_min}}
    * - FF
-     - 198.2
-     - 54.8, 26.6
-     - 9.2
-     - 26.8
+     - {{insertion_ff}}
+     - {{skew_ff}}, {{skew_design_ff}}
+     - {{port_window_ff}}
+     - {{sram_adv_ff_min}}
 
+Each SRAM's advance at FF lies between {{sram_adv_ff_min}} and
+{{sram_adv_ff_max}} ps, where the clock tree stage trims each pair's mean
+advance to 39 ps (section SRAM clock advance).
 On the flow's own extraction the clock report reads the port registers' mean
-at 348.6 ps at SS and 197.7 ps at FF, within 1.6 ps of release 3.2's 347.0
-and 197.2 ps in the same report.
+at {{port_mean_ss}} ps at SS and {{port_mean_ff}} ps at FF, against release
+3.2's 347.0 and 197.2 ps in the same report.
 The arrival that a parent balances to is the interface table's, on sign-off's
 extraction (integration notes, section Clock and reset).
-The worst clock slew is 86.6 ps at SS, and 9 clock cells serve spare gates
-alone.
-The skew misses its target at every corner because of the spare flops alone:
-the latest of them arrives 58 ps after the registers' mean at SS.
-The miss stands open (section Targets and their checks), since the spare
-flops carry no data until a metal fix uses them.
+The worst clock slew is {{clock_slew_ss}} ps at SS, and {{spare_only_cells}}
+clock cells serve spare gates alone.
 
 Tree
 ~~~~
@@ -1181,7 +1198,7 @@ at SS and 14.5 ps above it at FF (runs 4.0-A and 4.0-B), so these targets are
 release 3.2's arrivals.
 The chain delays every sink alike, so the port budgets, which count from the
 mean arrival, do not move with it.
-On run 4.0-L the chain is one BUFx3.
+On run 4.1-J the chain is {{pin_chain}}.
 
 The SRAM clock pins leave the tree while it is built, so that the builder does
 not balance them against the registers, and are then hung from the table
@@ -1201,9 +1218,9 @@ The peaking amplitude line's flags take their row from the row pointers
 The flow also holds a designed form of the tree (``clock_tree_form``), a fixed
 trunk from the pin to five region heads with the trees below them trimmed by
 timing.
-Release 4.0 does not use it, because its trees below the heads drew 0.59 mW
-more at full load than the builder's own tree and broke the full-load goal
-(run 4.0-F, run record Clock top).
+It is not built, because its trees below the heads drew 0.59 mW more at full
+load than the builder's own tree and broke the full-load goal (run record
+Clock top, section Power).
 
 Spare gate clocks
 ~~~~~~~~~~~~~~~~~
@@ -1256,7 +1273,18 @@ the stage's own build.
 The rule stands because the builder adds or drops a level on small changes of
 its input.
 
-@@STABILITY_RESULT@@
+The tree of release 4.1 fails the rule, with {{stability_faults}} faults on
+run 4.1-J, the largest {{stability_worst}}.
+The builder sets each table group gate at another level in each build and
+evens that out below the gate, so the group's registers keep their arrival
+while the SRAM chains, hung from the gate's driver above those levels, move
+with the gate.
+No form tried both reaches the SRAM clock advance and keeps every figure
+within 5 ps (run record Release 4.1 clock tree, section Stability tries), and
+the miss stands open (section Targets and their checks).
+Release 4.0's tree fails the same rule with 34 faults, all in the main table
+group (run 4.1-A, run record Clock stability of the shipped tree, section The
+rule of release 4.1).
 
 Spare cells
 -----------
@@ -1403,8 +1431,9 @@ goes into the chain of the nearest flop with the chains kept within one flop
 of each other, and its cells are fixed before repair and the tree.
 A trial global route judges the sites at placement.
 
-Release 4.0 has 44 groups and 22 spare gates, 616 cells in 58.38 um2 (run
-4.0-L), and the utilization at the floorplan of section Outline counts them.
+Release 4.1 has {{spare_groups}} groups, one spare gate to each pair of them,
+and {{spare_cells}} cells in {{spare_area}} um2 (run 4.1-J), and the
+utilization at the floorplan of section Outline counts them.
 On the final layout every group has at least three free tracks on M3 and on
 M4 over its length and 1 um past each end within 2 um of it, for the wires of
 a fix.
@@ -1477,52 +1506,42 @@ Synthesis and the flow's repair keep the reserve as a constraint, because
 otherwise they spend slack at the fix sites that a later run cannot win back.
 Synthesis ends every path into a fix-site register or gate enable 40 ps
 early.
-The placement, routing and ECO stages raise the setup uncertainty on the
-clock pins of those registers and gates from 25 ps to 65 ps before each repair
-and timing-driven placement, and lower it again before their reports.
+The placement, clock tree, routing and ECO stages raise the setup uncertainty
+on the clock pins of those registers and gates from 25 ps to 65 ps before each
+repair and timing-driven placement, and lower it again before their reports.
 Every session finds the members with the class rules of the fix-site table, on
-the names that it sees, and on release 4.0 these are 1109 registers and 342
-gates in 165 groups.
+the names that it sees.
 The threshold recovery keeps its 10 ps beyond the reserve at the fix sites,
 and an end that starts under its margin may lose at most 0.5 ps.
 A path out of a fix site into a register, port or SRAM pin of no class is not
-covered, and on release 4.0's final layout the worst of these holds +53.0 ps
-(``config_unit.transition`` into a peaking table's address register).
-The hand-off constraints, the fix-site table and sign-off never carry the
-reserve, and ``make reserve-check`` fails where they do.
+covered.
 
-On release 4.0's final layout 158 of 165 groups keep the reserve (run 4.0-L,
-run record Fix sites of run 4.0-L), and the groups out of the alignment
-registers hold +45.0 to +188.8 ps.
-Seven fall short:
+The hand-off constraints, the fix-site table, the clock report and sign-off
+never carry the reserve.
+``make reserve-check`` fails where one of them does or where a stage repairs
+without it, and times a database with and without the reserve: every fix-site
+end must lose exactly 40 ps, and every other end must keep its setup and hold
+slack.
+``make reserve-check-mutants`` shows the static part of that check failing on
+six copies of the tree, each with one fault, such as a pin uncertainty in the
+functional constraints, the reserve sourced by the views or a stage that
+repairs without it.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
+On release 4.1's final layout {{fix_short}} of {{fix_groups}} groups hold less
+than the reserve at SS, and the worst group holds {{fix_worst}} ps (run
+4.1-J).
+Release 4.0 left seven groups short (run record Fix sites of run 4.0-L), and
+release 4.1 mends them at their causes:
 
-   * - Group
-     - Slack at SS
-   * - ``peak_amp_line.ahead_flags``, into
-     - +18.8 ps
-   * - ``peak_amp_line.write_row``, out of, to those flags
-     - +18.8 ps
-   * - ``config_unit.peak_amp_near_wrap``, out of, to those flags
-     - +19.0 ps
-   * - ``config_unit.peak_amp_beats``, out of, to those flags
-     - +19.4 ps
-   * - ``lane_path[*].main_table.amp_14``, into
-     - +23.8 ps
-   * - ``lane_path[*].peak_table.amp_14``, into
-     - +30.1 ps
-   * - ``ingress.sample_ahead``, into, from ``bb_valid``
-     - +36.5 ps
-
-The row logic from ``write_row`` stays the longest path into the flags, and
-the hold repair put two delay cells on their data pins behind their late
-clock (section Tree).
-A metal fix at a short group takes one NAND2xp5 level with its wire on one
-side only, or none.
-The shortfall stands open (section Targets and their checks).
+- The peaking amplitude line's flags one edge ahead held +18.8 ps, on paths
+  from ``write_row`` and the ``peak_amp_*`` registers through the row sums.
+  The row pointers take those sums off the paths (section Alignment lines),
+  and the flags no longer take a late clock (section Tree).
+- The ``amp_14`` registers held +23.8 ps (main tables) and +30.1 ps (peaking
+  tables) on their read paths, which the SRAM clock advance of 39 ps at FF
+  now covers (section SRAM clock advance).
+- ``ingress.sample_ahead`` held +36.5 ps from ``bb_valid``, and gains, like
+  every group, from the reserve that synthesis and repair now keep.
 
 Spares in a fix
 ~~~~~~~~~~~~~~~
@@ -1536,7 +1555,7 @@ rest fails.
 The power breakdown gives the used spares the class fix logic, whose
 switching is allowed, and the four-state check needs the used flops known
 after reset.
-Release 4.0 uses no spare.
+Release 4.1 uses no spare.
 
 Timing budgets
 --------------
@@ -1574,13 +1593,18 @@ Threshold voltages
 The block uses LVT, SLVT and RVT cells.
 Synthesis prices SLVT at 30% over LVT and takes it only where a path needs it.
 At most 25% of the cells may be SLVT.
-On run 4.0-L 3.57% are.
+On run 4.1-J {{slvt_pct}}% are.
 A price of 20% gave slower interpolators after placement, whose repair
 buffers overflowed global routing in the table channels (run 3.0-B).
 
 The timing ECO moves flops, logic and hold buffers from LVT to RVT in bands of
 setup slack at SS on sign-off's parasitics, from the most slack down, and
 keeps 10 ps on every late check, the clock-gating checks included.
+Paths from an input or to an output keep 20 ps, or their own slack where they
+start under it, because their budgets count from the reference register that
+the ECO's own session picks, which need not be sign-off's.
+With 10 ps there, sign-off read a functional ``scan_in`` path at +8.6 ps
+(run 4.1-G).
 RVT has the pin shapes of LVT, so no wire changes.
 These cells stay LVT:
 
@@ -1644,26 +1668,25 @@ Besides those limits the block holds goals of its own.
    * - Goal
      - Bound
      - Derivation
-     - Run 4.0-L
+     - Run 4.1-J
    * - Full load
      - at most 27.5 mW of standard cells
      - release 1.1's 18.64 pJ a cycle at 1474.56 MHz
-     - 27.152 mW
+     - {{full_load}} mW
    * - Back-off
      - at most 79.0% of full load
      - release 2.0's margin under the back-off limit
-     - 78.7%
+     - {{backoff_pct}}%
    * - Sign-off's standard-cell power
      - at most 27.23 mW
      - the full-load goal times 0.9904, the ratio of sign-off's figure to the power check's on run 3.0-T
-     - 26.879 mW
+     - {{sc_power}} mW
 
-Idle draws 11.4% of full load on run 4.0-L.
-The back-off goal holds with 0.3 points and full load with 0.35 mW, while two
-layouts of one netlist differ by up to 0.4 mW (run record Release 2.0 power
-recovery), so a change of the layout must measure power again.
-The spare cells draw 0.096 mW in every workload, 0.081 mW of it in the clock
-cells that serve them alone (run 4.0-L).
+Idle draws {{idle_pct}}% of full load on run 4.1-J.
+Two layouts of one netlist differ by up to 0.4 mW (run record Release 2.0
+power recovery), so a change of the layout must measure power again.
+The spare cells draw {{spare_power}} mW in every workload, {{spare_clock_power}}
+mW of it in the clock cells that serve them alone (run 4.1-J).
 
 Verification
 ------------
@@ -1805,7 +1828,11 @@ the other three do not.
 passes only when every one of them makes its miter fail.
 
 The cycle-match testbench (``make check-cycle-match``) runs the current top
-beside release 3.2's and compares their ports in every cycle.
+beside release 4.0's and release 3.2's and compares the ports of all three in
+every cycle, for three seeds, once in four states and once from a random
+two-state start of every top.
+Release 4.0's RTL is generated from its commit with every module renamed
+(``tests/cases/released_40``).
 A phase of single beats, each between a clear and a read of ERROR, lets the
 ports show which lanes of a beat set PEAK_SEEN.
 A run fails unless PEAK_SEEN was set, and a whole run also unless it was
@@ -1865,7 +1892,22 @@ an alignment.
 Its parameter check fails unless each one-term line of the top takes one
 dtx_align_decode with the alignment and parameters of its pair, and the
 peaking amplitude line takes the configuration unit's ``peak_amp_*``
-registers.
+registers and the row pointers' load, enable and next terms from the unit's
+outputs of the same name.
+The peaking amplitude pair starts from the state that the row pointer proof
+gives, with each pointer equal to its row of ``write_row``.
+
+``make align-pointer-proof`` proves the row pointers of the peaking amplitude
+line (section Alignment lines) on a harness with the configuration unit and
+the line, wired as in the top.
+k-induction closes the proof from reset, a cover task reaches a write while
+the line's clock is stopped, a write while it steps and both wraps, and the
+same proof without reset must fail.
+It also checks net by net that the top wires every term, the load and its
+enable from the unit to the line with nothing between, and that the line
+takes the harness's parameters.
+``make align-pointer-mutants`` passes only when each of its 19 mutants fails
+the proof, the wiring check or the parameter check.
 In each of these miters every flop must feed an assertion, and a cover task
 reaches the edge with a write of each alignment register and with both rows
 of every line taken across the wrap.
@@ -1963,6 +2005,6 @@ The run ends with ``signoff: N passed, N failed, N open``.
      - section Stability
      - ``clock-stability``, key ``clock-top``
 
-On release 4.0's layout the skew at SS, TT and FF, the fix-site reserve and
-the clock stability rule stand open, each under its row of
-``signoff/pending``.
+On release 4.1's layout only the clock stability rule stands open, under the
+row ``clock-top`` of ``signoff/pending`` (section Stability), and every other
+target is met.
