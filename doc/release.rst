@@ -4,8 +4,8 @@ Okabena-DTX releases
 Each release of Okabena-DTX is a commit on main whose layout passed sign-off
 and the project's own checks, rebuilt once more on a clean clone of that
 commit (the release run) before its views were handed off.
-Release 4.0 is the current part.
-Releases 3.0 to 3.2 run at the same clock, releases 1.0 to 2.0 are the
+Release 4.1 is the current part.
+Releases 3.0 to 4.0 run at the same clock, releases 1.0 to 2.0 are the
 1228.8 MHz parts, and each can be rebuilt from its own commit for a parent
 built on it.
 
@@ -17,6 +17,10 @@ built on it.
      - Clock
      - Commit
      - Content
+   * - 4.1
+     - 1474.56 MHz
+     - {{release_commit}}
+     - Release 4.0's function in a new base, with the fix-site reserve and the skew closed at their causes
    * - 4.0
      - 1474.56 MHz
      - 95f03d4
@@ -50,6 +54,167 @@ Section Rebuild and hand-off gives every release's rebuild and hand-off
 commands and the sha256 of its locked files.
 The figures of each earlier release, its targets and its hand-off tables, are
 kept in a run record of its own, named in its section below.
+
+Release 4.1
+-----------
+
+Release 4.1 is a new base of release 4.0's function, cycle for cycle with
+release 4.0 at the ports, in the same outline with the same pins, SRAM
+placement, modes, locked limits and goals.
+It closes two of the project's own targets that release 4.0 left open, the
+fix-site reserve and the skew with the spare flops, at their causes.
+The clock stability rule stays open.
+A parent built on release 4.0 takes release 4.1 with new views (integration
+notes, section Earlier releases).
+
+What changed, and why:
+
+- The peaking amplitude line holds its near and far rows in row pointer
+  registers, so no sum on ``write_row`` lies in front of its flags one edge
+  ahead, which held +18.8 ps of the 40 ps reserve in release 4.0 and no longer
+  take a late clock.
+  ``make align-pointer-proof`` proves the pointers equal to their rows from
+  reset, ``make align-pointer-mutants`` sees each of 19 mutants fail, and the
+  cycle-match testbench runs the new top beside release 4.0's and release
+  3.2's (specification, sections Alignment lines and Testbench).
+- Synthesis and the repair of every layout stage keep the fix-site reserve as
+  a constraint at the fix-site ends, so that they no longer spend slack there
+  that a later run cannot win back.
+  The hand-off constraints, the fix-site table, the clock report and sign-off
+  never carry it, and ``make reserve-check`` fails where one of them does
+  (specification, section Fix-site reserve).
+- Each table group gate drives its branch through a BUFx12f driver beside it
+  and one BUFx4f stage, and each SRAM pair hangs from the driver through a
+  chain trimmed after the build to one advance of 39 ps at FF, which gives the
+  read paths into ``amp_14`` their reserve (specification, section SRAM clock
+  advance).
+  The chain at the ``clk`` pin keeps the port registers' mean within 5 ps of
+  release 3.2's.
+- The spare gates' hookups are timed at SS, TT and FF against each corner's
+  window, with taps at the net or halfway to the gate, taps shared between
+  gates, a reach of 160 um for gates with no usable net within 80 um, and no
+  hookup that moves a port register or the ingress flags ``sample_ahead`` and
+  ``cfg_ahead`` by more than 0.5 ps.
+  Release 4.0's latest spare flop had arrived 58 ps after the registers' mean
+  (specification, section Spare gate clocks).
+  Scan chains start at a design flop.
+- The stability rule reads the registers below each table group gate and the
+  rest, each SRAM clock pin's arrival and advance, and the port registers'
+  mean and window at SS and FF, and its rebuilds replay the clock tree stage's
+  pin chain and SRAM trims.
+  Release 4.0's single mean over the design had hidden a move of the main
+  table group (run 4.1-A, run record Clock stability of the shipped tree,
+  section The rule of release 4.1).
+- The M5 straps are 5.4 um apart in place of 10.8 um, because the drop in the
+  table channels read 2.27% on VSS against the 2.0% goal on run 4.1-I, and
+  1.39% with the new pitch on run 4.1-G (specification, section Power grid).
+- The threshold recovery keeps 20 ps on port paths in place of 10, because
+  its session picks its own reference register for the port budgets
+  (specification, section Threshold voltages).
+
+Release 4.1 is commit {{release_commit}}.
+Its locked files (bench, model, model self-check and limits) are release
+4.0's, unchanged, and its rebuild and hand-off commands are in section Rebuild
+and hand-off.
+
+Targets of release 4.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Figures of run 4.1-J beside release 4.0's of run 4.0-L.
+The clock report (``make final-clocks``) times the final netlist on the flow's
+own extraction, and the hand-off interface table on sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 4.1
+     - Release 4.0
+   * - Setup at SS, hold at FF
+     - {{setup_ss}} ps, {{hold_ff}} ps
+     - +10.0 ps, +5.5 ps
+   * - Scan shift, worst check
+     - {{shift_check}} ps
+     - +280.8 ps
+   * - Worst port path at SS, func (sign-off)
+     - {{port_in_worst}}, outputs {{port_out_worst}}
+     - +20.3 ps (``scan_in[10]``), outputs +52.5 ps
+   * - Full load, back-off, idle
+     - {{full_load}} mW, {{backoff_pct}}%, {{idle_pct}}%
+     - 27.152 mW, 78.7%, 11.4%
+   * - Standard-cell power (sign-off)
+     - {{sc_power}} mW
+     - 26.879 mW
+   * - Drop, VDD and VSS
+     - {{ir_vdd}}%, {{ir_vss}}%
+     - 1.57%, 1.68%
+   * - Insertion, SS / TT / FF (clock report)
+     - {{insertion_ss}} / {{insertion_tt}} / {{insertion_ff}} ps
+     - 349.1 / 252.4 / 198.2 ps
+   * - Skew over the registers, SS / TT / FF (clock report)
+     - {{skew_ss}} / {{skew_tt}} / {{skew_ff}} ps, and {{skew_design_ss}} / {{skew_design_tt}} / {{skew_design_ff}} ps without the spare flops
+     - 86.1 / 66.1 / 54.8 ps, and 35.8 / 28.2 / 26.6 ps without the spare flops
+   * - Port registers around their mean, SS / TT / FF (clock report)
+     - {{port_window_ss}} / {{port_window_tt}} / {{port_window_ff}} ps
+     - 18.0 / 11.8 / 9.2 ps
+   * - Port registers' mean arrival, SS / TT / FF (interface table)
+     - {{if_port_mean_ss}} / {{if_port_mean_tt}} / {{if_port_mean_ff}} ps
+     - 350.3 / 253.7 / 199.2 ps
+   * - SRAM clock advance at FF (clock report)
+     - {{sram_adv_ff_min}} to {{sram_adv_ff_max}} ps
+     - least 26.8 ps
+   * - Clock cells serving spare gates alone
+     - {{spare_only_cells}}
+     - 9
+   * - Clock stability rule
+     - fails, {{stability_faults}} faults, the largest {{stability_worst}}
+     - fails, 34 faults by release 4.1's rule (run 4.1-A)
+   * - Gated flops, SLVT share
+     - {{gated_pct}}%, {{slvt_pct}}%
+     - 96.89%, 3.57%
+   * - Utilization at the floorplan with the spares
+     - {{util_with}}% ({{util_without}}% without)
+     - 54.98% (54.69% without)
+   * - Spare groups
+     - {{spare_groups}} groups, {{spare_cells}} cells, {{spare_area}} um2, none used
+     - 44 groups, 616 cells, 58.38 um2, none used
+   * - Fix-site groups short of 40 ps at SS
+     - {{fix_short}} of {{fix_groups}}, worst {{fix_worst}} ps
+     - 7 of 165, worst +18.8 ps
+   * - Standard cells
+     - {{cells}} and {{spare_cells}} spare cells
+     - 42,885 and 616 spare cells
+
+Hand-off views of release 4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 4.1-K, ``make signoff`` on a clean clone with an empty ``HOME`` and the
+locked files beside it, builds the final layout (sha256 of the final DEF
+beginning {{final_def_sha}}) and ends with "{{signoff_steps}}" in
+{{run_time}}.
+``make ci`` takes {{ci_time}}.
+The views and the tables for the parent come from the release run, run
+release-4.1, with the hand-off commands of section Rebuild and hand-off, and
+the integration notes give the parent's balance against release 4.0 (section
+Clock and reset).
+
+Open items of release 4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``clock-top``. The tree fails the stability rule ({{stability_faults}}
+  faults on run 4.1-J, the largest {{stability_worst}}).
+  The builder sets each table group gate at another level in each build and
+  evens that out below the gate, so the SRAM chains hung from the group
+  drivers move with the gate.
+  More stages below the drivers, the pairs hung 3 to 5 cells above their input
+  registers and the groups' trees built as clocks of their own were tried, and
+  none both reaches the SRAM clock advance and keeps every figure within 5 ps
+  (runs 4.1-C to 4.1-F, run record Release 4.1 clock tree).
+  The row stands in ``signoff/pending``.
+
+The checks not run or resting on estimates are those of release 4.0 (section
+Checks not run or resting on estimates), but for the clock stability rule,
+which now runs on the shipped tree as a step of ``make signoff``.
 
 Release 4.0
 -----------
@@ -336,9 +501,9 @@ Checks not run or resting on estimates
 Main after release 4.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The commits after 95f03d4 change no RTL, constraint, floorplan, clock or
-routing script and no figure of release 4.0's layout, and release 4.0's views
-stand.
+The commits from 95f03d4 to 89eef3b change no RTL, constraint, floorplan,
+clock or routing script and no figure of release 4.0's layout, and release
+4.0's views stand.
 They make the project's checks fail where the specification's own targets are
 missed and run the two checks that the release left unrun:
 
@@ -374,9 +539,12 @@ with, on a clean checkout:
    * - Release
      - Commit
      - Rebuild
+   * - 4.1
+     - {{release_commit}}
+     - ``make signoff && signoff run signoff/okabena_dtx.toml --release --out build/signoff_release``
    * - 4.0
      - 95f03d4
-     - ``make signoff && signoff run signoff/okabena_dtx.toml --release --out build/signoff_release``
+     - ``git checkout 95f03d4 && make signoff && signoff run signoff/okabena_dtx.toml --release --out build/signoff_release``
    * - 3.2
      - 06727e2
      - ``git checkout 06727e2 && make signoff && signoff run signoff/okabena_dtx_r32.toml --release --out build/r32/signoff_release``
@@ -407,6 +575,9 @@ rebuild leaves in ``build/``, from the commit and with the commands below:
    * - Release
      - Commit
      - Hand-off
+   * - 4.1
+     - {{release_commit}}
+     - ``make views && make views-selftest && make handoff-interface handoff-paths HANDOFF_REPORTS_RUN=release-4.1 && make check-power POWER_NETLIST=build/pnr/7_eco.v POWER_DEF= POWER_SPEF=build/signoff_run/full/parasitics/TT.spef POWER_DIR=build/checks/power/handoff && make handoff-power HANDOFF_REPORTS_RUN=release-4.1 HANDOFF_REPORTS_POWER=build/checks/power/handoff``
    * - 4.0
      - 95f03d4
      - ``make views && make views-selftest && make handoff-interface handoff-paths HANDOFF_REPORTS_RUN=release-4.0 && make check-power POWER_NETLIST=build/pnr/7_eco.v POWER_DEF= POWER_SPEF=build/signoff_run/full/parasitics/TT.spef POWER_DIR=build/checks/power/handoff && make handoff-power HANDOFF_REPORTS_RUN=release-4.0 HANDOFF_REPORTS_POWER=build/checks/power/handoff``
@@ -440,6 +611,7 @@ Neither commit changes a file that builds the layout or the views.
 Sign-off's lock check compares the bench, the model, the model's self-check
 and the limits with the locked copies beside the checkout, and the lock moved
 to revision 3 with release 4.0.
+Release 4.1 keeps release 4.0's four locked files unchanged.
 A rebuild of an earlier release therefore puts that release's own locked files
 in the lock beside its checkout, copied from its commit.
 They are the bench ``tb/okabena_dtx_tb.sv``, the model ``tb/dtx_model.sv``,
@@ -455,6 +627,11 @@ the self-check ``tb/model_selfcheck_tb.sv`` and the limits
      - Model
      - Model self-check
      - Limits
+   * - 4.1
+     - 872b2f9108734c8b4cb2b1461b801588ae79d3cf9a8a14572a2974ff68fcf609
+     - a97ee8d1e7a22268ceca2d8d9d7202e8505f2708171c6da7b07cc2a8bd496c37
+     - a5e4e6831bda33eaf77dcbd7189eff4e40bf98a91bfb470719bd66f23c396552
+     - bc672763f91744ea90d50c6a2e1313de14d51206d68e2db73fd8cbfd26311afe
    * - 4.0
      - 872b2f9108734c8b4cb2b1461b801588ae79d3cf9a8a14572a2974ff68fcf609
      - a97ee8d1e7a22268ceca2d8d9d7202e8505f2708171c6da7b07cc2a8bd496c37
@@ -505,11 +682,11 @@ Make targets
 ------------
 
 ``make ci`` is the test command.
-It runs its 26 steps in four lanes side by side (function and simulations,
+It runs its 30 steps in four lanes side by side (function and simulations,
 miters, proofs, layout), each step in a make of its own with every tool at its
 pinned thread count, and each must pass.
 
-``make signoff`` builds release 4.0's layout from a clean checkout, runs its
+``make signoff`` builds the layout of main from a clean checkout, runs its
 sign-off and runs every project check on the final layout as a step of its
 own.
 The clock report (``make final-clocks``) judges the insertion, the skew over
@@ -531,7 +708,7 @@ It fails on any other failure and on a row of ``signoff/pending`` under which
 nothing fails, and it ends with the line ``signoff: N passed, N failed, N
 open``.
 
-Main (release 4.0) also has these targets:
+Main (release 4.1) also has these targets:
 
 .. list-table::
    :header-rows: 1
@@ -564,7 +741,15 @@ Main (release 4.0) also has these targets:
    * - ``make check-channel-mouths``
      - Fails if any GCell over the tables beside a table channel is full on any layer in the route stage's last global route
    * - ``make clock-stability``
-     - Builds the clock tree again on the same placement without the spare cells and with leaves of 20 sinks, and fails on the specification's stability rule (section Stability)
+     - Builds the clock tree again on the same placement without the spare cells and with leaves of 20 sinks, each rebuild with the clock tree stage's chain at the ``clk`` pin and SRAM trims, and reads at SS and FF the registers below each table group gate and the rest, each SRAM clock pin's arrival and advance, and the port registers' mean and window. Fails as ``clock-top`` on the specification's stability rule (section Stability)
+   * - ``make reserve-check``
+     - Fails where a layout stage repairs without the fix-site reserve or a constraint, view, table or sign-off file carries it, and times a database with and without the reserve (every fix-site end loses exactly 40 ps, every other end keeps its slack)
+   * - ``make reserve-check-mutants``
+     - Shows the static part of the reserve check failing on six copies of the tree with one fault each
+   * - ``make align-pointer-proof``, ``make align-pointer-mutants``
+     - The proof that the peaking amplitude line's row pointers equal the rows of ``write_row`` and the ``peak_amp_*`` registers from reset, with the top's wiring and parameters, and its 19 mutants
+   * - ``make check-cycle-match``
+     - The current top beside release 4.0's and release 3.2's, cycle for cycle at the ports
    * - ``make miter-config-r32``, ``make miter-align-r32``
      - Miters of the configuration unit and the alignment lines against release 3.2's units, with their mutants
    * - ``make peak-collision``, ``make peak-mutants``, ``make peak-gate-proofs``
