@@ -14,56 +14,57 @@ It is hardened flat on ASAP7.
 
 ![Placed cells of the final layout](doc/layout.png)
 
-Every cell of release 4.0's final layout is filled in the colour of its unit:
+Every cell of release 4.1's final layout is filled in the colour of its unit:
 the eight tables (pale yellow) along the south edge, the amplitude lines and
 output registers (red) in the east column and above the main pairs, the phase
 lines and sums (orange), the CORDIC lanes (blue) in the northwest arm, the
 split and interpolators (green), ingress, configuration, NCO and egress
-(purple), and other logic and buffers (grey), with the 44 spare groups as cyan
-marks and the northeast notch empty (`make picture`).
+(purple), and other logic and buffers (grey), with the {{spare_groups}} spare
+groups as cyan marks and the northeast notch empty (`make picture`).
 
 ## Targets and results
 
-Release 4.0 is commit 95f03d4, revision 3 of the function written in the RTL
-and laid out as a new base, cycle for cycle with release 3.2 at the ports.
-Its figures come from run 4.0-L, which the release run (run release-4.0)
-reproduced on a clean clone of 95f03d4 with the same final layout, and which
-run 4.0-N reproduced again on commit 89eef3b, where the project's own targets
-are steps of `make signoff`.
-Release 3.2 (commit 06727e2) made revision 3 in metal only on release 3.1's
-layout, and its figures come from run 3.2-C.
+Release 4.1 is commit {{release_commit}}, a new base of release 4.0's function,
+cycle for cycle with release 4.0 at the ports, in the same outline with the
+same pins, SRAM placement, modes and locked limits.
+It closes release 4.0's fix-site reserve and spare flop skew at their causes.
+Its figures come from run 4.1-J.
+Release 4.0 is commit 95f03d4, and its figures come from run 4.0-L, which its
+release run reproduced on a clean clone with the same final layout.
 Sign-off is sign-off's report of the run, the interface table is the hand-off
 table of the integration notes, and the other sources are the project's own
 checks.
+The verdicts are release 4.1's.
 
-| Target | Limit or goal | Release 4.0 | Release 3.2 | Source | Verdict |
+| Target | Limit or goal | Release 4.1 | Release 4.0 | Source | Verdict |
 |---|---|---|---|---|---|
-| Clock, func mode | 678.16 ps at SS, 0.63 V, 100 C | setup +10.0 ps (SS), hold +5.5 ps (FF) | +10.0 ps, +5.7 ps | sign-off | met |
-| Scan shift mode | 10 ns | worst check +280.8 ps (SS, `rst_n` recovery), hold +5.5 ps (FF) | +277.9 ps, +5.7 ps | sign-off | met |
-| Port paths | 10 ps at SS, scan ports in func included | +20.3 ps (`scan_in[10]`), outputs +52.5 ps | +0.2 ps (`scan_out[8]`, interface table) | sign-off | met |
+| Clock, func mode | 678.16 ps at SS, 0.63 V, 100 C | setup {{setup_ss}} ps (SS), hold {{hold_ff}} ps (FF) | +10.0 ps, +5.5 ps | sign-off | met |
+| Scan shift mode | 10 ns | worst check {{shift_check}} ps (SS) | +280.8 ps | sign-off | met |
+| Port paths | 10 ps at SS, scan ports in func included | {{port_in_worst}}, outputs {{port_out_worst}} | +20.3 ps (`scan_in[10]`), outputs +52.5 ps | sign-off | met |
 | Port budgets | 370 ps in, 410 ps status, 330 ps codes | pass | pass | sign-off | met |
-| Power, full load | at most 27.5 mW (goal) | 27.152 mW | 26.686 mW | power check | met |
-| Back-off power | at most 79.0% (goal), 80% of full load | 78.7% | 78.93% | power check | met |
-| Idle power | at most 15% of full load | 11.4% | 11.2% | power check | met |
-| Standard-cell power | at most 27.23 mW (goal) | 26.879 mW | 26.418 mW | sign-off | met |
-| Static IR drop | at most 2.5% per rail, 2.0% (goal) | VDD 1.57%, VSS 1.68% | 1.58%, 1.71% | sign-off | met |
+| Power, full load | at most 27.5 mW (goal) | {{full_load}} mW | 27.152 mW | power check | met |
+| Back-off power | at most 79.0% (goal), 80% of full load | {{backoff_pct}}% | 78.7% | power check | met |
+| Idle power | at most 15% of full load | {{idle_pct}}% | 11.4% | power check | met |
+| Standard-cell power | at most 27.23 mW (goal) | {{sc_power}} mW | 26.879 mW | sign-off | met |
+| Static IR drop | at most 2.5% per rail, 2.0% (goal) | VDD {{ir_vdd}}%, VSS {{ir_vss}}% | 1.57%, 1.68% | sign-off | met |
 | Throughput | 4 samples per cycle per branch | 4 | 4 | sign-off (bench) | met |
 | Latency, zero alignment | at most 26 cycles | 19 | 19 | sign-off (bench) | met |
-| PEAK_SEEN | set at edge n + 13, sticky, set wins | bench, collision top, 25 mutants caught and 5 proved by miters | metal fix, 4 mutants by reasoning | sign-off (bench), mutants, miters | met |
-| Clock insertion, mean over the registers | at most 370 / 280 / 230 ps at SS / TT / FF | 349.1 / 252.4 / 198.2 ps | 353.1 ps at SS | clock report | met |
-| Skew over the registers | at most 80 / 60 / 50 ps at SS / TT / FF | 86.1 / 66.1 / 54.8 ps, 35.8 ps at SS without the spare flops | 48.6 ps at SS | clock report | open |
-| Port registers around their mean | at most 20 / 15 / 15 ps at SS / TT / FF | 18.0 / 11.8 / 9.2 ps | 21.6 ps at SS | clock report | met |
-| Port registers' mean arrival, the parent's balance | within 5 ps of release 3.2's | 350.3 ps (SS), 199.2 ps (FF) | 349.1 ps, 199.0 ps | interface table | met |
-| Clock cells of the spare gates | fewer than 17 | 9 | 17 | clock report | met |
-| Clock tree stability | every figure within 5 ps when rebuilt | fails: main tables' SRAM advance at FF moves +14.0 to +20.0 ps, every other figure within 4.8 ps (run 4.0-M); the designed top passes (run 4.0-S) but costs 0.59 mW | none | clock stability rule | open |
-| Flops behind clock gates | at least 85% | 96.89% (96.87% without the spare flops) | 96.88% | gating check | met |
-| SLVT share | at most 25% of cells | 3.57% | 5.11% | Vt check | met |
-| Utilization at the floorplan | 54% +/- 1 over the L, spares counted | 54.98% (54.69% without) | 54.93% | floorplan check | met |
-| Spares | release 3.1's rules of count, place, kinds, Vt and tracks | 44 groups, 616 cells, 58.38 um2 | 42 groups, 20 cells used | floorplan check | met |
-| Fix-site reserve | 40 ps at SS for one spare level | 158 of 165 groups, worst +18.8 ps | 153 of 158, worst +37.5 ps | fix-site table | open |
-| Table channel mouths | no full GCell in global route | none on any layer | M6 at 107 to 110% | channel mouth check | met |
-| Chain ends | at a register beside each `scan_out` pin | every chain, no spare flop | up to 62 um, one spare flop | scan check, floorplan check | met |
-| Standard cells | about 48,000 (estimate) | 42,885 and 616 spare cells | 42,886 and 588 spare cells | final DEF | below the estimate |
+| PEAK_SEEN | set at edge n + 13, sticky, set wins | bench, collision top, mutants and miters | bench, collision top, 25 mutants caught and 5 proved by miters | sign-off (bench), mutants, miters | met |
+| Clock insertion, mean over the registers | at most 370 / 280 / 230 ps at SS / TT / FF | {{insertion_ss}} / {{insertion_tt}} / {{insertion_ff}} ps | 349.1 / 252.4 / 198.2 ps | clock report | met |
+| Skew over the registers | at most 80 / 60 / 50 ps at SS / TT / FF | {{skew_ss}} / {{skew_tt}} / {{skew_ff}} ps | 86.1 / 66.1 / 54.8 ps | clock report | met |
+| Port registers around their mean | at most 20 / 15 / 15 ps at SS / TT / FF | {{port_window_ss}} / {{port_window_tt}} / {{port_window_ff}} ps | 18.0 / 11.8 / 9.2 ps | clock report | met |
+| Port registers' mean arrival, the parent's balance | within 5 ps of release 3.2's | {{if_port_mean_ss}} ps (SS), {{if_port_mean_ff}} ps (FF) | 350.3 ps, 199.2 ps | interface table | met |
+| SRAM clock advance | at least 20 ps at FF | {{sram_adv_ff_min}} to {{sram_adv_ff_max}} ps at FF | least 26.8 ps | clock report | met |
+| Clock cells of the spare gates | fewer than 17 | {{spare_only_cells}} | 9 | clock report | met |
+| Clock tree stability | every figure within 5 ps when rebuilt | fails, {{stability_faults}} faults, the largest {{stability_worst}} | fails, 34 faults (run 4.1-A) | clock stability rule | open |
+| Flops behind clock gates | at least 85% | {{gated_pct}}% ({{gated_pct_nospare}}% without the spare flops) | 96.89% | gating check | met |
+| SLVT share | at most 25% of cells | {{slvt_pct}}% | 3.57% | Vt check | met |
+| Utilization at the floorplan | 54% +/- 1 over the L, spares counted | {{util_with}}% ({{util_without}}% without) | 54.98% | floorplan check | met |
+| Spares | release 3.1's rules of count, place, kinds, Vt and tracks | {{spare_groups}} groups, {{spare_cells}} cells, {{spare_area}} um2 | 44 groups, 616 cells, 58.38 um2 | floorplan check | met |
+| Fix-site reserve | 40 ps at SS for one spare level | {{fix_short}} of {{fix_groups}} groups short, worst {{fix_worst}} ps | 7 of 165 short, worst +18.8 ps | fix-site table | met |
+| Table channel mouths | no full GCell in global route | none on any layer | none on any layer | channel mouth check | met |
+| Chain ends | at a register beside each `scan_out` pin | every chain, no spare flop | every chain, no spare flop | scan check, floorplan check | met |
+| Standard cells | about 48,000 (estimate) | {{cells}} and {{spare_cells}} spare cells | 42,885 and 616 spare cells | final DEF | below the estimate |
 | Outline, pins, macros | frozen L, 204.768 x 127.980 um box, NE notch a quarter of the box | unchanged | unchanged | sign-off, floorplan check | met |
 | Routing layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply pins on M9 | same | floorplan check | met |
 | DRC and LVS | clean | pass | pass | sign-off | met |
@@ -75,25 +76,18 @@ notes, section Clock and reset).
 
 ## Closed and open
 
-The sign-off command gives SIGNOFF PASS on release 4.0's layout: it passed
-run 4.0-L once `make record` had written its figures, and the release run
-gave SIGNOFF PASS again on the same layout (release notes, section Release
-4.0).
-Three of the project's own targets are missed, so release 4.0 is not signed
-off in full.
-Each stands open as a row of `signoff/pending` under its key, and `make
-signoff` counts its step open (release notes, section Open items of release
-4.0):
+Sign-off gives SIGNOFF PASS on release 4.1's layout, and `make signoff` ends
+with "{{signoff_steps}}" (run 4.1-K).
+Release 4.1 closes the rows `fix-site-reserve` and `spare-clock-skew` that
+release 4.0 left open (release notes, section Release 4.1).
+One of the project's own targets is missed, so release 4.1 is not signed off
+in full.
+It stands open as the row `clock-top` of `signoff/pending`, and `make signoff`
+counts its step open:
 
-- `fix-site-reserve`: seven fix-site groups hold less than the 40 ps reserve,
-  the worst the peaking amplitude line's flags one edge ahead at +18.8 ps
-- `spare-clock-skew`: the latest spare flop arrives 58 ps after the
-  registers' mean, which puts the skew over the registers over its target at
-  every corner, while the design's own registers meet it
-- `clock-top`: the tree builder's own tree, which release 4.0 ships, fails
-  the clock stability rule on the main tables' SRAM clock advance at FF
-  (+14.0 to +20.0 ps, run 4.0-M), and the designed clock top, which passes
-  it, draws 0.59 mW more and breaks the full-load goal
+- `clock-top`: the tree builder sets each table group gate at another level in
+  each build, so the SRAM clocks hung from the group drivers move with it and
+  the tree fails the clock stability rule
 
 Everything else in the table above is closed.
 
@@ -101,8 +95,8 @@ Everything else in the table above is closed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function and simulations, miters, proofs and layout, in four lanes side by side (26 steps in 6 min 1 s on an idle machine, commit 89eef3b) |
-| `make signoff` | Builds release 4.0's layout from a clean checkout, runs sign-off and every project check on the final layout, and counts a check open only where `signoff/pending` holds a row for each target it missed (SIGNOFF PASS and "13 passed, 0 failed, 3 open" in 21 min 9 s, run 4.0-N) |
+| `make ci` | The test command: function and simulations, miters, proofs and layout, in four lanes side by side (30 steps in {{ci_time}}) |
+| `make signoff` | Builds the layout of main from a clean checkout, runs sign-off and every project check on the final layout, and counts a check open only where `signoff/pending` holds a row for each target it missed ("{{signoff_steps}}" in {{run_time}}, run 4.1-K) |
 | `signoff run signoff/okabena_dtx.toml --release` | The release run, after `make signoff` in the same work tree |
 | `make views` | The hand-off views, read back against sign-off |
 
