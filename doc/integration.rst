@@ -4,7 +4,7 @@ Integration notes
 Okabena-DTX is delivered as a hard macro for one transmit chain.
 Four instances serve the four chains of the transceiver.
 This document gives what the parent level needs to place, connect, time and
-power release 4.0 of the macro, and what changes for a parent built on an
+power release 4.1 of the macro, and what changes for a parent built on an
 earlier release (section Earlier releases).
 The port behaviour is in the interface document, and the sizes and their
 derivation in the specification (section Floorplan).
@@ -16,7 +16,7 @@ Views
 ``build/handoff``.
 On a checkout of the commit that the release notes (section Rebuild and
 hand-off) name for a release's hand-off, they are that release's views.
-Release 4.0's views come from run release-4.0.
+Release 4.1's views come from run release-4.1.
 
 .. list-table::
    :header-rows: 1
@@ -252,22 +252,49 @@ earliest change of an input and the hold requirement of an output are both
 taken at that arrival, with minimum delays of 0.
 
 The parent balances its clock to the mean arrival at the port registers, the
-383 registers that take a data input or drive an output.
-For release 4.0 that arrival is 350.3 ps at SS, 253.7 ps at TT and 199.2 ps at
-FF, the port registers' mean of the interface table of run release-4.0
-(section Clock insertion delay below).
+registers that take a data input or drive an output.
+For release 4.1 that arrival is {{if_port_mean_ss}} ps at SS,
+{{if_port_mean_tt}} ps at TT and {{if_port_mean_ff}} ps at FF, the port
+registers' mean of the interface table (run 4.1-J, section Clock insertion
+delay below).
 The table times the final netlist on sign-off's extraction, the parasitics
 that the hand-off SPEF and Liberty views carry, so a parent that times the
 macro through its views sees the same insertion.
-The mean over all registers, from which the budgets count, lies within
-0.4 ps of it at every corner in the same table, and the parent allows for that
-difference when it applies the budgets.
+The same table gives the mean over all registers, from which the budgets
+count, and the parent allows for the difference between the two when it
+applies the budgets.
+
+A parent balanced to release 4.0 balanced its clock to that release's port
+registers' mean in the same table (run release-4.0).
+It keeps its balance where release 4.1's arrival lies within 5 ps of release
+4.0's at every corner, the bound that the clock tree holds against release
+3.2 (specification, section Clock tree targets), and otherwise balances its
+clock again to release 4.1's arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Release 4.1 (ps)
+     - Release 4.0 (ps)
+     - Difference (ps)
+   * - SS
+     - {{if_port_mean_ss}}
+     - 350.3
+     - {{if_port_mean_diff_ss}}
+   * - TT
+     - {{if_port_mean_tt}}
+     - 253.7
+     - {{if_port_mean_diff_tt}}
+   * - FF
+     - {{if_port_mean_ff}}
+     - 199.2
+     - {{if_port_mean_diff_ff}}
 
 The clock report of the final layout (``make final-clocks``) reads the port
-registers' mean 1.7 ps earlier at SS and 1.5 ps earlier at FF.
+registers' mean at {{port_mean_ss}} ps at SS and {{port_mean_ff}} ps at FF.
 It takes the same netlist, the same constraints with their 5% derates, the
-same rule for the port registers (383 clock pins in both) and the same
-midpoint of the early and late rising arrival, but it times the netlist on
+same rule for the port registers and the same midpoint of the early and late rising arrival, but it times the netlist on
 the flow's own extraction of the final layout (``build/pnr/7_eco.spef``,
 which the ECO stage writes), where the interface table reads sign-off's
 (``build/signoff_run/full/parasitics``).
@@ -310,14 +337,14 @@ Scan
 The macro holds 16 scan chains of SDFH flops, stitched along the clock tree's
 leaves and balanced to within one flop.
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
-In release 4.0 the chains are 545 and 546 flops long, the 44 spare flops among
-them (the scan check of run release-4.0).
+In release 4.1 the chains are {{chain_lengths}} flops long, the
+{{spare_groups}} spare flops among them (the scan check of run 4.1-J).
 The SRAMs and the three flops of the reset synchronizer are outside the
 chains.
-Each chain ends on one of the 16 flops nearest the ``scan_out`` pins at the
-west edge, none of them a spare flop, a flop that drives another output or a
-flop that takes a synchronizer output, so that the tail lies within a few um
-of its pin.
+Each chain starts at a design flop and ends on one of the 16 flops nearest the
+``scan_out`` pins at the west edge, none of them a spare flop, a flop that
+drives another output or a flop that takes a synchronizer output, so that the
+tail lies within a few um of its pin.
 The chains can be traced in the hand-off netlist through the SI pins of the
 scan flops.
 
@@ -350,8 +377,8 @@ rail are 5.4 um apart, with each VSS strap 2.7 um east of a VDD strap.
 The first VDD strap lies at the west edge (x from 1.24 to 2.84 um).
 Straps that lie wholly west of the notch run the full height of the
 northwest arm, and the others stop 1 um below the notch.
-Below M9 the grid holds M8 and sparse M5 and M6 straps over the M1 and M2
-rails (the specification, section Power grid).
+Below M9 the grid holds M8, M6 and M5 straps over the M1 and M2 rails, with
+the M5 straps 5.4 um apart (the specification, section Power grid).
 
 The drop of each rail is analysed with the parent's grid crossing the macro
 in rows 43.2 um apart, the same rows over the whole L, and reaching every M9
@@ -377,16 +404,19 @@ limits:
    :header-rows: 1
 
    * - Rail
+     - Release 4.1
      - Release 4.0
      - Releases 3.1 and 3.2
      - Release 3.0
      - Release 2.0, 1228.8 MHz
    * - VDD
+     - {{ir_vdd_mv}} mV ({{ir_vdd}}%)
      - 11.0 mV (1.57%)
      - 11.1 mV (1.58%)
      - 12.2 mV (1.74%)
      - 13.1 mV (1.87%)
    * - VSS
+     - {{ir_vss_mv}} mV ({{ir_vss}}%)
      - 11.7 mV (1.68%)
      - 12.0 mV (1.71%)
      - 13.2 mV (1.88%)
@@ -402,28 +432,32 @@ typical corner:
    :header-rows: 1
 
    * - Current per rail
+     - Release 4.1
      - Release 4.0
      - Releases 3.1 and 3.2
      - Release 3.0
      - Release 2.0
    * - Standard cells
+     - {{sc_current}} mA ({{sc_power}} mW)
      - 38.4 mA (26.88 mW)
      - 37.7 mA (26.42 mW)
      - 37.6 mA (26.34 mW)
      - 30.2 mA (21.12 mW)
    * - SRAMs, Liberty power and allowance
+     - {{sram_current}} mA ({{sram_power}} mW)
      - 74.3 mA (52.01 mW)
      - 74.3 mA (52.03 mW)
      - 74.3 mA (52.03 mW)
      - 62.2 mA (43.51 mW)
    * - Block
+     - {{block_current}} mA ({{block_power}} mW)
      - 112.7 mA (78.89 mW)
      - 112.1 mA (78.44 mW)
      - 111.9 mA (78.36 mW)
      - 92.3 mA (64.62 mW)
 
-The figures are sign-off's power at 0.70 V, from runs release-4.0, 3.1-F,
-3.0-C and 2.0-R.
+The figures are sign-off's power at 0.70 V, from runs 4.1-J, release-4.0,
+3.1-F, 3.0-C and 2.0-R.
 
 A parent whose feed is sparser, or does not reach every strap along those
 rows, must run the drop analysis of the macro again.
@@ -487,7 +521,11 @@ own as well.
    :widths: 22 78
 
    * - From release
-     - To move to release 4.0
+     - To move to release 4.1
+   * - 4.0
+     - New views, and the clock balanced again only where release 4.1's port
+       registers' mean arrival differs from release 4.0's by more than 5 ps
+       (section Clock and reset). ERROR and ID read as in release 4.0.
    * - 3.2
      - New views alone. The port registers' mean arrival in release 3.2's
        interface table (run release-3.2) lies within 1.3 ps of release
