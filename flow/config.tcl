@@ -109,6 +109,7 @@ set spare_tap_delay 20.0
 set spare_tap_penalty 40.0
 set spare_tap_limit 16
 set spare_tap_shares {0.0 0.5}
+set spare_tap_gates 3
 set spare_margin_floor 10.0
 set spare_skew_targets {SS 80.0 TT 60.0 FF 50.0}
 set spare_clock_aims {SS 50.0 TT 38.5 FF 32.0}

@@ -382,7 +382,8 @@ proc spare_unhook {gate} {
 # directly and through a tap, until a number of trials keep the limits. A net with guarded
 # registers below is never wired directly.
 proc spare_trials {gate taps {reach ""}} {
-  global block dbu branches taken baselines guarded shared_taps spare_margin_floor register_mean spare_clock_aims spare_reach spare_trials \
+  global block dbu branches taken baselines guarded shared_taps spare_margin_floor spare_tap_gates register_mean spare_clock_aims \
+    spare_reach spare_trials \
     spare_gates_per_branch spare_tap_limit spare_tap_shares spare_tap_delay spare_tap_penalty spare_sink_delay_limit spare_guarded_move
   if {$reach eq ""} {
     set reach $spare_reach
@@ -416,12 +417,14 @@ proc spare_trials {gate taps {reach ""}} {
   set flops [spare_flops $gate]
   set trials [list]
 
-  # a tap that serves other spare gates already takes this one too, at no new cell, where the
-  # other gates' flops stay inside the aims
+  # A tap that serves other spare gates takes this one too, at no new cell, where the other
+  # gates' flops stay inside the aims. Sharing stays within the near reach and a few gates a
+  # tap: a tap shared over 160 um drove five gates with a 153 ps edge and drew 0.15 mW in six
+  # taps (run 4.1-J).
   dict for {tap users} $shared_taps {
     set inst [$block findInst $tap]
     set distance [expr {double(abs([lindex [inst_center $inst] 0] - $x) + abs([lindex [inst_center $inst] 1] - $y)) / $dbu}]
-    if {$distance > $reach} {
+    if {$distance > $spare_reach || [llength $users] >= $spare_tap_gates} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
