@@ -6,59 +6,83 @@ SURVIVOR_SOURCES := sim/asap7_cells.sv rtl/dtx_clock_gate.sv rtl/dtx_align.sv rt
 
 .PHONY: survivor-parameters survivor-proofs survivor-proofs-mutants
 
-# The row pointer miter stands for peak_amp_line, so both of its lines must take the parameters
-# that the top gives that instance, and every port but the samples must be driven by the same
-# net, from the same port of the configuration unit, as in the top.
+# A line miter stands for one alignment line of the top, so both of its lines must take the
+# parameters that the top gives that instance, and every port but the samples must be driven
+# as in the top: by the same port of a unit that drives it there, or by the same constant.
+# The configuration unit is shared by both lines, keeps its name and is checked for its
+# parameters. A unit of the line's own, given as TOP_NAME=ROLE, stands in the miter as
+# original_ROLE and survivor_ROLE, and its parameters and inputs are checked in the same way.
 define survivor_parameters
 import re, sys
-top, miter = sys.argv[1:3]
+top, miter, line, *units = sys.argv[1:]
+samples = ("scan_en", "in_flags", "in_data", "out_flags", "out_data")
 
-def instance(text, module, name):
+def instance(text, name):
     header = re.search(rf"\)\s*{name}\s*\(", text)
-    start = text.rfind(f"{module} #(", 0, header.start()) if header else -1
-    if start < 0:
-        print(f"no {module} {name}")
-        return {}, {}
-    blocks = (text[start:header.start()], text[header.end():text.index(");", header.end())])
-    return [dict(re.findall(r"\.(\w+)\s*\(([^()]*)\)", block)) for block in blocks]
+    starts = list(re.finditer(r"\b(\w+) #\(", text[:header.start()])) if header else []
+    if not starts:
+        print(f"no instance {name}")
+        return None, {}, {}
+    blocks = (text[starts[-1].end():header.start()], text[header.end():text.index(");", header.end())])
+    return (starts[-1].group(1), *[dict((port, net.strip()) for port, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", block)) for block in blocks])
 
 def resolved(text, given):
     values = dict(re.findall(r"(?:local)?param(?:eter)? int (\w+) = (\d+)", text))
-    return {name: values.get(value.strip(), value.strip()) for name, value in given.items()}
+    return {name: values.get(value, value) for name, value in given.items()}
 
-def driven(text, ports):
-    config = instance(text, "dtx_config", "config_unit")[1]
-    sources = {net.strip(): port for port, net in config.items()}
-    return {port: (ports[port].strip(), sources.get(ports[port].strip())) for port in ports
-            if port not in ("scan_en", "in_flags", "in_data", "out_flags", "out_data")}
+def inputs(module):
+    source = open(f"rtl/{module.removesuffix('_survivor')}.sv").read()
+    return set(re.findall(r"input\s+logic\s*(?:\[[^\]]*\]\s*)*(\w+)", source))
+
+def driven(text, ports, drivers):
+    sources = {}
+    for role, name in drivers:
+        for port, net in instance(text, name)[2].items():
+            if not re.match(r"[\d'(]", net):
+                sources.setdefault(net, f"{role}.{port}")
+    return {port: sources.get(net, net) for port, net in ports.items() if port not in samples}
+
+def described(text, name, drivers):
+    module, parameters, ports = instance(text, name)
+    drivers = [(role, driver) for role, driver in drivers if driver != name]
+    if name == "config_unit":
+        ports = {}
+    elif module and module.removesuffix("_survivor") != "dtx_align":
+        ports = {port: net for port, net in ports.items() if port in inputs(module)}
+    return resolved(text, parameters), driven(text, ports, drivers)
 
 top_text, miter_text = open(top).read(), open(miter).read()
-parameters, ports = instance(top_text, "dtx_align", "peak_amp_line")
-expected = (resolved(top_text, parameters), driven(top_text, ports))
+own = [unit.split("=") for unit in units if "=" in unit]
+top_drivers = [("config_unit", "config_unit")] + [(role, name) for name, role in own]
+pairs = [(line, "original", "original"), (line, "survivor", "survivor"), ("config_unit", "config_unit", "original")]
+for name, role in own:
+    pairs += [(name, f"original_{role}", "original"), (name, f"survivor_{role}", "survivor")]
 failed = False
-for module, name in (("dtx_align", "original"), ("dtx_align_survivor", "survivor")):
-    line_parameters, line_ports = instance(miter_text, module, name)
-    found = (resolved(miter_text, line_parameters), driven(miter_text, line_ports))
+for top_name, miter_name, copy in pairs:
+    miter_drivers = [("config_unit", "config_unit")] + [(role, f"{copy}_{role}") for _, role in own]
+    expected = described(top_text, top_name, top_drivers)
+    found = described(miter_text, miter_name, miter_drivers)
     for index, what in enumerate(("parameter", "port")):
         for key in sorted(set(found[index]) | set(expected[index])):
             if found[index].get(key) != expected[index].get(key):
-                print(f"{name}: {what} {key} {found[index].get(key)}, in peak_amp_line {expected[index].get(key)}")
+                print(f"{miter_name}: {what} {key} {found[index].get(key)}, in {top_name} {expected[index].get(key)}")
                 failed = True
 if failed:
-    sys.exit("the row pointer miter does not match peak_amp_line of the top")
-print(f"peak_amp_line as in the miter: {expected[0]}, {len(expected[1])} ports driven alike")
+    sys.exit(f"{miter} does not match {line} of the top")
+print(f"{line} as in {miter}: {len(pairs)} instances with the parameters and drivers of the top")
 endef
 
 survivor-parameters: export SURVIVOR_PARAMETERS = $(survivor_parameters)
-survivor-parameters: $(SURVIVOR_TOP) tests/survivors/write_row_miter.sv
-	@python3 -c "$$SURVIVOR_PARAMETERS" $(SURVIVOR_TOP) tests/survivors/write_row_miter.sv
+survivor-parameters: $(SURVIVOR_TOP) tests/survivors/write_row_miter.sv tests/survivors/phase_bypass_miter.sv
+	@python3 -c "$$SURVIVOR_PARAMETERS" $(SURVIVOR_TOP) tests/survivors/write_row_miter.sv peak_amp_line
+	@python3 -c "$$SURVIVOR_PARAMETERS" $(SURVIVOR_TOP) tests/survivors/phase_bypass_miter.sv peak_phase_line peak_phase_decode=decode
 
 # One miter a line of the list: name, sby file, source, module, text, replacement and
 # description, split by tabs, with \n for a line break and - for no change. Each run gets a
 # tree of its own under SURVIVOR_DIR, in which the copy of the module is generated as
-# survivor/MODULE_survivor.sv. sby takes the paths of its [files] from that tree. A run passes
-# only on PASS in the status file of both its proof and its cover task, so a proof whose
-# properties are never reached fails as well.
+# survivor/MODULE_survivor.sv. sby takes the paths of its [files] from that tree. Every task of
+# the sby file but mutants is run, a proof and a cover task at least, and a run passes only on
+# PASS in the status file of each, so a proof whose properties are never reached fails as well.
 survivor-proofs: survivor-parameters $(SURVIVOR_LIST) $(SURVIVOR_SOURCES)
 	@rm -rf $(SURVIVOR_DIR)/proofs
 	@mkdir -p $(SURVIVOR_DIR)/proofs
@@ -74,7 +98,12 @@ survivor-proofs: survivor-parameters $(SURVIVOR_LIST) $(SURVIVOR_SOURCES)
 	      "$$find" "$$replacement" $$module $${module}_survivor < /dev/null; then \
 	    echo "$$name ($$description): copy not generated"; failed=1; continue; \
 	  fi; \
-	  for task in prove cover; do \
+	  tasks=$$(sby --dumptasks tests/survivors/$$sby < /dev/null | grep -vx mutants); \
+	  case " $$(echo $$tasks) " in \
+	    *" prove "*" cover "*) ;; \
+	    *) echo "$$name ($$description): no prove and cover task in $$sby"; failed=1; continue ;; \
+	  esac; \
+	  for task in $$tasks; do \
 	    (cd $$tree && sby -f -d $$task tests/survivors/$$sby $$task < /dev/null > $$task.log 2>&1); \
 	    status=; seconds=; read -r status code seconds 2>/dev/null < $$tree/$$task/status; \
 	    echo "$$name $$task ($$description): $${status:-no status} in $${seconds:-?} s"; \
