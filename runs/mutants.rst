@@ -695,3 +695,117 @@ RTL of the top, where the gate clocks ``peak_seen`` alone.
 The miter names the registers of ``dtx_config``, so a register added there
 starts free in each copy and fails the proof until it is paired.
 The collision top reaches ``config_unit`` and ``ingress`` by name.
+
+Release 4.1
+-----------
+
+Survivor 104
+~~~~~~~~~~~~
+
+The function step of sign-off
+(``signoff run signoff/okabena_dtx.toml --only lock,design,bench,coverage,mutants``)
+passed on commit ``0a5c7e1`` and left a new survivor among five:
+
+.. code-block:: text
+
+   survivor 104 (control): rtl/dtx_align_decode.sv:21: peak_phase_decode.bypass stuck at 0
+
+With the mutant, ``peak_phase_line`` runs through its rows at a delay of 0,
+where the RTL takes its bypass.
+The decode then gives 0 beats and 0 lanes, so ``line_flags`` equals
+``staged_flags`` and ``near_row`` equals ``write_row``.
+The row written at an edge is selected at that edge and read by the output
+register at the next, which is the stage count of the bypass register.
+The difference lies in the state.
+The mutated line moves ``write_row`` and flushes its rows after every beat,
+while the line of the RTL keeps its rows and pointer still.
+An alignment write is accepted only in the transmit-off window, when both
+lines are empty again, and the egress takes a lane's peaking phase only under
+its flag (at a local reset edge the two lines load different ``out_data`` with
+every flag clear).
+Mutant 95 of release 4.0, the same change on ``main_amp_line``, rests on the
+same argument without a proof.
+
+The miter ``tests/survivors/phase_bypass_miter.sv`` runs the peaking phase line
+and its decode as the top builds them (ALIGN_DEPTH 64, DELAY_TERMS 1, no quiet
+bypass, no row pointers) beside a copy whose decode is generated with the
+mutant, from any start and with resets of at least three edges.
+One configuration unit drives both decoders from free packets.
+A packet is accepted only after 24 edges without a flag at the line's input,
+while the top gives more than 80: the ingress accepts a packet at p only when
+p >= n + 97 for the last beat n, the flags of that beat reach the line at
+n + 15, and the write lands at p + 2.
+``out_flags`` is compared in every cycle after the first release, and each lane
+of ``out_data`` where its flag is set.
+The invariants state that at delay 0 the rows of the RTL's line hold no flag
+and the mutated line's row under ``near_select`` holds what the bypass register
+holds, that at every other delay the mutated line is the RTL's line with every
+row moved by the distance between the two write pointers, and that flags,
+``flush_count`` and the edges since the last input flag bound each other, so
+that both lines are empty when a write lands.
+
+The solver proves the control properties in 30 s, and one data bit beside them
+in about 30 s, but it ran past two minutes with four bits and past ten with all
+twelve.
+The sby file therefore holds a ``prove`` task for the control properties with no
+data compared, and twelve tasks ``bit_0`` to ``bit_11``, each of which assumes
+the control properties and compares one bit of every lane.
+The split is sound, because the ``prove`` task shows the control properties in
+every reachable state.
+The survivor rule of the make file now runs every task of a miter but
+``mutants`` and fails a miter without a ``prove`` or a ``cover`` task.
+The cover task reaches a sample through the bypass, a write of a delay of at
+least five and a sample through the rows with all four flags set, with no reset
+between and the two write pointers apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - Task
+     - Claim
+     - Method
+     - Result, time
+   * - ``prove``
+     - Flags, pointers, counters and ``out_flags`` equal or paired
+     - k-induction, 2 steps
+     - Proved, 30 s
+   * - ``bit_0`` to ``bit_11``
+     - One bit of rows, selected lanes and ``out_data`` under its flag
+     - k-induction, 2 steps
+     - Proved, 30 s to 37 s each
+   * - ``cover``
+     - Bypass, write and line in one run
+     - Cover, 120 steps
+     - Reached, 38 s
+
+``make survivor-proofs-mutants`` makes four second changes in the copy of the
+decode, and a bounded check of 80 steps from reset finds each of them:
+
+.. code-block:: text
+
+   phase_bypass mutant 1 (no lane rotation): FAIL in 25 s
+   phase_bypass mutant 2 (bypass at a delay of one beat): FAIL in 27 s
+   phase_bypass mutant 3 (near wrap one row long): FAIL in 20 s
+   phase_bypass mutant 4 (far wrap one row short): FAIL in 19 s
+   19 of 19 mutants make their miter fail
+
+With packets accepted at any time and only ``out_flags`` and ``out_data``
+compared, the same check fails on the copy with the mutant alone at step 13:
+a sample passes the line at delay 0 and a write of 8 lands behind it, so
+``out_data`` of lane 0 differs under its flag.
+The transmit-off window is therefore what keeps survivor 104 from the outputs.
+
+The parameter check of the row pointer miter now checks any line miter against
+its line in the top, with the decode of the line where it has one of its own.
+It fails when the top gives ``peak_phase_line`` two delay terms, when
+``peak_phase_decode`` takes ``align_main_ap`` as its second term, when
+``peak_phase_line`` takes its bypass from ``peak_amp_bypass`` or is renamed,
+when ``peak_amp_line`` has no row pointers, and when the miter's mutated line
+takes the bypass of the other decode.
+
+The window itself is not proved here.
+It rests on the ingress counter and on the latency of the peak-active flags,
+which the bench shows at the outputs.
+Left unchecked are scan shift, since ``scan_en`` is held at 0, and the
+netlists.

@@ -30,10 +30,10 @@ module phase_bypass_miter #(
   localparam int QUIET_EDGES = 24;
 
   // proof tasks
-  // Every data bit takes the same path under the same flags and selects, and the solver
-  // proves one bit at a time within minutes where all twelve together exceed an hour. The
-  // control task proves every control property with no data compared, and each data task
-  // assumes them and compares bits DATA_FIRST to DATA_LAST of every lane.
+  // Every data bit takes its own path under the shared flags and selects. The solver proves
+  // one bit in about half a minute, but four bits together ran past two minutes and all twelve
+  // past ten, so the prove task proves the control properties with no data compared, and each
+  // bit task assumes them and compares bits DATA_FIRST to DATA_LAST of every lane.
   localparam logic [11:0] DATA_MASK = 12'((13'h1fff << DATA_FIRST) & (13'h0fff >> (11 - DATA_LAST)));
 
   `define CONTROL(condition) if (ASSUME_CONTROL) assume (condition); else assert (condition)
@@ -208,10 +208,10 @@ module phase_bypass_miter #(
   end
 
   // transmit-off window
-  // The ingress accepts a packet only B = 96 cycles after the last beat, and a beat sets the
-  // line's input flags at edge 15 only, so the line has been idle for at least 80 edges when
-  // an alignment write lands. The miter asks for QUIET_EDGES. A local reset drops the flags
-  // in flight and counts as quiet.
+  // The ingress accepts a packet at p only when p >= n + 97 for the last beat n, and the
+  // beat's flags reach the line's input at n + 15 alone, so more than 80 edges without a flag
+  // precede a write at p + 2. The miter asks for QUIET_EDGES. A local reset drops the flags in
+  // flight and counts as quiet.
   logic [4:0] quiet = 5'd0;
 
   always_ff @(posedge clk) begin

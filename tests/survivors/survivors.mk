@@ -21,8 +21,7 @@ def instance(text, name):
     header = re.search(rf"\)\s*{name}\s*\(", text)
     starts = list(re.finditer(r"\b(\w+) #\(", text[:header.start()])) if header else []
     if not starts:
-        print(f"no instance {name}")
-        return None, {}, {}
+        sys.exit(f"no instance {name}")
     blocks = (text[starts[-1].end():header.start()], text[header.end():text.index(");", header.end())])
     return (starts[-1].group(1), *[dict((port, net.strip()) for port, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", block)) for block in blocks])
 
@@ -99,10 +98,9 @@ survivor-proofs: survivor-parameters $(SURVIVOR_LIST) $(SURVIVOR_SOURCES)
 	    echo "$$name ($$description): copy not generated"; failed=1; continue; \
 	  fi; \
 	  tasks=$$(sby --dumptasks tests/survivors/$$sby < /dev/null | grep -vx mutants); \
-	  case " $$(echo $$tasks) " in \
-	    *" prove "*" cover "*) ;; \
-	    *) echo "$$name ($$description): no prove and cover task in $$sby"; failed=1; continue ;; \
-	  esac; \
+	  for required in prove cover; do \
+	    echo "$$tasks" | grep -qx $$required || { echo "$$name ($$description): no $$required task in $$sby"; failed=1; }; \
+	  done; \
 	  for task in $$tasks; do \
 	    (cd $$tree && sby -f -d $$task tests/survivors/$$sby $$task < /dev/null > $$task.log 2>&1); \
 	    status=; seconds=; read -r status code seconds 2>/dev/null < $$tree/$$task/status; \
@@ -118,7 +116,8 @@ survivor-proofs: survivor-parameters $(SURVIVOR_LIST) $(SURVIVOR_SOURCES)
 # change, or, for a miter without a change of its own, in the source, so that both tables
 # carry it. For the tables the mutants task is the proof itself, whose engine finds a
 # counterexample of any length. For the row pointer it is a check from reset over 24 steps,
-# because the base case of its induction covers only four.
+# because the base case of its induction covers only four, and for the peaking phase line one
+# over 80 steps, which compares all twelve data bits at once.
 survivor-proofs-mutants: $(SURVIVOR_LIST) $(SURVIVOR_SOURCES)
 	@rm -rf $(SURVIVOR_DIR)/mutants
 	@mkdir -p $(SURVIVOR_DIR)/mutants
