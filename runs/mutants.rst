@@ -720,9 +720,9 @@ The difference lies in the state.
 The mutated line moves ``write_row`` and flushes its rows after every beat,
 while the line of the RTL keeps its rows and pointer still.
 An alignment write is accepted only in the transmit-off window, when both
-lines are empty again, and the egress takes a lane's peaking phase only under
-its flag (at a local reset edge the two lines load different ``out_data`` with
-every flag clear).
+lines are empty again.
+At a local reset edge the two lines load different ``out_data``, but every flag
+is clear then, and the egress takes a lane's peaking phase only under its flag.
 Mutant 95 of release 4.0, the same change on ``main_amp_line``, rests on the
 same argument without a proof.
 
@@ -773,21 +773,21 @@ between and the two write pointers apart.
    * - ``bit_0`` to ``bit_11``
      - One bit of rows, selected lanes and ``out_data`` under its flag
      - k-induction, 2 steps
-     - Proved, 30 s to 37 s each
+     - Proved, 28 s to 36 s each
    * - ``cover``
      - Bypass, write and line in one run
      - Cover, 120 steps
-     - Reached, 38 s
+     - Reached, 41 s
 
 ``make survivor-proofs-mutants`` makes four second changes in the copy of the
 decode, and a bounded check of 80 steps from reset finds each of them:
 
 .. code-block:: text
 
-   phase_bypass mutant 1 (no lane rotation): FAIL in 25 s
-   phase_bypass mutant 2 (bypass at a delay of one beat): FAIL in 27 s
-   phase_bypass mutant 3 (near wrap one row long): FAIL in 20 s
-   phase_bypass mutant 4 (far wrap one row short): FAIL in 19 s
+   phase_bypass mutant 1 (no lane rotation): FAIL in 24 s
+   phase_bypass mutant 2 (bypass at a delay of one beat): FAIL in 28 s
+   phase_bypass mutant 3 (near wrap one row long): FAIL in 18 s
+   phase_bypass mutant 4 (far wrap one row short): FAIL in 17 s
    19 of 19 mutants make their miter fail
 
 With packets accepted at any time and only ``out_flags`` and ``out_data``
@@ -795,6 +795,11 @@ compared, the same check fails on the copy with the mutant alone at step 13:
 a sample passes the line at delay 0 and a write of 8 lands behind it, so
 ``out_data`` of lane 0 differs under its flag.
 The transmit-off window is therefore what keeps survivor 104 from the outputs.
+
+With the new miter ``make survivor-proofs`` takes 9 min 54 s, of which the
+fourteen tasks of ``phase_bypass`` take 7 min 29 s, and
+``make survivor-proofs-mutants`` takes 4 min 7 s, the two run side by side on
+one thread each.
 
 The parameter check of the row pointer miter now checks any line miter against
 its line in the top, with the decode of the line where it has one of its own.
