@@ -36,11 +36,9 @@ FIX_SITE_REGISTERS = (
     ("configuration unit", re.compile(r"^config_unit\.")),
     ("valid and active flags", re.compile(r"(valid|active)[^.]*$")),
 )
-# the row selects of the alignment lines (the peaking amplitude line's row pointers select the
-# flags' rows), the lines' output registers behind the beat select and lane rotation, and
-# egress's code registers behind the mute and phase ring selects
-OUTPUT_SELECTS = re.compile(r"^((main_amp|peak_amp|peak_phase)_line\.((near|far)_select|row_pointers\.(near|far)_pointer"
-                            r"|lane_stage\[\d+\]\.aligned)"
+# the row selects of the alignment lines, the lines' output registers behind the beat select
+# and lane rotation, and egress's code registers behind the mute and phase ring selects
+OUTPUT_SELECTS = re.compile(r"^((main_amp|peak_amp|peak_phase)_line\.((near|far)_select|lane_stage\[\d+\]\.aligned)"
                             r"|egress\.(slot_count|lane_stage\[\d+\]\.(am|pm)_(main|peak)_lane))")
 
 
