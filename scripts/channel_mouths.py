@@ -282,6 +282,7 @@ def main():
 
     if full:
         print(f"channel mouths: FAIL, {len(full)} full GCells in the mouths")
+        print("MISSED channel-mouths")
         return 1
     print(f"channel mouths: PASS, no full GCell in {len(mouth_list)} mouths on {len(route.directions)} layers")
     return 0
