@@ -612,8 +612,8 @@ alignment and table RTL and the clock tree, spare and configuration scripts,
 in ordinary operation, at limits and mode changes (the stability rebuilds,
 scan shift, reset, a later metal fix) and against the budgets.
 The plan was amended by each fix before the runs.
-K7 to K12 were found in the runs of release 4.1 (run record index, runs 4.1-A
-to 4.1-J), and each changed the design or the flow before the final run, or
+K7 to K15 were found in the runs of release 4.1 (run record index, runs 4.1-A
+to 4.1-L), and each changed the design or the flow before the final run, or
 stands open where no fix was found.
 
 .. list-table::
@@ -629,17 +629,17 @@ stands open where no fix was found.
      - Computing the quasi-static terms at the configuration write gains nothing, because the ``peak_amp_*`` registers already load there; the 547 ps left in the peaking amplitude line's flag path depend on ``write_row``, which steps every active cycle, and synthesis spent an earlier gain on this path again elsewhere (512 ps at 12 SLVT became 511 ps at 5 SLVT).
      - high
      - Near and far row pointer registers step with ``write_row`` and load at reset and at the accepted write, so the flag path takes no arithmetic on ``write_row``. The fix-site reserve is a constraint that synthesis and the flow's repair see at the fix-site endpoints, outside the hand-off constraints.
-     - ``make align-pointer-proof`` (the invariant from reset and after any start with reset, and a run from any start without reset that must fail) and ``make align-pointer-mutants`` (19 of 19 caught); ``make check-cycle-match`` against releases 4.0 and 3.2; ``make reserve-check`` and ``make reserve-check-mutants``; the fix-site table on the final layout (``make final-fix-sites``, run 4.1-J).
+     - ``make align-pointer-proof`` (the invariant from reset and after any start with reset, and a run from any start without reset that must fail) and ``make align-pointer-mutants`` (19 of 19 caught); ``make check-cycle-match`` against releases 4.0 and 3.2; ``make reserve-check`` and ``make reserve-check-mutants``; the fix-site table on the final layout (``make final-fix-sites``, run 4.1-L).
    * - K2
      - Trimmed in every build, the SRAM chains read their target advance in each stability rebuild by construction, and one region over about 9,000 registers hid the +10.9 ps move of ``main_0``'s input registers at FF in run 4.0-M.
      - high
      - Rebuilds replay the stage's pin chain and SRAM trims from ``3_cts_clock_choices.txt``. The rule reads one group per table group gate and the rest, each SRAM clock pin's arrival and advance, and the port registers' mean and window, at SS and FF.
-     - ``make clock-stability``: fails on release 4.0's tree with the main group's move shown (run 4.1-A, 34 faults, +9.5 ps at SS), and on release 4.1's tree (run 4.1-J), open under the row ``clock-top`` (K7).
+     - ``make clock-stability``: fails on release 4.0's tree with the main group's move shown (run 4.1-A, 34 faults, +9.5 ps at SS), and on release 4.1's tree (run 4.1-L), open under the row ``clock-top`` (K7).
    * - K3
      - Hung from the table group gate's own output, the pair buffers' wire slowed every register behind the gate by about 50 ps, which would take ``main_table.amp_active`` from +82.5 to about +32.5 ps and two more fix-site groups under 40 ps.
      - high
      - A BUFx12f placed beside each table group gate before the build drives the branch through one BUFx4f stage, and the pair chains hang from the driver.
-     - The clock report (``make final-clocks``) and the fix-site table on the final layout (run 4.1-J).
+     - The clock report (``make final-clocks``) and the fix-site table on the final layout (run 4.1-L).
    * - K4
      - The read paths into ``amp_14`` gain the advance one for one at SS; an advance of 30 ps at FF would leave the main ``amp_14`` group about 10 ps short of the reserve.
      - medium
@@ -649,39 +649,54 @@ stands open where no fix was found.
      - The skew shortfall was sized at SS, but the skew scales by about 0.77 to TT and 0.64 to FF, so a 6.1 ps gain at SS gives 80.0 / 61.4 / 50.9 ps and misses TT and FF.
      - medium
      - Every tried hookup is timed at SS, TT and FF against each corner's window, with the latest spare flop aimed at most 50 ps after the mean at SS.
-     - The clock report at SS, TT and FF on the flow's extraction (``make final-clocks``) and on sign-off's (run 4.1-J).
+     - The clock report at SS, TT and FF on the flow's extraction (``make final-clocks``) and on sign-off's (run 4.1-L).
    * - K6
      - A direct hookup may hold its net back by 8 ps, but the spares rebuild already moves the port window by 4.4 ps of its 5, and four spare gates on one net once left the ``bb_cfg`` input path at +1.5 ps.
      - medium
      - A net with port registers or the ingress flags ``sample_ahead`` and ``cfg_ahead`` below it takes a tap, and no hookup moves such a register by more than 0.5 ps at any corner.
-     - The clock tree stage's log of each hookup with the guarded registers' move; ``make clock-stability``; the port paths in sign-off's slack check and the ingress groups in the fix-site table (run 4.1-J).
+     - The clock tree stage's log of each hookup with the guarded registers' move; ``make clock-stability``; the port paths in sign-off's slack check and the ingress groups in the fix-site table (run 4.1-L).
    * - K7
      - The tree builder sets each table group gate at another level in each build and evens that out below the gate, so the SRAM clocks, hung above those levels, moved by up to 26 ps at SS in the rebuilds while the groups' registers kept their arrival, and the builder's insertion itself moved by up to 12 ps without the spares.
      - medium
      - None found: more stages below the drivers, the pairs hung 3 to 5 cells above their input registers and the groups' trees built as clocks of their own each failed the rule (runs 4.1-C to 4.1-F, run record Release 4.1 clock tree). The miss stands open under the row ``clock-top``.
-     - ``make clock-stability`` on each form and on run 4.1-J.
+     - ``make clock-stability`` on each form and on run 4.1-L.
    * - K8
      - The nets of the group drivers and of the SRAM chain stages carried the names of their cells, and sign-off's extraction left those 12 nets without parasitics (run 4.1-H).
      - medium
      - The stage names its nets apart from their cells.
-     - Sign-off's parasitics check on runs 4.1-I and 4.1-J.
+     - Sign-off's parasitics check on runs 4.1-I and 4.1-L.
    * - K9
      - At the table row's east end no net of ungated registers lies within 80 um of the spare gates, which took the early nets that feed the group gates and clocked their flops up to 122 ps ahead of the mean, and the tap budget ran out before the last gate chose (run 4.1-H).
      - medium
      - A gate with no hookup inside the window within 80 um looks within 160 um, a tap may sit at the net or halfway, and a tap that serves other spare gates takes one more where their flops stay inside the window.
-     - The clock report's spare flops and spare-only clock cells on runs 4.1-I and 4.1-J.
+     - The clock report's spare flops and spare-only clock cells on runs 4.1-I and 4.1-L.
    * - K10
      - The restitch put a spare flop first in a scan chain, where the clock report counts it among the port registers behind ``scan_in``, 25.0 ps from their mean at SS (run 4.1-H).
      - medium
      - Every chain starts at a design flop.
-     - The clock report's port registers' window and the scan check on runs 4.1-I and 4.1-J.
+     - The clock report's port registers' window and the scan check on runs 4.1-I and 4.1-L.
    * - K11
      - The peaking group's clock cells in the table channels, at row ends up to 6 um of rail from the channel's one M5 pair, took the static drop to 2.27% on VSS and 2.02% on VDD against the 2.0% goal (run 4.1-I).
      - high
      - M5 straps every 5.4 um.
-     - Sign-off's drop check and goal (1.39% on run 4.1-G, and run 4.1-J); the channel mouth and spare checks on run 4.1-G.
+     - Sign-off's drop check and goal (1.39% on run 4.1-G, and run 4.1-L); the channel mouth and spare checks on run 4.1-G.
    * - K12
      - After the threshold recovery moved two hold buffers of ``scan_in[13]`` to RVT, sign-off read that port path at +8.6 ps against the 10 ps of every port path, because the ECO's session counts the port budgets from a reference register of its own (run 4.1-G).
      - medium
      - Port paths keep 20 ps in the recovery.
-     - Sign-off's setup slack on run 4.1-G after the fix (+10.3 ps) and on run 4.1-J.
+     - Sign-off's setup slack on run 4.1-G after the fix (+10.3 ps) and on run 4.1-L.
+   * - K13
+     - Outside every fix-site class, the row pointers took the path from ``staged_flags`` through ``line_active`` and ``write_row``'s next value into their load value without the reserve, and ``peak_amp_line.staged_flags`` ended 4.4 ps short of it (+35.6 ps, run 4.1-J).
+     - medium
+     - Tried: the row pointers as output selects, like the lines' row selects, which put the reserve on that path in synthesis and repair and left no group short (run 4.1-K); synthesis then grew by 1,376 cells and the utilization at the floorplan read 55.08% without the spares, over 54% +/- 1, so the change went back. On the final layout the group holds the reserve without it (run 4.1-L), but the path stays outside the reserve that synthesis and repair keep.
+     - The fix-site table on runs 4.1-J, 4.1-K and 4.1-L; the floorplan check on run 4.1-K.
+   * - K14
+     - One spare tap shared over 160 um drove five spare gates with a 153 ps edge at its output (180 ps at ``spare_gate_11/CLK``), and the six taps drew 0.147 mW, above the 0.114 mW of release 3.1's 17 buffers (run 4.1-J).
+     - medium
+     - A tap is shared only within 80 um and by at most three gates. The worst spare gate clock edge fell to 144 ps at SS, but the eight taps draw 0.163 mW, mostly those that reach the table row's east end from up to 158 um away; the count stays the target, and the power is stated in the release notes.
+     - The clock report's slew by class and the power breakdown's class of clock cells that serve spare gates alone (run 4.1-L).
+   * - K15
+     - With M5 straps every 5.4 um, the route of the final layout left one GCell of the second table channel's mouth full on M5 (11 of 11 tracks at (75.8, 42.2) um, run 4.1-L), where run 4.1-G's route of the same netlist had left every mouth GCell below full.
+     - medium
+     - None in this release; the miss stands open under the row ``channel-mouths``.
+     - ``make check-channel-mouths``, a step of ``make signoff`` (run 4.1-L).

@@ -253,9 +253,9 @@ taken at that arrival, with minimum delays of 0.
 
 The parent balances its clock to the mean arrival at the port registers, the
 registers that take a data input or drive an output.
-For release 4.1 that arrival is {{if_port_mean_ss}} ps at SS,
-{{if_port_mean_tt}} ps at TT and {{if_port_mean_ff}} ps at FF, the port
-registers' mean of the interface table (run 4.1-J, section Clock insertion
+For release 4.1 that arrival is 348.0 ps at SS,
+252.2 ps at TT and 198.1 ps at FF, the port
+registers' mean of the interface table (run 4.1-L, section Clock insertion
 delay below).
 The table times the final netlist on sign-off's extraction, the parasitics
 that the hand-off SPEF and Liberty views carry, so a parent that times the
@@ -279,20 +279,20 @@ clock again to release 4.1's arrival:
      - Release 4.0 (ps)
      - Difference (ps)
    * - SS
-     - {{if_port_mean_ss}}
+     - 348.0
      - 350.3
-     - {{if_port_mean_diff_ss}}
+     - -2.3
    * - TT
-     - {{if_port_mean_tt}}
+     - 252.2
      - 253.7
-     - {{if_port_mean_diff_tt}}
+     - -1.5
    * - FF
-     - {{if_port_mean_ff}}
+     - 198.1
      - 199.2
-     - {{if_port_mean_diff_ff}}
+     - -1.1
 
 The clock report of the final layout (``make final-clocks``) reads the port
-registers' mean at {{port_mean_ss}} ps at SS and {{port_mean_ff}} ps at FF.
+registers' mean at 345.9 ps at SS and 196.3 ps at FF.
 It takes the same netlist, the same constraints with their 5% derates, the
 same rule for the port registers and the same midpoint of the early and late rising arrival, but it times the netlist on
 the flow's own extraction of the final layout (``build/pnr/7_eco.spef``,
@@ -337,8 +337,8 @@ Scan
 The macro holds 16 scan chains of SDFH flops, stitched along the clock tree's
 leaves and balanced to within one flop.
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
-In release 4.1 the chains are {{chain_lengths}} flops long, the
-{{spare_groups}} spare flops among them (the scan check of run 4.1-J).
+In release 4.1 the chains are 545 to 546 flops long, the
+42 spare flops among them (the scan check of run 4.1-L).
 The SRAMs and the three flops of the reset synchronizer are outside the
 chains.
 Each chain starts at a design flop and ends on one of the 16 flops nearest the
@@ -410,13 +410,13 @@ limits:
      - Release 3.0
      - Release 2.0, 1228.8 MHz
    * - VDD
-     - {{ir_vdd_mv}} mV ({{ir_vdd}}%)
+     - 8.7 mV (1.24%)
      - 11.0 mV (1.57%)
      - 11.1 mV (1.58%)
      - 12.2 mV (1.74%)
      - 13.1 mV (1.87%)
    * - VSS
-     - {{ir_vss_mv}} mV ({{ir_vss}}%)
+     - 9.8 mV (1.39%)
      - 11.7 mV (1.68%)
      - 12.0 mV (1.71%)
      - 13.2 mV (1.88%)
@@ -438,25 +438,25 @@ typical corner:
      - Release 3.0
      - Release 2.0
    * - Standard cells
-     - {{sc_current}} mA ({{sc_power}} mW)
+     - 38.0 mA (26.602 mW)
      - 38.4 mA (26.88 mW)
      - 37.7 mA (26.42 mW)
      - 37.6 mA (26.34 mW)
      - 30.2 mA (21.12 mW)
    * - SRAMs, Liberty power and allowance
-     - {{sram_current}} mA ({{sram_power}} mW)
+     - 74.3 mA (52.01 mW)
      - 74.3 mA (52.01 mW)
      - 74.3 mA (52.03 mW)
      - 74.3 mA (52.03 mW)
      - 62.2 mA (43.51 mW)
    * - Block
-     - {{block_current}} mA ({{block_power}} mW)
+     - 112.3 mA (78.62 mW)
      - 112.7 mA (78.89 mW)
      - 112.1 mA (78.44 mW)
      - 111.9 mA (78.36 mW)
      - 92.3 mA (64.62 mW)
 
-The figures are sign-off's power at 0.70 V, from runs 4.1-J, release-4.0,
+The figures are sign-off's power at 0.70 V, from runs 4.1-L, release-4.0,
 3.1-F, 3.0-C and 2.0-R.
 
 A parent whose feed is sparser, or does not reach every strap along those

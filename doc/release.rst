@@ -120,7 +120,7 @@ and hand-off.
 Targets of release 4.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Figures of run 4.1-J beside release 4.0's of run 4.0-L.
+Figures of run 4.1-L beside release 4.0's of run 4.0-L.
 The clock report (``make final-clocks``) times the final netlist on the flow's
 own extraction, and the hand-off interface table on sign-off's.
 
@@ -131,68 +131,68 @@ own extraction, and the hand-off interface table on sign-off's.
      - Release 4.1
      - Release 4.0
    * - Setup at SS, hold at FF
-     - {{setup_ss}} ps, {{hold_ff}} ps
+     - +10.1 ps, +7.1 ps
      - +10.0 ps, +5.5 ps
    * - Scan shift, worst check
-     - {{shift_check}} ps
+     - +276.6 ps
      - +280.8 ps
    * - Worst port path at SS, func (sign-off)
-     - {{port_in_worst}}, outputs {{port_out_worst}}
+     - +13.4 ps (``scan_in[13]``), outputs +90.1 ps (``scan_out[8]``)
      - +20.3 ps (``scan_in[10]``), outputs +52.5 ps
    * - Full load, back-off, idle
-     - {{full_load}} mW, {{backoff_pct}}%, {{idle_pct}}%
+     - 26.868 mW, 78.42%, 11.3%
      - 27.152 mW, 78.7%, 11.4%
    * - Standard-cell power (sign-off)
-     - {{sc_power}} mW
+     - 26.602 mW
      - 26.879 mW
    * - Drop, VDD and VSS
-     - {{ir_vdd}}%, {{ir_vss}}%
+     - 1.24%, 1.39%
      - 1.57%, 1.68%
    * - Insertion, SS / TT / FF (clock report)
-     - {{insertion_ss}} / {{insertion_tt}} / {{insertion_ff}} ps
+     - 347.6 / 251.5 / 197.4 ps
      - 349.1 / 252.4 / 198.2 ps
    * - Skew over the registers, SS / TT / FF (clock report)
-     - {{skew_ss}} / {{skew_tt}} / {{skew_ff}} ps, and {{skew_design_ss}} / {{skew_design_tt}} / {{skew_design_ff}} ps without the spare flops
+     - 68.3 / 56.1 / 49.2 ps, and 24.2 / 20.7 / 20.8 ps without the spare flops
      - 86.1 / 66.1 / 54.8 ps, and 35.8 / 28.2 / 26.6 ps without the spare flops
    * - Port registers around their mean, SS / TT / FF (clock report)
-     - {{port_window_ss}} / {{port_window_tt}} / {{port_window_ff}} ps
+     - 9.0 / 8.8 / 8.9 ps
      - 18.0 / 11.8 / 9.2 ps
    * - Port registers' mean arrival, SS / TT / FF (interface table)
-     - {{if_port_mean_ss}} / {{if_port_mean_tt}} / {{if_port_mean_ff}} ps
+     - 348.0 / 252.2 / 198.1 ps
      - 350.3 / 253.7 / 199.2 ps
    * - SRAM clock advance at FF (clock report)
-     - {{sram_adv_ff_min}} to {{sram_adv_ff_max}} ps
+     - 36.1 to 39.1 ps
      - least 26.8 ps
    * - Clock cells serving spare gates alone
-     - {{spare_only_cells}}
+     - 8
      - 9
    * - Clock stability rule
-     - fails, {{stability_faults}} faults, the largest {{stability_worst}}
+     - fails, 60 faults, the largest -29.6 ps at SS (a main SRAM clock pin without the spares)
      - fails, 34 faults by release 4.1's rule (run 4.1-A)
    * - Gated flops, SLVT share
-     - {{gated_pct}}%, {{slvt_pct}}%
+     - 96.89%, 6.56%
      - 96.89%, 3.57%
    * - Utilization at the floorplan with the spares
-     - {{util_with}}% ({{util_without}}% without)
+     - 54.98% (54.69% without)
      - 54.98% (54.69% without)
    * - Spare groups
-     - {{spare_groups}} groups, {{spare_cells}} cells, {{spare_area}} um2, none used
+     - 42 groups, 588 cells, 55.72 um2, none used
      - 44 groups, 616 cells, 58.38 um2, none used
    * - Fix-site groups short of 40 ps at SS
-     - {{fix_short}} of {{fix_groups}}, worst {{fix_worst}} ps
+     - 0 of 164, worst +51.1 ps
      - 7 of 165, worst +18.8 ps
    * - Standard cells
-     - {{cells}} and {{spare_cells}} spare cells
+     - 42,645 and 588 spare cells
      - 42,885 and 616 spare cells
 
 Hand-off views of release 4.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run 4.1-K, ``make signoff`` on a clean clone with an empty ``HOME`` and the
+Run 4.1-M, ``make signoff`` on a clean clone with an empty ``HOME`` and the
 locked files beside it, builds the final layout (sha256 of the final DEF
-beginning {{final_def_sha}}) and ends with "{{signoff_steps}}" in
+beginning 7d4096f5b8df) and ends with "{{signoff_steps}}" in
 {{run_time}}.
-``make ci`` takes {{ci_time}}.
+``make ci`` takes 19 min 44 s.
 The views and the tables for the parent come from the release run, run
 release-4.1, with the hand-off commands of section Rebuild and hand-off, and
 the integration notes give the parent's balance against release 4.0 (section
@@ -201,8 +201,8 @@ Clock and reset).
 Open items of release 4.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``clock-top``. The tree fails the stability rule ({{stability_faults}}
-  faults on run 4.1-J, the largest {{stability_worst}}).
+- ``clock-top``. The tree fails the stability rule (60
+  faults on run 4.1-L, the largest -29.6 ps at SS (a main SRAM clock pin without the spares)).
   The builder sets each table group gate at another level in each build and
   evens that out below the gate, so the SRAM chains hung from the group
   drivers move with the gate.
@@ -210,7 +210,20 @@ Open items of release 4.1
   registers and the groups' trees built as clocks of their own were tried, and
   none both reaches the SRAM clock advance and keeps every figure within 5 ps
   (runs 4.1-C to 4.1-F, run record Release 4.1 clock tree).
+  Without the spare cells the builder's insertion itself moved by up to
+  18.8 ps at SS.
   The row stands in ``signoff/pending``.
+- ``channel-mouths``. One GCell of the second table channel's mouth, at
+  (75.8, 42.2) um, is full on M5 in the route stage's global route (11 of 11
+  tracks, run 4.1-L), where M5 carries straps every 5.4 um to hold the drop in
+  the channels under its goal.
+  Run 4.1-G's route of the same netlist left every mouth GCell below full; no
+  further route was tried in this release.
+  The row stands in ``signoff/pending``.
+- The clock cells that serve spare gates alone number 8 and draw 0.163 mW,
+  above the 0.114 mW of release 3.1's 17 buffers, mostly in the taps that
+  reach the table row's east end from up to 158 um away; the count is the
+  target, and the power is stated here.
 
 The checks not run or resting on estimates are those of release 4.0 (section
 Checks not run or resting on estimates), but for the clock stability rule,

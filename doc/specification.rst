@@ -16,8 +16,8 @@ The clock is 48 times the 30.72 MHz NR rate, so each branch carries
 The block is hardened flat on ASAP7 as one macro with eight fakeram_256x64
 SRAMs in an L-shaped outline.
 Release 4.1 holds revision 3 of the function, which adds the peak monitor,
-and its final layout (run 4.1-J) has {{cells}} standard cells and
-{{spare_cells}} spare cells.
+and its final layout (run 4.1-L) has 42,645 standard cells and
+588 spare cells.
 The ports, packet format, registers and reset behaviour are given in the
 interface document (Interface).
 This document gives the function bit for bit, the microarchitecture, the
@@ -726,7 +726,7 @@ Registers that hold their value for long stretches of traffic (the CORDIC
 valid chain and the egress flags) are gated on a change of their next value,
 which compares a register with its own next state.
 At least 85% of the flops must sit behind a clock gate.
-On run 4.1-J {{gated_pct}}% do, and {{gated_pct_nospare}}% without the spare
+On run 4.1-L 96.89% do, and 96.87% without the spare
 flops.
 
 SRAM clock advance
@@ -797,9 +797,9 @@ Size
 ALIGN_DEPTH was set by trial synthesis to the depth that comes nearest the
 planned 48,000 standard cells, and even 64, the top of the allowed range,
 falls short of it (run synth-depth).
-Release 4.1's RTL synthesizes to {{synth_cells}} cells, and its final layout
-holds {{cells}} standard cells with scan, clock tree and repair buffers, and
-{{spare_cells}} spare cells (run 4.1-J).
+Release 4.1's RTL synthesizes to 37,957 cells, and its final layout
+holds 42,645 standard cells with scan, clock tree and repair buffers, and
+588 spare cells (run 4.1-L).
 The block therefore stays below the estimate, and no logic is added to close
 the gap.
 
@@ -849,8 +849,8 @@ placement.
 
 A later netlist changes only the utilization at the floorplan, which must
 stay within 54% +/- 1 over the L with the spare cells counted.
-Release 4.1 fills {{util_with}}% with them and {{util_without}}% without (run
-4.1-J).
+Release 4.1 fills 54.98% with them and 54.69% without (run
+4.1-L).
 
 The die and the core are both the L polygon in the database, with the core
 0.54 um inside the die.
@@ -964,7 +964,7 @@ demand exceeds the capacity.
 
    * - Quantity
      - Rule
-     - Run 4.1-J
+     - Run 4.1-L
    * - Column width
      - W less the table row (section Outline)
      - 22.47 um
@@ -976,13 +976,13 @@ demand exceeds the capacity.
      - 1,581.9 um2
    * - Main phase outputs P
      - Placed area of the registers and inverters behind ``pm_main_code`` that stand in the band
-     - {{east_outputs_area}} um2
+     - 15.1 um2
    * - Capacity
      - 0.55 x (C + band area less P)
-     - {{east_capacity}} um2
+     - 1583.1 um2
    * - Demand
      - Placed area of both amplitude lines and the amplitude output registers
-     - {{east_demand}} um2 ({{east_demand_pct}}% of C + band area less P)
+     - 1155.6 um2 (40.1% of C + band area less P)
 
 Power grid
 ~~~~~~~~~~
@@ -1071,7 +1071,9 @@ each, mostly in their wires, and sign-off read 2.27% on VSS and 2.02% on VDD
 there (run 4.1-I).
 With M5 every 5.4 um the same netlist read 1.39%, with every channel mouth
 still free of a full GCell (run 4.1-G).
-The final layout reads {{ir_vdd}}% on VDD and {{ir_vss}}% on VSS (run 4.1-J).
+The final layout reads 1.24% on VDD and 1.39% on VSS (run 4.1-L),
+but its global route leaves one GCell of the second channel's mouth full on M5,
+where the straps took their tracks (section Targets and their checks).
 
 The vias from M6 to M9 use a cut pitch of 0.34 by 0.114 um, which keeps 52 nm
 between V6 cuts against the 45 nm that the rule deck asks for.
@@ -1138,7 +1140,7 @@ The targets come from run 3.0-T's tree and its paths: the worst register
 paths lost up to 41 ps to skew, and the paths of the input ports up to 49 ps,
 because the port registers sit at the west edge ahead of the mean.
 
-Release 4.1's tree against the targets (run 4.1-J, ps):
+Release 4.1's tree against the targets (run 4.1-L, ps):
 
 .. list-table::
    :header-rows: 1
@@ -1149,30 +1151,30 @@ Release 4.1's tree against the targets (run 4.1-J, ps):
      - Port registers' window
      - Least SRAM clock advance
    * - SS
-     - {{insertion_ss}}
-     - {{skew_ss}}, {{skew_design_ss}}
-     - {{port_window_ss}}
-     - {{sram_adv_ss_min}}
+     - 347.6
+     - 68.3, 24.2
+     - 9.0
+     - 64.5
    * - TT
-     - {{insertion_tt}}
-     - {{skew_tt}}, {{skew_design_tt}}
-     - {{port_window_tt}}
-     - {{sram_adv_tt_min}}
+     - 251.5
+     - 56.1, 20.7
+     - 8.8
+     - 46.2
    * - FF
-     - {{insertion_ff}}
-     - {{skew_ff}}, {{skew_design_ff}}
-     - {{port_window_ff}}
-     - {{sram_adv_ff_min}}
+     - 197.4
+     - 49.2, 20.8
+     - 8.9
+     - 36.1
 
-Each SRAM's advance at FF lies between {{sram_adv_ff_min}} and
-{{sram_adv_ff_max}} ps, where the clock tree stage trims each pair's mean
+Each SRAM's advance at FF lies between 36.1 and
+39.1 ps, where the clock tree stage trims each pair's mean
 advance to 39 ps (section SRAM clock advance).
 On the flow's own extraction the clock report reads the port registers' mean
-at {{port_mean_ss}} ps at SS and {{port_mean_ff}} ps at FF, against release
+at 345.9 ps at SS and 196.3 ps at FF, against release
 3.2's 347.0 and 197.2 ps in the same report.
 The arrival that a parent balances to is the interface table's, on sign-off's
 extraction (integration notes, section Clock and reset).
-The worst clock slew is {{clock_slew_ss}} ps at SS, and {{spare_only_cells}}
+The worst clock slew is 144.2 ps at SS, and 8
 clock cells serve spare gates alone.
 
 Tree
@@ -1198,7 +1200,7 @@ at SS and 14.5 ps above it at FF (runs 4.0-A and 4.0-B), so these targets are
 release 3.2's arrivals.
 The chain delays every sink alike, so the port budgets, which count from the
 mean arrival, do not move with it.
-On run 4.1-J the chain is {{pin_chain}}.
+On run 4.1-L the chain is one BUFx4f.
 
 The SRAM clock pins leave the tree while it is built, so that the builder does
 not balance them against the registers, and are then hung from the table
@@ -1273,8 +1275,8 @@ the stage's own build.
 The rule stands because the builder adds or drops a level on small changes of
 its input.
 
-The tree of release 4.1 fails the rule, with {{stability_faults}} faults on
-run 4.1-J, the largest {{stability_worst}}.
+The tree of release 4.1 fails the rule, with 60 faults on
+run 4.1-L, the largest -29.6 ps at SS (a main SRAM clock pin without the spares).
 The builder sets each table group gate at another level in each build and
 evens that out below the gate, so the group's registers keep their arrival
 while the SRAM chains, hung from the gate's driver above those levels, move
@@ -1431,8 +1433,8 @@ goes into the chain of the nearest flop with the chains kept within one flop
 of each other, and its cells are fixed before repair and the tree.
 A trial global route judges the sites at placement.
 
-Release 4.1 has {{spare_groups}} groups, one spare gate to each pair of them,
-and {{spare_cells}} cells in {{spare_area}} um2 (run 4.1-J), and the
+Release 4.1 has 42 groups, one spare gate to each pair of them,
+and 588 cells in 55.72 um2 (run 4.1-L), and the
 utilization at the floorplan of section Outline counts them.
 On the final layout every group has at least three free tracks on M3 and on
 M4 over its length and 1 um past each end within 2 um of it, for the wires of
@@ -1527,9 +1529,9 @@ six copies of the tree, each with one fault, such as a pin uncertainty in the
 functional constraints, the reserve sourced by the views or a stage that
 repairs without it.
 
-On release 4.1's final layout {{fix_short}} of {{fix_groups}} groups hold less
-than the reserve at SS, and the worst group holds {{fix_worst}} ps (run
-4.1-J).
+On release 4.1's final layout 0 of 164 groups hold less
+than the reserve at SS, and the worst group holds +51.1 ps (run
+4.1-L).
 Release 4.0 left seven groups short (run record Fix sites of run 4.0-L), and
 release 4.1 mends them at their causes:
 
@@ -1593,7 +1595,7 @@ Threshold voltages
 The block uses LVT, SLVT and RVT cells.
 Synthesis prices SLVT at 30% over LVT and takes it only where a path needs it.
 At most 25% of the cells may be SLVT.
-On run 4.1-J {{slvt_pct}}% are.
+On run 4.1-L 6.56% are.
 A price of 20% gave slower interpolators after placement, whose repair
 buffers overflowed global routing in the table channels (run 3.0-B).
 
@@ -1668,25 +1670,25 @@ Besides those limits the block holds goals of its own.
    * - Goal
      - Bound
      - Derivation
-     - Run 4.1-J
+     - Run 4.1-L
    * - Full load
      - at most 27.5 mW of standard cells
      - release 1.1's 18.64 pJ a cycle at 1474.56 MHz
-     - {{full_load}} mW
+     - 26.868 mW
    * - Back-off
      - at most 79.0% of full load
      - release 2.0's margin under the back-off limit
-     - {{backoff_pct}}%
+     - 78.42%
    * - Sign-off's standard-cell power
      - at most 27.23 mW
      - the full-load goal times 0.9904, the ratio of sign-off's figure to the power check's on run 3.0-T
-     - {{sc_power}} mW
+     - 26.602 mW
 
-Idle draws {{idle_pct}}% of full load on run 4.1-J.
+Idle draws 11.3% of full load on run 4.1-L.
 Two layouts of one netlist differ by up to 0.4 mW (run record Release 2.0
 power recovery), so a change of the layout must measure power again.
-The spare cells draw {{spare_power}} mW in every workload, {{spare_clock_power}}
-mW of it in the clock cells that serve them alone (run 4.1-J).
+The spare cells draw 0.181 mW in every workload, 0.163
+mW of it in the clock cells that serve them alone (run 4.1-L).
 
 Verification
 ------------
@@ -1988,7 +1990,7 @@ The run ends with ``signoff: N passed, N failed, N open``.
      - ``check-spares-final``
    * - Table channel mouths
      - section Placement
-     - ``check-channel-mouths``
+     - ``check-channel-mouths``, key ``channel-mouths``
    * - Insertion, port registers' window and mean, SRAM clock advance at FF
      - section Clock tree targets
      - ``final-clocks``, keys ``clock-insertion``, ``port-clock-window``, ``port-clock-mean`` and ``sram-clock-advance``
@@ -2005,6 +2007,8 @@ The run ends with ``signoff: N passed, N failed, N open``.
      - section Stability
      - ``clock-stability``, key ``clock-top``
 
-On release 4.1's layout only the clock stability rule stands open, under the
-row ``clock-top`` of ``signoff/pending`` (section Stability), and every other
-target is met.
+On release 4.1's layout two targets stand open under their rows of
+``signoff/pending``: the clock stability rule (``clock-top``, section
+Stability) and one full GCell on M5 in the second table channel's mouth
+(``channel-mouths``, section Placement).
+Every other target is met.

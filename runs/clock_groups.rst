@@ -10,7 +10,7 @@ Runs 4.1-B to 4.1-F built the clock tree stage alone on release 4.0's
 placement (run 4.0-L's ``2_place.odb``), with parasitics estimated from
 placement, and ran the stability rule of release 4.1 on each (run record Clock
 stability of the shipped tree, section The rule of release 4.1).
-Runs 4.1-H and 4.1-I are full layouts of release 4.1's netlist.
+Runs 4.1-H to 4.1-L are full layouts of release 4.1's netlist.
 
 Group drivers and the SRAM advance
 ----------------------------------
@@ -87,6 +87,14 @@ tap that serves other spare gates takes a new one where their flops stay
 On run 4.1-H's placement every spare flop but one then lands within -38 to
 +35 ps of the mean at SS, one at +52 ps, with 6 clock cells serving spare
 gates alone, against 16.
+
+Sharing without bounds went too far on run 4.1-J: one tap fed five spare gates
+over 160 um, with a 153 ps edge at its output and 180 ps at
+``spare_gate_11/CLK``, and the six taps drew 0.147 mW, above the 0.114 mW of
+release 3.1's 17 buffers.
+A tap is now shared only within 80 um and by at most three gates; on run
+4.1-K's placement every spare flop then landed within -16 to +31 ps of the
+mean at SS, again with 6 taps.
 
 A net with port registers or the ingress flags ``sample_ahead`` and
 ``cfg_ahead`` below it is never wired directly, and no hookup may move such a

@@ -636,3 +636,63 @@ records Release 3.2, 3.1, 3.0 and 2.0 targets and views and Release 1.1 and
      -
      -
      - Release 4.1 clock tree
+   * - 4.1-G
+     - 4.1-I's netlist with M5 straps every 5.4 um; a second layout with leaves within 30 um in place of the straps
+     - make layout and sign-off's power, drop and goals checks (drop 1.39%, and 1.70% at 0.37 mW more); sign-off's slack check before and after 20 ps on port paths in the threshold recovery (+8.6 and +10.3 ps)
+     - +10.3
+     - 0
+     - +6.0
+     - 0
+     - 0
+     -
+     - Static IR drop
+   * - 4.1-H
+     - release 4.1's netlist: row pointers, the fix-site reserve as a constraint, group drivers, SRAM trims to 39 ps, spare hookups timed at every corner
+     - make signoff (signoff-pre failed: 12 nets named like their cells had no parasitics; the clock report read 202 ps of skew, east-end spare gates on early nets, and a spare flop first in chain 4)
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - Release 4.1 clock tree
+   * - 4.1-I
+     - 4.1-H with nets named apart, spare gates reaching 160 um with shared taps, chains starting at a design flop
+     - make signoff (sign-off failed its drop goal, 2.27% on VSS; skew 43.6 / 39.6 / 36.4 ps, 0 of 164 fix-site groups short; stability open)
+     - +10.1
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 6,273
+     - Static IR drop
+   * - 4.1-J
+     - 4.1-I with M5 every 5.4 um and 20 ps on port paths in the threshold recovery
+     - make signoff (SIGNOFF PASS; 14 passed, 1 failed, 1 open: peak_amp_line.staged_flags at +35.6 ps into the row pointers, and a shared spare tap with a 153 ps edge)
+     - +10.3
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 6,276
+     - Release 4.1 clock tree
+   * - 4.1-K
+     - 4.1-J with spare taps shared only within 80 um by at most three gates, and the row pointers as output selects
+     - make signoff (sign-off failed its record, synthesis at 39,333 cells; the floorplan and spare checks failed the utilization, 55.08% without the spares; 0 of 166 fix-site groups short)
+     - +10.2
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 6,367
+     - Release 4.1 clock tree
+   * - 4.1-L
+     - 4.1-J with spare taps shared only within 80 um by at most three gates (the row pointers outside the fix-site classes), 42,645 cells and 588 spare cells
+     - make signoff (SIGNOFF PASS; 14 passed, 1 failed, 1 open: the channel mouth check, one GCell full on M5, and clock stability), then make record
+     - +10.1
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 6,276
+     - Release 4.1 clock tree

@@ -113,3 +113,6 @@ full GCell on every layer, and the floorplan and spare checks passed.
 The goals check of that partial run also failed on figures that a partial run
 does not measure (the bench's, the die area); it was read for the drop alone.
 Smaller leaves cost 0.37 mW of standard-cell power and were not kept.
+The final layout (run 4.1-L) reads 1.24% on VDD and 1.39% on VSS, but its
+global route left one GCell of the second table channel's mouth full on M5,
+which stands open under the row ``channel-mouths``.
