@@ -1919,6 +1919,13 @@ count on a gated clock, a wrap from the wrong sum, the far row without its
 extra beat, a decoded register without its reset load, among others), and the
 ``-mutants`` target of each miter passes only when every mutant fails.
 
+The mutants that sign-off's draw leaves alive are proved equal at the ports
+by the miters of ``make survivor-proofs`` (list in ``tests/cases/proofs``, run
+record Mutants), each seen to fail on its own second changes.
+The proof of ``peak_phase_decode.bypass`` stuck at 0 assumes that a packet is
+accepted only after 24 quiet edges at the line's input, which the top's
+transmit-off window gives by argument, not by proof.
+
 Checks of the spares
 ~~~~~~~~~~~~~~~~~~~~
 
