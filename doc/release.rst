@@ -19,7 +19,7 @@ built on it.
      - Content
    * - 4.1
      - 1474.56 MHz
-     - {{release_commit}}
+     - 7c3a901
      - Release 4.0's function in a new base, with the fix-site reserve and the skew closed at their causes
    * - 4.0
      - 1474.56 MHz
@@ -112,7 +112,7 @@ What changed, and why:
   its session picks its own reference register for the port budgets
   (specification, section Threshold voltages).
 
-Release 4.1 is commit {{release_commit}}.
+Release 4.1 is commit 7c3a901.
 Its locked files (bench, model, model self-check and limits) are release
 4.0's, unchanged, and its rebuild and hand-off commands are in section Rebuild
 and hand-off.
@@ -190,12 +190,18 @@ Hand-off views of release 4.1
 
 Run 4.1-M, ``make signoff`` on a clean clone with an empty ``HOME`` and the
 locked files beside it, builds the final layout (sha256 of the final DEF
-beginning 7d4096f5b8df) and ends with "{{signoff_steps}}" in
-{{run_time}}.
-``make ci`` takes 19 min 44 s.
-The views and the tables for the parent come from the release run, run
-release-4.1, with the hand-off commands of section Rebuild and hand-off, and
-the integration notes give the parent's balance against release 4.0 (section
+beginning 7d4096f5b8df) and ends with "signoff: 14 passed, 0 failed, 2 open" in
+25 min 20 s.
+``make ci`` took 19 min 44 s on commit b583e6a, on a machine shared with a
+layout run.
+The views and the tables for the parent were made with the hand-off commands
+of section Rebuild and hand-off from run 4.1-L's layout, which run 4.1-M built
+again with the same final DEF; their three readings of every port agree
+within 0.33 ps.
+The run record Power of the top was not made again, because its generator
+needs the power check on sign-off's parasitics, which was not run for release
+4.1, and it still holds release 4.0's figures.
+The integration notes give the parent's balance against release 4.0 (section
 Clock and reset).
 
 Open items of release 4.1
@@ -553,7 +559,7 @@ with, on a clean checkout:
      - Commit
      - Rebuild
    * - 4.1
-     - {{release_commit}}
+     - 7c3a901
      - ``make signoff && signoff run signoff/okabena_dtx.toml --release --out build/signoff_release``
    * - 4.0
      - 95f03d4
@@ -589,7 +595,7 @@ rebuild leaves in ``build/``, from the commit and with the commands below:
      - Commit
      - Hand-off
    * - 4.1
-     - {{release_commit}}
+     - 7c3a901
      - ``make views && make views-selftest && make handoff-interface handoff-paths HANDOFF_REPORTS_RUN=release-4.1 && make check-power POWER_NETLIST=build/pnr/7_eco.v POWER_DEF= POWER_SPEF=build/signoff_run/full/parasitics/TT.spef POWER_DIR=build/checks/power/handoff && make handoff-power HANDOFF_REPORTS_RUN=release-4.1 HANDOFF_REPORTS_POWER=build/checks/power/handoff``
    * - 4.0
      - 95f03d4

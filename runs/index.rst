@@ -696,3 +696,23 @@ records Release 3.2, 3.1, 3.0 and 2.0 targets and views and Release 1.1 and
      - 0
      - 6,276
      - Release 4.1 clock tree
+   * - 4.1-M
+     - 4.1-L, at the release commit 7c3a901
+     - make signoff on a clean clone (SIGNOFF PASS; 14 passed, 0 failed, 2 open), the same final DEF as 4.1-L
+     - +10.1
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 6,276
+     - Sign-off
+   * - release-4.1
+     - 4.1-M's work tree
+     - signoff run --release (SIGNOFF PASS)
+     - +10.1
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 6,276
+     - Sign-off

@@ -130,6 +130,41 @@ pending item does not enter it.
 Liberty views and six SDC files into ``build/handoff`` and read them back
 without a finding.
 
+Release 4.1
+-----------
+
+Run 4.1-M is ``make signoff`` on a clean clone of the release commit 7c3a901,
+with an empty ``HOME`` and the locked files beside it.
+It synthesized the RTL, built the layout to the ECO, ran sign-off and every
+project check in 25 min 20 s, and built run 4.1-L's final layout exactly
+(final DEF sha256 7d4096f5b8df...).
+Run release-4.1 is ``signoff run signoff/okabena_dtx.toml --release`` in the
+same work tree after it, in 8 min 10 s.
+
+.. code-block:: text
+
+   make signoff
+   PASS  slack        42 of 42 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS okabena_dtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: check-channel-mouths open, row channel-mouths open: on run 4.1-L one GCell of the second table channel's mouth ...
+   signoff: clock-stability open, row clock-top open: release 4.1 builds the tree builder's own tree ...
+   signoff: open check-channel-mouths clock-stability
+   signoff: 14 passed, 0 failed, 2 open
+
+   signoff run signoff/okabena_dtx.toml --release
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS okabena_dtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures are those of run 4.1-L, which ``make record`` wrote to
+``runs/signoff.csv``: setup +10.1 ps at SS, hold +7.1 ps at FF, standard
+cells 26.602 mW, drop 1.24% on VDD and 1.39% on VSS.
+The two open steps are the project's own targets under their rows; the
+release bars of sign-off have nothing open.
+
 Closing run after release 4.0
 -----------------------------
 

@@ -24,7 +24,7 @@ groups as cyan marks and the northeast notch empty (`make picture`).
 
 ## Targets and results
 
-Release 4.1 is commit {{release_commit}}, a new base of release 4.0's function,
+Release 4.1 is commit 7c3a901, a new base of release 4.0's function,
 cycle for cycle with release 4.0 at the ports, in the same outline with the
 same pins, SRAM placement, modes and locked limits.
 It closes release 4.0's fix-site reserve and spare flop skew at their causes.
@@ -77,7 +77,7 @@ notes, section Clock and reset).
 ## Closed and open
 
 Sign-off gives SIGNOFF PASS on release 4.1's layout, and `make signoff` ends
-with "{{signoff_steps}}" (run 4.1-M).
+with "signoff: 14 passed, 0 failed, 2 open" (run 4.1-M).
 Release 4.1 closes the rows `fix-site-reserve` and `spare-clock-skew` that
 release 4.0 left open (release notes, section Release 4.1).
 Two of the project's own targets are missed, so release 4.1 is not signed off
@@ -100,7 +100,7 @@ Everything else in the table above is closed.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: function and simulations, miters, proofs and layout, in four lanes side by side (30 steps in 19 min 44 s) |
-| `make signoff` | Builds the layout of main from a clean checkout, runs sign-off and every project check on the final layout, and counts a check open only where `signoff/pending` holds a row for each target it missed ("{{signoff_steps}}" in {{run_time}}, run 4.1-M) |
+| `make signoff` | Builds the layout of main from a clean checkout, runs sign-off and every project check on the final layout, and counts a check open only where `signoff/pending` holds a row for each target it missed ("signoff: 14 passed, 0 failed, 2 open" in 25 min 20 s, run 4.1-M) |
 | `signoff run signoff/okabena_dtx.toml --release` | The release run, after `make signoff` in the same work tree |
 | `make views` | The hand-off views, read back against sign-off |
 
