@@ -193,7 +193,8 @@ locked files beside it, builds the final layout (sha256 of the final DEF
 beginning 7d4096f5b8df) and ends with "signoff: 14 passed, 0 failed, 2 open" in
 25 min 20 s.
 ``make ci`` took 19 min 44 s on commit b583e6a, on a machine shared with a
-layout run.
+layout run, and 18 min 19 s on commit 5ffaa8f on an idle machine, 30 steps
+passed.
 The views and the tables for the parent were made with the hand-off commands
 of section Rebuild and hand-off from run 4.1-L's layout, which run 4.1-M built
 again with the same final DEF; their three readings of every port agree

@@ -99,7 +99,7 @@ Everything else in the table above is closed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function and simulations, miters, proofs and layout, in four lanes side by side (30 steps in 19 min 44 s) |
+| `make ci` | The test command: function and simulations, miters, proofs and layout, in four lanes side by side (30 steps in 18 min 19 s on an idle machine, commit 5ffaa8f) |
 | `make signoff` | Builds the layout of main from a clean checkout, runs sign-off and every project check on the final layout, and counts a check open only where `signoff/pending` holds a row for each target it missed ("signoff: 14 passed, 0 failed, 2 open" in 25 min 20 s, run 4.1-M) |
 | `signoff run signoff/okabena_dtx.toml --release` | The release run, after `make signoff` in the same work tree |
 | `make views` | The hand-off views, read back against sign-off |
