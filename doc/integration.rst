@@ -367,6 +367,8 @@ In functional mode they are timed with the budgets of the baseband inputs and
 status outputs, which share the west edge with them.
 Shifting overwrites the control state of the macro, so leaving shift mode
 needs a reset before the first beat.
+Shifting can also write chain data into the SRAMs, which the reset does not
+clear, so the tables must be loaded again before the first sample beat.
 
 Power
 -----

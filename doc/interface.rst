@@ -21,7 +21,7 @@ Ports
    * - ``clk``
      - in
      - 1
-     - Transmit sample clock, 1474.56 MHz (678.16 ps) in release 3.0, 1228.8 MHz (813.8 ps) in release 2.0
+     - Transmit sample clock, 1474.56 MHz (678.16 ps) from release 3.0, 1228.8 MHz (813.8 ps) up to release 2.0
    * - ``rst_n``
      - in
      - 1
@@ -69,7 +69,7 @@ Ports
    * - ``scan_in``
      - in
      - 16
-     - Scan chain inputs
+     - Scan chain inputs, ignored while ``scan_en`` is 0
    * - ``scan_out``
      - out
      - 16
@@ -146,7 +146,7 @@ Configuration packets
 ---------------------
 
 A configuration packet is one beat with ``bb_valid`` and ``bb_cfg`` high.
-Bits 127 to 72 are ignored.
+Bits 127 to 72, and every field that the opcode does not use, are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +211,7 @@ The status word of the packet at edge p is on ``st_data`` with ``st_valid``
 high for the one cycle after edge p + 8.
 Status words therefore leave in packet order, one per packet, and back-to-back
 packets give back-to-back status words.
-When ``st_valid`` is low, ``st_data`` keeps its last status word.
+Outside reset, when ``st_valid`` is low, ``st_data`` keeps its last status word.
 It is 0 after reset.
 
 .. list-table::
@@ -272,7 +272,7 @@ reads return the unused bits as 0.
      - ID
      - 32
      - 0xD7C0rrxx
-     - Read only. Bits 7:0 give ALIGN_DEPTH (0x40 at 64), bits 15:8 the revision rr (1 in release 1.0, 2 in releases 1.1 to 3.1, 3 in releases 3.2 and 4.0)
+     - Read only. Bits 7:0 give ALIGN_DEPTH (0x40 at 64), bits 15:8 the revision rr (1 in release 1.0, 2 in releases 1.1 to 3.1, 3 in releases 3.2 to 4.1)
    * - 0x01
      - CONTROL
      - 1
@@ -418,8 +418,8 @@ TABLE_READ reads the named lane copy.
 The entry holds, from bit 55 down, the amplitude value, amplitude slope, phase
 value and phase slope, 14 bits each and two's complement.
 Bits 63 to 56 of the memory word are written 0 and never read.
-The tables are not cleared by reset and their content after power-up is
-undefined.
+The tables are not cleared by reset.
+Their content after power-up and after scan shift is undefined.
 
 Reset
 -----
@@ -429,10 +429,12 @@ From the moment it falls, ``st_valid`` is 0, and no beat or packet is taken,
 including one already in the input register.
 The internal reset acts at the third rising edge after ``rst_n`` falls, and from
 that edge all code outputs are 0 and ``st_data`` is 0.
-Between the fall and that edge the code outputs may still show results of
-samples in flight, and are not specified.
-Packets in flight when ``rst_n`` falls return no status word, and a TABLE_WRITE
-among them either writes all four copies or none.
+Between the fall and that edge the code outputs and ``st_data`` may still show
+results of samples and packets in flight, and are not specified.
+A packet at edge p is in flight when ``rst_n`` falls after edge p and before
+edge p + 9.
+Packets in flight return no status word, and a TABLE_WRITE among them either
+writes all four copies or none.
 
 ``rst_n`` must stay low across at least three rising edges of ``clk``.
 After ``rst_n`` rises, the first beat or packet that is taken is the one at the

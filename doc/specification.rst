@@ -1652,6 +1652,7 @@ x ^= x >> 17, x ^= x << 5) with seed 0x0DA72026 for the tone phases and seed 1
 for the full-load samples.
 A phase of 2 pi m / 4096 takes m from the low 12 bits of one draw, and the
 full-load amplitude is 2100 + (draw mod 1990).
+Each sample takes its amplitude draw and then its phase draw, lane 0 first.
 Full-load samples are round(8 a cos(phase)) and round(8 a sin(phase)).
 Back-off sample j, counted from the first beat of the run, is the real and
 imaginary part of the sum over m of 1453 exp(i (2 pi f_m j / 4.9152 GHz + theta_m)),
