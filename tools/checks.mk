@@ -278,6 +278,42 @@ handoff-power: handoff-timing
 
 handoff-reports: handoff-interface handoff-paths handoff-power
 
+# the assertion of rst_n through the synchronizer's preset and clear arcs to every endpoint that
+# the synchronizer reaches, on sign-off's parasitics, one timer session a mode and corner.
+# RESET_ARCS=0 times it as the timer does by default, with those arcs left out, which must fail.
+RESET_NETLIST ?= build/pnr/7_eco.v
+RESET_SIGNOFF_DIR ?= build/signoff_run/full
+RESET_ARCS ?= 1
+RESET_MARGIN ?= 0
+RESET_DIR ?= $(CHECKS_DIR)/reset_assertion
+RESET_TABLE ?=
+RESET_SESSIONS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(RESET_DIR)/$(mode)_$(corner).txt))
+RESET_JUDGE = python3 scripts/reset_assertion.py --results $(RESET_DIR) --margin $(RESET_MARGIN) \
+  $(if $(RESET_TABLE),--table $(RESET_TABLE) --run $(or $(RESET_RUN),$(error name the run of the table in RESET_RUN)))
+
+.PHONY: reset-assertion reset-assertion-sessions reset-assertion-selftest
+
+$(RESET_DIR)/%.txt: FORCE
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(CHECK_PLATFORM_DIR) RESET_MODE=$(firstword $(subst _, ,$*)) RESET_CORNER=$(lastword $(subst _, ,$*)) \
+	  RESET_SDC=constraints/$(firstword $(subst _, ,$*)).sdc RESET_NETLIST=$(RESET_NETLIST) \
+	  RESET_SPEF=$(RESET_SIGNOFF_DIR)/parasitics/$(lastword $(subst _, ,$*)).spef RESET_ARCS=$(RESET_ARCS) \
+	  RESET_SIGNOFF_SDC=$(RESET_SIGNOFF_DIR)/timing/$(firstword $(subst _, ,$*))/$(lastword $(subst _, ,$*))/effective.sdc \
+	  RESET_RESULT=$@ $(CHECK_PNR) scripts/reset_assertion.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -n 20 $(@D)/$*.log; exit 1; }
+	@tail -n 1 $(@D)/$*.log
+
+reset-assertion-sessions: $(RESET_SESSIONS)
+
+reset-assertion: reset-assertion-sessions
+	$(RESET_JUDGE)
+
+# the check on two bad inputs: the arcs left out, and a bound 1 ns tighter than the constraints'
+reset-assertion-selftest:
+	$(MAKE) reset-assertion-sessions RESET_ARCS=0 RESET_DIR=$(CHECKS_DIR)/reset_assertion_no_arcs
+	! python3 scripts/reset_assertion.py --results $(CHECKS_DIR)/reset_assertion_no_arcs
+	! python3 scripts/reset_assertion.py --results $(RESET_DIR) --margin 1000
+
 # stage budget of a layout at SS: failing endpoints by unit and slack bin, and the worst path of
 # every endpoint group split into clock, start, logic and check. A placed layout is timed with
 # ideal clocks (BUDGET_PROPAGATED=0), a layout with its tree with propagated ones.
