@@ -230,9 +230,10 @@ SIGNOFF_DIR := build/signoff_run
 RELEASE_FINAL := $(PNR_DIR)/7_eco
 FINAL := $(RELEASE_FINAL)
 SIGNOFF_CHECKS := check-model check-pins check-floorplan check-spares-final check-channel-mouths notch-top final-power final-gating \
-  final-vt check-xcheck final-xcheck final-scan final-clocks final-fix-sites clock-stability
+  final-vt check-xcheck final-xcheck final-scan final-clocks final-fix-sites final-reset-assertion clock-stability
 
-.PHONY: signoff-pre signoff-full final-power final-gating final-vt final-xcheck final-scan final-clocks final-fix-sites
+.PHONY: signoff-pre signoff-full final-power final-gating final-vt final-xcheck final-scan final-clocks final-fix-sites \
+  final-reset-assertion
 
 signoff-pre: $(PNR_DIR)/6_final.def
 	signoff run $(SIGNOFF_CONFIG) -D stage=6_final --only parasitics --out $(SIGNOFF_DIR)/pre
@@ -266,6 +267,11 @@ final-clocks:
 final-fix-sites:
 	$(MAKE) fix-sites FIX_SITES_DB=$(FINAL).odb FIX_SITES_SPEF=$(SIGNOFF_DIR)/full/parasitics/SS.spef \
 	  FIX_SITES_SIGNOFF_SDC=$(SIGNOFF_DIR)/full/timing/func/SS/effective.sdc FIX_SITES_FAIL_SHORT=--fail-short
+
+# the assertion of rst_n to the masks, st_valid and every other endpoint of the synchronizer, on
+# sign-off's parasitics, in both modes at SS, TT and FF
+final-reset-assertion:
+	$(MAKE) reset-assertion RESET_NETLIST=$(FINAL).v RESET_SIGNOFF_DIR=$(SIGNOFF_DIR)/full
 
 # feed points of the drop analysis on the final straps, committed with their generator
 feed-points: $(FINAL).def
@@ -363,7 +369,8 @@ VIEWS_CHECK_DIR := $(HANDOFF_DIR)
 
 views-check: $(VIEWS_PORTS)
 	@mkdir -p $(VIEWS_CHECK_DIR)/check
-	$(PYTHON) scripts/liberty_corners.py --ports $(VIEWS_PORTS) $(VIEW_CORNERS:%=$(VIEWS_CHECK_DIR)/$(TOP)_%.lib)
+	$(PYTHON) scripts/liberty_corners.py --ports $(VIEWS_PORTS) --delay-arc st_valid:rst_n:fall \
+	  $(VIEW_CORNERS:%=$(VIEWS_CHECK_DIR)/$(TOP)_%.lib)
 	VIEWS_STEP=check VIEWS_DIR=$(VIEWS_CHECK_DIR) VIEWS_PORTS=$(VIEWS_PORTS) VIEWS_WORK=$(VIEWS_CHECK_DIR)/check \
 	  $(OPENROAD) -threads 4 -no_init -no_splash -exit flow/views.tcl 2>&1 | tee $(VIEWS_CHECK_DIR)/check/check.log
 	$(PYTHON) scripts/handoff_tables.py ports --results $(HANDOFF_REPORTS_DIR) --signoff $(VIEWS_SIGNOFF_DIR) \

@@ -41,8 +41,12 @@ set_output_delay {*}$outside -min 0 [get_ports {am_main_code[*] am_peak_code[*] 
 
 # reset
 set_input_delay {*}$outside 0 [get_ports rst_n]
-# rst_n is asynchronous to clk. Its assertion must reach the synchronizer and the
-# valid masks within one period, and its release is retimed by the synchronizer.
+# rst_n is asynchronous to clk. Its assertion must reach the synchronizer, and through the
+# synchronizer's set and reset arcs every register and output behind it (the valid masks, the
+# idle count and st_valid), within one period. The timer leaves those arcs out unless
+# sta_preset_clear_arcs_enabled is set, so sign-off times the bound up to the synchronizer's
+# pins, and the reset assertion check times the rest. The release is retimed by the
+# synchronizer.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 678.16
 # the synchronizer takes the release, so no hold relation exists at the port
 set_false_path -hold -from [get_ports rst_n]

@@ -25,10 +25,52 @@ report_worst_paths SS 10
 report_worst_hold FF 10
 report_check_types -max_slew -max_capacitance -violators
 
+# The assertion of rst_n reaches the valid masks, the idle count and st_valid only through the
+# preset and clear arcs of the reset synchronizer, which this session leaves out. Its bound
+# leaves about 257 ps at SS after the mean clock arrival, which these cells at LVT missed
+# narrowly, so every cell between rst_n and those endpoints takes SLVT and stays out of the
+# recovery. SLVT has the pin shapes of LVT, so the wires stay.
+set reset_port [get_ports rst_n]
+set synchronizer [get_cells -of_objects [get_fanout -from $reset_port -endpoints_only -trace_arcs all]]
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+set assertion_cells [dict create]
+foreach cell [get_fanout -from [concat $reset_port [get_pins -of_objects $synchronizer -filter "direction == output"]] \
+                -only_cells -trace_arcs all] {
+  set name [get_full_name $cell]
+  if {$name == "" || [dict exists $registers $name] || [[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+    continue
+  }
+  dict set assertion_cells $name $cell
+}
+if {[dict size $assertion_cells] == 0} {
+  error "eco: no cell lies between rst_n and the synchronizer's endpoints"
+}
+set swapped 0
+dict for {name cell} $assertion_cells {
+  if {[string match *_ASAP7_75t_SL [get_property $cell ref_name]]} {
+    continue
+  }
+  set fast [flavour_cell $cell SL]
+  if {$fast == ""} {
+    error "eco: $name has no SLVT cell"
+  }
+  replace_cell $cell $fast
+  incr swapped
+}
+puts "eco: [dict size $assertion_cells] cells of the reset assertion, $swapped moved to SLVT"
+
 # Cells outside the peaking branch with spare setup slack move to RVT. RVT has the pin shapes
 # of LVT and differs only in its implant, so the wires stay and the parasitics hold.
 set handle [open $::env(RECOVERY_CELLS)]
-set recovery_names [split [string trim [read $handle]] "\n"]
+set recovery_names [list]
+foreach name [split [string trim [read $handle]] "\n"] {
+  if {![dict exists $assertion_cells $name]} {
+    lappend recovery_names $name
+  }
+}
 close $handle
 fix_site_reserve
 recover_threshold $recovery_names $recovery_margin_ps $recovery_bands_ps $recovery_port_margin_ps

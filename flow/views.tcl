@@ -201,6 +201,9 @@ if {$::env(VIEWS_STEP) == "sdc"} {
   read_checked_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
 
+  # the fall of rst_n reaches st_valid through the reset synchronizer's preset and clear arcs,
+  # which the timer leaves out, and so leaves out of the view, unless this is set
+  set ::sta_preset_clear_arcs_enabled 1
   write_timing_model -library_name ${design}_$corner $::env(VIEW_LIBERTY)
   puts "views $corner: $::env(VIEW_LIBERTY) written"
 

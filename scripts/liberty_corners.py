@@ -225,11 +225,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("views", nargs="+", help="Liberty files from the slowest corner to the fastest")
     parser.add_argument("--ports", required=True, help="port list of the RTL, as Yosys's portlist writes it")
+    parser.add_argument("--delay-arc", action="append", default=[], metavar="PIN:RELATED:EDGE",
+                        help="a delay arc that every view must carry, such as st_valid:rst_n:fall")
     options = parser.parse_args()
     if len(options.views) < 2:
         parser.error("name at least two views")
 
     findings = []
+    required = []
+    for text in options.delay_arc:
+        fields = text.split(":")
+        if len(fields) != 3 or fields[2] not in ("rise", "fall"):
+            parser.error(f"--delay-arc {text}: give PIN:RELATED:rise or PIN:RELATED:fall")
+        required.append(fields)
     try:
         ports = read_ports(options.ports)
         libraries = []
@@ -243,6 +251,9 @@ def main():
                 elif directions[port] != direction:
                     findings.append(f"{name}: {port} is {directions[port]}, the RTL has {direction}")
             findings += [f"{name}: {pin} is no port of the RTL" for pin in sorted(set(directions) - set(ports))]
+            for pin, related, edge in required:
+                if not any(arc[0] == pin and arc[1] == related and arc[5] == f"cell_{edge}" for arc in library):
+                    findings.append(f"{name} has no {edge} delay arc from {related} to {pin}")
     except (OSError, ParseError) as error:
         print(f"liberty corners: {error}")
         return 1

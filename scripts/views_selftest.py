@@ -79,6 +79,27 @@ def faults(top):
         return text[:start] + replace_once(text[start:end], r"direction : input;", "direction : output;",
                                            "direction of bb_cfg") + text[end:]
 
+    # the view as the timer writes it with the synchronizer's preset and clear arcs left out
+    def drop_reset_arcs(text):
+        start, end = group_span(text, 'pin("st_valid")')
+        pin = text[start:end]
+        kept = []
+        position = 0
+        dropped = 0
+        for match in re.finditer(r"^\s*timing\s*\(\s*\)\s*\{", pin, re.M):
+            if match.start() < position:
+                continue
+            group_start, group_end = group_span(pin[match.start():], match.group(0).strip())
+            group = pin[match.start():match.start() + group_end]
+            if re.search(r'related_pin\s*:\s*"?rst_n"?\s*;', group):
+                kept.append(pin[position:match.start()])
+                position = match.start() + group_end
+                dropped += 1
+        if dropped == 0:
+            raise RuntimeError("st_valid has no arc from rst_n to drop")
+        kept.append(pin[position:])
+        return text[:start] + "".join(kept) + text[end:]
+
     def drop_spef_net(text):
         return replace_once(text, r"^\*D_NET .*?^\*END\n\n?", "", "SPEF net")
 
@@ -113,6 +134,8 @@ def faults(top):
                                  rf"{top}_TT\.lib (lacks the port|has no pin) st_data\[3\]"),
         "liberty_direction_flipped": ({f"{top}_FF.lib": flip_lib_direction},
                                       rf"{top}_FF\.lib: bb_cfg is output, the RTL has input"),
+        "liberty_reset_arc_dropped": ({f"{top}_SS.lib": drop_reset_arcs},
+                                      rf"{top}_SS\.lib has no fall delay arc from rst_n to st_valid"),
         "corner_missing": ({f"{top}_FF.lib": None}, rf"No such file.*{top}_FF\.lib"),
         "corners_swapped": (swapped, rf"liberty corners: .* above \S+ of \S*{top}_SS\.lib"),
         "sdc_sources_a_script": ({f"{top}_SS.func.sdc": add_source},
