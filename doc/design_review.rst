@@ -700,3 +700,25 @@ stands open where no fix was found.
      - medium
      - None in this release; the miss stands open under the row ``channel-mouths``.
      - ``make check-channel-mouths``, a step of ``make signoff`` (run 4.1-L).
+
+Reset assertion timing (release 4.2)
+------------------------------------
+
+T1 was found on release 4.1's layout after its release, by timing the bound on
+``rst_n`` through the synchronizer's preset and clear arcs, which the timer
+leaves out by default (run record Reset assertion).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - The bound of one period on ``rst_n`` ended at the synchronizer's SETN and RESETN pins, so nothing from ``reset_sync.stage3/QN`` to the valid masks, the idle count, ``reset_in`` or ``st_valid`` was timed, and the threshold recovery had moved three gates of that cone to RVT. ``ingress.idle_count[1]`` missed the bound by 44.5 ps at SS in both modes (run 4.1-N).
+     - high
+     - The reset assertion check times every endpoint of the synchronizer with the arcs on, as a step of ``make signoff``. The ECO puts the 15 cells between ``rst_n`` and those endpoints on SLVT and keeps them out of the recovery, and the timing views carry the arc from ``rst_n`` to ``st_valid``.
+     - ``make final-reset-assertion`` on runs 4.1-N (fails) and 4.2-D; ``make reset-assertion-selftest``; ``make views-selftest`` (the view without the arc fails).

@@ -4,7 +4,7 @@ Integration notes
 Okabena-DTX is delivered as a hard macro for one transmit chain.
 Four instances serve the four chains of the transceiver.
 This document gives what the parent level needs to place, connect, time and
-power release 4.1 of the macro, and what changes for a parent built on an
+power release 4.2 of the macro, and what changes for a parent built on an
 earlier release (section Earlier releases).
 The port behaviour is in the interface document, and the sizes and their
 derivation in the specification (section Floorplan).
@@ -16,7 +16,7 @@ Views
 ``build/handoff``.
 On a checkout of the commit that the release notes (section Rebuild and
 hand-off) name for a release's hand-off, they are that release's views.
-Release 4.1's views come from run release-4.1.
+Release 4.2's views come from run 4.2-D.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,7 @@ Release 4.1's views come from run release-4.1.
      - L-shaped outline as overlap geometry, pins, obstructions cut to the L
    * - Liberty
      - ``okabena_dtx_SS.lib``, ``okabena_dtx_TT.lib``, ``okabena_dtx_FF.lib``
-     - One timing view per corner, each written in a session of its own
+     - One timing view per corner, each written in a session of its own, with the arc from ``rst_n`` to ``st_valid``
    * - SDC
      - ``okabena_dtx_SS.func.sdc``, ``okabena_dtx_SS.shift.sdc`` and the same
        pair for TT and FF
@@ -253,10 +253,11 @@ taken at that arrival, with minimum delays of 0.
 
 The parent balances its clock to the mean arrival at the port registers, the
 registers that take a data input or drive an output.
-For release 4.1 that arrival is 348.0 ps at SS,
+For release 4.2 that arrival is 348.0 ps at SS,
 252.2 ps at TT and 198.1 ps at FF, the port
-registers' mean of the interface table (run 4.1-L, section Clock insertion
-delay below).
+registers' mean of the interface table (run 4.2-D, section Clock insertion
+delay below), the same as release 4.1's.
+A parent balanced to release 4.1 therefore keeps its balance.
 The table times the final netlist on sign-off's extraction, the parasitics
 that the hand-off SPEF and Liberty views carry, so a parent that times the
 macro through its views sees the same insertion.
@@ -266,16 +267,16 @@ applies the budgets.
 
 A parent balanced to release 4.0 balanced its clock to that release's port
 registers' mean in the same table (run release-4.0).
-It keeps its balance where release 4.1's arrival lies within 5 ps of release
+It keeps its balance where release 4.2's arrival lies within 5 ps of release
 4.0's at every corner, the bound that the clock tree holds against release
 3.2 (specification, section Clock tree targets), and otherwise balances its
-clock again to release 4.1's arrival:
+clock again to release 4.2's arrival:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Release 4.1 (ps)
+     - Release 4.2 (ps)
      - Release 4.0 (ps)
      - Difference (ps)
    * - SS
@@ -327,6 +328,16 @@ section Clock tree targets).
 
 ``rst_n`` is asserted asynchronously and must stay low across at least three
 rising edges of ``clk``.
+Its fall reaches ``st_valid`` through the set arc of the synchronizer's last
+stage and the AND behind the status register, so ``st_valid`` falls within
+155.4 ps at SS, 108.7 ps at TT and 83.0 ps at FF of the fall at the pin (late
+delays with the 5% derate, reset assertion check of run 4.2-D).
+The Liberty views carry that path as an arc from ``rst_n`` to ``st_valid``.
+The constraints bound every path from ``rst_n`` by one period, counted from
+the mean clock arrival at which the input is taken to change.
+Sign-off times that bound up to the synchronizer's pins, and the reset
+assertion check (``make final-reset-assertion``) times it on to every register
+and output behind the synchronizer, in both modes at SS, TT and FF.
 Its release is retimed inside the macro, and the first beat or packet that is
 taken is the one at the sixth rising edge after ``rst_n`` rises.
 The interface document (section Reset) gives what happens in between.
@@ -337,8 +348,8 @@ Scan
 The macro holds 16 scan chains of SDFH flops, stitched along the clock tree's
 leaves and balanced to within one flop.
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
-In release 4.1 the chains are 545 to 546 flops long, the
-42 spare flops among them (the scan check of run 4.1-L).
+In release 4.2 the chains are 545 to 546 flops long, the
+42 spare flops among them (the scan check of run 4.2-D).
 The SRAMs and the three flops of the reset synchronizer are outside the
 chains.
 Each chain starts at a design flop and ends on one of the 16 flops nearest the
@@ -406,7 +417,7 @@ limits:
    :header-rows: 1
 
    * - Rail
-     - Release 4.1
+     - Releases 4.1 and 4.2
      - Release 4.0
      - Releases 3.1 and 3.2
      - Release 3.0
@@ -434,7 +445,7 @@ typical corner:
    :header-rows: 1
 
    * - Current per rail
-     - Release 4.1
+     - Releases 4.1 and 4.2
      - Release 4.0
      - Releases 3.1 and 3.2
      - Release 3.0
@@ -458,7 +469,8 @@ typical corner:
      - 111.9 mA (78.36 mW)
      - 92.3 mA (64.62 mW)
 
-The figures are sign-off's power at 0.70 V, from runs 4.1-L, release-4.0,
+The figures are sign-off's power at 0.70 V, from runs 4.1-L and 4.2-D (the
+same to the last figure given), release-4.0,
 3.1-F, 3.0-C and 2.0-R.
 
 A parent whose feed is sparser, or does not reach every strap along those
@@ -523,9 +535,13 @@ own as well.
    :widths: 22 78
 
    * - From release
-     - To move to release 4.1
+     - To move to release 4.2
+   * - 4.1
+     - New views alone. The clock tree and the port registers' mean arrival
+       are release 4.1's, and the Liberty views gain the arc from ``rst_n``
+       to ``st_valid`` (section Clock and reset).
    * - 4.0
-     - New views, and the clock balanced again only where release 4.1's port
+     - New views, and the clock balanced again only where release 4.2's port
        registers' mean arrival differs from release 4.0's by more than 5 ps
        (section Clock and reset). ERROR and ID read as in release 4.0.
    * - 3.2

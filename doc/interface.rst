@@ -272,7 +272,7 @@ reads return the unused bits as 0.
      - ID
      - 32
      - 0xD7C0rrxx
-     - Read only. Bits 7:0 give ALIGN_DEPTH (0x40 at 64), bits 15:8 the revision rr (1 in release 1.0, 2 in releases 1.1 to 3.1, 3 in releases 3.2 to 4.1)
+     - Read only. Bits 7:0 give ALIGN_DEPTH (0x40 at 64), bits 15:8 the revision rr (1 in release 1.0, 2 in releases 1.1 to 3.1, 3 in releases 3.2 to 4.2)
    * - 0x01
      - CONTROL
      - 1

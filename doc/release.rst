@@ -4,8 +4,8 @@ Okabena-DTX releases
 Each release of Okabena-DTX is a commit on main whose layout passed sign-off
 and the project's own checks, rebuilt once more on a clean clone of that
 commit (the release run) before its views were handed off.
-Release 4.1 is the current part.
-Releases 3.0 to 4.0 run at the same clock, releases 1.0 to 2.0 are the
+Release 4.2 is the current part.
+Releases 3.0 to 4.1 run at the same clock, releases 1.0 to 2.0 are the
 1228.8 MHz parts, and each can be rebuilt from its own commit for a parent
 built on it.
 
@@ -17,6 +17,10 @@ built on it.
      - Clock
      - Commit
      - Content
+   * - 4.2
+     - 1474.56 MHz
+     - the release run's commit (section Release 4.2)
+     - Release 4.1 with the assertion of ``rst_n`` timed through the synchronizer and mended in the ECO
    * - 4.1
      - 1474.56 MHz
      - 7c3a901
@@ -54,6 +58,97 @@ Section Rebuild and hand-off gives every release's rebuild and hand-off
 commands and the sha256 of its locked files.
 The figures of each earlier release, its targets and its hand-off tables, are
 kept in a run record of its own, named in its section below.
+
+Release 4.2
+-----------
+
+Release 4.2 is release 4.1 with the assertion of ``rst_n`` timed to every
+register and output behind the reset synchronizer.
+Function, outline, pins, SRAM placement, modes, locked limits, goals and the
+routed layout before the ECO are release 4.1's, and a parent built on release
+4.1 takes the new views without a new balance (integration notes, section
+Earlier releases).
+
+What changed, and why:
+
+- The bound on ``rst_n`` reached only the synchronizer's SETN and RESETN pins,
+  because the timer leaves preset and clear arcs out unless
+  ``sta_preset_clear_arcs_enabled`` is set, and nothing set it.
+  ``make final-reset-assertion``, a new step of ``make signoff``, times every
+  endpoint that the synchronizer's outputs reach, in both modes at SS, TT and
+  FF on sign-off's parasitics, and fails on a path over the bound or an
+  endpoint without a path.
+  On release 4.1's layout it failed at ``ingress.idle_count[1]``, -44.5 ps at
+  SS (run 4.1-N, run record Reset assertion).
+- The ECO puts the 15 cells between ``rst_n`` and those endpoints on SLVT and
+  keeps them out of the threshold recovery, which had moved three of them to
+  RVT (specification, section Threshold voltages).
+  The worst assertion path now has +26.8 ps at SS.
+- The timing views are written with the preset and clear arcs on, so each
+  Liberty view carries the arc from ``rst_n`` to ``st_valid``, and the views
+  check requires it.
+- The interface document now gives ``st_data`` as unspecified between the
+  fall of ``rst_n`` and the third edge, which packets are in flight at a
+  reset, that unused packet fields and ``scan_in`` in functional mode are
+  ignored, and that scan shift leaves the tables undefined.
+
+Its locked files are release 4.1's, unchanged, and its rebuild and hand-off
+commands are in section Rebuild and hand-off.
+
+Targets of release 4.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Figures of run 4.2-D beside release 4.1's of run 4.1-L.
+Every figure that the table of release 4.1 gives and this table leaves out is
+the same on run 4.2-D.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 4.2
+     - Release 4.1
+   * - Setup at SS, hold at FF
+     - +10.1 ps, +7.1 ps
+     - +10.1 ps, +7.1 ps
+   * - Reset assertion, worst at SS / TT / FF
+     - +26.8 / +158.1 / +184.1 ps
+     - -44.5 / +155.2 / +182.5 ps (run 4.1-N)
+   * - Fall of ``rst_n`` to ``st_valid`` low, SS / TT / FF
+     - 155.4 / 108.7 / 83.0 ps
+     - 160.6 / 111.7 / 84.6 ps (run 4.1-N)
+   * - Full load, back-off, idle
+     - 26.868 mW, 78.43%, 11.3%
+     - 26.868 mW, 78.42%, 11.3%
+   * - Standard-cell power (sign-off), drop VDD and VSS
+     - 26.602 mW, 1.24%, 1.39%
+     - 26.602 mW, 1.24%, 1.39%
+   * - SLVT share
+     - 6.60%
+     - 6.56%
+   * - Clock stability rule
+     - fails, 60 faults, the largest -29.6 ps at SS
+     - fails, 60 faults, the largest -29.6 ps at SS
+   * - Final DEF sha256
+     - 5d74834d0824
+     - 7d4096f5b8df
+
+Hand-off views of release 4.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views and the tables for the parent were made with the hand-off commands
+of section Rebuild and hand-off from run 4.2-D's layout.
+Their three readings of every port agree within 0.33 ps, and each Liberty
+view carries the arc from ``rst_n`` to ``st_valid``.
+The run record Power of the top was made again, from the power check on
+sign-off's parasitics of run 4.2-D.
+
+Open items of release 4.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rows ``clock-top`` and ``channel-mouths`` stand open as in release 4.1
+(section Open items of release 4.1), with the same figures, because the
+layout before the ECO is the same.
 
 Release 4.1
 -----------
@@ -559,9 +654,12 @@ with, on a clean checkout:
    * - Release
      - Commit
      - Rebuild
+   * - 4.2
+     - the release commit
+     - ``make signoff && signoff run signoff/okabena_dtx.toml --release --out build/signoff_release``
    * - 4.1
      - 7c3a901
-     - ``make signoff && signoff run signoff/okabena_dtx.toml --release --out build/signoff_release``
+     - ``git checkout 7c3a901 && make signoff && signoff run signoff/okabena_dtx.toml --release --out build/signoff_release``
    * - 4.0
      - 95f03d4
      - ``git checkout 95f03d4 && make signoff && signoff run signoff/okabena_dtx.toml --release --out build/signoff_release``
@@ -595,6 +693,9 @@ rebuild leaves in ``build/``, from the commit and with the commands below:
    * - Release
      - Commit
      - Hand-off
+   * - 4.2
+     - the release commit
+     - ``make views && make views-selftest && make handoff-interface handoff-paths HANDOFF_REPORTS_RUN=4.2-D && make check-power POWER_NETLIST=build/pnr/7_eco.v POWER_DEF= POWER_SPEF=build/signoff_run/full/parasitics/TT.spef POWER_DIR=build/checks/power/handoff && make handoff-power HANDOFF_REPORTS_RUN=4.2-D HANDOFF_REPORTS_POWER=build/checks/power/handoff``
    * - 4.1
      - 7c3a901
      - ``make views && make views-selftest && make handoff-interface handoff-paths HANDOFF_REPORTS_RUN=release-4.1 && make check-power POWER_NETLIST=build/pnr/7_eco.v POWER_DEF= POWER_SPEF=build/signoff_run/full/parasitics/TT.spef POWER_DIR=build/checks/power/handoff && make handoff-power HANDOFF_REPORTS_RUN=release-4.1 HANDOFF_REPORTS_POWER=build/checks/power/handoff``
@@ -631,7 +732,7 @@ Neither commit changes a file that builds the layout or the views.
 Sign-off's lock check compares the bench, the model, the model's self-check
 and the limits with the locked copies beside the checkout, and the lock moved
 to revision 3 with release 4.0.
-Release 4.1 keeps release 4.0's four locked files unchanged.
+Releases 4.1 and 4.2 keep release 4.0's four locked files unchanged.
 A rebuild of an earlier release therefore puts that release's own locked files
 in the lock beside its checkout, copied from its commit.
 They are the bench ``tb/okabena_dtx_tb.sv``, the model ``tb/dtx_model.sv``,
@@ -647,6 +748,11 @@ the self-check ``tb/model_selfcheck_tb.sv`` and the limits
      - Model
      - Model self-check
      - Limits
+   * - 4.2
+     - 872b2f9108734c8b4cb2b1461b801588ae79d3cf9a8a14572a2974ff68fcf609
+     - a97ee8d1e7a22268ceca2d8d9d7202e8505f2708171c6da7b07cc2a8bd496c37
+     - a5e4e6831bda33eaf77dcbd7189eff4e40bf98a91bfb470719bd66f23c396552
+     - bc672763f91744ea90d50c6a2e1313de14d51206d68e2db73fd8cbfd26311afe
    * - 4.1
      - 872b2f9108734c8b4cb2b1461b801588ae79d3cf9a8a14572a2974ff68fcf609
      - a97ee8d1e7a22268ceca2d8d9d7202e8505f2708171c6da7b07cc2a8bd496c37

@@ -15,17 +15,20 @@ The clock is 48 times the 30.72 MHz NR rate, so each branch carries
 
 The block is hardened flat on ASAP7 as one macro with eight fakeram_256x64
 SRAMs in an L-shaped outline.
-Release 4.1 holds revision 3 of the function, which adds the peak monitor,
-and its final layout (run 4.1-L) has 42,645 standard cells and
+Release 4.2 holds revision 3 of the function, which adds the peak monitor,
+and its final layout (run 4.2-D) has 42,645 standard cells and
 588 spare cells.
+Release 4.2 keeps release 4.1's routed layout and changes only the threshold
+voltage of the cells that carry the assertion of ``rst_n`` (section Reset), so
+the figures of run 4.1-L below hold for it wherever the ECO leaves them
+alone.
 The ports, packet format, registers and reset behaviour are given in the
 interface document (Interface).
 This document gives the function bit for bit, the microarchitecture, the
 clocking, the floorplan, clock tree and spare cells with the derivation of
 their sizes and margins, the timing and power budgets, and the checks that
 hold the block to them.
-Figures of release 4.1 name their run, and the runs are listed in the run
-record index.
+Figures name their run, and the runs are listed in the run record index.
 
 Function
 --------
@@ -700,6 +703,18 @@ Datapath registers are not reset, and the tables keep their contents.
 
 The minimum low time of three edges covers the distribution stages and one
 edge with every gate open, from any start state.
+
+The fall of ``rst_n`` reaches the masks, the idle count, ``reset_in`` and
+``st_valid`` through the set arc of the synchronizer's last stage, within the
+one period that the constraints give every path from ``rst_n``, counted from
+the mean clock arrival.
+After that arrival (378.6 ps at SS) about 257 ps remain to a register's data
+input, and the five gates between ``rst_sync_n`` and the idle count take most
+of them, so the ECO puts the 15 cells of these paths on SLVT (section
+Threshold voltages).
+The timer leaves preset and clear arcs out unless told to, so these paths are
+timed by the reset assertion check alone (section Targets and their checks),
+on run 4.2-D with +26.8 ps at SS at ``ingress.idle_count[1]``.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -1557,7 +1572,7 @@ rest fails.
 The power breakdown gives the used spares the class fix logic, whose
 switching is allowed, and the four-state check needs the used flops known
 after reset.
-Release 4.1 uses no spare.
+Releases 4.1 and 4.2 use no spare.
 
 Timing budgets
 --------------
@@ -1595,7 +1610,7 @@ Threshold voltages
 The block uses LVT, SLVT and RVT cells.
 Synthesis prices SLVT at 30% over LVT and takes it only where a path needs it.
 At most 25% of the cells may be SLVT.
-On run 4.1-L 6.56% are.
+On run 4.2-D 6.60% are.
 A price of 20% gave slower interpolators after placement, whose repair
 buffers overflowed global routing in the table channels (run 3.0-B).
 
@@ -1618,6 +1633,10 @@ These cells stay LVT:
 - The port registers, the logic between them and the pins, and the enables of
   the gates that clock them (design review, finding S3).
 - The fix sites (section Slack reserve) and every spare cell.
+
+The cells between ``rst_n`` and the endpoints of the reset synchronizer go
+the other way, to SLVT, before the recovery (section Reset).
+SLVT has the pin shapes of LVT as well.
 
 Power workloads
 ---------------
@@ -1984,6 +2003,9 @@ The run ends with ``signoff: N passed, N failed, N open``.
    * - Registers known after reset
      - only spare flops may stay unknown
      - ``check-xcheck``, ``final-xcheck``
+   * - Assertion of ``rst_n`` to every register and output behind the synchronizer
+     - the bound on ``rst_n`` in the constraints, both modes at SS, TT and FF, section Reset
+     - ``final-reset-assertion``
    * - Scan chains shift
      - every chain
      - ``final-scan``
@@ -2015,8 +2037,8 @@ The run ends with ``signoff: N passed, N failed, N open``.
      - section Stability
      - ``clock-stability``, key ``clock-top``
 
-On release 4.1's layout two targets stand open under their rows of
-``signoff/pending``: the clock stability rule (``clock-top``, section
+On release 4.2's layout, as on release 4.1's, two targets stand open under
+their rows of ``signoff/pending``: the clock stability rule (``clock-top``, section
 Stability) and one full GCell on M5 in the second table channel's mouth
 (``channel-mouths``, section Placement).
 Every other target is met.

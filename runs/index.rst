@@ -716,3 +716,53 @@ records Release 3.2, 3.1, 3.0 and 2.0 targets and views and Release 1.1 and
      - 0
      - 6,276
      - Sign-off
+   * - 4.1-N
+     - 4.1-L, rebuilt on commit da349d7
+     - make signoff (SIGNOFF PASS; 14 passed, 0 failed, 2 open), the same final DEF as 4.1-L; then the reset assertion check by hand (fails, ``ingress.idle_count[1]`` at -44.5 ps at SS, and no path to any of the 14 endpoints with the preset and clear arcs left out)
+     - +10.1
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 6,276
+     - Reset assertion
+   * - 4.2-A
+     - 4.1-L's netlist, the preset and clear arcs on in every session of the flow
+     - route, stopped before the ECO (placement moved; ``rst_n`` to ``st_valid`` at -279.0 ps in the flow's reading)
+     - -279.0 (flow)
+     - n/a
+     - +7.4 (flow)
+     - 0
+     - 0
+     - n/a
+     - Reset assertion
+   * - 4.2-B
+     - 4.1-N's routed layout, the arcs on in the ECO
+     - ECO (repair set ``st_valid`` apart at -264.1 ps; ``idle_count[1]`` at -2.9 ps on the flow's extraction)
+     - -264.1 (flow)
+     - n/a
+     - +7.5 (flow)
+     - 0
+     - 0
+     - n/a
+     - Reset assertion
+   * - 4.2-C
+     - 4.1-N's routed layout, the 15 cells of the reset assertion on SLVT in the ECO
+     - ECO (``idle_count[1]`` at +24.5 ps on the flow's extraction)
+     - +3.0 (flow)
+     - 0
+     - +7.5 (flow)
+     - 0
+     - 0
+     - 6,276
+     - Reset assertion
+   * - 4.2-D
+     - 4.2-C, at commit 86baad6
+     - make signoff (SIGNOFF PASS; 15 passed, 0 failed, 2 open), the routed layout of 4.1-L and the ECO of 4.2-C (final DEF sha256 5d74834d0824); reset assertion +26.8 ps at SS
+     - +10.1
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 6,276
+     - Reset assertion
