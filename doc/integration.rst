@@ -16,7 +16,8 @@ Views
 ``build/handoff``.
 On a checkout of the commit that the release notes (section Rebuild and
 hand-off) name for a release's hand-off, they are that release's views.
-Release 4.2's views come from run 4.2-D.
+Release 4.2's views come from run 4.2-D, whose final layout run 4.2-E and
+the release run built again.
 
 .. list-table::
    :header-rows: 1

@@ -19,7 +19,7 @@ built on it.
      - Content
    * - 4.2
      - 1474.56 MHz
-     - the release run's commit (section Release 4.2)
+     - b1f8ace
      - Release 4.1 with the assertion of ``rst_n`` timed through the synchronizer and mended in the ECO
    * - 4.1
      - 1474.56 MHz
@@ -92,6 +92,7 @@ What changed, and why:
   reset, that unused packet fields and ``scan_in`` in functional mode are
   ignored, and that scan shift leaves the tables undefined.
 
+Release 4.2 is commit b1f8ace.
 Its locked files are release 4.1's, unchanged, and its rebuild and hand-off
 commands are in section Rebuild and hand-off.
 
@@ -136,10 +137,18 @@ the same on run 4.2-D.
 Hand-off views of release 4.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Run 4.2-E, ``make signoff`` on a clean clone of b1f8ace with an empty
+``HOME`` and the locked files beside it, builds the final layout (sha256 of the
+final DEF beginning 5d74834d0824) and ends with "signoff: 15 passed, 0 failed,
+2 open" in 32 min 18 s, and the release run gives SIGNOFF PASS in 9 min 59 s
+(run record Sign-off, section Release 4.2).
 The views and the tables for the parent were made with the hand-off commands
-of section Rebuild and hand-off from run 4.2-D's layout.
+of section Rebuild and hand-off from run 4.2-D's layout, which run 4.2-E built
+again with the same final DEF.
 Their three readings of every port agree within 0.33 ps, and each Liberty
 view carries the arc from ``rst_n`` to ``st_valid``.
+``make views-selftest`` sees each of its 15 faulty copies fail, the copy
+without that arc included.
 The run record Power of the top was made again, from the power check on
 sign-off's parasitics of run 4.2-D.
 
@@ -655,7 +664,7 @@ with, on a clean checkout:
      - Commit
      - Rebuild
    * - 4.2
-     - the release commit
+     - b1f8ace
      - ``make signoff && signoff run signoff/okabena_dtx.toml --release --out build/signoff_release``
    * - 4.1
      - 7c3a901
@@ -694,7 +703,7 @@ rebuild leaves in ``build/``, from the commit and with the commands below:
      - Commit
      - Hand-off
    * - 4.2
-     - the release commit
+     - b1f8ace
      - ``make views && make views-selftest && make handoff-interface handoff-paths HANDOFF_REPORTS_RUN=4.2-D && make check-power POWER_NETLIST=build/pnr/7_eco.v POWER_DEF= POWER_SPEF=build/signoff_run/full/parasitics/TT.spef POWER_DIR=build/checks/power/handoff && make handoff-power HANDOFF_REPORTS_RUN=4.2-D HANDOFF_REPORTS_POWER=build/checks/power/handoff``
    * - 4.1
      - 7c3a901

@@ -766,3 +766,23 @@ records Release 3.2, 3.1, 3.0 and 2.0 targets and views and Release 1.1 and
      - 0
      - 6,276
      - Reset assertion
+   * - 4.2-E
+     - 4.2-D, at the release commit b1f8ace
+     - make signoff on a clean clone (SIGNOFF PASS; 15 passed, 0 failed, 2 open), the same final DEF as 4.2-D
+     - +10.1
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 6,276
+     - Sign-off
+   * - release-4.2
+     - 4.2-E's work tree
+     - signoff run --release (SIGNOFF PASS)
+     - +10.1
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 6,276
+     - Sign-off

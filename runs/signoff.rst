@@ -130,6 +130,43 @@ pending item does not enter it.
 Liberty views and six SDC files into ``build/handoff`` and read them back
 without a finding.
 
+Release 4.2
+-----------
+
+Run 4.2-E is ``make signoff`` on a clean clone of the release commit b1f8ace,
+with an empty ``HOME`` and the locked files beside it, on a machine that ran
+the views self-test and hand-off tables of run 4.2-D beside it for most of its
+first 30 minutes.
+It synthesized the RTL, built the layout to the ECO, ran sign-off and every
+project check, the new reset assertion step included, in 32 min 18 s, and
+built run 4.2-D's final layout exactly (final DEF sha256 5d74834d0824...).
+Run release-4.2 is ``signoff run signoff/okabena_dtx.toml --release`` in the
+same work tree after it, in 9 min 59 s.
+
+.. code-block:: text
+
+   make signoff
+   PASS  slack        42 of 42 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS okabena_dtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   reset assertion func SS: 14 endpoints, worst +26.84 ps at ingress.idle_count[1]$_DFFE_PP_/D, rst_n to st_valid 155.40 ps
+   reset assertion: PASS
+   signoff: open check-channel-mouths clock-stability
+   signoff: 15 passed, 0 failed, 2 open
+
+   signoff run signoff/okabena_dtx.toml --release
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS okabena_dtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Sign-off's figures are those of run 4.1-L that ``runs/signoff.csv`` holds:
+setup +10.1 ps at SS, hold +7.1 ps at FF, standard cells 26.602 mW, drop
+1.24% on VDD and 1.39% on VSS, because the ECO's 15 threshold swaps move none
+of them by the last digit recorded; ``make record`` was not run again.
+The two open steps are the project's own targets under their rows, as in
+release 4.1.
+
 Release 4.1
 -----------
 

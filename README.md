@@ -24,13 +24,14 @@ groups as cyan marks and the northeast notch empty (`make picture`).
 
 ## Targets and results
 
-Release 4.2 is release 4.1's layout with the assertion of `rst_n` timed to
-every register and output behind the reset synchronizer and mended in the ECO,
-which puts the 15 cells of those paths on SLVT, and with timing views that
-carry the arc from `rst_n` to `st_valid`.
+Release 4.2 is commit b1f8ace, release 4.1's layout with the assertion of
+`rst_n` timed to every register and output behind the reset synchronizer and
+mended in the ECO, which puts the 15 cells of those paths on SLVT, and with
+timing views that carry the arc from `rst_n` to `st_valid`.
 Function, outline, pins, SRAM placement, modes, locked limits and the routed
 layout before the ECO are release 4.1's.
-Its figures come from run 4.2-D.
+Its figures come from run 4.2-D, which its release run reproduced on a clean
+clone with the same final layout.
 Release 4.1 is commit 7c3a901, and its figures come from run 4.1-L, which its
 release run reproduced on a clean clone with the same final layout; its
 reset assertion figure comes from run 4.1-N, which rebuilt that layout.
@@ -81,7 +82,7 @@ notes, section Clock and reset).
 ## Closed and open
 
 Sign-off gives SIGNOFF PASS on release 4.2's layout, and `make signoff` ends
-with "signoff: 15 passed, 0 failed, 2 open" (run 4.2-D).
+with "signoff: 15 passed, 0 failed, 2 open" (runs 4.2-D and 4.2-E).
 Release 4.2 adds the reset assertion check to `make signoff` and closes the
 miss that it found on release 4.1's layout (release notes, section Release
 4.2).
@@ -105,7 +106,7 @@ Everything else in the table above is closed.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: function and simulations, miters, proofs and layout, in four lanes side by side (30 steps in 18 min 19 s on an idle machine, commit 5ffaa8f) |
-| `make signoff` | Builds the layout of main from a clean checkout, runs sign-off and every project check on the final layout, and counts a check open only where `signoff/pending` holds a row for each target it missed ("signoff: 15 passed, 0 failed, 2 open" in 38 min 3 s, run 4.2-D) |
+| `make signoff` | Builds the layout of main from a clean checkout, runs sign-off and every project check on the final layout, and counts a check open only where `signoff/pending` holds a row for each target it missed ("signoff: 15 passed, 0 failed, 2 open" in 32 min 18 s on a clean clone, run 4.2-E) |
 | `signoff run signoff/okabena_dtx.toml --release` | The release run, after `make signoff` in the same work tree |
 | `make views` | The hand-off views, read back against sign-off |
 
