@@ -835,6 +835,9 @@ The fix-site table of the final layout (``make final-fix-sites``) fails as
 ``fix-site-reserve`` when a group holds less than the reserve at SS
 (specification, section Fix-site reserve), and ``make clock-stability`` fails
 as ``clock-top`` on the stability rule.
+The reset assertion check (``make final-reset-assertion``) times ``rst_n``
+through the synchronizer's preset and clear arcs to every endpoint behind it
+and fails on a path over its bound or an endpoint without a path.
 A step that fails only because it missed the project's own targets prints the
 keys of those targets.
 ``make signoff`` counts such a step open when every key has a row in
@@ -843,7 +846,7 @@ It fails on any other failure and on a row of ``signoff/pending`` under which
 nothing fails, and it ends with the line ``signoff: N passed, N failed, N
 open``.
 
-Main (release 4.1) also has these targets:
+Main (release 4.2) also has these targets:
 
 .. list-table::
    :header-rows: 1
@@ -891,6 +894,8 @@ Main (release 4.1) also has these targets:
      - The collision top of PEAK_SEEN, the mutants of its logic through the bench and the collision top, and the miters of the gate mutants that no run can see
    * - ``make ingress-order-proof``, ``make ingress-order-mutants``
      - The proof that the ingress gives ``cfg_valid`` only in the cycle after ``cfg_ahead``, which the gate miters assume, and its nine mutants
+   * - ``make reset-assertion``, ``make reset-assertion-selftest``
+     - The reset assertion check on any final netlist and sign-off run (``RESET_NETLIST``, ``RESET_SIGNOFF_DIR``), its table for a run record (``RESET_TABLE``, ``RESET_RUN``), and the check failing on the same layout with the preset and clear arcs left out and with a bound 1 ns tighter
    * - ``make record``
      - Writes sign-off's figures of record into ``runs/signoff.csv``
 
