@@ -339,6 +339,14 @@ the mean clock arrival at which the input is taken to change.
 Sign-off times that bound up to the synchronizer's pins, and the reset
 assertion check (``make final-reset-assertion``) times it on to every register
 and output behind the synchronizer, in both modes at SS, TT and FF.
+Both read a port delay as sign-off does, from the reference register's clock
+arrival.
+OpenSTA given the hand-off SDC and told to time preset and clear arcs drops
+that arrival from the output delay of ``st_valid`` under the bound, though not
+from the input delay of ``rst_n``, and reads ``rst_n`` to ``st_valid`` at about
+-266 ps at SS (run record Reset assertion, section The hand-off tables).
+The interface table below and the read-back of the views therefore time
+``rst_n`` up to the synchronizer's pins, as sign-off does.
 Its release is retimed inside the macro, and the first beat or packet that is
 taken is the one at the sixth rising edge after ``rst_n`` rises.
 The interface document (section Reset) gives what happens in between.

@@ -87,6 +87,10 @@ What changed, and why:
 - The timing views are written with the preset and clear arcs on, so each
   Liberty view carries the arc from ``rst_n`` to ``st_valid``, and the views
   check requires it.
+  The interface table and the views' read-back keep sign-off's reading of
+  ``rst_n``, up to the synchronizer's pins, because OpenSTA reads the hand-off
+  SDC's bound to ``st_valid`` at -265.9 ps at SS once the arcs are on (run
+  4.2-F, run record Reset assertion, section The hand-off tables).
 - The interface document now gives ``st_data`` as unspecified between the
   fall of ``rst_n`` and the third edge, which packets are in flight at a
   reset, that unused packet fields and ``scan_in`` in functional mode are

@@ -786,3 +786,13 @@ records Release 3.2, 3.1, 3.0 and 2.0 targets and views and Release 1.1 and
      - 0
      - 6,276
      - Sign-off
+   * - 4.2-F
+     - 4.2-D's final layout, the preset and clear arcs on in the interface table's sessions and the views' read-back
+     - make views (the views check fails: the read-back gives ``rst_n`` to ``st_valid`` -265.9 ps at SS, and in shift mode the assertion path becomes the worst to ``st_valid``); taken back
+     - +10.1
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 6,276
+     - Reset assertion

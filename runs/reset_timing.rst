@@ -142,6 +142,32 @@ run record Reset assertion paths.
      - 14 of 14 in every session
      - 14 of 14 in every session (``make reset-assertion-selftest``)
 
+The hand-off tables
+-------------------
+
+Run 4.2-F turned the arcs on in the interface table's sessions and in the
+views' read-back as well, and the views check failed:
+
+.. code-block:: text
+
+   ports: func SS setup rst_n: sign-off none, table +26.8, read-back -265.9 ps
+   ports: func SS setup st_valid: sign-off +110.9, table +110.9, read-back -265.9 ps
+   ports: shift SS setup st_valid: sign-off +9432.7, table +110.9, read-back -265.9 ps
+
+The read-back reads the hand-off SDC as written, with every port delay counted
+from the reference register.
+Under ``set_max_delay -ignore_clock_latency`` the timer then drops that
+register's latency from the output delay of ``st_valid`` and keeps it in the
+input delay of ``rst_n``, the reading of the flow in run 4.2-A, where
+sign-off's reading, which the interface table and the reset assertion check
+follow, takes the output delay as a plain number and gives +110.9 ps.
+In shift mode the assertion path becomes the worst path to ``st_valid``,
+against the 10 ns of every other path there.
+The interface table and the read-back therefore stay as sign-off times
+``rst_n``, up to the synchronizer's pins (+276.6 ps in the table's reset row),
+and the assertion figures for the parent are those of the integration notes
+(section Clock and reset) and the Liberty views' arc.
+
 What was not checked
 --------------------
 
@@ -151,3 +177,6 @@ of the reset is timed as before from the synchronizer's clock.
 The flow's placement, tree and route do not see these paths, so a later layout
 can again leave them short until its ECO, and only the check of ``make
 signoff`` would show it.
+A parent that reads the hand-off SDC with the arcs on sees ``rst_n`` to
+``st_valid`` at -265.9 ps at SS, a reading of the constraints' form that no
+fix of the layout can meet; the constraints were left as they are.
