@@ -329,27 +329,29 @@ section Clock tree targets).
 
 ``rst_n`` is asserted asynchronously and must stay low across at least three
 rising edges of ``clk``.
-Its fall reaches ``st_valid`` through the set arc of the synchronizer's last
-stage and the AND behind the status register, so ``st_valid`` falls within
-155.4 ps at SS, 108.7 ps at TT and 83.0 ps at FF of the fall at the pin (late
-delays with the 5% derate, reset assertion check of run 4.2-D).
+Its release is retimed inside the macro, and the first beat or packet that is
+taken is the one at the sixth rising edge after ``rst_n`` rises.
+The interface document (section Reset) gives what happens in between.
+
+The fall of ``rst_n`` reaches ``st_valid`` through the set arc of the
+synchronizer's last stage and the AND behind the status register, so
+``st_valid`` falls within 155.4 ps at SS, 108.7 ps at TT and 83.0 ps at FF of
+the fall at the pin (late delays with the 5% derate, reset assertion check of
+run 4.2-D).
 The Liberty views carry that path as an arc from ``rst_n`` to ``st_valid``.
 The constraints bound every path from ``rst_n`` by one period, counted from
 the mean clock arrival at which the input is taken to change.
 Sign-off times that bound up to the synchronizer's pins, and the reset
 assertion check (``make final-reset-assertion``) times it on to every register
-and output behind the synchronizer, in both modes at SS, TT and FF.
-Both read a port delay as sign-off does, from the reference register's clock
-arrival.
+and output behind the synchronizer, in both modes at SS, TT and FF, reading
+the port delays as sign-off does, from the reference register's clock arrival.
 OpenSTA given the hand-off SDC and told to time preset and clear arcs drops
 that arrival from the output delay of ``st_valid`` under the bound, though not
-from the input delay of ``rst_n``, and reads ``rst_n`` to ``st_valid`` at about
--266 ps at SS (run record Reset assertion, section The hand-off tables).
+from the input delay of ``rst_n``, and so reads ``rst_n`` to ``st_valid`` at
+about 266 ps short at SS (run record Reset assertion, section The hand-off
+tables).
 The interface table below and the read-back of the views therefore time
 ``rst_n`` up to the synchronizer's pins, as sign-off does.
-Its release is retimed inside the macro, and the first beat or packet that is
-taken is the one at the sixth rising edge after ``rst_n`` rises.
-The interface document (section Reset) gives what happens in between.
 
 Scan
 ----
